@@ -1,0 +1,582 @@
+Level-1 electron trigger specification
+======================================
+
+The trigger is one LFE5U-85F, speed grade 8, in the CABGA756 package. Every
+100 ns crossing it receives 144 calorimeter towers and 120 Cherenkov tiles over
+34 LVDS links, finds cluster candidates in the towers, gathers the tiles that
+each candidate projects onto and sends a 12-bit decision word on one LVDS pair
+at a fixed cycle. A second pair carries busy. Accepted crossings, with two
+crossings on either side, leave as UDP datagrams over RGMII. The board
+microcomputer configures everything over a 4-wire SPI port.
+
+Two variants come from one SystemVerilog source. They differ only in the
+processing core, which sits in the middle of a shell whose placement is locked.
+
+=================================== ========= ========= ====================
+Parameter                           Barrel    Forward   Barrel, 35 tiles
+=================================== ========= ========= ====================
+Candidates per crossing (``K``)     8         16        8
+Map slots per candidate (``S``)     32        16        35
+Tile lookups per crossing (K x S)   256       256       280
+Two-electron count (``TWO_ELECTRON``) 0       1         0
+=================================== ========= ========= ====================
+
+Numbers written ``0x`` are hexadecimal. Bit 0 is the least significant bit.
+"Cycle" means a 120 MHz processing cycle unless another clock is named.
+
+Clocks
+------
+
+================= ========== ============================================ =======================================
+Clock             Frequency  Source                                       Domain
+================= ========== ============================================ =======================================
+``left_eclk``     300 MHz    left forwarded clock, PCLK pin, ECLKSYNCB    IDDRX2F of the 24 tower links
+``left_clk``      150 MHz    CLKDIVF of ``left_eclk`` by 2                left link domain
+``right_eclk``    300 MHz    right forwarded clock, PCLK pin, ECLKSYNCB   IDDRX2F of the 10 tile links
+``right_clk``     150 MHz    CLKDIVF of ``right_eclk`` by 2               right link domain
+``proc_clk``      120 MHz    PLL on the 10 MHz reference                  processing domain
+``eth_clk``       125 MHz    PLL on the 25 MHz oscillator                 Ethernet domain
+``eth_clk90``     125 MHz    same PLL, 90 degrees later                   RGMII transmit clock pin only
+``ctrl_clk``      50 MHz     same PLL                                     control domain
+================= ========== ============================================ =======================================
+
+The link clocks and ``proc_clk`` follow the 10 MHz reference, so a crossing is
+exactly 15 link cycles and 12 processing cycles. Their phases are unknown but
+stable, so data crosses from the link domains into processing through the
+crossing slots at a fixed latency. ``eth_clk`` and ``ctrl_clk`` come from the
+local oscillator, which keeps running when the reference is lost, so busy is
+driven from ``ctrl_clk``. The oscillator may be off nominal by up to 100 ppm and
+every crossing into or out of its domains is asynchronous.
+
+The reference PLL runs its VCO at 600 MHz (input divider 1, feedback divider 12,
+output divider 5). The local PLL runs its VCO at 500 MHz (125 MHz output divider
+4, 90-degree copy divider 4, 50 MHz divider 10).
+
+Links
+-----
+
+Line code
+~~~~~~~~~
+
+Every link runs 8b/10b at 600 Mb/s, with the standard code tables and running
+disparity. A symbol is sent bit ``a`` first. A crossing is six symbols (60 line
+bits, 48 payload bits) and 15 link cycles of four bits. The sender starts
+crossing 0 at each PPS and numbers crossings from there. Crossing ``m`` holds
+payload bytes ``B0`` to ``B5``, sent in that order.
+
+Links 0 to 23 are tower links on the left side and links 24 to 33 are tile links
+on the right. Tower link ``2r`` carries towers (r, 0) to (r, 5) of patch row
+``r`` and link ``2r+1`` carries (r, 6) to (r, 11), tower ``(r, 6(l mod 2) + i)``
+in byte ``Bi``. Tile link ``24 + r`` carries tile row ``r``: tile (r, 2i) in
+bits 3:0 of ``Bi`` and tile (r, 2i+1) in bits 7:4.
+
+Sync crossing and idle
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every symbol of an ordinary crossing carries payload, so there is no comma in
+normal data. The sender replaces crossing 0 (the first after each PPS) by a sync
+crossing: K28.5, then the data symbol holding the link number (0 to 33), then
+four D0.0. A sender that is not running sends K28.5 in every symbol. The trigger
+treats the sync crossing as empty, which loses one crossing per PPS period.
+
+Receiver
+~~~~~~~~
+
+Each data pin goes through a DELAYF (128 taps, about 25 ps each, an assumed
+figure) into an IDDRX2F on the side's edge clock. ``Q0`` is the earliest of the
+four bits of a link cycle. The receiver runs through these states:
+
+=============== ====================================================================
+State           Action and exit
+=============== ====================================================================
+``SCAN``        The side's tap-scan controller measures every tap (below) and sets the link to the
+                centre of the widest error-free range. Exit to ``ALIGN``. A link with no good tap
+                stays in ``SCAN`` and is retried after the other links of the side.
+``ALIGN``       Searches all ten bit offsets for K28.5 and locks the symbol boundary to the first
+                one found. Exit to ``WAIT_SYNC``.
+``WAIT_SYNC``   Decodes symbols. The first K28.5 at a symbol boundary that is followed by the
+                data symbol of this link's number is a sync crossing. It sets the crossing
+                boundary and the link crossing count to 0. Exit to ``UP``.
+``UP``          Decodes crossings and writes them into the crossing slots.
+``DOWN``        Entered from ``UP`` on a stopped forwarded clock, a wrong sync count or repeated
+                errors. Keeps its delay tap and goes straight to ``ALIGN``.
+=============== ====================================================================
+
+A reset of the link domain starts every link of that side in ``SCAN``.
+
+The tap scan cannot rely on commas, because a running sender sends only one
+per PPS period. A tap is judged good when, at one or more of the ten bit
+offsets, no invalid 10-bit code is seen for ``SCAN_DWELL`` link cycles. At a
+wrong offset varied data gives invalid codes quickly, and at an eye edge every
+offset does, so the test needs no alignment and works on idle commas and on
+data alike. The controller visits taps 0, ``SCAN_STEP``, 2 ``SCAN_STEP`` and so
+on to 127, one link at a time. With the defaults (``SCAN_DWELL`` = 4096,
+``SCAN_STEP`` = 1) a link takes 128 x 4096 link cycles (3.5 ms) and a side of 24
+links 84 ms. The widest run of good taps wins, the lower one on a tie, and its
+centre tap (rounded down) is loaded.
+
+Link crossing count and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``UP`` the link counts crossings from 0 at the sync crossing and wraps at
+``PPS_PERIOD`` crossings. A symbol has an error when it is not a valid 10-bit
+code, has the wrong disparity for the running disparity, or is a K code where
+none is expected. A crossing is bad when any of its symbols has an error. A bad
+crossing is written into its slot with the bad flag, counted, and vetoed, and
+the link stays ``UP``.
+
+The link goes ``DOWN`` when:
+
+* ``LINK_ERROR_LIMIT`` (default 3) of the last 16 crossings are bad,
+* a sync crossing arrives when the crossing count is not 0, or an ordinary
+  crossing arrives when it is 0 (wrong sync count),
+* its forwarded clock stops (loss monitor, below).
+
+Crossing slots
+--------------
+
+Each link writes every crossing it decodes in ``UP`` into one of four slots,
+slot ``m mod 4`` for link crossing ``m``. A slot holds 48 payload bits, an
+eight-bit tag (``m mod 256``), a bad flag and a sync flag. Slots are LUT RAM,
+written on the link clock and read asynchronously from the processing clock.
+
+The processing domain counts board crossings ``n`` from 0 at each PPS, wrapping
+at ``PPS_PERIOD``. At cycle 0 of board crossing ``n`` it reads slot
+``(n - D) mod 4`` of every link and captures it at cycle 1. ``D`` is the host
+register ``READ_OFFSET`` (0 to 3, default 1) common to all links. The crossing
+read is ``m = (n - D) mod PPS_PERIOD``. A link's read is bad when the link is
+not ``UP``, the slot's bad flag is set, or its tag differs from ``m mod 256``.
+
+Each link reports its arrival phase ``p`` (0 to 47): the number of cycles from
+cycle 0 of board crossing ``m`` until the processing domain sees slot ``m``
+written, through a two-stage synchronizer, modulo 48. The read margin is
+``a = (12 D - p) mod 48``. A slot is rewritten 48 cycles after it was written,
+so reads are safe for ``a`` from 0 to about 45. The phase flag of a link sets
+when ``a < 4`` or ``a > 40`` and clears when ``6 <= a <= 38``. The host picks
+``D`` so that every link sits well inside the window. Tower and tile links that
+arrive 13 cycles apart both fit with ``D = 2``, for example (``a`` = 24 - p).
+Links may arrive up to three crossings apart in all.
+
+Processing core
+---------------
+
+The core takes crossing ``m`` from the shell as 144 raw tower codes and 120
+tile counts, held for 12 cycles, and returns up to 16 candidates a fixed
+``CORE_LATENCY`` = 72 cycles later. A vetoed crossing is given to the core as
+all zeros. Thresholds are host registers.
+
+Linearization
+~~~~~~~~~~~~~
+
+Tower ``(r, c)`` is channel ``12 r + c``. Each channel has a 256-entry table of
+9-bit values, ``L(r, c) = table[12 r + c][code]``. The tables power up as the
+identity (``table[ch][x] = x``).
+
+Window sums
+~~~~~~~~~~~
+
+Window ``(i, j)``, for ``i, j`` in 0 to 8, has its top-left tower at ``(i, j)``
+and index ``w = 9 i + j``. Its energy is the 4 x 4 sum
+``E(i, j) = sum of L(i + u, j + v)`` for ``u, v`` in 0 to 3, 13 bits. Its
+centre sum is the 2 x 2 sum ``C(i, j) = sum of L(i + 1 + u, j + 1 + v)`` for
+``u, v`` in 0 to 1, 11 bits.
+
+Local maxima
+~~~~~~~~~~~~
+
+Window ``w`` beats window ``v`` when ``C_w > C_v``, or ``C_w = C_v`` and
+``w < v``. Window ``w`` is a maximum when ``E_w >= CLUSTER_THRESHOLD`` and it
+beats each of its up to eight neighbours ``(i +- 1, j +- 1)`` inside the 9 x 9
+grid.
+
+The maximum is tested on the centre sum, while the 4 x 4 sum gives threshold
+and rank. With the 4 x 4 sum in the test, one hot tower makes two maxima three
+windows apart: a tower of 100 at (5, 5) with 1 at (2, 2) gives windows (2, 2)
+and (5, 5) both 101 and both beating their neighbours, so one electron would be
+two candidates. Centre blocks of windows two apart never overlap, so one tower
+lifts only one maximum. The centre block of every window lies in towers 1 to
+10 of the patch, so a cluster centred on the shared border ring is never a
+candidate here and is counted by the sector that owns it.
+
+Two neighbours cannot both be maxima, so each 2 x 2 block of windows holds at
+most one. Candidate slot ``q = 5 bi + bj`` (``bi, bj`` in 0 to 4) covers windows
+``(2 bi .. 2 bi + 1, 2 bj .. 2 bj + 1)`` that lie in the grid. That gives 25
+slots, each with a valid bit, ``E`` and ``w``.
+
+Sort
+~~~~
+
+The rank of valid slot ``q`` is the number of valid slots ``t`` with
+``E_t > E_q``, or ``E_t = E_q`` and ``t < q``. Candidate position ``k`` holds the
+slot of rank ``k``, for ``k < K``. Positions without a slot, and positions
+``K`` to 15, are invalid.
+
+Ring flags
+~~~~~~~~~~
+
+Tiles form a 10 x 12 grid, tile ``(r, c)`` with number ``t = 12 r + c`` and
+hit count ``H_t`` (4 bits). Each 2 x 2 block of tiles with top-left ``(r, c)``,
+``r`` in 0 to 8 and ``c`` in 0 to 10, sums its four counts. A block passes when
+its sum is at least ``RING_BLOCK_THRESHOLD``. Tile ``t`` is flagged
+(``F_t = 1``) when any block that contains it passes.
+
+Gather
+~~~~~~
+
+The host loads a correspondence map: for every window ``w`` and map slot ``s``
+(0 to ``S - 1``), a valid bit and a tile number ``T[w][s]`` (0 to 119). An
+entry with a tile number above 119 is treated as invalid. Candidate ``k``, with
+window ``w_k``, has hit sum and ring count
+
+* ``hit_k = sum of H_T[w_k][s]`` over valid entries, 10 bits,
+* ``ring_k = sum of F_T[w_k][s]`` over valid entries, 6 bits.
+
+A tile listed twice counts twice. Both sums fit without saturation for
+``S <= 35`` (35 x 15 = 525).
+
+The hardware does lookup ``p = k S + s`` on lane ``p div 12`` in cycle
+``p mod 12``. There are 24 lanes and 288 lookups per crossing, so ``K S`` must
+not exceed 288. Because ``S >= 12``, a lane serves at most two candidates, and
+the first lookup of candidate ``k`` (lane ``k S div 12``) can share its lane
+with the last of candidate ``k - 1``. Lane ``L`` holds in its own map store,
+at address ``12 w + c``, the entry ``T[w][s]`` for ``s = (12 L + c) mod S``.
+A host map write of slot ``s`` therefore goes to ``K`` lanes, one per candidate.
+
+Coincidence
+~~~~~~~~~~~
+
+Candidate ``k`` is an electron when it is valid, ``E >= ELECTRON_THRESHOLD``,
+``hit >= HIT_THRESHOLD`` and ``ring >= RING_COUNT_THRESHOLD``. The electron
+count is the number of electrons, saturating at 3 in the forward variant and at
+1 in the barrel variants, so the forward variant reports two electrons in a
+sector where the barrel reports one.
+
+Core results
+~~~~~~~~~~~~
+
+For each crossing the core returns 16 candidate positions (valid, electron,
+window, ``E``, ``hit``, ``ring``) and the electron count. Positions ``K`` to 15
+are always invalid, so the shell never depends on the variant.
+
+Trigger decision
+----------------
+
+Trigger types
+~~~~~~~~~~~~~
+
+====== ==================== ==============================================================
+Bit    Type                 Fires on crossing ``m`` when
+====== ==================== ==============================================================
+0      electron             the electron count is at least 1
+1      cluster prescaled    the crossing has a valid candidate and the prescale counter
+                            reaches ``CLUSTER_PRESCALE``
+2      random               the random generator fires
+3      host-forced          a host-forced request is pending
+====== ==================== ==============================================================
+
+The type mask is the fired bits ANDed with ``TRIGGER_ENABLE``. Crossing ``m`` is
+accepted when the mask is not zero, the run is in ``Running``, the processing
+busy is low and the crossing is not vetoed. A crossing is vetoed when it is a
+sync crossing (``m = 0``) or when the read of any link enabled in
+``LINK_ENABLE`` is bad.
+
+The prescale counter counts non-vetoed crossings in ``Running`` that hold a
+valid candidate. When it reaches ``CLUSTER_PRESCALE`` the type fires and the
+counter restarts from 0. A prescale of 0 never fires. The counter clears on
+``RESET_RUN``.
+
+The random generator is a 32-bit Fibonacci LFSR with taps 32, 22, 2 and 1,
+loaded with ``RANDOM_SEED`` (0 is loaded as 1) at the PPS that starts
+``Counting`` and at every rejoin PPS. It steps once every ``RANDOM_DIVIDER``
+crossings (``x`` becomes ``(x << 1) | (x[31] ^ x[21] ^ x[1] ^ x[0])``) and fires
+on the crossing of a step whose result has ``x[8:0] = RANDOM_MATCH``. With a
+divider of 1 the mean rate is 10 MHz / 512 = 19.5 kHz.
+
+A host-forced request is set by the ``FORCE`` command and stays pending until a
+crossing is accepted.
+
+Busy
+~~~~
+
+The processing busy at crossing ``m`` is the OR of:
+
+* the run not in ``Running``,
+* dead time: an accept at crossing ``a`` keeps busy for crossings ``a + 1`` to
+  ``a + DEAD_TIME`` (``DEAD_TIME`` below 5 acts as 5),
+* the rate cap (below),
+* the derandomizer holding ``DERAND_BUSY_EVENTS`` events or more, or its reset
+  in progress,
+* the event builder holding a second accept that it has not started,
+* a link enabled in ``LINK_ENABLE`` not ``UP``.
+
+The busy pin is driven from ``ctrl_clk`` and is the OR of the processing busy
+(synchronized), the processing domain in reset, the reference lost, any enabled
+link down, any forwarded clock stopped, and the run not in ``Running``.
+
+Rate cap
+~~~~~~~~
+
+The cap allows at most ``RATE_CAP_N`` accepts (1 to 32) in any
+``RATE_CAP_W`` consecutive crossings (1 to 2^24 - 1). It keeps the time of
+each of the last ``N`` accepts as a 48-bit crossing count, with a valid bit.
+The 48-bit count starts from 0 at a processing reset and is never restarted by
+the PPS, so it never wraps in practice. At crossing ``x`` the cap is busy when
+all ``N`` entries are valid and ``x - oldest < W``. A processing reset clears
+the count and every valid bit together. ``N`` and ``W`` can be written only
+outside ``Running``, and a write clears every valid bit.
+
+Counting with the board crossing number instead fails twice. The counter
+restarts at the PPS, so with ``N`` = 5, ``W`` = 1000 and five accepts at
+crossings 9,999,500 to 9,999,900, crossing 10 after the PPS looks 6,777,726
+crossings later in 24 bits and the cap opens. And a free-running 24-bit count
+wraps every 1.68 s, so an old entry can look recent.
+
+Decision word
+~~~~~~~~~~~~~
+
+One 12-bit word leaves per crossing on ``decision_out``, bit 0 first, one bit
+per processing cycle (120 Mb/s), with no gap between words.
+
+====== =========================================================
+Bits   Field
+====== =========================================================
+0      start, always 1
+4:1    type mask
+5      accept
+7:6    electron count
+10:8   ``m mod 8``
+11     parity, the XOR of bits 1 to 10
+====== =========================================================
+
+During a processing reset, and until the first word after it, the pin is low.
+
+Fixed latency
+~~~~~~~~~~~~~
+
+Counted from the slot read at cycle 0 of board crossing ``n`` (cycle ``R``):
+
+============================================ ========
+Step                                         Cycles
+============================================ ========
+Slot capture                                 1
+Shell register to core                       1
+Core, from its input port to its output port 72
+Core output register in the shell            1
+Decision, padding and output register        21
+Decision word, 12 bits                       12
+Total, to the end of the last bit            108
+============================================ ========
+
+The start bit of the word for crossing ``m`` leaves at cycle ``R + 96`` in every
+variant. The core pads its own pipeline to exactly 72 cycles, so the 35-tile
+barrel changes nothing outside it.
+
+The limit is 1.6 us (192 cycles) from a crossing's last bit at the link pins to
+the decision word's last bit. The last bit reaches its slot within 8 cycles
+(two link cycles of gearbox, one of decode and write, and the two-stage
+synchronizer). With no phase flag set the read follows within ``a <= 40``
+cycles, so the worst case is 8 + 40 + 108 = 156 cycles (1.30 us), 36 cycles
+(300 ns) inside the limit.
+
+Run control
+-----------
+
+Run control follows the TIB state machine of "A Trigger Interface Board for
+the Large and Medium Sized telescopes of the Cherenkov Telescope Array"
+(section 9), with a PPS-started run and a ``Holding`` state added for losses.
+
+============ ====================================================================
+State        Meaning
+============ ====================================================================
+``Idle``     after configuration and after ``STOP``, no counting, no triggers
+``Standby``  counters cleared, waiting for ``ARM``
+``Armed``    waiting for the next PPS
+``Counting`` PPS and crossing counters running, triggers disabled
+``Running``  triggers enabled
+``Holding``  a source was lost during ``Counting`` or ``Running``
+============ ====================================================================
+
+============ ===================== ================================================
+From         Event                 To
+============ ===================== ================================================
+any          ``RESET_RUN``         ``Standby``, event, PPS and lost-event counters,
+                                   prescale counter and rate-cap entries cleared
+any          ``STOP``              ``Idle``
+``Standby``  ``ARM``               ``Armed``
+``Armed``    PPS, all healthy      ``Counting``, PPS counter 0, crossing counter 0
+``Counting`` ``ENABLE``            ``Running``
+``Running``  ``DISABLE``           ``Counting``
+``Counting`` loss                  ``Holding``, origin ``Counting``, enable 0
+``Running``  loss                  ``Holding``, origin ``Running``, enable 1
+``Holding``  ``ENABLE``            ``Holding``, enable 1
+``Holding``  ``DISABLE``           ``Holding``, enable 0
+``Holding``  PPS, all healthy      ``Running`` if enable is 1, else ``Counting``
+============ ===================== ================================================
+
+A command that is not listed for the present state is ignored and sets
+``HOST_STATUS.COMMAND_IGNORED``. A loss is the reference lost, the processing
+domain in reset, or an enabled link not ``UP``. All healthy means none of
+these. Links realign on the sync crossing that follows a PPS, so a board that
+lost a link rejoins at the PPS after the one that brought the link back, with
+no host action. The first event after a rejoin has the rejoin flag.
+
+Counters and time
+~~~~~~~~~~~~~~~~~
+
+The run state, the 32-bit event counter, the 16-bit PPS counter and the
+lost-event counter live in the control domain, so they survive a processing
+reset. The processing domain keeps the 24-bit board crossing counter and
+copies of the event and PPS counters, which it reloads at the PPS that starts
+``Counting`` and at every rejoin PPS. The event counter counts accepts. The
+PPS counter counts PPS edges in ``Counting``, ``Running`` and ``Holding``.
+
+PPS edges missed in an outage are filled in at the first returning PPS. While
+the PPS is present the control domain measures the PPS period in ``ctrl_clk``
+cycles. At the first returning PPS it adds the elapsed time divided by that
+measure, rounded to the nearest, instead of counting pulses. Counting pulses
+from the oscillator fails: at 100 ppm fast, an outage from just after PPS 100 to
+PPS 103 gives filled pulses at 0.9999, 1.9998 and 2.9997 s and then the real one,
+so 104. With the measured period the error is only the oscillator's wander
+during the outage. An outage longer than ``PPS_HOLDOVER`` periods (default
+10,000) sets ``PPS_UNCERTAIN``, which stays set in every event until
+``RESET_RUN``.
+
+Timestamp record
+~~~~~~~~~~~~~~~~
+
+Each event carries the record of the TIB (table 1 of the same paper): 32-bit
+event counter, 16-bit PPS counter, 24-bit crossing counter, trigger type and a
+busy flag. Here the busy flag is set when any enabled type fired while busy
+since the previous event.
+
+Loss monitors
+-------------
+
+The control domain watches each forwarded clock and the reference. A toggle
+flop divides each link clock by 16, and the reference is sampled directly. A
+source is lost when its synchronized level has not changed for 32
+``ctrl_clk`` cycles (640 ns). With synchronization and the output register busy
+is high within 760 ns of a loss, inside the 1 us limit. The reference lost
+holds the processing domain in reset, because its PLL output is then
+unreliable, until the reference has been back for 2^16 ``ctrl_clk`` cycles and
+the PLL is locked.
+
+Readout
+-------
+
+Latency buffer
+~~~~~~~~~~~~~~
+
+Every crossing read (1,632 bits of raw towers and tiles, as captured, before any
+veto) goes into a block-RAM ring 32 crossings deep.
+
+Event builder
+~~~~~~~~~~~~~
+
+On an accept of crossing ``m`` the builder waits for crossing ``m + 2`` and
+writes the event (header, then crossings ``m - 2`` to ``m + 2``) into the
+derandomizer, two 32-bit words per cycle. An event is 298 words and takes 149
+cycles (12.4 crossings). The builder holds one further accept while it works,
+and that second accept raises busy. The ring is deep enough for it, because
+the second event reads crossing ``m + 3`` at the latest ``m + 30``.
+
+Event format
+~~~~~~~~~~~~
+
+Words are sent big-endian, word ``i`` at payload byte ``4 i``.
+
+========== ===================================================================
+Word       Content
+========== ===================================================================
+0          ``0x4C31`` in bits 31:16, format version 1 in 15:8, header length 43 in 7:0
+1          event counter
+2          PPS counter in 31:16, flags in 15:0 (bit 0 busy flag, bit 1 first event after
+           a rejoin, bit 2 ``PPS_UNCERTAIN``, bit 3 two-electron variant)
+3          crossing counter in 31:8, type mask in 3:0, electron count in 5:4
+4          decision word in 11:0, ``D`` in 13:12, ``K`` in 20:16, ``S`` in 29:24
+5          lost-event counter in 31:16
+6          links ``UP``, links 31 to 0
+7          links ``UP``, links 33 and 32 in 1:0, bad reads of links 33 and 32 in 17:16
+8          bad reads of crossing ``m``, links 31 to 0
+9          zero
+10 to 41   candidate ``k`` in words ``10 + 2k`` and ``11 + 2k``: valid in 31, electron in 30,
+           window in 22:16, ``E`` in 12:0, then ``hit`` in 25:16 and ``ring`` in 5:0
+42         zero
+43 to 297  crossings ``m - 2`` to ``m + 2``, 51 words each: towers in words 0 to 35
+           (tower ``4 i`` in bits 31:24 of word ``i``, channel order), tiles in words 36 to 50
+           (tile ``8 i`` in bits 31:28 of word ``36 + i``, tile order)
+========== ===================================================================
+
+An event is 1,192 bytes, a little over the 1.15 kB of the estimate. With IPv4,
+UDP, Ethernet header and FCS the frame is 1,238 bytes, and with preamble and
+gap 1,258 bytes on the wire. At 50 kHz that is 503 Mb/s, inside the 700 Mb/s
+budget.
+
+Derandomizer
+~~~~~~~~~~~~
+
+The derandomizer is a dual-clock block-RAM FIFO, written on ``proc_clk`` and
+read on ``eth_clk``, 3,584 entries of 64 bits (14 block RAMs), so it holds 24
+whole events. The read side sees an event only when all of it is written.
+
+One side is never reset alone. A reset of the processing or Ethernet domain, or
+of both, first stops new writes, lets the MAC finish the datagram it is
+sending, and then clears both pointers together. Every accepted event that is
+lost this way, in the builder or stored, is added to the lost-event counter,
+and every later event header carries the count. While the derandomizer is in
+this reset it accepts no writes and busy is high.
+
+UDP framing
+~~~~~~~~~~~
+
+Each event is one UDP datagram from ``SRC_IP:SRC_PORT`` to ``DST_IP:DST_PORT``
+in an Ethernet II frame from ``SRC_MAC`` to ``DST_MAC``. The IPv4 header has
+version 4, header length 5, type of service 0, total length 1,220,
+identification equal to bits 15:0 of the event counter, the don't-fragment
+flag, time to live 64, protocol 17 and the header checksum. The UDP checksum
+is 0. The frame ends with the IEEE 802.3 CRC-32 FCS. Frames start with seven
+0x55 bytes and 0xD5, and at least 12 idle bytes separate frames. Nothing is sent
+while ``ETH_ENABLE`` is 0, and events then stay in the derandomizer.
+
+RGMII transmit sends the low nibble on the rising edge of ``rgmii_txc`` and the
+high nibble on the falling edge. ``rgmii_tx_ctl`` is TX_EN on the rising edge and
+TX_EN XOR TX_ER (so TX_EN, since TX_ER is never set) on the falling edge.
+``rgmii_txc`` comes from ``eth_clk90``, so the clock edges fall in the middle of
+the data.
+
+Host
+----
+
+The SPI slave, register map, table spaces, scalers and spy buffer are given in
+the interface document. Table and map writes go through the ``ctrl_clk`` port of
+each block RAM and are refused in ``Running``, because a write and a read that
+meet on one address give undefined data.
+
+Resets
+------
+
+Each domain has its own synchronous reset, asserted asynchronously and released
+on its own clock through two flops.
+
+============ ====================================== ===========================================
+Domain       Reset sources                          Effect on the other domains
+============ ====================================== ===========================================
+left link    control reset, ``DOMAIN_RESET`` bit 0  its 24 links leave ``UP``, so reads are bad,
+                                                    busy rises and the run goes to ``Holding``.
+                                                    The links rescan their taps on release.
+right link   control reset, ``DOMAIN_RESET`` bit 1  as for the left side, for its 10 links
+processing   control reset, ``DOMAIN_RESET`` bit 2, busy rises, the decision pin goes low, the
+             reference lost, reference PLL unlocked run goes to ``Holding``, the derandomizer
+                                                    reset runs, scalers and the spy clear.
+                                                    Counters in the control domain are kept.
+Ethernet     control reset, ``DOMAIN_RESET`` bit 3, the derandomizer reset runs, busy rises
+             local PLL unlocked                     until it ends. Events stop; no other effect.
+control      power-up, local PLL unlocked           every other domain is reset with it
+============ ====================================== ===========================================
+
+No port accepts a transfer while the logic behind it is in reset. A slot read
+from a link domain in reset is bad. The derandomizer write port refuses writes
+in its reset. A host command or scaler snapshot aimed at the processing domain
+while it is in reset is refused and sets ``HOST_STATUS.REFUSED``. In the first
+cycle after a reset ends every port is ready, so a transfer offered then is
+accepted.
