@@ -107,13 +107,13 @@ Address Name                     Access Reset          Content
 0x000B  ``LOST_EVENTS``          RO     0              lost-event counter in 15:0, saturating
 0x000C  ``PPS_MEASURED``         RO     0              last measured PPS period, ``ctrl_clk`` cycles
 0x0010  ``TRIGGER_ENABLE``       RW     0              type enables in 3:0
-0x0011  ``CLUSTER_PRESCALE``     RW     1              prescale, 16 bits
+0x0011  ``CLUSTER_PRESCALE``     RW     1000           prescale, 16 bits
 0x0012  ``RANDOM_DIVIDER``       RW     1              crossings per LFSR step, 16 bits (0 acts as 1)
 0x0013  ``RANDOM_SEED``          RW     1              LFSR seed
-0x0014  ``RANDOM_MATCH``         RW     0              pattern in 8:0
+0x0014  ``RANDOM_MATCH``         RW     1              pattern in 8:0
 0x0015  ``DEAD_TIME``            RW     5              crossings, 16 bits
-0x0016  ``RATE_CAP_N``           RW     30             1 to 32, Running only
-0x0017  ``RATE_CAP_W``           RW     10000          crossings, 24 bits, Running only
+0x0016  ``RATE_CAP_N``           RW     32             1 to 32, Running only
+0x0017  ``RATE_CAP_W``           RW     4000           crossings, 24 bits, Running only
 0x0018  ``DERAND_BUSY_EVENTS``   RW     20             events, 1 to 24
 0x0019  ``PPS_PERIOD``           RW     10000000       crossings per PPS, 24 bits, Running only
 0x001A  ``PPS_HOLDOVER``         RW     10000          PPS periods, 16 bits

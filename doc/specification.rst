@@ -185,9 +185,12 @@ Local maxima
 ~~~~~~~~~~~~
 
 Window ``w`` beats window ``v`` when ``C_w > C_v``, or ``C_w = C_v`` and
-``w < v``. Window ``w`` is a maximum when ``E_w >= CLUSTER_THRESHOLD`` and it
-beats each of its up to eight neighbours ``(i +- 1, j +- 1)`` inside the 9 x 9
-grid.
+``w < v``. Window ``w`` is a maximum when ``E_w >= CLUSTER_THRESHOLD``,
+``C_w > 0``, and it beats each of its up to eight neighbours
+``(i +- 1, j +- 1)`` inside the 9 x 9 grid. Without the test on ``C_w``, a
+single tower of 100 at (0, 2) in the border ring would make window 0 a maximum
+with an empty centre, because it wins every tie of zero centre sums on its
+index.
 
 The maximum is tested on the centre sum, while the 4 x 4 sum gives threshold
 and rank. With the 4 x 4 sum in the test, one hot tower makes two maxima three
@@ -286,11 +289,16 @@ counter restarts from 0. A prescale of 0 never fires. The counter clears on
 ``RESET_RUN``.
 
 The random generator is a 32-bit Fibonacci LFSR with taps 32, 22, 2 and 1,
-loaded with ``RANDOM_SEED`` (0 is loaded as 1) at the PPS that starts
-``Counting`` and at every rejoin PPS. It steps once every ``RANDOM_DIVIDER``
-crossings (``x`` becomes ``(x << 1) | (x[31] ^ x[21] ^ x[1] ^ x[0])``) and fires
-on the crossing of a step whose result has ``x[8:0] = RANDOM_MATCH``. With a
-divider of 1 the mean rate is 10 MHz / 512 = 19.5 kHz.
+loaded with ``RANDOM_SEED`` (0 is loaded as 1) before crossing 0 of the second
+that starts ``Counting`` and of every rejoin. It steps on crossings
+``RANDOM_DIVIDER - 1``, ``2 RANDOM_DIVIDER - 1`` and so on, counted from that
+crossing 0 and including vetoed crossings (``x`` becomes
+``(x << 1) | (x[31] ^ x[21] ^ x[1] ^ x[0])``), and fires on the crossing of a
+step whose result has ``x[8:0] = RANDOM_MATCH``. With a divider of 1 the mean
+rate is 10 MHz / 512 = 19.5 kHz. The register resets to a pattern of 1, because
+a step moves the pattern by one bit: a pattern of 0 matches again on the next
+step half of the time, inside the dead time, while 1 cannot match again within
+eight steps.
 
 A host-forced request is set by the ``FORCE`` command and stays pending until a
 crossing is accepted.
