@@ -141,7 +141,12 @@ eight-bit tag (``m mod 256``), a bad flag and a sync flag. Slots are LUT RAM,
 written on the link clock and read asynchronously from the processing clock.
 
 The processing domain counts board crossings ``n`` from 0 at each PPS, wrapping
-at ``PPS_PERIOD``. At cycle 0 of board crossing ``n`` it reads slot
+at ``PPS_PERIOD``. The PPS is sampled on the falling edge of ``proc_clk`` and
+synchronized, and board crossing 0 starts on the cycle after the synchronized
+edge. The first PPS after a processing reset restarts the cycle counter for
+this, which can cut one decision word short, so crossing boundaries keep the
+same phase against the PPS, and the link arrival phases stay put, across every
+processing reset. Later PPS edges fall on the last cycle of a crossing. At cycle 0 of board crossing ``n`` it reads slot
 ``(n - D) mod 4`` of every link and captures it at cycle 1. ``D`` is the host
 register ``READ_OFFSET`` (0 to 3, default 1) common to all links. The crossing
 read is ``m = (n - D) mod PPS_PERIOD``. A link's read is bad when the link is

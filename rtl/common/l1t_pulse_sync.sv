@@ -12,23 +12,24 @@ module l1t_pulse_sync (
   logic toggle_synced;
   logic toggle_seen;
 
+  initial toggle = 1'b0;
+
+  // Neither side clears the toggle state on its own reset. A reset of one side
+  // alone would otherwise make the other side see a toggle that never
+  // happened. Pulses offered during either reset are dropped.
   always_ff @(posedge source_clk) begin
-    if (source_rst)        toggle <= 1'b0;
-    else if (source_pulse) toggle <= ~toggle;
+    if (source_pulse && !source_rst) toggle <= ~toggle;
   end
 
   l1t_sync sync_toggle (
     .clk (dest_clk),
-    .rst (dest_rst),
+    .rst (1'b0),
     .d   (toggle),
     .q   (toggle_synced)
   );
 
-  always_ff @(posedge dest_clk) begin
-    if (dest_rst) toggle_seen <= 1'b0;
-    else          toggle_seen <= toggle_synced;
-  end
+  always_ff @(posedge dest_clk) toggle_seen <= toggle_synced;
 
-  assign dest_pulse = toggle_synced ^ toggle_seen;
+  assign dest_pulse = (toggle_synced ^ toggle_seen) && !dest_rst;
 
 endmodule

@@ -1,7 +1,10 @@
 // Reset asserted asynchronously, released on clk through two flops
 module l1t_reset_sync (
   input  logic clk,
+  // A request can come from another domain's synchronous reset
+  /* verilator lint_off SYNCASYNCNET */
   input  logic reset_request,
+  /* verilator lint_on SYNCASYNCNET */
   output logic rst
 );
 

@@ -2,7 +2,9 @@
 module l1t_top #(
   parameter int K            = 8,
   parameter int S            = 32,
-  parameter int TWO_ELECTRON = 0
+  parameter int TWO_ELECTRON = 0,
+  // Lowered in simulation only, to shorten the start-up wait for the reference
+  parameter int REFERENCE_HOLD_CYCLES = 65536
 ) (
   input  logic        left_link_clk,
   input  logic [23:0] left_link,
@@ -55,7 +57,9 @@ module l1t_top #(
   logic [31:0]   core_host_write_data;
   logic [31:0]   core_host_read_data;
 
-  l1t_shell u_shell (
+  l1t_shell #(
+    .REFERENCE_HOLD_CYCLES (REFERENCE_HOLD_CYCLES)
+  ) u_shell (
     .left_link_clk             (left_link_clk),
     .left_link                 (left_link),
     .right_link_clk            (right_link_clk),

@@ -1,0 +1,124 @@
+// Board timing in the processing domain. The first PPS after reset aligns the
+// cycle counter, so crossing boundaries sit at the same phase of the PPS after
+// every processing reset. The board crossing counter restarts at each PPS, the
+// 48-bit crossing sequence count never restarts, and the copies of the PPS and
+// event counters are reloaded by the control domain.
+module l1t_proc_timing (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        pps_in,
+  input  logic [23:0] pps_period,
+  input  logic        counting,
+  input  logic        load,
+  input  logic        load_events_too,
+  input  logic [15:0] load_pps,
+  input  logic [31:0] load_events,
+  input  logic        accept,
+  output logic        load_apply,
+
+  output logic        crossing_start,
+  output logic [23:0] board_crossing,
+  output logic [47:0] crossing_seq,
+  output logic [1:0]  pps_epoch,
+  output logic [15:0] pps_copy,
+  output logic [31:0] event_copy
+);
+
+  logic       pps_synced;
+  logic       pps_edge;
+  logic       pps_pending;
+  logic       new_second;
+  logic       pps_waiting;
+  logic       load_deferred;
+  logic       pps_previous;
+  logic [3:0] cycle;
+  logic       last_cycle;
+  logic       aligned;
+  logic       pps_sampled;
+
+  // The reference PLL puts rising clock edges on the reference edges that
+  // launch the PPS, so the first flop samples on the falling edge, half a
+  // period away from the PPS transition.
+  always_ff @(negedge clk) pps_sampled <= pps_in;
+
+  // The synchronizer resets high, like the edge detector behind it, so that a
+  // PPS already high when the reset ends is not taken for an edge.
+  l1t_sync #(.RESET_VALUE(1'b1)) sync_pps (
+    .clk (clk),
+    .rst (rst),
+    .d   (pps_sampled),
+    .q   (pps_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) pps_previous <= 1'b1;
+    else     pps_previous <= pps_synced;
+  end
+
+  assign pps_edge   = pps_synced & ~pps_previous;
+  assign last_cycle = cycle == 4'd11;
+  assign pps_waiting = pps_pending || pps_edge;
+  assign new_second  = (last_cycle && pps_waiting) || (pps_edge && !aligned);
+
+  // crossings
+  // The first PPS after reset restarts the cycle counter, which can cut one
+  // decision word short. The run is not in Running then, and every later PPS
+  // falls on the last cycle of a crossing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle          <= '0;
+      crossing_start <= 1'b1;
+      board_crossing <= '0;
+      crossing_seq   <= '0;
+      pps_epoch      <= '0;
+      pps_pending    <= 1'b0;
+      aligned        <= 1'b0;
+    end else begin
+      cycle          <= (last_cycle || new_second) ? 4'd0 : cycle + 4'd1;
+      crossing_start <= last_cycle || new_second;
+      if (last_cycle || new_second) crossing_seq <= crossing_seq + 48'd1;
+      if (pps_edge) aligned <= 1'b1;
+
+      if (new_second) begin
+        board_crossing <= '0;
+        pps_epoch      <= pps_epoch + 2'd1;
+      end else if (last_cycle) begin
+        board_crossing <= board_crossing == pps_period - 24'd1 ? 24'd0 : board_crossing + 24'd1;
+      end
+
+      if (new_second)    pps_pending <= 1'b0;
+      else if (pps_edge) pps_pending <= 1'b1;
+    end
+  end
+
+  // counter copies
+  // The control domain answers each PPS with a load 0.1 to 0.3 us after the
+  // edge, long before any crossing of the new second is decided. A load that
+  // comes before the new second has started is held and applied one cycle
+  // after it, so the copies and the epoch always belong to the new second.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_deferred <= 1'b0;
+      load_apply    <= 1'b0;
+    end else begin
+      load_apply <= (load && !pps_waiting) || (new_second && (load_deferred || load));
+      if (new_second)                load_deferred <= 1'b0;
+      else if (load && pps_waiting)  load_deferred <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pps_copy   <= '0;
+      event_copy <= '0;
+    end else begin
+      if (load_apply)                  pps_copy <= load_pps;
+      else if (new_second && counting) pps_copy <= pps_copy + 16'd1;
+
+      if (load_apply && load_events_too) event_copy <= load_events;
+      else if (accept)                   event_copy <= event_copy + 32'd1;
+    end
+  end
+
+endmodule

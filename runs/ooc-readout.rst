@@ -1,0 +1,117 @@
+Readout out of context
+======================
+
+The readout block (``l1t_readout``: latency buffer, event builder,
+derandomizer, MAC and spy) was synthesized on its own with
+``flow/ooc/readout_synth.ys`` and placed and routed with
+``nextpnr-ecp5 --out-of-context --freq 160`` on the LFE5U-85F-8 by
+``flow/ooc/readout_run.sh``. The 160 MHz target leaves margin over the device
+clocks of the block (``proc_clk`` 120 MHz, ``eth_clk`` 125 MHz, ``ctrl_clk``
+50 MHz). Every clock is timed against the same 160 MHz.
+
+An ODDRX1F can only be placed next to a device pin, and an out-of-context run
+has none, so nextpnr stopped with
+``ODDRX1F 'mac_tx.oddr_txc' Q output must be connected only to a top level
+output``. The synthesis script therefore counts the six ODDRX1F cells and
+then removes them, exposing their data registers (``mac_tx.byte_2``,
+``mac_tx.enable_2``) as block outputs. The paths into the DDR registers are
+not timed here.
+
+Result
+------
+
+Resources of the last netlist, from the yosys statistics and the nextpnr
+utilisation report:
+
+================================ ========
+Cell                             Count
+================================ ========
+LUT4 (logic)                     5,202
+LUT4 (carry, 223 CCU2C)          446
+LUT4 in LUT RAM (76 DPR16X4)     456
+TRELLIS_FF                       7,243
+DP16KD                           28
+ODDRX1F (removed for the run)    6
+================================ ========
+
+The 28 block RAMs are 6 for the latency buffer (one per word lane), 14 for
+the derandomizer (seven banks of 512 x 64) and 8 for the spy buffer. The LUT
+RAM holds the builder's header store and the two accept sequence numbers.
+
+Routed Fmax in MHz, seeds 1 to 3:
+
+=========== ======= ======= ======= ==========
+Clock       Seed 1  Seed 2  Seed 3  Device
+=========== ======= ======= ======= ==========
+proc_clk    144.6   157.2   142.9   120
+eth_clk     144.1   154.0   157.9   125
+ctrl_clk    142.5   142.9   140.6   50
+=========== ======= ======= ======= ==========
+
+Every clock meets its device frequency on every seed, but none reaches the
+160 MHz target, so the run fails and the target stays open.
+
+Worst paths:
+
+::
+
+  eth_clk   clk-to-q 4.26  derandomizer.ram.g_bank[4].memory.0.1.DOB5
+            setup    6.94  derandomizer.ram.bank_held_TRELLIS_FF_Q_317.M
+  ctrl_clk  clk-to-q 4.26  spy.g_lane[3].ram.g_bank[0].memory.0.0.DOB9
+            setup    7.02  spy.g_lane[3].ram.bank_held_TRELLIS_FF_Q_28.M
+  proc_clk  clk-to-q 0.40  event_builder.finish_LUT4_D_Z_TRELLIS_FF_DI.Q
+            setup    6.92  event_builder.crossings_ready_TRELLIS_FF_Q.DI
+
+On ``eth_clk`` and ``ctrl_clk`` the path is a single wire from a DP16KD to the
+first fabric register. Yosys maps the RAMs without the DP16KD output
+register, whose clock-to-output is 4.26 ns, and the placer leaves 2 to 3 ns of
+routing. On ``proc_clk`` the builder reads the accept sequence number from
+LUT RAM and subtracts it from the last written crossing in 48 bits. The
+fixes we would try next are DP16KD instances with ``REGMODE_B = "OUTREG"``
+(with their own simulation model) and a 16-bit sequence distance in the
+builder.
+
+How we got there
+----------------
+
+=========================================== ====== ====== ===== ===== ===== =====
+Netlist                                     LUT4   FF     BRAM  proc  eth   ctrl
+=========================================== ====== ====== ===== ===== ===== =====
+first, seed 1                               7,652  4,807  28    83.5  123.6 126.2
+banked RAMs, header store, seed 1           6,403  7,642  28    135.2 172.7 192.1
+registered start check, seed 1              6,404  7,643  28    134.6 144.2 140.7
+``no_rw_check``, seed 1                     6,104  7,243  28    144.6 144.1 142.5
+=========================================== ====== ====== ===== ===== ===== =====
+
+LUT4 counts are from nextpnr and include carry and LUT RAM cells.
+
+The first netlist had three faults. The word lane and row of the latency
+buffer were computed as ``word % 6`` and ``word / 6``, which yosys builds as
+a divider in front of the address adder, and ``slot * 9`` became four
+MULT18X18D before we wrote it as a shift and add. The derandomizer was one
+3,584-entry memory, so the 7:1 bank multiplexer sat right behind the 4.26 ns
+block-RAM output. And the two accept records were inferred as 344 DPR16X4,
+about 2,000 LUTs. We now step the lane and row of each word along with the
+word, register a fabric copy of every 512-entry bank before the bank select,
+and copy each accept once into a 64 x 64 LUT-RAM header store.
+
+One intermediate netlist mapped every bank to LUT RAM (26,288 RAM LUTs, no
+DP16KD) because the per-bank output registers were declared as an unpacked
+array outside the generate loop, so yosys treated them as memories and could
+not merge the read register into the block RAM. Declaring the register inside
+each bank fixed it. That run was stopped during placement.
+
+The start check of the builder was then registered, which moved the
+``proc_clk`` path but did not shorten it much. The same-clock lane RAMs of
+the latency buffer carried read-during-write bypass logic, which the block
+never needs, and ``(* no_rw_check *)`` removed about 250 LUTs and 400 FFs.
+Seed 1 also varies by about 30 MHz between netlists that differ only in such
+details, as the second and third rows show.
+
+Not checked
+-----------
+
+The paths into the ODDRX1F cells and the RGMII output timing are not covered
+by this run. Hold times were not reported separately. The run uses no
+placement constraints, so the figures will move once the shell is placed with
+its floorplan.

@@ -1,0 +1,460 @@
+// SPI host port of l1t_control at 8 MHz, SCLK phase swept against ctrl_clk
+`timescale 1ns / 1ps
+
+module tb_spi_host;
+
+  localparam realtime SCLK_HALF = 62.5;
+
+  logic ctrl_clk = 1'b0;
+  logic rst_ctrl = 1'b1;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic spi_miso;
+  logic spi_miso_enable;
+  logic host_irq;
+  logic phy_mdc;
+  logic phy_mdio_out;
+  logic phy_mdio_enable;
+  logic phy_reset_n;
+  logic phy_mdio_in;
+  logic busy_out;
+  logic pps_in = 1'b0;
+  logic ref_10mhz = 1'b0;
+  logic ref_running = 1'b1;
+  logic proc_pll_locked = 1'b1;
+  logic left_reset_request;
+  logic right_reset_request;
+  logic proc_reset_request;
+  logic eth_reset_request;
+  logic [15:0] scan_dwell;
+  logic [6:0]  scan_step;
+  logic [4:0]  error_limit;
+  logic [23:0] pps_period;
+  logic left_clock_stopped;
+  logic right_clock_stopped;
+  logic left_clock_alive = 1'b0;
+  logic right_clock_alive = 1'b0;
+  logic [33:0] link_up = '1;
+
+  logic [3:0]  trigger_enable;
+  logic [15:0] cluster_prescale;
+  logic [15:0] random_divider;
+  logic [31:0] random_seed;
+  logic [8:0]  random_match;
+  logic [15:0] dead_time;
+  logic [5:0]  rate_cap_n;
+  logic [23:0] rate_cap_w;
+  logic [1:0]  read_offset;
+  logic [33:0] link_enable;
+  logic [12:0] cluster_threshold;
+  logic [12:0] electron_threshold;
+  logic [9:0]  hit_threshold;
+  logic [5:0]  ring_count_threshold;
+  logic [5:0]  ring_block_threshold;
+  logic        run_running;
+  logic        run_counting;
+  logic        load_toggle;
+  logic [1:0]  load_kind;
+  logic [15:0] load_pps;
+  logic [31:0] load_events;
+  logic        pps_uncertain;
+  logic        force_trigger;
+  logic        rate_cap_clear;
+  logic        scaler_request_toggle;
+  logic [5:0]  scaler_index;
+  logic        scaler_response_toggle = 1'b0;
+  logic [31:0] scaler_response_data = '0;
+  logic        proc_reset_seen = 1'b0;
+  logic        proc_in_reset;
+
+  logic        host_lin_write;
+  logic        host_map_write;
+  logic        host_read;
+  logic        host_read_map;
+  logic [14:0] host_address;
+  logic [31:0] host_write_data;
+  logic [31:0] host_read_data;
+  logic [47:0] src_mac;
+  logic [47:0] dst_mac;
+  logic [31:0] src_ip;
+  logic [31:0] dst_ip;
+  logic [31:0] udp_ports;
+  logic        eth_enable;
+  logic [4:0]  derand_busy_events;
+  logic        reset_run;
+  logic [8:0]  spy_control;
+  logic        spy_start;
+  logic        spy_read;
+  logic [11:0] spy_address;
+  logic [31:0] spy_read_data;
+
+  int passed = 0;
+  int failed = 0;
+
+  l1t_control #(.REFERENCE_HOLD_CYCLES(256)) dut (
+    .ctrl_clk, .rst_ctrl, .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable,
+    .host_irq, .phy_mdc, .phy_mdio_out, .phy_mdio_enable, .phy_mdio_in, .phy_reset_n,
+    .busy_out, .pps_in, .ref_10mhz, .proc_pll_locked, .left_reset_request,
+    .right_reset_request, .proc_reset_request, .eth_reset_request, .scan_dwell, .scan_step,
+    .error_limit, .pps_period, .left_clock_stopped, .right_clock_stopped, .left_clock_alive,
+    .right_clock_alive,
+    .left_link_state ({24{3'd3}}), .left_link_tap ({24{7'd64}}), .left_link_offset ({24{4'd5}}),
+    .right_link_state ({10{3'd3}}), .right_link_tap ({10{7'd33}}), .right_link_offset ({10{4'd9}}),
+    .link_up, .trigger_enable, .cluster_prescale, .random_divider, .random_seed, .random_match,
+    .dead_time, .rate_cap_n, .rate_cap_w, .read_offset, .link_enable, .cluster_threshold,
+    .electron_threshold, .hit_threshold, .ring_count_threshold, .ring_block_threshold,
+    .run_running, .run_counting, .load_toggle, .load_kind, .load_pps, .load_events,
+    .pps_uncertain, .force_trigger, .rate_cap_clear, .scaler_request_toggle, .scaler_index,
+    .scaler_response_toggle, .scaler_response_data, .proc_in_reset, .proc_reset_seen,
+    .accept_seen (1'b0), .processing_busy_status (5'b00000),
+    .link_phase_seen ({34{6'd21}}), .link_margin_seen ({34{6'd27}}),
+    .link_phase_flag_seen (34'd0), .core_config_seen (32'h4801_2008),
+    .host_lin_write, .host_map_write, .host_read, .host_read_map, .host_address,
+    .host_write_data, .host_read_data, .src_mac, .dst_mac, .src_ip, .dst_ip, .udp_ports,
+    .eth_enable, .derand_busy_events, .reset_run, .spy_control, .spy_start, .spy_read,
+    .spy_address, .spy_read_data, .spy_status (32'h0000_2A02), .lost_events (16'd7)
+  );
+
+  // clocks and sources
+  always #10 ctrl_clk = ~ctrl_clk;
+  always #50 if (ref_running) ref_10mhz = ~ref_10mhz;
+  always #53.3 left_clock_alive = ~left_clock_alive;
+  always #53.3 right_clock_alive = ~right_clock_alive;
+
+  // processing-side scaler answer, about 20 ctrl cycles late
+  always @(scaler_request_toggle) begin
+    if (!rst_ctrl) begin
+      repeat (20) @(posedge ctrl_clk);
+      scaler_response_data   <= 32'h5CA1_0000 | 32'(scaler_index);
+      scaler_response_toggle <= scaler_request_toggle;
+    end
+  end
+
+  // spy buffer and core tables, data 4 ctrl cycles after the read pulse
+  logic [31:0] spy_pipe [4];
+  logic [31:0] table_pipe [4];
+  logic [31:0] tables [65536];
+  int          table_writes = 0;
+  int          last_table_write = -100;
+  int          closest_table_writes = 1000;
+  int          cycle = 0;
+  int          force_pulses = 0;
+
+  initial for (int i = 0; i < 65536; i++) tables[i] = '0;
+
+  always @(posedge ctrl_clk) begin
+    cycle <= cycle + 1;
+    if (force_trigger) force_pulses++;
+    spy_pipe[0]   <= spy_read ? 32'h5B00_0000 | 32'(spy_address) : 32'hDEAD_0000;
+    table_pipe[0] <= host_read ? tables[{host_read_map, host_address}] : 32'hDEAD_0001;
+    for (int i = 1; i < 4; i++) begin
+      spy_pipe[i]   <= spy_pipe[i-1];
+      table_pipe[i] <= table_pipe[i-1];
+    end
+    if (host_lin_write || host_map_write) begin
+      tables[{host_map_write, host_address}] = host_write_data;
+      table_writes++;
+      if (cycle - last_table_write < closest_table_writes)
+        closest_table_writes = cycle - last_table_write;
+      last_table_write = cycle;
+    end
+  end
+
+  assign spy_read_data  = spy_pipe[3];
+  assign host_read_data = table_pipe[3];
+
+  // PHY model: records what the master drives and answers reads with 0xBEEF
+  logic        phy_driving = 1'b0;
+  logic        phy_read = 1'b0;
+  logic        phy_bit = 1'b1;
+  logic [63:0] phy_seen = '0;
+  int          phy_edges = -1;
+
+  assign phy_mdio_in = phy_driving ? phy_bit : (phy_mdio_enable ? phy_mdio_out : 1'b1);
+
+  always @(posedge phy_mdc) begin
+    if (phy_edges < 0 && phy_mdio_enable) phy_edges = 0;
+    if (phy_edges >= 0 && phy_edges < 64) begin
+      phy_seen = {phy_seen[62:0], phy_mdio_in};
+      phy_edges++;
+      if (phy_edges == 36) phy_read = phy_seen[3:0] == 4'b0110;
+      #(20.0);
+      phy_driving = phy_read && phy_edges >= 47 && phy_edges <= 63;
+      phy_bit     = phy_edges == 47 ? 1'b0 : 1'((16'hBEEF >> (63 - phy_edges)) & 16'd1);
+    end
+  end
+
+  // SPI master, mode 0, MISO sampled on the rising edge
+  task automatic spi_bits(input int count, input logic [63:0] data_out,
+                          output logic [63:0] data_in);
+    data_in = '0;
+    for (int i = count - 1; i >= 0; i--) begin
+      spi_mosi = data_out[i];
+      #(SCLK_HALF);
+      spi_sclk = 1'b1;
+      if (spi_miso_enable !== 1'b1) data_in[i] = 1'bx;
+      else                          data_in[i] = spi_miso;
+      #(SCLK_HALF);
+      spi_sclk = 1'b0;
+    end
+  endtask
+
+  task automatic frame_start(input realtime offset);
+    @(posedge ctrl_clk);
+    #(offset);
+    spi_cs_n = 1'b0;
+    #(SCLK_HALF);
+  endtask
+
+  task automatic frame_end;
+    #(SCLK_HALF);
+    spi_cs_n = 1'b1;
+    #(250.0);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data,
+                           input realtime offset = 0.0);
+    logic [63:0] unused_in;
+    frame_start(offset);
+    spi_bits(24, {40'd0, 8'h01, address}, unused_in);
+    spi_bits(32, {32'd0, data}, unused_in);
+    frame_end();
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data,
+                          input realtime offset = 0.0);
+    logic [63:0] bits_in;
+    frame_start(offset);
+    spi_bits(32, {32'd0, 8'h02, address, 8'h00}, bits_in);
+    spi_bits(32, 64'd0, bits_in);
+    data = bits_in[31:0];
+    frame_end();
+  endtask
+
+  task automatic check(input string name, input logic condition);
+    if (condition === 1'b1) begin
+      passed++;
+      $display("PASS: %s", name);
+    end else begin
+      failed++;
+      $display("FAIL: %s", name);
+    end
+  endtask
+
+  task automatic expect_read(input string name, input logic [15:0] address,
+                             input logic [31:0] expected, input realtime offset = 0.0);
+    logic [31:0] value;
+    spi_read(address, value, offset);
+    if (value === expected) begin
+      passed++;
+      $display("PASS: %s (0x%08h)", name, value);
+    end else begin
+      failed++;
+      $display("FAIL: %s (read 0x%08h, expected 0x%08h)", name, value, expected);
+    end
+  endtask
+
+  logic [31:0] value;
+  logic [63:0] bits_in;
+  int          sweep_failures;
+  realtime     loss_time;
+  realtime     busy_time;
+
+  initial begin
+    repeat (10) @(posedge ctrl_clk);
+    rst_ctrl <= 1'b0;
+    repeat (10) @(posedge ctrl_clk);
+
+    check("no unknown control output after reset",
+          !$isunknown({spi_miso, spi_miso_enable, host_irq, phy_mdc, phy_mdio_out, phy_mdio_enable,
+                       phy_reset_n, busy_out, left_reset_request, right_reset_request,
+                       proc_reset_request, eth_reset_request, left_clock_stopped,
+                       right_clock_stopped, host_lin_write, host_map_write, host_read, spy_read,
+                       spy_start, reset_run, force_trigger, rate_cap_clear, run_running,
+                       load_toggle}));
+
+    // reset values and identification
+    expect_read("ID", 16'h0000, 32'h4C31_5401);
+    expect_read("CORE_CONFIG", 16'h0001, 32'h4801_2008);
+    expect_read("TRIGGER_ENABLE reset value", 16'h0010, 32'd0);
+    expect_read("CLUSTER_PRESCALE reset value", 16'h0011, 32'd1000);
+    expect_read("RANDOM_DIVIDER reset value", 16'h0012, 32'd1);
+    expect_read("RANDOM_SEED reset value", 16'h0013, 32'd1);
+    expect_read("RANDOM_MATCH reset value", 16'h0014, 32'd1);
+    expect_read("DEAD_TIME reset value", 16'h0015, 32'd5);
+    expect_read("RATE_CAP_N reset value", 16'h0016, 32'd32);
+    expect_read("RATE_CAP_W reset value", 16'h0017, 32'd4000);
+    expect_read("DERAND_BUSY_EVENTS reset value", 16'h0018, 32'd20);
+    expect_read("PPS_PERIOD reset value", 16'h0019, 32'd10000000);
+    expect_read("PPS_HOLDOVER reset value", 16'h001A, 32'd10000);
+    expect_read("READ_OFFSET reset value", 16'h001B, 32'd1);
+    expect_read("LINK_ENABLE_LOW reset value", 16'h001C, 32'hFFFF_FFFF);
+    expect_read("LINK_ENABLE_HIGH reset value", 16'h001D, 32'd3);
+    expect_read("LINK_ERROR_LIMIT reset value", 16'h001E, 32'd3);
+    expect_read("CLUSTER_THRESHOLD reset value", 16'h0020, 32'd64);
+    expect_read("ELECTRON_THRESHOLD reset value", 16'h0021, 32'd128);
+    expect_read("HIT_THRESHOLD reset value", 16'h0022, 32'd8);
+    expect_read("RING_COUNT_THRESHOLD reset value", 16'h0023, 32'd2);
+    expect_read("RING_BLOCK_THRESHOLD reset value", 16'h0024, 32'd6);
+    check("trigger reset values at the processing port",
+          cluster_prescale == 16'd1000 && random_match == 9'd1 && rate_cap_n == 6'd32 &&
+          rate_cap_w == 24'd4000);
+    expect_read("SCAN_CONTROL reset value", 16'h001F, 32'h0001_1000);
+    expect_read("UDP_PORTS reset value", 16'h0036, 32'hC350_C350);
+    expect_read("PHY_CONTROL reset value", 16'h0038, 32'd1);
+    check("PHY held in reset", phy_reset_n == 1'b0);
+    expect_read("LOST_EVENTS", 16'h000B, 32'd7);
+    expect_read("SPY_STATUS", 16'h0041, 32'h0000_2A02);
+    expect_read("LINK_STATUS of a tower link", 16'h0080 + 16'd5,
+                {4'd0, 4'd5, 1'b0, 7'd64, 6'd27, 6'd21, 1'b0, 3'd3});
+    expect_read("LINK_STATUS of a tile link", 16'h0080 + 16'd33,
+                {4'd0, 4'd9, 1'b0, 7'd33, 6'd27, 6'd21, 1'b0, 3'd3});
+    expect_read("unused address reads 0", 16'h0050, 32'd0);
+
+    // write and read back with the SCLK phase swept over one ctrl_clk period
+    sweep_failures = 0;
+    for (int step = 0; step < 40; step++) begin
+      logic [31:0] pattern;
+      pattern = 32'hA5C3_0F00 ^ (32'h0101_0101 * step) ^ {step[7:0], 24'h0};
+      spi_write(16'h0013, pattern, 0.5 * step);
+      spi_read(16'h0013, value, 0.5 * step + 0.25);
+      if (value !== pattern) begin
+        sweep_failures++;
+        $display("  phase %0.2f ns: wrote 0x%08h, read 0x%08h", 0.5 * step, pattern, value);
+      end
+    end
+    check("40 SCLK phases, write and read back at 8 MHz", sweep_failures == 0);
+    check("seed reaches the processing port", random_seed == (32'hA5C3_0F00 ^
+                                                 (32'h0101_0101 * 39) ^ {8'd39, 24'h0}));
+
+    // burst write with auto-increment
+    frame_start(3.0);
+    spi_bits(24, {40'd0, 8'h01, 16'h0030}, bits_in);
+    spi_bits(32, {32'd0, 32'h0000_0A0B}, bits_in);
+    spi_bits(32, {32'd0, 32'h0C0D_0E0F}, bits_in);
+    spi_bits(32, {32'd0, 32'h0000_1122}, bits_in);
+    spi_bits(32, {32'd0, 32'h3344_5566}, bits_in);
+    frame_end();
+    check("burst write reaches four registers",
+          src_mac == 48'h0A0B_0C0D_0E0F && dst_mac == 48'h1122_3344_5566);
+    expect_read("burst word 3 read back", 16'h0032, 32'h0000_1122);
+
+    // frame cut short
+    frame_start(7.0);
+    spi_bits(24, {40'd0, 8'h01, 16'h0035}, bits_in);
+    spi_bits(20, {44'd0, 20'hFFFFF}, bits_in);
+    frame_end();
+    expect_read("cut write word is dropped", 16'h0035, 32'd0);
+
+    // bad command
+    frame_start(11.0);
+    spi_bits(24, {40'd0, 8'h5A, 16'h0034}, bits_in);
+    spi_bits(32, {32'd0, 32'hFFFF_FFFF}, bits_in);
+    frame_end();
+    expect_read("bad command writes nothing", 16'h0034, 32'd0);
+    expect_read("bad command sets HOST_STATUS bit 3", 16'h0006, 32'h8);
+    spi_write(16'h0006, 32'h8);
+    expect_read("HOST_STATUS cleared by writing 1", 16'h0006, 32'h0);
+
+    // MISO after the read word and outside frames
+    frame_start(5.0);
+    spi_bits(32, {32'd0, 8'h02, 16'h0000, 8'h00}, bits_in);
+    check("MISO low during the dummy byte", bits_in[7:0] == 8'h00);
+    spi_bits(32, 64'd0, bits_in);
+    check("read word on MISO", bits_in[31:0] == 32'h4C31_5401);
+    spi_bits(8, 64'd0, bits_in);
+    check("MISO low after the 32nd bit", bits_in[7:0] == 8'h00);
+    frame_end();
+    #(100.0);
+    check("MISO released while CS_N is high", spi_miso_enable == 1'b0);
+
+    // scaler, spy and table reads
+    expect_read("scaler read through the processing domain", 16'h0100 + 16'd14,
+                32'h5CA1_000E, 13.0);
+    expect_read("spy read, data 4 cycles late", 16'h1000 + 16'h123, 32'h5B00_0123, 17.0);
+    spi_write(16'h4000 + 16'h0105, 32'h0123_0045);
+    spi_write(16'h4000 + 16'h0106, 32'h0067_0089);
+    spi_write(16'hE000 + 16'h0040, 32'h8F8E_8D8C);
+    check("table writes go to the core port", table_writes == 3);
+    check("table writes spaced by 8 cycles or more", closest_table_writes >= 8);
+    expect_read("linearization read back", 16'h4105, 32'h0123_0045);
+    expect_read("map read back", 16'hE040, 32'h8F8E_8D8C);
+
+    // scaler read refused while the processing domain is in reset
+    proc_reset_seen = 1'b1;
+    repeat (3) @(posedge ctrl_clk);
+    check("processing reset seen from the processing domain", proc_in_reset == 1'b1);
+    expect_read("scaler read in processing reset returns 0", 16'h0100, 32'd0);
+    expect_read("scaler read in processing reset sets REFUSED", 16'h0006, 32'h1);
+    spi_write(16'h0006, 32'hF);
+    spi_write(16'h0002, 32'h20);
+    check("FORCE refused in processing reset", force_pulses == 0);
+    expect_read("refused FORCE sets REFUSED", 16'h0006, 32'h1);
+    spi_write(16'h0006, 32'hF);
+    proc_reset_seen = 1'b0;
+
+    // run to Running, then Running-only refusals
+    repeat (300) @(posedge ctrl_clk);
+    expect_read("all healthy", 16'h0003, 32'h0000_0800);
+    spi_write(16'h0002, 32'h3);
+    @(posedge ctrl_clk) pps_in = 1'b1;
+    repeat (20) @(posedge ctrl_clk);
+    pps_in = 1'b0;
+    spi_write(16'h0002, 32'h4);
+    expect_read("RUN_STATUS shows Running", 16'h0003, 32'h0000_0884);
+    check("busy pin low in Running", busy_out == 1'b0);
+    spi_write(16'h0016, 32'd7);
+    expect_read("RATE_CAP_N write refused in Running", 16'h0016, 32'd32);
+    spi_write(16'h4000 + 16'h0105, 32'h0);
+    check("table write refused in Running", table_writes == 3);
+    expect_read("REFUSED_RUNNING set", 16'h0006, 32'h2);
+    spi_write(16'h0002, 32'h2);
+    expect_read("ARM in Running sets COMMAND_IGNORED", 16'h0006, 32'h6);
+    expect_read("table read allowed in Running", 16'h4106, 32'h0067_0089);
+    spi_write(16'h0002, 32'h20);
+    check("FORCE taken once the processing domain is out of reset", force_pulses == 1);
+
+    // MDIO write and read
+    spi_write(16'h0038, 32'h0);
+    check("PHY reset released by PHY_CONTROL", phy_reset_n == 1'b1);
+    phy_edges = -1;
+    spi_write(16'h0039, {3'd0, 1'b0, 2'd0, 5'd3, 5'd9, 16'hA55A});
+    expect_read("MDIO busy during a frame", 16'h003A, 32'h8000_0000);
+    wait (phy_edges == 64);
+    check("MDIO write frame", phy_seen == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd3, 5'd9, 2'b10,
+                                           16'hA55A});
+    repeat (40) @(posedge ctrl_clk);
+    phy_edges = -1;
+    spi_write(16'h0039, {3'd0, 1'b1, 2'd0, 5'd1, 5'd2, 16'h0000});
+    wait (phy_edges == 64);
+    check("MDIO read frame header", phy_seen[63:28] == {32'hFFFF_FFFF, 2'b01, 2'b10} &&
+          phy_seen[27:18] == {5'd1, 5'd2});
+    repeat (40) @(posedge ctrl_clk);
+    expect_read("MDIO read data", 16'h003A, 32'h0000_BEEF);
+
+    // interrupt
+    spi_write(16'h0008, 32'h8);
+    repeat (3) @(posedge ctrl_clk);
+    check("host_irq on host status set", host_irq == 1'b1);
+    spi_write(16'h0007, 32'h1F);
+    repeat (3) @(posedge ctrl_clk);
+    check("host_irq cleared", host_irq == 1'b0);
+
+    // reference loss raises busy within 1 us
+    @(posedge ref_10mhz);
+    ref_running = 1'b0;
+    loss_time = $realtime;
+    wait (busy_out == 1'b1);
+    busy_time = $realtime;
+    $display("  busy %0.1f ns after the last reference edge", busy_time - loss_time);
+    check("busy within 1 us of a reference loss", busy_time - loss_time < 1000.0);
+    repeat (5) @(posedge ctrl_clk);
+    check("reference loss requests a processing reset", proc_reset_request == 1'b1);
+    expect_read("reference loss gives Holding", 16'h0003, 32'h0000_06C5);
+
+    $display("DONE %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
