@@ -140,7 +140,7 @@ Address Name                     Access Reset          Content
 0x0039  ``MDIO_COMMAND``         RW     0              write starts a clause-22 frame: bit 28 read,
                                                        PHY address in 25:21, register in 20:16, data in 15:0
 0x003A  ``MDIO_STATUS``          RO     0              bit 31 busy, read data in 15:0
-0x0040  ``SPY_CONTROL``          RW     0              crossings to record in 7:0 (1 to 128, 0 acts as 128),
+0x0040  ``SPY_CONTROL``          RW     0              crossings to record in 7:0 (1 to 64, 0 acts as 64),
                                                        bit 8 start on the next accept
 0x0041  ``SPY_STATUS``           RO     0              bit 0 recording, bit 1 done, first crossing
                                                        counter in 31:8
@@ -152,7 +152,7 @@ Address Name                     Access Reset          Content
 0x0100  ``SCALER[0..63]``        RO     0              scalers, below
  to
 0x013F
-0x1000  spy buffer               RO                    crossing ``i`` word ``j`` at 0x1000 + 32 i + j
+0x1000  spy buffer               RO                    crossing ``i`` word ``j`` at 0x1000 + 64 i + j
  to
 0x1FFF
 0x4000  linearization tables     RW                    channel ``ch`` codes ``2x`` and ``2x + 1`` at
@@ -208,10 +208,13 @@ Spy buffer
 ~~~~~~~~~~
 
 ``SPY_START`` (or the next accept, when ``SPY_CONTROL`` bit 8 is set) records
-the core results and decision word of the next ``SPY_CONTROL`` crossings. Entry
-``i`` holds 32 words: word 0 the decision word in 11:0 and ``m`` in 31:12, word 1
-the electron count in 1:0, then candidate ``k`` in words ``2 + 2k`` and ``3 + 2k``,
-laid out as in the event header. Reading the buffer while it records returns
+the core results and decision word of the next ``SPY_CONTROL`` crossings (at
+most 64). Entry ``i`` holds word 0 the decision word in 11:0 and bits 19:0 of
+``m`` in 31:12, word 1 the electron count in 1:0, then candidate ``k`` in words
+``2 + 2k`` and ``3 + 2k``, laid out as in the event header. Words 34 to 63 of an
+entry read 0. With bit 8 set, recording starts at the first accepted crossing
+after the bit is set or ``SPY_START`` is written, and ``SPY_STATUS`` bit 0 is
+high while the spy waits or records. Reading the buffer while it records returns
 old or new entries, the order being free. ``SPY_START`` while the processing
 domain is in reset is refused.
 

@@ -586,12 +586,16 @@ module tb_readout;
     check(spy_status[1:0] == 2'b10, $sformatf("spy done after 4 crossings, status %h", spy_status));
     first_m = spy_status[31:8];
     for (int i = 0; i < 4; i++) begin
-      read_spy(32*i, data);
+      read_spy(64*i, data);
       check(data[31:12] == 20'(first_m + i), $sformatf("spy entry %0d crossing %h", i, data[31:12]));
-      for (int w = 2; w < 32; w++) begin
-        read_spy(32*i + w, data);
+      for (int w = 2; w < 34; w++) begin
+        read_spy(64*i + w, data);
         check(data == candidate_word(24'(first_m + i), w - 2 + (w % 2 == 0 ? 1 : -1)),
               $sformatf("spy entry %0d word %0d", i, w));
+      end
+      for (int w = 34; w < 64; w += 29) begin
+        read_spy(64*i + w, data);
+        check(data == 32'd0, $sformatf("spy entry %0d unused word %0d reads 0", i, w));
       end
     end
 
@@ -601,7 +605,7 @@ module tb_readout;
     check(spy_status[1:0] == 2'b10, $sformatf("spy done after an accept, status %h", spy_status));
     first_m = spy_status[31:8];
     check(first_m % 5 == 3, "spy starts at an accepted crossing");
-    read_spy(32 + 0, data);
+    read_spy(64 + 0, data);
     check(data[31:12] == 20'(first_m + 1), "spy records consecutive crossings");
 
     // a processing reset clears the spy

@@ -1,8 +1,8 @@
 // Records the decision word and core results of a run of crossings for the
 // host. A start arms the spy, which then records SPY_CONTROL crossings from
 // the next crossing, or from the next accepted one when bit 8 is set. Every
-// crossing is 32 words in four RAM lanes, written as eight rows, and the host
-// reads single words on the control clock.
+// crossing takes 64 words in four RAM lanes, of which the first nine rows (34
+// words) are written, and the host reads single words on the control clock.
 module l1t_spy (
   input  logic          clk,
   input  logic          rst,
@@ -22,7 +22,9 @@ module l1t_spy (
 );
 
   localparam int LANES = 4;
-  localparam int ROWS = 8;
+  localparam int ROWS = 16;
+  localparam int WRITTEN_ROWS = 9;
+  localparam int USED_WORDS = 34;
   localparam int ACCEPT_BIT = 5;
 
   // arming and crossing count
@@ -32,9 +34,9 @@ module l1t_spy (
   logic [23:0] first_m;
   logic       record_now, first_now;
 
-  // 0 and values above 128 record the whole buffer
-  assign last_index = (spy_control[7:0] == 8'd0 || spy_control[7:0] > 8'd128)
-                      ? 8'd127 : spy_control[7:0] - 8'd1;
+  // 0 and values above 64 record the whole buffer
+  assign last_index = (spy_control[7:0] == 8'd0 || spy_control[7:0] > 8'd64)
+                      ? 8'd63 : spy_control[7:0] - 8'd1;
   assign first_now  = spy_valid && armed && (!from_accept || spy_decision[ACCEPT_BIT]);
   assign record_now = first_now || (spy_valid && recording);
 
@@ -78,20 +80,22 @@ module l1t_spy (
   assign status = {first_m, 6'd0, done, armed || recording};
 
   // capture and row writes
-  logic [31:0] held [ROWS][LANES];
-  logic [6:0]  held_index;
+  logic [31:0] held [WRITTEN_ROWS][LANES];
+  logic [5:0]  held_index;
   logic        writing;
-  logic [2:0]  write_row;
+  logic [3:0]  write_row;
 
   always_ff @(posedge clk) begin
     if (record_now) begin
       held[0][0] <= {spy_m[19:0], spy_decision};
       held[0][1] <= {30'd0, spy_electron_count};
-      for (int k = 0; k < 15; k++) begin
+      held[8][2] <= '0;
+      held[8][3] <= '0;
+      for (int k = 0; k < 16; k++) begin
         held[(2 + 2*k) / LANES][(2 + 2*k) % LANES] <= spy_candidates[64*k + 32 +: 32];
         held[(3 + 2*k) / LANES][(3 + 2*k) % LANES] <= spy_candidates[64*k +: 32];
       end
-      held_index <= first_now ? 7'd0 : 7'(recorded + 8'd1);
+      held_index <= first_now ? 6'd0 : 6'(recorded + 8'd1);
     end
   end
 
@@ -103,18 +107,22 @@ module l1t_spy (
       writing   <= 1'b1;
       write_row <= '0;
     end else if (writing) begin
-      write_row <= write_row + 3'd1;
-      if (write_row == 3'(ROWS - 1)) writing <= 1'b0;
+      write_row <= write_row + 4'd1;
+      if (write_row == 4'(WRITTEN_ROWS - 1)) writing <= 1'b0;
     end
   end
 
   // host reads
   logic [1:0]  read_lane;
+  logic        read_unused;
   logic [31:0] lane_data [LANES];
 
   always_ff @(posedge host_clk) begin
-    if (host_read) read_lane <= host_address[1:0];
-    host_read_data <= lane_data[read_lane];
+    if (host_read) begin
+      read_lane   <= host_address[1:0];
+      read_unused <= host_address[5:0] >= 6'(USED_WORDS);
+    end
+    host_read_data <= read_unused ? 32'd0 : lane_data[read_lane];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -128,7 +136,7 @@ module l1t_spy (
       .write_data    (held[write_row][lane]),
       .read_clk      (host_clk),
       .read_enable   (host_read),
-      .read_address  ({host_address[11:5], host_address[4:2]}),
+      .read_address  ({host_address[11:6], host_address[5:2]}),
       .read_data     (lane_data[lane])
     );
   end
