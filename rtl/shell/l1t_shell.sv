@@ -71,6 +71,7 @@ module l1t_shell #(
   logic rst_proc;
 
   // Processing clock, 120 MHz from the reference
+  /* verilator lint_off PINCONNECTEMPTY */
   (* FREQUENCY_PIN_CLKI = "10" *)
   (* FREQUENCY_PIN_CLKOP = "120" *)
   EHXPLLL #(
@@ -163,6 +164,8 @@ module l1t_shell #(
     .INTLOCK      (),
     .REFCLK       ()
   );
+
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Domain resets
   logic left_reset_request;

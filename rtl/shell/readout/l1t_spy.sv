@@ -128,7 +128,7 @@ module l1t_spy (
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     l1t_dual_clock_ram #(
       .WIDTH (32),
-      .DEPTH (128 * ROWS)
+      .DEPTH (64 * ROWS)
     ) ram (
       .write_clk     (clk),
       .write_enable  (writing),

@@ -1,0 +1,396 @@
+// One link receiver behind its IDDRX2F, on the side's link clock.
+// A 13-bit history of the gearbox output gives every 10-bit window that ends
+// in the current link cycle, so the comma search covers all ten bit offsets
+// and the locked offset needs only a bit count to the next symbol end.
+// Symbols are decoded, framed into crossings from the sync crossing on and
+// written into four LUT-RAM slots that the processing domain reads.
+module l1t_link_rx #(
+  parameter int LINK_NUMBER = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [3:0]  gearbox_bits,
+  input  logic [15:0] start_offsets,
+  input  logic [23:0] crossing_last,
+  input  logic [4:0]  error_limit,
+  input  logic        clock_stopped,
+
+  output logic        scan_request,
+  input  logic        scan_done,
+  input  logic [6:0]  scan_tap,
+  output logic [3:0]  recent_bits,
+
+  output logic [2:0]  state,
+  output logic [6:0]  tap,
+  output logic [3:0]  offset,
+  output logic        up,
+
+  input  logic [1:0]  read_index,
+  output logic [57:0] read_data,
+  output logic [1:0]  write_gray
+);
+
+  localparam logic [2:0] SCAN      = 3'd0;
+  localparam logic [2:0] ALIGN     = 3'd1;
+  localparam logic [2:0] WAIT_SYNC = 3'd2;
+  localparam logic [2:0] UP        = 3'd3;
+  localparam logic [2:0] DOWN      = 3'd4;
+
+  localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
+  localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
+  localparam logic [7:0] K28_5 = 8'hBC;
+
+  logic [12:0] history;
+  logic [3:0]  bits_to_end;
+  logic [3:0]  comma_hits;
+  logic [3:0]  negative_hits;
+  logic [1:0]  comma_position;
+  logic        comma_found;
+  logic [1:0]  comma_end;
+  logic [3:0]  comma_offset;
+  logic        comma_negative;
+  logic        symbol_ends;
+  logic [9:0]  symbol_window;
+
+  logic [9:0]  symbol;
+  logic        symbol_strobe;
+  logic        decode_strobe;
+  logic        disparity;
+
+  logic [7:0]  decoded_data;
+  logic        decoded_control;
+  logic        decoded_code_error;
+  logic        decoded_disparity_error;
+  logic        next_disparity;
+
+  logic [7:0]  byte_data;
+  logic        byte_control;
+  logic        byte_code_error;
+  logic        byte_error;
+  logic        byte_strobe;
+
+  logic        after_comma;
+  logic [2:0]  symbol_index;
+  logic [23:0] crossing_count;
+  logic        count_zero;
+  logic        count_at_last;
+  logic        sync_found;
+  logic        count_clear;
+  logic        count_step;
+  logic        sync_start;
+  logic        sync_seen;
+  logic        data_start;
+  logic        crossing_bad;
+  logic [39:0] payload;
+  logic        symbol_bad;
+  logic        is_comma;
+  logic        is_link_number;
+  logic        crossing_end;
+  logic        wrong_sync;
+  logic        final_bad;
+  logic        ended;
+  logic        ended_bad;
+  logic        ended_wrong_sync;
+
+  logic [15:0] bad_history;
+  logic [4:0]  bad_count;
+  logic        full_if_oldest_bad;
+  logic        full_if_oldest_good;
+  logic        error_burst;
+
+  logic        write_enable;
+  logic        write_crossing;
+  logic [1:0]  write_address;
+  logic [55:0] write_fields;
+  logic [1:0]  write_flags;
+  logic [1:0]  flush_count;
+  logic [57:0] slots [4];
+
+  // gearbox history, earliest bit highest
+  always_ff @(posedge clk) history <= {history[8:0], gearbox_bits};
+
+  assign recent_bits = history[3:0];
+
+  // comma search over the four windows ending in this cycle
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      negative_hits[j] = (history[12-j -: 10] == COMMA_NEGATIVE);
+      comma_hits[j]    = negative_hits[j] || (history[12-j -: 10] == COMMA_POSITIVE);
+    end
+  end
+
+  always_comb begin
+    comma_position = 2'd0;
+    for (int j = 3; j >= 0; j--) begin
+      if (comma_hits[j]) comma_position = 2'(j);
+    end
+  end
+
+  // The search result is registered, so the lock acts one cycle after the
+  // comma and the next symbol ends comma_end + 2 bits into the cycle after.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      comma_found    <= 1'b0;
+      comma_end      <= 2'd0;
+      comma_offset   <= 4'd0;
+      comma_negative <= 1'b0;
+    end else begin
+      comma_found    <= |comma_hits;
+      comma_end      <= comma_position;
+      comma_offset   <= start_offsets[4*comma_position +: 4];
+      comma_negative <= |negative_hits;
+    end
+  end
+
+  // window at the locked offset
+  assign symbol_ends = (bits_to_end < 4'd4);
+
+  assign symbol_window = history[12 - int'(bits_to_end[1:0]) -: 10];
+
+  always_ff @(posedge clk) begin
+    symbol <= symbol_window;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bits_to_end   <= 4'd0;
+      symbol_strobe <= 1'b0;
+      offset        <= 4'd0;
+    end else if (state == ALIGN) begin
+      symbol_strobe <= 1'b0;
+      if (comma_found) begin
+        bits_to_end <= {2'b00, comma_end} + 4'd2;
+        offset      <= comma_offset;
+      end
+    end else begin
+      symbol_strobe <= symbol_ends && (state == WAIT_SYNC || state == UP);
+      bits_to_end   <= symbol_ends ? bits_to_end + 4'd6 : bits_to_end - 4'd4;
+    end
+  end
+
+  // decode
+  l1t_dec8b10b decoder (
+    .clk             (clk),
+    .code            (symbol),
+    .disparity_in    (disparity),
+    .data            (decoded_data),
+    .control         (decoded_control),
+    .code_error      (decoded_code_error),
+    .disparity_error (decoded_disparity_error),
+    .disparity_out   (next_disparity)
+  );
+
+  // The comma found in ALIGN is the symbol before the first decoded one,
+  // so its own form sets the running disparity.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disparity <= 1'b0;
+    end else if (state == ALIGN && comma_found) begin
+      disparity <= comma_negative;
+    end else if (decode_strobe) begin
+      disparity <= next_disparity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_data       <= decoded_data;
+    byte_control    <= decoded_control;
+    byte_code_error <= decoded_code_error;
+    byte_error      <= decoded_code_error || decoded_disparity_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_strobe <= 1'b0;
+      byte_strobe   <= 1'b0;
+    end else begin
+      decode_strobe <= symbol_strobe && (state != ALIGN);
+      byte_strobe   <= decode_strobe && (state != ALIGN);
+    end
+  end
+
+  // crossing framing
+  assign is_comma       = byte_control && (byte_data == K28_5) && !byte_error;
+  assign is_link_number = !byte_control && (byte_data == 8'(LINK_NUMBER)) && !byte_error;
+
+  assign symbol_bad = byte_error ||
+                      (byte_control && !(symbol_index == 3'd0 && count_zero && byte_data == K28_5));
+
+  assign crossing_end = byte_strobe && (state == UP) && (symbol_index == 3'd5);
+  assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
+  assign final_bad    = crossing_bad || symbol_bad || wrong_sync;
+
+  always_ff @(posedge clk) begin
+    if (byte_strobe) payload <= {byte_data, payload[39:8]};
+  end
+
+  // link crossing count, from 0 at the sync crossing, wrapping at PPS_PERIOD
+  assign sync_found  = byte_strobe && state == WAIT_SYNC && after_comma && is_link_number;
+  assign count_step  = crossing_end;
+  assign count_clear = rst || sync_found || (count_step && count_at_last);
+
+  always_ff @(posedge clk) begin
+    if (count_clear)     crossing_count <= 24'd0;
+    else if (count_step) crossing_count <= crossing_count + 24'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_comma    <= 1'b0;
+      symbol_index   <= 3'd0;
+      count_zero     <= 1'b1;
+      sync_start     <= 1'b0;
+      sync_seen      <= 1'b0;
+      data_start     <= 1'b0;
+      crossing_bad   <= 1'b0;
+    end else if (state == ALIGN) begin
+      after_comma <= comma_found;
+    end else if (byte_strobe && state == WAIT_SYNC) begin
+      after_comma <= is_comma;
+      if (sync_found) begin
+        symbol_index   <= 3'd2;
+        count_zero     <= 1'b1;
+        sync_seen      <= 1'b1;
+        crossing_bad   <= 1'b0;
+      end
+    end else if (byte_strobe && state == UP) begin
+      if (symbol_index == 3'd5) begin
+        symbol_index   <= 3'd0;
+        count_zero     <= count_at_last;
+        crossing_bad   <= 1'b0;
+        sync_seen      <= 1'b0;
+      end else begin
+        symbol_index <= symbol_index + 3'd1;
+        crossing_bad <= crossing_bad || symbol_bad;
+      end
+      if (symbol_index == 3'd0) begin
+        sync_start <= is_comma;
+        data_start <= !byte_control && !byte_error;
+      end
+      if (symbol_index == 3'd1) sync_seen <= sync_start && is_link_number;
+    end
+  end
+
+  // The count compare and the crossing result are registered, because
+  // crossings end at least 15 cycles apart and the path through the error
+  // window would otherwise miss the link clock.
+  always_ff @(posedge clk) count_at_last <= (crossing_count == crossing_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ended            <= 1'b0;
+      ended_bad        <= 1'b0;
+      ended_wrong_sync <= 1'b0;
+    end else begin
+      ended            <= crossing_end;
+      ended_bad        <= final_bad;
+      ended_wrong_sync <= wrong_sync;
+    end
+  end
+
+  // bad crossings among the last 16
+  always_ff @(posedge clk) begin
+    full_if_oldest_bad  <= (bad_count >= error_limit);
+    full_if_oldest_good <= (6'(bad_count) + 6'd1 >= 6'(error_limit));
+  end
+
+  assign error_burst = ended_bad && (bad_history[15] ? full_if_oldest_bad : full_if_oldest_good);
+
+  always_ff @(posedge clk) begin
+    if (rst || state != UP) begin
+      bad_history <= 16'd0;
+      bad_count   <= 5'd0;
+    end else if (ended) begin
+      bad_history <= {bad_history[14:0], ended_bad};
+      if (ended_bad != bad_history[15]) bad_count <= ended_bad ? bad_count + 5'd1 : bad_count - 5'd1;
+    end
+  end
+
+  // receiver state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SCAN;
+      tap   <= 7'd0;
+    end else begin
+      case (state)
+        SCAN: begin
+          if (scan_done) begin
+            state <= ALIGN;
+            tap   <= scan_tap;
+          end
+        end
+        ALIGN: begin
+          if (clock_stopped)    state <= DOWN;
+          else if (comma_found) state <= WAIT_SYNC;
+        end
+        WAIT_SYNC: begin
+          if (clock_stopped) begin
+            state <= DOWN;
+          end else if (byte_strobe) begin
+            if (after_comma && is_link_number) state <= UP;
+            else if (byte_code_error)          state <= ALIGN;
+          end
+        end
+        UP: begin
+          if (clock_stopped || (ended && (ended_wrong_sync || error_burst))) state <= DOWN;
+        end
+        default: begin
+          if (!clock_stopped) state <= ALIGN;
+        end
+      endcase
+    end
+  end
+
+  assign scan_request = (state == SCAN);
+  assign up = (state == UP);
+
+  // Slots 1 to 3 are marked bad when the link comes up, because a stale
+  // slot whose old tag happens to match could otherwise be read as good.
+  // Only the flags need a mux, as the rest of a marked slot is never used.
+  always_ff @(posedge clk) begin
+    write_fields <= {crossing_count[7:0], byte_data, payload};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable      <= 1'b0;
+      write_crossing    <= 1'b0;
+      write_address     <= 2'd0;
+      write_flags       <= 2'b00;
+      flush_count       <= 2'd0;
+    end else if (crossing_end) begin
+      write_enable      <= 1'b1;
+      write_crossing    <= 1'b1;
+      write_address     <= crossing_count[1:0];
+      write_flags       <= {sync_seen && !wrong_sync, final_bad};
+    end else if (flush_count != 2'd0) begin
+      write_enable      <= 1'b1;
+      write_crossing    <= 1'b0;
+      write_address     <= flush_count;
+      write_flags       <= 2'b01;
+      flush_count       <= flush_count - 2'd1;
+    end else begin
+      write_enable   <= 1'b0;
+      write_crossing <= 1'b0;
+      if (sync_found) flush_count <= 2'd3;
+    end
+  end
+
+  // crossing slots
+  initial begin
+    for (int i = 0; i < 4; i++) slots[i] = 58'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) slots[write_address] <= {write_flags, write_fields};
+  end
+
+  assign read_data = slots[read_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) write_gray <= 2'b00;
+    else if (write_crossing) write_gray <= write_address ^ (write_address >> 1);
+  end
+
+endmodule

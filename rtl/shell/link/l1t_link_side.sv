@@ -1,0 +1,262 @@
+// One side's link receivers with their clocking, tap scan and crossing slots.
+// The forwarded clock becomes the 300 MHz edge clock of every IDDRX2F and,
+// divided by two, the side's 150 MHz link clock. Links whose BRIDGE bit is set
+// sit in the second bank of the side, so the edge clock is then taken through
+// ECLKBRIDGECS, whose synchronizer reaches both banks.
+module l1t_link_side #(
+  parameter int               LINKS      = 24,
+  parameter int               FIRST_LINK = 0,
+  parameter logic [LINKS-1:0] BRIDGE     = '0
+) (
+  input  logic [LINKS-1:0]    data_pin,
+  input  logic                clock_pin,
+
+  input  logic                reset_request,
+  input  logic                ctrl_clk,
+  input  logic                rst_ctrl,
+
+  input  logic [15:0]         scan_dwell,
+  input  logic [6:0]          scan_step,
+  input  logic [4:0]          error_limit,
+  input  logic [23:0]         pps_period,
+
+  output logic [LINKS*3-1:0]  link_state,
+  output logic [LINKS*7-1:0]  link_tap,
+  output logic [LINKS*4-1:0]  link_offset,
+
+  output logic                clock_alive,
+  input  logic                link_clock_stopped,
+
+  output logic [LINKS-1:0]    link_up,
+
+  input  logic [1:0]          slot_read_index,
+  output logic [LINKS*58-1:0] slot_read_data,
+  output logic [LINKS*2-1:0]  slot_write_gray
+);
+
+  localparam int CONFIG_BITS = 16 + 7 + 5 + 24;
+  localparam int STATUS_BITS = LINKS * 14;
+
+  localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {16'd4096, 7'd1, 5'd3, 24'd10_000_000};
+
+  logic                     edge_clk;
+  logic                     link_clk;
+  logic                     rst_link;
+
+  logic [CONFIG_BITS-1:0]   config_ctrl;
+  logic [CONFIG_BITS-1:0]   config_link;
+  logic [15:0]              dwell;
+  logic [6:0]               step;
+  logic [4:0]               limit;
+  logic [23:0]              period;
+  logic [23:0]              crossing_last;
+  logic                     clock_stopped;
+
+  logic [3:0]               alive_count;
+  logic [2:0]               side_phase;
+  logic [15:0]              start_offsets;
+
+  logic [LINKS-1:0]         delayed_pin;
+  logic [LINKS-1:0]         delay_loadn;
+  logic [LINKS-1:0]         delay_move;
+  logic                     delay_direction;
+  logic [LINKS*4-1:0]       gearbox_bits;
+  logic [LINKS*4-1:0]       recent_bits;
+  logic [LINKS-1:0]         scan_request;
+  logic [LINKS-1:0]         scan_done;
+  logic [6:0]               scan_tap;
+
+  logic [LINKS*3-1:0]       state_link;
+  logic [LINKS*7-1:0]       tap_link;
+  logic [LINKS*4-1:0]       offset_link;
+  logic                     reset_seen;
+  logic                     rst_status;
+
+  // edge clock and link clock
+  if (BRIDGE != '0) begin : bridged
+    logic bridge_clk;
+
+    // CLK1 stays open. nextpnr reaches the bridge only by dedicated edge
+    // clock routing, which a constant cannot use.
+    /* verilator lint_off PINCONNECTEMPTY */
+    ECLKBRIDGECS bridge (
+      .CLK0   (clock_pin),
+      .CLK1   (),
+      .SEL    (1'b0),
+      .ECSOUT (bridge_clk)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    ECLKSYNCB edge_sync (
+      .ECLKI (bridge_clk),
+      .STOP  (1'b0),
+      .ECLKO (edge_clk)
+    );
+  end else begin : direct
+    ECLKSYNCB edge_sync (
+      .ECLKI (clock_pin),
+      .STOP  (1'b0),
+      .ECLKO (edge_clk)
+    );
+  end
+
+  CLKDIVF #(
+    .DIV ("2.0")
+  ) divider (
+    .CLKI    (edge_clk),
+    .RST     (1'b0),
+    .ALIGNWD (1'b0),
+    .CDIVX   (link_clk)
+  );
+
+  l1t_reset_sync link_reset (
+    .clk           (link_clk),
+    .reset_request (reset_request),
+    .rst           (rst_link)
+  );
+
+  // The divider runs through resets, so the loss monitor watches the clock
+  // and not the logic. Its start value comes from the bitstream.
+  initial alive_count = 4'd0;
+
+  always_ff @(posedge link_clk) alive_count <= alive_count + 4'd1;
+
+  assign clock_alive = alive_count[3];
+
+  // configuration into the link domain
+  assign config_ctrl = {scan_dwell, scan_step, error_limit, pps_period};
+
+  l1t_bus_sync #(
+    .WIDTH       (CONFIG_BITS),
+    .RESET_VALUE (CONFIG_DEFAULT)
+  ) config_sync (
+    .source_clk  (ctrl_clk),
+    .source_rst  (rst_ctrl),
+    .source_data (config_ctrl),
+    .dest_clk    (link_clk),
+    .dest_rst    (rst_link),
+    .dest_data   (config_link)
+  );
+
+  assign {dwell, step, limit, period} = config_link;
+
+  always_ff @(posedge link_clk) crossing_last <= period - 24'd1;
+
+  l1t_sync stopped_sync (
+    .clk (link_clk),
+    .rst (rst_link),
+    .d   (link_clock_stopped),
+    .q   (clock_stopped)
+  );
+
+  // Bit offset labels of the four windows ending in this link cycle. Five
+  // cycles hold 20 bits, so the labels repeat with the side phase. They are
+  // registered from a table, as every receiver loads them.
+  function automatic logic [5*16-1:0] offset_table();
+    for (int c = 0; c < 5; c++) begin
+      for (int j = 0; j < 4; j++) offset_table[16*c + 4*j +: 4] = 4'((4 * ((c + 1) % 5) + j + 1) % 10);
+    end
+  endfunction
+
+  localparam logic [5*16-1:0] OFFSET_TABLE = offset_table();
+
+  always_ff @(posedge link_clk) begin
+    if (rst_link) begin
+      side_phase    <= 3'd0;
+      start_offsets <= OFFSET_TABLE[16*4 +: 16];
+    end else begin
+      side_phase    <= (side_phase == 3'd4) ? 3'd0 : side_phase + 3'd1;
+      start_offsets <= OFFSET_TABLE[16*side_phase +: 16];
+    end
+  end
+
+  // receivers
+  for (genvar i = 0; i < LINKS; i++) begin : link
+    logic unused_flag;
+
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (0)
+    ) delay (
+      .A         (data_pin[i]),
+      .LOADN     (delay_loadn[i]),
+      .MOVE      (delay_move[i]),
+      .DIRECTION (delay_direction),
+      .Z         (delayed_pin[i]),
+      .CFLAG     (unused_flag)
+    );
+
+    IDDRX2F gearbox (
+      .D       (delayed_pin[i]),
+      .SCLK    (link_clk),
+      .ECLK    (edge_clk),
+      .RST     (1'b0),
+      .ALIGNWD (1'b0),
+      .Q0      (gearbox_bits[4*i + 3]),
+      .Q1      (gearbox_bits[4*i + 2]),
+      .Q2      (gearbox_bits[4*i + 1]),
+      .Q3      (gearbox_bits[4*i])
+    );
+
+    l1t_link_rx #(
+      .LINK_NUMBER (FIRST_LINK + i)
+    ) receiver (
+      .clk           (link_clk),
+      .rst           (rst_link),
+      .gearbox_bits  (gearbox_bits[4*i +: 4]),
+      .start_offsets (start_offsets),
+      .crossing_last (crossing_last),
+      .error_limit   (limit),
+      .clock_stopped (clock_stopped),
+      .scan_request  (scan_request[i]),
+      .scan_done     (scan_done[i]),
+      .scan_tap      (scan_tap),
+      .recent_bits   (recent_bits[4*i +: 4]),
+      .state         (state_link[3*i +: 3]),
+      .tap           (tap_link[7*i +: 7]),
+      .offset        (offset_link[4*i +: 4]),
+      .up            (link_up[i]),
+      .read_index    (slot_read_index),
+      .read_data     (slot_read_data[58*i +: 58]),
+      .write_gray    (slot_write_gray[2*i +: 2])
+    );
+  end
+
+  l1t_tap_scan #(
+    .LINKS (LINKS)
+  ) tap_scan (
+    .clk             (link_clk),
+    .rst             (rst_link),
+    .scan_dwell      (dwell),
+    .scan_step       (step),
+    .scan_request    (scan_request),
+    .recent_bits     (recent_bits),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .scan_done       (scan_done),
+    .scan_tap        (scan_tap)
+  );
+
+  // status into the control domain, cleared while the side is held in reset
+  l1t_sync reset_status_sync (
+    .clk (ctrl_clk),
+    .rst (rst_ctrl),
+    .d   (reset_request),
+    .q   (reset_seen)
+  );
+
+  assign rst_status = rst_ctrl || reset_seen;
+
+  l1t_bus_sync #(
+    .WIDTH (STATUS_BITS)
+  ) status_sync (
+    .source_clk  (link_clk),
+    .source_rst  (rst_link),
+    .source_data ({state_link, tap_link, offset_link}),
+    .dest_clk    (ctrl_clk),
+    .dest_rst    (rst_status),
+    .dest_data   ({link_state, link_tap, link_offset})
+  );
+
+endmodule
