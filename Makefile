@@ -1,0 +1,242 @@
+# leiria-l1t build flow, run from the repository root
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD ?= build
+RTL_FILES ?= flow/rtl_files.txt
+RTL = $(shell cat $(RTL_FILES))
+PRIMITIVES = $(wildcard sim/primitives/*.v)
+LPF ?= constraints/l1t.lpf
+CELLS := $(shell yosys-config --datdir)/ecp5
+
+VARIANTS ?= barrel forward
+params_barrel := K=8 S=32 TWO_ELECTRON=0
+params_forward := K=16 S=16 TWO_ELECTRON=1
+params_barrel35 := K=8 S=35 TWO_ELECTRON=0
+parameters = $(addprefix -G ,$(params_$(1)))
+
+SEED ?= 1
+EXTRA_SEEDS ?= 2 3 4
+REFERENCE ?= barrel
+PLACEMENT ?= constraints/shell_placement.json
+
+.PHONY: all pins lint lint-list rtl-files primitives model model-tests tb test synth pack pnr pnr-runs
+.PHONY: lock-shell check-lock ooc report png full bitstreams clean
+
+all: test
+
+# RTL file list
+rtl-files:
+	ls rtl/common/*.sv rtl/core/*.sv rtl/shell/*.sv rtl/shell/*/*.sv rtl/top/*.sv 2>/dev/null | sort > flow/rtl_files.txt
+
+# Lint
+LINT_VARIANTS := barrel forward barrel35
+
+lint: $(addprefix lint-,$(LINT_VARIANTS))
+
+lint-list:
+	@if [ "$(RTL_FILES)" = flow/rtl_files.txt ]; then \
+	  ls rtl/common/*.sv rtl/core/*.sv rtl/shell/*.sv rtl/shell/*/*.sv rtl/top/*.sv 2>/dev/null | sort \
+	    | diff -u flow/rtl_files.txt - || { echo "lint: flow/rtl_files.txt does not match rtl/, run make rtl-files" >&2; exit 1; }; \
+	fi
+
+# Unused outputs of device primitives are left open by name, so PINCONNECTEMPTY is off
+lint-%: lint-list
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timing --top-module l1t_top $(addprefix -G,$(params_$*)) $(PRIMITIVES) $(RTL)
+
+# The constraint file must be what the pin planner writes today
+pins: | $(BUILD)/flow
+	python3 flow/pinplan.py --output $(BUILD)/flow/l1t.lpf
+	diff -u $(LPF) $(BUILD)/flow/l1t.lpf
+	python3 flow/pinplan.py --tables > $(BUILD)/flow/pin_tables.rst
+	! grep -Fxv -f doc/pin_plan.rst $(BUILD)/flow/pin_tables.rst
+
+# Device models
+primitives: | $(BUILD)/flow
+	iverilog -g2012 -Wall -o $(BUILD)/flow/ehxplll_tb.vvp sim/primitives/tests/ehxplll_tb.sv sim/primitives/EHXPLLL.v
+	vvp -n $(BUILD)/flow/ehxplll_tb.vvp | tee $(BUILD)/flow/ehxplll_tb.log
+	grep -qx PASS $(BUILD)/flow/ehxplll_tb.log
+
+# Reference model
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+model-tests: model
+	L1T_MODEL=$(abspath $(BUILD))/model/l1t_model tests/model/run_cases.sh
+
+# Testbench
+tb:
+	tb/run_ci.sh
+
+# CI test command
+test: pins lint primitives model-tests tb
+	$(MAKE) -j 3 pack
+
+# Synthesis: the shell once, each core alone, then joined at the top.
+# The design uses no multipliers, so DSP inference is off.
+synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/top_$(v).json)
+
+# Each full-size stage depends on a stamp that holds the hash of its command,
+# the tool version and every file it reads. A stamp is rewritten only when
+# that hash changes, so a checkout laid anew with new dates rebuilds nothing.
+STAMP = python3 flow/stamp.py
+YOSYS_VERSION = $(shell yosys -V)
+NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1)
+SYNTH_INPUTS = $(CELLS)/cells_bb.v flow/ecp5_fabric_bb.v $(RTL)
+
+FORCE:
+
+synth_shell = yosys -q -l $(BUILD)/synth/shell.log -p "read_slang -v $(CELLS)/cells_bb.v -v flow/ecp5_fabric_bb.v $(RTL) --top l1t_shell; \
+  synth_ecp5 -nowidelut -nodsp -top l1t_shell; select l1t_shell; write_json -selected $(BUILD)/synth/shell.json"
+
+$(BUILD)/synth/shell.json: $(BUILD)/synth/shell.stamp
+	$(synth_shell)
+
+$(BUILD)/synth/shell.stamp: export STAGE_COMMAND = $(YOSYS_VERSION) $(synth_shell)
+$(BUILD)/synth/shell.stamp: FORCE | $(BUILD)/synth
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+synth_core = yosys -q -l $(BUILD)/synth/core_$*.log -p "read_slang -v $(CELLS)/cells_bb.v -v flow/ecp5_fabric_bb.v $(RTL) --top l1t_core $(call parameters,$*); \
+  synth_ecp5 -nowidelut -nodsp -top l1t_core; select l1t_core; write_json -selected $(BUILD)/synth/core_$*.json"
+
+$(BUILD)/synth/core_%.json: $(BUILD)/synth/core_%.stamp
+	$(synth_core)
+
+$(BUILD)/synth/core_%.stamp: export STAGE_COMMAND = $(YOSYS_VERSION) $(synth_core)
+$(BUILD)/synth/core_%.stamp: FORCE | $(BUILD)/synth
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+# The shell and core instances are imported as blackboxes carrying every
+# parameter of their source, local ones too. The netlists are not parametric,
+# so we strip the parameters from the two instances before loading them.
+define synth_top
+yosys -q -l $(BUILD)/synth/top_$*.log -p "read_slang -v $(CELLS)/cells_bb.v -v flow/ecp5_fabric_bb.v $(RTL) --top l1t_top $(call parameters,$*) \
+  --blackboxed-module l1t_shell --blackboxed-module l1t_core; delete =l1t_shell =l1t_core; write_rtlil $(BUILD)/synth/top_$*.il"
+awk '/^  cell \\l1t_(shell|core) /{inside=1} inside && /^    parameter /{next} /^  end$$/{inside=0} {print}' \
+  $(BUILD)/synth/top_$*.il > $(BUILD)/synth/top_$*_bare.il
+yosys -q -l $(BUILD)/synth/top_$*.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+  read_rtlil $(BUILD)/synth/top_$*_bare.il; read_json $(BUILD)/synth/shell.json; read_json $(BUILD)/synth/core_$*.json; \
+  hierarchy -check -top l1t_top; flatten -noscopeinfo; select -assert-none t:\$$* t:\$$_TBUF_ %d; \
+  stat; select l1t_top; write_json -selected $(BUILD)/synth/top_$*.json"
+endef
+
+$(BUILD)/synth/top_%.json: $(BUILD)/synth/top_%.stamp
+	$(synth_top)
+
+$(BUILD)/synth/top_%.stamp: export STAGE_COMMAND = $(YOSYS_VERSION) $(synth_top)
+$(BUILD)/synth/top_%.stamp: $(BUILD)/synth/shell.json $(BUILD)/synth/core_%.json FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS) $(BUILD)/synth/shell.json $(BUILD)/synth/core_$*.json
+
+# Pack only
+pack: $(foreach v,$(VARIANTS),$(BUILD)/pnr/$(v)_pack.log)
+
+$(BUILD)/pnr/%_pack.log: $(BUILD)/synth/top_%.json $(LPF) | $(BUILD)/pnr
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) --json $< --pack-only -q -l $@.tmp
+	mv $@.tmp $@
+
+# Place and route, one run per variant and seed, side by side. A run that
+# misses timing still writes its routed image, so every seed is reported and
+# the report fails instead. Its exit status is kept next to the log.
+NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --detailed-timing-report
+PNR_INPUTS = $(LPF) flow/place_shell.py $(wildcard $(PLACEMENT))
+
+pnr:
+	$(MAKE) -j $(words $(VARIANTS)) pnr-runs RUNS="$(foreach v,$(VARIANTS),$(v)_$(SEED))"
+
+pnr-runs: $(foreach r,$(RUNS),$(BUILD)/pnr/$(r).routed.json)
+
+run_variant = $(firstword $(subst _, ,$*))
+run_seed = $(lastword $(subst _, ,$*))
+
+# The lock applies whenever the placement file exists
+pnr_run = SHELL_PLACEMENT=$(wildcard $(PLACEMENT)) \
+  $(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json --seed $(run_seed) --pre-place flow/place_shell.py \
+  --report $(BUILD)/pnr/$*.json --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
+
+$(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
+	rm -f $@.tmp $(BUILD)/pnr/$*.status
+	status=0; $(pnr_run) || status=$$?; echo $$status > $(BUILD)/pnr/$*.status
+	[ -f $@.tmp ] || { echo "pnr: $* wrote no routed image, see $(BUILD)/pnr/$*.log" >&2; exit 1; }
+	mv $@.tmp $@
+
+.SECONDEXPANSION:
+$(BUILD)/pnr/%.stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(pnr_run)
+$(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FORCE | $(BUILD)/pnr
+	@$(STAMP) $@ $(PNR_INPUTS) $(BUILD)/synth/top_$(run_variant).json
+
+# Floorplanned reference run that places the shell and writes the placement
+# lock. The static placer only honours regions when it legalizes, so this run
+# uses the analytic placer, which spreads every region on its own.
+REFERENCE_PLACER ?= heap
+reference_run = SHELL_PLACEMENT= \
+  $(subst --placer static,--placer $(REFERENCE_PLACER),$(NEXTPNR)) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) \
+  --pre-place flow/place_shell.py --report $(BUILD)/lock/$(REFERENCE).json --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp \
+  -q -l $(BUILD)/lock/$(REFERENCE).log
+
+lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
+	python3 flow/lock_shell.py $< $(PLACEMENT)
+
+$(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
+	rm -f $@.tmp $(BUILD)/lock/$(REFERENCE).status
+	status=0; $(reference_run) || status=$$?; echo $$status > $(BUILD)/lock/$(REFERENCE).status
+	[ -f $@.tmp ] || { echo "lock-shell: the reference run wrote no routed image" >&2; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/lock/$(REFERENCE).stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(reference_run)
+$(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $(BUILD)/lock
+	@$(STAMP) $@ $(LPF) flow/place_shell.py $(BUILD)/synth/top_$(REFERENCE).json
+
+CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
+
+check-lock:
+	python3 flow/check_lock.py --lock $(PLACEMENT) $(foreach r,$(CHECK_RUNS),$(BUILD)/pnr/$(r).routed.json)
+
+# Out-of-context block runs
+ooc:
+	shopt -s nullglob; scripts=(flow/ooc/*.sh); \
+	if [ $${#scripts[@]} -eq 0 ]; then echo "ooc: no flow/ooc/*.sh scripts" >&2; exit 1; fi; \
+	for script in "$${scripts[@]}"; do echo "ooc $$script"; bash $$script; done
+
+# Reports, placement pictures and bitstreams of the runs in RUNS. A run
+# without a log or a routed image fails its report.
+FULL_RUNS = $(foreach v,$(VARIANTS),$(foreach s,$(SEED) $(EXTRA_SEEDS),$(v)_$(s)))
+RUNS ?= $(FULL_RUNS)
+
+report:
+	status=0; for run in $(RUNS); do variant=$${run%_*}; echo "== $$run"; \
+	  python3 flow/report.py $(BUILD)/pnr/$$run.log --status $(BUILD)/pnr/$$run.status --report $(BUILD)/pnr/$$run.json \
+	    --netlist $(BUILD)/synth/top_$$variant.json | tee $(BUILD)/pnr/$$run.txt || status=1; \
+	done; exit $$status
+
+png:
+	status=0; for run in $(RUNS); do \
+	  python3 flow/placement_png.py $(BUILD)/pnr/$$run.routed.json $(BUILD)/pnr/$$run.png || status=1; \
+	done; exit $$status
+
+bitstreams: $(foreach r,$(RUNS),$(BUILD)/bit/$(r).bit)
+
+$(BUILD)/bit/%.bit: $(BUILD)/pnr/%.routed.json | $(BUILD)/bit
+	ecppack --compress $(BUILD)/pnr/$*.config $@.tmp
+	mv $@.tmp $@
+
+# Everything full-size from the committed files. The lock is written only
+# when it is missing, because both variants must keep the committed one.
+# Every run is reported before the target fails on any of them.
+PNR_JOBS ?= $(words $(FULL_RUNS))
+
+full: synth
+	[ -f $(PLACEMENT) ] || $(MAKE) lock-shell
+	status=0; \
+	$(MAKE) -k -j $(PNR_JOBS) pnr-runs RUNS="$(FULL_RUNS)" || status=1; \
+	$(MAKE) -k report png bitstreams RUNS="$(FULL_RUNS)" || status=1; \
+	$(MAKE) check-lock CHECK_RUNS="$(FULL_RUNS)" || status=1; \
+	exit $$status
+
+$(BUILD)/flow $(BUILD)/synth $(BUILD)/pnr $(BUILD)/lock $(BUILD)/bit:
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/synth $(BUILD)/pnr $(BUILD)/lock $(BUILD)/bit
