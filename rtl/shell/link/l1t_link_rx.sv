@@ -75,7 +75,9 @@ module l1t_link_rx #(
   logic [23:0] crossing_count;
   logic        count_zero;
   logic        count_at_last;
+  logic [11:0] count_matches;
   logic        sync_found;
+  logic        sync_locked;
   logic        count_clear;
   logic        count_step;
   logic        sync_start;
@@ -88,13 +90,16 @@ module l1t_link_rx #(
   logic        is_link_number;
   logic        crossing_end;
   logic        wrong_sync;
-  logic        final_bad;
   logic        ended;
   logic        ended_bad;
+  logic        ended_sync;
+  logic        ended_crossing_bad;
+  logic        ended_symbol_bad;
   logic        ended_wrong_sync;
 
   logic [15:0] bad_history;
   logic [4:0]  bad_count;
+  logic [4:0]  limit;
   logic        full_if_oldest_bad;
   logic        full_if_oldest_good;
   logic        error_burst;
@@ -219,7 +224,6 @@ module l1t_link_rx #(
 
   assign crossing_end = byte_strobe && (state == UP) && (symbol_index == 3'd5);
   assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
-  assign final_bad    = crossing_bad || symbol_bad || wrong_sync;
 
   always_ff @(posedge clk) begin
     if (byte_strobe) payload <= {byte_data, payload[39:8]};
@@ -228,7 +232,14 @@ module l1t_link_rx #(
   // link crossing count, from 0 at the sync crossing, wrapping at PPS_PERIOD
   assign sync_found  = byte_strobe && state == WAIT_SYNC && after_comma && is_link_number;
   assign count_step  = crossing_end;
-  assign count_clear = rst || sync_found || (count_step && count_at_last);
+  assign count_clear = rst || sync_locked || (count_step && count_at_last);
+
+  // Symbols are at least two cycles apart, so the sync crossing can be
+  // taken one cycle late and the compare kept off the wide enables.
+  always_ff @(posedge clk) begin
+    if (rst) sync_locked <= 1'b0;
+    else     sync_locked <= sync_found;
+  end
 
   always_ff @(posedge clk) begin
     if (count_clear)     crossing_count <= 24'd0;
@@ -237,29 +248,28 @@ module l1t_link_rx #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      after_comma    <= 1'b0;
-      symbol_index   <= 3'd0;
-      count_zero     <= 1'b1;
-      sync_start     <= 1'b0;
-      sync_seen      <= 1'b0;
-      data_start     <= 1'b0;
-      crossing_bad   <= 1'b0;
+      after_comma  <= 1'b0;
+      symbol_index <= 3'd0;
+      count_zero   <= 1'b1;
+      sync_start   <= 1'b0;
+      sync_seen    <= 1'b0;
+      data_start   <= 1'b0;
+      crossing_bad <= 1'b0;
     end else if (state == ALIGN) begin
       after_comma <= comma_found;
+    end else if (sync_locked) begin
+      symbol_index <= 3'd2;
+      count_zero   <= 1'b1;
+      sync_seen    <= 1'b1;
+      crossing_bad <= 1'b0;
     end else if (byte_strobe && state == WAIT_SYNC) begin
       after_comma <= is_comma;
-      if (sync_found) begin
-        symbol_index   <= 3'd2;
-        count_zero     <= 1'b1;
-        sync_seen      <= 1'b1;
-        crossing_bad   <= 1'b0;
-      end
     end else if (byte_strobe && state == UP) begin
       if (symbol_index == 3'd5) begin
-        symbol_index   <= 3'd0;
-        count_zero     <= count_at_last;
-        crossing_bad   <= 1'b0;
-        sync_seen      <= 1'b0;
+        symbol_index <= 3'd0;
+        count_zero   <= count_at_last;
+        crossing_bad <= 1'b0;
+        sync_seen    <= 1'b0;
       end else begin
         symbol_index <= symbol_index + 3'd1;
         crossing_bad <= crossing_bad || symbol_bad;
@@ -273,26 +283,37 @@ module l1t_link_rx #(
   end
 
   // The count compare and the crossing result are registered, because
-  // crossings end at least 15 cycles apart and the path through the error
-  // window would otherwise miss the link clock.
-  always_ff @(posedge clk) count_at_last <= (crossing_count == crossing_last);
+  // crossings end at least 15 cycles apart and the paths through the wide
+  // compare and the error window would otherwise miss the link clock. The
+  // compare takes two cycles, as crossing_last fans out to every link.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 12; g++) count_matches[g] <= (crossing_count[2*g +: 2] == crossing_last[2*g +: 2]);
+    count_at_last <= &count_matches;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ended            <= 1'b0;
-      ended_bad        <= 1'b0;
-      ended_wrong_sync <= 1'b0;
+      ended              <= 1'b0;
+      ended_sync         <= 1'b0;
+      ended_crossing_bad <= 1'b0;
+      ended_symbol_bad   <= 1'b0;
+      ended_wrong_sync   <= 1'b0;
     end else begin
-      ended            <= crossing_end;
-      ended_bad        <= final_bad;
-      ended_wrong_sync <= wrong_sync;
+      ended              <= crossing_end;
+      ended_sync         <= sync_seen;
+      ended_crossing_bad <= crossing_bad;
+      ended_symbol_bad   <= symbol_bad;
+      ended_wrong_sync   <= wrong_sync;
     end
   end
 
-  // bad crossings among the last 16
+  assign ended_bad = ended_crossing_bad || ended_symbol_bad || ended_wrong_sync;
+
+  // bad crossings among the last 16, against a local copy of the limit
   always_ff @(posedge clk) begin
-    full_if_oldest_bad  <= (bad_count >= error_limit);
-    full_if_oldest_good <= (6'(bad_count) + 6'd1 >= 6'(error_limit));
+    limit               <= error_limit;
+    full_if_oldest_bad  <= (bad_count >= limit);
+    full_if_oldest_good <= (6'(bad_count) + 6'd1 >= 6'(limit));
   end
 
   assign error_burst = ended_bad && (bad_history[15] ? full_if_oldest_bad : full_if_oldest_good);
@@ -325,12 +346,9 @@ module l1t_link_rx #(
           else if (comma_found) state <= WAIT_SYNC;
         end
         WAIT_SYNC: begin
-          if (clock_stopped) begin
-            state <= DOWN;
-          end else if (byte_strobe) begin
-            if (after_comma && is_link_number) state <= UP;
-            else if (byte_code_error)          state <= ALIGN;
-          end
+          if (clock_stopped)                       state <= DOWN;
+          else if (sync_locked)                    state <= UP;
+          else if (byte_strobe && byte_code_error) state <= ALIGN;
         end
         UP: begin
           if (clock_stopped || (ended && (ended_wrong_sync || error_burst))) state <= DOWN;
@@ -345,35 +363,36 @@ module l1t_link_rx #(
   assign scan_request = (state == SCAN);
   assign up = (state == UP);
 
+  // The slot is written the cycle after the crossing result is registered.
   // Slots 1 to 3 are marked bad when the link comes up, because a stale
   // slot whose old tag happens to match could otherwise be read as good.
   // Only the flags need a mux, as the rest of a marked slot is never used.
   always_ff @(posedge clk) begin
-    write_fields <= {crossing_count[7:0], byte_data, payload};
+    if (crossing_end) write_fields <= {crossing_count[7:0], byte_data, payload};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_enable      <= 1'b0;
-      write_crossing    <= 1'b0;
-      write_address     <= 2'd0;
-      write_flags       <= 2'b00;
-      flush_count       <= 2'd0;
-    end else if (crossing_end) begin
-      write_enable      <= 1'b1;
-      write_crossing    <= 1'b1;
-      write_address     <= crossing_count[1:0];
-      write_flags       <= {sync_seen && !wrong_sync, final_bad};
+      write_enable   <= 1'b0;
+      write_crossing <= 1'b0;
+      write_address  <= 2'd0;
+      write_flags    <= 2'b00;
+      flush_count    <= 2'd0;
+    end else if (ended) begin
+      write_enable   <= 1'b1;
+      write_crossing <= 1'b1;
+      write_address  <= write_fields[49:48];
+      write_flags    <= {ended_sync && !ended_wrong_sync, ended_bad};
     end else if (flush_count != 2'd0) begin
-      write_enable      <= 1'b1;
-      write_crossing    <= 1'b0;
-      write_address     <= flush_count;
-      write_flags       <= 2'b01;
-      flush_count       <= flush_count - 2'd1;
+      write_enable   <= 1'b1;
+      write_crossing <= 1'b0;
+      write_address  <= flush_count;
+      write_flags    <= 2'b01;
+      flush_count    <= flush_count - 2'd1;
     end else begin
       write_enable   <= 1'b0;
       write_crossing <= 1'b0;
-      if (sync_found) flush_count <= 2'd3;
+      if (sync_locked) flush_count <= 2'd3;
     end
   end
 

@@ -35,7 +35,7 @@ module l1t_link_side #(
 );
 
   localparam int CONFIG_BITS = 16 + 7 + 5 + 24;
-  localparam int STATUS_BITS = LINKS * 14;
+  localparam int STATUS_GROUPS = (LINKS + 3) / 4;
 
   localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {16'd4096, 7'd1, 5'd3, 24'd10_000_000};
 
@@ -238,7 +238,9 @@ module l1t_link_side #(
     .scan_tap        (scan_tap)
   );
 
-  // status into the control domain, cleared while the side is held in reset
+  // Status into the control domain, cleared while the side is held in
+  // reset. It crosses in groups of four links, because one handshake for the
+  // whole side puts a load enable on over 300 registers.
   l1t_sync reset_status_sync (
     .clk (ctrl_clk),
     .rst (rst_ctrl),
@@ -248,15 +250,20 @@ module l1t_link_side #(
 
   assign rst_status = rst_ctrl || reset_seen;
 
-  l1t_bus_sync #(
-    .WIDTH (STATUS_BITS)
-  ) status_sync (
-    .source_clk  (link_clk),
-    .source_rst  (rst_link),
-    .source_data ({state_link, tap_link, offset_link}),
-    .dest_clk    (ctrl_clk),
-    .dest_rst    (rst_status),
-    .dest_data   ({link_state, link_tap, link_offset})
-  );
+  for (genvar g = 0; g < STATUS_GROUPS; g++) begin : status
+    localparam int FIRST = 4 * g;
+    localparam int COUNT = (LINKS - FIRST < 4) ? LINKS - FIRST : 4;
+
+    l1t_bus_sync #(
+      .WIDTH (COUNT * 14)
+    ) status_sync (
+      .source_clk  (link_clk),
+      .source_rst  (rst_link),
+      .source_data ({state_link[3*FIRST +: 3*COUNT], tap_link[7*FIRST +: 7*COUNT], offset_link[4*FIRST +: 4*COUNT]}),
+      .dest_clk    (ctrl_clk),
+      .dest_rst    (rst_status),
+      .dest_data   ({link_state[3*FIRST +: 3*COUNT], link_tap[7*FIRST +: 7*COUNT], link_offset[4*FIRST +: 4*COUNT]})
+    );
+  end
 
 endmodule

@@ -66,9 +66,9 @@ module l1t_slot_reader #(
 
   // cycle within the board crossing
   always_ff @(posedge proc_clk) begin
-    if (rst_proc)              cycle <= 4'd0;
-    else if (crossing_start)   cycle <= 4'd1;
-    else if (cycle != 4'd11)   cycle <= cycle + 4'd1;
+    if (rst_proc)            cycle <= 4'd0;
+    else if (crossing_start) cycle <= 4'd1;
+    else if (cycle != 4'd11) cycle <= cycle + 4'd1;
   end
 
   assign cycle_now = crossing_start ? 4'd0 : cycle;

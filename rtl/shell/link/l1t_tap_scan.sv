@@ -3,7 +3,7 @@
 // so on up to 127. At each tap its gearbox output is checked at all ten bit
 // offsets for scan_dwell link cycles, and the tap is good when one offset saw
 // no invalid code. The centre of the widest good run, lower run on a tie, is
-// loaded at the end; a link with no good tap is left requesting.
+// loaded at the end, and a link with no good tap is left requesting.
 module l1t_tap_scan #(
   parameter int LINKS = 24
 ) (
@@ -79,13 +79,14 @@ module l1t_tap_scan #(
   logic [6:0]             centre;
 
   assign step = (scan_step == 7'd0) ? 7'd1 : scan_step;
+  assign centre = 7'(({1'b0, best_start} + {1'b0, best_last}) >> 1);
+
   // Both only change in JUDGE, which is entered at least SETTLE_CYCLES
   // apart, so they are registered to keep the adders out of JUDGE.
   always_ff @(posedge clk) begin
     last_tap       <= (8'(tap) + 8'(step)) > 8'd127;
     run_beats_best <= (run_length >= best_length);
   end
-  assign centre = 7'(({1'b0, best_start} + {1'b0, best_last}) >> 1);
 
   // selected link's bits, through two register stages because the links
   // are spread along the whole edge
@@ -186,11 +187,11 @@ module l1t_tap_scan #(
           if (candidate_requesting) begin
             selected      <= candidate;
             selected_mask <= candidate_mask;
-            final_pass  <= 1'b0;
-            run_length  <= 8'd0;
-            best_length <= 8'd0;
-            wait_count  <= 5'd0;
-            scan_state  <= LOAD;
+            final_pass    <= 1'b0;
+            run_length    <= 8'd0;
+            best_length   <= 8'd0;
+            wait_count    <= 5'd0;
+            scan_state    <= LOAD;
           end
           pointer      <= (pointer == LAST_LINK) ? '0 : pointer + 1'b1;
           pointer_mask <= (pointer_mask << 1) | (pointer_mask >> (LINKS - 1));

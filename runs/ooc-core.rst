@@ -1,0 +1,139 @@
+Core out-of-context timing
+==========================
+
+The processing core and two of its parts were synthesized and placed on their
+own, without the shell, to see whether each closes with a third in hand over
+the 120 MHz processing clock. Every unit was run at a 160 MHz target on the
+LFE5U-85F, speed grade 8, CABGA756. The host table port was held to its own
+50 MHz clock, so its paths do not count against the processing clock.
+
+Flow
+----
+
+``flow/ooc/core_ooc.sh UNIT`` runs one unit into ``build/core/UNIT/``. It
+synthesizes with yosys and then places and routes with nextpnr:
+
+.. code-block:: sh
+
+   yosys -q -l build/core/UNIT/synth.log flow/ooc/core_UNIT.ys
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 160 \
+     --placer static --seed 1 --threads 1 --pre-pack flow/ooc/core_clocks.py \
+     --json build/core/UNIT/netlist.json --report build/core/UNIT/report.json \
+     --log build/core/UNIT/pnr.log
+
+The yosys scripts read the RTL with ``read_slang`` and run
+``synth_ecp5 -nodsp``. We keep the default wide-LUT mapping and do not pass
+``-nowidelut``, because the tile select instantiates PFUMX and L6MUX21 and the
+placer must pack them with their LUT4 into PFUs as drawn. ``-nodsp`` is there
+because the design uses no multipliers, and the first barrel run had mapped the
+constant products ``12 w``, ``6 w`` and ``9 i`` onto 10 MULT18X18D. Those are
+now written as shifts and adds. ``flow/ooc/core_cells.v`` declares the three
+instantiated cells as black boxes for ``read_slang``, and ``synth_ecp5`` then
+binds them to its own cell library. The script stops when any memory is not
+mapped onto a DP16KD, and it returns the nextpnr status, so a missed target
+fails the run.
+
+=========================== ==============================================================
+Unit                        Contents
+=========================== ==============================================================
+``lane_group``              six barrel gather lanes (K = 8, S = 32) with their tile copy
+``finder_sort_barrel``      window sums, local maxima, slots and the rank sort, K = 8
+``finder_sort_forward``     the same with K = 16
+``barrel``                  ``l1t_core`` with K = 8, S = 32
+``forward``                 ``l1t_core`` with K = 16, S = 16, two-electron count
+``barrel35``                ``l1t_core`` with K = 8, S = 35
+=========================== ==============================================================
+
+Results
+-------
+
+Counts are from the yosys ``stat`` after synthesis. A CCU2C holds two LUT4 of
+carry logic. The maximum frequency is the one nextpnr reports after routing.
+
+======================= ====== ===== ====== ===== ======= ====== ============
+Unit                    LUT4   CCU2C FF     PFUMX L6MUX21 DP16KD Fmax (MHz)
+======================= ====== ===== ====== ===== ======= ====== ============
+``lane_group``          2,183  68    1,257  974   690     6      195.12
+``finder_sort_barrel``  2,132  962   3,604  253   7       0      208.81
+``finder_sort_forward`` 2,481  962   3,772  412   7       0      205.21
+``barrel``              13,489 2,126 13,151 4,161 2,531   40     FMAX_BARREL
+``forward``             13,974 2,271 14,519 4,311 2,531   40     FMAX_FORWARD
+``barrel35``            14,335 2,248 13,449 4,472 2,763   42     FMAX_BARREL35
+======================= ====== ===== ====== ===== ======= ====== ============
+
+The finder and sort take about 4,100 LUT4 with their carry chains, far below
+the 14,000 of the unfolded estimate. Six lanes take about 2,300, so the 22
+lanes that the barrel core uses come to about 8,500 against the 9,600 of the
+estimate. Block RAMs are 18 for the tables and one per used lane (22 in the
+barrel and forward cores, 24 in the 35-tile barrel). The synthesis logs show
+every memory mapped ``via $__DP16KD_``. The host clock met 50 MHz in every
+run with more than 80 MHz to spare.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Run 1 is the first RTL for the barrel core and the units, and the RTL with the
+sort fix for the forward and 35-tile cores. Run 2 adds the registered table
+outputs and the moved entry check. Run 3 adds the lone entry register and the
+two-cycle electron count. Figures are MHz after routing.
+
+======================= ======== ======== ========
+Unit                    Run 1    Run 2    Run 3
+======================= ======== ======== ========
+``lane_group``          174.58   191.90   195.12
+``finder_sort_barrel``  142.31   208.81
+``finder_sort_forward`` 180.44   205.21
+``barrel``              144.45   145.82   FMAX_BARREL
+``forward``             128.88   121.39   FMAX_FORWARD
+``barrel35``            133.37   151.17   FMAX_BARREL35
+======================= ======== ======== ========
+
+Worst paths of the last runs:
+
+WORST_LIST
+
+Causes and fixes
+----------------
+
+Every unit started from the same RTL, and each run showed one path that
+limited it. We fixed them in the order they appeared and ran again.
+
+The sort compared each slot with the head of its unit's queue on
+``{E, tie}``, where the tie bit came from comparing the slot index with the
+step counter. That comparison was a carry chain in front of the 14-bit energy
+comparator (7.03 ns in the barrel finder and sort, 142.31 MHz). The tie mask
+is now a 25-bit thermometer register that shifts with the queue, so the
+comparator starts from a register (208.81 MHz).
+
+The linearization tables went through the 3:1 row rotation in the cycle of the
+block RAM read. The DP16KD clock-to-output is 4.26 ns, and with the rotation
+and its routing the path took 7.50 ns in the 35-tile barrel and 7.76 ns in the
+forward core. The table outputs are now registered first and rotated a cycle
+later. The same reason moved the map entry check (valid bit and tile below
+120) off the read cycle of the lane map store, which took the lane group from
+174.58 to 191.90 MHz.
+
+The map store output then went straight into the per-bit copies of the select
+bits, and in the whole core the placer put those copies next to the
+multiplexers, up to 2.60 ns of route away from the RAM (6.86 ns in the
+barrel). The entry now passes one register with no other load, which nextpnr
+places next to the RAM (0.86 ns of route in the lane group). The forward core
+counted its 16 electron flags and saturated the count in one cycle (8.24 ns).
+The count now takes two cycles, four positions at a time first.
+
+The linearization moved by one cycle and the lane by one, which the padding
+to 72 cycles absorbed. Every stage still hands over inside its neighbour's
+12-cycle hold window, as listed next to the stage starts in ``l1t_core``.
+
+Not run or not checked
+----------------------
+
+Each unit was placed once, with seed 1 and the static placer. The heap placer
+and other seeds were not tried. Out of context there is no shell around the
+core, so the routing pressure of the locked shell and the real distances to the
+shell registers are not in these figures. Hold was not reported separately.
+The host port was only timed against 50 MHz. Every remaining limit is the
+4.26 ns clock-to-output of a DP16KD read without its output register, which
+yosys does not use when it infers the RAM. An instantiated DP16KD with
+``REGMODE = "OUTREG"`` would take that off the critical paths, at the cost of
+one more cycle in the linearization and in each lane.

@@ -1,0 +1,159 @@
+Left link side out of context
+=============================
+
+The left link side (``l1t_link_side`` with ``LINKS`` = 24, its 24
+receivers, the shared tap scan, the crossing slots and the status and
+configuration synchronizers) was synthesized with ``flow/ooc/link_side.ys``
+and placed and routed out of context by ``flow/ooc/link_ooc.sh`` at the link
+units' target of 200 MHz, against the 150 MHz link clock of the device. The
+control clock is timed at 50 MHz.
+
+.. code-block:: sh
+
+   flow/ooc/link_ooc.sh 1
+   # which runs
+   yosys -q -l build/link/ooc/synth.log flow/ooc/link_side.ys
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+     --seed 1 --threads 1 --pre-pack flow/ooc/link_clocks.py \
+     --json build/link/ooc/netlist.json --report build/link/ooc/report.json \
+     --log build/link/ooc/pnr.log
+
+nextpnr packs DELAYF and IDDRX2F only next to a pad, and stopped on the first
+attempt with ``DELAYF 'link[9].delay' must be connected directly to top level
+input or output``. The out-of-context script therefore reads
+``flow/ooc/link_io_cells.v`` instead of the device cells. Its IDDRX2F is four
+flip-flops on the link clock, DELAYF is a LUT that keeps the delay control
+nets, and CLKDIVF, ECLKSYNCB and ECLKBRIDGECS are wires, so the forwarded
+clock port carries the 200 MHz link clock constraint. The 96 gearbox
+flip-flops are counted below although the device places them in IOLOGIC, and
+the paths into the I/O cells are not timed here.
+
+Result
+------
+
+The last run (the RTL as it stands) gave the following. LUT4 and CCU2C are
+the yosys counts. nextpnr counts 8,921 LUT4 positions for the same netlist:
+5,581 logic, 1,180 carry, 1,440 in the 360 DPR16X4 and 720 for their write
+ports.
+
+=============================== ==========
+Cell                            Count
+=============================== ==========
+LUT4                            5,581
+CCU2C                           590
+TRELLIS_DPR16X4                 360
+TRELLIS_FF                      7,399
+=============================== ==========
+
+The slot memories were mapped onto TRELLIS_DPR16X4 by yosys, 15 per link (58
+bits in 4-bit-wide cells), which the count above confirms (360 = 24 x 15).
+
+=========== ================ ===============
+Seed        Link clock       Control clock
+=========== ================ ===============
+1           188.18 MHz       226.04 MHz
+2           191.86 MHz       251.13 MHz
+=========== ================ ===============
+
+The 200 MHz target is not met, and the best figure is 191.9 MHz (seed 2).
+Both remaining worst paths are control paths of the tap scan, and both have a
+known fix (last row below). The link clock of the device is 150 MHz, which
+every run since the first one clears. The worst path of seed 1:
+
+.. code-block:: text
+
+   Source tap_scan.offset_errors_TRELLIS_FF_Q_6.Q
+   ...    tap_scan.run_beats_best_LUT4_B_D_LUT4_Z.F
+   ...    tap_scan.candidate_requesting_LUT4_C_Z_LUT4_C_Z_LUT4_Z.F
+   Sink   tap_scan.scan_state_TRELLIS_FF_Q_4.DI
+   1.29 ns logic, 4.02 ns routing
+
+Timing closure
+--------------
+
+The first runs failed on long arithmetic or muxes in the tap scan and on
+shared quasi-static registers that fan out to all 24 receivers. Each worst
+path was fixed at its cause and the run repeated. Every path that was moved
+by a register changes at most once in 15 link cycles (one crossing) or only
+between scan steps, so the extra cycle costs nothing but latency. Writing the
+slot one cycle later adds one link cycle (6.7 ns) between the last bit and the
+slot, which the arrival phase measures like any other delay.
+
+================================================ ============= ==============================================
+Worst path (seed 1 unless noted)                 Fmax          Fix
+================================================ ============= ==============================================
+receiver state, 24-way request mux, tap scan     157.9 MHz     requests registered and searched one link per
+pointer and selection enables                                  cycle, gearbox bits muxed in two stages, decoder
+                                                               tables registered, comma search registered
+side phase through mod-10 labels into every      155.3 MHz     labels registered from a constant table
+receiver's offset register
+tap scan run length compare into best run        170.2 MHz     compare and last-tap test registered, since
+enables                                                        both change only in JUDGE
+tap scan phase through mod-10 offset classes     161.6 MHz     one-hot offset classes from a constant table
+byte registers, link number compare, count       186.5 MHz     sync crossing taken one cycle late
+clear on 24 registers
+shared ``crossing_last`` into every receiver's   186.1 MHz     compare split into 2-bit matches and a
+24-bit compare                                   (199.6, s3)   second register stage
+byte registers, symbol error, crossing result    187.4 MHz     crossing result registered in three terms and
+into the slot flags (seed 2); status handshake   (193.7, s2)   the slot written one cycle later; status sent
+enable on 337 registers (seed 3)                 (182.4, s3)   in groups of four links
+shared ``error_limit`` into every receiver's     189.8 MHz s2  local copy of the limit in each receiver
+threshold compare
+tap scan offset errors into the JUDGE state      188.2 MHz     not fixed: register the tap result before
+(seed 1), tap scan's ``scan_done`` into a        (191.9, s2)   JUDGE, and register ``scan_done`` and
+receiver's tap enable with 4.5 ns of routing                   ``scan_tap`` again inside each receiver
+(seed 2)
+================================================ ============= ==============================================
+
+Edge clock bridge
+-----------------
+
+A placed test (``flow/ooc/link_bridge.sh`` with ``link_bridge_top``: six
+links, three in bank 7 at C5, D4 and N3, three in bank 6 at P5, R6 and AB3,
+forwarded clock on N6, which is PCLKT7_1) was run with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8`` and routed at 188 MHz
+against the 150 MHz link clock. nextpnr wants the PCLK pin on ``CLK0`` of
+ECLKBRIDGECS, its ``ECSOUT`` on the ``ECLKI`` of one ECLKSYNCB, and that
+synchronizer's output on the ``ECLK`` of every IDDRX2F and on ``CLKI`` of the
+CLKDIVF. It then places the synchronizer on the bridge's own site and
+promotes the edge clock to ECLK1 of both banks (``Promoted 'side.edge_clk' to
+bank 7 ECLK1``, ``... bank 6 ECLK1``). This matches the ECLK_L tile of the
+Trellis database, where ``ECSOUT`` feeds BRGECLKSYNC1 and its output reaches
+both banks' ECLK1 multiplexers.
+
+``CLK1`` must stay unconnected. Tied to a constant it failed with ``Unable to
+route edge clock source '$PACKER_GND_NET' to pin 'side.bridged.bridge.CLK1'
+using dedicated routing``. Without the bridge the same test also routed,
+through the bank-to-bank neighbour path (bank 7 ECLK0 and bank 6 ECLK0), but
+we keep the bridge because that path's skew is not characterized.
+
+Resources against the estimate
+------------------------------
+
+The customer estimates 7,500 LUTs for all 34 receivers. The left side alone
+takes 8,921 LUT4s in the nextpnr count (5,581 logic, 1,180 carry, 1,440 RAM
+and 720 RAMW), so 34 receivers would need about 12,600, well over the
+estimate. The per-unit figures from synthesizing each module on its own are:
+
+=========================== ====== ====== ============= =====
+Unit                        LUT4   CCU2C  TRELLIS_DPR   FF
+=========================== ====== ====== ============= =====
+``l1t_link_rx``, per link   282    22     15            269
+of which ``l1t_dec8b10b``   105    0      0             19
+``l1t_tap_scan``, per side  451    38     0             344
+``l1t_slot_reader``, all 34 824    45     0             3082
+=========================== ====== ====== ============= =====
+
+The slots alone take 90 LUT positions per link (15 DPR16X4 of 4 RAM and 2
+RAMW LUTs each), because a slot of 58 bits needs 15 four-bit-wide cells and
+uses only 4 of their 16 words. The decoder tables, the ten-offset comma
+search, the 24-bit crossing count and the 16-crossing error window make up
+most of the rest. This is not fixed yet.
+
+Not checked
+-----------
+
+The I/O cell paths and the edge clock are not timed out of context. Seed 3
+of the last netlist had not finished when this record was written, and no
+placer other than the default was tried. The bridge test was last run on the
+RTL before the final three timing fixes (188 MHz against 150 MHz there).

@@ -1,0 +1,13 @@
+// Behavioural model of the ECP5 edge clock bridge and its clock select
+`timescale 1ps / 1ps
+
+module ECLKBRIDGECS (
+  input  CLK0,
+  input  CLK1,
+  input  SEL,
+  output ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule

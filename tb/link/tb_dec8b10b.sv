@@ -1,0 +1,103 @@
+// Exhaustive check of l1t_dec8b10b against the testbench encoder
+`timescale 1ns / 1ps
+
+module tb_dec8b10b;
+
+  `include "l1t_enc8b10b_model.svh"
+
+  logic       clk = 1'b0;
+  logic [9:0] code;
+  logic       disparity_in;
+  logic [7:0] data;
+  logic       control;
+  logic       code_error;
+  logic       disparity_error;
+  logic       disparity_out;
+
+  int passed = 0;
+  int failed = 0;
+
+  l1t_dec8b10b dut (
+    .clk             (clk),
+    .code            (code),
+    .disparity_in    (disparity_in),
+    .data            (data),
+    .control         (control),
+    .code_error      (code_error),
+    .disparity_error (disparity_error),
+    .disparity_out   (disparity_out)
+  );
+
+  task automatic check(input string name, input logic condition);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  logic [1023:0] image [2];
+  logic [10:0]   encoded;
+  int            mismatches;
+
+  initial begin
+    // reference values from the standard
+    check("K28.5 minus", tb_encode(8'hBC, 1'b1, 1'b0) == {1'b1, 10'b0011111010});
+    check("K28.5 plus", tb_encode(8'hBC, 1'b1, 1'b1) == {1'b0, 10'b1100000101});
+    check("D0.0 minus", tb_encode(8'h00, 1'b0, 1'b0) == {1'b0, 10'b1001110100});
+    check("D21.5", tb_encode(8'hB5, 1'b0, 1'b0) == {1'b0, 10'b1010101010});
+    check("D17.7 minus", tb_encode(8'hF1, 1'b0, 1'b0) == {1'b1, 10'b1000110111});
+    check("K23.7 minus", tb_encode(8'hF7, 1'b1, 1'b0) == {1'b0, 10'b1110101000});
+
+    // every data and control character decodes back
+    image[0] = '0;
+    image[1] = '0;
+    mismatches = 0;
+    for (int rd = 0; rd < 2; rd++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int value = 0; value < 256; value++) begin
+          if (k == 1 && !tb_control_allowed(8'(value))) continue;
+          encoded = tb_encode(8'(value), 1'(k), 1'(rd));
+          image[rd][encoded[9:0]] = 1'b1;
+          code = encoded[9:0];
+          disparity_in = 1'(rd);
+          #1 clk = 1'b1;
+          #1 clk = 1'b0;
+          if (data != 8'(value) || control != 1'(k) || code_error || disparity_error ||
+              disparity_out != encoded[10]) begin
+            mismatches++;
+            if (mismatches < 10)
+              $display("decode %s%0d rd %0d code %b: data %h control %b errors %b%b rd %b",
+                       k ? "K" : "D", value, rd, code, data, control, code_error, disparity_error,
+                       disparity_out);
+          end
+        end
+      end
+    end
+    check("268 characters per disparity decode", mismatches == 0);
+
+    // every other code is rejected
+    mismatches = 0;
+    for (int rd = 0; rd < 2; rd++) begin
+      for (int value = 0; value < 1024; value++) begin
+        code = 10'(value);
+        disparity_in = 1'(rd);
+        #1 clk = 1'b1;
+        #1 clk = 1'b0;
+        if ((!code_error && !disparity_error) != image[rd][value] ||
+            code_error != !(image[0][value] || image[1][value])) begin
+          mismatches++;
+          if (mismatches < 10)
+            $display("reject code %b rd %0d: code_error %b disparity_error %b in table %b%b",
+                     code, rd, code_error, disparity_error, image[0][value], image[1][value]);
+        end
+      end
+    end
+    check("codes outside the table rejected", mismatches == 0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
