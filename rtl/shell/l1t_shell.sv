@@ -576,7 +576,7 @@ module l1t_shell #(
     .eth_clk90          (eth_clk90),
     .ctrl_clk           (ctrl_clk),
     .rst_ctrl           (rst_ctrl),
-    .eth_reset_request  (eth_reset_request | ~local_pll_locked),
+    .eth_reset_request  (eth_reset_request),
     .proc_reset_request (proc_reset_request),
     .xing_valid         (xing_valid),
     .xing_seq           (xing_seq),

@@ -361,7 +361,12 @@ module l1t_link_rx #(
   end
 
   assign scan_request = (state == SCAN);
-  assign up = (state == UP);
+  // Registered, because the state decode can glitch on a state change and
+  // link_up is sampled by the processing and control domains.
+  always_ff @(posedge clk) begin
+    if (rst) up <= 1'b0;
+    else     up <= (state == UP);
+  end
 
   // The slot is written the cycle after the crossing result is registered.
   // Slots 1 to 3 are marked bad when the link comes up, because a stale

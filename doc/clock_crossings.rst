@@ -1,0 +1,237 @@
+Clock crossings
+===============
+
+The fabric runs on six clocks (specification, Clocks). ``left_clk``,
+``right_clk`` and ``proc_clk`` follow the 10 MHz reference, so their phases
+stay fixed once the PLL and the forwarded clocks are locked, and the crossing
+slots carry data from the link domains into processing at a fixed offset.
+``eth_clk`` and ``ctrl_clk`` come from the local oscillator and are
+asynchronous to the other three. They share a PLL, but we treat every crossing
+between them as asynchronous too. ``eth_clk90`` clocks only the ODDRX1F of
+``rgmii_txc`` and carries no crossing.
+
+Every signal that leaves its domain goes through one of the four cells in
+``rtl/common``, through a dual-clock block RAM or through the slots, except
+the two listed under Open crossings.
+
+Synchronizer cells
+------------------
+
+Latencies count edges of the destination clock (d) and of the source clock
+(s), and the routed delay of the crossing net comes on top.
+
+=================== ========================================================= ====================================
+Cell                Operation                                                 Latency
+=================== ========================================================= ====================================
+``l1t_sync``        two flops, ``meta`` and ``stable``, for a single bit,     at most 3 d
+                    independent bits or a Gray count
+``l1t_reset_sync``  two flops set asynchronously by the request and cleared   asserted at once, released at most
+                    in turn on the destination clock                          3 d after the request falls
+``l1t_pulse_sync``  toggle on the source clock, then ``l1t_sync`` and an      at most 3 d. Pulses must be at
+                    edge detector                                             least 3 d apart.
+``l1t_bus_sync``    ``held`` is loaded when the last word was acknowledged,   a word moves in at most 4 d, and a
+                    the request and acknowledge cross through ``l1t_sync``,   changed input arrives within
+                    and ``dest_data`` is loaded on the synchronized request   8 d + 4 s
+=================== ========================================================= ====================================
+
+For ``l1t_bus_sync`` the worst case is an input that changes just after
+``held`` was loaded. It waits for the acknowledge of the word in flight (4 d
+and 4 s) and then moves itself (4 d).
+
+Crossings
+---------
+
+``link`` stands for either side and ``eclk`` for its edge clock. A bound in
+nanoseconds is the latency of the cell at the clock frequencies.
+
+===== ===== ============================================== ====================================== ============================
+From  To    Signals                                        Synchronizer                           Bound
+===== ===== ============================================== ====================================== ============================
+ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       133 ns
+            ``LINK_ERROR_LIMIT``, ``PPS_PERIOD``
+ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``          20 ns
+ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``      release 20 ns
+            1, control reset)
+link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       187 ns
+link  ctrl  ``alive_count`` bit 3, toggling on the link    ``l1t_sync`` in the loss monitor       60 ns
+            clock
+link  ctrl  link ``UP``                                    ``l1t_sync`` ``sync_link_up``          fails the check
+link  proc  slot payload, tag, bad and sync flags, 58 bits LUT-RAM read at a fixed offset         routed delay below 8.33 ns
+            a link
+link  proc  slot write pointer, 2-bit Gray a link          ``l1t_sync`` ``gray_sync``             25 ns
+link  proc  link ``UP``                                    ``l1t_sync`` ``up_sync``               fails the check
+eclk  link  tower and tile data pins                       IDDRX2F gearbox                        inside the I/O cell
+ctrl  proc  host configuration (231 bits), run state and   ``l1t_bus_sync`` ``sync_config``,      147 ns
+            counter loads (54), scaler request (7),        ``sync_run``, ``sync_scaler_request``,
+            ``DERAND_BUSY_EVENTS`` (5), lost-event count   ``sync_busy_events``,
+            (16), ``SPY_CONTROL`` (9)                      ``sync_lost_events``,
+                                                           ``sync_spy_control``
+ctrl  proc  force trigger, rate-cap clear, ``RESET_RUN``   ``l1t_pulse_sync``                     25 ns
+ctrl  proc  ``SPY_START`` toggle, derandomizer hold        ``l1t_sync`` ``sync_spy_start``,       25 ns
+                                                           ``sync_hold_proc``
+ctrl  proc  processing reset request, control reset for    ``l1t_reset_sync`` ``reset_proc``,     release 25 ns
+            the lost-event count, derandomizer clear       ``reset_ctrl_proc``,
+                                                           ``reset_clear_proc``
+ctrl  proc  linearization tables and map stores            dual-clock block RAM                   writes refused in
+                                                                                                  ``Running``
+proc  ctrl  scaler response (33 bits), link phase, margin, ``l1t_bus_sync``                       193 ns
+            flag and ``core_config`` (474), ``SPY_STATUS`` ``sync_scaler_response``,
+            (32)                                           ``sync_link_phase``,
+                                                           ``sync_spy_status``
+proc  ctrl  processing reset, five busy reasons, accepted  ``l1t_sync`` ``sync_proc_reset``,      60 ns
+            count (6-bit Gray), derandomizer clear seen    ``sync_busy``, ``sync_accept_ctrl``,
+                                                           ``sync_status_ctrl``
+proc  ctrl  accept                                         ``l1t_pulse_sync`` ``sync_accept``     60 ns
+proc  ctrl  spy buffer                                     dual-clock block RAM                   a read during recording
+                                                                                                  gives old or new words
+ctrl  eth   MAC and IP addresses, UDP ports (192 bits)     ``l1t_bus_sync`` ``sync_addresses``    144 ns
+ctrl  eth   ``ETH_ENABLE``, derandomizer hold              ``l1t_sync`` ``sync_eth_enable``,      24 ns
+                                                           ``sync_hold_eth``
+ctrl  eth   derandomizer clear, Ethernet reset             ``l1t_reset_sync``                     release 24 ns
+                                                           ``reset_clear_eth``, ``reset_eth``
+eth   ctrl  sent count (6-bit Gray), MAC idle,             ``l1t_sync`` ``sync_sent_ctrl``,       60 ns
+            derandomizer clear seen                        ``sync_status_ctrl``
+proc  eth   derandomizer entries                           dual-clock block RAM                   read only after the commit
+                                                                                                  has crossed
+proc  eth   committed count (6-bit Gray)                   ``l1t_sync`` ``sync_committed_eth``    24 ns
+eth   proc  sent count (6-bit Gray)                        ``l1t_sync`` ``sync_released_proc``    25 ns
+eth   proc  datagram count (32 bits)                       ``l1t_bus_sync``                       99 ns
+                                                           ``sync_datagram_count``
+pins  ctrl  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``       ``l1t_sync`` ``sync_pins``             60 ns
+pins  ctrl  ``phy_mdio``                                   ``l1t_sync`` ``sync_mdio``             60 ns
+pins  ctrl  ``pps_in``, ``ref_10mhz``, reference PLL lock  ``l1t_sync`` ``sync_pps``, loss        60 ns
+                                                           monitor, ``sync_pll_locked``
+pins  ctrl  local PLL lock                                 ``l1t_reset_sync`` ``reset_ctrl``      release 60 ns
+pins  ctrl  local PLL lock into the derandomizer reset     none                                   fails the check
+            controller
+pins  proc  ``pps_in``                                     falling-edge flop, then ``l1t_sync``   29 ns
+                                                           ``sync_pps``
+===== ===== ============================================== ====================================== ============================
+
+
+The multi-bit ``l1t_sync`` instances carry either Gray counts that move by one
+step at a time (slot write pointers, derandomizer event counts) or bits that
+are used one by one (link ``UP``, busy reasons, SPI pins, derandomizer status).
+The slot write pointer can jump at a PPS wrap when ``PPS_PERIOD`` is not a
+multiple of four, and the slot reader then skips that arrival.
+
+Check results
+-------------
+
+``flow/cdc_check.py`` reads the flattened netlist from ``make synth``, traces
+every clock pin back to its PLL output, divider or input pin, and classifies
+every flop and RAM port whose data, enable or reset cone holds a flop, RAM
+output or input pin of another domain. It prints one row for each pair of
+domains and kind, and exits with 1 when a crossing is unsynchronized or cannot
+be classified, and with 2 when the netlist cannot be read.
+
+::
+
+    python3 flow/cdc_check.py build/synth/top_barrel.json
+
+The table gives the endpoints it finds in the barrel netlist. The forward
+netlist gives the same counts, because the shell is shared and both cores have
+40 table RAMs. Each ``l1t_bus_sync`` adds a two-flop synchronizer in each
+direction for its request and acknowledge, and yosys merges the identical
+handshakes of the link status groups into one per side.
+
+=========== ========= ======== ===== ========= ========= ============== ==============
+From        To        Two-flop Reset Handshake Slot read Dual-clock RAM Unsynchronized
+=========== ========= ======== ===== ========= ========= ============== ==============
+ctrl_clk    left_clk  3        2     52
+ctrl_clk    right_clk 3        2     52
+left_clk    ctrl_clk  3              336                                24
+right_clk   ctrl_clk  3              140                                10
+left_clk    proc_clk  48                       1392                     24
+right_clk   proc_clk  20                       580                      10
+ctrl_clk    proc_clk  14       6     322                 40
+proc_clk    ctrl_clk  23             533                 8
+ctrl_clk    eth_clk   3        4     192
+eth_clk     ctrl_clk  9
+proc_clk    eth_clk   7                                  14
+eth_clk     proc_clk  7              32
+pins, locks ctrl_clk  7        2                                        14
+pins        proc_clk  1
+=========== ========= ======== ===== ========= ========= ============== ==============
+
+It also lists the 34 IDDRX2F gearboxes between each edge clock and its link
+clock.
+
+A first stage is a flop without enable whose data input is driven straight by
+one flop or pin of another domain and whose output feeds only flops of its own
+domain. A reset synchronizer is a chain of flops on one asynchronous reset with
+a constant at its head. A handshake data register takes flops of the other
+domain under an enable that comes from a synchronized request flop, and those
+flops are themselves loaded under the same request and a synchronized
+acknowledge. A slot read is LUT-RAM data of a link domain captured on
+``proc_clk``. The check decides from the cells and nets alone, with one
+exception. The netlist cannot show that the forwarded link clocks follow the
+10 MHz reference, so the pins ``left_link_clk``, ``right_link_clk`` and
+``ref_10mhz`` are declared frequency-locked (``--locked-pins``), and only the
+clocks derived from them can have a slot read. Domain names in the output
+come from a table of the specification's clock names.
+
+Open crossings
+--------------
+
+Two crossings fail the check in the current barrel and forward netlists.
+
+Link ``UP`` is decoded from the receiver state register
+(``rtl/shell/link/l1t_link_rx.sv``, ``assign up = (state == UP)``), and this
+decode feeds ``sync_link_up`` in ``l1t_control`` and ``up_sync`` in
+``l1t_slot_reader`` directly, in 68 endpoints. The state moves from ``ALIGN``
+(001) to ``WAIT_SYNC`` (010) and back, and if the two bits change at different
+moments the decode sees 011 for a moment. A synchronizer can catch that glitch,
+so the control domain can count a link-down event that never happened, and the
+slot reader can take a link that is not up as up for one crossing, with only
+the tag check left to mark its read bad. ``up`` must come from a flop of the
+link domain.
+
+The local PLL lock reaches the derandomizer reset controller, a ``ctrl_clk``
+state machine in ``l1t_derandomizer``, through the ``eth_reset_request |
+~local_pll_locked`` connection in ``l1t_shell``, in 14 endpoints. The lock is
+not synchronous to ``ctrl_clk``. A lock loss also resets the control domain, so
+the hazard is limited to the cycle in which the lock falls, but the term needs
+a synchronizer or must be dropped.
+
+Routed delays
+-------------
+
+The read index for board crossing ``n`` is registered during crossing
+``n - 1``, so the path from the read index through the slot read multiplexer to
+the capture register is an ordinary ``proc_clk`` path and is timed at 120 MHz.
+The slot contents were written on the link clock. The margin ``a``
+(specification, Crossing slots) is counted in whole processing cycles from
+the synchronized write pointer, and it holds for the data only when a slot
+write reaches the capture register within one processing period. So the
+routed delay from every slot cell to its capture register must stay below
+8.33 ns.
+
+nextpnr reports, for each pair of clocks, the largest routed delay of any path
+between them, in a line such as ``Max delay posedge $glbnet$u_shell.left_clk ->
+posedge $glbnet$proc_clk``. The figure covers every link-to-processing path, so
+the slot paths as well as the short nets into ``gray_sync`` and ``up_sync``,
+which makes it a safe bound. The full-size report (``make report``) fails a run
+when either link-to-processing figure reaches 8.33 ns. For the other crossings
+the latencies above hold while each figure stays below one period of the
+destination clock.
+
+nextpnr cannot check these crossings the way it checks a clock:
+
+* It has no false-path, clock-group or maximum-delay constraint. Cross-domain
+  paths are reported, not constrained, so the placer and router do not work on
+  them and a long one does not fail the run. Only the report catches it.
+* The figure is a data-path delay. It leaves out the insertion delay of the
+  two clock trees, which on the slot read shows up in the measured arrival
+  phase instead.
+* It gives one figure per pair of clocks and cannot tell the slot paths from
+  the synchronizer nets of the same pair.
+* It does not check that the two flops of a synchronizer are placed close
+  together. The ``meta`` to ``stable`` net is timed as an ordinary path, and its
+  slack is the settling time.
+
+The netlist check cannot see that a multi-bit ``l1t_sync`` carries a Gray count
+or independent bits, that ``held`` is stable while the request is in flight,
+that separately synchronized signals are used consistently (the derandomizer
+hold and its counts), or that an asynchronous reset request cannot glitch.
+Those rest on the RTL as described above.
