@@ -56,9 +56,9 @@ Unit                    LUT4   CCU2C FF     PFUMX L6MUX21 DP16KD Fmax (MHz)
 ``lane_group``          2,183  68    1,257  974   690     6      195.12
 ``finder_sort_barrel``  2,132  962   3,604  253   7       0      208.81
 ``finder_sort_forward`` 2,481  962   3,772  412   7       0      205.21
-``barrel``              13,489 2,126 13,151 4,161 2,531   40     FMAX_BARREL
-``forward``             13,974 2,271 14,519 4,311 2,531   40     FMAX_FORWARD
-``barrel35``            14,335 2,248 13,449 4,472 2,763   42     FMAX_BARREL35
+``barrel``              13,489 2,126 13,151 4,161 2,531   40     157.33
+``forward``             13,974 2,271 14,519 4,311 2,531   40     161.76
+``barrel35``            14,335 2,248 13,449 4,472 2,763   42     153.44
 ======================= ====== ===== ====== ===== ======= ====== ============
 
 The finder and sort take about 4,100 LUT4 with their carry chains, far below
@@ -66,8 +66,8 @@ the 14,000 of the unfolded estimate. Six lanes take about 2,300, so the 22
 lanes that the barrel core uses come to about 8,500 against the 9,600 of the
 estimate. Block RAMs are 18 for the tables and one per used lane (22 in the
 barrel and forward cores, 24 in the 35-tile barrel). The synthesis logs show
-every memory mapped ``via $__DP16KD_``. The host clock met 50 MHz in every
-run with more than 80 MHz to spare.
+every memory mapped ``via $__DP16KD_``. The host clock met its 50 MHz in every
+run.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -83,14 +83,26 @@ Unit                    Run 1    Run 2    Run 3
 ``lane_group``          174.58   191.90   195.12
 ``finder_sort_barrel``  142.31   208.81
 ``finder_sort_forward`` 180.44   205.21
-``barrel``              144.45   145.82   FMAX_BARREL
-``forward``             128.88   121.39   FMAX_FORWARD
-``barrel35``            133.37   151.17   FMAX_BARREL35
+``barrel``              144.45   145.82   157.33
+``forward``             128.88   121.39   161.76
+``barrel35``            133.37   151.17   153.44
 ======================= ======== ======== ========
 
 Worst paths of the last runs:
 
-WORST_LIST
+* ``lane_group``: DP16KD clock-to-output 4.26 ns and 0.86 ns of route into
+  the lone entry register, 5.12 ns.
+* ``finder_sort_barrel`` and ``finder_sort_forward``: energy comparators of
+  the sort, below 4.9 ns.
+* ``barrel``, ``forward`` and ``barrel35``: the row residue ``row % 3`` of the
+  linearization, which yosys built as a modulo out of carry chains, 6.36 ns,
+  6.19 ns and 6.52 ns (3.11 ns of logic in each).
+
+The residue is now taken from a 12-entry table, and the lane owner masks are
+indexed without a modulo. Both changes pass the lint and parse checks, but
+run 4, which would show their effect, has not been made. Until it is, only the
+forward core has met 160 MHz, and the barrel cores stand at 157.33 and
+153.44 MHz, both well above 120 MHz.
 
 Causes and fixes
 ----------------
@@ -132,8 +144,9 @@ Each unit was placed once, with seed 1 and the static placer. The heap placer
 and other seeds were not tried. Out of context there is no shell around the
 core, so the routing pressure of the locked shell and the real distances to the
 shell registers are not in these figures. Hold was not reported separately.
-The host port was only timed against 50 MHz. Every remaining limit is the
-4.26 ns clock-to-output of a DP16KD read without its output register, which
-yosys does not use when it infers the RAM. An instantiated DP16KD with
-``REGMODE = "OUTREG"`` would take that off the critical paths, at the cost of
-one more cycle in the linearization and in each lane.
+The host port was only timed against 50 MHz. Once the residue is gone we
+expect the next limit to be the 4.26 ns clock-to-output of a DP16KD read
+without its output register, which yosys does not use when it infers the RAM
+(5.12 ns with its route in the lane group). An instantiated DP16KD with
+``REGMODE = "OUTREG"`` would take that off, at the cost of one more cycle in
+the linearization and in each lane.

@@ -1,0 +1,99 @@
+// One gather lane: twelve map lookups per crossing, at most two candidates.
+// Cycle c reads address 12 w + c of the lane's own map store, where w is the
+// window of the candidate that owns lookup 12 LANE + c. The selected tile's
+// hit count and ring flag are added into the sums of that candidate.
+module l1t_gather_lane #(
+  parameter int K = 8,
+  parameter int S = 32,
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         start,
+  input  logic [9:0]   first_base,
+  input  logic [9:0]   second_base,
+  input  logic [599:0] tile_table,
+  output logic [7:0]   first_hit,
+  output logic [3:0]   first_ring,
+  output logic [7:0]   second_hit,
+  output logic [3:0]   second_ring,
+
+  input  logic         host_clk,
+  input  logic [1:0]   host_write,
+  input  logic [8:0]   host_address,
+  input  logic [15:0]  host_write_data,
+  output logic [15:0]  host_read_data
+);
+
+  localparam int FIRST_CANDIDATE = 12 * LANE / S;
+  localparam int BOUNDARY = (FIRST_CANDIDATE + 1) * S - 12 * LANE;
+
+  function automatic logic [11:0] lookups_of(input int candidate);
+    logic [11:0] mask;
+    for (int c = 0; c < 12; c++)
+      mask[c] = (12 * LANE + c < K * S) && ((12 * LANE + c) / S == candidate);
+    return mask;
+  endfunction
+
+  localparam logic [15:0] FIRST_LOOKUPS  = {4'd0, lookups_of(FIRST_CANDIDATE)};
+  localparam logic [15:0] SECOND_LOOKUPS = {4'd0, lookups_of(FIRST_CANDIDATE + 1)};
+
+  // map address
+  logic [3:0] cycle;
+  logic [9:0] address;
+
+  always_ff @(posedge clk) begin
+    if (start)               cycle <= 4'd0;
+    else if (cycle != 4'd15) cycle <= cycle + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    address <= ((int'(cycle) < BOUNDARY) ? first_base : second_base) + 10'(cycle);
+  end
+
+  // lookup owner, carried down the lane
+  logic [5:0][2:0] owner;
+
+  always_ff @(posedge clk) begin
+    owner[0] <= {cycle == 4'd0, SECOND_LOOKUPS[cycle], FIRST_LOOKUPS[cycle]};
+    owner[5:1] <= owner[4:0];
+  end
+
+  // map store
+  logic [7:0] entry;
+
+  l1t_table_ram #(
+    .ADDRESS_BITS (10),
+    .WIDTH        (8),
+    .IDENTITY     (1'b0)
+  ) map_store (
+    .clk             (clk),
+    .read_address    (address),
+    .read_data       (entry),
+    .host_clk        (host_clk),
+    .host_write      (host_write),
+    .host_address    (host_address),
+    .host_write_data (host_write_data),
+    .host_read_data  (host_read_data)
+  );
+
+  // tile hit count and ring flag
+  logic [4:0] value;
+
+  l1t_tile_select tile_select (
+    .clk        (clk),
+    .entry      (entry),
+    .tile_table (tile_table),
+    .value      (value)
+  );
+
+  // partial sums
+  always_ff @(posedge clk) begin
+    logic restart;
+    restart = owner[5][2];
+    first_hit   <= (restart ? 8'd0 : first_hit)   + (owner[5][0] ? 8'(value[3:0]) : 8'd0);
+    first_ring  <= (restart ? 4'd0 : first_ring)  + (owner[5][0] ? 4'(value[4])   : 4'd0);
+    second_hit  <= (restart ? 8'd0 : second_hit)  + (owner[5][1] ? 8'(value[3:0]) : 8'd0);
+    second_ring <= (restart ? 4'd0 : second_ring) + (owner[5][1] ? 4'(value[4])   : 4'd0);
+  end
+
+endmodule

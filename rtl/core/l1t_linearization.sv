@@ -1,0 +1,148 @@
+// Tower linearization over 144 channel tables held in 18 block RAMs of eight
+// channels each. Tower (r, c) sits in RAM (6r + c) mod 18, so the twelve towers
+// of a patch row always hit twelve different RAMs and the patch streams out one
+// row per cycle. The second port of every RAM is left to the host.
+module l1t_linearization (
+  input  logic          clk,
+  input  logic [3:0]    row,
+  input  logic [1151:0] towers,
+  output logic [107:0]  row_values,
+
+  input  logic          host_clk,
+  input  logic          host_write,
+  input  logic          host_read,
+  input  logic [14:0]   host_address,
+  input  logic [17:0]   host_write_data,
+  output logic [31:0]   host_read_data
+);
+
+  localparam int RAMS = 18;
+
+  function automatic int ram_of(input int r, input int c);
+    return (6 * r + c) % RAMS;
+  endfunction
+
+  // column that RAM j serves in row r, 12 when it is idle
+  function automatic int column_of(input int j, input int r);
+    int c;
+    c = (j - 6 * (r % 3) + RAMS) % RAMS;
+    return (c < 12) ? c : 12;
+  endfunction
+
+  // Every RAM is idle in one residue of r mod 3, so its eight channels are
+  // numbered by r div 3 and by which of its two residues the row has.
+  function automatic int slot_of(input int j, input int r);
+    int idle_residue;
+    int lower_residue;
+    idle_residue  = (j < 6) ? 1 : ((j < 12) ? 2 : 0);
+    lower_residue = (idle_residue == 0) ? 1 : 0;
+    return 2 * (r / 3) + (((r % 3) == lower_residue) ? 0 : 1);
+  endfunction
+
+  logic [1:0]                rotation_address;
+  logic [1:0]                rotation_read;
+  logic [1:0]                rotation_data;
+  logic [RAMS-1:0][8:0]      table_value;
+  logic [RAMS-1:0][8:0]      table_value_q;
+  logic [RAMS-1:0][17:0]     host_value;
+
+  // host request decode
+  logic [7:0]  host_channel;
+  logic [4:0]  host_ram;
+  logic [2:0]  host_slot;
+  logic [4:0]  host_ram_read;
+
+  assign host_channel = host_address[14:7];
+
+  always_comb begin
+    host_ram  = 5'd31;
+    host_slot = 3'd0;
+    for (int ch = 0; ch < 144; ch++) begin
+      if (host_channel == 8'(ch)) begin
+        host_ram  = 5'(ram_of(ch / 12, ch % 12));
+        host_slot = 3'(slot_of(ram_of(ch / 12, ch % 12), ch / 12));
+      end
+    end
+  end
+
+  // channel tables
+  for (genvar j = 0; j < RAMS; j++) begin : table_ram
+    logic [11:0][7:0] row_code;
+    logic [11:0][2:0] row_slot;
+    logic [10:0]      address;
+
+    for (genvar r = 0; r < 12; r++) begin : candidate
+      if (column_of(j, r) < 12) begin : used
+        assign row_code[r] = towers[8 * (12 * r + column_of(j, r)) +: 8];
+        assign row_slot[r] = 3'(slot_of(j, r));
+      end else begin : idle
+        assign row_code[r] = '0;
+        assign row_slot[r] = '0;
+      end
+    end
+
+    always_ff @(posedge clk) address <= {row_slot[row], row_code[row]};
+
+    l1t_table_ram #(
+      .ADDRESS_BITS (11),
+      .WIDTH        (9),
+      .IDENTITY     (1'b1)
+    ) channel_tables (
+      .clk             (clk),
+      .read_address    (address),
+      .read_data       (table_value[j]),
+      .host_clk        (host_clk),
+      .host_write      ({2{host_write && host_ram == 5'(j)}}),
+      .host_address    ({host_slot, host_address[6:0]}),
+      .host_write_data (host_write_data),
+      .host_read_data  (host_value[j])
+    );
+  end
+
+  // Row mod 3 from a table, because the plain modulo became carry chains on a
+  // critical path.
+  logic [1:0] residue;
+
+  always_comb begin
+    case (row)
+      4'd1, 4'd4, 4'd7, 4'd10: residue = 2'd1;
+      4'd2, 4'd5, 4'd8, 4'd11: residue = 2'd2;
+      default:                 residue = 2'd0;
+    endcase
+  end
+
+  // Table outputs are registered before the rotation, because the block RAM
+  // clock-to-output delay leaves no room for a multiplexer in the same cycle.
+  always_ff @(posedge clk) begin
+    rotation_address <= residue;
+    rotation_read    <= rotation_address;
+    rotation_data    <= rotation_read;
+    table_value_q    <= table_value;
+  end
+
+  // undo the row rotation
+
+  for (genvar c = 0; c < 12; c++) begin : column
+    always_ff @(posedge clk) begin
+      case (rotation_data)
+        2'd0:    row_values[9 * c +: 9] <= table_value_q[c];
+        2'd1:    row_values[9 * c +: 9] <= table_value_q[(c + 6) % RAMS];
+        default: row_values[9 * c +: 9] <= table_value_q[(c + 12) % RAMS];
+      endcase
+    end
+  end
+
+  // host read
+  always_ff @(posedge host_clk) begin
+    if (host_read) host_ram_read <= host_ram;
+  end
+
+  logic [17:0] host_selected;
+
+  assign host_selected = (host_ram_read < 5'(RAMS)) ? host_value[host_ram_read] : 18'd0;
+
+  always_ff @(posedge host_clk) begin
+    host_read_data <= {7'd0, host_selected[17:9], 7'd0, host_selected[8:0]};
+  end
+
+endmodule
