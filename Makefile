@@ -25,6 +25,7 @@ PLACEMENT ?= constraints/shell_placement.json
 
 .PHONY: all pins lint lint-list rtl-files primitives model model-tests tb test synth pack pnr pnr-runs
 .PHONY: lock-shell check-lock ooc report png full bitstreams clean
+.PHONY: unit-tests core-tests lpf-check cdc mutation-tests
 
 all: test
 
@@ -71,9 +72,28 @@ model-tests: model
 tb:
 	tb/run_ci.sh
 
+# Unit testbenches, the core-level testbench and the planted-bug run
+unit-tests:
+	tb/link/run.sh
+	tb/control/run.sh
+	tb/readout/run.sh
+
+core-tests: model
+	tb/core/run.sh --variant all
+
+lpf-check:
+	python3 flow/check_lpf.py $(LPF) --makefile Makefile --pinplan flow/pinplan.py
+
+cdc: $(foreach v,$(VARIANTS),$(BUILD)/synth/top_$(v).json)
+	for netlist in $^; do python3 flow/cdc_check.py $$netlist; done
+
+mutation-tests: model
+	python3 flow/mutation/selftest.py
+	python3 flow/mutation/run.py
+
 # CI test command
-test: pins lint primitives model-tests tb
-	$(MAKE) -j 3 pack
+test:
+	$(MAKE) -j 8 pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests
 
 # Synthesis: the shell once, each core alone, then joined at the top.
 # The design uses no multipliers, so DSP inference is off.
@@ -152,9 +172,9 @@ run_variant = $(firstword $(subst _, ,$*))
 run_seed = $(lastword $(subst _, ,$*))
 
 # The lock applies whenever the placement file exists
-pnr_run = SHELL_PLACEMENT=$(wildcard $(PLACEMENT)) \
-  $(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json --seed $(run_seed) --pre-place flow/place_shell.py \
-  --report $(BUILD)/pnr/$*.json --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
+pnr_run = $(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
+  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )--report $(BUILD)/pnr/$*.json \
+  --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
 	rm -f $@.tmp $(BUILD)/pnr/$*.status
@@ -167,14 +187,13 @@ $(BUILD)/pnr/%.stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(pnr_run)
 $(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FORCE | $(BUILD)/pnr
 	@$(STAMP) $@ $(PNR_INPUTS) $(BUILD)/synth/top_$(run_variant).json
 
-# Floorplanned reference run that places the shell and writes the placement
-# lock. The static placer only honours regions when it legalizes, so this run
-# uses the analytic placer, which spreads every region on its own.
-REFERENCE_PLACER ?= heap
-reference_run = SHELL_PLACEMENT= \
-  $(subst --placer static,--placer $(REFERENCE_PLACER),$(NEXTPNR)) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) \
-  --pre-place flow/place_shell.py --report $(BUILD)/lock/$(REFERENCE).json --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp \
-  -q -l $(BUILD)/lock/$(REFERENCE).log
+# Reference run that places the shell and writes the placement lock. It has
+# no region constraints, because the legalizer of both analytic placers in
+# nextpnr-ecp5 0.11 searches around a cell's solved position and does not
+# reach a region that the solver ignored. The pins already hold the link
+# receivers against their edges and the readout and host logic at the top.
+reference_run = $(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) \
+  --report $(BUILD)/lock/$(REFERENCE).json --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
 	python3 flow/lock_shell.py $< $(PLACEMENT)
@@ -187,7 +206,7 @@ $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 
 $(BUILD)/lock/$(REFERENCE).stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(reference_run)
 $(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $(BUILD)/lock
-	@$(STAMP) $@ $(LPF) flow/place_shell.py $(BUILD)/synth/top_$(REFERENCE).json
+	@$(STAMP) $@ $(LPF) $(BUILD)/synth/top_$(REFERENCE).json
 
 CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
 

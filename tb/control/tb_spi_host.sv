@@ -255,6 +255,96 @@ module tb_spi_host;
     end
   endtask
 
+  // RW registers: address, used bits, two patterns, reset value. Registers
+  // that only hold a range (RATE_CAP_N, DERAND_BUSY_EVENTS, LINK_ERROR_LIMIT)
+  // get values inside it, and the others get their unused bits set as well.
+  localparam int RW_REGISTERS = 34;
+
+  typedef struct packed {
+    logic [15:0] address;
+    logic [31:0] used;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] reset;
+  } rw_register_t;
+
+  function automatic rw_register_t rw_register(input int index);
+    case (index)
+      0:  return {16'h0005, 32'h0000_000F, 32'hEE06_4C8C, 32'h11F9_B373, 32'h0000_0000};
+      1:  return {16'h0008, 32'h0000_001F, 32'h0D99_55C4, 32'hF266_AA3B, 32'h0000_0000};
+      2:  return {16'h0010, 32'h0000_000F, 32'hCB48_3BEE, 32'h34B7_C411, 32'h0000_0000};
+      3:  return {16'h0011, 32'h0000_FFFF, 32'h35F5_9324, 32'hCA0A_6CDB, 32'h0000_03E8};
+      4:  return {16'h0012, 32'h0000_FFFF, 32'h6406_1A44, 32'h9BF9_E5BB, 32'h0000_0001};
+      5:  return {16'h0013, 32'hFFFF_FFFF, 32'hBDCD_7F71, 32'h4232_808E, 32'h0000_0001};
+      6:  return {16'h0014, 32'h0000_01FF, 32'h78F2_2733, 32'h870D_D8CC, 32'h0000_0001};
+      7:  return {16'h0015, 32'h0000_FFFF, 32'h796F_AE99, 32'h8690_5166, 32'h0000_0005};
+      8:  return {16'h0016, 32'h0000_003F, 32'h0000_0015, 32'h0000_000A, 32'h0000_0020};
+      9:  return {16'h0017, 32'h00FF_FFFF, 32'h9A34_576E, 32'h65CB_A891, 32'h0000_0FA0};
+      10: return {16'h0018, 32'h0000_001F, 32'h0000_0015, 32'h0000_000A, 32'h0000_0014};
+      11: return {16'h0019, 32'h00FF_FFFF, 32'h74E8_FB00, 32'h8B17_04FF, 32'h0098_9680};
+      12: return {16'h001A, 32'h0000_FFFF, 32'h3AD0_E199, 32'hC52F_1E66, 32'h0000_2710};
+      13: return {16'h001B, 32'h0000_0003, 32'hA20C_ECC5, 32'h5DF3_133A, 32'h0000_0001};
+      14: return {16'h001C, 32'hFFFF_FFFF, 32'h550D_84B5, 32'hAAF2_7B4A, 32'hFFFF_FFFF};
+      15: return {16'h001D, 32'h0000_0003, 32'hEA29_D7CE, 32'h15D6_2831, 32'h0000_0003};
+      16: return {16'h001E, 32'h0000_001F, 32'h0000_000D, 32'h0000_0006, 32'h0000_0003};
+      17: return {16'h001F, 32'h007F_FFFF, 32'h227F_87DE, 32'hDD85_7821, 32'h0001_1000};
+      18: return {16'h0020, 32'h0000_1FFF, 32'h0DAA_6E8C, 32'hF255_9173, 32'h0000_0040};
+      19: return {16'h0021, 32'h0000_1FFF, 32'h2B73_98AC, 32'hD48C_6753, 32'h0000_0080};
+      20: return {16'h0022, 32'h0000_03FF, 32'h4CEC_1253, 32'hB313_EDAC, 32'h0000_0008};
+      21: return {16'h0023, 32'h0000_003F, 32'h6BEB_2649, 32'h9414_D9B6, 32'h0000_0002};
+      22: return {16'h0024, 32'h0000_003F, 32'h82E5_5B36, 32'h7D1A_A4C9, 32'h0000_0006};
+      23: return {16'h0030, 32'h0000_FFFF, 32'h0B12_CC13, 32'hF4ED_33EC, 32'h0000_0000};
+      24: return {16'h0031, 32'hFFFF_FFFF, 32'h8F79_97AC, 32'h7086_6853, 32'h0000_0000};
+      25: return {16'h0032, 32'h0000_FFFF, 32'hDBA9_1CD5, 32'h2456_E32A, 32'h0000_FFFF};
+      26: return {16'h0033, 32'hFFFF_FFFF, 32'h6FC1_FD0B, 32'h903E_02F4, 32'hFFFF_FFFF};
+      27: return {16'h0034, 32'hFFFF_FFFF, 32'h37E8_A7EF, 32'hC817_5810, 32'h0000_0000};
+      28: return {16'h0035, 32'hFFFF_FFFF, 32'h9060_BBAA, 32'h6F9F_4455, 32'h0000_0000};
+      29: return {16'h0036, 32'hFFFF_FFFF, 32'h4040_66F0, 32'hBFBF_990F, 32'hC350_C350};
+      30: return {16'h0037, 32'h0000_0001, 32'hC9F9_8C81, 32'h3606_737E, 32'h0000_0000};
+      31: return {16'h0038, 32'h0000_0001, 32'h4C1A_4356, 32'hB3E5_BCA9, 32'h0000_0001};
+      32: return {16'h0039, 32'h13FF_FFFF, 32'h9B30_FDA2, 32'h64CF_025D, 32'h0000_0000};
+      default: return {16'h0040, 32'h0000_01FF, 32'hA5C3_E12A, 32'h5A3C_1015, 32'h0000_0000};
+    endcase
+  endfunction
+
+  // MDIO_COMMAND starts a frame on every write, so each one is let finish
+  task automatic wait_mdio_idle;
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      spi_read(16'h003A, status);
+      polls++;
+    end while (status[31] !== 1'b0 && polls < 20);
+    check("MDIO frame of the register test ends", status[31] === 1'b0);
+  endtask
+
+  // Every register is written before any is read back, so a write that lands
+  // on a second address shows up in that register's read.
+  task automatic sweep_rw_registers(input string name, input int which);
+    rw_register_t entry;
+    logic [31:0] written, value;
+    int errors;
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      entry = rw_register(i);
+      written = which == 0 ? entry.first : which == 1 ? entry.second : entry.reset;
+      spi_write(entry.address, written, 0.7 * i);
+      if (entry.address == 16'h0039) wait_mdio_idle();
+    end
+    errors = 0;
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      entry = rw_register(i);
+      written = which == 0 ? entry.first : which == 1 ? entry.second : entry.reset;
+      spi_read(entry.address, value, 0.3 * i);
+      if (value !== (written & entry.used)) begin
+        errors++;
+        $display("  register 0x%04h: wrote 0x%08h, read 0x%08h, expected 0x%08h",
+                 entry.address, written, value, written & entry.used);
+      end
+    end
+    check($sformatf("%0d RW registers read back %s", RW_REGISTERS, name), errors == 0);
+  endtask
+
   logic [31:0] value;
   logic [63:0] bits_in;
   int          sweep_failures;
@@ -311,6 +401,12 @@ module tb_spi_host;
     expect_read("LINK_STATUS of a tile link", 16'h0080 + 16'd33,
                 {4'd0, 4'd9, 1'b0, 7'd33, 6'd27, 6'd21, 1'b0, 3'd3});
     expect_read("unused address reads 0", 16'h0050, 32'd0);
+
+    // every RW register with two patterns, then back to its reset value
+    sweep_rw_registers("with the first pattern", 0);
+    sweep_rw_registers("with the inverted pattern", 1);
+    sweep_rw_registers("after writing the reset values", 2);
+    check("register test leaves the PHY in reset", phy_reset_n == 1'b0);
 
     // write and read back with the SCLK phase swept over one ctrl_clk period
     sweep_failures = 0;
@@ -420,7 +516,8 @@ module tb_spi_host;
     check("PHY reset released by PHY_CONTROL", phy_reset_n == 1'b1);
     phy_edges = -1;
     spi_write(16'h0039, {3'd0, 1'b0, 2'd0, 5'd3, 5'd9, 16'hA55A});
-    expect_read("MDIO busy during a frame", 16'h003A, 32'h8000_0000);
+    // read data still holds the answer to the register test's read frame
+    expect_read("MDIO busy during a frame", 16'h003A, 32'h8000_BEEF);
     wait (phy_edges == 64);
     check("MDIO write frame", phy_seen == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd3, 5'd9, 2'b10,
                                            16'hA55A});

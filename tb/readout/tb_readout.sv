@@ -470,6 +470,55 @@ module tb_readout;
     check(bad_frames == 0, "no partial frame");
   endtask
 
+  // One domain reset while the builder writes an event into the derandomizer.
+  // A build is 149 entries, written from about 25 cycles after the accept, so
+  // the reset is timed on the builder's own write offset. The event is lost
+  // and counted, nothing of it is sent, and the next event is whole.
+  task automatic reset_in_build(input reset_kind_t kind);
+    int before_sent, before_written, offset_at_reset;
+    check(next_expected == accepted, $sformatf("%s reset in a build: earlier events all sent", kind.name()));
+    before_sent = received;
+    send_accept();
+    before_written = written_pulses;
+    @(posedge proc_clk);
+    while (!(dut.event_builder.write_enable === 1'b1 && dut.event_builder.write_offset == 8'd70))
+      @(posedge proc_clk);
+
+    @(posedge ctrl_clk);
+    offset_at_reset = dut.event_builder.write_offset;
+    check(dut.event_builder.write_enable === 1'b1 && offset_at_reset > 70 && offset_at_reset < 90,
+          $sformatf("%s reset lands at entry %0d of a build", kind.name(), offset_at_reset));
+    if (kind == PROCESSING) proc_reset_request <= 1'b1;
+    else                    eth_reset_request  <= 1'b1;
+    #2_000_000;
+    @(posedge ctrl_clk);
+    proc_reset_request <= 1'b0;
+    eth_reset_request  <= 1'b0;
+    lost_model += accepted - next_expected;
+    next_expected = accepted;
+
+    wait_busy_low(100);
+    wait_crossings(60);
+    check(written_pulses == before_written,
+          $sformatf("%s reset in a build: %0d events written, expected none", kind.name(),
+                    written_pulses - before_written));
+    check(received == before_sent,
+          $sformatf("%s reset in a build: %0d datagrams sent, expected none", kind.name(),
+                    received - before_sent));
+    check(lost_events == 16'(lost_model),
+          $sformatf("%s reset in a build: lost_events %0d, expected %0d", kind.name(), lost_events,
+                    lost_model));
+
+    // the next event carries the count and is checked word by word
+    send_accept();
+    wait_received(before_sent + 1, 100);
+    wait_crossings(60);
+    check(received == before_sent + 1 && written_pulses == before_written + 1,
+          $sformatf("%s reset in a build: one event after it, %0d written and %0d sent", kind.name(),
+                    written_pulses - before_written, received - before_sent));
+    check(bad_frames == 0, "no partial frame");
+  endtask
+
   // accept offered in the first cycle that derand_busy is low
   task automatic accept_at_busy_release();
     while (derand_busy !== 1'b0) @(posedge proc_clk);
@@ -566,6 +615,10 @@ module tb_readout;
     wait_crossings(40);
     send_accept();
     wait_received(received + 1, 100);
+
+    // a reset of each domain while an event is being built
+    reset_in_build(PROCESSING);
+    reset_in_build(ETHERNET);
 
     // RESET_RUN clears the lost-event count
     @(posedge ctrl_clk);
