@@ -198,7 +198,7 @@ Index   Count
 2 to 5  fired crossings per type (bit order)
 6 to 9  accepted crossings per type
 10      accepted crossings
-11      crossings lost to busy (a type fired while busy)
+11      crossings lost to busy (in ``Running``, not vetoed, refused by busy)
 12      events written to the derandomizer
 13      datagrams sent (sampled from the Ethernet domain)
 14 to 47 bad reads of links 0 to 33

@@ -459,8 +459,9 @@ Timestamp record
 
 Each event carries the record of the TIB (table 1 of the same paper): 32-bit
 event counter, 16-bit PPS counter, 24-bit crossing counter, trigger type and a
-busy flag. Here the busy flag is set when any enabled type fired while busy
-since the previous event.
+busy flag. Here the busy flag is set when, since the previous event, an
+enabled type fired on a crossing that was in ``Running`` and not vetoed but was
+refused because of busy. Scaler 11 counts the same crossings.
 
 Loss monitors
 -------------

@@ -342,7 +342,10 @@ module l1t_shell #(
   logic [34*6-1:0] link_phase_seen;
   logic [34*6-1:0] link_margin_seen;
   logic [33:0] link_phase_flag_seen;
+  // The control block reads the core's constant configuration directly
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] core_config_seen;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] src_mac;
   logic [47:0] dst_mac;
   logic [31:0] src_ip;
@@ -435,7 +438,7 @@ module l1t_shell #(
     .link_phase_seen        (link_phase_seen),
     .link_margin_seen       (link_margin_seen),
     .link_phase_flag_seen   (link_phase_flag_seen),
-    .core_config_seen       (core_config_seen),
+    .core_config_seen       (core_config),
     .host_lin_write         (core_host_lin_write),
     .host_map_write         (core_host_map_write),
     .host_read              (core_host_read),

@@ -46,6 +46,8 @@ module l1t_slot_reader #(
   logic [LINKS-1:0]      up_synced;
   logic [LINKS*58-1:0]   captured;
   logic [LINKS-1:0]      captured_up;
+  logic [LINKS-1:0]      read_bad;
+  logic [LINKS-1:0]      captured_bad;
   logic [LINKS-1:0]      captured_sync;
 
   logic [LINKS*2-1:0]    gray_synced;
@@ -108,6 +110,7 @@ module l1t_slot_reader #(
       xing_seq    <= 48'd0;
       captured    <= '0;
       captured_up <= '0;
+      captured_bad <= '1;
     end else begin
       xing_valid <= crossing_start;
       if (crossing_start) begin
@@ -115,17 +118,25 @@ module l1t_slot_reader #(
         xing_seq    <= crossing_seq;
         captured    <= slot_read_data;
         captured_up <= up_synced;
+        captured_bad <= read_bad;
       end
     end
   end
 
   // slot fields {sync, bad, tag, payload}
   for (genvar i = 0; i < LINKS; i++) begin : read
+    // Flag and tag bits of the capture are left for synthesis to remove
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [57:0] slot;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign slot = captured[58*i +: 58];
     assign xing_payload[48*i +: 48] = slot[47:0];
-    assign xing_bad[i] = !captured_up[i] || slot[56] || (slot[55:48] != xing_m[7:0]);
+    // The tag is checked before the capture, so that xing_bad leaves a flip-flop
+    // and the veto behind it has the whole next cycle.
+    assign read_bad[i] = !up_synced[i] || slot_read_data[58*i + 56]
+                         || (slot_read_data[58*i + 48 +: 8] != read_crossing[7:0]);
+    assign xing_bad[i] = captured_bad[i];
     assign captured_sync[i] = captured_up[i] && slot[57];
   end
 
