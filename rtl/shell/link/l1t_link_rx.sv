@@ -231,7 +231,13 @@ module l1t_link_rx #(
 
   // link crossing count, from 0 at the sync crossing, wrapping at PPS_PERIOD
   assign sync_found  = byte_strobe && state == WAIT_SYNC && after_comma && is_link_number;
-  assign count_step  = crossing_end;
+  // The count steps one cycle after the crossing ends, so its clear comes from
+  // flip-flops only. The slot fields take the count before the step.
+  always_ff @(posedge clk) begin
+    if (rst) count_step <= 1'b0;
+    else     count_step <= crossing_end;
+  end
+
   assign count_clear = rst || sync_locked || (count_step && count_at_last);
 
   // Symbols are at least two cycles apart, so the sync crossing can be
