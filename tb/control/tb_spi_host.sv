@@ -307,7 +307,7 @@ module tb_spi_host;
     endcase
   endfunction
 
-  // MDIO_COMMAND starts a frame on every write, so each one is let finish
+  // MDIO_COMMAND starts a frame on every write, so each write waits for its frame
   task automatic wait_mdio_idle;
     logic [31:0] status;
     int polls;
