@@ -92,8 +92,11 @@ mutation-tests: model
 	python3 flow/mutation/run.py
 
 # CI test command
+# The 35-tile barrel is synthesized and packed against the same shell, so the
+# locked shell is known to take it.
 test:
-	$(MAKE) -j 8 pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests
+	$(MAKE) -j 8 VARIANTS="barrel forward barrel35" \
+	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests
 
 # Synthesis: the shell once, each core alone, then joined at the top.
 # The design uses no multipliers, so DSP inference is off.
@@ -107,17 +110,25 @@ YOSYS_VERSION = $(shell yosys -V)
 NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1)
 SYNTH_INPUTS = $(CELLS)/cells_bb.v flow/ecp5_fabric_bb.v $(RTL)
 
+# Every target here is secondary, so FORCE must be phony to run the stamps
+.PHONY: FORCE
 FORCE:
 
-synth_shell = yosys -q -l $(BUILD)/synth/shell.log -p "read_slang -v $(CELLS)/cells_bb.v -v flow/ecp5_fabric_bb.v $(RTL) --top l1t_shell; \
+# Each shell flip-flop gets a LUT of its own on its D input, so that the
+# packer pairs the same flip-flops with LUTs in every variant and the shell
+# lock holds.
+define synth_shell
+yosys -q -l $(BUILD)/synth/shell.log -p "read_slang -v $(CELLS)/cells_bb.v -v flow/ecp5_fabric_bb.v $(RTL) --top l1t_shell; \
   synth_ecp5 -nowidelut -nodsp -top l1t_shell; select l1t_shell; write_json -selected $(BUILD)/synth/shell.json"
+python3 flow/split_drivers.py $(BUILD)/synth/shell.json
+endef
 
 $(BUILD)/synth/shell.json: $(BUILD)/synth/shell.stamp
 	$(synth_shell)
 
 $(BUILD)/synth/shell.stamp: export STAGE_COMMAND = $(YOSYS_VERSION) $(synth_shell)
 $(BUILD)/synth/shell.stamp: FORCE | $(BUILD)/synth
-	@$(STAMP) $@ $(SYNTH_INPUTS)
+	@$(STAMP) $@ $(SYNTH_INPUTS) flow/split_drivers.py
 
 synth_core = yosys -q -l $(BUILD)/synth/core_$*.log -p "read_slang -v $(CELLS)/cells_bb.v -v flow/ecp5_fabric_bb.v $(RTL) --top l1t_core $(call parameters,$*); \
   synth_ecp5 -nowidelut -nodsp -top l1t_core; select l1t_core; write_json -selected $(BUILD)/synth/core_$*.json"

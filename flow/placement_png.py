@@ -8,6 +8,8 @@ import struct
 import sys
 import zlib
 
+from lock_shell import SHELL_EXTRA
+
 WIDTH = 127
 HEIGHT = 96
 SCALE = 5
@@ -32,7 +34,10 @@ def occupancy(routed_path):
         match = re.match(r"^X(\d+)/Y(\d+)/", bel)
         if not match:
             raise ValueError("%s: cell %s has no placement" % (routed_path, name))
-        owner = "shell" if name.startswith("u_shell.") else "core" if name.startswith("u_core.") else "other"
+        if name.startswith("u_shell.") or SHELL_EXTRA.match(name):
+            owner = "shell"
+        else:
+            owner = "core" if name.startswith("u_core.") else "other"
         counts = tiles.setdefault((int(match.group(1)), int(match.group(2))), {})
         counts[owner] = counts.get(owner, 0) + 1
     return tiles

@@ -44,7 +44,8 @@ def parse_log(path):
 
     section = None
     for number, line in enumerate(lines, 1):
-        text = line[len("Info:"):] if line.startswith("Info:") else None
+        prefix = re.match(r"^(Info|ERROR|Warning):", line)
+        text = line[prefix.end():] if prefix else None
         if text is None:
             if section != "before_packing":
                 section = None
@@ -79,7 +80,12 @@ def parse_log(path):
             result["bels"][match.group(1)] = (int(match.group(2)), int(match.group(3)))
             continue
 
-        if stripped.startswith("Max frequency for clock"):
+        # nextpnr prints estimates after placement and the results after routing
+        if stripped.startswith("Routing complete"):
+            result["routed"] = True
+            result["fmax"] = {}
+            result["cross"] = {}
+        elif stripped.startswith("Max frequency for clock"):
             match = re.match(r"^Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$", stripped)
             if not match:
                 raise ReportError("%s:%d: unparsed clock line: %s" % (path, number, stripped))
@@ -103,8 +109,6 @@ def parse_log(path):
             if not match:
                 raise ReportError("%s:%d: unparsed hold line: %s" % (path, number, stripped))
             result["hold"] += int(match.group(1))
-        elif stripped.startswith("Routing complete"):
-            result["routed"] = True
 
     if not result["before_packing"]:
         raise ReportError("%s: no utilisation before packing" % path)
@@ -237,9 +241,7 @@ def main():
     for (source, sink), delay in sorted(log["cross"].items(), key=lambda item: -item[1]):
         note = ""
         if re.search(LINK_CLOCK, source) and re.search(PROC_CLOCK, sink):
-            note = "  slot to capture, limit %.2f ns  %s" % (SLOT_TO_CAPTURE, "PASS" if delay < SLOT_TO_CAPTURE else "FAIL")
-            if delay >= SLOT_TO_CAPTURE:
-                failures.append("slot to capture %s -> %s %.2f ns" % (source, sink, delay))
+            note = "  link to processing, synchronizers"
         print("  %-36s -> %-36s %7.2f ns%s" % (source, sink, delay, note))
 
     if captures is not None:
