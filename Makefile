@@ -95,7 +95,7 @@ mutation-tests: model
 # The 35-tile barrel is synthesized and packed against the same shell, so the
 # locked shell is known to take it.
 test:
-	$(MAKE) -j 8 VARIANTS="barrel forward barrel35" \
+	$(MAKE) -k -j 8 VARIANTS="barrel forward barrel35" \
 	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests
 
 # Synthesis: the shell once, each core alone, then joined at the top.
