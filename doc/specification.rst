@@ -156,7 +156,10 @@ Each link reports its arrival phase ``p`` (0 to 47): the number of cycles from
 cycle 0 of board crossing ``m`` until the processing domain sees slot ``m``
 written, through a two-stage synchronizer, modulo 48. The read margin is
 ``a = (12 D - p) mod 48``. A slot is rewritten 48 cycles after it was written,
-so reads are safe for ``a`` from 0 to about 45. The phase flag of a link sets
+so reads are safe for ``a`` from 0 to about 45. This holds only when the slot
+is written before it is read (``p <= 12 D``), because until then the slot still
+holds crossing ``m - 4`` and every read is bad, so ``D`` is chosen with
+``12 D >= p`` for every link. The phase flag of a link sets
 when ``a < 4`` or ``a > 40`` and clears when ``6 <= a <= 38``. The host picks
 ``D`` so that every link sits well inside the window. Tower and tile links that
 arrive 13 cycles apart both fit with ``D = 2``, for example (``a`` = 24 - p).
@@ -587,6 +590,10 @@ Ethernet     control reset, ``DOMAIN_RESET`` bit 3, the derandomizer reset runs,
              local PLL unlocked                     until it ends. Events stop; no other effect.
 control      power-up, local PLL unlocked           every other domain is reset with it
 ============ ====================================== ===========================================
+
+The processing domain's copy of the host configuration is cleared only by the
+control reset, so the crossings read right after a processing reset already use
+the host's values.
 
 No port accepts a transfer while the logic behind it is in reset. A slot read
 from a link domain in reset is bad. The derandomizer write port refuses writes

@@ -284,6 +284,7 @@ module l1t_tb #(
   bit          run_enable = 1'b0;
   longint      count_base = 0;
   int          run_epoch = 0;
+  int          frame_epoch [0:255];
   int          read_offset = 1;
   int          previous_offset = 1;
   longint      offset_change_time = -100 * US;
@@ -421,6 +422,7 @@ module l1t_tb #(
   longint cycle = 0;
   longint posedge_time [0:RING-1];
   bit     in_reset = 1'b1;
+  longint reset_end_time = 0;
   bit     synced = 1'b0;
   bit     read_valid [0:RING-1];
   logic [23:0] read_n [0:RING-1];
@@ -449,6 +451,7 @@ module l1t_tb #(
   logic [1:0]  queue_count [0:QUEUE-1];
   bit          queue_candidate [0:QUEUE-1];
   bit          queue_synced [0:QUEUE-1];
+  bit          queue_cut [0:QUEUE-1];
   longint      queue_time [0:QUEUE-1];
   int          queue_d [0:QUEUE-1];
 
@@ -464,6 +467,33 @@ module l1t_tb #(
       failed[i] = 0;
     end
     for (int i = 0; i < 256; i++) shadow[i] = 32'h0;
+    for (int i = 0; i < 256; i++) frame_epoch[i] = -1;
+
+    // register reset values
+    shadow[8'h11] = 32'd1000;
+    shadow[8'h12] = 32'd1;
+    shadow[8'h13] = 32'd1;
+    shadow[8'h14] = 32'd1;
+    shadow[8'h15] = 32'd5;
+    shadow[8'h16] = 32'd32;
+    shadow[8'h17] = 32'd4000;
+    shadow[8'h18] = 32'd20;
+    shadow[8'h19] = 32'd10000000;
+    shadow[8'h1A] = 32'd10000;
+    shadow[8'h1B] = 32'd1;
+    shadow[8'h1C] = 32'hFFFF_FFFF;
+    shadow[8'h1D] = 32'd3;
+    shadow[8'h1E] = 32'd3;
+    shadow[8'h1F] = 32'h0001_1000;
+    shadow[8'h20] = 32'd64;
+    shadow[8'h21] = 32'd128;
+    shadow[8'h22] = 32'd8;
+    shadow[8'h23] = 32'd2;
+    shadow[8'h24] = 32'd6;
+    shadow[8'h32] = 32'h0000_FFFF;
+    shadow[8'h33] = 32'hFFFF_FFFF;
+    shadow[8'h36] = 32'hC350_C350;
+    shadow[8'h38] = 32'd1;
   end
 
   function automatic longint crossing_for_read(input logic [23:0] n, input int d, input longint t);
@@ -582,6 +612,8 @@ module l1t_tb #(
     longint      a;
     int          index;
     bit          frame_ok;
+    bit          cut;
+    bit          other;
 
     r = int'((c - 107) % RING);
     for (int i = 0; i < 12; i++) word[i] = decision_bits[int'((c - 11 + longint'(i)) % RING)];
@@ -595,7 +627,8 @@ module l1t_tb #(
     end
     frame_ok = word[0] && word[11] == ^word[10:1] &&
                (word[10:8] == m[2:0] || word[10:8] == m_other[2:0]);
-    if (c - 107 == cut_read_cycle) begin
+    cut = (c - 107 == cut_read_cycle);
+    if (cut) begin
       frame_ok = word[0];
       cut_words++;
       check(C_DECISION_FRAME, cut_words <= processing_resets + 1, "more cut decision words than processing resets");
@@ -615,16 +648,21 @@ module l1t_tb #(
             $sformatf("crossing %0d: %0d ps from its last link bit to the last decision bit", a, finish - link_end));
     end
 
-    queue_abs[queue_tail] = a;
-    queue_m[queue_tail] = 24'(m);
+    // A read made with the other offset around a READ_OFFSET write goes to the
+    // scoreboard as that crossing, with its core results unknown
+    other = word[10:8] != m[2:0] && word[10:8] == m_other[2:0] && !cut;
+    queue_abs[queue_tail] = other ? a + (m_other - m) - ((m_other - m) > pps_period / 2 ? pps_period : 0)
+                                    + ((m - m_other) > pps_period / 2 ? pps_period : 0) : a;
+    queue_m[queue_tail] = 24'(other ? m_other : m);
     queue_word[queue_tail] = word;
-    queue_vetoed[queue_tail] = read_vetoed[r];
-    queue_known[queue_tail] = read_known[r];
+    queue_vetoed[queue_tail] = other ? 2 : read_vetoed[r];
+    queue_known[queue_tail] = other ? 1'b0 : read_known[r];
     queue_count[queue_tail] = read_count[r];
     queue_candidate[queue_tail] = read_candidate[r];
     queue_synced[queue_tail] = read_synced[r];
+    queue_cut[queue_tail] = cut;
     queue_time[queue_tail] = finish;
-    queue_d[queue_tail] = read_d[r];
+    queue_d[queue_tail] = other ? read_offset + previous_offset - read_d[r] : read_d[r];
     queue_tail = (queue_tail + 1) % QUEUE;
   endtask
 
@@ -648,6 +686,7 @@ module l1t_tb #(
       end
       check(C_PIN_LOW, decision_out === 1'b0, "decision pin not low in a processing reset");
     end else begin
+      if (in_reset) reset_end_time = $time;
       in_reset = 1'b0;
       read_valid[index] = (crossing_start === 1'b1);
       in_start_seen[index] = 1'b0;
@@ -656,7 +695,8 @@ module l1t_tb #(
         // which cuts the word of the crossing read before it.
         if (last_start_cycle >= 0 && c - last_start_cycle < 12) cut_read_cycle = last_start_cycle;
         last_start_cycle = c;
-        if (board_crossing == 24'd0) synced = 1'b1;
+        // The counter leaves reset at 0, so only a PPS after the release aligns it
+        if (board_crossing == 24'd0 && last_pps_time > reset_end_time) synced = 1'b1;
         read_n[index] = board_crossing;
         read_time[index] = posedge_time[index];
         read_synced[index] = synced;
@@ -915,12 +955,23 @@ module l1t_tb #(
   endtask
 
   function automatic bit busy_possible(input longint x, input longint t);
-    int recent;
-    int frames_done;
-    recent = 0;
-    for (int i = accept_count - 1; i >= 0 && i >= accept_count - 4; i--)
-      if (x - accept_abs[i] <= 24) recent++;
-    if (recent >= 2) return 1'b1;
+    int     frames_done;
+    longint accept_cycle;
+    longint start_cycle;
+    longint finish_cycle;
+
+    // The builder writes one event at a time, 149 cycles each, starting 23
+    // cycles after its accept at the earliest. An accept taken while the
+    // previous event is still written is held, and busy stays high until
+    // that event ends (one crossing of margin either side).
+    finish_cycle = -1000000;
+    for (int i = (accept_count > 32 ? accept_count - 32 : 0); i < accept_count && accept_abs[i] < x; i++) begin
+      accept_cycle = 12 * accept_abs[i];
+      if (finish_cycle > accept_cycle && 12 * x <= finish_cycle + 12) return 1'b1;
+      start_cycle = accept_cycle + 23;
+      if (finish_cycle + 2 > start_cycle) start_cycle = finish_cycle + 2;
+      finish_cycle = start_cycle + 149;
+    end
     frames_done = 0;
     for (int f = 0; f < rgmii.frames && f < 256; f++) if (rgmii.end_time[f] < t) frames_done++;
     if (accept_count - frames_done >= int'(shadow[DERAND_BUSY_EVENTS[7:0]]) - 2) return 1'b1;
@@ -972,7 +1023,15 @@ module l1t_tb #(
       end
     end
 
-    if (!queue_synced[q] || !queue_known[q]) begin
+    if (queue_cut[q]) begin
+      // A cut word holds bits of the next word, and the crossing read before
+      // the first PPS after a processing reset is outside every run
+      successor_count = 0;
+      for (int v = 0; v < variant_count; v++) begin
+        step(variants[v], x, 1'b1, 1'b1, 1'b0, 2'd0, 1'b0, queue_m[q][2:0], 1'b1, 12'h000, next, expected);
+        successors[successor_count++] = next;
+      end
+    end else if (!queue_synced[q] || !queue_known[q]) begin
       // No core results to go by, so only the accept can be judged
       if (!queue_synced[q]) check(C_DECISION, word[5] == 1'b0, $sformatf("accept of crossing %0d before the board is synchronized", x));
       successor_count = 0;
@@ -1026,7 +1085,7 @@ module l1t_tb #(
     end
 
     // Accepted crossings become expected events
-    if (word[5] && queue_synced[q]) begin
+    if (word[5] && queue_synced[q] && !queue_cut[q]) begin
       s = variants[0];
       busy_flag = s.busy_flag;
       rejoin = {1'b0, s.rejoin_flag};
@@ -1144,7 +1203,8 @@ module l1t_tb #(
         if (run_state == RUNNING) add_transition(TR_RUNNING, 0, 0, t - US / 5, t + 3 * US / 2);
         run_state = IDLE;
       end
-      FORCE: add_transition(TR_FORCE, 0, 0, t - US / 5, t + 3 * US / 2);
+      // A FORCE to the processing domain in reset is refused
+      FORCE: if (!in_reset) add_transition(TR_FORCE, 0, 0, t - US / 5, t + 3 * US / 2);
       default: ;
     endcase
     if (ignored) expected_ignored = 1'b1;
@@ -1287,31 +1347,41 @@ module l1t_tb #(
   // ---------------------------------------------------------------------
   // Busy pin watch
 
+  // Samples are kept and judged when the watch ends, because the end of the
+  // window (the rejoin PPS) is known only after the run state is polled.
   longint busy_from = -1;
-  longint busy_until = -1;
   string  busy_label = "";
-  int     busy_low_samples = 0;
+  longint busy_sample_time [$];
+  logic   busy_sample_level [$];
 
   initial begin
     forever begin
       #(100000);
-      if (busy_from >= 0 && $time >= busy_from && (busy_until < 0 || $time <= busy_until)) begin
-        if (busy_out !== 1'b1) busy_low_samples++;
-        check(C_BUSY, busy_out === 1'b1, $sformatf("%s: busy pin low", busy_label));
+      if (busy_from >= 0 && $time >= busy_from) begin
+        busy_sample_time.push_back($time);
+        busy_sample_level.push_back(busy_out);
       end
     end
   end
 
   task automatic watch_busy(input longint from, input string label);
     busy_from = from;
-    busy_until = -1;
     busy_label = label;
+    busy_sample_time.delete();
+    busy_sample_level.delete();
   endtask
 
   task automatic end_busy_watch(input longint last);
-    busy_until = last;
-    #(200000);
     busy_from = -1;
+    if (plant_now("busy")) last = last + 20 * US;
+    check(C_BUSY, busy_sample_time.size() > 0 && busy_sample_time[0] <= last,
+          $sformatf("%s: no busy pin sample before %0d ns", busy_label, last / 1000));
+    foreach (busy_sample_time[i])
+      if (busy_sample_time[i] <= last)
+        check(C_BUSY, busy_sample_level[i] === 1'b1,
+              $sformatf("%s: busy pin low at %0d ns", busy_label, busy_sample_time[i] / 1000));
+    busy_sample_time.delete();
+    busy_sample_level.delete();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1438,10 +1508,12 @@ module l1t_tb #(
     end
     best = 0;
     best_margin = -100;
+    // A slot read before it is written still holds crossing m - 4, so an
+    // offset fits a link only when 12 D is at least p
     for (int d = 0; d < 4; d++) begin
       margin = 100;
       for (int l = 0; l < LINKS; l++) begin
-        a = int'(modulo(longint'(12 * d - phase[l]), 48));
+        a = 12 * d - phase[l];
         if (a - 6 < margin) margin = a - 6;
         if (38 - a < margin) margin = 38 - a;
       end
@@ -1600,6 +1672,7 @@ module l1t_tb #(
       check(C_EVENT_SEQUENCE, j >= 0, $sformatf("datagram %0d (crossing %0d, word %03h) matches no accept",
                                                 f, w[3][31:8], w[4][11:0]));
       if (j < 0) continue;
+      frame_epoch[f] = accept_epoch[j];
       for (int i = last + 1; i < j; i++) lost_total++;
       last = j;
 
@@ -1626,7 +1699,8 @@ module l1t_tb #(
       if (plant_now("header")) expected = expected ^ 32'h100;
       check(C_EVENT_HEADER, w[0] == expected, $sformatf("datagram %0d word 0 %08h", f, w[0]));
       check(C_EVENT_HEADER, w[2][31:16] == 16'(floor_div(a - accept_base[j], pps_period)),
-            $sformatf("datagram %0d PPS counter %0d, expected %0d", f, w[2][31:16], floor_div(a - accept_base[j], pps_period)));
+            $sformatf("datagram %0d PPS counter %0d, expected %0d (crossing %0d, count from %0d)", f, w[2][31:16],
+                      floor_div(a - accept_base[j], pps_period), a, accept_base[j]));
       check(C_EVENT_HEADER, w[2][15:4] == 0 && w[2][3] == 1'(TWO_ELECTRON) && w[2][2] == 1'b0,
             $sformatf("datagram %0d flags %04h", f, w[2][15:0]));
       if (accept_busy[j] != 2)
@@ -1800,14 +1874,10 @@ module l1t_tb #(
     int frames_in_epoch;
     total = 0;
     frames_in_epoch = 0;
-    for (int f = 0; f < rgmii.frames && f < 256; f++) begin
-      for (int i = 0; i < accept_count; i++)
-        if (accept_epoch[i] == run_epoch && accept_m[i] == rgmii.words[f][3][31:8] &&
-            accept_word[i] == rgmii.words[f][4][11:0]) begin
-          frames_in_epoch++;
-          break;
-        end
-    end
+    // Frames go by the accept that the event check matched in order, because
+    // the crossing and word of an accept recur in other seconds and runs
+    for (int f = 0; f < rgmii.frames && f < 256; f++)
+      if (frame_epoch[f] == run_epoch) frames_in_epoch++;
     return accepts_in_epoch() - frames_in_epoch;
   endfunction
 
@@ -2080,7 +2150,6 @@ module l1t_tb #(
   task automatic test_runstate();
     logic [31:0] status;
     logic [31:0] value;
-    longint      t;
 
     bring_up();
     expect_state(IDLE, "after configuration");
@@ -2107,9 +2176,8 @@ module l1t_tb #(
     run_crossings(100);
 
     // Loss in Running, disable kept in Holding
-    t = $time;
+    open_uncertain($time);
     reg_write(DOMAIN_RESET, 32'h2);
-    open_uncertain(t);
     loss(spi.last_write_time);
     #(3 * US);
     reg_read(RUN_STATUS, status);
@@ -2138,9 +2206,8 @@ module l1t_tb #(
     wait (pps_in === 1'b1);
     #(3 * US);
     expect_state(COUNTING, "after the PPS");
-    t = $time;
+    open_uncertain($time);
     reg_write(DOMAIN_RESET, 32'h2);
-    open_uncertain(t);
     loss(spi.last_write_time);
     #(3 * US);
     reg_read(RUN_STATUS, status);
@@ -2193,16 +2260,17 @@ module l1t_tb #(
   task automatic test_resets();
     logic [31:0] value;
     longint      t;
+    longint      release_time;
     bring_up();
     start_run();
     run_crossings(100);
 
     for (int b = 0; b < 4; b++) begin
       if (b >= 2) wait (rgmii_tx_ctl === 1'b1);
-      t = $time;
+      // Reads are judged while the frame is sent, so their window opens before it
+      open_uncertain($time);
       reg_write(DOMAIN_RESET, 32'(1) << b);
       t = spi.last_write_time;
-      open_uncertain(t - US);
       open_busy_window(t - US);
       if (b < 3) loss(t);
       watch_busy(t + US, $sformatf("DOMAIN_RESET bit %0d", b));
@@ -2216,15 +2284,20 @@ module l1t_tb #(
       end
       if (b < 3) expect_state(HOLDING, $sformatf("DOMAIN_RESET bit %0d", b));
       reg_write(DOMAIN_RESET, 32'h0);
+      release_time = spi.last_write_time;
 
       // Access right after the release
       if (b == 2) begin
         command(FORCE);
         expect_host_status(32'h0, "FORCE after the processing reset");
       end
-      end_busy_watch(spi.last_write_time);
-      if (b < 3) wait_rejoin(400 * US, $sformatf("DOMAIN_RESET bit %0d", b));
-      else #(20 * US);
+      if (b < 3) begin
+        wait_rejoin(400 * US, $sformatf("DOMAIN_RESET bit %0d", b));
+        end_busy_watch(rejoin_time - US);
+      end else begin
+        end_busy_watch(release_time);
+        #(20 * US);
+      end
       close_uncertain($time);
       close_busy_window($time + 20 * US);
       run_crossings(200);
@@ -2276,13 +2349,13 @@ module l1t_tb #(
     int  a;
     bit  flagged;
     int  polls;
-    tower_cycles = '{0, 0, 0, 24, 0};
-    tile_cycles = '{0, 6, 13, 37, 30};
+    tower_cycles = '{0, 0, 0, 10, 0};
+    tile_cycles = '{0, 6, 13, 14, 10};
     bring_up();
     for (int i = 0; i < 5; i++) begin
       if (run_state == RUNNING) command(STOP);
+      open_uncertain($time);
       reg_write(DOMAIN_RESET, 32'h3);
-      open_uncertain($time - US);
       left_side.offset_ps = real'(tower_cycles[i]) * 100000.0 / 12.0;
       right_side.offset_ps = real'(tile_cycles[i]) * 100000.0 / 12.0;
       #(2 * US);

@@ -115,6 +115,7 @@ module l1t_processing (
   logic [5:0]  proc_rate_cap_n;
   logic [23:0] proc_rate_cap_w;
   logic [33:0] proc_link_enable;
+  logic        rst_config;
   logic [12:0] proc_cluster_threshold;
   logic [12:0] proc_electron_threshold;
   logic [9:0]  proc_hit_threshold;
@@ -172,6 +173,16 @@ module l1t_processing (
   logic        lost_to_busy;
 
   // control to processing
+  // The configuration copy is reset by the control reset only. Were it reset
+  // with the processing domain, the first crossings after a processing reset
+  // would be read with the default READ_OFFSET and PPS_PERIOD.
+  l1t_sync sync_config_reset (
+    .clk (proc_clk),
+    .rst (1'b0),
+    .d   (rst_ctrl),
+    .q   (rst_config)
+  );
+
   l1t_bus_sync #(
     .WIDTH       (CONFIG_WIDTH),
     .RESET_VALUE (CONFIG_DEFAULT)
@@ -183,7 +194,7 @@ module l1t_processing (
                    cluster_threshold, electron_threshold, hit_threshold,
                    ring_count_threshold, ring_block_threshold}),
     .dest_clk    (proc_clk),
-    .dest_rst    (rst_proc),
+    .dest_rst    (rst_config),
     .dest_data   ({proc_trigger_enable, proc_cluster_prescale, proc_random_divider,
                    proc_random_seed, proc_random_match, proc_dead_time, proc_rate_cap_n,
                    proc_rate_cap_w, slot_pps_period, slot_read_offset, proc_link_enable,

@@ -100,6 +100,7 @@ module l1t_trigger (
   logic [33:0] bad;
   logic [33:0] link_up;
   logic [1:0]  epoch;
+  logic [1:0]  epoch_lag;
   logic [1:0]  offset;
   logic        vetoed;
   logic        link_down;
@@ -205,6 +206,11 @@ module l1t_trigger (
     end
   end
 
+  // PPS count of crossing m
+  // The epoch difference is taken in two bits before it is widened, because
+  // a difference across the epoch wrap would otherwise be off by four.
+  assign epoch_lag = pps_epoch - epoch;
+
   // trigger types, stage 1
   // The seed is taken when crossing 0 of the second that starts or rejoins the
   // run reaches the decision, not at the load itself, because crossings of the
@@ -231,7 +237,7 @@ module l1t_trigger (
       if (stage[1]) begin
         running_crossing <= running_now;
         dead             <= dead_count != 0;
-        pps_of_m         <= pps_copy - 16'(pps_epoch - epoch);
+        pps_of_m         <= pps_copy - 16'(epoch_lag);
         fired[0]         <= result_electron_count != 0;
         fired[1]         <= 1'b0;
         fired[2]         <= 1'b0;

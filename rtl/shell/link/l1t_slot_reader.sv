@@ -1,7 +1,8 @@
 // Crossing slot read on the processing clock.
-// The slot index for board crossing n is registered during crossing n - 1,
-// so the asynchronous LUT-RAM read settles through cycle 0 and is captured at
-// its end. Arrival phases are taken from the synchronized Gray write pointers
+// The slot index for board crossing n is registered during crossing n - 1
+// (or selected at cycle 0 for a crossing off the 12-cycle beat), so the
+// asynchronous LUT-RAM read settles through cycle 0 and is captured at its
+// end. Arrival phases are taken from the synchronized Gray write pointers
 // and turned into phase, margin and flag for one link per cycle.
 module l1t_slot_reader #(
   parameter int LINKS = 34
@@ -40,6 +41,9 @@ module l1t_slot_reader #(
   logic [23:0]           crossing_last;
   logic [23:0]           read_crossing;
   logic [1:0]            next_index;
+  logic [1:0]            chain_index;
+  logic [1:0]            restart_index;
+  logic                  on_beat;
   logic [3:0]            cycle;
   logic [3:0]            cycle_now;
 
@@ -86,12 +90,23 @@ module l1t_slot_reader #(
   assign next_index = (xing_m == crossing_last) ? 2'd0 : xing_m[1:0] + 2'd1;
 
   // The index follows m + 1 and not n + 1 - D, because the two differ near
-  // the wrap when PPS_PERIOD is not a multiple of four. A jump of the board
-  // counter (run start, rejoin) costs one read, which the tag check marks bad.
+  // the wrap when PPS_PERIOD is not a multiple of four. A crossing that starts
+  // off the 12-cycle beat (after a reset, or at the first PPS after it) is
+  // board crossing 0, so its index comes from m = -D mod PPS_PERIOD instead.
   always_ff @(posedge proc_clk) begin
-    if (rst_proc)        slot_read_index <= 2'd0;
-    else if (xing_valid) slot_read_index <= next_index;
+    if (rst_proc)        chain_index <= 2'd0;
+    else if (xing_valid) chain_index <= next_index;
   end
+
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) on_beat <= 1'b0;
+    else          on_beat <= cycle_now == 4'd11;
+  end
+
+  always_ff @(posedge proc_clk)
+    restart_index <= (read_offset == 2'd0) ? 2'd0 : pps_period[1:0] - read_offset;
+
+  assign slot_read_index = (crossing_start && !on_beat) ? restart_index : chain_index;
 
   // capture at the end of cycle 0
   l1t_sync #(
