@@ -5,7 +5,7 @@ The architecture was reviewed before any design work by reading it against
 the requirements and working concrete cases through it: rates, buffer
 depths, clock crossings, resources and pins. Each row below is a fault that a
 case showed, with the fix that went into the specification and the test or run
-that covers it. A later review of the same plan added rows 12 to 16.
+that covers it. A second review added rows 12 to 16.
 
 A row names the testbench test (``tb/run.sh --test NAME``), the model case or
 the run that covers it. Where that check has not landed yet, or has not passed

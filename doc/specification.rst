@@ -159,11 +159,13 @@ written, through a two-stage synchronizer, modulo 48. The read margin is
 so reads are safe for ``a`` from 0 to about 45. This holds only when the slot
 is written before it is read (``p <= 12 D``), because until then the slot still
 holds crossing ``m - 4`` and every read is bad, so ``D`` is chosen with
-``12 D >= p`` for every link. The phase flag of a link sets
-when ``a < 4`` or ``a > 40`` and clears when ``6 <= a <= 38``. The host picks
-``D`` so that every link sits well inside the window. Tower and tile links that
-arrive 13 cycles apart both fit with ``D = 2``, for example (``a`` = 24 - p).
-Links may arrive up to three crossings apart in all.
+``12 D >= p`` for every link. The phase flag of a link sets when
+``12 D < p``, ``a < 4`` or ``a > 40``, and clears when ``6 <= a <= 38`` with
+``12 D >= p``. The host picks ``D`` so that every link sits well inside the
+window. Tower and tile links that arrive 13 cycles apart both fit with
+``D = 2``, for example (``a`` = 24 - p). With ``D`` at most 3 the phases that
+fit one ``D`` without a flag span 0 to 32 cycles, so links may arrive up to
+32 cycles (2.7 crossings) apart in all, a little less than three crossings.
 
 Processing core
 ---------------

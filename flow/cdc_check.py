@@ -455,10 +455,43 @@ class Netlist:
         return found
 
 
+def is_constant(netlist, bit):
+    """A constant net, or one driven by a LUT4 whose output depends on no input."""
+    if bit in CONSTANTS:
+        return True
+    drivers = netlist.drivers.get(bit, [])
+    if len(drivers) != 1:
+        return False
+    name, pin, _ = drivers[0]
+    cell = netlist.cells[name]
+    return cell["type"] == "LUT4" and pin == "Z" and not lut_inputs(cell)
+
+
+def through_buffer(netlist, bit):
+    """Follow a LUT4 that only passes one input through unchanged."""
+    drivers = netlist.drivers.get(bit, [])
+    if len(drivers) != 1:
+        return bit
+    name, pin, _ = drivers[0]
+    cell = netlist.cells[name]
+    if cell["type"] != "LUT4" or pin != "Z":
+        return bit
+    used = lut_inputs(cell)
+    if len(used) != 1:
+        return bit
+    position = "ABCD".index(used[0])
+    init = cell["parameters"].get("INIT", "")
+    value = init if isinstance(init, int) else int(str(init).strip(), 2)
+    if (value >> (1 << position)) & 1 != 1 or value & 1 != 0:
+        return bit
+    return netlist.pin(name, used[0])
+
+
 def direct_source(netlist, bit):
     """The single flip-flop, pin or status output driving a net with no logic, if any."""
-    if bit in CONSTANTS:
+    if is_constant(netlist, bit):
         return None
+    bit = through_buffer(netlist, bit)
     drivers = netlist.drivers.get(bit, [])
     if bit in netlist.port_bits:
         label, direction = netlist.port_bits[bit]
@@ -524,10 +557,12 @@ def is_reset_synchronizer(netlist, name, domain):
                 and netlist.pin(other, "LSR") == reset)
 
     data = netlist.pin(name, "DI")
-    if data in CONSTANTS:
-        return any(pin == "DI" and chained(load) for load, pin, _ in netlist.loads.get(netlist.pin(name, "Q"), []))
+    if is_constant(netlist, data):
+        return any(pin == "DI" and chained(load)
+                   for load, pin, _ in netlist.loads.get(netlist.pin(name, "Q"), []))
     previous = direct_source(netlist, data)
-    return previous in netlist.cells and chained(previous) and netlist.pin(previous, "DI") in CONSTANTS
+    return (previous in netlist.cells and chained(previous)
+            and is_constant(netlist, netlist.pin(previous, "DI")))
 
 
 def classify(netlist, first, second):

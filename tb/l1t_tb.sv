@@ -2348,6 +2348,7 @@ module l1t_tb #(
     logic [31:0] status;
     int  a;
     bit  flagged;
+    bit  early;
     int  polls;
     tower_cycles = '{0, 0, 0, 10, 0};
     tile_cycles = '{0, 6, 13, 14, 10};
@@ -2376,8 +2377,9 @@ module l1t_tb #(
       reg_read(LINK_STATUS + 16'd24, status);
       a = int'(status[15:10]);
       check(C_PHASE, a == int'(modulo(longint'(12 * read_offset - int'(status[9:4])), 48)), $sformatf("margin %0d", a));
-      if (a < 4 || a > 40) check(C_PHASE, status[3], $sformatf("margin %0d without the phase flag", a));
-      if (a >= 6 && a <= 38) check(C_PHASE, !status[3], $sformatf("margin %0d with the phase flag", a));
+      early = 12 * int'(read_offset) < int'(status[9:4]);
+      if (early || a < 4 || a > 40) check(C_PHASE, status[3], $sformatf("margin %0d without the phase flag", a));
+      if (!early && a >= 6 && a <= 38) check(C_PHASE, !status[3], $sformatf("margin %0d with the phase flag", a));
       if (a < 8 && !links_uncertain($time)) open_uncertain($time);
       flagged = status[3];
       polls++;

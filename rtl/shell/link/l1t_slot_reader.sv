@@ -221,8 +221,11 @@ module l1t_slot_reader #(
   assign margin_difference = 7'(read_offset) * 7'd12 - 7'(phase);
   assign margin = margin_difference[6] ? 6'(margin_difference + 7'd48) : margin_difference[5:0];
 
+  // A read ahead of its write (12 D < p) always flags, whatever the margin
+  // modulo 48 says, because every such read is bad.
   always_comb begin
     if (!update_valid)                          flag = 1'b0;
+    else if (margin_difference[6])              flag = 1'b1;
     else if (margin < 6'd4 || margin > 6'd40)   flag = 1'b1;
     else if (margin >= 6'd6 && margin <= 6'd38) flag = 1'b0;
     else                                        flag = update_flag;
