@@ -8,8 +8,9 @@ case showed, with the fix that went into the specification and the test or run
 that covers it. A second review added rows 12 to 16.
 
 A row names the testbench test (``tb/run.sh --test NAME``), the model case or
-the run that covers it. Where that check has not landed yet, or has not passed
-yet, the row says so.
+the run that covers it. Every named testbench test and model case passes in
+``make test``. Where a run missed its target, the row says so and the README
+lists it.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,10 @@ yet, the row says so.
      - Four slots give a safe window of about 44 cycles. ``D`` is centred on
        the spread of all links, and the phase flag sets within four cycles of
        either edge with two cycles of hysteresis.
-     - Testbench test ``skew``: skews of 0, 6 and 13 cycles and up to three
-       crossings, a drift across a window edge, fixed latency and the flag.
+     - Testbench test ``skew``: skews of 0, 6, 10, 13 and 14 cycles, a drift
+       across a window edge, fixed latency and the flag. Skews of three
+       crossings do not fit the four slots (the usable spread of phases is
+       32 cycles, see the specification), and were not run.
    * - 2
      - One flipped bit took a link down. Realignment waited for the next sync
        crossing and the rejoin for the PPS after it, so each bit cost 1 to 2 s
@@ -111,8 +114,9 @@ yet, the row says so.
      - serious
      - The select is built by hand from PFUMX and L6MUX21 wide multiplexers
        and split over pipeline stages.
-     - Out-of-context run of a lane group at 160 MHz with its LUT count, then
-       the full-device runs.
+     - Out-of-context run of a lane group: 2,183 LUT4, 974 PFUMX and 690
+       L6MUX21 for six lanes, 195 MHz against 160 (``runs/ooc-core.rst``).
+       Full-device runs in ``runs/``.
    * - 10
      - A fully parallel finder and sort needs about 19,400 LUTs (barrel) and
        22,700 (forward), 69% and 74% of the device, and the forward core
@@ -120,8 +124,9 @@ yet, the row says so.
      - serious
      - The finder is folded over the 12 cycles of a crossing: window sums row
        by row as the patch streams in, ranks a few slots per cycle.
-     - Out-of-context runs of the finder and sort in both variants, and the
-       full-device runs of both variants.
+     - Out-of-context runs of the finder and sort: 2,132 LUT4 (barrel) and
+       2,481 (forward) plus 962 carry cells each, 209 and 205 MHz against 160
+       (``runs/ooc-core.rst``). Full-device runs in ``runs/``.
    * - 11
      - A four-way slot read of about 59 bits per link in registers costs
        34 x 59 x 3 = 6,000 LUT4, leaving under 100 LUTs per link for the
@@ -129,7 +134,9 @@ yet, the row says so.
      - moderate
      - Slots are LUT RAM read asynchronously from the processing clock, and
        one tap-scan controller serves each side.
-     - Out-of-context run of one side's receivers with its LUT count.
+     - Out-of-context run of the left side: 5,581 LUT4, 590 carry cells and
+       360 DPR16X4 for 24 links, 188 to 192 MHz against the 200 MHz target,
+       which is missed (``runs/ooc-link.rst``).
    * - 12
      - One electron gave two candidates. With tower (5, 5) at 100 and towers
        (2, 2) and (8, 8) at 1, windows (2, 2) and (5, 5) both sum to 101 and
@@ -163,8 +170,9 @@ yet, the row says so.
      - A tap is judged by the code check at all ten bit offsets, which needs
        no alignment. The link aligns to the next comma after the scan. A side
        scans in 84 ms at the default dwell.
-     - Link unit test with the scan run on varied data, and testbench test
-       ``resets`` (link domain reset while the senders run).
+     - Link unit test (``tb/link/run.sh``) with the scan run on idle commas
+       and on data, and testbench test ``resets`` (link domain reset while the
+       senders run).
    * - 15
      - The shell was not sized for the 35-tile barrel. A 35-tile hit sum
        reaches 525, which a 9-bit field turns into 13, and slots 32 to 34
@@ -175,8 +183,9 @@ yet, the row says so.
        addresses 6 bits in the shell. The slot-to-lane decode is in the
        core. The 35-tile core is synthesized against the shell before the
        shell is locked.
-     - Model cases with 35 tiles of 15 hits, the testbench's basic test on the
-       35-tile barrel, and its synthesis with the shell in CI.
+     - Model case ``gather_full_barrel35`` (35 tiles of 15 hits), the
+       core-level and top-level basic tests of the 35-tile barrel, and its
+       synthesis and pack against the shell in ``make test``.
    * - 16
      - The PPS count was wrong after an outage. With the oscillator 100 ppm
        fast and an outage from just after PPS 100 to PPS 103, pulses filled at

@@ -390,11 +390,11 @@ variant. The core pads its own pipeline to exactly 72 cycles, so the 35-tile
 barrel changes nothing outside it.
 
 The limit is 1.6 us (192 cycles) from a crossing's last bit at the link pins to
-the decision word's last bit. The last bit reaches its slot within 8 cycles
-(two link cycles of gearbox, one of decode and write, and the two-stage
-synchronizer). With no phase flag set the read follows within ``a <= 40``
-cycles, so the worst case is 8 + 40 + 108 = 156 cycles (1.30 us), 36 cycles
-(300 ns) inside the limit.
+the decision word's last bit. The last bit reaches its slot, and is seen there
+through the two-stage synchronizer, within 10 cycles (gearbox, decode, slot
+write and synchronizer, measured in the link testbench at 9 to 10). With no
+phase flag set the read follows within ``a <= 40`` cycles, so the worst case
+is 10 + 40 + 108 = 158 cycles (1.32 us), 34 cycles (283 ns) inside the limit.
 
 Run control
 -----------
