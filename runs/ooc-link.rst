@@ -130,7 +130,7 @@ we keep the bridge because that path's skew is not characterized.
 Resources against the estimate
 ------------------------------
 
-The customer estimates 7,500 LUTs for all 34 receivers. The left side alone
+The requirements estimate 7,500 LUTs for all 34 receivers. The left side alone
 takes 8,921 LUT4s in the nextpnr count (5,581 logic, 1,180 carry, 1,440 RAM
 and 720 RAMW), so 34 receivers would need about 12,600, well over the
 estimate. The per-unit figures from synthesizing each module on its own are:
