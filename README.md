@@ -125,7 +125,9 @@ Known issues, each with its reason:
    passed, with no hold violation. The causes found there (tag compare, veto
    and 1,632-load zeroing in one processing cycle; the link count's clear
    through the state decode) are fixed in the RTL, but the runs on the fixed
-   RTL had not finished routing when this landed.
+   RTL (commit 15749a5) had not finished routing when this landed; their
+   placement estimates are proc 73.4 and 78.3 MHz, links 96.6 to 116.0 MHz
+   (`runs/pnr-second-unfinished.rst`).
 2. **The forward variant has not been routed on the full device.** Its
    locked runs failed to route because the packer paired two shell
    flip-flops differently from the barrel; an unlocked run was still routing
