@@ -60,6 +60,9 @@ primitives: | $(BUILD)/flow
 	iverilog -g2012 -Wall -o $(BUILD)/flow/ehxplll_tb.vvp sim/primitives/tests/ehxplll_tb.sv sim/primitives/EHXPLLL.v
 	vvp -n $(BUILD)/flow/ehxplll_tb.vvp | tee $(BUILD)/flow/ehxplll_tb.log
 	grep -qx PASS $(BUILD)/flow/ehxplll_tb.log
+	iverilog -g2012 -Wall -o $(BUILD)/flow/trellis_ff_tb.vvp sim/primitives/tests/trellis_ff_tb.sv sim/primitives/TRELLIS_FF.v
+	vvp -n $(BUILD)/flow/trellis_ff_tb.vvp | tee $(BUILD)/flow/trellis_ff_tb.log
+	grep -qx PASS $(BUILD)/flow/trellis_ff_tb.log
 
 # Reference model
 model:
@@ -152,6 +155,7 @@ yosys -q -l $(BUILD)/synth/top_$*.log -p "read_verilog -lib -specify +/ecp5/cell
   read_rtlil $(BUILD)/synth/top_$*_bare.il; read_json $(BUILD)/synth/shell.json; read_json $(BUILD)/synth/core_$*.json; \
   hierarchy -check -top l1t_top; flatten -noscopeinfo; select -assert-none t:\$$* t:\$$_TBUF_ %d; \
   stat; select l1t_top; write_json -selected $(BUILD)/synth/top_$*.json"
+python3 flow/split_drivers.py $(BUILD)/synth/top_$*.json --top l1t_top --prefix u_shell.
 endef
 
 $(BUILD)/synth/top_%.json: $(BUILD)/synth/top_%.stamp

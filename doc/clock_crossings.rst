@@ -99,13 +99,14 @@ eth   proc  datagram count (32 bits)                       ``l1t_bus_sync``     
                                                            ``sync_datagram_count``
 pins  ctrl  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``       ``l1t_sync`` ``sync_pins``             60 ns
 pins  ctrl  ``phy_mdio``                                   ``l1t_sync`` ``sync_mdio``             60 ns
-pins  ctrl  ``pps_in``, ``ref_10mhz``, reference PLL lock  ``l1t_sync`` ``sync_pps``, loss        60 ns
-                                                           monitor, ``sync_pll_locked``
+proc  ctrl  PPS from its I/O register                     ``l1t_sync`` ``sync_pps``              60 ns
+pins  ctrl  ``ref_10mhz``, reference PLL lock              loss monitor, ``l1t_sync``             60 ns
+                                                           ``sync_pll_locked``
 pins  ctrl  local PLL lock                                 ``l1t_reset_sync`` ``reset_ctrl``      release 60 ns
 pins  ctrl  local PLL lock into the derandomizer reset     none                                   fails the check
             controller
-pins  proc  ``pps_in``                                     falling-edge flop, then ``l1t_sync``   29 ns
-                                                           ``sync_pps``
+pins  proc  ``pps_in``                                     falling-edge I/O register, then        29 ns
+                                                           ``l1t_sync`` ``sync_pps``
 ===== ===== ============================================== ====================================== ============================
 
 

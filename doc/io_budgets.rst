@@ -73,6 +73,13 @@ assumed to change within 3 ns of a reference rising edge (assumed). A
 processing-clock rising edge would sample it exactly on that transition, so
 the first PPS flop uses the falling edge of ``proc_clk``, which is 4.17 ns
 away. That leaves 1.17 ns on either side against the 3 ns PPS uncertainty.
+The flop is the input register of the PPS pin's I/O cell (a ``TRELLIS_FF``
+with an inverted clock that nextpnr packs into the I/O logic), so no fabric
+routing lies between the pad and the flop. Because nextpnr packs an input
+register only when it is the pin's sole load, the control domain takes the PPS
+from this flop and not from the pin; while the processing clock is stopped the
+control domain sees no PPS and, after ``PPS_HOLDOVER``, reports
+``PPS_UNCERTAIN``.
 
 SPI host port
 -------------

@@ -377,10 +377,10 @@ Counted from the slot read at cycle 0 of board crossing ``n`` (cycle ``R``):
 Step                                         Cycles
 ============================================ ========
 Slot capture                                 1
-Shell register to core                       1
+Veto register and shell register to core     2
 Core, from its input port to its output port 72
 Core output register in the shell            1
-Decision, padding and output register        21
+Decision, padding and output register        20
 Decision word, 12 bits                       12
 Total, to the end of the last bit            108
 ============================================ ========

@@ -28,3 +28,13 @@ module TRELLIS_DPR16X4 (
   parameter WREMUX = "WRE";
   parameter [63:0] INITVAL = 64'h0000000000000000;
 endmodule
+
+(* blackbox *)
+module TRELLIS_FF (input CLK, input LSR, input CE, input DI, input M, output Q);
+  parameter GSR = "ENABLED";
+  parameter CEMUX = "1";
+  parameter CLKMUX = "CLK";
+  parameter LSRMUX = "LSR";
+  parameter SRMODE = "LSR_OVER_CE";
+  parameter REGSET = "RESET";
+endmodule

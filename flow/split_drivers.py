@@ -19,6 +19,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="yosys JSON netlist of the shell, rewritten in place")
     parser.add_argument("--top", default="l1t_shell")
+    parser.add_argument("--prefix", help="joined netlist: only flip-flops whose names start with this "
+                        "get a LUT of their own, when their D input is a constant or a LUT outside the prefix")
     args = parser.parse_args()
     try:
         with open(args.netlist) as handle:
@@ -39,19 +41,31 @@ def main():
     for name, cell in sorted(cells.items()):
         if cell["type"] == "TRELLIS_FF":
             bit = cell["connections"]["DI"][0]
+            if args.prefix is not None:
+                # In the joined netlist a shell flip-flop can be fed by a core
+                # output that is a constant in one variant only, or by a core
+                # LUT that the packer may pair with a core flip-flop instead.
+                if not name.startswith(args.prefix):
+                    continue
+                if bit in luts and luts[bit].startswith(args.prefix):
+                    continue
             if bit in luts or bit in CONSTANT_INIT:
                 loads.setdefault(bit, []).append(name)
 
     added = {}
     copies = 0
     for bit, flops in sorted(loads.items(), key=lambda item: str(item[0])):
-        # the first flip-flop keeps a LUT driver, a constant one gets its own
-        keep = 1 if bit in luts else 0
+        # the first flip-flop keeps a LUT driver, a constant one gets its own,
+        # and in the joined netlist every shell flip-flop gets its own
+        keep = 1 if bit in luts and args.prefix is None else 0
         for flop in flops[keep:]:
             if bit in luts:
                 source = cells[luts[bit]]
                 lut = json.loads(json.dumps(source))
-                name = "%s_split%d" % (luts[bit], flops.index(flop))
+                if args.prefix is None:
+                    name = "%s_split%d" % (luts[bit], flops.index(flop))
+                else:
+                    name = "%s_driver" % flop
             else:
                 lut = {"hide_name": 0, "type": "LUT4", "parameters": {"INIT": CONSTANT_INIT[bit]},
                        "attributes": {}, "port_directions": {"A": "input", "B": "input", "C": "input",

@@ -74,6 +74,9 @@ module l1t_tb #(
   localparam int C_LINK            = 2;
   localparam int C_PHASE           = 3;
   localparam int C_CORE_TIMING     = 4;
+  // Slot read at R, slot capture, veto register and core input register:
+  // in_start at R + 3 (specification, fixed latency)
+  localparam int IN_START_DELAY    = 3;
   localparam int C_CORE_INPUT      = 5;
   localparam int C_CORE_OUTPUT     = 6;
   localparam int C_DECISION_TIMING = 7;
@@ -519,9 +522,9 @@ module l1t_tb #(
     logic [1631:0] seen;
     bit            zero;
     bit            uncertain;
-    r = int'((c - 2) % RING);
+    r = int'((c - IN_START_DELAY) % RING);
     in_start_seen[int'(c % RING)] = 1'b1;
-    check(C_CORE_TIMING, read_valid[r], "in_start not 2 cycles after crossing_start");
+    check(C_CORE_TIMING, read_valid[r], $sformatf("in_start not %0d cycles after crossing_start", IN_START_DELAY));
     if (!read_valid[r] || !read_synced[r]) return;
 
     a = read_abs[r];
@@ -560,8 +563,9 @@ module l1t_tb #(
     bit          corrupt;
     string       detail;
 
-    r = int'((c - 74) % RING);
+    r = int'((c - IN_START_DELAY - 72) % RING);
     check(C_CORE_TIMING, in_start_seen[int'((c - 72) % RING)], "out_start not 72 cycles after in_start");
+    check(C_CORE_TIMING, read_valid[r], "out_start without a slot read 72 cycles before its in_start");
     if (!read_valid[r] || !read_synced[r] || read_vetoed[r] == 2) return;
 
     a = read_abs[r];

@@ -206,7 +206,7 @@ module l1t_shell #(
   logic [10*7-1:0] right_link_tap;
   logic [10*4-1:0] right_link_offset;
   logic [33:0]    link_up;
-  logic [1:0]     slot_read_index;
+  logic [67:0]    slot_read_index;
   logic [34*58-1:0] slot_read_data;
   logic [34*2-1:0]  slot_write_gray;
 
@@ -230,7 +230,7 @@ module l1t_shell #(
     .clock_alive        (left_clock_alive),
     .link_clock_stopped (left_clock_stopped),
     .link_up            (link_up[23:0]),
-    .slot_read_index    (slot_read_index),
+    .slot_read_index    (slot_read_index[24*2-1:0]),
     .slot_read_data     (slot_read_data[24*58-1:0]),
     .slot_write_gray    (slot_write_gray[24*2-1:0])
   );
@@ -255,13 +255,16 @@ module l1t_shell #(
     .clock_alive        (right_clock_alive),
     .link_clock_stopped (right_clock_stopped),
     .link_up            (link_up[33:24]),
-    .slot_read_index    (slot_read_index),
+    .slot_read_index    (slot_read_index[34*2-1:24*2]),
     .slot_read_data     (slot_read_data[34*58-1:24*58]),
     .slot_write_gray    (slot_write_gray[34*2-1:24*2])
   );
 
   // Slot read into the processing domain
   logic           crossing_start;
+  logic           crossing_next;
+  logic           second_next;
+  logic           pps_sampled;
   logic [23:0]    board_crossing;
   logic [47:0]    crossing_seq;
   logic [1:0]     slot_read_offset;
@@ -283,6 +286,8 @@ module l1t_shell #(
     .proc_clk        (proc_clk),
     .rst_proc        (rst_proc),
     .crossing_start  (crossing_start),
+    .crossing_next   (crossing_next),
+    .second_next     (second_next),
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
     .read_offset     (slot_read_offset),
@@ -381,7 +386,7 @@ module l1t_shell #(
     .phy_mdio_in            (phy_mdio),
     .phy_reset_n            (phy_reset_n),
     .busy_out               (busy_out),
-    .pps_in                 (pps_in),
+    .pps_in                 (pps_sampled),
     .ref_10mhz              (ref_10mhz),
     .proc_pll_locked        (proc_pll_locked),
     .left_reset_request     (left_reset_request),
@@ -487,7 +492,10 @@ module l1t_shell #(
     .rst_ctrl                  (rst_ctrl),
     .pps_in                    (pps_in),
     .decision_out              (decision_out),
+    .pps_sampled               (pps_sampled),
     .crossing_start            (crossing_start),
+    .crossing_next             (crossing_next),
+    .second_next               (second_next),
     .board_crossing            (board_crossing),
     .crossing_seq              (crossing_seq),
     .slot_read_offset          (slot_read_offset),

@@ -17,6 +17,7 @@ module tb_control_processing;
   logic spi_miso;
   logic spi_miso_enable;
   logic pps_in = 1'b0;
+  logic pps_sampled;
   logic ref_10mhz = 1'b0;
   logic clock_alive = 1'b0;
   logic decision_out;
@@ -88,7 +89,7 @@ module tb_control_processing;
   l1t_control #(.REFERENCE_HOLD_CYCLES(256)) control (
     .ctrl_clk, .rst_ctrl, .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable,
     .host_irq, .phy_mdc (), .phy_mdio_out (), .phy_mdio_enable (), .phy_mdio_in (1'b1),
-    .phy_reset_n (), .busy_out, .pps_in, .ref_10mhz, .proc_pll_locked (1'b1),
+    .phy_reset_n (), .busy_out, .pps_in (pps_sampled), .ref_10mhz, .proc_pll_locked (1'b1),
     .left_reset_request, .right_reset_request, .proc_reset_request, .eth_reset_request,
     .scan_dwell, .scan_step, .error_limit, .pps_period, .left_clock_stopped,
     .right_clock_stopped, .left_clock_alive (clock_alive), .right_clock_alive (clock_alive),
@@ -110,8 +111,8 @@ module tb_control_processing;
   );
 
   l1t_processing processing (
-    .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out,
-    .crossing_start, .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
+    .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out, .pps_sampled,
+    .crossing_start, .crossing_next (), .second_next (), .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
     .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad ('0), .xing_sync,
     .xing_link_up ('1), .link_phase ({34{6'd17}}), .link_margin ({34{6'd7}}),
     .link_phase_flag ('0),

@@ -143,7 +143,7 @@ module tb_link;
   logic [LINKS*4-1:0]  link_offset;
   logic                clock_alive;
   logic [LINKS-1:0]    link_up;
-  logic [1:0]          slot_read_index;
+  logic [LINKS*2-1:0]  slot_read_index;
   logic [LINKS*58-1:0] slot_read_data;
   logic [LINKS*2-1:0]  slot_write_gray;
 
@@ -179,8 +179,12 @@ module tb_link;
   int          proc_cycle = 0;
   int          board_second = 0;
 
+  // the next cycle starts a crossing, and that crossing is board crossing 0
+  wire crossing_next = (proc_cycle % 12 == 0);
+  wire second_next   = crossing_next && ((proc_cycle / 12) % PERIOD == 0);
+
   always @(posedge proc_clk) begin
-    crossing_start <= (proc_cycle % 12 == 0);
+    crossing_start <= crossing_next;
     if (proc_cycle % 12 == 0) begin
       board_crossing <= 24'((proc_cycle / 12) % PERIOD);
       crossing_seq   <= 48'(proc_cycle / 12);
@@ -206,6 +210,8 @@ module tb_link;
     .proc_clk        (proc_clk),
     .rst_proc        (rst_proc),
     .crossing_start  (crossing_start),
+    .crossing_next   (crossing_next),
+    .second_next     (second_next),
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
     .read_offset     (2'(READ_OFFSET)),

@@ -17,7 +17,10 @@ module l1t_proc_timing (
   input  logic        accept,
   output logic        load_apply,
 
+  output logic        pps_sampled,
   output logic        crossing_start,
+  output logic        crossing_next,
+  output logic        second_next,
   output logic [23:0] board_crossing,
   output logic [47:0] crossing_seq,
   output logic [1:0]  pps_epoch,
@@ -35,12 +38,27 @@ module l1t_proc_timing (
   logic [3:0] cycle;
   logic       last_cycle;
   logic       aligned;
-  logic       pps_sampled;
 
   // The reference PLL puts rising clock edges on the reference edges that
   // launch the PPS, so the first flop samples on the falling edge, half a
-  // period away from the PPS transition.
-  always_ff @(negedge clk) pps_sampled <= pps_in;
+  // period away from the PPS transition. It is the input register of the
+  // PPS pin's I/O cell, so no fabric routing adds to the pin's budget, and it
+  // is the only load of the pin: the control domain takes the PPS from it.
+  (* syn_useioff, ioff_dir = "input" *) TRELLIS_FF #(
+    .GSR    ("DISABLED"),
+    .CEMUX  ("1"),
+    .CLKMUX ("INV"),
+    .LSRMUX ("LSR"),
+    .SRMODE ("ASYNC"),
+    .REGSET ("RESET")
+  ) pps_register (
+    .CLK (clk),
+    .LSR (1'b0),
+    .CE  (1'b1),
+    .DI  (pps_in),
+    .M   (1'b0),
+    .Q   (pps_sampled)
+  );
 
   // The synchronizer resets high, like the edge detector behind it, so that a
   // PPS already high when the reset ends is not taken for an edge.
@@ -61,6 +79,10 @@ module l1t_proc_timing (
   assign pps_waiting = pps_pending || pps_edge;
   assign new_second  = (last_cycle && pps_waiting) || (pps_edge && !aligned);
 
+  // The next cycle starts a crossing, and that crossing is board crossing 0
+  assign crossing_next = last_cycle || new_second;
+  assign second_next   = new_second;
+
   // crossings
   // The first PPS after reset restarts the cycle counter, which can cut one
   // decision word short. The run is not in Running then, and every later PPS
@@ -76,8 +98,8 @@ module l1t_proc_timing (
       aligned        <= 1'b0;
     end else begin
       cycle          <= (last_cycle || new_second) ? 4'd0 : cycle + 4'd1;
-      crossing_start <= last_cycle || new_second;
-      if (last_cycle || new_second) crossing_seq <= crossing_seq + 48'd1;
+      crossing_start <= crossing_next;
+      if (crossing_next) crossing_seq <= crossing_seq + 48'd1;
       if (pps_edge) aligned <= 1'b1;
 
       if (new_second) begin

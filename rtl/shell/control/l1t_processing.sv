@@ -8,9 +8,12 @@ module l1t_processing (
   // pins
   input  logic               pps_in,
   output logic               decision_out,
+  output logic               pps_sampled,
 
   // slot reader
   output logic               crossing_start,
+  output logic               crossing_next,
+  output logic               second_next,
   output logic [23:0]        board_crossing,
   output logic [47:0]        crossing_seq,
   output logic [1:0]         slot_read_offset,
@@ -318,7 +321,10 @@ module l1t_processing (
     .load_events     (proc_load_events),
     .accept          (accept),
     .load_apply      (load_apply),
+    .pps_sampled     (pps_sampled),
     .crossing_start  (crossing_start),
+    .crossing_next   (crossing_next),
+    .second_next     (second_next),
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
     .pps_epoch       (pps_epoch),
@@ -329,21 +335,42 @@ module l1t_processing (
   // core input registers
   // Tower channel ch sits in bits 8ch of the left payloads and tile t in bits
   // 4t of the right payloads, so both map straight onto the core vectors.
+  // The veto is an OR of 35 flags from both edges of the die and reaches all
+  // 1,632 core input flops, so it is registered first, together with the load
+  // strobe, in one copy per group of 96 core input bits. The core inputs load
+  // one cycle after the crossing is captured, from the slot capture, which
+  // holds its data for the whole crossing.
   assign vetoed = xing_sync | |(xing_bad & proc_link_enable);
 
+  localparam int GROUP_BITS = 96;
+  localparam int GROUPS     = 1632 / GROUP_BITS;
+
+  logic [GROUPS-1:0] load_copy;
+  logic [GROUPS-1:0] veto_copy;
+  logic [1631:0]     core_in_bits;
+
+  l1t_copy_reg #(
+    .WIDTH (2 * GROUPS)
+  ) veto_copies (
+    .clk (proc_clk),
+    .d   ({{GROUPS{xing_valid && !rst_proc}}, {GROUPS{vetoed}}}),
+    .q   ({load_copy, veto_copy})
+  );
+
   always_ff @(posedge proc_clk) begin
-    if (rst_proc) begin
-      core_in_start  <= 1'b0;
-      core_in_towers <= '0;
-      core_in_tiles  <= '0;
-    end else begin
-      core_in_start <= xing_valid;
-      if (xing_valid) begin
-        core_in_towers <= vetoed ? '0 : xing_payload[24*48-1:0];
-        core_in_tiles  <= vetoed ? '0 : xing_payload[34*48-1:24*48];
-      end
+    if (rst_proc) core_in_start <= 1'b0;
+    else          core_in_start <= captured_late;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : core_in_group
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc)          core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= '0;
+      else if (load_copy[g]) core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= veto_copy[g] ? '0 : xing_payload[GROUP_BITS*g +: GROUP_BITS];
     end
   end
+
+  assign core_in_towers = core_in_bits[24*48-1:0];
+  assign core_in_tiles  = core_in_bits[34*48-1:24*48];
 
   // The veto fans out to every core input flop, so its other users take a
   // registered copy one cycle later.

@@ -29,7 +29,7 @@ module l1t_link_side #(
 
   output logic [LINKS-1:0]    link_up,
 
-  input  logic [1:0]          slot_read_index,
+  input  logic [LINKS*2-1:0]  slot_read_index,
   output logic [LINKS*58-1:0] slot_read_data,
   output logic [LINKS*2-1:0]  slot_write_gray
 );
@@ -161,18 +161,32 @@ module l1t_link_side #(
   localparam logic [5*16-1:0] OFFSET_TABLE = offset_table();
 
   always_ff @(posedge link_clk) begin
-    if (rst_link) begin
-      side_phase    <= 3'd0;
-      start_offsets <= OFFSET_TABLE[16*4 +: 16];
-    end else begin
-      side_phase    <= (side_phase == 3'd4) ? 3'd0 : side_phase + 3'd1;
-      start_offsets <= OFFSET_TABLE[16*side_phase +: 16];
-    end
+    if (rst_link) side_phase <= 3'd0;
+    else          side_phase <= (side_phase == 3'd4) ? 3'd0 : side_phase + 3'd1;
   end
 
+  assign start_offsets = rst_link ? OFFSET_TABLE[16*4 +: 16] : OFFSET_TABLE[16*side_phase +: 16];
+
   // receivers
+  // The side's reset, offset labels and settings reach receivers spread
+  // along the whole edge, so each receiver loads its own copy. The copy of
+  // the labels is their register stage; the others are one cycle later than
+  // the side's, which no receiver depends on.
   for (genvar i = 0; i < LINKS; i++) begin : link
-    logic unused_flag;
+    logic        unused_flag;
+    logic        rst_receiver;
+    logic [15:0] offsets_receiver;
+    logic [23:0] last_receiver;
+    logic [4:0]  limit_receiver;
+    logic        stopped_receiver;
+
+    l1t_copy_reg #(
+      .WIDTH (47)
+    ) side_copy (
+      .clk (link_clk),
+      .d   ({rst_link, start_offsets, crossing_last, limit, clock_stopped}),
+      .q   ({rst_receiver, offsets_receiver, last_receiver, limit_receiver, stopped_receiver})
+    );
 
     DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
@@ -202,12 +216,12 @@ module l1t_link_side #(
       .LINK_NUMBER (FIRST_LINK + i)
     ) receiver (
       .clk           (link_clk),
-      .rst           (rst_link),
+      .rst           (rst_receiver),
       .gearbox_bits  (gearbox_bits[4*i +: 4]),
-      .start_offsets (start_offsets),
-      .crossing_last (crossing_last),
-      .error_limit   (limit),
-      .clock_stopped (clock_stopped),
+      .start_offsets (offsets_receiver),
+      .crossing_last (last_receiver),
+      .error_limit   (limit_receiver),
+      .clock_stopped (stopped_receiver),
       .scan_request  (scan_request[i]),
       .scan_done     (scan_done[i]),
       .scan_tap      (scan_tap),
@@ -216,7 +230,7 @@ module l1t_link_side #(
       .tap           (tap_link[7*i +: 7]),
       .offset        (offset_link[4*i +: 4]),
       .up            (link_up[i]),
-      .read_index    (slot_read_index),
+      .read_index    (slot_read_index[2*i +: 2]),
       .read_data     (slot_read_data[58*i +: 58]),
       .write_gray    (slot_write_gray[2*i +: 2])
     );

@@ -1,9 +1,12 @@
 // Crossing slot read on the processing clock.
-// The slot index for board crossing n is registered during crossing n - 1
-// (or selected at cycle 0 for a crossing off the 12-cycle beat), so the
-// asynchronous LUT-RAM read settles through cycle 0 and is captured at its
-// end. Arrival phases are taken from the synchronized Gray write pointers
-// and turned into phase, margin and flag for one link per cycle.
+// Everything the read of board crossing n needs is decided during crossing
+// n - 1, one cycle before the crossing starts, and loaded into a copy per
+// link that sits next to the link's slot memory: the slot index, the low
+// byte of the crossing read m for the tag check, and the capture strobe. The
+// asynchronous LUT-RAM read and the tag check settle through cycle 0 and are
+// captured at its end, all inside one link's corner of the die. Arrival
+// phases are taken from the synchronized Gray write pointers and turned into
+// phase, margin and flag for one link per cycle.
 module l1t_slot_reader #(
   parameter int LINKS = 34
 ) (
@@ -11,6 +14,8 @@ module l1t_slot_reader #(
   input  logic                rst_proc,
 
   input  logic                crossing_start,
+  input  logic                crossing_next,
+  input  logic                second_next,
   input  logic [23:0]         board_crossing,
   input  logic [47:0]         crossing_seq,
   input  logic [1:0]          read_offset,
@@ -20,7 +25,7 @@ module l1t_slot_reader #(
   input  logic [LINKS*2-1:0]  slot_write_gray,
   input  logic [LINKS-1:0]    link_up,
 
-  output logic [1:0]          slot_read_index,
+  output logic [LINKS*2-1:0]  slot_read_index,
 
   output logic                xing_valid,
   output logic [23:0]         xing_m,
@@ -39,18 +44,21 @@ module l1t_slot_reader #(
   localparam logic [INDEX_BITS-1:0] LAST_LINK = INDEX_BITS'(LINKS - 1);
 
   logic [23:0]           crossing_last;
+  logic [23:0]           restart_m;
+  logic [23:0]           following;
+  logic [23:0]           following_m;
   logic [23:0]           read_crossing;
+  logic [23:0]           read_crossing_next;
   logic [1:0]            next_index;
   logic [1:0]            chain_index;
   logic [1:0]            restart_index;
-  logic                  on_beat;
+  logic [1:0]            index_next;
   logic [3:0]            cycle;
   logic [3:0]            cycle_now;
 
   logic [LINKS-1:0]      up_synced;
   logic [LINKS*58-1:0]   captured;
   logic [LINKS-1:0]      captured_up;
-  logic [LINKS-1:0]      read_bad;
   logic [LINKS-1:0]      captured_bad;
   logic [LINKS-1:0]      captured_sync;
 
@@ -79,13 +87,27 @@ module l1t_slot_reader #(
 
   assign cycle_now = crossing_start ? 4'd0 : cycle;
 
-  // crossing read, m = (n - D) mod PPS_PERIOD
-  always_ff @(posedge proc_clk) crossing_last <= pps_period - 24'd1;
+  // Crossing read, m = (n - D) mod PPS_PERIOD, kept in a register that holds
+  // the m of the running crossing from its cycle 0. Board crossing 0 reads
+  // m = -D mod PPS_PERIOD, and the crossing after n reads the m of n + 1
+  // (0 after PPS_PERIOD - 1), prepared in two steps during the crossing. The
+  // timing block starts a crossing at least eleven cycles after the previous
+  // one except at the first PPS after a reset, which starts board crossing 0.
+  always_ff @(posedge proc_clk) begin
+    crossing_last <= pps_period - 24'd1;
+    restart_m     <= (read_offset == 2'd0) ? 24'd0 : pps_period - 24'(read_offset);
+    following     <= (board_crossing == crossing_last) ? 24'd0 : board_crossing + 24'd1;
+    if (following >= 24'(read_offset)) following_m <= following - 24'(read_offset);
+    else                               following_m <= following + pps_period - 24'(read_offset);
+  end
 
   always_comb begin
-    if (board_crossing >= 24'(read_offset)) read_crossing = board_crossing - 24'(read_offset);
-    else                                    read_crossing = board_crossing + pps_period - 24'(read_offset);
+    if (rst_proc || second_next) read_crossing_next = restart_m;
+    else if (crossing_next)      read_crossing_next = following_m;
+    else                         read_crossing_next = read_crossing;
   end
+
+  always_ff @(posedge proc_clk) read_crossing <= read_crossing_next;
 
   assign next_index = (xing_m == crossing_last) ? 2'd0 : xing_m[1:0] + 2'd1;
 
@@ -98,17 +120,11 @@ module l1t_slot_reader #(
     else if (xing_valid) chain_index <= next_index;
   end
 
-  always_ff @(posedge proc_clk) begin
-    if (rst_proc) on_beat <= 1'b0;
-    else          on_beat <= cycle_now == 4'd11;
-  end
-
   always_ff @(posedge proc_clk)
     restart_index <= (read_offset == 2'd0) ? 2'd0 : pps_period[1:0] - read_offset;
 
-  assign slot_read_index = (crossing_start && !on_beat) ? restart_index : chain_index;
+  assign index_next = (rst_proc || (crossing_next && cycle_now != 4'd11)) ? restart_index : chain_index;
 
-  // capture at the end of cycle 0
   l1t_sync #(
     .WIDTH (LINKS)
   ) up_sync (
@@ -120,37 +136,56 @@ module l1t_slot_reader #(
 
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
-      xing_valid  <= 1'b0;
-      xing_m      <= 24'd0;
-      xing_seq    <= 48'd0;
-      captured    <= '0;
-      captured_up <= '0;
-      captured_bad <= '1;
+      xing_valid <= 1'b0;
+      xing_m     <= 24'd0;
+      xing_seq   <= 48'd0;
     end else begin
       xing_valid <= crossing_start;
       if (crossing_start) begin
-        xing_m      <= read_crossing;
-        xing_seq    <= crossing_seq;
-        captured    <= slot_read_data;
-        captured_up <= up_synced;
-        captured_bad <= read_bad;
+        xing_m   <= read_crossing;
+        xing_seq <= crossing_seq;
       end
     end
   end
 
   // slot fields {sync, bad, tag, payload}
   for (genvar i = 0; i < LINKS; i++) begin : read
+    logic [1:0]  index;
+    logic [7:0]  tag;
+    logic        capture;
+    logic [57:0] data;
+    logic        bad;
     // Flag and tag bits of the capture are left for synthesis to remove
     /* verilator lint_off UNUSEDSIGNAL */
     logic [57:0] slot;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    l1t_copy_reg #(
+      .WIDTH (11)
+    ) copy (
+      .clk (proc_clk),
+      .d   ({rst_proc || crossing_next, read_crossing_next[7:0], index_next}),
+      .q   ({capture, tag, index})
+    );
+
+    assign slot_read_index[2*i +: 2] = index;
+    assign data = slot_read_data[58*i +: 58];
+    assign bad  = !up_synced[i] || data[56] || (data[48 +: 8] != tag);
+
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc) begin
+        captured[58*i +: 58] <= '0;
+        captured_up[i]       <= 1'b0;
+        captured_bad[i]      <= 1'b1;
+      end else if (capture) begin
+        captured[58*i +: 58] <= data;
+        captured_up[i]       <= up_synced[i];
+        captured_bad[i]      <= bad;
+      end
+    end
+
     assign slot = captured[58*i +: 58];
     assign xing_payload[48*i +: 48] = slot[47:0];
-    // The tag is checked before the capture, so that xing_bad leaves a flip-flop
-    // and the veto behind it has the whole next cycle.
-    assign read_bad[i] = !up_synced[i] || slot_read_data[58*i + 56]
-                         || (slot_read_data[58*i + 48 +: 8] != read_crossing[7:0]);
     assign xing_bad[i] = captured_bad[i];
     assign captured_sync[i] = captured_up[i] && slot[57];
   end
