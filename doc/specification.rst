@@ -391,10 +391,13 @@ barrel changes nothing outside it.
 
 The limit is 1.6 us (192 cycles) from a crossing's last bit at the link pins to
 the decision word's last bit. The last bit reaches its slot, and is seen there
-through the two-stage synchronizer, within 10 cycles (gearbox, decode, slot
-write and synchronizer, measured in the link testbench at 9 to 10). With no
-phase flag set the read follows within ``a <= 40`` cycles, so the worst case
-is 10 + 40 + 108 = 158 cycles (1.32 us), 34 cycles (283 ns) inside the limit.
+through the two-stage synchronizer, within 11 cycles, counted stage by stage:
+nine link cycles (60 ns: gearbox, history and its copy, symbol register,
+decoder, byte register, crossing end, write registers, slot write) and up to
+three processing cycles for the Gray pointer's synchronizer. With no phase
+flag set the read follows within ``a <= 40`` cycles, so the worst case is
+11 + 40 + 108 = 159 cycles (1.33 us), 33 cycles (275 ns) inside the limit. The
+top-level testbench measures the whole latency on every decision word.
 
 Run control
 -----------

@@ -56,9 +56,9 @@ Unit                    LUT4   CCU2C FF     PFUMX L6MUX21 DP16KD Fmax (MHz)
 ``lane_group``          2,183  68    1,257  974   690     6      195.12
 ``finder_sort_barrel``  2,132  962   3,604  253   7       0      208.81
 ``finder_sort_forward`` 2,481  962   3,772  412   7       0      205.21
-``barrel``              13,489 2,126 13,151 4,161 2,531   40     157.33
-``forward``             13,974 2,271 14,519 4,311 2,531   40     161.76
-``barrel35``            14,335 2,248 13,449 4,472 2,763   42     153.44
+``barrel``              13,601 2,090 13,160 4,208 2,551   40     179.28
+``forward``             14,113 2,220 14,528 4,338 2,562   40     162.89
+``barrel35``            14,448 2,206 13,458 4,563 2,768   42     171.32
 ======================= ====== ===== ====== ===== ======= ====== ============
 
 The finder and sort take about 4,100 LUT4 with their carry chains, far below
@@ -75,18 +75,20 @@ Before and after
 Run 1 is the first RTL for the barrel core and the units, and the RTL with the
 sort fix for the forward and 35-tile cores. Run 2 adds the registered table
 outputs and the moved entry check. Run 3 adds the lone entry register and the
-two-cycle electron count. Figures are MHz after routing.
+two-cycle electron count. Run 4 (the three whole cores only, on the core RTL
+of commit b91e626, which the commits after it leave unchanged) adds the row
+residue table. Figures are MHz after routing.
 
-======================= ======== ======== ========
-Unit                    Run 1    Run 2    Run 3
-======================= ======== ======== ========
+======================= ======== ======== ======== ========
+Unit                    Run 1    Run 2    Run 3    Run 4
+======================= ======== ======== ======== ========
 ``lane_group``          174.58   191.90   195.12
 ``finder_sort_barrel``  142.31   208.81
 ``finder_sort_forward`` 180.44   205.21
-``barrel``              144.45   145.82   157.33
-``forward``             128.88   121.39   161.76
-``barrel35``            133.37   151.17   153.44
-======================= ======== ======== ========
+``barrel``              144.45   145.82   157.33   179.28
+``forward``             128.88   121.39   161.76   162.89
+``barrel35``            133.37   151.17   153.44   171.32
+======================= ======== ======== ======== ========
 
 Worst paths of the last runs:
 
@@ -99,10 +101,15 @@ Worst paths of the last runs:
   6.19 ns and 6.52 ns (3.11 ns of logic in each).
 
 The residue is now taken from a 12-entry table, and the lane owner masks are
-indexed without a modulo. Both changes pass the lint and parse checks, but
-run 4, which would show their effect, has not been made. Until it is, only the
-forward core has met 160 MHz, and the barrel cores stand at 157.33 and
-153.44 MHz, both well above 120 MHz.
+indexed without a modulo. In run 4 all three cores meet 160 MHz. Their worst
+paths are now:
+
+* ``barrel``: a linearized row value into the window sum's carry chain,
+  5.58 ns, of which 2.14 ns is the route from the linearization to the finder.
+* ``forward``: a linearization table's DP16KD clock-to-output (4.26 ns) into
+  its output register, 6.14 ns.
+* ``barrel35``: the row phase counter into the address registers of a
+  linearization table, 5.84 ns.
 
 Causes and fixes
 ----------------

@@ -10,6 +10,8 @@ module l1t_copy_reg #(
   output logic [WIDTH-1:0] q
 );
 
+  // M stays open: nextpnr-ecp5 refuses a flip-flop whose M input is tied.
+  /* verilator lint_off PINCONNECTEMPTY */
   for (genvar i = 0; i < WIDTH; i++) begin : bits
     (* keep *) TRELLIS_FF #(
       .GSR    ("DISABLED"),
@@ -23,9 +25,10 @@ module l1t_copy_reg #(
       .LSR (1'b0),
       .CE  (1'b1),
       .DI  (d[i]),
-      .M   (1'b0),
+      .M   (),
       .Q   (q[i])
     );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

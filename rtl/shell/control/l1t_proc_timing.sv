@@ -44,6 +44,8 @@ module l1t_proc_timing (
   // period away from the PPS transition. It is the input register of the
   // PPS pin's I/O cell, so no fabric routing adds to the pin's budget, and it
   // is the only load of the pin: the control domain takes the PPS from it.
+  // M stays open, as nextpnr-ecp5 refuses a flip-flop whose M input is tied.
+  /* verilator lint_off PINCONNECTEMPTY */
   (* syn_useioff, ioff_dir = "input" *) TRELLIS_FF #(
     .GSR    ("DISABLED"),
     .CEMUX  ("1"),
@@ -56,9 +58,10 @@ module l1t_proc_timing (
     .LSR (1'b0),
     .CE  (1'b1),
     .DI  (pps_in),
-    .M   (1'b0),
+    .M   (),
     .Q   (pps_sampled)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The synchronizer resets high, like the edge detector behind it, so that a
   // PPS already high when the reset ends is not taken for an edge.

@@ -42,6 +42,9 @@ module l1t_link_rx #(
   localparam logic [7:0] K28_5 = 8'hBC;
 
   logic [12:0] history;
+  logic [12:0] history_late;
+  logic [3:0]  comma_hits_late;
+  logic [3:0]  negative_hits_late;
   logic [3:0]  bits_to_end;
   logic [3:0]  comma_hits;
   logic [3:0]  negative_hits;
@@ -84,7 +87,7 @@ module l1t_link_rx #(
   logic        sync_seen;
   logic        data_start;
   logic        crossing_bad;
-  logic [39:0] payload;
+  logic [47:0] payload;
   logic        symbol_bad;
   logic        is_comma;
   logic        is_link_number;
@@ -113,11 +116,19 @@ module l1t_link_rx #(
   logic [57:0] slots [4];
 
   // gearbox history, earliest bit highest
-  always_ff @(posedge clk) history <= {history[8:0], gearbox_bits};
+  // The history flops sit at the pins, and the receiver logic may sit further
+  // in, so the history is copied once more. Everything behind the comma
+  // search works on the copy, one cycle later, which keeps the comma's place
+  // in the copy the same as the search's place in the history.
+  always_ff @(posedge clk) begin
+    history      <= {history[8:0], gearbox_bits};
+    history_late <= history;
+  end
 
   assign recent_bits = history[3:0];
 
-  // comma search over the four windows ending in this cycle
+  // comma search over the four windows ending in this cycle, compares
+  // registered first
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       negative_hits[j] = (history[12-j -: 10] == COMMA_NEGATIVE);
@@ -125,15 +136,21 @@ module l1t_link_rx #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    comma_hits_late    <= comma_hits;
+    negative_hits_late <= negative_hits;
+  end
+
   always_comb begin
     comma_position = 2'd0;
     for (int j = 3; j >= 0; j--) begin
-      if (comma_hits[j]) comma_position = 2'(j);
+      if (comma_hits_late[j]) comma_position = 2'(j);
     end
   end
 
   // The search result is registered, so the lock acts one cycle after the
-  // comma and the next symbol ends comma_end + 2 bits into the cycle after.
+  // comma reaches the copy and the next symbol ends comma_end + 2 bits into
+  // the cycle after.
   always_ff @(posedge clk) begin
     if (rst) begin
       comma_found    <= 1'b0;
@@ -141,17 +158,17 @@ module l1t_link_rx #(
       comma_offset   <= 4'd0;
       comma_negative <= 1'b0;
     end else begin
-      comma_found    <= |comma_hits;
+      comma_found    <= |comma_hits_late;
       comma_end      <= comma_position;
       comma_offset   <= start_offsets[4*comma_position +: 4];
-      comma_negative <= |negative_hits;
+      comma_negative <= |negative_hits_late;
     end
   end
 
   // window at the locked offset
   assign symbol_ends = (bits_to_end < 4'd4);
 
-  assign symbol_window = history[12 - int'(bits_to_end[1:0]) -: 10];
+  assign symbol_window = history_late[12 - int'(bits_to_end[1:0]) -: 10];
 
   always_ff @(posedge clk) begin
     symbol <= symbol_window;
@@ -226,7 +243,7 @@ module l1t_link_rx #(
   assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
 
   always_ff @(posedge clk) begin
-    if (byte_strobe) payload <= {byte_data, payload[39:8]};
+    if (byte_strobe) payload <= {byte_data, payload[47:8]};
   end
 
   // link crossing count, from 0 at the sync crossing, wrapping at PPS_PERIOD
@@ -378,8 +395,11 @@ module l1t_link_rx #(
   // Slots 1 to 3 are marked bad when the link comes up, because a stale
   // slot whose old tag happens to match could otherwise be read as good.
   // Only the flags need a mux, as the rest of a marked slot is never used.
+  // The fields load with the registered crossing end, when the payload holds
+  // all six bytes and the count has not stepped yet, so their wide enable
+  // comes from a flip-flop.
   always_ff @(posedge clk) begin
-    if (crossing_end) write_fields <= {crossing_count[7:0], byte_data, payload};
+    if (ended) write_fields <= {crossing_count[7:0], payload};
   end
 
   always_ff @(posedge clk) begin
@@ -392,7 +412,7 @@ module l1t_link_rx #(
     end else if (ended) begin
       write_enable   <= 1'b1;
       write_crossing <= 1'b1;
-      write_address  <= write_fields[49:48];
+      write_address  <= crossing_count[1:0];
       write_flags    <= {ended_sync && !ended_wrong_sync, ended_bad};
     end else if (flush_count != 2'd0) begin
       write_enable   <= 1'b1;
