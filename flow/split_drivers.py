@@ -19,8 +19,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="yosys JSON netlist of the shell, rewritten in place")
     parser.add_argument("--top", default="l1t_shell")
-    parser.add_argument("--prefix", help="joined netlist: only flip-flops whose names start with this "
-                        "get a LUT of their own, when their D input is a constant or a LUT outside the prefix")
+    parser.add_argument("--prefix", help="joined netlist: every flip-flop whose name starts with this and "
+                        "whose D input comes from outside it gets a LUT of its own, named after the flip-flop")
     args = parser.parse_args()
     try:
         with open(args.netlist) as handle:
@@ -32,6 +32,8 @@ def main():
         return 1
 
     next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    if args.prefix is not None:
+        return split_joined(args, design, module, cells, next_bit)
     luts = {}
     for name, cell in cells.items():
         if cell["type"] == "LUT4":
@@ -41,31 +43,19 @@ def main():
     for name, cell in sorted(cells.items()):
         if cell["type"] == "TRELLIS_FF":
             bit = cell["connections"]["DI"][0]
-            if args.prefix is not None:
-                # In the joined netlist a shell flip-flop can be fed by a core
-                # output that is a constant in one variant only, or by a core
-                # LUT that the packer may pair with a core flip-flop instead.
-                if not name.startswith(args.prefix):
-                    continue
-                if bit in luts and luts[bit].startswith(args.prefix):
-                    continue
             if bit in luts or bit in CONSTANT_INIT:
                 loads.setdefault(bit, []).append(name)
 
     added = {}
     copies = 0
     for bit, flops in sorted(loads.items(), key=lambda item: str(item[0])):
-        # the first flip-flop keeps a LUT driver, a constant one gets its own,
-        # and in the joined netlist every shell flip-flop gets its own
-        keep = 1 if bit in luts and args.prefix is None else 0
+        # the first flip-flop keeps a LUT driver, a constant one gets its own
+        keep = 1 if bit in luts else 0
         for flop in flops[keep:]:
             if bit in luts:
                 source = cells[luts[bit]]
                 lut = json.loads(json.dumps(source))
-                if args.prefix is None:
-                    name = "%s_split%d" % (luts[bit], flops.index(flop))
-                else:
-                    name = "%s_driver" % flop
+                name = "%s_split%d" % (luts[bit], flops.index(flop))
             else:
                 lut = {"hide_name": 0, "type": "LUT4", "parameters": {"INIT": CONSTANT_INIT[bit]},
                        "attributes": {}, "port_directions": {"A": "input", "B": "input", "C": "input",
@@ -84,6 +74,69 @@ def main():
         json.dump(design, handle)
     os.replace(args.netlist + ".tmp", args.netlist)
     print("split_drivers: %d LUTs added in %s" % (copies, args.netlist))
+    return 0
+
+
+def lut_cell(init, inputs, output):
+    return {"hide_name": 0, "type": "LUT4", "parameters": {"INIT": init}, "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+            "connections": {"A": [inputs[0]], "B": [inputs[1]], "C": [inputs[2]], "D": [inputs[3]], "Z": [output]}}
+
+
+def split_joined(args, design, module, cells, next_bit):
+    """Joined netlist: a LUT of its own for each shell flip-flop fed from outside the shell.
+
+    A shell flip-flop that loads a core output is fed by a core flip-flop, a
+    core LUT or a constant, and which of the three depends on the variant. Each
+    such flip-flop gets one LUT named after itself (a copy of the core LUT, a
+    constant, or a buffer of the core flip-flop), so that both variants have
+    the same shell cells and the packer pairs each with its own LUT.
+    """
+    drivers = {}
+    for name, cell in cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"].get(port, []):
+                    drivers[bit] = name
+    # a pin feeds the same shell flip-flop in every variant
+    for port in module.get("ports", {}).values():
+        if port["direction"] == "input":
+            for bit in port["bits"]:
+                drivers[bit] = args.prefix + "<pin>"
+    added = {}
+    counts = {"copy": 0, "constant": 0, "buffer": 0}
+    for name, cell in sorted(cells.items()):
+        if cell["type"] != "TRELLIS_FF" or not name.startswith(args.prefix):
+            continue
+        bit = cell["connections"]["DI"][0]
+        driver = drivers.get(bit)
+        if driver is not None and driver.startswith(args.prefix):
+            continue
+        if bit in CONSTANT_INIT:
+            lut = lut_cell(CONSTANT_INIT[bit], ["0", "0", "0", "0"], next_bit)
+            counts["constant"] += 1
+        elif driver is not None and cells[driver]["type"] == "LUT4":
+            lut = json.loads(json.dumps(cells[driver]))
+            lut["connections"]["Z"] = [next_bit]
+            counts["copy"] += 1
+        elif driver is not None:
+            # Z = A
+            lut = lut_cell("1010101010101010", [bit, "0", "0", "0"], next_bit)
+            counts["buffer"] += 1
+        else:
+            sys.stderr.write("split_drivers: error: %s: D input %s has no driver\n" % (name, bit))
+            return 1
+        lut_name = "%s_driver" % name
+        cells[name]["connections"]["DI"] = [next_bit]
+        module["netnames"][lut_name + "_Z"] = {"hide_name": 0, "bits": [next_bit], "attributes": {}}
+        added[lut_name] = lut
+        next_bit += 1
+    cells.update(added)
+    with open(args.netlist + ".tmp", "w") as handle:
+        json.dump(design, handle)
+    os.replace(args.netlist + ".tmp", args.netlist)
+    print("split_drivers: %d LUTs added in %s (%d copies, %d constants, %d buffers)"
+          % (len(added), args.netlist, counts["copy"], counts["constant"], counts["buffer"]))
     return 0
 
 

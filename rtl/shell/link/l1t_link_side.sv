@@ -42,6 +42,7 @@ module l1t_link_side #(
   logic                     edge_clk;
   logic                     link_clk;
   logic                     rst_link;
+  logic                     rst_side;
 
   logic [CONFIG_BITS-1:0]   config_ctrl;
   logic [CONFIG_BITS-1:0]   config_link;
@@ -115,6 +116,14 @@ module l1t_link_side #(
     .rst           (rst_link)
   );
 
+  // The reset flop drives one copy per receiver and one for the side's own
+  // logic, so that no reset net spans the whole edge.
+  l1t_copy_reg side_reset_copy (
+    .clk (link_clk),
+    .d   (rst_link),
+    .q   (rst_side)
+  );
+
   // The divider runs through resets, so the loss monitor watches the clock
   // and not the logic. Its start value comes from the bitstream.
   initial alive_count = 4'd0;
@@ -134,7 +143,7 @@ module l1t_link_side #(
     .source_rst  (rst_ctrl),
     .source_data (config_ctrl),
     .dest_clk    (link_clk),
-    .dest_rst    (rst_link),
+    .dest_rst    (rst_side),
     .dest_data   (config_link)
   );
 
@@ -144,14 +153,14 @@ module l1t_link_side #(
 
   l1t_sync stopped_sync (
     .clk (link_clk),
-    .rst (rst_link),
+    .rst (rst_side),
     .d   (link_clock_stopped),
     .q   (clock_stopped)
   );
 
   // Bit offset labels of the four windows ending in this link cycle. Five
-  // cycles hold 20 bits, so the labels repeat with the side phase. They are
-  // registered from a table, as every receiver loads them.
+  // cycles hold 20 bits, so the labels repeat with the side phase. Each
+  // receiver registers them from the table in its own copy.
   function automatic logic [5*16-1:0] offset_table();
     for (int c = 0; c < 5; c++) begin
       for (int j = 0; j < 4; j++) offset_table[16*c + 4*j +: 4] = 4'((4 * ((c + 1) % 5) + j + 1) % 10);
@@ -161,11 +170,14 @@ module l1t_link_side #(
   localparam logic [5*16-1:0] OFFSET_TABLE = offset_table();
 
   always_ff @(posedge link_clk) begin
-    if (rst_link) side_phase <= 3'd0;
+    if (rst_side) side_phase <= 3'd0;
     else          side_phase <= (side_phase == 3'd4) ? 3'd0 : side_phase + 3'd1;
   end
 
-  assign start_offsets = rst_link ? OFFSET_TABLE[16*4 +: 16] : OFFSET_TABLE[16*side_phase +: 16];
+  // The labels follow the side phase with no reset term. The first cycle
+  // after a reset repeats the labels of phase 0, when every receiver has only
+  // just entered SCAN and uses none.
+  assign start_offsets = OFFSET_TABLE[16*side_phase +: 16];
 
   // receivers
   // The side's reset, offset labels and settings reach receivers spread
@@ -240,7 +252,7 @@ module l1t_link_side #(
     .LINKS (LINKS)
   ) tap_scan (
     .clk             (link_clk),
-    .rst             (rst_link),
+    .rst             (rst_side),
     .scan_dwell      (dwell),
     .scan_step       (step),
     .scan_request    (scan_request),
@@ -272,7 +284,7 @@ module l1t_link_side #(
       .WIDTH (COUNT * 14)
     ) status_sync (
       .source_clk  (link_clk),
-      .source_rst  (rst_link),
+      .source_rst  (rst_side),
       .source_data ({state_link[3*FIRST +: 3*COUNT], tap_link[7*FIRST +: 7*COUNT], offset_link[4*FIRST +: 4*COUNT]}),
       .dest_clk    (ctrl_clk),
       .dest_rst    (rst_status),

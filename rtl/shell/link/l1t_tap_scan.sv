@@ -37,6 +37,7 @@ module l1t_tap_scan #(
     MOVE,
     SETTLE,
     MEASURE,
+    SCORE,
     JUDGE,
     DONE
   } scan_state_t;
@@ -70,6 +71,7 @@ module l1t_tap_scan #(
   logic [9:0]             offset_hits;
   logic [9:0]             offset_errors;
   logic                   tap_good;
+  logic                   tap_good_q;
 
   logic [6:0]             run_start;
   logic [7:0]             run_length;
@@ -159,7 +161,11 @@ module l1t_tap_scan #(
     end
   end
 
+  // The verdict is registered in SCORE, one cycle after the last sample,
+  // so that JUDGE starts from flip-flops only.
   assign tap_good = !(&offset_errors);
+
+  always_ff @(posedge clk) tap_good_q <= tap_good;
 
   // scan sequence
   always_ff @(posedge clk) begin
@@ -235,11 +241,13 @@ module l1t_tap_scan #(
         MEASURE: begin
           offset_errors <= offset_errors | offset_hits;
           dwell_count   <= dwell_count - 16'd1;
-          if (dwell_count <= 16'd1) scan_state <= JUDGE;
+          if (dwell_count <= 16'd1) scan_state <= SCORE;
         end
 
+        SCORE: scan_state <= JUDGE;
+
         JUDGE: begin
-          if (tap_good) begin
+          if (tap_good_q) begin
             if (run_length == 8'd0) run_start <= tap;
             run_length <= run_length + 8'd1;
             if (run_beats_best) begin
@@ -252,7 +260,7 @@ module l1t_tap_scan #(
           end
 
           if (last_tap) begin
-            if (best_length != 8'd0 || tap_good) begin
+            if (best_length != 8'd0 || tap_good_q) begin
               final_pass <= 1'b1;
               scan_state <= LOAD;
             end else begin
