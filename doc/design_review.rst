@@ -66,8 +66,8 @@ lists it.
        cycles from the slot read, with the decision word counted to its last
        bit.
      - Testbench assertion in every test: the start bit leaves at cycle
-       R + 96 in every variant, the last bit within 1.6 us. Routed latency in
-       the closure record.
+       R + 96 in every variant, the last bit within 1.6 us. The latency is a
+       fixed count of cycles on clocks that the routed runs time.
    * - 5
      - The reference drops at 100.3 s for 2.5 s. Holding the processing
        domain in reset cleared the event and PPS counters, so the board
@@ -134,9 +134,9 @@ lists it.
      - moderate
      - Slots are LUT RAM read asynchronously from the processing clock, and
        one tap-scan controller serves each side.
-     - Out-of-context run of the left side: 5,581 LUT4, 590 carry cells and
-       360 DPR16X4 for 24 links, 188 to 192 MHz against the 200 MHz target,
-       which is missed (``runs/ooc-link.rst``).
+     - Out-of-context run of the left side: 5,927 LUT4, 596 carry cells and
+       360 DPR16X4 for 24 links, 202.6 MHz against the 200 MHz target
+       (seed 1, ``runs/ooc-link.rst``).
    * - 12
      - One electron gave two candidates. With tower (5, 5) at 100 and towers
        (2, 2) and (8, 8) at 1, windows (2, 2) and (5, 5) both sum to 101 and

@@ -42,8 +42,11 @@ The shell takes the left two thirds of the die and the core the right third
 
 The shell lock (``flow/lock_shell.py``, ``flow/place_shell.py``,
 ``flow/check_lock.py``) binds every shell cell, the packer's constant drivers
-and the I/O cells to the sites of the reference run. Two cells of the event
-builder are still paired differently by the packer in the two variants, so
-the forward variant cannot yet be placed against a lock taken from the barrel.
-The lock is not committed, because no locked run has routed on the present
-RTL. The open items are listed in the README.
+and the I/O cells to the sites of the reference run. In the joined netlist
+every shell flip-flop that loads a core output gets a LUT of its own
+(``flow/split_drivers.py --prefix``), so both variants have the same shell
+cells and the packer pairs them alike. On commit 0bda89c a lock taken from a
+barrel placement placed both variants with every shell cell on its site
+(``runs/pnr-fe16817.rst``). The lock is not committed, because no locked run
+has routed and the shell has changed since. The open items are listed in the
+README.

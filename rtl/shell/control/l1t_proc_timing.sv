@@ -28,6 +28,7 @@ module l1t_proc_timing (
   output logic [31:0] event_copy
 );
 
+  logic       pps_pin_sample;
   logic       pps_synced;
   logic       pps_edge;
   logic       pps_pending;
@@ -43,7 +44,10 @@ module l1t_proc_timing (
   // launch the PPS, so the first flop samples on the falling edge, half a
   // period away from the PPS transition. It is the input register of the
   // PPS pin's I/O cell, so no fabric routing adds to the pin's budget, and it
-  // is the only load of the pin: the control domain takes the PPS from it.
+  // is the only load of the pin. It is the first stage of two synchronizers:
+  // the processing one below, and a register without reset that the control
+  // domain synchronizes again, so that the control domain keeps seeing the
+  // PPS through a processing reset.
   // M stays open, as nextpnr-ecp5 refuses a flip-flop whose M input is tied.
   /* verilator lint_off PINCONNECTEMPTY */
   (* syn_useioff, ioff_dir = "input" *) TRELLIS_FF #(
@@ -51,7 +55,7 @@ module l1t_proc_timing (
     .CEMUX  ("1"),
     .CLKMUX ("INV"),
     .LSRMUX ("LSR"),
-    .SRMODE ("ASYNC"),
+    .SRMODE ("LSR_OVER_CE"),
     .REGSET ("RESET")
   ) pps_register (
     .CLK (clk),
@@ -59,16 +63,18 @@ module l1t_proc_timing (
     .CE  (1'b1),
     .DI  (pps_in),
     .M   (),
-    .Q   (pps_sampled)
+    .Q   (pps_pin_sample)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk) pps_sampled <= pps_pin_sample;
 
   // The synchronizer resets high, like the edge detector behind it, so that a
   // PPS already high when the reset ends is not taken for an edge.
   l1t_sync #(.RESET_VALUE(1'b1)) sync_pps (
     .clk (clk),
     .rst (rst),
-    .d   (pps_sampled),
+    .d   (pps_pin_sample),
     .q   (pps_synced)
   );
 

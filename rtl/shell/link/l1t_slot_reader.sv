@@ -77,6 +77,13 @@ module l1t_slot_reader #(
   logic [6:0]            margin_difference;
   logic [5:0]            margin;
   logic                  flag;
+  logic [INDEX_BITS-1:0] judge_link;
+  logic                  judge_valid;
+  logic                  judge_flag;
+  logic                  judge_strobe;
+  logic [5:0]            judge_phase;
+  logic                  judge_negative;
+  logic [5:0]            judge_margin;
 
   // cycle within the board crossing
   always_ff @(posedge proc_clk) begin
@@ -252,18 +259,43 @@ module l1t_slot_reader #(
     end
   end
 
+  // The phase and margin are registered before the flag decision, as the
+  // multiply-add, the subtraction and its wrap do not fit one cycle with the
+  // compares behind them. Each link is read once every LINKS cycles and
+  // written two cycles later, so no link is read again before its write.
   assign phase = 6'(update_arrival[5:4]) * 6'd12 + 6'(update_arrival[3:0]);
   assign margin_difference = 7'(read_offset) * 7'd12 - 7'(phase);
-  assign margin = margin_difference[6] ? 6'(margin_difference + 7'd48) : margin_difference[5:0];
+
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) begin
+      judge_link     <= '0;
+      judge_valid    <= 1'b0;
+      judge_flag     <= 1'b0;
+      judge_strobe   <= 1'b0;
+      judge_phase    <= 6'd0;
+      judge_negative <= 1'b0;
+      judge_margin   <= 6'd0;
+    end else begin
+      judge_link     <= update_link;
+      judge_valid    <= update_valid;
+      judge_flag     <= update_flag;
+      judge_strobe   <= update_strobe;
+      judge_phase    <= phase;
+      judge_negative <= margin_difference[6];
+      judge_margin   <= margin_difference[6] ? 6'(margin_difference + 7'd48) : margin_difference[5:0];
+    end
+  end
+
+  assign margin = judge_margin;
 
   // A read ahead of its write (12 D < p) always flags, whatever the margin
   // modulo 48 says, because every such read is bad.
   always_comb begin
-    if (!update_valid)                          flag = 1'b0;
-    else if (margin_difference[6])              flag = 1'b1;
+    if (!judge_valid)                           flag = 1'b0;
+    else if (judge_negative)                    flag = 1'b1;
     else if (margin < 6'd4 || margin > 6'd40)   flag = 1'b1;
     else if (margin >= 6'd6 && margin <= 6'd38) flag = 1'b0;
-    else                                        flag = update_flag;
+    else                                        flag = judge_flag;
   end
 
   always_ff @(posedge proc_clk) begin
@@ -271,11 +303,11 @@ module l1t_slot_reader #(
       link_phase      <= '0;
       link_margin     <= '0;
       link_phase_flag <= '0;
-    end else if (update_strobe) begin
+    end else if (judge_strobe) begin
       for (int i = 0; i < LINKS; i++) begin
-        if (update_link == INDEX_BITS'(i)) begin
-          link_phase[6*i +: 6]  <= update_valid ? phase : 6'd0;
-          link_margin[6*i +: 6] <= update_valid ? margin : 6'd0;
+        if (judge_link == INDEX_BITS'(i)) begin
+          link_phase[6*i +: 6]  <= judge_valid ? judge_phase : 6'd0;
+          link_margin[6*i +: 6] <= judge_valid ? margin : 6'd0;
           link_phase_flag[i]    <= flag;
         end
       end
