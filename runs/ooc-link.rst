@@ -31,8 +31,8 @@ the paths into the I/O cells are not timed here.
 Result
 ------
 
-The last run (the RTL as it stands) gave the following. LUT4 and CCU2C are
-the yosys counts. nextpnr counts 8,921 LUT4 positions for the same netlist:
+The run before the last changes gave the following (the last run is at the
+end of the table of worst paths). LUT4 and CCU2C are the yosys counts. nextpnr counts 8,921 LUT4 positions for the same netlist:
 5,581 logic, 1,180 carry, 1,440 in the 360 DPR16X4 and 720 for their write
 ports.
 
@@ -55,10 +55,10 @@ Seed        Link clock       Control clock
 2           191.86 MHz       251.13 MHz
 =========== ================ ===============
 
-The 200 MHz target is not met, and the best figure is 191.9 MHz (seed 2).
-Both remaining worst paths are control paths of the tap scan, and both have a
-known fix (last row below). The link clock of the device is 150 MHz, which
-every run since the first one clears. The worst path of seed 1:
+Those runs missed the 200 MHz target, the best at 191.9 MHz (seed 2). Both
+worst paths were control paths of the tap scan, fixed since (last rows below,
+where seed 1 of the present state reaches 202.6 MHz). The worst path of seed 1
+then:
 
 .. code-block:: text
 
@@ -99,11 +99,23 @@ into the slot flags (seed 2); status handshake   (193.7, s2)   the slot written 
 enable on 337 registers (seed 3)                 (182.4, s3)   in groups of four links
 shared ``error_limit`` into every receiver's     189.8 MHz s2  local copy of the limit in each receiver
 threshold compare
-tap scan offset errors into the JUDGE state      188.2 MHz     not fixed: register the tap result before
-(seed 1), tap scan's ``scan_done`` into a        (191.9, s2)   JUDGE, and register ``scan_done`` and
-receiver's tap enable with 4.5 ns of routing                   ``scan_tap`` again inside each receiver
-(seed 2)
+tap scan offset errors into the JUDGE state      188.2 MHz     after the comma compares were registered and
+(seed 1), tap scan's ``scan_done`` into a        (191.9, s2)   the receivers took per-receiver copies of the
+receiver's tap enable with 4.5 ns of routing                   side's settings (commit fe16817), seed 1 gave
+(seed 2)                                                       178.1 MHz, its worst path the side reset
+                                                               routed 3.09 ns into the side phase
+side reset into the side phase and labels;       178.1 MHz     the reset copied once for the side's own
+then the tap scan verdict into JUDGE                           logic and once per receiver, the labels taken
+                                                               without a reset term, and the verdict
+                                                               registered in a SCORE state before JUDGE
+                                                               (commit 0bda89c): 202.6 MHz
 ================================================ ============= ==============================================
+
+The last run, seed 1 on commit 0bda89c, meets the 200 MHz target at
+202.59 MHz (control clock 266.95 MHz). yosys counts 5,927 LUT4, 596 CCU2C,
+360 TRELLIS_DPR16X4 and 9,083 TRELLIS_FF; the flip-flops grew by 1,684 from
+the per-receiver copies and the comma compare registers. Seeds 2 and 3 were
+not rerun on this state.
 
 Edge clock bridge
 -----------------

@@ -55,7 +55,7 @@ The test command, which CI runs, is
     make test
 
 It runs, eight jobs at a time: the pin plan and constraint checks, Verilator
-lint of all RTL for every variant, the PLL model test, the model's
+lint of all RTL for every variant, the PLL and flip-flop model tests, the model's
 hand-worked cases, the link, control and readout unit testbenches, the
 core-level testbench for every variant against the model, the top-level CI
 set (`tb/run_ci.sh`: basic for every variant, and link errors, resets, run
@@ -80,8 +80,9 @@ holds every result and can be a link to a cache folder.
 ## Status
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. The test figures come from `make test` (the CI command) run on a clean clone of
-commit b91e626 with an empty HOME, which passed in 14 minutes.
+in `runs/`. The test figures come from `make test` (the CI command) run on a
+clean clone of commit a2ecf7d with an empty HOME, which passed in 14
+minutes.
 
 ### Met
 
@@ -94,23 +95,36 @@ commit b91e626 with an empty HOME, which passed in 14 minutes.
   latency buffer, event builder, derandomizer with joint reset, UDP/IPv4/
   Ethernet MAC on RGMII, SPI host port, registers, scalers and spy.
 - `make test` passes: lint of all RTL for three variants, 254 model case
-  checks, unit testbenches (link 43, control 269, readout 1,026 checks), the
-  core-level testbench (1,000 model crossings per variant with every candidate
-  matching), the 13 top-level CI runs with no listed miss, the four-state
-  Icarus run, the planted-bug run (6 of 6 counted rows caught), the
-  constraint check, the clock-crossing check (0 unsynchronized endpoints) and
-  the pack of all three variants.
+  checks, the PLL and flip-flop model tests, unit testbenches (link 43,
+  control 269, readout 1,026 checks), the core-level testbench (1,000 model
+  crossings per variant with every candidate matching), the 13 top-level CI
+  runs with no listed miss, the four-state Icarus run, the planted-bug run
+  (6 of 6 counted rows caught), the constraint check, the clock-crossing check
+  (0 unsynchronized endpoints) and the pack of all three variants.
+- Both variants are synthesized, placed and routed on the full
+  LFE5U-85F-8 CABGA756 by `make pnr` (`runs/pnr-b91e626.rst`, RTL of commit
+  b91e626, seed 1, no lock): barrel 46,267 LUT4 and 39,539 flip-flops,
+  forward 46,998 and 40,907, both 68 DP16KD, 713 DPR16X4 and 55 I/O. Eth
+  (139.6 and 133.8 MHz against 125) and ctrl (62.8 and 72.7 MHz against 50)
+  meet their clocks, the edge clocks have no fabric paths, and nextpnr reports
+  no hold violation. The other clocks are in the open list.
+- Out-of-context runs at a third over their clocks: the three cores meet
+  160 MHz (barrel 179.3, forward 162.9, 35-tile barrel 171.3 MHz,
+  `runs/ooc-core.rst`), the lane group (195.1) and the finder and sort
+  (208.8 and 205.2) too, and the left link side meets 200 MHz (202.6 MHz,
+  commit 0bda89c, `runs/ooc-link.rst`).
 - Decision latency: the start bit leaves at exactly R + 96 in every variant,
   and the largest latency seen from a crossing's last bit to the word's last
   bit is 1.133 us against 1.6 us (top-level basic test, all variants). The
-  worst case by design is 158 cycles (1.32 us).
+  worst case by design is 159 cycles (1.33 us).
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
 - Pins: every port has its ball and I/O standard (`doc/pin_plan.rst`), all
   four input clocks are constrained and nextpnr derives the rest, and nothing
-  runs with an allow-unconstrained or allow-fail option.
+  runs with an allow-unconstrained or allow-fail option. The PPS is sampled by
+  the input register of its own I/O cell.
 - Every stage of the full-size flow reruns only when its inputs' content
   changes.
 
@@ -118,51 +132,54 @@ commit b91e626 with an empty HOME, which passed in 14 minutes.
 
 Known issues, each with its reason:
 
-1. **Timing on the full device is not closed.** The only routed run
-   (`runs/pnr-barrel-first.rst`, barrel, seed 1, an RTL state before these
-   commits) reached proc 88.6 MHz against 120, left link 113.4 and right link
-   116.2 against 150; eth (152.2 against 125) and ctrl (69.0 against 50)
-   passed, with no hold violation. The causes found there (tag compare, veto
-   and 1,632-load zeroing in one processing cycle; the link count's clear
-   through the state decode) are fixed in the RTL, but the runs on the fixed
-   RTL (commit 15749a5) had not finished routing when this landed; their
-   placement estimates are proc 73.4 and 78.3 MHz, links 96.6 to 116.0 MHz
-   (`runs/pnr-second-unfinished.rst`).
-2. **The forward variant has not been routed on the full device.** Its
-   locked runs failed to route because the packer paired two shell
-   flip-flops differently from the barrel; an unlocked run was still routing
-   at landing.
-3. **The shell placement is not locked.** Region constraints for the
-   floorplan did not legalize in nextpnr-ecp5 0.11.1, and a lock taken from a
-   barrel reference could not place the forward variant (two event-builder
-   registers fed by core outputs that are constant in one variant only). The
-   lock tooling is in `flow/`, no lock is committed, and `make check-lock` has
-   not passed (`doc/floorplan.rst`, `runs/pnr-shell-lock.rst`).
-4. **Out-of-context targets missed**: left link side 188 to 192 MHz against
-   200 (`runs/ooc-link.rst`), barrel core 157.3 and 35-tile core 153.4 against
-   160 before the last finder fix, which was not rerun (`runs/ooc-core.rst`),
-   readout 143 to 158 against 160 (`runs/ooc-readout.rst`).
-5. **Only seed 1 was run.** The release needs the committed seed and three
-   others, all reported.
+1. **Timing on the full device is not closed.** The routed runs on the RTL of
+   commit b91e626 (`runs/pnr-b91e626.rst`) reached proc 95.5 (barrel) and
+   97.7 MHz (forward) against 120, left link 137.1 and 135.0 and right link
+   125.3 and 127.5 against 150. Their worst paths (the crossing read's carry
+   chain ahead of the tag check, the comma search across the die, the slot
+   fields' enable, the host read multiplexer) are fixed at their causes in
+   later commits. On commit fe16817 the forward variant routed at proc
+   103.7, left link 139.6 and right link 148.0 MHz, with eth and ctrl met and no hold
+   violation (`runs/pnr-fe16817.rst`). Its worst processing path, the arrival
+   phase monitor, is registered before its flag since; its link paths are the
+   8b/10b decoder's error checks. The barrel run on that commit did not
+   converge in the router (item 2), and the runs on commit 0bda89c had not
+   finished routing when this landed.
+2. **Routing congestion.** Router1 needs 75 to 85 minutes per variant, and
+   the barrel run on commit fe16817 stopped converging (192,278 of 248,190
+   arcs left after 5,913 s, while forward on the same shell routed), and
+   barrel seed 1 on commit 0bda89c showed the same pattern; router2 diverged
+   after about 20 iterations on the b91e626 netlists. The cause has not been
+   located.
+3. **The shell placement lock** is not committed. Since commit 0bda89c both
+   variants have the same 61,143 shell cells, and a lock taken from a placement of barrel placed
+   both variants with every shell cell on its site (`flow/check_lock.py`
+   passed on the placed images, `runs/pnr-fe16817.rst`). No locked run has
+   been routed, the placer's estimate of the processing clock fell from 95 to
+   66 MHz under the lock, and the shell has one more flip-flop since, so the
+   lock has to be taken again from a routed reference on the final shell.
+   Region constraints for the floorplan did not legalize in nextpnr-ecp5
+   0.11.1 (`doc/floorplan.rst`, `runs/pnr-shell-lock.rst`).
+4. **Out-of-context target missed by the readout**: 143 to 158 MHz against
+   160 (`runs/ooc-readout.rst`); it meets its device clocks on every seed. The
+   limit is the DP16KD clock-to-output without its output register.
+5. **Only seed 1 was routed.** A barrel run on seed 2 (commit 0bda89c) had
+   not finished when this landed. The release needs the committed seed and
+   three others, all reported.
 6. **Resources above the estimate**: the 34 receivers take about 12,600 LUT4
    against 7,500 and control with processing about 7,000 against 4,800. The
-   design still uses about 46,000 of 83,640 LUT4.
+   design uses about 47,000 of 83,640 LUT4.
 7. **Link skew**: the four slots give a usable spread of arrival phases of 32
    cycles (2.7 crossings), not three crossings.
-8. **Slot-read bound**: nextpnr times LUT RAM only from its read address, so
-   the slot-to-capture delay is bounded by the arrival time at the capture
-   registers, which `flow/report.py` checks against 8.33 ns but has not yet
-   read on a routed run.
-9. **PPS input**: the first run routed 7.64 ns from the PPS pin to its first
-   flop, which the falling-edge capture budget in `doc/io_budgets.rst` does not
-   allow; the flop must be placed at its pin.
-10. **Host read multiplexer** on the control clock was estimated at 51.1 MHz
-    against 50 after placement (it routed at 69 MHz in the first run).
-11. **Release checks not yet run**: line coverage of the testbench (90 %
-    required), the smoke test on the synthesized netlist, full-length
-    Verilator runs showing the stated rates, and closure of the 35-tile barrel
-    on the unchanged shell.
-12. **Hold** is checked by nextpnr within each clock assuming ideal clocks,
+8. **PPS without the processing clock**: nextpnr packs an input register only
+   when it is the pin's sole load, so the control domain takes the PPS from
+   that register, and sees none while the processing clock is stopped; after
+   `PPS_HOLDOVER` it reports `PPS_UNCERTAIN` (`doc/io_budgets.rst`).
+9. **Release checks not yet run**: line coverage of the testbench (90 %
+   required), the smoke test on the synthesized netlist, full-length
+   Verilator runs showing the stated rates, and closure of the 35-tile barrel
+   on the unchanged shell.
+10. **Hold** is checked by nextpnr within each clock assuming ideal clocks,
     because clock network delay is not modelled.
-13. The event is 1,192 bytes, a little over the 1.15 kB estimate, which is
+11. The event is 1,192 bytes, a little over the 1.15 kB estimate, which is
     503 Mb/s on the wire at 50 kHz against the 700 Mb/s budget.
