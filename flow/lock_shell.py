@@ -6,20 +6,47 @@ import json
 import re
 import sys
 
-SHELL_PREFIX = "u_shell."
+CORE_PREFIX = "u_core."
 
 # nextpnr names the carry cells it adds to a chain with a design-wide counter,
 # so we name them after the chain cell that their carry ports touch instead
 CARRY_HELPER = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
 
-# Cells named after a top-level port belong to the shell, which owns every
-# pin, and so do the packer's constant drivers, which carry a shell flip-flop
-# with a constant input along wherever they are placed
-SHELL_EXTRA = re.compile(r"^(\$PACKER_(GND|VCC)$|[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?\$tr_io)")
 
-
+# Every cell outside the core belongs to the shell, which holds the u_shell
+# hierarchy, the pins with their I/O registers and the global clock buffers.
+# A cell that the tools add under a new name is then locked rather than left
+# out.
 def is_shell(key):
-    return key.startswith(SHELL_PREFIX) or key.startswith("carry@" + SHELL_PREFIX) or bool(SHELL_EXTRA.match(key))
+    return not (key.startswith(CORE_PREFIX) or key.startswith("carry@" + CORE_PREFIX))
+
+
+CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
+
+# Tool-made shell cells by name, for the placement plot
+SHELL_EXTRA = re.compile(r"^(\$gbuf\$|[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?\$tr_io)")
+
+
+# The packer joins a flip-flop to the LUT on its DI input, and the placer puts
+# the pair wherever the LUT goes. A flip-flop left out of the lock is never
+# placed when its LUT is locked, and nextpnr writes the image all the same.
+def flip_flop_partners(cells):
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    partners = {}
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        if cell["type"] != "TRELLIS_FF" or ".FF" not in bel:
+            continue
+        for bit in cell.get("connections", {}).get("DI", []):
+            driver = drivers.get(bit)
+            if driver and cells[driver].get("attributes", {}).get("NEXTPNR_BEL") == bel.replace(".FF", ".K"):
+                partners[driver] = name
+    return partners
 
 
 def carry_keys(cells):
@@ -48,27 +75,47 @@ def carry_keys(cells):
     return keys
 
 
-def shell_cells(routed_path):
+def read_cells(routed_path):
     with open(routed_path) as handle:
         design = json.load(handle)
     tops = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
     if len(tops) != 1:
         raise ValueError("%s: expected one top module, found %d" % (routed_path, len(tops)))
-    keys = carry_keys(tops[0]["cells"])
+    return tops[0]["cells"]
+
+
+def shell_cells(all_cells, routed_path):
+    keys = carry_keys(all_cells)
+    partners = flip_flop_partners(all_cells)
     cells = {}
-    for name, cell in tops[0]["cells"].items():
+    for name, cell in all_cells.items():
+        if CARRY_HELPER.match(name) and name not in keys:
+            raise ValueError("%s: carry cell %s touches no chain cell to be named after" % (routed_path, name))
         key = keys.get(name, name)
-        if not is_shell(key):
+        partner = partners.get(name)
+
+        # A constant driver goes with the flip-flop that the packer paired it
+        # with, a core one now that every shell flip-flop has a LUT of its own
+        if name in CONSTANT_DRIVERS:
+            if partner is None or not is_shell(partner):
+                continue
+        elif not is_shell(key):
             continue
+        elif partner is not None and not is_shell(partner):
+            raise ValueError("%s: shell LUT %s carries core flip-flop %s" % (routed_path, name, partner))
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
             raise ValueError("%s: shell cell %s has no placement" % (routed_path, name))
         if key in cells:
             raise ValueError("%s: two cells map to %s" % (routed_path, key))
         cells[key] = {"type": cell["type"], "bel": bel}
-    if not cells:
-        raise ValueError("%s: no cells named %s*" % (routed_path, SHELL_PREFIX))
+    if not any(key.startswith("u_shell.") for key in cells):
+        raise ValueError("%s: no u_shell cells" % routed_path)
     return cells
+
+
+def unplaced_cells(all_cells):
+    return sorted(name for name, cell in all_cells.items() if not cell.get("attributes", {}).get("NEXTPNR_BEL"))
 
 
 def main():
@@ -77,7 +124,11 @@ def main():
     parser.add_argument("output", help="placement lock to write")
     args = parser.parse_args()
     try:
-        cells = shell_cells(args.routed)
+        all_cells = read_cells(args.routed)
+        unplaced = unplaced_cells(all_cells)
+        if unplaced:
+            raise ValueError("%s: %d cells have no placement, the first %s" % (args.routed, len(unplaced), unplaced[0]))
+        cells = shell_cells(all_cells, args.routed)
     except (OSError, ValueError, KeyError) as error:
         sys.stderr.write("lock_shell: error: %s\n" % error)
         return 1

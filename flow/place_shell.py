@@ -3,17 +3,11 @@ import json
 import os
 import re
 
-SHELL_PREFIX = "u_shell."
+CORE_PREFIX = "u_core."
 
 # Carry cells added by nextpnr are numbered across the whole design, so they
 # are named after the chain cell on their carry ports, as flow/lock_shell.py does
 CARRY_HELPER = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
-
-# The shell owns every pin, so the cells that nextpnr names after a top-level
-# port are shell cells. The packer's constant drivers are locked as well,
-# because a flip-flop with a constant input is paired with one of them and
-# then follows it wherever it is placed.
-SHELL_EXTRA = re.compile(r"^(\$PACKER_(GND|VCC)$|[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?\$tr_io)")
 
 
 def carry_key(name):
@@ -39,17 +33,22 @@ def carry_key(name):
     return "carry@%s.%s$%s" % (other, other_port, suffix)
 
 
+# Every cell outside the core is a shell cell, as in flow/lock_shell.py
 def is_shell(key):
-    return key.startswith(SHELL_PREFIX) or key.startswith("carry@" + SHELL_PREFIX) or SHELL_EXTRA.match(key)
+    return not (key.startswith(CORE_PREFIX) or key.startswith("carry@" + CORE_PREFIX))
 
 
-def lock(path):
-    with open(path) as handle:
-        placement = json.load(handle)["cells"]
+CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
+
+
+def lock(placement, path):
     # the cell map iterator has no __iter__, so a comprehension cannot take it
     shell = {}
     for name, cell in ctx.cells:
         key = carry_key(name) if CARRY_HELPER.match(name) else name
+        # the lock holds a constant driver only when it carries a shell flip-flop
+        if name in CONSTANT_DRIVERS and name not in placement:
+            continue
         if is_shell(key):
             if key in shell:
                 raise Exception("place_shell: two cells map to " + key)
@@ -99,4 +98,6 @@ def lock(path):
 placement_path = os.environ.get("SHELL_PLACEMENT", "")
 if not placement_path:
     raise Exception("place_shell: SHELL_PLACEMENT names no placement lock")
-lock(placement_path)
+with open(placement_path) as handle:
+    locked_cells = json.load(handle)["cells"]
+lock(locked_cells, placement_path)
