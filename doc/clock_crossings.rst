@@ -94,7 +94,7 @@ eth   ctrl  sent count (6-bit Gray), MAC idle,             ``l1t_sync`` ``sync_s
 proc  eth   derandomizer entries                           dual-clock block RAM                   read only after the commit
                                                                                                   has crossed
 proc  eth   committed count (6-bit Gray)                   ``l1t_sync`` ``sync_committed_eth``    24 ns
-eth   proc  sent count (6-bit Gray)                        ``l1t_sync`` ``sync_released_proc``    25 ns
+eth   proc  sent count (6-bit Gray)                        ``l1t_sync`` ``sync_released_proc``    33 ns
 eth   proc  datagram count (32 bits)                       ``l1t_bus_sync``                       99 ns
                                                            ``sync_datagram_count``
 pins  ctrl  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``       ``l1t_sync`` ``sync_pins``             60 ns
@@ -209,13 +209,20 @@ routed delay from every slot cell to its capture register must stay below
 8.33 ns.
 
 nextpnr reports, for each pair of clocks, the largest routed delay of any path
-between them, in a line such as ``Max delay posedge $glbnet$u_shell.left_clk ->
-posedge $glbnet$proc_clk``. The figure covers every link-to-processing path, so
-the slot paths as well as the short nets into ``gray_sync`` and ``up_sync``,
-which makes it a safe bound. The full-size report (``make report``) fails a run
-when either link-to-processing figure reaches 8.33 ns. For the other crossings
-the latencies above hold while each figure stays below one period of the
-destination clock.
+between them, in a line such as ``Max delay posedge
+$glbnet$u_shell.left_side.link_clk -> posedge $glbnet$core_clk`` (the nets of
+``left_clk`` and ``proc_clk``). That figure covers the nets into ``gray_sync``
+and ``up_sync`` but not the slot paths, because nextpnr has no timing arc from
+a LUT RAM's write clock to its output. The slot outputs carry only
+``proc_clk`` arrivals, timed from the read index. The full-size report
+(``make report``, ``flow/report.py``) therefore takes two figures per side,
+the link-to-processing ``Max delay`` and the worst arrival at the registers
+fed straight from a slot RAM output, and fails a run when either reaches
+8.33 ns. The delay inside the LUT RAM from its write to its output is in
+neither figure, and rests on the margin ``a``. For the other crossings the
+latencies above hold while each figure stays below one period of the
+destination clock, which the report also checks, together with the list of
+pairs in the table above.
 
 nextpnr cannot check these crossings the way it checks a clock:
 

@@ -244,6 +244,47 @@ scaler snapshot against counting                       the snapshot holds counts
 two commands in one ``RUN_COMMAND`` write              taken in bit order, lowest first
 ====================================================== ============================================
 
+Shell and core boundary
+-----------------------
+
+The shell and the core are joined at the top level, and every signal between
+them leaves a flip-flop on one side and enters a flip-flop on the other. The
+core adds route stages, plain flip-flops without reset or enable, so that the
+long routes from the locked shell at the die edges to the core in the middle
+are broken up wherever the placer puts them.
+
+============================== ============= ============================= ===============
+Core ports                     Clock         Shell register                Route stages
+============================== ============= ============================= ===============
+``rst``                        ``proc_clk``  reset synchronizer            1
+``in_start``                   ``proc_clk``  start register                2
+``in_towers``, ``in_tiles``    ``proc_clk``  core input registers          2
+thresholds                     ``proc_clk``  threshold registers           2
+``out_start`` to               ``proc_clk``  result registers              2, the last kept
+``out_electron_count``
+``host_rst``, table strobes,   ``ctrl_clk``  reset synchronizer, host      1
+address and write data                       registers
+``host_read_data``             ``ctrl_clk``  read data register            1, kept
+``core_config``                none          none                          none
+============================== ============= ============================= ===============
+
+A kept stage is a flip-flop that synthesis keeps even where its value is
+constant in the variant, such as the candidate positions ``K`` to 15, so the
+shell register behind it has the same kind of driver in every variant.
+``core_config`` is a constant of the variant. It is not registered on either
+side, because it never changes, and the shell reads it straight into
+``CORE_CONFIG`` and the event header.
+
+``out_start`` is high exactly ``CORE_LATENCY`` = 76 ``proc_clk`` cycles after
+``in_start``, and the results are held on the outputs for the 12 cycles from
+``out_start``. The shell's result registers load on every cycle. Because
+``rst`` has one route stage and the outputs two, results that were already on
+their way out can still leave the core in the first four cycles of a
+processing reset, and the shell drops them. A table or map read returns its
+word at the core's ``host_read_data`` 6 ``ctrl_clk`` cycles after
+``host_read``, and the host registers take it from the read data register one
+cycle later.
+
 Decision word and datagram
 --------------------------
 

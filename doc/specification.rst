@@ -172,8 +172,22 @@ Processing core
 
 The core takes crossing ``m`` from the shell as 144 raw tower codes and 120
 tile counts, held for 12 cycles, and returns up to 16 candidates a fixed
-``CORE_LATENCY`` = 72 cycles later. A vetoed crossing is given to the core as
-all zeros. Thresholds are host registers.
+``CORE_LATENCY`` = 76 cycles later, counted from its input ports to its output
+ports. A vetoed crossing is given to the core as all zeros. Thresholds are host
+registers.
+
+The shell is locked at the die edges and the core is placed in the middle, so
+the routes between them are long. Every signal between the two is registered
+on both sides, and the core adds route stages of its own: two plain flip-flops
+without reset or enable on every processing-domain port in each direction and
+one on each host port, which the placer can put anywhere along the route. The
+72 cycles between the route stages are the core's own pipeline, which it pads
+to that count in every variant. The processing reset takes a single route
+stage, so the core's output registers are cleared two cycles into a reset and
+the output route stages are empty after four. A processing reset lasts at
+least four cycles, because its request is a control-domain register (20 ns,
+2.4 cycles) and the synchronizer holds it for two more, so the shell drops
+whatever leaves the core in that time.
 
 Linearization
 ~~~~~~~~~~~~~
@@ -378,23 +392,29 @@ Step                                         Cycles
 ============================================ ========
 Slot capture                                 1
 Veto register and shell register to core     2
-Core, from its input port to its output port 72
+Core input route stages                      2
+Core pipeline                                72
+Core output route stages                     2
 Core output register in the shell            1
-Decision, padding and output register        20
+Decision, padding and output register        16
 Decision word, 12 bits                       12
 Total, to the end of the last bit            108
 ============================================ ========
 
 The start bit of the word for crossing ``m`` leaves at cycle ``R + 96`` in every
-variant. The core pads its own pipeline to exactly 72 cycles, so the 35-tile
+variant. The core results reach the shell's output register at ``R + 80``, and
+the trigger pads the decision to the fixed cycle. The decision word is ready
+six cycles after the results, so nine cycles of the padding are spare for later
+pipelining. The core pads its own pipeline to exactly 72 cycles, so the 35-tile
 barrel changes nothing outside it.
 
 The limit is 1.6 us (192 cycles) from a crossing's last bit at the link pins to
 the decision word's last bit. The last bit reaches its slot, and is seen there
 through the two-stage synchronizer, within 11 cycles, counted stage by stage:
-nine link cycles (60 ns: gearbox, history and its copy, symbol register,
-decoder, byte register, crossing end, write registers, slot write) and up to
-three processing cycles for the Gray pointer's synchronizer. With no phase
+ten link cycles (67 ns: gearbox, history and its copy, symbol register,
+decoder table, decoder checks, byte register, crossing end, write registers,
+slot write) and up to three processing cycles for the Gray pointer's
+synchronizer, 92 ns in all. With no phase
 flag set the read follows within ``a <= 40`` cycles, so the worst case is
 11 + 40 + 108 = 159 cycles (1.33 us), 33 cycles (275 ns) inside the limit. The
 top-level testbench measures the whole latency on every decision word.

@@ -37,7 +37,7 @@ Port                       Dir   Width   Meaning
 ``hit_threshold``          in    10
 ``ring_count_threshold``   in    6
 ``ring_block_threshold``   in    6
-``out_start``              out   1       high exactly 72 cycles after ``in_start``
+``out_start``              out   1       high exactly 76 cycles after ``in_start``
 ``out_valid``              out   16      candidate valid, positions ``K`` to 15 always 0
 ``out_electron``           out   16
 ``out_window``             out   112     7 bits each
@@ -55,7 +55,7 @@ Port                       Dir   Width   Meaning
 ``host_read_map``          in    1
 ``host_address``           in    15      word offset inside the space
 ``host_write_data``        in    32
-``host_read_data``         out   32      valid 4 ``host_clk`` cycles after ``host_read``
+``host_read_data``         out   32      valid 6 ``host_clk`` cycles after ``host_read``
 ========================== ===== ======= =====================================================
 
 The core's results for the crossing that entered with ``in_start`` are held on

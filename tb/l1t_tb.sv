@@ -77,6 +77,8 @@ module l1t_tb #(
   // Slot read at R, slot capture, veto register and core input register:
   // in_start at R + 3 (specification, fixed latency)
   localparam int IN_START_DELAY    = 3;
+  // in_start to out_start at the core ports, route stages included
+  localparam int CORE_LATENCY      = 76;
   localparam int C_CORE_INPUT      = 5;
   localparam int C_CORE_OUTPUT     = 6;
   localparam int C_DECISION_TIMING = 7;
@@ -563,9 +565,11 @@ module l1t_tb #(
     bit          corrupt;
     string       detail;
 
-    r = int'((c - IN_START_DELAY - 72) % RING);
-    check(C_CORE_TIMING, in_start_seen[int'((c - 72) % RING)], "out_start not 72 cycles after in_start");
-    check(C_CORE_TIMING, read_valid[r], "out_start without a slot read 72 cycles before its in_start");
+    r = int'((c - IN_START_DELAY - CORE_LATENCY) % RING);
+    check(C_CORE_TIMING, in_start_seen[int'((c - CORE_LATENCY) % RING)],
+          $sformatf("out_start not %0d cycles after in_start", CORE_LATENCY));
+    check(C_CORE_TIMING, read_valid[r],
+          $sformatf("out_start without a slot read %0d cycles before its in_start", IN_START_DELAY));
     if (!read_valid[r] || !read_synced[r] || read_vetoed[r] == 2) return;
 
     a = read_abs[r];
@@ -1547,7 +1551,7 @@ module l1t_tb #(
   task automatic bring_up();
     wait_until(3 * US);
     expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
-    expect_register(CORE_CONFIG, 32'hFF01_3F3F, {8'd72, 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)}, "CORE_CONFIG");
+    expect_register(CORE_CONFIG, 32'hFF01_3F3F, {8'(CORE_LATENCY), 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)}, "CORE_CONFIG");
 
     // Links held in reset and their clocks stopped while the tables load
     reg_write(DOMAIN_RESET, 32'h3);
@@ -1951,7 +1955,7 @@ module l1t_tb #(
     wait_until(3 * US);
     expect_register(PPS_MEASURED, 32'hFFFF_FFFF, 32'h0, "PPS_MEASURED");
     expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
-    expect_register(CORE_CONFIG, 32'hFF01_3F3F, {8'd72, 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)}, "CORE_CONFIG");
+    expect_register(CORE_CONFIG, 32'hFF01_3F3F, {8'(CORE_LATENCY), 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)}, "CORE_CONFIG");
     expect_register(RUN_COMMAND, 32'hFFFF_FFFF, 32'h0, "RUN_COMMAND");
     expect_register(RUN_STATUS, 32'h0000_01F7, 32'h0, "RUN_STATUS");
     expect_register(DOMAIN_RESET, 32'hFFFF_FFFF, 32'h0, "DOMAIN_RESET");

@@ -28,3 +28,21 @@ module L6MUX21 (
   output Z
 );
 endmodule
+
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "ENABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter SRMODE = "LSR_OVER_CE",
+  parameter REGSET = "RESET"
+) (
+  input  CLK,
+  input  LSR,
+  input  CE,
+  input  DI,
+  input  M,
+  output Q
+);
+endmodule

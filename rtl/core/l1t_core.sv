@@ -1,8 +1,9 @@
 // Processing core: linearization, cluster finder and sort, ring flags, map
 // gather and coincidence for one crossing every 12 cycles. Every stage starts
 // from a tap of one delay line on in_start and holds its result for a crossing,
-// so the next stage may sample it anywhere in that window. The results leave
-// exactly CORE_LATENCY cycles after in_start in every variant.
+// so the next stage may sample it anywhere in that window. Every port passes
+// through route stages, and the results leave exactly CORE_LATENCY cycles after
+// in_start in every variant.
 module l1t_core #(
   parameter int K = 8,
   parameter int S = 32,
@@ -39,17 +40,22 @@ module l1t_core #(
   output logic [31:0]   host_read_data
 );
 
-  localparam int CORE_LATENCY = 72;
+  localparam int INPUT_STAGES     = 2;
+  localparam int OUTPUT_STAGES    = 2;
+  localparam int HOST_STAGES      = 1;
+  localparam int PIPELINE_LATENCY = 72;
+  localparam int CORE_LATENCY     = INPUT_STAGES + PIPELINE_LATENCY + OUTPUT_STAGES;
 
-  // Stage start cycles, counted from in_start at the port. Each window in the
-  // notes is where the previous stage holds the value that the next one samples.
+  // Stage start cycles, counted from start, the in_start after the input route
+  // stages. Each window in the notes is where the previous stage holds the
+  // value that the next one samples.
   localparam int FINDER_START     = 5;                   // first linearized row
   localparam int TILE_LOAD        = 7;                   // tiles 1 to 12, flags 3 to 14
   localparam int SORT_START       = FINDER_START + 19;   // slots 23 to 26
   localparam int GATHER_START     = SORT_START + 14;     // positions 37 to 40
   localparam int CANDIDATE_HOLD   = GATHER_START + 12;
   localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 60 to 71, held candidates 51 to 62
-  localparam int OUTPUT_LOAD      = CORE_LATENCY - 1;    // results 62 to 73, count 64 to 75
+  localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 62 to 73, count 64 to 75
 
   initial begin
     if (K < 1 || K > 16 || S < 12 || S > 35 || K * S > 288)
@@ -57,6 +63,56 @@ module l1t_core #(
   end
 
   assign core_config = {8'(CORE_LATENCY), 7'd0, TWO_ELECTRON != 0, 2'd0, 6'(S), 2'd0, 6'(K)};
+
+  // input route stages
+  // The shell is locked at the die edges and the core sits in the middle, so
+  // every input crosses plain flip-flops without reset or enable that the
+  // placer can put anywhere along the route.
+  localparam int INPUT_WIDTH = 1 + 1152 + 480 + 48;
+  localparam int HOST_WIDTH  = 1 + 4 + 15 + 32;
+
+  logic [INPUT_STAGES-1:0][INPUT_WIDTH-1:0] input_route;
+  logic [HOST_STAGES-1:0][HOST_WIDTH-1:0]   host_route;
+  logic                                     reset;
+  logic                                     start;
+  logic [1151:0]                            arrived_towers;
+  logic [479:0]                             arrived_tiles;
+  logic [12:0]                              arrived_cluster_threshold;
+  logic [12:0]                              arrived_electron_threshold;
+  logic [9:0]                               arrived_hit_threshold;
+  logic [5:0]                               arrived_ring_count_threshold;
+  logic [5:0]                               arrived_ring_block_threshold;
+  logic                                     arrived_host_rst;
+  logic                                     arrived_lin_write;
+  logic                                     arrived_map_write;
+  logic                                     arrived_read;
+  logic                                     arrived_read_map;
+  logic [14:0]                              arrived_address;
+  logic [31:0]                              arrived_write_data;
+
+  always_ff @(posedge clk) begin
+    input_route[0] <= {in_start, in_towers, in_tiles, cluster_threshold, electron_threshold,
+                       hit_threshold, ring_count_threshold, ring_block_threshold};
+    for (int i = 1; i < INPUT_STAGES; i++) input_route[i] <= input_route[i-1];
+  end
+
+  assign {start, arrived_towers, arrived_tiles, arrived_cluster_threshold,
+          arrived_electron_threshold, arrived_hit_threshold, arrived_ring_count_threshold,
+          arrived_ring_block_threshold} = input_route[INPUT_STAGES-1];
+
+  // The processing reset takes one route stage, not two. Results already in the
+  // output route stages then reach the shell in the first four cycles of a
+  // reset, which the shell always holds for at least four cycles.
+  always_ff @(posedge clk) reset <= rst;
+
+  always_ff @(posedge host_clk) begin
+    host_route[0] <= {host_rst, host_lin_write, host_map_write, host_read, host_read_map,
+                      host_address, host_write_data};
+    for (int i = 1; i < HOST_STAGES; i++) host_route[i] <= host_route[i-1];
+  end
+
+  assign {arrived_host_rst, arrived_lin_write, arrived_map_write, arrived_read, arrived_read_map,
+          arrived_address, arrived_write_data} = host_route[HOST_STAGES-1];
 
   // input registers
   logic [1151:0] towers;
@@ -70,28 +126,28 @@ module l1t_core #(
   // The cluster threshold is taken once per crossing, because the finder
   // reads it over nine cycles and a change in Running must apply to whole crossings.
   always_ff @(posedge clk) begin
-    if (in_start) begin
-      towers        <= in_towers;
-      tiles         <= in_tiles;
-      cluster_limit <= cluster_threshold;
+    if (start) begin
+      towers        <= arrived_towers;
+      tiles         <= arrived_tiles;
+      cluster_limit <= arrived_cluster_threshold;
     end
-    electron_limit   <= electron_threshold;
-    hit_limit        <= hit_threshold;
-    ring_count_limit <= ring_count_threshold;
-    ring_block_limit <= ring_block_threshold;
+    electron_limit   <= arrived_electron_threshold;
+    hit_limit        <= arrived_hit_threshold;
+    ring_count_limit <= arrived_ring_count_threshold;
+    ring_block_limit <= arrived_ring_block_threshold;
   end
 
-  // crossing timing, tap n is high n + 1 cycles after in_start
+  // crossing timing, tap n is high n + 1 cycles after start
   logic [OUTPUT_LOAD-1:0] stage;
   logic [3:0]             phase;
 
   always_ff @(posedge clk) begin
-    if (rst) stage <= '0;
-    else     stage <= {stage[OUTPUT_LOAD-2:0], in_start};
+    if (reset) stage <= '0;
+    else       stage <= {stage[OUTPUT_LOAD-2:0], start};
   end
 
   always_ff @(posedge clk) begin
-    if (in_start || phase == 4'd11) phase <= 4'd0;
+    if (start || phase == 4'd11) phase <= 4'd0;
     else                            phase <= phase + 4'd1;
   end
 
@@ -106,25 +162,35 @@ module l1t_core #(
   logic [2:1]  read_from_map;
   logic [31:0] lin_read_data;
   logic [31:0] map_read_data;
+  logic [31:0] read_data;
 
   always_ff @(posedge host_clk) begin
-    if (host_rst) begin
+    if (arrived_host_rst) begin
       lin_write    <= 1'b0;
       map_write    <= 1'b0;
       read_request <= 1'b0;
       read_pending <= '0;
     end else begin
-      lin_write    <= host_lin_write;
-      map_write    <= host_map_write;
-      read_request <= host_read;
+      lin_write    <= arrived_lin_write;
+      map_write    <= arrived_map_write;
+      read_request <= arrived_read;
       read_pending <= {read_pending[1], read_request};
     end
-    read_map      <= host_read_map;
-    address       <= host_address;
-    write_data    <= host_write_data;
+    read_map      <= arrived_read_map;
+    address       <= arrived_address;
+    write_data    <= arrived_write_data;
     read_from_map <= {read_from_map[1], read_map};
-    if (read_pending[2]) host_read_data <= read_from_map[2] ? map_read_data : lin_read_data;
+    if (read_pending[2]) read_data <= read_from_map[2] ? map_read_data : lin_read_data;
   end
+
+  l1t_copy_reg #(
+    .WIDTH (32)
+  ) host_read_copy (
+    .clk    (host_clk),
+    .enable (1'b1),
+    .d      (read_data),
+    .q      (host_read_data)
+  );
 
   // linearization
   logic [107:0] row_values;
@@ -209,7 +275,7 @@ module l1t_core #(
     .candidate_hit   (candidate_hit),
     .candidate_ring  (candidate_ring),
     .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .host_rst        (arrived_host_rst),
     .host_write      (map_write),
     .host_read       (read_request && read_map),
     .host_address    (address),
@@ -270,28 +336,62 @@ module l1t_core #(
   );
 
   // output registers
+  logic         final_start;
+  logic [15:0]  final_valid;
+  logic [15:0]  final_electron;
+  logic [111:0] final_window;
+  logic [207:0] final_energy;
+  logic [159:0] final_hit;
+  logic [95:0]  final_ring;
+  logic [1:0]   final_electron_count;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_start          <= 1'b0;
-      out_valid          <= '0;
-      out_electron       <= '0;
-      out_window         <= '0;
-      out_energy         <= '0;
-      out_hit            <= '0;
-      out_ring           <= '0;
-      out_electron_count <= '0;
+    if (reset) begin
+      final_start          <= 1'b0;
+      final_valid          <= '0;
+      final_electron       <= '0;
+      final_window         <= '0;
+      final_energy         <= '0;
+      final_hit            <= '0;
+      final_ring           <= '0;
+      final_electron_count <= '0;
     end else begin
-      out_start <= stage[OUTPUT_LOAD-1];
+      final_start <= stage[OUTPUT_LOAD-1];
       if (stage[OUTPUT_LOAD-1]) begin
-        out_valid          <= result_valid;
-        out_electron       <= result_electron;
-        out_window         <= result_window;
-        out_energy         <= result_energy;
-        out_hit            <= result_hit;
-        out_ring           <= result_ring;
-        out_electron_count <= result_electron_count;
+        final_valid          <= result_valid;
+        final_electron       <= result_electron;
+        final_window         <= result_window;
+        final_energy         <= result_energy;
+        final_hit            <= result_hit;
+        final_ring           <= result_ring;
+        final_electron_count <= result_electron_count;
       end
     end
   end
+
+  // output route stages
+  // The last stage is a kept flip-flop. Positions K to 15 are constant in a
+  // variant with fewer than 16 candidates, and without it the shell register
+  // behind such a bit would be fed by a constant in one variant and by a
+  // flip-flop in another.
+  localparam int OUTPUT_WIDTH = 1 + 16 + 16 + 112 + 208 + 160 + 96 + 2;
+
+  logic [OUTPUT_STAGES-2:0][OUTPUT_WIDTH-1:0] output_route;
+
+  always_ff @(posedge clk) begin
+    output_route[0] <= {final_start, final_valid, final_electron, final_window, final_energy,
+                        final_hit, final_ring, final_electron_count};
+    for (int i = 1; i < OUTPUT_STAGES - 1; i++) output_route[i] <= output_route[i-1];
+  end
+
+  l1t_copy_reg #(
+    .WIDTH (OUTPUT_WIDTH)
+  ) output_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (output_route[OUTPUT_STAGES-2]),
+    .q      ({out_start, out_valid, out_electron, out_window, out_energy, out_hit, out_ring,
+           out_electron_count})
+  );
 
 endmodule

@@ -62,16 +62,29 @@ module l1t_gather #(
   // every tile bit to the lanes of one group.
   logic [GROUPS-1:0][599:0] tile_copy;
 
+  // Kept flip-flops, because yosys merges identical registers that carry
+  // keep on their wires only, which left one copy driving every lane.
   for (genvar g = 0; g < GROUPS; g++) begin : tile_group
-    (* keep *) logic [3:0]   copy_delay;
-    (* keep *) logic [599:0] copy;
+    logic [3:0] copy_delay;
 
-    always_ff @(posedge clk) begin
-      copy_delay <= {copy_delay[2:0], start};
-      if (copy_delay[3]) copy <= tile_word;
-    end
+    l1t_copy_reg #(
+      .WIDTH (4)
+    ) delay_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({copy_delay[2:0], start}),
+      .q      (copy_delay)
+    );
 
-    assign tile_copy[g] = copy;
+    l1t_copy_reg #(
+      .WIDTH      (600),
+      .USE_ENABLE (1)
+    ) table_copy (
+      .clk    (clk),
+      .enable (copy_delay[3]),
+      .d      (tile_word),
+      .q      (tile_copy[g])
+    );
   end
 
   // host map port

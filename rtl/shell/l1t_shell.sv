@@ -369,6 +369,11 @@ module l1t_shell #(
 
   logic proc_in_reset;
 
+  // core table read data, registered before the read mux of the host registers
+  logic [31:0] host_read_data;
+
+  always_ff @(posedge ctrl_clk) host_read_data <= core_host_read_data;
+
   l1t_control #(
     .REFERENCE_HOLD_CYCLES (REFERENCE_HOLD_CYCLES)
   ) control (
@@ -450,7 +455,7 @@ module l1t_shell #(
     .host_read_map          (core_host_read_map),
     .host_address           (core_host_address),
     .host_write_data        (core_host_write_data),
-    .host_read_data         (core_host_read_data),
+    .host_read_data         (host_read_data),
     .src_mac                (src_mac),
     .dst_mac                (dst_mac),
     .src_ip                 (src_ip),

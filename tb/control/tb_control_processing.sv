@@ -120,7 +120,7 @@ module tb_control_processing;
     .core_electron_threshold (), .core_hit_threshold (), .core_ring_count_threshold (),
     .core_ring_block_threshold (), .core_out_start, .core_out_valid, .core_out_electron ('0),
     .core_out_window ('0), .core_out_energy ('0), .core_out_hit ('0), .core_out_ring ('0),
-    .core_out_electron_count, .core_config (32'h4801_2008),
+    .core_out_electron_count, .core_config (32'h4C01_2008),
     .accept, .accept_seq, .accept_header, .spy_valid (), .spy_m (), .spy_decision (),
     .spy_electron_count (), .spy_candidates (),
     .derand_busy (1'b0), .builder_busy (1'b0), .event_written (1'b0), .datagram_count ('0),
@@ -175,8 +175,12 @@ module tb_control_processing;
     end
   end
 
-  // slot reader and core stand-ins, one electron in every crossing
-  logic [71:0] start_delay = '0;
+  // Slot reader and core stand-ins, one electron in every crossing. The core has two
+  // route stages on each side of its 72-cycle pipeline and takes the reset through one,
+  // so an out_start can still leave in the first four cycles of a processing reset.
+  logic [75:0] start_delay = '0;
+  logic [2:0]  result_delay [76];
+  logic        core_reset = 1'b1;
 
   always @(posedge proc_clk) begin
     xing_valid <= 1'b0;
@@ -187,14 +191,19 @@ module tb_control_processing;
       xing_sync  <= (int'(board_crossing) - D + PERIOD) % PERIOD == 0;
       xing_payload[7:0] <= 8'h05;
     end
-    start_delay <= rst_proc ? '0 : {start_delay[70:0], core_in_start};
-    if (start_delay[70]) begin
-      core_out_electron_count <= core_in_towers[1:0];
-      core_out_valid          <= {15'd0, core_in_towers[2]};
+    core_reset         <= rst_proc;
+    start_delay[1:0]   <= {start_delay[0], core_in_start};
+    start_delay[73:2]  <= core_reset ? '0 : start_delay[72:1];
+    start_delay[75:74] <= start_delay[74:73];
+    result_delay[0]    <= core_in_towers[2:0];
+    for (int i = 1; i < 76; i++) result_delay[i] <= result_delay[i-1];
+    if (start_delay[74]) begin
+      core_out_electron_count <= result_delay[74][1:0];
+      core_out_valid          <= {15'd0, result_delay[74][2]};
     end
   end
 
-  assign core_out_start = start_delay[71];
+  assign core_out_start = start_delay[75];
 
   // accepts and their event numbers
   int          accepts = 0;
@@ -351,7 +360,7 @@ module tb_control_processing;
     spi_read(16'h0009, value);
     check("EVENT_COUNTER equals the accepts", int'(value) == accepts);
     spi_read(16'h0001, value);
-    check("CORE_CONFIG from the processing domain", value == 32'h4801_2008);
+    check("CORE_CONFIG from the processing domain", value == 32'h4C01_2008);
     spi_read(16'h0080, value);
     check("arrival phase and margin in LINK_STATUS", value[15:4] == {6'd7, 6'd17});
     spi_write(16'h0010, 32'h1);

@@ -90,7 +90,7 @@ module tb_decision;
     .core_electron_threshold, .core_hit_threshold, .core_ring_count_threshold,
     .core_ring_block_threshold, .core_out_start, .core_out_valid, .core_out_electron,
     .core_out_window, .core_out_energy, .core_out_hit ('0), .core_out_ring ('0),
-    .core_out_electron_count, .core_config (32'h4801_2008),
+    .core_out_electron_count, .core_config (32'h4C01_2008),
     .accept, .accept_seq, .accept_header, .spy_valid, .spy_m, .spy_decision,
     .spy_electron_count, .spy_candidates,
     .derand_busy (1'b0), .builder_busy (1'b0), .event_written (1'b0), .datagram_count ('0),
@@ -125,19 +125,19 @@ module tb_decision;
     end
   end
 
-  // core stand-in, 72 cycles from in_start to out_start
-  logic [71:0] start_delay = '0;
+  // core stand-in, 76 cycles from in_start to out_start
+  logic [75:0] start_delay = '0;
   logic [7:0]  stored [8];
   int          store_index = 0;
   int          load_index = 0;
 
   always @(posedge proc_clk) begin
-    start_delay <= {start_delay[70:0], core_in_start};
+    start_delay <= {start_delay[74:0], core_in_start};
     if (core_in_start) begin
       stored[store_index % 8] <= core_in_towers[7:0];
       store_index <= store_index + 1;
     end
-    if (start_delay[70]) begin
+    if (start_delay[74]) begin
       core_out_electron_count <= stored[load_index % 8][1:0];
       core_out_valid          <= {15'd0, stored[load_index % 8][2]};
       core_out_electron       <= {15'd0, stored[load_index % 8][0]};
@@ -147,7 +147,7 @@ module tb_decision;
     end
   end
 
-  assign core_out_start = start_delay[71];
+  assign core_out_start = start_delay[75];
 
   // reference model of the output: a word starts LATENCY cycles after each read
   int   cycle = 0;

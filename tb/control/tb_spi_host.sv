@@ -109,7 +109,7 @@ module tb_spi_host;
     .scaler_response_toggle, .scaler_response_data, .proc_in_reset, .proc_reset_seen,
     .accept_seen (1'b0), .processing_busy_status (5'b00000),
     .link_phase_seen ({34{6'd21}}), .link_margin_seen ({34{6'd27}}),
-    .link_phase_flag_seen (34'd0), .core_config_seen (32'h4801_2008),
+    .link_phase_flag_seen (34'd0), .core_config_seen (32'h4C01_2008),
     .host_lin_write, .host_map_write, .host_read, .host_read_map, .host_address,
     .host_write_data, .host_read_data, .src_mac, .dst_mac, .src_ip, .dst_ip, .udp_ports,
     .eth_enable, .derand_busy_events, .reset_run, .spy_control, .spy_start, .spy_read,
@@ -131,9 +131,10 @@ module tb_spi_host;
     end
   end
 
-  // spy buffer and core tables, data 4 ctrl cycles after the read pulse
+  // Spy data comes 4 ctrl cycles after the read pulse. Table data comes 7 cycles
+  // after it, 6 in the core and one in the shell's read data register.
   logic [31:0] spy_pipe [4];
-  logic [31:0] table_pipe [4];
+  logic [31:0] table_pipe [7];
   logic [31:0] tables [65536];
   int          table_writes = 0;
   int          last_table_write = -100;
@@ -148,10 +149,8 @@ module tb_spi_host;
     if (force_trigger) force_pulses++;
     spy_pipe[0]   <= spy_read ? 32'h5B00_0000 | 32'(spy_address) : 32'hDEAD_0000;
     table_pipe[0] <= host_read ? tables[{host_read_map, host_address}] : 32'hDEAD_0001;
-    for (int i = 1; i < 4; i++) begin
-      spy_pipe[i]   <= spy_pipe[i-1];
-      table_pipe[i] <= table_pipe[i-1];
-    end
+    for (int i = 1; i < 4; i++) spy_pipe[i] <= spy_pipe[i-1];
+    for (int i = 1; i < 7; i++) table_pipe[i] <= table_pipe[i-1];
     if (host_lin_write || host_map_write) begin
       tables[{host_map_write, host_address}] = host_write_data;
       table_writes++;
@@ -162,7 +161,7 @@ module tb_spi_host;
   end
 
   assign spy_read_data  = spy_pipe[3];
-  assign host_read_data = table_pipe[3];
+  assign host_read_data = table_pipe[6];
 
   // PHY model: records what the master drives and answers reads with 0xBEEF
   logic        phy_driving = 1'b0;
@@ -366,7 +365,7 @@ module tb_spi_host;
 
     // reset values and identification
     expect_read("ID", 16'h0000, 32'h4C31_5401);
-    expect_read("CORE_CONFIG", 16'h0001, 32'h4801_2008);
+    expect_read("CORE_CONFIG", 16'h0001, 32'h4C01_2008);
     expect_read("TRIGGER_ENABLE reset value", 16'h0010, 32'd0);
     expect_read("CLUSTER_PRESCALE reset value", 16'h0011, 32'd1000);
     expect_read("RANDOM_DIVIDER reset value", 16'h0012, 32'd1);

@@ -7,7 +7,7 @@ module tb_core #(
   parameter int TWO_ELECTRON = 0
 );
 
-  localparam int LATENCY      = 72;
+  localparam int LATENCY      = 76;
   localparam int CROSSING     = 12;
   localparam int CHANNELS     = 144;
   localparam int TILES        = 120;
@@ -16,7 +16,12 @@ module tb_core #(
   localparam int MAP_WORDS    = WINDOWS * 16;
   localparam int STORED_WORDS = (S + 3) / 4;
   localparam int DETAIL_LIMIT = 10;
-  localparam int RESET_CYCLES = 5;
+  localparam int READ_LATENCY = 6;
+  localparam int RESET_CYCLES = 4;
+  localparam int FIRST_RESET  = 6;
+  localparam int LONG_RESET   = 16;
+  // Results already in the output route stages may leave in the first cycles of a reset.
+  localparam int RESET_DRAIN  = 4;
 
   // check groups
   localparam logic [3:0] G_INPUTS  = 4'd0;
@@ -60,6 +65,12 @@ module tb_core #(
     crossing_t crossing;
     int        cycle;
   } flight_t;
+
+  typedef struct {
+    int vector;
+    int phase;
+    int length;
+  } reset_plan_t;
 
   // clocks, 120 MHz and 50 MHz
   logic clk      = 1'b0;
@@ -411,10 +422,11 @@ module tb_core #(
   crossing_t driven;
   int        cycle = 0;
   int        phase = 0;
-  int        reset_count = RESET_CYCLES + 1;
   bit        stream_running = 1'b0;
   int        checked_in_flight = 0;
-  int        reset_at_vector = -1;
+  reset_plan_t reset_plan [$];
+  int        reset_left = FIRST_RESET - 1;
+  int        reset_cycle = 0;
   int        reset_release_cycle = -1;
   int        hold_left = 0;
   bit        hold_ok = 1'b1;
@@ -477,18 +489,21 @@ module tb_core #(
         else
           record(G_LATENCY, 1'b0, $sformatf("out_start at cycle %0d with no in_start %0d cycles before", cycle, LATENCY));
       end
-    end else if (rst && reset_count < RESET_CYCLES) begin
-      record(G_RESET, out_start == 1'b0, $sformatf("out_start high in reset at cycle %0d", cycle));
+    end else if (rst) begin
+      if (reset_cycle >= RESET_DRAIN)
+        record(G_RESET, out_start == 1'b0, $sformatf("out_start high at cycle %0d, %0d cycles into a reset", cycle, reset_cycle));
+      reset_cycle++;
     end
 
-    // Reset mid-traffic at a chosen vector crossing, in the middle of its 12 cycles. The
+    // Reset mid-traffic at a chosen vector crossing and cycle of that crossing. The
     // crossings in flight are lost and are sent again after the reset.
-    if (stream_running && reset_at_vector >= 0 && driven.kind == KIND_VECTOR &&
-        driven.index == reset_at_vector && phase == 5) begin
-      reset_at_vector = -1;
-      stream_running  = 1'b0;
-      reset_count     = RESET_CYCLES;
-      hold_left       = 0;
+    if (stream_running && reset_plan.size() > 0 && driven.kind == KIND_VECTOR &&
+        driven.index == reset_plan[0].vector && phase == reset_plan[0].phase) begin
+      reset_left     = reset_plan[0].length;
+      void'(reset_plan.pop_front());
+      reset_cycle    = 0;
+      stream_running = 1'b0;
+      hold_left      = 0;
       for (int i = in_flight.size() - 1; i >= 0; i--)
         if (in_flight[i].crossing.kind != KIND_FILLER) begin
           pending.push_front(in_flight[i].crossing);
@@ -499,16 +514,15 @@ module tb_core #(
     end
 
     // reset, then a crossing in the first cycle after it
-    if (reset_count > 0) begin
-      reset_count--;
+    if (reset_left > 0) begin
+      reset_left--;
       rst      <= 1'b1;
       in_start <= 1'b0;
       phase    = 0;
-      if (reset_count == 0) begin
-        rst                 <= 1'b0;
-        stream_running      = 1'b1;
-        reset_release_cycle = cycle + 1;
-      end
+    end else if (!stream_running) begin
+      rst                 <= 1'b0;
+      stream_running      = 1'b1;
+      reset_release_cycle = cycle + 1;
     end
 
     // crossing driver
@@ -573,15 +587,16 @@ module tb_core #(
     else lin_shadow[address] = data & 32'h01FF_01FF;
   endtask
 
+  // The read is driven on falling edges. Driven from a task on the rising edge, Verilator
+  // can let the core sample it on that same edge, a cycle early, and a late read would pass.
   task automatic host_read_word(input bit map, input logic [14:0] address, output logic [31:0] data);
-    @(posedge host_clk);
+    @(negedge host_clk);
     host_read     <= 1'b1;
     host_read_map <= map;
     host_address  <= address;
-    @(posedge host_clk);
-    host_read <= 1'b0;
-    repeat (3) @(posedge host_clk);
     @(negedge host_clk);
+    host_read <= 1'b0;
+    repeat (READ_LATENCY - 1) @(negedge host_clk);
     data = host_read_data;
   endtask
 
@@ -862,7 +877,7 @@ module tb_core #(
       zero.tiles  = '0;
       pending.push_back(zero);
     end
-    repeat (RESET_CYCLES + 2) @(posedge host_clk);
+    repeat (FIRST_RESET + 2) @(posedge host_clk);
     record(G_CONFIG, core_config == {8'(LATENCY), 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)},
            $sformatf("core_config 0x%08h", core_config));
     wait_idle();
@@ -874,11 +889,15 @@ module tb_core #(
       check_unstored_slots();
     end
 
-    // vectors, with a processing reset in the middle
+    // Vectors with two processing resets. The shortest reset starts two cycles before an
+    // out_start is due, which may still leave the core. The long one covers a due out_start
+    // well after the output route stages have emptied, which must not appear.
     repeat (3 * CROSSING) @(posedge clk);
-    reset_at_vector = vector_crossings.size() / 2;
+    reset_plan.push_back('{vector_crossings.size() / 2, (LATENCY - 2) % CROSSING, RESET_CYCLES});
+    reset_plan.push_back('{3 * vector_crossings.size() / 4, (LATENCY + 1) % CROSSING, LONG_RESET});
     foreach (vector_crossings[i]) pending.push_back(vector_crossings[i]);
     wait_idle();
+    record(G_RESET, reset_plan.size() == 0, $sformatf("%0d planned processing resets not made", reset_plan.size()));
     record(G_VECTORS, vectors_compared == vector_crossings.size() && vectors_compared > 0,
            $sformatf("%0d crossings compared", vectors_compared));
     $display("vectors: %0d crossings compared, PPS period %0d", vectors_compared, pps_period);

@@ -165,7 +165,8 @@ module l1t_host_regs (
   localparam logic [31:0] ID_VALUE = 32'h4C31_5401;
   localparam logic [2:0]  RUNNING  = 3'd4;
 
-  localparam int FETCH_LATENCY    = 4;
+  localparam int SPY_LATENCY      = 4;
+  localparam int TABLE_LATENCY    = 7;
   localparam int SCALER_TIMEOUT   = 63;
   localparam int TABLE_WRITE_GAP  = 8;
 
@@ -534,13 +535,13 @@ module l1t_host_regs (
               end
             end else if (in_spy) begin
               fetch       <= FETCH_PORT;
-              fetch_wait  <= 6'(FETCH_LATENCY);
+              fetch_wait  <= 6'(SPY_LATENCY);
               spy_read    <= 1'b1;
               spy_address <= read_address[11:0];
             end else if (in_range(read_address, 16'h4000, 16'h87FF) ||
                          in_range(read_address, 16'hE000, 16'hE50F)) begin
               fetch         <= FETCH_PORT;
-              fetch_wait    <= 6'(FETCH_LATENCY);
+              fetch_wait    <= 6'(TABLE_LATENCY);
               host_read     <= 1'b1;
               host_read_map <= read_address >= 16'hE000;
               host_address  <= read_address >= 16'hE000 ? 15'(read_address - 16'hE000)

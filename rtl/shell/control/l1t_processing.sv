@@ -352,9 +352,10 @@ module l1t_processing (
   l1t_copy_reg #(
     .WIDTH (2 * GROUPS)
   ) veto_copies (
-    .clk (proc_clk),
-    .d   ({{GROUPS{xing_valid && !rst_proc}}, {GROUPS{vetoed}}}),
-    .q   ({load_copy, veto_copy})
+    .clk    (proc_clk),
+    .enable (1'b1),
+    .d      ({{GROUPS{xing_valid && !rst_proc}}, {GROUPS{vetoed}}}),
+    .q      ({load_copy, veto_copy})
   );
 
   always_ff @(posedge proc_clk) begin
@@ -395,18 +396,19 @@ module l1t_processing (
   end
 
   // core output registers
+  // The core holds its results for a crossing, so these load on every cycle.
+  // core_out_start then reaches a single flip-flop of the shell and not the
+  // enables of all 611 result flops from the middle of the die.
   always_ff @(posedge proc_clk) begin
     if (rst_proc) result_start <= 1'b0;
     else          result_start <= core_out_start;
-    if (core_out_start) begin
-      result_valid          <= core_out_valid;
-      result_electron       <= core_out_electron;
-      result_window         <= core_out_window;
-      result_energy         <= core_out_energy;
-      result_hit            <= core_out_hit;
-      result_ring           <= core_out_ring;
-      result_electron_count <= core_out_electron_count;
-    end
+    result_valid          <= core_out_valid;
+    result_electron       <= core_out_electron;
+    result_window         <= core_out_window;
+    result_energy         <= core_out_energy;
+    result_hit            <= core_out_hit;
+    result_ring           <= core_out_ring;
+    result_electron_count <= core_out_electron_count;
   end
 
   // decision

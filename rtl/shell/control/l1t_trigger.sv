@@ -1,6 +1,6 @@
 // Trigger decision for each crossing from the core results and the shell's own
 // sources. Crossing data waits in a small ring from the slot capture until the
-// core results come back at R+76, the decision is made by R+82 and the 12-bit
+// core results come back at R+80, the decision is made by R+86 and the 12-bit
 // word leaves the output flop from R+96, bit 0 first.
 module l1t_trigger (
   input  logic               clk,
@@ -77,7 +77,7 @@ module l1t_trigger (
 
   localparam int RING_DEPTH   = 8;
   localparam int HOLD_STAGE   = 13;
-  localparam int OUTPUT_STAGE = 19;
+  localparam int OUTPUT_STAGE = 15;
 
   // crossing ring
   logic [23:0] ring_m        [RING_DEPTH];

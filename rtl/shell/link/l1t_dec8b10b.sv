@@ -1,10 +1,15 @@
 // 8b/10b decoder with running disparity check.
-// The 6-bit (abcdei) sub-block is looked up in a table and registered with
-// the raw code. In the next cycle both sub-blocks are classified, checked
-// against each other and against the running disparity, which the caller
-// holds. A code is invalid when no running disparity makes it a member of
-// the code table.
-module l1t_dec8b10b (
+// Both sub-blocks (abcdei and fghj) are classified and the classes registered.
+// In the next cycle the fghj class picks the code error from the abcdei
+// classes, and the disparity check and the running disparity out are worked
+// out for either running disparity in, so the one the caller holds is applied
+// last. A code is invalid when no running disparity makes it a member of the
+// code table.
+module l1t_dec8b10b #(
+  // Registers the results before the running disparity is applied, so the
+  // caller's path through disparity_error is one mux, at one cycle of latency.
+  parameter bit CHECK_REGISTER = 1'b0
+) (
   input  logic       clk,
   input  logic [9:0] code,
   input  logic       disparity_in,
@@ -15,14 +20,53 @@ module l1t_dec8b10b (
   output logic       disparity_out
 );
 
-  localparam int SIX_BITS = 8;
+  // Classes of one abcdei. The error bits give the code error for each kind
+  // of fghj, and plus and minus stand for the running disparity in.
+  typedef struct packed {
+    logic [4:0] value;
+    logic       invalid;
+    logic       error_needs_minus;
+    logic       error_needs_plus;
+    logic       error_a7_minus;
+    logic       error_a7_plus;
+    logic       error_p7_minus;
+    logic       error_p7_plus;
+    logic       wrong_plus;
+    logic       wrong_minus;
+    logic       middle_plus;
+    logic       middle_minus;
+    logic       k28;
+    logic       k28_negative;
+    logic       k7_high;
+    logic       k7_low;
+  } six_entry_t;
 
-  // abcdei value, invalid, four ones, two ones
-  function automatic logic [SIX_BITS-1:0] six_entry(input logic [5:0] six);
+  localparam int SIX_BITS = $bits(six_entry_t);
+
+  function automatic six_entry_t six_entry(input logic [5:0] six);
     logic [4:0] value;
     logic [2:0] ones;
+    logic       c;
+    logic       d;
+    logic       e;
+    logic       i;
+    logic       invalid;
+    logic       positive;
+    logic       negative;
+    logic       balanced;
+    logic       d7_positive;
+    logic       d7_negative;
+    logic       k28_positive;
+    logic       k28_negative;
+    logic       k7_high;
+    logic       k7_low;
+    logic       a7_low;
+    logic       a7_high;
+    logic       forced_plus;
+    logic       forced_minus;
 
     ones = 3'(six[0]) + 3'(six[1]) + 3'(six[2]) + 3'(six[3]) + 3'(six[4]) + 3'(six[5]);
+    {c, d, e, i} = six[3:0];
 
     case (six)
       6'b100111, 6'b011000: value = 5'd0;
@@ -61,10 +105,47 @@ module l1t_dec8b10b (
       default:              value = 5'd0;
     endcase
 
-    six_entry[4:0] = value;
-    six_entry[5]   = (ones < 3'd2) || (ones > 3'd4) || (six == 6'b111100) || (six == 6'b000011);
-    six_entry[6]   = (ones == 3'd4);
-    six_entry[7]   = (ones == 3'd2);
+    // classes, from the count and the last four bits
+    invalid      = (ones < 3'd2) || (ones > 3'd4) || (six == 6'b111100) || (six == 6'b000011);
+    positive     = (ones == 3'd4);
+    negative     = (ones == 3'd2);
+    balanced     = !positive && !negative;
+    d7_positive  = balanced && e && i && d;
+    d7_negative  = balanced && !e && !i && !d;
+    k28_positive = positive && e && i && c && d;
+    k28_negative = negative && !e && !i && !c && !d;
+    k7_high      = (positive && e && !i) || k28_positive;
+    k7_low       = (negative && !e && i) || k28_negative;
+    a7_low       = balanced && e && i && !d;
+    a7_high      = balanced && !e && !i && d;
+
+    // Unbalanced blocks and 000111/111000 force the running disparity
+    // between the sub-blocks.
+    forced_plus  = positive || d7_positive;
+    forced_minus = negative || d7_negative;
+
+    six_entry.value        = value;
+    six_entry.invalid      = invalid;
+    six_entry.wrong_plus   = positive || d7_negative;
+    six_entry.wrong_minus  = negative || d7_positive;
+    six_entry.middle_plus  = forced_plus || !forced_minus;
+    six_entry.middle_minus = forced_plus;
+    six_entry.k28          = k28_positive || k28_negative;
+    six_entry.k28_negative = k28_negative;
+    six_entry.k7_high      = k7_high;
+    six_entry.k7_low       = k7_low;
+
+    // A fghj that needs a negative running disparity cannot follow a block
+    // that forces it positive, and the other way round. The x.7 forms must
+    // take the alternate form exactly where the primary one would make a run
+    // of five, K28 never takes the primary form, and the alternate form
+    // is used only after those blocks or as K23/27/29/30.7.
+    six_entry.error_needs_minus = invalid || forced_plus;
+    six_entry.error_needs_plus  = invalid || forced_minus;
+    six_entry.error_a7_minus    = invalid || forced_plus || a7_high || (!k7_low && !a7_low);
+    six_entry.error_a7_plus     = invalid || forced_minus || a7_low || (!k7_high && !a7_high);
+    six_entry.error_p7_minus    = invalid || forced_plus || a7_low || k28_negative;
+    six_entry.error_p7_plus     = invalid || forced_minus || a7_high || k28_positive;
   endfunction
 
   // HGF as read directly
@@ -81,109 +162,123 @@ module l1t_dec8b10b (
     endcase
   endfunction
 
+  // Classes of one fghj. The kind picks which of the abcdei error bits
+  // applies, and the x.7 forms come ahead of the count classes they are
+  // also members of.
+  typedef enum logic [2:0] {
+    BAD,
+    A7_MINUS,
+    A7_PLUS,
+    P7_MINUS,
+    P7_PLUS,
+    NEEDS_MINUS,
+    NEEDS_PLUS,
+    NEUTRAL
+  } four_kind_t;
+
+  typedef struct packed {
+    four_kind_t kind;
+    logic       needs_negative;
+    logic       needs_positive;
+    logic       ends_positive;
+    logic       ends_negative;
+  } four_entry_t;
+
+  function automatic four_entry_t four_entry(input logic [3:0] four);
+    logic [2:0] ones;
+
+    ones = 3'(four[0]) + 3'(four[1]) + 3'(four[2]) + 3'(four[3]);
+
+    four_entry.needs_negative = (ones == 3'd3) || (four == 4'b1100);
+    four_entry.needs_positive = (ones == 3'd1) || (four == 4'b0011);
+    four_entry.ends_positive  = (ones == 3'd3) || (four == 4'b0011);
+    four_entry.ends_negative  = (ones == 3'd1) || (four == 4'b1100);
+
+    if (ones == 3'd0 || ones == 3'd4)    four_entry.kind = BAD;
+    else if (four == 4'b0111)            four_entry.kind = A7_MINUS;
+    else if (four == 4'b1000)            four_entry.kind = A7_PLUS;
+    else if (four == 4'b1110)            four_entry.kind = P7_MINUS;
+    else if (four == 4'b0001)            four_entry.kind = P7_PLUS;
+    else if (four_entry.needs_negative)  four_entry.kind = NEEDS_MINUS;
+    else if (four_entry.needs_positive)  four_entry.kind = NEEDS_PLUS;
+    else                                 four_entry.kind = NEUTRAL;
+  endfunction
+
   function automatic logic [64*SIX_BITS-1:0] six_table();
     for (int v = 0; v < 64; v++) six_table[SIX_BITS*v +: SIX_BITS] = six_entry(6'(v));
   endfunction
 
   localparam logic [64*SIX_BITS-1:0] SIX_TABLE = six_table();
 
-  logic [SIX_BITS-1:0] six;
-  logic [3:0]          low_code;
+  six_entry_t          six;
   logic [3:0]          four;
-  logic                c;
-  logic                d;
-  logic                e;
-  logic                i;
+  four_entry_t         four_class;
 
-  logic                six_positive;
-  logic                six_negative;
-  logic                six_balanced;
-  logic                d7_positive;
-  logic                d7_negative;
-  logic                k28_positive;
-  logic                k28_negative;
-  logic                k7_high;
-  logic                k7_low;
-  logic                a7_low;
-  logic                a7_high;
-
-  logic [2:0]          four_ones;
-  logic                four_bad;
-  logic                four_needs_negative;
-  logic                four_needs_positive;
-  logic                four_ends_positive;
-  logic                four_ends_negative;
-  logic                four_a7_minus;
-  logic                four_a7_plus;
-  logic                four_p7_minus;
-  logic                four_p7_plus;
-
-  logic                k_seven;
-  logic                disparity_middle;
-  logic                pair_error;
-  logic                seven_error;
+  logic [7:0]          data_next;
+  logic                control_next;
+  logic [7:0]          kind_errors;
+  logic                code_error_next;
+  logic                error_plus_next;
+  logic                error_minus_next;
+  logic                out_plus_next;
+  logic                out_minus_next;
+  logic                error_plus;
+  logic                error_minus;
+  logic                out_plus;
+  logic                out_minus;
 
   always_ff @(posedge clk) begin
-    six      <= SIX_TABLE[SIX_BITS*code[9:4] +: SIX_BITS];
-    low_code <= code[7:4];
-    four     <= code[3:0];
+    six        <= SIX_TABLE[SIX_BITS*code[9:4] +: SIX_BITS];
+    four       <= code[3:0];
+    four_class <= four_entry(code[3:0]);
   end
 
-  assign {c, d, e, i} = low_code;
+  // After the negative K28 form every fghj is the complement of the one after
+  // the positive form, which swaps x.1/x.6 and x.2/x.5.
+  assign control_next = six.k28 || (six.k7_high && four_class.kind == A7_PLUS) ||
+                        (six.k7_low && four_class.kind == A7_MINUS);
+  assign data_next    = {six.k28_negative ? four_value(~four) : four_value(four), six.value};
 
-  // abcdei classes, from the counts and the last four bits
-  assign six_positive = six[6];
-  assign six_negative = six[7];
-  assign six_balanced = !six[6] && !six[7];
-  assign d7_positive  = six_balanced && e && i && d;
-  assign d7_negative  = six_balanced && !e && !i && !d;
-  assign k28_positive = six_positive && e && i && c && d;
-  assign k28_negative = six_negative && !e && !i && !c && !d;
-  assign k7_high      = (six_positive && e && !i) || k28_positive;
-  assign k7_low       = (six_negative && !e && i) || k28_negative;
-  assign a7_low       = six_balanced && e && i && !d;
-  assign a7_high      = six_balanced && !e && !i && d;
+  // code error indexed by the fghj kind
+  assign kind_errors = {six.invalid, six.error_needs_plus, six.error_needs_minus,
+                        six.error_p7_plus, six.error_p7_minus, six.error_a7_plus,
+                        six.error_a7_minus, 1'b1};
 
-  // fghj classes
-  assign four_ones           = 3'(four[0]) + 3'(four[1]) + 3'(four[2]) + 3'(four[3]);
-  assign four_bad            = (four_ones == 3'd0) || (four_ones == 3'd4);
-  assign four_needs_negative = (four_ones == 3'd3) || (four == 4'b1100);
-  assign four_needs_positive = (four_ones == 3'd1) || (four == 4'b0011);
-  assign four_ends_positive  = (four_ones == 3'd3) || (four == 4'b0011);
-  assign four_ends_negative  = (four_ones == 3'd1) || (four == 4'b1100);
-  assign four_a7_minus       = (four == 4'b0111);
-  assign four_a7_plus        = (four == 4'b1000);
-  assign four_p7_minus       = (four == 4'b1110);
-  assign four_p7_plus        = (four == 4'b0001);
+  assign code_error_next = kind_errors[four_class.kind];
 
-  // K28.y, and K23/27/29/30.7 with the alternate x.7 form. After the
-  // negative K28 form every fghj is the complement of the one after the
-  // positive form, which swaps x.1/x.6 and x.2/x.5.
-  assign k_seven = (k7_high && four_a7_plus) || (k7_low && four_a7_minus);
-  assign control = k28_positive || k28_negative || k_seven;
-  assign data = {k28_negative ? four_value(~four) : four_value(four), six[4:0]};
+  // disparity for either running disparity in
+  assign out_plus_next  = four_class.ends_positive ||
+                          (!four_class.ends_negative && six.middle_plus);
+  assign out_minus_next = four_class.ends_positive ||
+                          (!four_class.ends_negative && six.middle_minus);
 
-  // running disparity, forced by unbalanced blocks and by 000111/111000
-  assign disparity_middle = six_positive || d7_positive || (!six_negative && !d7_negative && disparity_in);
-  assign disparity_out = four_ends_positive || (!four_ends_negative && disparity_middle);
+  assign error_plus_next  = six.wrong_plus || (four_class.needs_negative && six.middle_plus) ||
+                            (four_class.needs_positive && !six.middle_plus);
+  assign error_minus_next = six.wrong_minus || (four_class.needs_negative && six.middle_minus) ||
+                            (four_class.needs_positive && !six.middle_minus);
 
-  assign disparity_error = ((six_positive || d7_negative) && disparity_in) ||
-                           ((six_negative || d7_positive) && !disparity_in) ||
-                           (four_needs_negative && disparity_middle) ||
-                           (four_needs_positive && !disparity_middle);
+  if (CHECK_REGISTER) begin : registered
+    always_ff @(posedge clk) begin
+      data        <= data_next;
+      control     <= control_next;
+      code_error  <= code_error_next;
+      error_plus  <= error_plus_next;
+      error_minus <= error_minus_next;
+      out_plus    <= out_plus_next;
+      out_minus   <= out_minus_next;
+    end
+  end else begin : direct
+    assign data        = data_next;
+    assign control     = control_next;
+    assign code_error  = code_error_next;
+    assign error_plus  = error_plus_next;
+    assign error_minus = error_minus_next;
+    assign out_plus    = out_plus_next;
+    assign out_minus   = out_minus_next;
+  end
 
-  // sub-blocks that no running disparity allows together
-  assign pair_error = ((six_positive || d7_positive) && four_needs_negative) ||
-                      ((six_negative || d7_negative) && four_needs_positive);
-
-  // x.7 must take the alternate form exactly where the primary one would
-  // make a run of five, and K28 never takes the primary form
-  assign seven_error = (a7_low && (four_p7_minus || four_a7_plus)) ||
-                       (a7_high && (four_p7_plus || four_a7_minus)) ||
-                       (k28_positive && four_p7_plus) ||
-                       (k28_negative && four_p7_minus) ||
-                       ((four_a7_minus || four_a7_plus) && !k_seven && !a7_low && !a7_high);
-
-  assign code_error = six[5] || four_bad || pair_error || seven_error;
+  // running disparity in
+  assign disparity_error = disparity_in ? error_plus : error_minus;
+  assign disparity_out   = disparity_in ? out_plus : out_minus;
 
 endmodule

@@ -58,6 +58,7 @@ module l1t_link_rx #(
 
   logic [9:0]  symbol;
   logic        symbol_strobe;
+  logic        lookup_strobe;
   logic        decode_strobe;
   logic        disparity;
 
@@ -106,6 +107,9 @@ module l1t_link_rx #(
   logic        full_if_oldest_bad;
   logic        full_if_oldest_good;
   logic        error_burst;
+  logic        drop;
+  logic        up_next;
+  logic        window_clear;
 
   logic        write_enable;
   logic        write_crossing;
@@ -192,7 +196,12 @@ module l1t_link_rx #(
   end
 
   // decode
-  l1t_dec8b10b decoder (
+  // The checks are registered inside the decoder before the running
+  // disparity is applied, because the disparity check straight into
+  // byte_error missed the link clock. This costs one link cycle.
+  l1t_dec8b10b #(
+    .CHECK_REGISTER (1'b1)
+  ) decoder (
     .clk             (clk),
     .code            (symbol),
     .disparity_in    (disparity),
@@ -224,10 +233,12 @@ module l1t_link_rx #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lookup_strobe <= 1'b0;
       decode_strobe <= 1'b0;
       byte_strobe   <= 1'b0;
     end else begin
-      decode_strobe <= symbol_strobe && (state != ALIGN);
+      lookup_strobe <= symbol_strobe && (state != ALIGN);
+      decode_strobe <= lookup_strobe && (state != ALIGN);
       byte_strobe   <= decode_strobe && (state != ALIGN);
     end
   end
@@ -341,14 +352,29 @@ module l1t_link_rx #(
 
   assign error_burst = ended_bad && (bad_history[15] ? full_if_oldest_bad : full_if_oldest_good);
 
+  // The window is held clear outside UP by a flip-flop that looks at the
+  // next state, because a decode of the state itself into the 21 resets
+  // missed the link clock. The state is UP in the next cycle exactly when
+  // up_next is set and rst is not.
+  assign up_next = !clock_stopped && ((state == WAIT_SYNC && sync_locked) || (state == UP && !drop));
+
+  always_ff @(posedge clk) window_clear <= rst || !up_next;
+
   always_ff @(posedge clk) begin
-    if (rst || state != UP) begin
+    if (rst || window_clear) begin
       bad_history <= 16'd0;
       bad_count   <= 5'd0;
     end else if (ended) begin
       bad_history <= {bad_history[14:0], ended_bad};
       if (ended_bad != bad_history[15]) bad_count <= ended_bad ? bad_count + 5'd1 : bad_count - 5'd1;
     end
+  end
+
+  // The decision to drop the link is registered, because the error window
+  // and the other exits together made the state enable too deep.
+  always_ff @(posedge clk) begin
+    if (rst) drop <= 1'b0;
+    else     drop <= ended && (ended_wrong_sync || error_burst);
   end
 
   // receiver state
@@ -374,7 +400,7 @@ module l1t_link_rx #(
           else if (byte_strobe && byte_code_error) state <= ALIGN;
         end
         UP: begin
-          if (clock_stopped || (ended && (ended_wrong_sync || error_burst))) state <= DOWN;
+          if (clock_stopped || drop) state <= DOWN;
         end
         default: begin
           if (!clock_stopped) state <= ALIGN;

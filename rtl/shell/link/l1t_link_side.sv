@@ -55,6 +55,7 @@ module l1t_link_side #(
 
   logic [3:0]               alive_count;
   logic [2:0]               side_phase;
+  logic [2:0]               next_phase;
   logic [15:0]              start_offsets;
 
   logic [LINKS-1:0]         delayed_pin;
@@ -119,9 +120,10 @@ module l1t_link_side #(
   // The reset flop drives one copy per receiver and one for the side's own
   // logic, so that no reset net spans the whole edge.
   l1t_copy_reg side_reset_copy (
-    .clk (link_clk),
-    .d   (rst_link),
-    .q   (rst_side)
+    .clk    (link_clk),
+    .enable (1'b1),
+    .d      (rst_link),
+    .q      (rst_side)
   );
 
   // The divider runs through resets, so the loss monitor watches the clock
@@ -169,21 +171,26 @@ module l1t_link_side #(
 
   localparam logic [5*16-1:0] OFFSET_TABLE = offset_table();
 
-  always_ff @(posedge link_clk) begin
-    if (rst_side) side_phase <= 3'd0;
-    else          side_phase <= (side_phase == 3'd4) ? 3'd0 : side_phase + 3'd1;
-  end
+  // The labels are registered from the next side phase, so they leave a
+  // flip-flop for the copies along the edge and always equal the table entry
+  // of the current phase.
+  assign next_phase = (side_phase == 3'd4) ? 3'd0 : side_phase + 3'd1;
 
-  // The labels follow the side phase with no reset term. The first cycle
-  // after a reset repeats the labels of phase 0, when every receiver has only
-  // just entered SCAN and uses none.
-  assign start_offsets = OFFSET_TABLE[16*side_phase +: 16];
+  always_ff @(posedge link_clk) begin
+    if (rst_side) begin
+      side_phase    <= 3'd0;
+      start_offsets <= OFFSET_TABLE[15:0];
+    end else begin
+      side_phase    <= next_phase;
+      start_offsets <= OFFSET_TABLE[16*next_phase +: 16];
+    end
+  end
 
   // receivers
   // The side's reset, offset labels and settings reach receivers spread
-  // along the whole edge, so each receiver loads its own copy. The copy of
-  // the labels is their register stage; the others are one cycle later than
-  // the side's, which no receiver depends on.
+  // along the whole edge, so each receiver loads its own copy, one cycle
+  // later than the side's. The offset table allows for that cycle, and no
+  // other receiver logic depends on it.
   for (genvar i = 0; i < LINKS; i++) begin : link
     logic        unused_flag;
     logic        rst_receiver;
@@ -195,9 +202,10 @@ module l1t_link_side #(
     l1t_copy_reg #(
       .WIDTH (47)
     ) side_copy (
-      .clk (link_clk),
-      .d   ({rst_link, start_offsets, crossing_last, limit, clock_stopped}),
-      .q   ({rst_receiver, offsets_receiver, last_receiver, limit_receiver, stopped_receiver})
+      .clk    (link_clk),
+      .enable (1'b1),
+      .d      ({rst_link, start_offsets, crossing_last, limit, clock_stopped}),
+      .q      ({rst_receiver, offsets_receiver, last_receiver, limit_receiver, stopped_receiver})
     );
 
     DELAYF #(

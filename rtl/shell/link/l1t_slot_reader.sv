@@ -170,9 +170,10 @@ module l1t_slot_reader #(
     l1t_copy_reg #(
       .WIDTH (11)
     ) copy (
-      .clk (proc_clk),
-      .d   ({rst_proc || crossing_next, read_crossing_next[7:0], index_next}),
-      .q   ({capture, tag, index})
+      .clk    (proc_clk),
+      .enable (1'b1),
+      .d      ({rst_proc || crossing_next, read_crossing_next[7:0], index_next}),
+      .q      ({capture, tag, index})
     );
 
     assign slot_read_index[2*i +: 2] = index;

@@ -72,6 +72,7 @@ module l1t_tap_scan #(
   logic [9:0]             offset_errors;
   logic                   tap_good;
   logic                   tap_good_q;
+  logic                   good_found;
 
   logic [6:0]             run_start;
   logic [7:0]             run_length;
@@ -167,6 +168,11 @@ module l1t_tap_scan #(
 
   always_ff @(posedge clk) tap_good_q <= tap_good;
 
+  // Whether any tap so far was good, registered alongside the verdict for
+  // the final pass decision in JUDGE. best_length only changes in JUDGE and
+  // IDLE, so in JUDGE this holds its value from before the current verdict.
+  always_ff @(posedge clk) good_found <= (best_length != 8'd0) || tap_good;
+
   // scan sequence
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,7 +266,7 @@ module l1t_tap_scan #(
           end
 
           if (last_tap) begin
-            if (best_length != 8'd0 || tap_good_q) begin
+            if (good_found) begin
               final_pass <= 1'b1;
               scan_state <= LOAD;
             end else begin

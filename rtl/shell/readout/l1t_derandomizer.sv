@@ -193,7 +193,6 @@ module l1t_derandomizer (
   );
 
   assign write_hold    = hold_proc || clear_proc;
-  assign released_proc = gray_to_binary(released_gray_proc);
   assign stored        = committed - released_proc;
   assign in_flight     = accepted - released_proc;
   assign slot_free     = stored < 6'(SLOTS);
@@ -224,6 +223,14 @@ module l1t_derandomizer (
         write_base     <= (write_base == LAST_BASE) ? 12'd0 : write_base + 12'(ENTRIES);
       end
     end
+  end
+
+  // The sent count is converted from Gray in a register of its own, which
+  // takes the conversion out of the slot_free path into the event builder.
+  // Releases are seen one cycle later, which only delays a free slot.
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) released_proc <= '0;
+    else          released_proc <= gray_to_binary(released_gray_proc);
   end
 
   always_ff @(posedge proc_clk) begin

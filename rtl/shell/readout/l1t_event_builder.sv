@@ -41,16 +41,17 @@ module l1t_event_builder (
   // accept records
   // An accept is captured once and copied into the header store as 22 word
   // pairs over the next 22 cycles. The trigger's dead time of at least 60
-  // cycles keeps the next accept away from the copy.
-  logic [1343:0] captured;
-  logic [47:0]   record_seq [2];
+  // cycles keeps the next accept away from the copy. The captured words move
+  // down by one pair per copy cycle, so the store is always written from the
+  // bottom pair and needs no 22:1 multiplexer on copy_pair.
+  logic [64*HEADER_ENTRIES-1:0] captured;
+  logic [1:0][47:0] record_seq;
   logic [1:0]    record_ready;
   logic [1:0]    held;
   logic          write_index, read_index;
   logic          take, finish;
   logic          copying, copy_index;
   logic [4:0]    copy_pair;
-  logic [31:0]   captured_word [2*HEADER_ENTRIES];
 
   (* ram_style = "distributed" *)
   logic [63:0]   header_store [64];
@@ -59,8 +60,10 @@ module l1t_event_builder (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      captured                <= accept_header;
+      captured                <= {32'd0, accept_header, FIRST_WORD};
       record_seq[write_index] <= accept_seq;
+    end else if (copying) begin
+      captured <= captured >> 64;
     end
   end
 
@@ -91,32 +94,30 @@ module l1t_event_builder (
     end
   end
 
-  assign captured_word[0] = FIRST_WORD;
-  assign captured_word[2*HEADER_ENTRIES-1] = 32'd0;
-
-  for (genvar w = 1; w < 2*HEADER_ENTRIES - 1; w++) begin : g_captured_word
-    assign captured_word[w] = captured[32*(w-1) +: 32];
-  end
-
   always_ff @(posedge clk) begin
     if (copying) begin
-      header_store[{copy_index, copy_pair}] <= {captured_word[2*copy_pair], captured_word[2*copy_pair + 1]};
+      header_store[{copy_index, copy_pair}] <= {captured[31:0], captured[63:32]};
     end
   end
 
   assign builder_busy = held == 2'd2;
 
   // start condition
-  logic [47:0] seq_distance;
-  logic        crossings_ready;
+  // Both records are checked in flip-flops and read_index picks the result, so
+  // the 48-bit distance never follows a LUT-RAM read or the record select.
+  logic [47:0] seq_distance [2];
+  logic [1:0]  crossings_ready;
+  logic [4:0]  current_slot;
   logic        building;
 
-  assign seq_distance = written_seq - record_seq[read_index];
+  assign current_slot = read_index ? record_seq[1][4:0] : record_seq[0][4:0];
 
-  // The registered check is one cycle old, so an event starts only once entry
-  // is back at 0, one cycle after read_index has moved on.
-  always_ff @(posedge clk) begin
-    crossings_ready <= written_valid && !seq_distance[47] && seq_distance >= 48'd2;
+  for (genvar r = 0; r < 2; r++) begin : g_distance
+    assign seq_distance[r] = written_seq - record_seq[r];
+
+    always_ff @(posedge clk) begin
+      crossings_ready[r] <= written_valid && !seq_distance[r][47] && |seq_distance[r][46:1];
+    end
   end
 
   // entry sequence
@@ -131,9 +132,9 @@ module l1t_event_builder (
       entry    <= '0;
     end else if (!building) begin
       entry <= '0;
-      if (entry == 8'd0 && held != 2'd0 && record_ready[read_index] && slot_free && crossings_ready) begin
+      if (entry == 8'd0 && held != 2'd0 && record_ready[read_index] && slot_free && crossings_ready[read_index]) begin
         building   <= 1'b1;
-        first_slot <= record_seq[read_index][4:0] - 5'd2;
+        first_slot <= current_slot - 5'd2;
       end
     end else begin
       entry <= entry + 8'd1;

@@ -52,6 +52,7 @@ module l1t_latency_buffer (
   end
 
   // capture and row writes
+  // The rows move up by one per write, so the RAM data always comes from row 0.
   logic [31:0] held [ROWS][LANES];
   logic [4:0]  held_slot;
   logic [47:0] held_seq;
@@ -68,6 +69,10 @@ module l1t_latency_buffer (
       end
       held_slot <= xing_seq[4:0];
       held_seq  <= xing_seq;
+    end else if (writing) begin
+      for (int row = 0; row < ROWS - 1; row++) begin
+        for (int lane = 0; lane < LANES; lane++) held[row][lane] <= held[row+1][lane];
+      end
     end
   end
 
@@ -123,7 +128,7 @@ module l1t_latency_buffer (
       .write_clk     (clk),
       .write_enable  (writing),
       .write_address (write_address),
-      .write_data    (held[write_row][lane]),
+      .write_data    (held[0][lane]),
       .read_clk      (clk),
       .read_enable   (1'b1),
       .read_address  (lane_address[lane]),

@@ -80,6 +80,8 @@ module l1t_spy (
   assign status = {first_m, 6'd0, done, armed || recording};
 
   // capture and row writes
+  // The rows move up by one per write, so the RAM data always comes from row
+  // 0 and needs no multiplexer on write_row.
   logic [31:0] held [WRITTEN_ROWS][LANES];
   logic [5:0]  held_index;
   logic        writing;
@@ -96,6 +98,10 @@ module l1t_spy (
         held[(3 + 2*k) / LANES][(3 + 2*k) % LANES] <= spy_candidates[64*k +: 32];
       end
       held_index <= first_now ? 6'd0 : 6'(recorded + 8'd1);
+    end else if (writing) begin
+      for (int row = 0; row < WRITTEN_ROWS - 1; row++) begin
+        for (int lane = 0; lane < LANES; lane++) held[row][lane] <= held[row+1][lane];
+      end
     end
   end
 
@@ -133,7 +139,7 @@ module l1t_spy (
       .write_clk     (clk),
       .write_enable  (writing),
       .write_address ({held_index, write_row}),
-      .write_data    (held[write_row][lane]),
+      .write_data    (held[0][lane]),
       .read_clk      (host_clk),
       .read_enable   (host_read),
       .read_address  ({host_address[11:6], host_address[5:2]}),
