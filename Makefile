@@ -25,7 +25,7 @@ PLACEMENT ?= constraints/shell_placement.json
 
 .PHONY: all pins lint lint-list rtl-files primitives model model-tests tb test synth pack pnr pnr-runs
 .PHONY: lock-shell check-lock ooc report png full bitstreams clean
-.PHONY: unit-tests core-tests lpf-check cdc mutation-tests
+.PHONY: unit-tests core-tests lpf-check cdc mutation-tests report-selftest lock-selftest
 
 all: test
 
@@ -90,6 +90,12 @@ lpf-check:
 cdc: $(foreach v,$(VARIANTS),$(BUILD)/synth/top_$(v).json)
 	for netlist in $^; do python3 flow/cdc_check.py $$netlist; done
 
+report-selftest:
+	python3 flow/report_selftest.py
+
+lock-selftest:
+	python3 flow/check_lock_selftest.py
+
 mutation-tests: model
 	python3 flow/mutation/selftest.py
 	python3 flow/mutation/run.py
@@ -99,7 +105,7 @@ mutation-tests: model
 # locked shell is known to take it.
 test:
 	$(MAKE) -k -j 8 VARIANTS="barrel forward barrel35" \
-	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests
+	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests report-selftest lock-selftest
 
 # Synthesis: the shell once, each core alone, then joined at the top.
 # The design uses no multipliers, so DSP inference is off.
@@ -175,8 +181,13 @@ $(BUILD)/pnr/%_pack.log: $(BUILD)/synth/top_%.json $(LPF) | $(BUILD)/pnr
 # Place and route, one run per variant and seed, side by side. A run that
 # misses timing still writes its routed image, so every seed is reported and
 # the report fails instead. Its exit status is kept next to the log.
-NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --detailed-timing-report
-PNR_INPUTS = $(LPF) flow/place_shell.py $(wildcard $(PLACEMENT))
+# The placer's threads do not change its result, only its share of the cores
+# when several runs go side by side.
+PNR_THREADS ?= 2
+FLOORPLAN = flow/floorplan.py
+NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --detailed-timing-report \
+  --threads $(PNR_THREADS)
+PNR_INPUTS = $(LPF) $(FLOORPLAN) flow/place_shell.py $(wildcard $(PLACEMENT))
 
 pnr:
 	$(MAKE) -j $(words $(VARIANTS)) pnr-runs RUNS="$(foreach v,$(VARIANTS),$(v)_$(SEED))"
@@ -188,7 +199,7 @@ run_seed = $(lastword $(subst _, ,$*))
 
 # The lock applies whenever the placement file exists
 pnr_run = $(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
-  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )--report $(BUILD)/pnr/$*.json \
+  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )--pre-place $(FLOORPLAN) --report $(BUILD)/pnr/$*.json \
   --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
@@ -202,12 +213,10 @@ $(BUILD)/pnr/%.stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(pnr_run)
 $(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FORCE | $(BUILD)/pnr
 	@$(STAMP) $@ $(PNR_INPUTS) $(BUILD)/synth/top_$(run_variant).json
 
-# Reference run that places the shell and writes the placement lock. It has
-# no region constraints, because the legalizer of both analytic placers in
-# nextpnr-ecp5 0.11 searches around a cell's solved position and does not
-# reach a region that the solver ignored. The pins already hold the link
-# receivers against their edges and the readout and host logic at the top.
-reference_run = $(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) \
+# Reference run that places the shell in its regions and writes the placement
+# lock. Only the barrel legalizes with all four regions, so every locked run
+# keeps the region of the core alone (flow/floorplan.py).
+reference_run = $(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) --pre-place $(FLOORPLAN) \
   --report $(BUILD)/lock/$(REFERENCE).json --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
@@ -221,7 +230,7 @@ $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 
 $(BUILD)/lock/$(REFERENCE).stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(reference_run)
 $(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $(BUILD)/lock
-	@$(STAMP) $@ $(LPF) $(BUILD)/synth/top_$(REFERENCE).json
+	@$(STAMP) $@ $(LPF) $(FLOORPLAN) $(BUILD)/synth/top_$(REFERENCE).json
 
 CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
 
@@ -242,7 +251,7 @@ RUNS ?= $(FULL_RUNS)
 report:
 	status=0; for run in $(RUNS); do variant=$${run%_*}; echo "== $$run"; \
 	  python3 flow/report.py $(BUILD)/pnr/$$run.log --status $(BUILD)/pnr/$$run.status --report $(BUILD)/pnr/$$run.json \
-	    --netlist $(BUILD)/synth/top_$$variant.json | tee $(BUILD)/pnr/$$run.txt || status=1; \
+	    --netlist $(BUILD)/synth/top_$$variant.json --stamp $(BUILD)/pnr/$$run.stamp | tee $(BUILD)/pnr/$$run.txt || status=1; \
 	done; exit $$status
 
 png:
