@@ -119,10 +119,12 @@ module l1t_trigger (
   logic        gate_active;
   logic [1:0]  gate_epoch;
   logic [15:0] prescale_count;
-  logic [15:0] divider_count;
   logic [15:0] divider_used;
   logic        random_restart;
-  logic [15:0] divider_start;
+  logic        random_restart_q;
+  logic [15:0] divider_limit;
+  logic [15:0] divider_step;
+  logic [15:0] divider_next;
   logic [31:0] lfsr;
   logic [31:0] lfsr_start;
   logic [31:0] lfsr_next;
@@ -216,12 +218,21 @@ module l1t_trigger (
   // run reaches the decision, not at the load itself, because crossings of the
   // previous second are still being decided after the load and must not step
   // the new sequence.
+  // The random type is decided one stage later than the others, from the
+  // restart taken at stage 1 and a count held one ahead, so that no carry
+  // chain follows another. The limit is a host register and is taken a cycle
+  // late.
   assign random_restart = gate_active && epoch == gate_epoch;
   assign divider_used   = random_divider == 0 ? 16'd1 : random_divider;
-  assign divider_start  = random_restart ? 16'd0 : divider_count;
-  assign lfsr_start     = random_restart ? (random_seed == 0 ? 32'd1 : random_seed) : lfsr;
+  assign divider_step   = random_restart_q ? 16'd1 : divider_next;
+  assign lfsr_start     = random_restart_q ? (random_seed == 0 ? 32'd1 : random_seed) : lfsr;
   assign lfsr_next      = {lfsr_start[30:0],
                            lfsr_start[31] ^ lfsr_start[21] ^ lfsr_start[1] ^ lfsr_start[0]};
+
+  always_ff @(posedge clk) begin
+    divider_limit <= divider_used;
+    if (stage[1]) random_restart_q <= random_restart;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,7 +241,7 @@ module l1t_trigger (
       dead             <= 1'b0;
       pps_of_m         <= '0;
       prescale_count   <= '0;
-      divider_count    <= '0;
+      divider_next     <= 16'd1;
       lfsr             <= 32'd1;
       dead_count       <= '0;
     end else begin
@@ -252,16 +263,18 @@ module l1t_trigger (
           end
         end
 
-        if (divider_start + 16'd1 >= divider_used) begin
-          divider_count <= '0;
-          lfsr          <= lfsr_next;
-          fired[2]      <= lfsr_next[8:0] == random_match;
-        end else begin
-          divider_count <= divider_start + 16'd1;
-          lfsr          <= lfsr_start;
-        end
-
         if (dead_count != 0) dead_count <= dead_count - 16'd1;
+      end
+
+      if (stage[2]) begin
+        if (divider_step >= divider_limit) begin
+          divider_next <= 16'd1;
+          lfsr         <= lfsr_next;
+          fired[2]     <= lfsr_next[8:0] == random_match;
+        end else begin
+          divider_next <= divider_step + 16'd1;
+          lfsr         <= lfsr_start;
+        end
       end
 
       if (accept) dead_count <= dead_time < 16'd5 ? 16'd5 : dead_time;
