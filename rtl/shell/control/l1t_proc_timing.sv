@@ -49,6 +49,18 @@ module l1t_proc_timing (
   // domain synchronizes again, so that the control domain keeps seeing the
   // PPS through a processing reset.
   // M stays open, as nextpnr-ecp5 refuses a flip-flop whose M input is tied.
+  // The set/reset comes from a kept flip-flop that holds 0, because the
+  // packer of nextpnr-ecp5 0.11.1 crashed (vector range check) on a constant
+  // net into the I/O register's LSR in one of the netlists.
+  logic pps_register_clear;
+
+  l1t_copy_reg clear_hold (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (1'b0),
+    .q      (pps_register_clear)
+  );
+
   /* verilator lint_off PINCONNECTEMPTY */
   (* syn_useioff, ioff_dir = "input" *) TRELLIS_FF #(
     .GSR    ("DISABLED"),
@@ -59,7 +71,7 @@ module l1t_proc_timing (
     .REGSET ("RESET")
   ) pps_register (
     .CLK (clk),
-    .LSR (1'b0),
+    .LSR (pps_register_clear),
     .CE  (1'b1),
     .DI  (pps_in),
     .M   (),
