@@ -105,7 +105,7 @@ pins  ctrl  ``ref_10mhz``, reference PLL lock              loss monitor, ``l1t_s
 pins  ctrl  local PLL lock                                 ``l1t_reset_sync`` ``reset_ctrl``      release 60 ns
 pins  ctrl  local PLL lock into the derandomizer reset     none                                   fails the check
             controller
-pins  proc  ``pps_in``                                     falling-edge I/O register, then        29 ns
+pins  proc  ``pps_in``                                     falling-edge I/O register, then        inside the I/O cell
                                                            ``l1t_sync`` ``sync_pps``
 ===== ===== ============================================== ====================================== ============================
 

@@ -169,3 +169,41 @@ The I/O cell paths and the edge clock are not timed out of context. Seed 3
 of the last netlist had not finished when this record was written, and no
 placer other than the default was tried. The bridge test was last run on the
 RTL before the final three timing fixes (188 MHz against 150 MHz there).
+
+Decoder checks pipelined, commit 8f99328
+----------------------------------------
+
+On the full device the worst link paths had become the 8b/10b decoder's code
+and disparity checks into ``byte_error`` (7.16 ns left, 6.76 ns right, commit
+fe16817). The decoder now classifies the abcdei and fghj sub-blocks into
+flags before a check register, and after it the code error is one eight-way
+select, the disparity error and the disparity out one LUT each. The error
+window is cleared by a flip-flop loaded from the next state, the tap scan's
+verdict has its own register, and the side's offset labels are loaded from
+the next phase's table entry. The data path from the pins to the slot write
+is ten link cycles (one more than before). ``flow/ooc/link_ooc.sh`` on the
+left side, one core each, at 200 MHz:
+
+==== ============ ============ ===================================================
+Seed Before (MHz) After (MHz)  Worst path after
+==== ============ ============ ===================================================
+1    202.59       209.91       ``receiver.state`` to the ``tap`` enable, 4.76 ns
+                               (4.01 ns routing)
+2    not run      211.55       ``byte_data`` through ``byte_error`` and
+                               ``is_comma`` to ``after_comma``, 4.73 ns
+3    not run      204.25       ``symbol`` through the abcdei table, 5 LUT levels,
+                               4.90 ns
+==== ============ ============ ===================================================
+
+The control clock reaches 199.9 to 240.7 MHz against 50. The left side went
+from 9,083 to 9,878 flip-flops and 7,036 to 7,054 LUT4 (yosys, against the
+first pipelined version), mostly the wider abcdei table and a
+``window_clear`` per receiver. ``tb/link/run.sh`` passes (43 checks); the new
+decoder was compared with the old one over all 1,024 codes and both running
+disparities in both register settings with no difference, and three
+equalities of the new registers with the signals they replace were proved
+with yosys ``sat``. The link testbench did not catch a broken error-window
+clear planted for the purpose (only lint did), so that clear has no
+simulation check yet. The extra link cycle moves every arrival phase by one,
+and the top-level skew test's case 3 now misses the read window by one cycle
+(``tb/known_failures.txt``).

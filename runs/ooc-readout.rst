@@ -115,3 +115,43 @@ The paths into the ODDRX1F cells and the RGMII output timing are not covered
 by this run. Hold times were not reported separately. The run uses no
 placement constraints, so the figures will move once the shell is placed with
 its floorplan.
+
+Block RAM output registers, commit 8f99328
+-------------------------------------------
+
+yosys maps every ECP5 block RAM with ``REGMODE = "NOREG"``, so a registered
+read followed by a register always became a DP16KD without its output
+register plus a fabric flip-flop, and the eth and ctrl worst paths were the
+4.26 ns DP16KD clock-to-output and 2 to 3 ns of routing. Each 512-word bank of
+``l1t_dual_clock_ram`` is now a DP16KD instance with ``REGMODE = "OUTREG"``
+(0.72 ns clock-to-output in nextpnr's timing), which replaces the fabric
+register, so the read still takes three cycles and no reader changed. The
+builder's accept sequence numbers moved from LUT RAM to flip-flops, its
+header and the latency buffer's and spy's held rows shift instead of being
+selected, and the derandomizer's sent count is converted from Gray in a
+register of its own (its crossing is one processing cycle longer). The
+simulation model ``sim/primitives/DP16KD.v`` covers the 36-bit mode only and
+stops on any other setting; a behavioural bank and the DP16KD netlist agreed
+over 64,878 random compares.
+
+Fmax at 160 MHz, default placer, MHz:
+
+===================================== ============== ============== ==============
+Netlist (seeds)                       ``proc_clk``   ``eth_clk``    ``ctrl_clk``
+===================================== ============== ============== ==============
+Before (1/2/3)                        144.6/157.2/   144.1/154.0/   142.5/142.9/
+                                      142.9          157.9          140.6
+Output registers and start check      151.6/155.9    166.9/170.7    205.3/216.3
++ row shifts, released count          153.0/152.7    168.7/161.7    198.8/205.6
+Final, + header shift                 145.8/152.4    158.5/173.3    213.2/203.1
+===================================== ============== ============== ==============
+
+The control clock now meets 160 MHz, and eth does on seed 2 only. The
+processing clock still misses: ``derandomizer.clear_proc`` through
+``write_hold`` to the ``copy_pair`` enable (1.12 ns logic, 5.74 ns routing,
+seed 1) and the 48-bit sequence distance into ``crossings_ready`` (seed 2).
+These are ordinary fabric paths, and the next fixes are a registered copy of
+``write_hold`` at the builder and a shorter distance check. The static placer
+stalled at ``overlap: RAM=35.7%`` on this block for over 1,300 iterations, so
+the default placer was kept here. ``tb/readout/run.sh`` passes (513 checks
+each in Icarus and Verilator).

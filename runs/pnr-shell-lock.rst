@@ -142,8 +142,10 @@ barrel 1-4  proc 62.4, left link    routing, not finished when this was written
 forward 1-4 same                    routing failed on the arc above
 =========== ======================= ===========================================
 
-The placement estimates are the same in all eight runs to 0.1 MHz, because
-each clock's worst path lies in the locked shell.
+The placement estimates are the same in all eight runs to 0.1 MHz. We took
+this to mean that each clock's worst path lies in the locked shell, which a
+later timing of the placed images showed to be wrong for the processing clock
+(see below).
 
 Not done
 --------
@@ -154,3 +156,37 @@ receiver RTL has changed since, so the lock must be written again with
 settled. No run has been placed and routed with the second lock, and
 ``make check-lock`` has not passed on the real design. The reference run with
 routing had not finished either.
+
+Why the processing estimate fell under the lock
+-----------------------------------------------
+
+On commit 0bda89c the placer's estimate of the processing clock fell from
+95.3 MHz (barrel, seed 1, unlocked) to 67.1 MHz when the shell of that same
+placement was locked and the design placed again. The placed images were
+written as SDF (``--no-pack --no-place --no-route --sdf``) and timed with a
+small script, which reproduces nextpnr's 67.12 MHz. Every one of the 61,143
+locked cells sat on its reference site, and the shell clocks kept their
+estimates to 0.01 MHz, so the lock itself held. The loss was in the core,
+which was placed again around the fixed shell: its worst path (14.90 ns) ran
+through a sixteen-way tile-select cluster of gather lane 12 that the placer had
+legalized at x 20, y 80, in a hole of the shell, 55 to 80 columns from every
+cell that drives or loads it::
+
+   select_low_TRELLIS_FF_Q_1           X86/Y33 (reference)  X102/Y33 (locked)
+   plane[1].group[2].group_select.lut  X90/Y91 (reference)  X20/Y80  (locked)
+   net into the cluster 8.99 ns, net out of it 4.96 ns
+
+Nineteen such clusters (eight LUTs, four PFUMX and three L6MUX21 each, a whole
+tile) sat in shell holes, and 85 of the 200 worst processing endpoints passed
+through them. The unlocked reference had the same kind of path as its worst
+(10.49 ns), with these clusters a median of 21 tiles from their drivers. A
+trial that held the core to columns 70 to 126 moved the clusters 60 rows away
+instead (77.5 MHz). Commit 8f99328 builds the tile select from two-slice
+eight-way selects only.
+
+The same study found two faults in the lock tooling, both fixed in commit
+f20e3fc: the lock bound the packer's constant drivers, whose paired
+flip-flops were core cells, so two core flip-flops were never placed (and the
+old check passed the image), and the six global clock buffers were not in the
+lock. The shell is now every cell outside ``u_core``, and ``check_lock.py``
+fails on any unplaced cell.
