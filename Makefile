@@ -182,12 +182,16 @@ $(BUILD)/pnr/%_pack.log: $(BUILD)/synth/top_%.json $(LPF) | $(BUILD)/pnr
 # misses timing still writes its routed image, so every seed is reported and
 # the report fails instead. Its exit status is kept next to the log.
 # The placer's threads do not change its result, only its share of the cores
-# when several runs go side by side.
+# when several runs go side by side. The floorplan regions are applied with
+# FLOORPLAN=flow/floorplan.py. They are off by default, because on the current
+# netlists only the 35-tile barrel gets through the static placer's
+# legalization with them (doc/floorplan.rst).
 PNR_THREADS ?= 2
-FLOORPLAN = flow/floorplan.py
+FLOORPLAN ?=
+floorplan_option = $(if $(FLOORPLAN),--pre-place $(FLOORPLAN) )
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --detailed-timing-report \
   --threads $(PNR_THREADS)
-PNR_INPUTS = $(LPF) $(FLOORPLAN) flow/place_shell.py $(wildcard $(PLACEMENT))
+PNR_INPUTS = $(LPF) $(FLOORPLAN) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
 
 pnr:
 	$(MAKE) -j $(words $(VARIANTS)) pnr-runs RUNS="$(foreach v,$(VARIANTS),$(v)_$(SEED))"
@@ -199,7 +203,7 @@ run_seed = $(lastword $(subst _, ,$*))
 
 # The lock applies whenever the placement file exists
 pnr_run = $(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
-  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )--pre-place $(FLOORPLAN) --report $(BUILD)/pnr/$*.json \
+  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )$(floorplan_option)--report $(BUILD)/pnr/$*.json \
   --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
@@ -213,10 +217,10 @@ $(BUILD)/pnr/%.stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(pnr_run)
 $(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FORCE | $(BUILD)/pnr
 	@$(STAMP) $@ $(PNR_INPUTS) $(BUILD)/synth/top_$(run_variant).json
 
-# Reference run that places the shell in its regions and writes the placement
-# lock. Only the barrel legalizes with all four regions, so every locked run
-# keeps the region of the core alone (flow/floorplan.py).
-reference_run = $(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) --pre-place $(FLOORPLAN) \
+# Reference run that places the shell and writes the placement lock. With
+# FLOORPLAN set, the shell goes into its regions here and the locked runs keep
+# the region of the core alone.
+reference_run = $(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(SEED) $(floorplan_option)\
   --report $(BUILD)/lock/$(REFERENCE).json --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
@@ -230,7 +234,7 @@ $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 
 $(BUILD)/lock/$(REFERENCE).stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(reference_run)
 $(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $(BUILD)/lock
-	@$(STAMP) $@ $(LPF) $(FLOORPLAN) $(BUILD)/synth/top_$(REFERENCE).json
+	@$(STAMP) $@ $(LPF) $(FLOORPLAN) flow/floorplan.py $(BUILD)/synth/top_$(REFERENCE).json
 
 CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
 

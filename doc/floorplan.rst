@@ -2,9 +2,9 @@ Floorplan
 =========
 
 The LFE5U-85F has 83,640 LUT4 and flip-flops in a grid of 126 by 95 tiles, with
-208 block RAMs in rows across the die. The design uses about 46,000 LUT4,
-39,000 flip-flops, 68 block RAMs and 713 LUT-RAM slices (first full-device run,
-``runs/pnr-barrel-first.rst``).
+208 block RAMs in rows across the die. The design uses about 53,000 to 54,400
+LUT4, 50,000 to 52,000 flip-flops, 68 to 70 block RAMs and 701 LUT-RAM slices
+(commit 8f99328, ``runs/pnr-8f99328.rst``).
 
 Intended plan
 -------------
@@ -13,40 +13,91 @@ The shell is placed once and locked, and every variant is placed around it.
 We want the link receivers against the edges their pins sit on, the readout,
 MAC and host logic along the top next to the 3.3 V banks, and the middle of the
 die left to the core, which is the only part that changes between variants.
-Sized from the packed cell counts, at most 70 % of the logic sites and 90 % of
-the block RAMs of each region:
+``flow/floorplan.py`` sizes the regions from the packed netlist, with each
+region grown until its cells fill at most 70 % of its logic sites and 90 % of
+its block RAMs, counting the sites each cell type really needs: a LUT RAM
+takes the RAMW site of slice C and so both LUTs of that slice, LUT RAM fits
+only in slices A and B, and the eight flip-flops of a tile share one clock and
+one set/reset. The middle region must hold the core with 10 % to spare, so
+that the 35-tile barrel fits too. On the netlists of commit 8f99328 the boxes
+are the same for every variant:
 
-======== ================== ================ =========
-Region   Tiles              LUT sites used   DP16KD
-======== ================== ================ =========
-left     x 1-23, y 1-94     10,093 of 14,960 0 of 36
-right    x 115-125, y 1-94  4,456 of 6,800   0 of 12
-top      x 24-114, y 1-28   12,672 of 18,200 28 of 40
-middle   x 24-114, y 29-94  17,757 of 43,680 40 of 120
-======== ================== ================ =========
+======== ================== ================= =========
+Region   Tiles              LUT sites used    DP16KD
+======== ================== ================= =========
+left     x 1-28, y 1-94     12,797 of 18,360  0 of 48
+right    x 113-125, y 1-94  5,643 of 8,160    0 of 16
+top      x 29-112, y 1-33   14,048 of 20,160  28 of 36
+middle   x 29-112, y 34-94  20,246 of 36,960  40 of 108
+======== ================== ================= =========
 
-The middle region holds the forward core, the larger of the two, with room
-for the 35-tile barrel.
+The slot reader and the core's boundary registers (about 2,400) have no
+region, so the placer puts them between the shell and the core.
+
+Packer clusters
+---------------
+
+The packer places a flip-flop with the LUT on its D input, the LUTs of a wide
+function, a carry chain and a LUT RAM each as one cluster, and every cell of a
+cluster must be legal in its own region. The first region runs assigned
+regions by cell name, which split such clusters. The synchronizer flip-flop
+``u_shell.control.sync_link_up.meta_TRELLIS_FF_Q_33`` (top) was paired with
+the LUT ``u_shell.right_side.link[9].receiver.up_LUT4_Z`` (right) that drives
+it, and 38 more link-up synchronizers were split in the same way. Such a
+cluster has no legal site. The analytic placer stopped on it after 10,001
+attempts, and the static placer's cluster search, which has no exit, kept
+going until it was stopped. ``flow/floorplan.py`` therefore rebuilds the
+clusters from the packed netlist and gives every member its root's region.
+
+Control sets
+------------
+
+Every flip-flop of an ECP5 logic tile shares one clock and one set/reset net
+with the other seven, and the two of a slice also share a clock enable. The
+static placer legalizes at the end, largest macros first, and never moves a
+placed macro again; a cell with no legal site left in its region is searched
+for without end. A cell placed far from its region lands on the first legal
+site met inside it, so the control sets of a region end up mixed over its
+tiles, and a late cell of a rarer set finds no tile it may join. On the
+netlists of commit 8f99328 the left and right regions alone legalized in about
+4 minutes, while the top or the middle region alone never finished. The script
+therefore gives each clock and set/reset pair of a region whole tiles of its
+own, sized from its flip-flops, LUTs, slices and LUT RAMs at 80 % of the
+tiles and handed out row by row, and the largest set of the region takes what
+the others leave. The boundary registers and the slot reader get groups of
+their own in the top rows of the middle region. At 70 % the groups do not fit
+the die.
 
 What the tools give today
 -------------------------
 
-nextpnr-ecp5 0.11.1 did not legalize a placement with these regions. The
-static placer was still legalizing after 25 minutes, and the analytic placer
-gave up on a right-side receiver cell after 10,001 attempts, because both
-solve positions without the regions and then search for a legal site near the
-solved position. The reference placement is therefore the unconstrained static
-placement, in which the pins hold the link receivers and the top-side logic.
-The shell takes the left two thirds of the die and the core the right third
-(``runs/pnr-reference.png``).
+With the per-set groups the 35-tile barrel placed with all four regions
+(strict legalization in about 4.5 minutes). Barrel and forward did not: they
+end with ``Unable to find legal placement`` (the legalizer's rip-up budget)
+or legalize without end. The placer's estimates of the regioned 35-tile
+barrel were worse than unconstrained on the processing (67.7 against
+89.2 MHz) and Ethernet clocks (110.2 against 161.5 MHz), and better on the
+link clocks (left 140.4 against 126.9, right 141.5 against 122.1 MHz). None
+of the regioned placements was routed. The flow therefore runs without regions
+by default (``FLOORPLAN=flow/floorplan.py`` turns them on), and the open
+items are listed in the README.
+
+nextpnr-ecp5 0.11.1 gives no name for a cell it cannot legalize, and its
+strict legalizer has no exit for a cell without a legal site in its region,
+so a failing region shows only as a run that does not end. A lock taken
+from an unconstrained placement does not combine with the core region either:
+in an unconstrained placement the shell spreads over the left two thirds of
+the die, so much of the middle region holds locked shell cells, and the
+placer's overlap stayed at 66 to 69 % for 40 minutes
+(``runs/pnr-8f99328.rst``).
 
 The shell lock (``flow/lock_shell.py``, ``flow/place_shell.py``,
-``flow/check_lock.py``) binds every shell cell, the packer's constant drivers
-and the I/O cells to the sites of the reference run. In the joined netlist
-every shell flip-flop that loads a core output gets a LUT of its own
-(``flow/split_drivers.py --prefix``), so both variants have the same shell
-cells and the packer pairs them alike. On commit 0bda89c a lock taken from a
-barrel placement placed both variants with every shell cell on its site
-(``runs/pnr-fe16817.rst``). The lock is not committed, because no locked run
-has routed and the shell has changed since. The open items are listed in the
-README.
+``flow/check_lock.py``) binds every cell outside ``u_core`` to its site in the
+reference run. In the joined netlist every shell flip-flop that loads a core
+output gets a LUT of its own (``flow/split_drivers.py --prefix``), so both
+variants have the same shell cells and the packer pairs them alike. On commit
+8f99328 a lock taken from an unconstrained barrel placement placed forward and
+the 35-tile barrel with every shell cell on its site (``check_lock`` passed on
+all three images), with the processing estimate at 42.8 MHz for forward and
+79.0 MHz for the 35-tile barrel, against 89.2 MHz for the barrel reference.
+The lock is not committed, because no locked run has routed.

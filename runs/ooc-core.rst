@@ -157,3 +157,24 @@ without its output register, which yosys does not use when it infers the RAM
 (5.12 ns with its route in the lane group). An instantiated DP16KD with
 ``REGMODE = "OUTREG"`` would take that off, at the cost of one more cycle in
 the linearization and in each lane.
+
+Run 5, boundary stages and eight-way tile selects, commit 8f99328
+-----------------------------------------------------------------
+
+The core now has two plain register stages on every processing input and
+output, a kept output stage, kept flip-flop copies of the gather's tile table
+and select bits (yosys had merged the copies of run 4), and a tile select built
+from two-slice eight-way selects only. ``flow/ooc/core_ooc.sh`` with the
+static placer, seed 1, at 160 MHz, on a machine running full-device routes:
+
+========== ============== ============= ========== ======= ======= ===========
+Unit       Placer (MHz)   Routed (MHz)  Run 4      LUT4    FF      PFUMX/L6MUX
+========== ============== ============= ========== ======= ======= ===========
+barrel     153.75         183.99        179.28     14,115  20,396  4,400/1,881
+forward    143.88         165.65        162.89     14,565  22,037  4,535/1,871
+barrel35   129.75         161.94        171.32     15,047  20,790  4,832/2,054
+========== ============== ============= ========== ======= ======= ===========
+
+Every unit meets 160 MHz routed, the 35-tile barrel with the least margin.
+The host clock reaches 112 to 113 MHz against 50. The figures are nextpnr's
+routed ``Max frequency`` lines; the worst paths were not read for this run.
