@@ -68,3 +68,36 @@ which the model treats as empty.
     One line per crossing: ``a``, the electron count and the number of valid
     candidates, then ``WINDOW ENERGY HIT RING ELECTRON`` for each valid
     candidate in position order, all decimal.
+
+Release checks
+--------------
+
+Four checks run outside CI, because each takes from one to six hours. Each
+fails on a run that fails, that prints no result line or that it cannot read.
+
+``make coverage``
+    Verilator line coverage of the files under ``rtl/``, merged over the
+    top-level CI runs of every variant (``tb/coverage/``). It fails under
+    90 %. ``make coverage-units`` reports the unit testbenches alone; they
+    are never merged into the top-level figure.
+
+``make netlist-smoke``
+    The top-level ``basic`` test on the synthesized netlist of each variant
+    (``top_<variant>.json`` after the join), written out by yosys and built
+    with the Yosys ECP5 cell models, the project's models of the I/O, clock
+    and PLL cells, and ``tb/netlist/DP16KD.v`` for the block RAMs in the 36-,
+    18- and 9-bit modes. Decision words, candidates and events are checked
+    against the model as in the RTL runs. A cell type without a model stops
+    the run.
+
+``make rates``
+    Full-length rate runs of both variants in Verilator (``tb/rates/``): a
+    sustained run of at least 2,000 accepted events at 50 kHz with random
+    spacing, and a run at the readout's limit.
+
+``make fourstate-negative``
+    Part of ``make test``. The four-state Icarus run asserts that no control
+    output (decision and busy pairs, RGMII transmit, MDIO, MISO) is unknown
+    after its domain's reset ends. This target runs it on a copy of the RTL
+    whose decision output register has no reset, and passes only when that
+    run fails on the decision pin.

@@ -29,7 +29,8 @@ module l1t_tb #(
   localparam logic [15:0] BUSY_STATUS        = 16'h0004;
   localparam logic [15:0] DOMAIN_RESET       = 16'h0005;
   localparam logic [15:0] HOST_STATUS        = 16'h0006;
-    localparam logic [15:0] IRQ_MASK           = 16'h0008;
+  localparam logic [15:0] IRQ_STATUS         = 16'h0007;
+  localparam logic [15:0] IRQ_MASK           = 16'h0008;
   localparam logic [15:0] EVENT_COUNTER      = 16'h0009;
   localparam logic [15:0] PPS_COUNTER        = 16'h000A;
   localparam logic [15:0] LOST_EVENTS        = 16'h000B;
@@ -44,13 +45,22 @@ module l1t_tb #(
   localparam logic [15:0] RATE_CAP_W         = 16'h0017;
   localparam logic [15:0] DERAND_BUSY_EVENTS = 16'h0018;
   localparam logic [15:0] PPS_PERIOD         = 16'h0019;
+  localparam logic [15:0] PPS_HOLDOVER       = 16'h001A;
   localparam logic [15:0] READ_OFFSET        = 16'h001B;
+  localparam logic [15:0] LINK_ENABLE_LOW    = 16'h001C;
+  localparam logic [15:0] LINK_ENABLE_HIGH   = 16'h001D;
+  localparam logic [15:0] LINK_ERROR_LIMIT   = 16'h001E;
   localparam logic [15:0] SCAN_CONTROL       = 16'h001F;
   localparam logic [15:0] SRC_MAC_HIGH       = 16'h0030;
   localparam logic [15:0] ETH_ENABLE         = 16'h0037;
   localparam logic [15:0] PHY_CONTROL        = 16'h0038;
+  localparam logic [15:0] MDIO_COMMAND       = 16'h0039;
+  localparam logic [15:0] MDIO_STATUS        = 16'h003A;
+  localparam logic [15:0] SPY_CONTROL        = 16'h0040;
+  localparam logic [15:0] SPY_STATUS         = 16'h0041;
   localparam logic [15:0] LINK_STATUS        = 16'h0080;
   localparam logic [15:0] SCALER             = 16'h0100;
+  localparam logic [15:0] SPY_BUFFER         = 16'h1000;
 
   // Run commands
   localparam int RESET_RUN = 0;
@@ -59,6 +69,7 @@ module l1t_tb #(
   localparam int DISABLE   = 3;
   localparam int STOP      = 4;
   localparam int FORCE     = 5;
+  localparam int SPY_START = 6;
 
   // Run states
   localparam int IDLE     = 0;
@@ -96,7 +107,9 @@ module l1t_tb #(
   localparam int C_HOST_STATUS     = 19;
   localparam int C_FOUR_STATE      = 20;
   localparam int C_PROGRESS        = 21;
-  localparam int KINDS             = 22;
+  localparam int C_MDIO            = 22;
+  localparam int C_SPY             = 23;
+  localparam int KINDS             = 24;
 
   function automatic string kind_name(input int kind);
     /* verilator no_inline_task */
@@ -122,6 +135,8 @@ module l1t_tb #(
       C_BUSY:            return "busy pin";
       C_HOST_STATUS:     return "host status";
       C_FOUR_STATE:      return "control outputs known";
+      C_MDIO:            return "MDIO frame";
+      C_SPY:             return "spy buffer";
       default:           return "progress";
     endcase
   endfunction
@@ -244,6 +259,72 @@ module l1t_tb #(
     .udp_ports(udp_ports),
     .plant_fcs(plant_fcs)
   );
+
+  // MDIO PHY
+  // Frames are decoded on the rising MDC edge. A read is answered with
+  // phy_register, each bit driven 100 ns after the edge that samples the bit
+  // before it.
+  logic        phy_drive = 1'b0;
+  logic        phy_bit = 1'b1;
+  logic [15:0] phy_register = 16'h0000;
+  int          mdio_frames = 0;
+  logic [1:0]  mdio_op = '0;
+  logic [4:0]  mdio_phy = '0;
+  logic [4:0]  mdio_register = '0;
+  logic [1:0]  mdio_turnaround = '0;
+  logic [15:0] mdio_data = '0;
+
+  assign phy_mdio = phy_drive ? phy_bit : 1'bz;
+
+  initial begin
+    int          ones;
+    logic [11:0] header;
+    logic [17:0] rest;
+    forever begin
+      // preamble and start bits
+      ones = 0;
+      forever begin
+        @(posedge phy_mdc);
+        if (phy_mdio === 1'b0 && ones >= 32) break;
+        ones = (phy_mdio === 1'b1) ? ones + 1 : 0;
+      end
+      @(posedge phy_mdc);
+      if (phy_mdio === 1'b1) begin
+        for (int i = 11; i >= 0; i--) begin
+          @(posedge phy_mdc);
+          header[i] = phy_mdio;
+        end
+
+        // read data from the PHY, or write data from the host
+        if (header[11:10] == 2'b10) begin
+          @(posedge phy_mdc);
+          rest = {phy_mdio, 1'b0, phy_register};
+          #(100000);
+          phy_drive = 1'b1;
+          phy_bit = 1'b0;
+          for (int i = 15; i >= 0; i--) begin
+            @(posedge phy_mdc);
+            #(100000);
+            phy_bit = phy_register[i];
+          end
+          @(posedge phy_mdc);
+          #(100000);
+          phy_drive = 1'b0;
+        end else begin
+          for (int i = 17; i >= 0; i--) begin
+            @(posedge phy_mdc);
+            rest[i] = phy_mdio;
+          end
+        end
+        mdio_op = header[11:10];
+        mdio_phy = header[9:5];
+        mdio_register = header[4:0];
+        mdio_turnaround = rest[17:16];
+        mdio_data = rest[15:0];
+        mdio_frames++;
+      end
+    end
+  end
 
   // Options
   string  test = "basic";
@@ -1002,6 +1083,7 @@ module l1t_tb #(
     longint      x;
     longint      t;
     int          p;
+    int          i;
 
     x = queue_abs[q];
     t = queue_time[q];
@@ -1020,7 +1102,6 @@ module l1t_tb #(
     for (int h = 0; h < hypothesis_count; h++) begin
       s = hypotheses[h];
       forever begin
-        int i;
         i = int'(s.applied);
         if (i >= transition_count || t < transition_low[i]) begin
           if (variant_count < MAX_HYP) variants[variant_count++] = s;
@@ -2350,6 +2431,240 @@ module l1t_tb #(
     finish_test();
   endtask
 
+  // One MDIO command, polled to its end and compared with what the PHY saw
+  task automatic mdio_transfer(input logic [31:0] command_word, input string label);
+    logic [31:0] status;
+    logic [15:0] sent;
+    longint      deadline;
+    int          frames;
+    frames = mdio_frames;
+    reg_write(MDIO_COMMAND, command_word);
+    deadline = $time + 100 * US;
+    do reg_read(MDIO_STATUS, status); while (status[31] && $time < deadline);
+    check(C_MDIO, !status[31], $sformatf("%s: MDIO_STATUS %08h, still busy", label, status));
+    check(C_MDIO, mdio_frames == frames + 1, $sformatf("%s: %0d frames seen", label, mdio_frames - frames));
+    check(C_MDIO, mdio_op == (command_word[28] ? 2'b10 : 2'b01) && mdio_phy == command_word[25:21] &&
+                  mdio_register == command_word[20:16] && mdio_turnaround == 2'b10,
+          $sformatf("%s: op %b PHY %0d register %0d turnaround %b", label, mdio_op, mdio_phy, mdio_register,
+                    mdio_turnaround));
+    if (command_word[28])
+      check(C_MDIO, status[15:0] == phy_register,
+            $sformatf("%s: read %04h, PHY register %04h", label, status[15:0], phy_register));
+    else begin
+      sent = command_word[15:0];
+      if (plant_now("mdio")) sent[0] = ~sent[0];
+      check(C_MDIO, mdio_data == sent, $sformatf("%s: PHY received %04h, sent %04h", label, mdio_data, sent));
+    end
+  endtask
+
+  task automatic wait_spy(output logic [31:0] status, input string label);
+    longint deadline;
+    deadline = $time + 100 * US;
+    do reg_read(SPY_STATUS, status); while ((status[0] || !status[1]) && $time < deadline);
+    check(C_SPY, !status[0] && status[1], $sformatf("%s: SPY_STATUS %08h, not done", label, status));
+  endtask
+
+  // First decision word of crossing m observed after a time, an accepted
+  // one if asked
+  function automatic int queued_word(input logic [19:0] m, input longint after, input bit accepted);
+    int q;
+    int found;
+    found = -1;
+    for (int back = 1; back < QUEUE; back++) begin
+      q = (queue_tail - back + QUEUE) % QUEUE;
+      if (queue_time[q] < after) break;
+      if (queue_m[q][19:0] == m && !queue_cut[q] && (!accepted || queue_word[q][5])) found = q;
+    end
+    return found;
+  endfunction
+
+  // Spy entries against the decision words and the core results of the
+  // vectors. The entries are consecutive crossings from the first one.
+  task automatic check_spy(input logic [31:0] status, input int entries, input int full, input longint after,
+                           input bit from_accept);
+    logic [31:0] word;
+    logic [31:0] low;
+    logic [19:0] m;
+    logic [36:0] c;
+    logic [11:0] expected;
+    int          first;
+    int          q;
+    int          index;
+    bit          empty;
+    bit          valid;
+    first = queued_word(status[27:8], after, from_accept);
+    check(C_SPY, first >= 0, $sformatf("no %sdecision word of m %0d, the first spy entry, was seen",
+                                       from_accept ? "accepted " : "", status[27:8]));
+    if (first < 0) return;
+    for (int i = 0; i < entries; i++) begin
+      reg_read(SPY_BUFFER + 16'(64 * i), word);
+      m = 20'(modulo(longint'(status[31:8]) + longint'(i), pps_period));
+      q = (first + i) % QUEUE;
+      check(C_SPY, word[31:12] == m && queue_m[q][19:0] == m,
+            $sformatf("spy entry %0d holds m %0d, expected %0d, decision word of m %0d", i, word[31:12], m,
+                      queue_m[q][19:0]));
+      expected = queue_word[q];
+      if (plant_now("spy")) expected[5] = ~expected[5];
+      check(C_SPY, word[11:0] == expected,
+            $sformatf("spy entry %0d decision word %03h, the pin carried %03h", i, word[11:0], expected));
+      if (!queue_known[q] || !queue_synced[q]) continue;
+      reg_read(SPY_BUFFER + 16'(64 * i + 1), word);
+      check(C_SPY, word == {30'd0, queue_count[q]},
+            $sformatf("spy entry %0d electron count word %08h, expected %0d", i, word, queue_count[q]));
+      if (i >= full) continue;
+
+      index = vector_index(queue_abs[q]);
+      empty = queue_vetoed[q] == 1 || index < 0 || modulo(queue_abs[q], pps_period) == 0;
+      for (int k = 0; k < 16; k++) begin
+        valid = !empty && k < expect_candidates[index];
+        c = valid ? expect_candidate[index][k] : '0;
+        reg_read(SPY_BUFFER + 16'(64 * i + 2 + 2 * k), word);
+        reg_read(SPY_BUFFER + 16'(64 * i + 3 + 2 * k), low);
+        if (valid)
+          check(C_SPY, word == {1'b1, c[0], 7'd0, c[36:30], 3'b000, c[29:17]} && low == {6'd0, c[16:7], 10'd0, c[6:1]},
+                $sformatf("spy entry %0d candidate %0d: %08h %08h", i, k, word, low));
+        else
+          check(C_SPY, word[31:30] == 2'b00, $sformatf("spy entry %0d candidate %0d valid, expected invalid", i, k));
+      end
+      reg_read(SPY_BUFFER + 16'(64 * i + 34), word);
+      reg_read(SPY_BUFFER + 16'(64 * i + 63), low);
+      check(C_SPY, word == 0 && low == 0, $sformatf("spy entry %0d words 34 and 63: %08h %08h", i, word, low));
+    end
+  endtask
+
+  task automatic test_host();
+    logic [31:0] value;
+    logic [31:0] status;
+    longint      start;
+    int          frames;
+
+    bring_up();
+
+    // Registers read back, then restored
+    reg_write(PPS_HOLDOVER, 32'd5000);
+    expect_register(PPS_HOLDOVER, 32'hFFFF_FFFF, 32'd5000, "PPS_HOLDOVER");
+    reg_write(LINK_ENABLE_LOW, 32'hFFFF_FF7F);
+    reg_write(LINK_ENABLE_HIGH, 32'h1);
+    expect_register(LINK_ENABLE_LOW, 32'hFFFF_FFFF, 32'hFFFF_FF7F, "LINK_ENABLE_LOW");
+    expect_register(LINK_ENABLE_HIGH, 32'hFFFF_FFFF, 32'h1, "LINK_ENABLE_HIGH");
+    reg_write(LINK_ENABLE_LOW, 32'hFFFF_FFFF);
+    reg_write(LINK_ENABLE_HIGH, 32'h3);
+    reg_write(DERAND_BUSY_EVENTS, 32'd12);
+    reg_write(LINK_ERROR_LIMIT, 32'd5);
+    expect_register(DERAND_BUSY_EVENTS, 32'hFFFF_FFFF, 32'd12, "DERAND_BUSY_EVENTS");
+    expect_register(LINK_ERROR_LIMIT, 32'hFFFF_FFFF, 32'd5, "LINK_ERROR_LIMIT");
+    reg_write(DERAND_BUSY_EVENTS, 32'd20);
+    reg_write(LINK_ERROR_LIMIT, 32'd3);
+    command(DISABLE);
+    expect_host_status(32'h4, "DISABLE in Idle");
+
+    // MDIO write and read
+    phy_register = 16'h7949;
+    mdio_transfer(32'h0124_BEEF, "MDIO write of PHY 9 register 4");
+    mdio_transfer(32'h1122_0000, "MDIO read of PHY 9 register 2");
+
+    // A command written while a frame runs is dropped
+    frames = mdio_frames;
+    reg_write(MDIO_COMMAND, 32'h0041_1111);
+    reg_write(MDIO_COMMAND, 32'h1083_2222);
+    reg_read(MDIO_STATUS, status);
+    check(C_MDIO, status[31], $sformatf("MDIO_STATUS %08h during a frame", status));
+    expect_register(MDIO_COMMAND, 32'hFFFF_FFFF, 32'h1083_2222, "MDIO_COMMAND after a command dropped while busy");
+    #(60 * US);
+    reg_read(MDIO_STATUS, status);
+    check(C_MDIO, !status[31] && mdio_frames == frames + 1 && mdio_op == 2'b01 && mdio_phy == 5'd2 &&
+                  mdio_register == 5'd1 && mdio_data == 16'h1111,
+          $sformatf("command dropped while busy: MDIO_STATUS %08h, %0d frames, last op %b PHY %0d register %0d data %04h",
+                    status, mdio_frames - frames, mdio_op, mdio_phy, mdio_register, mdio_data));
+
+    // The random type steps on every third crossing
+    reg_write(RANDOM_DIVIDER, 32'd3);
+    start_run();
+    run_crossings(50);
+
+    // Spy of the next six crossings, with its done interrupt on the pin
+    reg_write(IRQ_MASK, 32'h10);
+    expect_register(IRQ_MASK, 32'hFFFF_FFFF, 32'h10, "IRQ_MASK");
+    reg_write(SPY_CONTROL, 32'd6);
+    start = $time;
+    command(SPY_START);
+    wait_spy(status, "spy of six crossings");
+    check(C_SPY, host_irq === 1'b1, "host_irq low after the spy finished, with IRQ_MASK bit 4 set");
+    reg_read(IRQ_STATUS, value);
+    check(C_SPY, value[4], $sformatf("IRQ_STATUS %08h after the spy finished", value));
+    reg_write(IRQ_STATUS, 32'h10);
+    reg_read(IRQ_STATUS, value);
+    check(C_SPY, !value[4] && host_irq === 1'b0, $sformatf("IRQ_STATUS %08h, host_irq %b after the clear", value, host_irq));
+    check_spy(status, 6, 2, start - 2 * US, 1'b0);
+
+    // Spy from the next accept
+    reg_write(SPY_CONTROL, 32'h103);
+    start = $time;
+    command(FORCE);
+    wait_spy(status, "spy from the next accept");
+    reg_read(SPY_BUFFER, value);
+    check(C_SPY, value[5], $sformatf("first entry %08h of a spy started by an accept", value));
+    check_spy(status, 3, 1, start - 2 * US, 1'b1);
+    reg_write(SPY_CONTROL, 32'h0);
+    reg_write(IRQ_MASK, 32'h0);
+
+    run_crossings(100);
+    finish_test();
+  endtask
+
+  // Links brought up against a stuck input and a clock that stops while they align
+  task automatic test_linkup();
+    logic [31:0] status;
+
+    bring_up();
+
+    // No good tap while the right data is stuck, so the scan repeats
+    open_uncertain($time);
+    reg_write(DOMAIN_RESET, 32'h2);
+    right_side.stuck = 1'b1;
+    #(2 * US);
+    reg_write(DOMAIN_RESET, 32'h0);
+    #(60 * US);
+    reg_read(LINK_STATUS + 16'd24, status);
+    if (plant_now("linkup")) status[2:0] = ~status[2:0];
+    check(C_LINK, status[2:0] == 3'd0, $sformatf("link 24 state %0d with its data stuck, expected SCAN", status[2:0]));
+    reg_read(RUN_STATUS, status);
+    check(C_LINK, !status[11], $sformatf("RUN_STATUS %08h all healthy with the right data stuck", status));
+    right_side.stuck = 1'b0;
+    wait_healthy(400 * US, "after the stuck data");
+    close_uncertain($time);
+
+    // Right clock stopped in ALIGN, held there without commas, then in
+    // WAIT_SYNC, held there by idle commas without a sync crossing. The link
+    // clock stops with the forwarded clock, so the receiver sees the stop
+    // only in its first cycles after the restart.
+    for (int target = 1; target <= 2; target++) begin
+      open_uncertain($time);
+      reg_write(DOMAIN_RESET, 32'h2);
+      if (target == 1) right_side.commas_off = 1'b1;
+      else right_side.idle = 1'b1;
+      #(2 * US);
+      reg_write(DOMAIN_RESET, 32'h0);
+      #(60 * US);
+      reg_read(LINK_STATUS + 16'd24, status);
+      check(C_LINK, status[2:0] == 3'(target), $sformatf("link 24 state %0d, expected %0d", status[2:0], target));
+      right_side.clock_stopped = 1'b1;
+      #(3 * US);
+      reg_read(LINK_STATUS + 16'd24, status);
+      check(C_LINK, status[2:0] == 3'(target),
+            $sformatf("link 24 state %0d with its clock stopped, expected %0d", status[2:0], target));
+      right_side.clock_stopped = 1'b0;
+      right_side.commas_off = 1'b0;
+      right_side.idle = 1'b0;
+      wait_healthy(400 * US, $sformatf("after the clock stop in state %0d", target));
+      close_uncertain($time);
+    end
+
+    start_run();
+    run_crossings(300);
+    finish_test();
+  endtask
+
   task automatic test_skew();
     int  tile_cycles [5];
     int  tower_cycles [5];
@@ -2397,34 +2712,120 @@ module l1t_tb #(
     finish_test();
   endtask
 
-  // Short four-state check of the control outputs
+  // Four-state check of the control outputs. Each output is sampled every
+  // nanosecond once the reset of its own domain has been asserted and has
+  // ended. The processing reset ends within a short run only in the Icarus
+  // build, which shortens the reference hold (tb/fourstate/reference_hold.sv).
   task automatic test_fourstate();
-    logic [31:0] value;
-    int          unknown;
+    logic [10:0] unknown_now;
+    logic [10:0] level;
+    logic [10:0] previous;
+    bit   [10:0] active;
+    int          unknown [11];
+    longint      first_unknown [11];
+    int          changes [11];
+    bit   [2:0]  asserted;
+    bit          ctrl_up;
+    bit          eth_up;
+    bit          proc_up;
+    bit          watch_floating;
+    bit          done;
+    longint      start;
+    string       name;
+
     spi.four_state = 1'b1;
-    left_side.halted = 1'b1;
-    right_side.halted = 1'b1;
-    wait_until(3 * US);
-    check(C_FOUR_STATE, spi_miso === 1'bz, "MISO driven while deselected");
-    unknown = 0;
+    watch_floating = plant_now("fourstate");
+    for (int i = 0; i < 11; i++) begin
+      unknown[i] = 0;
+      first_unknown[i] = -1;
+      changes[i] = 0;
+    end
+    asserted = '0;
+    ctrl_up = 1'b0;
+    eth_up = 1'b0;
+    proc_up = 1'b0;
+    done = 1'b0;
+    previous = 'x;
+
     fork
       begin
-        for (int i = 0; i < 2000; i++) begin
-          #(10000);
-          if ((busy_out !== 1'b0 && busy_out !== 1'b1) || (host_irq !== 1'b0 && host_irq !== 1'b1) ||
-              (phy_reset_n !== 1'b0 && phy_reset_n !== 1'b1) ||
-              (rgmii_tx_ctl !== 1'b0 && rgmii_tx_ctl !== 1'b1) ||
-              (decision_out !== 1'b0 && decision_out !== 1'b1) ||
-              (plant_now("fourstate") && floating !== 1'b0 && floating !== 1'b1)) unknown++;
+        while (!done) begin
+          #(1000);
+
+          // Reset releases, ignoring the unknown start before a reset is asserted
+          asserted |= {rst_proc === 1'b1, dut.u_shell.readout.rst_eth === 1'b1, dut.u_shell.rst_ctrl === 1'b1};
+          ctrl_up = ctrl_up || (asserted[0] && dut.u_shell.rst_ctrl === 1'b0);
+          eth_up = eth_up || (asserted[1] && dut.u_shell.readout.rst_eth === 1'b0);
+          proc_up = proc_up || (asserted[2] && rst_proc === 1'b0);
+
+          active = {watch_floating && ctrl_up, {5{ctrl_up}}, {3{eth_up}}, ctrl_up, proc_up};
+          level = {floating, spi_miso, host_irq, phy_reset_n, phy_mdio, phy_mdc, ^rgmii_txd, rgmii_tx_ctl,
+                   rgmii_txc, busy_out, decision_out};
+          // MISO floats while the port is deselected, so only x counts there
+          for (int i = 0; i < 11; i++)
+            unknown_now[i] = (i == 9) ? (level[i] === 1'bx) : (level[i] !== 1'b0 && level[i] !== 1'b1);
+          for (int i = 0; i < 11; i++) begin
+            if (active[i] && unknown_now[i]) begin
+              if (unknown[i] == 0) first_unknown[i] = $time;
+              unknown[i]++;
+            end
+            if (active[i] && level[i] !== previous[i]) changes[i]++;
+          end
+          previous = level;
+
+          // No vectors are loaded, so decision words are dropped unscored
+          queue_head = queue_tail;
         end
       end
       begin
-        expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
+        for (int i = 0; i < 20000 && !ctrl_up; i++) #(1000);
+        start = $time;
+
+        // MDIO read of PHY 1 register 2, one 25.6 us frame with a turnaround
+        reg_write(16'h0039, 32'h1022_0000);
+
+        // The link clocks have reset their domains by now and stop, to save time
+        left_side.halted = 1'b1;
+        right_side.halted = 1'b1;
+
+        // A bad command sets host status bit 3, which raises the interrupt
+        reg_write(IRQ_MASK, 32'h8);
+        spi.bad_command(8'h03);
         reg_write(PHY_CONTROL, 32'h0);
-        expect_register(PHY_CONTROL, 32'hFFFF_FFFF, 32'h0, "PHY_CONTROL");
+        expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
+        check(C_FOUR_STATE, spi_miso === 1'bz, "MISO driven while deselected");
+
+        for (int i = 0; i < 50000 && !proc_up; i++) #(1000);
+        wait_until(start + 30 * US);
+        done = 1'b1;
       end
     join
-    check(C_FOUR_STATE, unknown == 0, $sformatf("%0d samples with an unknown control output", unknown));
+
+    check(C_FOUR_STATE, ctrl_up, "control reset never ended");
+    check(C_FOUR_STATE, eth_up, "Ethernet reset never ended");
+    check(C_FOUR_STATE, proc_up, "processing reset never ended");
+    for (int i = 0; i < 11; i++) begin
+      case (i)
+        0: name = "decision_out";
+        1: name = "busy_out";
+        2: name = "rgmii_txc";
+        3: name = "rgmii_tx_ctl";
+        4: name = "rgmii_txd";
+        5: name = "phy_mdc";
+        6: name = "phy_mdio";
+        7: name = "phy_reset_n";
+        8: name = "host_irq";
+        9: name = "spi_miso";
+        default: name = "floating";
+      endcase
+      if (i < 10 || watch_floating)
+        check(C_FOUR_STATE, unknown[i] == 0, $sformatf("%s unknown in %0d samples after its domain reset ended, first at %0d ns",
+                                                       name, unknown[i], first_unknown[i] / 1000));
+      if (i < 10) $display("info: %s changed %0d times", name, changes[i]);
+    end
+    check(C_FOUR_STATE, changes[0] > 0, "decision_out never changed after the processing reset");
+    check(C_FOUR_STATE, changes[5] > 0 && changes[6] > 0, "MDC or MDIO never changed");
+    check(C_FOUR_STATE, changes[8] > 0, "host_irq never changed");
     check(C_FOUR_STATE, !spi.miso_unknown, "MISO unknown while selected");
     finish_spi_only();
   endtask
@@ -2449,6 +2850,8 @@ module l1t_tb #(
     else if (test == "resets") test_resets();
     else if (test == "outage") test_outage();
     else if (test == "skew") test_skew();
+    else if (test == "host") test_host();
+    else if (test == "linkup") test_linkup();
     else if (test == "fourstate") test_fourstate();
     else begin
       $display("FAIL unknown test %s", test);

@@ -24,6 +24,8 @@ module l1t_tb_link_side #(
   bit          clock_stopped = 1'b0;
   bit          idle = 1'b1;
   bit          halted = 1'b0;
+  bit          stuck = 1'b0;
+  bit          commas_off = 1'b0;
   longint      pps_period = 200;
   longint      vector_base = -1;
   int          vector_count = 0;
@@ -95,7 +97,7 @@ module l1t_tb_link_side #(
       end
     end else if (crossing % pps_period == 0) begin
       bytes[0] = 8'hBC;
-      comma[0] = 1'b1;
+      comma[0] = !commas_off;
       bytes[1] = 8'(FIRST_LINK + link);
       comma[1] = 1'b0;
       for (int s = 2; s < 6; s++) begin
@@ -160,7 +162,7 @@ module l1t_tb_link_side #(
         crossing = floor_div(position, 60);
         slot = int'(position - crossing * 60);
         if (slot == 0 || pattern_crossing[l] != crossing) build_pattern(l, crossing);
-        value = pattern[l][59 - slot];
+        value = stuck ? 1'b0 : pattern[l][59 - slot];
         if (skew_ps[l] == 0) data[l] = value;
         else data[l] <= #(skew_ps[l]) value;
         if (slot == 59) begin

@@ -4,7 +4,7 @@ set -euo pipefail
 
 usage() {
   echo "usage: tb/run.sh --variant barrel|forward|barrel35 --test NAME [--sim verilator|icarus]" >&2
-  echo "                 [--netlist FILE] [--vectors DIR] [--rtl-list FILE] [--plant NAME]" >&2
+  echo "                 [--netlist FILE] [--vectors DIR] [--rtl-list FILE] [--plant NAME] [--coverage]" >&2
   exit 2
 }
 
@@ -16,6 +16,7 @@ netlist=""
 vectors=""
 rtl_list="$root/flow/rtl_files.txt"
 plant=""
+coverage=""
 timeout_us=40000
 extra_args=()
 
@@ -30,6 +31,7 @@ while [ $# -gt 0 ]; do
     --plant) plant=$2; shift 2 ;;
     --timeout-us) timeout_us=$2; shift 2 ;;
     --plusarg) extra_args+=("+$2"); shift 2 ;;
+    --coverage) coverage=1; shift ;;
     *) usage ;;
   esac
 done
@@ -42,15 +44,17 @@ case "$variant" in
   *) usage ;;
 esac
 
-build="$root/build/tb/$variant"
+build="${L1T_BUILD:-$root/build}/tb/$variant"
 [ -n "$netlist" ] && build="$build-netlist"
+[ -n "$coverage" ] && build="$build-coverage"
 mkdir -p "$build"
 
 # Design sources
 sources=()
 if [ -n "$netlist" ]; then
-  [ -f "$netlist" ] || { echo "FAIL netlist $netlist not found"; exit 1; }
-  sources+=("$netlist")
+  # Netlist, wrapper and cell models, one a line (tb/netlist/run.sh writes it)
+  [ -f "$netlist" ] || { echo "FAIL netlist source list $netlist not found"; exit 1; }
+  while read -r line; do [ -z "$line" ] || sources+=("$line"); done < "$netlist"
 else
   [ -f "$rtl_list" ] || { echo "FAIL RTL file list $rtl_list not found"; exit 1; }
   while read -r line; do
@@ -60,17 +64,21 @@ else
     case "$line" in /*) sources+=("$line") ;; *) sources+=("$root/$line") ;; esac
   done < "$rtl_list"
 fi
-for primitive in "$root"/sim/primitives/*.v; do sources+=("$primitive"); done
+if [ -z "$netlist" ]; then
+  for primitive in "$root"/sim/primitives/*.v; do sources+=("$primitive"); done
+fi
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "FAIL source $file not found"; exit 1; }
 done
 
 bench=("$root/tb/l1t_tb_pkg.sv" "$root/tb/l1t_tb_link_side.sv" "$root/tb/l1t_tb_spi_master.sv"
        "$root/tb/l1t_tb_rgmii_rx.sv" "$root/tb/l1t_tb.sv")
+# Icarus runs only the four-state test, with a short reference hold
+if [ "$sim" = icarus ]; then bench+=("$root/tb/fourstate/reference_hold.sv"); fi
 
 # Vectors from the model, short frames
 if [ -z "$vectors" ] && [ "$test" != spi ] && [ "$test" != fourstate ] && [ "$test" != build-only ]; then
-  model="$root/build/model/l1t_model"
+  model="${L1T_BUILD:-$root/build}/model/l1t_model"
   [ -x "$model" ] || { echo "FAIL model $model not built"; exit 1; }
   vectors="$build/vectors"
   if [ ! -f "$vectors/expect_core.txt" ] || [ "$model" -nt "$vectors/expect_core.txt" ]; then
@@ -82,16 +90,18 @@ fi
 [ -z "$vectors" ] && vectors="$build"
 
 # Build once per variant and simulator; parallel runs wait on the lock
-newest=$(ls -t "${bench[@]}" "${sources[@]}" "$rtl_list" 2>/dev/null | head -1)
+newest=$(ls -t "${bench[@]}" "${sources[@]}" "$rtl_list" 2>/dev/null | sed -n 1p)
+coverage_options=()
+[ -n "$coverage" ] && coverage_options=(--coverage-line "$root/tb/coverage/coverage_off.vlt")
 if [ "$sim" = verilator ]; then
   binary="$build/verilator/l1t_tb"
   (
     flock 9
     if [ ! -x "$binary" ] || [ "$newest" -nt "$binary" ]; then
       echo "building $variant with Verilator"
-      verilator --binary --timing -j 0 --top-module l1t_tb --timescale 1ps/1ps \
+      verilator --binary --timing -j "${L1T_JOBS:-0}" --top-module l1t_tb --timescale 1ps/1ps \
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-        -GK=$k -GS=$s -GTWO_ELECTRON=$two \
+        -GK=$k -GS=$s -GTWO_ELECTRON=$two "${coverage_options[@]}" ${L1T_VERILATOR_OPTIONS:-} \
         -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O1 \
         --Mdir "$build/verilator" -o l1t_tb \
         "${bench[@]}" "${sources[@]}" > "$build/build.log" 2>&1 \
@@ -99,13 +109,13 @@ if [ "$sim" = verilator ]; then
     fi
   ) 9> "$build/.lock"
   run=("$binary")
-elif [ "$sim" = icarus ]; then
+elif [ "$sim" = icarus ] && [ -z "$coverage" ]; then
   binary="$build/icarus.vvp"
   (
     flock 9
     if [ ! -f "$binary" ] || [ "$newest" -nt "$binary" ]; then
       echo "building $variant with Icarus"
-      iverilog -g2012 -o "$binary" -s l1t_tb -Pl1t_tb.K=$k -Pl1t_tb.S=$s -Pl1t_tb.TWO_ELECTRON=$two \
+      iverilog -g2012 -o "$binary" -s l1t_tb -s l1t_reference_hold -Pl1t_tb.K=$k -Pl1t_tb.S=$s -Pl1t_tb.TWO_ELECTRON=$two \
         "${bench[@]}" "${sources[@]}" > "$build/icarus_build.log" 2>&1 \
         || { tail -40 "$build/icarus_build.log"; echo "FAIL Icarus build, see $build/icarus_build.log"; exit 1; }
     fi
@@ -120,6 +130,10 @@ fi
 log="$build/$test${plant:+-$plant}${extra_args:+-${extra_args[0]#+}}-$sim.log"
 args=(+test="$test" +vectors="$vectors" +timeout_us="$timeout_us")
 [ -n "$plant" ] && args+=(+plant="$plant")
+if [ -n "$coverage" ]; then
+  rm -f "${log%.log}.dat"
+  args+=("+verilator+coverage+file+${log%.log}.dat")
+fi
 args+=("${extra_args[@]}")
 cd "$build"
 set +e

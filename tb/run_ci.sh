@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-logs="$root/build/tb/ci"
+logs="${L1T_BUILD:-$root/build}/tb/ci"
 mkdir -p "$logs"
 rm -f "$logs"/*-known.txt
 extra=("$@")
@@ -21,6 +21,8 @@ runs=(
   "barrel outage verilator"
   "forward linkerr verilator"
   "forward resets verilator"
+  "barrel host verilator"
+  "barrel linkup verilator"
   "barrel fourstate icarus"
 )
 
@@ -54,7 +56,7 @@ for entry in "${runs[@]}"; do
   if [ "$status" -eq 0 ]; then
     echo "PASS $entry: $result"
   elif [ "$3" = verilator ] && "$root/tb/known_failures.py" "$root/tb/known_failures.txt" \
-         "$root/build/tb/$1/$2-$3.log" "$1" "$2" > "$logs/$1-$2-known.txt" 2>&1; then
+         "${L1T_BUILD:-$root/build}/tb/$1/$2-$3.log" "$1" "$2" > "$logs/$1-$2-known.txt" 2>&1; then
     echo "KNOWN $entry: $result"
     sed 's/^/    /' "$logs/$1-$2-known.txt"
     known=$((known + 1))

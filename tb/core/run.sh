@@ -94,7 +94,7 @@ run_variant() {
   # build
   local binary="$build/obj/tb_core"
   local newest
-  newest=$(ls -t "$here/tb_core.sv" "${sources[@]}" "$root/flow/rtl_files.txt" | head -1)
+  newest=$(ls -t "$here/tb_core.sv" "${sources[@]}" "$root/flow/rtl_files.txt" | sed -n 1p)
   if [ ! -x "$binary" ] || [ "$newest" -nt "$binary" ]; then
     local start=$SECONDS
     if ! verilator --binary --timing -j "${L1T_JOBS:-0}" --top-module tb_core --timescale 1ps/1ps \

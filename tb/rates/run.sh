@@ -71,7 +71,7 @@ command=(verilator --binary --timing -O3 --threads "$threads" -j 1 --top-module 
          -GK=$k -GS=$s -GTWO_ELECTRON=$two
          -CFLAGS -O3 -MAKEFLAGS OPT_FAST=-O3 -MAKEFLAGS OPT_SLOW=-O1
          --Mdir "$mdir" -o l1t_tb_rates "${bench[@]}" "${sources[@]}")
-newest=$(ls -t "${bench[@]}" "${sources[@]}" | head -1)
+newest=$(ls -t "${bench[@]}" "${sources[@]}" | sed -n 1p)
 (
   flock 9
   if [ ! -x "$binary" ] || [ "$newest" -nt "$binary" ] || [ "${command[*]}" != "$(cat "$mdir/command.txt" 2>/dev/null)" ]; then

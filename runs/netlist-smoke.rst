@@ -1,0 +1,115 @@
+Netlist smoke test
+==================
+
+The smoke test runs the top-level testbench's ``basic`` test on the
+synthesized netlist of each variant, with decision words, candidates and
+events checked against the reference model as in the RTL runs. The netlist is
+the flattened design that ``make synth`` writes after joining shell and core
+(``top_<variant>.json``). ``tb/netlist/run.sh`` converts it with yosys
+(``read_json``, the two tristate pins mapped to assignments,
+``write_verilog -noattr``), and ``tb/netlist/l1t_top.sv`` gives it the name
+and ports of ``l1t_top`` together with the nets that the testbench reads
+inside the design. Verilator then builds and runs it through ``tb/run.sh
+--netlist``.
+
+Every cell type of the netlist has exactly one model, and a cell type
+without one stops the run. The yosys library has no PLL, DDR, delay or
+edge-clock cells, and only a blackbox for DP16KD, so those come from the
+project.
+
+================ ====================== ===============================================
+Cell             Count (barrel/forward) Model
+================ ====================== ===============================================
+TRELLIS_FF       50,304 / 51,945        yosys ``ecp5/common_sim.vh``
+LUT4             38,155 / 38,670        yosys ``ecp5/common_sim.vh``
+CCU2C            3,771 / 3,901          yosys ``ecp5/ccu2c_sim.vh``
+PFUMX            3,740 / 3,740          yosys ``ecp5/common_sim.vh``
+L6MUX21          1,870 / 1,870          yosys ``ecp5/common_sim.vh``
+TRELLIS_DPR16X4  701 / 701              yosys ``ecp5/common_sim.vh``
+DP16KD           68 / 68                ``tb/netlist/DP16KD.v``
+EHXPLLL          2 / 2                  ``sim/primitives/EHXPLLL.v``
+IDDRX2F          34 / 34                ``sim/primitives/IDDRX2F.v``
+DELAYF           34 / 34                ``sim/primitives/DELAYF.v``
+ODDRX1F          6 / 6                  ``sim/primitives/ODDRX1F.v``
+CLKDIVF          2 / 2                  ``sim/primitives/CLKDIVF.v``
+ECLKSYNCB        2 / 2                  ``sim/primitives/ECLKSYNCB.v``
+ECLKBRIDGECS     1 / 1                  ``sim/primitives/ECLKBRIDGECS.v``
+``$_TBUF_``      2 / 2                  assignment (``+/simcells.v``)
+================ ====================== ===============================================
+
+The DP16KD model of ``sim/primitives`` covers only the 512 x 36 mode of the
+shell's hand-placed RAMs, while the 40 map stores of the gather lanes are
+inferred by yosys as 1024 x 18 write ports (read before write) with 2048 x 9
+read ports. ``tb/netlist/DP16KD.v`` models both, and stops the run on any
+other width.
+
+Run
+---
+
+The last run used the netlists that ``make synth`` wrote from the RTL of
+commit 7e697ea, which is unchanged up to 68d6561 (both variants, 8 min 26 s
+with ``make -j2``). The testbench and the scripts of this record were those
+of the working tree before their commit. Each variant was run with one build
+job, the two side by side:
+
+.. code-block:: sh
+
+   make -j2 synth BUILD=$L1T_BUILD
+   L1T_JOBS=1 tb/netlist/run.sh --variant barrel \
+     --json $L1T_BUILD/synth/top_barrel.json --time-limit 14400
+   L1T_JOBS=1 tb/netlist/run.sh --variant forward \
+     --json $L1T_BUILD/synth/top_forward.json --time-limit 14400
+
+``make netlist-smoke`` runs the same script for every variant, after
+``make synth`` and ``make model``, with two build jobs.
+
+======== ============ ========== ============ ==================== =========
+Variant  Verilation   C++ build  Simulation   Checks               Total
+======== ============ ========== ============ ==================== =========
+barrel   11 min       111 min    3,354 s      2,159,626 passed, 0  178 min
+forward  12 min       124 min    3,802 s      2,002,879 passed, 0  200 min
+======== ============ ========== ============ ==================== =========
+
+.. code-block:: text
+
+   decision words 9536, accepts 32, datagrams 32, largest latency 1133333 ps
+   check core candidates                    passed 4599, failed 0
+   check decision word scoreboard           passed 4451, failed 0
+   2159626 passed, 0 failed
+   - Verilator: $finish at 18ms; walltime 3354.352 s; speed 5.410 us/s
+
+The barrel figures are those of the RTL run of the same commit and vectors
+(``tb/run.sh --variant barrel --test basic``, 201 s of simulation): the table
+of checks, the 9,536 decision words, 32 accepts and 32 datagrams and the
+largest latency are identical. The forward netlist gave 9,296 decision words,
+32 accepts and 32 datagrams.
+
+The barrel run printed its result line, but the script then stopped with a
+shell syntax error and exit status 2, because the script file had been edited
+while it ran. The forward run, started after that edit, ended with status 0.
+
+To see the netlist run fail, the built barrel model was run again directly
+(58 min) with the testbench's planted fault ``core`` (``+plant=core``), which
+corrupts one expected candidate. It reported ``check core candidates passed
+4598, failed 1`` and ``2159625 passed, 1 failed``, a result line that
+``tb/run.sh`` turns into a failure. A missing
+netlist file and a netlist with a cell type that has no model (an
+``EHXPLLD``) both stop ``tb/netlist/run.sh`` with a ``FAIL`` line and exit
+status 1.
+
+CI
+--
+
+A variant takes three hours on one job and the two together about six, of
+which the C++ build of the 70 MB Verilog netlist (some 200 MB of generated
+C++) is nearly two thirds, against a CI budget of 20 minutes. The smoke test
+is therefore a release run outside CI.
+
+Not run
+-------
+
+``make netlist-smoke`` itself was not run end to end. Its command lines were
+checked with ``make -n``, and the two variants were run with the script that
+it calls. The netlists are those of commit 7e697ea, and the RTL has changed
+since (the gather tile table of commit c384ffd and later), so a release needs
+the target run again on its own commit.

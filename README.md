@@ -62,10 +62,12 @@ model's hand-worked cases, the link, control and readout unit testbenches
 (each clock domain reset alone among them), the core-level testbench for every
 variant against the model, the top-level CI set (`tb/run_ci.sh`: basic for
 every variant, and link errors, resets, run states, rate cap, skew, outage and
-SPI tests, plus a four-state Icarus run), the planted-bug run, synthesis of
-the shell and of each core with the clock-crossing check of the joined
-netlists, the pack of all three variants, and the self-tests of the report,
-lock and path checks. A top-level run passes when every check passes, or when
+SPI, host-port and link-up tests, plus a four-state Icarus run), the
+four-state run again on a copy of the RTL with one reset term removed, which
+must fail (`make fourstate-negative`), the planted-bug run, synthesis of the
+shell and of each core with the clock-crossing check of the joined netlists,
+the pack of all three variants, and the self-tests of the report, lock and
+path checks. A top-level run passes when every check passes, or when
 every check group that fails is listed in `tb/known_failures.txt` with its
 reason; those are among the open items below. The testbench scripts put
 their builds under `L1T_BUILD` (default `build/`).
@@ -84,7 +86,15 @@ placement pictures, and packs the bitstreams. Every nextpnr run goes through
 in it (see the open items). `make paths` lists the worst endpoints of every
 clock of the routed images. Each stage is skipped when the content of its
 inputs and command is unchanged, and `build/` can be a link to a cache folder.
-`make rates` runs the full-length rate runs in Verilator, outside CI.
+`make congestion` summarizes the router's congestion heatmaps that every run
+writes (`flow/heatmap.py`).
+
+Release checks outside CI: `make rates` runs the full-length rate runs in
+Verilator, `make coverage` the Verilator line coverage of the RTL merged over
+the top-level CI runs of every variant (`make coverage-units` reports the unit
+testbenches alone), and `make netlist-smoke` the top-level basic test on the
+synthesized netlist of each variant with the Yosys ECP5 cell models, about
+three hours per variant.
 
 ## Status
 
@@ -153,6 +163,14 @@ report, lock and path self-tests, and the pack of all three variants.
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
+- Line coverage of the RTL by the top-level testbench: 94.8 % (2,148 of
+  2,266 lines) merged over the 14 Verilator runs of the CI set on the three
+  variants, against 90 % required; 112 of the 118 lines missed are constant
+  functions, and each missed block is listed with its reason
+  (`runs/coverage.rst`, RTL of commit d16962f).
+- The four-state Icarus run finds every control output known after its
+  domain's reset, and fails as it must when the decision output register
+  loses its reset (`make fourstate-negative`, part of `make test`).
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
   commit 3592fd8, `runs/rates.rst`): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
@@ -234,9 +252,12 @@ Known issues, each with its reason:
     wraps (after 2^32 datagrams), because a wrap and a reset of the Ethernet
     domain alone look the same to the processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Release checks not yet landed**: line coverage of the top-level
-    testbench (90 % required), the smoke test on the synthesized netlists and
-    the four-state run with one reset term removed are written but were still
-    running when this commit was made, so they and their figures are not part
-    of it. Release 1.0 has not been made, because `make full` has not routed
-    under the lock (item 1).
+14. **Netlist smoke test not run on the present netlists.** It passed on the
+    netlists of commit 7e697ea (barrel 2,159,626 and forward 2,002,879 checks,
+    `runs/netlist-smoke.rst`), and the RTL has changed since. At three hours
+    per variant it runs outside CI.
+15. **Unit testbench coverage**: `make coverage-units` fails, because five
+    link and control benches (link, link_reset, proc_timing, decision,
+    joined) run under Icarus only and do not build under Verilator.
+16. Release 1.0 has not been made, because `make full` has not routed under
+    the lock (item 1).
