@@ -27,7 +27,7 @@ PLACEMENT ?= constraints/shell_placement.json
 
 .PHONY: all pins lint lint-list rtl-files primitives model model-tests tb test synth pack pnr pnr-runs
 .PHONY: lock-shell check-lock ooc report png full bitstreams clean
-.PHONY: unit-tests core-tests lpf-check cdc mutation-tests report-selftest lock-selftest paths-selftest paths
+.PHONY: unit-tests core-tests lpf-check cdc mutation-tests report-selftest lock-selftest paths-selftest paths congestion
 
 all: test
 
@@ -110,7 +110,7 @@ mutation-tests: model
 # locked shell is known to take it.
 test:
 	$(MAKE) -k -j 8 VARIANTS="barrel forward barrel35" \
-	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests report-selftest lock-selftest paths-selftest
+	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests report-selftest lock-selftest paths-selftest fourstate-negative
 
 # Synthesis: the shell once, each core alone, then joined at the top.
 # The design uses no multipliers, so DSP inference is off.
@@ -196,7 +196,10 @@ FLOORPLAN ?=
 FLOORPLAN_REGIONS ?= left,right,top,middle
 floorplan_option = $(if $(FLOORPLAN),--pre-place $(FLOORPLAN) )
 floorplan_env = $(if $(FLOORPLAN),FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) )
-NEXTPNR = flow/nextpnr.sh --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --router router2 \
+# A placement and routing run that is not done after PNR_TIME_LIMIT seconds
+# fails, as a router that does not converge would otherwise run without end
+PNR_TIME_LIMIT ?= 10800
+NEXTPNR = NEXTPNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/nextpnr.sh --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --router router2 \
   --detailed-timing-report --threads $(PNR_THREADS)
 PNR_INPUTS = $(LPF) $(FLOORPLAN) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
 
@@ -211,10 +214,11 @@ run_seed = $(lastword $(subst _, ,$*))
 # The lock applies whenever the placement file exists
 pnr_run = $(floorplan_env)$(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
   --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )$(floorplan_option)--report $(BUILD)/pnr/$*.json \
-  --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
+  --router2-heatmap $(BUILD)/pnr/heat/$* --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
-	rm -f $@.tmp $(BUILD)/pnr/$*.status
+	rm -f $@.tmp $(BUILD)/pnr/$*.status $(BUILD)/pnr/heat/$*_congestion_*
+	mkdir -p $(BUILD)/pnr/heat
 	status=0; $(pnr_run) || status=$$?; echo $$status > $(BUILD)/pnr/$*.status
 	[ -f $@.tmp ] || { echo "pnr: $* wrote no routed image, see $(BUILD)/pnr/$*.log" >&2; exit 1; }
 	mv $@.tmp $@
@@ -228,13 +232,14 @@ $(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FO
 # FLOORPLAN set, the shell goes into its regions here and the locked runs keep
 # the region of the core alone.
 reference_run = $(floorplan_env)$(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(LOCK_SEED) $(floorplan_option)\
-  --report $(BUILD)/lock/$(REFERENCE).json --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
+  --report $(BUILD)/lock/$(REFERENCE).json --router2-heatmap $(BUILD)/lock/heat/$(REFERENCE) --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
 	python3 flow/lock_shell.py $< $(PLACEMENT) --source "$(REFERENCE) seed $(LOCK_SEED), static placer"
 
 $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
-	rm -f $@.tmp $(BUILD)/lock/$(REFERENCE).status
+	rm -f $@.tmp $(BUILD)/lock/$(REFERENCE).status $(BUILD)/lock/heat/$(REFERENCE)_congestion_*
+	mkdir -p $(BUILD)/lock/heat
 	status=0; $(reference_run) || status=$$?; echo $$status > $(BUILD)/lock/$(REFERENCE).status
 	[ -f $@.tmp ] || { echo "lock-shell: the reference run wrote no routed image" >&2; exit 1; }
 	mv $@.tmp $@
@@ -269,6 +274,13 @@ report:
 paths:
 	status=0; for run in $(RUNS); do \
 	  python3 flow/paths.py $(BUILD)/pnr/$$run.routed.json --report $(BUILD)/pnr/$$run.json > $(BUILD)/pnr/$$run.paths.txt || status=1; \
+	done; exit $$status
+
+# Where the router's last iteration found overused wires, from the heatmaps
+# that every run writes
+congestion:
+	status=0; for run in $(RUNS); do echo "== $$run"; \
+	  python3 flow/heatmap.py $(BUILD)/pnr/heat/$$run | tee $(BUILD)/pnr/$$run.congestion.txt || status=1; \
 	done; exit $$status
 
 png:

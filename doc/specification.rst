@@ -604,8 +604,8 @@ Derandomizer
 ~~~~~~~~~~~~
 
 The derandomizer is a dual-clock block-RAM FIFO, written on ``proc_clk`` and
-read on ``eth_clk``, 3,584 entries of 64 bits (14 block RAMs), so it holds 24
-whole events. The read side sees an event only when all of it is written.
+read on ``eth_clk``, 3,584 entries of 64 bits in two banks of 2,048 x 9-bit
+block RAMs (16 block RAMs), so it holds 24 whole events. The read side sees an event only when all of it is written.
 
 One side is never reset alone. A reset of the processing or Ethernet domain, or
 of both, first stops new writes, lets the MAC finish the datagram it is

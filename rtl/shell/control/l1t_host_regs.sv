@@ -173,6 +173,7 @@ module l1t_host_regs (
   typedef enum logic [2:0] {
     FETCH_IDLE,
     FETCH_REGISTER,
+    FETCH_GROUP,
     FETCH_SELECT,
     FETCH_PORT,
     FETCH_SCALER
@@ -197,6 +198,9 @@ module l1t_host_regs (
   logic        spy_done_previous;
   logic [15:0] fetch_address;
   logic [31:0] register_value;
+  logic [4:0][31:0] group_value;
+  logic [4:0][31:0] group_held;
+  logic        group_known;
   logic [31:0] link_value;
   logic [31:0] register_held;
   logic [31:0] link_held;
@@ -432,70 +436,93 @@ module l1t_host_regs (
   assign in_spy             = in_range(read_address, 16'h1000, 16'h1FFF);
   assign read_refused_reset = read_strobe && in_scalers && proc_in_reset;
 
-  // A register read takes two control cycles: the link status of the
-  // addressed link and the other registers are each selected into a
-  // register, and the next cycle picks one of the two. The link status comes
-  // from both edges of the die.
+  // A register read takes three control cycles: the link status of the
+  // addressed link and the register groups are each selected into a
+  // register, the next cycle picks the group, and the last one picks the
+  // link status or the group. The link status comes from both edges of the
+  // die.
   assign link_value = {4'd0, link_offset[4*link_index +: 4], 1'b0, link_tap[7*link_index +: 7],
                        link_margin[6*link_index +: 6], link_phase[6*link_index +: 6],
                        link_phase_flag[link_index], link_state[3*link_index +: 3]};
 
+  // The registers are read in two steps: each group of sixteen addresses
+  // (address bits 6 to 4) is selected on the low four bits into a register
+  // of its own, and the next cycle picks the group. The narrow selects keep
+  // the read multiplexer of each group next to its registers, where one
+  // case over the whole address had gathered every register bit of the
+  // block into one place on the die.
   always_comb begin
-    register_value = '0;
-    case (fetch_address)
-      ID_ADDRESS:                   register_value = ID_VALUE;
-      CORE_CONFIG_ADDRESS:          register_value = core_config;
-      RUN_STATUS_ADDRESS:           register_value = {19'd0, rejoin_pending, all_healthy,
-                                                      proc_in_reset, reference_lost,
-                                                      pps_uncertain, remembered_enable,
-                                                      run_origin, 1'b0, run_state};
-      BUSY_STATUS_ADDRESS:          register_value = {22'd0, busy_status};
-      DOMAIN_RESET_ADDRESS:         register_value = {28'd0, domain_reset};
-      HOST_STATUS_ADDRESS:          register_value = {28'd0, host_status};
-      IRQ_STATUS_ADDRESS:           register_value = {27'd0, irq_status};
-      IRQ_MASK_ADDRESS:             register_value = {27'd0, irq_mask};
-      EVENT_COUNTER_ADDRESS:        register_value = event_counter;
-      PPS_COUNTER_ADDRESS:          register_value = {16'd0, pps_counter};
-      LOST_EVENTS_ADDRESS:          register_value = {16'd0, lost_events};
-      PPS_MEASURED_ADDRESS:         register_value = pps_measured;
-      TRIGGER_ENABLE_ADDRESS:       register_value = {28'd0, trigger_enable};
-      CLUSTER_PRESCALE_ADDRESS:     register_value = {16'd0, cluster_prescale};
-      RANDOM_DIVIDER_ADDRESS:       register_value = {16'd0, random_divider};
-      RANDOM_SEED_ADDRESS:          register_value = random_seed;
-      RANDOM_MATCH_ADDRESS:         register_value = {23'd0, random_match};
-      DEAD_TIME_ADDRESS:            register_value = {16'd0, dead_time};
-      RATE_CAP_N_ADDRESS:           register_value = {26'd0, rate_cap_n};
-      RATE_CAP_W_ADDRESS:           register_value = {8'd0, rate_cap_w};
-      DERAND_BUSY_EVENTS_ADDRESS:   register_value = {27'd0, derand_busy_events};
-      PPS_PERIOD_ADDRESS:           register_value = {8'd0, pps_period};
-      PPS_HOLDOVER_ADDRESS:         register_value = {16'd0, pps_holdover};
-      READ_OFFSET_ADDRESS:          register_value = {30'd0, read_offset};
-      LINK_ENABLE_LOW_ADDRESS:      register_value = link_enable_low;
-      LINK_ENABLE_HIGH_ADDRESS:     register_value = {30'd0, link_enable_high};
-      LINK_ERROR_LIMIT_ADDRESS:     register_value = {27'd0, error_limit};
-      SCAN_CONTROL_ADDRESS:         register_value = {9'd0, scan_step_register, scan_dwell};
-      CLUSTER_THRESHOLD_ADDRESS:    register_value = {19'd0, cluster_threshold};
-      ELECTRON_THRESHOLD_ADDRESS:   register_value = {19'd0, electron_threshold};
-      HIT_THRESHOLD_ADDRESS:        register_value = {22'd0, hit_threshold};
-      RING_COUNT_THRESHOLD_ADDRESS: register_value = {26'd0, ring_count_threshold};
-      RING_BLOCK_THRESHOLD_ADDRESS: register_value = {26'd0, ring_block_threshold};
-      SRC_MAC_HIGH_ADDRESS:         register_value = {16'd0, src_mac_high};
-      SRC_MAC_LOW_ADDRESS:          register_value = src_mac_low;
-      DST_MAC_HIGH_ADDRESS:         register_value = {16'd0, dst_mac_high};
-      DST_MAC_LOW_ADDRESS:          register_value = dst_mac_low;
-      SRC_IP_ADDRESS:               register_value = src_ip;
-      DST_IP_ADDRESS:               register_value = dst_ip;
-      UDP_PORTS_ADDRESS:            register_value = udp_ports;
-      ETH_ENABLE_ADDRESS:           register_value = {31'd0, eth_enable};
-      PHY_CONTROL_ADDRESS:          register_value = {31'd0, ~phy_reset_n};
-      MDIO_COMMAND_ADDRESS:         register_value = {3'd0, mdio_read, 2'd0, mdio_phy_address,
-                                                      mdio_register, mdio_write_data};
-      MDIO_STATUS_ADDRESS:          register_value = {mdio_busy, 15'd0, mdio_read_data};
-      SPY_CONTROL_ADDRESS:          register_value = {23'd0, spy_control};
-      SPY_STATUS_ADDRESS:           register_value = spy_status;
+    group_value = '0;
+    case (fetch_address[3:0])
+      ID_ADDRESS[3:0]:                   group_value[0] = ID_VALUE;
+      CORE_CONFIG_ADDRESS[3:0]:          group_value[0] = core_config;
+      RUN_STATUS_ADDRESS[3:0]:           group_value[0] = {19'd0, rejoin_pending, all_healthy,
+                                                          proc_in_reset, reference_lost,
+                                                          pps_uncertain, remembered_enable,
+                                                          run_origin, 1'b0, run_state};
+      BUSY_STATUS_ADDRESS[3:0]:          group_value[0] = {22'd0, busy_status};
+      DOMAIN_RESET_ADDRESS[3:0]:         group_value[0] = {28'd0, domain_reset};
+      HOST_STATUS_ADDRESS[3:0]:          group_value[0] = {28'd0, host_status};
+      IRQ_STATUS_ADDRESS[3:0]:           group_value[0] = {27'd0, irq_status};
+      IRQ_MASK_ADDRESS[3:0]:             group_value[0] = {27'd0, irq_mask};
+      EVENT_COUNTER_ADDRESS[3:0]:        group_value[0] = event_counter;
+      PPS_COUNTER_ADDRESS[3:0]:          group_value[0] = {16'd0, pps_counter};
+      LOST_EVENTS_ADDRESS[3:0]:          group_value[0] = {16'd0, lost_events};
+      PPS_MEASURED_ADDRESS[3:0]:         group_value[0] = pps_measured;
+      default: ;
+    endcase
+    case (fetch_address[3:0])
+      TRIGGER_ENABLE_ADDRESS[3:0]:       group_value[1] = {28'd0, trigger_enable};
+      CLUSTER_PRESCALE_ADDRESS[3:0]:     group_value[1] = {16'd0, cluster_prescale};
+      RANDOM_DIVIDER_ADDRESS[3:0]:       group_value[1] = {16'd0, random_divider};
+      RANDOM_SEED_ADDRESS[3:0]:          group_value[1] = random_seed;
+      RANDOM_MATCH_ADDRESS[3:0]:         group_value[1] = {23'd0, random_match};
+      DEAD_TIME_ADDRESS[3:0]:            group_value[1] = {16'd0, dead_time};
+      RATE_CAP_N_ADDRESS[3:0]:           group_value[1] = {26'd0, rate_cap_n};
+      RATE_CAP_W_ADDRESS[3:0]:           group_value[1] = {8'd0, rate_cap_w};
+      DERAND_BUSY_EVENTS_ADDRESS[3:0]:   group_value[1] = {27'd0, derand_busy_events};
+      PPS_PERIOD_ADDRESS[3:0]:           group_value[1] = {8'd0, pps_period};
+      PPS_HOLDOVER_ADDRESS[3:0]:         group_value[1] = {16'd0, pps_holdover};
+      READ_OFFSET_ADDRESS[3:0]:          group_value[1] = {30'd0, read_offset};
+      LINK_ENABLE_LOW_ADDRESS[3:0]:      group_value[1] = link_enable_low;
+      LINK_ENABLE_HIGH_ADDRESS[3:0]:     group_value[1] = {30'd0, link_enable_high};
+      LINK_ERROR_LIMIT_ADDRESS[3:0]:     group_value[1] = {27'd0, error_limit};
+      SCAN_CONTROL_ADDRESS[3:0]:         group_value[1] = {9'd0, scan_step_register, scan_dwell};
+      default: ;
+    endcase
+    case (fetch_address[3:0])
+      CLUSTER_THRESHOLD_ADDRESS[3:0]:    group_value[2] = {19'd0, cluster_threshold};
+      ELECTRON_THRESHOLD_ADDRESS[3:0]:   group_value[2] = {19'd0, electron_threshold};
+      HIT_THRESHOLD_ADDRESS[3:0]:        group_value[2] = {22'd0, hit_threshold};
+      RING_COUNT_THRESHOLD_ADDRESS[3:0]: group_value[2] = {26'd0, ring_count_threshold};
+      RING_BLOCK_THRESHOLD_ADDRESS[3:0]: group_value[2] = {26'd0, ring_block_threshold};
+      default: ;
+    endcase
+    case (fetch_address[3:0])
+      SRC_MAC_HIGH_ADDRESS[3:0]:         group_value[3] = {16'd0, src_mac_high};
+      SRC_MAC_LOW_ADDRESS[3:0]:          group_value[3] = src_mac_low;
+      DST_MAC_HIGH_ADDRESS[3:0]:         group_value[3] = {16'd0, dst_mac_high};
+      DST_MAC_LOW_ADDRESS[3:0]:          group_value[3] = dst_mac_low;
+      SRC_IP_ADDRESS[3:0]:               group_value[3] = src_ip;
+      DST_IP_ADDRESS[3:0]:               group_value[3] = dst_ip;
+      UDP_PORTS_ADDRESS[3:0]:            group_value[3] = udp_ports;
+      ETH_ENABLE_ADDRESS[3:0]:           group_value[3] = {31'd0, eth_enable};
+      PHY_CONTROL_ADDRESS[3:0]:          group_value[3] = {31'd0, ~phy_reset_n};
+      MDIO_COMMAND_ADDRESS[3:0]:         group_value[3] = {3'd0, mdio_read, 2'd0, mdio_phy_address,
+                                                          mdio_register, mdio_write_data};
+      MDIO_STATUS_ADDRESS[3:0]:          group_value[3] = {mdio_busy, 15'd0, mdio_read_data};
+      default: ;
+    endcase
+    case (fetch_address[3:0])
+      SPY_CONTROL_ADDRESS[3:0]:          group_value[4] = {23'd0, spy_control};
+      SPY_STATUS_ADDRESS[3:0]:           group_value[4] = spy_status;
       default: ;
     endcase
   end
+
+  assign group_known    = fetch_address[15:7] == '0 && fetch_address[6:4] <= 3'd4;
+  assign register_value = group_known ? group_held[fetch_address[6:4]] : '0;
+
 
   // read fetch
   always_ff @(posedge clk) begin
@@ -553,8 +580,13 @@ module l1t_host_regs (
         end
 
         FETCH_REGISTER: begin
+          fetch      <= FETCH_GROUP;
+          link_held  <= link_value;
+          group_held <= group_value;
+        end
+
+        FETCH_GROUP: begin
           fetch         <= FETCH_SELECT;
-          link_held     <= link_value;
           register_held <= register_value;
         end
 

@@ -1,4 +1,4 @@
-// Simple dual-port block RAM in banks of 512 words, read three cycles after the address
+// Simple dual-port block RAM in banks of DP16KD, read three cycles after the address
 
 module l1t_dual_clock_ram #(
   parameter int WIDTH = 64,
@@ -15,7 +15,14 @@ module l1t_dual_clock_ram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  localparam int BANK_DEPTH = (DEPTH < 512) ? DEPTH : 512;
+  // Each bank is one row of DP16KD in the narrowest mode whose depth holds
+  // the memory in as few banks as the 2048 x 9 mode allows: 512 x 36, 1024 x
+  // 18 or 2048 x 9. A deeper, narrower mode takes more block RAMs, but each
+  // write data bit goes to fewer of them and the read side selects among
+  // fewer banks, which is what crowded the routing around the derandomizer's
+  // eight 512-word banks of 64 bits.
+  localparam int RAM_WIDTH = (DEPTH <= 512) ? 36 : (DEPTH <= 1024) ? 18 : 9;
+  localparam int BANK_DEPTH = (DEPTH <= 512) ? DEPTH : (RAM_WIDTH == 18) ? 1024 : 2048;
   localparam int BANKS = (DEPTH + BANK_DEPTH - 1) / BANK_DEPTH;
   localparam int LOCAL_WIDTH = $clog2(BANK_DEPTH);
   localparam int SELECT_WIDTH = (BANKS > 1) ? $clog2(BANKS) : 1;
@@ -34,31 +41,57 @@ module l1t_dual_clock_ram #(
   // The bank output register is the DP16KD's own (OUTREG), because the
   // block-RAM clock-to-output without it takes 4.3 ns of the cycle.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic       bank_write;
-    logic [8:0] local_write, local_read;
+    logic                   bank_write;
+    logic [LOCAL_WIDTH-1:0] local_write, local_read;
 
     assign bank_write  = write_enable && write_bank == SELECT_WIDTH'(bank);
-    assign local_write = 9'(write_address[LOCAL_WIDTH-1:0]);
-    assign local_read  = 9'(read_address[LOCAL_WIDTH-1:0]);
+    assign local_write = write_address[LOCAL_WIDTH-1:0];
+    assign local_read  = read_address[LOCAL_WIDTH-1:0];
 
 `ifdef SYNTHESIS
-    // 512 x 36 slices, write on port A and read on port B
-    localparam int SLICES = (WIDTH + 35) / 36;
+    localparam int SLICES = (WIDTH + RAM_WIDTH - 1) / RAM_WIDTH;
 
-    logic [36*SLICES-1:0] slice_write, slice_read;
+    logic [RAM_WIDTH*SLICES-1:0] slice_write, slice_read;
 
-    assign slice_write = (36*SLICES)'(write_data);
+    assign slice_write = (RAM_WIDTH*SLICES)'(write_data);
     assign bank_data[bank] = slice_read[WIDTH-1:0];
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       logic [35:0] word_in, word_out;
+      logic [13:0] write_port, read_port;
+      logic [10:0] write_word, read_word;
 
-      assign word_in = slice_write[36*slice +: 36];
-      assign slice_read[36*slice +: 36] = word_out;
+      assign write_word = 11'(local_write);
+      assign read_word  = 11'(local_read);
+
+      assign word_in = 36'(slice_write[RAM_WIDTH*slice +: RAM_WIDTH]);
+      assign slice_read[RAM_WIDTH*slice +: RAM_WIDTH] = word_out[RAM_WIDTH-1:0];
+
+      if (RAM_WIDTH == 36) begin : g_wide
+        // 512 x 36 pseudo dual-port: port A writes through both data buses
+        // with all four byte enables on ADA3..ADA0, port B reads onto both
+        // output buses
+        assign write_port = {write_word[8:0], 5'b01111};
+        assign read_port  = {read_word[8:0], 5'b00000};
+      end else if (RAM_WIDTH == 18) begin : g_half
+        // 1024 x 18: port A writes with both byte enables, port B reads
+        assign write_port = {write_word[9:0], 4'b0011};
+        assign read_port  = {read_word[9:0], 4'b0000};
+      end else begin : g_narrow
+        // 2048 x 9: port A writes, port B reads
+        assign write_port = {write_word, 3'b000};
+        assign read_port  = {read_word, 3'b000};
+      end
+
+      // In the 18- and 9-bit modes the read data leaves on DOB and the DOA
+      // outputs of the write-only port A are left open
+      logic [17:0] port_a_out, port_b_out;
+
+      assign word_out = (RAM_WIDTH == 36) ? {port_b_out, port_a_out} : {18'd0, port_b_out};
 
       DP16KD #(
-        .DATA_WIDTH_A (36),
-        .DATA_WIDTH_B (36),
+        .DATA_WIDTH_A (RAM_WIDTH),
+        .DATA_WIDTH_B (RAM_WIDTH),
         .REGMODE_A    ("OUTREG"),
         .REGMODE_B    ("OUTREG"),
         .GSR          ("DISABLED")
@@ -69,10 +102,11 @@ module l1t_dual_clock_ram #(
         .OCEA  (1'b1),
         .RSTA  (1'b0),
         .CSA0  (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
-        .ADA0  (1'b1), .ADA1 (1'b1), .ADA2 (1'b1), .ADA3 (1'b1), .ADA4 (1'b0),
-        .ADA5  (local_write[0]), .ADA6  (local_write[1]), .ADA7  (local_write[2]),
-        .ADA8  (local_write[3]), .ADA9  (local_write[4]), .ADA10 (local_write[5]),
-        .ADA11 (local_write[6]), .ADA12 (local_write[7]), .ADA13 (local_write[8]),
+        .ADA0  (write_port[0]),  .ADA1  (write_port[1]),  .ADA2  (write_port[2]),
+        .ADA3  (write_port[3]),  .ADA4  (write_port[4]),  .ADA5  (write_port[5]),
+        .ADA6  (write_port[6]),  .ADA7  (write_port[7]),  .ADA8  (write_port[8]),
+        .ADA9  (write_port[9]),  .ADA10 (write_port[10]), .ADA11 (write_port[11]),
+        .ADA12 (write_port[12]), .ADA13 (write_port[13]),
         .DIA0  (word_in[0]),  .DIA1  (word_in[1]),  .DIA2  (word_in[2]),  .DIA3  (word_in[3]),
         .DIA4  (word_in[4]),  .DIA5  (word_in[5]),  .DIA6  (word_in[6]),  .DIA7  (word_in[7]),
         .DIA8  (word_in[8]),  .DIA9  (word_in[9]),  .DIA10 (word_in[10]), .DIA11 (word_in[11]),
@@ -89,20 +123,23 @@ module l1t_dual_clock_ram #(
         .OCEB  (1'b1),
         .RSTB  (1'b0),
         .CSB0  (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
-        .ADB0  (1'b0), .ADB1 (1'b0), .ADB2 (1'b0), .ADB3 (1'b0), .ADB4 (1'b0),
-        .ADB5  (local_read[0]), .ADB6  (local_read[1]), .ADB7  (local_read[2]),
-        .ADB8  (local_read[3]), .ADB9  (local_read[4]), .ADB10 (local_read[5]),
-        .ADB11 (local_read[6]), .ADB12 (local_read[7]), .ADB13 (local_read[8]),
-        .DOA0  (word_out[0]),  .DOA1  (word_out[1]),  .DOA2  (word_out[2]),  .DOA3  (word_out[3]),
-        .DOA4  (word_out[4]),  .DOA5  (word_out[5]),  .DOA6  (word_out[6]),  .DOA7  (word_out[7]),
-        .DOA8  (word_out[8]),  .DOA9  (word_out[9]),  .DOA10 (word_out[10]), .DOA11 (word_out[11]),
-        .DOA12 (word_out[12]), .DOA13 (word_out[13]), .DOA14 (word_out[14]), .DOA15 (word_out[15]),
-        .DOA16 (word_out[16]), .DOA17 (word_out[17]),
-        .DOB0  (word_out[18]), .DOB1  (word_out[19]), .DOB2  (word_out[20]), .DOB3  (word_out[21]),
-        .DOB4  (word_out[22]), .DOB5  (word_out[23]), .DOB6  (word_out[24]), .DOB7  (word_out[25]),
-        .DOB8  (word_out[26]), .DOB9  (word_out[27]), .DOB10 (word_out[28]), .DOB11 (word_out[29]),
-        .DOB12 (word_out[30]), .DOB13 (word_out[31]), .DOB14 (word_out[32]), .DOB15 (word_out[33]),
-        .DOB16 (word_out[34]), .DOB17 (word_out[35])
+        .ADB0  (read_port[0]),  .ADB1  (read_port[1]),  .ADB2  (read_port[2]),
+        .ADB3  (read_port[3]),  .ADB4  (read_port[4]),  .ADB5  (read_port[5]),
+        .ADB6  (read_port[6]),  .ADB7  (read_port[7]),  .ADB8  (read_port[8]),
+        .ADB9  (read_port[9]),  .ADB10 (read_port[10]), .ADB11 (read_port[11]),
+        .ADB12 (read_port[12]), .ADB13 (read_port[13]),
+        .DOA0  (port_a_out[0]),  .DOA1  (port_a_out[1]),  .DOA2  (port_a_out[2]),
+        .DOA3  (port_a_out[3]),  .DOA4  (port_a_out[4]),  .DOA5  (port_a_out[5]),
+        .DOA6  (port_a_out[6]),  .DOA7  (port_a_out[7]),  .DOA8  (port_a_out[8]),
+        .DOA9  (port_a_out[9]),  .DOA10 (port_a_out[10]), .DOA11 (port_a_out[11]),
+        .DOA12 (port_a_out[12]), .DOA13 (port_a_out[13]), .DOA14 (port_a_out[14]),
+        .DOA15 (port_a_out[15]), .DOA16 (port_a_out[16]), .DOA17 (port_a_out[17]),
+        .DOB0  (port_b_out[0]),  .DOB1  (port_b_out[1]),  .DOB2  (port_b_out[2]),
+        .DOB3  (port_b_out[3]),  .DOB4  (port_b_out[4]),  .DOB5  (port_b_out[5]),
+        .DOB6  (port_b_out[6]),  .DOB7  (port_b_out[7]),  .DOB8  (port_b_out[8]),
+        .DOB9  (port_b_out[9]),  .DOB10 (port_b_out[10]), .DOB11 (port_b_out[11]),
+        .DOB12 (port_b_out[12]), .DOB13 (port_b_out[13]), .DOB14 (port_b_out[14]),
+        .DOB15 (port_b_out[15]), .DOB16 (port_b_out[16]), .DOB17 (port_b_out[17])
       );
     end
 `else
@@ -111,11 +148,11 @@ module l1t_dual_clock_ram #(
     logic [WIDTH-1:0] data;
 
     always_ff @(posedge write_clk) begin
-      if (bank_write) memory[local_write[LOCAL_WIDTH-1:0]] <= write_data;
+      if (bank_write) memory[local_write] <= write_data;
     end
 
     always_ff @(posedge read_clk) begin
-      if (read_enable) data <= memory[local_read[LOCAL_WIDTH-1:0]];
+      if (read_enable) data <= memory[local_read];
       bank_data[bank] <= data;
     end
 `endif

@@ -56,10 +56,17 @@ module l1t_event_builder (
   (* ram_style = "distributed" *)
   logic [63:0]   header_store [64];
 
-  assign take = accept && !write_hold && held != 2'd2 && !copying;
+  // The wide capture registers load on an accept whether or not the write
+  // side is held, which keeps the derandomizer's hold off their enables. A
+  // record loaded in a hold is never counted, because the hold clears the
+  // record state in the same cycle.
+  logic load;
+
+  assign load = accept && held != 2'd2 && !copying;
+  assign take = load && !write_hold;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       captured                <= {32'd0, accept_header, FIRST_WORD};
       record_seq[write_index] <= accept_seq;
     end else if (copying) begin
