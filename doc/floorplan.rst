@@ -106,19 +106,18 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 7bcc40b) comes from a forward placement without
-regions, seed 3 of three, because no regioned placement of the current
-netlists got through legalization: on commit 0deb0d8 even the two link-side
-regions alone, as per-set tile groups and as plain rectangles
-(``FLOORPLAN_GROUPS=0``), sat in strict legalization for 10 to 14 minutes and
-were stopped. In the reference the shell takes the left three fifths of the
-die and the core the right two fifths, mixed along their border, and the
-receivers are spread over the shell's part rather than held at their pins.
-Every locked placement of barrel, forward and the 35-tile barrel put its core
-in what the shell left, with the same estimates for the shell clocks (left
-link 128.95, right link 135.54, eth 149.77 and ctrl 70.47 MHz) and 84.90 MHz
-for the processing clock on a shell path, so the 35-tile barrel's core fits
-the unchanged shell. None of the locked placements has routed yet
-(``runs/pnr-7bcc40b.rst``).
+The committed lock (commit 3acf062) comes from the routed forward seed-3 run
+of commit 4603a65, placed without regions, because no regioned placement of
+these netlists has got through legalization (on commit 0deb0d8 even the two
+link-side regions alone sat in strict legalization for 10 to 14 minutes). In
+the locked images the shell takes the left of the die and its bottom rows,
+and the core a region right of the middle; the receivers are spread over the
+shell's part rather than held at their pins. All eight runs of ``make full``
+routed under it, and ``make check-lock`` finds the 63,660 shell cells on
+their sites in every image. The shell's routes are not locked: its clocks
+came out between 102.4 and 135.4 MHz (left link) and 110.7 and 130.9 MHz
+(eth) over the eight images, against 129.33 and 135.83 MHz in the reference
+(``runs/pnr-3acf062.rst``).
 
-.. image:: ../runs/place-forward-reference-7bcc40b.png
+.. image:: ../runs/place-forward-locked-3acf062.png
+

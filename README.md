@@ -137,13 +137,19 @@ report, lock and path self-tests, and the pack of all three variants.
   link side 200 MHz on seeds 1 to 3 (209.9, 211.6, 204.3 MHz, commit 8f99328,
   `runs/ooc-link.rst`). The readout's eth and ctrl clocks meet 160 MHz on seed
   2 (item 6).
-- The shell placement lock is committed (commit 7bcc40b, 63,906 cells, from
-  forward seed 3 of commit a067c0f). All eight runs of `make full` and a
-  35-tile barrel placement bound every shell cell to its site, and each core
-  was placed in what the shell left, with the shell clocks' estimates equal to
-  the reference's; `make check-lock` passes on the reference and the locked
-  35-tile barrel placement (`runs/pnr-7bcc40b.rst`). The earlier fall of the
-  processing estimate under a lock is explained in `runs/pnr-shell-lock.rst`.
+- `make full` routes both variants under the committed shell lock (commit
+  3acf062, 63,660 cells, from the routed forward seed-3 run of commit 4603a65)
+  on seeds 1 to 4: all eight runs routed, met hold, packed their bitstreams,
+  and `make check-lock` found every shell cell on its locked site in all
+  eight images (`runs/pnr-3acf062.rst`). The control clock meets 50 MHz on
+  seven of them and eth 125 MHz on five; the other clocks are open (item 1).
+- Routing congestion located and fixed at its cause: router2's heatmaps put
+  every lasting overused wire of the earlier netlists in one window of the
+  shell, at the host register read multiplexer and the derandomizer's seven
+  block-RAM banks. With the derandomizer in 2,048 x 9 RAMs and register reads
+  selected in groups (commit 4603a65), router2 converges in 48 to 112
+  iterations (568 to 808 s), where it diverged on every placement of commit
+  7bcc40b (`runs/pnr-4603a65.rst`).
 - Pins: every port has its ball, bank and I/O standard (`doc/pin_plan.rst`),
   the four input clocks are constrained and nextpnr derives the rest, and
   nothing runs with an allow-unconstrained or allow-fail option. The PPS is
@@ -183,56 +189,58 @@ report, lock and path self-tests, and the pack of all three variants.
 
 Known issues, each with its reason:
 
-1. **No routed image under the lock.** Router2 did not converge on any of the
-   eight locked runs of commit 7bcc40b, nor on the unlocked forward reference:
-   the overused wires fell to 2,406 to 3,269 after 13 to 18 iterations and
-   rose again (`runs/pnr-7bcc40b.rst`). Barrel seed 1 with `--no-tmdriv`
-   diverged the same way, and with `--router2-alt-weights` it swung between
-   2,534 and 3,500 overused wires for 69 iterations. The sign-off of `make full` (every clock met on the committed seed
-   and one other, all four seeds reported, bitstreams) has therefore not been
-   reached, and the lock is not yet proven on a routed image.
-2. **Timing on the full device is not closed.** The last routed images are of
-   commit 8f99328 (forward seed 2, `runs/pnr-8f99328.rst`): proc 96.95 MHz
-   against 120, right link 149.81 against 150 (0.01 ns over), left link 164.99,
-   eth 156.9 and ctrl 83.7 MHz, no hold violation, every crossing inside its
-   limit. Under the committed lock every placement estimates proc at 84.9 MHz
-   on a shell path, left link 128.95 and right link 135.54 MHz. The processing
-   clock has had three attempts on the device (the arrival monitor, commit
-   a2ecf7d: 95.7 and 98.4 MHz; the boundary stages and kept copies, commit
-   8f99328: 96.95 MHz; the random trigger split, the scaler read ahead and the
-   LUT-RAM tile table, commits f24d225 to a067c0f: not routed). Its remaining
-   causes, from `flow/paths.py` on the placer's estimates, are wide fan-outs
-   over long routes: the derandomizer's clear into about 1,500 enables of the
-   event builder (the fix of commit 817f543 was taken back, item 4), the
-   processing resets, the spy and the scalers, and in the core the ring-flag
-   threshold and the candidate sort.
-3. **Routing congestion.** Router1 stalled on every placement of commits
-   0deb0d8 and f876dcd but one, which it was still routing after 53 minutes
-   (`runs/pnr-0deb0d8.rst`, `runs/pnr-f876dcd.rst`). The tile-table broadcast
-   named by the wire-demand study is gone (commit c384ffd), and router2
-   finished an unconstrained barrel placement in 496 s, but not the locked ones
-   (item 1).
+1. **Timing on the full device is not closed.** Under the committed lock
+   (commit 3acf062, `runs/pnr-3acf062.rst`), best and worst of the eight
+   runs: proc 70.71 to 89.09 MHz against 120, left link 102.36 to 135.39 and
+   right link 140.31 to 146.09 against 150, eth 110.72 to 130.91 against 125
+   (met on five runs), ctrl 48.93 to 60.94 against 50 (met on seven). No seed
+   meets every clock, so the sign-off of `make full` is not reached and
+   `make report` fails every run. The processing clock has had four attempts
+   on the device (the arrival monitor, commit a2ecf7d: 95.7 and 98.4 MHz; the
+   boundary stages and kept copies, commit 8f99328: 96.95 MHz; the random
+   trigger split, scaler read ahead and LUT-RAM tile table, commits f24d225 to
+   a067c0f: not routed; the event capture off the derandomizer hold, commit
+   4603a65: 87.09 to 88.36 MHz unlocked). Its misses are wide fan-outs of
+   single registers across the shell's half of the die: the processing reset
+   into the scaler banks, the event builder's record state into 1,408 capture
+   enables, the crossing valid into the latency buffer's 1,728 held bits, the
+   decision word into the spy. The link clocks miss on receivers spread
+   between their pins and the slot reader (paths with no logic and 95 % of
+   their delay in routing) and on the 8b/10b decoder. The shell's timing also
+   changes from run to run under the lock, because its routes are not locked.
+2. **Crossings over their limits.** The reset request from the control domain
+   into the right side's reset synchronizer takes 7.15 to 10.02 ns against
+   6.67 ns in every locked run, and the left slot read 8.67 ns against
+   8.33 ns on barrel seed 3 (`runs/pnr-3acf062.rst`). Copying the request in
+   the control domain at the edge shortens it but makes the side's reset a
+   control cycle slower; that change is not in this commit.
+3. **Intermittent bad slot read found by the link reset testbench.** In
+   `tb/link/tb_link_reset.sv` one read per link at crossing 37 to 39 of a PPS
+   period comes out bad in steady traffic, at 16.2 and 56.2 us into the run,
+   outside the windows that its checks count, so the test passes. When the
+   side-reset timing above was changed, the processing reset case's window
+   moved onto one such read and failed. The cause is not found yet.
 4. **nextpnr-ecp5 0.11.1 crashes in its constant packer** on some netlists,
    depending only on the process's memory layout. `flow/nextpnr.sh` runs a
    crashed pack again with another malloc setting, which packed every run so
-   far. The event builder's capture taken off the derandomizer hold (commit
-   817f543) was taken back in commit a067c0f, because with it the forward
-   netlist crashed on every run before the retry existed.
+   far; on the netlists of commit 4603a65 the crash also shows as an abort on
+   an assertion of nextpnr's hash tables, which the script retries too.
 5. **Floorplan not achieved on the device.** Region constraints did not
    legalize on the current netlists: all four regions end in `Unable to find
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   The placer puts the shell on the left three fifths of the die and the core
-   on the right, and the receivers are not held next to their pins.
+   Under the committed lock the shell takes the left of the die and its
+   bottom rows and the core a region right of the middle, and the receivers
+   are not held next to their pins.
 6. **Readout out of context**: eth and ctrl meet 160 MHz on seed 2, but proc
    reaches 145.8 and 152.4 MHz and eth 158.5 MHz on seed 1
    (`runs/ooc-readout.rst`, commit 8f99328), on fabric paths (the
    derandomizer's hold into the builder's copy enable, the 48-bit sequence
    distance). Every readout clock meets its device target out of context.
-7. **Resources above the estimate**: about 49,700 to 50,700 TRELLIS_COMB of
-   83,640 and 48,500 to 50,100 flip-flops (commit a067c0f); the 34 receivers
-   take about 12,600 LUT4 against 7,500.
+7. **Resources above the estimate**: 49,375 to 50,322 TRELLIS_COMB of
+   83,640 and 48,592 to 50,233 flip-flops, 70 block RAMs (commit 4603a65);
+   the 34 receivers take about 12,600 LUT4 against 7,500.
 8. **Link skew**: with ten link cycles from the pins to the slot write, every
    arrival phase is one cycle later, and the top-level skew test's case 3
    (links at p = 27 and 31) misses the read window by one cycle; it is listed
@@ -254,10 +262,12 @@ Known issues, each with its reason:
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
 14. **Netlist smoke test not run on the present netlists.** It passed on the
     netlists of commit 7e697ea (barrel 2,159,626 and forward 2,002,879 checks,
-    `runs/netlist-smoke.rst`), and the RTL has changed since. At three hours
-    per variant it runs outside CI.
+    `runs/netlist-smoke.rst`), and the RTL has changed since; the run on commit
+    4603a65 was still building when this commit was made. At three hours per
+    variant it runs outside CI.
 15. **Unit testbench coverage**: `make coverage-units` fails, because five
     link and control benches (link, link_reset, proc_timing, decision,
     joined) run under Icarus only and do not build under Verilator.
-16. Release 1.0 has not been made, because `make full` has not routed under
-    the lock (item 1).
+16. Release 1.0 has not been made, because no clock but eth and ctrl is met
+    on the device (item 1) and the link clocks have not had three attempts on
+    the routed device under the lock.
