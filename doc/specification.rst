@@ -556,7 +556,12 @@ Latency buffer
 ~~~~~~~~~~~~~~
 
 Every crossing read (1,632 bits of raw towers and tiles, as captured, before any
-veto) goes into a block-RAM ring 32 crossings deep.
+veto) goes into a block-RAM ring 32 crossings deep. The buffer takes the read
+one cycle after its strobe, while the slot reader still holds it, and the
+crossing is complete in the ring eleven cycles after the strobe. A crossing
+cut short by the first PPS after a processing reset is never complete in the
+ring, so an event that takes it as ``m - 2`` or ``m - 1`` carries stale words
+for it.
 
 Event builder
 ~~~~~~~~~~~~~

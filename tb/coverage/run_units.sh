@@ -98,10 +98,10 @@ bench joined control tb_control_processing "" "" $control_common "$rtl/common/l1
 
 # readout
 readout="$rtl/shell/readout"
-bench readout readout tb_readout "" "" "$rtl/common/l1t_sync.sv" "$rtl/common/l1t_reset_sync.sv" \
+bench readout readout tb_readout "" "" "$rtl/common/l1t_copy_reg.sv" "$rtl/common/l1t_sync.sv" "$rtl/common/l1t_reset_sync.sv" \
   "$rtl/common/l1t_pulse_sync.sv" "$rtl/common/l1t_bus_sync.sv" "$readout/l1t_dual_clock_ram.sv" \
   "$readout/l1t_latency_buffer.sv" "$readout/l1t_event_builder.sv" "$readout/l1t_derandomizer.sv" \
-  "$readout/l1t_mac_tx.sv" "$readout/l1t_spy.sv" "$readout/l1t_readout.sv" "$models/ODDRX1F.v" \
+  "$readout/l1t_mac_tx.sv" "$readout/l1t_spy.sv" "$readout/l1t_readout.sv" "$models/ODDRX1F.v" "$models/TRELLIS_FF.v" \
   "$root/tb/readout/tb_readout.sv"
 
 # core, with the vectors and case files of tb/core/run.sh

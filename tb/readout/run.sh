@@ -5,12 +5,12 @@ cd "$(dirname "$0")/../.."
 build=${L1T_BUILD:-build}/readout/tb
 mkdir -p "$build"
 
-sources="rtl/common/l1t_sync.sv rtl/common/l1t_reset_sync.sv rtl/common/l1t_pulse_sync.sv
+sources="rtl/common/l1t_copy_reg.sv rtl/common/l1t_sync.sv rtl/common/l1t_reset_sync.sv rtl/common/l1t_pulse_sync.sv
   rtl/common/l1t_bus_sync.sv rtl/shell/readout/l1t_dual_clock_ram.sv
   rtl/shell/readout/l1t_latency_buffer.sv rtl/shell/readout/l1t_event_builder.sv
   rtl/shell/readout/l1t_derandomizer.sv rtl/shell/readout/l1t_mac_tx.sv
   rtl/shell/readout/l1t_spy.sv rtl/shell/readout/l1t_readout.sv
-  sim/primitives/ODDRX1F.v tb/readout/tb_readout.sv"
+  sim/primitives/ODDRX1F.v sim/primitives/TRELLIS_FF.v tb/readout/tb_readout.sv"
 
 rm -f "$build/icarus.log" "$build/verilator.log"
 

@@ -39,47 +39,73 @@ module l1t_event_builder (
   localparam int HEADER_ENTRIES = 22;
 
   // accept records
-  // An accept is captured once and copied into the header store as 22 word
-  // pairs over the next 22 cycles. The trigger's dead time of at least 60
-  // cycles keeps the next accept away from the copy. The captured words move
-  // down by one pair per copy cycle, so the store is always written from the
-  // bottom pair and needs no 22:1 multiplexer on copy_pair.
+  // An accept is copied into the header store as 22 word pairs over the next
+  // 22 cycles. The trigger's dead time of at least 60 cycles keeps the next
+  // accept away from the copy. The captured words move down by one pair per
+  // copy cycle, so the store is always written from the bottom pair and needs
+  // no 22:1 multiplexer on copy_pair.
   logic [64*HEADER_ENTRIES-1:0] captured;
   logic [1:0][47:0] record_seq;
   logic [1:0]    record_ready;
   logic [1:0]    held;
   logic          write_index, read_index;
   logic          take, finish;
-  logic          copying, copy_index;
+  logic          copying, copying_next, copy_index;
   logic [4:0]    copy_pair;
 
   (* ram_style = "distributed" *)
   logic [63:0]   header_store [64];
 
-  // The wide capture registers load on an accept whether or not the write
-  // side is held, which keeps the derandomizer's hold off their enables. A
-  // record loaded in a hold is never counted, because the hold clears the
-  // record state in the same cycle.
-  logic load;
+  // Outside a copy the captured words follow the accept header, so they hold
+  // the accept's header in the cycle after take without a load enable. Each
+  // header pair shifts on its own copy of copying, which keeps the 1,408
+  // selects off the record state. The sequence number is registered here
+  // and written into its record a cycle later, which is long before the
+  // record is ready.
+  logic [HEADER_ENTRIES-1:0] shifting;
+  logic [1:0]    seq_load;
+  logic [47:0]   seq_in;
 
-  assign load = accept && held != 2'd2 && !copying;
-  assign take = load && !write_hold;
+  assign take = accept && held != 2'd2 && !copying && !write_hold;
+
+  l1t_copy_reg #(
+    .WIDTH (HEADER_ENTRIES)
+  ) shift_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({HEADER_ENTRIES{copying_next}}),
+    .q      (shifting)
+  );
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      captured                <= {32'd0, accept_header, FIRST_WORD};
-      record_seq[write_index] <= accept_seq;
-    end else if (copying) begin
-      captured <= captured >> 64;
+    for (int pair = 0; pair < HEADER_ENTRIES; pair++) begin
+      if (shifting[pair]) captured[64*pair +: 64] <= 64'(captured >> (64*pair + 64));
+      else                captured[64*pair +: 64] <= 64'({32'd0, accept_header, FIRST_WORD} >> (64*pair));
     end
   end
 
   always_ff @(posedge clk) begin
+    seq_in      <= accept_seq;
+    seq_load[0] <= take && !write_index;
+    seq_load[1] <= take && write_index;
+    for (int r = 0; r < 2; r++) begin
+      if (seq_load[r]) record_seq[r] <= seq_in;
+    end
+  end
+
+  always_comb begin
+    copying_next = copying;
+    if (rst || write_hold)                                   copying_next = 1'b0;
+    else if (take)                                           copying_next = 1'b1;
+    else if (copying && copy_pair == 5'(HEADER_ENTRIES - 1)) copying_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    copying <= copying_next;
     if (rst || write_hold) begin
       held         <= '0;
       write_index  <= 1'b0;
       read_index   <= 1'b0;
-      copying      <= 1'b0;
       record_ready <= '0;
     end else begin
       if (take) write_index <= ~write_index;
@@ -87,16 +113,12 @@ module l1t_event_builder (
       held <= held + 2'(take) - 2'(finish);
 
       if (take) begin
-        copying                   <= 1'b1;
         copy_pair                 <= '0;
         copy_index                <= write_index;
         record_ready[write_index] <= 1'b0;
       end else if (copying) begin
         copy_pair <= copy_pair + 5'd1;
-        if (copy_pair == 5'(HEADER_ENTRIES - 1)) begin
-          copying                  <= 1'b0;
-          record_ready[copy_index] <= 1'b1;
-        end
+        if (copy_pair == 5'(HEADER_ENTRIES - 1)) record_ready[copy_index] <= 1'b1;
       end
     end
   end

@@ -52,45 +52,67 @@ module l1t_latency_buffer (
   end
 
   // capture and row writes
-  // The rows move up by one per write, so the RAM data always comes from row 0.
+  // The slot reader holds xing_payload and xing_seq from xing_valid until the
+  // end of the next crossing's first cycle, at least 11 cycles later, so we
+  // capture one cycle after xing_valid, with each word loaded from its own
+  // copy of the strobe. Only a crossing cut short by the first PPS after a
+  // processing reset comes sooner, and that crossing is incomplete in the
+  // ring either way. The rows move up by one every cycle, so the RAM data
+  // always comes from row 0 and the shift needs no enable.
   logic [31:0] held [ROWS][LANES];
   logic [4:0]  held_slot;
   logic [47:0] held_seq;
+  logic        capture;
+  logic [WORDS-1:0] load_word;
   logic        writing;
   logic [3:0]  write_row;
   logic [8:0]  write_address;
 
+  l1t_copy_reg #(
+    .WIDTH (WORDS)
+  ) load_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({WORDS{xing_valid}}),
+    .q      (load_word)
+  );
+
   always_ff @(posedge clk) begin
-    if (xing_valid) begin
-      for (int row = 0; row < ROWS; row++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          held[row][lane] <= (LANES*row + lane < WORDS) ? words[LANES*row + lane] : 32'd0;
-        end
-      end
-      held_slot <= xing_seq[4:0];
-      held_seq  <= xing_seq;
-    end else if (writing) begin
-      for (int row = 0; row < ROWS - 1; row++) begin
-        for (int lane = 0; lane < LANES; lane++) held[row][lane] <= held[row+1][lane];
+    for (int row = 0; row < ROWS; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (LANES*row + lane >= WORDS)             held[row][lane] <= 32'd0;
+        else if (load_word[LANES*row + lane])      held[row][lane] <= words[LANES*row + lane];
+        else if (row < ROWS - 1)                   held[row][lane] <= held[row < ROWS - 1 ? row + 1 : row][lane];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (capture) begin
+      held_slot <= xing_seq[4:0];
+      held_seq  <= xing_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      capture       <= 1'b0;
       writing       <= 1'b0;
       write_row     <= '0;
       written_valid <= 1'b0;
       written_seq   <= '0;
-    end else if (xing_valid) begin
-      writing   <= 1'b1;
-      write_row <= '0;
-    end else if (writing) begin
-      write_row <= write_row + 4'd1;
-      if (write_row == 4'(ROWS - 1)) begin
-        writing       <= 1'b0;
-        written_valid <= 1'b1;
-        written_seq   <= held_seq;
+    end else begin
+      capture <= xing_valid;
+      if (capture) begin
+        writing   <= 1'b1;
+        write_row <= '0;
+      end else if (writing) begin
+        write_row <= write_row + 4'd1;
+        if (write_row == 4'(ROWS - 1)) begin
+          writing       <= 1'b0;
+          written_valid <= 1'b1;
+          written_seq   <= held_seq;
+        end
       end
     end
   end

@@ -63,6 +63,16 @@ module l1t_mac_tx (
     udp_ports, 16'd1200, 16'h0000
   };
 
+  // The header goes out from 64-bit words, each loaded in the last cycle of
+  // the word before it, so count selects a byte of one word and never one of
+  // the 42 header bytes.
+  localparam int HEADER_WORDS = (HEADER_BYTES + 7) / 8;
+
+  logic [64*HEADER_WORDS-1:0] header_padded;
+  logic [63:0] header_word;
+
+  assign header_padded = {header_bytes, {(64*HEADER_WORDS - 8*HEADER_BYTES){1'b0}}};
+
   // frame sequencer
   typedef enum logic [2:0] {
     IDLE,
@@ -158,6 +168,16 @@ module l1t_mac_tx (
 
   // byte stage
   always_ff @(posedge clk) begin
+    if (state != HEADER) begin
+      header_word <= header_padded[64*HEADER_WORDS - 1 -: 64];
+    end else if (count[2:0] == 3'd7) begin
+      for (int word = 1; word < HEADER_WORDS; word++) begin
+        if (count[5:3] == 3'(word - 1)) header_word <= header_padded[64*(HEADER_WORDS - word) - 1 -: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       enable_1     <= 1'b0;
       crc_enable_1 <= 1'b0;
@@ -175,7 +195,7 @@ module l1t_mac_tx (
     fcs_index_1 <= count[1:0];
     case (state)
       PREAMBLE: byte_1 <= (count == 11'd7) ? 8'hD5 : 8'h55;
-      HEADER:   byte_1 <= header_bytes[8*HEADER_BYTES - 1 - 8*count[5:0] -: 8];
+      HEADER:   byte_1 <= header_word[63 - 8*count[2:0] -: 8];
       PAYLOAD:  byte_1 <= entry[63 - 8*count[2:0] -: 8];
       default:  byte_1 <= 8'h00;
     endcase

@@ -26,6 +26,19 @@ module l1t_spy (
   localparam int WRITTEN_ROWS = 9;
   localparam int USED_WORDS = 34;
   localparam int ACCEPT_BIT = 5;
+  localparam int HELD_WORDS = WRITTEN_ROWS * LANES;
+
+  // decision inputs
+  // The trigger's decided and word registers sit across the die, so they
+  // drive one register each here and the recording state runs a cycle later.
+  logic        valid_in;
+  logic [11:0] decision_in;
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_in <= 1'b0;
+    else     valid_in <= spy_valid;
+    decision_in <= spy_decision;
+  end
 
   // arming and crossing count
   logic       armed, recording, done, from_accept, accept_mode_seen;
@@ -37,8 +50,8 @@ module l1t_spy (
   // 0 and values above 64 record the whole buffer
   assign last_index = (spy_control[7:0] == 8'd0 || spy_control[7:0] > 8'd64)
                       ? 8'd63 : spy_control[7:0] - 8'd1;
-  assign first_now  = spy_valid && armed && (!from_accept || spy_decision[ACCEPT_BIT]);
-  assign record_now = first_now || (spy_valid && recording);
+  assign first_now  = valid_in && armed && (!from_accept || decision_in[ACCEPT_BIT]);
+  assign record_now = first_now || (valid_in && recording);
 
   // Setting bit 8 arms the spy by itself, so a start command is not needed to
   // wait for the next accept.
@@ -80,41 +93,66 @@ module l1t_spy (
   assign status = {first_m, 6'd0, done, armed || recording};
 
   // capture and row writes
-  // The rows move up by one per write, so the RAM data always comes from row
-  // 0 and needs no multiplexer on write_row.
+  // A record is written one cycle after record_now, each word loaded from its
+  // own copy of the strobe. The core results and m are held for 12 cycles
+  // from result_start and spy_valid comes six cycles after it, so they are
+  // still the recorded crossing's two cycles after spy_valid. The rows move
+  // up by one every cycle, so the RAM data always comes from row 0 and the
+  // shift needs no enable.
+  logic [31:0] fresh [HELD_WORDS];
   logic [31:0] held [WRITTEN_ROWS][LANES];
+  logic [HELD_WORDS-1:0] load_word;
+  logic        record_late;
+  logic [5:0]  index_late;
   logic [5:0]  held_index;
   logic        writing;
   logic [3:0]  write_row;
 
+  always_comb begin
+    fresh[0] = {spy_m[19:0], decision_in};
+    fresh[1] = {30'd0, spy_electron_count};
+    for (int k = 0; k < 16; k++) begin
+      fresh[2 + 2*k] = spy_candidates[64*k + 32 +: 32];
+      fresh[3 + 2*k] = spy_candidates[64*k +: 32];
+    end
+    fresh[34] = '0;
+    fresh[35] = '0;
+  end
+
+  l1t_copy_reg #(
+    .WIDTH (HELD_WORDS)
+  ) load_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({HELD_WORDS{record_now}}),
+    .q      (load_word)
+  );
+
   always_ff @(posedge clk) begin
-    if (record_now) begin
-      held[0][0] <= {spy_m[19:0], spy_decision};
-      held[0][1] <= {30'd0, spy_electron_count};
-      held[8][2] <= '0;
-      held[8][3] <= '0;
-      for (int k = 0; k < 16; k++) begin
-        held[(2 + 2*k) / LANES][(2 + 2*k) % LANES] <= spy_candidates[64*k + 32 +: 32];
-        held[(3 + 2*k) / LANES][(3 + 2*k) % LANES] <= spy_candidates[64*k +: 32];
-      end
-      held_index <= first_now ? 6'd0 : 6'(recorded + 8'd1);
-    end else if (writing) begin
-      for (int row = 0; row < WRITTEN_ROWS - 1; row++) begin
-        for (int lane = 0; lane < LANES; lane++) held[row][lane] <= held[row+1][lane];
+    for (int row = 0; row < WRITTEN_ROWS; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (load_word[LANES*row + lane]) held[row][lane] <= fresh[LANES*row + lane];
+        else if (row < WRITTEN_ROWS - 1) held[row][lane] <= held[row < WRITTEN_ROWS - 1 ? row + 1 : row][lane];
       end
     end
+    index_late <= first_now ? 6'd0 : 6'(recorded + 8'd1);
+    if (record_late) held_index <= index_late;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      writing   <= 1'b0;
-      write_row <= '0;
-    end else if (record_now) begin
-      writing   <= 1'b1;
-      write_row <= '0;
-    end else if (writing) begin
-      write_row <= write_row + 4'd1;
-      if (write_row == 4'(WRITTEN_ROWS - 1)) writing <= 1'b0;
+      record_late <= 1'b0;
+      writing     <= 1'b0;
+      write_row   <= '0;
+    end else begin
+      record_late <= record_now;
+      if (record_late) begin
+        writing   <= 1'b1;
+        write_row <= '0;
+      end else if (writing) begin
+        write_row <= write_row + 4'd1;
+        if (write_row == 4'(WRITTEN_ROWS - 1)) writing <= 1'b0;
+      end
     end
   end
 
