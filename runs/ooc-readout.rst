@@ -155,3 +155,51 @@ These are ordinary fabric paths, and the next fixes are a registered copy of
 stalled at ``overlap: RAM=35.7%`` on this block for over 1,300 iterations, so
 the default placer was kept here. ``tb/readout/run.sh`` passes (513 checks
 each in Icarus and Verilator).
+
+Fan-outs split, commit after bfb6fb6
+------------------------------------
+
+The routed full-device images of commit bfb6fb6 missed on four single
+registers whose loads spread over half the die: the builder's record count
+``held`` into the 1,408 capture enables and the sequence registers (-2.80 and
+-2.92 ns), the slot reader's ``xing_valid`` into the latency buffer's 1,728
+held bits (-2.67 ns), the trigger's decision word and ``decided`` into the
+spy's capture enables (-3.10 ns), and the MAC's ``count`` into its 42:1
+header byte select on eth (-0.14 ns).
+
+The latency buffer now captures one cycle after ``xing_valid``, which the slot
+reader allows because it holds the read for at least 11 cycles, and each of
+the 51 words loads from its own kept copy of the strobe. The held rows shift
+every cycle, so they need no shift enable. The builder's captured header
+follows the accept header whenever no copy runs and shifts on 22 kept copies
+of ``copying``, one per header pair, and the sequence number reaches its
+record a cycle after the take. The spy registers ``decided`` and the decision
+word at its own edge and loads each of its 36 words from a kept copy of the
+record strobe. The MAC sends the header from 64-bit words loaded a word
+ahead, so ``count`` selects one of eight bytes.
+
+Seed 1, 160 MHz, default placer:
+
+=========================== ============ ============ ============ ======= =======
+Netlist                     ``proc_clk`` ``eth_clk``  ``ctrl_clk`` FF      LUT4
+=========================== ============ ============ ============ ======= =======
+bfb6fb6                     162.34       174.31       193.16       6,563   6,391
+fan-outs split              167.36       168.83       196.81       6,807   6,325
+=========================== ============ ============ ============ ======= =======
+
+Before, the worst ``proc_clk`` path was the one seen on the device,
+``event_builder.held`` into the ``copy_pair`` reset (6.16 ns, 4.76 ns of it
+routing), and on ``eth_clk`` ``mac_tx.count`` into ``byte_1`` (5.74 ns).
+After, they are
+
+::
+
+  proc_clk  latency_buffer.write_row -> ram.g_bank[0] address adder -> DP16KD ADA13
+            5.97 ns, 1.57 ns logic, 4.40 ns routing
+  eth_clk   mac_tx.count -> mac_tx.state CE
+            5.92 ns, 1.68 ns logic, 4.24 ns routing
+
+The eth figure moved down by 5.5 MHz on this seed although its old worst path
+is gone. Its worst path is now the frame sequencer's own state enable, and
+one seed says little about it. The full-device routes of this netlist were
+not run here.
