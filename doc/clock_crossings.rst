@@ -118,7 +118,10 @@ multiple of four, and the slot reader then skips that arrival.
 Link ``UP`` comes from a flop of its receiver (``up`` in ``l1t_link_rx``), not
 from a decode of the state register. ``ALIGN`` (001) and ``WAIT_SYNC`` (010)
 differ in two bits, so a decode could show ``UP`` (011) for a moment, and a
-synchronizer could catch that glitch. The local PLL lock reaches only
+synchronizer could catch that glitch. ``UP`` crosses in at most 25 ns, far
+sooner than the first slot that the link writes in ``UP`` is read, so the slot
+reader counts a link as ``UP`` for its reads only from the read of the sync
+crossing on (specification, Crossing slots). The local PLL lock reaches only
 ``reset_ctrl``, and the derandomizer's reset controller sees it as the control
 reset on its own clock.
 

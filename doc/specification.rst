@@ -152,6 +152,17 @@ register ``READ_OFFSET`` (0 to 3, default 1) common to all links. The crossing
 read is ``m = (n - D) mod PPS_PERIOD``. A link's read is bad when the link is
 not ``UP``, the slot's bad flag is set, or its tag differs from ``m mod 256``.
 
+A link counts as ``UP`` for the reads only from the read of its sync crossing
+(``m = 0``) on. It comes ``UP`` while the sync crossing is decoded, and the
+processing domain sees that within about 20 cycles, before it has read the
+last ``D`` crossings of the previous PPS period. Those crossings were sent
+before the link was ``UP``, and the receiver marks slots 1 to 3 bad when it
+comes ``UP``, so their reads are bad and must not show the link ``UP``. With
+``D = 3`` and ``PPS_PERIOD = 40``, for example, the reads of ``m`` = 37 to 39
+after the link comes ``UP`` are bad with the link not ``UP``, and the read of
+``m = 0`` is the first one with the link ``UP``. The wait does not restart after
+a processing reset, which is the one exception (Resets, Processing).
+
 Each link reports its arrival phase ``p`` (0 to 47): the number of cycles from
 cycle 0 of board crossing ``m`` until the processing domain sees slot ``m``
 written, through a two-stage synchronizer, modulo 48. The read margin is

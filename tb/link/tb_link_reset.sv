@@ -305,6 +305,11 @@ module tb_link_reset;
   endfunction
 
   // scoreboard of crossing reads
+  // A link that comes UP must be seen UP first at the read of its sync
+  // crossing (m = 0), because the reads before it are of crossings sent
+  // before the link was UP. Every read that sees a link UP is counted, from
+  // the start and through each reset. The second read after a processing
+  // reset is left out of the first rule, as it sees the links as they are.
   // Once the board is aligned to the PPS, the read captured at the end of
   // global cycle 12 n + 1 is crossing n - D. Before that, as after a
   // processing reset until its first PPS, a good read must still carry the
@@ -314,8 +319,11 @@ module tb_link_reset;
   int     payload_errors [LINKS];
   int     good_in_reset [LINKS];
   int     up_in_reset [LINKS];
+  int     up_off_sync [LINKS];
+  bit     read_up_before [LINKS];
   int     sequence_errors = 0;
   int     aligned_reads = 0;
+  int     reads_since_reset = 0;
   bit     board_synced = 1'b0;
   bit     capture_aligned = 1'b0;
   int     capture_cycle = 0;
@@ -329,11 +337,16 @@ module tb_link_reset;
       payload_errors[i] = 0;
       good_in_reset[i] = 0;
       up_in_reset[i] = 0;
+      up_off_sync[i] = 0;
+      read_up_before[i] = 1'b0;
     end
   end
 
   always @(posedge proc_clk) begin
-    if (rst_proc) board_synced = 1'b0;
+    if (rst_proc) begin
+      board_synced = 1'b0;
+      reads_since_reset = 0;
+    end
     else if (crossing_start && board_crossing == 24'd0 && timing.aligned) board_synced = 1'b1;
     if (reader.read[0].capture) begin
       capture_time    = $time;
@@ -346,6 +359,7 @@ module tb_link_reset;
       int second;
       int side;
       last_capture_time = capture_time;
+      reads_since_reset++;
       n = (capture_cycle - 1) / 12 - READ_OFFSET;
       m = n % PERIOD;
       second = n / PERIOD;
@@ -357,6 +371,8 @@ module tb_link_reset;
       end
       for (int i = 0; i < LINKS; i++) begin
         side = side_of(i);
+        if (xing_link_up[i] && !read_up_before[i] && xing_m != 24'd0 && reads_since_reset > 2) up_off_sync[i]++;
+        read_up_before[i] = xing_link_up[i];
         if (in_reset[side] && capture_time >= request_time[side] + READ_BOUND * PROC_PERIOD &&
             (up_again[i] == 0 || capture_time < up_again[i])) begin
           if (!xing_bad[i]) good_in_reset[i]++;
@@ -471,6 +487,7 @@ module tb_link_reset;
       payload_errors[i] = 0;
       good_in_reset[i] = 0;
       up_in_reset[i] = 0;
+      up_off_sync[i] = 0;
       writes_in_reset[i] = 0;
       pointer_in_reset[i] = 0;
       link_up_in_reset[i] = 0;
@@ -605,6 +622,10 @@ module tb_link_reset;
       check($sformatf("%s reset: link %0d tap found again within 4 (%0d, before %0d)", name, number_of(i),
                       tap_of(i), taps_before[i]),
             tap_of(i) >= taps_before[i] - 4 && tap_of(i) <= taps_before[i] + 4);
+      check($sformatf({"%s reset: link %0d seen UP again first at its sync crossing, and every read that saw it ",
+                       "UP was good (%0d UP elsewhere, %0d good, %0d bad)"}, name, number_of(i), up_off_sync[i],
+                      reads_good[i], reads_bad[i]),
+            up_off_sync[i] == 0 && reads_bad[i] == 0 && reads_good[i] >= PERIOD - 2);
     end
     check($sformatf("%s reset: its configuration copy held the defaults in reset (%0d)", name,
                     config_in_reset[side]), config_in_reset[side] == 0);
@@ -685,7 +706,9 @@ module tb_link_reset;
     clear_counts();
     #(SECOND_PS);
     all_good = 1'b1;
-    for (int i = 0; i < LINKS; i++) if (reads_bad[i] != 0 || payload_errors[i] != 0 || reads_good[i] < PERIOD - 2) all_good = 1'b0;
+    for (int i = 0; i < LINKS; i++)
+      if (reads_bad[i] != 0 || payload_errors[i] != 0 || up_off_sync[i] != 0 || reads_good[i] < PERIOD - 2)
+        all_good = 1'b0;
     check("processing reset: a second of aligned reads afterwards, all good with their crossings",
           all_good && sequence_errors == 0 && aligned_reads > 0);
   endtask
@@ -706,6 +729,13 @@ module tb_link_reset;
     wait_up(4'b1111, 400_000_000, reached);
     check("both sides scanned and UP", reached);
     #(SECOND_PS);
+    all_good = 1'b1;
+    for (int i = 0; i < LINKS; i++) begin
+      if (up_off_sync[i] != 0 || reads_bad[i] != 0 || payload_errors[i] != 0) all_good = 1'b0;
+      $display("  link %0d from the start: %0d good reads, %0d bad, %0d seen UP first away from its sync crossing",
+               number_of(i), reads_good[i], reads_bad[i], up_off_sync[i]);
+    end
+    check("every link seen UP first at its sync crossing, and every read that saw it UP good", all_good);
     clear_counts();
     #(SECOND_PS);
     all_good = 1'b1;

@@ -6,7 +6,9 @@
 // asynchronous LUT-RAM read and the tag check settle through cycle 0 and are
 // captured at its end, all inside one link's corner of the die. Arrival
 // phases are taken from the synchronized Gray write pointers and turned into
-// phase, margin and flag for one link per cycle.
+// phase, margin and flag for one link per cycle. A link that comes UP counts
+// as UP for reads only from the read of its sync crossing (m = 0), because
+// the D reads before it are of crossings that it never received.
 module l1t_slot_reader #(
   parameter int LINKS = 34
 ) (
@@ -47,6 +49,10 @@ module l1t_slot_reader #(
   logic [23:0]           restart_m;
   logic [23:0]           following;
   logic [23:0]           following_m;
+  logic                  restart_zero;
+  logic                  following_zero;
+  logic                  read_zero;
+  logic                  read_zero_next;
   logic [23:0]           read_crossing;
   logic [23:0]           read_crossing_next;
   logic [1:0]            next_index;
@@ -57,6 +63,8 @@ module l1t_slot_reader #(
   logic [3:0]            cycle_now;
 
   logic [LINKS-1:0]      up_synced;
+  logic [1:0]            up_settle;
+  logic [LINKS-1:0]      joined;
   logic [LINKS*58-1:0]   captured;
   logic [LINKS-1:0]      captured_up;
   logic [LINKS-1:0]      captured_bad;
@@ -108,13 +116,30 @@ module l1t_slot_reader #(
     else                               following_m <= following + pps_period - 24'(read_offset);
   end
 
-  always_comb begin
-    if (rst_proc || second_next) read_crossing_next = restart_m;
-    else if (crossing_next)      read_crossing_next = following_m;
-    else                         read_crossing_next = read_crossing;
+  // m = 0 is tracked by flags beside m, so that no compare of the 24-bit
+  // read crossing sits in front of the per-link copies
+  always_ff @(posedge proc_clk) begin
+    restart_zero   <= (read_offset == 2'd0);
+    following_zero <= (following == 24'(read_offset));
   end
 
-  always_ff @(posedge proc_clk) read_crossing <= read_crossing_next;
+  always_comb begin
+    if (rst_proc || second_next) begin
+      read_crossing_next = restart_m;
+      read_zero_next     = restart_zero;
+    end else if (crossing_next) begin
+      read_crossing_next = following_m;
+      read_zero_next     = following_zero;
+    end else begin
+      read_crossing_next = read_crossing;
+      read_zero_next     = read_zero;
+    end
+  end
+
+  always_ff @(posedge proc_clk) begin
+    read_crossing <= read_crossing_next;
+    read_zero     <= read_zero_next;
+  end
 
   assign next_index = (xing_m == crossing_last) ? 2'd0 : xing_m[1:0] + 2'd1;
 
@@ -141,6 +166,14 @@ module l1t_slot_reader #(
     .q   (up_synced)
   );
 
+  // The UP copies hold 0 for two cycles after a processing reset, which must
+  // not count as a link going down, so joined is only cleared once they follow
+  // the links again.
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) up_settle <= 2'b00;
+    else          up_settle <= {up_settle[0], 1'b1};
+  end
+
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
       xing_valid <= 1'b0;
@@ -160,7 +193,9 @@ module l1t_slot_reader #(
     logic [1:0]  index;
     logic [7:0]  tag;
     logic        capture;
+    logic        sync_read;
     logic [57:0] data;
+    logic        up_read;
     logic        bad;
     // Flag and tag bits of the capture are left for synthesis to remove
     /* verilator lint_off UNUSEDSIGNAL */
@@ -168,17 +203,25 @@ module l1t_slot_reader #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     l1t_copy_reg #(
-      .WIDTH (11)
+      .WIDTH (12)
     ) copy (
       .clk    (proc_clk),
       .enable (1'b1),
-      .d      ({rst_proc || crossing_next, read_crossing_next[7:0], index_next}),
-      .q      ({capture, tag, index})
+      .d      ({rst_proc || crossing_next, read_zero_next, read_crossing_next[7:0], index_next}),
+      .q      ({capture, sync_read, tag, index})
     );
 
+    // link seen UP since the read of its sync crossing
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc)                              joined[i] <= 1'b1;
+      else if (up_settle[1] && !up_synced[i])    joined[i] <= 1'b0;
+      else if (capture && sync_read)             joined[i] <= 1'b1;
+    end
+
     assign slot_read_index[2*i +: 2] = index;
-    assign data = slot_read_data[58*i +: 58];
-    assign bad  = !up_synced[i] || data[56] || (data[48 +: 8] != tag);
+    assign data    = slot_read_data[58*i +: 58];
+    assign up_read = up_synced[i] && (joined[i] || sync_read);
+    assign bad     = !up_read || data[56] || (data[48 +: 8] != tag);
 
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
@@ -187,7 +230,7 @@ module l1t_slot_reader #(
         captured_bad[i]      <= 1'b1;
       end else if (capture) begin
         captured[58*i +: 58] <= data;
-        captured_up[i]       <= up_synced[i];
+        captured_up[i]       <= up_read;
         captured_bad[i]      <= bad;
       end
     end
