@@ -144,9 +144,11 @@ module l1t_slot_reader #(
   assign next_index = (xing_m == crossing_last) ? 2'd0 : xing_m[1:0] + 2'd1;
 
   // The index follows m + 1 and not n + 1 - D, because the two differ near
-  // the wrap when PPS_PERIOD is not a multiple of four. A crossing that starts
-  // off the 12-cycle beat (after a reset, or at the first PPS after it) is
-  // board crossing 0, so its index comes from m = -D mod PPS_PERIOD instead.
+  // the wrap when PPS_PERIOD is not a multiple of four. Board crossing 0,
+  // after a reset or at any PPS, takes its index from m = -D mod PPS_PERIOD
+  // like m itself. This is the same index at a PPS in step with the crossings,
+  // but the first PPS after a processing reset jumps m and can still fall on
+  // the old 12-cycle beat, so the beat alone cannot tell the restart.
   always_ff @(posedge proc_clk) begin
     if (rst_proc)        chain_index <= 2'd0;
     else if (xing_valid) chain_index <= next_index;
@@ -155,7 +157,7 @@ module l1t_slot_reader #(
   always_ff @(posedge proc_clk)
     restart_index <= (read_offset == 2'd0) ? 2'd0 : pps_period[1:0] - read_offset;
 
-  assign index_next = (rst_proc || (crossing_next && cycle_now != 4'd11)) ? restart_index : chain_index;
+  assign index_next = (rst_proc || second_next) ? restart_index : chain_index;
 
   l1t_sync #(
     .WIDTH (LINKS)
