@@ -49,8 +49,8 @@ From  To    Signals                                        Synchronizer         
 ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       133 ns
             ``LINK_ERROR_LIMIT``, ``PPS_PERIOD``
 ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``          20 ns
-ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``      release 20 ns
-            1, control reset)
+ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``,     release 40 ns
+            1, control reset)                              from the side's copy ``request_copy``
 link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       187 ns
 link  ctrl  ``alive_count`` bit 3, toggling on the link    ``l1t_sync`` in the loss monitor       60 ns
             clock
@@ -213,6 +213,13 @@ neither figure, and rests on the margin ``a``. For the other crossings the
 latencies above hold while each figure stays below one period of the
 destination clock, which the report also checks, together with the list of
 pairs in the table above.
+
+The link reset request is copied on ``ctrl_clk`` beside each side's
+synchronizer (``request_copy`` in ``l1t_link_side``), and the crossing starts
+at that copy. Straight from the run control in the middle of the die, the
+request reached the right side's synchronizer in 7.15 to 10.02 ns, over its
+limit of 6.67 ns. The route across the die is now a ``ctrl_clk`` path with a
+20 ns period, at the cost of one control cycle in the bound above.
 
 nextpnr cannot check these crossings the way it checks a clock:
 

@@ -64,8 +64,9 @@ Reset               Clock        Request                                  Acts o
 ``rst_ctrl``        ``ctrl_clk`` local PLL lock low                       control domain, core host port, and the
                                                                           requests of every other domain
 ``rst_link``        link clock   ``left_reset_request`` or                one side's receivers, tap scan and
-                                 ``right_reset_request``, or ``rst_ctrl`` settings copy, through copies one link
-                                                                          cycle later
+                                 ``right_reset_request``, or              settings copy, through copies one link
+                                 ``rst_ctrl``, copied on ``ctrl_clk``     cycle later
+                                 beside the side's synchronizer
 ``rst_proc``        ``proc_clk`` ``proc_reset_request`` or ``rst_ctrl``   processing domain and core pipeline
 ``rst_eth``         ``eth_clk``  ``eth_reset`` of the derandomizer's      MAC, address copy, datagram count
                                  controller
@@ -87,6 +88,15 @@ control reset, through a plain synchronizer, so the crossings read right after
 a processing reset use the host's values. No reset touches the linearization
 tables or the gather map.
 
+Each link side copies its request once more on ``ctrl_clk``, in a flip-flop
+placed beside its reset synchronizer (``request_copy``), and the synchronizer
+takes the copy. The run control sits in the middle of the die and the right
+side's synchronizer at the right edge, and the request took 7.15 to 10.02 ns
+to get there, over the crossing's limit of one link period (6.67 ns). From the
+copy the crossing is a short net, and the long route is a ``ctrl_clk`` path
+with 20 ns to spare. The side's reset then starts and ends one control cycle
+(20 ns) later than the other domains' resets.
+
 Release after configuration
 ---------------------------
 
@@ -102,7 +112,8 @@ Step  Event                                                    Time
 2     ``rst_ctrl`` is released                                 3 ``ctrl_clk`` cycles later at most
 3     the left, right and Ethernet requests fall               1 ``ctrl_clk`` cycle later
 4     ``rst_link`` of each side and ``rst_eth`` are released   3 cycles of their own clocks later at most, once the
-                                                               forwarded clocks run
+                                                               forwarded clocks run, and for ``rst_link`` one
+                                                               ``ctrl_clk`` cycle more for the side's copy
 5     the reference loss monitor sees the reference toggle     about 100 ns after the reference runs
 6     the processing request falls                             2^16 ``ctrl_clk`` cycles (1.31 ms) after step 5,
                                                                and once the reference PLL's lock is seen
@@ -129,7 +140,9 @@ request follows one control cycle later, and each synchronizer then releases
 within three cycles of its own clock. When several bits are cleared by one
 write, the domains are released in this order:
 
-#. the link sides and the processing domain, within about 60 ns of the write,
+#. the processing domain within about 60 ns of the write and the link sides
+   within about 80 ns, because each side takes the request through its own
+   copy on the control clock,
    the processing domain only if the reference has been present for 1.31 ms
    and its PLL is locked,
 #. the Ethernet domain, as soon as its request falls, with the derandomizer

@@ -688,7 +688,9 @@ A reset of one side puts every receiver of that side back in ``SCAN`` and
 clears its tap register, bit offset, running disparity, crossing count, error
 window, slot write stage and write pointer. It also clears the side's tap-scan
 controller. The receivers and the tap scan take the reset, and its release, one
-link cycle after the side's synchronizer. The side's copy of ``SCAN_CONTROL``,
+link cycle after the side's synchronizer, and the synchronizer takes the
+request through a copy on the control clock, one control cycle (20 ns) after
+the request. The side's copy of ``SCAN_CONTROL``,
 ``LINK_ERROR_LIMIT`` and ``PPS_PERIOD`` returns to the register reset values
 and takes the host's values again within 15 link cycles of the release, even
 for a value written in the first control cycle after it. The scan measures its
@@ -706,10 +708,11 @@ is not ``UP`` mean nothing. After the release the links rescan their taps,
 align, lock on the next sync crossing, and the run rejoins at a later PPS.
 
 A read stays good for a short time after the request, because it judges the
-link by its ``UP`` flag. The receiver clears the flag two link cycles after the
-request (13.3 ns), and its two-flop synchronizer in the processing domain adds
-up to three processing cycles (25 ns), 38.3 ns in all. So a read captured from
-the fifth processing cycle after the request (41.7 ns) is bad, and one captured
+link by its ``UP`` flag. The side's copy takes the request one control cycle
+later (20 ns), the receiver clears the flag two link cycles after that
+(13.3 ns), and its two-flop synchronizer in the processing domain adds up to
+three processing cycles (25 ns), 58.3 ns in all. So a read captured from the
+eighth processing cycle after the request (66.7 ns) is bad, and one captured
 earlier can still be good, holding a crossing that arrived before the reset.
 
 ============================= ========================================== ==========================================
@@ -717,7 +720,7 @@ Port                          During the reset                           First c
 ============================= ========================================== ==========================================
 data pins                     Ignored. No slot is written.               Scanned, not decoded. No slot is written
                                                                          until the link is ``UP`` again.
-slot read (``proc_clk``)      Bad from the fifth processing cycle        Bad, as the link is not ``UP``.
+slot read (``proc_clk``)      Bad from the eighth processing cycle       Bad, as the link is not ``UP``.
                               after the request.
 configuration (``ctrl_clk``)  Not taken. The side holds the reset        Taken. A value written in the first
                               values.                                    control cycle after the reset is used

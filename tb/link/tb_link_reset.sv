@@ -18,9 +18,12 @@ module tb_link_reset;
   localparam int JITTER       = 80;
   localparam int SECOND_PS    = PERIOD * 60 * UI;
   // A read captured this many processing cycles after the reset request can
-  // no longer see the link UP: two link cycles to clear the receiver's UP flag
-  // and up to three processing cycles through its synchronizer.
-  localparam int READ_BOUND   = 5;
+  // no longer see the link UP: one control cycle for the side's copy of the
+  // request, two link cycles to clear the receiver's UP flag and up to three
+  // processing cycles through its synchronizer, 58.3 ns in all.
+  localparam int READ_BOUND   = 8;
+  // closest that a control edge may come to a link edge in a timed release
+  localparam int EDGE_MARGIN  = 500;
 
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [51:0] CONFIG_DEFAULT = {16'd4096, 7'd1, 5'd3, 24'd10_000_000};
@@ -502,7 +505,9 @@ module tb_link_reset;
   // One side reset alone while its links write crossings. The request is
   // released so that the receivers leave reset on the last link clock edge
   // before a slot capture, which makes that capture the first processing cycle
-  // after the reset. The host changes the scan dwell in the first control
+  // after the reset. The side's copy of the request falls on a control edge,
+  // so the release waits for a beat in which a control edge lands in the
+  // right link cycle. The host changes the scan dwell in the first control
   // cycle after the reset.
   task automatic reset_side(input int side);
     string    name;
@@ -512,6 +517,8 @@ module tb_link_reset;
     longint   capture_edge;
     longint   target;
     longint   last_link_edge;
+    longint   ctrl_edge;
+    logic     timed;
     longint   fall_time;
     longint   first_capture;
     int       taps_before [LINKS];
@@ -554,16 +561,25 @@ module tb_link_reset;
           state_of(2 * other) == 3 && state_of(2 * other + 1) == 3 &&
           link_up[2 * other] && link_up[2 * other + 1]);
 
-    // release timed on the link clock and the capture beat
+    // release timed on the control clock, the link clock and the capture
+    // beat: the copy falls on a control edge in the link cycle before the
+    // synchronizer's first stage clears, two link cycles before the receivers
     first_capture = capture_time;
     while (capture_time == first_capture) @(posedge proc_clk);
     capture_edge = capture_time;
     if (side == 0) @(posedge left_side.link_clk);
     else           @(posedge right_side.link_clk);
     link_edge = $time;
-    target = capture_edge + 3 * 12 * PROC_PERIOD;
-    last_link_edge = link_edge + ((target - 1 - link_edge) / LINK_PERIOD) * LINK_PERIOD;
-    #(last_link_edge - 3 * LINK_PERIOD + LINK_PERIOD / 4 - $time);
+    timed = 1'b0;
+    for (int beat = 3; beat < 3 + 1000 && !timed; beat++) begin
+      target = capture_edge + beat * 12 * PROC_PERIOD;
+      last_link_edge = link_edge + ((target - 1 - link_edge) / LINK_PERIOD) * LINK_PERIOD;
+      ctrl_edge = last_link_edge - 3 * LINK_PERIOD + EDGE_MARGIN;
+      ctrl_edge = CTRL_HALF + ((ctrl_edge - CTRL_HALF + 2 * CTRL_HALF - 1) / (2 * CTRL_HALF)) * 2 * CTRL_HALF;
+      timed = ctrl_edge <= last_link_edge - 2 * LINK_PERIOD - EDGE_MARGIN;
+    end
+    check($sformatf("%s reset: release timed on the control edge at %t", name, ctrl_edge), timed);
+    #(ctrl_edge - CTRL_HALF - $time);
     if (side == 0) left_request = 1'b0;
     else           right_request = 1'b0;
 
@@ -646,7 +662,9 @@ module tb_link_reset;
   // Processing reset alone while both sides stream crossings. No read is
   // delivered in the reset, the read of the first cycle after it is made as
   // board crossing 0, and the reads are aligned again from the first PPS.
-  // The link sides never notice.
+  // The link sides never notice. The reset is released either so that the
+  // crossings after it keep the old 12-cycle beat, and the first PPS then
+  // restarts board crossing 0 on that beat, or half a crossing off it.
   int valid_in_reset = 0;
   int slot_writes [LINKS] = '{0, 0, 0, 0};
 
@@ -660,7 +678,8 @@ module tb_link_reset;
     always @(slot_write_gray[2*i +: 2]) slot_writes[i]++;
   end
 
-  task automatic reset_processing();
+  task automatic reset_processing(input bit keep_beat);
+    string  name;
     longint first_capture;
     int   writes_before [LINKS];
     logic captured_all;
@@ -669,6 +688,7 @@ module tb_link_reset;
     logic reached;
     logic all_good;
 
+    name = keep_beat ? "processing reset on the beat" : "processing reset off the beat";
     clear_counts();
     valid_in_reset = 0;
     first_capture = capture_time;
@@ -677,6 +697,7 @@ module tb_link_reset;
     for (int i = 0; i < LINKS; i++) writes_before[i] = slot_writes[i];
     rst_proc <= 1'b1;
     repeat (6) @(posedge proc_clk);
+    while (proc_cycle % 12 != (keep_beat ? 0 : 6)) @(posedge proc_clk);
     rst_proc <= 1'b0;
 
     // first cycle after the reset
@@ -686,12 +707,14 @@ module tb_link_reset;
     @(posedge proc_clk);
     first_read = xing_valid && xing_m == 24'((PERIOD - READ_OFFSET) % PERIOD) && xing_link_up == '0 &&
                  xing_bad == '1;
-    check("processing reset: no read delivered in it", valid_in_reset == 0);
-    check("processing reset: every link's slot is read in the first cycle after it", captured_all);
-    check("processing reset: that read is board crossing 0, m = -D mod PPS_PERIOD, bad as its UP copies restart at 0",
+    check({name, ": no read delivered in it"}, valid_in_reset == 0);
+    check({name, ": every link's slot is read in the first cycle after it"}, captured_all);
+    check({name, ": that read is board crossing 0, m = -D mod PPS_PERIOD, bad as its UP copies restart at 0"},
           first_read);
+    check($sformatf("%s: its crossings start %0d cycles after the old beat", name, (capture_cycle - 1) % 12),
+          (((capture_cycle - 1) % 12) == 0) == keep_beat);
     repeat (12) @(posedge proc_clk);
-    check("processing reset: the next read sees every link UP", xing_valid && xing_link_up == '1);
+    check({name, ": the next read sees every link UP"}, xing_valid && xing_link_up == '1);
 
     // realigned at the first PPS
     reached = 1'b0;
@@ -699,17 +722,20 @@ module tb_link_reset;
       @(posedge proc_clk);
       reached = board_synced;
     end
-    check("processing reset: crossings aligned again at the first PPS after it", reached);
+    check({name, ": crossings aligned again at the first PPS after it"}, reached);
+    while (!xing_valid) @(posedge proc_clk);
+    check($sformatf("%s: the read at that PPS is m = -D mod PPS_PERIOD (%0d), good for every link (bad %b)", name,
+                    xing_m, xing_bad), xing_m == 24'((PERIOD - READ_OFFSET) % PERIOD) && xing_bad == '0);
     streaming = 1'b1;
     for (int i = 0; i < LINKS; i++) if (slot_writes[i] - writes_before[i] < 10 || down_events[i] != 0) streaming = 1'b0;
-    check("processing reset: every link kept writing its slots and stayed UP", streaming && link_up == '1);
+    check({name, ": every link kept writing its slots and stayed UP"}, streaming && link_up == '1);
     clear_counts();
     #(SECOND_PS);
     all_good = 1'b1;
     for (int i = 0; i < LINKS; i++)
       if (reads_bad[i] != 0 || payload_errors[i] != 0 || up_off_sync[i] != 0 || reads_good[i] < PERIOD - 2)
         all_good = 1'b0;
-    check("processing reset: a second of aligned reads afterwards, all good with their crossings",
+    check({name, ": a second of aligned reads afterwards, all good with their crossings"},
           all_good && sequence_errors == 0 && aligned_reads > 0);
   endtask
 
@@ -749,7 +775,8 @@ module tb_link_reset;
 
     reset_side(0);
     reset_side(1);
-    reset_processing();
+    reset_processing(1'b1);
+    reset_processing(1'b0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

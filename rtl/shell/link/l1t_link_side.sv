@@ -41,6 +41,7 @@ module l1t_link_side #(
 
   logic                     edge_clk;
   logic                     link_clk;
+  logic                     request_side;
   logic                     rst_link;
   logic                     rst_side;
 
@@ -111,9 +112,20 @@ module l1t_link_side #(
     .CDIVX   (link_clk)
   );
 
+  // The request comes from the control logic in the middle of the die, too
+  // far for one link cycle, so a copy on the control clock is placed beside
+  // the synchronizer and the crossing starts there. The side's reset then
+  // starts and ends one control cycle later.
+  l1t_copy_reg request_copy (
+    .clk    (ctrl_clk),
+    .enable (1'b1),
+    .d      (reset_request),
+    .q      (request_side)
+  );
+
   l1t_reset_sync link_reset (
     .clk           (link_clk),
-    .reset_request (reset_request),
+    .reset_request (request_side),
     .rst           (rst_link)
   );
 
