@@ -49,8 +49,8 @@ From  To    Signals                                        Synchronizer         
 ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       133 ns
             ``LINK_ERROR_LIMIT``, ``PPS_PERIOD``
 ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``          20 ns
-ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``      release 20 ns
-            1, control reset)
+ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``,     release 40 ns
+            1, control reset)                              from the side's copy ``request_copy``
 link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       187 ns
 link  ctrl  ``alive_count`` bit 3, toggling on the link    ``l1t_sync`` in the loss monitor       60 ns
             clock
@@ -118,7 +118,10 @@ multiple of four, and the slot reader then skips that arrival.
 Link ``UP`` comes from a flop of its receiver (``up`` in ``l1t_link_rx``), not
 from a decode of the state register. ``ALIGN`` (001) and ``WAIT_SYNC`` (010)
 differ in two bits, so a decode could show ``UP`` (011) for a moment, and a
-synchronizer could catch that glitch. The local PLL lock reaches only
+synchronizer could catch that glitch. ``UP`` crosses in at most 25 ns, far
+sooner than the first slot that the link writes in ``UP`` is read, so the slot
+reader counts a link as ``UP`` for its reads only from the read of the sync
+crossing on (specification, Crossing slots). The local PLL lock reaches only
 ``reset_ctrl``, and the derandomizer's reset controller sees it as the control
 reset on its own clock.
 
@@ -210,6 +213,13 @@ neither figure, and rests on the margin ``a``. For the other crossings the
 latencies above hold while each figure stays below one period of the
 destination clock, which the report also checks, together with the list of
 pairs in the table above.
+
+The link reset request is copied on ``ctrl_clk`` beside each side's
+synchronizer (``request_copy`` in ``l1t_link_side``), and the crossing starts
+at that copy. Straight from the run control in the middle of the die, the
+request reached the right side's synchronizer in 7.15 to 10.02 ns, over its
+limit of 6.67 ns. The route across the die is now a ``ctrl_clk`` path with a
+20 ns period, at the cost of one control cycle in the bound above.
 
 nextpnr cannot check these crossings the way it checks a clock:
 

@@ -18,9 +18,12 @@ module tb_link_reset;
   localparam int JITTER       = 80;
   localparam int SECOND_PS    = PERIOD * 60 * UI;
   // A read captured this many processing cycles after the reset request can
-  // no longer see the link UP: two link cycles to clear the receiver's UP flag
-  // and up to three processing cycles through its synchronizer.
-  localparam int READ_BOUND   = 5;
+  // no longer see the link UP: one control cycle for the side's copy of the
+  // request, two link cycles to clear the receiver's UP flag and up to three
+  // processing cycles through its synchronizer, 58.3 ns in all.
+  localparam int READ_BOUND   = 8;
+  // closest that a control edge may come to a link edge in a timed release
+  localparam int EDGE_MARGIN  = 500;
 
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [51:0] CONFIG_DEFAULT = {16'd4096, 7'd1, 5'd3, 24'd10_000_000};
@@ -305,6 +308,11 @@ module tb_link_reset;
   endfunction
 
   // scoreboard of crossing reads
+  // A link that comes UP must be seen UP first at the read of its sync
+  // crossing (m = 0), because the reads before it are of crossings sent
+  // before the link was UP. Every read that sees a link UP is counted, from
+  // the start and through each reset. The second read after a processing
+  // reset is left out of the first rule, as it sees the links as they are.
   // Once the board is aligned to the PPS, the read captured at the end of
   // global cycle 12 n + 1 is crossing n - D. Before that, as after a
   // processing reset until its first PPS, a good read must still carry the
@@ -314,8 +322,11 @@ module tb_link_reset;
   int     payload_errors [LINKS];
   int     good_in_reset [LINKS];
   int     up_in_reset [LINKS];
+  int     up_off_sync [LINKS];
+  bit     read_up_before [LINKS];
   int     sequence_errors = 0;
   int     aligned_reads = 0;
+  int     reads_since_reset = 0;
   bit     board_synced = 1'b0;
   bit     capture_aligned = 1'b0;
   int     capture_cycle = 0;
@@ -329,11 +340,16 @@ module tb_link_reset;
       payload_errors[i] = 0;
       good_in_reset[i] = 0;
       up_in_reset[i] = 0;
+      up_off_sync[i] = 0;
+      read_up_before[i] = 1'b0;
     end
   end
 
   always @(posedge proc_clk) begin
-    if (rst_proc) board_synced = 1'b0;
+    if (rst_proc) begin
+      board_synced = 1'b0;
+      reads_since_reset = 0;
+    end
     else if (crossing_start && board_crossing == 24'd0 && timing.aligned) board_synced = 1'b1;
     if (reader.read[0].capture) begin
       capture_time    = $time;
@@ -346,6 +362,7 @@ module tb_link_reset;
       int second;
       int side;
       last_capture_time = capture_time;
+      reads_since_reset++;
       n = (capture_cycle - 1) / 12 - READ_OFFSET;
       m = n % PERIOD;
       second = n / PERIOD;
@@ -357,6 +374,8 @@ module tb_link_reset;
       end
       for (int i = 0; i < LINKS; i++) begin
         side = side_of(i);
+        if (xing_link_up[i] && !read_up_before[i] && xing_m != 24'd0 && reads_since_reset > 2) up_off_sync[i]++;
+        read_up_before[i] = xing_link_up[i];
         if (in_reset[side] && capture_time >= request_time[side] + READ_BOUND * PROC_PERIOD &&
             (up_again[i] == 0 || capture_time < up_again[i])) begin
           if (!xing_bad[i]) good_in_reset[i]++;
@@ -471,6 +490,7 @@ module tb_link_reset;
       payload_errors[i] = 0;
       good_in_reset[i] = 0;
       up_in_reset[i] = 0;
+      up_off_sync[i] = 0;
       writes_in_reset[i] = 0;
       pointer_in_reset[i] = 0;
       link_up_in_reset[i] = 0;
@@ -485,7 +505,9 @@ module tb_link_reset;
   // One side reset alone while its links write crossings. The request is
   // released so that the receivers leave reset on the last link clock edge
   // before a slot capture, which makes that capture the first processing cycle
-  // after the reset. The host changes the scan dwell in the first control
+  // after the reset. The side's copy of the request falls on a control edge,
+  // so the release waits for a beat in which a control edge lands in the
+  // right link cycle. The host changes the scan dwell in the first control
   // cycle after the reset.
   task automatic reset_side(input int side);
     string    name;
@@ -495,6 +517,8 @@ module tb_link_reset;
     longint   capture_edge;
     longint   target;
     longint   last_link_edge;
+    longint   ctrl_edge;
+    logic     timed;
     longint   fall_time;
     longint   first_capture;
     int       taps_before [LINKS];
@@ -537,16 +561,25 @@ module tb_link_reset;
           state_of(2 * other) == 3 && state_of(2 * other + 1) == 3 &&
           link_up[2 * other] && link_up[2 * other + 1]);
 
-    // release timed on the link clock and the capture beat
+    // release timed on the control clock, the link clock and the capture
+    // beat: the copy falls on a control edge in the link cycle before the
+    // synchronizer's first stage clears, two link cycles before the receivers
     first_capture = capture_time;
     while (capture_time == first_capture) @(posedge proc_clk);
     capture_edge = capture_time;
     if (side == 0) @(posedge left_side.link_clk);
     else           @(posedge right_side.link_clk);
     link_edge = $time;
-    target = capture_edge + 3 * 12 * PROC_PERIOD;
-    last_link_edge = link_edge + ((target - 1 - link_edge) / LINK_PERIOD) * LINK_PERIOD;
-    #(last_link_edge - 3 * LINK_PERIOD + LINK_PERIOD / 4 - $time);
+    timed = 1'b0;
+    for (int beat = 3; beat < 3 + 1000 && !timed; beat++) begin
+      target = capture_edge + beat * 12 * PROC_PERIOD;
+      last_link_edge = link_edge + ((target - 1 - link_edge) / LINK_PERIOD) * LINK_PERIOD;
+      ctrl_edge = last_link_edge - 3 * LINK_PERIOD + EDGE_MARGIN;
+      ctrl_edge = CTRL_HALF + ((ctrl_edge - CTRL_HALF + 2 * CTRL_HALF - 1) / (2 * CTRL_HALF)) * 2 * CTRL_HALF;
+      timed = ctrl_edge <= last_link_edge - 2 * LINK_PERIOD - EDGE_MARGIN;
+    end
+    check($sformatf("%s reset: release timed on the control edge at %t", name, ctrl_edge), timed);
+    #(ctrl_edge - CTRL_HALF - $time);
     if (side == 0) left_request = 1'b0;
     else           right_request = 1'b0;
 
@@ -605,6 +638,10 @@ module tb_link_reset;
       check($sformatf("%s reset: link %0d tap found again within 4 (%0d, before %0d)", name, number_of(i),
                       tap_of(i), taps_before[i]),
             tap_of(i) >= taps_before[i] - 4 && tap_of(i) <= taps_before[i] + 4);
+      check($sformatf({"%s reset: link %0d seen UP again first at its sync crossing, and every read that saw it ",
+                       "UP was good (%0d UP elsewhere, %0d good, %0d bad)"}, name, number_of(i), up_off_sync[i],
+                      reads_good[i], reads_bad[i]),
+            up_off_sync[i] == 0 && reads_bad[i] == 0 && reads_good[i] >= PERIOD - 2);
     end
     check($sformatf("%s reset: its configuration copy held the defaults in reset (%0d)", name,
                     config_in_reset[side]), config_in_reset[side] == 0);
@@ -625,7 +662,9 @@ module tb_link_reset;
   // Processing reset alone while both sides stream crossings. No read is
   // delivered in the reset, the read of the first cycle after it is made as
   // board crossing 0, and the reads are aligned again from the first PPS.
-  // The link sides never notice.
+  // The link sides never notice. The reset is released either so that the
+  // crossings after it keep the old 12-cycle beat, and the first PPS then
+  // restarts board crossing 0 on that beat, or half a crossing off it.
   int valid_in_reset = 0;
   int slot_writes [LINKS] = '{0, 0, 0, 0};
 
@@ -639,7 +678,8 @@ module tb_link_reset;
     always @(slot_write_gray[2*i +: 2]) slot_writes[i]++;
   end
 
-  task automatic reset_processing();
+  task automatic reset_processing(input bit keep_beat);
+    string  name;
     longint first_capture;
     int   writes_before [LINKS];
     logic captured_all;
@@ -648,6 +688,7 @@ module tb_link_reset;
     logic reached;
     logic all_good;
 
+    name = keep_beat ? "processing reset on the beat" : "processing reset off the beat";
     clear_counts();
     valid_in_reset = 0;
     first_capture = capture_time;
@@ -656,6 +697,7 @@ module tb_link_reset;
     for (int i = 0; i < LINKS; i++) writes_before[i] = slot_writes[i];
     rst_proc <= 1'b1;
     repeat (6) @(posedge proc_clk);
+    while (proc_cycle % 12 != (keep_beat ? 0 : 6)) @(posedge proc_clk);
     rst_proc <= 1'b0;
 
     // first cycle after the reset
@@ -665,12 +707,14 @@ module tb_link_reset;
     @(posedge proc_clk);
     first_read = xing_valid && xing_m == 24'((PERIOD - READ_OFFSET) % PERIOD) && xing_link_up == '0 &&
                  xing_bad == '1;
-    check("processing reset: no read delivered in it", valid_in_reset == 0);
-    check("processing reset: every link's slot is read in the first cycle after it", captured_all);
-    check("processing reset: that read is board crossing 0, m = -D mod PPS_PERIOD, bad as its UP copies restart at 0",
+    check({name, ": no read delivered in it"}, valid_in_reset == 0);
+    check({name, ": every link's slot is read in the first cycle after it"}, captured_all);
+    check({name, ": that read is board crossing 0, m = -D mod PPS_PERIOD, bad as its UP copies restart at 0"},
           first_read);
+    check($sformatf("%s: its crossings start %0d cycles after the old beat", name, (capture_cycle - 1) % 12),
+          (((capture_cycle - 1) % 12) == 0) == keep_beat);
     repeat (12) @(posedge proc_clk);
-    check("processing reset: the next read sees every link UP", xing_valid && xing_link_up == '1);
+    check({name, ": the next read sees every link UP"}, xing_valid && xing_link_up == '1);
 
     // realigned at the first PPS
     reached = 1'b0;
@@ -678,15 +722,20 @@ module tb_link_reset;
       @(posedge proc_clk);
       reached = board_synced;
     end
-    check("processing reset: crossings aligned again at the first PPS after it", reached);
+    check({name, ": crossings aligned again at the first PPS after it"}, reached);
+    while (!xing_valid) @(posedge proc_clk);
+    check($sformatf("%s: the read at that PPS is m = -D mod PPS_PERIOD (%0d), good for every link (bad %b)", name,
+                    xing_m, xing_bad), xing_m == 24'((PERIOD - READ_OFFSET) % PERIOD) && xing_bad == '0);
     streaming = 1'b1;
     for (int i = 0; i < LINKS; i++) if (slot_writes[i] - writes_before[i] < 10 || down_events[i] != 0) streaming = 1'b0;
-    check("processing reset: every link kept writing its slots and stayed UP", streaming && link_up == '1);
+    check({name, ": every link kept writing its slots and stayed UP"}, streaming && link_up == '1);
     clear_counts();
     #(SECOND_PS);
     all_good = 1'b1;
-    for (int i = 0; i < LINKS; i++) if (reads_bad[i] != 0 || payload_errors[i] != 0 || reads_good[i] < PERIOD - 2) all_good = 1'b0;
-    check("processing reset: a second of aligned reads afterwards, all good with their crossings",
+    for (int i = 0; i < LINKS; i++)
+      if (reads_bad[i] != 0 || payload_errors[i] != 0 || up_off_sync[i] != 0 || reads_good[i] < PERIOD - 2)
+        all_good = 1'b0;
+    check({name, ": a second of aligned reads afterwards, all good with their crossings"},
           all_good && sequence_errors == 0 && aligned_reads > 0);
   endtask
 
@@ -706,6 +755,13 @@ module tb_link_reset;
     wait_up(4'b1111, 400_000_000, reached);
     check("both sides scanned and UP", reached);
     #(SECOND_PS);
+    all_good = 1'b1;
+    for (int i = 0; i < LINKS; i++) begin
+      if (up_off_sync[i] != 0 || reads_bad[i] != 0 || payload_errors[i] != 0) all_good = 1'b0;
+      $display("  link %0d from the start: %0d good reads, %0d bad, %0d seen UP first away from its sync crossing",
+               number_of(i), reads_good[i], reads_bad[i], up_off_sync[i]);
+    end
+    check("every link seen UP first at its sync crossing, and every read that saw it UP good", all_good);
     clear_counts();
     #(SECOND_PS);
     all_good = 1'b1;
@@ -719,7 +775,8 @@ module tb_link_reset;
 
     reset_side(0);
     reset_side(1);
-    reset_processing();
+    reset_processing(1'b1);
+    reset_processing(1'b0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
