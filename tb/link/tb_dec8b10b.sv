@@ -14,6 +14,12 @@ module tb_dec8b10b;
   logic       disparity_error;
   logic       disparity_out;
 
+  logic [7:0] registered_data;
+  logic       registered_control;
+  logic       registered_code_error;
+  logic       registered_disparity_error;
+  logic       registered_disparity_out;
+
   int passed = 0;
   int failed = 0;
 
@@ -27,6 +33,34 @@ module tb_dec8b10b;
     .disparity_error (disparity_error),
     .disparity_out   (disparity_out)
   );
+
+  l1t_dec8b10b #(
+    .CHECK_REGISTER (1'b1)
+  ) registered_dut (
+    .clk             (clk),
+    .code            (code),
+    .disparity_in    (disparity_in),
+    .data            (registered_data),
+    .control         (registered_control),
+    .code_error      (registered_code_error),
+    .disparity_error (registered_disparity_error),
+    .disparity_out   (registered_disparity_out)
+  );
+
+  // The registered form must give the same results two edges after the code,
+  // with a disparity error flagged on every code error.
+  int registered_mismatches = 0;
+
+  task automatic compare_registered();
+    if (registered_data !== data || registered_control !== control ||
+        registered_code_error !== code_error ||
+        registered_disparity_error !== (code_error || disparity_error) ||
+        registered_disparity_out !== disparity_out) begin
+      registered_mismatches++;
+      if (registered_mismatches < 10)
+        $display("registered form differs on code %b rd %b", code, disparity_in);
+    end
+  endtask
 
   task automatic check(input string name, input logic condition);
     if (condition) begin
@@ -64,6 +98,9 @@ module tb_dec8b10b;
           disparity_in = 1'(rd);
           #1 clk = 1'b1;
           #1 clk = 1'b0;
+          #1 clk = 1'b1;
+          #1 clk = 1'b0;
+          compare_registered();
           if (data != 8'(value) || control != 1'(k) || code_error || disparity_error ||
               disparity_out != encoded[10]) begin
             mismatches++;
@@ -85,6 +122,9 @@ module tb_dec8b10b;
         disparity_in = 1'(rd);
         #1 clk = 1'b1;
         #1 clk = 1'b0;
+        #1 clk = 1'b1;
+        #1 clk = 1'b0;
+        compare_registered();
         if ((!code_error && !disparity_error) != image[rd][value] ||
             code_error != !(image[0][value] || image[1][value])) begin
           mismatches++;
@@ -95,6 +135,7 @@ module tb_dec8b10b;
       end
     end
     check("codes outside the table rejected", mismatches == 0);
+    check("registered form matches", registered_mismatches == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

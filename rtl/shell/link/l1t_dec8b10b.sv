@@ -6,8 +6,10 @@
 // last. A code is invalid when no running disparity makes it a member of the
 // code table.
 module l1t_dec8b10b #(
-  // Registers the results before the running disparity is applied, so the
-  // caller's path through disparity_error is one mux, at one cycle of latency.
+  // Registers the results, at one cycle of latency. The running disparity in
+  // is then sampled with the classes, one cycle after the code, and
+  // disparity_error is also set on a code error, so the caller needs no
+  // logic on either flag.
   parameter bit CHECK_REGISTER = 1'b0
 ) (
   input  logic       clk,
@@ -222,10 +224,6 @@ module l1t_dec8b10b #(
   logic                error_minus_next;
   logic                out_plus_next;
   logic                out_minus_next;
-  logic                error_plus;
-  logic                error_minus;
-  logic                out_plus;
-  logic                out_minus;
 
   always_ff @(posedge clk) begin
     six        <= SIX_TABLE[SIX_BITS*code[9:4] +: SIX_BITS];
@@ -257,28 +255,21 @@ module l1t_dec8b10b #(
   assign error_minus_next = six.wrong_minus || (four_class.needs_negative && six.middle_minus) ||
                             (four_class.needs_positive && !six.middle_minus);
 
+  // running disparity in
   if (CHECK_REGISTER) begin : registered
     always_ff @(posedge clk) begin
-      data        <= data_next;
-      control     <= control_next;
-      code_error  <= code_error_next;
-      error_plus  <= error_plus_next;
-      error_minus <= error_minus_next;
-      out_plus    <= out_plus_next;
-      out_minus   <= out_minus_next;
+      data            <= data_next;
+      control         <= control_next;
+      code_error      <= code_error_next;
+      disparity_error <= code_error_next || (disparity_in ? error_plus_next : error_minus_next);
+      disparity_out   <= disparity_in ? out_plus_next : out_minus_next;
     end
   end else begin : direct
-    assign data        = data_next;
-    assign control     = control_next;
-    assign code_error  = code_error_next;
-    assign error_plus  = error_plus_next;
-    assign error_minus = error_minus_next;
-    assign out_plus    = out_plus_next;
-    assign out_minus   = out_minus_next;
+    assign data            = data_next;
+    assign control         = control_next;
+    assign code_error      = code_error_next;
+    assign disparity_error = disparity_in ? error_plus_next : error_minus_next;
+    assign disparity_out   = disparity_in ? out_plus_next : out_minus_next;
   end
-
-  // running disparity in
-  assign disparity_error = disparity_in ? error_plus : error_minus;
-  assign disparity_out   = disparity_in ? out_plus : out_minus;
 
 endmodule

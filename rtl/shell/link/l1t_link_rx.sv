@@ -57,15 +57,12 @@ module l1t_link_rx #(
   logic [9:0]  symbol_window;
 
   logic [9:0]  symbol;
+  logic [9:0]  symbol_near;
   logic        symbol_strobe;
   logic        lookup_strobe;
   logic        decode_strobe;
   logic        disparity;
 
-  logic [7:0]  decoded_data;
-  logic        decoded_control;
-  logic        decoded_code_error;
-  logic        decoded_disparity_error;
   logic        next_disparity;
 
   logic [7:0]  byte_data;
@@ -95,6 +92,7 @@ module l1t_link_rx #(
   logic        crossing_end;
   logic        wrong_sync;
   logic        ended;
+  logic [3:0]  ended_fields;
   logic        ended_bad;
   logic        ended_sync;
   logic        ended_crossing_bad;
@@ -178,6 +176,19 @@ module l1t_link_rx #(
     symbol <= symbol_window;
   end
 
+  // The symbol is copied once more next to the decoder tables, because the
+  // window mux sits near the history and the 40-odd table loads of each bit
+  // sit further in. The decoder applies the running disparity in its output
+  // register, so no byte register follows it and the latency is unchanged.
+  l1t_copy_reg #(
+    .WIDTH (10)
+  ) symbol_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (symbol),
+    .q      (symbol_near)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bits_to_end   <= 4'd0;
@@ -196,19 +207,20 @@ module l1t_link_rx #(
   end
 
   // decode
-  // The checks are registered inside the decoder before the running
-  // disparity is applied, because the disparity check straight into
-  // byte_error missed the link clock. This costs one link cycle.
+  // The decoder registers its classes and then its results, so the running
+  // disparity is sampled one cycle after the code. The previous symbol's
+  // disparity is in place by then, because symbols end at least two cycles
+  // apart.
   l1t_dec8b10b #(
     .CHECK_REGISTER (1'b1)
   ) decoder (
     .clk             (clk),
-    .code            (symbol),
+    .code            (symbol_near),
     .disparity_in    (disparity),
-    .data            (decoded_data),
-    .control         (decoded_control),
-    .code_error      (decoded_code_error),
-    .disparity_error (decoded_disparity_error),
+    .data            (byte_data),
+    .control         (byte_control),
+    .code_error      (byte_code_error),
+    .disparity_error (byte_error),
     .disparity_out   (next_disparity)
   );
 
@@ -219,16 +231,9 @@ module l1t_link_rx #(
       disparity <= 1'b0;
     end else if (state == ALIGN && comma_found) begin
       disparity <= comma_negative;
-    end else if (decode_strobe) begin
+    end else if (byte_strobe) begin
       disparity <= next_disparity;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    byte_data       <= decoded_data;
-    byte_control    <= decoded_control;
-    byte_code_error <= decoded_code_error;
-    byte_error      <= decoded_code_error || decoded_disparity_error;
   end
 
   always_ff @(posedge clk) begin
@@ -424,8 +429,21 @@ module l1t_link_rx #(
   // The fields load with the registered crossing end, when the payload holds
   // all six bytes and the count has not stepped yet, so their wide enable
   // comes from a flip-flop.
+  // The 56 field enables take four copies of the crossing end, 14 each.
+  l1t_copy_reg #(
+    .WIDTH (4)
+  ) ended_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({4{crossing_end}}),
+    .q      (ended_fields)
+  );
+
   always_ff @(posedge clk) begin
-    if (ended) write_fields <= {crossing_count[7:0], payload};
+    if (ended_fields[0]) write_fields[13:0]  <= payload[13:0];
+    if (ended_fields[1]) write_fields[27:14] <= payload[27:14];
+    if (ended_fields[2]) write_fields[41:28] <= payload[41:28];
+    if (ended_fields[3]) write_fields[55:42] <= {crossing_count[7:0], payload[47:42]};
   end
 
   always_ff @(posedge clk) begin

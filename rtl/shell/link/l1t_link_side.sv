@@ -36,6 +36,7 @@ module l1t_link_side #(
 
   localparam int CONFIG_BITS = 16 + 7 + 5 + 24;
   localparam int STATUS_GROUPS = (LINKS + 3) / 4;
+  localparam int SETTING_GROUPS = (LINKS + 5) / 6;
 
   localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {16'd4096, 7'd1, 5'd3, 24'd10_000_000};
 
@@ -51,6 +52,7 @@ module l1t_link_side #(
   logic [4:0]               limit;
   logic [23:0]              period;
   logic [23:0]              crossing_last;
+  logic [SETTING_GROUPS*29-1:0] settings_group;
   logic                     clock_stopped;
 
   logic [3:0]               alive_count;
@@ -153,6 +155,22 @@ module l1t_link_side #(
 
   always_ff @(posedge link_clk) crossing_last <= period - 24'd1;
 
+  // settings copies, one per six receivers
+  // The synchronizer and crossing_last each drive one copy per group, and
+  // each group copy drives its receivers' own copies. Both settings are
+  // static in operation. A change reaches every receiver's compare four link
+  // cycles (27 ns) after the synchronizer's output changes.
+  for (genvar g = 0; g < SETTING_GROUPS; g++) begin : settings
+    l1t_copy_reg #(
+      .WIDTH (29)
+    ) group_copy (
+      .clk    (link_clk),
+      .enable (1'b1),
+      .d      ({crossing_last, limit}),
+      .q      (settings_group[29*g +: 29])
+    );
+  end
+
   l1t_sync stopped_sync (
     .clk (link_clk),
     .rst (rst_side),
@@ -204,7 +222,7 @@ module l1t_link_side #(
     ) side_copy (
       .clk    (link_clk),
       .enable (1'b1),
-      .d      ({rst_link, start_offsets, crossing_last, limit, clock_stopped}),
+      .d      ({rst_link, start_offsets, settings_group[29*(i/6) +: 29], clock_stopped}),
       .q      ({rst_receiver, offsets_receiver, last_receiver, limit_receiver, stopped_receiver})
     );
 

@@ -49,6 +49,8 @@ module l1t_tap_scan #(
   logic [LINKS-1:0]       selected_mask;
   logic                   final_pass;
   logic [4:0]             wait_count;
+  logic                   load_waited;
+  logic                   settle_waited;
   logic [15:0]            dwell_count;
   logic [6:0]             step;
   logic [6:0]             tap;
@@ -89,6 +91,19 @@ module l1t_tap_scan #(
   always_ff @(posedge clk) begin
     last_tap       <= (8'(tap) + 8'(step)) > 8'd127;
     run_beats_best <= (run_length >= best_length);
+  end
+
+  // Terminal counts taken one cycle ahead. The count is 0 outside LOAD,
+  // SETTLE and DONE and steps by one inside them, so it reaches the next
+  // value exactly one cycle after these compares.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_waited   <= 1'b0;
+      settle_waited <= 1'b0;
+    end else begin
+      load_waited   <= (wait_count == 5'(LOAD_CYCLES - 2));
+      settle_waited <= (wait_count == 5'(SETTLE_CYCLES - 2));
+    end
   end
 
   // selected link's bits, through two register stages because the links
@@ -211,7 +226,7 @@ module l1t_tap_scan #(
 
         LOAD: begin
           tap <= 7'd0;
-          if (wait_count == 5'(LOAD_CYCLES - 1)) begin
+          if (load_waited) begin
             wait_count <= 5'd0;
             moves_left <= final_pass ? centre : 7'd0;
             scan_state <= MOVE;
@@ -233,7 +248,7 @@ module l1t_tap_scan #(
         end
 
         SETTLE: begin
-          if (wait_count == 5'(SETTLE_CYCLES - 1)) begin
+          if (settle_waited) begin
             wait_count    <= 5'd0;
             dwell_count   <= scan_dwell;
             offset_errors <= 10'd0;
@@ -281,7 +296,7 @@ module l1t_tap_scan #(
         // held for a few cycles, so the finished link's request has dropped
         // before the search resumes
         default: begin
-          if (wait_count == 5'(LOAD_CYCLES - 1)) begin
+          if (load_waited) begin
             wait_count <= 5'd0;
             scan_state <= IDLE;
           end else begin
