@@ -457,9 +457,9 @@ barrel changes nothing outside it.
 The limit is 1.6 us (192 cycles) from a crossing's last bit at the link pins to
 the decision word's last bit. The last bit reaches its slot, and is seen there
 through the two-stage synchronizer, within 11 cycles, counted stage by stage:
-ten link cycles (67 ns: gearbox, history and its copy, symbol register,
-decoder table, decoder checks, byte register, crossing end, write registers,
-slot write) and up to three processing cycles for the Gray pointer's
+ten link cycles (67 ns: gearbox, history and its copy, symbol register and
+its copy, decoder table, decoder checks with the running disparity, crossing
+end, write registers, slot write) and up to three processing cycles for the Gray pointer's
 synchronizer, 92 ns in all. With no phase
 flag set the read follows within ``a <= 40`` cycles, so the worst case is
 11 + 40 + 108 = 159 cycles (1.33 us), 33 cycles (275 ns) inside the limit. The
@@ -680,7 +680,9 @@ controller. The receivers and the tap scan take the reset, and its release, one
 link cycle after the side's synchronizer. The side's copy of ``SCAN_CONTROL``,
 ``LINK_ERROR_LIMIT`` and ``PPS_PERIOD`` returns to the register reset values
 and takes the host's values again within 15 link cycles of the release, even
-for a value written in the first control cycle after it. The scan measures its
+for a value written in the first control cycle after it. The receivers'
+compares see a new limit or period at most five link cycles after the side's
+copy. The scan measures its
 first tap 21 link cycles after the release at the earliest. The slot
 memories and the DELAYF taps keep their contents, and the divider that the loss
 monitor watches runs on, so a link reset is never taken for a stopped clock.

@@ -158,8 +158,8 @@ module l1t_link_side #(
   // settings copies, one per six receivers
   // The synchronizer and crossing_last each drive one copy per group, and
   // each group copy drives its receivers' own copies. Both settings are
-  // static in operation. A change reaches every receiver's compare four link
-  // cycles (27 ns) after the synchronizer's output changes.
+  // static in operation. A change reaches every receiver's compares at most
+  // five link cycles (33 ns) after the synchronizer's output changes.
   for (genvar g = 0; g < SETTING_GROUPS; g++) begin : settings
     l1t_copy_reg #(
       .WIDTH (29)
