@@ -248,12 +248,15 @@ module l1t_processing (
     .dest_pulse   (proc_rate_cap_clear)
   );
 
+  // The run reset pulse is not gated with the processing reset, because every
+  // user gives the reset priority, and the gate would put the reset into the
+  // write enables of the scaler RAMs.
   l1t_pulse_sync sync_reset_run (
     .source_clk   (ctrl_clk),
     .source_rst   (ctrl_source_rst),
     .source_pulse (reset_run),
     .dest_clk     (proc_clk),
-    .dest_rst     (rst_proc),
+    .dest_rst     (1'b0),
     .dest_pulse   (proc_reset_run)
   );
 

@@ -36,12 +36,17 @@ module l1t_scalers (
   logic [COUNTERS-1:0] pending;
   logic [COUNTERS-1:0] pending_next;
   logic [COUNTERS-1:0] frozen;
+  logic [COUNTERS-1:0] frozen_next;
   logic [COUNTERS-1:0] visited;
   logic [3:0]          slot;
+  logic [3:0]          following_slot;
   logic                last_slot;
   logic                clearing;
+  logic                clearing_next;
   logic                clear_requested;
+  logic                clear_requested_next;
   logic                copying;
+  logic                copying_next;
   logic                copy_requested;
   logic                answer_after_copy;
   logic                answer;
@@ -65,16 +70,12 @@ module l1t_scalers (
     for (int b = 0; b < BANKS; b++) visited[BANKS * slot + b] = 1'b1;
   end
 
-  assign last_slot    = slot == 4'(SLOTS - 1);
+  assign last_slot      = slot == 4'(SLOTS - 1);
+  assign following_slot = last_slot ? 4'd0 : slot + 4'd1;
 
-  // The counts of a slot are read a cycle ahead into a register, and the
-  // datagram count is subtracted a cycle early, so that no LUT-RAM read or
-  // second carry chain comes before the adder into the RAM. A slot is visited
-  // once per round, so the early read never misses a write.
-  logic [3:0]  read_slot;
+  // The datagram count is subtracted a cycle early, so that no second carry
+  // chain comes before the adder into the RAM.
   logic [31:0] datagram_delta;
-
-  assign read_slot = (rst || last_slot) ? 4'd0 : slot + 4'd1;
 
   always_ff @(posedge clk) datagram_delta <= datagram_count - datagram_base;
 
@@ -99,31 +100,38 @@ module l1t_scalers (
       datagram_base <= datagram_base - datagram_last;
     end
   end
+
   // Counts are left alone between a clear and its clearing round, so that
   // events in that gap are still pending when the round writes the zeros.
   assign pending_next = clear           ? events :
                         clear_requested ? pending | events :
                                           (pending & ~visited) | events;
+  assign frozen_next  = last_slot ? pending_next : frozen;
 
   // round sequencer
+  assign clearing_next        = rst ? 1'b1 : last_slot ? clear_requested || clear : clearing;
+  assign clear_requested_next = !rst && !last_slot && (clear_requested || clear);
+  assign copying_next         = !rst && (last_slot ? copy_requested || (request && index == 0) : copying);
+
+  always_ff @(posedge clk) begin
+    slot            <= rst ? 4'd0 : following_slot;
+    clearing        <= clearing_next;
+    clear_requested <= clear_requested_next;
+    copying         <= copying_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot              <= '0;
       pending           <= '0;
       frozen            <= '0;
-      clearing          <= 1'b1;
-      clear_requested   <= 1'b0;
-      copying           <= 1'b0;
       copy_requested    <= 1'b0;
       answer_after_copy <= 1'b0;
       answer            <= 1'b0;
       answer_index      <= '0;
     end else begin
-      slot    <= last_slot ? 4'd0 : slot + 4'd1;
       pending <= pending_next;
+      frozen  <= frozen_next;
       answer  <= 1'b0;
-
-      if (clear) clear_requested <= 1'b1;
 
       if (request) begin
         answer_index <= index;
@@ -132,11 +140,7 @@ module l1t_scalers (
       end
 
       if (last_slot) begin
-        clearing        <= clear_requested || clear;
-        clear_requested <= 1'b0;
-        copying         <= copy_requested || (request && index == 0);
-        copy_requested  <= 1'b0;
-        frozen          <= pending_next;
+        copy_requested <= 1'b0;
         if (copying) answer_after_copy <= 1'b1;
       end
 
@@ -148,29 +152,58 @@ module l1t_scalers (
   end
 
   // read-modify-write of one slot in every bank
+  // Each bank has its own copy of the round state, and the pending and frozen
+  // bits of the slot it visits next are picked a cycle ahead, so the RAM write
+  // sees only registers of its own bank. The clear comes straight from its
+  // synchronizer, which does not gate it with the reset, so no path runs
+  // from the processing reset into the RAM. The writes of a reset's first
+  // cycle can differ from the gated ones, and they are harmless, because the
+  // reset starts a clearing round that writes every count and snapshot before
+  // one is read.
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic [31:0] counts   [16];
     logic [31:0] snapshot [16];
     logic [31:0] count;
+    logic [3:0]  bank_slot;
+    logic [3:0]  read_slot;
+    logic        bank_clearing;
+    logic        bank_clear_requested;
+    logic        bank_copying;
     logic        counted;
     logic        held;
 
+    l1t_copy_reg #(
+      .WIDTH (9)
+    ) round_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({rst ? 4'd0 : following_slot, clearing_next, clear_requested_next, copying_next,
+                !rst && pending_next[BANKS * following_slot + b],
+                !rst && frozen_next[BANKS * following_slot + b]}),
+      .q      ({bank_slot, bank_clearing, bank_clear_requested, bank_copying, counted, held})
+    );
+
+    // The counts of the next slot are read a cycle ahead into a register, so
+    // that no LUT-RAM read comes before the adder into the RAM. A slot is
+    // visited once per round, so the early read never misses a write. The
+    // read address ignores the reset, because the first round after a reset
+    // is a clearing round, which writes no count that it has read.
+    assign read_slot = bank_slot == 4'(SLOTS - 1) ? 4'd0 : bank_slot + 4'd1;
+
     always_ff @(posedge clk) count <= counts[read_slot];
 
-    assign counted = pending[BANKS * slot + b];
-    assign held    = frozen[BANKS * slot + b];
-
     always_ff @(posedge clk) begin
-      if (clearing) begin
-        counts[slot] <= 32'(counted && !clear);
-      end else if (!clear && !clear_requested) begin
-        counts[slot] <= count + 32'(counted);
+      if (bank_clearing) begin
+        counts[bank_slot] <= 32'(counted && !clear);
+      end else if (!clear && !bank_clear_requested) begin
+        counts[bank_slot] <= count + 32'(counted);
       end
 
-      if (clearing) begin
-        snapshot[slot] <= '0;
-      end else if (copying) begin
-        snapshot[slot] <= BANKS * slot + b == DATAGRAM_INDEX ? datagram_delta : count + 32'(held);
+      if (bank_clearing) begin
+        snapshot[bank_slot] <= '0;
+      end else if (bank_copying) begin
+        snapshot[bank_slot] <= BANKS * bank_slot + b == DATAGRAM_INDEX ? datagram_delta
+                                                                      : count + 32'(held);
       end
     end
 
