@@ -95,43 +95,65 @@ module l1t_proc_timing (
     else     pps_previous <= pps_synced;
   end
 
-  assign pps_edge   = pps_synced & ~pps_previous;
-  assign last_cycle = cycle == 4'd11;
+  assign pps_edge    = pps_synced & ~pps_previous;
   assign pps_waiting = pps_pending || pps_edge;
-  assign new_second  = (last_cycle && pps_waiting) || (pps_edge && !aligned);
 
-  // The next cycle starts a crossing, and that crossing is board crossing 0
-  assign crossing_next = last_cycle || new_second;
+  // The next cycle starts a crossing, and that crossing is board crossing 0.
+  // Both reach a register per link across the die in the slot reader, so we
+  // keep each to one LUT after registers. The last cycle, a PPS pending in
+  // it, and whether an edge now starts a second are registered a cycle ahead.
+  logic       pending_due;
+  logic       edge_starts_second;
+  logic [3:0] cycle_next;
+  logic       last_cycle_next;
+  logic       pending_next;
+  logic       aligned_next;
+
+  assign new_second    = pending_due || (pps_edge && edge_starts_second);
+  assign crossing_next = last_cycle || (pps_edge && !aligned);
   assign second_next   = new_second;
 
+  assign cycle_next      = (rst || crossing_next) ? 4'd0 : cycle + 4'd1;
+  assign last_cycle_next = cycle_next == 4'd11;
+  assign pending_next    = !rst && !new_second && pps_waiting;
+  assign aligned_next    = !rst && (aligned || pps_edge);
+
+  always_ff @(posedge clk) begin
+    cycle              <= cycle_next;
+    last_cycle         <= last_cycle_next;
+    pps_pending        <= pending_next;
+    aligned            <= aligned_next;
+    pending_due        <= last_cycle_next && pending_next;
+    edge_starts_second <= last_cycle_next || !aligned_next;
+  end
+
   // crossings
+  // The last crossing number of a second is taken a cycle late, because the
+  // period is a host setting and its subtraction came before the compare.
+  logic [23:0] last_crossing;
+
+  always_ff @(posedge clk) last_crossing <= pps_period - 24'd1;
+
   // The first PPS after reset restarts the cycle counter, which can cut one
   // decision word short. The run is not in Running then, and every later PPS
   // falls on the last cycle of a crossing.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle          <= '0;
       crossing_start <= 1'b1;
       board_crossing <= '0;
       crossing_seq   <= '0;
       pps_epoch      <= '0;
-      pps_pending    <= 1'b0;
-      aligned        <= 1'b0;
     end else begin
-      cycle          <= (last_cycle || new_second) ? 4'd0 : cycle + 4'd1;
       crossing_start <= crossing_next;
       if (crossing_next) crossing_seq <= crossing_seq + 48'd1;
-      if (pps_edge) aligned <= 1'b1;
 
       if (new_second) begin
         board_crossing <= '0;
         pps_epoch      <= pps_epoch + 2'd1;
       end else if (last_cycle) begin
-        board_crossing <= board_crossing == pps_period - 24'd1 ? 24'd0 : board_crossing + 24'd1;
+        board_crossing <= board_crossing == last_crossing ? 24'd0 : board_crossing + 24'd1;
       end
 
-      if (new_second)    pps_pending <= 1'b0;
-      else if (pps_edge) pps_pending <= 1'b1;
     end
   end
 
