@@ -2,36 +2,38 @@
 module l1t_coincidence #(
   parameter int TWO_ELECTRON = 0
 ) (
-  input  logic         clk,
-  input  logic         load,
-  input  logic [15:0]  candidate_valid,
-  input  logic [111:0] candidate_window,
-  input  logic [207:0] candidate_energy,
-  input  logic [159:0] candidate_hit,
-  input  logic [95:0]  candidate_ring,
-  input  logic [12:0]  electron_threshold,
-  input  logic [9:0]   hit_threshold,
-  input  logic [5:0]   ring_count_threshold,
-  output logic [15:0]  valid,
-  output logic [15:0]  electron,
-  output logic [111:0] window,
-  output logic [207:0] energy,
-  output logic [159:0] hit,
-  output logic [95:0]  ring,
-  output logic [1:0]   electron_count
+  input  logic                clk,
+  input  logic [15:0]         load,
+  input  logic [15:0]         candidate_valid,
+  input  logic [111:0]        candidate_window,
+  input  logic [207:0]        candidate_energy,
+  input  logic [159:0]        candidate_hit,
+  input  logic [95:0]         candidate_ring,
+  input  logic [3:0][12:0]    electron_threshold,
+  input  logic [3:0][9:0]     hit_threshold,
+  input  logic [3:0][5:0]     ring_count_threshold,
+  output logic [15:0]         valid,
+  output logic [15:0]         electron,
+  output logic [111:0]        window,
+  output logic [207:0]        energy,
+  output logic [159:0]        hit,
+  output logic [95:0]         ring,
+  output logic [1:0]          electron_count
 );
 
-  // invalid positions are cleared in every field
+  // Every position loads on its own strobe, and each group of four positions
+  // compares against its own copy of the thresholds. Invalid positions are
+  // cleared in every field.
   always_ff @(posedge clk) begin
-    if (load) begin
-      for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 16; k++) begin
+      if (load[k]) begin
         logic present;
         present = candidate_valid[k];
         valid[k]              <= present;
         electron[k]           <= present
-                              && candidate_energy[13 * k +: 13] >= electron_threshold
-                              && candidate_hit[10 * k +: 10] >= hit_threshold
-                              && candidate_ring[6 * k +: 6] >= ring_count_threshold;
+                              && candidate_energy[13 * k +: 13] >= electron_threshold[k / 4]
+                              && candidate_hit[10 * k +: 10] >= hit_threshold[k / 4]
+                              && candidate_ring[6 * k +: 6] >= ring_count_threshold[k / 4];
         window[7 * k +: 7]    <= present ? candidate_window[7 * k +: 7]   : 7'd0;
         energy[13 * k +: 13]  <= present ? candidate_energy[13 * k +: 13] : 13'd0;
         hit[10 * k +: 10]     <= present ? candidate_hit[10 * k +: 10]    : 10'd0;

@@ -115,13 +115,16 @@ module l1t_core #(
           arrived_address, arrived_write_data} = host_route[HOST_STAGES-1];
 
   // input registers
-  logic [1151:0] towers;
-  logic [479:0]  tiles;
-  logic [12:0]   cluster_limit;
-  logic [12:0]   electron_limit;
-  logic [9:0]    hit_limit;
-  logic [5:0]    ring_count_limit;
-  logic [5:0]    ring_block_limit;
+  localparam int BLOCK_ROWS = 9;
+  localparam int GROUPS     = 4;
+
+  logic [1151:0]              towers;
+  logic [479:0]               tiles;
+  logic [12:0]                cluster_limit;
+  logic [GROUPS-1:0][12:0]    electron_limit;
+  logic [GROUPS-1:0][9:0]     hit_limit;
+  logic [GROUPS-1:0][5:0]     ring_count_limit;
+  logic [BLOCK_ROWS-1:0][5:0] ring_block_limit;
 
   // The cluster threshold is taken once per crossing, because the finder
   // reads it over nine cycles and a change in Running must apply to whole crossings.
@@ -131,25 +134,55 @@ module l1t_core #(
       tiles         <= arrived_tiles;
       cluster_limit <= arrived_cluster_threshold;
     end
-    electron_limit   <= arrived_electron_threshold;
-    hit_limit        <= arrived_hit_threshold;
-    ring_count_limit <= arrived_ring_count_threshold;
-    ring_block_limit <= arrived_ring_block_threshold;
   end
+
+  // The other limits are kept copies, one per row of ring blocks and one per
+  // group of four candidates, each placed among its comparators.
+  l1t_copy_reg #(
+    .WIDTH (GROUPS * 29 + BLOCK_ROWS * 6)
+  ) limit_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({{GROUPS{arrived_electron_threshold}}, {GROUPS{arrived_hit_threshold}},
+              {GROUPS{arrived_ring_count_threshold}}, {BLOCK_ROWS{arrived_ring_block_threshold}}}),
+    .q      ({electron_limit, hit_limit, ring_count_limit, ring_block_limit})
+  );
 
   // crossing timing, tap n is high n + 1 cycles after start
   logic [OUTPUT_LOAD-1:0] stage;
   logic [3:0]             phase;
+  logic [3:0]             phase_next;
 
   always_ff @(posedge clk) begin
     if (reset) stage <= '0;
     else       stage <= {stage[OUTPUT_LOAD-2:0], start};
   end
 
-  always_ff @(posedge clk) begin
-    if (start || phase == 4'd11) phase <= 4'd0;
-    else                            phase <= phase + 4'd1;
-  end
+  assign phase_next = (start || phase == 4'd11) ? 4'd0 : phase + 4'd1;
+
+  always_ff @(posedge clk) phase <= phase_next;
+
+  // Taps that load whole candidate vectors, and the reset of the output
+  // registers, are kept copies with one per candidate position. Each copy
+  // takes the tap before its own with the reset applied, so it is high in
+  // exactly the cycles of its tap. The reset copies load rst in the same
+  // cycle as reset and are released with it.
+  logic [15:0] gather_load;
+  logic [15:0] hold_load;
+  logic [15:0] coincidence_load;
+  logic [15:0] output_load;
+  logic [15:0] output_reset;
+
+  l1t_copy_reg #(
+    .WIDTH (5 * 16)
+  ) tap_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({{16{stage[GATHER_START-2] && !reset}}, {16{stage[CANDIDATE_HOLD-2] && !reset}},
+              {16{stage[COINCIDENCE_LOAD-2] && !reset}}, {16{stage[OUTPUT_LOAD-2] && !reset}},
+              {16{rst}}}),
+    .q      ({gather_load, hold_load, coincidence_load, output_load, output_reset})
+  );
 
   // host port registers
   logic        lin_write;
@@ -198,6 +231,7 @@ module l1t_core #(
   l1t_linearization linearization (
     .clk             (clk),
     .row             (phase),
+    .row_next        (phase_next),
     .towers          (towers),
     .row_values      (row_values),
     .host_clk        (host_clk),
@@ -292,15 +326,17 @@ module l1t_core #(
   logic [111:0] held_window;
 
   always_ff @(posedge clk) begin
-    if (stage[GATHER_START-1]) begin
-      gathered_valid  <= position_valid;
-      gathered_energy <= position_energy;
-      gathered_window <= position_window;
-    end
-    if (stage[CANDIDATE_HOLD-1]) begin
-      held_valid  <= gathered_valid;
-      held_energy <= gathered_energy;
-      held_window <= gathered_window;
+    for (int k = 0; k < 16; k++) begin
+      if (gather_load[k]) begin
+        gathered_valid[k]             <= position_valid[k];
+        gathered_energy[13 * k +: 13] <= position_energy[13 * k +: 13];
+        gathered_window[7 * k +: 7]   <= position_window[7 * k +: 7];
+      end
+      if (hold_load[k]) begin
+        held_valid[k]             <= gathered_valid[k];
+        held_energy[13 * k +: 13] <= gathered_energy[13 * k +: 13];
+        held_window[7 * k +: 7]   <= gathered_window[7 * k +: 7];
+      end
     end
   end
 
@@ -317,7 +353,7 @@ module l1t_core #(
     .TWO_ELECTRON (TWO_ELECTRON)
   ) coincidence (
     .clk                  (clk),
-    .load                 (stage[COINCIDENCE_LOAD-1]),
+    .load                 (coincidence_load),
     .candidate_valid      (held_valid),
     .candidate_window     (held_window),
     .candidate_energy     (held_energy),
@@ -348,23 +384,29 @@ module l1t_core #(
   always_ff @(posedge clk) begin
     if (reset) begin
       final_start          <= 1'b0;
-      final_valid          <= '0;
-      final_electron       <= '0;
-      final_window         <= '0;
-      final_energy         <= '0;
-      final_hit            <= '0;
-      final_ring           <= '0;
       final_electron_count <= '0;
     end else begin
       final_start <= stage[OUTPUT_LOAD-1];
-      if (stage[OUTPUT_LOAD-1]) begin
-        final_valid          <= result_valid;
-        final_electron       <= result_electron;
-        final_window         <= result_window;
-        final_energy         <= result_energy;
-        final_hit            <= result_hit;
-        final_ring           <= result_ring;
-        final_electron_count <= result_electron_count;
+      if (stage[OUTPUT_LOAD-1]) final_electron_count <= result_electron_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (output_reset[k]) begin
+        final_valid[k]             <= 1'b0;
+        final_electron[k]          <= 1'b0;
+        final_window[7 * k +: 7]   <= '0;
+        final_energy[13 * k +: 13] <= '0;
+        final_hit[10 * k +: 10]    <= '0;
+        final_ring[6 * k +: 6]     <= '0;
+      end else if (output_load[k]) begin
+        final_valid[k]             <= result_valid[k];
+        final_electron[k]          <= result_electron[k];
+        final_window[7 * k +: 7]   <= result_window[7 * k +: 7];
+        final_energy[13 * k +: 13] <= result_energy[13 * k +: 13];
+        final_hit[10 * k +: 10]    <= result_hit[10 * k +: 10];
+        final_ring[6 * k +: 6]     <= result_ring[6 * k +: 6];
       end
     end
   end

@@ -5,6 +5,7 @@
 module l1t_linearization (
   input  logic          clk,
   input  logic [3:0]    row,
+  input  logic [3:0]    row_next,
   input  logic [1151:0] towers,
   output logic [107:0]  row_values,
 
@@ -70,6 +71,7 @@ module l1t_linearization (
     logic [11:0][7:0] row_code;
     logic [11:0][2:0] row_slot;
     logic [10:0]      address;
+    logic [3:0]       ram_row;
 
     for (genvar r = 0; r < 12; r++) begin : candidate
       if (column_of(j, r) < 12) begin : used
@@ -81,7 +83,17 @@ module l1t_linearization (
       end
     end
 
-    always_ff @(posedge clk) address <= {row_slot[row], row_code[row]};
+    // Each RAM selects its tower with its own copy of the row
+    l1t_copy_reg #(
+      .WIDTH (4)
+    ) row_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      (row_next),
+      .q      (ram_row)
+    );
+
+    always_ff @(posedge clk) address <= {row_slot[ram_row], row_code[ram_row]};
 
     l1t_table_ram #(
       .ADDRESS_BITS (11),
