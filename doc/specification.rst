@@ -189,13 +189,15 @@ least four cycles, because its request is a control-domain register (20 ns,
 2.4 cycles) and the synchronizer holds it for two more, so the shell drops
 whatever leaves the core in that time.
 
-Inside the core, no single register drives a whole candidate vector or every
-comparator of a setting. The thresholds other than the cluster threshold are
-kept copies loaded on every cycle, one per row of ring blocks and one per group
-of four candidates. The taps that load the gathered, held, decided and output
-candidates are kept copies with one per candidate position, each loaded from
-the tap before it with the reset applied, so it is high in exactly the cycles
-of its tap. The output registers are cleared by copies of the processing reset,
+Inside the core, no single register drives a whole candidate vector, the
+crossing's input registers or every comparator of a setting. The crossing is
+taken with copies of the start, one per 96 input bits. The thresholds other
+than the cluster threshold are kept copies loaded on every cycle, one per row
+of ring blocks and one per group of four candidates. The taps that load the
+gathered, held, decided and output candidates are kept copies with one per
+candidate position, and the two tile-table taps one per row of twelve tiles.
+Each is loaded from the tap before it with the reset applied, so it is high in
+exactly the cycles of its tap. The output registers are cleared by copies of the processing reset,
 one per position, which load the reset in the same cycle as the core's own
 reset register and are released with it. Every linearization RAM selects its
 tower with its own copy of the row counter.

@@ -126,14 +126,37 @@ module l1t_core #(
   logic [GROUPS-1:0][5:0]     ring_count_limit;
   logic [BLOCK_ROWS-1:0][5:0] ring_block_limit;
 
-  // The cluster threshold is taken once per crossing, because the finder
-  // reads it over nine cycles and a change in Running must apply to whole crossings.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      towers        <= arrived_towers;
-      tiles         <= arrived_tiles;
-      cluster_limit <= arrived_cluster_threshold;
+  // The crossing is taken with copies of start, one per 96 input bits, each
+  // loaded from the route stage before start. The cluster threshold is taken
+  // once per crossing too, because the finder reads it over nine cycles and a
+  // change in Running must apply to whole crossings.
+  localparam int INPUT_GROUPS = 1632 / 96;
+
+  logic [INPUT_GROUPS-1:0] start_copy;
+  logic [1631:0]           arrived_crossing;
+  logic [1631:0]           crossing_bits;
+
+  l1t_copy_reg #(
+    .WIDTH (INPUT_GROUPS)
+  ) start_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({INPUT_GROUPS{input_route[INPUT_STAGES-2][INPUT_WIDTH-1]}}),
+    .q      (start_copy)
+  );
+
+  for (genvar g = 0; g < INPUT_GROUPS; g++) begin : input_group
+    always_ff @(posedge clk) begin
+      if (start_copy[g]) crossing_bits[96 * g +: 96] <= arrived_crossing[96 * g +: 96];
     end
+  end
+
+  assign arrived_crossing = {arrived_tiles, arrived_towers};
+
+  assign {tiles, towers} = crossing_bits;
+
+  always_ff @(posedge clk) begin
+    if (start) cluster_limit <= arrived_cluster_threshold;
   end
 
   // The other limits are kept copies, one per row of ring blocks and one per
@@ -285,11 +308,26 @@ module l1t_core #(
     .flags                (flags)
   );
 
+  // the two tile taps, copied per row of twelve tiles
+  logic [9:0] tile_word_load;
+  logic [9:0] tile_hold_load;
+
+  l1t_copy_reg #(
+    .WIDTH (20)
+  ) tile_tap_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({{10{stage[TILE_LOAD-2] && !reset}}, {10{stage[TILE_LOAD+10] && !reset}}}),
+    .q      ({tile_word_load, tile_hold_load})
+  );
+
   always_ff @(posedge clk) begin
-    if (stage[TILE_LOAD-1]) begin
-      for (int t = 0; t < 120; t++) tile_word[5 * t +: 5] <= {flags[t], tiles[4 * t +: 4]};
+    for (int row = 0; row < 10; row++) begin
+      if (tile_word_load[row]) begin
+        for (int t = 12 * row; t < 12 * row + 12; t++) tile_word[5 * t +: 5] <= {flags[t], tiles[4 * t +: 4]};
+      end
+      if (tile_hold_load[row]) tile_hold[60 * row +: 60] <= tile_word[60 * row +: 60];
     end
-    if (stage[TILE_LOAD+11]) tile_hold <= tile_word;
   end
 
   // gather

@@ -153,7 +153,6 @@ module l1t_proc_timing (
       end else if (last_cycle) begin
         board_crossing <= board_crossing == last_crossing ? 24'd0 : board_crossing + 24'd1;
       end
-
     end
   end
 
