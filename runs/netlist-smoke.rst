@@ -97,6 +97,26 @@ netlist file and a netlist with a cell type that has no model (an
 ``EHXPLLD``) both stop ``tb/netlist/run.sh`` with a ``FAIL`` line and exit
 status 1.
 
+Run on commit bfb6fb6
+---------------------
+
+``make netlist-smoke`` ran end to end on the netlists of commit bfb6fb6 (the
+RTL of commit 4603a65, with the derandomizer in 2,048 x 9 block RAMs), one
+variant per target call with ``NETLIST_JOBS=2``, the two side by side on a
+15-core machine. Both passed with the same figures as their RTL runs:
+
+======== ========== ==================== ================= =========
+Variant  Simulation Checks               Decision words    Total
+======== ========== ==================== ================= =========
+barrel   875 s      2,159,626 passed, 0  9,536, 32 events  49 min
+forward  835 s      2,002,879 passed, 0  9,296, 32 events  63 min
+======== ========== ==================== ================= =========
+
+The netlists held 70 DP16KD, 1,141 TRELLIS_DPR16X4 and 48,593 (barrel) and
+50,234 (forward) flip-flops. The RTL has changed since (the fan-out copies of
+the readout, control, core and link sides), so the release still needs the
+target run again on its own commit.
+
 CI
 --
 
