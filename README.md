@@ -79,7 +79,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel and forward under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-3 reference that `make lock-shell` reruns) on the committed seed
+forward seed-4 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. Every nextpnr run goes through
 `flow/nextpnr.sh`, which runs a pack again after nextpnr-ecp5 0.11.1 crashes
@@ -100,7 +100,7 @@ three hours per variant.
 
 Figures below come from the commit named with each, and each run is recorded
 in `runs/`. The test figures come from `make test` (the CI command) run on a
-clean clone of commit a53da21 with an empty HOME, which passed in 12 minutes:
+clean clone of commit bfb6fb6 with an empty HOME, which passed in 8 minutes:
 lint of all RTL for three variants, the model's case checks, the unit
 testbenches (link, control 301 and readout 1,044 checks, each domain's reset
 alone among them), the core-level testbench (137,335 checks over the three
@@ -138,11 +138,12 @@ report, lock and path self-tests, and the pack of all three variants.
   `runs/ooc-link.rst`). The readout's eth and ctrl clocks meet 160 MHz on seed
   2 (item 6).
 - `make full` routes both variants under the committed shell lock (commit
-  3acf062, 63,660 cells, from the routed forward seed-3 run of commit 4603a65)
+  6fc9b98, 64,710 cells, from the routed forward seed-4 run of the same RTL)
   on seeds 1 to 4: all eight runs routed, met hold, packed their bitstreams,
   and `make check-lock` found every shell cell on its locked site in all
-  eight images (`runs/pnr-3acf062.rst`). The control clock meets 50 MHz on
-  seven of them and eth 125 MHz on five; the other clocks are open (item 1).
+  eight images (`runs/pnr-6fc9b98.rst`). The right link meets 150 MHz on six
+  of them, eth 125 MHz on six and ctrl 50 MHz on seven; the other clocks are
+  open (item 1).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
@@ -169,7 +170,8 @@ report, lock and path self-tests, and the pack of all three variants.
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 94.8 % (2,148 of
+- Line coverage of the RTL by the top-level testbench: 94.88 % (2,205 of
+  2,324 lines) on commit 6fc9b98's RTL (`make coverage`), earlier 94.8 % (2,148 of
   2,266 lines) merged over the 14 Verilator runs of the CI set on the three
   variants, against 90 % required; 112 of the 118 lines missed are constant
   functions, and each missed block is listed with its reason
@@ -190,36 +192,28 @@ report, lock and path self-tests, and the pack of all three variants.
 Known issues, each with its reason:
 
 1. **Timing on the full device is not closed.** Under the committed lock
-   (commit 3acf062, `runs/pnr-3acf062.rst`), best and worst of the eight
-   runs: proc 70.71 to 89.09 MHz against 120, left link 102.36 to 135.39 and
-   right link 140.31 to 146.09 against 150, eth 110.72 to 130.91 against 125
-   (met on five runs), ctrl 48.93 to 60.94 against 50 (met on seven). No seed
-   meets every clock, so the sign-off of `make full` is not reached and
-   `make report` fails every run. The processing clock has had four attempts
-   on the device (the arrival monitor, commit a2ecf7d: 95.7 and 98.4 MHz; the
-   boundary stages and kept copies, commit 8f99328: 96.95 MHz; the random
-   trigger split, scaler read ahead and LUT-RAM tile table, commits f24d225 to
-   a067c0f: not routed; the event capture off the derandomizer hold, commit
-   4603a65: 87.09 to 88.36 MHz unlocked). Its misses are wide fan-outs of
-   single registers across the shell's half of the die: the processing reset
-   into the scaler banks, the event builder's record state into 1,408 capture
-   enables, the crossing valid into the latency buffer's 1,728 held bits, the
-   decision word into the spy. The link clocks miss on receivers spread
-   between their pins and the slot reader (paths with no logic and 95 % of
-   their delay in routing) and on the 8b/10b decoder. The shell's timing also
-   changes from run to run under the lock, because its routes are not locked.
-2. **Crossings over their limits.** The reset request from the control domain
-   into the right side's reset synchronizer takes 7.15 to 10.02 ns against
-   6.67 ns in every locked run, and the left slot read 8.67 ns against
-   8.33 ns on barrel seed 3 (`runs/pnr-3acf062.rst`). Copying the request in
-   the control domain at the edge shortens it but makes the side's reset a
-   control cycle slower; that change is not in this commit.
-3. **Intermittent bad slot read found by the link reset testbench.** In
-   `tb/link/tb_link_reset.sv` one read per link at crossing 37 to 39 of a PPS
-   period comes out bad in steady traffic, at 16.2 and 56.2 us into the run,
-   outside the windows that its checks count, so the test passes. When the
-   side-reset timing above was changed, the processing reset case's window
-   moved onto one such read and failed. The cause is not found yet.
+   (commit 6fc9b98, `runs/pnr-6fc9b98.rst`), best and worst of the eight
+   runs of `make full`: proc 88.16 to 101.53 MHz against 120, left link
+   135.48 to 149.68 against 150, right link 131.41 to 168.27 (met on six),
+   eth 120.44 to 144.15 (met on six), ctrl 44.03 to 69.10 (met on seven).
+   No seed meets every clock, so `make report` fails every run. The
+   processing clock has had five attempts on the device, the last the
+   fan-out copies of commit 6fc9b98 (from 70.71 to 89.09 MHz up to 88.16 to
+   101.53). Its worst path is now the processing reset (5,836 loads) into
+   set/reset pins across the die, with no logic and 93 % routing; the left
+   link's is the settings synchronizer's acknowledge into its data enables.
+   The shell's timing also changes from run to run under the lock, because
+   its routes are not locked.
+2. **Crossings**: every crossing is within its limit in the eight locked
+   runs of commit 6fc9b98. The reset request from the control domain is now
+   copied on the control clock next to each side's synchronizer (2.5 to
+   2.6 ns against 6.67 ns), and the side's reset is a control cycle slower.
+3. **Bad slot reads found by the link reset testbench** are fixed: the
+   slot reader counted a link as UP before its sync crossing was read, and
+   took the wrong restart slot when the first PPS after a processing reset
+   fell on the old crossing beat. The testbench now counts every read that
+   sees a link UP and fails on the unfixed reader. No run of the device
+   has checked it.
 4. **nextpnr-ecp5 0.11.1 crashes in its constant packer** on some netlists,
    depending only on the process's memory layout. `flow/nextpnr.sh` runs a
    crashed pack again with another malloc setting, which packed every run so
@@ -260,11 +254,10 @@ Known issues, each with its reason:
     wraps (after 2^32 datagrams), because a wrap and a reset of the Ethernet
     domain alone look the same to the processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Netlist smoke test not run on the present netlists.** It passed on the
-    netlists of commit 7e697ea (barrel 2,159,626 and forward 2,002,879 checks,
-    `runs/netlist-smoke.rst`), and the RTL has changed since; the run on commit
-    4603a65 was still building when this commit was made. At three hours per
-    variant it runs outside CI.
+14. **Netlist smoke test** passed on both variants on the netlists of
+    commit 6fc9b98's RTL (barrel 2,159,626 and forward 2,002,879 checks,
+    `make netlist-smoke`, about an hour per variant on 15 cores) and of
+    commit bfb6fb6 (`runs/netlist-smoke.rst`). It runs outside CI.
 15. **Unit testbench coverage**: `make coverage-units` fails, because five
     link and control benches (link, link_reset, proc_timing, decision,
     joined) run under Icarus only and do not build under Verilator.
