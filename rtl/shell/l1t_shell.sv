@@ -179,10 +179,21 @@ module l1t_shell #(
     .rst           (rst_ctrl)
   );
 
+  logic rst_proc_local;
+
   l1t_reset_sync reset_proc (
     .clk           (proc_clk),
     .reset_request (proc_reset_request | rst_ctrl),
-    .rst           (rst_proc)
+    .rst           (rst_proc_local)
+  );
+
+  // The processing reset reaches some 5,800 set/reset pins over the whole
+  // die. It goes through a primary clock buffer onto a global network, whose
+  // spread over the die is the same for every load, instead of fabric routes.
+  DCCA reset_proc_global (
+    .CLKI (rst_proc_local),
+    .CE   (1'b1),
+    .CLKO (rst_proc)
   );
 
   assign core_clk      = proc_clk;

@@ -1,0 +1,12 @@
+// Behavioural model of the ECP5 primary clock buffer with its enable
+`timescale 1ps / 1ps
+
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
