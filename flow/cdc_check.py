@@ -378,6 +378,8 @@ class Netlist:
             elif kind in COMBINATIONAL:
                 for input_pin in COMBINATIONAL[kind].get(pin, []):
                     depends += [b for b in connections.get(input_pin, []) if b not in CONSTANTS]
+            elif is_data_buffer(self, name):
+                depends += [b for b in connections["CLKI"] if b not in CONSTANTS]
             elif kind in CLOCK_BUFFERS or kind == "CLKDIVF":
                 classes.add(self.source_class(self.clock(bit), "clock"))
             else:
@@ -467,13 +469,24 @@ def is_constant(netlist, bit):
     return cell["type"] == "LUT4" and pin == "Z" and not lut_inputs(cell)
 
 
+def is_data_buffer(netlist, name):
+    """A primary clock buffer that carries a fabric signal, such as a reset, to its loads."""
+    cell = netlist.cells[name]
+    if cell["type"] != "DCCA" or netlist.driven(name, "CE"):
+        return False
+    drivers = netlist.drivers.get(netlist.pin(name, "CLKI"), [])
+    return len(drivers) == 1 and netlist.cells[drivers[0][0]]["type"] in ("TRELLIS_FF", "LUT4")
+
+
 def through_buffer(netlist, bit):
-    """Follow a LUT4 that only passes one input through unchanged."""
+    """Follow a LUT4 that only passes one input through unchanged, or a data buffer."""
     drivers = netlist.drivers.get(bit, [])
     if len(drivers) != 1:
         return bit
     name, pin, _ = drivers[0]
     cell = netlist.cells[name]
+    if is_data_buffer(netlist, name):
+        return through_buffer(netlist, netlist.pin(name, "CLKI"))
     if cell["type"] != "LUT4" or pin != "Z":
         return bit
     used = lut_inputs(cell)
