@@ -88,6 +88,15 @@ control reset, through a plain synchronizer, so the crossings read right after
 a processing reset use the host's values. No reset touches the linearization
 tables or the gather map.
 
+``rst_proc`` reaches about 5,800 set/reset pins and some 100 logic inputs
+spread over the whole die. On fabric routes it was the worst processing path
+(2.07 ns over its period with no logic on it), so the synchronizer's output
+goes through a primary clock buffer (``DCCA``) onto one of the global
+networks, which nextpnr lets drive fabric loads. Its delay is then nearly the
+same at every load, and the reset is still released in one ``proc_clk``
+cycle everywhere. The clock-crossing check follows such a buffer like a wire
+when a flip-flop or LUT feeds it.
+
 Each link side copies its request once more on ``ctrl_clk``, in a flip-flop
 placed beside its reset synchronizer (``request_copy``), and the synchronizer
 takes the copy. The run control sits in the middle of the die and the right
