@@ -134,7 +134,12 @@ module l1t_event_builder (
   // start condition
   // Both records are checked in flip-flops and read_index picks the result, so
   // the 48-bit distance never follows a LUT-RAM read or the record select.
+  // The distance is registered before the compare, and the latency buffer
+  // announces each crossing a cycle early to make up for it. A record's own
+  // sequence is written long before the record is ready, so the extra cycle
+  // on that side is never seen.
   logic [47:0] seq_distance [2];
+  logic [1:0]  distance_valid;
   logic [1:0]  crossings_ready;
   logic [4:0]  current_slot;
   logic        building;
@@ -142,10 +147,10 @@ module l1t_event_builder (
   assign current_slot = read_index ? record_seq[1][4:0] : record_seq[0][4:0];
 
   for (genvar r = 0; r < 2; r++) begin : g_distance
-    assign seq_distance[r] = written_seq - record_seq[r];
-
     always_ff @(posedge clk) begin
-      crossings_ready[r] <= written_valid && !seq_distance[r][47] && |seq_distance[r][46:1];
+      seq_distance[r]    <= written_seq - record_seq[r];
+      distance_valid[r]  <= written_valid;
+      crossings_ready[r] <= distance_valid[r] && !seq_distance[r][47] && |seq_distance[r][46:1];
     end
   end
 
@@ -229,8 +234,8 @@ module l1t_event_builder (
     read_lane_b <= position_b.lane;
   end
 
-  // entry pipeline, matched to the four-cycle latency buffer read
-  localparam int STAGES = 5;
+  // entry pipeline, matched to the five-cycle latency buffer read
+  localparam int STAGES = 6;
 
   logic        valid [STAGES];
   logic [7:0]  entry_late [STAGES];

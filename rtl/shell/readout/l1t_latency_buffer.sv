@@ -12,10 +12,11 @@ module l1t_latency_buffer (
   input  logic [47:0]   xing_seq,
   input  logic [1631:0] xing_payload,
 
+  // a cycle ahead of the last row write
   output logic          written_valid,
   output logic [47:0]   written_seq,
 
-  // two words per cycle, data four cycles after the request
+  // two words per cycle, data five cycles after the request
   input  logic [4:0]    read_slot_a,
   input  logic [3:0]    read_row_a,
   input  logic [2:0]    read_lane_a,
@@ -60,7 +61,6 @@ module l1t_latency_buffer (
   // ring either way. The rows move up by one every cycle, so the RAM data
   // always comes from row 0 and the shift needs no enable.
   logic [31:0] held [ROWS][LANES];
-  logic [4:0]  held_slot;
   logic [47:0] held_seq;
   logic        capture;
   logic [WORDS-1:0] load_word;
@@ -88,12 +88,13 @@ module l1t_latency_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      held_slot <= xing_seq[4:0];
-      held_seq  <= xing_seq;
-    end
+    if (capture) held_seq <= xing_seq;
   end
 
+  // The crossing is announced one cycle before its last row is written,
+  // because the event builder registers its sequence distance before the
+  // compare. Its start condition thus sees the crossing in the same cycle as
+  // with a single stage, and the first read of the crossing comes far later.
   always_ff @(posedge clk) begin
     if (rst) begin
       capture       <= 1'b0;
@@ -108,8 +109,8 @@ module l1t_latency_buffer (
         write_row <= '0;
       end else if (writing) begin
         write_row <= write_row + 4'd1;
-        if (write_row == 4'(ROWS - 1)) begin
-          writing       <= 1'b0;
+        if (write_row == 4'(ROWS - 1)) writing <= 1'b0;
+        if (write_row == 4'(ROWS - 2)) begin
           written_valid <= 1'b1;
           written_seq   <= held_seq;
         end
@@ -121,7 +122,12 @@ module l1t_latency_buffer (
     return {1'b0, slot, 3'b000} + 9'(slot) + 9'(row);
   endfunction
 
-  assign write_address = row_address(held_slot, write_row);
+  // The write address counts from the slot's first row, so no adder sits
+  // between the row counter and the six lanes spread over the die.
+  always_ff @(posedge clk) begin
+    if (capture)      write_address <= row_address(xing_seq[4:0], 4'd0);
+    else if (writing) write_address <= write_address + 9'd1;
+  end
 
   // read addresses
   logic [8:0]  lane_address [LANES];
@@ -158,7 +164,12 @@ module l1t_latency_buffer (
     );
   end
 
-  assign read_data_a = lane_data[lane_a_late[3]];
-  assign read_data_b = lane_data[lane_b_late[3]];
+  // lane select
+  // The six lanes sit apart on the die, so the selected words are
+  // registered before they go on to the event builder.
+  always_ff @(posedge clk) begin
+    read_data_a <= lane_data[lane_a_late[3]];
+    read_data_b <= lane_data[lane_b_late[3]];
+  end
 
 endmodule
