@@ -346,22 +346,31 @@ module l1t_processing (
   // strobe, in one copy per group of 96 core input bits. The core inputs load
   // one cycle after the crossing is captured, from the slot capture, which
   // holds its data for the whole crossing.
+  // The copies hold the veto in three parts (sync, bad reads of the left
+  // links, bad reads of the right links), and each core input flop takes the
+  // last OR in its own LUT, so the parts from either edge of the die meet
+  // only after the copies.
   assign vetoed = xing_sync | |(xing_bad & proc_link_enable);
 
   localparam int GROUP_BITS = 96;
   localparam int GROUPS     = 1632 / GROUP_BITS;
 
+  logic              left_bad, right_bad;
   logic [GROUPS-1:0] load_copy;
-  logic [GROUPS-1:0] veto_copy;
+  logic [GROUPS-1:0] sync_copy, left_copy, right_copy;
   logic [1631:0]     core_in_bits;
 
+  assign left_bad  = |(xing_bad[23:0] & proc_link_enable[23:0]);
+  assign right_bad = |(xing_bad[33:24] & proc_link_enable[33:24]);
+
   l1t_copy_reg #(
-    .WIDTH (2 * GROUPS)
+    .WIDTH (4 * GROUPS)
   ) veto_copies (
     .clk    (proc_clk),
     .enable (1'b1),
-    .d      ({{GROUPS{xing_valid && !rst_proc}}, {GROUPS{vetoed}}}),
-    .q      ({load_copy, veto_copy})
+    .d      ({{GROUPS{xing_valid && !rst_proc}}, {GROUPS{xing_sync}}, {GROUPS{left_bad}},
+              {GROUPS{right_bad}}}),
+    .q      ({load_copy, sync_copy, left_copy, right_copy})
   );
 
   always_ff @(posedge proc_clk) begin
@@ -372,7 +381,8 @@ module l1t_processing (
   for (genvar g = 0; g < GROUPS; g++) begin : core_in_group
     always_ff @(posedge proc_clk) begin
       if (rst_proc)          core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= '0;
-      else if (load_copy[g]) core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= veto_copy[g] ? '0 : xing_payload[GROUP_BITS*g +: GROUP_BITS];
+      else if (load_copy[g]) core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= (sync_copy[g] || left_copy[g] || right_copy[g])
+                                                                         ? '0 : xing_payload[GROUP_BITS*g +: GROUP_BITS];
     end
   end
 
