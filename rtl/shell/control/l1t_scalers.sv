@@ -40,6 +40,8 @@ module l1t_scalers (
   logic [COUNTERS-1:0] visited;
   logic [3:0]          slot;
   logic [3:0]          following_slot;
+  logic [3:0]          slot_after;
+  logic [SLOTS-1:0]    following_visit;
   logic                last_slot;
   logic                clearing;
   logic                clearing_next;
@@ -70,8 +72,15 @@ module l1t_scalers (
     for (int b = 0; b < BANKS; b++) visited[BANKS * slot + b] = 1'b1;
   end
 
-  assign last_slot      = slot == 4'(SLOTS - 1);
-  assign following_slot = last_slot ? 4'd0 : slot + 4'd1;
+  // The following slot, its one-hot form and the last-slot flag are counted
+  // alongside the slot, so no slot decode comes before the round copies.
+  assign slot_after = following_slot == 4'(SLOTS - 1) ? 4'd0 : following_slot + 4'd1;
+
+  always_ff @(posedge clk) begin
+    following_slot  <= rst ? 4'd1 : slot_after;
+    following_visit <= rst ? SLOTS'(2) : {following_visit[SLOTS-2:0], following_visit[SLOTS-1]};
+    last_slot       <= !rst && following_slot == 4'(SLOTS - 1);
+  end
 
   // The datagram count is subtracted a cycle early, so that no second carry
   // chain comes before the adder into the RAM.
@@ -171,16 +180,33 @@ module l1t_scalers (
     logic        bank_copying;
     logic        counted;
     logic        held;
+    logic        pending_following;
+    logic        frozen_following;
+
+    // pending and frozen bits of the following slot
+    // The following slot is never the one visited now, so its pending bit
+    // is pending | events, or events alone in the cycle of a clear. Each is
+    // an AND-OR over the one-hot slot, which keeps it to a few LUTs after
+    // the events.
+    always_comb begin
+      pending_following = 1'b0;
+      frozen_following  = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        pending_following |= following_visit[s] && ((pending[BANKS * s + b] && !clear) || events[BANKS * s + b]);
+        frozen_following  |= following_visit[s] && frozen[BANKS * s + b];
+      end
+    end
 
     l1t_copy_reg #(
-      .WIDTH (9)
+      .WIDTH (13)
     ) round_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      ({rst ? 4'd0 : following_slot, clearing_next, clear_requested_next, copying_next,
-                !rst && pending_next[BANKS * following_slot + b],
-                !rst && frozen_next[BANKS * following_slot + b]}),
-      .q      ({bank_slot, bank_clearing, bank_clear_requested, bank_copying, counted, held})
+      .d      ({rst ? 4'd0 : following_slot, rst ? 4'd1 : slot_after,
+                clearing_next, clear_requested_next, copying_next,
+                !rst && pending_following,
+                !rst && (last_slot ? pending_following : frozen_following)}),
+      .q      ({bank_slot, read_slot, bank_clearing, bank_clear_requested, bank_copying, counted, held})
     );
 
     // The counts of the next slot are read a cycle ahead into a register, so
@@ -188,7 +214,6 @@ module l1t_scalers (
     // visited once per round, so the early read never misses a write. The
     // read address ignores the reset, because the first round after a reset
     // is a clearing round, which writes no count that it has read.
-    assign read_slot = bank_slot == 4'(SLOTS - 1) ? 4'd0 : bank_slot + 4'd1;
 
     always_ff @(posedge clk) count <= counts[read_slot];
 
