@@ -37,6 +37,7 @@ module l1t_proc_timing (
   logic       load_deferred;
   logic       pps_previous;
   logic [3:0] cycle;
+  logic       next_to_last_cycle;
   logic       last_cycle;
   logic       aligned;
 
@@ -101,7 +102,9 @@ module l1t_proc_timing (
   // The next cycle starts a crossing, and that crossing is board crossing 0.
   // Both reach a register per link across the die in the slot reader, so we
   // keep each to one LUT after registers. The last cycle, a PPS pending in
-  // it, and whether an edge now starts a second are registered a cycle ahead.
+  // it, and whether an edge now starts a second are registered a cycle ahead,
+  // and the last cycle comes from a flag of the cycle before it, so no
+  // counter compare follows the PPS edge.
   logic       pending_due;
   logic       edge_starts_second;
   logic [3:0] cycle_next;
@@ -114,12 +117,13 @@ module l1t_proc_timing (
   assign second_next   = new_second;
 
   assign cycle_next      = (rst || crossing_next) ? 4'd0 : cycle + 4'd1;
-  assign last_cycle_next = cycle_next == 4'd11;
+  assign last_cycle_next = !rst && !crossing_next && next_to_last_cycle;
   assign pending_next    = !rst && !new_second && pps_waiting;
   assign aligned_next    = !rst && (aligned || pps_edge);
 
   always_ff @(posedge clk) begin
     cycle              <= cycle_next;
+    next_to_last_cycle <= cycle_next == 4'd10;
     last_cycle         <= last_cycle_next;
     pps_pending        <= pending_next;
     aligned            <= aligned_next;
@@ -130,9 +134,15 @@ module l1t_proc_timing (
   // crossings
   // The last crossing number of a second is taken a cycle late, because the
   // period is a host setting and its subtraction came before the compare.
+  // The compare is registered as well. The board crossing never changes in
+  // the cycle before a last cycle, so the flag is always current when used.
   logic [23:0] last_crossing;
+  logic        at_last_crossing;
 
-  always_ff @(posedge clk) last_crossing <= pps_period - 24'd1;
+  always_ff @(posedge clk) begin
+    last_crossing    <= pps_period - 24'd1;
+    at_last_crossing <= board_crossing == last_crossing;
+  end
 
   // The first PPS after reset restarts the cycle counter, which can cut one
   // decision word short. The run is not in Running then, and every later PPS
@@ -151,7 +161,7 @@ module l1t_proc_timing (
         board_crossing <= '0;
         pps_epoch      <= pps_epoch + 2'd1;
       end else if (last_cycle) begin
-        board_crossing <= board_crossing == last_crossing ? 24'd0 : board_crossing + 24'd1;
+        board_crossing <= at_last_crossing ? 24'd0 : board_crossing + 24'd1;
       end
     end
   end
