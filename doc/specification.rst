@@ -597,6 +597,12 @@ cycles (12.4 crossings). The builder holds one further accept while it works,
 and that second accept raises busy. The ring is deep enough for it, because
 the second event reads crossing ``m + 3`` at the latest ``m + 30``.
 
+The ring answers a pair of word requests five cycles after they are issued
+(read address, block RAM, its output register, a fabric register and the
+register after the lane select), and the builder delays each entry's header
+words and control by as much. Entry ``e`` is written into the derandomizer
+seven cycles after the builder steps to it.
+
 Event format
 ~~~~~~~~~~~~
 

@@ -111,7 +111,8 @@ module tb_decision;
   always #10 ctrl_clk = ~ctrl_clk;
 
   // slot reader stand-in: crossing m = n - D, read at cycle 0, captured at cycle 1
-  // Every crossing carries one electron except m mod 50 = 7, which has a bad read.
+  // Every crossing carries one electron except m mod 50 = 7, which has a bad
+  // read, of left link 2 or, when m mod 100 = 57, of right link 30.
   always @(posedge proc_clk) begin
     xing_valid <= 1'b0;
     if (!rst_proc && crossing_start) begin
@@ -119,7 +120,8 @@ module tb_decision;
       xing_m       <= 24'((int'(board_crossing) - READ_OFFSET_D + PERIOD) % PERIOD);
       xing_seq     <= crossing_seq;
       xing_sync    <= (int'(board_crossing) - READ_OFFSET_D + PERIOD) % PERIOD == 0;
-      xing_bad     <= (int'(board_crossing) - READ_OFFSET_D + PERIOD) % 50 == 7 ? 34'h4 : 34'h0;
+      xing_bad     <= (int'(board_crossing) - READ_OFFSET_D + PERIOD) % 100 == 7  ? 34'h4 :
+                      (int'(board_crossing) - READ_OFFSET_D + PERIOD) % 100 == 57 ? 34'h1 << 30 : 34'h0;
       xing_payload <= '0;
       xing_payload[7:0] <= 8'h05;
     end
@@ -162,6 +164,7 @@ module tb_decision;
   int   first_read_cycle = -1;
   int   veto_errors = 0;
   int   vetoed_words = 0;
+  int   vetoed_right_words = 0;
   int   cut_words = 0;
   int   cut_read_cycle = -1;
   int   previous_read_cycle = -1;
@@ -205,6 +208,7 @@ module tb_decision;
         if (word[5]) accepted_m.push_back(read_m[0]);
         if (read_m[0] % 50 == 7) begin
           vetoed_words++;
+          if (read_m[0] % 100 == 57) vetoed_right_words++;
           if (word[5] !== 1'b0 || word[7:6] !== 2'd0) veto_errors++;
         end
         void'(read_cycle.pop_front());
@@ -451,8 +455,8 @@ module tb_decision;
     check("first accepted crossing is m = 1", accepted_m.size() > 0 && accepted_m[0] == 1);
     check("dead time 5: one accept every 6 crossings", spacing_errors(6, 8, 48) == 0 &&
           accepted_m.size() > 5);
-    check("crossings with a bad read are vetoed and zeroed", vetoed_words >= 2 &&
-          veto_errors == 0);
+    check("crossings with a bad read of either side are vetoed and zeroed", vetoed_words >= 2 &&
+          vetoed_right_words >= 1 && veto_errors == 0);
     check("event header counts from 1 and carries the crossing", header_errors == 0 &&
           accepts > 5 && last_event == 32'(accepts));
     check("busy flag set after crossings lost to dead time", busy_flags > 0);
