@@ -180,22 +180,28 @@ module l1t_scalers (
     logic        bank_copying;
     logic        counted;
     logic        held;
+    logic        pending_visit;
+    logic        events_visit;
+    logic        frozen_visit;
     logic        pending_following;
-    logic        frozen_following;
 
     // pending and frozen bits of the following slot
     // The following slot is never the one visited now, so its pending bit
-    // is pending | events, or events alone in the cycle of a clear. Each is
-    // an AND-OR over the one-hot slot, which keeps it to a few LUTs after
-    // the events.
+    // is pending | events, or events alone in the cycle of a clear. Each
+    // part is an AND-OR over the one-hot slot, and the clear, which comes
+    // straight from its synchronizer, joins only in the last LUT.
     always_comb begin
-      pending_following = 1'b0;
-      frozen_following  = 1'b0;
+      pending_visit = 1'b0;
+      events_visit  = 1'b0;
+      frozen_visit  = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        pending_following |= following_visit[s] && ((pending[BANKS * s + b] && !clear) || events[BANKS * s + b]);
-        frozen_following  |= following_visit[s] && frozen[BANKS * s + b];
+        pending_visit |= following_visit[s] && pending[BANKS * s + b];
+        events_visit  |= following_visit[s] && events[BANKS * s + b];
+        frozen_visit  |= following_visit[s] && frozen[BANKS * s + b];
       end
     end
+
+    assign pending_following = (pending_visit && !clear) || events_visit;
 
     l1t_copy_reg #(
       .WIDTH (13)
@@ -205,7 +211,7 @@ module l1t_scalers (
       .d      ({rst ? 4'd0 : following_slot, rst ? 4'd1 : slot_after,
                 clearing_next, clear_requested_next, copying_next,
                 !rst && pending_following,
-                !rst && (last_slot ? pending_following : frozen_following)}),
+                !rst && (last_slot ? pending_following : frozen_visit)}),
       .q      ({bank_slot, read_slot, bank_clearing, bank_clear_requested, bank_copying, counted, held})
     );
 
