@@ -203,3 +203,109 @@ The eth figure moved down by 5.5 MHz on this seed although its old worst path
 is gone. Its worst path is now the frame sequencer's own state enable, and
 one seed says little about it. The full-device routes of this netlist were
 not run here.
+
+Registered ring read and shorter processing cones, commit after b3c09bf
+------------------------------------------------------------------------
+
+On the routed full device of commit b3c09bf ``proc_clk`` reached only 88 to
+101 MHz. Apart from the processing reset, the worst path was the latency
+buffer's 6:1 lane select into the builder's ``write_data`` (-1.55 ns). The
+six lane registers sit next to their block RAMs, spread over the die, and the
+select and the header-or-body choice came between them and ``write_data``.
+The other misses named on the device were the slot reader outputs into the
+core input copies (``veto_copies``), the scaler round copies
+(``round_copy``) and the board timing, without a path listing. Out of
+context the readout's worst ``proc_clk`` paths were the write-address adder
+into the block-RAM address on seed 1 and the 48-bit sequence distance into
+``crossings_ready`` on seed 2, which missed 160 MHz.
+
+In the readout we register the lane select, so the ring answers five cycles
+after a request, and the builder's entry pipeline grows from five to six
+stages. Header and body words stay aligned and every event word is as
+before. The write address is now a counter loaded with the slot's first row
+at the capture. The builder registers the sequence distance before its
+compare, and the latency buffer announces each crossing one cycle before the
+last row is written, so ``crossings_ready`` rises in the same cycle as
+before. A crossing cut short by the first PPS after a processing reset is now
+also announced when the cut falls on its last row. No event waits for that
+crossing, because no run is in ``Running`` at that PPS.
+
+For the processing domain we synthesized ``l1t_processing`` on its own
+(``synth_ecp5``, ports left open, the I/O attribute of the PPS input register
+removed) and measured the logic depth of the cones into the named registers,
+counting a LUT as 1, a PFUMX or L6MUX21 as 0.3 and a carry cell as 0.1. The
+slot reader's own logic before its outputs is not part of this netlist.
+
+================================================= ======= =======
+Cone                                              Before  After
+================================================= ======= =======
+``veto_copies``, from the slot reader outputs     4.0     3.0
+``round_copy``, scaler slot and events            6.6     5.3
+``pending_due`` and ``edge_starts_second``        6.0     5.0
+``board_crossing``                                4.3     3.0
+================================================= ======= =======
+
+The copies now hold the veto in three parts (sync flag, bad reads of the left
+links, bad reads of the right links), and each core input flop takes the
+last OR in its own LUT. The scalers keep the following slot as a register and
+in one-hot form, and the pending, event and frozen bits of that slot are
+AND-OR sums over it. The following slot is never the slot visited now, so
+its pending bit needs no visit mask, and the clear joins in the last LUT.
+Each bank's read address comes from its copy without an incrementer. The
+board timing takes the last cycle from a registered next-to-last flag, and
+the compare of the board crossing with the last crossing of the second is
+registered, because the board crossing never changes in the cycle before a
+last cycle. No cycle of the decision, the scaler rounds or the PPS timing
+moves.
+
+Readout, 160 MHz, default placer, Fmax in MHz:
+
+============ =============== ============== =============== ==============
+Clock        Seed 1 before   Seed 1 after   Seed 2 before   Seed 2 after
+============ =============== ============== =============== ==============
+proc_clk     167.36          169.03         155.69          186.01
+eth_clk      168.83          194.36         194.17          191.17
+ctrl_clk     196.81          220.41         195.58          268.46
+============ =============== ============== =============== ==============
+
+The netlist grew from 6,807 to 7,050 flip-flops and from 5,347 to 5,402 LUT4.
+
+``l1t_processing`` alone, same options (no flow script, run by hand):
+
+============ =============== ============== =============== ==============
+Clock        Seed 1 before   Seed 1 after   Seed 2 before   Seed 2 after
+============ =============== ============== =============== ==============
+proc_clk     170.53          185.91         156.62          179.31
+ctrl_clk     296.91          296.47         307.13          276.85
+============ =============== ============== =============== ==============
+
+It has 5,310 flip-flops (5,241 before) and 2,924 LUT4 (3,024 before).
+
+Worst ``proc_clk`` paths before and after:
+
+::
+
+  readout seed 1 before  latency_buffer.write_row -> address adder -> DP16KD ADA13
+                         5.97 ns, 1.57 ns logic, 4.40 ns routing
+  readout seed 2 before  latency_buffer.written_seq -> 48-bit subtract -> crossings_ready
+                         6.42 ns, 2.48 ns logic, 3.94 ns routing
+  readout seed 1 after   spy.recorded -> spy.recording CE
+                         5.92 ns, 2.08 ns logic, 3.83 ns routing
+  readout seed 2 after   derandomizer.released_proc -> event_builder.first_slot CE
+                         5.38 ns, 1.62 ns logic, 3.76 ns routing
+  processing before      scalers.slot -> bank[3].round_copy
+                         5.86 ns, 1.60 ns logic, 4.26 ns routing, seven cells
+  processing after       trigger.random_restart_q -> trigger.fired
+                         5.38 ns (seed 1), 5.58 ns (seed 2)
+
+The worst processing path is now in the trigger's random source, which this
+change did not touch. The readout testbench (522 checks each in Icarus and
+Verilator), the control benches (301 checks), the top-level CI set and the
+lint of the three variants pass, with the skew miss of the known-failures
+list as the only failure. The decision bench now sets a bad read of a right
+link on every second bad-read crossing, and it fails with the right-edge part
+of the veto tied low. A random comparison of the old and new scalers and
+board timing over 400,000 cycles, with resets, clears, scaler reads and PPS
+edges, showed no difference at their ports. The full-device routes of this
+netlist were not run here, so the device figures of the lane select and the
+processing paths are still open.

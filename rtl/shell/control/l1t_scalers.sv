@@ -220,7 +220,6 @@ module l1t_scalers (
     // visited once per round, so the early read never misses a write. The
     // read address ignores the reset, because the first round after a reset
     // is a clearing round, which writes no count that it has read.
-
     always_ff @(posedge clk) count <= counts[read_slot];
 
     always_ff @(posedge clk) begin
