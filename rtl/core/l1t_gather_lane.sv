@@ -54,14 +54,28 @@ module l1t_gather_lane #(
     address <= ((int'(cycle) < BOUNDARY) ? first_base : second_base) + 10'(cycle);
   end
 
+  // The tile buffer bit is the same in every lane, so each lane takes it into
+  // a kept copy. Plain registers were merged by yosys into one chain whose
+  // last stage addressed the tile RAMs of all lanes.
+  logic first_buffer;
+
+  l1t_copy_reg #(
+    .WIDTH (1)
+  ) buffer_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (tile_buffer),
+    .q      (first_buffer)
+  );
+
   // lookup owner and tile buffer, carried down the lane
   logic [5:0][2:0] owner;
-  logic [1:0]      lookup_buffer;
+  logic            lookup_buffer;
 
   always_ff @(posedge clk) begin
     owner[0] <= {cycle == 4'd0, SECOND_LOOKUPS[cycle], FIRST_LOOKUPS[cycle]};
     owner[5:1] <= owner[4:0];
-    lookup_buffer <= {lookup_buffer[0], tile_buffer};
+    lookup_buffer <= first_buffer;
   end
 
   // map store
@@ -90,7 +104,7 @@ module l1t_gather_lane #(
     .write         (tile_write),
     .write_address (tile_write_address),
     .write_row     (tile_write_row),
-    .buffer        (lookup_buffer[1]),
+    .buffer        (lookup_buffer),
     .entry         (entry),
     .value         (value)
   );
