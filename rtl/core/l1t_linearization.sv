@@ -70,30 +70,40 @@ module l1t_linearization (
   for (genvar j = 0; j < RAMS; j++) begin : table_ram
     logic [11:0][7:0] row_code;
     logic [11:0][2:0] row_slot;
+    logic [11:0]      row_hot;
     logic [10:0]      address;
-    logic [3:0]       ram_row;
 
+    // Each RAM keeps its own one-hot copy of the row, decoded a cycle ahead
+    // from row_next, over the rows that it serves. The select by a 4-bit row
+    // copy took four logic levels with a wide fan-out of the copy.
     for (genvar r = 0; r < 12; r++) begin : candidate
       if (column_of(j, r) < 12) begin : used
         assign row_code[r] = towers[8 * (12 * r + column_of(j, r)) +: 8];
         assign row_slot[r] = 3'(slot_of(j, r));
+
+        l1t_copy_reg #(
+          .WIDTH (1)
+        ) row_copy (
+          .clk    (clk),
+          .enable (1'b1),
+          .d      (row_next == 4'(r)),
+          .q      (row_hot[r])
+        );
       end else begin : idle
         assign row_code[r] = '0;
         assign row_slot[r] = '0;
+        assign row_hot[r]  = 1'b0;
       end
     end
 
-    // Each RAM selects its tower with its own copy of the row
-    l1t_copy_reg #(
-      .WIDTH (4)
-    ) row_copy (
-      .clk    (clk),
-      .enable (1'b1),
-      .d      (row_next),
-      .q      (ram_row)
-    );
-
-    always_ff @(posedge clk) address <= {row_slot[ram_row], row_code[ram_row]};
+    always_ff @(posedge clk) begin
+      logic [10:0] selected;
+      selected = '0;
+      for (int r = 0; r < 12; r++) begin
+        if (row_hot[r]) selected = selected | {row_slot[r], row_code[r]};
+      end
+      address <= selected;
+    end
 
     l1t_table_ram #(
       .ADDRESS_BITS (11),
