@@ -89,11 +89,28 @@ module l1t_candidate_sort #(
       else       earlier <= {earlier[23:0], 1'b1};
     end
 
+    // The head energy is kept once more for every five slots, loaded like the
+    // head itself, so that each copy feeds five comparators next to it and
+    // not all 25 across the sort.
+    logic [12:0]      head_next;
+    logic [4:0][12:0] head;
+
+    assign head_next = start ? slot_energy[13 * FIRST +: 13] : queue_energy[25:13];
+
+    l1t_copy_reg #(
+      .WIDTH (5 * 13)
+    ) head_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({5{head_next}}),
+      .q      (head)
+    );
+
     // compare with every slot
     always_ff @(posedge clk) begin
       for (int t = 0; t < 25; t++) begin
         beaten_by[t] <= operand_valid[t]
-                     && {operand_energy[13 * t +: 13], earlier[t]} > {queue_energy[12:0], 1'b0};
+                     && {operand_energy[13 * t +: 13], earlier[t]} > {head[t / 5], 1'b0};
       end
     end
 
