@@ -287,28 +287,87 @@ module l1t_slot_reader #(
   end
 
   // phase, margin and flag, one link per cycle
+  // The link is picked in two registered steps by a one-hot pointer, first
+  // within groups of six links and then among the groups. A single 34-way
+  // select by the binary pointer took six logic levels across the die.
+  localparam int GROUP_LINKS = 6;
+  localparam int GROUPS      = (LINKS + GROUP_LINKS - 1) / GROUP_LINKS;
+
+  logic [LINKS-1:0]       pointer_hot;
+  logic [GROUPS-1:0][5:0] group_arrival;
+  logic [GROUPS-1:0]      group_valid;
+  logic [GROUPS-1:0]      group_flag;
+  logic [INDEX_BITS-1:0]  group_link;
+  logic                   group_strobe;
+
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
-      pointer        <= '0;
+      pointer     <= '0;
+      pointer_hot <= LINKS'(1);
+    end else begin
+      pointer     <= (pointer == LAST_LINK) ? '0 : pointer + 1'b1;
+      pointer_hot <= {pointer_hot[LINKS-2:0], pointer_hot[LINKS-1]};
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc) begin
+        group_arrival[g] <= 6'd0;
+        group_valid[g]   <= 1'b0;
+        group_flag[g]    <= 1'b0;
+      end else begin
+        logic [5:0] arrival_any;
+        logic       valid_any;
+        logic       flag_any;
+        arrival_any = 6'd0;
+        valid_any   = 1'b0;
+        flag_any    = 1'b0;
+        for (int i = GROUP_LINKS * g; i < GROUP_LINKS * (g + 1) && i < LINKS; i++) begin
+          if (pointer_hot[i]) begin
+            arrival_any = arrival_any | arrival[6*i +: 6];
+            valid_any   = valid_any | arrival_valid[i];
+            flag_any    = flag_any | link_phase_flag[i];
+          end
+        end
+        group_arrival[g] <= arrival_any;
+        group_valid[g]   <= valid_any;
+        group_flag[g]    <= flag_any;
+      end
+    end
+  end
+
+  logic [5:0] group_arrival_any;
+
+  always_comb begin
+    group_arrival_any = 6'd0;
+    for (int g = 0; g < GROUPS; g++) group_arrival_any = group_arrival_any | group_arrival[g];
+  end
+
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) begin
+      group_link     <= '0;
+      group_strobe   <= 1'b0;
       update_link    <= '0;
       update_arrival <= 6'd0;
       update_valid   <= 1'b0;
       update_flag    <= 1'b0;
       update_strobe  <= 1'b0;
     end else begin
-      pointer        <= (pointer == LAST_LINK) ? '0 : pointer + 1'b1;
-      update_link    <= pointer;
-      update_arrival <= arrival[6*pointer +: 6];
-      update_valid   <= arrival_valid[pointer];
-      update_flag    <= link_phase_flag[pointer];
-      update_strobe  <= 1'b1;
+      group_link     <= pointer;
+      group_strobe   <= 1'b1;
+      update_link    <= group_link;
+      update_arrival <= group_arrival_any;
+      update_valid   <= |group_valid;
+      update_flag    <= |group_flag;
+      update_strobe  <= group_strobe;
     end
   end
 
   // The phase and margin are registered before the flag decision, as the
   // multiply-add, the subtraction and its wrap do not fit one cycle with the
   // compares behind them. Each link is read once every LINKS cycles and
-  // written two cycles later, so no link is read again before its write.
+  // written three cycles later, so no link is read again before its write.
   assign phase = 6'(update_arrival[5:4]) * 6'd12 + 6'(update_arrival[3:0]);
   assign margin_difference = 7'(read_offset) * 7'd12 - 7'(phase);
 
