@@ -211,7 +211,8 @@ Each is loaded from the tap before it with the reset applied, so it is high in
 exactly the cycles of its tap. The output registers are cleared by copies of the processing reset,
 one per position, which load the reset in the same cycle as the core's own
 reset register and are released with it. Every linearization RAM selects its
-tower with its own copy of the row counter.
+tower with its own one-hot copy of the row counter, decoded a cycle ahead, and
+every unit of the sort compares against five copies of its queue head.
 
 Linearization
 ~~~~~~~~~~~~~
@@ -306,7 +307,8 @@ which makes 20 RAMs per lane.
 
 The table is written one row of 16 tiles (80 bits) per cycle. A shift register
 presents the rows in turn, every group of six lanes takes its own registered
-copy of the row, and every lane its own copy of the write address and enable.
+copy of the row, and every lane its own copy of the write address and enable
+and of the read buffer bit.
 A lookup registers its map entry ``T`` once, reads row ``T div 16`` of buffer
 ``b`` out of all 16 banks, and then picks bank ``T mod 16`` in two registered
 steps: two eight-way selects, then a two-way select that also forces the value

@@ -205,3 +205,74 @@ clock-to-output (4.26 ns) and the route to the entry register among the tile
 RAMs it feeds, 5.82 and 5.99 ns; the 35-tile barrel's is the linearization's
 phase counter into a table address, 6.01 ns. The host clock reaches 102 to
 116 MHz against 50. The lane-group unit was not rerun.
+
+Run 7, merged lane registers and wide selects, commit 2ab9632
+-------------------------------------------------------------
+
+On the full device the processing clock still missed 120 MHz after the
+processing reset went onto a global network. Four of the worst paths had a
+cause in the core or the slot reader, and we fixed each of them there:
+
+* The tile buffer bit reached every lane from one register, and the three
+  delay stages behind it were identical in every lane, so yosys merged them.
+  One ``buffer_q`` then addressed the tile RAMs of all 22 lanes (440 loads,
+  -0.264 ns from lane 13 into lane 8). Each lane now takes the bit into a
+  kept copy first, and its own ``buffer_q`` has 20 loads. The delay from
+  ``read_buffer`` is still three cycles.
+* Each linearization RAM picked one of twelve tower codes with a 4-bit copy
+  of the row (29 loads, 6 LUT levels in the barrel netlist, -0.350 ns). The
+  copy is now one-hot over the eight rows that the RAM serves, decoded from
+  ``row_next`` a cycle ahead, and the address is an AND-OR of eight codes in
+  3 LUT levels. Every address is the same as before for rows 0 to 11.
+* The head energy of each sort unit fed all 25 comparators (51 loads). Each
+  unit now keeps five copies of its head, loaded like the head, and each copy
+  feeds the five comparators of its slots (10 loads).
+* The slot reader picked a link's arrival with a 34-way select by its binary
+  pointer (-0.521 ns, 6 levels). A one-hot pointer now picks within groups of
+  six links and then among the groups, one register each. A standalone
+  ``synth_ecp5 -nowidelut`` of the slot reader shows 2 LUT levels per step,
+  against 4 for the old select. The phase, margin and flag of a link are now
+  written three cycles after its read, not two, which the specification
+  leaves free. Every link is read once every 34 cycles.
+
+The merge check went through the flip-flops of the barrel netlist and looked
+for Q nets that carry the names of several lanes or units. Apart from the
+buffer chain, it found only the shared sources of the kept copies and seven
+bits of the tie masks of sort units 1 and 2, which feed one comparator in
+each of the two units and were left as they are.
+
+``flow/ooc/core_ooc.sh`` with the static placer, seed 1, at 160 MHz, before
+(commit b3c09bf) and after, each core in its own ``OUT`` folder:
+
+========== ============== ============== ============ ============ ==========
+Unit       Before (MHz)   After (MHz)    TRELLIS_FF   TRELLIS_COMB Worst path
+========== ============== ============== ============ ============ ==========
+barrel     180.34         172.71         19,053       16,617       5.79 ns
+forward    164.37         177.59         20,702       17,524       5.63 ns
+barrel35   181.72         173.97         19,457       17,549       5.75 ns
+========== ============== ============== ============ ============ ==========
+
+Before the change the cores took 18,723, 20,372 and 19,121 flip-flops and
+16,932, 17,836 and 17,781 TRELLIS_COMB. The copies add about 330 flip-flops
+per core, and the one-hot select saves about 300 TRELLIS_COMB. The forward
+core's old worst path was the sort rank into the reset of ``position_valid``
+(6.08 ns, 4.86 ns of it routing). After the change the worst path of every
+core is a block RAM read into its first register, for example
+
+.. code-block:: text
+
+   clk-to-q  4.26  4.26 Source gather.lane[20].used.gather_lane.map_store.memory.0.0.DOB4
+   routing   1.53  5.79 Net gather.lane[20].used.gather_lane.entry[4] (73,46) -> (84,54)
+
+The barrel and 35-tile barrel figures dropped by 7.6 and 7.8 MHz although the
+paths changed here are no longer the worst. Their worst paths have no logic
+at all, and the drop is the placement of one register next to a DP16KD, which
+moves with any change of the netlist. Every core still meets 160 MHz routed.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The full device was not placed and routed with these changes, so the four
+slacks above were not measured again. Out of context the slot reader is not
+in any unit, and its levels come from synthesis only. One seed was run per
+core.
