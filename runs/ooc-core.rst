@@ -275,4 +275,7 @@ Not run or not checked
 The full device was not placed and routed with these changes, so the four
 slacks above were not measured again. Out of context the slot reader is not
 in any unit, and its levels come from synthesis only. One seed was run per
-core.
+core. The slot reader belongs to the locked shell and now has cells that the
+committed lock does not list (the group registers and the one-hot pointer),
+so ``flow/place_shell.py`` will refuse a locked full-device run until the
+shell lock is taken again with ``make lock-shell``.
