@@ -492,7 +492,10 @@ module tb_control_processing;
   int          accepts_before;
   int          first_zero_tick;
 
-  initial begin
+  // The script is an always process that ends in $finish. Verilator makes a
+  // non-blocking assignment in an initial process blocking, and the DUT would
+  // then take the stimulus at the clock edge it follows.
+  always begin
     repeat (10) @(posedge ctrl_clk);
     rst_ctrl <= 1'b0;
     wait (rst_proc == 1'b0);

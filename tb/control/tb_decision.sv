@@ -408,7 +408,10 @@ module tb_decision;
   logic [31:0] scaler_value;
   int          crossings_at_copy;
 
-  initial begin
+  // The script is an always process that ends in $finish. Verilator makes a
+  // non-blocking assignment in an initial process blocking, and the DUT would
+  // then take the stimulus at the clock edge it follows.
+  always begin
     repeat (5) @(posedge ctrl_clk);
     rst_ctrl <= 1'b0;
     repeat (5) @(posedge proc_clk);

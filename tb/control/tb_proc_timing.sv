@@ -158,7 +158,10 @@ module tb_proc_timing;
   int epoch_before;
   int early_zero;
 
-  initial begin
+  // The script is an always process that ends in $finish. Verilator makes a
+  // non-blocking assignment in an initial process blocking, and the DUT would
+  // then take the stimulus at the clock edge it follows.
+  always begin
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     repeat (12 * 25) @(posedge clk);
