@@ -82,6 +82,7 @@ unit-tests:
 	tb/link/run.sh
 	tb/control/run.sh
 	tb/readout/run.sh
+	tb/common/run.sh
 
 core-tests: model
 	tb/core/run.sh --variant all
