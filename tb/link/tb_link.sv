@@ -76,6 +76,9 @@ module tb_link;
   longint           bit_time = -1;
   logic [9:0]       code [LINKS];
   logic             disparity [LINKS];
+  logic [LINKS-1:0] line_next = '0;
+  int               line_delay [LINKS];
+  event             bits_ready;
 
   // injected faults: crossing index (second * PERIOD + m) and symbol
   int flip_crossing [LINKS][3];
@@ -103,7 +106,6 @@ module tb_link;
       logic [7:0]  value;
       logic        control;
       logic [10:0] encoded;
-      logic        line_bit;
 
       position  = bit_time - lag(i);
       bit_index = int'(position % 10);
@@ -132,9 +134,16 @@ module tb_link;
         end
       end
 
-      line_bit = (position >= 0) ? code[i][9 - bit_index] : 1'b0;
-      data_line[i] <= #(skew(i) + $urandom_range(2 * JITTER) - JITTER) line_bit;
+      line_next[i]  = (position >= 0) ? code[i][9 - bit_index] : 1'b0;
+      line_delay[i] = skew(i) + $urandom_range(2 * JITTER) - JITTER;
     end
+    -> bits_ready;
+  end
+
+  // Each line is driven from its own process with a constant index. A delayed
+  // assignment to data_line[i] inside the loop is lost in Verilator.
+  for (genvar i = 0; i < LINKS; i++) begin : line
+    always @(bits_ready) data_line[i] <= #(line_delay[i]) line_next[i];
   end
 
   // device under test

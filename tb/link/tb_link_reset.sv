@@ -85,6 +85,10 @@ module tb_link_reset;
   longint           bit_time [2] = '{-1, -1};
   logic [9:0]       code [LINKS];
   logic             disparity [LINKS];
+  logic [LINKS-1:0] line_next = '0;
+  int               line_delay [LINKS];
+  event             left_bits;
+  event             right_bits;
 
   initial begin
     for (int i = 0; i < LINKS; i++) begin
@@ -104,7 +108,6 @@ module tb_link_reset;
       logic [7:0]  value;
       logic        control;
       logic [10:0] encoded;
-      logic        line_bit;
 
       position  = bit_time[side] - lag(i);
       bit_index = int'(position % 10);
@@ -125,13 +128,30 @@ module tb_link_reset;
         code[i]      = encoded[9:0];
       end
 
-      line_bit = (position >= 0) ? code[i][9 - bit_index] : 1'b0;
-      data_line[i] <= #(skew(i) + $urandom_range(2 * JITTER) - JITTER) line_bit;
+      line_next[i]  = (position >= 0) ? code[i][9 - bit_index] : 1'b0;
+      line_delay[i] = skew(i) + $urandom_range(2 * JITTER) - JITTER;
     end
   endtask
 
-  always @(tx_left) send_bits(0);
-  always @(tx_right) send_bits(1);
+  always @(tx_left) begin
+    send_bits(0);
+    -> left_bits;
+  end
+
+  always @(tx_right) begin
+    send_bits(1);
+    -> right_bits;
+  end
+
+  // Each line is driven from its own process with a constant index. A delayed
+  // assignment to data_line[i] inside the loop is lost in Verilator.
+  for (genvar i = 0; i < LINKS; i++) begin : line
+    if (i < 2) begin : left
+      always @(left_bits) data_line[i] <= #(line_delay[i]) line_next[i];
+    end else begin : right
+      always @(right_bits) data_line[i] <= #(line_delay[i]) line_next[i];
+    end
+  end
 
   // control domain
   logic        rst_ctrl = 1'b1;
@@ -742,7 +762,10 @@ module tb_link_reset;
   logic reached;
   logic all_good;
 
-  initial begin
+  // The script is an always process that ends in $finish. Verilator makes a
+  // non-blocking assignment in an initial process blocking, and the DUT would
+  // then take the stimulus at the clock edge it follows.
+  always begin
     $timeformat(-9, 1, " ns", 12);
 
     repeat (4) @(posedge ctrl_clk);
