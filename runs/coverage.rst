@@ -1,12 +1,12 @@
 Line coverage of the RTL
 ========================
 
-The top-level testbench covers 2,148 of the 2,266 RTL lines that carry a
-coverage point, 94.8 %, merged over the 14 Verilator runs of the CI set on the
-three variants. The required 90 % is met. Of the 118 lines missed, 112 are in
-constant functions that only build tables at elaboration, and the other six
-are a scaler read time-out that the device models cannot reach and three
-default arms of state machines.
+The top-level testbench covers 2,205 of the 2,324 RTL lines that carry a
+coverage point, 94.9 %, merged over the 14 Verilator runs of the CI set on the
+three variants of commit b3c09bf. The required 90 % is met. Of the 119 lines
+missed, 112 are in constant functions that only build tables at elaboration.
+The other seven are a scaler read time-out that the device models cannot
+reach and four ``default`` arms that no encoding can select.
 
 How it is measured
 ------------------
@@ -38,14 +38,14 @@ with procedural code has no data.
 The run
 -------
 
-Command, from a copy of the checkout at commit d16962f with the working-tree
-changes of the testbench (the two tests below and the coverage option), on
-two cores::
+Command, from a checkout of commit b3c09bf, with three runs at a time::
 
-  make coverage BUILD=<build folder>
+  make coverage COVERAGE_JOBS=3 BUILD=build
 
-It took 54 minutes: 8 to 10 minutes for each of the three builds and 3 to 5
-minutes for each run, two at a time.
+It took 21 minutes: 3 minutes for each of the three builds and about 2 minutes
+for each run. Every run passed or failed only in a listed check group, and
+the target reported ``14 runs, 0 failed`` and ``merged line coverage
+2205/2324 = 94.88 %``.
 
 =========== ========= ========================================================
 Variant     Test      Result
@@ -80,7 +80,7 @@ rtl/common/l1t_sync.sv                  7     7       100.0
 rtl/core/l1t_candidate_sort.sv          56    56      100.0
 rtl/core/l1t_cluster_finder.sv          48    48      100.0
 rtl/core/l1t_coincidence.sv             21    21      100.0
-rtl/core/l1t_core.sv                    79    79      100.0
+rtl/core/l1t_core.sv                    78    78      100.0
 rtl/core/l1t_gather.sv                  76    66      86.8
 rtl/core/l1t_gather_lane.sv             21    16      76.2
 rtl/core/l1t_linearization.sv           41    41      100.0
@@ -89,10 +89,10 @@ rtl/core/l1t_ring_flags.sv              15    15      100.0
 rtl/core/l1t_table_ram.sv               8     8       100.0
 rtl/core/l1t_tile_select.sv             17    17      100.0
 rtl/shell/control/l1t_control.sv        3     3       100.0
-rtl/shell/control/l1t_host_regs.sv      274   270     98.5
+rtl/shell/control/l1t_host_regs.sv      286   281     98.3
 rtl/shell/control/l1t_loss_monitor.sv   13    13      100.0
 rtl/shell/control/l1t_mdio.sv           39    39      100.0
-rtl/shell/control/l1t_proc_timing.sv    42    42      100.0
+rtl/shell/control/l1t_proc_timing.sv    44    44      100.0
 rtl/shell/control/l1t_processing.sv     44    44      100.0
 rtl/shell/control/l1t_rate_cap.sv       34    34      100.0
 rtl/shell/control/l1t_run_control.sv    164   164     100.0
@@ -100,61 +100,76 @@ rtl/shell/control/l1t_scalers.sv        77    77      100.0
 rtl/shell/control/l1t_spi_slave.sv      66    66      100.0
 rtl/shell/control/l1t_trigger.sv        140   140     100.0
 rtl/shell/l1t_shell.sv                  3     3       100.0
-rtl/shell/link/l1t_dec8b10b.sv          129   39      30.2
-rtl/shell/link/l1t_link_rx.sv           190   190     100.0
+rtl/shell/link/l1t_dec8b10b.sv          127   37      29.1
+rtl/shell/link/l1t_link_rx.sv           188   188     100.0
 rtl/shell/link/l1t_link_side.sv         14    11      78.6
-rtl/shell/link/l1t_slot_reader.sv       103   103     100.0
-rtl/shell/link/l1t_tap_scan.sv          133   129     97.0
+rtl/shell/link/l1t_slot_reader.sv       121   121     100.0
+rtl/shell/link/l1t_tap_scan.sv          140   136     97.1
 rtl/shell/readout/l1t_derandomizer.sv   89    88      98.9
 rtl/shell/readout/l1t_dual_clock_ram.sv 10    10      100.0
-rtl/shell/readout/l1t_event_builder.sv  103   103     100.0
-rtl/shell/readout/l1t_latency_buffer.sv 36    36      100.0
-rtl/shell/readout/l1t_mac_tx.sv         87    86      98.9
+rtl/shell/readout/l1t_event_builder.sv  109   109     100.0
+rtl/shell/readout/l1t_latency_buffer.sv 39    39      100.0
+rtl/shell/readout/l1t_mac_tx.sv         93    92      98.9
 rtl/shell/readout/l1t_readout.sv        7     7       100.0
-rtl/shell/readout/l1t_spy.sv            56    56      100.0
+rtl/shell/readout/l1t_spy.sv            65    65      100.0
 rtl/top/l1t_top.sv                      0     0       n/a
-total                                   2266  2148    94.8
+total                                   2324  2205    94.9
 ======================================= ===== ======= =======
 
-The lowest files are the 8b/10b decoder (30.2 %), the gather lane (76.2 %),
+The lowest files are the 8b/10b decoder (29.1 %), the gather lane (76.2 %),
 the link side (78.6 %) and the gather (86.8 %). Every line they miss is in a
-constant function.
+constant function. The RTL has 58 more lines with a point than at commit
+d16962f (94.8 %), and the only missed block that was not on the earlier list
+is a new ``default`` in the host register read (below).
 
 Lines not covered
 -----------------
 
-Line numbers are those of commit d16962f.
+Line numbers are those of commit b3c09bf. Each block was read in the
+annotated sources that ``verilator_coverage --annotate`` writes from the
+merged data.
 
 ================================== ========== ===============================================
 File                               Lines      Reason
 ================================== ========== ===============================================
-``l1t_dec8b10b.sv``                46-148,    ``six_entry`` and ``six_table`` build the
-                                   207-208    decode table for a localparam. They run at
-                                              elaboration, never in simulation (90 lines)
+``l1t_dec8b10b.sv``                48-150,    ``six_entry`` and ``six_table`` build the
+                                   209-210    decode table ``SIX_TABLE``, a localparam. They
+                                              run at elaboration, never in simulation
+                                              (90 lines)
 ``l1t_gather.sv``                  33-48      ``first_lane``, ``last_lane`` and
-                                              ``slot_cycles``, constant functions for the
-                                              lane plan (10 lines)
-``l1t_gather_lane.sv``             34-38      ``lookups_of``, constant function (5 lines)
-``l1t_link_side.sv``               166-168    ``offset_table``, constant function (3 lines)
-``l1t_tap_scan.sv``                144-147    ``class_table``, constant function (4 lines)
-``l1t_host_regs.sv``               582-584    Scaler read time-out. It needs the processing
-                                              domain to stop answering while it is not in
-                                              reset, which happens only when the processing
-                                              clock stops. The PLL model keeps its outputs
-                                              running when its reference stops, so no
+                                              ``slot_cycles``, called only for localparams
+                                              and generate conditions (10 lines)
+``l1t_gather_lane.sv``             34-38      ``lookups_of``, called only for two
+                                              localparams (5 lines)
+``l1t_link_side.sv``               196-198    ``offset_table``, builds the localparam
+                                              ``OFFSET_TABLE`` (3 lines)
+``l1t_tap_scan.sv``                159-162    ``class_table``, builds the localparam
+                                              ``CLASS_TABLE`` (4 lines)
+``l1t_host_regs.sv``               491        ``default`` of the second register group.
+                                              Its 16 arms (``TRIGGER_ENABLE`` at 0x10 to
+                                              ``SCAN_CONTROL`` at 0x1F) use every value of
+                                              the 4-bit select
+``l1t_host_regs.sv``               614-616    Scaler read time-out. A scaler read in
+                                              processing reset is answered at once, so the
+                                              time-out needs the processing domain to stop
+                                              answering while it is out of reset, which
+                                              only a stopped processing clock does. The
+                                              PLL model runs its outputs on at their last
+                                              period when its reference stops, so no
                                               simulation reaches it.
-``l1t_host_regs.sv``               588        ``default`` of the fetch state machine, which
-                                              only ever holds five of its eight codes
-``l1t_derandomizer.sv``            136        ``default`` of a four-state machine in two bits
-``l1t_mac_tx.sv``                  154        ``default`` of the MAC state machine, which
-                                              only ever holds six of its eight codes
+``l1t_host_regs.sv``               620        ``default`` of the fetch state machine, whose
+                                              3-bit type has six states
+``l1t_derandomizer.sv``            136        ``default`` of the reset state machine, four
+                                              states in two bits
+``l1t_mac_tx.sv``                  164        ``default`` of the MAC state machine, six
+                                              states in three bits
 ================================== ========== ===============================================
 
 New directed tests
 ------------------
 
-The CI set alone reached 90.9 %. Two tests were added to it, both on the
-barrel variant, and they passed in the run above.
+On commit d16962f the CI set alone reached 90.9 %. Two tests were added to
+it then, both on the barrel variant, and they pass in the run above.
 
 ``host`` writes and reads back ``PPS_HOLDOVER``, ``LINK_ENABLE``,
 ``DERAND_BUSY_EVENTS`` and ``LINK_ERROR_LIMIT``, and checks that ``DISABLE``
@@ -204,42 +219,173 @@ Unit testbenches
 ``make coverage-units`` rebuilds each unit testbench in Verilator with line
 coverage, from the files that its own ``run.sh`` compiles, and reports each
 unit alone. These figures are not merged into the one above. Only benches that
-pass under Verilator count. The link and control benches are written for
-Icarus, which has no coverage, and five of them fail under Verilator, so the
-target fails and those benches are unmeasured. It was run on the same copy
-of commit d16962f.
+pass under Verilator count towards their unit. It was run on the RTL of
+commit b3c09bf, with the testbench changes described below, two jobs at a
+time::
 
-=========== ====================================== ===== ======= =======
-Unit        Benches counted                        Lines Covered Percent
-=========== ====================================== ===== ======= =======
-link        decoder                                121   31      25.6
-control     spi_host, run_control, pps_fast,       600   591     98.5
-            pps_slow, rate_cap
-readout     readout                                412   410     99.5
-core        barrel, forward, barrel35              382   367     96.1
-=========== ====================================== ===== ======= =======
+  make coverage-units COVERAGE_JOBS=2 BUILD=build
 
-The link figure holds only the decoder, and every line it misses is in the
-constant functions. The decoder bench builds it without the check register,
-so it has 121 lines instead of 129. The control misses are five register
-reads that these benches never make and the scaler time-out and fetch
-``default`` above. The
-readout and core misses are the ``default`` arms and constant functions
-listed above.
+The target fails, on one bench: ``FAIL link link: 28 passed, 4 failed`` and
+``unit coverage: 1 failures``. Every other bench passed.
 
-=================== ==========================================================
-Bench               Under Verilator
-=================== ==========================================================
-link link           20 of 32 checks fail, the tap scans miss the eye centre
-                    and the links do not come up
-link link_reset     15 of 49 checks fail, the sides do not come up
-control proc_timing 9 of 19 checks fail, on the board crossing count and the
-                    PPS alignment
-control decision    1 of 38 fails, the first start bit at R + 96
-control joined      2 of 45 fail, the first PPS and the rejoin alignment
-=================== ==========================================================
+=========== ============ ====================================
+Unit        Bench        Result under Verilator
+=========== ============ ====================================
+link        decoder      9 passed, 0 failed
+link        link         28 passed, 4 failed (not counted)
+link        link_reset   67 passed, 0 failed
+control     spi_host     92 passed, 0 failed
+control     run_control  68 passed, 0 failed
+control     pps_fast     12 passed, 0 failed
+control     pps_slow     12 passed, 0 failed
+control     rate_cap     15 passed, 0 failed
+control     proc_timing  19 passed, 0 failed
+control     decision     38 passed, 0 failed
+control     joined       45 passed, 0 failed
+readout     readout      522 passed, 0 failed
+core        barrel       46,554 passed, 0 failed
+core        forward      44,009 passed, 0 failed
+core        barrel35     46,772 passed, 0 failed
+=========== ============ ====================================
 
-These benches were not run in Icarus here.
+=========== ============================================= ===== ======= =======
+Unit        Benches counted                               Lines Covered Percent
+=========== ============================================= ===== ======= =======
+link        decoder, link_reset                           658   551     83.7
+control     all eight                                     938   932     99.4
+readout     readout                                       436   434     99.5
+core        barrel, forward, barrel35                     381   366     96.1
+=========== ============================================= ===== ======= =======
+
+Result per file of each unit, as ``report.py`` writes it:
+
+==================================== ===== ======= =======
+File                                 Lines Covered Percent
+==================================== ===== ======= =======
+rtl/common/l1t_bus_sync.sv           14    14      100.0
+rtl/common/l1t_reset_sync.sv         3     3       100.0
+rtl/common/l1t_sync.sv               7     7       100.0
+rtl/shell/control/l1t_proc_timing.sv 44    42      95.5
+rtl/shell/link/l1t_dec8b10b.sv       127   37      29.1
+rtl/shell/link/l1t_link_rx.sv        188   184     97.9
+rtl/shell/link/l1t_link_side.sv      14    11      78.6
+rtl/shell/link/l1t_slot_reader.sv    121   119     98.3
+rtl/shell/link/l1t_tap_scan.sv       140   134     95.7
+total                                658   551     83.7
+==================================== ===== ======= =======
+
+===================================== ===== ======= =======
+File                                  Lines Covered Percent
+===================================== ===== ======= =======
+rtl/common/l1t_bus_sync.sv            14    14      100.0
+rtl/common/l1t_pulse_sync.sv          4     4       100.0
+rtl/common/l1t_reset_sync.sv          3     3       100.0
+rtl/common/l1t_sync.sv                7     7       100.0
+rtl/shell/control/l1t_control.sv      3     3       100.0
+rtl/shell/control/l1t_host_regs.sv    286   281     98.3
+rtl/shell/control/l1t_loss_monitor.sv 13    13      100.0
+rtl/shell/control/l1t_mdio.sv         39    39      100.0
+rtl/shell/control/l1t_proc_timing.sv  44    44      100.0
+rtl/shell/control/l1t_processing.sv   44    44      100.0
+rtl/shell/control/l1t_rate_cap.sv     34    34      100.0
+rtl/shell/control/l1t_run_control.sv  164   164     100.0
+rtl/shell/control/l1t_scalers.sv      77    76      98.7
+rtl/shell/control/l1t_spi_slave.sv    66    66      100.0
+rtl/shell/control/l1t_trigger.sv      140   140     100.0
+total                                 938   932     99.4
+===================================== ===== ======= =======
+
+======================================= ===== ======= =======
+File                                    Lines Covered Percent
+======================================= ===== ======= =======
+rtl/common/l1t_bus_sync.sv              14    14      100.0
+rtl/common/l1t_reset_sync.sv            3     3       100.0
+rtl/common/l1t_sync.sv                  7     7       100.0
+rtl/shell/readout/l1t_derandomizer.sv   89    88      98.9
+rtl/shell/readout/l1t_dual_clock_ram.sv 10    10      100.0
+rtl/shell/readout/l1t_event_builder.sv  109   109     100.0
+rtl/shell/readout/l1t_latency_buffer.sv 39    39      100.0
+rtl/shell/readout/l1t_mac_tx.sv         93    92      98.9
+rtl/shell/readout/l1t_readout.sv        7     7       100.0
+rtl/shell/readout/l1t_spy.sv            65    65      100.0
+total                                   436   434     99.5
+======================================= ===== ======= =======
+
+============================== ===== ======= =======
+File                           Lines Covered Percent
+============================== ===== ======= =======
+rtl/core/l1t_candidate_sort.sv 56    56      100.0
+rtl/core/l1t_cluster_finder.sv 48    48      100.0
+rtl/core/l1t_coincidence.sv    21    21      100.0
+rtl/core/l1t_core.sv           78    78      100.0
+rtl/core/l1t_gather.sv         76    66      86.8
+rtl/core/l1t_gather_lane.sv    21    16      76.2
+rtl/core/l1t_linearization.sv  41    41      100.0
+rtl/core/l1t_ring_flags.sv     15    15      100.0
+rtl/core/l1t_table_ram.sv      8     8       100.0
+rtl/core/l1t_tile_select.sv    17    17      100.0
+total                          381   366     96.1
+============================== ===== ======= =======
+
+The link unit misses the constant functions listed above, and in addition
+two load lines of ``l1t_proc_timing.sv`` (180, 183), the ``clock_stopped``
+arms and the ``default`` of ``l1t_link_rx.sv`` (399, 403, 410-411), two
+branches of the phase flag in ``l1t_slot_reader.sv`` (342, 344) and one
+branch of ``l1t_tap_scan.sv`` (287-288). The control unit misses the
+register group ``default``, the scaler time-out and the fetch ``default``
+above, and line 100 of ``l1t_scalers.sv``. The top-level testbench covers
+every one of these lines except the ones listed above. The readout and core
+misses are the ``default`` arms and constant functions listed above.
+
+Benches made to run under Verilator
+-----------------------------------
+
+Five link and control benches ran only in Icarus, and under Verilator
+``proc_timing`` failed 14 of 19 checks, ``decision`` 1 of 38, ``joined`` 2
+of 45, ``link`` 20 of 32 and ``link_reset`` 22 of 67. Every one of them
+builds, so the failures came from two constructs that Verilator runs
+differently from Icarus.
+
+Verilator makes a non-blocking assignment in an initial process (or in a
+task that it calls) blocking, and warns with ``INITIALDLY``. A script that
+writes ``rst <= 1'b0`` after ``@(posedge clk)`` then releases the reset at
+that edge, one cycle early for the DUT and for the monitors. A small test
+shows it: a flop fed from such an assignment has the new value right after
+the edge in Verilator and the old one in Icarus. The script of
+``proc_timing``, ``decision``, ``joined`` and ``link_reset`` is now an
+``always`` process that ends in ``$finish``, where the assignment keeps its
+meaning in both simulators.
+
+The link senders wrote ``data_line[i] <= #(skew + jitter) bit`` inside the
+loop over links. In Verilator those writes land on the wrong line or are
+lost, so the tap scans found no eye. The loop now leaves each line's bit and
+delay in an array and triggers an event, and one process per line, with a
+constant index, makes the delayed write. The random jitter is drawn in the
+same order as before.
+
+No check was removed or changed, and in Icarus every bench still passes
+with its old count: ``tb/control/run.sh`` 301 passed, 0 failed and
+``tb/link/run.sh`` 114 passed, 0 failed (link 32, link_reset 67).
+
+``link`` still fails four checks in Verilator, ``link 0 tap 23 near eye
+centre 84``, and likewise 17 against 72, 43 against 56 and 35 against 40 on
+links 1 to 3. The cause is the ``DELAYF`` model, not the bench. It delays
+its input with ``delayed <= #(tap * TAP_PS) A``, a transport delay that
+needs several transitions in flight once the tap delay is longer than the
+time between transitions on the line. Verilator does not keep them, so its
+output is wrong from about tap 60 (1.5 ns, one bit less the jitter) up.
+In a test with a 100 ps toggle and a 150 ps delay, the first output edge
+came at 250 ps in Icarus and 350 ps in Verilator, and with a 50 ps delay
+both agree. The eye centres of links 0 and 1 lie above tap 60, and every
+scan steps through all taps up to 127, so no scan can pass in Verilator until the
+model keeps a queue of transitions. The model is shared with the top-level
+testbench and was not changed here, so ``make coverage-units`` keeps
+failing on this bench.
+
+The bus synchronizer testbench (``tb/common/run.sh``) is not part of the
+target. On this RTL it fails five of its 42 checks in both simulators,
+because a reset of one side alone in mid-transfer lets the destination load
+the held word in the cycle the source changes it.
 
 Failures of the target
 ----------------------
