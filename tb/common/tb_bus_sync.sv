@@ -102,12 +102,14 @@ module tb_bus_sync_pair #(
 
   initial for (int i = 0; i < WORDS; i++) presented_at[i] = -1;
 
+  // A word on source_data at a source edge counts as presented even in
+  // reset, but the bound only runs once the source is out of reset.
   always @(posedge source_clk) begin
+    if (presented_at[source_data[31:16]] < 0 && well_formed(source_data))
+      presented_at[source_data[31:16]] = $time;
     if (source_rst) begin
       source_live = 1'b0;
     end else begin
-      if (presented_at[source_data[31:16]] < 0 && well_formed(source_data))
-        presented_at[source_data[31:16]] = $time;
       if (!source_live || source_data != current_word) begin
         current_word = source_data;
         word_since   = $time;
