@@ -377,8 +377,12 @@ output is wrong from about tap 60 (1.5 ns, one bit less the jitter) up.
 In a test with a 100 ps toggle and a 150 ps delay, the first output edge
 came at 250 ps in Icarus and 350 ps in Verilator, and with a 50 ps delay
 both agree. The eye centres of links 0 and 1 lie above tap 60, and every
-scan steps through all taps up to 127, so no scan can pass in Verilator until the
-model keeps a queue of transitions. The model is shared with the top-level
+scan steps through all taps up to 127, so the scans cannot find their eye
+centres in Verilator until the model keeps a queue of transitions. A copy of the model whose transport
+delay pushes each transition with its due time into a queue, and drives
+``Z`` from a second process that pops it, gives the same edges as Icarus in
+that test, and with it ``tb_link`` passes 32 of 32 in Verilator. The copy
+stayed in the build folder. The model is shared with the top-level
 testbench and was not changed here, so ``make coverage-units`` keeps
 failing on this bench.
 
