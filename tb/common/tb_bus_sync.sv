@@ -206,8 +206,8 @@ module tb_bus_sync_pair #(
           report($sformatf("dest_data %h was never presented", dest_data));
           word_errors++;
         end else if (edge_before < 0 || presented_at[dest_data[31:16]] >= edge_before) begin
-          // The word was still changing in the source at the destination edge
-          // before this one, so a real destination could have caught a mix.
+          // The source took this word only after the previous destination
+          // edge, so a real destination could have caught its bits changing.
           report($sformatf("dest_data %h shown at %0d ps, presented at %0d ps, previous destination edge %0d ps",
                            dest_data, $time, presented_at[dest_data[31:16]], edge_before));
           early_errors++;
