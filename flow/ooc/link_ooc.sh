@@ -1,14 +1,15 @@
 #!/bin/sh
 # Out-of-context synthesis and place and route of the left link side
-# usage: flow/ooc/link_ooc.sh [SEED]
+# usage: flow/ooc/link_ooc.sh [SEED], output in build/link/ooc-SEED
 set -e
 cd "$(dirname "$0")/../.."
 
 seed=${1:-1}
-out=build/link/ooc
+out=build/link/ooc-$seed
 mkdir -p $out
 
-yosys -q -l $out/synth.log flow/ooc/link_side.ys
+yosys -q -l $out/synth.log \
+  -p "script flow/ooc/link_side.ys; tee -o $out/stat.txt stat; write_json $out/netlist.json"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
