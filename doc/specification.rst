@@ -481,9 +481,9 @@ barrel changes nothing outside it.
 The limit is 1.6 us (192 cycles) from a crossing's last bit at the link pins to
 the decision word's last bit. The last bit reaches its slot, and is seen there
 through the two-stage synchronizer, within 11 cycles, counted stage by stage:
-ten link cycles (67 ns: gearbox, history and its copy, symbol register and
-its copy, decoder table, decoder checks with the running disparity, crossing
-end, write registers, slot write) and up to three processing cycles for the Gray pointer's
+ten link cycles (67 ns: gearbox, history and its copy, symbol register,
+decoder lookup, decoder classes, decoder checks with the running disparity,
+crossing end, write registers, slot write) and up to three processing cycles for the Gray pointer's
 synchronizer, 92 ns in all. With no phase
 flag set the read follows within ``a <= 40`` cycles, so the worst case is
 11 + 40 + 108 = 159 cycles (1.33 us), 33 cycles (275 ns) inside the limit. The

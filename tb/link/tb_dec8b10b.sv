@@ -20,6 +20,12 @@ module tb_dec8b10b;
   logic       registered_disparity_error;
   logic       registered_disparity_out;
 
+  logic [7:0] pipelined_data;
+  logic       pipelined_control;
+  logic       pipelined_code_error;
+  logic       pipelined_disparity_error;
+  logic       pipelined_disparity_out;
+
   int passed = 0;
   int failed = 0;
 
@@ -47,9 +53,25 @@ module tb_dec8b10b;
     .disparity_out   (registered_disparity_out)
   );
 
+  l1t_dec8b10b #(
+    .LOOKUP_REGISTER (1'b1),
+    .CHECK_REGISTER  (1'b1)
+  ) pipelined_dut (
+    .clk             (clk),
+    .code            (code),
+    .disparity_in    (disparity_in),
+    .data            (pipelined_data),
+    .control         (pipelined_control),
+    .code_error      (pipelined_code_error),
+    .disparity_error (pipelined_disparity_error),
+    .disparity_out   (pipelined_disparity_out)
+  );
+
   // The registered form must give the same results two edges after the code,
-  // with a disparity error flagged on every code error.
+  // and the pipelined form three edges after, with a disparity error flagged
+  // on every code error.
   int registered_mismatches = 0;
+  int pipelined_mismatches = 0;
 
   task automatic compare_registered();
     if (registered_data !== data || registered_control !== control ||
@@ -59,6 +81,14 @@ module tb_dec8b10b;
       registered_mismatches++;
       if (registered_mismatches < 10)
         $display("registered form differs on code %b rd %b", code, disparity_in);
+    end
+    if (pipelined_data !== data || pipelined_control !== control ||
+        pipelined_code_error !== code_error ||
+        pipelined_disparity_error !== (code_error || disparity_error) ||
+        pipelined_disparity_out !== disparity_out) begin
+      pipelined_mismatches++;
+      if (pipelined_mismatches < 10)
+        $display("pipelined form differs on code %b rd %b", code, disparity_in);
     end
   endtask
 
@@ -100,6 +130,8 @@ module tb_dec8b10b;
           #1 clk = 1'b0;
           #1 clk = 1'b1;
           #1 clk = 1'b0;
+          #1 clk = 1'b1;
+          #1 clk = 1'b0;
           compare_registered();
           if (data != 8'(value) || control != 1'(k) || code_error || disparity_error ||
               disparity_out != encoded[10]) begin
@@ -124,6 +156,8 @@ module tb_dec8b10b;
         #1 clk = 1'b0;
         #1 clk = 1'b1;
         #1 clk = 1'b0;
+        #1 clk = 1'b1;
+        #1 clk = 1'b0;
         compare_registered();
         if ((!code_error && !disparity_error) != image[rd][value] ||
             code_error != !(image[0][value] || image[1][value])) begin
@@ -136,6 +170,7 @@ module tb_dec8b10b;
     end
     check("codes outside the table rejected", mismatches == 0);
     check("registered form matches", registered_mismatches == 0);
+    check("pipelined form matches", pipelined_mismatches == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

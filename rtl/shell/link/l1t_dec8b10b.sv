@@ -4,12 +4,15 @@
 // classes, and the disparity check and the running disparity out are worked
 // out for either running disparity in, so the one the caller holds is applied
 // last. A code is invalid when no running disparity makes it a member of the
-// code table.
+// code table. With the lookup register, the abcdei value, ones count and
+// last four bits are registered first and the classes formed a cycle later.
 module l1t_dec8b10b #(
+  // Registers the abcdei lookup ahead of the classes, at one more cycle of
+  // latency, so that the table and the class logic take a cycle each.
+  parameter bit LOOKUP_REGISTER = 1'b0,
   // Registers the results, at one cycle of latency. The running disparity in
-  // is then sampled with the classes, one cycle after the code, and
-  // disparity_error is also set on a code error, so the caller needs no
-  // logic on either flag.
+  // is then sampled with the registered classes, and disparity_error is also
+  // set on a code error, so the caller needs no logic on either flag.
   parameter bit CHECK_REGISTER = 1'b0
 ) (
   input  logic       clk,
@@ -43,32 +46,22 @@ module l1t_dec8b10b #(
     logic       k7_low;
   } six_entry_t;
 
-  localparam int SIX_BITS = $bits(six_entry_t);
-
-  function automatic six_entry_t six_entry(input logic [5:0] six);
+  // What the classes need of one abcdei, straight from its six bits
+  typedef struct packed {
     logic [4:0] value;
-    logic [2:0] ones;
-    logic       c;
-    logic       d;
-    logic       e;
-    logic       i;
     logic       invalid;
     logic       positive;
     logic       negative;
-    logic       balanced;
-    logic       d7_positive;
-    logic       d7_negative;
-    logic       k28_positive;
-    logic       k28_negative;
-    logic       k7_high;
-    logic       k7_low;
-    logic       a7_low;
-    logic       a7_high;
-    logic       forced_plus;
-    logic       forced_minus;
+    logic [3:0] cdei;
+  } six_lookup_t;
+
+  localparam int LOOKUP_BITS = $bits(six_lookup_t);
+
+  function automatic six_lookup_t six_lookup(input logic [5:0] six);
+    logic [4:0] value;
+    logic [2:0] ones;
 
     ones = 3'(six[0]) + 3'(six[1]) + 3'(six[2]) + 3'(six[3]) + 3'(six[4]) + 3'(six[5]);
-    {c, d, e, i} = six[3:0];
 
     case (six)
       6'b100111, 6'b011000: value = 5'd0;
@@ -107,10 +100,38 @@ module l1t_dec8b10b #(
       default:              value = 5'd0;
     endcase
 
+    six_lookup.value    = value;
+    six_lookup.invalid  = (ones < 3'd2) || (ones > 3'd4) || (six == 6'b111100) || (six == 6'b000011);
+    six_lookup.positive = (ones == 3'd4);
+    six_lookup.negative = (ones == 3'd2);
+    six_lookup.cdei     = six[3:0];
+  endfunction
+
+  function automatic six_entry_t six_entry(input six_lookup_t lookup);
+    logic       c;
+    logic       d;
+    logic       e;
+    logic       i;
+    logic       invalid;
+    logic       positive;
+    logic       negative;
+    logic       balanced;
+    logic       d7_positive;
+    logic       d7_negative;
+    logic       k28_positive;
+    logic       k28_negative;
+    logic       k7_high;
+    logic       k7_low;
+    logic       a7_low;
+    logic       a7_high;
+    logic       forced_plus;
+    logic       forced_minus;
+
     // classes, from the count and the last four bits
-    invalid      = (ones < 3'd2) || (ones > 3'd4) || (six == 6'b111100) || (six == 6'b000011);
-    positive     = (ones == 3'd4);
-    negative     = (ones == 3'd2);
+    {c, d, e, i} = lookup.cdei;
+    invalid      = lookup.invalid;
+    positive     = lookup.positive;
+    negative     = lookup.negative;
     balanced     = !positive && !negative;
     d7_positive  = balanced && e && i && d;
     d7_negative  = balanced && !e && !i && !d;
@@ -126,7 +147,7 @@ module l1t_dec8b10b #(
     forced_plus  = positive || d7_positive;
     forced_minus = negative || d7_negative;
 
-    six_entry.value        = value;
+    six_entry.value        = lookup.value;
     six_entry.invalid      = invalid;
     six_entry.wrong_plus   = positive || d7_negative;
     six_entry.wrong_minus  = negative || d7_positive;
@@ -206,12 +227,14 @@ module l1t_dec8b10b #(
     else                                 four_entry.kind = NEUTRAL;
   endfunction
 
-  function automatic logic [64*SIX_BITS-1:0] six_table();
-    for (int v = 0; v < 64; v++) six_table[SIX_BITS*v +: SIX_BITS] = six_entry(6'(v));
+  function automatic logic [64*LOOKUP_BITS-1:0] lookup_table();
+    for (int v = 0; v < 64; v++) lookup_table[LOOKUP_BITS*v +: LOOKUP_BITS] = six_lookup(6'(v));
   endfunction
 
-  localparam logic [64*SIX_BITS-1:0] SIX_TABLE = six_table();
+  localparam logic [64*LOOKUP_BITS-1:0] LOOKUP_TABLE = lookup_table();
 
+  six_lookup_t         lookup;
+  logic [3:0]          lookup_four;
   six_entry_t          six;
   logic [3:0]          four;
   four_entry_t         four_class;
@@ -225,10 +248,22 @@ module l1t_dec8b10b #(
   logic                out_plus_next;
   logic                out_minus_next;
 
+  // abcdei lookup
+  if (LOOKUP_REGISTER) begin : lookup_registered
+    always_ff @(posedge clk) begin
+      lookup      <= LOOKUP_TABLE[LOOKUP_BITS*code[9:4] +: LOOKUP_BITS];
+      lookup_four <= code[3:0];
+    end
+  end else begin : lookup_direct
+    assign lookup      = LOOKUP_TABLE[LOOKUP_BITS*code[9:4] +: LOOKUP_BITS];
+    assign lookup_four = code[3:0];
+  end
+
+  // sub-block classes
   always_ff @(posedge clk) begin
-    six        <= SIX_TABLE[SIX_BITS*code[9:4] +: SIX_BITS];
-    four       <= code[3:0];
-    four_class <= four_entry(code[3:0]);
+    six        <= six_entry(lookup);
+    four       <= lookup_four;
+    four_class <= four_entry(lookup_four);
   end
 
   // After the negative K28 form every fghj is the complement of the one after

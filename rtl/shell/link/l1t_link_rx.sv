@@ -57,7 +57,6 @@ module l1t_link_rx #(
   logic [9:0]  symbol_window;
 
   logic [9:0]  symbol;
-  logic [9:0]  symbol_near;
   logic        symbol_strobe;
   logic        lookup_strobe;
   logic        decode_strobe;
@@ -176,19 +175,6 @@ module l1t_link_rx #(
     symbol <= symbol_window;
   end
 
-  // The symbol is copied once more next to the decoder tables, because the
-  // window mux sits near the history and the 40-odd table loads of each bit
-  // sit further in. The decoder applies the running disparity in its output
-  // register, so no byte register follows it and the latency is unchanged.
-  l1t_copy_reg #(
-    .WIDTH (10)
-  ) symbol_copy (
-    .clk    (clk),
-    .enable (1'b1),
-    .d      (symbol),
-    .q      (symbol_near)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       bits_to_end   <= 4'd0;
@@ -207,15 +193,16 @@ module l1t_link_rx #(
   end
 
   // decode
-  // The decoder registers its classes and then its results, so the running
-  // disparity is sampled one cycle after the code. The previous symbol's
-  // disparity is in place by then, because symbols end at least two cycles
-  // apart.
+  // The decoder registers its abcdei lookup, its classes and then its
+  // results, so the running disparity is sampled two cycles after the code.
+  // The previous symbol's disparity is in place by then, because symbols end
+  // at least two cycles apart.
   l1t_dec8b10b #(
-    .CHECK_REGISTER (1'b1)
+    .LOOKUP_REGISTER (1'b1),
+    .CHECK_REGISTER  (1'b1)
   ) decoder (
     .clk             (clk),
-    .code            (symbol_near),
+    .code            (symbol),
     .disparity_in    (disparity),
     .data            (byte_data),
     .control         (byte_control),
