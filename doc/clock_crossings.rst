@@ -28,19 +28,14 @@ Cell                Operation                                                 La
                     in turn on the destination clock                          3 d after the request falls
 ``l1t_pulse_sync``  toggle on the source clock, then ``l1t_sync`` and an      at most 3 d. Pulses must be at
                     edge detector                                             least 3 d apart.
-``l1t_bus_sync``    ``held`` is loaded when the last word was acknowledged,   a word moves in at most 5 d, and a
+``l1t_bus_sync``    ``held`` is loaded when the last word was acknowledged,   a word moves in at most 4 d, and a
                     the request and acknowledge cross through ``l1t_sync``,   changed input arrives within
-                    and ``dest_data`` is loaded one cycle after the           10 d + 4 s
-                    synchronized request, under a registered take
+                    and ``dest_data`` is loaded on the synchronized request   8 d + 4 s
 =================== ========================================================= ====================================
 
 For ``l1t_bus_sync`` the worst case is an input that changes just after
-``held`` was loaded. It waits for the acknowledge of the word in flight (5 d
-and 4 s) and then moves itself (5 d). The destination registers its decision
-to take a word in one flop for the acknowledge and in one kept copy for every
-24 data bits, so each data enable comes straight from a flop placed near its
-group. The acknowledge toggles with the data load, not with the take, so the
-source keeps ``held`` until every group has loaded it.
+``held`` was loaded. It waits for the acknowledge of the word in flight (4 d
+and 4 s) and then moves itself (4 d).
 
 Crossings
 ---------
@@ -51,12 +46,12 @@ nanoseconds is the latency of the cell at the clock frequencies.
 ===== ===== ============================================== ====================================== ============================
 From  To    Signals                                        Synchronizer                           Bound
 ===== ===== ============================================== ====================================== ============================
-ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       147 ns
+ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       133 ns
             ``LINK_ERROR_LIMIT``, ``PPS_PERIOD``
 ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``          20 ns
 ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``,     release 40 ns
             1, control reset)                              from the side's copy ``request_copy``
-link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       227 ns
+link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       187 ns
 link  ctrl  ``alive_count`` bit 3, toggling on the link    ``l1t_sync`` in the loss monitor       60 ns
             clock
 link  ctrl  link ``UP``, a flop of each receiver           ``l1t_sync`` ``sync_link_up``          60 ns
@@ -66,7 +61,7 @@ link  proc  slot payload and sync flag, and the bad bit    LUT-RAM read at a fix
 link  proc  slot write pointer, 2-bit Gray a link          ``l1t_sync`` ``gray_sync``             25 ns
 link  proc  link ``UP``, a flop of each receiver           ``l1t_sync`` ``up_sync``               25 ns
 eclk  link  tower and tile data pins                       IDDRX2F gearbox                        inside the I/O cell
-ctrl  proc  host configuration (231 bits), run state and   ``l1t_bus_sync`` ``sync_config``,      163 ns
+ctrl  proc  host configuration (231 bits), run state and   ``l1t_bus_sync`` ``sync_config``,      147 ns
             counter loads (54), scaler request (7),        ``sync_run``, ``sync_scaler_request``,
             ``DERAND_BUSY_EVENTS`` (5), lost-event count   ``sync_busy_events``,
             (16), ``SPY_CONTROL`` (9)                      ``sync_lost_events``,
@@ -80,7 +75,7 @@ ctrl  proc  processing reset request, control reset for    ``l1t_reset_sync`` ``
                                                            ``reset_clear_proc``
 ctrl  proc  linearization tables and map stores            dual-clock block RAM                   writes refused in
                                                                                                   ``Running``
-proc  ctrl  scaler response (33 bits), link phase, margin, ``l1t_bus_sync``                       233 ns
+proc  ctrl  scaler response (33 bits), link phase, margin, ``l1t_bus_sync``                       193 ns
             flag and ``core_config`` (474), ``SPY_STATUS`` ``sync_scaler_response``,
             (32)                                           ``sync_link_phase``,
                                                            ``sync_spy_status``
@@ -90,7 +85,7 @@ proc  ctrl  processing reset, five busy reasons, accepted  ``l1t_sync`` ``sync_p
 proc  ctrl  accept                                         ``l1t_pulse_sync`` ``sync_accept``     60 ns
 proc  ctrl  spy buffer                                     dual-clock block RAM                   a read during recording
                                                                                                   gives old or new words
-ctrl  eth   MAC and IP addresses, UDP ports (192 bits)     ``l1t_bus_sync`` ``sync_addresses``    160 ns
+ctrl  eth   MAC and IP addresses, UDP ports (192 bits)     ``l1t_bus_sync`` ``sync_addresses``    144 ns
 ctrl  eth   ``ETH_ENABLE``, derandomizer hold              ``l1t_sync`` ``sync_eth_enable``,      24 ns
                                                            ``sync_hold_eth``
 ctrl  eth   derandomizer clear, Ethernet reset             ``l1t_reset_sync``                     release 24 ns
@@ -101,7 +96,7 @@ proc  eth   derandomizer entries                           dual-clock block RAM 
                                                                                                   has crossed
 proc  eth   committed count (6-bit Gray)                   ``l1t_sync`` ``sync_committed_eth``    24 ns
 eth   proc  sent count (6-bit Gray)                        ``l1t_sync`` ``sync_released_proc``    33 ns
-eth   proc  datagram count (32 bits)                       ``l1t_bus_sync``                       115 ns
+eth   proc  datagram count (32 bits)                       ``l1t_bus_sync``                       99 ns
                                                            ``sync_datagram_count``
 pins  ctrl  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``       ``l1t_sync`` ``sync_pins``             60 ns
 pins  ctrl  ``phy_mdio``                                   ``l1t_sync`` ``sync_mdio``             60 ns
@@ -180,9 +175,9 @@ A first stage is a flop without enable whose data input is driven straight by
 one flop or pin of another domain and whose output feeds only flops of its own
 domain. A reset synchronizer is a chain of flops on one asynchronous reset with
 a constant at its head. A handshake data register takes flops of the other
-domain under an enable that comes from a synchronized request flop, directly
-or through one flop of its own domain that registers the take, and those flops
-are themselves loaded under the same request and a synchronized acknowledge. A slot read is LUT-RAM data of a link domain captured on
+domain under an enable that comes from a synchronized request flop, and those
+flops are themselves loaded under the same request and a synchronized
+acknowledge. A slot read is LUT-RAM data of a link domain captured on
 ``proc_clk``. The check decides from the cells and nets alone, with one
 exception. The netlist cannot show that the forwarded link clocks follow the
 10 MHz reference, so the pins ``left_link_clk``, ``right_link_clk`` and

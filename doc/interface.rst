@@ -56,7 +56,7 @@ Byte       Content
 A write takes effect when bit 0 of its word is sampled. A frame cut short by
 CS_N going high drops the word in progress. A read fetches its word during the
 dummy byte, so the data is the register's value at that time. The slowest
-fetch, a read of ``SCALER[0]``, answers within about 700 ns, inside the 1 us
+fetch, a read of ``SCALER[0]``, answers within about 650 ns, inside the 1 us
 of the dummy byte at 8 MHz. After the 32nd data bit of a read MISO is low.
 
 A frame ends only when CS_N is seen high. Between two frames CS_N must stay
@@ -202,7 +202,7 @@ events up to the same processing cycle. The counts taken at the slot capture
 (0, 1 and 14 to 47) run about seven crossings ahead of those taken at the
 decision (2 to 11), which is the pipeline between the two, and scaler 12 counts
 each event later still, as it is written. Scaler 13 is the datagram count of
-the Ethernet domain, up to 115 ns old. A scaler read while the processing
+the Ethernet domain, up to 100 ns old. A scaler read while the processing
 domain is in reset returns 0 and sets ``HOST_STATUS.REFUSED``, and so does a
 read that gets no answer within 63 control cycles (the processing clock stopped
 before its reset was requested). The scalers clear on a processing reset and on

@@ -159,9 +159,9 @@ after the rising edge, so the setup margin is 62.5 ns less the skew between
 the two pins (5 ns, assumed) and the hold margin 62.5 ns less one control
 period and that skew, 37 ns. CS_N is sampled in the same flop as well, which
 sets the 40 ns rules around it in the interface document, SPI frame. The
-slowest read fetch, ``SCALER[0]``, answers within about 700 ns: up to 163 ns to
+slowest read fetch, ``SCALER[0]``, answers within about 650 ns: up to 147 ns to
 carry the request into the processing domain, up to 25 cycles (208 ns) to wait
-for a round of the scaler RAM and copy it, 233 ns back, and a few control
+for a round of the scaler RAM and copy it, 193 ns back, and a few control
 cycles. The dummy byte gives it 1 us at 8 MHz.
 
 RGMII transmit

@@ -641,34 +641,21 @@ def enable_cells(netlist, name):
     return netlist.source_cells([bit for bit in connections.get("DI", []) if bit not in CONSTANTS])
 
 
-def synchronized_requests(netlist, cells, domain, source_domain, second):
-    """Request flops of the source domain whose synchronizers end in cells."""
+def is_handshake(netlist, name, domain, source_domain, second):
+    """Destination register of a request and acknowledge handshake.
+
+    Its enable must follow a request flop of the source domain through a
+    synchronizer, and every source register behind it must be loaded under
+    the same request flop and an acknowledge synchronized from this domain.
+    """
+    connections = netlist.cells[name]["connections"]
     requests = set()
-    for cell in cells:
+    for cell in enable_cells(netlist, name):
         stage = second.get(cell)
         if stage is not None and netlist.cell_domain.get(cell) is domain:
             request = direct_source(netlist, netlist.pin(stage, "DI"))
             if netlist.cell_domain.get(request) is source_domain:
                 requests.add(request)
-    return requests
-
-
-def is_handshake(netlist, name, domain, source_domain, second):
-    """Destination register of a request and acknowledge handshake.
-
-    Its enable must follow a request flop of the source domain through a
-    synchronizer, directly or through one flop of this domain that registers
-    the take decision, and every source register behind it must be loaded
-    under the same request flop and an acknowledge synchronized from this
-    domain.
-    """
-    connections = netlist.cells[name]["connections"]
-    enables = enable_cells(netlist, name)
-    requests = synchronized_requests(netlist, enables, domain, source_domain, second)
-    if not requests:
-        for cell in enables:
-            if netlist.cells.get(cell, {}).get("type") == "TRELLIS_FF" and netlist.cell_domain.get(cell) is domain:
-                requests |= synchronized_requests(netlist, enable_cells(netlist, cell), domain, source_domain, second)
     if not requests:
         return False
     bits = [bit for pin in ("DI", "CE", "LSR", "M") for bit in connections.get(pin, [])]

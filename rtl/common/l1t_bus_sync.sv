@@ -1,9 +1,7 @@
 // Multi-bit value carried across clock domains by a request and acknowledge
 // handshake. The source samples its input whenever the previous transfer has
-// been acknowledged, so the destination always sees a whole, consistent word.
-// The destination registers its take decision once for the acknowledge and
-// once per group of data bits, so every data enable comes straight from a
-// flop and a word moves in at most five destination cycles.
+// been acknowledged, so the destination always sees a whole, consistent word,
+// at most about six cycles of the slower clock late.
 module l1t_bus_sync #(
   parameter int WIDTH = 32,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -16,17 +14,11 @@ module l1t_bus_sync #(
   output logic [WIDTH-1:0] dest_data
 );
 
-  localparam int GROUP_BITS = 24;
-  localparam int GROUPS     = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
-
-  logic              request;
-  logic              acknowledge;
-  logic              acknowledge_synced;
-  logic              request_synced;
-  logic [WIDTH-1:0]  held;
-  logic              take_next;
-  logic              take;
-  logic [GROUPS-1:0] take_groups;
+  logic             request;
+  logic             acknowledge;
+  logic             acknowledge_synced;
+  logic             request_synced;
+  logic [WIDTH-1:0] held;
 
   // source side
   always_ff @(posedge source_clk) begin
@@ -54,38 +46,13 @@ module l1t_bus_sync #(
     .q   (request_synced)
   );
 
-  // The acknowledge toggles with the data load and not with the take, so the
-  // source cannot change held before every group has loaded it.
-  assign take_next = (request_synced != acknowledge) && !take;
-
   always_ff @(posedge dest_clk) begin
     if (dest_rst) begin
-      take        <= 1'b0;
       acknowledge <= 1'b0;
-    end else begin
-      take <= take_next;
-      if (take) acknowledge <= ~acknowledge;
-    end
-  end
-
-  // The copies have no reset of their own, so they load a zero during the
-  // reset and give a defined enable from its first cycle.
-  l1t_copy_reg #(
-    .WIDTH (GROUPS)
-  ) take_copy (
-    .clk    (dest_clk),
-    .enable (1'b1),
-    .d      ({GROUPS{take_next && !dest_rst}}),
-    .q      (take_groups)
-  );
-
-  for (genvar g = 0; g < GROUPS; g++) begin : groups
-    localparam int FIRST = GROUP_BITS * g;
-    localparam int COUNT = (WIDTH - FIRST < GROUP_BITS) ? WIDTH - FIRST : GROUP_BITS;
-
-    always_ff @(posedge dest_clk) begin
-      if (dest_rst)            dest_data[FIRST +: COUNT] <= RESET_VALUE[FIRST +: COUNT];
-      else if (take_groups[g]) dest_data[FIRST +: COUNT] <= held[FIRST +: COUNT];
+      dest_data   <= RESET_VALUE;
+    end else if (request_synced != acknowledge) begin
+      acknowledge <= request_synced;
+      dest_data   <= held;
     end
   end
 
