@@ -11,12 +11,13 @@ control clock is timed at 50 MHz.
 .. code-block:: sh
 
    flow/ooc/link_ooc.sh 1
-   # which runs
-   yosys -q -l build/link/ooc/synth.log flow/ooc/link_side.ys
+   # which runs, with one output folder per seed
+   yosys -q -l build/link/ooc-1/synth.log -p "script flow/ooc/link_side.ys; \
+     tee -o build/link/ooc-1/stat.txt stat; write_json build/link/ooc-1/netlist.json"
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
      --seed 1 --threads 1 --pre-pack flow/ooc/link_clocks.py \
-     --json build/link/ooc/netlist.json --report build/link/ooc/report.json \
-     --log build/link/ooc/pnr.log
+     --json build/link/ooc-1/netlist.json --report build/link/ooc-1/report.json \
+     --log build/link/ooc-1/pnr.log
 
 nextpnr packs DELAYF and IDDRX2F only next to a pad, and stopped on the first
 attempt with ``DELAYF 'link[9].delay' must be connected directly to top level
@@ -207,3 +208,77 @@ clear planted for the purpose (only lint did), so that clear has no
 simulation check yet. The extra link cycle moves every arrival phase by one,
 and the top-level skew test's case 3 now misses the read window by one cycle
 (``tb/known_failures.txt``).
+
+Split abcdei lookup, and a registered take tried in the bus synchronizer
+------------------------------------------------------------------------
+
+On the full device under the shell lock the left link clock reached 135.5 to
+149.7 MHz and the right one 131.4 to 168.3 MHz over eight runs. The worst
+path ran from the acknowledge flop of the side's ``config_sync`` through the
+``request_synced != acknowledge`` compare into the clock enables of every
+``dest_data`` flop (-0.38 ns, mostly routing), and the next ones from the
+decoder's abcdei table into the code and disparity checks.
+
+The decoder was given a cycle that the receiver already spent on a plain
+copy of the symbol register (``symbol_copy``, which had not helped). The
+abcdei lookup (value, invalid, ones count as positive and negative, and the
+bits cdei) is now registered from ``symbol`` in that cycle, and the classes
+are formed from those registers in the next. The pipeline from the pins to
+the slot write keeps its ten link cycles, and the strobes and the running
+disparity timing are unchanged. The split table also synthesizes smaller,
+with 5,843 instead of 7,031 LUT4 for the side (yosys).
+
+We also registered the take decision of ``l1t_bus_sync`` (one flop for the
+acknowledge and a kept copy per 24 data bits on the enables, one destination
+cycle more per word, commit aa63f8f). The link benches, the control and
+readout benches, lint and the CDC check (with one registered take flop
+accepted after the synchronized request) passed, but the top-level
+``barrel runstate`` run failed six decision checks at 18.50 to 18.56 ms, the
+random trigger type appearing two crossings away from every hypothesis of the
+scoreboard. The same run passes on commit b3c09bf and with the decoder change
+alone, and the trigger's load and random restart times were the same in both
+runs, so the cause is not known yet. The change was reverted (commit 9de5a02)
+and the wide enables of the bus synchronizer stay to be fixed.
+
+``flow/ooc/link_ooc.sh`` on seeds 1, 2 and 3 side by side, one core each, at
+200 MHz. Before is commit b3c09bf and after is the decoder change alone. Both
+is commit 0434065, which still had the registered take.
+
+==== ============ ============ ============== ==============================================
+Seed Before (MHz) After (MHz)  Both (MHz)     Worst path after
+==== ============ ============ ============== ==============================================
+1    202.39       207.34       210.93         ``receiver.state`` through ``drop`` and
+                                              ``crossing_end`` to ``ended_copy``, 4.82 ns
+                                              (3.89 ns routing)
+2    189.93       196.73       203.33         ``byte_error`` through the framing logic to
+                                              ``sync_seen``, 5.08 ns (3.97 ns routing)
+3    196.35       200.72       221.83         ``receiver.state`` through ``comma_found`` to
+                                              the ``offset`` enable, 4.98 ns (4.23 ns
+                                              routing)
+==== ============ ============ ============== ==============================================
+
+The worst paths before were the ``state`` to ``disparity`` enable path
+(seeds 1 and 2, 4.94 and 5.26 ns) and ``byte_data`` through ``byte_error``
+and ``is_comma`` to ``after_comma`` (seed 3, 5.09 ns). None of the worst
+paths after runs through the abcdei table. They are receiver control paths
+with four LUTs and about 4 ns of routing, so the placement decides which one
+is worst. yosys counts went from 7,031 LUT4 and 10,021 TRELLIS_FF to 5,843
+and 10,175. Seed 2 misses the 200 MHz target by 3.3 MHz on a framing path,
+so the state decode into the framing and alignment enables is the next fix.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clock_pin': 207.34 MHz (PASS at 200.00 MHz)
+   ERROR: Max frequency for clock 'clock_pin': 196.73 MHz (FAIL at 200.00 MHz)
+   Info: Max frequency for clock 'clock_pin': 200.72 MHz (PASS at 200.00 MHz)
+
+On the decoder change alone ``tb/link/run.sh`` passes (115 checks, of which
+the decoder bench's new comparison of the pipelined form over all codes and
+both running disparities is one, and it fails when the lookup register's fghj
+bits are altered). ``make lint cdc`` passes, with 3,675 crossing endpoints
+and none unsynchronized on both variants. Of the 15 top-level runs of the CI
+set, 14 pass and ``barrel skew`` fails only in its listed link phase check.
+
+Not checked: the full device under the shell lock was not rerun, and the
+routed bridge test was not repeated (its synthesis now runs again after
+``flow/ooc/link_bridge.ys`` was given ``l1t_copy_reg``).
