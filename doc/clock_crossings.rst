@@ -37,6 +37,15 @@ For ``l1t_bus_sync`` the worst case is an input that changes just after
 ``held`` was loaded. It waits for the acknowledge of the word in flight (4 d
 and 4 s) and then moves itself (4 d).
 
+The request, acknowledge and held word of ``l1t_bus_sync`` and the toggle of
+``l1t_pulse_sync`` are never reset. They start from their configuration
+values, and the handshake runs on through a reset of either side. A
+destination reset only returns ``dest_data`` to its reset value until the
+next word arrives. Before, a source reset in mid-transfer cleared the request
+and the held word, so the destination could load ``held`` in the cycle it
+changed and show a word mixed from two. The bus synchronizer's unit testbench
+fails on that version and passes on this one in both simulators.
+
 Crossings
 ---------
 
