@@ -34,8 +34,28 @@ module DELAYF #(
     else if (DIRECTION === 1'b1 && tap > 0)        tap <= tap - 1;
   end
 
-  // transport delay, so pulses shorter than the delay survive
-  always @(A) delayed <= #(tap * TAP_PS) A;
+  // Transport delay, so pulses shorter than the delay survive. Verilator
+  // drops a delayed assignment that is still pending when A changes again,
+  // so every edge waits in a queue with its due time.
+  longint due [$];
+  reg     level [$];
+  event   pushed;
+
+  always @(A) begin
+    due.push_back($time + tap * TAP_PS);
+    level.push_back(A);
+    -> pushed;
+  end
+
+  always begin
+    if (due.size() == 0) begin
+      @(pushed);
+    end else begin
+      if (due[0] > $time) #(due[0] - $time);
+      delayed <= level.pop_front();
+      void'(due.pop_front());
+    end
+  end
 
   assign Z = delayed;
   assign CFLAG = (DIRECTION === 1'b0) ? (tap == LAST_TAP) : (tap == 0);
