@@ -79,7 +79,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel and forward under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-4 reference that `make lock-shell` reruns) on the committed seed
+forward seed-5 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. Every nextpnr run goes through
 `flow/nextpnr.sh`, which runs a pack again after nextpnr-ecp5 0.11.1 crashes
