@@ -391,6 +391,28 @@ target. On this RTL it fails five of its 42 checks in both simulators,
 because a reset of one side alone in mid-transfer lets the destination load
 the held word in the cycle the source changes it.
 
+Rerun on commit 8c17085
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit 8c17085 the ``DELAYF`` model keeps a queue of pending edges, each
+with its due time, and the bus synchronizer's handshake is no longer reset.
+``make coverage-units COVERAGE_JOBS=2 BUILD=build`` then passes with ``unit
+coverage: 0 failures``. Every bench passed under Verilator, ``link`` with 32
+of 32 and ``decoder`` with 10 of 10.
+
+=========== ============================================= ===== ======= =======
+Unit        Benches counted                               Lines Covered Percent
+=========== ============================================= ===== ======= =======
+link        decoder, link, link_reset                     701   640     91.3
+control     all eight                                     951   945     99.4
+readout     readout                                       440   438     99.5
+core        barrel, forward, barrel35                     387   372     96.1
+=========== ============================================= ===== ======= =======
+
+The bus synchronizer bench is still outside this target. It passes 42 of 42
+checks in Icarus and in Verilator (``tb/common/run.sh``, part of ``make
+unit-tests``).
+
 Failures of the target
 ----------------------
 

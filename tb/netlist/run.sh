@@ -56,7 +56,7 @@ import collections, json, sys
 netlist, root, out = sys.argv[1:]
 cells = collections.Counter(cell["type"] for cell in json.load(open(netlist))["modules"]["l1t_top"]["cells"].values())
 yosys = {"LUT4", "PFUMX", "L6MUX21", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4"}
-project = {"EHXPLLL", "IDDRX2F", "ODDRX1F", "DELAYF", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS"}
+project = {"EHXPLLL", "IDDRX2F", "ODDRX1F", "DELAYF", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "DCCA"}
 missing = 0
 for kind, count in sorted(cells.items()):
     if kind in yosys:
