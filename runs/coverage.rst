@@ -8,6 +8,67 @@ missed, 112 are in constant functions that only build tables at elaboration.
 The other seven are a scaler read time-out that the device models cannot
 reach and four ``default`` arms that no encoding can select.
 
+Rerun on commit e10b133
+-----------------------
+
+The same target on commit e10b133, whose RTL is that of the shell lock of
+commit c80fbb9 (``make coverage COVERAGE_JOBS=3 BUILD=build/cov``), reported
+``14 runs, 0 failed`` and ``merged line coverage 2316/2391 = 96.86 %``. The
+ten blocks it lists as missed are of the kinds
+listed below for commit b3c09bf: constant functions (``first_lane``,
+``lookups_of``, ``six_lookup``, ``lookup_table``, ``offset_table``,
+``class_table``), the scaler read time-out (``l1t_host_regs.sv`` lines 614
+to 620, the time-out branch and the fetch ``default``), and the ``default``
+arms of the second register group, the derandomizer clear and the MAC state
+machine.
+
+======================================= ===== ======= =======
+File                                    Lines Covered Percent
+======================================= ===== ======= =======
+rtl/common/l1t_bus_sync.sv              12    12      100.0
+rtl/common/l1t_copy_reg.sv              0     0       n/a
+rtl/common/l1t_pulse_sync.sv            4     4       100.0
+rtl/common/l1t_reset_sync.sv            3     3       100.0
+rtl/common/l1t_sync.sv                  7     7       100.0
+rtl/core/l1t_candidate_sort.sv          57    57      100.0
+rtl/core/l1t_cluster_finder.sv          48    48      100.0
+rtl/core/l1t_coincidence.sv             21    21      100.0
+rtl/core/l1t_core.sv                    78    78      100.0
+rtl/core/l1t_gather.sv                  76    66      86.8
+rtl/core/l1t_gather_lane.sv             21    16      76.2
+rtl/core/l1t_linearization.sv           46    46      100.0
+rtl/core/l1t_mux8.sv                    0     0       n/a
+rtl/core/l1t_ring_flags.sv              15    15      100.0
+rtl/core/l1t_table_ram.sv               8     8       100.0
+rtl/core/l1t_tile_select.sv             17    17      100.0
+rtl/shell/control/l1t_control.sv        3     3       100.0
+rtl/shell/control/l1t_host_regs.sv      286   281     98.3
+rtl/shell/control/l1t_loss_monitor.sv   13    13      100.0
+rtl/shell/control/l1t_mdio.sv           39    39      100.0
+rtl/shell/control/l1t_proc_timing.sv    47    47      100.0
+rtl/shell/control/l1t_processing.sv     45    45      100.0
+rtl/shell/control/l1t_rate_cap.sv       34    34      100.0
+rtl/shell/control/l1t_run_control.sv    164   164     100.0
+rtl/shell/control/l1t_scalers.sv        88    88      100.0
+rtl/shell/control/l1t_spi_slave.sv      66    66      100.0
+rtl/shell/control/l1t_trigger.sv        140   140     100.0
+rtl/shell/l1t_shell.sv                  3     3       100.0
+rtl/shell/link/l1t_dec8b10b.sv          136   90      66.2
+rtl/shell/link/l1t_link_rx.sv           188   188     100.0
+rtl/shell/link/l1t_link_side.sv         14    11      78.6
+rtl/shell/link/l1t_slot_reader.sv       154   154     100.0
+rtl/shell/link/l1t_tap_scan.sv          140   136     97.1
+rtl/shell/readout/l1t_derandomizer.sv   89    88      98.9
+rtl/shell/readout/l1t_dual_clock_ram.sv 10    10      100.0
+rtl/shell/readout/l1t_event_builder.sv  111   111     100.0
+rtl/shell/readout/l1t_latency_buffer.sv 43    43      100.0
+rtl/shell/readout/l1t_mac_tx.sv         93    92      98.9
+rtl/shell/readout/l1t_readout.sv        7     7       100.0
+rtl/shell/readout/l1t_spy.sv            65    65      100.0
+rtl/top/l1t_top.sv                      0     0       n/a
+total                                   2391  2316    96.9
+======================================= ===== ======= =======
+
 How it is measured
 ------------------
 

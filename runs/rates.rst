@@ -14,6 +14,12 @@ The same runs on the RTL of commit 68d6561 gave the same figures to the last
 digit. The RTL changes between the two touch resets, the scaler handshake and
 the gather, and these runs have no reset and an empty map.
 
+The target was run again on commit e10b133, whose RTL is that of the
+shell lock of commit c80fbb9 (the processing reset on a global network, the
+bus synchronizer that is no longer reset, the pipelined latency buffer
+read), as ``make rates BUILD=build/rr`` in 1,522 s. Both tables below came
+out the same to the last digit, in both variants, and the target passed.
+
 How the runs work
 -----------------
 

@@ -98,16 +98,24 @@ three hours per variant.
 
 ## Status
 
+Version 1.0 is built from the files of commit 9f3eb1e (tag `v1.0`, whose
+later commits change only this README and `runs/`). `make full` on a clean
+clone of commit 9f3eb1e reproduced every report of `runs/pnr-c80fbb9.rst`
+byte for byte, and `make test` passed there as CI runs it
+(`runs/release-1.0.rst`). Proc and the left link are not met on the device
+(item 1).
+
 Figures below come from the commit named with each, and each run is recorded
 in `runs/`. The test figures come from `make test` (the CI command) run on a
-clean clone of commit bfb6fb6 with an empty HOME, which passed in 8 minutes:
+clean clone of commit 9f3eb1e with an empty HOME, which passed in 8 minutes:
 lint of all RTL for three variants, the model's case checks, the unit
-testbenches (link, control 301 and readout 1,044 checks, each domain's reset
-alone among them), the core-level testbench (137,335 checks over the three
-variants), the 13 top-level CI runs (12 clean, `barrel skew` with one listed
-miss, item 8), the four-state Icarus run, the planted-bug run (six of seven
-caught, M004 equivalent), the constraint and clock-crossing checks, the
-report, lock and path self-tests, and the pack of all three variants.
+testbenches (link 115, control 301, readout 1,044 and bus synchronizer 84
+checks, each domain's reset alone among them), the core-level testbench
+(137,335 checks over the three variants), the 15 top-level CI runs (14 clean,
+`barrel skew` with one listed miss, item 8), the four-state Icarus run, the
+planted-bug run (six of seven caught, M004 equivalent), the constraint and
+clock-crossing checks, the report, lock and path self-tests, and the pack of
+all three variants.
 
 ### Met
 
@@ -176,11 +184,13 @@ report, lock and path self-tests, and the pack of all three variants.
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 94.9 % (2,205 of
-  2,324 lines) merged over the 14 Verilator runs of the CI set on the three
-  variants of commit b3c09bf (`make coverage`), against 90 % required; 112 of
-  the 119 lines missed are constant functions, and each missed block is
-  listed with its reason (`runs/coverage.rst`). The unit testbenches alone
+- Line coverage of the RTL by the top-level testbench: 96.9 % (2,316 of
+  2,391 lines) merged over the 14 Verilator runs of the CI set on the three
+  variants of commit e10b133 (`make coverage`), against 90 % required, and
+  94.9 % on commit b3c09bf. The missed blocks are constant functions, a
+  scaler read time-out the device models cannot reach and `default` arms
+  that no encoding selects, each listed with its reason
+  (`runs/coverage.rst`). The unit testbenches alone
   (`make coverage-units`, commit 8c17085) cover 91.3 % of the link, 99.4 %
   of the control, 99.5 % of the readout and 96.1 % of the core lines, every
   bench passing under Verilator too.
@@ -188,7 +198,8 @@ report, lock and path self-tests, and the pack of all three variants.
   domain's reset, and fails as it must when the decision output register
   loses its reset (`make fourstate-negative`, part of `make test`).
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
-  commit 3592fd8, `runs/rates.rst`): in both variants, at the reset values,
+  commit 3592fd8, and again on commit e10b133 with the same figures to the
+  last digit, `runs/rates.rst`): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
@@ -231,12 +242,14 @@ Known issues, each with its reason:
    sees a link UP and fails on the unfixed reader. No run of the device
    has checked it.
 4. **nextpnr-ecp5 0.11.1 crashes in its constant packer** on some netlists,
-   depending on the process's memory layout and on `-q`. Every locked
-   forward run of commit c80fbb9 crashed with `-q` under every malloc
-   setting. `flow/nextpnr.sh` runs a crashed pack again without `-q` first,
-   which packed all four, and then with other malloc settings; on the
-   netlists of commit 4603a65 the crash also showed as an abort on an
-   assertion of nextpnr's hash tables, which the script retries too.
+   depending on the process's memory layout, which its arguments and
+   environment change. On the netlists of commit c80fbb9 every locked
+   forward run crashed with `-q`, and the forward pack of `make test`
+   crashed with some argument lists and not with others. `flow/nextpnr.sh`
+   runs a crashed pack again with `-q` dropped, with the thread count set
+   and with other malloc settings, up to ten attempts. The locked forward
+   runs packed on the second attempt and the CI pack on the third. The
+   cause inside nextpnr was not found (the installed binary has no symbols).
 5. **Floorplan not achieved on the device.** Region constraints did not
    legalize on the current netlists: all four regions end in `Unable to find
    legal placement` or legalize without end, and the link-side regions alone
@@ -279,5 +292,6 @@ Known issues, each with its reason:
     not yet finished on the RTL of commit c80fbb9, whose netlists hold a
     primary clock buffer (`DCCA`, modelled in `sim/primitives`) for the first
     time.
-15. Release 1.0 has not been made yet. Every failing clock now has three
-    recorded attempts on the device (item 1).
+15. **Release 1.0 is made with open items.** It was made after three
+    recorded attempts on every failing clock (item 1), not after closure.
+    The work on proc and the left link goes on.
