@@ -148,8 +148,8 @@ be classified, and with 2 when the netlist cannot be read.
 
     python3 flow/cdc_check.py build/synth/top_barrel.json
 
-We ran it on the barrel and forward netlists of commit 7e697ea. Both give the
-counts below, 3,673 crossing endpoints in all, none unsynchronized and no other
+We ran it on the barrel and forward netlists of commit 9f3eb1e. Both give the
+counts below, 3,675 crossing endpoints in all, none unsynchronized and no other
 problem, because the shell is shared and both cores have 40 table RAMs (18
 linearization RAMs and the map stores of 22 gather lanes). The 35-tile barrel
 uses all 24 lanes and has two map stores more. Each ``l1t_bus_sync`` adds a
@@ -169,7 +169,7 @@ ctrl_clk    proc_clk  15       6     322                 40             0
 proc_clk    ctrl_clk  24             501                 8              0
 ctrl_clk    eth_clk   3        4     192                                0
 eth_clk     ctrl_clk  9                                                 0
-proc_clk    eth_clk   7                                  14             0
+proc_clk    eth_clk   7                                  16             0
 eth_clk     proc_clk  7              32                                 0
 pins        ctrl_clk  5                                                 0
 PLL locks   ctrl_clk  1        2                                        0

@@ -2,7 +2,8 @@ Release 1.0
 ===========
 
 Version 1.0 is built from the files of commit 9f3eb1e. The commits after it
-up to the tag ``v1.0`` change only the README and ``runs/``.
+up to the tag ``v1.0`` change only documents (the README, ``doc/`` and
+``runs/``).
 
 ``make full`` ran on a clean clone of commit 9f3eb1e in an empty build folder
 (``PNR_THREADS=1``), from 21:26 to 21:50 on a 15-core machine: synthesis of

@@ -99,7 +99,7 @@ three hours per variant.
 ## Status
 
 Version 1.0 is built from the files of commit 9f3eb1e (tag `v1.0`, whose
-later commits change only this README and `runs/`). `make full` on a clean
+later commits change only documents: this README, `doc/` and `runs/`). `make full` on a clean
 clone of commit 9f3eb1e reproduced every report of `runs/pnr-c80fbb9.rst`
 byte for byte, and `make test` passed there as CI runs it
 (`runs/release-1.0.rst`). Proc and the left link are not met on the device
@@ -178,7 +178,7 @@ all three variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of commit 7e697ea's netlists finds 3,673 synchronized
+  clock-crossing check of commit 9f3eb1e's netlists finds 3,675 synchronized
   endpoints and none unsynchronized.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
