@@ -106,18 +106,21 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 3acf062) comes from the routed forward seed-3 run
-of commit 4603a65, placed without regions, because no regioned placement of
+The committed lock (commit c80fbb9) comes from the routed forward seed-5 run
+of the same RTL, placed without regions, because no regioned placement of
 these netlists has got through legalization (on commit 0deb0d8 even the two
 link-side regions alone sat in strict legalization for 10 to 14 minutes). In
-the locked images the shell takes the left of the die and its bottom rows,
-and the core a region right of the middle; the receivers are spread over the
-shell's part rather than held at their pins. All eight runs of ``make full``
-routed under it, and ``make check-lock`` finds the 63,660 shell cells on
-their sites in every image. The shell's routes are not locked: its clocks
-came out between 102.4 and 135.4 MHz (left link) and 110.7 and 130.9 MHz
-(eth) over the eight images, against 129.33 and 135.83 MHz in the reference
-(``runs/pnr-3acf062.rst``).
+the locked images the shell takes the left half of the die and its bottom
+rows, and the core the right half above them. The receivers are spread over
+the shell's part rather than held at their pins, and the fifteen LUT-RAM
+blocks of one receiver's crossing slots lie over some 60 columns between the
+receiver and the slot reader, which limits the left link clock. All eight
+runs of ``make full`` routed under it, and ``make check-lock`` finds the
+64,143 shell cells on their sites in every image. The shell's routes are not
+locked: the left link came out between 115.9 and 147.7 MHz over the eight
+images, against 144.0 MHz in the reference (``runs/pnr-c80fbb9.rst``).
+Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
+3acf062) and forward seed 4 of commit 6fc9b98's RTL.
 
-.. image:: ../runs/place-forward-locked-3acf062.png
+.. image:: ../runs/place-forward-locked-c80fbb9.png
 
