@@ -133,3 +133,25 @@ checked with ``make -n``, and the two variants were run with the script that
 it calls. The netlists are those of commit 7e697ea, and the RTL has changed
 since (the gather tile table of commit c384ffd and later), so a release needs
 the target run again on its own commit.
+
+Run on commit e10b133
+---------------------
+
+``make netlist-smoke BUILD=build NETLIST_JOBS=3`` ran end to end on the
+netlists of commit e10b133, whose RTL is that of release 1.0 (commit
+9f3eb1e). They hold a primary clock buffer (``DCCA``) on the processing
+reset for the first time, modelled by ``sim/primitives/DCCA.v``. The first
+attempt stopped before any build with ``cell DCCA 1 model none`` and ``FAIL
+cell types without a model``, as it must, and the run below followed the
+one-line change to ``tb/netlist/run.sh`` that names the model. Both variants
+passed with the same figures as their RTL runs:
+
+======== ========== ==================== ==================
+Variant  Simulation Checks               Decision words
+======== ========== ==================== ==================
+barrel   1,088 s    2,159,626 passed, 0  9,536, 32 events
+forward  956 s      2,002,879 passed, 0  9,296, 32 events
+======== ========== ==================== ==================
+
+The two variants ran one after the other, from 20:53 to 22:54, alongside
+the place-and-route runs of the release.

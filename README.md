@@ -286,12 +286,10 @@ Known issues, each with its reason:
     domain alone look the same to the processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
 14. **Netlist smoke test** passed on both variants on the netlists of
-    commit 6fc9b98's RTL (barrel 2,159,626 and forward 2,002,879 checks,
-    `make netlist-smoke`, about an hour per variant on 15 cores) and of
-    commit bfb6fb6 (`runs/netlist-smoke.rst`). It runs outside CI, and has
-    not yet finished on the RTL of commit c80fbb9, whose netlists hold a
-    primary clock buffer (`DCCA`, modelled in `sim/primitives`) for the first
-    time.
+    commit e10b133, the RTL of release 1.0 (barrel 2,159,626 and forward
+    2,002,879 checks, `make netlist-smoke`, about an hour per variant,
+    `runs/netlist-smoke.rst`). It runs outside CI, because it takes far
+    longer than the CI budget.
 15. **Release 1.0 is made with open items.** It was made after three
     recorded attempts on every failing clock (item 1), not after closure.
     The work on proc and the left link goes on.
