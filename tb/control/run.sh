@@ -8,7 +8,8 @@ rtl="${RTL_DIR:-$root/rtl}"
 build="${BUILD_DIR:-${L1T_BUILD:-$root/build}/control/tb}"
 mkdir -p "$build"
 
-common="$rtl/common/l1t_sync.sv $rtl/common/l1t_pulse_sync.sv $rtl/common/l1t_bus_sync.sv $rtl/common/l1t_copy_reg.sv $root/sim/primitives/TRELLIS_FF.v"
+common="$rtl/common/l1t_sync.sv $rtl/common/l1t_pulse_sync.sv $rtl/common/l1t_bus_sync.sv $rtl/common/l1t_copy_reg.sv $root/sim/primitives/TRELLIS_FF.v
+        $root/sim/primitives/LUT4.v"
 control="$rtl/shell/control"
 ctrl_files="$control/l1t_spi_slave.sv $control/l1t_loss_monitor.sv $control/l1t_mdio.sv
             $control/l1t_run_control.sv $control/l1t_host_regs.sv $control/l1t_control.sv"

@@ -80,7 +80,7 @@ bench link_reset link tb_link_reset "" "" "$root/tb/link/tb_link_reset.sv" $link
 # control
 control="$rtl/shell/control"
 control_common="$rtl/common/l1t_sync.sv $rtl/common/l1t_pulse_sync.sv $rtl/common/l1t_bus_sync.sv
-                $rtl/common/l1t_copy_reg.sv $models/TRELLIS_FF.v"
+                $rtl/common/l1t_copy_reg.sv $models/TRELLIS_FF.v $models/LUT4.v"
 ctrl_files="$control/l1t_spi_slave.sv $control/l1t_loss_monitor.sv $control/l1t_mdio.sv
             $control/l1t_run_control.sv $control/l1t_host_regs.sv $control/l1t_control.sv"
 proc_files="$control/l1t_proc_timing.sv $control/l1t_rate_cap.sv $control/l1t_scalers.sv

@@ -155,8 +155,9 @@ module l1t_processing (
   logic [1:0]  pps_epoch;
   logic [15:0] pps_copy;
   logic [31:0] event_copy;
-  logic        vetoed;
   logic        captured_late;
+  logic        sync_late;
+  logic [1:0]  bad_any_late;
   logic        vetoed_late;
   logic [33:0] bad_late;
 
@@ -341,67 +342,152 @@ module l1t_processing (
   // core input registers
   // Tower channel ch sits in bits 8ch of the left payloads and tile t in bits
   // 4t of the right payloads, so both map straight onto the core vectors.
-  // The veto is an OR of 35 flags from both edges of the die and reaches all
-  // 1,632 core input flops, so it is registered first, together with the load
-  // strobe, in one copy per group of 96 core input bits. The core inputs load
-  // one cycle after the crossing is captured, from the slot capture, which
-  // holds its data for the whole crossing.
-  // The copies hold the veto in three parts (sync, bad reads of the left
-  // links, bad reads of the right links), and each core input flop takes the
-  // last OR in its own LUT, so the parts from either edge of the die meet
-  // only after the copies.
-  assign vetoed = xing_sync | |(xing_bad & proc_link_enable);
+  // The core inputs load one cycle after the crossing is captured, from the
+  // slot capture, which holds its data for the whole crossing.
+  // The veto (35 flags from both edges of the die) is registered first, in a
+  // copy per link beside that link's 48 core input flops. Each group of
+  // neighbouring links has its own OR tree of kept LUTs, fed straight from
+  // the flag and enable registers, so the long routes come before the logic
+  // and the tree stays next to the group's copies. Written as plain logic the
+  // trees would be merged into one. A tree leaves the veto in two parts, and
+  // every core input flop takes the last OR in its own LUT.
+  localparam int LINK_BITS    = 48;
+  localparam int VETO_GROUPS  = 8;
+  localparam int VETO_PAIRS   = 17;
+  localparam int VETO_QUADS   = 5;
+  // A flag and its enable go into every leaf in pairs, (A & B) | (C & D)
+  localparam logic [15:0] PAIR_OR = 16'hF888;
+  localparam logic [15:0] ANY     = 16'hFFFE;
 
-  localparam int GROUP_BITS = 96;
-  localparam int GROUPS     = 1632 / GROUP_BITS;
+  // Left links 0 to 23 in six groups of four, right links 24 to 33 in two of
+  // five. The last tree has no copies and feeds the late veto.
+  function automatic int veto_group(int link);
+    return (link < 24) ? link / 4 : 6 + (link - 24) / 5;
+  endfunction
 
-  logic              left_bad, right_bad;
-  logic [GROUPS-1:0] load_copy;
-  logic [GROUPS-1:0] sync_copy, left_copy, right_copy;
-  logic [1631:0]     core_in_bits;
+  logic [VETO_GROUPS:0] veto_part_a;
+  logic [VETO_GROUPS:0] veto_part_b;
+  logic [1631:0]        core_in_bits;
 
-  assign left_bad  = |(xing_bad[23:0] & proc_link_enable[23:0]);
-  assign right_bad = |(xing_bad[33:24] & proc_link_enable[33:24]);
+  for (genvar g = 0; g <= VETO_GROUPS; g++) begin : veto_tree
+    logic [VETO_PAIRS-1:0] pair_bad;
+    logic [VETO_QUADS-1:0] quad_bad;
+    logic                  sync_in;
 
-  l1t_copy_reg #(
-    .WIDTH (4 * GROUPS)
-  ) veto_copies (
-    .clk    (proc_clk),
-    .enable (1'b1),
-    .d      ({{GROUPS{xing_valid && !rst_proc}}, {GROUPS{xing_sync}}, {GROUPS{left_bad}},
-              {GROUPS{right_bad}}}),
-    .q      ({load_copy, sync_copy, left_copy, right_copy})
-  );
+    assign sync_in = (g < VETO_GROUPS) ? xing_sync : 1'b0;
+
+    for (genvar k = 0; k < VETO_PAIRS; k++) begin : pair
+      (* keep *) LUT4 #(.INIT(PAIR_OR)) any (
+        .A (xing_bad[2*k]),
+        .B (proc_link_enable[2*k]),
+        .C (xing_bad[2*k+1]),
+        .D (proc_link_enable[2*k+1]),
+        .Z (pair_bad[k])
+      );
+    end
+
+    // pairs 0 to 3, 4 to 7, 8 to 10, 11 to 13 and 14 to 16
+    for (genvar q = 0; q < VETO_QUADS; q++) begin : quad
+      logic [3:0] pairs;
+
+      if (q < 2) begin : four
+        assign pairs = pair_bad[4*q +: 4];
+      end else begin : three
+        assign pairs = {1'b0, pair_bad[8 + 3*(q-2) +: 3]};
+      end
+
+      (* keep *) LUT4 #(.INIT(ANY)) any (
+        .A (pairs[0]),
+        .B (pairs[1]),
+        .C (pairs[2]),
+        .D (pairs[3]),
+        .Z (quad_bad[q])
+      );
+    end
+
+    (* keep *) LUT4 #(.INIT(ANY)) part_a (
+      .A (quad_bad[0]),
+      .B (quad_bad[1]),
+      .C (quad_bad[2]),
+      .D (1'b0),
+      .Z (veto_part_a[g])
+    );
+
+    (* keep *) LUT4 #(.INIT(ANY)) part_b (
+      .A (quad_bad[3]),
+      .B (quad_bad[4]),
+      .C (sync_in),
+      .D (1'b0),
+      .Z (veto_part_b[g])
+    );
+  end
+
+  for (genvar i = 0; i < 34; i++) begin : core_in_link
+    logic loading;
+    logic veto_a;
+    logic veto_b;
+
+    // The load copy takes the processing reset on its own set/reset pin, so
+    // no LUT comes before it.
+    /* verilator lint_off PINCONNECTEMPTY */
+    (* keep *) TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .LSRMUX ("LSR"),
+      .SRMODE ("LSR_OVER_CE"),
+      .REGSET ("RESET")
+    ) load_copy (
+      .CLK (proc_clk),
+      .LSR (rst_proc),
+      .CE  (1'b1),
+      .DI  (xing_valid),
+      .M   (),
+      .Q   (loading)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    l1t_copy_reg #(
+      .WIDTH (2)
+    ) veto_copy (
+      .clk    (proc_clk),
+      .enable (1'b1),
+      .d      ({veto_part_a[veto_group(i)], veto_part_b[veto_group(i)]}),
+      .q      ({veto_a, veto_b})
+    );
+
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc)     core_in_bits[LINK_BITS*i +: LINK_BITS] <= '0;
+      else if (loading) core_in_bits[LINK_BITS*i +: LINK_BITS] <= (veto_a || veto_b) ? '0 : xing_payload[LINK_BITS*i +: LINK_BITS];
+    end
+  end
 
   always_ff @(posedge proc_clk) begin
     if (rst_proc) core_in_start <= 1'b0;
     else          core_in_start <= captured_late;
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : core_in_group
-    always_ff @(posedge proc_clk) begin
-      if (rst_proc)          core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= '0;
-      else if (load_copy[g]) core_in_bits[GROUP_BITS*g +: GROUP_BITS] <= (sync_copy[g] || left_copy[g] || right_copy[g])
-                                                                         ? '0 : xing_payload[GROUP_BITS*g +: GROUP_BITS];
-    end
-  end
-
   assign core_in_towers = core_in_bits[24*48-1:0];
   assign core_in_tiles  = core_in_bits[34*48-1:24*48];
 
-  // The veto fans out to every core input flop, so its other users take a
-  // registered copy one cycle later.
+  // late copies of the capture for the trigger and the scalers
+  // The sync flag, which comes through logic of the slot reader, is
+  // registered apart from the bad reads, so no OR follows that logic.
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
       captured_late <= 1'b0;
-      vetoed_late   <= 1'b0;
+      sync_late     <= 1'b0;
+      bad_any_late  <= 2'b00;
       bad_late      <= '0;
     end else begin
       captured_late <= xing_valid;
-      vetoed_late   <= vetoed;
+      sync_late     <= xing_sync;
+      bad_any_late  <= {veto_part_a[VETO_GROUPS], veto_part_b[VETO_GROUPS]};
       bad_late      <= xing_bad;
     end
   end
+
+  assign vetoed_late = sync_late || (|bad_any_late);
 
   always_ff @(posedge proc_clk) begin
     core_cluster_threshold    <= proc_cluster_threshold;
