@@ -159,6 +159,7 @@ module l1t_processing (
   logic        sync_late;
   logic [1:0]  bad_any_late;
   logic        vetoed_late;
+  logic        vetoed_captured;
   logic [33:0] bad_late;
 
   logic         result_start;
@@ -472,7 +473,8 @@ module l1t_processing (
 
   // late copies of the capture for the trigger and the scalers
   // The sync flag, which comes through logic of the slot reader, is
-  // registered apart from the bad reads, so no OR follows that logic.
+  // registered apart from the bad reads, so no OR follows that logic. The
+  // bad reads go to the scalers only in the cycle after a capture.
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
       captured_late <= 1'b0;
@@ -483,11 +485,21 @@ module l1t_processing (
       captured_late <= xing_valid;
       sync_late     <= xing_sync;
       bad_any_late  <= {veto_part_a[VETO_GROUPS], veto_part_b[VETO_GROUPS]};
-      bad_late      <= xing_bad;
+      bad_late      <= xing_bad & {34{xing_valid}};
     end
   end
 
   assign vetoed_late = sync_late || (|bad_any_late);
+
+  // The vetoed crossing for the scalers is a kept LUT, as synthesis would
+  // share the OR above and put the capture behind it.
+  (* keep *) LUT4 #(.INIT(16'hAAA8)) veto_event (
+    .A (captured_late),
+    .B (sync_late),
+    .C (bad_any_late[0]),
+    .D (bad_any_late[1]),
+    .Z (vetoed_captured)
+  );
 
   always_ff @(posedge proc_clk) begin
     core_cluster_threshold    <= proc_cluster_threshold;
@@ -595,8 +607,7 @@ module l1t_processing (
     .rst            (rst_proc),
     .clear          (proc_reset_run),
     .crossing       (crossing_start),
-    .captured       (captured_late),
-    .vetoed         (vetoed_late),
+    .vetoed         (vetoed_captured),
     .bad_reads      (bad_late),
     .decided        (decided),
     .fired          (fired),

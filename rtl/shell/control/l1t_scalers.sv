@@ -7,8 +7,10 @@ module l1t_scalers (
   input  logic        rst,
   input  logic        clear,
 
+  // Vetoed, accepted and lost crossings, accepted types and bad reads are
+  // high only in the cycle that they count in, so they are taken without a
+  // decode.
   input  logic        crossing,
-  input  logic        captured,
   input  logic        vetoed,
   input  logic [33:0] bad_reads,
   input  logic        decided,
@@ -29,6 +31,10 @@ module l1t_scalers (
   localparam int BANKS          = 4;
   localparam int SLOTS          = 12;
   localparam int DATAGRAM_INDEX = 13;
+
+  // visit & ((pending & !clear) | event), and a plain OR
+  localparam logic [15:0] VISIT_COUNT = 16'hAA08;
+  localparam logic [15:0] ANY         = 16'hFFFE;
 
   logic [31:0] snapshot_read [BANKS];
 
@@ -58,13 +64,13 @@ module l1t_scalers (
   always_comb begin
     events        = '0;
     events[0]     = crossing;
-    events[1]     = captured && vetoed;
+    events[1]     = vetoed;
     events[5:2]   = decided ? fired : 4'd0;
-    events[9:6]   = decided ? accepted_types : 4'd0;
-    events[10]    = decided && accepted;
-    events[11]    = decided && lost_to_busy;
+    events[9:6]   = accepted_types;
+    events[10]    = accepted;
+    events[11]    = lost_to_busy;
     events[12]    = event_written;
-    events[47:14] = captured ? bad_reads : 34'd0;
+    events[47:14] = bad_reads;
   end
 
   always_comb begin
@@ -94,20 +100,48 @@ module l1t_scalers (
   // so the base is taken again over the first 16 cycles after one. A reset of
   // the Ethernet domain alone restarts the sent count at zero, and the base
   // then drops by the last count seen, so the scaler carries on from its value.
+  // Whether the count is still rebasing is kept in a flag of its own, and
+  // the enable and the choice of the base are kept LUTs, so that the clear
+  // reaches the base through one LUT. Synthesis had shared them with the
+  // rebase count and put three behind the clear.
   logic [3:0]  rebase_count;
+  logic [3:0]  rebase_next;
+  logic        rebasing;
   logic [31:0] datagram_last;
+  logic        datagram_dropped;
+  logic        base_take;
+  logic        base_load;
+
+  assign rebase_next = rst                 ? 4'hF :
+                       (rebasing || clear) ? rebase_count - 4'(rebasing) :
+                                             rebase_count;
+
+  always_ff @(posedge clk) begin
+    rebase_count <= rebase_next;
+    rebasing     <= rebase_next != 0;
+  end
+
+  assign datagram_dropped = datagram_count < datagram_last;
+
+  (* keep *) LUT4 #(.INIT(ANY)) base_take_any (
+    .A (rst),
+    .B (rebasing),
+    .C (clear),
+    .D (1'b0),
+    .Z (base_take)
+  );
+
+  (* keep *) LUT4 #(.INIT(ANY)) base_load_any (
+    .A (rst),
+    .B (rebasing),
+    .C (clear),
+    .D (datagram_dropped),
+    .Z (base_load)
+  );
 
   always_ff @(posedge clk) begin
     datagram_last <= datagram_count;
-    if (rst) begin
-      rebase_count  <= '1;
-      datagram_base <= datagram_count;
-    end else if (rebase_count != 0 || clear) begin
-      rebase_count  <= rebase_count - 4'(rebase_count != 0);
-      datagram_base <= datagram_count;
-    end else if (datagram_count < datagram_last) begin
-      datagram_base <= datagram_base - datagram_last;
-    end
+    if (base_load) datagram_base <= base_take ? datagram_count : datagram_base - datagram_last;
   end
 
   // Counts are left alone between a clear and its clearing round, so that
@@ -180,40 +214,94 @@ module l1t_scalers (
     logic        bank_copying;
     logic        counted;
     logic        held;
-    logic        pending_visit;
-    logic        events_visit;
+    logic        held_frozen;
+    logic        first_slot;
+    logic        following_count;
     logic        frozen_visit;
-    logic        pending_following;
+    logic [2:0]  visit_next;
+    logic [2:0]  visit;
 
     // pending and frozen bits of the following slot
     // The following slot is never the one visited now, so its pending bit
-    // is pending | events, or events alone in the cycle of a clear. Each
-    // part is an AND-OR over the one-hot slot, and the clear, which comes
-    // straight from its synchronizer, joins only in the last LUT.
-    always_comb begin
-      pending_visit = 1'b0;
-      events_visit  = 1'b0;
-      frozen_visit  = 1'b0;
-      for (int s = 0; s < SLOTS; s++) begin
-        pending_visit |= following_visit[s] && pending[BANKS * s + b];
-        events_visit  |= following_visit[s] && events[BANKS * s + b];
-        frozen_visit  |= following_visit[s] && frozen[BANKS * s + b];
-      end
+    // is pending | events, or events alone in the cycle of a clear. It is an
+    // AND-OR over the one-hot slot in kept LUTs, one per slot and two levels
+    // of OR, because synthesis shared its terms with the pending update and
+    // chained them up to eight LUTs deep.
+    logic [SLOTS-1:0] slot_count;
+    logic [2:0]       third_count;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : term
+      (* keep *) LUT4 #(.INIT(VISIT_COUNT)) count_term (
+        .A (following_visit[s]),
+        .B (pending[BANKS * s + b]),
+        .C (clear),
+        .D (events[BANKS * s + b]),
+        .Z (slot_count[s])
+      );
     end
 
-    assign pending_following = (pending_visit && !clear) || events_visit;
+    for (genvar t = 0; t < 3; t++) begin : third
+      (* keep *) LUT4 #(.INIT(ANY)) count_any (
+        .A (slot_count[4 * t]),
+        .B (slot_count[4 * t + 1]),
+        .C (slot_count[4 * t + 2]),
+        .D (slot_count[4 * t + 3]),
+        .Z (third_count[t])
+      );
+    end
+
+    (* keep *) LUT4 #(.INIT(ANY)) count_all (
+      .A (third_count[0]),
+      .B (third_count[1]),
+      .C (third_count[2]),
+      .D (1'b0),
+      .Z (following_count)
+    );
+
+    always_comb begin
+      frozen_visit = 1'b0;
+      for (int s = 0; s < SLOTS; s++) frozen_visit |= following_visit[s] && frozen[BANKS * s + b];
+    end
 
     l1t_copy_reg #(
-      .WIDTH (13)
+      .WIDTH (11)
     ) round_copy (
       .clk    (clk),
       .enable (1'b1),
       .d      ({rst ? 4'd0 : following_slot, rst ? 4'd1 : slot_after,
-                clearing_next, clear_requested_next, copying_next,
-                !rst && pending_following,
-                !rst && (last_slot ? pending_following : frozen_visit)}),
-      .q      ({bank_slot, read_slot, bank_clearing, bank_clear_requested, bank_copying, counted, held})
+                clearing_next, clear_requested_next, copying_next}),
+      .q      ({bank_slot, read_slot, bank_clearing, bank_clear_requested, bank_copying})
     );
+
+    // The bits of the slot visited next are copied with the reset on their
+    // own set/reset pins, so the reset adds no input to the picks. In the
+    // first slot of a round the snapshot takes the pending bit of the round
+    // boundary, which is the counted bit, so the frozen bit is copied apart
+    // and the choice between the two follows the copy.
+    assign visit_next = {following_count, frozen_visit, last_slot};
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    for (genvar r = 0; r < 3; r++) begin : visit_copy
+      (* keep *) TRELLIS_FF #(
+        .GSR    ("DISABLED"),
+        .CEMUX  ("1"),
+        .CLKMUX ("CLK"),
+        .LSRMUX ("LSR"),
+        .SRMODE ("LSR_OVER_CE"),
+        .REGSET ("RESET")
+      ) copy (
+        .CLK (clk),
+        .LSR (rst),
+        .CE  (1'b1),
+        .DI  (visit_next[r]),
+        .M   (),
+        .Q   (visit[r])
+      );
+    end
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign {counted, held_frozen, first_slot} = visit;
+    assign held = first_slot ? counted : held_frozen;
 
     // The counts of the next slot are read a cycle ahead into a register, so
     // that no LUT-RAM read comes before the adder into the RAM. A slot is

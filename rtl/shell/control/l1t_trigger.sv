@@ -302,17 +302,22 @@ module l1t_trigger (
   assign accept_now = stage[5] && mask != 0 && !busy && !vetoed;
   assign lost_now   = stage[5] && mask != 0 && busy && running_crossing && !vetoed;
 
+  // The accepted types for the scalers are registered apart from the mask,
+  // because they are zero outside the accept cycle and the scalers then take
+  // them without a decode.
   always_ff @(posedge clk) begin
     if (rst) begin
-      accept        <= 1'b0;
-      spy_valid     <= 1'b0;
-      lost_to_busy  <= 1'b0;
-      accepted_mask <= '0;
-      word          <= '0;
+      accept         <= 1'b0;
+      spy_valid      <= 1'b0;
+      lost_to_busy   <= 1'b0;
+      accepted_mask  <= '0;
+      accepted_types <= '0;
+      word           <= '0;
     end else begin
-      accept       <= accept_now;
-      spy_valid    <= stage[5];
-      lost_to_busy <= lost_now;
+      accept         <= accept_now;
+      spy_valid      <= stage[5];
+      lost_to_busy   <= lost_now;
+      accepted_types <= mask & {4{accept_now}};
       if (stage[5]) begin
         accepted_mask <= mask;
         word          <= {^{m[2:0], result_electron_count, accept_now, mask},
@@ -321,8 +326,7 @@ module l1t_trigger (
     end
   end
 
-  assign decided        = spy_valid;
-  assign accepted_types = accept ? accepted_mask : 4'd0;
+  assign decided = spy_valid;
 
   // pending flags
   always_ff @(posedge clk) begin
