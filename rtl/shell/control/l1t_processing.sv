@@ -350,8 +350,9 @@ module l1t_processing (
   // neighbouring links has its own OR tree of kept LUTs, fed straight from
   // the flag and enable registers, so the long routes come before the logic
   // and the tree stays next to the group's copies. Written as plain logic the
-  // trees would be merged into one. A tree leaves the veto in two parts, and
-  // every core input flop takes the last OR in its own LUT.
+  // trees would be merged into one. A tree leaves the bad reads in two parts,
+  // the sync flag is copied as it comes from the slot reader, and every core
+  // input flop takes the last OR in its own LUT.
   localparam int LINK_BITS    = 48;
   localparam int VETO_GROUPS  = 8;
   localparam int VETO_PAIRS   = 17;
@@ -373,9 +374,6 @@ module l1t_processing (
   for (genvar g = 0; g <= VETO_GROUPS; g++) begin : veto_tree
     logic [VETO_PAIRS-1:0] pair_bad;
     logic [VETO_QUADS-1:0] quad_bad;
-    logic                  sync_in;
-
-    assign sync_in = (g < VETO_GROUPS) ? xing_sync : 1'b0;
 
     for (genvar k = 0; k < VETO_PAIRS; k++) begin : pair
       (* keep *) LUT4 #(.INIT(PAIR_OR)) any (
@@ -417,7 +415,7 @@ module l1t_processing (
     (* keep *) LUT4 #(.INIT(ANY)) part_b (
       .A (quad_bad[3]),
       .B (quad_bad[4]),
-      .C (sync_in),
+      .C (1'b0),
       .D (1'b0),
       .Z (veto_part_b[g])
     );
@@ -427,6 +425,7 @@ module l1t_processing (
     logic loading;
     logic veto_a;
     logic veto_b;
+    logic veto_sync;
 
     // The load copy takes the processing reset on its own set/reset pin, so
     // no LUT comes before it.
@@ -449,17 +448,18 @@ module l1t_processing (
     /* verilator lint_on PINCONNECTEMPTY */
 
     l1t_copy_reg #(
-      .WIDTH (2)
+      .WIDTH (3)
     ) veto_copy (
       .clk    (proc_clk),
       .enable (1'b1),
-      .d      ({veto_part_a[veto_group(i)], veto_part_b[veto_group(i)]}),
-      .q      ({veto_a, veto_b})
+      .d      ({veto_part_a[veto_group(i)], veto_part_b[veto_group(i)], xing_sync}),
+      .q      ({veto_a, veto_b, veto_sync})
     );
 
     always_ff @(posedge proc_clk) begin
       if (rst_proc)     core_in_bits[LINK_BITS*i +: LINK_BITS] <= '0;
-      else if (loading) core_in_bits[LINK_BITS*i +: LINK_BITS] <= (veto_a || veto_b) ? '0 : xing_payload[LINK_BITS*i +: LINK_BITS];
+      else if (loading) core_in_bits[LINK_BITS*i +: LINK_BITS] <= (veto_a || veto_b || veto_sync)
+                                                                 ? '0 : xing_payload[LINK_BITS*i +: LINK_BITS];
     end
   end
 
