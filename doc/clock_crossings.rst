@@ -73,7 +73,7 @@ eclk  link  tower and tile data pins                       IDDRX2F gearbox      
 ctrl  proc  host configuration (231 bits), run state and   ``l1t_bus_sync`` ``sync_config``,      147 ns
             counter loads (54), scaler request (7),        ``sync_run``, ``sync_scaler_request``,
             ``DERAND_BUSY_EVENTS`` (5), lost-event count   ``sync_busy_events``,
-            (16), ``SPY_CONTROL`` (9)                      ``sync_lost_events``,
+            (16), ``SPY_CONTROL`` decode (10)              ``sync_lost_events``,
                                                            ``sync_spy_control``
 ctrl  proc  force trigger, rate-cap clear, ``RESET_RUN``   ``l1t_pulse_sync``                     25 ns
 ctrl  proc  ``SPY_START`` toggle, derandomizer hold,       ``l1t_sync`` ``sync_spy_start``,       25 ns

@@ -414,6 +414,52 @@ module tb_readout;
     if (builder_busy) builder_busy_seen = 1'b1;
   end
 
+  // spy records and the cycle of each state change
+  // A record moves the spy state two cycles after the edge that brings
+  // spy_valid, and a start or reset moves it at any time.
+  int          spy_records = 0;
+  int          proc_edges = 0;
+  int          valid_edge = -100;
+  logic [31:0] spy_state_seen;
+  bit          rst_proc_seen = 1'b1;
+  int          spy_timing_checks = 0;
+  int          spy_timing_errors = 0;
+
+  always @(posedge proc_clk) begin
+    proc_edges++;
+    if (dut.spy.record_late === 1'b1) spy_records++;
+    if (spy_valid === 1'b1) valid_edge = proc_edges;
+    if (!rst_proc_seen && !rst_proc && dut.spy.status !== spy_state_seen &&
+        (dut.spy.status[0] === 1'b0 || dut.spy.status[31:8] !== spy_state_seen[31:8])) begin
+      spy_timing_checks++;
+      if (proc_edges - valid_edge != 2) begin
+        spy_timing_errors++;
+        $display("spy state %h to %h %0d edges after spy_valid", spy_state_seen, dut.spy.status,
+                 proc_edges - valid_edge);
+      end
+    end
+    spy_state_seen = dut.spy.status;
+    rst_proc_seen  = rst_proc;
+  end
+
+  task automatic wait_spy_state(input logic [1:0] state, input int timeout_us);
+    for (int i = 0; i < timeout_us * 120 && dut.spy.status[1:0] !== state; i++) @(posedge proc_clk);
+    check(dut.spy.status[1:0] === state, $sformatf("spy state %b within %0d us", state, timeout_us));
+  endtask
+
+  // a run of the spy from SPY_START, counted in records
+  task automatic spy_run(input logic [8:0] control, input int expected);
+    spy_control = control;
+    #1_000_000;
+    spy_records = 0;
+    ctrl_pulse_spy_start();
+    wait_spy_state(2'b01, 1);
+    wait_spy_state(2'b10, expected / 10 + 3);
+    wait_crossings(3);
+    check(spy_records == expected, $sformatf("SPY_CONTROL %h: %0d crossings recorded, expected %0d",
+                                             control, spy_records, expected));
+  endtask
+
   // Ports behind a domain in reset take nothing. From the first edge that
   // sees the processing reset, the derandomizer registers no RAM write and no
   // commit and the builder reports no event written. From the first edge that
@@ -769,6 +815,46 @@ module tb_readout;
     read_spy(64 + 0, data);
     check(data[31:12] == 20'(first_m + 1), "spy records consecutive crossings");
 
+    // crossing counts at the ends of the range
+    spy_run(9'd1, 1);
+    spy_run(9'd64, 64);
+    spy_run(9'd0, 64);
+    spy_run(9'd65, 64);
+    spy_run(9'd255, 64);
+    spy_run(9'd2, 2);
+
+    // SPY_START while the spy records starts again from entry 0
+    spy_control = 9'd10;
+    #1_000_000;
+    spy_records = 0;
+    ctrl_pulse_spy_start();
+    wait_spy_state(2'b01, 1);
+    while (spy_records < 3) @(posedge proc_clk);
+    ctrl_pulse_spy_start();
+    wait_spy_state(2'b10, 4);
+    wait_crossings(3);
+    check(spy_records == 13,
+          $sformatf("%0d crossings recorded around a second start, expected 13", spy_records));
+    #1_000_000;
+    first_m = spy_status[31:8];
+    read_spy(0, data);
+    check(data[31:12] == 20'(first_m), "spy entry 0 holds the first crossing after the second start");
+    read_spy(64 * 9, data);
+    check(data[31:12] == 20'(first_m + 9), "spy entry 9 holds the tenth crossing after the second start");
+
+    // bit 8 and a count of one in the same write
+    spy_control = 9'd3;
+    #1_000_000;
+    spy_records = 0;
+    spy_control = 9'h101;
+    wait_spy_state(2'b01, 1);
+    wait_spy_state(2'b10, 3);
+    wait_crossings(3);
+    #1_000_000;
+    check(spy_records == 1,
+          $sformatf("%0d crossings recorded from the next accept, expected 1", spy_records));
+    check(spy_status[31:8] % 5 == 3, "single spy record at an accepted crossing");
+
     // a processing reset clears the spy
     @(posedge ctrl_clk);
     proc_reset_request <= 1'b1;
@@ -778,6 +864,9 @@ module tb_readout;
     #3_000_000;
     check(spy_status == 32'd0, $sformatf("spy status %h after a processing reset", spy_status));
 
+    check(spy_timing_checks >= 10 && spy_timing_errors == 0,
+          $sformatf("spy state two cycles after spy_valid, %0d of %0d changes late or early",
+                    spy_timing_errors, spy_timing_checks));
     check(bad_frames == 0, "no bad frames");
     check(first_cycle_checks >= 9 && first_cycle_errors == 0,
           $sformatf("derandomizer busy and holding the MAC in the first cycle after %0d resets, %0d not",

@@ -233,7 +233,6 @@ module l1t_readout (
   // The start toggle and SPY_CONTROL are synchronized without the processing
   // reset, so a processing reset alone never turns an old toggle or a set
   // bit 8 into a new start.
-  logic [8:0] spy_control_proc;
   logic       start_toggle, start_toggle_proc, start_toggle_seen;
   logic       spy_start_proc;
   logic [31:0] spy_status_proc;
@@ -251,13 +250,40 @@ module l1t_readout (
 
   assign spy_start_proc = (start_toggle_proc ^ start_toggle_seen) && !rst_proc;
 
-  l1t_bus_sync #(.WIDTH(9)) sync_spy_control (
+  // SPY_CONTROL decode
+  // The crossing count is decoded on the control clock and crosses in the
+  // same word as bit 8, so the spy's stop test is a compare of registers and
+  // every field changes in the same processing cycle as the raw word would.
+  typedef struct packed {
+    logic       accept_start;
+    logic       stop_first;
+    logic [7:0] stop_after;
+  } spy_decode_t;
+
+  function automatic spy_decode_t decode_spy_control(input logic [8:0] control);
+    logic [7:0] last_index;
+    spy_decode_t decoded;
+    // 0 and values above 64 record the whole buffer
+    last_index = (control[7:0] == 8'd0 || control[7:0] > 8'd64) ? 8'd63 : control[7:0] - 8'd1;
+    decoded.accept_start = control[8];
+    decoded.stop_first   = last_index == 8'd0;
+    decoded.stop_after   = last_index - 8'd1;
+    return decoded;
+  endfunction
+
+  localparam spy_decode_t SPY_DECODE_RESET = decode_spy_control(9'd0);
+
+  spy_decode_t spy_decode_ctrl, spy_decode_proc;
+
+  assign spy_decode_ctrl = decode_spy_control(spy_control);
+
+  l1t_bus_sync #(.WIDTH($bits(spy_decode_t)), .RESET_VALUE(SPY_DECODE_RESET)) sync_spy_control (
     .source_clk  (ctrl_clk),
     .source_rst  (rst_ctrl),
-    .source_data (spy_control),
+    .source_data (spy_decode_ctrl),
     .dest_clk    (proc_clk),
     .dest_rst    (ctrl_reset_proc),
-    .dest_data   (spy_control_proc)
+    .dest_data   (spy_decode_proc)
   );
 
   l1t_spy spy (
@@ -268,7 +294,9 @@ module l1t_readout (
     .spy_decision       (spy_decision),
     .spy_electron_count (spy_electron_count),
     .spy_candidates     (spy_candidates),
-    .spy_control        (spy_control_proc),
+    .accept_start       (spy_decode_proc.accept_start),
+    .stop_first         (spy_decode_proc.stop_first),
+    .stop_after         (spy_decode_proc.stop_after),
     .start              (spy_start_proc),
     .status             (spy_status_proc),
     .host_clk           (ctrl_clk),

@@ -11,7 +11,12 @@ module l1t_spy (
   input  logic [11:0]   spy_decision,
   input  logic [1:0]    spy_electron_count,
   input  logic [1023:0] spy_candidates,
-  input  logic [8:0]    spy_control,
+
+  // SPY_CONTROL, decoded
+  input  logic          accept_start,
+  input  logic          stop_first,
+  input  logic [7:0]    stop_after,
+
   input  logic          start,
   output logic [31:0]   status,
 
@@ -41,17 +46,21 @@ module l1t_spy (
   end
 
   // arming and crossing count
+  // A record is the last when recorded + 1 equals the count less one, and
+  // the count arrives decoded so that this is a compare of two registers.
+  // The state enables then see only the start, arming and record flags.
+  // done is low whenever the spy is armed or records, so every record can
+  // write it.
   logic       armed, recording, done, from_accept, accept_mode_seen;
   logic [7:0] recorded;
-  logic [7:0] last_index;
   logic [23:0] first_m;
-  logic       record_now, first_now;
+  logic       restart, record_now, first_now, step_now, step_last;
 
-  // 0 and values above 64 record the whole buffer
-  assign last_index = (spy_control[7:0] == 8'd0 || spy_control[7:0] > 8'd64)
-                      ? 8'd63 : spy_control[7:0] - 8'd1;
+  assign restart    = start || (accept_start && !accept_mode_seen);
   assign first_now  = valid_in && armed && (!from_accept || decision_in[ACCEPT_BIT]);
-  assign record_now = first_now || (valid_in && recording);
+  assign step_now   = valid_in && recording;
+  assign record_now = first_now || step_now;
+  assign step_last  = recorded == stop_after;
 
   // Setting bit 8 arms the spy by itself, so a start command is not needed to
   // wait for the next accept.
@@ -61,31 +70,27 @@ module l1t_spy (
       recording        <= 1'b0;
       done             <= 1'b0;
       from_accept      <= 1'b0;
-      accept_mode_seen <= spy_control[8];
+      accept_mode_seen <= accept_start;
       recorded         <= '0;
       first_m          <= '0;
     end else begin
-      accept_mode_seen <= spy_control[8];
+      accept_mode_seen <= accept_start;
 
-      if (start || (spy_control[8] && !accept_mode_seen)) begin
+      if (restart) begin
         armed       <= 1'b1;
         recording   <= 1'b0;
         done        <= 1'b0;
-        from_accept <= spy_control[8];
-      end else if (record_now) begin
-        if (first_now) begin
-          armed     <= 1'b0;
-          recording <= 1'b1;
-          recorded  <= '0;
-          first_m   <= spy_m;
-        end else begin
-          recorded <= recorded + 8'd1;
-        end
-
-        if ((first_now ? 8'd0 : recorded + 8'd1) == last_index) begin
-          recording <= 1'b0;
-          done      <= 1'b1;
-        end
+        from_accept <= accept_start;
+      end else if (first_now) begin
+        armed     <= 1'b0;
+        recording <= !stop_first;
+        done      <= stop_first;
+        recorded  <= '0;
+        first_m   <= spy_m;
+      end else if (step_now) begin
+        recording <= !step_last;
+        done      <= step_last;
+        recorded  <= recorded + 8'd1;
       end
     end
   end
