@@ -211,13 +211,21 @@ module l1t_event_builder (
 
   position_t position_a, position_b;
 
+  // entries 20 and 21, flagged a cycle ahead from the entry's next value
+  logic parking, parked;
+
+  always_ff @(posedge clk) begin
+    parking <= !(rst || write_hold) && building && entry == 8'(HEADER_ENTRIES - 3);
+    parked  <= !(rst || write_hold) && building && parking;
+  end
+
   // Word A of entry 21 is a header word, but its read is parked on word 1 so
   // that it never takes the lane of word 0 in word B.
   always_ff @(posedge clk) begin
-    if (entry == 8'(HEADER_ENTRIES - 2)) begin
+    if (parking) begin
       position_a <= WORD_1;
       position_b <= WORD_0;
-    end else if (entry == 8'(HEADER_ENTRIES - 1)) begin
+    end else if (parked) begin
       position_b <= WORD_2;
     end else begin
       position_a <= advance(position_a);
