@@ -49,9 +49,9 @@ module l1t_spy (
   // A record is the last when recorded + 1 equals the count less one, and
   // the count arrives decoded so that this is a compare of two registers.
   // The state enables then see only the start, arming and record flags.
-  // done is low whenever the spy is armed or records, so every record can
-  // write it.
-  logic       armed, recording, done, from_accept, accept_mode_seen;
+  // A run is done once it was armed and is neither armed nor recording, so
+  // done needs no register of its own behind that compare.
+  logic       armed, recording, done, run_seen, from_accept, accept_mode_seen;
   logic [7:0] recorded;
   logic [23:0] first_m;
   logic       restart, record_now, first_now, step_now, step_last;
@@ -68,7 +68,7 @@ module l1t_spy (
     if (rst) begin
       armed            <= 1'b0;
       recording        <= 1'b0;
-      done             <= 1'b0;
+      run_seen         <= 1'b0;
       from_accept      <= 1'b0;
       accept_mode_seen <= accept_start;
       recorded         <= '0;
@@ -79,22 +79,21 @@ module l1t_spy (
       if (restart) begin
         armed       <= 1'b1;
         recording   <= 1'b0;
-        done        <= 1'b0;
+        run_seen    <= 1'b1;
         from_accept <= accept_start;
       end else if (first_now) begin
         armed     <= 1'b0;
         recording <= !stop_first;
-        done      <= stop_first;
         recorded  <= '0;
         first_m   <= spy_m;
       end else if (step_now) begin
         recording <= !step_last;
-        done      <= step_last;
         recorded  <= recorded + 8'd1;
       end
     end
   end
 
+  assign done   = run_seen && !armed && !recording;
   assign status = {first_m, 6'd0, done, armed || recording};
 
   // capture and row writes
