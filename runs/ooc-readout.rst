@@ -309,3 +309,65 @@ board timing over 400,000 cycles, with resets, clears, scaler reads and PPS
 edges, showed no difference at their ports. The full-device routes of this
 netlist were not run here, so the device figures of the lane select and the
 processing paths are still open.
+
+Spy stop test and builder positions, commit after 0c5436a
+---------------------------------------------------------
+
+The locked full-device runs of commit c80fbb9 failed ``proc_clk`` on the spy's
+``recording`` and ``done`` enables (-0.74 ns forward seed 1, -0.65 ns barrel
+seed 3, -0.19 ns barrel seed 2, 11 to 12 levels). ``SPY_CONTROL`` left its bus
+synchronizer raw, and the spy mapped 0 and counts above 64 to 63, subtracted
+one and compared the result with ``recorded + 1`` inside the enable. The
+builder's ``position_a`` enable and ``position_b`` reset decoded the 8-bit
+``entry`` for entries 20 and 21 (-0.50 ns barrel seed 1, 3 to 4 levels).
+
+``SPY_CONTROL`` is now decoded on the control clock and crosses in the same
+word as bit 8, as the flag that the first record is the last and the value of
+``recorded`` after which the next record is. The stop test is then an equality
+of two registers, and ``done`` is formed from the run state (armed once, now
+neither armed nor recording). Every field reaches the spy in the processing
+cycle in which the raw word used to. The builder flags entries 20 and 21 a
+cycle ahead from the entry counter's next value. The latency buffer also
+gives four kept copies of its capture flag on the new readout port
+``capture_copies``, for the four scaler banks, whose round copies sit 6 to 8
+levels behind the flip-flop that synthesis makes of the capture flag and of
+the processing block's equal register. The shell leaves the port open for now.
+
+Logic levels into each register pin, worst bit, counted back through LUT4 and
+carry cells in the forward top netlist (``make synth``):
+
+==================================== ====== =====
+Pin                                  Before After
+==================================== ====== =====
+``spy.recording`` enable             12     2
+``spy.recording`` data               10     4
+``spy.done`` enable                  11     none
+``event_builder.position_a`` enable  4      2
+``event_builder.position_a`` reset   3      0
+``event_builder.position_b`` data    4      2
+``event_builder.position_b`` reset   3      2
+==================================== ====== =====
+
+The out-of-context block does not show the spy cone, because the block's own
+synthesis already kept it at 5 levels, and its figures only show that
+nothing got worse. Fmax at 160 MHz, default placer, seeds 1 and 2, MHz:
+
+=========== ============== ==============
+Clock       0c5436a        After
+=========== ============== ==============
+proc_clk    173.2/172.6    194.2/201.2
+eth_clk     199.4/205.0    199.5/214.1
+ctrl_clk    237.4/233.6    248.9/253.0
+=========== ============== ==============
+
+The new spy was shown equal to the old one at its status and RAM write
+ports, for any ``spy_valid`` spacing and any sequence of ``SPY_CONTROL``
+values, by a SymbiYosys miter (``abc pdr``), and the builder's two flags equal
+to their compares after the first reset by induction. Neither proof is part
+of the flow. The readout testbench gained checks of counts 1, 2, 64, 0 and
+above 64, a restart while recording, bit 8 with a count of one, the spy
+state two cycles after ``spy_valid`` and the capture copies (551 checks each
+in Icarus and Verilator), and ``make test`` passes with the skew miss of the
+known-failures list as its only failure. The full device was not placed and
+routed with these netlists, and the scaler cone itself is unchanged until the
+processing block takes the copies.
