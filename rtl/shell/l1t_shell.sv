@@ -616,7 +616,6 @@ module l1t_shell #(
     .spy_decision       (spy_decision),
     .spy_electron_count (spy_electron_count),
     .spy_candidates     (spy_candidates),
-    .capture_copies     (),
     .derand_busy        (derand_busy),
     .builder_busy       (builder_busy),
     .event_written      (event_written),

@@ -67,7 +67,6 @@ module tb_readout;
   logic          derand_busy, builder_busy, event_written;
   logic [31:0]   datagram_count;
   logic [31:0]   spy_read_data, spy_status;
-  logic [3:0]    capture_copies;
   logic [15:0]   lost_events;
   logic          rgmii_txc, rgmii_tx_ctl;
   logic [3:0]    rgmii_txd;
@@ -92,7 +91,6 @@ module tb_readout;
     .spy_decision       (spy_decision),
     .spy_electron_count (spy_electron_count),
     .spy_candidates     (spy_candidates),
-    .capture_copies     (capture_copies),
     .derand_busy        (derand_busy),
     .builder_busy       (builder_busy),
     .event_written      (event_written),
@@ -414,17 +412,6 @@ module tb_readout;
   always @(posedge proc_clk) begin
     if (event_written) written_pulses++;
     if (builder_busy) builder_busy_seen = 1'b1;
-  end
-
-  // capture copies against the latency buffer's own flag
-  int capture_copy_pulses = 0;
-  int capture_copy_errors = 0;
-
-  always @(posedge proc_clk) begin
-    if (dut.latency_buffer.capture !== 1'bx && capture_copies !== {4{dut.latency_buffer.capture}}) begin
-      capture_copy_errors++;
-    end
-    if (capture_copies[0] === 1'b1) capture_copy_pulses++;
   end
 
   // spy records and the cycle of each state change
@@ -880,8 +867,6 @@ module tb_readout;
     check(spy_timing_checks >= 10 && spy_timing_errors == 0,
           $sformatf("spy state two cycles after spy_valid, %0d of %0d changes late or early",
                     spy_timing_errors, spy_timing_checks));
-    check(capture_copy_pulses > 100 && capture_copy_errors == 0,
-          $sformatf("capture copies follow the capture flag, %0d cycles differ", capture_copy_errors));
     check(bad_frames == 0, "no bad frames");
     check(first_cycle_checks >= 9 && first_cycle_errors == 0,
           $sformatf("derandomizer busy and holding the MAC in the first cycle after %0d resets, %0d not",

@@ -16,9 +16,6 @@ module l1t_latency_buffer (
   output logic          written_valid,
   output logic [47:0]   written_seq,
 
-  // kept copies of the capture flag for processing
-  output logic [3:0]    capture_copies,
-
   // two words per cycle, data five cycles after the request
   input  logic [4:0]    read_slot_a,
   input  logic [3:0]    read_row_a,
@@ -93,19 +90,6 @@ module l1t_latency_buffer (
   always_ff @(posedge clk) begin
     if (capture) held_seq <= xing_seq;
   end
-
-  // Processing keeps a register equal to the capture flag, and synthesis
-  // merges the two into one flip-flop that drives both blocks. These copies
-  // carry the same value in the same cycle and are kept apart, one for each
-  // scaler bank, so that each can be placed next to its own loads.
-  l1t_copy_reg #(
-    .WIDTH (4)
-  ) capture_copy (
-    .clk    (clk),
-    .enable (1'b1),
-    .d      ({4{xing_valid && !rst}}),
-    .q      (capture_copies)
-  );
 
   // The crossing is announced one cycle before its last row is written,
   // because the event builder registers its sequence distance before the

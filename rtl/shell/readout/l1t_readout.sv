@@ -30,9 +30,6 @@ module l1t_readout (
   input  logic [1:0]    spy_electron_count,
   input  logic [1023:0] spy_candidates,
 
-  // kept copies of the capture flag, one for each scaler bank
-  output logic [3:0]    capture_copies,
-
   // processing status
   output logic          derand_busy,
   output logic          builder_busy,
@@ -73,22 +70,21 @@ module l1t_readout (
   logic [31:0] ring_data_a, ring_data_b;
 
   l1t_latency_buffer latency_buffer (
-    .clk            (proc_clk),
-    .rst            (rst_proc),
-    .xing_valid     (xing_valid),
-    .xing_seq       (xing_seq),
-    .xing_payload   (xing_payload),
-    .written_valid  (written_valid),
-    .written_seq    (written_seq),
-    .capture_copies (capture_copies),
-    .read_slot_a    (ring_slot_a),
-    .read_row_a     (ring_row_a),
-    .read_lane_a    (ring_lane_a),
-    .read_slot_b    (ring_slot_b),
-    .read_row_b     (ring_row_b),
-    .read_lane_b    (ring_lane_b),
-    .read_data_a    (ring_data_a),
-    .read_data_b    (ring_data_b)
+    .clk           (proc_clk),
+    .rst           (rst_proc),
+    .xing_valid    (xing_valid),
+    .xing_seq      (xing_seq),
+    .xing_payload  (xing_payload),
+    .written_valid (written_valid),
+    .written_seq   (written_seq),
+    .read_slot_a   (ring_slot_a),
+    .read_row_a    (ring_row_a),
+    .read_lane_a   (ring_lane_a),
+    .read_slot_b   (ring_slot_b),
+    .read_row_b    (ring_row_b),
+    .read_lane_b   (ring_lane_b),
+    .read_data_a   (ring_data_a),
+    .read_data_b   (ring_data_b)
   );
 
   // event builder
