@@ -327,11 +327,10 @@ word as bit 8, as the flag that the first record is the last and the value of
 of two registers, and ``done`` is formed from the run state (armed once, now
 neither armed nor recording). Every field reaches the spy in the processing
 cycle in which the raw word used to. The builder flags entries 20 and 21 a
-cycle ahead from the entry counter's next value. The latency buffer also
-gives four kept copies of its capture flag on the new readout port
-``capture_copies``, for the four scaler banks, whose round copies sit 6 to 8
-levels behind the flip-flop that synthesis makes of the capture flag and of
-the processing block's equal register. The shell leaves the port open for now.
+cycle ahead from the entry counter's next value. Four kept copies of the
+latency buffer's capture flag for the scaler banks were tried as well and
+taken out again, because the scalers no longer read the capture flag (their
+bad-read and vetoed inputs come registered from the processing block).
 
 Logic levels into each register pin, worst bit, counted back through LUT4 and
 carry cells in the forward top netlist (``make synth``):
@@ -367,7 +366,6 @@ to their compares after the first reset by induction. Neither proof is part
 of the flow. The readout testbench gained checks of counts 1, 2, 64, 0 and
 above 64, a restart while recording, bit 8 with a count of one, the spy
 state two cycles after ``spy_valid`` and the capture copies (551 checks each
-in Icarus and Verilator), and ``make test`` passes with the skew miss of the
+in Icarus and Verilator, 550 once the copies and their checks were taken out), and ``make test`` passes with the skew miss of the
 known-failures list as its only failure. The full device was not placed and
-routed with these netlists, and the scaler cone itself is unchanged until the
-processing block takes the copies.
+routed with these netlists.
