@@ -202,7 +202,12 @@ floorplan_env = $(if $(FLOORPLAN),FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) )
 PNR_TIME_LIMIT ?= 10800
 NEXTPNR = NEXTPNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/nextpnr.sh --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --router router2 \
   --detailed-timing-report --threads $(PNR_THREADS)
-PNR_INPUTS = $(LPF) $(FLOORPLAN) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
+# ANCHOR=flow/anchor_slots.py binds each receiver's slot memory next to its
+# pin in runs without a lock, the reference among them. It is off, because
+# router2 diverged on every such placement (runs/pnr-anchor.rst).
+ANCHOR ?=
+anchor_option = $(if $(ANCHOR),--pre-place $(ANCHOR) )
+PNR_INPUTS = $(LPF) $(FLOORPLAN) $(ANCHOR) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
 
 pnr:
 	$(MAKE) -j $(words $(VARIANTS)) pnr-runs RUNS="$(foreach v,$(VARIANTS),$(v)_$(SEED))"
@@ -214,7 +219,7 @@ run_seed = $(lastword $(subst _, ,$*))
 
 # The lock applies whenever the placement file exists
 pnr_run = $(floorplan_env)$(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
-  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py )$(floorplan_option)--report $(BUILD)/pnr/$*.json \
+  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py ,$(anchor_option))$(floorplan_option)--report $(BUILD)/pnr/$*.json \
   --router2-heatmap $(BUILD)/pnr/heat/$* --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
@@ -232,7 +237,7 @@ $(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FO
 # Reference run that places the shell and writes the placement lock. With
 # FLOORPLAN set, the shell goes into its regions here and the locked runs keep
 # the region of the core alone.
-reference_run = $(floorplan_env)$(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(LOCK_SEED) $(floorplan_option)\
+reference_run = $(floorplan_env)$(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(LOCK_SEED) $(anchor_option)$(floorplan_option)\
   --report $(BUILD)/lock/$(REFERENCE).json --router2-heatmap $(BUILD)/lock/heat/$(REFERENCE) --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
@@ -247,7 +252,7 @@ $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 
 $(BUILD)/lock/$(REFERENCE).stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(reference_run)
 $(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $(BUILD)/lock
-	@$(STAMP) $@ $(LPF) $(FLOORPLAN) flow/floorplan.py $(BUILD)/synth/top_$(REFERENCE).json
+	@$(STAMP) $@ $(LPF) $(FLOORPLAN) $(ANCHOR) flow/floorplan.py $(BUILD)/synth/top_$(REFERENCE).json
 
 CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
 
