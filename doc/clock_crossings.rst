@@ -114,7 +114,8 @@ pins  ctrl  ``ref_10mhz``, reference PLL lock              loss monitor, ``l1t_s
                                                            ``sync_pll_locked``
 pins  ctrl  local PLL lock                                 ``l1t_reset_sync`` ``reset_ctrl``      release 60 ns
 pins  proc  ``pps_in``                                     falling-edge I/O register, then        inside the I/O cell
-                                                           ``l1t_sync`` ``sync_pps``
+                                                           ``pps_meta`` and ``pps_synced``
+                                                           (``l1t_proc_timing``)
 ===== ===== ============================================== ====================================== ============================
 
 
@@ -242,7 +243,8 @@ nextpnr cannot check these crossings the way it checks a clock:
   the synchronizer nets of the same pair.
 * It does not check that the two flops of a synchronizer are placed close
   together. The ``meta`` to ``stable`` net is timed as an ordinary path, and its
-  slack is the settling time.
+  slack is the settling time. For the PPS that is the path from ``pps_meta``
+  through the edge LUT to ``pps_edge``.
 
 The netlist check cannot see that a multi-bit ``l1t_sync`` carries a Gray count
 or independent bits, that ``held`` is stable while the request is in flight,

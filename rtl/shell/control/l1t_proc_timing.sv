@@ -29,13 +29,13 @@ module l1t_proc_timing (
 );
 
   logic       pps_pin_sample;
-  logic       pps_synced;
+  (* async_reg = "true" *) logic pps_meta;
+  (* async_reg = "true" *) logic pps_synced;
   logic       pps_edge;
   logic       pps_pending;
   logic       new_second;
   logic       pps_waiting;
   logic       load_deferred;
-  logic       pps_previous;
   logic [3:0] cycle;
   logic       next_to_last_cycle;
   logic       last_cycle;
@@ -82,40 +82,35 @@ module l1t_proc_timing (
 
   always_ff @(posedge clk) pps_sampled <= pps_pin_sample;
 
-  // The synchronizer resets high, like the edge detector behind it, so that a
-  // PPS already high when the reset ends is not taken for an edge.
-  l1t_sync #(.RESET_VALUE(1'b1)) sync_pps (
-    .clk (clk),
-    .rst (rst),
-    .d   (pps_pin_sample),
-    .q   (pps_synced)
-  );
-
+  // The synchronizer resets high, so that a PPS already high when the reset
+  // ends is not taken for an edge.
   always_ff @(posedge clk) begin
-    if (rst) pps_previous <= 1'b1;
-    else     pps_previous <= pps_synced;
+    if (rst) begin
+      pps_meta   <= 1'b1;
+      pps_synced <= 1'b1;
+    end else begin
+      pps_meta   <= pps_pin_sample;
+      pps_synced <= pps_meta;
+    end
   end
 
-  assign pps_edge    = pps_synced & ~pps_previous;
   assign pps_waiting = pps_pending || pps_edge;
+  assign new_second  = second_next;
 
   // The next cycle starts a crossing, and that crossing is board crossing 0.
-  // Both reach a register per link across the die in the slot reader, so we
-  // keep each to one LUT after registers. The last cycle, a PPS pending in
-  // it, and whether an edge now starts a second are registered a cycle ahead,
-  // and the last cycle comes from a flag of the cycle before it, so no
-  // counter compare follows the PPS edge.
-  logic       pending_due;
-  logic       edge_starts_second;
+  // Both strobes reach a register per link across the die in the slot
+  // reader, so they are registered, from the next values of the cycle
+  // counter, the alignment and the PPS edge. The edge is therefore taken
+  // between the two synchronizer flops a cycle ahead and registered as well.
+  // The first flop then feeds a LUT placed beside it, which still leaves it
+  // most of a cycle to settle, after the half cycle that the I/O register had.
+  logic       edge_next;
   logic [3:0] cycle_next;
   logic       last_cycle_next;
   logic       pending_next;
   logic       aligned_next;
 
-  assign new_second    = pending_due || (pps_edge && edge_starts_second);
-  assign crossing_next = last_cycle || (pps_edge && !aligned);
-  assign second_next   = new_second;
-
+  assign edge_next       = !rst && pps_meta && !pps_synced;
   assign cycle_next      = (rst || crossing_next) ? 4'd0 : cycle + 4'd1;
   assign last_cycle_next = !rst && !crossing_next && next_to_last_cycle;
   assign pending_next    = !rst && !new_second && pps_waiting;
@@ -127,8 +122,10 @@ module l1t_proc_timing (
     last_cycle         <= last_cycle_next;
     pps_pending        <= pending_next;
     aligned            <= aligned_next;
-    pending_due        <= last_cycle_next && pending_next;
-    edge_starts_second <= last_cycle_next || !aligned_next;
+    pps_edge           <= edge_next;
+    crossing_next      <= last_cycle_next || (edge_next && !aligned_next);
+    second_next        <= (last_cycle_next && pending_next) ||
+                          (edge_next && (last_cycle_next || !aligned_next));
   end
 
   // crossings
