@@ -71,7 +71,7 @@ link_common="$rtl/common/l1t_sync.sv $rtl/common/l1t_bus_sync.sv $rtl/common/l1t
 link="$rtl/shell/link/l1t_dec8b10b.sv $rtl/shell/link/l1t_link_rx.sv $rtl/shell/link/l1t_tap_scan.sv
       $rtl/shell/link/l1t_link_side.sv $rtl/shell/link/l1t_slot_reader.sv"
 link_models="$models/DELAYF.v $models/IDDRX2F.v $models/ECLKSYNCB.v $models/ECLKBRIDGECS.v $models/CLKDIVF.v
-             $models/TRELLIS_FF.v"
+             $models/TRELLIS_FF.v $models/LUT4.v"
 bench decoder link tb_dec8b10b "" "" "$root/tb/link/tb_dec8b10b.sv" "$rtl/shell/link/l1t_dec8b10b.sv"
 bench link link tb_link "" "" "$root/tb/link/tb_link.sv" $link_common $link $link_models
 bench link_reset link tb_link_reset "" "" "$root/tb/link/tb_link_reset.sv" $link_common $link \

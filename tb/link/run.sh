@@ -46,11 +46,13 @@ common="$rtl/common/l1t_sync.sv $rtl/common/l1t_bus_sync.sv $rtl/common/l1t_rese
 link="$rtl/shell/link/l1t_dec8b10b.sv $rtl/shell/link/l1t_link_rx.sv $rtl/shell/link/l1t_tap_scan.sv
       $rtl/shell/link/l1t_link_side.sv $rtl/shell/link/l1t_slot_reader.sv"
 models="$root/sim/primitives/DELAYF.v $root/sim/primitives/IDDRX2F.v $root/sim/primitives/ECLKSYNCB.v
-        $root/sim/primitives/ECLKBRIDGECS.v $root/sim/primitives/CLKDIVF.v $root/sim/primitives/TRELLIS_FF.v"
+        $root/sim/primitives/ECLKBRIDGECS.v $root/sim/primitives/CLKDIVF.v $root/sim/primitives/TRELLIS_FF.v
+        $root/sim/primitives/LUT4.v"
 
 # The models carry a timescale and the RTL does not.
 step lint_link_side verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module l1t_link_side $common $link $models
-step lint_slot_reader verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module l1t_slot_reader $common $link $root/sim/primitives/TRELLIS_FF.v
+step lint_slot_reader verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module l1t_slot_reader $common $link \
+  $root/sim/primitives/TRELLIS_FF.v $root/sim/primitives/LUT4.v
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 step elaborate yosys -q -p "read_slang -v $cells -v $root/flow/ecp5_fabric_bb.v --empty-blackboxes $(echo $common $link) --top l1t_link_side --top l1t_slot_reader; hierarchy -check"

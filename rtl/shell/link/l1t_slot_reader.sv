@@ -1,14 +1,16 @@
 // Crossing slot read on the processing clock.
 // Everything the read of board crossing n needs is decided during crossing
-// n - 1, one cycle before the crossing starts, and loaded into a copy per
-// link that sits next to the link's slot memory: the slot index, the low
-// byte of the crossing read m for the tag check, and the capture strobe. The
-// asynchronous LUT-RAM read and the tag check settle through cycle 0 and are
-// captured at its end, all inside one link's corner of the die. Arrival
-// phases are taken from the synchronized Gray write pointers and turned into
-// phase, margin and flag for one link per cycle. A link that comes UP counts
-// as UP for reads only from the read of its sync crossing (m = 0), because
-// the D reads before it are of crossings that it never received.
+// n - 1 and loaded into a copy per link that sits next to the link's slot
+// memory: the slot index, the low byte of the crossing read m for the tag
+// check, and the capture strobe. The candidates for the next read are copied
+// per group of links, and each link's copy picks between them in one LUT on
+// the registered strobes of the timing block. The asynchronous LUT-RAM read
+// and the tag check settle through cycle 0 and are captured at its end, all
+// inside one link's corner of the die. Arrival phases are taken from the
+// synchronized Gray write pointers and turned into phase, margin and flag for
+// one link per cycle. A link that comes UP counts as UP for reads only from
+// the read of its sync crossing (m = 0), because the D reads before it are of
+// crossings that it never received.
 module l1t_slot_reader #(
   parameter int LINKS = 34
 ) (
@@ -42,32 +44,27 @@ module l1t_slot_reader #(
   output logic [LINKS-1:0]    link_phase_flag
 );
 
-  localparam int INDEX_BITS = (LINKS > 1) ? $clog2(LINKS) : 1;
-  localparam logic [INDEX_BITS-1:0] LAST_LINK = INDEX_BITS'(LINKS - 1);
+  localparam int GROUP_LINKS = 6;
+  localparam int GROUPS      = (LINKS + GROUP_LINKS - 1) / GROUP_LINKS;
 
   logic [23:0]           crossing_last;
   logic [23:0]           restart_m;
   logic [23:0]           following;
   logic [23:0]           following_m;
+  logic [23:0]           restart_read;
+  logic [23:0]           following_read;
   logic                  restart_zero;
   logic                  following_zero;
-  logic                  read_zero;
-  logic                  read_zero_next;
   logic [23:0]           read_crossing;
-  logic [23:0]           read_crossing_next;
   logic [1:0]            next_index;
   logic [1:0]            chain_index;
   logic [1:0]            restart_index;
-  logic [1:0]            index_next;
+  logic [GROUPS*22-1:0]  candidates;
   logic [3:0]            cycle;
   logic [3:0]            cycle_now;
 
   logic [LINKS-1:0]      up_synced;
   logic [1:0]            up_settle;
-  logic [LINKS-1:0]      joined;
-  logic [LINKS*58-1:0]   captured;
-  logic [LINKS-1:0]      captured_up;
-  logic [LINKS-1:0]      captured_bad;
   logic [LINKS-1:0]      captured_sync;
 
   logic [LINKS*2-1:0]    gray_synced;
@@ -75,8 +72,6 @@ module l1t_slot_reader #(
   logic [LINKS*6-1:0]    arrival;
   logic [LINKS-1:0]      arrival_valid;
 
-  logic [INDEX_BITS-1:0] pointer;
-  logic [INDEX_BITS-1:0] update_link;
   logic [5:0]            update_arrival;
   logic                  update_valid;
   logic                  update_flag;
@@ -85,12 +80,12 @@ module l1t_slot_reader #(
   logic [6:0]            margin_difference;
   logic [5:0]            margin;
   logic                  flag;
-  logic [INDEX_BITS-1:0] judge_link;
   logic                  judge_valid;
   logic                  judge_flag;
   logic                  judge_strobe;
   logic [5:0]            judge_phase;
-  logic                  judge_negative;
+  logic                  judge_set;
+  logic                  judge_clear;
   logic [5:0]            judge_margin;
 
   // cycle within the board crossing
@@ -105,9 +100,10 @@ module l1t_slot_reader #(
   // Crossing read, m = (n - D) mod PPS_PERIOD, kept in a register that holds
   // the m of the running crossing from its cycle 0. Board crossing 0 reads
   // m = -D mod PPS_PERIOD, and the crossing after n reads the m of n + 1
-  // (0 after PPS_PERIOD - 1), prepared in two steps during the crossing. The
-  // timing block starts a crossing at least eleven cycles after the previous
-  // one except at the first PPS after a reset, which starts board crossing 0.
+  // (0 after PPS_PERIOD - 1), prepared in two steps during the crossing and
+  // copied in a third. The timing block starts a crossing at least eleven
+  // cycles after the previous one except at the first PPS after a reset,
+  // which starts board crossing 0.
   always_ff @(posedge proc_clk) begin
     crossing_last <= pps_period - 24'd1;
     restart_m     <= (read_offset == 2'd0) ? 24'd0 : pps_period - 24'(read_offset);
@@ -123,22 +119,18 @@ module l1t_slot_reader #(
     following_zero <= (following == 24'(read_offset));
   end
 
-  always_comb begin
-    if (rst_proc || second_next) begin
-      read_crossing_next = restart_m;
-      read_zero_next     = restart_zero;
-    end else if (crossing_next) begin
-      read_crossing_next = following_m;
-      read_zero_next     = following_zero;
-    end else begin
-      read_crossing_next = read_crossing;
-      read_zero_next     = read_zero;
-    end
+  // The group copies of the candidates below are a cycle behind them, and so
+  // is the m that the reads are reported with. Both candidates settle long
+  // before the strobes, except after a change of READ_OFFSET or PPS_PERIOD,
+  // which then takes effect one cycle later.
+  always_ff @(posedge proc_clk) begin
+    restart_read   <= restart_m;
+    following_read <= following_m;
   end
 
   always_ff @(posedge proc_clk) begin
-    read_crossing <= read_crossing_next;
-    read_zero     <= read_zero_next;
+    if (rst_proc || second_next) read_crossing <= restart_read;
+    else if (crossing_next)      read_crossing <= following_read;
   end
 
   assign next_index = (xing_m == crossing_last) ? 2'd0 : xing_m[1:0] + 2'd1;
@@ -157,7 +149,17 @@ module l1t_slot_reader #(
   always_ff @(posedge proc_clk)
     restart_index <= (read_offset == 2'd0) ? 2'd0 : pps_period[1:0] - read_offset;
 
-  assign index_next = (rst_proc || second_next) ? restart_index : chain_index;
+  // read candidates, one copy per group of links
+  for (genvar g = 0; g < GROUPS; g++) begin : candidate
+    l1t_copy_reg #(
+      .WIDTH (22)
+    ) copy (
+      .clk    (proc_clk),
+      .enable (1'b1),
+      .d      ({restart_zero, restart_m[7:0], restart_index, following_zero, following_m[7:0], chain_index}),
+      .q      (candidates[22*g +: 22])
+    );
+  end
 
   l1t_sync #(
     .WIDTH (LINKS)
@@ -196,55 +198,103 @@ module l1t_slot_reader #(
     logic [7:0]  tag;
     logic        capture;
     logic        sync_read;
+    logic [10:0] restart_fields;
+    logic [10:0] following_fields;
+    logic [11:0] copy_next;
     logic [57:0] data;
+    logic        joined;
     logic        up_read;
     logic        bad;
+    logic        captured_up;
+    logic        captured_bad;
     // Flag and tag bits of the capture are left for synthesis to remove
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [57:0] slot;
+    logic [57:0] captured;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    assign {restart_fields, following_fields} = candidates[22*(i/GROUP_LINKS) +: 22];
+
+    // The selects are LUT instances of their own, one per copy bit, because
+    // synthesis would share one LUT between the links of a group, and the
+    // copies of a group sit at different links' slot memories. Bit 11 is
+    // rst_proc || crossing_next, the others pick the restart candidate on
+    // rst_proc || second_next and the following one otherwise.
+    (* keep *) LUT4 #(
+      .INIT (16'hEEEE)
+    ) capture_select (
+      .A (crossing_next),
+      .B (rst_proc),
+      .C (1'b0),
+      .D (1'b0),
+      .Z (copy_next[11])
+    );
+
+    for (genvar b = 0; b < 11; b++) begin : select
+      (* keep *) LUT4 #(
+        .INIT (16'hAAAC)
+      ) field_select (
+        .A (restart_fields[b]),
+        .B (following_fields[b]),
+        .C (second_next),
+        .D (rst_proc),
+        .Z (copy_next[b])
+      );
+    end
 
     l1t_copy_reg #(
       .WIDTH (12)
     ) copy (
       .clk    (proc_clk),
       .enable (1'b1),
-      .d      ({rst_proc || crossing_next, read_zero_next, read_crossing_next[7:0], index_next}),
+      .d      (copy_next),
       .q      ({capture, sync_read, tag, index})
     );
 
     // link seen UP since the read of its sync crossing
     always_ff @(posedge proc_clk) begin
-      if (rst_proc)                              joined[i] <= 1'b1;
-      else if (up_settle[1] && !up_synced[i])    joined[i] <= 1'b0;
-      else if (capture && sync_read)             joined[i] <= 1'b1;
+      if (rst_proc)                           joined <= 1'b1;
+      else if (up_settle[1] && !up_synced[i]) joined <= 1'b0;
+      else if (capture && sync_read)          joined <= 1'b1;
     end
 
     assign slot_read_index[2*i +: 2] = index;
     assign data    = slot_read_data[58*i +: 58];
-    assign up_read = up_synced[i] && (joined[i] || sync_read);
-    assign bad     = !up_read || data[56] || (data[48 +: 8] != tag);
+    assign up_read = up_synced[i] && (joined || sync_read);
+
+    // Tag check in three LUT levels behind the slot read: pairs of tag bits,
+    // then their OR, then the flags. The kept nets hold that shape, which
+    // synthesis had turned into a chain of five.
+    (* keep *) logic [3:0] tag_pair_differs;
+    (* keep *) logic       tag_differs;
+    (* keep *) logic       read_flagged;
+
+    for (genvar p = 0; p < 4; p++) begin : tag_pair
+      assign tag_pair_differs[p] = data[48 + 2*p +: 2] != tag[2*p +: 2];
+    end
+
+    assign tag_differs  = |tag_pair_differs;
+    assign read_flagged = !up_read || data[56];
+    assign bad          = tag_differs || read_flagged;
 
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
-        captured[58*i +: 58] <= '0;
-        captured_up[i]       <= 1'b0;
-        captured_bad[i]      <= 1'b1;
+        captured     <= '0;
+        captured_up  <= 1'b0;
+        captured_bad <= 1'b1;
       end else if (capture) begin
-        captured[58*i +: 58] <= data;
-        captured_up[i]       <= up_read;
-        captured_bad[i]      <= bad;
+        captured     <= data;
+        captured_up  <= up_read;
+        captured_bad <= bad;
       end
     end
 
-    assign slot = captured[58*i +: 58];
-    assign xing_payload[48*i +: 48] = slot[47:0];
-    assign xing_bad[i] = captured_bad[i];
-    assign captured_sync[i] = captured_up[i] && slot[57];
+    assign xing_payload[48*i +: 48] = captured[47:0];
+    assign xing_bad[i]              = captured_bad;
+    assign xing_link_up[i]          = captured_up;
+    assign captured_sync[i]         = captured_up && captured[57];
   end
 
   assign xing_sync = (xing_m == 24'd0) || (|captured_sync);
-  assign xing_link_up = captured_up;
 
   // arrival of each slot write, as crossings back and cycle now
   l1t_sync #(
@@ -290,24 +340,15 @@ module l1t_slot_reader #(
   // The link is picked in two registered steps by a one-hot pointer, first
   // within groups of six links and then among the groups. A single 34-way
   // select by the binary pointer took six logic levels across the die.
-  localparam int GROUP_LINKS = 6;
-  localparam int GROUPS      = (LINKS + GROUP_LINKS - 1) / GROUP_LINKS;
-
   logic [LINKS-1:0]       pointer_hot;
   logic [GROUPS-1:0][5:0] group_arrival;
   logic [GROUPS-1:0]      group_valid;
   logic [GROUPS-1:0]      group_flag;
-  logic [INDEX_BITS-1:0]  group_link;
   logic                   group_strobe;
 
   always_ff @(posedge proc_clk) begin
-    if (rst_proc) begin
-      pointer     <= '0;
-      pointer_hot <= LINKS'(1);
-    end else begin
-      pointer     <= (pointer == LAST_LINK) ? '0 : pointer + 1'b1;
-      pointer_hot <= {pointer_hot[LINKS-2:0], pointer_hot[LINKS-1]};
-    end
+    if (rst_proc) pointer_hot <= LINKS'(1);
+    else          pointer_hot <= {pointer_hot[LINKS-2:0], pointer_hot[LINKS-1]};
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
@@ -346,17 +387,13 @@ module l1t_slot_reader #(
 
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
-      group_link     <= '0;
       group_strobe   <= 1'b0;
-      update_link    <= '0;
       update_arrival <= 6'd0;
       update_valid   <= 1'b0;
       update_flag    <= 1'b0;
       update_strobe  <= 1'b0;
     end else begin
-      group_link     <= pointer;
       group_strobe   <= 1'b1;
-      update_link    <= group_link;
       update_arrival <= group_arrival_any;
       update_valid   <= |group_valid;
       update_flag    <= |group_flag;
@@ -371,37 +408,62 @@ module l1t_slot_reader #(
   assign phase = 6'(update_arrival[5:4]) * 6'd12 + 6'(update_arrival[3:0]);
   assign margin_difference = 7'(read_offset) * 7'd12 - 7'(phase);
 
+  // Which margins set and clear the flag depends on the arrival and D alone,
+  // so both come from a table of those eight bits, registered beside the
+  // margin. The compares on the registered margin took five logic levels in
+  // front of the 34 flags. A read ahead of its write (12 D < p) always sets
+  // the flag, whatever the margin modulo 48 says, because every such read is
+  // bad.
+  function automatic logic [511:0] flag_table();
+    for (int entry = 0; entry < 256; entry++) begin
+      logic [5:0] entry_phase;
+      logic [6:0] difference;
+      logic [5:0] entry_margin;
+      logic       set;
+      entry_phase  = 6'(entry[5:4]) * 6'd12 + 6'(entry[3:0]);
+      difference   = 7'(entry[7:6]) * 7'd12 - 7'(entry_phase);
+      entry_margin = difference[6] ? 6'(difference + 7'd48) : difference[5:0];
+      set          = difference[6] || entry_margin < 6'd4 || entry_margin > 6'd40;
+      flag_table[2*entry]     = set;
+      flag_table[2*entry + 1] = !set && entry_margin >= 6'd6 && entry_margin <= 6'd38;
+    end
+  endfunction
+
+  localparam logic [511:0] FLAG_TABLE = flag_table();
+
+  logic [1:0] update_class;
+
+  assign update_class = FLAG_TABLE[2*{read_offset, update_arrival} +: 2];
+
+  // The judged link is the one the pointer passed three cycles ago.
+  logic [LINKS-1:0] judge_hot;
+
+  for (genvar i = 0; i < LINKS; i++) begin : judged
+    assign judge_hot[i] = pointer_hot[(i + 3) % LINKS];
+  end
+
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
-      judge_link     <= '0;
-      judge_valid    <= 1'b0;
-      judge_flag     <= 1'b0;
-      judge_strobe   <= 1'b0;
-      judge_phase    <= 6'd0;
-      judge_negative <= 1'b0;
-      judge_margin   <= 6'd0;
+      judge_valid  <= 1'b0;
+      judge_flag   <= 1'b0;
+      judge_strobe <= 1'b0;
+      judge_phase  <= 6'd0;
+      judge_set    <= 1'b0;
+      judge_clear  <= 1'b0;
+      judge_margin <= 6'd0;
     end else begin
-      judge_link     <= update_link;
-      judge_valid    <= update_valid;
-      judge_flag     <= update_flag;
-      judge_strobe   <= update_strobe;
-      judge_phase    <= phase;
-      judge_negative <= margin_difference[6];
-      judge_margin   <= margin_difference[6] ? 6'(margin_difference + 7'd48) : margin_difference[5:0];
+      judge_valid  <= update_valid;
+      judge_flag   <= update_flag;
+      judge_strobe <= update_strobe;
+      judge_phase  <= phase;
+      judge_set    <= update_class[0];
+      judge_clear  <= update_class[1];
+      judge_margin <= margin_difference[6] ? 6'(margin_difference + 7'd48) : margin_difference[5:0];
     end
   end
 
   assign margin = judge_margin;
-
-  // A read ahead of its write (12 D < p) always flags, whatever the margin
-  // modulo 48 says, because every such read is bad.
-  always_comb begin
-    if (!judge_valid)                           flag = 1'b0;
-    else if (judge_negative)                    flag = 1'b1;
-    else if (margin < 6'd4 || margin > 6'd40)   flag = 1'b1;
-    else if (margin >= 6'd6 && margin <= 6'd38) flag = 1'b0;
-    else                                        flag = judge_flag;
-  end
+  assign flag   = judge_valid && (judge_set || (!judge_clear && judge_flag));
 
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
@@ -410,7 +472,7 @@ module l1t_slot_reader #(
       link_phase_flag <= '0;
     end else if (judge_strobe) begin
       for (int i = 0; i < LINKS; i++) begin
-        if (judge_link == INDEX_BITS'(i)) begin
+        if (judge_hot[i]) begin
           link_phase[6*i +: 6]  <= judge_valid ? judge_phase : 6'd0;
           link_margin[6*i +: 6] <= judge_valid ? margin : 6'd0;
           link_phase_flag[i]    <= flag;
