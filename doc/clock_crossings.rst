@@ -57,7 +57,8 @@ From  To    Signals                                        Synchronizer         
 ===== ===== ============================================== ====================================== ============================
 ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       133 ns
             ``LINK_ERROR_LIMIT``, ``PPS_PERIOD``
-ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``          20 ns
+ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``, one per 20 ns
+                                                           six receivers
 ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``,     release 40 ns
             1, control reset)                              from the side's copy ``request_copy``
 link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       187 ns

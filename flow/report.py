@@ -27,7 +27,8 @@ DOCUMENT_DOMAINS = {"link": ["left", "right"], "eclk": ["eclk"], "proc": ["proc"
 
 # Crossing limits, ns
 LINK_TO_PROC = 8.33
-SLOT_RAM = re.compile(r"^u_shell\.(left|right)_side\.link\[\d+\]\.receiver\.slots\..*\$DPRAM_COMB\d+$")
+# Slot LUT RAM, one memory or one per slot group
+SLOT_RAM = re.compile(r"^u_shell\.(left|right)_side\.link\[\d+\]\.receiver\.slots(\[\d+\]\.memory)?\..*\$DPRAM_COMB\d+$")
 IO_CELL_BOUND = "inside the I/O cell"
 
 SEGMENT_TYPES = {"clk-to-q", "source", "logic", "routing", "setup", "clk-to-clk", "clk-skew"}

@@ -439,13 +439,18 @@ module tb_link_reset;
     end
   end
 
+  // a write into any of the four slot groups
+  `define SLOT_WRITE(receiver) \
+    (receiver.slots[0].write_enable || receiver.slots[1].write_enable || \
+     receiver.slots[2].write_enable || receiver.slots[3].write_enable)
+
   `define RECEIVER_WATCH(side_block, side, k, i) \
     always @(posedge side_block.link_clk) begin : watch_``i \
       logic rst_before; \
-      if (rst_before && side_block.link[k].receiver.write_enable) writes_in_reset[i]++; \
+      if (rst_before && `SLOT_WRITE(side_block.link[k].receiver)) writes_in_reset[i]++; \
       if (rst_before && side_block.link[k].receiver.write_gray != 2'b00) pointer_in_reset[i]++; \
       if (rst_before && side_block.link[k].receiver.up) link_up_in_reset[i]++; \
-      if (in_reset[side] && side_block.link[k].receiver.write_enable && \
+      if (in_reset[side] && `SLOT_WRITE(side_block.link[k].receiver) && \
           side_block.link[k].receiver.state != 3'd3) writes_before_up[i]++; \
       rst_before = side_block.rst_side; \
     end \

@@ -69,6 +69,8 @@ module l1t_link_rx #(
   logic        byte_code_error;
   logic        byte_error;
   logic        byte_strobe;
+  logic        byte_strobe_next;
+  logic [2:0]  byte_strobes;
 
   logic        after_comma;
   logic [2:0]  symbol_index;
@@ -85,6 +87,7 @@ module l1t_link_rx #(
   logic        data_start;
   logic        crossing_bad;
   logic [47:0] payload;
+  logic [47:0] payload_next;
   logic        symbol_bad;
   logic        is_comma;
   logic        is_link_number;
@@ -108,13 +111,13 @@ module l1t_link_rx #(
   logic        up_next;
   logic        window_clear;
 
-  logic        write_enable;
   logic        write_crossing;
   logic [1:0]  write_address;
   logic [55:0] write_fields;
   logic [1:0]  write_flags;
   logic [1:0]  flush_count;
-  logic [57:0] slots [4];
+  logic        slot_write_next;
+  logic [1:0]  slot_address_next;
 
   // gearbox history, earliest bit highest
   // The history flops sit at the pins, and the receiver logic may sit further
@@ -223,17 +226,29 @@ module l1t_link_rx #(
     end
   end
 
+  assign byte_strobe_next = !rst && decode_strobe && (state != ALIGN);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_strobe <= 1'b0;
       decode_strobe <= 1'b0;
-      byte_strobe   <= 1'b0;
     end else begin
       lookup_strobe <= symbol_strobe && (state != ALIGN);
       decode_strobe <= lookup_strobe && (state != ALIGN);
-      byte_strobe   <= decode_strobe && (state != ALIGN);
     end
+    byte_strobe <= byte_strobe_next;
   end
+
+  // The payload shifts in three groups of 16 flip-flops, each on its own
+  // copy of the byte strobe, so that no enable net spans the receiver.
+  l1t_copy_reg #(
+    .WIDTH (3)
+  ) byte_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({3{byte_strobe_next}}),
+    .q      (byte_strobes)
+  );
 
   // crossing framing
   assign is_comma       = byte_control && (byte_data == K28_5) && !byte_error;
@@ -245,8 +260,12 @@ module l1t_link_rx #(
   assign crossing_end = byte_strobe && (state == UP) && (symbol_index == 3'd5);
   assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
 
-  always_ff @(posedge clk) begin
-    if (byte_strobe) payload <= {byte_data, payload[47:8]};
+  assign payload_next = {byte_data, payload[47:8]};
+
+  for (genvar g = 0; g < 3; g++) begin : payload_group
+    always_ff @(posedge clk) begin
+      if (byte_strobes[g]) payload[16*g +: 16] <= payload_next[16*g +: 16];
+    end
   end
 
   // link crossing count, from 0 at the sync crossing, wrapping at PPS_PERIOD
@@ -416,7 +435,10 @@ module l1t_link_rx #(
   // The fields load with the registered crossing end, when the payload holds
   // all six bytes and the count has not stepped yet, so their wide enable
   // comes from a flip-flop.
-  // The 56 field enables take four copies of the crossing end, 14 each.
+  // The slots are held in four groups (payload bits 15:0, 31:16 and 47:32,
+  // then tag and flags), four or three LUT-RAM blocks each. Every group has
+  // its own copies of the field enable, the write enable and the write
+  // address, so that no write net has to reach all fifteen blocks.
   l1t_copy_reg #(
     .WIDTH (4)
   ) ended_copy (
@@ -427,47 +449,67 @@ module l1t_link_rx #(
   );
 
   always_ff @(posedge clk) begin
-    if (ended_fields[0]) write_fields[13:0]  <= payload[13:0];
-    if (ended_fields[1]) write_fields[27:14] <= payload[27:14];
-    if (ended_fields[2]) write_fields[41:28] <= payload[41:28];
-    if (ended_fields[3]) write_fields[55:42] <= {crossing_count[7:0], payload[47:42]};
+    if (ended_fields[0]) write_fields[15:0]  <= payload[15:0];
+    if (ended_fields[1]) write_fields[31:16] <= payload[31:16];
+    if (ended_fields[2]) write_fields[47:32] <= payload[47:32];
+    if (ended_fields[3]) write_fields[55:48] <= crossing_count[7:0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_enable   <= 1'b0;
       write_crossing <= 1'b0;
       write_address  <= 2'd0;
       write_flags    <= 2'b00;
       flush_count    <= 2'd0;
     end else if (ended) begin
-      write_enable   <= 1'b1;
       write_crossing <= 1'b1;
       write_address  <= crossing_count[1:0];
       write_flags    <= {ended_sync && !ended_wrong_sync, ended_bad};
     end else if (flush_count != 2'd0) begin
-      write_enable   <= 1'b1;
       write_crossing <= 1'b0;
-      write_address  <= flush_count;
       write_flags    <= 2'b01;
       flush_count    <= flush_count - 2'd1;
     end else begin
-      write_enable   <= 1'b0;
       write_crossing <= 1'b0;
       if (sync_locked) flush_count <= 2'd3;
     end
   end
 
+  assign slot_write_next   = !rst && (ended || flush_count != 2'd0);
+  assign slot_address_next = ended ? crossing_count[1:0] : flush_count;
+
   // crossing slots
-  initial begin
-    for (int i = 0; i < 4; i++) slots[i] = 58'd0;
-  end
+  logic [57:0] slot_fields;
 
-  always_ff @(posedge clk) begin
-    if (write_enable) slots[write_address] <= {write_flags, write_fields};
-  end
+  assign slot_fields = {write_flags, write_fields};
 
-  assign read_data = slots[read_index];
+  for (genvar g = 0; g < 4; g++) begin : slots
+    localparam int FIRST = 16 * g;
+    localparam int WIDTH = (g == 3) ? 10 : 16;
+
+    logic             write_enable;
+    logic [1:0]       write_slot;
+    logic [WIDTH-1:0] memory [4];
+
+    l1t_copy_reg #(
+      .WIDTH (3)
+    ) write_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({slot_write_next, slot_address_next}),
+      .q      ({write_enable, write_slot})
+    );
+
+    initial begin
+      for (int i = 0; i < 4; i++) memory[i] = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_enable) memory[write_slot] <= slot_fields[FIRST +: WIDTH];
+    end
+
+    assign read_data[FIRST +: WIDTH] = memory[read_index];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) write_gray <= 2'b00;

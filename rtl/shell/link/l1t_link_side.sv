@@ -54,7 +54,7 @@ module l1t_link_side #(
   logic [23:0]              period;
   logic [23:0]              crossing_last;
   logic [SETTING_GROUPS*29-1:0] settings_group;
-  logic                     clock_stopped;
+  logic [SETTING_GROUPS-1:0] clock_stopped;
 
   logic [3:0]               alive_count;
   logic [2:0]               side_phase;
@@ -131,8 +131,9 @@ module l1t_link_side #(
     .rst           (rst_link)
   );
 
-  // The reset flop drives one copy per receiver and one for the side's own
-  // logic, so that no reset net spans the whole edge.
+  // The reset flop drives one copy per receiver, one per group of six for
+  // the stopped clock synchronizers and one for the side's own logic, so
+  // that no reset net spans the whole edge.
   l1t_copy_reg side_reset_copy (
     .clk    (link_clk),
     .enable (1'b1),
@@ -172,7 +173,13 @@ module l1t_link_side #(
   // each group copy drives its receivers' own copies. Both settings are
   // static in operation. A change reaches every receiver's compares at most
   // five link cycles (33 ns) after the synchronizer's output changes.
+  // The stopped clock flag is synchronized once per group, with a reset copy
+  // of its own, so that it reaches the receiver copies in the same cycle as
+  // from a single synchronizer without crossing the whole edge. Groups may
+  // see a change one cycle apart, and every receiver acts on it alone.
   for (genvar g = 0; g < SETTING_GROUPS; g++) begin : settings
+    logic rst_stopped;
+
     l1t_copy_reg #(
       .WIDTH (29)
     ) group_copy (
@@ -181,14 +188,21 @@ module l1t_link_side #(
       .d      ({crossing_last, limit}),
       .q      (settings_group[29*g +: 29])
     );
-  end
 
-  l1t_sync stopped_sync (
-    .clk (link_clk),
-    .rst (rst_side),
-    .d   (link_clock_stopped),
-    .q   (clock_stopped)
-  );
+    l1t_copy_reg stopped_reset_copy (
+      .clk    (link_clk),
+      .enable (1'b1),
+      .d      (rst_link),
+      .q      (rst_stopped)
+    );
+
+    l1t_sync stopped_sync (
+      .clk (link_clk),
+      .rst (rst_stopped),
+      .d   (link_clock_stopped),
+      .q   (clock_stopped[g])
+    );
+  end
 
   // Bit offset labels of the four windows ending in this link cycle. Five
   // cycles hold 20 bits, so the labels repeat with the side phase. Each
@@ -234,7 +248,7 @@ module l1t_link_side #(
     ) side_copy (
       .clk    (link_clk),
       .enable (1'b1),
-      .d      ({rst_link, start_offsets, settings_group[29*(i/6) +: 29], clock_stopped}),
+      .d      ({rst_link, start_offsets, settings_group[29*(i/6) +: 29], clock_stopped[i/6]}),
       .q      ({rst_receiver, offsets_receiver, last_receiver, limit_receiver, stopped_receiver})
     );
 
