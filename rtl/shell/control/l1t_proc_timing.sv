@@ -49,10 +49,10 @@ module l1t_proc_timing (
   // the processing one below, and a register without reset that the control
   // domain synchronizes again, so that the control domain keeps seeing the
   // PPS through a processing reset.
-  // M stays open, as nextpnr-ecp5 refuses a flip-flop whose M input is tied.
-  // The set/reset comes from a kept flip-flop that holds 0, because the
-  // packer of nextpnr-ecp5 0.11.1 crashed (vector range check) on a constant
-  // net into the I/O register's LSR in one of the netlists.
+  // No pin of this flip-flop is tied to a constant, because the constant
+  // packer of nextpnr-ecp5 0.11.1 crashed on a constant at the I/O register,
+  // on some netlists and memory layouts only. M and CE stay open (CEMUX holds
+  // the enable on) and the set/reset comes from a kept flip-flop that holds 0.
   logic pps_register_clear;
 
   l1t_copy_reg clear_hold (
@@ -73,7 +73,7 @@ module l1t_proc_timing (
   ) pps_register (
     .CLK (clk),
     .LSR (pps_register_clear),
-    .CE  (1'b1),
+    .CE  (),
     .DI  (pps_in),
     .M   (),
     .Q   (pps_pin_sample)
