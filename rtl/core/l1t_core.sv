@@ -173,17 +173,11 @@ module l1t_core #(
 
   // crossing timing, tap n is high n + 1 cycles after start
   logic [OUTPUT_LOAD-1:0] stage;
-  logic [3:0]             phase;
-  logic [3:0]             phase_next;
 
   always_ff @(posedge clk) begin
     if (reset) stage <= '0;
     else       stage <= {stage[OUTPUT_LOAD-2:0], start};
   end
-
-  assign phase_next = (start || phase == 4'd11) ? 4'd0 : phase + 4'd1;
-
-  always_ff @(posedge clk) phase <= phase_next;
 
   // Taps that load whole candidate vectors, and the reset of the output
   // registers, are kept copies with one per candidate position. Each copy
@@ -253,8 +247,8 @@ module l1t_core #(
 
   l1t_linearization linearization (
     .clk             (clk),
-    .row             (phase),
-    .row_next        (phase_next),
+    .start           (start),
+    .start_next      (input_route[INPUT_STAGES-2][INPUT_WIDTH-1]),
     .towers          (towers),
     .row_values      (row_values),
     .host_clk        (host_clk),

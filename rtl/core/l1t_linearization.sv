@@ -4,8 +4,8 @@
 // row per cycle. The second port of every RAM is left to the host.
 module l1t_linearization (
   input  logic          clk,
-  input  logic [3:0]    row,
-  input  logic [3:0]    row_next,
+  input  logic          start,
+  input  logic          start_next,
   input  logic [1151:0] towers,
   output logic [107:0]  row_values,
 
@@ -42,7 +42,7 @@ module l1t_linearization (
 
   logic [1:0]                rotation_address;
   logic [1:0]                rotation_read;
-  logic [1:0]                rotation_data;
+  logic [11:0][1:0]          rotation_data;
   logic [RAMS-1:0][8:0]      table_value;
   logic [RAMS-1:0][8:0]      table_value_q;
   logic [RAMS-1:0][17:0]     host_value;
@@ -70,29 +70,36 @@ module l1t_linearization (
   for (genvar j = 0; j < RAMS; j++) begin : table_ram
     logic [11:0][7:0] row_code;
     logic [11:0][2:0] row_slot;
-    logic [11:0]      row_hot;
     logic [10:0]      address;
 
-    // Each RAM keeps its own one-hot copy of the row, decoded a cycle ahead
-    // from row_next, over the rows that it serves. The select by a 4-bit row
-    // copy took four logic levels with a wide fan-out of the copy.
+    // Each RAM keeps its own one-hot row counter, a ring of twelve that its
+    // own copy of start sets to row 0, so that the select of a row takes one
+    // local flip-flop and no decode. A shared row counter and start reached
+    // the selects of all 18 RAMs through three or four logic levels.
+    logic        row_start;
+    logic [11:0] row_hot;
+
+    l1t_copy_reg #(
+      .WIDTH (1)
+    ) start_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      (start_next),
+      .q      (row_start)
+    );
+
+    always_ff @(posedge clk) begin
+      if (row_start) row_hot <= 12'd1;
+      else           row_hot <= {row_hot[10:0], row_hot[11]};
+    end
+
     for (genvar r = 0; r < 12; r++) begin : candidate
       if (column_of(j, r) < 12) begin : used
         assign row_code[r] = towers[8 * (12 * r + column_of(j, r)) +: 8];
         assign row_slot[r] = 3'(slot_of(j, r));
-
-        l1t_copy_reg #(
-          .WIDTH (1)
-        ) row_copy (
-          .clk    (clk),
-          .enable (1'b1),
-          .d      (row_next == 4'(r)),
-          .q      (row_hot[r])
-        );
       end else begin : idle
         assign row_code[r] = '0;
         assign row_slot[r] = '0;
-        assign row_hot[r]  = 1'b0;
       end
     end
 
@@ -121,16 +128,12 @@ module l1t_linearization (
     );
   end
 
-  // Row mod 3 from a table, because the plain modulo became carry chains on a
-  // critical path.
+  // row mod 3, counted like the row
   logic [1:0] residue;
 
-  always_comb begin
-    case (row)
-      4'd1, 4'd4, 4'd7, 4'd10: residue = 2'd1;
-      4'd2, 4'd5, 4'd8, 4'd11: residue = 2'd2;
-      default:                 residue = 2'd0;
-    endcase
+  always_ff @(posedge clk) begin
+    if (start || residue == 2'd2) residue <= 2'd0;
+    else                          residue <= residue + 2'd1;
   end
 
   // Table outputs are registered before the rotation, because the block RAM
@@ -138,15 +141,24 @@ module l1t_linearization (
   always_ff @(posedge clk) begin
     rotation_address <= residue;
     rotation_read    <= rotation_address;
-    rotation_data    <= rotation_read;
     table_value_q    <= table_value;
   end
 
-  // undo the row rotation
+  // The rotation select is kept once per column, because a single register
+  // drove all 108 multiplexers.
+  l1t_copy_reg #(
+    .WIDTH (2 * 12)
+  ) rotation_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({12{rotation_read}}),
+    .q      (rotation_data)
+  );
 
+  // undo the row rotation
   for (genvar c = 0; c < 12; c++) begin : column
     always_ff @(posedge clk) begin
-      case (rotation_data)
+      case (rotation_data[c])
         2'd0:    row_values[9 * c +: 9] <= table_value_q[c];
         2'd1:    row_values[9 * c +: 9] <= table_value_q[(c + 6) % RAMS];
         default: row_values[9 * c +: 9] <= table_value_q[(c + 12) % RAMS];
