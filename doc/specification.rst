@@ -211,8 +211,10 @@ Each is loaded from the tap before it with the reset applied, so it is high in
 exactly the cycles of its tap. The output registers are cleared by copies of the processing reset,
 one per position, which load the reset in the same cycle as the core's own
 reset register and are released with it. Every linearization RAM selects its
-tower with its own one-hot copy of the row counter, decoded a cycle ahead, and
-every unit of the sort compares against five copies of its queue head.
+tower with its own one-hot row counter, which its own copy of the start sets
+to row 0, and the rotation of the table outputs is selected by one copy per
+column. Every unit of the sort compares against five copies of its queue head,
+and keeps its group counts and its result once per group of four positions.
 
 Linearization
 ~~~~~~~~~~~~~

@@ -16,8 +16,9 @@ module l1t_candidate_sort #(
   output logic [111:0] position_window
 );
 
-  localparam int UNITS = 3;
-  localparam int DEPTH = 9;
+  localparam int UNITS  = 3;
+  localparam int DEPTH  = 9;
+  localparam int GROUPS = (K + 3) / 4;
 
   logic [24:0]  operand_valid;
   logic [324:0] operand_energy;
@@ -36,12 +37,12 @@ module l1t_candidate_sort #(
     else if (step != 4'd15) step <= step + 4'd1;
   end
 
-  // results of every unit, three cycles after its compare
-  logic [UNITS-1:0]      unit_valid;
-  logic [5*UNITS-1:0]    unit_rank;
-  logic [13*UNITS-1:0]   unit_energy;
-  logic [7*UNITS-1:0]    unit_window;
-  logic [2:0][3:0]       stage_step;
+  // results of every unit, three cycles after its compare, once per group of
+  // four positions
+  logic [UNITS-1:0][GROUPS-1:0][4:0]  unit_rank;
+  logic [UNITS-1:0][GROUPS-1:0][12:0] unit_energy;
+  logic [UNITS-1:0][GROUPS-1:0][6:0]  unit_window;
+  logic [2:0][3:0]                    stage_step;
 
   always_ff @(posedge clk) stage_step <= {stage_step[1:0], step};
 
@@ -55,10 +56,8 @@ module l1t_candidate_sort #(
     logic [7*DEPTH-1:0]    queue_window;
     logic [24:0]           earlier;
     logic [24:0]           beaten_by;
-    logic [14:0]           group_count;
-    logic [2:0]            stage_valid;
-    logic [2:0][12:0]      stage_energy;
-    logic [2:0][6:0]       stage_window;
+    logic [1:0][12:0]      stage_energy;
+    logic [1:0][6:0]       stage_window;
 
     // own queue of up to nine slots
     always_ff @(posedge clk) begin
@@ -89,64 +88,133 @@ module l1t_candidate_sort #(
       else       earlier <= {earlier[23:0], 1'b1};
     end
 
-    // The head energy is kept once more for every five slots, loaded like the
-    // head itself, so that each copy feeds five comparators next to it and
-    // not all 25 across the sort.
-    logic [12:0]      head_next;
-    logic [4:0][12:0] head;
+    // The head is kept once more for every five slots, loaded like the head
+    // itself, so that each copy feeds five comparators next to it and not all
+    // 25 across the sort. A copy holds the inverted energy and a void bit,
+    // set with all energy bits when the head is no valid slot of a step
+    // below nine.
+    logic        head_void;
+    logic [12:0] head_inverse;
 
-    assign head_next = start ? slot_energy[13 * FIRST +: 13] : queue_energy[25:13];
+    assign head_void = start ? !slot_valid[FIRST] : !(queue_valid[1] && step < 4'(DEPTH - 1));
+
+    assign head_inverse = start ? ~slot_energy[13 * FIRST +: 13] : ~queue_energy[25:13];
+
+    logic [4:0]       copy_void;
+    logic [4:0][12:0] copy_inverse;
 
     l1t_copy_reg #(
-      .WIDTH (5 * 13)
+      .WIDTH (5 * 14)
     ) head_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      ({5{head_next}}),
-      .q      (head)
+      .d      ({{5{head_void}}, {5{head_inverse | {13{head_void}}}}}),
+      .q      ({copy_void, copy_inverse})
     );
 
-    // compare with every slot
+    // Slot t beats the head when {E_t, earlier} > {head, 0}, which is the
+    // carry out of E_t + ~head + earlier. The sum is written out, with the
+    // valid bit of t on top, so that each compare is a single carry chain.
+    // Yosys built the plain compare as a chain for the greater-than and a
+    // LUT tree for the equality. A void head has all 17 bits of its operand
+    // set, so every slot beats it and its rank is 25.
     always_ff @(posedge clk) begin
       for (int t = 0; t < 25; t++) begin
-        beaten_by[t] <= operand_valid[t]
-                     && {operand_energy[13 * t +: 13], earlier[t]} > {head[t / 5], 1'b0};
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [16:0] sum;
+        /* verilator lint_on UNUSEDSIGNAL */
+        sum = {1'b0, operand_valid[t], operand_energy[13 * t +: 13], earlier[t], 1'b1}
+            + {1'b0, copy_void[t / 5], copy_inverse[t / 5], 1'b1, copy_void[t / 5]};
+        beaten_by[t] <= sum[16];
       end
     end
 
-    // count in two steps
+    // Count in two steps, four groups of six and the last slot alone. The
+    // group counts are kept once per group of positions, and each copy is
+    // summed next to its positions.
+    logic [3:0][2:0]             group_next;
+    logic [GROUPS-1:0][3:0][2:0] group_count;
+    logic [GROUPS-1:0]           last_beaten;
+
+    for (genvar g = 0; g < 4; g++) begin : group
+      logic [5:0] bits;
+
+      logic [1:0] low_half;
+      logic [1:0] high_half;
+
+      assign bits = beaten_by[6 * g +: 6];
+
+      // The count is written as two full adders and their sum in logic,
+      // because yosys builds a sum of single bits as a series of short
+      // carry chains.
+      assign low_half  = {(bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]),
+                          bits[0] ^ bits[1] ^ bits[2]};
+      assign high_half = {(bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]),
+                          bits[3] ^ bits[4] ^ bits[5]};
+
+      assign group_next[g] = {(low_half[1] & high_half[1])
+                                | ((low_half[1] ^ high_half[1]) & low_half[0] & high_half[0]),
+                              low_half[1] ^ high_half[1] ^ (low_half[0] & high_half[0]),
+                              low_half[0] ^ high_half[0]};
+    end
+
+    l1t_copy_reg #(
+      .WIDTH (GROUPS * 13)
+    ) count_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({{GROUPS{group_next}}, {GROUPS{beaten_by[24]}}}),
+      .q      ({group_count, last_beaten})
+    );
+
     always_ff @(posedge clk) begin
-      for (int g = 0; g < 5; g++) begin
-        group_count[3 * g +: 3] <= 3'(beaten_by[5 * g]) + 3'(beaten_by[5 * g + 1])
-                                 + 3'(beaten_by[5 * g + 2]) + 3'(beaten_by[5 * g + 3])
-                                 + 3'(beaten_by[5 * g + 4]);
+      for (int q = 0; q < GROUPS; q++) begin
+        unit_rank[m][q] <= 5'(group_count[q][0]) + 5'(group_count[q][1]) + 5'(group_count[q][2])
+                         + 5'(group_count[q][3]) + 5'(last_beaten[q]);
       end
-      unit_rank[5 * m +: 5] <= 5'(group_count[2:0]) + 5'(group_count[5:3]) + 5'(group_count[8:6])
-                             + 5'(group_count[11:9]) + 5'(group_count[14:12]);
     end
+
+    // the candidate alongside
+    logic [GROUPS-1:0][12:0] result_energy;
+    logic [GROUPS-1:0][6:0]  result_window;
 
     always_ff @(posedge clk) begin
-      stage_valid  <= {stage_valid[1:0], queue_valid[0] && step < 4'(DEPTH)};
-      stage_energy <= {stage_energy[1:0], queue_energy[12:0]};
-      stage_window <= {stage_window[1:0], queue_window[6:0]};
+      stage_energy <= {stage_energy[0], queue_energy[12:0]};
+      stage_window <= {stage_window[0], queue_window[6:0]};
     end
 
-    assign unit_valid[m]             = stage_valid[2];
-    assign unit_energy[13 * m +: 13] = stage_energy[2];
-    assign unit_window[7 * m +: 7]   = stage_window[2];
+    l1t_copy_reg #(
+      .WIDTH (GROUPS * 20)
+    ) result_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({{GROUPS{stage_energy[1]}}, {GROUPS{stage_window[1]}}}),
+      .q      ({result_energy, result_window})
+    );
+
+    assign unit_energy[m] = result_energy;
+    assign unit_window[m] = result_window;
   end
 
   // write by rank
   for (genvar p = 0; p < 16; p++) begin : position
     if (p < K) begin : kept
+      // The match of the low four rank bits is a kept net, so that the write
+      // enables take three LUT levels, where synthesis shared terms into four.
+      (* keep *) logic [UNITS-1:0] low_match;
+
+      for (genvar m = 0; m < UNITS; m++) begin : unit
+        assign low_match[m] = unit_rank[m][p / 4][3:0] == 4'(p);
+      end
+
       always_ff @(posedge clk) begin
         logic written;
         written = 1'b0;
         for (int m = 0; m < UNITS; m++) begin
-          if (unit_valid[m] && unit_rank[5 * m +: 5] == 5'(p)) begin
+          if (low_match[m] && !unit_rank[m][p / 4][4]) begin
             written = 1'b1;
-            position_energy[13 * p +: 13] <= unit_energy[13 * m +: 13];
-            position_window[7 * p +: 7]   <= unit_window[7 * m +: 7];
+            position_energy[13 * p +: 13] <= unit_energy[m][p / 4];
+            position_window[7 * p +: 7]   <= unit_window[m][p / 4];
           end
         end
         if (written)                 position_valid[p] <= 1'b1;
