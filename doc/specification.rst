@@ -215,6 +215,8 @@ tower with its own one-hot row counter, which its own copy of the start sets
 to row 0, and the rotation of the table outputs is selected by one copy per
 column. Every unit of the sort compares against five copies of its queue head,
 and keeps its group counts and its result once per group of four positions.
+Each position registers which unit ranked a slot into it, a cycle before the
+write.
 
 Linearization
 ~~~~~~~~~~~~~

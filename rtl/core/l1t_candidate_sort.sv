@@ -37,16 +37,17 @@ module l1t_candidate_sort #(
     else if (step != 4'd15) step <= step + 4'd1;
   end
 
-  // results of every unit, three cycles after its compare, once per group of
-  // four positions
+  // Results of every unit, once per group of four positions. The rank is
+  // ready three cycles after the compare and the candidate four, when the
+  // positions take it.
   logic [UNITS-1:0][GROUPS-1:0][4:0]  unit_rank;
   logic [UNITS-1:0][GROUPS-1:0][12:0] unit_energy;
   logic [UNITS-1:0][GROUPS-1:0][6:0]  unit_window;
-  logic [2:0][3:0]                    stage_step;
+  logic [3:0][3:0]                    stage_step;
 
-  always_ff @(posedge clk) stage_step <= {stage_step[1:0], step};
+  always_ff @(posedge clk) stage_step <= {stage_step[2:0], step};
 
-  assign write_step = stage_step[2];
+  assign write_step = stage_step[3];
 
   for (genvar m = 0; m < UNITS; m++) begin : unit
     localparam int FIRST = DEPTH * m;
@@ -56,8 +57,8 @@ module l1t_candidate_sort #(
     logic [7*DEPTH-1:0]    queue_window;
     logic [24:0]           earlier;
     logic [24:0]           beaten_by;
-    logic [1:0][12:0]      stage_energy;
-    logic [1:0][6:0]       stage_window;
+    logic [2:0][12:0]      stage_energy;
+    logic [2:0][6:0]       stage_window;
 
     // own queue of up to nine slots
     always_ff @(posedge clk) begin
@@ -179,8 +180,8 @@ module l1t_candidate_sort #(
     logic [GROUPS-1:0][6:0]  result_window;
 
     always_ff @(posedge clk) begin
-      stage_energy <= {stage_energy[0], queue_energy[12:0]};
-      stage_window <= {stage_window[0], queue_window[6:0]};
+      stage_energy <= {stage_energy[1:0], queue_energy[12:0]};
+      stage_window <= {stage_window[1:0], queue_window[6:0]};
     end
 
     l1t_copy_reg #(
@@ -188,7 +189,7 @@ module l1t_candidate_sort #(
     ) result_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      ({{GROUPS{stage_energy[1]}}, {GROUPS{stage_window[1]}}}),
+      .d      ({{GROUPS{stage_energy[2]}}, {GROUPS{stage_window[2]}}}),
       .q      ({result_energy, result_window})
     );
 
@@ -196,22 +197,22 @@ module l1t_candidate_sort #(
     assign unit_window[m] = result_window;
   end
 
-  // write by rank
+  // Write by rank. Each position decodes the ranks into a registered hit per
+  // unit, so that its write takes a select of three candidates and no
+  // compare. The compare and select in one cycle took four LUT levels.
   for (genvar p = 0; p < 16; p++) begin : position
     if (p < K) begin : kept
-      // The match of the low four rank bits is a kept net, so that the write
-      // enables take three LUT levels, where synthesis shared terms into four.
-      (* keep *) logic [UNITS-1:0] low_match;
+      logic [UNITS-1:0] hit;
 
-      for (genvar m = 0; m < UNITS; m++) begin : unit
-        assign low_match[m] = unit_rank[m][p / 4][3:0] == 4'(p);
+      always_ff @(posedge clk) begin
+        for (int m = 0; m < UNITS; m++) hit[m] <= unit_rank[m][p / 4] == 5'(p);
       end
 
       always_ff @(posedge clk) begin
         logic written;
         written = 1'b0;
         for (int m = 0; m < UNITS; m++) begin
-          if (low_match[m] && !unit_rank[m][p / 4][4]) begin
+          if (hit[m]) begin
             written = 1'b1;
             position_energy[13 * p +: 13] <= unit_energy[m][p / 4];
             position_window[7 * p +: 7]   <= unit_window[m][p / 4];

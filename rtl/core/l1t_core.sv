@@ -51,8 +51,8 @@ module l1t_core #(
   // value that the next one samples.
   localparam int FINDER_START     = 5;                   // first linearized row
   localparam int TILE_LOAD        = 7;                   // tiles 1 to 12, flags 3 to 14
-  localparam int SORT_START       = FINDER_START + 19;   // slots 23 to 26
-  localparam int GATHER_START     = SORT_START + 14;     // positions 37 to 40
+  localparam int SORT_START       = FINDER_START + 18;   // slots 23 to 26
+  localparam int GATHER_START     = SORT_START + 15;     // positions 37 to 40
   localparam int CANDIDATE_HOLD   = GATHER_START + 12;
   localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 60 to 71, held candidates 51 to 62
   localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 62 to 73, count 64 to 75
