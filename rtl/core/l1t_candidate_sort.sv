@@ -168,8 +168,8 @@ module l1t_candidate_sort #(
       .q      ({group_count, last_beaten})
     );
 
-    always_ff @(posedge clk) begin
-      for (int q = 0; q < GROUPS; q++) begin
+    for (genvar q = 0; q < GROUPS; q++) begin : rank
+      always_ff @(posedge clk) begin
         unit_rank[m][q] <= 5'(group_count[q][0]) + 5'(group_count[q][1]) + 5'(group_count[q][2])
                          + 5'(group_count[q][3]) + 5'(last_beaten[q]);
       end
@@ -202,10 +202,15 @@ module l1t_candidate_sort #(
   // compare. The compare and select in one cycle took four LUT levels.
   for (genvar p = 0; p < 16; p++) begin : position
     if (p < K) begin : kept
-      logic [UNITS-1:0] hit;
+      logic [UNITS-1:0]       hit;
+      logic [UNITS-1:0][12:0] candidate_energy;
+      logic [UNITS-1:0][6:0]  candidate_window;
 
-      always_ff @(posedge clk) begin
-        for (int m = 0; m < UNITS; m++) hit[m] <= unit_rank[m][p / 4] == 5'(p);
+      for (genvar m = 0; m < UNITS; m++) begin : unit
+        always_ff @(posedge clk) hit[m] <= unit_rank[m][p / 4] == 5'(p);
+
+        assign candidate_energy[m] = unit_energy[m][p / 4];
+        assign candidate_window[m] = unit_window[m][p / 4];
       end
 
       always_ff @(posedge clk) begin
@@ -214,8 +219,8 @@ module l1t_candidate_sort #(
         for (int m = 0; m < UNITS; m++) begin
           if (hit[m]) begin
             written = 1'b1;
-            position_energy[13 * p +: 13] <= unit_energy[m][p / 4];
-            position_window[7 * p +: 7]   <= unit_window[m][p / 4];
+            position_energy[13 * p +: 13] <= candidate_energy[m];
+            position_window[7 * p +: 7]   <= candidate_window[m];
           end
         end
         if (written)                 position_valid[p] <= 1'b1;
