@@ -117,8 +117,8 @@ module l1t_candidate_sort #(
     // carry out of E_t + ~head + earlier. The sum is written out, with the
     // valid bit of t on top, so that each compare is a single carry chain.
     // Yosys built the plain compare as a chain for the greater-than and a
-    // LUT tree for the equality. A void head has all 17 bits of its operand
-    // set, so every slot beats it and its rank is 25.
+    // LUT tree for the equality. A void head sets every bit of its operand
+    // below the carry, so every slot beats it and its rank is 25.
     always_ff @(posedge clk) begin
       for (int t = 0; t < 25; t++) begin
         /* verilator lint_off UNUSEDSIGNAL */
@@ -139,15 +139,13 @@ module l1t_candidate_sort #(
 
     for (genvar g = 0; g < 4; g++) begin : group
       logic [5:0] bits;
-
       logic [1:0] low_half;
       logic [1:0] high_half;
 
       assign bits = beaten_by[6 * g +: 6];
 
-      // The count is written as two full adders and their sum in logic,
-      // because yosys builds a sum of single bits as a series of short
-      // carry chains.
+      // The count is written as two full adders and their sum, which maps
+      // to three LUT levels where the plain sum of six bits took four.
       assign low_half  = {(bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]),
                           bits[0] ^ bits[1] ^ bits[2]};
       assign high_half = {(bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]),
