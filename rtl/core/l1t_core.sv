@@ -51,8 +51,8 @@ module l1t_core #(
   // value that the next one samples.
   localparam int FINDER_START     = 5;                   // first linearized row
   localparam int TILE_LOAD        = 7;                   // tiles 1 to 12, flags 3 to 14
-  localparam int SORT_START       = FINDER_START + 19;   // slots 23 to 26
-  localparam int GATHER_START     = SORT_START + 14;     // positions 37 to 40
+  localparam int SORT_START       = FINDER_START + 18;   // slots 23 to 26
+  localparam int GATHER_START     = SORT_START + 15;     // positions 37 to 40
   localparam int CANDIDATE_HOLD   = GATHER_START + 12;
   localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 60 to 71, held candidates 51 to 62
   localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 62 to 73, count 64 to 75
@@ -173,17 +173,11 @@ module l1t_core #(
 
   // crossing timing, tap n is high n + 1 cycles after start
   logic [OUTPUT_LOAD-1:0] stage;
-  logic [3:0]             phase;
-  logic [3:0]             phase_next;
 
   always_ff @(posedge clk) begin
     if (reset) stage <= '0;
     else       stage <= {stage[OUTPUT_LOAD-2:0], start};
   end
-
-  assign phase_next = (start || phase == 4'd11) ? 4'd0 : phase + 4'd1;
-
-  always_ff @(posedge clk) phase <= phase_next;
 
   // Taps that load whole candidate vectors, and the reset of the output
   // registers, are kept copies with one per candidate position. Each copy
@@ -253,8 +247,8 @@ module l1t_core #(
 
   l1t_linearization linearization (
     .clk             (clk),
-    .row             (phase),
-    .row_next        (phase_next),
+    .start           (start),
+    .start_next      (input_route[INPUT_STAGES-2][INPUT_WIDTH-1]),
     .towers          (towers),
     .row_values      (row_values),
     .host_clk        (host_clk),
