@@ -279,3 +279,104 @@ core. The slot reader belongs to the locked shell and now has cells that the
 committed lock does not list (the group registers and the one-hot pointer),
 so ``flow/place_shell.py`` will refuse a locked full-device run until the
 shell lock is taken again with ``make lock-shell``.
+
+Run 8, sort compares on carry chains and a row ring per table RAM, commit d2d2158
+---------------------------------------------------------------------------------
+
+On the full device (eight locked runs of commit c80fbb9) the core still had
+processing-clock paths that failed or came within 0.4 ns. The sort's head
+copy into a compare failed by 1.361 ns on forward seed 2, with 6.82 ns of route
+over three columns and four rows, so the sort itself was too congested to
+route. A tie mask into a compare had six levels, and a rank into a position
+four. In the linearization the rotation select drove all 108 multiplexers from
+one register (-0.270 ns, 91 % route), and start and the row counter reached
+the one-hot row copies through three or four levels (-0.332 ns).
+
+Yosys had built each compare ``{E_t, tie} > {head, 0}`` as a carry chain for
+the greater-than and a LUT tree for the equality, which read every head and
+operand bit a second time. Each compare is now written as the carry out of
+``{valid, E_t, tie, 1} + {void, ~head, 1, void}``, one chain of nine CCU2C with
+no logic behind it. The head copies hold the inverted energy, and a void bit
+for a head that is no valid slot of a step below nine sets the whole operand,
+so such a head ranks 25 and the valid bit leaves the count and the write. The
+group counts and the candidate are kept once per group of four positions, each
+copy summed into its own rank, and each position registers its hit by every
+unit a cycle before the write. The sort takes that cycle by sampling its slots
+in cycle 23, the first cycle the finder holds them, so every position is
+written in the same cycle as before. Each table RAM of the linearization now
+keeps a ring of twelve row flags that its own copy of start sets to row 0, and
+the rotation select is kept once per column.
+
+Module-level runs against the old sort, with its start one cycle later, and
+the old linearization gave the same outputs in every cycle (K = 1, 4, 8, 13 and
+16 under Verilator, 8 and 16 under Icarus). The core testbench and
+``make test`` pass.
+In the forward netlist of ``make synth`` the compare went from 7 LUT levels to
+one chain, the rank from 4 levels to 3, the position write from 4 to 2, and
+the row flag from a 4-level decode to a ring. The largest fan-outs went from
+216 to 18 (rotation select), 16 to 4 (rank and candidate) and 7 to 3
+(operand energy).
+
+``flow/ooc/core_ooc.sh`` with the static placer, seed 1, at 160 MHz, before
+(commit 0c5436a) and after. Slacks are worst endpoints at 8.333 ns from
+``flow/paths.py`` on a second nextpnr run of the same netlist with the routed
+image kept, with logic levels in brackets. A dash means no endpoint of that
+group has this path as its worst.
+
+======================================= =========== =========== =========== ===========
+Path                                    Barrel      Barrel      Forward     Forward
+                                        before      after       before      after
+======================================= =========== =========== =========== ===========
+head copy to compare                    3.272 (3)   4.853 (1)   3.272 (4)   4.850 (1)
+operand to compare                      3.720 (5)   5.527 (1)   2.903 (6)   5.169 (1)
+compare to group count                  4.549 (3)   4.022 (3)   4.313 (3)   3.652 (3)
+group count to rank                     3.252 (4)   4.013 (3)   3.408 (4)   4.066 (3)
+rank to position (hit after)            2.912 (3)   5.613 (2)   2.860 (3)   5.718 (2)
+hit and candidate to position                       4.964 (1)               4.640 (1)
+start or row counter to row flag        3.587 (3)   6.695 (0)   3.420 (4)   6.706 (0)
+row flag to table address               4.129 (3)   4.139 (3)   4.195 (2)   4.656 (3)
+rotation select to row value            5.258 (1)   5.349 (1)   4.366 (1)   5.443 (2)
+Max frequency (MHz)                     172.71      168.38      177.59      177.87
+TRELLIS_FF                              19,053      19,362      20,702      21,263
+TRELLIS_COMB                            16,617      16,497      17,524      17,520
+======================================= =========== =========== =========== ===========
+
+The worst sort endpoints were
+
+.. code-block:: text
+
+    2.903   5.430      6    73%  candidate_sort.operand_energy_TRELLIS_FF_Q_125.Q
+                                     -> candidate_sort.unit[0].beaten_by_TRELLIS_FF_Q_9.M
+    2.860   5.473      3    78%  candidate_sort.unit_rank_TRELLIS_FF_Q_12.Q
+                                     -> candidate_sort.position_valid_TRELLIS_FF_Q_3.LSR
+
+and are now
+
+.. code-block:: text
+
+    3.652   4.681      3    80%  candidate_sort.unit[2].beaten_by_TRELLIS_FF_Q_4.Q
+                                     -> candidate_sort.unit[2].count_copy.bits[30].free.copy.M
+    4.066   4.267      3    65%  candidate_sort.unit[0].count_copy.bits[34].free.copy.Q
+                                     -> candidate_sort.unit_rank_TRELLIS_FF_Q_23.DI
+
+The forward core loses 490 LUT4 (8,338 to 7,848) and takes 225 more CCU2C
+(2,220 to 2,445) for the chains, and 561 more flip-flops for the copies. Each
+compare result now feeds four copies of its group count, which costs 0.5 to
+0.7 ns on that step, still above the worst sort path before. The worst path
+of both cores is still a map store's DP16KD clock-to-output into its entry
+register (5.94 ns barrel, 5.62 ns forward), whose placement moves with the
+netlist and sets the 4 MHz drop of the barrel figure.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The full device was not placed and routed, so the slacks of the locked runs
+were not measured again. One seed per core. An intermediate netlist of the
+barrel core, with the compares and copies but without the position hits,
+missed 160 MHz (150.90 MHz) on a map store read into an entry register placed
+38 columns away (2.36 ns of route), which this RTL does not touch. The group
+count still takes three LUT levels, because yosys shares a term between two of
+its bits. The sort's start register drives 858 loads, and the finder's row
+values into the window sums (3 levels) and the coincidence's electron count
+(5 levels) are now among the worst core paths out of context. None of these was
+within 0.4 ns in the locked runs, and they were left as they are.
