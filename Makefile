@@ -193,6 +193,8 @@ $(BUILD)/pnr/%_pack.log: $(BUILD)/synth/top_%.json $(LPF) | $(BUILD)/pnr
 # netlists only the 35-tile barrel gets through the static placer's
 # legalization with them (doc/floorplan.rst).
 PNR_THREADS ?= 2
+# The static placer was quicker than the default and used less wire
+PLACER ?= static
 FLOORPLAN ?=
 FLOORPLAN_REGIONS ?= left,right,top,middle
 floorplan_option = $(if $(FLOORPLAN),--pre-place $(FLOORPLAN) )
@@ -200,14 +202,18 @@ floorplan_env = $(if $(FLOORPLAN),FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) )
 # A placement and routing run that is not done after PNR_TIME_LIMIT seconds
 # fails, as a router that does not converge would otherwise run without end
 PNR_TIME_LIMIT ?= 10800
-NEXTPNR = NEXTPNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/nextpnr.sh --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer static --router router2 \
+NEXTPNR = NEXTPNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/nextpnr.sh --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer $(PLACER) --router router2 \
   --detailed-timing-report --threads $(PNR_THREADS)
 # ANCHOR=flow/anchor_slots.py binds each receiver's slot memory next to its
 # pin in runs without a lock, the reference among them. It is off, because
 # router2 diverged on every such placement (runs/pnr-anchor.rst).
 ANCHOR ?=
 anchor_option = $(if $(ANCHOR),--pre-place $(ANCHOR) )
-PNR_INPUTS = $(LPF) $(FLOORPLAN) $(ANCHOR) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
+# CORE_REGION=flow/core_region.py holds the core's logic, in runs under the
+# lock, to the tiles where the lock's reference run placed it.
+CORE_REGION ?=
+core_region_option = $(if $(CORE_REGION),--pre-place $(CORE_REGION) )
+PNR_INPUTS = $(LPF) $(FLOORPLAN) $(ANCHOR) $(CORE_REGION) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
 
 pnr:
 	$(MAKE) -j $(words $(VARIANTS)) pnr-runs RUNS="$(foreach v,$(VARIANTS),$(v)_$(SEED))"
@@ -219,10 +225,13 @@ run_seed = $(lastword $(subst _, ,$*))
 
 # The lock applies whenever the placement file exists
 pnr_run = $(floorplan_env)$(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
-  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py ,$(anchor_option))$(floorplan_option)--report $(BUILD)/pnr/$*.json \
+  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py $(core_region_option),$(anchor_option))$(floorplan_option)--report $(BUILD)/pnr/$*.json \
   --router2-heatmap $(BUILD)/pnr/heat/$* --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
+# NO_PNR=1 fails a missing routed image instead of running it again, for the
+# reports of make full after a run has failed
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
+	$(if $(NO_PNR),@echo "pnr: $* has no routed image (see $(BUILD)/pnr/$*.log)" >&2; exit 1)
 	rm -f $@.tmp $(BUILD)/pnr/$*.status $(BUILD)/pnr/heat/$*_congestion_*
 	mkdir -p $(BUILD)/pnr/heat
 	status=0; $(pnr_run) || status=$$?; echo $$status > $(BUILD)/pnr/$*.status
@@ -309,7 +318,7 @@ full: synth
 	[ -f $(PLACEMENT) ] || $(MAKE) lock-shell
 	status=0; \
 	$(MAKE) -k -j $(PNR_JOBS) pnr-runs RUNS="$(FULL_RUNS)" || status=1; \
-	$(MAKE) -k report png bitstreams RUNS="$(FULL_RUNS)" || status=1; \
+	$(MAKE) -k report png bitstreams RUNS="$(FULL_RUNS)" NO_PNR=1 || status=1; \
 	$(MAKE) check-lock CHECK_RUNS="$(FULL_RUNS)" || status=1; \
 	exit $$status
 

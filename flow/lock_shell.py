@@ -114,6 +114,22 @@ def shell_cells(all_cells, routed_path):
     return cells
 
 
+# Tiles where the reference placed the core's logic, for flow/core_region.py
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+BEL_TILE = re.compile(r"^(X\d+/Y\d+)/")
+
+
+def core_tiles(all_cells):
+    tiles = set()
+    for name, cell in all_cells.items():
+        if cell["type"] not in LOGIC_TYPES or not name.startswith(CORE_PREFIX):
+            continue
+        match = BEL_TILE.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if match:
+            tiles.add(match.group(1))
+    return sorted(tiles, key=lambda tile: tuple(int(part[1:]) for part in tile.split("/")))
+
+
 def unplaced_cells(all_cells):
     return sorted(name for name, cell in all_cells.items() if not cell.get("attributes", {}).get("NEXTPNR_BEL"))
 
@@ -137,6 +153,7 @@ def main():
         "generator": "flow/lock_shell.py",
         "source": args.source or args.routed,
         "cells": dict(sorted(cells.items())),
+        "core_tiles": core_tiles(all_cells),
     }
     with open(args.output, "w") as handle:
         json.dump(lock, handle, indent=0, sort_keys=False)
