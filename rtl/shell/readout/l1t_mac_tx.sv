@@ -93,6 +93,37 @@ module l1t_mac_tx (
 
   assign sending = state != IDLE;
 
+  // Loads of the header word, the FIFO entries and the identification are
+  // decoded from state and count a cycle ahead, so that their registers take
+  // a registered strobe and not the count compares.
+  logic [HEADER_WORDS-1:0] header_pick;
+  logic header_load;
+  logic prep_load;
+  logic entry_load;
+  logic next_load;
+  logic header_next;
+
+  assign header_next = (state == PREAMBLE && count == 11'd7)
+                    || (state == HEADER && count != 11'(HEADER_BYTES - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_pick <= HEADER_WORDS'(1);
+      header_load <= 1'b1;
+      prep_load   <= 1'b0;
+      entry_load  <= 1'b0;
+      next_load   <= 1'b0;
+    end else begin
+      header_pick[0] <= !header_next;
+      for (int word = 1; word < HEADER_WORDS; word++)
+        header_pick[word] <= state == HEADER && count == 11'(8*word - 2);
+      header_load <= !header_next || (state == HEADER && count[2:0] == 3'd6);
+      prep_load   <= state == PREP && count == 11'd3;
+      entry_load  <= state == PAYLOAD && count[2:0] == 3'd6;
+      next_load   <= state == PAYLOAD && count[2:0] == 3'd5;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
@@ -116,11 +147,7 @@ module l1t_mac_tx (
 
         // entry 0 arrives four cycles after its offset
         PREP: begin
-          if (count == 11'd4) begin
-            entry          <= read_data;
-            identification <= read_data[15:0];
-            read_offset    <= 8'd1;
-          end
+          if (prep_load) read_offset <= 8'd1;
           if (count == 11'd5) begin
             state <= PREAMBLE;
             count <= '0;
@@ -142,11 +169,7 @@ module l1t_mac_tx (
         end
 
         PAYLOAD: begin
-          if (count[2:0] == 3'd6) next_entry <= read_data;
-          if (count[2:0] == 3'd7) begin
-            entry       <= next_entry;
-            read_offset <= read_offset + 8'd1;
-          end
+          if (entry_load) read_offset <= read_offset + 8'd1;
           if (count == 11'(PAYLOAD_BYTES - 1)) begin
             state <= FCS;
             count <= '0;
@@ -166,14 +189,25 @@ module l1t_mac_tx (
     end
   end
 
+  // FIFO entries
+  always_ff @(posedge clk) begin
+    if (!rst && prep_load) begin
+      entry          <= read_data;
+      identification <= read_data[15:0];
+    end else if (!rst && entry_load) begin
+      entry <= next_entry;
+    end
+    if (!rst && next_load) next_entry <= read_data;
+  end
+
   // byte stage
   always_ff @(posedge clk) begin
-    if (state != HEADER) begin
-      header_word <= header_padded[64*HEADER_WORDS - 1 -: 64];
-    end else if (count[2:0] == 3'd7) begin
-      for (int word = 1; word < HEADER_WORDS; word++) begin
-        if (count[5:3] == 3'(word - 1)) header_word <= header_padded[64*(HEADER_WORDS - word) - 1 -: 64];
-      end
+    if (header_load) begin
+      logic [63:0] picked;
+      picked = '0;
+      for (int word = 0; word < HEADER_WORDS; word++)
+        if (header_pick[word]) picked = picked | header_padded[64*(HEADER_WORDS - word) - 1 -: 64];
+      header_word <= picked;
     end
   end
 
