@@ -285,7 +285,9 @@ module l1t_shell #(
   logic [47:0]    xing_seq;
   logic [34*48-1:0] xing_payload;
   logic [33:0]    xing_bad;
-  logic           xing_sync;
+  logic           xing_zero;
+  logic [8:0]     xing_veto;
+  logic [33:0]    slot_link_enable;
   logic [33:0]    xing_link_up;
   logic [34*6-1:0] link_phase;
   logic [34*6-1:0] link_margin;
@@ -306,13 +308,16 @@ module l1t_shell #(
     .slot_read_data  (slot_read_data),
     .slot_write_gray (slot_write_gray),
     .link_up         (link_up),
+    .link_enable     (slot_link_enable),
     .slot_read_index (slot_read_index),
     .xing_valid      (xing_valid),
     .xing_m          (xing_m),
     .xing_seq        (xing_seq),
     .xing_payload    (xing_payload),
     .xing_bad        (xing_bad),
-    .xing_sync       (xing_sync),
+    .xing_sync       (),
+    .xing_zero       (xing_zero),
+    .xing_veto       (xing_veto),
     .xing_link_up    (xing_link_up),
     .link_phase      (link_phase),
     .link_margin     (link_margin),
@@ -516,12 +521,14 @@ module l1t_shell #(
     .crossing_seq              (crossing_seq),
     .slot_read_offset          (slot_read_offset),
     .slot_pps_period           (slot_pps_period),
+    .slot_link_enable          (slot_link_enable),
     .xing_valid                (xing_valid),
     .xing_m                    (xing_m),
     .xing_seq                  (xing_seq),
     .xing_payload              (xing_payload),
     .xing_bad                  (xing_bad),
-    .xing_sync                 (xing_sync),
+    .xing_zero                 (xing_zero),
+    .xing_veto                 (xing_veto),
     .xing_link_up              (xing_link_up),
     .link_phase                (link_phase),
     .link_margin               (link_margin),

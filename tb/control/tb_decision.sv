@@ -25,6 +25,8 @@ module tb_decision;
   logic [34*48-1:0]   xing_payload = '0;
   logic [33:0]        xing_bad = '0;
   logic               xing_sync = 1'b0;
+  logic [8:0]         xing_veto = '0;
+  logic [33:0]        bad_next;
 
   logic               core_in_start;
   logic [1151:0]      core_in_towers;
@@ -84,7 +86,7 @@ module tb_decision;
   l1t_processing dut (
     .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out,
     .crossing_start, .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
-    .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad, .xing_sync,
+    .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad, .xing_zero (xing_sync), .xing_veto,
     .xing_link_up ('1), .link_phase ('0), .link_margin ('0), .link_phase_flag ('0),
     .core_in_start, .core_in_towers, .core_in_tiles, .core_cluster_threshold,
     .core_electron_threshold, .core_hit_threshold, .core_ring_count_threshold,
@@ -120,8 +122,11 @@ module tb_decision;
       xing_m       <= 24'((int'(board_crossing) - READ_OFFSET_D + PERIOD) % PERIOD);
       xing_seq     <= crossing_seq;
       xing_sync    <= (int'(board_crossing) - READ_OFFSET_D + PERIOD) % PERIOD == 0;
-      xing_bad     <= (int'(board_crossing) - READ_OFFSET_D + PERIOD) % 100 == 7  ? 34'h4 :
+      bad_next      = (int'(board_crossing) - READ_OFFSET_D + PERIOD) % 100 == 7  ? 34'h4 :
                       (int'(board_crossing) - READ_OFFSET_D + PERIOD) % 100 == 57 ? 34'h1 << 30 : 34'h0;
+      xing_bad     <= bad_next;
+      // group flags of four links, every link enabled
+      for (int g = 0; g < 9; g++) xing_veto[g] <= |((bad_next >> (4*g)) & 34'hF);
       xing_payload <= '0;
       xing_payload[7:0] <= 8'h05;
     end

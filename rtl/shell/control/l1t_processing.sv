@@ -18,12 +18,14 @@ module l1t_processing (
   output logic [47:0]        crossing_seq,
   output logic [1:0]         slot_read_offset,
   output logic [23:0]        slot_pps_period,
+  output logic [33:0]        slot_link_enable,
   input  logic               xing_valid,
   input  logic [23:0]        xing_m,
   input  logic [47:0]        xing_seq,
   input  logic [34*48-1:0]   xing_payload,
   input  logic [33:0]        xing_bad,
-  input  logic               xing_sync,
+  input  logic               xing_zero,
+  input  logic [8:0]         xing_veto,
   input  logic [33:0]        xing_link_up,
   input  logic [34*6-1:0]    link_phase,
   input  logic [34*6-1:0]    link_margin,
@@ -156,8 +158,7 @@ module l1t_processing (
   logic [15:0] pps_copy;
   logic [31:0] event_copy;
   logic        captured_late;
-  logic        sync_late;
-  logic [1:0]  bad_any_late;
+  logic [2:0]  veto_any_late;
   logic        vetoed_late;
   logic        vetoed_captured;
   logic [33:0] bad_late;
@@ -345,87 +346,23 @@ module l1t_processing (
   // 4t of the right payloads, so both map straight onto the core vectors.
   // The core inputs load one cycle after the crossing is captured, from the
   // slot capture, which holds its data for the whole crossing.
-  // The veto (35 flags from both edges of the die) is registered first, in a
-  // copy per link beside that link's 48 core input flops. Each group of
-  // neighbouring links has its own OR tree of kept LUTs, fed straight from
-  // the flag and enable registers, so the long routes come before the logic
-  // and the tree stays next to the group's copies. Written as plain logic the
-  // trees would be merged into one. A tree leaves the bad reads in two parts,
-  // the sync flag is copied as it comes from the slot reader, and every core
-  // input flop takes the last OR in its own LUT.
-  localparam int LINK_BITS    = 48;
-  localparam int VETO_GROUPS  = 8;
-  localparam int VETO_PAIRS   = 17;
-  localparam int VETO_QUADS   = 5;
-  // A flag and its enable go into every leaf in pairs, (A & B) | (C & D)
-  localparam logic [15:0] PAIR_OR = 16'hF888;
-  localparam logic [15:0] ANY     = 16'hFFFE;
+  // The slot reader registers the veto as nine group flags and the m = 0
+  // flag, at the capture. Every link ORs them into a copy of its own beside
+  // its 48 core input flops, through kept LUTs of its own, because synthesis
+  // would otherwise share one set of LUTs between all links and put a route
+  // across the die behind it. Every core input flop takes the last OR in its
+  // own LUT.
+  localparam int LINK_BITS = 48;
+  localparam logic [15:0] ANY = 16'hFFFE;
 
-  // Left links 0 to 23 in six groups of four, right links 24 to 33 in two of
-  // five. The last tree has no copies and feeds the late veto.
-  function automatic int veto_group(int link);
-    return (link < 24) ? link / 4 : 6 + (link - 24) / 5;
-  endfunction
+  logic [1631:0] core_in_bits;
 
-  logic [VETO_GROUPS:0] veto_part_a;
-  logic [VETO_GROUPS:0] veto_part_b;
-  logic [1631:0]        core_in_bits;
-
-  for (genvar g = 0; g <= VETO_GROUPS; g++) begin : veto_tree
-    logic [VETO_PAIRS-1:0] pair_bad;
-    logic [VETO_QUADS-1:0] quad_bad;
-
-    for (genvar k = 0; k < VETO_PAIRS; k++) begin : pair
-      (* keep *) LUT4 #(.INIT(PAIR_OR)) any (
-        .A (xing_bad[2*k]),
-        .B (proc_link_enable[2*k]),
-        .C (xing_bad[2*k+1]),
-        .D (proc_link_enable[2*k+1]),
-        .Z (pair_bad[k])
-      );
-    end
-
-    // pairs 0 to 3, 4 to 7, 8 to 10, 11 to 13 and 14 to 16
-    for (genvar q = 0; q < VETO_QUADS; q++) begin : quad
-      logic [3:0] pairs;
-
-      if (q < 2) begin : four
-        assign pairs = pair_bad[4*q +: 4];
-      end else begin : three
-        assign pairs = {1'b0, pair_bad[8 + 3*(q-2) +: 3]};
-      end
-
-      (* keep *) LUT4 #(.INIT(ANY)) any (
-        .A (pairs[0]),
-        .B (pairs[1]),
-        .C (pairs[2]),
-        .D (pairs[3]),
-        .Z (quad_bad[q])
-      );
-    end
-
-    (* keep *) LUT4 #(.INIT(ANY)) part_a (
-      .A (quad_bad[0]),
-      .B (quad_bad[1]),
-      .C (quad_bad[2]),
-      .D (1'b0),
-      .Z (veto_part_a[g])
-    );
-
-    (* keep *) LUT4 #(.INIT(ANY)) part_b (
-      .A (quad_bad[3]),
-      .B (quad_bad[4]),
-      .C (1'b0),
-      .D (1'b0),
-      .Z (veto_part_b[g])
-    );
-  end
+  assign slot_link_enable = proc_link_enable;
 
   for (genvar i = 0; i < 34; i++) begin : core_in_link
-    logic loading;
-    logic veto_a;
-    logic veto_b;
-    logic veto_sync;
+    logic       loading;
+    logic [2:0] veto_next;
+    logic [2:0] veto;
 
     // The load copy takes the processing reset on its own set/reset pin, so
     // no LUT comes before it.
@@ -447,18 +384,42 @@ module l1t_processing (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    (* keep *) LUT4 #(.INIT(ANY)) veto_left (
+      .A (xing_veto[0]),
+      .B (xing_veto[1]),
+      .C (xing_veto[2]),
+      .D (xing_veto[3]),
+      .Z (veto_next[0])
+    );
+
+    (* keep *) LUT4 #(.INIT(ANY)) veto_middle (
+      .A (xing_veto[4]),
+      .B (xing_veto[5]),
+      .C (xing_veto[6]),
+      .D (1'b0),
+      .Z (veto_next[1])
+    );
+
+    (* keep *) LUT4 #(.INIT(ANY)) veto_right (
+      .A (xing_veto[7]),
+      .B (xing_veto[8]),
+      .C (xing_zero),
+      .D (1'b0),
+      .Z (veto_next[2])
+    );
+
     l1t_copy_reg #(
       .WIDTH (3)
     ) veto_copy (
       .clk    (proc_clk),
       .enable (1'b1),
-      .d      ({veto_part_a[veto_group(i)], veto_part_b[veto_group(i)], xing_sync}),
-      .q      ({veto_a, veto_b, veto_sync})
+      .d      (veto_next),
+      .q      (veto)
     );
 
     always_ff @(posedge proc_clk) begin
       if (rst_proc)     core_in_bits[LINK_BITS*i +: LINK_BITS] <= '0;
-      else if (loading) core_in_bits[LINK_BITS*i +: LINK_BITS] <= (veto_a || veto_b || veto_sync)
+      else if (loading) core_in_bits[LINK_BITS*i +: LINK_BITS] <= (|veto)
                                                                  ? '0 : xing_payload[LINK_BITS*i +: LINK_BITS];
     end
   end
@@ -472,32 +433,28 @@ module l1t_processing (
   assign core_in_tiles  = core_in_bits[34*48-1:24*48];
 
   // late copies of the capture for the trigger and the scalers
-  // The sync flag, which comes through logic of the slot reader, is
-  // registered apart from the bad reads, so no OR follows that logic. The
-  // bad reads go to the scalers only in the cycle after a capture.
+  // The bad reads go to the scalers only in the cycle after a capture.
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
       captured_late <= 1'b0;
-      sync_late     <= 1'b0;
-      bad_any_late  <= 2'b00;
+      veto_any_late <= 3'b000;
       bad_late      <= '0;
     end else begin
       captured_late <= xing_valid;
-      sync_late     <= xing_sync;
-      bad_any_late  <= {veto_part_a[VETO_GROUPS], veto_part_b[VETO_GROUPS]};
+      veto_any_late <= {|xing_veto[8:7] || xing_zero, |xing_veto[6:4], |xing_veto[3:0]};
       bad_late      <= xing_bad & {34{xing_valid}};
     end
   end
 
-  assign vetoed_late = sync_late || (|bad_any_late);
+  assign vetoed_late = |veto_any_late;
 
   // The vetoed crossing for the scalers is a kept LUT, as synthesis would
   // share the OR above and put the capture behind it.
   (* keep *) LUT4 #(.INIT(16'hAAA8)) veto_event (
     .A (captured_late),
-    .B (sync_late),
-    .C (bad_any_late[0]),
-    .D (bad_any_late[1]),
+    .B (veto_any_late[0]),
+    .C (veto_any_late[1]),
+    .D (veto_any_late[2]),
     .Z (vetoed_captured)
   );
 

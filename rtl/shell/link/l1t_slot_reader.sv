@@ -12,7 +12,8 @@
 // the read of its sync crossing (m = 0), because the D reads before it are of
 // crossings that it never received.
 module l1t_slot_reader #(
-  parameter int LINKS = 34
+  parameter int LINKS       = 34,
+  parameter int VETO_GROUPS = (LINKS + 3) / 4
 ) (
   input  logic                proc_clk,
   input  logic                rst_proc,
@@ -28,6 +29,7 @@ module l1t_slot_reader #(
   input  logic [LINKS*58-1:0] slot_read_data,
   input  logic [LINKS*2-1:0]  slot_write_gray,
   input  logic [LINKS-1:0]    link_up,
+  input  logic [LINKS-1:0]    link_enable,
 
   output logic [LINKS*2-1:0]  slot_read_index,
 
@@ -37,6 +39,8 @@ module l1t_slot_reader #(
   output logic [LINKS*48-1:0] xing_payload,
   output logic [LINKS-1:0]    xing_bad,
   output logic                xing_sync,
+  output logic                xing_zero,
+  output logic [VETO_GROUPS-1:0] xing_veto,
   output logic [LINKS-1:0]    xing_link_up,
 
   output logic [LINKS*6-1:0]  link_phase,
@@ -66,6 +70,8 @@ module l1t_slot_reader #(
   logic [LINKS-1:0]      up_synced;
   logic [1:0]            up_settle;
   logic [LINKS-1:0]      captured_sync;
+  logic [LINKS-1:0]      capture_link;
+  (* keep *) logic [LINKS-1:0] veto_read;
 
   logic [LINKS*2-1:0]    gray_synced;
   logic [LINKS*2-1:0]    gray_seen;
@@ -182,12 +188,14 @@ module l1t_slot_reader #(
     if (rst_proc) begin
       xing_valid <= 1'b0;
       xing_m     <= 24'd0;
+      xing_zero  <= 1'b1;
       xing_seq   <= 48'd0;
     end else begin
       xing_valid <= crossing_start;
       if (crossing_start) begin
-        xing_m   <= read_crossing;
-        xing_seq <= crossing_seq;
+        xing_m    <= read_crossing;
+        xing_zero <= read_crossing == 24'd0;
+        xing_seq  <= crossing_seq;
       end
     end
   end
@@ -203,6 +211,7 @@ module l1t_slot_reader #(
     logic [11:0] copy_next;
     logic [57:0] data;
     logic        joined;
+    logic        enabled;
     logic        up_read;
     logic        bad;
     logic        captured_up;
@@ -257,6 +266,9 @@ module l1t_slot_reader #(
       else if (capture && sync_read)          joined <= 1'b1;
     end
 
+    always_ff @(posedge proc_clk)
+      enabled <= link_enable[i];
+
     assign slot_read_index[2*i +: 2] = index;
     assign data    = slot_read_data[58*i +: 58];
     assign up_read = up_synced[i] && (joined || sync_read);
@@ -267,6 +279,7 @@ module l1t_slot_reader #(
     (* keep *) logic [3:0] tag_pair_differs;
     (* keep *) logic       tag_differs;
     (* keep *) logic       read_flagged;
+    (* keep *) logic       sync_flagged;
 
     for (genvar p = 0; p < 4; p++) begin : tag_pair
       assign tag_pair_differs[p] = data[48 + 2*p +: 2] != tag[2*p +: 2];
@@ -275,6 +288,11 @@ module l1t_slot_reader #(
     assign tag_differs  = |tag_pair_differs;
     assign read_flagged = !up_read || data[56];
     assign bad          = tag_differs || read_flagged;
+    assign sync_flagged = up_read && data[57];
+
+    // veto part of this read, ORed per group below
+    assign veto_read[i]    = (enabled && bad) || sync_flagged;
+    assign capture_link[i] = capture;
 
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
@@ -294,7 +312,21 @@ module l1t_slot_reader #(
     assign captured_sync[i]         = captured_up && captured[57];
   end
 
-  assign xing_sync = (xing_m == 24'd0) || (|captured_sync);
+  assign xing_sync = xing_zero || (|captured_sync);
+
+  // Veto flags of groups of four links, registered with the capture, so that
+  // the core inputs at both edges of the die take registered flags through a
+  // single LUT. A group flag is the OR of its enabled bad reads and sync
+  // flags.
+  for (genvar g = 0; g < VETO_GROUPS; g++) begin : veto_group
+    localparam int FIRST = 4 * g;
+    localparam int LAST  = (4 * g + 3 < LINKS) ? 4 * g + 3 : LINKS - 1;
+
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc)                 xing_veto[g] <= 1'b1;
+      else if (capture_link[FIRST]) xing_veto[g] <= |veto_read[LAST:FIRST];
+    end
+  end
 
   // arrival of each slot write, as crossings back and cycle now
   l1t_sync #(
