@@ -201,14 +201,19 @@ module l1t_mac_tx (
   end
 
   // byte stage
+  // The six words are picked in pairs on kept nets and the pairs ORed at the
+  // register, which holds the pick to two LUT levels. Without the kept nets
+  // synthesis built three.
+  (* keep *) logic [63:0] header_pair [HEADER_WORDS/2];
+
+  for (genvar pair = 0; pair < HEADER_WORDS/2; pair++) begin : header_pairs
+    assign header_pair[pair] =
+        ({64{header_pick[2*pair]}}     & header_padded[64*(HEADER_WORDS - 2*pair) - 1 -: 64])
+      | ({64{header_pick[2*pair + 1]}} & header_padded[64*(HEADER_WORDS - 2*pair - 1) - 1 -: 64]);
+  end
+
   always_ff @(posedge clk) begin
-    if (header_load) begin
-      logic [63:0] picked;
-      picked = '0;
-      for (int word = 0; word < HEADER_WORDS; word++)
-        if (header_pick[word]) picked = picked | header_padded[64*(HEADER_WORDS - word) - 1 -: 64];
-      header_word <= picked;
-    end
+    if (header_load) header_word <= header_pair[0] | header_pair[1] | header_pair[2];
   end
 
   always_ff @(posedge clk) begin
