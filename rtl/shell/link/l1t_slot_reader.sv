@@ -71,7 +71,7 @@ module l1t_slot_reader #(
   logic [1:0]            up_settle;
   logic [LINKS-1:0]      captured_sync;
   logic [LINKS-1:0]      capture_link;
-  (* keep *) logic [LINKS-1:0] veto_read;
+  logic [LINKS-1:0]      veto_read;
 
   logic [LINKS*2-1:0]    gray_synced;
   logic [LINKS*2-1:0]    gray_seen;
@@ -290,8 +290,19 @@ module l1t_slot_reader #(
     assign bad          = tag_differs || read_flagged;
     assign sync_flagged = up_read && data[57];
 
-    // veto part of this read, ORed per group below
-    assign veto_read[i]    = (enabled && bad) || sync_flagged;
+    // Veto part of this read, (enabled && bad) || sync, ORed per group below.
+    // It is a LUT instance of its own, because synthesis would build it
+    // behind the shared bad flag, one level deeper.
+    (* keep *) LUT4 #(
+      .INIT (16'hFFE0)
+    ) veto_select (
+      .A (tag_differs),
+      .B (read_flagged),
+      .C (enabled),
+      .D (sync_flagged),
+      .Z (veto_read[i])
+    );
+
     assign capture_link[i] = capture;
 
     always_ff @(posedge proc_clk) begin
