@@ -369,3 +369,55 @@ state two cycles after ``spy_valid`` and the capture copies (551 checks each
 in Icarus and Verilator, 550 once the copies and their checks were taken out), and ``make test`` passes with the skew miss of the
 known-failures list as its only failure. The full device was not placed and
 routed with these netlists.
+
+MAC loads decoded a cycle ahead
+-------------------------------
+
+On the locked device runs the worst ``eth_clk`` path of every run was in the
+MAC: ``mac_tx.count`` through about six LUT levels into ``header_word`` (9.56
+ns on barrel seed 2, with one 5.8 ns route in the congested top rows) or
+into the ``entry`` enable (6.9 to 7.4 ns on the other runs). Both were the
+compares of ``state`` and ``count`` sitting in front of a wide load.
+
+The MAC now decodes these loads one cycle ahead from the same state and
+count, into registered strobes. The header word takes a registered one-hot
+pick of its six words, picked in pairs on kept nets and ORed at the
+register, and loads on a registered enable. Without the kept nets yosys built
+the pick in three levels. The entry, next entry, identification and read
+offset load on registered strobes as well. The frame is the same byte for
+byte, and the readout testbench passes (550 checks in each simulator).
+
+Logic levels into each register pin, worst bit, in the shell netlist as
+``make synth`` builds it:
+
+=============================== ====== =====
+Pin                             Before After
+=============================== ====== =====
+``mac_tx.header_word`` data     6      2
+``mac_tx.header_word`` enable   3      0
+``mac_tx.entry`` enable         6      1
+=============================== ====== =====
+
+Fmax at 160 MHz, default placer, seeds 1 and 2, MHz:
+
+=========== ============== ==============
+Clock       0a10e15        After
+=========== ============== ==============
+proc_clk    195.3/185.0    186.3/188.8
+eth_clk     180.6/193.3    200.6/208.0
+ctrl_clk    254.3/251.1    221.8/257.1
+=========== ============== ==============
+
+Before, the worst ``eth_clk`` path was ``mac_tx.count`` into the ``entry``
+enable (5.54 ns, 1.31 ns logic, 4.23 ns routing, seed 1). After, it is the
+IPv4 address sum, which takes its operands from the synchronized address
+registers (4.99 ns, seed 1), and no MAC count path is left among the worst.
+The ``proc_clk`` and ``ctrl_clk`` paths are unchanged in kind
+(``derandomizer.released_proc`` into the ``event_builder.first_slot`` enable,
+and the derandomizer's lost count), and their spread between the two runs is
+the usual seed noise of this block. The block has 65 LUT4 and 9 flip-flops
+more than before.
+
+The full device was not placed and routed with this netlist, and the shell
+placement lock still names the MAC cells of the old netlist, so it has to be
+taken again before a locked run.
