@@ -93,6 +93,37 @@ module l1t_mac_tx (
 
   assign sending = state != IDLE;
 
+  // Loads of the header word, the FIFO entries and the identification are
+  // decoded from state and count a cycle ahead, so that their registers take
+  // a registered strobe and not the count compares.
+  logic [HEADER_WORDS-1:0] header_pick;
+  logic header_load;
+  logic prep_load;
+  logic entry_load;
+  logic next_load;
+  logic header_next;
+
+  assign header_next = (state == PREAMBLE && count == 11'd7)
+                    || (state == HEADER && count != 11'(HEADER_BYTES - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_pick <= HEADER_WORDS'(1);
+      header_load <= 1'b1;
+      prep_load   <= 1'b0;
+      entry_load  <= 1'b0;
+      next_load   <= 1'b0;
+    end else begin
+      header_pick[0] <= !header_next;
+      for (int word = 1; word < HEADER_WORDS; word++)
+        header_pick[word] <= state == HEADER && count == 11'(8*word - 2);
+      header_load <= !header_next || (state == HEADER && count[2:0] == 3'd6);
+      prep_load   <= state == PREP && count == 11'd3;
+      entry_load  <= state == PAYLOAD && count[2:0] == 3'd6;
+      next_load   <= state == PAYLOAD && count[2:0] == 3'd5;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
@@ -116,11 +147,7 @@ module l1t_mac_tx (
 
         // entry 0 arrives four cycles after its offset
         PREP: begin
-          if (count == 11'd4) begin
-            entry          <= read_data;
-            identification <= read_data[15:0];
-            read_offset    <= 8'd1;
-          end
+          if (prep_load) read_offset <= 8'd1;
           if (count == 11'd5) begin
             state <= PREAMBLE;
             count <= '0;
@@ -142,11 +169,7 @@ module l1t_mac_tx (
         end
 
         PAYLOAD: begin
-          if (count[2:0] == 3'd6) next_entry <= read_data;
-          if (count[2:0] == 3'd7) begin
-            entry       <= next_entry;
-            read_offset <= read_offset + 8'd1;
-          end
+          if (entry_load) read_offset <= read_offset + 8'd1;
           if (count == 11'(PAYLOAD_BYTES - 1)) begin
             state <= FCS;
             count <= '0;
@@ -166,15 +189,31 @@ module l1t_mac_tx (
     end
   end
 
-  // byte stage
+  // FIFO entries
   always_ff @(posedge clk) begin
-    if (state != HEADER) begin
-      header_word <= header_padded[64*HEADER_WORDS - 1 -: 64];
-    end else if (count[2:0] == 3'd7) begin
-      for (int word = 1; word < HEADER_WORDS; word++) begin
-        if (count[5:3] == 3'(word - 1)) header_word <= header_padded[64*(HEADER_WORDS - word) - 1 -: 64];
-      end
+    if (!rst && prep_load) begin
+      entry          <= read_data;
+      identification <= read_data[15:0];
+    end else if (!rst && entry_load) begin
+      entry <= next_entry;
     end
+    if (!rst && next_load) next_entry <= read_data;
+  end
+
+  // byte stage
+  // The six words are picked in pairs on kept nets and the pairs ORed at the
+  // register, which holds the pick to two LUT levels. Without the kept nets
+  // synthesis built three.
+  (* keep *) logic [63:0] header_pair [HEADER_WORDS/2];
+
+  for (genvar pair = 0; pair < HEADER_WORDS/2; pair++) begin : header_pairs
+    assign header_pair[pair] =
+        ({64{header_pick[2*pair]}}     & header_padded[64*(HEADER_WORDS - 2*pair) - 1 -: 64])
+      | ({64{header_pick[2*pair + 1]}} & header_padded[64*(HEADER_WORDS - 2*pair - 1) - 1 -: 64]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_load) header_word <= header_pair[0] | header_pair[1] | header_pair[2];
   end
 
   always_ff @(posedge clk) begin
