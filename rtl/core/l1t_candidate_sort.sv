@@ -38,16 +38,16 @@ module l1t_candidate_sort #(
   end
 
   // Results of every unit, once per group of four positions. The rank is
-  // ready three cycles after the compare and the candidate four, when the
+  // ready four cycles after the compare and the candidate five, when the
   // positions take it.
   logic [UNITS-1:0][GROUPS-1:0][4:0]  unit_rank;
   logic [UNITS-1:0][GROUPS-1:0][12:0] unit_energy;
   logic [UNITS-1:0][GROUPS-1:0][6:0]  unit_window;
-  logic [3:0][3:0]                    stage_step;
+  logic [4:0][3:0]                    stage_step;
 
-  always_ff @(posedge clk) stage_step <= {stage_step[2:0], step};
+  always_ff @(posedge clk) stage_step <= {stage_step[3:0], step};
 
-  assign write_step = stage_step[3];
+  assign write_step = stage_step[4];
 
   for (genvar m = 0; m < UNITS; m++) begin : unit
     localparam int FIRST = DEPTH * m;
@@ -57,8 +57,8 @@ module l1t_candidate_sort #(
     logic [7*DEPTH-1:0]    queue_window;
     logic [24:0]           earlier;
     logic [24:0]           beaten_by;
-    logic [2:0][12:0]      stage_energy;
-    logic [2:0][6:0]       stage_window;
+    logic [3:0][12:0]      stage_energy;
+    logic [3:0][6:0]       stage_window;
 
     // own queue of up to nine slots
     always_ff @(posedge clk) begin
@@ -130,39 +130,44 @@ module l1t_candidate_sort #(
       end
     end
 
-    // Count in two steps, four groups of six and the last slot alone. The
-    // group counts are kept once per group of positions, and each copy is
-    // summed next to its positions.
+    // Count in three steps: two full adders per group of six, registered
+    // near the compares, then the group count into its kept copies, then the
+    // rank. Each step takes one LUT level behind a register, because the
+    // compares spread over the die and a count of six bits in one cycle put
+    // three levels and three long routes between a compare and its copies.
+    logic [3:0][1:0]             low_half;
+    logic [3:0][1:0]             high_half;
+    logic                        last_half;
     logic [3:0][2:0]             group_next;
     logic [GROUPS-1:0][3:0][2:0] group_count;
     logic [GROUPS-1:0]           last_beaten;
 
     for (genvar g = 0; g < 4; g++) begin : group
       logic [5:0] bits;
-      logic [1:0] low_half;
-      logic [1:0] high_half;
 
       assign bits = beaten_by[6 * g +: 6];
 
-      // The count is written as two full adders and their sum, which maps
-      // to three LUT levels where the plain sum of six bits took four.
-      assign low_half  = {(bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]),
-                          bits[0] ^ bits[1] ^ bits[2]};
-      assign high_half = {(bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]),
-                          bits[3] ^ bits[4] ^ bits[5]};
+      always_ff @(posedge clk) begin
+        low_half[g]  <= {(bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]),
+                         bits[0] ^ bits[1] ^ bits[2]};
+        high_half[g] <= {(bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]),
+                         bits[3] ^ bits[4] ^ bits[5]};
+      end
 
-      assign group_next[g] = {(low_half[1] & high_half[1])
-                                | ((low_half[1] ^ high_half[1]) & low_half[0] & high_half[0]),
-                              low_half[1] ^ high_half[1] ^ (low_half[0] & high_half[0]),
-                              low_half[0] ^ high_half[0]};
+      assign group_next[g] = {(low_half[g][1] & high_half[g][1])
+                                | ((low_half[g][1] ^ high_half[g][1]) & low_half[g][0] & high_half[g][0]),
+                              low_half[g][1] ^ high_half[g][1] ^ (low_half[g][0] & high_half[g][0]),
+                              low_half[g][0] ^ high_half[g][0]};
     end
+
+    always_ff @(posedge clk) last_half <= beaten_by[24];
 
     l1t_copy_reg #(
       .WIDTH (GROUPS * 13)
     ) count_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      ({{GROUPS{group_next}}, {GROUPS{beaten_by[24]}}}),
+      .d      ({{GROUPS{group_next}}, {GROUPS{last_half}}}),
       .q      ({group_count, last_beaten})
     );
 
@@ -178,8 +183,8 @@ module l1t_candidate_sort #(
     logic [GROUPS-1:0][6:0]  result_window;
 
     always_ff @(posedge clk) begin
-      stage_energy <= {stage_energy[1:0], queue_energy[12:0]};
-      stage_window <= {stage_window[1:0], queue_window[6:0]};
+      stage_energy <= {stage_energy[2:0], queue_energy[12:0]};
+      stage_window <= {stage_window[2:0], queue_window[6:0]};
     end
 
     l1t_copy_reg #(
@@ -187,7 +192,7 @@ module l1t_candidate_sort #(
     ) result_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      ({{GROUPS{stage_energy[2]}}, {GROUPS{stage_window[2]}}}),
+      .d      ({{GROUPS{stage_energy[3]}}, {GROUPS{stage_window[3]}}}),
       .q      ({result_energy, result_window})
     );
 
