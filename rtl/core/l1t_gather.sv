@@ -264,15 +264,15 @@ module l1t_gather #(
   end
 
   // partial sums, held for the adder tree
-  logic [18:0]           hold_delay;
+  logic [19:0]           hold_delay;
   logic [LANES-1:0][7:0] held_first_hit;
   logic [LANES-1:0][3:0] held_first_ring;
   logic [LANES-1:0][7:0] held_second_hit;
   logic [LANES-1:0][3:0] held_second_ring;
 
   always_ff @(posedge clk) begin
-    hold_delay <= {hold_delay[17:0], start};
-    if (hold_delay[18]) begin
+    hold_delay <= {hold_delay[18:0], start};
+    if (hold_delay[19]) begin
       held_first_hit   <= first_hit;
       held_first_ring  <= first_ring;
       held_second_hit  <= second_hit;

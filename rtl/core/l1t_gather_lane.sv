@@ -109,14 +109,28 @@ module l1t_gather_lane #(
     .value         (value)
   );
 
-  // partial sums
+  // Partial sums. The terms and the restart are registered first, so that
+  // each carry chain adds two local registers and the restart selects after
+  // the chain. A term formed in front of the chain was placed far from it.
+  logic [3:0] first_term;
+  logic       first_flag;
+  logic [3:0] second_term;
+  logic       second_flag;
+  logic       restart;
+
   always_ff @(posedge clk) begin
-    logic restart;
-    restart = owner[5][2];
-    first_hit   <= (restart ? 8'd0 : first_hit)   + (owner[5][0] ? 8'(value[3:0]) : 8'd0);
-    first_ring  <= (restart ? 4'd0 : first_ring)  + (owner[5][0] ? 4'(value[4])   : 4'd0);
-    second_hit  <= (restart ? 8'd0 : second_hit)  + (owner[5][1] ? 8'(value[3:0]) : 8'd0);
-    second_ring <= (restart ? 4'd0 : second_ring) + (owner[5][1] ? 4'(value[4])   : 4'd0);
+    first_term  <= owner[5][0] ? value[3:0] : 4'd0;
+    first_flag  <= owner[5][0] && value[4];
+    second_term <= owner[5][1] ? value[3:0] : 4'd0;
+    second_flag <= owner[5][1] && value[4];
+    restart     <= owner[5][2];
+  end
+
+  always_ff @(posedge clk) begin
+    first_hit   <= restart ? 8'(first_term)  : first_hit + 8'(first_term);
+    first_ring  <= restart ? 4'(first_flag)  : first_ring + 4'(first_flag);
+    second_hit  <= restart ? 8'(second_term) : second_hit + 8'(second_term);
+    second_ring <= restart ? 4'(second_flag) : second_ring + 4'(second_flag);
   end
 
 endmodule
