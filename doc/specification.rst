@@ -202,7 +202,10 @@ whatever leaves the core in that time.
 
 Inside the core, no single register drives a whole candidate vector, the
 crossing's input registers or every comparator of a setting. The crossing is
-taken with copies of the start, one per 96 input bits. The thresholds other
+taken with a tree of start copies. Eight lead copies load ``in_start`` beside
+the first route stage, and each loads the copies of its own groups, one per
+four towers of a linearization RAM and one per row of twelve tiles, so that no
+enable drives more than 48 flip-flops. The thresholds other
 than the cluster threshold are kept copies loaded on every cycle, one per row
 of ring blocks and one per group of four candidates. The taps that load the
 gathered, held, decided and output candidates are kept copies with one per
@@ -215,8 +218,13 @@ tower with its own one-hot row counter, which its own copy of the start sets
 to row 0, and the rotation of the table outputs is selected by one copy per
 column. Every unit of the sort compares against five copies of its queue head,
 and keeps its group counts and its result once per group of four positions.
-Each position registers which unit ranked a slot into it, a cycle before the
-write.
+The group counts are summed in two registered steps, and each position
+registers which unit ranked a slot into it, a cycle before the write.
+
+The host table port is copied too. Every linearization RAM takes its own copy
+of the request from the host route stage and decodes its channels next to it,
+and a read answer is cleared in every RAM but the one that holds the channel,
+so the linearization word is the OR of 18 registers.
 
 Linearization
 ~~~~~~~~~~~~~
@@ -337,7 +345,8 @@ Cycles       Step
 42 to 53     entry register, row read out of buffer ``b`` of all 16 banks
 43 to 54     16 bank values
 44 to 55     two eight-way selects
-45 to 56     tile value, added into the partial sum
+45 to 56     tile value
+46 to 57     tile value of the lookup's candidate, added into the partial sum
 57 to 64     crossing ``m + 2`` writes buffer ``b``
 ============ ======================================================================
 

@@ -52,9 +52,9 @@ module l1t_core #(
   localparam int FINDER_START     = 5;                   // first linearized row
   localparam int TILE_LOAD        = 7;                   // tiles 1 to 12, flags 3 to 14
   localparam int SORT_START       = FINDER_START + 18;   // slots 23 to 26
-  localparam int GATHER_START     = SORT_START + 15;     // positions 37 to 40
+  localparam int GATHER_START     = SORT_START + 15;     // positions 38 to 41
   localparam int CANDIDATE_HOLD   = GATHER_START + 12;
-  localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 60 to 71, held candidates 51 to 62
+  localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 61 to 72, held candidates 51 to 62
   localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 62 to 73, count 64 to 75
 
   initial begin
@@ -126,34 +126,83 @@ module l1t_core #(
   logic [GROUPS-1:0][5:0]     ring_count_limit;
   logic [BLOCK_ROWS-1:0][5:0] ring_block_limit;
 
-  // The crossing is taken with copies of start, one per 96 input bits, each
-  // loaded from the route stage before start. The cluster threshold is taken
-  // once per crossing too, because the finder reads it over nine cycles and a
-  // change in Running must apply to whole crossings.
-  localparam int INPUT_GROUPS = 1632 / 96;
+  // The crossing is taken with a tree of start copies. Lead copies load
+  // in_start beside the route stage, and each loads the copies of a few
+  // groups, one per four towers of a table RAM and one per row of twelve
+  // tiles, so that every enable drives 32 or 48 flip-flops next to the loads
+  // of its bits. The cluster threshold is taken once per crossing too,
+  // because the finder reads it over nine cycles and a change in Running must
+  // apply to whole crossings.
+  localparam int LEADS        = 8;
+  localparam int TABLE_RAMS   = 18;
+  localparam int TOWER_GROUPS = 2 * TABLE_RAMS;
+  localparam int TILE_ROWS    = 10;
 
-  logic [INPUT_GROUPS-1:0] start_copy;
-  logic [1631:0]           arrived_crossing;
-  logic [1631:0]           crossing_bits;
+  // group of tower t, 2 j for the first four towers of table RAM j and
+  // 2 j + 1 for the other four
+  function automatic int tower_group(input int t);
+    int ram;
+    int rank;
+    ram  = (6 * (t / 12) + t % 12) % TABLE_RAMS;
+    rank = 0;
+    for (int u = 0; u < t; u++) begin
+      if ((6 * (u / 12) + u % 12) % TABLE_RAMS == ram) rank++;
+    end
+    return 2 * ram + rank / 4;
+  endfunction
+
+  logic [LEADS-1:0]        start_lead;
+  logic [TOWER_GROUPS-1:0] tower_load;
+  logic [TILE_ROWS-1:0]    tile_row_load;
+  logic [TABLE_RAMS-1:0]   table_start;
 
   l1t_copy_reg #(
-    .WIDTH (INPUT_GROUPS)
-  ) start_copies (
+    .WIDTH (LEADS)
+  ) start_leads (
     .clk    (clk),
     .enable (1'b1),
-    .d      ({INPUT_GROUPS{input_route[INPUT_STAGES-2][INPUT_WIDTH-1]}}),
-    .q      (start_copy)
+    .d      ({LEADS{in_start}}),
+    .q      (start_lead)
   );
 
-  for (genvar g = 0; g < INPUT_GROUPS; g++) begin : input_group
+  // leads 0 to 5 serve three table RAMs each, 6 and 7 five tile rows each
+  for (genvar j = 0; j < TABLE_RAMS; j++) begin : table_lead
+    assign table_start[j] = start_lead[j / 3];
+  end
+
+  for (genvar g = 0; g < TOWER_GROUPS; g++) begin : tower_copy
+    l1t_copy_reg #(
+      .WIDTH (1)
+    ) load_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      (table_start[g / 2]),
+      .q      (tower_load[g])
+    );
+  end
+
+  for (genvar row = 0; row < TILE_ROWS; row++) begin : tile_copy
+    l1t_copy_reg #(
+      .WIDTH (1)
+    ) load_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      (start_lead[6 + row / 5]),
+      .q      (tile_row_load[row])
+    );
+  end
+
+  for (genvar t = 0; t < 144; t++) begin : tower_input
     always_ff @(posedge clk) begin
-      if (start_copy[g]) crossing_bits[96 * g +: 96] <= arrived_crossing[96 * g +: 96];
+      if (tower_load[tower_group(t)]) towers[8 * t +: 8] <= arrived_towers[8 * t +: 8];
     end
   end
 
-  assign arrived_crossing = {arrived_tiles, arrived_towers};
-
-  assign {tiles, towers} = crossing_bits;
+  for (genvar row = 0; row < TILE_ROWS; row++) begin : tile_input
+    always_ff @(posedge clk) begin
+      if (tile_row_load[row]) tiles[48 * row +: 48] <= arrived_tiles[48 * row +: 48];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) cluster_limit <= arrived_cluster_threshold;
@@ -202,43 +251,45 @@ module l1t_core #(
   );
 
   // host port registers
-  logic        lin_write;
+  // The linearization takes its own copies of the request straight from the
+  // route stage, so these registers serve the map port only. A read answer
+  // leaves through the kept read register, loaded with the linearization or
+  // map word in the cycle the linearization word is ready.
   logic        map_write;
   logic        read_request;
   logic        read_map;
   logic [14:0] address;
   logic [31:0] write_data;
-  logic [2:1]  read_pending;
-  logic [2:1]  read_from_map;
+  logic [3:1]  read_pending;
+  logic [3:1]  read_from_map;
   logic [31:0] lin_read_data;
   logic [31:0] map_read_data;
-  logic [31:0] read_data;
+  logic [31:0] map_answer;
 
   always_ff @(posedge host_clk) begin
     if (arrived_host_rst) begin
-      lin_write    <= 1'b0;
       map_write    <= 1'b0;
       read_request <= 1'b0;
       read_pending <= '0;
     end else begin
-      lin_write    <= arrived_lin_write;
       map_write    <= arrived_map_write;
       read_request <= arrived_read;
-      read_pending <= {read_pending[1], read_request};
+      read_pending <= {read_pending[2:1], read_request};
     end
     read_map      <= arrived_read_map;
     address       <= arrived_address;
     write_data    <= arrived_write_data;
-    read_from_map <= {read_from_map[1], read_map};
-    if (read_pending[2]) read_data <= read_from_map[2] ? map_read_data : lin_read_data;
+    read_from_map <= {read_from_map[2:1], read_map};
+    map_answer    <= map_read_data;
   end
 
   l1t_copy_reg #(
-    .WIDTH (32)
+    .WIDTH      (32),
+    .USE_ENABLE (1'b1)
   ) host_read_copy (
     .clk    (host_clk),
-    .enable (1'b1),
-    .d      (read_data),
+    .enable (read_pending[3]),
+    .d      (read_from_map[3] ? map_answer : lin_read_data),
     .q      (host_read_data)
   );
 
@@ -248,13 +299,13 @@ module l1t_core #(
   l1t_linearization linearization (
     .clk             (clk),
     .start           (start),
-    .start_next      (input_route[INPUT_STAGES-2][INPUT_WIDTH-1]),
+    .start_next      (table_start),
     .towers          (towers),
     .row_values      (row_values),
     .host_clk        (host_clk),
-    .host_write      (lin_write),
-    .host_read       (read_request && !read_map),
-    .host_address    (address),
+    .host_write      (arrived_lin_write && !arrived_host_rst),
+    .host_read       (arrived_read && !arrived_read_map && !arrived_host_rst),
+    .host_address    (arrived_address),
     .host_write_data ({write_data[24:16], write_data[8:0]}),
     .host_read_data  (lin_read_data)
   );

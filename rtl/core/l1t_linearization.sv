@@ -1,11 +1,12 @@
 // Tower linearization over 144 channel tables held in 18 block RAMs of eight
 // channels each. Tower (r, c) sits in RAM (6r + c) mod 18, so the twelve towers
 // of a patch row always hit twelve different RAMs and the patch streams out one
-// row per cycle. The second port of every RAM is left to the host.
+// row per cycle. The second port of every RAM is left to the host, and every
+// RAM decodes the host request from its own copy of it.
 module l1t_linearization (
   input  logic          clk,
   input  logic          start,
-  input  logic          start_next,
+  input  logic [17:0]   start_next,
   input  logic [1151:0] towers,
   output logic [107:0]  row_values,
 
@@ -46,25 +47,7 @@ module l1t_linearization (
   logic [RAMS-1:0][8:0]      table_value;
   logic [RAMS-1:0][8:0]      table_value_q;
   logic [RAMS-1:0][17:0]     host_value;
-
-  // host request decode
-  logic [7:0]  host_channel;
-  logic [4:0]  host_ram;
-  logic [2:0]  host_slot;
-  logic [4:0]  host_ram_read;
-
-  assign host_channel = host_address[14:7];
-
-  always_comb begin
-    host_ram  = 5'd31;
-    host_slot = 3'd0;
-    for (int ch = 0; ch < 144; ch++) begin
-      if (host_channel == 8'(ch)) begin
-        host_ram  = 5'(ram_of(ch / 12, ch % 12));
-        host_slot = 3'(slot_of(ram_of(ch / 12, ch % 12), ch / 12));
-      end
-    end
-  end
+  logic [RAMS-1:0][17:0]     host_answer;
 
   // channel tables
   for (genvar j = 0; j < RAMS; j++) begin : table_ram
@@ -84,7 +67,7 @@ module l1t_linearization (
     ) start_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      (start_next),
+      .d      (start_next[j]),
       .q      (row_start)
     );
 
@@ -112,6 +95,36 @@ module l1t_linearization (
       address <= selected;
     end
 
+    // Host request, copied next to the RAM so that the channel decode is
+    // local and only flip-flops sit on the route from the host registers.
+    logic        local_write;
+    logic        local_read;
+    logic [14:0] local_address;
+    logic        mine;
+    logic [2:0]  local_slot;
+    logic        read_hit;
+    logic [17:0] read_value;
+
+    l1t_copy_reg #(
+      .WIDTH (17)
+    ) request_copy (
+      .clk    (host_clk),
+      .enable (1'b1),
+      .d      ({host_write, host_read, host_address}),
+      .q      ({local_write, local_read, local_address})
+    );
+
+    always_comb begin
+      mine       = 1'b0;
+      local_slot = 3'd0;
+      for (int ch = 0; ch < 144; ch++) begin
+        if (ram_of(ch / 12, ch % 12) == j && local_address[14:7] == 8'(ch)) begin
+          mine       = 1'b1;
+          local_slot = 3'(slot_of(j, ch / 12));
+        end
+      end
+    end
+
     l1t_table_ram #(
       .ADDRESS_BITS (11),
       .WIDTH        (9),
@@ -121,11 +134,19 @@ module l1t_linearization (
       .read_address    (address),
       .read_data       (table_value[j]),
       .host_clk        (host_clk),
-      .host_write      ({2{host_write && host_ram == 5'(j)}}),
-      .host_address    ({host_slot, host_address[6:0]}),
+      .host_write      ({2{local_write && mine}}),
+      .host_address    ({local_slot, local_address[6:0]}),
       .host_write_data (host_write_data),
       .host_read_data  (host_value[j])
     );
+
+    // read answer, cleared unless this RAM holds the channel
+    always_ff @(posedge host_clk) begin
+      read_hit   <= local_read && mine;
+      read_value <= read_hit ? host_value[j] : 18'd0;
+    end
+
+    assign host_answer[j] = read_value;
   end
 
   // row mod 3, counted like the row
@@ -166,17 +187,12 @@ module l1t_linearization (
     end
   end
 
-  // host read
+  // host read, one answer at most is nonzero
   always_ff @(posedge host_clk) begin
-    if (host_read) host_ram_read <= host_ram;
-  end
-
-  logic [17:0] host_selected;
-
-  assign host_selected = (host_ram_read < 5'(RAMS)) ? host_value[host_ram_read] : 18'd0;
-
-  always_ff @(posedge host_clk) begin
-    host_read_data <= {7'd0, host_selected[17:9], 7'd0, host_selected[8:0]};
+    logic [17:0] answer;
+    answer = '0;
+    for (int j = 0; j < RAMS; j++) answer = answer | host_answer[j];
+    host_read_data <= {7'd0, answer[17:9], 7'd0, answer[8:0]};
   end
 
 endmodule
