@@ -251,14 +251,14 @@ module l1t_core #(
   );
 
   // host port registers
-  // The linearization takes its own copies of the request straight from the
-  // route stage, so these registers serve the map port only. A read answer
-  // leaves through the kept read register, loaded with the linearization or
-  // map word in the cycle the linearization word is ready.
+  // The linearization copies the request and the map port decodes the
+  // address straight from the route stage, so only the map strobes and the
+  // write data are registered here. A read answer leaves through the kept
+  // read register, loaded with the linearization or map word in the cycle
+  // the linearization word is ready.
   logic        map_write;
   logic        read_request;
   logic        read_map;
-  logic [14:0] address;
   logic [31:0] write_data;
   logic [3:1]  read_pending;
   logic [3:1]  read_from_map;
@@ -277,7 +277,6 @@ module l1t_core #(
       read_pending <= {read_pending[2:1], read_request};
     end
     read_map      <= arrived_read_map;
-    address       <= arrived_address;
     write_data    <= arrived_write_data;
     read_from_map <= {read_from_map[2:1], read_map};
     map_answer    <= map_read_data;
@@ -383,21 +382,21 @@ module l1t_core #(
     .K (K),
     .S (S)
   ) gather (
-    .clk             (clk),
-    .reset           (reset),
-    .start           (stage[GATHER_START-1]),
-    .position_window (position_window),
-    .tile_load       (stage[TILE_LOAD+23]),
-    .tile_word       (tile_hold),
-    .candidate_hit   (candidate_hit),
-    .candidate_ring  (candidate_ring),
-    .host_clk        (host_clk),
-    .host_rst        (arrived_host_rst),
-    .host_write      (map_write),
-    .host_read       (read_request && read_map),
-    .host_address    (address),
-    .host_write_data (write_data),
-    .host_read_data  (map_read_data)
+    .clk                (clk),
+    .reset              (reset),
+    .start              (stage[GATHER_START-1]),
+    .position_window    (position_window),
+    .tile_load          (stage[TILE_LOAD+23]),
+    .tile_word          (tile_hold),
+    .candidate_hit      (candidate_hit),
+    .candidate_ring     (candidate_ring),
+    .host_clk           (host_clk),
+    .host_rst           (arrived_host_rst),
+    .host_write         (map_write),
+    .host_read          (read_request && read_map),
+    .host_address_ahead (arrived_address),
+    .host_write_data    (write_data),
+    .host_read_data     (map_read_data)
   );
 
   // candidates held across the gather

@@ -21,7 +21,7 @@ module l1t_gather #(
   input  logic         host_rst,
   input  logic         host_write,
   input  logic         host_read,
-  input  logic [14:0]  host_address,
+  input  logic [14:0]  host_address_ahead,
   input  logic [31:0]  host_write_data,
   output logic [31:0]  host_read_data
 );
@@ -110,7 +110,7 @@ module l1t_gather #(
   logic [3:0]  write_group;
   logic [8:0]  write_base;
   logic [31:0] write_data;
-  logic [5:0]  write_slot;
+  logic [7:0]  write_byte;
   logic [6:0]  host_window;
   logic [3:0]  host_group;
   logic [8:0]  window_base;
@@ -124,13 +124,19 @@ module l1t_gather #(
   logic [3:0]  read_group_last;
   logic [15:0] read_first_pair;
 
-  assign host_window = host_address[10:4];
-  assign host_group  = host_address[3:0];
-  assign window_base = {host_window, 2'd0} + {1'b0, host_window, 1'b0};
-  assign read_base   = window_base + {4'd0, host_group % 4'd3, 1'b0};
-  assign write_slot  = {write_group, write_step};
+  // The address comes a cycle ahead of the strobes and is decoded into
+  // registers, so that no adder sits between a register and a map store.
+  assign host_window = host_address_ahead[10:4];
 
-  assign in_range = host_address[14:11] == 4'd0 && host_window <= 7'd80;
+  always_ff @(posedge host_clk) begin
+    host_group  <= host_address_ahead[3:0];
+    window_base <= {host_window, 2'd0} + {1'b0, host_window, 1'b0};
+    read_base   <= {host_window, 2'd0} + {1'b0, host_window, 1'b0}
+                 + {4'd0, host_address_ahead[3:0] % 4'd3, 1'b0};
+    in_range    <= host_address_ahead[14:11] == 4'd0 && host_window <= 7'd80;
+  end
+
+  assign write_byte = write_data[8 * write_step +: 8];
 
   always_ff @(posedge host_clk) begin
     if (host_rst) begin
@@ -183,9 +189,26 @@ module l1t_gather #(
       logic [1:0] write_enable;
       logic [8:0] address;
       logic [4:0] tile_write;
+      logic       lane_writing;
+      logic [1:0] lane_step;
+      logic [3:0] lane_group;
+      logic [8:0] lane_base;
+      logic [7:0] lane_byte;
 
-      assign slot_cycle   = SLOT_CYCLES[5 * write_slot +: 5];
-      assign write_enable = (writing && slot_cycle[4]) ? {slot_cycle[0], !slot_cycle[0]} : 2'b00;
+      // Every lane writes from its own copy of the write state, a cycle
+      // behind it, so that the slot decode and the address adder sit next
+      // to the map store.
+      l1t_copy_reg #(
+        .WIDTH (24)
+      ) host_copy_reg (
+        .clk    (host_clk),
+        .enable (1'b1),
+        .d      ({writing, write_step, write_group, write_base, write_byte}),
+        .q      ({lane_writing, lane_step, lane_group, lane_base, lane_byte})
+      );
+
+      assign slot_cycle   = SLOT_CYCLES[5 * {lane_group, lane_step} +: 5];
+      assign write_enable = (lane_writing && slot_cycle[4]) ? {slot_cycle[0], !slot_cycle[0]} : 2'b00;
 
       l1t_copy_reg #(
         .WIDTH (5)
@@ -198,10 +221,10 @@ module l1t_gather #(
 
       // a write in progress keeps the port, so a colliding read cannot misplace it
       if (L < 3) begin : reader
-        assign address = writing   ? write_base + 9'(slot_cycle[3:1])
-                       : host_read ? read_base : read_next;
+        assign address = lane_writing ? lane_base + 9'(slot_cycle[3:1])
+                       : host_read    ? read_base : read_next;
       end else begin : writer
-        assign address = write_base + 9'(slot_cycle[3:1]);
+        assign address = lane_base + 9'(slot_cycle[3:1]);
       end
 
       l1t_gather_lane #(
@@ -224,7 +247,7 @@ module l1t_gather #(
         .host_clk           (host_clk),
         .host_write         (write_enable),
         .host_address       (address),
-        .host_write_data    ({2{write_data[8 * write_step +: 8]}}),
+        .host_write_data    ({2{lane_byte}}),
         .host_read_data     (lane_read_data[L])
       );
     end else begin : idle
