@@ -380,3 +380,71 @@ its bits. The sort's start register drives 858 loads, and the finder's row
 values into the window sums (3 levels) and the coincidence's electron count
 (5 levels) are now among the worst core paths out of context. None of these was
 within 0.4 ns in the locked runs, and they were left as they are.
+
+Run 9, request copies on the host port and a start tree, commit b26b05f
+-----------------------------------------------------------------------
+
+The locked full-device runs of commit 0a10e15 showed five core paths with a
+cause in the RTL. On the control clock the table write went from the core's
+address register through the channel decode (five LUT levels, 13 to 20 ns of
+route, 22.43 ns on barrel seed 3) into the table RAMs. On the processing clock
+a start copy drove 96 crossing registers spread over the 12 table RAMs of a
+tower row (8.52 ns of route), a sort compare reached its group count copies
+over three levels and three long routes (8.71 ns), and a gather lane's
+partial-sum chain took a term from a LUT placed 82 columns away (15.84 ns).
+
+Each table RAM now takes its own copy of the host request from the route
+stage and decodes its channels next to it. A read answer is cleared in every
+RAM but the one that holds the channel and registered there, and the
+linearization word is the OR of the 18 answers. The kept read register
+selects between that word and the map word itself, which gives back the cycle,
+so a read still answers 6 control cycles after ``host_read``. The map port
+decodes the address from the route stage into registers, and every lane writes
+from its own copy of the write state, a cycle behind it.
+
+On the processing side, eight lead copies of ``in_start`` load one start copy
+per four towers of a table RAM and one per tile row. The sort counts each
+group of six compares in two registered steps, and positions are written a
+cycle later (38 to 41), still inside the gather's sample in cycle 38. The
+gather lanes register their terms and restart before the sum chains, and the
+sums are held a cycle later (61 to 72), which the coincidence still loads in
+cycle 61. ``CORE_LATENCY`` and every port cycle are unchanged.
+
+``flow/ooc/core_ooc.sh`` with the static placer, seed 1, at 160 MHz, the three
+cores side by side. The before figures are commit 0a10e15, run again on the
+same machine, and reproduce run 8 exactly.
+
+========== ========== ========== ============ ============ ============ ============
+Unit       Proc       Proc       Host         Host         TRELLIS_FF   TRELLIS_COMB
+           before     after      before       after        after        after
+========== ========== ========== ============ ============ ============ ============
+barrel     168.38     181.95     108.70       162.65       20,850       16,595
+forward    177.87     188.39     109.54       159.11       22,776       17,671
+barrel35   177.24     172.03     109.02       135.92       21,324       17,294
+========== ========== ========== ============ ============ ============ ============
+
+Before the change the cores took 19,362, 21,263 and 19,766 flip-flops. The
+copies add about 1,500 per core, most of them the lanes' write state (24 per
+lane) and the request copies and read answers of the table RAMs (36 per RAM).
+
+The worst host path of every core used to be the map read, from the address
+register through two adders and a select into a map store (9.20 ns barrel).
+It is now a map store read into the read registers of the gather, for example
+
+.. code-block:: text
+
+   clk-to-q  4.10  4.10 Source gather.lane[2].used.gather_lane.map_store.memory.0.0.DOA13
+   routing   0.89  4.99 Net gather.lane_read_data[44] (75,46) -> (74,47)
+
+and in the 35-tile barrel the address decode behind the route stage, two
+chained adders into ``read_base`` (7.36 ns). The worst processing path of
+every core is still a block RAM clock-to-output into its first register, with
+no logic (5.31 to 5.81 ns), so the 5 MHz drop of the 35-tile barrel is the
+placement of one register beside a DP16KD.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The full device was not placed and routed, so none of the five locked paths
+was measured again. One seed per core. The map read base is still two adders
+behind the host route stage, a long route before the logic and none after it.
