@@ -6,6 +6,7 @@
 // last. A code is invalid when no running disparity makes it a member of the
 // code table. With the lookup register, the abcdei value, ones count and
 // last four bits are registered first and the classes formed a cycle later.
+// That lookup is split on ab into four tables of cdei, and ab picks one.
 module l1t_dec8b10b #(
   // Registers the abcdei lookup ahead of the classes, at one more cycle of
   // latency, so that the table and the class logic take a cycle each.
@@ -57,7 +58,11 @@ module l1t_dec8b10b #(
 
   localparam int LOOKUP_BITS = $bits(six_lookup_t);
 
-  function automatic six_lookup_t six_lookup(input logic [5:0] six);
+  // The cdei bits of an entry are the code itself, so a part of the lookup
+  // holds the rest only.
+  localparam int PART_BITS = LOOKUP_BITS - 4;
+
+  function automatic logic [PART_BITS-1:0] six_part(input logic [5:0] six);
     logic [4:0] value;
     logic [2:0] ones;
 
@@ -100,11 +105,12 @@ module l1t_dec8b10b #(
       default:              value = 5'd0;
     endcase
 
-    six_lookup.value    = value;
-    six_lookup.invalid  = (ones < 3'd2) || (ones > 3'd4) || (six == 6'b111100) || (six == 6'b000011);
-    six_lookup.positive = (ones == 3'd4);
-    six_lookup.negative = (ones == 3'd2);
-    six_lookup.cdei     = six[3:0];
+    six_part = {value, (ones < 3'd2) || (ones > 3'd4) || (six == 6'b111100) || (six == 6'b000011),
+                ones == 3'd4, ones == 3'd2};
+  endfunction
+
+  function automatic six_lookup_t six_lookup(input logic [5:0] six);
+    six_lookup = {six_part(six), six[3:0]};
   endfunction
 
   function automatic six_entry_t six_entry(input six_lookup_t lookup);
@@ -233,6 +239,13 @@ module l1t_dec8b10b #(
 
   localparam logic [64*LOOKUP_BITS-1:0] LOOKUP_TABLE = lookup_table();
 
+  function automatic logic [64*PART_BITS-1:0] part_table();
+    for (int v = 0; v < 64; v++) part_table[PART_BITS*v +: PART_BITS] = six_part(6'(v));
+  endfunction
+
+  localparam logic [64*PART_BITS-1:0] PART_TABLE = part_table();
+
+
   six_lookup_t         lookup;
   logic [3:0]          lookup_four;
   six_entry_t          six;
@@ -250,8 +263,21 @@ module l1t_dec8b10b #(
 
   // abcdei lookup
   if (LOOKUP_REGISTER) begin : lookup_registered
+    // The part tables and the first step of the select are kept as nets,
+    // so that the lookup is three LUT levels. The whole table was otherwise
+    // mapped into five or six.
+    (* keep *) logic [4*PART_BITS-1:0] part;
+    (* keep *) logic [2*PART_BITS-1:0] half;
+
+    for (genvar ab = 0; ab < 4; ab++) begin : tables
+      assign part[PART_BITS*ab +: PART_BITS] = PART_TABLE[PART_BITS*{2'(ab), code[7:4]} +: PART_BITS];
+    end
+
+    assign half = code[8] ? {part[PART_BITS*3 +: PART_BITS], part[PART_BITS*1 +: PART_BITS]}
+                          : {part[PART_BITS*2 +: PART_BITS], part[PART_BITS*0 +: PART_BITS]};
+
     always_ff @(posedge clk) begin
-      lookup      <= LOOKUP_TABLE[LOOKUP_BITS*code[9:4] +: LOOKUP_BITS];
+      lookup      <= {code[9] ? half[PART_BITS +: PART_BITS] : half[0 +: PART_BITS], code[7:4]};
       lookup_four <= code[3:0];
     end
   end else begin : lookup_direct

@@ -174,9 +174,17 @@ module l1t_link_rx #(
 
   assign symbol_window = history_late[12 - int'(bits_to_end[1:0]) -: 10];
 
-  always_ff @(posedge clk) begin
-    symbol <= symbol_window;
-  end
+  // The symbol register is kept, because yosys otherwise takes it into the
+  // decoder's part tables as the address register of a ROM, and the tables
+  // then follow the window select in the same cycle.
+  l1t_copy_reg #(
+    .WIDTH (10)
+  ) symbol_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (symbol_window),
+    .q      (symbol)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
