@@ -45,6 +45,8 @@ module l1t_link_side #(
   logic                     request_side;
   logic                     rst_link;
   logic                     rst_side;
+  logic                     rst_scan;
+  logic                     rst_config;
 
   logic [CONFIG_BITS-1:0]   config_ctrl;
   logic [CONFIG_BITS-1:0]   config_link;
@@ -132,13 +134,29 @@ module l1t_link_side #(
   );
 
   // The reset flop drives one copy per receiver, one per group of six for
-  // the stopped clock synchronizers and one for the side's own logic, so
-  // that no reset net spans the whole edge.
+  // the stopped clock synchronizers, one per status group and one each for
+  // the side phase, the tap scan and the configuration synchronizer. Their
+  // resets pass a LUT before the flip-flops' reset inputs, so the copy must
+  // sit beside its own logic and no reset net may span the whole edge.
   l1t_copy_reg side_reset_copy (
     .clk    (link_clk),
     .enable (1'b1),
     .d      (rst_link),
     .q      (rst_side)
+  );
+
+  l1t_copy_reg scan_reset_copy (
+    .clk    (link_clk),
+    .enable (1'b1),
+    .d      (rst_link),
+    .q      (rst_scan)
+  );
+
+  l1t_copy_reg config_reset_copy (
+    .clk    (link_clk),
+    .enable (1'b1),
+    .d      (rst_link),
+    .q      (rst_config)
   );
 
   // The divider runs through resets, so the loss monitor watches the clock
@@ -160,7 +178,7 @@ module l1t_link_side #(
     .source_rst  (rst_ctrl),
     .source_data (config_ctrl),
     .dest_clk    (link_clk),
-    .dest_rst    (rst_side),
+    .dest_rst    (rst_config),
     .dest_data   (config_link)
   );
 
@@ -304,7 +322,7 @@ module l1t_link_side #(
     .LINKS (LINKS)
   ) tap_scan (
     .clk             (link_clk),
-    .rst             (rst_side),
+    .rst             (rst_scan),
     .scan_dwell      (dwell),
     .scan_step       (step),
     .scan_request    (scan_request),
@@ -332,11 +350,20 @@ module l1t_link_side #(
     localparam int FIRST = 4 * g;
     localparam int COUNT = (LINKS - FIRST < 4) ? LINKS - FIRST : 4;
 
+    logic rst_group;
+
+    l1t_copy_reg status_reset_copy (
+      .clk    (link_clk),
+      .enable (1'b1),
+      .d      (rst_link),
+      .q      (rst_group)
+    );
+
     l1t_bus_sync #(
       .WIDTH (COUNT * 14)
     ) status_sync (
       .source_clk  (link_clk),
-      .source_rst  (rst_side),
+      .source_rst  (rst_group),
       .source_data ({state_link[3*FIRST +: 3*COUNT], tap_link[7*FIRST +: 7*COUNT], offset_link[4*FIRST +: 4*COUNT]}),
       .dest_clk    (ctrl_clk),
       .dest_rst    (rst_status),
