@@ -154,20 +154,21 @@ module l1t_link_rx #(
 
   // The search result is registered, so the lock acts one cycle after the
   // comma reaches the copy and the next symbol ends comma_end + 2 bits into
-  // the cycle after.
+  // the cycle after. The offset label is picked by the registered position,
+  // because the side delivers its labels one cycle later for that.
   always_ff @(posedge clk) begin
     if (rst) begin
       comma_found    <= 1'b0;
       comma_end      <= 2'd0;
-      comma_offset   <= 4'd0;
       comma_negative <= 1'b0;
     end else begin
       comma_found    <= |comma_hits_late;
       comma_end      <= comma_position;
-      comma_offset   <= start_offsets[4*comma_position +: 4];
       comma_negative <= |negative_hits_late;
     end
   end
+
+  assign comma_offset = start_offsets[4*comma_end +: 4];
 
   // window at the locked offset
   assign symbol_ends = (bits_to_end < 4'd4);

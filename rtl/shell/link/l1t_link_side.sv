@@ -222,12 +222,13 @@ module l1t_link_side #(
     );
   end
 
-  // Bit offset labels of the four windows ending in this link cycle. Five
-  // cycles hold 20 bits, so the labels repeat with the side phase. Each
-  // receiver registers them from the table in its own copy.
+  // Bit offset labels of the four comma search windows. Five cycles hold 20
+  // bits, so the labels repeat with the side phase. Each receiver registers
+  // them from the table in its own copy and picks one with its registered
+  // search result, two cycles after the side.
   function automatic logic [5*16-1:0] offset_table();
     for (int c = 0; c < 5; c++) begin
-      for (int j = 0; j < 4; j++) offset_table[16*c + 4*j +: 4] = 4'((4 * ((c + 1) % 5) + j + 1) % 10);
+      for (int j = 0; j < 4; j++) offset_table[16*c + 4*j +: 4] = 4'((4 * c + j + 1) % 10);
     end
   endfunction
 
