@@ -104,6 +104,17 @@ module l1t_link_rx #(
   logic [15:0] bad_history;
   logic [4:0]  bad_count;
   logic [4:0]  limit;
+  logic [4:0]  limit_less;
+  logic        bad_high_above;
+  logic        bad_high_equal;
+  logic        bad_middle_above;
+  logic        bad_middle_equal;
+  logic        bad_low_reached;
+  logic        good_high_above;
+  logic        good_high_equal;
+  logic        good_middle_above;
+  logic        good_middle_equal;
+  logic        good_low_reached;
   logic        full_if_oldest_bad;
   logic        full_if_oldest_good;
   logic        error_burst;
@@ -364,10 +375,34 @@ module l1t_link_rx #(
   assign ended_bad = ended_crossing_bad || ended_symbol_bad || ended_wrong_sync;
 
   // bad crossings among the last 16, against a local copy of the limit
+  // The compares take two cycles in pairs of bits, written out so that they
+  // map to single LUTs and not to carry chains. The count moves only when a
+  // crossing ends and is next used 15 cycles later. The oldest good case
+  // compares with the limit less one.
+  function automatic logic [1:0] pair_compare(input logic [1:0] count, input logic [1:0] bound);
+    pair_compare[1] = (count[1] && !bound[1]) || (!(count[1] ^ bound[1]) && count[0] && !bound[0]);
+    pair_compare[0] = !(count[1] ^ bound[1]) && !(count[0] ^ bound[0]);
+  endfunction
+
   always_ff @(posedge clk) begin
-    limit               <= error_limit;
-    full_if_oldest_bad  <= (bad_count >= limit);
-    full_if_oldest_good <= (6'(bad_count) + 6'd1 >= 6'(limit));
+    limit      <= error_limit;
+    limit_less <= (error_limit == 5'd0) ? 5'd0 : error_limit - 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    {bad_high_above, bad_high_equal}       <= pair_compare(bad_count[4:3], limit[4:3]);
+    {bad_middle_above, bad_middle_equal}   <= pair_compare(bad_count[2:1], limit[2:1]);
+    bad_low_reached                        <= bad_count[0] || !limit[0];
+    {good_high_above, good_high_equal}     <= pair_compare(bad_count[4:3], limit_less[4:3]);
+    {good_middle_above, good_middle_equal} <= pair_compare(bad_count[2:1], limit_less[2:1]);
+    good_low_reached                       <= bad_count[0] || !limit_less[0];
+  end
+
+  always_ff @(posedge clk) begin
+    full_if_oldest_bad  <= bad_high_above ||
+                           (bad_high_equal && (bad_middle_above || (bad_middle_equal && bad_low_reached)));
+    full_if_oldest_good <= good_high_above ||
+                           (good_high_equal && (good_middle_above || (good_middle_equal && good_low_reached)));
   end
 
   assign error_burst = ended_bad && (bad_history[15] ? full_if_oldest_bad : full_if_oldest_good);
