@@ -71,6 +71,8 @@ module l1t_link_rx #(
   logic        byte_strobe;
   logic        byte_strobe_next;
   logic [2:0]  byte_strobes;
+  logic [2:0]  payload_strobes;
+  logic [7:0]  byte_late;
 
   logic        after_comma;
   logic [2:0]  symbol_index;
@@ -94,7 +96,6 @@ module l1t_link_rx #(
   logic        crossing_end;
   logic        wrong_sync;
   logic        ended;
-  logic [3:0]  ended_fields;
   logic        ended_bad;
   logic        ended_sync;
   logic        ended_crossing_bad;
@@ -124,7 +125,7 @@ module l1t_link_rx #(
 
   logic        write_crossing;
   logic [1:0]  write_address;
-  logic [55:0] write_fields;
+  logic [7:0]  write_tag;
   logic [1:0]  write_flags;
   logic [1:0]  flush_count;
   logic        slot_write_next;
@@ -259,8 +260,12 @@ module l1t_link_rx #(
     byte_strobe <= byte_strobe_next;
   end
 
-  // The payload shifts in three groups of 16 flip-flops, each on its own
-  // copy of the byte strobe, so that no enable net spans the receiver.
+  // The payload is written into the slots beside the slot reader, far from
+  // the receiver, so it takes the byte and its strobe one cycle late from
+  // registers that can sit on the way. It shifts in three groups of 16
+  // flip-flops, each on its own copy of the strobe. The slot is still written
+  // in the same cycle, straight from the payload, which holds the crossing
+  // for two cycles because symbols end at least two cycles apart.
   l1t_copy_reg #(
     .WIDTH (3)
   ) byte_copy (
@@ -269,6 +274,17 @@ module l1t_link_rx #(
     .d      ({3{byte_strobe_next}}),
     .q      (byte_strobes)
   );
+
+  l1t_copy_reg #(
+    .WIDTH (3)
+  ) shift_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (byte_strobes),
+    .q      (payload_strobes)
+  );
+
+  always_ff @(posedge clk) byte_late <= byte_data;
 
   // crossing framing
   assign is_comma       = byte_control && (byte_data == K28_5) && !byte_error;
@@ -280,11 +296,11 @@ module l1t_link_rx #(
   assign crossing_end = byte_strobe && (state == UP) && (symbol_index == 3'd5);
   assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
 
-  assign payload_next = {byte_data, payload[47:8]};
+  assign payload_next = {byte_late, payload[47:8]};
 
   for (genvar g = 0; g < 3; g++) begin : payload_group
     always_ff @(posedge clk) begin
-      if (byte_strobes[g]) payload[16*g +: 16] <= payload_next[16*g +: 16];
+      if (payload_strobes[g]) payload[16*g +: 16] <= payload_next[16*g +: 16];
     end
   end
 
@@ -476,27 +492,13 @@ module l1t_link_rx #(
   // Slots 1 to 3 are marked bad when the link comes up, because a stale
   // slot whose old tag happens to match could otherwise be read as good.
   // Only the flags need a mux, as the rest of a marked slot is never used.
-  // The fields load with the registered crossing end, when the payload holds
-  // all six bytes and the count has not stepped yet, so their wide enable
-  // comes from a flip-flop.
+  // The tag loads with the registered crossing end, before the count steps.
   // The slots are held in four groups (payload bits 15:0, 31:16 and 47:32,
   // then tag and flags), four or three LUT-RAM blocks each. Every group has
-  // its own copies of the field enable, the write enable and the write
-  // address, so that no write net has to reach all fifteen blocks.
-  l1t_copy_reg #(
-    .WIDTH (4)
-  ) ended_copy (
-    .clk    (clk),
-    .enable (1'b1),
-    .d      ({4{crossing_end}}),
-    .q      (ended_fields)
-  );
-
+  // its own copies of the write enable and the write address, so that no
+  // write net has to reach all fifteen blocks.
   always_ff @(posedge clk) begin
-    if (ended_fields[0]) write_fields[15:0]  <= payload[15:0];
-    if (ended_fields[1]) write_fields[31:16] <= payload[31:16];
-    if (ended_fields[2]) write_fields[47:32] <= payload[47:32];
-    if (ended_fields[3]) write_fields[55:48] <= crossing_count[7:0];
+    if (ended) write_tag <= crossing_count[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -525,7 +527,7 @@ module l1t_link_rx #(
   // crossing slots
   logic [57:0] slot_fields;
 
-  assign slot_fields = {write_flags, write_fields};
+  assign slot_fields = {write_flags, write_tag, payload};
 
   for (genvar g = 0; g < 4; g++) begin : slots
     localparam int FIRST = 16 * g;
