@@ -282,3 +282,81 @@ set, 14 pass and ``barrel skew`` fails only in its listed link phase check.
 Not checked: the full device under the shell lock was not rerun, and the
 routed bridge test was not repeated (its synthesis now runs again after
 ``flow/ooc/link_bridge.ys`` was given ``l1t_copy_reg``).
+
+Decoder table, comma label, error window, payload and side resets
+-----------------------------------------------------------------
+
+Under the shell lock the worst link paths on the device were the abcdei
+lookup (five or six LUT levels from ``symbol`` to ``lookup``, 6.4 to 6.8 ns),
+the comma position select into ``comma_offset`` (3.4 ns of its 6.36 ns on one
+route), the error window compare from ``bad_count`` (6.5 ns), the payload
+enable from ``byte_copy`` (one route of 5.9 to 6.8 ns from x 17 to x 63 to 69)
+and, on the right side, ``rst_side`` through a LUT into the tap scan's
+``phase`` reset (6.2 ns of routing).
+
+The lookup was deep because yosys turned the constant table into a ROM
+(``memory_bmux2rom``), merged the ``symbol`` register into it as the address
+register and mapped it as a 64-way mux. The decoder now reads four part
+tables of cdei, one per value of ab, and selects in two steps on b and then
+a, with the tables and the first step kept as nets, and the ``symbol``
+register is a kept copy register so that it cannot be merged. The lookup is
+three LUT levels (yosys ``-nowidelut``, one receiver) with the same latency.
+
+The comma offset label is now picked by the registered ``comma_end``, and the
+side's label table is taken one phase earlier, so the offset holds the same
+value in the same cycle. The threshold compares of the error window are
+registered in two steps of two-bit pairs, with no carry chain, because the
+count moves only when a crossing ends and is next used a crossing later. The
+payload register sat beside the slot RAM, which the slot reader pulls to the
+middle of the die, so its enable crossed the die in one cycle. The payload now
+shifts one cycle late from a registered byte and a second copy of the strobe,
+and the slot is written straight from it, in the same cycle as before, because
+the payload holds the crossing for two cycles. The tap scan, the
+configuration synchronizer and each status group have their own copy of the
+side reset. No pin-to-slot latency changed, and ``tb/link/run.sh`` passes (115
+checks).
+
+``flow/ooc/link_ooc.sh`` on seeds 1, 2 and 3 side by side at 200 MHz, one core
+each. Before is commit 0a10e15.
+
+==== ============ ============ ===================================================
+Seed Before (MHz) After (MHz)  Worst path after
+==== ============ ============ ===================================================
+1    194.55       208.16       ``state`` through ``sync_found``, ``drop`` and
+                               ``code_error`` into the ``state`` enable, 4.81 ns
+                               (3.51 ns routing)
+2    203.00       190.26       ``byte_data`` through ``is_comma`` and
+                               ``symbol_bad`` to ``crossing_bad``, 5.26 ns (3.96 ns
+                               routing)
+3    210.75       203.75       ``state`` into the ``state`` enable as on seed 1,
+                               4.91 ns (3.61 ns routing)
+==== ============ ============ ===================================================
+
+The worst paths before were ``state`` through ``drop`` into the
+``count_zero`` enable (seed 1, 5.15 ns) and ``bad_count`` through the carry
+chain into ``full_if_oldest_bad`` (seeds 2 and 3, 4.93 and 4.75 ns). None of
+the paths after runs through the lookup, the comma select, the error window
+or the payload. yosys counts went from 5,856 LUT4, 594 CCU2C and 10,521
+TRELLIS_FF to 6,697, 554 and 9,808.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clock_pin': 208.16 MHz (PASS at 200.00 MHz)
+   ERROR: Max frequency for clock 'clock_pin': 190.26 MHz (FAIL at 200.00 MHz)
+   Info: Max frequency for clock 'clock_pin': 203.75 MHz (PASS at 200.00 MHz)
+
+Seed 2 misses the target on the framing logic behind the decoder's data
+register, where ``is_comma`` compares all eight data bits before
+``symbol_bad``. A K28.5 flag registered in the decoder's check stage takes
+that compare away. It was tried on seed 2 alone and gave 193.76 MHz, with the
+worst path moved to the tap scan's request search (``requests`` into
+``candidate_requesting``, 5.15 ns with 4.02 ns of routing), so the spread
+between seeds is placement. It is not in the design, because the full test
+set was not run on it. The receiver's state enable, through ``sync_found``,
+``drop`` and the code error, is the other deep path left.
+
+Not checked: the full device under the shell lock was not rerun. The lock
+itself no longer matches the shell, because cells were added, removed and
+renamed in every receiver and the side, and ``flow/place_shell.py`` refuses a
+lock with missing or unlocked cells, so the lock must be taken again before a
+locked run.
