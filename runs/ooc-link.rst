@@ -355,6 +355,12 @@ between seeds is placement. It is not in the design, because the full test
 set was not run on it. The receiver's state enable, through ``sync_found``,
 ``drop`` and the code error, is the other deep path left.
 
+``make test`` passes except for ``mutation-tests``, whose 420 s budget ran
+out while the link bench was still failing mutant M001 on a loaded machine.
+Run again alone, ``make mutation-tests`` passes with M001 caught in 295 s.
+Of the 15 top-level runs, 14 pass and ``barrel skew`` fails only in its
+listed link phase check.
+
 Not checked: the full device under the shell lock was not rerun. The lock
 itself no longer matches the shell, because cells were added, removed and
 renamed in every receiver and the side, and ``flow/place_shell.py`` refuses a
