@@ -71,6 +71,8 @@ module l1t_link_rx #(
   logic        byte_strobe;
   logic        byte_strobe_next;
   logic [2:0]  byte_strobes;
+  logic [2:0]  payload_strobes;
+  logic [7:0]  byte_late;
 
   logic        after_comma;
   logic [2:0]  symbol_index;
@@ -94,7 +96,6 @@ module l1t_link_rx #(
   logic        crossing_end;
   logic        wrong_sync;
   logic        ended;
-  logic [3:0]  ended_fields;
   logic        ended_bad;
   logic        ended_sync;
   logic        ended_crossing_bad;
@@ -104,6 +105,17 @@ module l1t_link_rx #(
   logic [15:0] bad_history;
   logic [4:0]  bad_count;
   logic [4:0]  limit;
+  logic [4:0]  limit_less;
+  logic        bad_high_above;
+  logic        bad_high_equal;
+  logic        bad_middle_above;
+  logic        bad_middle_equal;
+  logic        bad_low_reached;
+  logic        good_high_above;
+  logic        good_high_equal;
+  logic        good_middle_above;
+  logic        good_middle_equal;
+  logic        good_low_reached;
   logic        full_if_oldest_bad;
   logic        full_if_oldest_good;
   logic        error_burst;
@@ -113,7 +125,7 @@ module l1t_link_rx #(
 
   logic        write_crossing;
   logic [1:0]  write_address;
-  logic [55:0] write_fields;
+  logic [7:0]  write_tag;
   logic [1:0]  write_flags;
   logic [1:0]  flush_count;
   logic        slot_write_next;
@@ -154,29 +166,38 @@ module l1t_link_rx #(
 
   // The search result is registered, so the lock acts one cycle after the
   // comma reaches the copy and the next symbol ends comma_end + 2 bits into
-  // the cycle after.
+  // the cycle after. The offset label is picked by the registered position,
+  // because the side delivers its labels one cycle later for that.
   always_ff @(posedge clk) begin
     if (rst) begin
       comma_found    <= 1'b0;
       comma_end      <= 2'd0;
-      comma_offset   <= 4'd0;
       comma_negative <= 1'b0;
     end else begin
       comma_found    <= |comma_hits_late;
       comma_end      <= comma_position;
-      comma_offset   <= start_offsets[4*comma_position +: 4];
       comma_negative <= |negative_hits_late;
     end
   end
+
+  assign comma_offset = start_offsets[4*comma_end +: 4];
 
   // window at the locked offset
   assign symbol_ends = (bits_to_end < 4'd4);
 
   assign symbol_window = history_late[12 - int'(bits_to_end[1:0]) -: 10];
 
-  always_ff @(posedge clk) begin
-    symbol <= symbol_window;
-  end
+  // The symbol register is kept, because yosys otherwise takes it into the
+  // decoder's part tables as the address register of a ROM, and the tables
+  // then follow the window select in the same cycle.
+  l1t_copy_reg #(
+    .WIDTH (10)
+  ) symbol_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (symbol_window),
+    .q      (symbol)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,8 +260,12 @@ module l1t_link_rx #(
     byte_strobe <= byte_strobe_next;
   end
 
-  // The payload shifts in three groups of 16 flip-flops, each on its own
-  // copy of the byte strobe, so that no enable net spans the receiver.
+  // The payload is written into the slots beside the slot reader, far from
+  // the receiver, so it takes the byte and its strobe one cycle late from
+  // registers that can sit on the way. It shifts in three groups of 16
+  // flip-flops, each on its own copy of the strobe. The slot is still written
+  // in the same cycle, straight from the payload, which holds the crossing
+  // for two cycles because symbols end at least two cycles apart.
   l1t_copy_reg #(
     .WIDTH (3)
   ) byte_copy (
@@ -249,6 +274,17 @@ module l1t_link_rx #(
     .d      ({3{byte_strobe_next}}),
     .q      (byte_strobes)
   );
+
+  l1t_copy_reg #(
+    .WIDTH (3)
+  ) shift_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (byte_strobes),
+    .q      (payload_strobes)
+  );
+
+  always_ff @(posedge clk) byte_late <= byte_data;
 
   // crossing framing
   assign is_comma       = byte_control && (byte_data == K28_5) && !byte_error;
@@ -260,11 +296,11 @@ module l1t_link_rx #(
   assign crossing_end = byte_strobe && (state == UP) && (symbol_index == 3'd5);
   assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
 
-  assign payload_next = {byte_data, payload[47:8]};
+  assign payload_next = {byte_late, payload[47:8]};
 
   for (genvar g = 0; g < 3; g++) begin : payload_group
     always_ff @(posedge clk) begin
-      if (byte_strobes[g]) payload[16*g +: 16] <= payload_next[16*g +: 16];
+      if (payload_strobes[g]) payload[16*g +: 16] <= payload_next[16*g +: 16];
     end
   end
 
@@ -355,10 +391,34 @@ module l1t_link_rx #(
   assign ended_bad = ended_crossing_bad || ended_symbol_bad || ended_wrong_sync;
 
   // bad crossings among the last 16, against a local copy of the limit
+  // The compares take two cycles in pairs of bits, written out so that they
+  // map to single LUTs and not to carry chains. The count moves only when a
+  // crossing ends and is next used 15 cycles later. The oldest good case
+  // compares with the limit less one.
+  function automatic logic [1:0] pair_compare(input logic [1:0] count, input logic [1:0] bound);
+    pair_compare[1] = (count[1] && !bound[1]) || (!(count[1] ^ bound[1]) && count[0] && !bound[0]);
+    pair_compare[0] = !(count[1] ^ bound[1]) && !(count[0] ^ bound[0]);
+  endfunction
+
   always_ff @(posedge clk) begin
-    limit               <= error_limit;
-    full_if_oldest_bad  <= (bad_count >= limit);
-    full_if_oldest_good <= (6'(bad_count) + 6'd1 >= 6'(limit));
+    limit      <= error_limit;
+    limit_less <= (error_limit == 5'd0) ? 5'd0 : error_limit - 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    {bad_high_above, bad_high_equal}       <= pair_compare(bad_count[4:3], limit[4:3]);
+    {bad_middle_above, bad_middle_equal}   <= pair_compare(bad_count[2:1], limit[2:1]);
+    bad_low_reached                        <= bad_count[0] || !limit[0];
+    {good_high_above, good_high_equal}     <= pair_compare(bad_count[4:3], limit_less[4:3]);
+    {good_middle_above, good_middle_equal} <= pair_compare(bad_count[2:1], limit_less[2:1]);
+    good_low_reached                       <= bad_count[0] || !limit_less[0];
+  end
+
+  always_ff @(posedge clk) begin
+    full_if_oldest_bad  <= bad_high_above ||
+                           (bad_high_equal && (bad_middle_above || (bad_middle_equal && bad_low_reached)));
+    full_if_oldest_good <= good_high_above ||
+                           (good_high_equal && (good_middle_above || (good_middle_equal && good_low_reached)));
   end
 
   assign error_burst = ended_bad && (bad_history[15] ? full_if_oldest_bad : full_if_oldest_good);
@@ -432,27 +492,13 @@ module l1t_link_rx #(
   // Slots 1 to 3 are marked bad when the link comes up, because a stale
   // slot whose old tag happens to match could otherwise be read as good.
   // Only the flags need a mux, as the rest of a marked slot is never used.
-  // The fields load with the registered crossing end, when the payload holds
-  // all six bytes and the count has not stepped yet, so their wide enable
-  // comes from a flip-flop.
+  // The tag loads with the registered crossing end, before the count steps.
   // The slots are held in four groups (payload bits 15:0, 31:16 and 47:32,
   // then tag and flags), four or three LUT-RAM blocks each. Every group has
-  // its own copies of the field enable, the write enable and the write
-  // address, so that no write net has to reach all fifteen blocks.
-  l1t_copy_reg #(
-    .WIDTH (4)
-  ) ended_copy (
-    .clk    (clk),
-    .enable (1'b1),
-    .d      ({4{crossing_end}}),
-    .q      (ended_fields)
-  );
-
+  // its own copies of the write enable and the write address, so that no
+  // write net has to reach all fifteen blocks.
   always_ff @(posedge clk) begin
-    if (ended_fields[0]) write_fields[15:0]  <= payload[15:0];
-    if (ended_fields[1]) write_fields[31:16] <= payload[31:16];
-    if (ended_fields[2]) write_fields[47:32] <= payload[47:32];
-    if (ended_fields[3]) write_fields[55:48] <= crossing_count[7:0];
+    if (ended) write_tag <= crossing_count[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -481,7 +527,7 @@ module l1t_link_rx #(
   // crossing slots
   logic [57:0] slot_fields;
 
-  assign slot_fields = {write_flags, write_fields};
+  assign slot_fields = {write_flags, write_tag, payload};
 
   for (genvar g = 0; g < 4; g++) begin : slots
     localparam int FIRST = 16 * g;
