@@ -150,24 +150,25 @@ be classified, and with 2 when the netlist cannot be read.
 
     python3 flow/cdc_check.py build/synth/top_barrel.json
 
-We ran it on the barrel and forward netlists of commit 9f3eb1e. Both give the
-counts below, 3,675 crossing endpoints in all, none unsynchronized and no other
+We ran it on the barrel and forward netlists of commit 33de99e (``make
+test``). Both give the counts below, 3,655 crossing endpoints in all, none unsynchronized and no other
 problem, because the shell is shared and both cores have 40 table RAMs (18
 linearization RAMs and the map stores of 22 gather lanes). The 35-tile barrel
 uses all 24 lanes and has two map stores more. Each ``l1t_bus_sync`` adds a
 two-flop synchronizer in each direction for its request and acknowledge, and
-every link status group (six on the left, three on the right) has its own.
+every link status group (six on the left, three on the right) has its own, as
+has the stopped-clock flag of every group of six receivers.
 
 =========== ========= ======== ===== ========= ========= ============== ==============
 From        To        Two-flop Reset Handshake Slot read Dual-clock RAM Unsynchronized
 =========== ========= ======== ===== ========= ========= ============== ==============
-ctrl_clk    left_clk  8        2     52                                 0
-ctrl_clk    right_clk 5        2     52                                 0
+ctrl_clk    left_clk  11       2     52                                 0
+ctrl_clk    right_clk 6        2     52                                 0
 left_clk    ctrl_clk  32             336                                0
 right_clk   ctrl_clk  15             140                                0
-left_clk    proc_clk  72                       1200                     0
-right_clk   proc_clk  30                       500                      0
-ctrl_clk    proc_clk  15       6     322                 40             0
+left_clk    proc_clk  72                       1182                     0
+right_clk   proc_clk  30                       493                      0
+ctrl_clk    proc_clk  15       6     323                 40             0
 proc_clk    ctrl_clk  24             501                 8              0
 ctrl_clk    eth_clk   3        4     192                                0
 eth_clk     ctrl_clk  9                                                 0
