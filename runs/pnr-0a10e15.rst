@@ -135,3 +135,12 @@ forward s2), because the reference's core tiles themselves cover it. The
 three attempts on the core's placement under a fixed shell (a compact region,
 the analytic placer, the reference's own tiles) all left most placements
 unroutable. ``CORE_REGION`` stays off by default.
+
+Next: the shell paths above (veto, receiver lookup and payload enable, MAC
+select, right reset) and the core's own long paths (host decode, start
+fan-out, sort count), fixed in the RTL, and a new lock from a reference that
+meets every clock (``runs/pnr-5d02b7a.rst``).
+
+.. image:: place-forward-locked-0a10e15.png
+
+.. image:: place-barrel-locked-0a10e15.png

@@ -79,7 +79,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel and forward under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-5 reference that `make lock-shell` reruns) on the committed seed
+forward seed-10 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. Every nextpnr run goes through
 `flow/nextpnr.sh`, which runs a pack again after nextpnr-ecp5 0.11.1 crashes
@@ -87,7 +87,10 @@ in it (see the open items). `make paths` lists the worst endpoints of every
 clock of the routed images. Each stage is skipped when the content of its
 inputs and command is unchanged, and `build/` can be a link to a cache folder.
 `make congestion` summarizes the router's congestion heatmaps that every run
-writes (`flow/heatmap.py`).
+writes (`flow/heatmap.py`). `CORE_REGION=flow/core_region.py` holds the core's logic to the
+tiles where the lock's reference placed its core, and `PLACER=heap` swaps the
+placer. Both are off, because most placements made with them did not route
+(`runs/pnr-0a10e15.rst`).
 
 Release checks outside CI: `make rates` runs the full-length rate runs in
 Verilator, `make coverage` the Verilator line coverage of the RTL merged over
