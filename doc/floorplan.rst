@@ -106,21 +106,34 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit c80fbb9) comes from the routed forward seed-5 run
-of the same RTL, placed without regions, because no regioned placement of
-these netlists has got through legalization (on commit 0deb0d8 even the two
-link-side regions alone sat in strict legalization for 10 to 14 minutes). In
-the locked images the shell takes the left half of the die and its bottom
-rows, and the core the right half above them. The receivers are spread over
-the shell's part rather than held at their pins, and the fifteen LUT-RAM
-blocks of one receiver's crossing slots lie over some 60 columns between the
-receiver and the slot reader, which limits the left link clock. All eight
-runs of ``make full`` routed under it, and ``make check-lock`` finds the
-64,143 shell cells on their sites in every image. The shell's routes are not
-locked: the left link came out between 115.9 and 147.7 MHz over the eight
-images, against 144.0 MHz in the reference (``runs/pnr-c80fbb9.rst``).
+The committed lock (commit 5d02b7a) comes from the routed forward seed-10 run
+of the same RTL, placed without regions, which met every clock with hold and
+every crossing in its limit (``runs/pnr-5d02b7a.rst``). The shell takes the
+left half of the die and its bottom rows, and the core the upper right, so
+the receivers are not held at their pins. The left receivers sit in the left
+half, but their slot memories lie towards the slot reader in the middle. The
+receivers' payload registers now shift a cycle late, so that no enable
+crosses that distance in one cycle, and the left link met 150 MHz on every
+locked run (163.7 to 186.9 MHz). ``make check-lock`` finds the 64,230 shell
+cells on their sites in every routed image, the 35-tile barrel's too, whose
+core fits and routes under the same lock.
+
+The shell takes 7,038 of the 10,455 logic tiles at about half their sites
+(31,169 flip-flops and 32,217 LUTs), because the reference placed shell and core together at an even density over
+the whole die. With the shell fixed, the static placer fills the holes
+between shell cells with core cells, and some core paths then run the length
+of the die. We tried three ways to hold the core together under a fixed
+shell on the lock of commit 0a10e15 (``runs/pnr-0a10e15.rst``): a region of
+lightly used tiles, the analytic placer, and a region made of the tiles where
+the reference had placed its own core (``CORE_REGION=flow/core_region.py``,
+fed from the ``core_tiles`` that ``flow/lock_shell.py`` writes into the
+lock). Router2 diverged on most placements of each, so none is on by default.
+What helped instead was to make the core's long nets tolerant of distance:
+registered copies of every wide enable, host requests copied to each RAM,
+and no logic after a long route.
+
 Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
-3acf062) and forward seed 4 of commit 6fc9b98's RTL.
+3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
+c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-c80fbb9.png
-
+.. image:: ../runs/place-forward-locked-5d02b7a.png
