@@ -216,7 +216,10 @@ one per position, which load the reset in the same cycle as the core's own
 reset register and are released with it. Every linearization RAM selects its
 tower with its own one-hot row counter, which its own copy of the start sets
 to row 0, and the rotation of the table outputs is selected by one copy per
-column. Every unit of the sort compares against five copies of its queue head,
+column. The sort takes its start a cycle early from the tap before its own,
+with the reset applied, and registers it once per group of at most 100 loads:
+four groups of operands, the step counter and three groups in each unit.
+Every unit of the sort compares against five copies of its queue head,
 and keeps its group counts and its result once per group of four positions.
 The group counts are summed in two registered steps, and each position
 registers which unit ranked a slot into it, a cycle before the write.

@@ -7,7 +7,7 @@ module l1t_candidate_sort #(
   parameter int K = 8
 ) (
   input  logic         clk,
-  input  logic         start,
+  input  logic         start_ahead,
   input  logic [24:0]  slot_valid,
   input  logic [324:0] slot_energy,
   input  logic [174:0] slot_window,
@@ -25,15 +25,35 @@ module l1t_candidate_sort #(
   logic [3:0]   step;
   logic [3:0]   write_step;
 
+  // The start comes a cycle early and is registered once per group of loads:
+  // four groups of operands, the step counter and three groups in every unit.
+  // A single start register drove some 850 loads, and the logic behind it sat
+  // after a route across the sort.
+  localparam int OPERAND_GROUPS = 4;
+
+  logic [OPERAND_GROUPS-1:0] operand_start;
+  logic                      step_start;
+
+  l1t_copy_reg #(
+    .WIDTH (OPERAND_GROUPS + 1)
+  ) start_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({(OPERAND_GROUPS + 1){start_ahead}}),
+    .q      ({operand_start, step_start})
+  );
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      operand_valid  <= slot_valid;
-      operand_energy <= slot_energy;
+    for (int t = 0; t < 25; t++) begin
+      if (operand_start[t / 7]) begin
+        operand_valid[t]              <= slot_valid[t];
+        operand_energy[13 * t +: 13] <= slot_energy[13 * t +: 13];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start)              step <= 4'd0;
+    if (step_start)         step <= 4'd0;
     else if (step != 4'd15) step <= step + 4'd1;
   end
 
@@ -60,24 +80,41 @@ module l1t_candidate_sort #(
     logic [3:0][12:0]      stage_energy;
     logic [3:0][6:0]       stage_window;
 
+    // start copies for queue entries 0 to 2 and the head, 3 to 5, and 6 to 8
+    // with the tie mask
+    logic [2:0] start;
+
+    l1t_copy_reg #(
+      .WIDTH (3)
+    ) start_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({3{start_ahead}}),
+      .q      (start)
+    );
+
     // own queue of up to nine slots
     always_ff @(posedge clk) begin
-      if (start) begin
-        for (int i = 0; i < DEPTH; i++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (start[i / 3]) begin
           if (FIRST + i < 25) begin
-            queue_valid[i]            <= slot_valid[FIRST + i];
+            queue_valid[i]             <= slot_valid[FIRST + i];
             queue_energy[13 * i +: 13] <= slot_energy[13 * (FIRST + i) +: 13];
             queue_window[7 * i +: 7]   <= slot_window[7 * (FIRST + i) +: 7];
           end else begin
-            queue_valid[i]            <= 1'b0;
+            queue_valid[i]             <= 1'b0;
             queue_energy[13 * i +: 13] <= '0;
             queue_window[7 * i +: 7]   <= '0;
           end
+        end else if (i < DEPTH - 1) begin
+          queue_valid[i]             <= queue_valid[i + 1];
+          queue_energy[13 * i +: 13] <= queue_energy[13 * (i + 1) +: 13];
+          queue_window[7 * i +: 7]   <= queue_window[7 * (i + 1) +: 7];
+        end else begin
+          queue_valid[i]             <= 1'b0;
+          queue_energy[13 * i +: 13] <= '0;
+          queue_window[7 * i +: 7]   <= '0;
         end
-      end else begin
-        queue_valid  <= queue_valid >> 1;
-        queue_energy <= queue_energy >> 13;
-        queue_window <= queue_window >> 7;
       end
     end
 
@@ -85,7 +122,7 @@ module l1t_candidate_sort #(
     // shifting thermometer, because comparing the slot index with step took
     // a carry chain in front of the energy comparators.
     always_ff @(posedge clk) begin
-      if (start) earlier <= 25'((33'd1 << FIRST) - 33'd1);
+      if (start[2]) earlier <= 25'((33'd1 << FIRST) - 33'd1);
       else       earlier <= {earlier[23:0], 1'b1};
     end
 
@@ -97,9 +134,9 @@ module l1t_candidate_sort #(
     logic        head_void;
     logic [12:0] head_inverse;
 
-    assign head_void = start ? !slot_valid[FIRST] : !(queue_valid[1] && step < 4'(DEPTH - 1));
+    assign head_void = start[0] ? !slot_valid[FIRST] : !(queue_valid[1] && step < 4'(DEPTH - 1));
 
-    assign head_inverse = start ? ~slot_energy[13 * FIRST +: 13] : ~queue_energy[25:13];
+    assign head_inverse = start[0] ? ~slot_energy[13 * FIRST +: 13] : ~queue_energy[25:13];
 
     logic [4:0]       copy_void;
     logic [4:0][12:0] copy_inverse;

@@ -331,7 +331,7 @@ module l1t_core #(
     .K (K)
   ) candidate_sort (
     .clk             (clk),
-    .start           (stage[SORT_START-1]),
+    .start_ahead     (stage[SORT_START-2] && !reset),
     .slot_valid      (slot_valid),
     .slot_energy     (slot_energy),
     .slot_window     (slot_window),
