@@ -448,3 +448,62 @@ Not run or not checked
 The full device was not placed and routed, so none of the five locked paths
 was measured again. One seed per core. The map read base is still two adders
 behind the host route stage, a long route before the logic and none after it.
+
+Run 10, sort start copies and an address ring per table RAM, commit 685c190
+---------------------------------------------------------------------------
+
+Under the shell lock the full device routed proc at 107 to 124 MHz, and two
+core structures set the limit. The sort's start register drove about 850
+loads (the operand enables, the queue load and shift selects, the tie masks,
+the head selects and the step counter), so a route of 4.8 to 6.8 ns reached
+a LUT and a second route of 2.6 to 3.6 ns reached a queue LSR or a head copy
+(9.34 ns on barrel seed 1). In the linearization the one-hot row counter sat
+near the tower registers while the address register sat beside its block RAM,
+and the row select between them took 7.3 to 9.6 ns with routes of 3 to 8 ns
+(10.43 ns on forward seed 4).
+
+The sort now takes its start a cycle early, from the tap before its own with
+the reset applied, and registers it in 14 kept copies: four for the operands,
+one for the step counter and three per unit, each for three queue entries
+with the head selects or the tie mask. No copy drives more than 98 loads in
+the barrel netlist. Each table RAM takes its eight towers straight from the
+input route stage into a ring of twelve 11-bit read addresses, one per row
+with an idle row as zero, loaded by the start copies that used to load the
+tower registers. The address register loads the head of the ring, so in the
+netlist every one of the 198 address flip-flops is fed by a flip-flop with no
+LUT. The ring replaces the 1,152 tower registers and the row counters, and
+the address sequence is the same as before in every cycle, so
+``CORE_LATENCY`` and every port cycle are unchanged.
+
+``flow/ooc/core_ooc.sh`` with the static placer, seed 1, at 160 MHz, barrel
+and forward side by side. The before figures are run 9.
+
+========== ========== ========== ============ ============ ============ ============
+Unit       Proc       Proc       Host         Host         TRELLIS_FF   TRELLIS_COMB
+           before     after      before       after        after        after
+========== ========== ========== ============ ============ ============ ============
+barrel     181.95     181.09     162.65       154.49       21,861       16,958
+forward    188.39     177.53     159.11       141.24       23,787       18,037
+========== ========== ========== ============ ============ ============ ============
+
+The ring adds about 1,000 flip-flops and 360 to 370 LUTs per core. The worst
+processing path of both cores is still a block RAM clock-to-output into its
+first register, with no logic, for example
+
+.. code-block:: text
+
+   clk-to-q  4.26  4.26 Source gather.lane[1].used.gather_lane.map_store.memory.0.0.DOB4
+   routing   1.37  5.63 Net gather.lane[1].used.gather_lane.entry[4] (49,46) -> (50,57)
+
+so the drop of forward (5.63 ns against 5.31 ns) comes from where one register
+was placed beside a DP16KD, and the two changed structures are not on the
+worst path of either core. The worst host paths are the map read into the
+gather's read registers (barrel) and the map read base behind the host route
+stage (forward), as in run 9.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The full device was not placed and routed under the shell lock, so the two
+locked paths were not measured again. One seed per core, and the 35-tile
+barrel was not run.
