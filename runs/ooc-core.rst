@@ -497,9 +497,9 @@ first register, with no logic, for example
 
 so the drop of forward (5.63 ns against 5.31 ns) comes from where one register
 was placed beside a DP16KD, and the two changed structures are not on the
-worst path of either core. The worst host paths are the map read into the
-gather's read registers (barrel) and the map read base behind the host route
-stage (forward), as in run 9.
+worst path of either core. The worst host paths are in the gather, which did
+not change: the map read into its read registers (barrel, 6.47 ns) and the two
+adders of the map read base behind the host route stage (forward, 7.08 ns).
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
