@@ -232,7 +232,7 @@ pnr_run = $(floorplan_env)$(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEM
 # reports of make full after a run has failed
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
 	$(if $(NO_PNR),@echo "pnr: $* has no routed image (see $(BUILD)/pnr/$*.log)" >&2; exit 1)
-	rm -f $@ $@.tmp $(BUILD)/pnr/$*.status $(BUILD)/pnr/heat/$*_congestion_*
+	rm -f $@ $@.tmp $(BUILD)/bit/$*.bit $(BUILD)/pnr/$*.status $(BUILD)/pnr/heat/$*_congestion_*
 	mkdir -p $(BUILD)/pnr/heat
 	status=0; $(pnr_run) || status=$$?; echo $$status > $(BUILD)/pnr/$*.status
 	[ -f $@.tmp ] || { echo "pnr: $* wrote no routed image, see $(BUILD)/pnr/$*.log" >&2; exit 1; }
