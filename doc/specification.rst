@@ -205,22 +205,21 @@ crossing's input registers or every comparator of a setting. The crossing is
 taken with a tree of start copies. Eight lead copies load ``in_start`` beside
 the first route stage, and each loads the copies of its own groups, one per
 four towers of a linearization RAM and one per row of twelve tiles, so that no
-load select drives more than 66 flip-flops. The thresholds other than the
-cluster threshold are kept copies loaded on every cycle, one per row
+enable drives more than 48 flip-flops. The thresholds other
+than the cluster threshold are kept copies loaded on every cycle, one per row
 of ring blocks and one per group of four candidates. The taps that load the
 gathered, held, decided and output candidates are kept copies with one per
 candidate position, and the two tile-table taps one per row of twelve tiles.
 Each is loaded from the tap before it with the reset applied, so it is high in
 exactly the cycles of its tap. The output registers are cleared by copies of the processing reset,
 one per position, which load the reset in the same cycle as the core's own
-reset register and are released with it. Every linearization RAM takes its
-eight towers straight from the route stage into a ring of twelve read
-addresses, one per row with an idle row as zero, and its address register
-loads the head of the ring with no logic in front of it. The rotation of the
-table outputs is selected by one copy per column. The sort takes its start a
-cycle early from the tap before its own, with the reset applied, and registers
-it once per group of at most 100 loads: four groups of operands, the step
-counter and three groups in each unit. Every unit of the sort compares against five copies of its queue head,
+reset register and are released with it. Every linearization RAM selects its
+tower with its own one-hot row counter, which its own copy of the start sets
+to row 0, and the rotation of the table outputs is selected by one copy per
+column. The sort takes its start a cycle early from the tap before its own,
+with the reset applied, and registers it once per group of at most 100 loads:
+four groups of operands, the step counter and three groups in each unit.
+Every unit of the sort compares against five copies of its queue head,
 and keeps its group counts and its result once per group of four positions.
 The group counts are summed in two registered steps, and each position
 registers which unit ranked a slot into it, a cycle before the write.

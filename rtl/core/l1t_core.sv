@@ -118,6 +118,7 @@ module l1t_core #(
   localparam int BLOCK_ROWS = 9;
   localparam int GROUPS     = 4;
 
+  logic [1151:0]              towers;
   logic [479:0]               tiles;
   logic [12:0]                cluster_limit;
   logic [GROUPS-1:0][12:0]    electron_limit;
@@ -128,15 +129,27 @@ module l1t_core #(
   // The crossing is taken with a tree of start copies. Lead copies load
   // in_start beside the route stage, and each loads the copies of a few
   // groups, one per four towers of a table RAM and one per row of twelve
-  // tiles, so that every load select drives at most 66 flip-flops next to
-  // the loads of its bits. The towers are taken into the address rings of
-  // the linearization. The cluster threshold is taken once per crossing too,
+  // tiles, so that every enable drives 32 or 48 flip-flops next to the loads
+  // of its bits. The cluster threshold is taken once per crossing too,
   // because the finder reads it over nine cycles and a change in Running must
   // apply to whole crossings.
   localparam int LEADS        = 8;
   localparam int TABLE_RAMS   = 18;
   localparam int TOWER_GROUPS = 2 * TABLE_RAMS;
   localparam int TILE_ROWS    = 10;
+
+  // group of tower t, 2 j for the first four towers of table RAM j and
+  // 2 j + 1 for the other four
+  function automatic int tower_group(input int t);
+    int ram;
+    int rank;
+    ram  = (6 * (t / 12) + t % 12) % TABLE_RAMS;
+    rank = 0;
+    for (int u = 0; u < t; u++) begin
+      if ((6 * (u / 12) + u % 12) % TABLE_RAMS == ram) rank++;
+    end
+    return 2 * ram + rank / 4;
+  endfunction
 
   logic [LEADS-1:0]        start_lead;
   logic [TOWER_GROUPS-1:0] tower_load;
@@ -177,6 +190,12 @@ module l1t_core #(
       .d      (start_lead[6 + row / 5]),
       .q      (tile_row_load[row])
     );
+  end
+
+  for (genvar t = 0; t < 144; t++) begin : tower_input
+    always_ff @(posedge clk) begin
+      if (tower_load[tower_group(t)]) towers[8 * t +: 8] <= arrived_towers[8 * t +: 8];
+    end
   end
 
   for (genvar row = 0; row < TILE_ROWS; row++) begin : tile_input
@@ -279,8 +298,8 @@ module l1t_core #(
   l1t_linearization linearization (
     .clk             (clk),
     .start           (start),
-    .tower_load      (tower_load),
-    .towers          (arrived_towers),
+    .start_next      (table_start),
+    .towers          (towers),
     .row_values      (row_values),
     .host_clk        (host_clk),
     .host_write      (arrived_lin_write && !arrived_host_rst),

@@ -1,14 +1,12 @@
 // Tower linearization over 144 channel tables held in 18 block RAMs of eight
 // channels each. Tower (r, c) sits in RAM (6r + c) mod 18, so the twelve towers
 // of a patch row always hit twelve different RAMs and the patch streams out one
-// row per cycle. Every RAM takes its eight towers of a crossing into a ring of
-// twelve read addresses, one per row, and reads the head of the ring. The
-// second port of every RAM is left to the host, and every RAM decodes the host
-// request from its own copy of it.
+// row per cycle. The second port of every RAM is left to the host, and every
+// RAM decodes the host request from its own copy of it.
 module l1t_linearization (
   input  logic          clk,
   input  logic          start,
-  input  logic [35:0]   tower_load,
+  input  logic [17:0]   start_next,
   input  logic [1151:0] towers,
   output logic [107:0]  row_values,
 
@@ -53,37 +51,49 @@ module l1t_linearization (
 
   // channel tables
   for (genvar j = 0; j < RAMS; j++) begin : table_ram
-    logic [11:0][7:0]  row_code;
-    logic [11:0][2:0]  row_slot;
-    logic [11:0]       row_load;
-    logic [11:0][10:0] ring;
-    logic [10:0]       address;
+    logic [11:0][7:0] row_code;
+    logic [11:0][2:0] row_slot;
+    logic [10:0]      address;
 
-    // Ring of read addresses, row r at the head r + 1 cycles after the load
-    // and an idle row as zero. The address register takes the head and no
-    // logic, because a one-hot row select in front of it put a long route
-    // from the row counter and the tower registers ahead of its LUTs. Each
-    // row loads with the copy of the start that served its tower register.
-    for (genvar r = 0; r < 12; r++) begin : row
+    // Each RAM keeps its own one-hot row counter, a ring of twelve that its
+    // own copy of start sets to row 0, so that the select of a row takes one
+    // local flip-flop and no decode. A shared row counter and start reached
+    // the selects of all 18 RAMs through three or four logic levels.
+    logic        row_start;
+    logic [11:0] row_hot;
+
+    l1t_copy_reg #(
+      .WIDTH (1)
+    ) start_copy (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      (start_next[j]),
+      .q      (row_start)
+    );
+
+    always_ff @(posedge clk) begin
+      if (row_start) row_hot <= 12'd1;
+      else           row_hot <= {row_hot[10:0], row_hot[11]};
+    end
+
+    for (genvar r = 0; r < 12; r++) begin : candidate
       if (column_of(j, r) < 12) begin : used
-        localparam int TOWER = 12 * r + column_of(j, r);
-
-        assign row_code[r] = towers[8 * TOWER +: 8];
+        assign row_code[r] = towers[8 * (12 * r + column_of(j, r)) +: 8];
         assign row_slot[r] = 3'(slot_of(j, r));
-        assign row_load[r] = tower_load[2 * j + slot_of(j, r) / 4];
       end else begin : idle
         assign row_code[r] = '0;
         assign row_slot[r] = '0;
-        assign row_load[r] = tower_load[2 * j + r / 6];
-      end
-
-      always_ff @(posedge clk) begin
-        if (row_load[r]) ring[r] <= {row_slot[r], row_code[r]};
-        else             ring[r] <= ring[(r + 1) % 12];
       end
     end
 
-    always_ff @(posedge clk) address <= ring[0];
+    always_ff @(posedge clk) begin
+      logic [10:0] selected;
+      selected = '0;
+      for (int r = 0; r < 12; r++) begin
+        if (row_hot[r]) selected = selected | {row_slot[r], row_code[r]};
+      end
+      address <= selected;
+    end
 
     // Host request, copied next to the RAM so that the channel decode is
     // local and only flip-flops sit on the route from the host registers.
