@@ -507,3 +507,8 @@ Not run or not checked
 The full device was not placed and routed under the shell lock, so the two
 locked paths were not measured again. One seed per core, and the 35-tile
 barrel was not run.
+
+On the full device under the lock (``runs/pnr-91171bb.rst``) the rings took
+the forward netlist to 54,956 flip-flops, and none of its four placements
+legalized. Commit 4cb1c9e takes the rings out again and keeps the sort start
+copies.
