@@ -148,11 +148,14 @@ all three variants.
   longer reset (commit b4751e3), and the bench passes 42 of 42 checks in
   Icarus and Verilator.
 - Out-of-context runs at a third over their clocks: the three cores meet
-  160 MHz routed with the LUT-RAM tile table (barrel 171.9, forward 167.0,
-  35-tile barrel 166.5 MHz, commit c384ffd, `runs/ooc-core.rst`), and the left
-  link side 200 MHz on seeds 1 to 3 (209.9, 211.6, 204.3 MHz, commit 8f99328,
-  `runs/ooc-link.rst`). The readout's eth and ctrl clocks meet 160 MHz on seed
-  2 (item 6).
+  160 MHz on proc and their host clock (barrel 181.95 and 162.65 MHz, forward
+  188.39 and 159.11, 35-tile barrel 172.03 and 135.92, commit d1ee265,
+  `runs/ooc-core.rst` run 9). The present core adds the sort start copies of
+  run 10, which was run out of context only together with the address rings
+  taken out since (barrel 181.09, forward 177.53 MHz). Every readout clock
+  meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
+  ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
+  link side meets 200 MHz on two of three seeds (item 6).
 - `make full` routes both variants under the committed shell lock (commit
   c80fbb9, 64,143 cells, from the routed forward seed-5 run of the same RTL)
   on seeds 1 to 4: all eight runs routed, met hold, kept every crossing
@@ -181,7 +184,7 @@ all three variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of commit 9f3eb1e's netlists finds 3,675 synchronized
+  clock-crossing check of commit 33de99e's netlists finds 3,655 synchronized
   endpoints and none unsynchronized.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
@@ -244,31 +247,38 @@ Known issues, each with its reason:
    fell on the old crossing beat. The testbench now counts every read that
    sees a link UP and fails on the unfixed reader. No run of the device
    has checked it.
-4. **nextpnr-ecp5 0.11.1 crashes in its constant packer** on some netlists,
-   depending on the process's memory layout, which its arguments and
-   environment change. On the netlists of commit c80fbb9 every locked
-   forward run crashed with `-q`, and the forward pack of `make test`
-   crashed with some argument lists and not with others. `flow/nextpnr.sh`
-   runs a crashed pack again with `-q` dropped, with the thread count set
-   and with other malloc settings, up to ten attempts. The locked forward
-   runs packed on the second attempt and the CI pack on the third. The
-   cause inside nextpnr was not found (the installed binary has no symbols).
+4. **nextpnr-ecp5 0.11.1 crashed in its constant packer** on the forward and
+   35-tile netlists (10 of 10 packs) while the PPS input register had its
+   clock enable tied high. With the enable left open (`CEMUX "1"`, commit
+   3a4826f) every pack went through: no run since, locked, unlocked or in
+   `make test`, needed a second attempt. `flow/nextpnr.sh` still runs a
+   crashed pack again, up to ten attempts, and notes each retry in the log.
 5. **Floorplan not achieved on the device.** Region constraints did not
    legalize on the current netlists: all four regions end in `Unable to find
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   Under the committed lock (commit c80fbb9) the shell takes the left half
-   of the die and its bottom rows and the core the right half above them,
-   and the receivers are not held next to their pins.
-6. **Readout out of context**: eth and ctrl meet 160 MHz on seed 2, but proc
-   reaches 145.8 and 152.4 MHz and eth 158.5 MHz on seed 1
-   (`runs/ooc-readout.rst`, commit 8f99328), on fabric paths (the
-   derandomizer's hold into the builder's copy enable, the 48-bit sequence
-   distance). Every readout clock meets its device target out of context.
-7. **Resources above the estimate**: 49,375 to 50,322 TRELLIS_COMB of
-   83,640 and 48,592 to 50,233 flip-flops, 70 block RAMs (commit 4603a65);
-   the 34 receivers take about 12,600 LUT4 against 7,500.
+   Under the committed lock (commit 5d02b7a) the shell takes the left half
+   of the die and its bottom rows and the core the upper right, and the
+   receivers are not held next to their pins. The shell covers 7,038 of the
+   10,455 logic tiles at about half their sites, so the placer puts core
+   cells into holes all over the die. Three ways to hold the core together
+   under the lock (a region of lightly used tiles, the analytic placer, the
+   reference's own core tiles) left most placements unroutable
+   (`runs/pnr-0a10e15.rst`), and binding each receiver's slot memory next to
+   its pin made router2 diverge (`runs/pnr-anchor.rst`).
+6. **Left link side out of context**: 208.16 and 203.75 MHz on seeds 1 and
+   3, but 190.26 MHz on seed 2 against 200 MHz (commit 7d9c955,
+   `runs/ooc-link.rst`), on the receiver's control logic (the received byte
+   through the comma compare into the crossing's bad flag, 5.26 ns with
+   3.96 ns of routing). On the device the left link meets 150 MHz on every
+   locked run.
+7. **Resources above the estimate**: RESOURCES
+   The 34 receivers take about 12,600 LUT4 against 7,500. The forward
+   netlist is at the edge of what the static placer legalizes in the holes
+   of the locked shell: with about 1,000 more flip-flops in the core (54,956,
+   65.7 % of the device, commit 91171bb) none of four placements legalized
+   (`runs/pnr-91171bb.rst`).
 8. **Link skew**: with ten link cycles from the pins to the slot write, every
    arrival phase is one cycle later, and the top-level skew test's case 3
    (links at p = 27 and 31) misses the read window by one cycle; it is listed
