@@ -2,10 +2,9 @@ Floorplan
 =========
 
 The LFE5U-85F has 83,640 LUT4 and flip-flops in a grid of 126 by 95 tiles, with
-208 block RAMs in rows across the die. Since the gather's tile table went into
-LUT RAM the design uses about 49,700 to 50,700 TRELLIS_COMB, 48,500 to 50,100
-flip-flops, 68 to 70 block RAMs and 1,141 to 1,181 LUT-RAM slices (commit
-a067c0f, ``runs/pnr-7bcc40b.rst``).
+208 block RAMs in rows across the die. The design uses 48,832 (barrel) and
+49,903 (forward) TRELLIS_COMB, 52,041 and 53,967 flip-flops, 70 block RAMs
+and 1,141 LUT-RAM slices (commit 4cb1c9e, ``runs/pnr-4cb1c9e.rst``).
 
 Intended plan
 -------------
@@ -109,28 +108,28 @@ What the committed lock gives
 The committed lock (commit 5d02b7a) comes from the routed forward seed-10 run
 of the same RTL, placed without regions, which met every clock with hold and
 every crossing in its limit (``runs/pnr-5d02b7a.rst``). The shell takes the
-left half of the die and its bottom rows, and the core the upper right, so
-the receivers are not held at their pins. The left receivers sit in the left
-half, but their slot memories lie towards the slot reader in the middle. The
-receivers' payload registers now shift a cycle late, so that no enable
-crosses that distance in one cycle, and the left link met 150 MHz on every
-locked run (163.7 to 186.9 MHz). ``make check-lock`` finds the 64,230 shell
-cells on their sites in every routed image, the 35-tile barrel's too, whose
-core fits and routes under the same lock.
+left half of the die and its bottom rows, and the core the upper right, so the
+receivers are not held at their pins. The left receivers sit in the left half,
+but their slot memories lie towards the slot reader in the middle. The
+receivers' payload registers now shift a cycle late, so that no enable crosses
+that distance in one cycle, and the left link met 150 MHz on every locked run
+of commits 5d02b7a and 4cb1c9e (153.9 to 186.9 MHz). ``make check-lock`` finds
+the 64,230 shell cells on their sites in every routed image, the 35-tile
+barrel's too, whose core fits and routes under the same lock.
 
 The shell takes 7,038 of the 10,455 logic tiles at about half their sites
-(31,169 flip-flops and 32,217 LUTs), because the reference placed shell and core together at an even density over
-the whole die. With the shell fixed, the static placer fills the holes
-between shell cells with core cells, and some core paths then run the length
-of the die. We tried three ways to hold the core together under a fixed
-shell on the lock of commit 0a10e15 (``runs/pnr-0a10e15.rst``): a region of
-lightly used tiles, the analytic placer, and a region made of the tiles where
-the reference had placed its own core (``CORE_REGION=flow/core_region.py``,
-fed from the ``core_tiles`` that ``flow/lock_shell.py`` writes into the
-lock). Router2 diverged on most placements of each, so none is on by default.
-What helped instead was to make the core's long nets tolerant of distance:
-registered copies of every wide enable, host requests copied to each RAM,
-and no logic after a long route.
+(31,169 flip-flops and 32,217 LUTs), because the reference placed shell and
+core together at an even density over the whole die. With the shell fixed, the
+static placer fills the holes between shell cells with core cells, and some
+core paths then run the length of the die. We tried three ways to hold the
+core together under a fixed shell on the lock of commit 0a10e15
+(``runs/pnr-0a10e15.rst``): a region of lightly used tiles, the analytic
+placer, and a region made of the tiles where the reference had placed its own
+core (``CORE_REGION=flow/core_region.py``, fed from the ``core_tiles`` that
+``flow/lock_shell.py`` writes into the lock). Router2 diverged on most
+placements of each, so none is on by default. What helped instead was to make
+the core's long nets tolerant of distance: registered copies of every wide
+enable, host requests copied to each RAM, and no logic after a long route.
 
 Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit

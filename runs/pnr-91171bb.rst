@@ -44,3 +44,8 @@ cells for 26 minutes, when the four runs were stopped. On commit 5d02b7a forward
 route. The forward core in the holes of a locked shell is at the edge of what
 the placer can legalize, so the ring, which fixes the address path, costs
 the forward variant its placement.
+
+Next: take the rings out again and keep the sort start copies
+(``runs/pnr-4cb1c9e.rst``).
+
+.. image:: place-barrel-locked-91171bb.png

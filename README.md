@@ -105,15 +105,19 @@ Version 1.0 is built from the files of commit 9f3eb1e (tag `v1.0`, whose
 later commits change only documents: this README, `doc/` and `runs/`). `make full` on a clean
 clone of commit 9f3eb1e reproduced every report of `runs/pnr-c80fbb9.rst`
 byte for byte, and `make test` passed there as CI runs it
-(`runs/release-1.0.rst`). Proc and the left link are not met on the device
-(item 1).
+(`runs/release-1.0.rst`). The RTL has moved on since the release: the
+present design is commit 4cb1c9e, under the shell lock of commit 5d02b7a.
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. The test figures come from `make test` (the CI command) run on a
-clean clone of commit 9f3eb1e with an empty HOME, which passed in 8 minutes:
-lint of all RTL for three variants, the model's case checks, the unit
-testbenches (link 115, control 301, readout 1,044 and bus synchronizer 84
-checks, each domain's reset alone among them), the core-level testbench
+in `runs/`. On the present design the barrel meets every clock on two of its
+four seeds, while forward meets every clock but proc (item 1). The 35-tile
+barrel met every clock under the same lock on the seed it was run on, on
+commits 5d02b7a and 91171bb; it was not run on 4cb1c9e. The test figures come from `make test`
+(the CI command) run on a clean clone of commit f5e5a19 (the RTL of
+4cb1c9e) with an empty HOME, which passed in 16 minutes on a loaded
+machine: lint of all RTL for three variants, the model's case checks, the
+unit testbenches (link 115, control 301, readout 1,100 and bus synchronizer
+84 checks, each domain's reset alone among them), the core-level testbench
 (137,335 checks over the three variants), the 15 top-level CI runs (14 clean,
 `barrel skew` with one listed miss, item 8), the four-state Icarus run, the
 planted-bug run (six of seven caught, M004 equivalent), the constraint and
@@ -156,14 +160,20 @@ all three variants.
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
   link side meets 200 MHz on two of three seeds (item 6).
-- `make full` routes both variants under the committed shell lock (commit
-  c80fbb9, 64,143 cells, from the routed forward seed-5 run of the same RTL)
-  on seeds 1 to 4: all eight runs routed, met hold, kept every crossing
-  within its limit, packed their bitstreams, and `make check-lock` found
-  every shell cell on its locked site in all eight images
-  (`runs/pnr-c80fbb9.rst`). Eth 125 MHz and ctrl 50 MHz are met on all
-  eight, the right link 150 MHz on five. Proc and the left link are open
-  (item 1).
+- The committed shell lock (commit 5d02b7a, 64,230 cells) comes from the
+  routed forward seed-10 run of the same shell, which met every clock (proc
+  123.62, left link 171.03, right link 166.81, eth 161.00, ctrl 59.41 MHz)
+  with hold and every crossing in its limit (`runs/pnr-5d02b7a.rst`).
+- Under that lock, on commit 4cb1c9e (`runs/pnr-4cb1c9e.rst`), barrel seeds
+  2 and 4 meet every clock, hold too, and pass `make report` (proc 127.63
+  and 127.83 MHz, left link 175.62 and 167.84, right link 169.38 and 165.65,
+  eth 148.63 and 141.68, ctrl 73.42 and 71.73). Six of the eight runs
+  routed; each met hold, kept every crossing within its limit (slot reads
+  4.65 to 5.88 ns against 8.33 ns), met the left link, the right link, eth
+  and ctrl, packed its bitstream, and matched the lock in `make
+  check-lock`. The 35-tile barrel was placed and routed under the same lock
+  on commit 91171bb and met every clock (proc 120.11 MHz), and on commit
+  5d02b7a too (128.90 MHz).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
@@ -216,28 +226,29 @@ all three variants.
 
 Known issues, each with its reason:
 
-1. **Timing on the full device is not closed.** Under the committed lock
-   (commit c80fbb9, `runs/pnr-c80fbb9.rst`), best and worst of the eight
-   runs of `make full`: proc 103.16 to 119.06 MHz against 120, left link
-   115.87 to 147.65 against 150, right link 136.59 to 169.06 (met on five);
-   eth (136.57 to 161.13) and ctrl (57.32 to 66.13) are met on all eight.
-   No seed meets every clock, so `make report` fails every run. Forward
-   seed 4 misses proc by 0.07 ns at 4 endpoints and the left link by
-   0.11 ns at 3. The processing clock has had six attempts on the device,
-   the last the reset on a global network with the readout, scaler and core
-   path fixes of commit c80fbb9 (from 88.16 to 101.53 MHz up to 103.16 to
-   119.06). Its worst paths are now scattered shell paths (the spy control
-   into `recording` with 12 levels, the capture flag into a scaler round
-   copy with 8, a veto copy into the core inputs over a long route). The
-   link clocks have had three attempts under a lock (commits 3acf062,
-   6fc9b98 and c80fbb9, best left 149.68 MHz under the lock of 6fc9b98).
-   The left link is limited by each receiver's own nets into its slot RAM
-   and payload, with no logic and 94 to 96 % routing, because the slot
-   RAM's blocks of one receiver are spread over some 60 columns between the
-   receiver and the slot reader. The shell's timing also changes from run to
-   run under the lock, because its routes are not locked.
-2. **Crossings**: every crossing is within its limit in the eight locked
-   runs of commit c80fbb9; the closest are the slot reads, 5.75 to 8.10 ns
+1. **Timing on the full device is not closed.** Under the committed lock on
+   commit 4cb1c9e (`runs/pnr-4cb1c9e.rst`) the barrel meets every clock on
+   seeds 2 and 4 but not on the committed seed 1 (proc 119.59 MHz, -0.029 ns
+   at 3 endpoints, the spy's `from_accept` into its `first_m` enables) nor on
+   seed 3 (116.54). Forward misses proc on every seed: 118.72 MHz on seed 1
+   (-0.090 ns at 2 endpoints, `timing.load_apply` into the trigger's
+   `rejoin_flag` enable and the spy path), 115.37 on seed 2 (the core's
+   `stage` into two tap copies), and seeds 3 and 4 did not route, because
+   the static placer left their placements spread (wire length 0.91 million
+   after legalization on seed 3, against 0.52 to 0.61) and router2 diverged.
+   So `make full` fails. Every other clock is met on every routed run. The
+   processing clock has had ten attempts on the device; the last three
+   were the shell fixes and new lock of commit 5d02b7a (proc 95.84 to
+   124.13 MHz), the core's sort start copies with address rings (commit
+   91171bb, barrel 109.23 to 127.39, forward not placed) and the sort
+   start copies alone (commit 4cb1c9e, 115.37 to 127.83). What limits it now
+   is a handful of shell enables decoded over two or three levels after a
+   route, which change from seed to seed because the shell's routes are not
+   locked, and the forward netlist's size in the holes of the locked shell
+   (item 7). The link clocks are met on every routed run under the locks
+   of commits 5d02b7a and 4cb1c9e.
+2. **Crossings**: every crossing is within its limit in the six routed
+   runs of commit 4cb1c9e; the closest are the slot reads, 4.65 to 5.88 ns
    against 8.33 ns. The reset request from the control domain is copied on
    the control clock next to each side's synchronizer (2.4 to 3.2 ns
    against 6.67 ns), and the side's reset is a control cycle slower.
@@ -273,7 +284,9 @@ Known issues, each with its reason:
    through the comma compare into the crossing's bad flag, 5.26 ns with
    3.96 ns of routing). On the device the left link meets 150 MHz on every
    locked run.
-7. **Resources above the estimate**: RESOURCES
+7. **Resources above the estimate**: 48,832 (barrel) and 49,903 (forward)
+   TRELLIS_COMB of 83,640, 52,041 and 53,967 flip-flops, 1,141 LUT-RAM
+   slices and 70 block RAMs (commit 4cb1c9e).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is at the edge of what the static placer legalizes in the holes
    of the locked shell: with about 1,000 more flip-flops in the core (54,956,
@@ -305,4 +318,8 @@ Known issues, each with its reason:
     longer than the CI budget.
 15. **Release 1.0 is made with open items.** It was made after three
     recorded attempts on every failing clock (item 1), not after closure.
-    The work on proc and the left link goes on.
+    The work on proc goes on, and the present design is not released.
+16. **Release checks not run on the present RTL**: line coverage, the
+    full-length rate runs and the netlist smoke test come from commit
+    e10b133 (the RTL of release 1.0), and the RTL has changed since in the
+    receivers, the veto, the MAC and the core. They were not run again.
