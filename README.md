@@ -250,8 +250,9 @@ Known issues, each with its reason:
 2. **Crossings**: every crossing is within its limit in the six routed
    runs of commit 4cb1c9e; the closest are the slot reads, 4.65 to 5.88 ns
    against 8.33 ns. The reset request from the control domain is copied on
-   the control clock next to each side's synchronizer (2.4 to 3.2 ns
-   against 6.67 ns), and the side's reset is a control cycle slower.
+   the control clock next to each side's synchronizer (the control-to-link
+   crossings take 2.32 to 3.34 ns against 6.67 ns), and the side's reset is
+   a control cycle slower.
 3. **Bad slot reads found by the link reset testbench** are fixed: the
    slot reader counted a link as UP before its sync crossing was read, and
    took the wrong restart slot when the first PPS after a processing reset
