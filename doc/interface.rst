@@ -235,7 +235,7 @@ after the bit is set or ``SPY_START`` is written, and ``SPY_STATUS`` bit 0 is
 high while the spy waits or records. Reading the buffer while it records returns
 old or new entries, the order being free, and a read that meets the write of
 the same word can return undefined data, so entries are read once bit 0 is
-low. The spy state in ``SPY_STATUS`` changes two processing cycles after the
+low. The spy state in ``SPY_STATUS`` changes three processing cycles after the
 trigger registers the crossing's decision word, and the crossing's entry is
 complete in the buffer ten processing cycles after that, long before an SPI
 frame can read it. ``SPY_START`` while the spy records starts it again from
@@ -338,7 +338,9 @@ Core ports                     Clock         Shell register                Route
 ============================== ============= ============================= ===============
 ``rst``                        ``proc_clk``  reset synchronizer            1
 ``in_start``                   ``proc_clk``  start register                2
-``in_towers``, ``in_tiles``    ``proc_clk``  core input registers          2
+``in_towers``, ``in_tiles``    ``proc_clk``  core input registers          1, then the core's
+                                                                           tower and tile
+                                                                           registers
 thresholds                     ``proc_clk``  threshold registers           2
 ``out_start`` to               ``proc_clk``  result registers              2, the last kept
 ``out_electron_count``

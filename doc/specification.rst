@@ -189,9 +189,12 @@ registers.
 
 The shell is locked at the die edges and the core is placed in the middle, so
 the routes between them are long. Every signal between the two is registered
-on both sides, and the core adds route stages of its own: two plain flip-flops
-without reset or enable on every processing-domain port in each direction and
-one on each host port, which the placer can put anywhere along the route. The
+on both sides, and the core adds route stages of its own, plain flip-flops
+without reset or enable that the placer can put anywhere along the route: two
+on the start, the thresholds and every output, one on each host port, and one
+on the towers and tiles, because the shell holds a crossing for 12 cycles and
+the core's tower and tile registers, which load it at the start, are the
+second flip-flop on its route. The
 72 cycles between the route stages are the core's own pipeline, which it pads
 to that count in every variant. The processing reset takes a single route
 stage, so the core's output registers are cleared two cycles into a reset and
@@ -209,9 +212,11 @@ enable drives more than 48 flip-flops. The thresholds other
 than the cluster threshold are kept copies loaded on every cycle, one per row
 of ring blocks and one per group of four candidates. The taps that load the
 gathered, held, decided and output candidates are kept copies with one per
-candidate position, and the two tile-table taps one per row of twelve tiles.
-Each is loaded from the tap before it with the reset applied, so it is high in
-exactly the cycles of its tap. The output registers are cleared by copies of the processing reset,
+candidate position, in a tree of four lead copies that each load four
+position copies, and the two tile-table taps one per row of twelve tiles. A
+lead is loaded from the tap two before its own and a copy from its lead, each
+with the reset applied, and a tile-table copy from the tap before its own with
+the reset applied, so every copy is high in exactly the cycles of its tap. The output registers are cleared by copies of the processing reset,
 one per position, which load the reset in the same cycle as the core's own
 reset register and are released with it. Every linearization RAM selects its
 tower with its own one-hot row counter, which its own copy of the start sets
@@ -220,9 +225,13 @@ column. The sort takes its start a cycle early from the tap before its own,
 with the reset applied, and registers it once per group of at most 100 loads:
 four groups of operands, the step counter and three groups in each unit.
 Every unit of the sort compares against five copies of its queue head,
-and keeps its group counts and its result once per group of four positions.
-The group counts are summed in two registered steps, and each position
-registers which unit ranked a slot into it, a cycle before the write.
+loaded with a flag of its own that says the step is below eight, and keeps
+its group counts and its result once per group of four positions. The group
+counts are summed in two registered steps, and each position registers which
+unit ranked a slot into it, a cycle before the write. The cluster finder
+writes its candidate slots under kept copies of the slot row, one per slot,
+and of the odd-row flag, one per slot column, decoded a cycle ahead from the
+window row under test.
 
 The host table port is copied too. Every linearization RAM takes its own copy
 of the request from the host route stage and decodes its channels next to it,

@@ -131,10 +131,16 @@ module l1t_candidate_sort #(
     // 25 across the sort. A copy holds the inverted energy and a void bit,
     // set with all energy bits when the head is no valid slot of a step
     // below nine.
+    // Whether the step is below eight is registered here, a cycle ahead, from
+    // the unit's own start copy, because the shared step counter reached the
+    // head copies of all three units through two levels after a route.
     logic        head_void;
     logic [12:0] head_inverse;
+    logic        step_low;
 
-    assign head_void = start[0] ? !slot_valid[FIRST] : !(queue_valid[1] && step < 4'(DEPTH - 1));
+    always_ff @(posedge clk) step_low <= start[0] || step < 4'(DEPTH - 2);
+
+    assign head_void = start[0] ? !slot_valid[FIRST] : !(queue_valid[1] && step_low);
 
     assign head_inverse = start[0] ? ~slot_energy[13 * FIRST +: 13] : ~queue_energy[25:13];
 

@@ -92,7 +92,6 @@ module l1t_cluster_finder (
   logic [8:0]       maximum;
   logic [8:0][12:0] maximum_energy;
   logic [3:0]       maximum_row;
-  logic             maximum_active;
 
   always_ff @(posedge clk) begin
     logic [3:0] row;
@@ -134,8 +133,30 @@ module l1t_cluster_finder (
   always_ff @(posedge clk) begin
     maximum_energy <= energy_2;
     maximum_row    <= test_row;
-    maximum_active <= test_active;
   end
+
+  // The slot row that a window row writes, and whether it is the odd one of
+  // its pair, are kept copies with one per slot and one per slot column,
+  // decoded a cycle ahead from the test row. The row compare with the active
+  // flag put two levels and a route before the enables of all 25 slots.
+  logic [4:0][4:0] slot_row_write;
+  logic [4:0]      odd_row;
+  logic [4:0][4:0] slot_row_next;
+
+  for (genvar a = 0; a < 5; a++) begin : slot_row_decode
+    for (genvar b = 0; b < 5; b++) begin : slot
+      assign slot_row_next[a][b] = test_active && test_row[3:1] == 3'(a);
+    end
+  end
+
+  l1t_copy_reg #(
+    .WIDTH (25 + 5)
+  ) slot_select (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({slot_row_next, {5{test_row[0]}}}),
+    .q      ({slot_row_write, odd_row})
+  );
 
   // candidate slots, two window rows per slot row
   logic [6:0] row_base;
@@ -159,7 +180,7 @@ module l1t_cluster_finder (
 
     for (genvar a = 0; a < 5; a++) begin : slot_row
       always_ff @(posedge clk) begin
-        if (maximum_active && maximum_row[3:1] == 3'(a) && (!maximum_row[0] || hit)) begin
+        if (slot_row_write[a][b] && (!odd_row[b] || hit)) begin
           slot_valid[5 * a + b]               <= hit;
           slot_energy[13 * (5 * a + b) +: 13] <= hit_energy;
           slot_window[7 * (5 * a + b) +: 7]   <= hit_window;

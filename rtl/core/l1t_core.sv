@@ -41,6 +41,7 @@ module l1t_core #(
 );
 
   localparam int INPUT_STAGES     = 2;
+  localparam int CROSSING_STAGES  = 1;
   localparam int OUTPUT_STAGES    = 2;
   localparam int HOST_STAGES      = 1;
   localparam int PIPELINE_LATENCY = 72;
@@ -67,12 +68,19 @@ module l1t_core #(
   // input route stages
   // The shell is locked at the die edges and the core sits in the middle, so
   // every input crosses plain flip-flops without reset or enable that the
-  // placer can put anywhere along the route.
-  localparam int INPUT_WIDTH = 1 + 1152 + 480 + 48;
-  localparam int HOST_WIDTH  = 1 + 4 + 15 + 32;
+  // placer can put anywhere along the route. The crossing takes one route
+  // stage fewer than the start: the shell holds it for 12 cycles, so it is
+  // still the same crossing when the tower and tile registers load it at
+  // start, and those registers are the second flip-flop on its route. A
+  // second route stage of 1,632 flip-flops left the forward netlist too full
+  // for the placer in the holes of the locked shell.
+  localparam int INPUT_WIDTH    = 1 + 48;
+  localparam int CROSSING_WIDTH = 1152 + 480;
+  localparam int HOST_WIDTH     = 1 + 4 + 15 + 32;
 
-  logic [INPUT_STAGES-1:0][INPUT_WIDTH-1:0] input_route;
-  logic [HOST_STAGES-1:0][HOST_WIDTH-1:0]   host_route;
+  logic [INPUT_STAGES-1:0][INPUT_WIDTH-1:0]       input_route;
+  logic [CROSSING_STAGES-1:0][CROSSING_WIDTH-1:0] crossing_route;
+  logic [HOST_STAGES-1:0][HOST_WIDTH-1:0]         host_route;
   logic                                     reset;
   logic                                     start;
   logic [1151:0]                            arrived_towers;
@@ -91,14 +99,16 @@ module l1t_core #(
   logic [31:0]                              arrived_write_data;
 
   always_ff @(posedge clk) begin
-    input_route[0] <= {in_start, in_towers, in_tiles, cluster_threshold, electron_threshold,
+    input_route[0] <= {in_start, cluster_threshold, electron_threshold,
                        hit_threshold, ring_count_threshold, ring_block_threshold};
     for (int i = 1; i < INPUT_STAGES; i++) input_route[i] <= input_route[i-1];
+    crossing_route[0] <= {in_towers, in_tiles};
+    for (int i = 1; i < CROSSING_STAGES; i++) crossing_route[i] <= crossing_route[i-1];
   end
 
-  assign {start, arrived_towers, arrived_tiles, arrived_cluster_threshold,
-          arrived_electron_threshold, arrived_hit_threshold, arrived_ring_count_threshold,
-          arrived_ring_block_threshold} = input_route[INPUT_STAGES-1];
+  assign {start, arrived_cluster_threshold, arrived_electron_threshold, arrived_hit_threshold,
+          arrived_ring_count_threshold, arrived_ring_block_threshold} = input_route[INPUT_STAGES-1];
+  assign {arrived_towers, arrived_tiles} = crossing_route[CROSSING_STAGES-1];
 
   // The processing reset takes one route stage, not two. Results already in the
   // output route stages then reach the shell in the first four cycles of a
@@ -229,26 +239,50 @@ module l1t_core #(
   end
 
   // Taps that load whole candidate vectors, and the reset of the output
-  // registers, are kept copies with one per candidate position. Each copy
-  // takes the tap before its own with the reset applied, so it is high in
-  // exactly the cycles of its tap. The reset copies load rst in the same
-  // cycle as reset and are released with it.
-  logic [15:0] gather_load;
-  logic [15:0] hold_load;
-  logic [15:0] coincidence_load;
-  logic [15:0] output_load;
-  logic [15:0] output_reset;
+  // registers, are kept copies with one per candidate position. The copies of
+  // a tap are a tree: four lead copies take the tap two before its own with
+  // the reset applied, and each lead loads four position copies, again with
+  // the reset applied, so each copy is high in exactly the cycles of its tap.
+  // A single stage register drove all 16 copies across the die. The reset
+  // copies load rst in the same cycle as reset and are released with it.
+  localparam int TAPS = 4;
+
+  logic [TAPS-1:0][3:0]  tap_lead;
+  logic [TAPS-1:0][15:0] tap_load;
+  logic [15:0]           gather_load;
+  logic [15:0]           hold_load;
+  logic [15:0]           coincidence_load;
+  logic [15:0]           output_load;
+  logic [15:0]           output_reset;
 
   l1t_copy_reg #(
-    .WIDTH (5 * 16)
+    .WIDTH (TAPS * 4)
+  ) tap_leads (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({{4{stage[GATHER_START-3] && !reset}}, {4{stage[CANDIDATE_HOLD-3] && !reset}},
+              {4{stage[COINCIDENCE_LOAD-3] && !reset}}, {4{stage[OUTPUT_LOAD-3] && !reset}}}),
+    .q      (tap_lead)
+  );
+
+  logic [TAPS-1:0][15:0] tap_next;
+
+  for (genvar tap = 0; tap < TAPS; tap++) begin : tap_tree
+    for (genvar k = 0; k < 16; k++) begin : position
+      assign tap_next[tap][k] = tap_lead[tap][k / 4] && !reset;
+    end
+  end
+
+  l1t_copy_reg #(
+    .WIDTH (TAPS * 16 + 16)
   ) tap_copies (
     .clk    (clk),
     .enable (1'b1),
-    .d      ({{16{stage[GATHER_START-2] && !reset}}, {16{stage[CANDIDATE_HOLD-2] && !reset}},
-              {16{stage[COINCIDENCE_LOAD-2] && !reset}}, {16{stage[OUTPUT_LOAD-2] && !reset}},
-              {16{rst}}}),
-    .q      ({gather_load, hold_load, coincidence_load, output_load, output_reset})
+    .d      ({tap_next, {16{rst}}}),
+    .q      ({tap_load, output_reset})
   );
+
+  assign {gather_load, hold_load, coincidence_load, output_load} = tap_load;
 
   // host port registers
   // The linearization copies the request and the map port decodes the
