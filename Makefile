@@ -245,23 +245,12 @@ $(BUILD)/pnr/%.stamp: $(BUILD)/synth/top_$$(firstword $$(subst _, ,$$*)).json FO
 
 # Reference run that places the shell and writes the placement lock. With
 # FLOORPLAN set, the shell goes into its regions here and the locked runs keep
-# the region of the core alone. With LOCK_BASE set to a commit, the reference
-# keeps the shell sites of that commit's lock wherever the shell's cells are
-# unchanged (flow/place_shell.py, partial lock) and places the rest.
-LOCK_BASE ?=
-base_lock = $(BUILD)/lock/base_$(LOCK_BASE).json
-base_option = $(if $(LOCK_BASE),--pre-place flow/place_shell.py )
-base_env = $(if $(LOCK_BASE),SHELL_PLACEMENT=$(base_lock) SHELL_PLACEMENT_PARTIAL=1 )
-reference_run = $(floorplan_env)$(base_env)$(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(LOCK_SEED) $(base_option)$(anchor_option)$(floorplan_option)\
+# the region of the core alone.
+reference_run = $(floorplan_env)$(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE).json --seed $(LOCK_SEED) $(anchor_option)$(floorplan_option)\
   --report $(BUILD)/lock/$(REFERENCE).json --router2-heatmap $(BUILD)/lock/heat/$(REFERENCE) --write $(BUILD)/lock/$(REFERENCE).routed.json.tmp -q -l $(BUILD)/lock/$(REFERENCE).log
-lock_source = $(REFERENCE) seed $(LOCK_SEED), static placer$(if $(LOCK_BASE), under the lock of commit $(LOCK_BASE) where the shell is unchanged)
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
-	python3 flow/lock_shell.py $< $(PLACEMENT) --source "$(lock_source)"
-
-$(BUILD)/lock/base_%.json: | $(BUILD)/lock
-	git show $*:$(PLACEMENT) > $@.tmp
-	mv $@.tmp $@
+	python3 flow/lock_shell.py $< $(PLACEMENT) --source "$(REFERENCE) seed $(LOCK_SEED), static placer"
 
 $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 	rm -f $@.tmp $(BUILD)/lock/$(REFERENCE).status $(BUILD)/lock/heat/$(REFERENCE)_congestion_*
@@ -271,8 +260,8 @@ $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 	mv $@.tmp $@
 
 $(BUILD)/lock/$(REFERENCE).stamp: export STAGE_COMMAND = $(NEXTPNR_VERSION) $(reference_run)
-$(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json $(if $(LOCK_BASE),$(base_lock)) FORCE | $(BUILD)/lock
-	@$(STAMP) $@ $(LPF) $(FLOORPLAN) $(ANCHOR) flow/floorplan.py $(if $(LOCK_BASE),flow/place_shell.py $(base_lock)) $(BUILD)/synth/top_$(REFERENCE).json
+$(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $(BUILD)/lock
+	@$(STAMP) $@ $(LPF) $(FLOORPLAN) $(ANCHOR) flow/floorplan.py $(BUILD)/synth/top_$(REFERENCE).json
 
 CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
 
