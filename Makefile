@@ -21,7 +21,7 @@ parameters = $(addprefix -G ,$(params_$(1)))
 SEED ?= 1
 EXTRA_SEEDS ?= 2 3 4
 # seed of the reference placement that the committed lock was taken from
-LOCK_SEED ?= 4
+LOCK_SEED ?= 10
 REFERENCE ?= forward
 PLACEMENT ?= constraints/shell_placement.json
 

@@ -235,7 +235,7 @@ after the bit is set or ``SPY_START`` is written, and ``SPY_STATUS`` bit 0 is
 high while the spy waits or records. Reading the buffer while it records returns
 old or new entries, the order being free, and a read that meets the write of
 the same word can return undefined data, so entries are read once bit 0 is
-low. The spy state in ``SPY_STATUS`` changes three processing cycles after the
+low. The spy state in ``SPY_STATUS`` changes two processing cycles after the
 trigger registers the crossing's decision word, and the crossing's entry is
 complete in the buffer ten processing cycles after that, long before an SPI
 frame can read it. ``SPY_START`` while the spy records starts it again from

@@ -115,6 +115,23 @@ module l1t_core #(
   // reset, which the shell always holds for at least four cycles.
   always_ff @(posedge clk) reset <= rst;
 
+  // Kept copies of the reset register for the tap trees, one per tap and one
+  // for the tile taps, each loaded from rst in the same cycle as reset. The
+  // reset register alone reached some 180 loads across the die.
+  localparam int TAPS = 4;
+
+  logic [TAPS-1:0] tap_reset;
+  logic            tile_reset;
+
+  l1t_copy_reg #(
+    .WIDTH (TAPS + 1)
+  ) reset_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({(TAPS + 1){rst}}),
+    .q      ({tap_reset, tile_reset})
+  );
+
   always_ff @(posedge host_clk) begin
     host_route[0] <= {host_rst, host_lin_write, host_map_write, host_read, host_read_map,
                       host_address, host_write_data};
@@ -245,8 +262,6 @@ module l1t_core #(
   // the reset applied, so each copy is high in exactly the cycles of its tap.
   // A single stage register drove all 16 copies across the die. The reset
   // copies load rst in the same cycle as reset and are released with it.
-  localparam int TAPS = 4;
-
   logic [TAPS-1:0][3:0]  tap_lead;
   logic [TAPS-1:0][15:0] tap_load;
   logic [15:0]           gather_load;
@@ -260,8 +275,8 @@ module l1t_core #(
   ) tap_leads (
     .clk    (clk),
     .enable (1'b1),
-    .d      ({{4{stage[GATHER_START-3] && !reset}}, {4{stage[CANDIDATE_HOLD-3] && !reset}},
-              {4{stage[COINCIDENCE_LOAD-3] && !reset}}, {4{stage[OUTPUT_LOAD-3] && !reset}}}),
+    .d      ({{4{stage[GATHER_START-3] && !tap_reset[3]}}, {4{stage[CANDIDATE_HOLD-3] && !tap_reset[2]}},
+              {4{stage[COINCIDENCE_LOAD-3] && !tap_reset[1]}}, {4{stage[OUTPUT_LOAD-3] && !tap_reset[0]}}}),
     .q      (tap_lead)
   );
 
@@ -269,7 +284,7 @@ module l1t_core #(
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : tap_tree
     for (genvar k = 0; k < 16; k++) begin : position
-      assign tap_next[tap][k] = tap_lead[tap][k / 4] && !reset;
+      assign tap_next[tap][k] = tap_lead[tap][k / 4] && !tap_reset[tap];
     end
   end
 
@@ -395,7 +410,7 @@ module l1t_core #(
   ) tile_tap_copies (
     .clk    (clk),
     .enable (1'b1),
-    .d      ({{10{stage[TILE_LOAD-2] && !reset}}, {10{stage[TILE_LOAD+10] && !reset}}}),
+    .d      ({{10{stage[TILE_LOAD-2] && !tile_reset}}, {10{stage[TILE_LOAD+10] && !tile_reset}}}),
     .q      ({tile_word_load, tile_hold_load})
   );
 
@@ -409,8 +424,20 @@ module l1t_core #(
   end
 
   // gather
+  // The gather's tile load is kept once per row of 80 table bits, each copy
+  // taken from the tap before its own with the reset applied.
   logic [159:0] candidate_hit;
   logic [95:0]  candidate_ring;
+  logic [7:0]   tile_load;
+
+  l1t_copy_reg #(
+    .WIDTH (8)
+  ) tile_load_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({8{stage[TILE_LOAD+22] && !tile_reset}}),
+    .q      (tile_load)
+  );
 
   l1t_gather #(
     .K (K),
@@ -420,7 +447,7 @@ module l1t_core #(
     .reset              (reset),
     .start              (stage[GATHER_START-1]),
     .position_window    (position_window),
-    .tile_load          (stage[TILE_LOAD+23]),
+    .tile_load          (tile_load),
     .tile_word          (tile_hold),
     .candidate_hit      (candidate_hit),
     .candidate_ring     (candidate_ring),

@@ -12,7 +12,7 @@ module l1t_gather #(
   input  logic         reset,
   input  logic         start,
   input  logic [111:0] position_window,
-  input  logic         tile_load,
+  input  logic [7:0]   tile_load,
   input  logic [599:0] tile_word,
   output logic [159:0] candidate_hit,
   output logic [95:0]  candidate_ring,
@@ -69,13 +69,31 @@ module l1t_gather #(
   logic         write_buffer;
   logic         read_buffer;
 
+  // Every row of the shift takes its own copy of tile_load, as a single
+  // register drove all 600 bits.
+  logic [599:0] tile_shifted;
+
+  assign tile_shifted = {80'd0, tile_rows[599:80]};
+
+  for (genvar g = 0; g < 8; g++) begin : tile_row
+    localparam int LOW  = 80 * g;
+    localparam int BITS = (g < 7) ? 80 : 600 - 80 * 7;
+
+    logic [BITS-1:0] bits;
+
+    always_ff @(posedge clk) begin
+      if (tile_load[g]) bits <= tile_word[LOW +: BITS];
+      else              bits <= tile_shifted[LOW +: BITS];
+    end
+
+    assign tile_rows[LOW +: BITS] = bits;
+  end
+
   always_ff @(posedge clk) begin
-    if (tile_load) begin
-      tile_rows <= tile_word;
+    if (tile_load[0]) begin
       row       <= 3'd0;
       row_write <= 1'b1;
     end else begin
-      tile_rows <= {80'd0, tile_rows[599:80]};
       row       <= row + 3'd1;
       if (row == 3'd7) row_write <= 1'b0;
     end
@@ -85,7 +103,7 @@ module l1t_gather #(
   // bit into every read address.
   always_ff @(posedge clk) begin
     if (reset)          write_buffer <= 1'b0;
-    else if (tile_load) write_buffer <= !write_buffer;
+    else if (tile_load[0]) write_buffer <= !write_buffer;
     if (start) read_buffer <= write_buffer;
   end
 
@@ -287,20 +305,45 @@ module l1t_gather #(
   end
 
   // partial sums, held for the adder tree
-  logic [19:0]           hold_delay;
+  // The hold strobe is kept once per lane, loaded from the tap before it,
+  // as a single register enabled all 24 bits of every lane.
+  logic [18:0]           hold_delay;
+  logic [LANES-1:0]      hold_load;
   logic [LANES-1:0][7:0] held_first_hit;
   logic [LANES-1:0][3:0] held_first_ring;
   logic [LANES-1:0][7:0] held_second_hit;
   logic [LANES-1:0][3:0] held_second_ring;
 
-  always_ff @(posedge clk) begin
-    hold_delay <= {hold_delay[18:0], start};
-    if (hold_delay[19]) begin
-      held_first_hit   <= first_hit;
-      held_first_ring  <= first_ring;
-      held_second_hit  <= second_hit;
-      held_second_ring <= second_ring;
+  always_ff @(posedge clk) hold_delay <= {hold_delay[17:0], start};
+
+  l1t_copy_reg #(
+    .WIDTH (LANES)
+  ) hold_copies (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({LANES{hold_delay[18]}}),
+    .q      (hold_load)
+  );
+
+  for (genvar h = 0; h < LANES; h++) begin : hold
+    logic [7:0] first_hit_q;
+    logic [3:0] first_ring_q;
+    logic [7:0] second_hit_q;
+    logic [3:0] second_ring_q;
+
+    always_ff @(posedge clk) begin
+      if (hold_load[h]) begin
+        first_hit_q   <= first_hit[h];
+        first_ring_q  <= first_ring[h];
+        second_hit_q  <= second_hit[h];
+        second_ring_q <= second_ring[h];
+      end
     end
+
+    assign held_first_hit[h]   = first_hit_q;
+    assign held_first_ring[h]  = first_ring_q;
+    assign held_second_hit[h]  = second_hit_q;
+    assign held_second_ring[h] = second_ring_q;
   end
 
   // adder tree, up to four lanes per candidate

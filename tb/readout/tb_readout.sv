@@ -415,7 +415,7 @@ module tb_readout;
   end
 
   // spy records and the cycle of each state change
-  // A record moves the spy state three cycles after the edge that brings
+  // A record moves the spy state two cycles after the edge that brings
   // spy_valid, and a start or reset moves it at any time.
   int          spy_records = 0;
   int          proc_edges = 0;
@@ -432,7 +432,7 @@ module tb_readout;
     if (!rst_proc_seen && !rst_proc && dut.spy.status !== spy_state_seen &&
         (dut.spy.status[0] === 1'b0 || dut.spy.status[31:8] !== spy_state_seen[31:8])) begin
       spy_timing_checks++;
-      if (proc_edges - valid_edge != 3) begin
+      if (proc_edges - valid_edge != 2) begin
         spy_timing_errors++;
         $display("spy state %h to %h %0d edges after spy_valid", spy_state_seen, dut.spy.status,
                  proc_edges - valid_edge);
@@ -865,7 +865,7 @@ module tb_readout;
     check(spy_status == 32'd0, $sformatf("spy status %h after a processing reset", spy_status));
 
     check(spy_timing_checks >= 10 && spy_timing_errors == 0,
-          $sformatf("spy state three cycles after spy_valid, %0d of %0d changes late or early",
+          $sformatf("spy state two cycles after spy_valid, %0d of %0d changes late or early",
                     spy_timing_errors, spy_timing_checks));
     check(bad_frames == 0, "no bad frames");
     check(first_cycle_checks >= 9 && first_cycle_errors == 0,

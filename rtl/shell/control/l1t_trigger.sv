@@ -191,20 +191,6 @@ module l1t_trigger (
     else     stage <= {stage[OUTPUT_STAGE-1:1], result_start};
   end
 
-  // load kind
-  // The kind of a load is a synchronized control word that arrives with the
-  // load's toggle and stays put until the next load, at least a cycle before
-  // the load is applied. It is registered here, decoded, so that each load
-  // enable below is one LUT behind the applied load. The kind decoded after
-  // the load from the timing block took three levels and a route.
-  logic kind_restart, kind_rejoin, kind_starts;
-
-  always_ff @(posedge clk) begin
-    kind_restart <= load_restart;
-    kind_rejoin  <= load_rejoin;
-    kind_starts  <= load_restart || load_rejoin;
-  end
-
   // run gate
   // After a load at a PPS that starts or rejoins the run, crossings sent
   // before that PPS are still being decided, and they stay outside the run.
@@ -214,7 +200,7 @@ module l1t_trigger (
     if (rst) begin
       gate_active <= 1'b0;
       gate_epoch  <= '0;
-    end else if (load && kind_starts) begin
+    end else if (load && (load_restart || load_rejoin)) begin
       gate_active <= 1'b1;
       gate_epoch  <= pps_epoch;
     end else if (stage[1] && epoch == gate_epoch) begin
@@ -354,11 +340,11 @@ module l1t_trigger (
 
       if (lost_now)                    busy_flag <= 1'b1;
       else if (accept || reset_run ||
-               (load && kind_restart)) busy_flag <= 1'b0;
+               (load && load_restart)) busy_flag <= 1'b0;
 
-      if (load && kind_rejoin)         rejoin_flag <= 1'b1;
+      if (load && load_rejoin)         rejoin_flag <= 1'b1;
       else if (accept || reset_run ||
-               (load && kind_restart)) rejoin_flag <= 1'b0;
+               (load && load_restart)) rejoin_flag <= 1'b0;
     end
   end
 

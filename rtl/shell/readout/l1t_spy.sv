@@ -55,7 +55,6 @@ module l1t_spy (
   logic [7:0] recorded;
   logic [23:0] first_m;
   logic       restart, record_now, first_now, step_now, step_last;
-  logic       first_late, done_late, active_late;
 
   assign restart    = start || (accept_start && !accept_mode_seen);
   assign first_now  = valid_in && armed && (!from_accept || decision_in[ACCEPT_BIT]);
@@ -73,6 +72,7 @@ module l1t_spy (
       from_accept      <= 1'b0;
       accept_mode_seen <= accept_start;
       recorded         <= '0;
+      first_m          <= '0;
     end else begin
       accept_mode_seen <= accept_start;
 
@@ -85,6 +85,7 @@ module l1t_spy (
         armed     <= 1'b0;
         recording <= !stop_first;
         recorded  <= '0;
+        first_m   <= spy_m;
       end else if (step_now) begin
         recording <= !step_last;
         recorded  <= recorded + 8'd1;
@@ -92,51 +93,27 @@ module l1t_spy (
     end
   end
 
-  // The first crossing's m is loaded a cycle after the state, from a
-  // registered strobe, because the decode of the first record reached all
-  // 24 enables through two levels after a route. m is still the recorded
-  // crossing's then. The status flags are taken a cycle late with it, so that
-  // done and m always belong to the same run.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_late  <= 1'b0;
-      done_late   <= 1'b0;
-      active_late <= 1'b0;
-      first_m     <= '0;
-    end else begin
-      first_late  <= first_now && !restart;
-      done_late   <= done;
-      active_late <= armed || recording;
-      if (first_late) first_m <= spy_m;
-    end
-  end
-
   assign done   = run_seen && !armed && !recording;
-  assign status = {first_m, 6'd0, done_late, active_late};
+  assign status = {first_m, 6'd0, done, armed || recording};
 
   // capture and row writes
-  // A record is loaded two cycles after record_now, each word from its own
-  // copy of a registered strobe, so that the decode of the record reaches a
-  // single flip-flop and the copies see no logic. The core results and m are
-  // held for 12 cycles from result_start and spy_valid comes six cycles after
-  // it, so they are still the recorded crossing's three cycles after
-  // spy_valid; the decision word is taken from a second register. The rows
-  // move up by one every cycle, so the RAM data always comes from row 0 and
-  // the shift needs no enable.
+  // A record is written one cycle after record_now, each word loaded from its
+  // own copy of the strobe. The core results and m are held for 12 cycles
+  // from result_start and spy_valid comes six cycles after it, so they are
+  // still the recorded crossing's two cycles after spy_valid. The rows move
+  // up by one every cycle, so the RAM data always comes from row 0 and the
+  // shift needs no enable.
   logic [31:0] fresh [HELD_WORDS];
   logic [31:0] held [WRITTEN_ROWS][LANES];
   logic [HELD_WORDS-1:0] load_word;
-  logic        record_next;
   logic        record_late;
-  logic [11:0] decision_late;
-  logic [5:0]  index_next;
   logic [5:0]  index_late;
   logic [5:0]  held_index;
   logic        writing;
   logic [3:0]  write_row;
 
   always_comb begin
-    fresh[0] = {spy_m[19:0], decision_late};
+    fresh[0] = {spy_m[19:0], decision_in};
     fresh[1] = {30'd0, spy_electron_count};
     for (int k = 0; k < 16; k++) begin
       fresh[2 + 2*k] = spy_candidates[64*k + 32 +: 32];
@@ -146,18 +123,12 @@ module l1t_spy (
     fresh[35] = '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) record_next <= 1'b0;
-    else     record_next <= record_now;
-    decision_late <= decision_in;
-  end
-
   l1t_copy_reg #(
     .WIDTH (HELD_WORDS)
   ) load_copies (
     .clk    (clk),
     .enable (1'b1),
-    .d      ({HELD_WORDS{record_next}}),
+    .d      ({HELD_WORDS{record_now}}),
     .q      (load_word)
   );
 
@@ -168,8 +139,7 @@ module l1t_spy (
         else if (row < WRITTEN_ROWS - 1) held[row][lane] <= held[row < WRITTEN_ROWS - 1 ? row + 1 : row][lane];
       end
     end
-    index_next <= first_now ? 6'd0 : 6'(recorded + 8'd1);
-    index_late <= index_next;
+    index_late <= first_now ? 6'd0 : 6'(recorded + 8'd1);
     if (record_late) held_index <= index_late;
   end
 
@@ -179,7 +149,7 @@ module l1t_spy (
       writing     <= 1'b0;
       write_row   <= '0;
     end else begin
-      record_late <= record_next;
+      record_late <= record_now;
       if (record_late) begin
         writing   <= 1'b1;
         write_row <= '0;
