@@ -220,8 +220,11 @@ the reset applied, so every copy is high in exactly the cycles of its tap. The o
 one per position, which load the reset in the same cycle as the core's own
 reset register and are released with it. Every linearization RAM selects its
 tower with its own one-hot row counter, which its own copy of the start sets
-to row 0, and the rotation of the table outputs is selected by one copy per
-column. The sort takes its start a cycle early from the tap before its own,
+to row 0, in two registered steps of six rows and then the two halves, and
+the rotation of the table outputs is selected by one copy per column. The
+gather's tile load is kept once per row of its tile shift and its hold strobe
+once per lane, and the tap trees and tile taps take the reset from kept
+copies of their own. The sort takes its start a cycle early from the tap before its own,
 with the reset applied, and registers it once per group of at most 100 loads:
 four groups of operands, the step counter and three groups in each unit.
 Every unit of the sort compares against five copies of its queue head,

@@ -50,13 +50,13 @@ module l1t_core #(
   // Stage start cycles, counted from start, the in_start after the input route
   // stages. Each window in the notes is where the previous stage holds the
   // value that the next one samples.
-  localparam int FINDER_START     = 5;                   // first linearized row
+  localparam int FINDER_START     = 6;                   // first linearized row
   localparam int TILE_LOAD        = 7;                   // tiles 1 to 12, flags 3 to 14
-  localparam int SORT_START       = FINDER_START + 18;   // slots 23 to 26
-  localparam int GATHER_START     = SORT_START + 15;     // positions 38 to 41
+  localparam int SORT_START       = FINDER_START + 18;   // slots 24 to 27
+  localparam int GATHER_START     = SORT_START + 15;     // positions 39 to 42
   localparam int CANDIDATE_HOLD   = GATHER_START + 12;
-  localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 61 to 72, held candidates 51 to 62
-  localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 62 to 73, count 64 to 75
+  localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 62 to 73, held candidates 52 to 63
+  localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 63 to 74, count 65 to 76
 
   initial begin
     if (K < 1 || K > 16 || S < 12 || S > 35 || K * S > 288)

@@ -1,8 +1,9 @@
 // Tower linearization over 144 channel tables held in 18 block RAMs of eight
 // channels each. Tower (r, c) sits in RAM (6r + c) mod 18, so the twelve towers
 // of a patch row always hit twelve different RAMs and the patch streams out one
-// row per cycle. The second port of every RAM is left to the host, and every
-// RAM decodes the host request from its own copy of it.
+// row per cycle, five cycles after the row counter selects it. The second port
+// of every RAM is left to the host, and every RAM decodes the host request from
+// its own copy of it.
 module l1t_linearization (
   input  logic          clk,
   input  logic          start,
@@ -41,6 +42,7 @@ module l1t_linearization (
     return 2 * (r / 3) + (((r % 3) == lower_residue) ? 0 : 1);
   endfunction
 
+  logic [1:0]                rotation_half;
   logic [1:0]                rotation_address;
   logic [1:0]                rotation_read;
   logic [11:0][1:0]          rotation_data;
@@ -86,14 +88,25 @@ module l1t_linearization (
       end
     end
 
-    always_ff @(posedge clk) begin
-      logic [10:0] selected;
-      selected = '0;
-      for (int r = 0; r < 12; r++) begin
-        if (row_hot[r]) selected = selected | {row_slot[r], row_code[r]};
+    // The row is selected in two registered steps, six rows at a time and
+    // then the two halves, because a select of twelve rows in one step put
+    // two levels and the reset of every address bit behind one route from the
+    // row counter, and the counter, the select and the address register spread
+    // over the die.
+    logic [1:0][10:0] half;
+
+    for (genvar h = 0; h < 2; h++) begin : select_half
+      always_ff @(posedge clk) begin
+        logic [10:0] selected;
+        selected = '0;
+        for (int r = 6 * h; r < 6 * h + 6; r++) begin
+          if (row_hot[r]) selected = selected | {row_slot[r], row_code[r]};
+        end
+        half[h] <= selected;
       end
-      address <= selected;
     end
+
+    always_ff @(posedge clk) address <= half[0] | half[1];
 
     // Host request, copied next to the RAM so that the channel decode is
     // local and only flip-flops sit on the route from the host registers.
@@ -160,7 +173,8 @@ module l1t_linearization (
   // Table outputs are registered before the rotation, because the block RAM
   // clock-to-output delay leaves no room for a multiplexer in the same cycle.
   always_ff @(posedge clk) begin
-    rotation_address <= residue;
+    rotation_half    <= residue;
+    rotation_address <= rotation_half;
     rotation_read    <= rotation_address;
     table_value_q    <= table_value;
   end
