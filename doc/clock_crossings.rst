@@ -150,11 +150,12 @@ be classified, and with 2 when the netlist cannot be read.
 
     python3 flow/cdc_check.py build/synth/top_barrel.json
 
-We ran it on the barrel and forward netlists of commit 33de99e (``make
+We ran it on the barrel and forward netlists of commit e95143a (``make
 test``). Both give the counts below, 3,655 crossing endpoints in all, none unsynchronized and no other
 problem, because the shell is shared and both cores have 40 table RAMs (18
 linearization RAMs and the map stores of 22 gather lanes). The 35-tile barrel
-uses all 24 lanes and has two map stores more. Each ``l1t_bus_sync`` adds a
+uses all 24 lanes and has two map stores more, 3,657 endpoints on the same
+commit. Each ``l1t_bus_sync`` adds a
 two-flop synchronizer in each direction for its request and acknowledge, and
 every link status group (six on the left, three on the right) has its own, as
 has the stopped-clock flag of every group of six receivers.
