@@ -222,6 +222,8 @@ reset register and are released with it. Every linearization RAM selects its
 tower with its own one-hot row counter, which its own copy of the start sets
 to row 0, in two registered steps of six rows and then the two halves, and
 the rotation of the table outputs is selected by one copy per column. The
+row counter, both select steps and the address are flip-flops without set,
+reset or enable, so that they share slices with any other plain flip-flop. The
 gather's tile load is kept once per row of its tile shift and its hold strobe
 once per lane, and the tap trees and tile taps take the reset from kept
 copies of their own. The sort takes its start a cycle early from the tap before its own,

@@ -80,16 +80,16 @@ module l1t_candidate_sort #(
     logic [3:0][12:0]      stage_energy;
     logic [3:0][6:0]       stage_window;
 
-    // start copies for queue entries 0 to 2 and the head, 3 to 5, and 6 to 8
-    // with the tie mask
-    logic [2:0] start;
+    // start copies for queue entries 0 to 2, 3 to 5, 6 to 8 with the tie
+    // mask, and the head
+    logic [3:0] start;
 
     l1t_copy_reg #(
-      .WIDTH (3)
+      .WIDTH (4)
     ) start_copy (
       .clk    (clk),
       .enable (1'b1),
-      .d      ({3{start_ahead}}),
+      .d      ({4{start_ahead}}),
       .q      (start)
     );
 
@@ -138,11 +138,11 @@ module l1t_candidate_sort #(
     logic [12:0] head_inverse;
     logic        step_low;
 
-    always_ff @(posedge clk) step_low <= start[0] || step < 4'(DEPTH - 2);
+    always_ff @(posedge clk) step_low <= start[3] || step < 4'(DEPTH - 2);
 
-    assign head_void = start[0] ? !slot_valid[FIRST] : !(queue_valid[1] && step_low);
+    assign head_void = start[3] ? !slot_valid[FIRST] : !(queue_valid[1] && step_low);
 
-    assign head_inverse = start[0] ? ~slot_energy[13 * FIRST +: 13] : ~queue_energy[25:13];
+    assign head_inverse = start[3] ? ~slot_energy[13 * FIRST +: 13] : ~queue_energy[25:13];
 
     logic [4:0]       copy_void;
     logic [4:0][12:0] copy_inverse;

@@ -61,8 +61,14 @@ module l1t_linearization (
     // own copy of start sets to row 0, so that the select of a row takes one
     // local flip-flop and no decode. A shared row counter and start reached
     // the selects of all 18 RAMs through three or four logic levels.
+    // The ring, the two select steps and the address are kept flip-flops
+    // without set, reset or enable, their loads and clears written as logic
+    // on D. Inferred, each group had a set/reset of its own, which no other
+    // flip-flop shares, and the legalizer then scattered the group over
+    // whatever slices were free, as far as the die's corners.
     logic        row_start;
     logic [11:0] row_hot;
+    logic [11:0] row_next;
 
     l1t_copy_reg #(
       .WIDTH (1)
@@ -73,10 +79,16 @@ module l1t_linearization (
       .q      (row_start)
     );
 
-    always_ff @(posedge clk) begin
-      if (row_start) row_hot <= 12'd1;
-      else           row_hot <= {row_hot[10:0], row_hot[11]};
-    end
+    assign row_next = row_start ? 12'd1 : {row_hot[10:0], row_hot[11]};
+
+    l1t_copy_reg #(
+      .WIDTH (12)
+    ) row_ring (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      (row_next),
+      .q      (row_hot)
+    );
 
     for (genvar r = 0; r < 12; r++) begin : candidate
       if (column_of(j, r) < 12) begin : used
@@ -94,19 +106,25 @@ module l1t_linearization (
     // row counter, and the counter, the select and the address register spread
     // over the die.
     logic [1:0][10:0] half;
+    logic [1:0][10:0] half_next;
 
     for (genvar h = 0; h < 2; h++) begin : select_half
-      always_ff @(posedge clk) begin
-        logic [10:0] selected;
-        selected = '0;
+      always_comb begin
+        half_next[h] = '0;
         for (int r = 6 * h; r < 6 * h + 6; r++) begin
-          if (row_hot[r]) selected = selected | {row_slot[r], row_code[r]};
+          if (row_hot[r]) half_next[h] = half_next[h] | {row_slot[r], row_code[r]};
         end
-        half[h] <= selected;
       end
     end
 
-    always_ff @(posedge clk) address <= half[0] | half[1];
+    l1t_copy_reg #(
+      .WIDTH (2 * 11 + 11)
+    ) select_steps (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({half_next, half[0] | half[1]}),
+      .q      ({half, address})
+    );
 
     // Host request, copied next to the RAM so that the channel decode is
     // local and only flip-flops sit on the route from the host registers.
