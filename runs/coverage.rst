@@ -506,3 +506,19 @@ Not run
 The four-state test runs in Icarus and has no coverage. The netlist smoke
 test was not measured. No coverage other than line coverage (toggle,
 expression, branch) was taken.
+
+Run on commit e95143a
+---------------------
+
+``make coverage`` ran again on a clean worktree of commit e95143a (the core
+with one route stage on the towers and tiles, the tap trees and the
+two-step row select; the shell of the committed lock) in 2,733 s, with the
+14 Verilator runs of the CI set on the three variants, every run passing:
+2,365 of 2,453 lines, 96.41 %, against 90 %. The 11 uncovered blocks are the
+same kinds as above: constant functions evaluated at elaboration
+(``first_lane``, ``lookups_of``, ``six_part``, ``lookup_table``,
+``offset_table``, ``flag_table``, ``class_table``), three ``default`` arms
+that no encoding selects (host registers, derandomizer, MAC) and the host
+registers' fetch time-out (lines 614 to 620), which the device models never
+reach. Commit e9a6b36 changes only the linearization's row registers and the
+sort's start copies after that, and was not run.

@@ -155,3 +155,14 @@ forward  956 s      2,002,879 passed, 0  9,296, 32 events
 
 The two variants ran one after the other, from 20:53 to 22:54, alongside
 the place-and-route runs of the release.
+
+Run on commit e95143a
+---------------------
+
+``tb/netlist/run.sh`` ran on the synthesized netlists of commit e95143a,
+each variant with two build jobs, the two side by side in a clean worktree
+(the commands of ``make netlist-smoke``, one variant per call). Both passed:
+barrel 2,159,626 checks in 3,087 s in all (964 s of simulation), forward
+2,002,880 checks in 4,280 s (903 s of simulation), 0 failed. The netlists
+held 50,873 (barrel) and 52,799 (forward) flip-flops and 1,141
+TRELLIS_DPR16X4. Commit e9a6b36 was not run.

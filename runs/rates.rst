@@ -220,3 +220,14 @@ barrel  limit     29.0 ms   815 s      35.9 us/s
 forward sustained 49.0 ms   1123 s     44.0 us/s
 forward limit     29.0 ms   741 s      39.5 us/s
 ======= ========= ========= ========== =========
+
+Run on commit e95143a
+---------------------
+
+``make rates`` ran again on a clean worktree of commit e95143a in 4,059 s,
+side by side with the coverage and netlist runs. Every figure above came out
+the same to the last digit in both variants: 2,252 events accepted at
+51.18 kHz over 44.0 ms, none lost, busy 2.60 % of the time, 515.1 Mb/s on
+RGMII; in the limit run the derandomizer was first busy 9.13 ms into the
+window in the 95 kHz step, holding 20 events, with no event lost or
+corrupted. Commit e9a6b36 was not run.
