@@ -2,9 +2,9 @@ Floorplan
 =========
 
 The LFE5U-85F has 83,640 LUT4 and flip-flops in a grid of 126 by 95 tiles, with
-208 block RAMs in rows across the die. The design uses 48,832 (barrel) and
-49,903 (forward) TRELLIS_COMB, 52,041 and 53,967 flip-flops, 70 block RAMs
-and 1,141 LUT-RAM slices (commit 4cb1c9e, ``runs/pnr-4cb1c9e.rst``).
+208 block RAMs in rows across the die. The design uses 49,450 (barrel) and
+50,529 (forward) TRELLIS_COMB, 50,894 and 52,820 flip-flops, 70 block RAMs
+and 1,141 LUT-RAM slices (commit e9a6b36, ``runs/pnr-e9a6b36.rst``).
 
 Intended plan
 -------------
@@ -131,8 +131,18 @@ placements of each, so none is on by default. What helped instead was to make
 the core's long nets tolerant of distance: registered copies of every wide
 enable, host requests copied to each RAM, and no logic after a long route.
 
+Under this lock, commit e9a6b36 meets every clock on barrel seeds 1 and 4,
+forward seeds 1 and 3 and the 35-tile barrel's seed 1, and every forward
+placement of commits 17a0ca9 to e9a6b36 legalized. Flip-flops whose
+set/reset or enable net no other flip-flop shares go wherever whole free
+slices are left in the locked shell, which scattered the linearization's row
+rings as far as the die's corners until they became plain flip-flops. A
+lock taken from forward seed 4 of commit 7bafc84 for a changed shell
+(commit 564ce54) gave fewer passing runs and was not kept
+(``runs/pnr-564ce54.rst``).
+
 Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-5d02b7a.png
+.. image:: ../runs/place-forward-locked-e9a6b36.png

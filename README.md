@@ -106,23 +106,26 @@ later commits change only documents: this README, `doc/` and `runs/`). `make ful
 clone of commit 9f3eb1e reproduced every report of `runs/pnr-c80fbb9.rst`
 byte for byte, and `make test` passed there as CI runs it
 (`runs/release-1.0.rst`). The RTL has moved on since the release: the
-present design is commit 4cb1c9e, under the shell lock of commit 5d02b7a.
+present design is commit e9a6b36, under the shell lock of commit 5d02b7a,
+and it is not released.
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On the present design the barrel meets every clock on two of its
-four seeds, while forward meets every clock but proc (item 1). The 35-tile
-barrel met every clock under the same lock on the seed it was run on, on
-commits 5d02b7a and 91171bb; it was not run on 4cb1c9e. The test figures come from `make test`
-(the CI command) run on a clean clone of commit f5e5a19 (the RTL of
-4cb1c9e) with an empty HOME, which passed in 16 minutes on a loaded
-machine: lint of all RTL for three variants, the model's case checks, the
-unit testbenches (link 115, control 301, readout 1,100 and bus synchronizer
-84 checks, each domain's reset alone among them), the core-level testbench
-(137,335 checks over the three variants), the 15 top-level CI runs (14 clean,
-`barrel skew` with one listed miss, item 8), the four-state Icarus run, the
-planted-bug run (six of seven caught, M004 equivalent), the constraint and
-clock-crossing checks, the report, lock and path self-tests, and the pack of
-all three variants.
+in `runs/`. On commit e9a6b36 (`runs/pnr-e9a6b36.rst`) every clock is met,
+hold too, on the committed seed 1 and one other seed in both variants
+(barrel seeds 1 and 4, forward seeds 1 and 3) and on the 35-tile barrel's
+seed 1, all under the committed lock; four of the eight runs of `make full`
+miss one clock each, so `make full` still fails (item 1). The test figures
+come from `make test` (the CI command) run on a clean clone of commit
+f5e5a19 with an empty HOME: lint of all RTL for three variants, the model's
+case checks, the unit testbenches (link 115, control 301, readout 1,100 and
+bus synchronizer 84 checks, each domain's reset alone among them), the
+core-level testbench (137,335 checks over the three variants), the 15
+top-level CI runs (14 clean, `barrel skew` with one listed miss, item 8),
+the four-state Icarus run, the planted-bug run (six of seven caught, M004
+equivalent), the constraint and clock-crossing checks, the report, lock and
+path self-tests, and the pack of all three variants. On commit e9a6b36 the
+core-level testbench passed its 137,335 checks again; CI on the commit that
+carries this README is recorded in its history.
 
 ### Met
 
@@ -136,8 +139,10 @@ all three variants.
   fill-in, latency buffer, event builder, derandomizer with joint reset,
   UDP/IPv4/Ethernet MAC on RGMII, SPI host port, registers, scalers and spy.
 - Every signal between shell and core is registered on both sides, and the
-  core adds two unlocked route stages on each processing input and output
-  (`CORE_LATENCY` 76, commit 8f99328). The decision start bit leaves at exactly
+  core adds unlocked route stages: two on the start, the thresholds and every
+  processing output, and one on the towers and tiles, whose own input
+  registers are the second flip-flop on their route (`CORE_LATENCY` 76,
+  unchanged since commit 8f99328). The decision start bit leaves at exactly
   R + 96 in every variant; the worst case by design is 159 cycles (1.33 us)
   against 1.6 us.
 - Each clock domain reset alone in mid-traffic, with an access in the first
@@ -154,9 +159,10 @@ all three variants.
 - Out-of-context runs at a third over their clocks: the three cores meet
   160 MHz on proc and their host clock (barrel 181.95 and 162.65 MHz, forward
   188.39 and 159.11, 35-tile barrel 172.03 and 135.92, commit d1ee265,
-  `runs/ooc-core.rst` run 9). The present core adds the sort start copies of
-  run 10, which was run out of context only together with the address rings
-  taken out since (barrel 181.09, forward 177.53 MHz). Every readout clock
+  `runs/ooc-core.rst` run 9). The present core (commit e9a6b36: sort start
+  copies, one route stage on the towers and tiles, tap and reset copies, the
+  two-step row select) was not run out of context; only its full-device runs
+  under the lock were made. Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
   link side meets 200 MHz on two of three seeds (item 6).
@@ -164,16 +170,16 @@ all three variants.
   routed forward seed-10 run of the same shell, which met every clock (proc
   123.62, left link 171.03, right link 166.81, eth 161.00, ctrl 59.41 MHz)
   with hold and every crossing in its limit (`runs/pnr-5d02b7a.rst`).
-- Under that lock, on commit 4cb1c9e (`runs/pnr-4cb1c9e.rst`), barrel seeds
-  2 and 4 meet every clock, hold too, and pass `make report` (proc 127.63
-  and 127.83 MHz, left link 175.62 and 167.84, right link 169.38 and 165.65,
-  eth 148.63 and 141.68, ctrl 73.42 and 71.73). Six of the eight runs
-  routed; each met hold, kept every crossing within its limit (slot reads
-  4.65 to 5.88 ns against 8.33 ns), met the left link, the right link, eth
-  and ctrl, packed its bitstream, and matched the lock in `make
-  check-lock`. The 35-tile barrel was placed and routed under the same lock
-  on commit 91171bb and met every clock (proc 120.11 MHz), and on commit
-  5d02b7a too (128.90 MHz).
+- Under that lock, on commit e9a6b36 (`runs/pnr-e9a6b36.rst`), barrel
+  seeds 1 and 4 and forward seeds 1 and 3 meet every clock, hold too, and
+  pass `make report` (proc 134.75, 133.46, 127.57 and 126.74 MHz; left link
+  163.27 to 187.65; right link 158.98 to 175.13; eth 142.29 to 161.66; ctrl
+  64.81 to 72.01). The 35-tile barrel meets every clock on seed 1 under the
+  same lock (proc 120.21 MHz). All nine runs legalized, routed, met hold,
+  kept every crossing within its limit (slot reads 4.40 to 6.08 ns against
+  8.33 ns), packed their bitstreams, and matched the lock in `make
+  check-lock` (8 of 8). On commit e95143a the barrel met every clock on all
+  four seeds (`runs/pnr-e95143a.rst`).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
@@ -200,10 +206,10 @@ all three variants.
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 96.9 % (2,316 of
-  2,391 lines) merged over the 14 Verilator runs of the CI set on the three
-  variants of commit e10b133 (`make coverage`), against 90 % required, and
-  94.9 % on commit b3c09bf. The missed blocks are constant functions, a
+- Line coverage of the RTL by the top-level testbench: 96.41 % (2,365 of
+  2,453 lines) merged over the 14 Verilator runs of the CI set on the three
+  variants of commit e95143a (`make coverage`), against 90 % required, and
+  96.9 % on commit e10b133. The missed blocks are constant functions, a
   scaler read time-out the device models cannot reach and `default` arms
   that no encoding selects, each listed with its reason
   (`runs/coverage.rst`). The unit testbenches alone
@@ -214,8 +220,8 @@ all three variants.
   domain's reset, and fails as it must when the decision output register
   loses its reset (`make fourstate-negative`, part of `make test`).
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
-  commit 3592fd8, and again on commit e10b133 with the same figures to the
-  last digit, `runs/rates.rst`): in both variants, at the reset values,
+  commit 3592fd8, and again on commits e10b133 and e95143a with the same
+  figures to the last digit, `runs/rates.rst`): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
@@ -226,29 +232,25 @@ all three variants.
 
 Known issues, each with its reason:
 
-1. **Timing on the full device is not closed.** Under the committed lock on
-   commit 4cb1c9e (`runs/pnr-4cb1c9e.rst`) the barrel meets every clock on
-   seeds 2 and 4 but not on the committed seed 1 (proc 119.59 MHz, -0.029 ns
-   at 3 endpoints, the spy's `from_accept` into its `first_m` enables) nor on
-   seed 3 (116.54). Forward misses proc on every seed: 118.72 MHz on seed 1
-   (-0.090 ns at 2 endpoints, `timing.load_apply` into the trigger's
-   `rejoin_flag` enable and the spy path), 115.37 on seed 2 (the core's
-   `stage` into two tap copies), and seeds 3 and 4 did not route, because
-   the static placer left their placements spread (wire length 0.91 million
-   after legalization on seed 3, against 0.52 to 0.61) and router2 diverged.
-   So `make full` fails. Every other clock is met on every routed run. The
-   processing clock has had ten attempts on the device; the last three
-   were the shell fixes and new lock of commit 5d02b7a (proc 95.84 to
-   124.13 MHz), the core's sort start copies with address rings (commit
-   91171bb, barrel 109.23 to 127.39, forward not placed) and the sort
-   start copies alone (commit 4cb1c9e, 115.37 to 127.83). What limits it now
-   is a handful of shell enables decoded over two or three levels after a
-   route, which change from seed to seed because the shell's routes are not
-   locked, and the forward netlist's size in the holes of the locked shell
-   (item 7). The link clocks are met on every routed run under the locks
-   of commits 5d02b7a and 4cb1c9e.
-2. **Crossings**: every crossing is within its limit in the six routed
-   runs of commit 4cb1c9e; the closest are the slot reads, 4.65 to 5.88 ns
+1. **`make full` does not pass on all eight runs.** On commit e9a6b36 under
+   the committed lock (`runs/pnr-e9a6b36.rst`) every clock is met on the
+   committed seed and one other in both variants, which is what closure
+   asks, but four runs miss one or two clocks, so the target fails: barrel
+   seed 2 (proc 118.95 MHz, the event builder's `crossings_ready` count into
+   `building`, a locked shell path), barrel seed 3 (proc 119.55, the cluster
+   finder's maximum into a slot enable with a 5.38 ns route), forward seed 2
+   (proc 113.96, the slot reader's read through the slot memory into
+   `xing_veto`, a shell path) and forward seed 4 (right link 148.85 and eth
+   123.03 MHz, a right receiver's comma counters and the MAC's entry
+   register, both shell paths). The shell paths are locked, so their misses
+   come from routing detours around a core that changes with every seed. A
+   change of the spy and trigger enables in the shell needed a new lock; the
+   lock taken from a fresh reference for it (commit 564ce54) gave two
+   passing runs of eight with slot-reader misses up to 1.86 ns, and a
+   partial lock that would have kept the old sites crashed nextpnr-ecp5
+   (item 17), so the shell stayed as locked.
+2. **Crossings**: every crossing is within its limit in the nine routed
+   runs of commit e9a6b36; the closest are the slot reads, 4.40 to 6.08 ns
    against 8.33 ns. The reset request from the control domain is copied on
    the control clock next to each side's synchronizer (the control-to-link
    crossings take 2.32 to 3.34 ns against 6.67 ns), and the side's reset is
@@ -285,14 +287,18 @@ Known issues, each with its reason:
    through the comma compare into the crossing's bad flag, 5.26 ns with
    3.96 ns of routing). On the device the left link meets 150 MHz on every
    locked run.
-7. **Resources above the estimate**: 48,832 (barrel) and 49,903 (forward)
-   TRELLIS_COMB of 83,640, 52,041 and 53,967 flip-flops, 1,141 LUT-RAM
-   slices and 70 block RAMs (commit 4cb1c9e).
+7. **Resources above the estimate**: 49,450 (barrel) and 50,529 (forward)
+   TRELLIS_COMB of 83,640, 50,894 and 52,820 flip-flops, 1,141 LUT-RAM
+   slices and 70 block RAMs (commit e9a6b36).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
-   netlist is at the edge of what the static placer legalizes in the holes
-   of the locked shell: with about 1,000 more flip-flops in the core (54,956,
-   65.7 % of the device, commit 91171bb) none of four placements legalized
-   (`runs/pnr-91171bb.rst`).
+   netlist is near the edge of what the static placer legalizes in the holes
+   of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
+   placements legalized, at 53,967 (commit 4cb1c9e) two of four, and at
+   52,419 to 52,820, with one route stage fewer on the towers and tiles,
+   every one of twelve (`runs/pnr-e9a6b36.rst`). Flip-flops whose set/reset
+   or enable net no other flip-flop shares are scattered by the legalizer
+   over whatever slices are free, which made the linearization's row ring a
+   worst path until it became plain flip-flops.
 8. **Link skew**: with ten link cycles from the pins to the slot write, every
    arrival phase is one cycle later, and the top-level skew test's case 3
    (links at p = 27 and 31) misses the read window by one cycle; it is listed
@@ -313,14 +319,23 @@ Known issues, each with its reason:
     domain alone look the same to the processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
 14. **Netlist smoke test** passed on both variants on the netlists of
-    commit e10b133, the RTL of release 1.0 (barrel 2,159,626 and forward
-    2,002,879 checks, `make netlist-smoke`, about an hour per variant,
-    `runs/netlist-smoke.rst`). It runs outside CI, because it takes far
-    longer than the CI budget.
+    commit e95143a (barrel 2,159,626 and forward 2,002,880 checks, 51 and
+    71 minutes side by side, `runs/netlist-smoke.rst`), and before that on
+    commit e10b133, the RTL of release 1.0. It runs outside CI, because it
+    takes far longer than the CI budget.
 15. **Release 1.0 is made with open items.** It was made after three
     recorded attempts on every failing clock (item 1), not after closure.
     The work on proc goes on, and the present design is not released.
-16. **Release checks not run on the present RTL**: line coverage, the
-    full-length rate runs and the netlist smoke test come from commit
-    e10b133 (the RTL of release 1.0), and the RTL has changed since in the
-    receivers, the veto, the MAC and the core. They were not run again.
+16. **Release checks one core commit behind**: line coverage, the
+    full-length rate runs and the netlist smoke test were run again on
+    commit e95143a and passed. Commit e9a6b36 then changed only the
+    linearization's row registers (plain flip-flops, the same values in
+    every cycle, checked by the core-level testbench) and the sort's start
+    copies; those three checks were not run on it.
+17. **Partial shell lock**: keeping the sites of the unchanged shell cells
+    while placing the changed ones crashed nextpnr-ecp5 0.11.1 in its
+    annealing refinement (an assertion in its bel binding) on all seven
+    runs (`runs/pnr-564ce54.rst`), so any change of the shell's netlist
+    needs a new lock from an unlocked reference. Synthesis renames LUTs all
+    over the shell for a small change in one block (8,176 cells for the spy
+    and trigger change).
