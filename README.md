@@ -114,18 +114,16 @@ in `runs/`. On commit e9a6b36 (`runs/pnr-e9a6b36.rst`) every clock is met,
 hold too, on the committed seed 1 and one other seed in both variants
 (barrel seeds 1 and 4, forward seeds 1 and 3) and on the 35-tile barrel's
 seed 1, all under the committed lock; four of the eight runs of `make full`
-miss one clock each, so `make full` still fails (item 1). The test figures
+miss one or two clocks, so `make full` still fails (item 1). The test figures
 come from `make test` (the CI command) run on a clean clone of commit
-f5e5a19 with an empty HOME: lint of all RTL for three variants, the model's
-case checks, the unit testbenches (link 115, control 301, readout 1,100 and
-bus synchronizer 84 checks, each domain's reset alone among them), the
-core-level testbench (137,335 checks over the three variants), the 15
-top-level CI runs (14 clean, `barrel skew` with one listed miss, item 8),
-the four-state Icarus run, the planted-bug run (six of seven caught, M004
-equivalent), the constraint and clock-crossing checks, the report, lock and
-path self-tests, and the pack of all three variants. On commit e9a6b36 the
-core-level testbench passed its 137,335 checks again; CI on the commit that
-carries this README is recorded in its history.
+7a5f448 (the RTL of e9a6b36) with an empty HOME, which passed in 718 s:
+lint of all RTL for three variants, the model's case checks, the unit
+testbenches (link 115, control 301, readout 1,100 and bus synchronizer 84
+checks, each domain's reset alone among them), the core-level testbench (137,335 checks over the
+three variants), the 15 top-level CI runs (14 clean, `barrel skew` with one
+listed miss, item 8), the four-state Icarus run, the planted-bug run (six of
+seven caught, M004 equivalent), the constraint and clock-crossing checks,
+the report, lock and path self-tests, and the pack of all three variants.
 
 ### Met
 
