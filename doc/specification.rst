@@ -233,10 +233,14 @@ Every unit of the sort compares against five copies of its queue head,
 loaded with a flag of its own that says the step is below eight, and keeps
 its group counts and its result once per group of four positions. The group
 counts are summed in two registered steps, and each position registers which
-unit ranked a slot into it, a cycle before the write. The cluster finder
-writes its candidate slots under kept copies of the slot row, one per slot,
-and of the odd-row flag, one per slot column, decoded a cycle ahead from the
-window row under test.
+unit ranked a slot into it, a cycle before the write; whether the write step
+clears the valid bits is registered a cycle ahead once per group of four
+positions. The cluster finder decodes kept copies of the slot row, one per
+slot, and of the odd-row flag, one per slot column, a cycle ahead from the
+window row under test, registers each slot column's hit with its energy and
+window and each slot's write enable, and writes the slots a cycle later
+from those registers. It compares the window sums with one copy of the
+cluster threshold per window column, each loaded at the start.
 
 The host table port is copied too. Every linearization RAM takes its own copy
 of the request from the host route stage and decodes its channels next to it,

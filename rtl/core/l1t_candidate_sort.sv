@@ -23,7 +23,6 @@ module l1t_candidate_sort #(
   logic [24:0]  operand_valid;
   logic [324:0] operand_energy;
   logic [3:0]   step;
-  logic [3:0]   write_step;
 
   // The start comes a cycle early and is registered once per group of loads:
   // four groups of operands, the step counter and three groups in every unit.
@@ -63,11 +62,22 @@ module l1t_candidate_sort #(
   logic [UNITS-1:0][GROUPS-1:0][4:0]  unit_rank;
   logic [UNITS-1:0][GROUPS-1:0][12:0] unit_energy;
   logic [UNITS-1:0][GROUPS-1:0][6:0]  unit_window;
-  logic [4:0][3:0]                    stage_step;
+  logic [3:0][3:0]                    stage_step;
+  logic [GROUPS-1:0]                  clear;
 
-  always_ff @(posedge clk) stage_step <= {stage_step[3:0], step};
+  always_ff @(posedge clk) stage_step <= {stage_step[2:0], step};
 
-  assign write_step = stage_step[4];
+  // The positions clear their valid bits in write step 0, flagged a cycle
+  // ahead once per group of four positions, because the step compare put a
+  // level and a route before the enables of all valid bits.
+  l1t_copy_reg #(
+    .WIDTH (GROUPS)
+  ) clear_copy (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({GROUPS{stage_step[3] == 4'd0}}),
+    .q      (clear)
+  );
 
   for (genvar m = 0; m < UNITS; m++) begin : unit
     localparam int FIRST = DEPTH * m;
@@ -269,8 +279,8 @@ module l1t_candidate_sort #(
             position_window[7 * p +: 7]   <= candidate_window[m];
           end
         end
-        if (written)                 position_valid[p] <= 1'b1;
-        else if (write_step == 4'd0) position_valid[p] <= 1'b0;
+        if (written)          position_valid[p] <= 1'b1;
+        else if (clear[p / 4]) position_valid[p] <= 1'b0;
       end
     end else begin : unused
       always_ff @(posedge clk) begin

@@ -2,12 +2,13 @@
 // Every linearized row adds its horizontal 4-sums and 2-sums to short vertical
 // sums, which give one row of nine windows per cycle. A window row is tested for
 // maxima once the centre sums of the row below are compared, and the maximum of
-// each 2 x 2 block of windows is written into its candidate slot.
+// each 2 x 2 block of windows is written into its candidate slot a cycle later.
+// The cluster threshold comes as one copy per window column.
 module l1t_cluster_finder (
   input  logic         clk,
   input  logic         start,
   input  logic [107:0] row_values,
-  input  logic [12:0]  cluster_threshold,
+  input  logic [116:0] cluster_threshold,
   output logic [24:0]  slot_valid,
   output logic [324:0] slot_energy,
   output logic [174:0] slot_window
@@ -127,7 +128,7 @@ module l1t_cluster_finder (
 
     // An empty centre is never a maximum, or window 0 would win every tie of
     // zero centre sums on its index.
-    always_ff @(posedge clk) maximum[j] <= energy_2[j] >= cluster_threshold && !centre_empty[j] && &beats;
+    always_ff @(posedge clk) maximum[j] <= energy_2[j] >= cluster_threshold[13 * j +: 13] && !centre_empty[j] && &beats;
   end
 
   always_ff @(posedge clk) begin
@@ -159,7 +160,15 @@ module l1t_cluster_finder (
   );
 
   // candidate slots, two window rows per slot row
-  logic [6:0] row_base;
+  // Each slot column registers its hit with the hit's energy and window, and
+  // each slot its own write enable, so that the 25 slots load from flip-flops
+  // a cycle later. The hit, its enable and a route across the slots in front
+  // of the enables of 21 flip-flops per slot took 7.6 ns of routing.
+  logic [6:0]       row_base;
+  logic [4:0]       column_hit;
+  logic [4:0][12:0] column_energy;
+  logic [4:0][6:0]  column_window;
+  logic [4:0][4:0]  slot_load;
 
   assign row_base = {maximum_row, 3'd0} + 7'(maximum_row);
 
@@ -178,12 +187,20 @@ module l1t_cluster_finder (
       assign hit_window = row_base + 7'd8;
     end
 
+    always_ff @(posedge clk) begin
+      column_hit[b]    <= hit;
+      column_energy[b] <= hit_energy;
+      column_window[b] <= hit_window;
+    end
+
     for (genvar a = 0; a < 5; a++) begin : slot_row
+      always_ff @(posedge clk) slot_load[a][b] <= slot_row_write[a][b] && (!odd_row[b] || hit);
+
       always_ff @(posedge clk) begin
-        if (slot_row_write[a][b] && (!odd_row[b] || hit)) begin
-          slot_valid[5 * a + b]               <= hit;
-          slot_energy[13 * (5 * a + b) +: 13] <= hit_energy;
-          slot_window[7 * (5 * a + b) +: 7]   <= hit_window;
+        if (slot_load[a][b]) begin
+          slot_valid[5 * a + b]               <= column_hit[b];
+          slot_energy[13 * (5 * a + b) +: 13] <= column_energy[b];
+          slot_window[7 * (5 * a + b) +: 7]   <= column_window[b];
         end
       end
     end

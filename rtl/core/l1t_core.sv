@@ -52,11 +52,11 @@ module l1t_core #(
   // value that the next one samples.
   localparam int FINDER_START     = 6;                   // first linearized row
   localparam int TILE_LOAD        = 7;                   // tiles 1 to 12, flags 3 to 14
-  localparam int SORT_START       = FINDER_START + 18;   // slots 24 to 27
-  localparam int GATHER_START     = SORT_START + 15;     // positions 39 to 42
+  localparam int SORT_START       = FINDER_START + 19;   // slots 25 to 28
+  localparam int GATHER_START     = SORT_START + 15;     // positions 40 to 43
   localparam int CANDIDATE_HOLD   = GATHER_START + 12;
-  localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 62 to 73, held candidates 52 to 63
-  localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 63 to 74, count 65 to 76
+  localparam int COINCIDENCE_LOAD = GATHER_START + 23;   // sums 63 to 74, held candidates 53 to 64
+  localparam int OUTPUT_LOAD      = PIPELINE_LATENCY - 1; // results 64 to 75, count 66 to 77
 
   initial begin
     if (K < 1 || K > 16 || S < 12 || S > 35 || K * S > 288)
@@ -147,7 +147,7 @@ module l1t_core #(
 
   logic [1151:0]              towers;
   logic [479:0]               tiles;
-  logic [12:0]                cluster_limit;
+  logic [116:0]               cluster_limit;
   logic [GROUPS-1:0][12:0]    electron_limit;
   logic [GROUPS-1:0][9:0]     hit_limit;
   logic [GROUPS-1:0][5:0]     ring_count_limit;
@@ -231,9 +231,16 @@ module l1t_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) cluster_limit <= arrived_cluster_threshold;
-  end
+  // The cluster threshold is loaded once per window column of the finder.
+  l1t_copy_reg #(
+    .WIDTH      (9 * 13),
+    .USE_ENABLE (1)
+  ) cluster_limit_copies (
+    .clk    (clk),
+    .enable (start),
+    .d      ({9{arrived_cluster_threshold}}),
+    .q      (cluster_limit)
+  );
 
   // The other limits are kept copies, one per row of ring blocks and one per
   // group of four candidates, each placed among its comparators.
