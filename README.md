@@ -66,8 +66,8 @@ SPI, host-port and link-up tests, plus a four-state Icarus run), the
 four-state run again on a copy of the RTL with one reset term removed, which
 must fail (`make fourstate-negative`), the planted-bug run, synthesis of the
 shell and of each core with the clock-crossing check of the joined netlists,
-the pack of all three variants, and the self-tests of the report, lock and
-path checks. A top-level run passes when every check passes, or when
+the pack of all three variants, and the self-tests of the report, lock,
+path and closure checks. A top-level run passes when every check passes, or when
 every check group that fails is listed in `tb/known_failures.txt` with its
 reason; those are among the open items below. The testbench scripts put
 their builds under `L1T_BUILD` (default `build/`).
@@ -81,7 +81,12 @@ routes barrel and forward under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
 forward seed-10 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, checks the lock, writes the reports and
-placement pictures, and packs the bitstreams. Every nextpnr run goes through
+placement pictures, and packs the bitstreams. It passes when every run writes
+its routed image, picture and bitstream, every image matches the lock, and
+each variant meets every clock, hold and crossing on the committed seed and
+at least one other (`make closure`, `flow/closure.py`, which lists every
+run's verdict and fails on a report without one); `make report` itself
+fails on any run that misses. Every nextpnr run goes through
 `flow/nextpnr.sh`, which runs a pack again after nextpnr-ecp5 0.11.1 crashes
 in it (see the open items). `make paths` lists the worst endpoints of every
 clock of the routed images. Each stage is skipped when the content of its
