@@ -131,9 +131,13 @@ placements of each, so none is on by default. What helped instead was to make
 the core's long nets tolerant of distance: registered copies of every wide
 enable, host requests copied to each RAM, and no logic after a long route.
 
-Under this lock, commit e9a6b36 meets every clock on barrel seeds 1 and 4,
-forward seeds 1 and 3 and the 35-tile barrel's seed 1, and every forward
-placement of commits 17a0ca9 to e9a6b36 legalized. Flip-flops whose
+Under this lock, commit 641f90d meets every clock on all four barrel seeds
+and on forward seeds 2 and 3, and every forward placement of commits
+17a0ca9 to 641f90d legalized (``runs/pnr-641f90d.rst``). Its misses are
+single shell nets between locked sites that the router took around the
+core of that placement (forward seeds 1 and 4), and on the 35-tile barrel a
+gather lane's adder placed in a hole of the shell 71 tiles from its term
+register. Flip-flops whose
 set/reset or enable net no other flip-flop shares go wherever whole free
 slices are left in the locked shell, which scattered the linearization's row
 rings as far as the die's corners until they became plain flip-flops. A
@@ -145,4 +149,4 @@ Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-e9a6b36.png
+.. image:: ../runs/place-forward-locked-641f90d.png

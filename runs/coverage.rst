@@ -522,3 +522,17 @@ that no encoding selects (host registers, derandomizer, MAC) and the host
 registers' fetch time-out (lines 614 to 620), which the device models never
 reach. Commit e9a6b36 changes only the linearization's row registers and the
 sort's start copies after that, and was not run.
+
+Run on commit 641f90d
+---------------------
+
+``make coverage`` ran again on a clean worktree of commit 641f90d (the
+cluster finder writing its slots a cycle later, the sort's clear flags and
+the threshold copies; the shell of the committed lock), in about 43 minutes
+side by side with the rate runs and the netlist smoke test, with the 14
+Verilator runs of the CI set on the three variants, every run passing:
+2,363 of 2,451 lines, 96.41 %, against 90 %. The 11 uncovered blocks are the
+same as on commit e95143a: seven constant functions evaluated at elaboration,
+three ``default`` arms that no encoding selects (host registers,
+derandomizer, MAC) and the host registers' fetch time-out (lines 614 to
+620). The unit testbench coverage was not run again.

@@ -166,3 +166,13 @@ barrel 2,159,626 checks in 3,087 s in all (964 s of simulation), forward
 2,002,880 checks in 4,280 s (903 s of simulation), 0 failed. The netlists
 held 50,873 (barrel) and 52,799 (forward) flip-flops and 1,141
 TRELLIS_DPR16X4. Commit e9a6b36 was not run.
+
+Run on commit 641f90d
+---------------------
+
+``make netlist-smoke`` ran on the synthesized netlists of commit 641f90d,
+one variant per call, the two side by side in a clean worktree. Both passed:
+barrel 2,159,626 checks in about 50 minutes, forward 2,002,880 checks in
+about 66 minutes, 0 failed (times from the start of the calls to their
+status files). The netlists held 51,126 (barrel) and 53,054 (forward)
+flip-flops and 1,141 TRELLIS_DPR16X4.

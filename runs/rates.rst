@@ -231,3 +231,14 @@ the same to the last digit in both variants: 2,252 events accepted at
 RGMII; in the limit run the derandomizer was first busy 9.13 ms into the
 window in the 95 kHz step, holding 20 events, with no event lost or
 corrupted. Commit e9a6b36 was not run.
+
+Run on commit 641f90d
+---------------------
+
+``make rates`` ran again on a clean worktree of commit 641f90d in 4,062 s,
+side by side with the coverage and netlist runs, and passed. Every figure
+above came out the same to the last digit in both variants: 2,252 events
+accepted at 51.18 kHz over 44.0 ms, none lost, busy 2.60 % of the time,
+515.1 Mb/s on RGMII; in the limit run the derandomizer was first busy
+9.13 ms into the window in the 95 kHz step, holding 20 events, with no event
+lost or corrupted.
