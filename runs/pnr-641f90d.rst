@@ -25,8 +25,8 @@ The shell netlist is unchanged and the lock is that of commit 5d02b7a
 (``check_lock: 8 of 8 images match``). Flip-flops: barrel 51,126, forward
 53,054, 35-tile barrel 51,600; TRELLIS_COMB 49,459, 50,534 and 50,148.
 
-``make full`` (seeds 1 to 4), and the 35-tile barrel on seeds 1 and 2 under
-the same lock (``make pnr-runs RUNS="barrel35_1 barrel35_2"``):
+``make full`` (seeds 1 to 4), and the 35-tile barrel on seeds 1 to 4 under
+the same lock (``make pnr-runs RUNS="barrel35_1 ... barrel35_4"``):
 
 =========== ======= ========= ========== ======= ======= ============ ========
 Run         proc    left link right link eth     ctrl    placer proc  router2
@@ -41,10 +41,12 @@ forward s3  130.98  180.31    153.78     160.69  70.61   118.27       60 it.
 forward s4  126.31  175.62    168.92     109.51  69.39   99.79        67 it.
 barrel35 s1 118.16  182.65    170.85     144.15  63.28   83.30        49 it.
 barrel35 s2 119.25  171.79    158.88     160.90  62.59   118.27       75 it.
+barrel35 s3 130.28  183.59    149.28     159.92  69.22   118.27       53 it.
+barrel35 s4 128.34  176.55    171.59     159.82  69.34   102.32       81 it.
 target      120     150       150        125     50
 =========== ======= ========= ========== ======= ======= ============ ========
 
-All ten placements legalized and routed, met hold and packed. The slot reads
+All twelve placements legalized and routed, met hold and packed. The slot reads
 took 4.53 to 5.40 ns against 8.33 ns in the eight runs of ``make full``, and
 every other crossing was within its limit.
 
@@ -62,7 +64,10 @@ gone from the worst paths of every barrel and forward run. What misses:
   adder chain, which the placer put 71 tiles away in a hole of the shell
   (5.28 ns route), a core path of the 35-tile core;
 - barrel35 s2, proc 119.25 MHz: the slot reader's ``xing_veto`` into a
-  right link's veto copy, 7.69 ns on one net between locked shell cells.
+  right link's veto copy, 7.69 ns on one net between locked shell cells;
+- barrel35 s3, right link 149.28 MHz: a right receiver's state through its
+  drop and code-error logic into the state enable, four levels and 5.59 ns
+  of routing between locked shell cells 16 tiles apart.
 
 Both shell misses of forward are single nets between locked sites that the
 router took around the core cells of that placement; the same nets are fast
@@ -77,8 +82,10 @@ same, and ``make closure`` finds::
   barrel: closed on the committed seed 2 and seeds 1 3 4, 4 of 4 runs met  PASS
   forward: closed on the committed seed 2 and seed 3, 2 of 4 runs met  PASS
 
-The 35-tile barrel's core fits under the lock on both seeds and misses proc by
-1.84 and 0.75 MHz; routing it closed is not part of closure.
+The 35-tile barrel's core fits under the lock on all four seeds, and seed 4
+meets every clock, hold and crossing (``make report`` passes; slot reads 4.81
+and 5.42 ns). It is not closed by the rule of ``make full``: the committed
+seed 2 misses proc by 0.75 MHz on a shell net.
 
 Placement of the committed seed 2 (shell blue, core red, a tile with cells of both drawn blue):
 
@@ -87,3 +94,7 @@ Placement of the committed seed 2 (shell blue, core red, a tile with cells of bo
 .. image:: place-forward-locked-641f90d.png
 
 .. image:: place-barrel35-locked-641f90d.png
+
+The 35-tile barrel's seed 4, which meets every clock:
+
+.. image:: place-barrel35-locked-641f90d-s4.png

@@ -120,7 +120,8 @@ in `runs/`. On commit 641f90d (`runs/pnr-641f90d.rst`) every clock is met,
 hold too, with every crossing in its limit, on the committed seed 2 and at
 least one other seed in both variants (barrel all four seeds, forward seeds
 2 and 3), all under the committed lock, so `make full` passes; forward
-seeds 1 and 4 and the 35-tile barrel miss one clock each (item 1). The test
+seeds 1 and 4 miss one clock each, and the 35-tile barrel meets every clock
+on seed 4 only, so it is not closed (item 1). The test
 figures come from `make test` (the CI command) run on the clean clone of
 commit cc12bc0 of the release, with an empty HOME, which passed in 726 s:
 lint of all RTL for three variants, the model's case checks, the unit
@@ -186,8 +187,9 @@ variants.
   routed, met hold, kept every crossing within its limit (slot reads 4.53 to
   5.40 ns against 8.33 ns), packed their bitstreams and matched the lock
   (`check_lock: 8 of 8`), and `make closure` passes, so `make full` passes.
-  The 35-tile barrel's core fits under the same lock on seeds 1 and 2 and
-  routes at proc 118.16 and 119.25 MHz, every other clock met (item 1).
+  The 35-tile barrel's core fits under the same lock on seeds 1 to 4, and
+  seed 4 meets every clock (proc 128.34 MHz); the others miss one clock
+  each, so the 35-tile barrel is not closed (item 1).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
@@ -247,17 +249,20 @@ Known issues, each with its reason:
    117.07 MHz, the slot reader's `xing_zero` into a link's veto copy, 7.85 ns
    on one net), forward seed 4 (eth 109.51 MHz, the derandomizer's Ethernet
    reset into the MAC's entry registers, 6.23 ns on one net), and the 35-tile
-   barrel on seeds 1 and 2 (proc 118.16 and 119.25 MHz, a gather lane's adder
-   placed 71 tiles from its term register, and the slot reader's `xing_veto`
-   into a veto copy). The same shell nets are fast on the other seeds: the
+   barrel on seeds 1, 2 and 3 (proc 118.16 and 119.25 MHz, a gather lane's
+   adder placed 71 tiles from its term register and the slot reader's
+   `xing_veto` into a veto copy; right link 149.28 MHz, a right receiver's
+   state logic). The same shell nets are fast on the other seeds: the
    router takes them around the core of that placement. Copies of the reset
    and of the crossing flags per group of loads would shorten them, but any
    change of the shell netlist needs a new lock (item 16), and the last new
    lock, taken for the spy and trigger enables (commit 564ce54), gave two
    passing runs of eight, so the shell stays as locked. The committed seed
    was 1 up to commit 641f90d and is 2 since, because seed 1 misses in
-   forward; the four seeds of `make full` are the same. Routing the 35-tile
-   barrel closed is not part of closure.
+   forward; the four seeds of `make full` are the same. The 35-tile barrel,
+   which the requirements ask to close again on the unchanged shell, meets
+   every clock on seed 4 only, so it is not closed: its committed seed 2
+   misses proc by 0.75 MHz on a shell net.
 2. **Crossings**: every crossing is within its limit in the ten routed
    runs of commit 641f90d; the closest are the slot reads, 4.53 to 5.40 ns
    against 8.33 ns. The reset request from the control domain is copied on
