@@ -184,11 +184,8 @@ Processing core
 The core takes crossing ``m`` from the shell as 144 raw tower codes and 120
 tile counts, held for 12 cycles, and returns up to 16 candidates a fixed
 ``CORE_LATENCY`` = 76 cycles later, counted from its input ports to its output
-ports. A vetoed crossing is given to the core as all zeros. The slot reader
-registers the veto flags of its groups of four links and the crossing-zero
-flag once more for each third of the core inputs (links 0 to 11, 12 to 23 and
-24 to 33), and each link's input register takes them from its third's copy,
-in the same cycle as before. Thresholds are host registers.
+ports. A vetoed crossing is given to the core as all zeros. Thresholds are host
+registers.
 
 The shell is locked at the die edges and the core is placed in the middle, so
 the routes between them are long. Every signal between the two is registered

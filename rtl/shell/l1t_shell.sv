@@ -287,7 +287,6 @@ module l1t_shell #(
   logic [33:0]    xing_bad;
   logic           xing_zero;
   logic [8:0]     xing_veto;
-  logic [29:0]    link_veto;
   logic [33:0]    slot_link_enable;
   logic [33:0]    xing_link_up;
   logic [34*6-1:0] link_phase;
@@ -319,7 +318,6 @@ module l1t_shell #(
     .xing_sync       (),
     .xing_zero       (xing_zero),
     .xing_veto       (xing_veto),
-    .link_veto       (link_veto),
     .xing_link_up    (xing_link_up),
     .link_phase      (link_phase),
     .link_margin     (link_margin),
@@ -531,7 +529,6 @@ module l1t_shell #(
     .xing_bad                  (xing_bad),
     .xing_zero                 (xing_zero),
     .xing_veto                 (xing_veto),
-    .link_veto                 (link_veto),
     .xing_link_up              (xing_link_up),
     .link_phase                (link_phase),
     .link_margin               (link_margin),

@@ -26,7 +26,6 @@ module l1t_processing (
   input  logic [33:0]        xing_bad,
   input  logic               xing_zero,
   input  logic [8:0]         xing_veto,
-  input  logic [29:0]        link_veto,
   input  logic [33:0]        xing_link_up,
   input  logic [34*6-1:0]    link_phase,
   input  logic [34*6-1:0]    link_margin,
@@ -385,31 +384,26 @@ module l1t_processing (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // this third's copy of {xing_zero, xing_veto}
-    logic [9:0] flags;
-
-    assign flags = link_veto[10 * (i / 12) +: 10];
-
     (* keep *) LUT4 #(.INIT(ANY)) veto_left (
-      .A (flags[0]),
-      .B (flags[1]),
-      .C (flags[2]),
-      .D (flags[3]),
+      .A (xing_veto[0]),
+      .B (xing_veto[1]),
+      .C (xing_veto[2]),
+      .D (xing_veto[3]),
       .Z (veto_next[0])
     );
 
     (* keep *) LUT4 #(.INIT(ANY)) veto_middle (
-      .A (flags[4]),
-      .B (flags[5]),
-      .C (flags[6]),
+      .A (xing_veto[4]),
+      .B (xing_veto[5]),
+      .C (xing_veto[6]),
       .D (1'b0),
       .Z (veto_next[1])
     );
 
     (* keep *) LUT4 #(.INIT(ANY)) veto_right (
-      .A (flags[7]),
-      .B (flags[8]),
-      .C (flags[9]),
+      .A (xing_veto[7]),
+      .B (xing_veto[8]),
+      .C (xing_zero),
       .D (1'b0),
       .Z (veto_next[2])
     );

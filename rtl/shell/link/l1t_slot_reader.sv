@@ -41,9 +41,6 @@ module l1t_slot_reader #(
   output logic                xing_sync,
   output logic                xing_zero,
   output logic [VETO_GROUPS-1:0] xing_veto,
-  // three kept copies of {xing_zero, xing_veto} for the core inputs of links
-  // 0 to 11, 12 to 23 and 24 to 33
-  output logic [3*(VETO_GROUPS+1)-1:0] link_veto,
   output logic [LINKS-1:0]    xing_link_up,
 
   output logic [LINKS*6-1:0]  link_phase,
@@ -340,36 +337,6 @@ module l1t_slot_reader #(
       if (rst_proc)                 xing_veto[g] <= 1'b1;
       else if (capture_link[FIRST]) xing_veto[g] <= |veto_read[LAST:FIRST];
     end
-  end
-
-  // Copies of the veto flags and the crossing-zero flag, one per third of the
-  // core inputs, each loaded like the flags themselves. A single flag drove
-  // the veto LUTs of all 34 links, and its net, between shell cells locked
-  // at both edges of the die, was detoured around the core on some
-  // placements (7.7 ns).
-  for (genvar c = 0; c < 3; c++) begin : veto_copy
-    logic [VETO_GROUPS:0] next;
-    logic [VETO_GROUPS:0] flags;
-
-    for (genvar g = 0; g < VETO_GROUPS; g++) begin : group
-      localparam int FIRST = 4 * g;
-      localparam int LAST  = (4 * g + 3 < LINKS) ? 4 * g + 3 : LINKS - 1;
-
-      assign next[g] = rst_proc || (capture_link[FIRST] ? |veto_read[LAST:FIRST] : flags[g]);
-    end
-
-    assign next[VETO_GROUPS] = rst_proc || (crossing_start ? read_crossing == 24'd0 : flags[VETO_GROUPS]);
-
-    l1t_copy_reg #(
-      .WIDTH (VETO_GROUPS + 1)
-    ) copy (
-      .clk    (proc_clk),
-      .enable (1'b1),
-      .d      (next),
-      .q      (flags)
-    );
-
-    assign link_veto[(VETO_GROUPS+1)*c +: VETO_GROUPS+1] = flags;
   end
 
   // arrival of each slot write, as crossings back and cycle now
