@@ -257,7 +257,11 @@ Known issues, each with its reason:
    and of the crossing flags per group of loads would shorten them, but any
    change of the shell netlist needs a new lock (item 16), and the last new
    lock, taken for the spy and trigger enables (commit 564ce54), gave two
-   passing runs of eight, so the shell stays as locked. The committed seed
+   passing runs of eight. Copies of the veto and crossing-zero flags per
+   third of the core inputs (commit 9ad8028) moved the end of the slot read
+   away from the slot reader, and none of eight unlocked references met proc
+   (88.33 to 119.49 MHz, `runs/pnr-9ad8028.rst`), so no lock could be taken
+   for them and the shell stays as locked. The committed seed
    was 1 up to commit 641f90d and is 2 since, because seed 1 misses in
    forward; the four seeds of `make full` are the same. The 35-tile barrel,
    which the requirements ask to close again on the unchanged shell, meets
