@@ -41,4 +41,4 @@ to be loaded from the registered flags, a cycle later, which moves the core
 input by a cycle and the fixed latency with it; that was not tried.
 
 Commit 60fbc85 reverts the change, so the shell and its lock are those of
-commit 5d02b7a again. Time: 16:00 to 16:35 for the eight runs side by side.
+commit 5d02b7a again. The eight runs ran side by side from 15:56 to 16:13.
