@@ -106,10 +106,12 @@ three hours per variant.
 
 ## Status
 
-Version 1.1 is built from the files of commit cc12bc0 (tag `v1.1`, whose
-later commits change only documents: this README, `doc/` and `runs/`): the
-RTL of commit 641f90d under the shell lock of commit 5d02b7a, committed seed
-2. `make full` on a clean clone of commit cc12bc0 with an empty HOME passed
+Version 1.1 is built from the files of commit cc12bc0 (the commits from it
+up to the tag `v1.1` change only documents: this README, `doc/` and
+`runs/`): the RTL of commit 641f90d under the shell lock of commit 5d02b7a,
+committed seed 2. The present design is the same: every file outside the
+documents is as in commit cc12bc0 (a later shell change, commit 9ad8028, was
+reverted by commit 60fbc85). `make full` on a clean clone of commit cc12bc0 with an empty HOME passed
 in 21 minutes and reproduced every report of `runs/pnr-641f90d.rst` byte for
 byte, and `make test` passed on the same clone (`runs/release-1.1.rst`).
 Version 1.0 (commit 9f3eb1e, tag `v1.0`, `runs/release-1.0.rst`) met no proc
