@@ -212,8 +212,10 @@ variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of commit 33de99e's netlists finds 3,655 synchronized
-  endpoints and none unsynchronized.
+  clock-crossing check of the netlists of commit 86c3c49 (the files of
+  release 1.1, in its CI run) finds 3,655 synchronized endpoints in the
+  barrel and forward netlists and 3,657 in the 35-tile barrel's, and none
+  unsynchronized.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
