@@ -105,10 +105,6 @@ def bind(routes, path):
     for driver in sorted(released):
         del routes[driver]
     released_path = os.environ.get("SHELL_ROUTES_RELEASED", "")
-    if released_path:
-        with open(released_path, "w") as handle:
-            for driver in sorted(released):
-                handle.write(driver + "\n")
     print("route_shell: %d locked nets released to the router, as they held the last ways into other pins" % len(released))
 
     # Some nets come with wires that the packer bound for them, the edge
@@ -123,7 +119,6 @@ def bind(routes, path):
 
     # Wires are taken at locked strength, so the router keeps them and routes
     # every other net around them
-    wires = 0
     for driver, entry in sorted(routes.items()):
         net = by_driver[driver]
         route = entry["route"]
@@ -139,8 +134,47 @@ def bind(routes, path):
                 if not ctx.checkWireAvail(wire):
                     refuse(ctx.getConflictingWireNet(wire), "wire " + wire, driver)
                 ctx.bindWire(wire, net, STRENGTH_LOCKED)
-            wires += 1
-    print("route_shell: bound %d wires of %d shell nets from %s" % (wires, len(routes), path))
+    # Router2 of nextpnr-ecp5 0.11.1 also reserves wires for a pre-routed
+    # net: where one pin of it has exactly one free wire among the ways in
+    # besides its own, that wire is held back from every other net, which
+    # then may not route at all. Such a net is released to the router.
+    late = release_lonely_pins(routes, by_driver)
+    for driver in late:
+        released.add(driver)
+    if released_path:
+        with open(released_path, "w") as handle:
+            for driver in sorted(released):
+                handle.write(driver + "\n")
+    print("route_shell: %d more locked nets released to the router, as a pin of theirs had one free way in besides their own" % len(late))
+    print("route_shell: %d shell nets keep their locked routes from %s" % (len(routes) - len(late), path))
+
+
+def release_lonely_pins(routes, by_driver):
+    late = []
+    changed = True
+    while changed:
+        changed = False
+        for driver in sorted(routes):
+            if driver in late:
+                continue
+            net = by_driver[driver]
+            lonely = False
+            for user in net.users:
+                sink = ctx.getBelPinWire(user.cell.bel, user.port)
+                if sink is None:
+                    continue
+                free = 0
+                for pip in ctx.getPipsUphill(sink):
+                    if ctx.checkPipAvail(pip) and ctx.checkWireAvail(ctx.getPipSrcWire(pip)):
+                        free += 1
+                if free == 1:
+                    lonely = True
+                    break
+            if lonely:
+                ctx.ripupNet(net.name)
+                late.append(driver)
+                changed = True
+    return late
 
 
 routes_path = os.environ.get("SHELL_ROUTES", "")
