@@ -27,9 +27,6 @@ EXTRA_SEEDS ?= 1 3 4
 LOCK_SEED ?= 10
 REFERENCE ?= forward
 PLACEMENT ?= constraints/shell_placement.json
-# routes of the shell's own nets in the same reference, held in every run
-# under the placement lock
-ROUTES ?= constraints/shell_routes.json.gz
 
 .PHONY: all pins lint lint-list rtl-files primitives model model-tests tb test synth pack pnr pnr-runs
 .PHONY: lock-shell check-lock ooc report png full bitstreams clean
@@ -222,8 +219,7 @@ anchor_option = $(if $(ANCHOR),--pre-place $(ANCHOR) )
 # lock, to the tiles where the lock's reference run placed it.
 CORE_REGION ?=
 core_region_option = $(if $(CORE_REGION),--pre-place $(CORE_REGION) )
-PNR_INPUTS = $(LPF) $(FLOORPLAN) $(ANCHOR) $(CORE_REGION) flow/floorplan.py flow/place_shell.py flow/route_shell.py flow/shell_keys.py \
-  $(wildcard $(PLACEMENT)) $(wildcard $(ROUTES))
+PNR_INPUTS = $(LPF) $(FLOORPLAN) $(ANCHOR) $(CORE_REGION) flow/floorplan.py flow/place_shell.py $(wildcard $(PLACEMENT))
 
 pnr:
 	$(MAKE) -j $(words $(VARIANTS)) pnr-runs RUNS="$(foreach v,$(VARIANTS),$(v)_$(SEED))"
@@ -233,18 +229,16 @@ pnr-runs: $(foreach r,$(RUNS),$(BUILD)/pnr/$(r).routed.json)
 run_variant = $(firstword $(subst _, ,$*))
 run_seed = $(lastword $(subst _, ,$*))
 
-# The lock applies whenever the placement file exists, and its routes with it
-route_lock = $(and $(wildcard $(PLACEMENT)),$(wildcard $(ROUTES)))
-pnr_run = $(floorplan_env)$(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(if $(route_lock),SHELL_ROUTES=$(ROUTES) SHELL_ROUTES_RELEASED=$(BUILD)/pnr/$*.released )$(NEXTPNR) \
-  --json $(BUILD)/synth/top_$(run_variant).json --seed $(run_seed) \
-  $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py $(core_region_option),$(anchor_option))$(floorplan_option)$(if $(route_lock),--pre-route flow/route_shell.py )--report $(BUILD)/pnr/$*.json \
+# The lock applies whenever the placement file exists
+pnr_run = $(floorplan_env)$(if $(wildcard $(PLACEMENT)),SHELL_PLACEMENT=$(PLACEMENT) )$(NEXTPNR) --json $(BUILD)/synth/top_$(run_variant).json \
+  --seed $(run_seed) $(if $(wildcard $(PLACEMENT)),--pre-place flow/place_shell.py $(core_region_option),$(anchor_option))$(floorplan_option)--report $(BUILD)/pnr/$*.json \
   --router2-heatmap $(BUILD)/pnr/heat/$* --write $(BUILD)/pnr/$*.routed.json.tmp --textcfg $(BUILD)/pnr/$*.config -q -l $(BUILD)/pnr/$*.log
 
 # NO_PNR=1 fails a missing routed image instead of running it again, for the
 # reports of make full after a run has failed
 $(BUILD)/pnr/%.routed.json: $(BUILD)/pnr/%.stamp
 	$(if $(NO_PNR),@echo "pnr: $* has no routed image (see $(BUILD)/pnr/$*.log)" >&2; exit 1)
-	rm -f $@ $@.tmp $(BUILD)/bit/$*.bit $(BUILD)/pnr/$*.status $(BUILD)/pnr/$*.released $(BUILD)/pnr/heat/$*_congestion_*
+	rm -f $@ $@.tmp $(BUILD)/bit/$*.bit $(BUILD)/pnr/$*.status $(BUILD)/pnr/heat/$*_congestion_*
 	mkdir -p $(BUILD)/pnr/heat
 	status=0; $(pnr_run) || status=$$?; echo $$status > $(BUILD)/pnr/$*.status
 	[ -f $@.tmp ] || { echo "pnr: $* wrote no routed image, see $(BUILD)/pnr/$*.log" >&2; exit 1; }
@@ -263,7 +257,6 @@ reference_run = $(floorplan_env)$(NEXTPNR) --json $(BUILD)/synth/top_$(REFERENCE
 
 lock-shell: $(BUILD)/lock/$(REFERENCE).routed.json
 	python3 flow/lock_shell.py $< $(PLACEMENT) --source "$(REFERENCE) seed $(LOCK_SEED), static placer"
-	python3 flow/lock_routes.py $< $(ROUTES) --source "$(REFERENCE) seed $(LOCK_SEED), static placer"
 
 $(BUILD)/lock/$(REFERENCE).routed.json: $(BUILD)/lock/$(REFERENCE).stamp
 	rm -f $@.tmp $(BUILD)/lock/$(REFERENCE).status $(BUILD)/lock/heat/$(REFERENCE)_congestion_*
@@ -279,7 +272,7 @@ $(BUILD)/lock/$(REFERENCE).stamp: $(BUILD)/synth/top_$(REFERENCE).json FORCE | $
 CHECK_RUNS ?= $(foreach v,$(VARIANTS),$(v)_$(SEED))
 
 check-lock:
-	python3 flow/check_lock.py --lock $(PLACEMENT) $(if $(wildcard $(ROUTES)),--routes $(ROUTES) )$(foreach r,$(CHECK_RUNS),$(BUILD)/pnr/$(r).routed.json)
+	python3 flow/check_lock.py --lock $(PLACEMENT) $(foreach r,$(CHECK_RUNS),$(BUILD)/pnr/$(r).routed.json)
 
 # Out-of-context block runs
 ooc:
@@ -338,7 +331,7 @@ closure:
 PNR_JOBS ?= $(words $(FULL_RUNS))
 
 full: synth
-	[ -f $(PLACEMENT) ] && [ -f $(ROUTES) ] || $(MAKE) lock-shell
+	[ -f $(PLACEMENT) ] || $(MAKE) lock-shell
 	status=0; \
 	$(MAKE) -k -j $(PNR_JOBS) pnr-runs RUNS="$(FULL_RUNS)" || status=1; \
 	$(MAKE) -k report RUNS="$(FULL_RUNS)" NO_PNR=1 || echo "full: make report failed on a run, see make closure"; \

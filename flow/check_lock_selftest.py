@@ -2,7 +2,6 @@
 """Self-test of the shell lock tools on the small image in tests/cases/lock."""
 
 import copy
-import gzip
 import json
 import os
 import subprocess
@@ -41,36 +40,6 @@ def write(path, design):
 
 def cells_of(design):
     return design["modules"]["top"]["cells"]
-
-
-# Routes on the fixture's nets: three of the shell alone, and a clock, a core
-# net and a net from the shell into the core, which stay out of the lock
-ROUTES = {
-    "$glbnet$core_clk": (2, "X0/Y46/G_HPBX0000;;5;X10/Y10/CLK0;X10/Y10/0_0_G_HPBX0000->0_0_CLK0;5"),
-    "u_shell.link.data_q_DI": (3, "X10/Y10/F0;;1;X10/Y10/DI0;X10/Y10/0_0_F0->0_0_DI0;1"),
-    "u_shell.link.data_q_Q": (4, "X10/Y10/Q0;;1;X10/Y10/H01E0001;X10/Y10/0_0_Q0->0_0_H01E0001;1;"
-                                 "X11/Y11/A0;X11/Y10/0_0_H01E0001->0_1_A0;1"),
-    "pps_in_q": (5, "X0/Y10/JINFF;;1;X10/Y10/A2;X0/Y10/0_0_JINFF->10_0_A2;1"),
-    "u_shell.count_sum": (9, "X11/Y11/F1;;1;X95/Y44/DI0;X11/Y11/0_0_F1->84_33_DI0;1"),
-    "u_core.sum_q_Q": (10, "X95/Y44/Q0;;1;X95/Y44/A1;X95/Y44/0_0_Q0->0_0_A1;1"),
-}
-
-
-def with_routes(design):
-    design = copy.deepcopy(design)
-    design["modules"]["top"]["netnames"] = {
-        name: {"bits": [bit], "attributes": {"ROUTING": routing}} for name, (bit, routing) in ROUTES.items()}
-    return design
-
-
-def write_released(image_path, drivers):
-    with open(image_path[:-len(".routed.json")] + ".released", "w") as handle:
-        for driver in drivers:
-            handle.write(driver + "\n")
-
-
-def nets_of(design):
-    return design["modules"]["top"]["netnames"]
 
 
 def renumber(design, old, new):
@@ -213,98 +182,11 @@ def check(work):
            run("lock_shell.py", write(os.path.join(work, "unplaced.json"), design), os.path.join(work, "bad_lock.json")),
            1, "1 cells have no placement")
 
-    routes_failed = check_routes(work, base, lock, expect, truncated)
-    failures.extend(failures_routes)
-    if failures or routes_failed:
+    if failures:
         for line in failures:
             print("check_lock_selftest: FAIL " + line)
         return 1
     print("check_lock_selftest: all cases passed")
-    return 0
-
-
-failures_routes = []
-
-
-def check_routes(work, base, lock, expect, truncated):
-    routed = write(os.path.join(work, "routed.routed.json"), with_routes(base))
-    write_released(routed, [])
-    routes = os.path.join(work, "routes.json.gz")
-    rc, output = run("lock_routes.py", routed, routes, "--min-span", "0")
-    if rc != 0:
-        print(output)
-        print("check_lock_selftest: FAIL lock_routes.py exited %d" % rc)
-        return 1
-    with gzip.open(routes, "rt") as handle:
-        locked = sorted(json.load(handle)["nets"])
-    wanted = ["pps_in$tr_io$IOL.INFF", "u_shell.link.data_q.Q", "u_shell.link.data_q_DI_LUT4_Z.F"]
-    if locked != wanted:
-        print("check_lock_selftest: FAIL locked nets %s, wanted %s" % (locked, wanted))
-        return 1
-    print("check_lock_selftest: ok   routing lock holds the %d nets of the shell alone" % len(wanted))
-
-    def check(label, design, code, text, released=()):
-        path = write(os.path.join(work, "case.routed.json"), design)
-        write_released(path, released)
-        expect(label, run("check_lock.py", "--lock", lock, "--routes", routes, path), code, text)
-
-    # Images that must pass
-    expect("image matches its own routes", run("check_lock.py", "--lock", lock, "--routes", routes, routed), 0,
-           "3 shell nets on their locked routes, 0 released")
-    design = with_routes(base)
-    fields = nets_of(design)["u_shell.link.data_q_Q"]["attributes"]["ROUTING"].split(";")
-    nets_of(design)["u_shell.link.data_q_Q"]["attributes"]["ROUTING"] = ";".join(fields[6:9] + fields[3:6] + fields[0:3])
-    check("route in another order", design, 0, "PASS")
-    design = with_routes(base)
-    nets_of(design)["u_core.sum_q_Q"]["attributes"]["ROUTING"] = "X95/Y44/Q0;;1;X95/Y44/B1;X95/Y44/0_0_Q0->0_0_B1;1"
-    check("core net routed elsewhere", design, 0, "PASS")
-
-    design = with_routes(base)
-    nets_of(design)["u_shell.link.data_q_Q"]["attributes"]["ROUTING"] = \
-        "X10/Y10/Q0;;1;X10/Y10/H01E0101;X10/Y10/0_0_Q0->0_0_H01E0101;1;X11/Y11/A0;X11/Y10/0_0_H01E0101->0_1_A0;1"
-    check("released shell net routed elsewhere", design, 0, "2 shell nets on their locked routes, 1 released",
-          released=["u_shell.link.data_q.Q"])
-
-    # Images that must fail
-    check("released net not in the lock", with_routes(base), 1, "does not hold", released=["u_shell.none.Q"])
-    os.remove(os.path.join(work, "case.released"))
-    expect("no list of released nets", run("check_lock.py", "--lock", lock, "--routes", routes,
-                                           os.path.join(work, "case.routed.json")), 1, "case.released")
-    design = with_routes(base)
-    nets_of(design)["u_shell.link.data_q_Q"]["attributes"]["ROUTING"] = \
-        "X10/Y10/Q0;;1;X10/Y10/H01E0101;X10/Y10/0_0_Q0->0_0_H01E0101;1;X11/Y11/A0;X11/Y10/0_0_H01E0101->0_1_A0;1"
-    check("shell net on another wire", design, 1,
-          "net from u_shell.link.data_q.Q differs from its locked route in 4 wires")
-    design = with_routes(base)
-    del nets_of(design)["pps_in_q"]["attributes"]["ROUTING"]
-    check("shell net unrouted", design, 1, "net from pps_in$tr_io$IOL.INFF not routed as a net of the shell alone")
-    design = with_routes(base)
-    nets_of(design)["pps_in_pad"] = {"bits": [17], "attributes": {"ROUTING": "X0/Y10/JO;;1;X0/Y10/JDI;X0/Y10/0_0_JO->0_0_JDI;1"}}
-    check("shell net outside the lock", design, 0, "3 shell nets on their locked routes")
-    design = with_routes(base)
-    cells_of(design)["u_shell.control.enable_q"]["connections"]["DI"] = [4]
-    check("shell net with another user", design, 1, "net from u_shell.link.data_q.Q reaches 2 users, locked with 1")
-    design = with_routes(base)
-    cells_of(design)["u_core.zero_q"]["connections"]["DI"] = [5]
-    check("shell net reaching the core", design, 1, "net from pps_in$tr_io$IOL.INFF not routed as a net of the shell alone")
-    design = with_routes(base)
-    nets_of(design)["pps_in_q"]["attributes"]["ROUTING"] = "X0/Y10/JINFF;;1;X10/Y10/A2"
-    check("routing string cut short", design, 1, "routing string of 4 fields")
-    expect("truncated routing lock", run("check_lock.py", "--lock", lock, "--routes", truncated, routed), 1,
-           "check_lock: error")
-    short = os.path.join(work, "short.json.gz")
-    rc, output = run("lock_routes.py", routed, short, "--min-span", "10")
-    kept = []
-    if rc == 0:
-        with gzip.open(short, "rt") as handle:
-            kept = sorted(json.load(handle)["nets"])
-    if kept != ["pps_in$tr_io$IOL.INFF"]:
-        failures_routes.append("lock of the nets spanning 10 tiles holds %s\n%s" % (kept, output))
-    else:
-        print("check_lock_selftest: ok   lock of the nets spanning 10 tiles or more")
-    expect("routing lock from an image without shell routes",
-           run("lock_routes.py", write(os.path.join(work, "unrouted.json"), base), os.path.join(work, "bad.json.gz")),
-           1, "no routed shell nets")
     return 0
 
 

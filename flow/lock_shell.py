@@ -75,17 +75,13 @@ def carry_keys(cells):
     return keys
 
 
-def read_top(routed_path):
+def read_cells(routed_path):
     with open(routed_path) as handle:
         design = json.load(handle)
     tops = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
     if len(tops) != 1:
         raise ValueError("%s: expected one top module, found %d" % (routed_path, len(tops)))
-    return tops[0]
-
-
-def read_cells(routed_path):
-    return read_top(routed_path)["cells"]
+    return tops[0]["cells"]
 
 
 def shell_cells(all_cells, routed_path):

@@ -1,17 +1,51 @@
 # nextpnr-ecp5 pre-place script: binds every shell cell to its locked site
 import json
 import os
-import sys
+import re
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from shell_keys import CONSTANT_DRIVERS, cell_key, is_shell  # noqa: E402
+CORE_PREFIX = "u_core."
+
+# Carry cells added by nextpnr are numbered across the whole design, so they
+# are named after the chain cell on their carry ports, as flow/lock_shell.py does
+CARRY_HELPER = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
+
+
+def carry_key(name):
+    base, suffix = name.rsplit("$", 1)
+    neighbours = []
+    for member in (base + "$CCU2_COMB0", base + "$CCU2_COMB1"):
+        if member not in ctx.cells:
+            continue
+        for port_name, port in ctx.cells[member].ports:
+            if str(port_name) not in ("FCI", "FCO") or port.net is None:
+                continue
+            net = port.net
+            ends = [(net.driver.cell, net.driver.port)] if net.driver.cell is not None else []
+            for user in net.users:
+                ends.append((user.cell, user.port))
+            for cell, other_port in ends:
+                other = str(cell.name)
+                if not other.startswith(base + "$"):
+                    neighbours.append((other, str(other_port)))
+    if not neighbours:
+        return name
+    other, other_port = min(neighbours)
+    return "carry@%s.%s$%s" % (other, other_port, suffix)
+
+
+# Every cell outside the core is a shell cell, as in flow/lock_shell.py
+def is_shell(key):
+    return not (key.startswith(CORE_PREFIX) or key.startswith("carry@" + CORE_PREFIX))
+
+
+CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
 
 
 def lock(placement, path):
     # the cell map iterator has no __iter__, so a comprehension cannot take it
     shell = {}
     for name, cell in ctx.cells:
-        key = cell_key(ctx, name)
+        key = carry_key(name) if CARRY_HELPER.match(name) else name
         # the lock holds a constant driver only when it carries a shell flip-flop
         if name in CONSTANT_DRIVERS and name not in placement:
             continue
@@ -50,7 +84,7 @@ def lock(placement, path):
             if str(port_name) != "DI" or port.net is None or port.net.driver.cell is None:
                 continue
             driver = str(port.net.driver.cell.name)
-            driver_key = cell_key(ctx, driver)
+            driver_key = carry_key(driver) if CARRY_HELPER.match(driver) else driver
             partner = placement[name]["bel"].replace(".FF", ".K")
             if placement.get(driver_key, {}).get("bel") != partner:
                 unpaired.append("%s on DI from %s, locked at %s" % (name, driver, placement[name]["bel"]))
