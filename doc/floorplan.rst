@@ -145,6 +145,16 @@ lock taken from forward seed 4 of commit 7bafc84 for a changed shell
 (commit 564ce54) gave fewer passing runs and was not kept
 (``runs/pnr-564ce54.rst``).
 
+We also tried to lock the routes of the shell's own nets from the same
+reference, so that those shell nets could not be detoured around the core.
+Router2 of nextpnr-ecp5 0.11.1 cannot complete a partly routed net, and it
+found some pin of a net left to it without a way in under each of the four
+forms of that lock we tried, down to the 2,749 nets spanning 16 tiles or
+more, so the lock holds the sites alone (``runs/pnr-routelock.rst``). The
+same work showed that this nextpnr keeps a slice's LUT input swap rule from
+the last LUT bound there, so a carry or RAM cell that the placer tried in a
+slice and moved away leaves the swaps of the logic LUT that stays closed.
+
 Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.

@@ -111,7 +111,8 @@ up to the tag `v1.1` change only documents: this README, `doc/` and
 `runs/`): the RTL of commit 641f90d under the shell lock of commit 5d02b7a,
 committed seed 2. The present design is the same: every file outside the
 documents is as in commit cc12bc0 (a later shell change, commit 9ad8028, was
-reverted by commit 60fbc85). `make full` on a clean clone of commit cc12bc0 with an empty HOME passed
+reverted by commit 60fbc85, and a shell routing lock, commits 92b1e7d and
+f71d3b6, by commit dc989a7). `make full` on a clean clone of commit cc12bc0 with an empty HOME passed
 in 21 minutes and reproduced every report of `runs/pnr-641f90d.rst` byte for
 byte, and `make test` passed on the same clone (`runs/release-1.1.rst`).
 Version 1.0 (commit 9f3eb1e, tag `v1.0`, `runs/release-1.0.rst`) met no proc
@@ -265,7 +266,11 @@ Known issues, each with its reason:
    third of the core inputs (commit 9ad8028) moved the end of the slot read
    away from the slot reader, and none of eight unlocked references met proc
    (88.33 to 119.49 MHz, `runs/pnr-9ad8028.rst`), so no lock could be taken
-   for them and the shell stays as locked. The committed seed
+   for them and the shell stays as locked. Keeping the routes of the long
+   shell nets from the lock's reference as well (commits 92b1e7d and f71d3b6)
+   left some pin of another net without a way in, and router2 stopped on it
+   in every one of 36 runs over four forms of that lock
+   (`runs/pnr-routelock.rst`), so it was reverted. The committed seed
    was 1 up to commit 641f90d and is 2 since, because seed 1 misses in
    forward; the four seeds of `make full` are the same. The 35-tile barrel,
    which the requirements ask to close again on the unchanged shell, meets
