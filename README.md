@@ -361,3 +361,10 @@ Known issues, each with its reason:
     needs a new lock from an unlocked reference. Synthesis renames LUTs all
     over the shell for a small change in one block (8,176 cells for the spy
     and trigger change).
+17. **Closed LUT input swaps**: nextpnr-ecp5 0.11.1 keeps one LUT input swap
+    rule per slice, set by the last LUT bound there and never cleared, so a
+    carry or RAM cell that the placer tried in a slice and moved away leaves
+    the swaps of the logic LUT that stays closed to the router. Under the
+    lock, 10 to 21 shell nets per run had a closed swap in their reference
+    route (`runs/pnr-routelock.rst`). The flow does not work around it, so
+    every routed image has some LUTs whose inputs the router could not swap.
