@@ -6,7 +6,7 @@ mostly shell nets between locked sites that the router took around the core
 of that placement: the slot reader's veto and crossing-zero flags, the
 derandomizer's Ethernet reset, a right receiver's state logic. The same nets
 are fast in the lock's reference (forward seed 10), whose worst shell path on
-proc has 0.94 ns of slack (``flow/paths.py`` on the reference image). We tried
+proc has 0.935 ns of slack (``flow/paths.py`` on the reference image). We tried
 to keep those routes as well as the sites: a routing lock taken from the same
 reference image, bound at locked strength by a pre-route script, with
 ``make check-lock`` comparing each locked net of every image. Every run used
@@ -64,3 +64,9 @@ net with other users, on a pip name the device does not have and on a wire
 held by another net, and the lock check's self-test covered the route cases.
 Nothing of it is left in the flow. The shell keeps its placement lock alone,
 and the seeds that miss on shell nets stay open (README, seeds that miss).
+
+After the revert, ``make full`` on commit f4520a5 (whose files outside the
+documents are those of commit cc12bc0) reproduced the reports of the eight
+runs of ``runs/pnr-641f90d.rst`` byte for byte, matched the placement lock
+(``check_lock: 8 of 8``) and passed ``make closure``, and the 35-tile barrel
+on seeds 1 to 4 gave the figures recorded there.
