@@ -208,8 +208,13 @@ floorplan_env = $(if $(FLOORPLAN),FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) )
 # A placement and routing run that is not done after PNR_TIME_LIMIT seconds
 # fails, as a router that does not converge would otherwise run without end
 PNR_TIME_LIMIT ?= 10800
+# Timing-driven rip-up: router2 keeps routing the nets of failing arcs after
+# the overuse is gone, up to its 1,500th iteration, and ends as before when
+# every arc meets its clock. It fixed the single long shell nets of the seeds
+# that missed on commit 641f90d (runs/pnr-tmg-ripup.rst).
+ROUTE_OPTIONS ?= --tmg-ripup
 NEXTPNR = NEXTPNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/nextpnr.sh --85k --package CABGA756 --speed 8 --lpf $(LPF) --placer $(PLACER) --router router2 \
-  --detailed-timing-report --threads $(PNR_THREADS)
+  $(ROUTE_OPTIONS) --detailed-timing-report --threads $(PNR_THREADS)
 # ANCHOR=flow/anchor_slots.py binds each receiver's slot memory next to its
 # pin in runs without a lock, the reference among them. It is off, because
 # router2 diverged on every such placement (runs/pnr-anchor.rst).
@@ -280,9 +285,12 @@ ooc:
 	if [ $${#scripts[@]} -eq 0 ]; then echo "ooc: no flow/ooc/*.sh scripts" >&2; exit 1; fi; \
 	for script in "$${scripts[@]}"; do echo "ooc $$script"; bash $$script; done
 
+# The 35-tile barrel must close on the same shell, so make full routes it too
+FULL_VARIANTS ?= barrel forward barrel35
+FULL_RUNS = $(foreach v,$(FULL_VARIANTS),$(foreach s,$(SEED) $(EXTRA_SEEDS),$(v)_$(s)))
+
 # Reports, placement pictures and bitstreams of the runs in RUNS. A run
 # without a log or a routed image fails its report.
-FULL_RUNS = $(foreach v,$(VARIANTS),$(foreach s,$(SEED) $(EXTRA_SEEDS),$(v)_$(s)))
 RUNS ?= $(FULL_RUNS)
 
 report:
@@ -330,7 +338,7 @@ closure:
 # fail the target alone.
 PNR_JOBS ?= $(words $(FULL_RUNS))
 
-full: synth
+full: $(foreach v,$(FULL_VARIANTS),$(BUILD)/synth/top_$(v).json)
 	[ -f $(PLACEMENT) ] || $(MAKE) lock-shell
 	status=0; \
 	$(MAKE) -k -j $(PNR_JOBS) pnr-runs RUNS="$(FULL_RUNS)" || status=1; \
