@@ -512,3 +512,30 @@ On the full device under the lock (``runs/pnr-91171bb.rst``) the rings took
 the forward netlist to 54,956 flip-flops, and none of its four placements
 legalized. Commit 4cb1c9e takes the rings out again and keeps the sort start
 copies.
+
+Run 11, the present core, commit 53b2ce3
+----------------------------------------
+
+The core of the full-device runs (its RTL is that of commit 641f90d: sort
+start copies, one route stage on the towers and tiles, tap and reset copies,
+the two-step row select, the registered slot enables) had not been run alone.
+``flow/ooc/core_ooc.sh`` with the static placer, seed 1, at 160 MHz on the
+processing clock and 50 MHz on the host clock, the three cores side by side
+with one thread each, on commit 53b2ce3:
+
+========== ========== ============ ============ ============ ============
+Unit       Proc       Host         TRELLIS_FF   TRELLIS_COMB DP16KD
+========== ========== ============ ============ ============ ============
+barrel     180.51     146.41       19,956       17,188       40
+forward    179.76     158.43       21,884       18,274       40
+barrel35   168.18     141.10       20,430       17,881       42
+========== ========== ============ ============ ============ ============
+
+Every core is a third over its processing clock (160 MHz) and more than two
+times over its host clock. The placer's estimate of barrel35 proc was
+145.62 MHz, and the router took it to 168.18. The worst processing path of
+the barrel and the 35-tile barrel is a block RAM clock-to-output into its
+first register (4.26 ns of the 5.54 and 5.95 ns), and that of forward the
+coincidence's group count (2.09 ns of logic, 3.48 ns of routing). The worst
+host path of every core is the map read base behind the host route stage,
+two chained adders into ``read_base`` (6.31 to 7.09 ns).

@@ -77,10 +77,11 @@ The full-size flow runs outside CI:
     make full
 
 It synthesizes the shell once and each core alone, joins them, places and
-routes barrel and forward under the committed shell lock
+routes barrel, forward and the 35-tile barrel under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
 forward seed-10 reference that `make lock-shell` reruns) on the committed seed
-and three others side by side, checks the lock, writes the reports and
+and three others side by side, twelve runs, with router2's timing-driven
+rip-up (`ROUTE_OPTIONS`), checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. It passes when every run writes
 its routed image, picture and bitstream, every image matches the lock, and
 each variant meets every clock, hold and crossing on the committed seed and
@@ -106,27 +107,30 @@ three hours per variant.
 
 ## Status
 
-Version 1.1 is built from the files of commit cc12bc0 (the commits from it
-up to the tag `v1.1` change only documents: this README, `doc/` and
-`runs/`): the RTL of commit 641f90d under the shell lock of commit 5d02b7a,
-committed seed 2. The present design is the same: every file outside the
-documents is as in commit cc12bc0 (a later shell change, commit 9ad8028, was
-reverted by commit 60fbc85, and a shell routing lock, commits 92b1e7d and
-f71d3b6, by commit dc989a7). `make full` on a clean clone of commit cc12bc0 with an empty HOME passed
-in 21 minutes and reproduced every report of `runs/pnr-641f90d.rst` byte for
-byte, and `make test` passed on the same clone (`runs/release-1.1.rst`).
-Version 1.0 (commit 9f3eb1e, tag `v1.0`, `runs/release-1.0.rst`) met no proc
-target and is superseded.
+Version 1.2 is built from the files of commit 53b2ce3 (the commits from it
+up to the tag `v1.2` change only documents: this README and `runs/`): the
+RTL of commit 641f90d under the shell lock of commit 5d02b7a, committed
+seed 2, routed with router2's timing-driven rip-up. It is the first release
+that closes the 35-tile barrel on the unchanged shell. `make full` on a clean
+clone of commit 53b2ce3 with an empty HOME passed in 67 minutes, with twelve
+runs (barrel, forward and the 35-tile barrel on seeds 2, 1, 3 and 4), and
+wrote every report of `runs/pnr-tmg-ripup.rst` byte for byte; `make test`
+passed on a clean clone of the same commit (`runs/release-1.2.rst`).
+Version 1.1 (commit cc12bc0, tag `v1.1`, `runs/release-1.1.rst`) had the same
+RTL and lock with the plain router, and closed barrel and forward but not
+the 35-tile barrel. Version 1.0 (commit 9f3eb1e, `runs/release-1.0.rst`) met
+no proc target. Later shell changes were tried and reverted: copies of the
+crossing flags (commit 9ad8028, reverted by commit 60fbc85) and a shell
+routing lock (commits 92b1e7d and f71d3b6, reverted by commit dc989a7).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 641f90d (`runs/pnr-641f90d.rst`) every clock is met,
-hold too, with every crossing in its limit, on the committed seed 2 and at
-least one other seed in both variants (barrel all four seeds, forward seeds
-2 and 3), all under the committed lock, so `make full` passes; forward
-seeds 1 and 4 miss one clock each, and the 35-tile barrel meets every clock
-on seed 4 only, so it is not closed (item 1). The test
-figures come from `make test` (the CI command) run on the clean clone of
-commit cc12bc0 of the release, with an empty HOME, which passed in 726 s:
+in `runs/`. On commit 53b2ce3 (`runs/pnr-tmg-ripup.rst`) every clock is met,
+hold too, with every crossing in its limit, on all four seeds of barrel and
+forward and on seeds 2, 3 and 4 of the 35-tile barrel, all under the
+committed lock, so every variant is closed and `make full` passes; the
+35-tile barrel's seed 1 misses proc on a core path (item 1). The test
+figures come from `make test` (the CI command) run on a clean clone of
+commit 53b2ce3 with an empty HOME, which passed in 801 s:
 lint of all RTL for three variants, the model's case checks, the unit
 testbenches (link 115, control 301, readout 1,100 and bus synchronizer 84
 checks, each domain's reset alone among them), the core-level testbench (137,335 checks over the
@@ -165,13 +169,11 @@ variants.
   destination load a word while the source changed it. Its handshake is no
   longer reset (commit b4751e3), and the bench passes 42 of 42 checks in
   Icarus and Verilator.
-- Out-of-context runs at a third over their clocks: the three cores meet
-  160 MHz on proc and their host clock (barrel 181.95 and 162.65 MHz, forward
-  188.39 and 159.11, 35-tile barrel 172.03 and 135.92, commit d1ee265,
-  `runs/ooc-core.rst` run 9). The present core (commit 641f90d: sort start
-  copies, one route stage on the towers and tiles, tap and reset copies, the
-  two-step row select, the registered slot enables) was not run out of
-  context; only its full-device runs under the lock were made. Every readout clock
+- Out-of-context runs at a third over their clocks: the three present cores
+  meet 160 MHz on proc, and their host clock runs at 141 to 158 MHz against
+  50 MHz (barrel proc 180.51 MHz, forward 179.76, 35-tile barrel 168.18,
+  seed 1, commit 53b2ce3, whose core RTL is that of commit 641f90d,
+  `runs/ooc-core.rst` run 11). Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
   link side meets 200 MHz on two of three seeds (item 6).
@@ -179,20 +181,23 @@ variants.
   routed forward seed-10 run of the same shell, which met every clock (proc
   123.62, left link 171.03, right link 166.81, eth 161.00, ctrl 59.41 MHz)
   with hold and every crossing in its limit (`runs/pnr-5d02b7a.rst`).
-- **Timing closure.** Under that lock, on commit 641f90d
-  (`runs/pnr-641f90d.rst`), every clock is met, hold too, and `make report`
-  passes on the committed seed 2 and on at least one other seed in both
-  variants: the barrel on all four seeds (proc 122.61 to 131.29 MHz, left
-  link 162.44 to 182.28, right link 154.54 to 168.41, eth 150.72 to 166.14,
-  ctrl 66.02 to 71.24) and forward on seeds 2 and 3 (proc 133.40 and 130.98,
-  left link 162.34 and 180.31, right link 161.63 and 153.78, eth 160.26 and
-  160.69, ctrl 62.56 and 70.61). All eight runs of `make full` legalized,
-  routed, met hold, kept every crossing within its limit (slot reads 4.53 to
-  5.40 ns against 8.33 ns), packed their bitstreams and matched the lock
-  (`check_lock: 8 of 8`), and `make closure` passes, so `make full` passes.
-  The 35-tile barrel's core fits under the same lock on seeds 1 to 4, and
-  seed 4 meets every clock (proc 128.34 MHz); the others miss one clock
-  each, so the 35-tile barrel is not closed (item 1).
+- **Timing closure.** Under that lock, on commit 53b2ce3
+  (`runs/pnr-tmg-ripup.rst`), every clock is met, hold too, and `make report`
+  passes on all four seeds of barrel and forward and on the committed seed 2
+  and seeds 3 and 4 of the 35-tile barrel: barrel proc 122.61 to 131.29 MHz,
+  left link 162.44 to 182.28, right link 154.54 to 171.12, eth 150.72 to
+  173.28, ctrl 66.02 to 72.86; forward proc 128.92 to 133.40, left link
+  162.34 to 181.09, right link 153.78 to 168.92, eth 160.26 to 169.87, ctrl
+  62.56 to 70.90; 35-tile barrel proc 128.30 to 132.73, left link 166.83 to
+  176.55, right link 157.80 to 171.59, eth 151.35 to 159.95, ctrl 67.99 to
+  71.83. Every run kept every crossing within its limit (slot reads 4.53 to
+  5.65 ns against 8.33 ns), packed its bitstream and matched the lock, and
+  `make closure` finds all three variants closed, so `make full` passes and
+  the 35-tile barrel is closed on the unchanged shell. Its seed 1 misses proc
+  (item 1). The RTL and the lock are those of release 1.1 (commit 641f90d,
+  `runs/pnr-641f90d.rst`); the flow now routes with router2's timing-driven
+  rip-up, which took the single long shell nets of the four runs that missed
+  there to their direct routes on unchanged placements.
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
@@ -247,37 +252,27 @@ variants.
 
 Known issues, each with its reason:
 
-1. **Seeds that miss.** Closure holds on commit 641f90d (committed seed 2
-   and at least one other per variant), but three of the ten locked runs
-   recorded in `runs/pnr-641f90d.rst` miss a clock, each on one net between
-   locked shell cells or in a hole of the shell: forward seed 1 (proc
-   117.07 MHz, the slot reader's `xing_zero` into a link's veto copy, 7.85 ns
-   on one net), forward seed 4 (eth 109.51 MHz, the derandomizer's Ethernet
-   reset into the MAC's entry registers, 6.23 ns on one net), and the 35-tile
-   barrel on seeds 1, 2 and 3 (proc 118.16 and 119.25 MHz, a gather lane's
-   adder placed 71 tiles from its term register and the slot reader's
-   `xing_veto` into a veto copy; right link 149.28 MHz, a right receiver's
-   state logic). The same shell nets are fast on the other seeds: the
-   router takes them around the core of that placement. Copies of the reset
-   and of the crossing flags per group of loads would shorten them, but any
-   change of the shell netlist needs a new lock (item 16), and the last new
-   lock, taken for the spy and trigger enables (commit 564ce54), gave two
-   passing runs of eight. Copies of the veto and crossing-zero flags per
-   third of the core inputs (commit 9ad8028) moved the end of the slot read
-   away from the slot reader, and none of eight unlocked references met proc
-   (88.33 to 119.49 MHz, `runs/pnr-9ad8028.rst`), so no lock could be taken
-   for them and the shell stays as locked. Keeping the routes of the long
-   shell nets from the lock's reference as well (commits 92b1e7d and f71d3b6)
-   left some pin of another net without a way in, and router2 stopped on it
-   in every one of 36 runs over four forms of that lock
-   (`runs/pnr-routelock.rst`), so it was reverted. The committed seed
-   was 1 up to commit 641f90d and is 2 since, because seed 1 misses in
-   forward; the four seeds of `make full` are the same. The 35-tile barrel,
-   which the requirements ask to close again on the unchanged shell, meets
-   every clock on seed 4 only, so it is not closed: its committed seed 2
-   misses proc by 0.75 MHz on a shell net.
-2. **Crossings**: every crossing is within its limit in the ten routed
-   runs of commit 641f90d; the closest are the slot reads, 4.53 to 5.40 ns
+1. **Seeds that miss.** Of the twelve locked runs of commit 53b2ce3
+   (`runs/pnr-tmg-ripup.rst`), the 35-tile barrel's seed 1 misses proc at
+   118.16 MHz (slack -0.130 ns) on a core path: the placer put gather lane
+   1's sum chain and three of its four term bits near the adder tree, and
+   the fourth term bit at (92,44), on the side of the lane's tile table, 71
+   tiles from the chain. Router2's timing-driven rip-up kept
+   four arcs of it failing from iteration 239 to its limit of 1,500, so the
+   run takes about 40 minutes longer than the others, and `make full` waits
+   for it. The variant is closed on seeds 2, 3 and 4. Before the rip-up
+   (commit 641f90d, `runs/pnr-641f90d.rst`) forward seeds 1 and 4 and
+   35-tile barrel seeds 2 and 3 missed too, each on one shell net between
+   locked cells that the router had taken around the core. Copies of the
+   veto and crossing-zero flags per third of the core inputs (commit
+   9ad8028, `runs/pnr-9ad8028.rst`) and a lock of the routes of the long
+   shell nets (commits 92b1e7d and f71d3b6, `runs/pnr-routelock.rst`) were
+   tried for those nets first and reverted, because no reference met proc
+   with the copies and router2 stopped on some pin under every form of the
+   routing lock. The committed seed was 1 up to commit 641f90d and is 2
+   since, because seed 1 missed in forward then.
+2. **Crossings**: every crossing is within its limit in the twelve routed
+   runs of commit 53b2ce3; the closest are the slot reads, 4.53 to 5.65 ns
    against 8.33 ns. The reset request from the control domain is copied on
    the control clock next to each side's synchronizer (the control-to-link
    crossings take 2.32 to 3.34 ns against 6.67 ns), and the side's reset is
