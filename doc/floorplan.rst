@@ -131,13 +131,15 @@ placements of each, so none is on by default. What helped instead was to make
 the core's long nets tolerant of distance: registered copies of every wide
 enable, host requests copied to each RAM, and no logic after a long route.
 
-Under this lock, commit 641f90d meets every clock on all four barrel seeds
+Under this lock, commit 641f90d met every clock on all four barrel seeds
 and on forward seeds 2 and 3, and every forward placement of commits
-17a0ca9 to 641f90d legalized (``runs/pnr-641f90d.rst``). Its misses are
-single shell nets between locked sites that the router took around the
-core of that placement (forward seeds 1 and 4), and on the 35-tile barrel a
-gather lane's adder placed in a hole of the shell 71 tiles from its term
-register. Flip-flops whose
+17a0ca9 to 641f90d legalized (``runs/pnr-641f90d.rst``). Most of its misses
+were single shell nets between locked sites that the router took around the
+core of that placement. With router2's timing-driven rip-up (commit
+53b2ce3, ``runs/pnr-tmg-ripup.rst``) those nets take their direct routes on
+the same placements, and every run meets every clock but the 35-tile
+barrel's seed 1, where a gather lane's term bit sits 71 tiles from its sum
+chain. Flip-flops whose
 set/reset or enable net no other flip-flop shares go wherever whole free
 slices are left in the locked shell, which scattered the linearization's row
 rings as far as the die's corners until they became plain flip-flops. A
