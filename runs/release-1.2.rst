@@ -5,7 +5,7 @@ Version 1.2 is built from the files of commit 53b2ce3: the RTL of commit
 641f90d, the shell lock of commit 5d02b7a and the committed seed 2, as in
 release 1.1, with router2's timing-driven rip-up in the flow and the 35-tile
 barrel in ``make full``. The commits after it up to the tag ``v1.2`` change
-only documents (the README and ``runs/``). It is the first release that
+only documents (the README, ``doc/`` and ``runs/``). It is the first release that
 closes the 35-tile barrel on the unchanged shell, and forward now meets
 every clock on all four seeds.
 

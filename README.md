@@ -108,9 +108,9 @@ three hours per variant.
 ## Status
 
 Version 1.2 is built from the files of commit 53b2ce3 (the commits from it
-up to the tag `v1.2` change only documents: this README and `runs/`): the
-RTL of commit 641f90d under the shell lock of commit 5d02b7a, committed
-seed 2, routed with router2's timing-driven rip-up. It is the first release
+up to the tag `v1.2` change only documents: this README, `doc/` and
+`runs/`): the RTL of commit 641f90d under the shell lock of commit 5d02b7a,
+committed seed 2, routed with router2's timing-driven rip-up. It is the first release
 that closes the 35-tile barrel on the unchanged shell. `make full` on a clean
 clone of commit 53b2ce3 with an empty HOME passed in 67 minutes, with twelve
 runs (barrel, forward and the 35-tile barrel on seeds 2, 1, 3 and 4), and
