@@ -112,19 +112,25 @@ module l1t_gather_lane #(
   // Partial sums. The terms and the restart are registered first, so that
   // each carry chain adds two local registers and the restart selects after
   // the chain. A term formed in front of the chain was placed far from it.
+  // The term registers are plain kept flip-flops with the owner mask in a
+  // LUT, because as registers reset by the owner they had a set/reset net of
+  // their own, and the legalizer scattered them away from their chain.
   logic [3:0] first_term;
   logic       first_flag;
   logic [3:0] second_term;
   logic       second_flag;
   logic       restart;
 
-  always_ff @(posedge clk) begin
-    first_term  <= owner[5][0] ? value[3:0] : 4'd0;
-    first_flag  <= owner[5][0] && value[4];
-    second_term <= owner[5][1] ? value[3:0] : 4'd0;
-    second_flag <= owner[5][1] && value[4];
-    restart     <= owner[5][2];
-  end
+  l1t_copy_reg #(
+    .WIDTH (11)
+  ) term_registers (
+    .clk    (clk),
+    .enable (1'b1),
+    .d      ({owner[5][0] ? value[3:0] : 4'd0, owner[5][0] && value[4],
+              owner[5][1] ? value[3:0] : 4'd0, owner[5][1] && value[4],
+              owner[5][2]}),
+    .q      ({first_term, first_flag, second_term, second_flag, restart})
+  );
 
   always_ff @(posedge clk) begin
     first_hit   <= restart ? 8'(first_term)  : first_hit + 8'(first_term);
