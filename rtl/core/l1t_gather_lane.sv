@@ -122,15 +122,29 @@ module l1t_gather_lane #(
   logic       restart;
 
   l1t_copy_reg #(
-    .WIDTH (11)
-  ) term_registers (
+    .WIDTH (6)
+  ) first_registers (
     .clk    (clk),
     .enable (1'b1),
-    .d      ({owner[5][0] ? value[3:0] : 4'd0, owner[5][0] && value[4],
-              owner[5][1] ? value[3:0] : 4'd0, owner[5][1] && value[4],
-              owner[5][2]}),
-    .q      ({first_term, first_flag, second_term, second_flag, restart})
+    .d      ({owner[5][0] ? value[3:0] : 4'd0, owner[5][0] && value[4], owner[5][2]}),
+    .q      ({first_term, first_flag, restart})
   );
+
+  // A lane without lookups of a second candidate keeps no second registers,
+  // so that synthesis still removes its second sums.
+  if (SECOND_LOOKUPS != 16'd0) begin : second_used
+    l1t_copy_reg #(
+      .WIDTH (5)
+    ) second_registers (
+      .clk    (clk),
+      .enable (1'b1),
+      .d      ({owner[5][1] ? value[3:0] : 4'd0, owner[5][1] && value[4]}),
+      .q      ({second_term, second_flag})
+    );
+  end else begin : second_unused
+    assign second_term = 4'd0;
+    assign second_flag = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     first_hit   <= restart ? 8'(first_term)  : first_hit + 8'(first_term);
