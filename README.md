@@ -107,30 +107,35 @@ three hours per variant.
 
 ## Status
 
+The present design is commit 33da93a: the RTL of commit 641f90d with the
+gather lanes' term registers as plain kept flip-flops, under the shell lock
+of commit 5d02b7a, committed seed 2, routed with router2's timing-driven
+rip-up. `make full` on it meets every clock, hold and crossing on all four
+seeds of barrel, forward and the 35-tile barrel (`runs/pnr-lane-terms.rst`).
+Version 1.3 is built from the files of commit 33da93a (the commits from it
+up to the tag `v1.3` change only documents: this README and `runs/`).
+`make full` on a clean clone of it with an empty HOME passed in 35 minutes
+and wrote every report of `runs/pnr-lane-terms.rst` byte for byte, and
+`make test` passed on a clean clone of the same commit
+(`runs/release-1.3.rst`).
+
 Version 1.2 is built from the files of commit 53b2ce3 (the commits from it
-up to the tag `v1.2` change only documents: this README, `doc/` and
-`runs/`): the RTL of commit 641f90d under the shell lock of commit 5d02b7a,
-committed seed 2, routed with router2's timing-driven rip-up. It is the first release
-that closes the 35-tile barrel on the unchanged shell. `make full` on a clean
-clone of commit 53b2ce3 with an empty HOME passed in 67 minutes, with twelve
-runs (barrel, forward and the 35-tile barrel on seeds 2, 1, 3 and 4), and
-wrote every report of `runs/pnr-tmg-ripup.rst` byte for byte; `make test`
-passed on a clean clone of the same commit (`runs/release-1.2.rst`).
-Version 1.1 (commit cc12bc0, tag `v1.1`, `runs/release-1.1.rst`) had the same
-RTL and lock with the plain router, and closed barrel and forward but not
-the 35-tile barrel. Version 1.0 (commit 9f3eb1e, `runs/release-1.0.rst`) met
-no proc target. Later shell changes were tried and reverted: copies of the
-crossing flags (commit 9ad8028, reverted by commit 60fbc85) and a shell
-routing lock (commits 92b1e7d and f71d3b6, reverted by commit dc989a7).
+up to the tag `v1.2` change only documents): the RTL of commit 641f90d with
+the rip-up, which closed all three variants but missed the 35-tile barrel's
+seed 1 (`runs/release-1.2.rst`, `runs/pnr-tmg-ripup.rst`). Version 1.1
+(commit cc12bc0, tag `v1.1`, `runs/release-1.1.rst`) had the plain router
+and did not close the 35-tile barrel. Version 1.0 (commit 9f3eb1e,
+`runs/release-1.0.rst`) met no proc target. Later shell changes were tried
+and reverted: copies of the crossing flags (commit 9ad8028, reverted by
+commit 60fbc85) and a shell routing lock (commits 92b1e7d and f71d3b6,
+reverted by commit dc989a7).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 53b2ce3 (`runs/pnr-tmg-ripup.rst`) every clock is met,
-hold too, with every crossing in its limit, on all four seeds of barrel and
-forward and on seeds 2, 3 and 4 of the 35-tile barrel, all under the
-committed lock, so every variant is closed and `make full` passes; the
-35-tile barrel's seed 1 misses proc on a core path (item 1). The test
+in `runs/`. On commit 33da93a every clock is met, hold too, with every
+crossing in its limit, on all twelve runs of `make full`, all under the
+committed lock, so every variant is closed and `make full` passes. The test
 figures come from `make test` (the CI command) run on a clean clone of
-commit 53b2ce3 with an empty HOME, which passed in 801 s:
+commit 33da93a with an empty HOME, which passed in 949 s:
 lint of all RTL for three variants, the model's case checks, the unit
 testbenches (link 115, control 301, readout 1,100 and bus synchronizer 84
 checks, each domain's reset alone among them), the core-level testbench (137,335 checks over the
@@ -173,7 +178,8 @@ variants.
   meet 160 MHz on proc, and their host clock runs at 141 to 158 MHz against
   50 MHz (barrel proc 180.51 MHz, forward 179.76, 35-tile barrel 168.18,
   seed 1, commit 53b2ce3, whose core RTL is that of commit 641f90d,
-  `runs/ooc-core.rst` run 11). Every readout clock
+  `runs/ooc-core.rst` run 11). The lane registers of commit 33da93a were not
+  run out of context. Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
   link side meets 200 MHz on two of three seeds (item 6).
@@ -181,23 +187,24 @@ variants.
   routed forward seed-10 run of the same shell, which met every clock (proc
   123.62, left link 171.03, right link 166.81, eth 161.00, ctrl 59.41 MHz)
   with hold and every crossing in its limit (`runs/pnr-5d02b7a.rst`).
-- **Timing closure.** Under that lock, on commit 53b2ce3
-  (`runs/pnr-tmg-ripup.rst`), every clock is met, hold too, and `make report`
-  passes on all four seeds of barrel and forward and on the committed seed 2
-  and seeds 3 and 4 of the 35-tile barrel: barrel proc 122.61 to 131.29 MHz,
-  left link 162.44 to 182.28, right link 154.54 to 171.12, eth 150.72 to
-  173.28, ctrl 66.02 to 72.86; forward proc 128.92 to 133.40, left link
-  162.34 to 181.09, right link 153.78 to 168.92, eth 160.26 to 169.87, ctrl
-  62.56 to 70.90; 35-tile barrel proc 128.30 to 132.73, left link 166.83 to
-  176.55, right link 157.80 to 171.59, eth 151.35 to 159.95, ctrl 67.99 to
-  71.83. Every run kept every crossing within its limit (slot reads 4.53 to
-  5.65 ns against 8.33 ns), packed its bitstream and matched the lock, and
-  `make closure` finds all three variants closed, so `make full` passes and
-  the 35-tile barrel is closed on the unchanged shell. Its seed 1 misses proc
-  (item 1). The RTL and the lock are those of release 1.1 (commit 641f90d,
-  `runs/pnr-641f90d.rst`); the flow now routes with router2's timing-driven
-  rip-up, which took the single long shell nets of the four runs that missed
-  there to their direct routes on unchanged placements.
+- **Timing closure.** Under that lock, on commit 33da93a
+  (`runs/pnr-lane-terms.rst`), every clock is met, hold too, and `make report`
+  passes on all four seeds of every variant: barrel proc 121.71 to
+  132.22 MHz, left link 166.86 to 179.12, right link 157.16 to 163.80, eth
+  154.27 to 163.00, ctrl 59.46 to 73.74; forward proc 121.08 to 135.01, left
+  link 163.56 to 178.22, right link 154.23 to 165.86, eth 149.32 to 169.38,
+  ctrl 62.27 to 66.35; 35-tile barrel proc 127.78 to 132.07, left link 167.67
+  to 179.95, right link 160.64 to 174.46, eth 132.33 to 164.80, ctrl 68.34 to
+  73.04. Every run kept every crossing within its limit (slot reads 4.39 to
+  6.14 ns against 8.33 ns), packed its bitstream and matched the lock, and
+  `make closure` finds all three variants closed on four of four seeds, so
+  `make full` passes and the 35-tile barrel is closed on the unchanged shell.
+  Two steps led there from release 1.1 (`runs/pnr-641f90d.rst`): router2's
+  timing-driven rip-up (commit 53b2ce3, `runs/pnr-tmg-ripup.rst`) took the
+  single long shell nets of four missing runs to their direct routes, and
+  plain term registers in the gather lanes (commit 33da93a) keep each term
+  within 34 tiles of its sum chain, where the legalizer had put one 71 tiles
+  away. Some margins are thin (item 1).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
@@ -252,27 +259,30 @@ variants.
 
 Known issues, each with its reason:
 
-1. **Seeds that miss.** Of the twelve locked runs of commit 53b2ce3
-   (`runs/pnr-tmg-ripup.rst`), the 35-tile barrel's seed 1 misses proc at
-   118.16 MHz (slack -0.130 ns) on a core path: the placer put gather lane
-   1's sum chain and three of its four term bits near the adder tree, and
-   the fourth term bit at (92,44), on the side of the lane's tile table, 71
-   tiles from the chain. Router2's timing-driven rip-up kept
-   four arcs of it failing from iteration 239 to its limit of 1,500, so the
-   run takes about 40 minutes longer than the others, and `make full` waits
-   for it. The variant is closed on seeds 2, 3 and 4. Before the rip-up
-   (commit 641f90d, `runs/pnr-641f90d.rst`) forward seeds 1 and 4 and
-   35-tile barrel seeds 2 and 3 missed too, each on one shell net between
-   locked cells that the router had taken around the core. Copies of the
-   veto and crossing-zero flags per third of the core inputs (commit
-   9ad8028, `runs/pnr-9ad8028.rst`) and a lock of the routes of the long
-   shell nets (commits 92b1e7d and f71d3b6, `runs/pnr-routelock.rst`) were
-   tried for those nets first and reverted, because no reference met proc
-   with the copies and router2 stopped on some pin under every form of the
-   routing lock. The committed seed was 1 up to commit 641f90d and is 2
-   since, because seed 1 missed in forward then.
+1. **Thin margins on shell paths.** Every run of commit 33da93a meets
+   every clock, but the closest proc paths have 0.117 ns of slack on the
+   committed barrel seed (the slot reader's veto flag) and 0.074 ns on
+   forward seed 3 (the event builder's ready count into a slot enable), both
+   between locked shell cells (`runs/pnr-lane-terms.rst`). Router2 judges
+   its rip-up with clock network delay, while nextpnr's report leaves it out,
+   so a path that the router takes as met can still fail the report: in the
+   first form of the lane change (commit 3a8b360) barrel seeds 2 and 3
+   missed by 1 ps on two such shell paths, and the barrel was not closed.
+   With the plain router (release 1.1) forward seeds 1 and 4 and 35-tile
+   barrel seeds 2 and 3 missed on single shell nets that the router took
+   around the core. More margin on those nets needs copies of the flags and
+   resets in the shell, and any change of the shell netlist needs a new lock
+   (item 16). Copies of the veto and crossing-zero flags per third of the
+   core inputs (commit 9ad8028, `runs/pnr-9ad8028.rst`) and a lock of the
+   routes of the long shell nets (commits 92b1e7d and f71d3b6,
+   `runs/pnr-routelock.rst`) were tried and reverted, because no reference
+   met proc with the copies and router2 stopped on some pin under every form
+   of the routing lock. A seed that cannot meet its clocks runs to the
+   rip-up's 1,500 iterations, about 40 minutes longer, before `make full`
+   reports it. The committed seed was 1 up to commit 641f90d and is 2 since,
+   because seed 1 missed in forward then.
 2. **Crossings**: every crossing is within its limit in the twelve routed
-   runs of commit 53b2ce3; the closest are the slot reads, 4.53 to 5.65 ns
+   runs of commit 33da93a; the closest are the slot reads, 4.39 to 6.14 ns
    against 8.33 ns. The reset request from the control domain is copied on
    the control clock next to each side's synchronizer (the control-to-link
    crossings take 2.32 to 3.34 ns against 6.67 ns), and the side's reset is
@@ -309,9 +319,9 @@ Known issues, each with its reason:
    through the comma compare into the crossing's bad flag, 5.26 ns with
    3.96 ns of routing). On the device the left link meets 150 MHz on every
    locked run.
-7. **Resources above the estimate**: 49,459 (barrel) and 50,534 (forward)
+7. **Resources above the estimate**: 49,537 (barrel) and 50,630 (forward)
    TRELLIS_COMB of 83,640, 51,126 and 53,054 flip-flops, 1,141 LUT-RAM
-   slices and 70 block RAMs (commit 641f90d).
+   slices and 70 block RAMs (commit 33da93a).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is near the edge of what the static placer legalizes in the holes
    of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
@@ -319,8 +329,9 @@ Known issues, each with its reason:
    52,419 to 53,054, with one route stage fewer on the towers and tiles,
    every one of sixteen (`runs/pnr-e9a6b36.rst`, `runs/pnr-641f90d.rst`). Flip-flops whose set/reset
    or enable net no other flip-flop shares are scattered by the legalizer
-   over whatever slices are free, which made the linearization's row ring a
-   worst path until it became plain flip-flops.
+   over whatever slices are free, which made the linearization's row ring
+   and later the gather lanes' term registers worst paths until they became
+   plain flip-flops.
 8. **Link skew**: with ten link cycles from the pins to the slot write, every
    arrival phase is one cycle later, and the top-level skew test's case 3
    (links at p = 27 and 31) misses the read window by one cycle; it is listed
