@@ -536,3 +536,60 @@ same as on commit e95143a: seven constant functions evaluated at elaboration,
 three ``default`` arms that no encoding selects (host registers,
 derandomizer, MAC) and the host registers' fetch time-out (lines 614 to
 620). The unit testbench coverage was not run again.
+
+Run on commit 33da93a
+---------------------
+
+``make coverage`` ran on the working tree of commit 33da93a (plain term
+registers in the gather lanes), from 02:32 to 03:41 side by side with the
+release's ``make full`` and the netlist smoke test, with the 14 Verilator
+runs of the CI set on the three variants, every run passing: 2,357 of 2,445
+lines, 96.40 %, against 90 %. The 11 uncovered blocks are those of commit
+641f90d. The unit testbench coverage was not run again. Per file:
+
+======================================= ===== ======= =======
+File                                    Lines Covered Percent
+======================================= ===== ======= =======
+rtl/common/l1t_bus_sync.sv              12    12      100.0
+rtl/common/l1t_copy_reg.sv              0     0       n/a
+rtl/common/l1t_pulse_sync.sv            4     4       100.0
+rtl/common/l1t_reset_sync.sv            3     3       100.0
+rtl/common/l1t_sync.sv                  7     7       100.0
+rtl/core/l1t_candidate_sort.sv          72    72      100.0
+rtl/core/l1t_cluster_finder.sv          52    52      100.0
+rtl/core/l1t_coincidence.sv             21    21      100.0
+rtl/core/l1t_core.sv                    83    83      100.0
+rtl/core/l1t_gather.sv                  84    74      88.1
+rtl/core/l1t_gather_lane.sv             19    14      73.7
+rtl/core/l1t_linearization.sv           48    48      100.0
+rtl/core/l1t_mux8.sv                    0     0       n/a
+rtl/core/l1t_ring_flags.sv              15    15      100.0
+rtl/core/l1t_table_ram.sv               8     8       100.0
+rtl/core/l1t_tile_select.sv             17    17      100.0
+rtl/shell/control/l1t_control.sv        3     3       100.0
+rtl/shell/control/l1t_host_regs.sv      286   281     98.3
+rtl/shell/control/l1t_loss_monitor.sv   13    13      100.0
+rtl/shell/control/l1t_mdio.sv           39    39      100.0
+rtl/shell/control/l1t_proc_timing.sv    52    52      100.0
+rtl/shell/control/l1t_processing.sv     45    45      100.0
+rtl/shell/control/l1t_rate_cap.sv       34    34      100.0
+rtl/shell/control/l1t_run_control.sv    164   164     100.0
+rtl/shell/control/l1t_scalers.sv        83    83      100.0
+rtl/shell/control/l1t_spi_slave.sv      66    66      100.0
+rtl/shell/control/l1t_trigger.sv        141   141     100.0
+rtl/shell/l1t_shell.sv                  3     3       100.0
+rtl/shell/link/l1t_dec8b10b.sv          139   92      66.2
+rtl/shell/link/l1t_link_rx.sv           189   189     100.0
+rtl/shell/link/l1t_link_side.sv         14    11      78.6
+rtl/shell/link/l1t_slot_reader.sv       152   140     92.1
+rtl/shell/link/l1t_tap_scan.sv          140   136     97.1
+rtl/shell/readout/l1t_derandomizer.sv   89    88      98.9
+rtl/shell/readout/l1t_dual_clock_ram.sv 10    10      100.0
+rtl/shell/readout/l1t_event_builder.sv  114   114     100.0
+rtl/shell/readout/l1t_latency_buffer.sv 43    43      100.0
+rtl/shell/readout/l1t_mac_tx.sv         105   104     99.0
+rtl/shell/readout/l1t_readout.sv        15    15      100.0
+rtl/shell/readout/l1t_spy.sv            61    61      100.0
+rtl/top/l1t_top.sv                      0     0       n/a
+total                                   2445  2357    96.4
+======================================= ===== ======= =======

@@ -57,3 +57,6 @@ The rate runs were not run again: their figures (``runs/rates.rst``) come
 from the RTL of commit 641f90d, which differs from this release only in how
 the lane terms are registered. The core-level testbench passes the same
 137,335 checks on both, its latency and output-hold checks among them.
+
+``make coverage`` on the working tree of commit 33da93a gave 96.40 % (2,357
+of 2,445 lines) against 90 % (``runs/coverage.rst``).
