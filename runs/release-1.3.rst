@@ -60,3 +60,6 @@ the lane terms are registered. The core-level testbench passes the same
 
 ``make coverage`` on the working tree of commit 33da93a gave 96.40 % (2,357
 of 2,445 lines) against 90 % (``runs/coverage.rst``).
+The netlist smoke test passed on the barrel netlist of commit 33da93a
+(2,159,626 checks); the forward netlist had not finished when this record
+was written (``runs/netlist-smoke.rst``).
