@@ -60,6 +60,5 @@ the lane terms are registered. The core-level testbench passes the same
 
 ``make coverage`` on the working tree of commit 33da93a gave 96.40 % (2,357
 of 2,445 lines) against 90 % (``runs/coverage.rst``).
-The netlist smoke test passed on the barrel netlist of commit 33da93a
-(2,159,626 checks); the forward netlist had not finished when this record
-was written (``runs/netlist-smoke.rst``).
+The netlist smoke test passed on both netlists of commit 33da93a (barrel
+2,159,626 and forward 2,002,880 checks, ``runs/netlist-smoke.rst``).

@@ -351,10 +351,9 @@ Known issues, each with its reason:
     wraps (after 2^32 datagrams), because a wrap and a reset of the Ethernet
     domain alone look the same to the processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Netlist smoke test** passed on the barrel netlist of commit 33da93a
-    (2,159,626 checks); the forward netlist of that commit had not finished
-    when it was recorded. Both variants passed on the netlists of commit
-    641f90d (barrel 2,159,626 and forward 2,002,880 checks, about 50 and 66
+14. **Netlist smoke test** passed on both variants on the netlists of
+    commit 33da93a (barrel 2,159,626 and forward 2,002,880 checks,
+    `runs/netlist-smoke.rst`), and on those of commit 641f90d (barrel 2,159,626 and forward 2,002,880 checks, about 50 and 66
     minutes side by side, `runs/netlist-smoke.rst`), and before that on
     commits e95143a and e10b133. It runs outside CI, because it takes far
     longer than the CI budget.
