@@ -68,10 +68,10 @@ link  ctrl  link ``UP``, a flop of each receiver           ``l1t_sync`` ``sync_l
 link  proc  slot payload and sync flag, and the bad bit    LUT-RAM read at a fixed offset         routed delay below 8.33 ns
             formed from the slot's tag and bad flag, 50
             registers a link
-link  proc  slot write pointer, 2-bit Gray a link          ``l1t_sync`` ``gray_sync``             25 ns
+link  proc  slot write pointer, 3-bit Gray a link          ``l1t_sync`` ``gray_sync``             25 ns
 link  proc  link ``UP``, a flop of each receiver           ``l1t_sync`` ``up_sync``               25 ns
 eclk  link  tower and tile data pins                       IDDRX2F gearbox                        inside the I/O cell
-ctrl  proc  host configuration (231 bits), run state and   ``l1t_bus_sync`` ``sync_config``,      147 ns
+ctrl  proc  host configuration (232 bits), run state and   ``l1t_bus_sync`` ``sync_config``,      147 ns
             counter loads (54), scaler request (7),        ``sync_run``, ``sync_scaler_request``,
             ``DERAND_BUSY_EVENTS`` (5), lost-event count   ``sync_busy_events``,
             (16), ``SPY_CONTROL`` decode (10)              ``sync_lost_events``,
@@ -85,8 +85,8 @@ ctrl  proc  processing reset request, control reset for    ``l1t_reset_sync`` ``
                                                            ``reset_clear_proc``
 ctrl  proc  linearization tables and map stores            dual-clock block RAM                   writes refused in
                                                                                                   ``Running``
-proc  ctrl  scaler response (33 bits), link phase, margin, ``l1t_bus_sync``                       193 ns
-            flag and ``core_config`` (474), ``SPY_STATUS`` ``sync_scaler_response``,
+proc  ctrl  scaler response (33 bits), link phase and     ``l1t_bus_sync``                       193 ns
+            flag and ``core_config`` (304), ``SPY_STATUS`` ``sync_scaler_response``,
             (32)                                           ``sync_link_phase``,
                                                            ``sync_spy_status``
 proc  ctrl  processing reset, five busy reasons, accepted  ``l1t_sync`` ``sync_proc_reset``,      60 ns
@@ -123,8 +123,8 @@ pins  proc  ``pps_in``                                     falling-edge I/O regi
 The multi-bit ``l1t_sync`` instances carry either Gray counts that move by one
 step at a time (slot write pointers, derandomizer event counts) or bits that
 are used one by one (link ``UP``, busy reasons, SPI pins, derandomizer status).
-The slot write pointer can jump at a PPS wrap when ``PPS_PERIOD`` is not a
-multiple of four, and the slot reader then skips that arrival.
+The slot write pointer (``m mod 8``, three bits) moves by one step, because
+``PPS_PERIOD`` is a multiple of eight (specification, Crossing slots).
 
 Link ``UP`` comes from a flop of its receiver (``up`` in ``l1t_link_rx``), not
 from a decode of the state register. ``ALIGN`` (001) and ``WAIT_SYNC`` (010)

@@ -5,7 +5,8 @@ The architecture was reviewed before any design work by reading it against
 the requirements and working concrete cases through it: rates, buffer
 depths, clock crossings, resources and pins. Each row below is a fault that a
 case showed, with the fix that went into the specification and the test or run
-that covers it. A second review added rows 12 to 16.
+that covers it. A second review added rows 12 to 16, and the review of the read window
+with ``D`` up to 7 added rows 17 to 19.
 
 A row names the testbench test (``tb/run.sh --test NAME``), the model case or
 the run that covers it. Every named testbench test and model case passes in
@@ -200,3 +201,42 @@ lists it.
        flagged.
      - Control unit tests ``pps_fast`` and ``pps_slow`` (fill-in at +100 and
        -100 ppm), and testbench test ``outage``.
+   * - 17
+     - Links that all arrive late by the same amount had no ``D``. With ten
+       link cycles from the pins to the slot write, towers 10 cycles and
+       tiles 14 cycles late arrive at ``p`` = 27 and 31. ``D`` = 3 leaves
+       margins of 9 and 5, and no ``D`` in 0 to 3 clears the phase flag,
+       although the two links are only 4 cycles apart.
+     - serious
+     - ``READ_OFFSET`` is three bits (0 to 7), and the write pointer counts
+       ``m mod 8``, so the phase ``p`` is measured over 96 cycles. ``D`` = 4
+       reads those links at margins 21 and 17. The four slots and the
+       latency bound (``a`` at most 40) are unchanged.
+     - Testbench test ``skew`` (case 3 now reads at ``D`` = 4) and link
+       unit test ``link`` (``tb/link/run.sh``), with arrivals of 21 to 78
+       cycles read at ``D`` from 1 to 7, early reads among them.
+   * - 18
+     - A ``PPS_PERIOD`` that is not a multiple of four reuses a slot early
+       at the wrap. With a period of 42, ``D`` = 3 and ``p`` = 6 (margin 30,
+       flag clear), crossing 1 of the next second overwrites the slot of
+       crossing 41 before it is read, so two reads of every link are bad each
+       second. A multiple of four that is not one of eight measures the
+       phase around each PPS whole crossings off, and a period of ``D`` or
+       less never reads ``m = 0``.
+     - moderate
+     - The specification requires ``PPS_PERIOD`` to be a multiple of eight
+       and at least eight, as the default and the real reference are. The
+       register does not refuse other values, because short periods serve
+       the testbenches.
+     - No test. Every testbench that runs the slot reader uses a multiple
+       of eight (40 in the link unit tests, 200 at the top level and 10,000
+       in the rate runs).
+   * - 19
+     - ``LINK_STATUS`` fields moved and the event header's ``D`` grew to
+       three bits, while ``ID`` and the event format version stayed, so a
+       reader of the old layout takes ``D`` = 4 to 7 as 0 to 3.
+     - minor
+     - ``ID`` reads 0x4C315402 and the event format version is 2.
+     - Testbench tests ``basic`` and ``spi`` check ``ID``, header words 0
+       and 4 and the ``LINK_STATUS`` fields.
+

@@ -85,7 +85,7 @@ register whose write is refused in ``Running`` (the write is dropped and
 ======= ======================== ====== ============== =========================================
 Address Name                     Access Reset          Content
 ======= ======================== ====== ============== =========================================
-0x0000  ``ID``                   RO     0x4C315401     identifier and format version
+0x0000  ``ID``                   RO     0x4C315402     identifier and format version
 0x0001  ``CORE_CONFIG``          RO     variant        ``K`` in 4:0 (16 reads 16 in 5:0), ``S`` in 13:8,
                                                        ``TWO_ELECTRON`` in 16, ``CORE_LATENCY`` in 31:24
 0x0002  ``RUN_COMMAND``          WP                    bit 0 ``RESET_RUN``, 1 ``ARM``, 2 ``ENABLE``,
@@ -123,9 +123,11 @@ Address Name                     Access Reset          Content
 0x0016  ``RATE_CAP_N``           RW     32             1 to 32, Running only
 0x0017  ``RATE_CAP_W``           RW     4000           crossings, 24 bits, Running only
 0x0018  ``DERAND_BUSY_EVENTS``   RW     20             events, 1 to 24
-0x0019  ``PPS_PERIOD``           RW     10000000       crossings per PPS, 24 bits, Running only
+0x0019  ``PPS_PERIOD``           RW     10000000       crossings per PPS, 24 bits, a multiple of 8 and
+                                                       at least 8 (specification, Crossing slots),
+                                                       Running only
 0x001A  ``PPS_HOLDOVER``         RW     10000          PPS periods, 16 bits
-0x001B  ``READ_OFFSET``          RW     1              ``D`` in 1:0, Running only
+0x001B  ``READ_OFFSET``          RW     1              ``D`` in 2:0, Running only
 0x001C  ``LINK_ENABLE_LOW``      RW     0xFFFFFFFF     links 31 to 0
 0x001D  ``LINK_ENABLE_HIGH``     RW     3              links 33 and 32 in 1:0
 0x001E  ``LINK_ERROR_LIMIT``     RW     3              bad crossings in 16 that take a link down, 1 to 16
@@ -154,9 +156,9 @@ Address Name                     Access Reset          Content
                                                        counter in 31:8
 0x0080  ``LINK_STATUS[0..33]``   RO     0              per link: state in 2:0 (0 ``SCAN``, 1 ``ALIGN``,
  to                                                    2 ``WAIT_SYNC``, 3 ``UP``, 4 ``DOWN``),
-0x00A1                                                 phase flag in 3, phase ``p`` in 9:4,
-                                                       margin ``a`` in 15:10, tap in 22:16,
-                                                       bit offset in 27:24
+0x00A1                                                 phase flag in 3, phase ``p`` in 10:4,
+                                                       margin ``a`` in 17:11, tap in 24:18,
+                                                       bit offset in 28:25
 0x0100  ``SCALER[0..63]``        RO     0              scalers, below
  to
 0x013F
@@ -176,7 +178,9 @@ Address Name                     Access Reset          Content
 Thresholds and other configuration reach the processing domain through
 synchronizers. They are meant to change outside ``Running``, and a value that
 changes in ``Running`` takes effect at some crossing within 150 ns (18 cycles),
-the order against the crossing being free.
+the order against the crossing being free. A ``READ_OFFSET`` change outside
+``Running`` can leave the one crossing read while it takes effect bad and
+vetoed.
 
 Table and map spaces
 ~~~~~~~~~~~~~~~~~~~~
@@ -280,9 +284,11 @@ lost-event count                                       lost-event counters read 
 scaler snapshot against counting                       every scaler holds its events up to the same
                                                        cycle
 ``LINK_STATUS`` read while the link changes            state, tap and offset come from the link
-                                                       domain, and phase, margin and flag from the
+                                                       domain, and phase and flag from the
                                                        processing domain, each up to 200 ns old, so
-                                                       one read can join values of different moments
+                                                       one read can join values of different moments.
+                                                       The margin is worked out at the read from that
+                                                       phase and ``READ_OFFSET``
 ``MDIO_COMMAND`` write while ``MDIO_STATUS`` bit 31    dropped without a flag, no frame starts, and
 is set                                                 ``MDIO_COMMAND`` reads back the new fields. The
                                                        host polls bit 31 before each command.

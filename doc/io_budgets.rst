@@ -51,7 +51,10 @@ sides, from sender to slot write            ``READ_OFFSET``                     
 =========================================== ====================================== =====================
 
 The last row holds the sender's own skew between links, cable length
-differences and the receiver latency together. The arrival phase ``p`` and the
+differences and the receiver latency together. The common delay of all links
+is not limited by it: ``D`` up to 7 places the 32-cycle window anywhere up to
+an arrival of 78 cycles (650 ns), and arrivals must stay below 96 cycles
+(800 ns), where the measured phase aliases. The arrival phase ``p`` and the
 margin ``a`` of every link are readable in ``LINK_STATUS``, so the board shows
 the spread directly.
 

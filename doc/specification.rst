@@ -148,7 +148,7 @@ this, which can cut one decision word short, so crossing boundaries keep the
 same phase against the PPS, and the link arrival phases stay put, across every
 processing reset. Later PPS edges fall on the last cycle of a crossing. At cycle 0 of board crossing ``n`` it reads slot
 ``(n - D) mod 4`` of every link and captures it at cycle 1. ``D`` is the host
-register ``READ_OFFSET`` (0 to 3, default 1) common to all links. The crossing
+register ``READ_OFFSET`` (0 to 7, default 1) common to all links. The crossing
 read is ``m = (n - D) mod PPS_PERIOD``. A link's read is bad when the link is
 not ``UP``, the slot's bad flag is set, or its tag differs from ``m mod 256``.
 
@@ -156,27 +156,43 @@ A link counts as ``UP`` for the reads only from the read of its sync crossing
 (``m = 0``) on. It comes ``UP`` while the sync crossing is decoded, and the
 processing domain sees that within about 20 cycles, before it has read the
 last ``D`` crossings of the previous PPS period. Those crossings were sent
-before the link was ``UP``, and the receiver marks slots 1 to 3 bad when it
-comes ``UP``, so their reads are bad and must not show the link ``UP``. With
+before the link was ``UP``, so their reads are bad and must not show the link
+``UP``, even where a slot still holds an older crossing with a matching tag.
+The receiver also marks slots 1 to 3 bad when it comes ``UP``. With
 ``D = 3`` and ``PPS_PERIOD = 40``, for example, the reads of ``m`` = 37 to 39
 after the link comes ``UP`` are bad with the link not ``UP``, and the read of
 ``m = 0`` is the first one with the link ``UP``. The wait does not restart after
 a processing reset, which is the one exception (Resets, Processing).
 
-Each link reports its arrival phase ``p`` (0 to 47): the number of cycles from
+Each link reports its arrival phase ``p`` (0 to 95): the number of cycles from
 cycle 0 of board crossing ``m`` until the processing domain sees slot ``m``
-written, through a two-stage synchronizer, modulo 48. The read margin is
-``a = (12 D - p) mod 48``. A slot is rewritten 48 cycles after it was written,
-so reads are safe for ``a`` from 0 to about 45. This holds only when the slot
-is written before it is read (``p <= 12 D``), because until then the slot still
-holds crossing ``m - 4`` and every read is bad, so ``D`` is chosen with
-``12 D >= p`` for every link. The phase flag of a link sets when
+written, through a two-stage synchronizer, modulo 96. The receiver sends its
+write pointer as ``m mod 8`` in Gray code for this, one bit more than the slot
+index, so arrivals up to eight crossings late are told apart. The read margin
+is ``a = (12 D - p) mod 96``. A slot is rewritten 48 cycles after it was
+written, so reads are safe for ``a`` from 0 to about 45. This holds only when
+the slot is written before it is read (``p <= 12 D``), because until then the
+slot still holds crossing ``m - 4`` and every read is bad, so ``D`` is chosen
+with ``12 D >= p`` for every link. The phase flag of a link sets when
 ``12 D < p``, ``a < 4`` or ``a > 40``, and clears when ``6 <= a <= 38`` with
 ``12 D >= p``. The host picks ``D`` so that every link sits well inside the
 window. Tower and tile links that arrive 13 cycles apart both fit with
-``D = 2``, for example (``a`` = 24 - p). With ``D`` at most 3 the phases that
-fit one ``D`` without a flag span 0 to 32 cycles, so links may arrive up to
-32 cycles (2.7 crossings) apart in all, a little less than three crossings.
+``D = 2``, for example (``a`` = 24 - p), and links that all arrive at
+``p`` = 27 to 31 fit with ``D = 4`` (``a`` = 21 to 17). The phases that fit
+one ``D`` without a flag span 32 cycles (``a`` from 6 to 38), so links may
+arrive up to 32 cycles (2.7 crossings) apart in all, a little less than three
+crossings, and ``D`` up to 7 puts that window anywhere up to ``p`` = 78
+(650 ns after the board crossing starts). An arrival of 96 cycles or more
+aliases to ``p - 96`` and must be avoided in the board's cabling. The phase is
+exact when ``PPS_PERIOD`` is a multiple of eight, as the default is.
+
+``PPS_PERIOD`` must be a multiple of eight and at least eight, which the
+default (10,000,000) and the real reference meet. With another period the
+slot of a crossing near the PPS is rewritten early, so reads near the PPS can
+be bad, the read chain can miss ``m = 0`` when the period is ``D`` or less,
+and the phase measured around the PPS can be whole crossings off, which can
+blink the flag, a status bit only. The register does not refuse such values,
+because short periods serve the testbenches.
 
 Processing core
 ---------------
@@ -647,12 +663,12 @@ Words are sent big-endian, word ``i`` at payload byte ``4 i``.
 ========== ===================================================================
 Word       Content
 ========== ===================================================================
-0          ``0x4C31`` in bits 31:16, format version 1 in 15:8, header length 43 in 7:0
+0          ``0x4C31`` in bits 31:16, format version 2 in 15:8, header length 43 in 7:0
 1          event counter
 2          PPS counter in 31:16, flags in 15:0 (bit 0 busy flag, bit 1 first event after
            a rejoin, bit 2 ``PPS_UNCERTAIN``, bit 3 two-electron variant)
 3          crossing counter in 31:8, type mask in 3:0, electron count in 5:4
-4          decision word in 11:0, ``D`` in 13:12, ``K`` in 20:16, ``S`` in 29:24
+4          decision word in 11:0, ``D`` in 14:12, ``K`` in 20:16, ``S`` in 29:24
 5          lost-event counter in 31:16
 6          links ``UP``, links 31 to 0
 7          links ``UP``, links 33 and 32 in 1:0, bad reads of links 33 and 32 in 17:16

@@ -373,6 +373,9 @@ module l1t_tb #(
   int          frame_epoch [0:255];
   int          read_offset = 1;
   int          previous_offset = 1;
+  int          offset_next = 1;
+  bit          offset_writing = 1'b0;
+  longint      offset_write_start = 0;
   longint      offset_change_time = -100 * US;
   longint      loss_time = 0;
   longint      rejoin_time = 0;
@@ -515,6 +518,8 @@ module l1t_tb #(
   longint read_time [0:RING-1];
   int     read_d [0:RING-1];
   int     read_d_other [0:RING-1];
+  int     read_d_next [0:RING-1];
+  longint read_write_start [0:RING-1];
   bit     read_synced [0:RING-1];
   longint read_abs [0:RING-1];
   int     read_vetoed [0:RING-1];
@@ -598,6 +603,31 @@ module l1t_tb #(
     posedge_time[int'(cycle % RING)] = $time;
   end
 
+  // A READ_OFFSET write reaches the slot reader within 150 ns, and each read
+  // is set up in the crossing before it, so a read up to 250 ns after the
+  // write may take either D, or be vetoed as a mix of both. The testbench
+  // learns the new D only when the SPI frame ends, so a read booked before
+  // that is rebooked here once the write time is known. Returns the other D
+  // for a read in the window, or -1.
+  task automatic rebook_read(input int r);
+    if (read_d_next[r] >= 0 && spi.last_write_time >= read_write_start[r] &&
+        read_time[r] - spi.last_write_time > 250000) begin
+      read_d[r] = read_d_next[r];
+      read_abs[r] = crossing_for_read(read_n[r], read_d[r], read_time[r]);
+      read_d_next[r] = -1;
+    end
+  endtask
+
+  function automatic int offset_other(input int r);
+    if (offset_writing && spi.last_write_time >= offset_write_start && offset_next != read_d[r] &&
+        read_time[r] >= spi.last_write_time && read_time[r] - spi.last_write_time <= 250000)
+      return offset_next;
+    if (previous_offset != read_offset && read_time[r] >= offset_change_time &&
+        read_time[r] - offset_change_time <= 250000)
+      return (read_d[r] == read_offset) ? previous_offset : read_offset;
+    return -1;
+  endfunction
+
   task automatic observe_in_start(input longint c);
     int            r;
     longint        a;
@@ -605,11 +635,14 @@ module l1t_tb #(
     logic [1631:0] seen;
     bit            zero;
     bit            uncertain;
+    int            other_d;
     r = int'((c - IN_START_DELAY) % RING);
     in_start_seen[int'(c % RING)] = 1'b1;
     check(C_CORE_TIMING, read_valid[r], $sformatf("in_start not %0d cycles after crossing_start", IN_START_DELAY));
     if (!read_valid[r] || !read_synced[r]) return;
 
+    rebook_read(r);
+    other_d = offset_other(r);
     a = read_abs[r];
     expected = crossing_bits(a);
     if (expected != '0 && plant_now("input")) expected[100] = ~expected[100];
@@ -626,6 +659,9 @@ module l1t_tb #(
       read_vetoed[r] = 2;
     end else if (zero && uncertain) begin
       read_vetoed[r] = 1;
+    end else if (seen != expected && other_d >= 0 &&
+                 (zero || seen == crossing_bits(crossing_for_read(read_n[r], other_d, read_time[r])))) begin
+      read_vetoed[r] = zero ? 1 : 2;
     end else begin
       check(C_CORE_INPUT, seen == expected,
             $sformatf("crossing %0d (m %0d) core input differs from the links%s", a,
@@ -791,6 +827,8 @@ module l1t_tb #(
         read_synced[index] = synced;
         read_d[index] = read_offset;
         read_d_other[index] = ($time - offset_change_time < 2 * US) ? previous_offset : read_offset;
+        read_d_next[index] = offset_writing ? offset_next : -1;
+        read_write_start[index] = offset_write_start;
         read_abs[index] = crossing_for_read(board_crossing, read_offset, $time);
         read_vetoed[index] = 2;
         read_known[index] = 1'b0;
@@ -1228,8 +1266,14 @@ module l1t_tb #(
     refused = (run_state == RUNNING) &&
               (address == RATE_CAP_N || address == RATE_CAP_W || address == PPS_PERIOD ||
                address == READ_OFFSET || address >= 16'h4000);
+    if (address == READ_OFFSET && !refused) begin
+      offset_next = int'(value[2:0]);
+      offset_write_start = $time;
+      offset_writing = 1'b1;
+    end
     spi.write(address, value);
     t = spi.last_write_time;
+    offset_writing = 1'b0;
     if (refused) return;
     if (address < 16'h0100) shadow[address[7:0]] = value;
     case (address)
@@ -1238,7 +1282,7 @@ module l1t_tb #(
         add_transition(TR_CONFIG, address, value, t - US / 5, t + 3 * US / 2);
       READ_OFFSET: begin
         previous_offset = read_offset;
-        read_offset = int'(value[1:0]);
+        read_offset = int'(value[2:0]);
         offset_change_time = t;
       end
       default: ;
@@ -1587,19 +1631,27 @@ module l1t_tb #(
     int          best_margin;
     int          margin;
     int          a;
+    bit          early;
     for (int l = 0; l < LINKS; l++) begin
       reg_read(LINK_STATUS + 16'(l), status);
-      phase[l] = int'(status[9:4]);
+      phase[l] = int'(status[10:4]);
       check(C_LINK, status[2:0] == 3'd3, $sformatf("link %0d state %0d after bring-up", l, status[2:0]));
-      a = int'(modulo(longint'(12 * read_offset - phase[l]), 48));
-      check(C_PHASE, int'(status[15:10]) == a,
-            $sformatf("link %0d margin %0d, expected (12 D - p) mod 48 = %0d", l, status[15:10], a));
+      check(C_LINK, status[31:29] == 3'd0 && status[28:25] <= 4'd9,
+            $sformatf("link %0d LINK_STATUS %08h, bit offset above 9 or unused bits set", l, status));
+      a = int'(modulo(longint'(12 * read_offset - phase[l]), 96));
+      check(C_PHASE, int'(status[17:11]) == a,
+            $sformatf("link %0d margin %0d, expected (12 D - p) mod 96 = %0d", l, status[17:11], a));
+      early = 12 * read_offset < phase[l];
+      if (early || a < 4 || a > 40)
+        check(C_PHASE, status[3], $sformatf("link %0d p %0d margin %0d without the phase flag", l, phase[l], a));
+      if (!early && a >= 6 && a <= 38)
+        check(C_PHASE, !status[3], $sformatf("link %0d p %0d margin %0d with the phase flag", l, phase[l], a));
     end
     best = 0;
     best_margin = -100;
     // A slot read before it is written still holds crossing m - 4, so an
     // offset fits a link only when 12 D is at least p
-    for (int d = 0; d < 4; d++) begin
+    for (int d = 0; d < 8; d++) begin
       margin = 100;
       for (int l = 0; l < LINKS; l++) begin
         a = 12 * d - phase[l];
@@ -1631,7 +1683,7 @@ module l1t_tb #(
 
   task automatic bring_up();
     wait_until(3 * US);
-    expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
+    expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5402, "ID");
     expect_register(CORE_CONFIG, 32'hFF01_3F3F, {8'(CORE_LATENCY), 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)}, "CORE_CONFIG");
 
     // Links held in reset and their clocks stopped while the tables load
@@ -1784,7 +1836,7 @@ module l1t_tb #(
       frames_in_epoch++;
 
       a = accept_abs[j];
-      expected = 32'h4C31_012B;
+      expected = 32'h4C31_022B;
       if (plant_now("header")) expected = expected ^ 32'h100;
       check(C_EVENT_HEADER, w[0] == expected, $sformatf("datagram %0d word 0 %08h", f, w[0]));
       check(C_EVENT_HEADER, w[2][31:16] == 16'(floor_div(a - accept_base[j], pps_period)),
@@ -1798,7 +1850,7 @@ module l1t_tb #(
         check(C_EVENT_HEADER, w[2][1] == accept_rejoin[j][0], $sformatf("datagram %0d rejoin flag %0d", f, w[2][1]));
       check(C_EVENT_HEADER, w[3] == {accept_m[j], 2'b00, accept_word[j][7:6], accept_word[j][4:1]},
             $sformatf("datagram %0d word 3 %08h", f, w[3]));
-      check(C_EVENT_HEADER, w[4] == {2'b00, 6'(S), 3'b000, 5'(K), 2'b00, 2'(accept_d[j]), accept_word[j]},
+      check(C_EVENT_HEADER, w[4] == {2'b00, 6'(S), 3'b000, 5'(K), 1'b0, 3'(accept_d[j]), accept_word[j]},
             $sformatf("datagram %0d word 4 %08h", f, w[4]));
       check(C_EVENT_HEADER, w[5] == {16'(expected_lost), 16'h0},
             $sformatf("datagram %0d lost-event count %0d, expected %0d", f, w[5][31:16], expected_lost));
@@ -2035,7 +2087,7 @@ module l1t_tb #(
 
     wait_until(3 * US);
     expect_register(PPS_MEASURED, 32'hFFFF_FFFF, 32'h0, "PPS_MEASURED");
-    expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
+    expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5402, "ID");
     expect_register(CORE_CONFIG, 32'hFF01_3F3F, {8'(CORE_LATENCY), 7'd0, 1'(TWO_ELECTRON), 2'd0, 6'(S), 2'd0, 6'(K)}, "CORE_CONFIG");
     expect_register(RUN_COMMAND, 32'hFFFF_FFFF, 32'h0, "RUN_COMMAND");
     expect_register(RUN_STATUS, 32'h0000_01F7, 32'h0, "RUN_STATUS");
@@ -2085,6 +2137,13 @@ module l1t_tb #(
                     "linearization channel 143 codes 254 and 255");
     expect_register(16'hE000 + 16'd16 * 16'd80 + 16'(S / 4 + 1), 32'hFFFF_FFFF, 32'h0, "map slots above S");
 
+    // READ_OFFSET keeps bits 2:0
+    spi.write(READ_OFFSET, 32'hFFFF_FFFF);
+    expect_register(READ_OFFSET, 32'hFFFF_FFFF, 32'd7, "READ_OFFSET after writing all ones");
+    spi.write(READ_OFFSET, 32'd4);
+    expect_register(READ_OFFSET, 32'hFFFF_FFFF, 32'd4, "READ_OFFSET after writing 4");
+    spi.write(READ_OFFSET, 32'd1);
+
     // Reads with the SCLK phase swept against ctrl_clk
     for (int sweep = 0; sweep < 40; sweep++) begin
       pattern = {8'(sweep), 8'hA5, 8'(~sweep), 8'h3C} ^ (32'h1 << sweep % 32);
@@ -2093,7 +2152,7 @@ module l1t_tb #(
       reg_read(SRC_MAC_HIGH + 16'd4, value);
       check(C_REGISTER, value == pattern, $sformatf("SRC_IP at phase %0d ps reads %08h, wrote %08h", sweep * 500, value, pattern));
       reg_read(ID, value);
-      check(C_REGISTER, value == 32'h4C31_5401, $sformatf("ID at phase %0d ps reads %08h", sweep * 500, value));
+      check(C_REGISTER, value == 32'h4C31_5402, $sformatf("ID at phase %0d ps reads %08h", sweep * 500, value));
     end
     spi.phase_ps = -1;
     spi.write(SRC_MAC_HIGH + 16'd4, 32'h0);
@@ -2698,9 +2757,10 @@ module l1t_tb #(
     polls = 0;
     while (!flagged && polls < 40) begin
       reg_read(LINK_STATUS + 16'd24, status);
-      a = int'(status[15:10]);
-      check(C_PHASE, a == int'(modulo(longint'(12 * read_offset - int'(status[9:4])), 48)), $sformatf("margin %0d", a));
-      early = 12 * int'(read_offset) < int'(status[9:4]);
+      a = int'(status[17:11]);
+      check(C_PHASE, a == int'(modulo(longint'(12 * read_offset - int'(status[10:4])), 96)),
+            $sformatf("margin %0d at p %0d", a, status[10:4]));
+      early = 12 * int'(read_offset) < int'(status[10:4]);
       if (early || a < 4 || a > 40) check(C_PHASE, status[3], $sformatf("margin %0d without the phase flag", a));
       if (!early && a >= 6 && a <= 38) check(C_PHASE, !status[3], $sformatf("margin %0d with the phase flag", a));
       if (a < 8 && !links_uncertain($time)) open_uncertain($time);
@@ -2792,7 +2852,7 @@ module l1t_tb #(
         reg_write(IRQ_MASK, 32'h8);
         spi.bad_command(8'h03);
         reg_write(PHY_CONTROL, 32'h0);
-        expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5401, "ID");
+        expect_register(ID, 32'hFFFF_FFFF, 32'h4C31_5402, "ID");
         check(C_FOUR_STATE, spi_miso === 1'bz, "MISO driven while deselected");
 
         for (int i = 0; i < 50000 && !proc_up; i++) #(1000);

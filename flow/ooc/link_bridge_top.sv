@@ -11,7 +11,7 @@ module link_bridge_top (
 );
 
   logic [6*58-1:0] data;
-  logic [11:0]     gray;
+  logic [6*3-1:0]  gray;
   logic [6*3-1:0]  state;
   logic [6*7-1:0]  tap;
   logic [6*4-1:0]  offset;

@@ -219,7 +219,7 @@ module l1t_shell #(
   logic [33:0]    link_up;
   logic [67:0]    slot_read_index;
   logic [34*58-1:0] slot_read_data;
-  logic [34*2-1:0]  slot_write_gray;
+  logic [34*3-1:0]  slot_write_gray;
 
   l1t_link_side #(
     .LINKS      (24),
@@ -243,7 +243,7 @@ module l1t_shell #(
     .link_up            (link_up[23:0]),
     .slot_read_index    (slot_read_index[24*2-1:0]),
     .slot_read_data     (slot_read_data[24*58-1:0]),
-    .slot_write_gray    (slot_write_gray[24*2-1:0])
+    .slot_write_gray    (slot_write_gray[24*3-1:0])
   );
 
   l1t_link_side #(
@@ -268,7 +268,7 @@ module l1t_shell #(
     .link_up            (link_up[33:24]),
     .slot_read_index    (slot_read_index[34*2-1:24*2]),
     .slot_read_data     (slot_read_data[34*58-1:24*58]),
-    .slot_write_gray    (slot_write_gray[34*2-1:24*2])
+    .slot_write_gray    (slot_write_gray[34*3-1:24*3])
   );
 
   // Slot read into the processing domain
@@ -278,7 +278,7 @@ module l1t_shell #(
   logic           pps_sampled;
   logic [23:0]    board_crossing;
   logic [47:0]    crossing_seq;
-  logic [1:0]     slot_read_offset;
+  logic [2:0]     slot_read_offset;
   logic [23:0]    slot_pps_period;
   logic           xing_valid;
   logic [23:0]    xing_m;
@@ -289,8 +289,7 @@ module l1t_shell #(
   logic [8:0]     xing_veto;
   logic [33:0]    slot_link_enable;
   logic [33:0]    xing_link_up;
-  logic [34*6-1:0] link_phase;
-  logic [34*6-1:0] link_margin;
+  logic [34*7-1:0] link_phase;
   logic [33:0]    link_phase_flag;
 
   l1t_slot_reader #(
@@ -320,7 +319,6 @@ module l1t_shell #(
     .xing_veto       (xing_veto),
     .xing_link_up    (xing_link_up),
     .link_phase      (link_phase),
-    .link_margin     (link_margin),
     .link_phase_flag (link_phase_flag)
   );
 
@@ -337,7 +335,7 @@ module l1t_shell #(
   logic [15:0] dead_time;
   logic [5:0]  rate_cap_n;
   logic [23:0] rate_cap_w;
-  logic [1:0]  read_offset;
+  logic [2:0]  read_offset;
   logic [33:0] link_enable;
   logic [12:0] cluster_threshold;
   logic [12:0] electron_threshold;
@@ -360,8 +358,7 @@ module l1t_shell #(
   logic        proc_reset_seen;
   logic        accept_seen;
   logic [4:0]  processing_busy_status;
-  logic [34*6-1:0] link_phase_seen;
-  logic [34*6-1:0] link_margin_seen;
+  logic [34*7-1:0] link_phase_seen;
   logic [33:0] link_phase_flag_seen;
   // The control block reads the core's constant configuration directly
   /* verilator lint_off UNUSEDSIGNAL */
@@ -462,7 +459,6 @@ module l1t_shell #(
     .accept_seen            (accept_seen),
     .processing_busy_status (processing_busy_status),
     .link_phase_seen        (link_phase_seen),
-    .link_margin_seen       (link_margin_seen),
     .link_phase_flag_seen   (link_phase_flag_seen),
     .core_config_seen       (core_config),
     .host_lin_write         (core_host_lin_write),
@@ -531,7 +527,6 @@ module l1t_shell #(
     .xing_veto                 (xing_veto),
     .xing_link_up              (xing_link_up),
     .link_phase                (link_phase),
-    .link_margin               (link_margin),
     .link_phase_flag           (link_phase_flag),
     .core_in_start             (core_in_start),
     .core_in_towers            (core_in_towers),
@@ -597,7 +592,6 @@ module l1t_shell #(
     .accept_seen               (accept_seen),
     .processing_busy_status    (processing_busy_status),
     .link_phase_seen           (link_phase_seen),
-    .link_margin_seen          (link_margin_seen),
     .link_phase_flag_seen      (link_phase_flag_seen),
     .core_config_seen          (core_config_seen)
   );

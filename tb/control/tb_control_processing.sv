@@ -5,7 +5,7 @@ module tb_control_processing;
 
   localparam realtime SCLK_HALF = 62.5;
   localparam int      PERIOD    = 2000;
-  localparam int      D         = 2;
+  localparam int      D         = 7;
 
   logic ctrl_clk = 1'b0;
   logic proc_clk = 1'b0;
@@ -37,7 +37,7 @@ module tb_control_processing;
   logic [8:0]  random_match;
   logic [5:0]  rate_cap_n;
   logic [23:0] rate_cap_w;
-  logic [1:0]  read_offset;
+  logic [2:0]  read_offset;
   logic [33:0] link_enable;
   logic [12:0] cluster_threshold, electron_threshold;
   logic [9:0]  hit_threshold;
@@ -52,7 +52,7 @@ module tb_control_processing;
   logic [31:0] scaler_response_data;
   logic        proc_reset_seen, accept_seen;
   logic [4:0]  processing_busy_status;
-  logic [34*6-1:0] link_phase_seen, link_margin_seen;
+  logic [34*7-1:0] link_phase_seen;
   logic [33:0] link_phase_flag_seen;
   logic [31:0] core_config_seen;
 
@@ -60,7 +60,7 @@ module tb_control_processing;
   logic               crossing_start;
   logic [23:0]        board_crossing;
   logic [47:0]        crossing_seq;
-  logic [1:0]         slot_read_offset;
+  logic [2:0]         slot_read_offset;
   logic [23:0]        slot_pps_period;
   logic               xing_valid = 1'b0;
   logic [23:0]        xing_m = '0;
@@ -105,8 +105,7 @@ module tb_control_processing;
     .run_running, .run_counting, .load_toggle, .load_kind, .load_pps, .load_events,
     .pps_uncertain, .force_trigger, .rate_cap_clear, .scaler_request_toggle, .scaler_index,
     .scaler_response_toggle, .scaler_response_data, .proc_in_reset, .proc_reset_seen,
-    .accept_seen, .processing_busy_status, .link_phase_seen, .link_margin_seen,
-    .link_phase_flag_seen, .core_config_seen,
+    .accept_seen, .processing_busy_status, .link_phase_seen, .link_phase_flag_seen, .core_config_seen,
     .host_lin_write (), .host_map_write (), .host_read (), .host_read_map (), .host_address (),
     .host_write_data (), .host_read_data ('0), .src_mac (), .dst_mac (), .src_ip (), .dst_ip (),
     .udp_ports (), .eth_enable (), .derand_busy_events (), .reset_run, .spy_control (),
@@ -118,7 +117,7 @@ module tb_control_processing;
     .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out, .pps_sampled,
     .crossing_start, .crossing_next (), .second_next (), .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
     .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad ('0), .xing_zero (xing_sync), .xing_veto ('0),
-    .xing_link_up ('1), .link_phase ({34{6'd17}}), .link_margin ({34{6'd7}}),
+    .xing_link_up ('1), .link_phase ({34{7'd65}}),
     .link_phase_flag ('0),
     .core_in_start, .core_in_towers, .core_in_tiles, .core_cluster_threshold (),
     .core_electron_threshold (), .core_hit_threshold (), .core_ring_count_threshold (),
@@ -134,8 +133,8 @@ module tb_control_processing;
     .ring_block_threshold, .run_running, .run_counting, .load_toggle, .load_kind, .load_pps,
     .load_events, .pps_uncertain, .force_trigger, .rate_cap_clear, .reset_run, .proc_in_reset,
     .scaler_request_toggle, .scaler_index, .scaler_response_toggle, .scaler_response_data,
-    .proc_reset_seen, .accept_seen, .processing_busy_status, .link_phase_seen,
-    .link_margin_seen, .link_phase_flag_seen, .core_config_seen
+    .proc_reset_seen, .accept_seen, .processing_busy_status, .link_phase_seen, .link_phase_flag_seen,
+    .core_config_seen
   );
 
   always #10 ctrl_clk = ~ctrl_clk;
@@ -254,9 +253,12 @@ module tb_control_processing;
     end
   end
 
+  int header_offset_errors = 0;
+
   always @(posedge proc_clk) begin
     if (accept) begin
       accepts++;
+      if (accept_header[32*3 + 12 +: 3] != 3'(D) || accept_header[32*3 + 15]) header_offset_errors++;
       if (accept_header[31:0] != last_event + 1) event_gaps++;
       last_event = accept_header[31:0];
       if (accept_header[33]) rejoin_flags++;
@@ -522,6 +524,9 @@ module tb_control_processing;
     spi_write(16'h0010, 32'h1);
     spi_read(16'h0003, value);
     check("healthy and Idle after reset", value == 32'h0000_0800);
+    spi_read(16'h001B, value);
+    check("READ_OFFSET reads back D", value == 32'(D));
+    check("D reaches the slot reader", slot_read_offset == 3'(D));
 
     // run start at a PPS, then enable
     spi_write(16'h0002, 32'h3);
@@ -554,7 +559,9 @@ module tb_control_processing;
     spi_read(16'h0001, value);
     check("CORE_CONFIG from the processing domain", value == 32'h4C01_2008);
     spi_read(16'h0080, value);
-    check("arrival phase and margin in LINK_STATUS", value[15:4] == {6'd7, 6'd17});
+    check("arrival phase and margin in LINK_STATUS", value[17:4] == {7'd19, 7'd65} && value[31:18] == '0 &&
+          value[3:0] == 4'd0);
+    check("accept headers carry D in word 4", header_offset_errors == 0);
     spi_write(16'h0010, 32'h1);
 
     // processing reset in mid-run, rejoin at a later PPS

@@ -3,7 +3,7 @@
 
 module tb_decision;
 
-  localparam int READ_OFFSET_D = 2;
+  localparam int READ_OFFSET_D = 5;
   localparam int PERIOD        = 1000;
   localparam int LATENCY       = 96;
 
@@ -17,7 +17,7 @@ module tb_decision;
   logic               crossing_start;
   logic [23:0]        board_crossing;
   logic [47:0]        crossing_seq;
-  logic [1:0]         slot_read_offset;
+  logic [2:0]         slot_read_offset;
   logic [23:0]        slot_pps_period;
   logic               xing_valid = 1'b0;
   logic [23:0]        xing_m = '0;
@@ -75,8 +75,7 @@ module tb_decision;
   logic        proc_reset_seen;
   logic        accept_seen;
   logic [4:0]  processing_busy_status;
-  logic [34*6-1:0] link_phase_seen;
-  logic [34*6-1:0] link_margin_seen;
+  logic [34*7-1:0] link_phase_seen;
   logic [33:0] link_phase_flag_seen;
   logic [31:0] core_config_seen;
 
@@ -87,7 +86,7 @@ module tb_decision;
     .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out,
     .crossing_start, .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
     .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad, .xing_zero (xing_sync), .xing_veto,
-    .xing_link_up ('1), .link_phase ('0), .link_margin ('0), .link_phase_flag ('0),
+    .xing_link_up ('1), .link_phase ('0), .link_phase_flag ('0),
     .core_in_start, .core_in_towers, .core_in_tiles, .core_cluster_threshold,
     .core_electron_threshold, .core_hit_threshold, .core_ring_count_threshold,
     .core_ring_block_threshold, .core_out_start, .core_out_valid, .core_out_electron,
@@ -98,14 +97,14 @@ module tb_decision;
     .derand_busy (1'b0), .builder_busy (1'b0), .event_written (1'b0), .datagram_count ('0),
     .trigger_enable, .cluster_prescale, .random_divider, .random_seed,
     .random_match (9'h064), .dead_time, .rate_cap_n (6'd30), .rate_cap_w (24'd10),
-    .pps_period (24'(PERIOD)), .read_offset (2'(READ_OFFSET_D)), .link_enable ('1),
+    .pps_period (24'(PERIOD)), .read_offset (3'(READ_OFFSET_D)), .link_enable ('1),
     .cluster_threshold (13'd64), .electron_threshold (13'd128), .hit_threshold (10'd8),
     .ring_count_threshold (6'd2), .ring_block_threshold (6'd6),
     .run_running, .run_counting, .load_toggle, .load_kind, .load_pps,
     .load_events, .pps_uncertain (1'b0), .force_trigger, .rate_cap_clear (1'b0),
     .reset_run, .proc_in_reset, .scaler_request_toggle, .scaler_index,
     .scaler_response_toggle, .scaler_response_data, .proc_reset_seen, .accept_seen,
-    .processing_busy_status, .link_phase_seen, .link_margin_seen, .link_phase_flag_seen,
+    .processing_busy_status, .link_phase_seen, .link_phase_flag_seen,
     .core_config_seen
   );
 
@@ -264,7 +263,7 @@ module tb_decision;
       if (accept_header[31:0] !== last_event + 1) header_errors++;
       last_event = accept_header[31:0];
       if (accept_header[32*2 + 8 +: 24] !== spy_m || accept_header[32*3 +: 12] !== spy_decision ||
-          accept_header[32*3 + 12 +: 2] !== 2'(READ_OFFSET_D) ||
+          accept_header[32*3 + 12 +: 4] !== 4'(READ_OFFSET_D) ||
           accept_header[32*3 + 16 +: 5] !== 5'd8 || accept_header[32*3 + 24 +: 6] !== 6'd32 ||
           accept_header[32*9 +: 32] !== {1'b1, 1'b1, 7'd0, 7'd40, 3'd0, 13'd300} ||
           accept_seq !== 48'(int'(spy_m)) + 48'(READ_OFFSET_D) + 48'(pps_seq_offset))

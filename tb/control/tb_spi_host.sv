@@ -45,7 +45,7 @@ module tb_spi_host;
   logic [15:0] dead_time;
   logic [5:0]  rate_cap_n;
   logic [23:0] rate_cap_w;
-  logic [1:0]  read_offset;
+  logic [2:0]  read_offset;
   logic [33:0] link_enable;
   logic [12:0] cluster_threshold;
   logic [12:0] electron_threshold;
@@ -108,8 +108,8 @@ module tb_spi_host;
     .pps_uncertain, .force_trigger, .rate_cap_clear, .scaler_request_toggle, .scaler_index,
     .scaler_response_toggle, .scaler_response_data, .proc_in_reset, .proc_reset_seen,
     .accept_seen (1'b0), .processing_busy_status (5'b00000),
-    .link_phase_seen ({34{6'd21}}), .link_margin_seen ({34{6'd27}}),
-    .link_phase_flag_seen (34'd0), .core_config_seen (32'h4C01_2008),
+    .link_phase_seen ({34{7'd77}}),
+    .link_phase_flag_seen ('1), .core_config_seen (32'h4C01_2008),
     .host_lin_write, .host_map_write, .host_read, .host_read_map, .host_address,
     .host_write_data, .host_read_data, .src_mac, .dst_mac, .src_ip, .dst_ip, .udp_ports,
     .eth_enable, .derand_busy_events, .reset_run, .spy_control, .spy_start, .spy_read,
@@ -282,7 +282,7 @@ module tb_spi_host;
       10: return {16'h0018, 32'h0000_001F, 32'h0000_0015, 32'h0000_000A, 32'h0000_0014};
       11: return {16'h0019, 32'h00FF_FFFF, 32'h74E8_FB00, 32'h8B17_04FF, 32'h0098_9680};
       12: return {16'h001A, 32'h0000_FFFF, 32'h3AD0_E199, 32'hC52F_1E66, 32'h0000_2710};
-      13: return {16'h001B, 32'h0000_0003, 32'hA20C_ECC5, 32'h5DF3_133A, 32'h0000_0001};
+      13: return {16'h001B, 32'h0000_0007, 32'hA20C_ECC5, 32'h5DF3_133A, 32'h0000_0001};
       14: return {16'h001C, 32'hFFFF_FFFF, 32'h550D_84B5, 32'hAAF2_7B4A, 32'hFFFF_FFFF};
       15: return {16'h001D, 32'h0000_0003, 32'hEA29_D7CE, 32'h15D6_2831, 32'h0000_0003};
       16: return {16'h001E, 32'h0000_001F, 32'h0000_000D, 32'h0000_0006, 32'h0000_0003};
@@ -412,7 +412,7 @@ module tb_spi_host;
                        load_toggle}));
 
     // reset values and identification
-    expect_read("ID", 16'h0000, 32'h4C31_5401);
+    expect_read("ID", 16'h0000, 32'h4C31_5402);
     expect_read("CORE_CONFIG", 16'h0001, 32'h4C01_2008);
     expect_read("TRIGGER_ENABLE reset value", 16'h0010, 32'd0);
     expect_read("CLUSTER_PRESCALE reset value", 16'h0011, 32'd1000);
@@ -444,15 +444,28 @@ module tb_spi_host;
     expect_read("LOST_EVENTS", 16'h000B, 32'd7);
     expect_read("SPY_STATUS", 16'h0041, 32'h0000_2A02);
     expect_read("LINK_STATUS of a tower link", 16'h0080 + 16'd5,
-                {4'd0, 4'd5, 1'b0, 7'd64, 6'd27, 6'd21, 1'b0, 3'd3});
+                {3'd0, 4'd5, 7'd64, 7'd31, 7'd77, 1'b1, 3'd3});
     expect_read("LINK_STATUS of a tile link", 16'h0080 + 16'd33,
-                {4'd0, 4'd9, 1'b0, 7'd33, 6'd27, 6'd21, 1'b0, 3'd3});
+                {3'd0, 4'd9, 7'd33, 7'd31, 7'd77, 1'b1, 3'd3});
     expect_read("unused address reads 0", 16'h0050, 32'd0);
 
     // every RW register with two patterns, then back to its reset value
     sweep_rw_registers("with the first pattern", 0);
     sweep_rw_registers("with the inverted pattern", 1);
     sweep_rw_registers("after writing the reset values", 2);
+
+    // margin (12 D - 77) mod 96 follows D
+    spi_write(16'h001B, 32'd7);
+    expect_read("READ_OFFSET of 7 reads back 7", 16'h001B, 32'd7);
+    check("READ_OFFSET of 7 at the processing port", read_offset == 3'd7);
+    expect_read("LINK_STATUS margin 7 with D = 7", 16'h0080 + 16'd5, {3'd0, 4'd5, 7'd64, 7'd7, 7'd77, 1'b1, 3'd3});
+    spi_write(16'h001B, 32'hFFFF_FFFC);
+    expect_read("READ_OFFSET keeps bits 2:0", 16'h001B, 32'd4);
+    check("READ_OFFSET of 4 at the processing port", read_offset == 3'd4);
+    expect_read("LINK_STATUS margin 67 with D = 4", 16'h0080 + 16'd33, {3'd0, 4'd9, 7'd33, 7'd67, 7'd77, 1'b1, 3'd3});
+    spi_write(16'h001B, 32'd1);
+    expect_read("LINK_STATUS margin 31 with D = 1 again", 16'h0080 + 16'd5,
+                {3'd0, 4'd5, 7'd64, 7'd31, 7'd77, 1'b1, 3'd3});
     check("register test leaves the PHY in reset", phy_reset_n == 1'b0);
 
     // write and read back with the SCLK phase swept over one ctrl_clk period
@@ -505,7 +518,7 @@ module tb_spi_host;
     spi_bits(32, {32'd0, 8'h02, 16'h0000, 8'h00}, bits_in);
     check("MISO low during the dummy byte", bits_in[7:0] == 8'h00);
     spi_bits(32, 64'd0, bits_in);
-    check("read word on MISO", bits_in[31:0] == 32'h4C31_5401);
+    check("read word on MISO", bits_in[31:0] == 32'h4C31_5402);
     spi_bits(8, 64'd0, bits_in);
     check("MISO low after the 32nd bit", bits_in[7:0] == 8'h00);
     frame_end();
@@ -631,7 +644,7 @@ module tb_spi_host;
       expect_read("that write is taken", 16'h0010, 32'h5);
       first_cycle_frame(1'b0, 32'h0, read_value, timed);
       check("read frame started in the first control cycle after a reset", timed);
-      check($sformatf("that read returns ID (0x%08h)", read_value), read_value === 32'h4C31_5401);
+      check($sformatf("that read returns ID (0x%08h)", read_value), read_value === 32'h4C31_5402);
     end
 
     $display("DONE %0d passed, %0d failed", passed, failed);

@@ -154,7 +154,7 @@ module tb_link;
   logic [LINKS-1:0]    link_up;
   logic [LINKS*2-1:0]  slot_read_index;
   logic [LINKS*58-1:0] slot_read_data;
-  logic [LINKS*2-1:0]  slot_write_gray;
+  logic [LINKS*3-1:0]  slot_write_gray;
 
   l1t_link_side #(
     .LINKS      (LINKS),
@@ -182,22 +182,26 @@ module tb_link;
   );
 
   // board timing
+  // A board that runs lead crossings ahead of the senders sees every slot
+  // written 12 lead cycles later, as a longer cable would.
   logic        crossing_start = 1'b0;
   logic [23:0] board_crossing = '0;
   logic [47:0] crossing_seq = '0;
   int          proc_cycle = 0;
   int          board_second = 0;
+  int          board_lead = 0;
+  logic [2:0]  read_offset = 3'(READ_OFFSET);
 
   // the next cycle starts a crossing, and that crossing is board crossing 0
   wire crossing_next = (proc_cycle % 12 == 0);
-  wire second_next   = crossing_next && ((proc_cycle / 12) % PERIOD == 0);
+  wire second_next   = crossing_next && ((proc_cycle / 12 + board_lead) % PERIOD == 0);
 
   always @(posedge proc_clk) begin
     crossing_start <= crossing_next;
     if (proc_cycle % 12 == 0) begin
-      board_crossing <= 24'((proc_cycle / 12) % PERIOD);
-      crossing_seq   <= 48'(proc_cycle / 12);
-      board_second   <= (proc_cycle / 12) / PERIOD;
+      board_crossing <= 24'((proc_cycle / 12 + board_lead) % PERIOD);
+      crossing_seq   <= 48'(proc_cycle / 12 + board_lead);
+      board_second   <= (proc_cycle / 12 + board_lead) / PERIOD;
     end
     proc_cycle <= proc_cycle + 1;
   end
@@ -209,8 +213,7 @@ module tb_link;
   logic [LINKS-1:0]    xing_bad;
   logic                xing_sync;
   logic [LINKS-1:0]    xing_link_up;
-  logic [LINKS*6-1:0]  link_phase;
-  logic [LINKS*6-1:0]  link_margin;
+  logic [LINKS*7-1:0]  link_phase;
   logic [LINKS-1:0]    link_phase_flag;
 
   l1t_slot_reader #(
@@ -223,7 +226,7 @@ module tb_link;
     .second_next     (second_next),
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
-    .read_offset     (2'(READ_OFFSET)),
+    .read_offset     (read_offset),
     .pps_period      (24'(PERIOD)),
     .slot_read_data  (slot_read_data),
     .slot_write_gray (slot_write_gray),
@@ -237,7 +240,6 @@ module tb_link;
     .xing_sync       (xing_sync),
     .xing_link_up    (xing_link_up),
     .link_phase      (link_phase),
-    .link_margin     (link_margin),
     .link_phase_flag (link_phase_flag)
   );
 
@@ -263,7 +265,7 @@ module tb_link;
     if (xing_valid) begin
       int m;
       int second;
-      m = int'(xing_seq % PERIOD) - READ_OFFSET;
+      m = int'(xing_seq % PERIOD) - int'(read_offset);
       second = int'(xing_seq / PERIOD);
       if (m < 0) begin
         m = m + PERIOD;
@@ -344,6 +346,114 @@ module tb_link;
     end
   endtask
 
+  // read window
+  int phase_base [LINKS];
+
+  function automatic int lead_phase(input int link, input int lead);
+    return (phase_base[link] + 12 * lead) % 96;
+  endfunction
+
+  function automatic int margin_of(input int p);
+    return (12 * int'(read_offset) - p + 96) % 96;
+  endfunction
+
+  function automatic logic flag_ok(input int link, input int p);
+    int   a;
+    logic early;
+    a = margin_of(p);
+    early = 12 * int'(read_offset) < p;
+    if ((early || a < 4 || a > 40) && !link_phase_flag[link]) return 1'b0;
+    if (!early && a >= 6 && a <= 38 && link_phase_flag[link]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Five sender bits make one processing cycle. The slot write and its
+  // synchronizer round each arrival by up to two cycles.
+  function automatic logic lags_ok();
+    for (int i = 1; i < LINKS; i++) begin
+      int difference;
+      difference = (phase_base[i] - phase_base[0]) - lag(i) / 5;
+      if (difference < -2 || difference > 2) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int best_offset(input int lead);
+    int best;
+    int best_margin;
+    best = 0;
+    best_margin = -100;
+    for (int d = 0; d < 8; d++) begin
+      int margin;
+      margin = 100;
+      for (int i = 0; i < LINKS; i++) begin
+        int a;
+        a = 12 * d - lead_phase(i, lead);
+        if (a - 6 < margin) margin = a - 6;
+        if (38 - a < margin) margin = 38 - a;
+      end
+      if (margin > best_margin) begin
+        best_margin = margin;
+        best = d;
+      end
+    end
+    return best;
+  endfunction
+
+  // largest D that reads every link before its slot is written
+  function automatic int early_offset(input int lead);
+    int first;
+    first = 96;
+    for (int i = 0; i < LINKS; i++) if (lead_phase(i, lead) < first) first = lead_phase(i, lead);
+    return (first - 1) / 12;
+  endfunction
+
+  // The board lead and D change together between two crossing starts. A read
+  // ahead of its slot write (12 D < p) finds crossing m - 4, and one 48
+  // cycles or more behind it finds m + 4, so both are bad. A margin of 41 to
+  // 47 is left unchecked.
+  task automatic window_case(input int lead, input int offset);
+    string name;
+    logic  reported;
+    logic  reads_right;
+    logic  all_fit;
+    int    p;
+    int    a;
+    logic  early;
+
+    name = $sformatf("board %0d crossings ahead, D = %0d", lead, offset);
+    while (proc_cycle % 12 != 6) @(posedge proc_clk);
+    board_lead = lead;
+    read_offset = 3'(offset);
+    #(SECOND_PS / 2);
+    clear_counts();
+    #(SECOND_PS);
+
+    reported = 1'b1;
+    reads_right = 1'b1;
+    all_fit = 1'b1;
+    for (int i = 0; i < LINKS; i++) begin
+      p = lead_phase(i, lead);
+      a = (12 * offset - p + 96) % 96;
+      early = 12 * offset < p;
+      if (int'(link_phase[7*i +: 7]) != p || !flag_ok(i, p)) reported = 1'b0;
+      if (early || a >= 48) begin
+        all_fit = 1'b0;
+        if (reads_good[i] != 0 || reads_bad[i] < PERIOD - 2) reads_right = 1'b0;
+      end else if (a <= 40) begin
+        if (reads_bad[i] != 0 || payload_errors[i] != 0 || reads_good[i] < PERIOD - 2) reads_right = 1'b0;
+      end else begin
+        all_fit = 1'b0;
+      end
+      $display("  link %0d: p %0d (expected %0d), margin %0d, flag %b, %0d good reads, %0d bad", i,
+               link_phase[7*i +: 7], p, a, link_phase_flag[i], reads_good[i], reads_bad[i]);
+    end
+    check($sformatf("%s: phase p = base + %0d mod 96 and the flag of every link", name, 12 * lead), reported);
+    check($sformatf("%s: reads good inside the window and bad outside it", name), reads_right);
+    check($sformatf("%s: crossing m follows board crossing minus D", name), sequence_errors == 0);
+    if (all_fit) check($sformatf("%s: sync crossing flagged exactly at m = 0", name), sync_errors == 0);
+  endtask
+
   logic       reached;
   int         taps_before [LINKS];
   logic       all_good;
@@ -387,7 +497,7 @@ module tb_link;
       if (reads_bad[i] != 0 || payload_errors[i] != 0 || reads_good[i] < 3 * (PERIOD - 1) - 2 || down_events[i] != 0)
         all_good = 1'b0;
       $display("link %0d: %0d good reads, %0d bad, %0d payload errors, phase %0d margin %0d flag %b offset %0d",
-               i, reads_good[i], reads_bad[i], payload_errors[i], link_phase[6*i +: 6], link_margin[6*i +: 6],
+               i, reads_good[i], reads_bad[i], payload_errors[i], link_phase[7*i +: 7], margin_of(link_phase[7*i +: 7]),
                link_phase_flag[i], link_offset[4*i +: 4]);
     end
     check("three seconds of crossings read with matching payload", all_good);
@@ -395,10 +505,12 @@ module tb_link;
     check("sync crossing flagged exactly at m = 0", sync_errors == 0);
     margins_ok = 1'b1;
     for (int i = 0; i < LINKS; i++) begin
-      if (int'(link_margin[6*i +: 6]) != (12 * READ_OFFSET - int'(link_phase[6*i +: 6]) + 48) % 48) margins_ok = 1'b0;
-      if (link_phase_flag[i] != (link_margin[6*i +: 6] < 6 || link_margin[6*i +: 6] > 38)) margins_ok = 1'b0;
+      phase_base[i] = int'(link_phase[7*i +: 7]);
+      if (!flag_ok(i, phase_base[i])) margins_ok = 1'b0;
     end
-    check("margin is (12 D - p) mod 48 and the flag follows it", margins_ok);
+    check("the flag follows the margin (12 D - p) mod 96", margins_ok);
+    check($sformatf("phases follow the sender lags (%0d %0d %0d %0d)", phase_base[0], phase_base[1], phase_base[2],
+                    phase_base[3]), lags_ok());
 
     // single bit error on link 1
     clear_counts();
@@ -466,6 +578,22 @@ module tb_link;
     all_good = 1'b1;
     for (int i = 0; i < LINKS; i++) if (tap_of(i) < taps_before[i] - 3 || tap_of(i) > taps_before[i] + 3) all_good = 1'b0;
     check("reset: taps found again within 3", all_good);
+
+    // read window cases on the rescanned links
+    #(SECOND_PS);
+    margins_ok = 1'b1;
+    for (int i = 0; i < LINKS; i++) begin
+      phase_base[i] = int'(link_phase[7*i +: 7]);
+      if (!flag_ok(i, phase_base[i])) margins_ok = 1'b0;
+    end
+    check($sformatf("after the rescan: phases %0d %0d %0d %0d and flags", phase_base[0], phase_base[1],
+                    phase_base[2], phase_base[3]), margins_ok && lags_ok());
+    window_case(4, best_offset(4));
+    window_case(4, early_offset(4));
+    window_case(4, 1);
+    window_case(3, best_offset(3));
+    window_case(2, best_offset(2));
+    window_case(0, 7);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

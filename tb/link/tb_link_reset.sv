@@ -167,7 +167,7 @@ module tb_link_reset;
   logic [LINKS-1:0]    link_up;
   logic [LINKS*2-1:0]  slot_read_index;
   logic [LINKS*58-1:0] slot_read_data;
-  logic [LINKS*2-1:0]  slot_write_gray;
+  logic [LINKS*3-1:0]  slot_write_gray;
 
   l1t_link_side #(
     .LINKS      (2),
@@ -191,7 +191,7 @@ module tb_link_reset;
     .link_up            (link_up[1:0]),
     .slot_read_index    (slot_read_index[3:0]),
     .slot_read_data     (slot_read_data[2*58-1:0]),
-    .slot_write_gray    (slot_write_gray[3:0])
+    .slot_write_gray    (slot_write_gray[5:0])
   );
 
   l1t_link_side #(
@@ -216,7 +216,7 @@ module tb_link_reset;
     .link_up            (link_up[3:2]),
     .slot_read_index    (slot_read_index[7:4]),
     .slot_read_data     (slot_read_data[4*58-1:2*58]),
-    .slot_write_gray    (slot_write_gray[7:4])
+    .slot_write_gray    (slot_write_gray[11:6])
   );
 
   // board timing
@@ -269,8 +269,7 @@ module tb_link_reset;
   logic [LINKS-1:0]    xing_bad;
   logic                xing_sync;
   logic [LINKS-1:0]    xing_link_up;
-  logic [LINKS*6-1:0]  link_phase;
-  logic [LINKS*6-1:0]  link_margin;
+  logic [LINKS*7-1:0]  link_phase;
   logic [LINKS-1:0]    link_phase_flag;
 
   l1t_slot_reader #(
@@ -283,7 +282,7 @@ module tb_link_reset;
     .second_next     (second_next),
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
-    .read_offset     (2'(READ_OFFSET)),
+    .read_offset     (3'(READ_OFFSET)),
     .pps_period      (24'(PERIOD)),
     .slot_read_data  (slot_read_data),
     .slot_write_gray (slot_write_gray),
@@ -297,7 +296,6 @@ module tb_link_reset;
     .xing_sync       (xing_sync),
     .xing_link_up    (xing_link_up),
     .link_phase      (link_phase),
-    .link_margin     (link_margin),
     .link_phase_flag (link_phase_flag)
   );
 
@@ -448,7 +446,7 @@ module tb_link_reset;
     always @(posedge side_block.link_clk) begin : watch_``i \
       logic rst_before; \
       if (rst_before && `SLOT_WRITE(side_block.link[k].receiver)) writes_in_reset[i]++; \
-      if (rst_before && side_block.link[k].receiver.write_gray != 2'b00) pointer_in_reset[i]++; \
+      if (rst_before && side_block.link[k].receiver.write_gray != 3'b000) pointer_in_reset[i]++; \
       if (rst_before && side_block.link[k].receiver.up) link_up_in_reset[i]++; \
       if (in_reset[side] && `SLOT_WRITE(side_block.link[k].receiver) && \
           side_block.link[k].receiver.state != 3'd3) writes_before_up[i]++; \
@@ -700,7 +698,7 @@ module tb_link_reset;
   end
 
   for (genvar i = 0; i < LINKS; i++) begin : count_writes
-    always @(slot_write_gray[2*i +: 2]) slot_writes[i]++;
+    always @(slot_write_gray[3*i +: 3]) slot_writes[i]++;
   end
 
   task automatic reset_processing(input bit keep_beat);
@@ -764,6 +762,17 @@ module tb_link_reset;
           all_good && sequence_errors == 0 && aligned_reads > 0);
   endtask
 
+  function automatic logic window_ok();
+    for (int i = 0; i < LINKS; i++) begin
+      int p;
+      int a;
+      p = int'(link_phase[7*i +: 7]);
+      a = 12 * READ_OFFSET - p;
+      if (a < 6 || a > 38 || link_phase_flag[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   logic reached;
   logic all_good;
 
@@ -797,9 +806,10 @@ module tb_link_reset;
       if (reads_bad[i] != 0 || payload_errors[i] != 0 || reads_good[i] < PERIOD - 2) all_good = 1'b0;
       $display("  link %0d: tap %0d, %0d good reads, %0d bad, %0d payload errors, phase %0d margin %0d",
                number_of(i), tap_of(i), reads_good[i], reads_bad[i], payload_errors[i],
-               link_phase[6*i +: 6], link_margin[6*i +: 6]);
+               link_phase[7*i +: 7], 12 * READ_OFFSET - int'(link_phase[7*i +: 7]));
     end
     check("every link read cleanly before the resets", all_good && sequence_errors == 0 && aligned_reads > 0);
+    check("every link inside the read window (6 <= 12 D - p <= 38) and no phase flag", window_ok());
 
     reset_side(0);
     reset_side(1);

@@ -691,7 +691,7 @@ module l1t_tb_rates #(
           $sformatf("datagram %0d event counter %0d, expected %0d", f, w[1], first_counter + longint'(f)));
     check(C_SEQUENCE, rgmii.identification[f] == w[1][15:0], $sformatf("datagram %0d IPv4 identification", f));
 
-    expected = 32'h4C31_012B;
+    expected = 32'h4C31_022B;
     if (plant_now("header")) expected = expected ^ 32'h1;
     check(C_HEADER, w[0] == expected, $sformatf("datagram %0d word 0 %08h", f, w[0]));
     check(C_HEADER, w[2] == {16'(floor_div(a - count_base, pps_period)), 12'd0, 1'(TWO_ELECTRON), 2'b00, busy_flag},
@@ -699,7 +699,7 @@ module l1t_tb_rates #(
                     floor_div(a - count_base, pps_period), busy_flag));
     check(C_HEADER, w[3] == {24'(modulo(a, pps_period)), 2'b00, word[7:6], word[4:1]},
           $sformatf("datagram %0d word 3 %08h", f, w[3]));
-    check(C_HEADER, w[4] == {2'b00, 6'(S), 3'b000, 5'(K), 2'b00, 2'(d), word},
+    check(C_HEADER, w[4] == {2'b00, 6'(S), 3'b000, 5'(K), 1'b0, 3'(d), word},
           $sformatf("datagram %0d word 4 %08h", f, w[4]));
     check(C_HEADER, w[5] == 32'h0 && w[6] == 32'hFFFF_FFFF && w[7] == 32'h3 && w[8] == 0 && w[9] == 0 && w[42] == 0,
           $sformatf("datagram %0d words 5 to 9 and 42: %08h %08h %08h %08h %08h %08h", f, w[5], w[6], w[7], w[8],
@@ -789,12 +789,15 @@ module l1t_tb_rates #(
     int          a;
     for (int l = 0; l < LINKS; l++) begin
       reg_read(LINK_STATUS + 16'(l), status);
-      phase[l] = int'(status[9:4]);
+      phase[l] = int'(status[10:4]);
       check(C_SETUP, status[2:0] == 3'd3, $sformatf("link %0d state %0d after bring-up", l, status[2:0]));
+      a = (12 * read_offset - phase[l] + 96) % 96;
+      check(C_SETUP, int'(status[17:11]) == a,
+            $sformatf("link %0d margin %0d, expected (12 D - p) mod 96 = %0d", l, status[17:11], a));
     end
     best = 0;
     best_margin = -100;
-    for (int d = 0; d < 4; d++) begin
+    for (int d = 0; d < 8; d++) begin
       margin = 100;
       for (int l = 0; l < LINKS; l++) begin
         a = 12 * d - phase[l];
@@ -819,7 +822,7 @@ module l1t_tb_rates #(
 
     wait_until(3 * US);
     reg_read(ID, value);
-    check(C_SETUP, value == (plant_now("setup") ? 32'h4C31_5400 : 32'h4C31_5401), $sformatf("ID reads %08h", value));
+    check(C_SETUP, value == (plant_now("setup") ? 32'h4C31_5400 : 32'h4C31_5402), $sformatf("ID reads %08h", value));
 
     reg_write(DOMAIN_RESET, 32'h3);
     left_side.pps_period = pps_period;

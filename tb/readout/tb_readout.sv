@@ -190,7 +190,7 @@ module tb_readout;
   function automatic logic [31:0] event_word(input int event_index, input int word);
     int crossing;
     logic [31:0] value;
-    if (word == 0) return 32'h4C31_012B;
+    if (word == 0) return 32'h4C31_022B;
     if (word < 43) begin
       value = header_word(event_index, word);
       if (word == 5) value[31:16] = 16'(event_lost[event_index]);

@@ -45,8 +45,7 @@ module l1t_host_regs (
   input  logic [34*3-1:0] link_state,
   input  logic [34*7-1:0] link_tap,
   input  logic [34*4-1:0] link_offset,
-  input  logic [34*6-1:0] link_phase,
-  input  logic [34*6-1:0] link_margin,
+  input  logic [34*7-1:0] link_phase,
   input  logic [33:0]     link_phase_flag,
 
   // configuration
@@ -62,7 +61,7 @@ module l1t_host_regs (
   output logic [4:0]    derand_busy_events,
   output logic [23:0]   pps_period,
   output logic [15:0]   pps_holdover,
-  output logic [1:0]    read_offset,
+  output logic [2:0]    read_offset,
   output logic [33:0]   link_enable,
   output logic [4:0]    error_limit,
   output logic [15:0]   scan_dwell,
@@ -162,7 +161,7 @@ module l1t_host_regs (
   localparam logic [15:0] SPY_CONTROL_ADDRESS   = 16'h0040;
   localparam logic [15:0] SPY_STATUS_ADDRESS    = 16'h0041;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C31_5401;
+  localparam logic [31:0] ID_VALUE = 32'h4C31_5402;
   localparam logic [2:0]  RUNNING  = 3'd4;
 
   localparam int SPY_LATENCY      = 4;
@@ -260,7 +259,7 @@ module l1t_host_regs (
       derand_busy_events   <= 5'd20;
       pps_period           <= 24'd10000000;
       pps_holdover         <= 16'd10000;
-      read_offset          <= 2'd1;
+      read_offset          <= 3'd1;
       link_enable          <= '1;
       error_limit          <= 5'd3;
       scan_dwell           <= 16'h1000;
@@ -322,7 +321,7 @@ module l1t_host_regs (
           DERAND_BUSY_EVENTS_ADDRESS:   derand_busy_events   <= write_data[4:0];
           PPS_PERIOD_ADDRESS:           pps_period           <= write_data[23:0];
           PPS_HOLDOVER_ADDRESS:         pps_holdover         <= write_data[15:0];
-          READ_OFFSET_ADDRESS:          read_offset          <= write_data[1:0];
+          READ_OFFSET_ADDRESS:          read_offset          <= write_data[2:0];
           LINK_ENABLE_LOW_ADDRESS:      link_enable[31:0]    <= write_data;
           LINK_ENABLE_HIGH_ADDRESS:     link_enable[33:32]   <= write_data[1:0];
           LINK_ERROR_LIMIT_ADDRESS:     error_limit          <= write_data[4:0];
@@ -436,13 +435,21 @@ module l1t_host_regs (
   assign in_spy             = in_range(read_address, 16'h1000, 16'h1FFF);
   assign read_refused_reset = read_strobe && in_scalers && proc_in_reset;
 
+  // margin a = (12 D - p) mod 96
+  logic [7:0] held_difference;
+  logic [6:0] held_margin;
+
+  assign held_difference = 8'(read_offset) * 8'd12 - 8'(link_held[10:4]);
+  assign held_margin     = held_difference[7] ? 7'(held_difference + 8'd96) : held_difference[6:0];
+
   // A register read takes three control cycles: the link status of the
   // addressed link and the register groups are each selected into a
   // register, the next cycle picks the group, and the last one picks the
   // link status or the group. The link status comes from both edges of the
-  // die.
-  assign link_value = {4'd0, link_offset[4*link_index +: 4], 1'b0, link_tap[7*link_index +: 7],
-                       link_margin[6*link_index +: 6], link_phase[6*link_index +: 6],
+  // die, and its margin field is filled in the second cycle from the held
+  // phase.
+  assign link_value = {3'd0, link_offset[4*link_index +: 4], link_tap[7*link_index +: 7],
+                       7'd0, link_phase[7*link_index +: 7],
                        link_phase_flag[link_index], link_state[3*link_index +: 3]};
 
   // The registers are read in two steps: each group of sixteen addresses
@@ -483,7 +490,7 @@ module l1t_host_regs (
       DERAND_BUSY_EVENTS_ADDRESS[3:0]:   group_value[1] = {27'd0, derand_busy_events};
       PPS_PERIOD_ADDRESS[3:0]:           group_value[1] = {8'd0, pps_period};
       PPS_HOLDOVER_ADDRESS[3:0]:         group_value[1] = {16'd0, pps_holdover};
-      READ_OFFSET_ADDRESS[3:0]:          group_value[1] = {30'd0, read_offset};
+      READ_OFFSET_ADDRESS[3:0]:          group_value[1] = {29'd0, read_offset};
       LINK_ENABLE_LOW_ADDRESS[3:0]:      group_value[1] = link_enable_low;
       LINK_ENABLE_HIGH_ADDRESS[3:0]:     group_value[1] = {30'd0, link_enable_high};
       LINK_ERROR_LIMIT_ADDRESS[3:0]:     group_value[1] = {27'd0, error_limit};
@@ -586,8 +593,9 @@ module l1t_host_regs (
         end
 
         FETCH_GROUP: begin
-          fetch         <= FETCH_SELECT;
-          register_held <= register_value;
+          fetch            <= FETCH_SELECT;
+          register_held    <= register_value;
+          link_held[17:11] <= held_margin;
         end
 
         FETCH_SELECT: begin

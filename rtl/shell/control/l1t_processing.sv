@@ -16,7 +16,7 @@ module l1t_processing (
   output logic               second_next,
   output logic [23:0]        board_crossing,
   output logic [47:0]        crossing_seq,
-  output logic [1:0]         slot_read_offset,
+  output logic [2:0]         slot_read_offset,
   output logic [23:0]        slot_pps_period,
   output logic [33:0]        slot_link_enable,
   input  logic               xing_valid,
@@ -27,8 +27,7 @@ module l1t_processing (
   input  logic               xing_zero,
   input  logic [8:0]         xing_veto,
   input  logic [33:0]        xing_link_up,
-  input  logic [34*6-1:0]    link_phase,
-  input  logic [34*6-1:0]    link_margin,
+  input  logic [34*7-1:0]    link_phase,
   input  logic [33:0]        link_phase_flag,
 
   // core
@@ -74,7 +73,7 @@ module l1t_processing (
   input  logic [5:0]         rate_cap_n,
   input  logic [23:0]        rate_cap_w,
   input  logic [23:0]        pps_period,
-  input  logic [1:0]         read_offset,
+  input  logic [2:0]         read_offset,
   input  logic [33:0]        link_enable,
   input  logic [12:0]        cluster_threshold,
   input  logic [12:0]        electron_threshold,
@@ -99,15 +98,14 @@ module l1t_processing (
   output logic               proc_reset_seen,
   output logic               accept_seen,
   output logic [4:0]         processing_busy_status,
-  output logic [34*6-1:0]    link_phase_seen,
-  output logic [34*6-1:0]    link_margin_seen,
+  output logic [34*7-1:0]    link_phase_seen,
   output logic [33:0]        link_phase_flag_seen,
   output logic [31:0]        core_config_seen
 );
 
-  localparam int CONFIG_WIDTH = 231;
+  localparam int CONFIG_WIDTH = 232;
   localparam logic [CONFIG_WIDTH-1:0] CONFIG_DEFAULT = {
-    4'd0, 16'd1000, 16'd1, 32'd1, 9'd1, 16'd5, 6'd32, 24'd4000, 24'd10000000, 2'd1,
+    4'd0, 16'd1000, 16'd1, 32'd1, 9'd1, 16'd5, 6'd32, 24'd4000, 24'd10000000, 3'd1,
     {34{1'b1}}, 13'd64, 13'd128, 10'd8, 6'd2, 6'd6
   };
 
@@ -308,13 +306,13 @@ module l1t_processing (
     .dest_data   ({scaler_response_toggle, scaler_response_data})
   );
 
-  l1t_bus_sync #(.WIDTH(34*13 + 32)) sync_link_phase (
+  l1t_bus_sync #(.WIDTH(34*8 + 32)) sync_link_phase (
     .source_clk  (proc_clk),
     .source_rst  (rst_proc),
-    .source_data ({link_phase, link_margin, link_phase_flag, core_config}),
+    .source_data ({link_phase, link_phase_flag, core_config}),
     .dest_clk    (ctrl_clk),
     .dest_rst    (rst_ctrl),
-    .dest_data   ({link_phase_seen, link_margin_seen, link_phase_flag_seen, core_config_seen})
+    .dest_data   ({link_phase_seen, link_phase_flag_seen, core_config_seen})
   );
 
   // board timing

@@ -16,7 +16,7 @@ module l1t_trigger (
   input  logic [33:0]        xing_bad,
   input  logic [33:0]        xing_link_up,
   input  logic               xing_vetoed_late,
-  input  logic [1:0]         read_offset,
+  input  logic [2:0]         read_offset,
   input  logic [33:0]        link_enable,
 
   // registered core results, held from result_start for 12 cycles
@@ -85,7 +85,7 @@ module l1t_trigger (
   logic [33:0] ring_bad      [RING_DEPTH];
   logic [33:0] ring_link_up  [RING_DEPTH];
   logic [1:0]  ring_epoch    [RING_DEPTH];
-  logic [1:0]  ring_offset   [RING_DEPTH];
+  logic [2:0]  ring_offset   [RING_DEPTH];
   logic [RING_DEPTH-1:0] ring_vetoed;
   logic        ring_link_down[RING_DEPTH];
   logic [2:0]  write_pointer;
@@ -101,7 +101,7 @@ module l1t_trigger (
   logic [33:0] link_up;
   logic [1:0]  epoch;
   logic [1:0]  epoch_lag;
-  logic [1:0]  offset;
+  logic [2:0]  offset;
   logic        vetoed;
   logic        link_down;
 
@@ -392,7 +392,7 @@ module l1t_trigger (
   assign accept_header[32*1 +: 32] = {pps_of_m, 12'd0, two_electron, pps_uncertain,
                                       rejoin_flag, busy_flag};
   assign accept_header[32*2 +: 32] = {m, 2'd0, result_electron_count, accepted_mask};
-  assign accept_header[32*3 +: 32] = {2'd0, map_slots, 3'd0, candidates, 2'd0, offset, word};
+  assign accept_header[32*3 +: 32] = {2'd0, map_slots, 3'd0, candidates, 1'd0, offset, word};
   assign accept_header[32*4 +: 32] = '0;
   assign accept_header[32*5 +: 32] = link_up[31:0];
   assign accept_header[32*6 +: 32] = {14'd0, bad[33:32], 14'd0, link_up[33:32]};

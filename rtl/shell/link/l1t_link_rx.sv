@@ -28,7 +28,7 @@ module l1t_link_rx #(
 
   input  logic [1:0]  read_index,
   output logic [57:0] read_data,
-  output logic [1:0]  write_gray
+  output logic [2:0]  write_gray
 );
 
   localparam logic [2:0] SCAN      = 3'd0;
@@ -124,7 +124,7 @@ module l1t_link_rx #(
   logic        window_clear;
 
   logic        write_crossing;
-  logic [1:0]  write_address;
+  logic [2:0]  write_address;
   logic [7:0]  write_tag;
   logic [1:0]  write_flags;
   logic [1:0]  flush_count;
@@ -504,12 +504,12 @@ module l1t_link_rx #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write_crossing <= 1'b0;
-      write_address  <= 2'd0;
+      write_address  <= 3'd0;
       write_flags    <= 2'b00;
       flush_count    <= 2'd0;
     end else if (ended) begin
       write_crossing <= 1'b1;
-      write_address  <= crossing_count[1:0];
+      write_address  <= crossing_count[2:0];
       write_flags    <= {ended_sync && !ended_wrong_sync, ended_bad};
     end else if (flush_count != 2'd0) begin
       write_crossing <= 1'b0;
@@ -557,8 +557,10 @@ module l1t_link_rx #(
     assign read_data[FIRST +: WIDTH] = memory[read_index];
   end
 
+  // Write pointer of crossing m mod 8, one crossing more than the slots
+  // hold, so that the processing side can measure arrivals up to 95 cycles.
   always_ff @(posedge clk) begin
-    if (rst) write_gray <= 2'b00;
+    if (rst) write_gray <= 3'b000;
     else if (write_crossing) write_gray <= write_address ^ (write_address >> 1);
   end
 

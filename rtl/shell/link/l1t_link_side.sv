@@ -31,7 +31,7 @@ module l1t_link_side #(
 
   input  logic [LINKS*2-1:0]  slot_read_index,
   output logic [LINKS*58-1:0] slot_read_data,
-  output logic [LINKS*2-1:0]  slot_write_gray
+  output logic [LINKS*3-1:0]  slot_write_gray
 );
 
   localparam int CONFIG_BITS = 16 + 7 + 5 + 24;
@@ -315,7 +315,7 @@ module l1t_link_side #(
       .up            (link_up[i]),
       .read_index    (slot_read_index[2*i +: 2]),
       .read_data     (slot_read_data[58*i +: 58]),
-      .write_gray    (slot_write_gray[2*i +: 2])
+      .write_gray    (slot_write_gray[3*i +: 3])
     );
   end
 

@@ -7,10 +7,11 @@
 // the registered strobes of the timing block. The asynchronous LUT-RAM read
 // and the tag check settle through cycle 0 and are captured at its end, all
 // inside one link's corner of the die. Arrival phases are taken from the
-// synchronized Gray write pointers and turned into phase, margin and flag for
-// one link per cycle. A link that comes UP counts as UP for reads only from
-// the read of its sync crossing (m = 0), because the D reads before it are of
-// crossings that it never received.
+// synchronized Gray write pointers and turned into phase and flag for one
+// link per cycle, and the host side works out the margin from the phase. A
+// link that comes UP counts as UP for reads only from the read of its sync
+// crossing (m = 0), because the D reads before it are of crossings that it
+// never received.
 module l1t_slot_reader #(
   parameter int LINKS       = 34,
   parameter int VETO_GROUPS = (LINKS + 3) / 4
@@ -23,11 +24,11 @@ module l1t_slot_reader #(
   input  logic                second_next,
   input  logic [23:0]         board_crossing,
   input  logic [47:0]         crossing_seq,
-  input  logic [1:0]          read_offset,
+  input  logic [2:0]          read_offset,
   input  logic [23:0]         pps_period,
 
   input  logic [LINKS*58-1:0] slot_read_data,
-  input  logic [LINKS*2-1:0]  slot_write_gray,
+  input  logic [LINKS*3-1:0]  slot_write_gray,
   input  logic [LINKS-1:0]    link_up,
   input  logic [LINKS-1:0]    link_enable,
 
@@ -43,8 +44,7 @@ module l1t_slot_reader #(
   output logic [VETO_GROUPS-1:0] xing_veto,
   output logic [LINKS-1:0]    xing_link_up,
 
-  output logic [LINKS*6-1:0]  link_phase,
-  output logic [LINKS*6-1:0]  link_margin,
+  output logic [LINKS*7-1:0]  link_phase,
   output logic [LINKS-1:0]    link_phase_flag
 );
 
@@ -73,26 +73,23 @@ module l1t_slot_reader #(
   logic [LINKS-1:0]      capture_link;
   logic [LINKS-1:0]      veto_read;
 
-  logic [LINKS*2-1:0]    gray_synced;
-  logic [LINKS*2-1:0]    gray_seen;
-  logic [LINKS*6-1:0]    arrival;
+  logic [LINKS*3-1:0]    gray_synced;
+  logic [LINKS*3-1:0]    gray_seen;
+  logic [LINKS*7-1:0]    arrival;
   logic [LINKS-1:0]      arrival_valid;
 
-  logic [5:0]            update_arrival;
+  logic [6:0]            update_arrival;
   logic                  update_valid;
   logic                  update_flag;
   logic                  update_strobe;
-  logic [5:0]            phase;
-  logic [6:0]            margin_difference;
-  logic [5:0]            margin;
+  logic [6:0]            phase;
   logic                  flag;
   logic                  judge_valid;
   logic                  judge_flag;
   logic                  judge_strobe;
-  logic [5:0]            judge_phase;
+  logic [6:0]            judge_phase;
   logic                  judge_set;
   logic                  judge_clear;
-  logic [5:0]            judge_margin;
 
   // cycle within the board crossing
   always_ff @(posedge proc_clk) begin
@@ -112,7 +109,7 @@ module l1t_slot_reader #(
   // which starts board crossing 0.
   always_ff @(posedge proc_clk) begin
     crossing_last <= pps_period - 24'd1;
-    restart_m     <= (read_offset == 2'd0) ? 24'd0 : pps_period - 24'(read_offset);
+    restart_m     <= (read_offset == 3'd0) ? 24'd0 : pps_period - 24'(read_offset);
     following     <= (board_crossing == crossing_last) ? 24'd0 : board_crossing + 24'd1;
     if (following >= 24'(read_offset)) following_m <= following - 24'(read_offset);
     else                               following_m <= following + pps_period - 24'(read_offset);
@@ -121,7 +118,7 @@ module l1t_slot_reader #(
   // m = 0 is tracked by flags beside m, so that no compare of the 24-bit
   // read crossing sits in front of the per-link copies
   always_ff @(posedge proc_clk) begin
-    restart_zero   <= (read_offset == 2'd0);
+    restart_zero   <= (read_offset == 3'd0);
     following_zero <= (following == 24'(read_offset));
   end
 
@@ -141,8 +138,9 @@ module l1t_slot_reader #(
 
   assign next_index = (xing_m == crossing_last) ? 2'd0 : xing_m[1:0] + 2'd1;
 
-  // The index follows m + 1 and not n + 1 - D, because the two differ near
-  // the wrap when PPS_PERIOD is not a multiple of four. Board crossing 0,
+  // The index follows m + 1 and not n + 1 - D, which would differ from it
+  // near the wrap with a PPS_PERIOD that is not a multiple of four, although
+  // such periods are outside the specification. Board crossing 0,
   // after a reset or at any PPS, takes its index from m = -D mod PPS_PERIOD
   // like m itself. This is the same index at a PPS in step with the crossings,
   // but the first PPS after a processing reset jumps m and can still fall on
@@ -153,7 +151,7 @@ module l1t_slot_reader #(
   end
 
   always_ff @(posedge proc_clk)
-    restart_index <= (read_offset == 2'd0) ? 2'd0 : pps_period[1:0] - read_offset;
+    restart_index <= (read_offset == 3'd0) ? 2'd0 : pps_period[1:0] - read_offset[1:0];
 
   // read candidates, one copy per group of links
   for (genvar g = 0; g < GROUPS; g++) begin : candidate
@@ -341,7 +339,7 @@ module l1t_slot_reader #(
 
   // arrival of each slot write, as crossings back and cycle now
   l1t_sync #(
-    .WIDTH (LINKS*2)
+    .WIDTH (LINKS*3)
   ) gray_sync (
     .clk (proc_clk),
     .rst (rst_proc),
@@ -350,41 +348,45 @@ module l1t_slot_reader #(
   );
 
   for (genvar i = 0; i < LINKS; i++) begin : arrive
-    logic [1:0] seen;
-    logic [1:0] now;
-    logic [1:0] expected;
-    logic [1:0] slot_index;
-    logic [1:0] crossings_back;
+    logic [2:0] seen;
+    logic [2:0] now;
+    logic [2:0] seen_binary;
+    logic [2:0] seen_next;
+    logic [2:0] expected;
+    logic [2:0] slot_index;
+    logic [2:0] crossings_back;
 
-    assign seen = gray_seen[2*i +: 2];
-    assign now  = gray_synced[2*i +: 2];
-    assign expected = {seen[0], ~seen[1]};
-    assign slot_index = {now[1], now[1] ^ now[0]};
-    assign crossings_back = board_crossing[1:0] - slot_index;
+    assign seen        = gray_seen[3*i +: 3];
+    assign now         = gray_synced[3*i +: 3];
+    assign seen_binary = {seen[2], seen[2] ^ seen[1], seen[2] ^ seen[1] ^ seen[0]};
+    assign seen_next   = seen_binary + 3'd1;
+    assign expected    = seen_next ^ (seen_next >> 1);
+    assign slot_index  = {now[2], now[2] ^ now[1], now[2] ^ now[1] ^ now[0]};
+    assign crossings_back = board_crossing[2:0] - slot_index;
 
-    // A pointer that moves by more than one step (PPS wrap with a period that
-    // is not a multiple of four) may be caught half-changed, so it is skipped.
+    // Only a move by one step is taken. With PPS_PERIOD a multiple of eight
+    // the pointer never moves by more.
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
-        gray_seen[2*i +: 2] <= 2'b00;
-        arrival[6*i +: 6]   <= 6'd0;
+        gray_seen[3*i +: 3] <= 3'b000;
+        arrival[7*i +: 7]   <= 7'd0;
         arrival_valid[i]    <= 1'b0;
       end else begin
-        gray_seen[2*i +: 2] <= now;
+        gray_seen[3*i +: 3] <= now;
         if (now != seen && now == expected) begin
-          arrival[6*i +: 6] <= {crossings_back, cycle_now};
+          arrival[7*i +: 7] <= {crossings_back, cycle_now};
           arrival_valid[i]  <= 1'b1;
         end
       end
     end
   end
 
-  // phase, margin and flag, one link per cycle
+  // phase and flag, one link per cycle
   // The link is picked in two registered steps by a one-hot pointer, first
   // within groups of six links and then among the groups. A single 34-way
   // select by the binary pointer took six logic levels across the die.
   logic [LINKS-1:0]       pointer_hot;
-  logic [GROUPS-1:0][5:0] group_arrival;
+  logic [GROUPS-1:0][6:0] group_arrival;
   logic [GROUPS-1:0]      group_valid;
   logic [GROUPS-1:0]      group_flag;
   logic                   group_strobe;
@@ -397,19 +399,19 @@ module l1t_slot_reader #(
   for (genvar g = 0; g < GROUPS; g++) begin : group
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
-        group_arrival[g] <= 6'd0;
+        group_arrival[g] <= 7'd0;
         group_valid[g]   <= 1'b0;
         group_flag[g]    <= 1'b0;
       end else begin
-        logic [5:0] arrival_any;
+        logic [6:0] arrival_any;
         logic       valid_any;
         logic       flag_any;
-        arrival_any = 6'd0;
+        arrival_any = 7'd0;
         valid_any   = 1'b0;
         flag_any    = 1'b0;
         for (int i = GROUP_LINKS * g; i < GROUP_LINKS * (g + 1) && i < LINKS; i++) begin
           if (pointer_hot[i]) begin
-            arrival_any = arrival_any | arrival[6*i +: 6];
+            arrival_any = arrival_any | arrival[7*i +: 7];
             valid_any   = valid_any | arrival_valid[i];
             flag_any    = flag_any | link_phase_flag[i];
           end
@@ -421,17 +423,17 @@ module l1t_slot_reader #(
     end
   end
 
-  logic [5:0] group_arrival_any;
+  logic [6:0] group_arrival_any;
 
   always_comb begin
-    group_arrival_any = 6'd0;
+    group_arrival_any = 7'd0;
     for (int g = 0; g < GROUPS; g++) group_arrival_any = group_arrival_any | group_arrival[g];
   end
 
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
       group_strobe   <= 1'b0;
-      update_arrival <= 6'd0;
+      update_arrival <= 7'd0;
       update_valid   <= 1'b0;
       update_flag    <= 1'b0;
       update_strobe  <= 1'b0;
@@ -444,35 +446,32 @@ module l1t_slot_reader #(
     end
   end
 
-  // The phase and margin are registered before the flag decision, as the
-  // multiply-add, the subtraction and its wrap do not fit one cycle with the
-  // compares behind them. Each link is read once every LINKS cycles and
-  // written three cycles later, so no link is read again before its write.
-  assign phase = 6'(update_arrival[5:4]) * 6'd12 + 6'(update_arrival[3:0]);
-  assign margin_difference = 7'(read_offset) * 7'd12 - 7'(phase);
+  // Each link is read once every LINKS cycles and written three cycles
+  // later, so no link is read again before its write.
+  assign phase = 7'(update_arrival[6:4]) * 7'd12 + 7'(update_arrival[3:0]);
 
   // Which margins set and clear the flag depends on the arrival and D alone,
-  // so both come from a table of those eight bits, registered beside the
-  // margin. The compares on the registered margin took five logic levels in
+  // so both come from a table of those ten bits, registered beside the
+  // phase. The compares on a registered margin took five logic levels in
   // front of the 34 flags. A read ahead of its write (12 D < p) always sets
-  // the flag, whatever the margin modulo 48 says, because every such read is
+  // the flag, whatever the margin modulo 96 says, because every such read is
   // bad.
-  function automatic logic [511:0] flag_table();
-    for (int entry = 0; entry < 256; entry++) begin
-      logic [5:0] entry_phase;
-      logic [6:0] difference;
-      logic [5:0] entry_margin;
+  function automatic logic [2047:0] flag_table();
+    for (int entry = 0; entry < 1024; entry++) begin
+      logic [6:0] entry_phase;
+      logic [7:0] difference;
+      logic [6:0] entry_margin;
       logic       set;
-      entry_phase  = 6'(entry[5:4]) * 6'd12 + 6'(entry[3:0]);
-      difference   = 7'(entry[7:6]) * 7'd12 - 7'(entry_phase);
-      entry_margin = difference[6] ? 6'(difference + 7'd48) : difference[5:0];
-      set          = difference[6] || entry_margin < 6'd4 || entry_margin > 6'd40;
+      entry_phase  = 7'(entry[6:4]) * 7'd12 + 7'(entry[3:0]);
+      difference   = 8'(entry[9:7]) * 8'd12 - 8'(entry_phase);
+      entry_margin = difference[7] ? 7'(difference + 8'd96) : difference[6:0];
+      set          = difference[7] || entry_margin < 7'd4 || entry_margin > 7'd40;
       flag_table[2*entry]     = set;
-      flag_table[2*entry + 1] = !set && entry_margin >= 6'd6 && entry_margin <= 6'd38;
+      flag_table[2*entry + 1] = !set && entry_margin >= 7'd6 && entry_margin <= 7'd38;
     end
   endfunction
 
-  localparam logic [511:0] FLAG_TABLE = flag_table();
+  localparam logic [2047:0] FLAG_TABLE = flag_table();
 
   logic [1:0] update_class;
 
@@ -490,10 +489,9 @@ module l1t_slot_reader #(
       judge_valid  <= 1'b0;
       judge_flag   <= 1'b0;
       judge_strobe <= 1'b0;
-      judge_phase  <= 6'd0;
+      judge_phase  <= 7'd0;
       judge_set    <= 1'b0;
       judge_clear  <= 1'b0;
-      judge_margin <= 6'd0;
     end else begin
       judge_valid  <= update_valid;
       judge_flag   <= update_flag;
@@ -501,23 +499,19 @@ module l1t_slot_reader #(
       judge_phase  <= phase;
       judge_set    <= update_class[0];
       judge_clear  <= update_class[1];
-      judge_margin <= margin_difference[6] ? 6'(margin_difference + 7'd48) : margin_difference[5:0];
     end
   end
 
-  assign margin = judge_margin;
   assign flag   = judge_valid && (judge_set || (!judge_clear && judge_flag));
 
   always_ff @(posedge proc_clk) begin
     if (rst_proc) begin
       link_phase      <= '0;
-      link_margin     <= '0;
       link_phase_flag <= '0;
     end else if (judge_strobe) begin
       for (int i = 0; i < LINKS; i++) begin
         if (judge_hot[i]) begin
-          link_phase[6*i +: 6]  <= judge_valid ? judge_phase : 6'd0;
-          link_margin[6*i +: 6] <= judge_valid ? margin : 6'd0;
+          link_phase[7*i +: 7]  <= judge_valid ? judge_phase : 7'd0;
           link_phase_flag[i]    <= flag;
         end
       end

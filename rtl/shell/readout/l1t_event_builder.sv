@@ -34,7 +34,7 @@ module l1t_event_builder (
   output logic          event_written
 );
 
-  localparam logic [31:0] FIRST_WORD = 32'h4C31_012B;
+  localparam logic [31:0] FIRST_WORD = 32'h4C31_022B;
   localparam int LAST_ENTRY = 148;
   localparam int HEADER_ENTRIES = 22;
 
