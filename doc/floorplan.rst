@@ -2,9 +2,9 @@ Floorplan
 =========
 
 The LFE5U-85F has 83,640 LUT4 and flip-flops in a grid of 126 by 95 tiles, with
-208 block RAMs in rows across the die. The design uses 49,450 (barrel) and
-50,529 (forward) TRELLIS_COMB, 50,894 and 52,820 flip-flops, 70 block RAMs
-and 1,141 LUT-RAM slices (commit e9a6b36, ``runs/pnr-e9a6b36.rst``).
+208 block RAMs in rows across the die. The design uses 49,547 (barrel) and
+50,640 (forward) TRELLIS_COMB, 50,828 and 52,756 flip-flops, 70 block RAMs
+and 1,141 LUT-RAM slices (commit 8edfcf5, ``runs/pnr-read-window.rst``).
 
 Intended plan
 -------------
@@ -105,20 +105,29 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 5d02b7a) comes from the routed forward seed-10 run
-of the same RTL, placed without regions, which met every clock with hold and
-every crossing in its limit (``runs/pnr-5d02b7a.rst``). The shell takes the
-left half of the die and its bottom rows, and the core the upper right, so the
-receivers are not held at their pins. The left receivers sit in the left half,
-but their slot memories lie towards the slot reader in the middle. The
-receivers' payload registers now shift a cycle late, so that no enable crosses
-that distance in one cycle, and the left link met 150 MHz on every locked run
-of commits 5d02b7a and 4cb1c9e (153.9 to 186.9 MHz). ``make check-lock`` finds
-the 64,230 shell cells on their sites in every routed image, the 35-tile
-barrel's too, whose core fits and routes under the same lock.
+The committed lock (commit 8edfcf5) comes from the routed forward seed-14
+run of the same RTL, placed without regions, which met every clock with hold
+and every crossing in its limit (``runs/pnr-read-window.rst``). The shell
+takes the left half of the die and its bottom rows, and the core the upper
+right with a strip down the middle to the bottom edge, so the receivers are
+not held at their pins. The left receivers sit in the left half, but their
+slot memories lie towards the slot reader in the middle. The receivers'
+payload registers shift a cycle late, so that no enable crosses that distance
+in one cycle, and the left link met 150 MHz on every locked run (152.4 to
+170.7 MHz). ``make check-lock`` finds the 63,942 shell cells on their sites
+in every routed image, the 35-tile barrel's too, whose core fits and routes
+under the same lock.
 
-The shell takes 7,038 of the 10,455 logic tiles at about half their sites
-(31,169 flip-flops and 32,217 LUTs), because the reference placed shell and
+A lock is only as good as the shell paths its reference leaves. Locks from
+references that met every clock still failed when a path between shell cells
+had about 0.1 ns of slack in the reference, because the core's routes take
+some of the shell's wires, or when the reference had split its core in two
+parts among the readout's cells (router2 diverged there). The committed lock
+was picked from four candidates by routing the committed seed of each variant
+under each, side by side.
+
+The shell takes 7,055 of the 10,455 logic tiles at about half their sites
+(30,871 flip-flops and 32,227 LUTs), because the reference placed shell and
 core together at an even density over the whole die. With the shell fixed, the
 static placer fills the holes between shell cells with core cells, and some
 core paths then run the length of the die. We tried three ways to hold the
@@ -131,7 +140,7 @@ placements of each, so none is on by default. What helped instead was to make
 the core's long nets tolerant of distance: registered copies of every wide
 enable, host requests copied to each RAM, and no logic after a long route.
 
-Under this lock, commit 641f90d met every clock on all four barrel seeds
+Under the previous lock (commit 5d02b7a), commit 641f90d met every clock on all four barrel seeds
 and on forward seeds 2 and 3, and every forward placement of commits
 17a0ca9 to 641f90d legalized (``runs/pnr-641f90d.rst``). Most of its misses
 were single shell nets between locked sites that the router took around the
@@ -157,8 +166,9 @@ same work showed that this nextpnr keeps a slice's LUT input swap rule from
 the last LUT bound there, so a carry or RAM cell that the placer tried in a
 slice and moved away leaves the swaps of the logic LUT that stays closed.
 
-Earlier locks were taken from forward seed 3 of commit 4603a65 (commit
+Earlier locks were taken from forward seed 10 of commit 5d02b7a's RTL (used up
+to commit 33da93a), forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-641f90d.png
+.. image:: ../runs/place-forward-locked-8edfcf5.png

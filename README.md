@@ -107,18 +107,19 @@ three hours per variant.
 
 ## Status
 
-The present design is commit 33da93a: the RTL of commit 641f90d with the
-gather lanes' term registers as plain kept flip-flops, under the shell lock
-of commit 5d02b7a, committed seed 2, routed with router2's timing-driven
-rip-up. `make full` on it meets every clock, hold and crossing on all four
-seeds of barrel, forward and the 35-tile barrel (`runs/pnr-lane-terms.rst`).
-Version 1.3 is built from the files of commit 33da93a (the commits from it
-up to the tag `v1.3` change only documents: this README and `runs/`).
-`make full` on a clean clone of it with an empty HOME passed in 35 minutes
-and wrote every report of `runs/pnr-lane-terms.rst` byte for byte, and
-`make test` passed on a clean clone of the same commit
-(`runs/release-1.3.rst`).
+The present design is commit 8edfcf5: the read window of commit d776fcf
+(`READ_OFFSET` up to 7, arrival phases over 96 cycles) under a new shell
+lock taken from the unlocked forward seed-14 reference of that shell,
+committed seed 2, routed with router2's timing-driven rip-up. `make full` on
+it meets every clock, hold and crossing on all four seeds of barrel, forward
+and the 35-tile barrel (`runs/pnr-read-window.rst`). Version 1.4 is built
+from the files of commit 8edfcf5 (the commits from it up to the tag `v1.4`
+change only documents: this README and `runs/`), with `make full` and
+`make test` run on clean clones of it (`runs/release-1.4.rst`).
 
+Version 1.3 is built from the files of commit 33da93a, with the lock of
+commit 5d02b7a (`runs/release-1.3.rst`, `runs/pnr-lane-terms.rst`); it met
+every clock on all twelve runs too, but its skew test missed case 3.
 Version 1.2 is built from the files of commit 53b2ce3 (the commits from it
 up to the tag `v1.2` change only documents): the RTL of commit 641f90d with
 the rip-up, which closed all three variants but missed the 35-tile barrel's
@@ -131,17 +132,19 @@ commit 60fbc85) and a shell routing lock (commits 92b1e7d and f71d3b6,
 reverted by commit dc989a7).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 33da93a every clock is met, hold too, with every
+in `runs/`. On commit 8edfcf5 every clock is met, hold too, with every
 crossing in its limit, on all twelve runs of `make full`, all under the
 committed lock, so every variant is closed and `make full` passes. The test
 figures come from `make test` (the CI command) run on a clean clone of
-commit 33da93a with an empty HOME, which passed in 949 s:
+commit 8edfcf5 with an empty HOME, which passed in 930 s:
 lint of all RTL for three variants, the model's case checks, the unit
-testbenches (link 115, control 301, readout 1,100 and bus synchronizer 84
-checks, each domain's reset alone among them), the core-level testbench (137,335 checks over the
-three variants), the 15 top-level CI runs (14 clean, `barrel skew` with one
-listed miss, item 8), the four-state Icarus run, the planted-bug run (six of
-seven caught, M004 equivalent), the constraint and clock-crossing checks,
+testbenches (link 139, control 311, readout 1,100 and bus synchronizer 84
+checks, each domain's reset alone among them), the core-level testbench
+(137,335 checks over the three variants), the 15 top-level CI runs (all
+clean, the skew test's case 3 among them), the four-state Icarus run, the
+planted-bug run (six of seven caught, M004 equivalent), the constraint and
+clock-crossing checks (3,520 synchronized endpoints in the barrel and
+forward netlists and 3,522 in the 35-tile barrel's, none unsynchronized),
 the report, lock, path and closure self-tests, and the pack of all three
 variants.
 
@@ -178,40 +181,48 @@ variants.
   meet 160 MHz on proc, and their host clock runs at 141 to 158 MHz against
   50 MHz (barrel proc 180.51 MHz, forward 179.76, 35-tile barrel 168.18,
   seed 1, commit 53b2ce3, whose core RTL is that of commit 641f90d,
-  `runs/ooc-core.rst` run 11). The lane registers of commit 33da93a were not
-  run out of context. Every readout clock
+  `runs/ooc-core.rst` run 11). The lane registers of commit 33da93a and the
+  receivers and slot reader of commit d776fcf were not run out of context.
+  Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
   link side meets 200 MHz on two of three seeds (item 6).
-- The committed shell lock (commit 5d02b7a, 64,230 cells) comes from the
-  routed forward seed-10 run of the same shell, which met every clock (proc
-  123.62, left link 171.03, right link 166.81, eth 161.00, ctrl 59.41 MHz)
-  with hold and every crossing in its limit (`runs/pnr-5d02b7a.rst`).
-- **Timing closure.** Under that lock, on commit 33da93a
-  (`runs/pnr-lane-terms.rst`), every clock is met, hold too, and `make report`
-  passes on all four seeds of every variant: barrel proc 121.71 to
-  132.22 MHz, left link 166.86 to 179.12, right link 157.16 to 163.80, eth
-  154.27 to 163.00, ctrl 59.46 to 73.74; forward proc 121.08 to 135.01, left
-  link 163.56 to 178.22, right link 154.23 to 165.86, eth 149.32 to 169.38,
-  ctrl 62.27 to 66.35; 35-tile barrel proc 127.78 to 132.07, left link 167.67
-  to 179.95, right link 160.64 to 174.46, eth 132.33 to 164.80, ctrl 68.34 to
-  73.04. Every run kept every crossing within its limit (slot reads 4.39 to
-  6.14 ns against 8.33 ns), packed its bitstream and matched the lock, and
+- Link skew: `READ_OFFSET` runs from 0 to 7 over the four slots and each
+  receiver sends its write pointer as m mod 8, so a common delay of all links
+  up to 78 cycles (650 ns) is absorbed and the phase is measured over 96
+  cycles (commit d776fcf). The top-level skew test passes every case, case 3
+  (links at p = 27 and 31) at D = 4 with margin 11, and the link unit test
+  reads arrivals of up to 78 cycles with D from 1 to 7.
+- The committed shell lock (commit 8edfcf5, 63,942 cells) comes from the
+  routed unlocked forward seed-14 run of the same shell, which met every
+  clock (proc 120.21, left link 166.11, right link 158.78, eth 155.18, ctrl
+  69.19 MHz) with hold and every crossing in its limit. It was chosen over
+  the locks of seeds 2, 5, 9, 11, 13 and 18 because it placed the committed
+  seed of every variant within its clocks (`runs/pnr-read-window.rst`).
+- **Timing closure.** Under that lock, on commit 8edfcf5
+  (`runs/pnr-read-window.rst`), every clock is met, hold too, and `make
+  report` passes on all four seeds of every variant: barrel proc 122.62 to
+  128.78 MHz, left link 157.31 to 170.71, right link 158.08 to 176.12, eth
+  131.94 to 163.83, ctrl 70.31 to 75.63; forward proc 123.17 to 127.50, left
+  link 152.37 to 167.87, right link 159.90 to 165.56, eth 139.76 to 150.31,
+  ctrl 64.45 to 75.05; 35-tile barrel proc 121.08 to 128.09, left link 159.85
+  to 166.97, right link 154.66 to 179.05, eth 139.57 to 154.49, ctrl 54.95 to
+  69.30. Every run kept every crossing within its limit (slot reads 4.71 to
+  5.75 ns against 8.33 ns), packed its bitstream and matched the lock, and
   `make closure` finds all three variants closed on four of four seeds, so
-  `make full` passes and the 35-tile barrel is closed on the unchanged shell.
-  Two steps led there from release 1.1 (`runs/pnr-641f90d.rst`): router2's
-  timing-driven rip-up (commit 53b2ce3, `runs/pnr-tmg-ripup.rst`) took the
-  single long shell nets of four missing runs to their direct routes, and
-  plain term registers in the gather lanes (commit 33da93a) keep each term
-  within 34 tiles of its sum chain, where the legalizer had put one 71 tiles
-  away. Some margins are thin (item 1).
+  `make full` passes and the 35-tile barrel is closed on the same shell. The
+  steps that led there from release 1.1 (`runs/pnr-641f90d.rst`) were
+  router2's timing-driven rip-up (commit 53b2ce3, `runs/pnr-tmg-ripup.rst`)
+  and plain term registers in the gather lanes (commit 33da93a,
+  `runs/pnr-lane-terms.rst`). Some margins are thin (item 1).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
   block-RAM banks. With the derandomizer in 2,048 x 9 RAMs and register reads
   selected in groups (commit 4603a65), router2 converges in 48 to 112
   iterations (568 to 808 s), where it diverged on every placement of commit
-  7bcc40b (`runs/pnr-4603a65.rst`).
+  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 8edfcf5 it
+  takes 45 to 118 iterations (241 to 374 s).
 - Pins: every port has its ball, bank and I/O standard (`doc/pin_plan.rst`),
   the four input clocks are constrained and nextpnr derives the rest, and
   nothing runs with an allow-unconstrained or allow-fail option. The PPS is
@@ -225,10 +236,9 @@ variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of the netlists of commit 86c3c49 (the files of
-  release 1.1, in its CI run) finds 3,655 synchronized endpoints in the
-  barrel and forward netlists and 3,657 in the 35-tile barrel's, and none
-  unsynchronized.
+  clock-crossing check of the netlists of commit 8edfcf5 (in its CI run)
+  finds 3,520 synchronized endpoints in the barrel and forward netlists and
+  3,522 in the 35-tile barrel's, and none unsynchronized.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
@@ -253,17 +263,25 @@ variants.
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
   line rate for its frames, with busy from the derandomizer starting near
-  103 kHz offered and no event lost or corrupted.
+  103 kHz offered and no event lost or corrupted. The rate runs were not
+  run on the read window of commit d776fcf, whose rate testbench was only
+  linted.
 
 ### Open
 
 Known issues, each with its reason:
 
-1. **Thin margins on shell paths.** Every run of commit 33da93a meets
-   every clock, but the closest proc paths have 0.117 ns of slack on the
-   committed barrel seed (the slot reader's veto flag) and 0.074 ns on
-   forward seed 3 (the event builder's ready count into a slot enable), both
-   between locked shell cells (`runs/pnr-lane-terms.rst`). Router2 judges
+1. **Thin margins on shell paths.** Every run of commit 8edfcf5 meets
+   every clock, but the closest proc paths have 0.07 ns of slack on the
+   35-tile barrel's seed 4 (the board crossing's low bits into a link's
+   arrival register, a path added by the read window), 0.16 and 0.18 ns on
+   the slot reader's veto flag (35-tile barrel seed 3, committed barrel
+   seed) and 0.31 ns on the trigger's prescale enable, all between locked
+   shell cells (`runs/pnr-read-window.rst`). The locks of three other
+   references failed on such paths by 0.03 to 0.04 ns or on router
+   divergence in the readout. The arrival path could take the board
+   crossing from a copy per group of links, a cycle late, which needs
+   another lock and was not done. Router2 judges
    its rip-up with clock network delay, while nextpnr's report leaves it out,
    so a path that the router takes as met can still fail the report: in the
    first form of the lane change (commit 3a8b360) barrel seeds 2 and 3
@@ -282,10 +300,10 @@ Known issues, each with its reason:
    reports it. The committed seed was 1 up to commit 641f90d and is 2 since,
    because seed 1 missed in forward then.
 2. **Crossings**: every crossing is within its limit in the twelve routed
-   runs of commit 33da93a; the closest are the slot reads, 4.39 to 6.14 ns
+   runs of commit 8edfcf5; the closest are the slot reads, 4.71 to 5.75 ns
    against 8.33 ns. The reset request from the control domain is copied on
    the control clock next to each side's synchronizer (the control-to-link
-   crossings take 2.32 to 3.34 ns against 6.67 ns), and the side's reset is
+   crossings take 1.99 to 4.30 ns against 6.67 ns), and the side's reset is
    a control cycle slower.
 3. **Bad slot reads found by the link reset testbench** are fixed: the
    slot reader counted a link as UP before its sync crossing was read, and
@@ -304,10 +322,11 @@ Known issues, each with its reason:
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   Under the committed lock (commit 5d02b7a) the shell takes the left half
-   of the die and its bottom rows and the core the upper right, and the
-   receivers are not held next to their pins. The shell covers 7,038 of the
-   10,455 logic tiles at about half their sites, so the placer puts core
+   Under the committed lock (commit 8edfcf5) the shell takes the left half
+   of the die and its bottom rows and the core the upper right with a strip
+   down the middle, and the receivers are not held next to their pins. The
+   shell covers 7,055 of the 10,455 logic tiles at about half their sites,
+   so the placer puts core
    cells into holes all over the die. Three ways to hold the core together
    under the lock (a region of lightly used tiles, the analytic placer, the
    reference's own core tiles) left most placements unroutable
@@ -319,9 +338,9 @@ Known issues, each with its reason:
    through the comma compare into the crossing's bad flag, 5.26 ns with
    3.96 ns of routing). On the device the left link meets 150 MHz on every
    locked run.
-7. **Resources above the estimate**: 49,537 (barrel) and 50,630 (forward)
-   TRELLIS_COMB of 83,640, 51,126 and 53,054 flip-flops, 1,141 LUT-RAM
-   slices and 70 block RAMs (commit 33da93a).
+7. **Resources above the estimate**: 49,547 (barrel) and 50,640 (forward)
+   TRELLIS_COMB of 83,640, 50,828 and 52,756 flip-flops (51,301 in the
+   35-tile barrel), 1,141 LUT-RAM slices and 70 block RAMs (commit 8edfcf5).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is near the edge of what the static placer legalizes in the holes
    of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
@@ -332,11 +351,12 @@ Known issues, each with its reason:
    over whatever slices are free, which made the linearization's row ring
    and later the gather lanes' term registers worst paths until they became
    plain flip-flops.
-8. **Link skew**: with ten link cycles from the pins to the slot write, every
-   arrival phase is one cycle later, and the top-level skew test's case 3
-   (links at p = 27 and 31) misses the read window by one cycle; it is listed
-   in `tb/known_failures.txt`. The usable spread of arrival phases is about
-   31 cycles, short of three crossings.
+8. **PPS_PERIOD** must be a multiple of eight and at least eight for the
+   slot reads and the arrival phase to be right around each PPS
+   (specification, Crossing slots). The default and the real reference meet
+   it, but the register does not refuse other values, because short periods
+   serve the testbenches, and no test runs such a period (design review row
+   18). Arrivals of 96 cycles or more alias in the phase.
 9. **PPS without the processing clock**: nextpnr packs an input register only
    when it is the pin's sole load, so the control domain takes the PPS from
    that register, and sees none while the processing clock is stopped; after
