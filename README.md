@@ -79,7 +79,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel, forward and the 35-tile barrel under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-10 reference that `make lock-shell` reruns) on the committed seed
+forward seed-14 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, twelve runs, with router2's timing-driven
 rip-up (`ROUTE_OPTIONS`), checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. It passes when every run writes
