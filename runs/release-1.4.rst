@@ -59,3 +59,6 @@ closure self-tests.
 The rate runs were not run on this release: their figures
 (``runs/rates.rst``) come from the RTL of commit 641f90d, and the rate
 testbench's changes for the new register layout were only linted.
+
+The netlist smoke test passed on both netlists of commit 8edfcf5 (barrel
+2,159,694 and forward 2,002,948 checks, ``runs/netlist-smoke.rst``).

@@ -372,8 +372,8 @@ Known issues, each with its reason:
     domain alone look the same to the processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
 14. **Netlist smoke test** passed on both variants on the netlists of
-    commit 33da93a (barrel 2,159,626 and forward 2,002,880 checks) and
-    before that on those of commits 641f90d, e95143a and e10b133
+    commit 8edfcf5 (barrel 2,159,694 and forward 2,002,948 checks) and
+    before that on those of commits 33da93a, 641f90d, e95143a and e10b133
     (`runs/netlist-smoke.rst`). It runs outside CI, because it takes far
     longer than the CI budget.
 15. **Release 1.0 missed closure.** It was made after three recorded
