@@ -192,11 +192,11 @@ Run on commit 8edfcf5
 
 ``make netlist-smoke`` ran on the synthesized netlists of the read window
 (commit d776fcf, the same netlists as commit 8edfcf5), one variant per call,
-in the working tree beside the place-and-route runs. The barrel passed
-2,159,694 checks, 0 failed, between 07:09 and 08:18. The first forward call
-was stopped because a second one had been started on the same build folder,
-and a single forward call then passed 2,002,948 checks, 0 failed, between
-08:29 and 09:12. Two earlier calls of both variants had died in the C++
+in the working tree beside the place-and-route runs. Two calls per variant
+had been started on the same build folder by mistake. The barrel log, written
+at 08:18, holds one complete run that passed 2,159,694 checks, 0 failed. Both
+forward calls were stopped, and a single forward call then passed 2,002,948
+checks, 0 failed, between 08:29 and 08:44, reusing the C++ build. Two earlier calls of both variants had died in the C++
 build, killed for memory while 24 place-and-route runs shared the machine.
 The netlists held 50,828 (barrel) and 52,756 (forward) flip-flops and 1,141
 TRELLIS_DPR16X4.
