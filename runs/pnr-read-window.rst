@@ -194,9 +194,11 @@ What failed or was not run: the locks of seeds 2, 9 and 5 did not close,
 and seeds 1, 3, 4, 6, 7, 8, 15, 16 and 17 and the 35-tile barrel under the
 lock of seed 13 were stopped before they ended. The arrival path could take
 its board-crossing bits from a copy per group of links, a cycle late, but
-that changes the shell and needs another lock, so it was not done. ``make lock-shell``,
-which runs the seed-14 reference again, was not run; the lock was written by
-``flow/lock_shell.py`` from the candidate run with the same arguments.
+that changes the shell and needs another lock, so it was not done.
+
+``make lock-shell`` on commit 8edfcf5 ran the seed-14 reference again in the
+working tree's build folder and wrote a lock identical, byte for byte, to
+``constraints/shell_placement.json``.
 
 Placements of the committed seed 2 (shell blue, core red, a tile with cells
 of both drawn blue):
