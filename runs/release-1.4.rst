@@ -62,3 +62,5 @@ testbench's changes for the new register layout were only linted.
 
 The netlist smoke test passed on both netlists of commit 8edfcf5 (barrel
 2,159,694 and forward 2,002,948 checks, ``runs/netlist-smoke.rst``).
+``make coverage`` on the working tree of commit 8edfcf5 gave 96.40 % (2,355
+of 2,443 lines) against 90 % (``runs/coverage.rst``).
