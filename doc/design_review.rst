@@ -226,11 +226,13 @@ lists it.
      - moderate
      - The specification requires ``PPS_PERIOD`` to be a multiple of eight
        and at least eight, as the default and the real reference are. The
-       register does not refuse other values, because short periods serve
-       the testbenches.
-     - No test. Every testbench that runs the slot reader uses a multiple
-       of eight (40 in the link unit tests, 200 at the top level and 10,000
-       in the rate runs).
+       register keeps bits 23:3 of a write, so other values round down to a
+       multiple of eight, and a write below eight sets eight.
+     - Control unit test ``spi_host`` (``tb/control/run.sh``): writes of 0,
+       5, 7, 8, 0x17 and 0xFFFFFF read back and reach the processing side
+       rounded as specified. Every testbench that runs the slot reader uses
+       a multiple of eight (40 in the link unit tests, 200 at the top level
+       and 10,000 in the rate runs).
    * - 19
      - ``LINK_STATUS`` fields moved and the event header's ``D`` grew to
        three bits, while ``ID`` and the event format version stayed, so a

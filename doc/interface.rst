@@ -123,9 +123,9 @@ Address Name                     Access Reset          Content
 0x0016  ``RATE_CAP_N``           RW     32             1 to 32, Running only
 0x0017  ``RATE_CAP_W``           RW     4000           crossings, 24 bits, Running only
 0x0018  ``DERAND_BUSY_EVENTS``   RW     20             events, 1 to 24
-0x0019  ``PPS_PERIOD``           RW     10000000       crossings per PPS, 24 bits, a multiple of 8 and
-                                                       at least 8 (specification, Crossing slots),
-                                                       Running only
+0x0019  ``PPS_PERIOD``           RW     10000000       crossings per PPS in 23:3 of 24 bits, 2:0 read
+                                                       0, a write of less than 8 sets 8
+                                                       (specification, Crossing slots), Running only
 0x001A  ``PPS_HOLDOVER``         RW     10000          PPS periods, 16 bits
 0x001B  ``READ_OFFSET``          RW     1              ``D`` in 2:0, Running only
 0x001C  ``LINK_ENABLE_LOW``      RW     0xFFFFFFFF     links 31 to 0

@@ -186,13 +186,14 @@ crossings, and ``D`` up to 7 puts that window anywhere up to ``p`` = 78
 aliases to ``p - 96`` and must be avoided in the board's cabling. The phase is
 exact when ``PPS_PERIOD`` is a multiple of eight, as the default is.
 
-``PPS_PERIOD`` must be a multiple of eight and at least eight, which the
-default (10,000,000) and the real reference meet. With another period the
-slot of a crossing near the PPS is rewritten early, so reads near the PPS can
-be bad, the read chain can miss ``m = 0`` when the period is ``D`` or less,
-and the phase measured around the PPS can be whole crossings off, which can
-blink the flag, a status bit only. The register does not refuse such values,
-because short periods serve the testbenches.
+``PPS_PERIOD`` is a multiple of eight and at least eight, as the default
+(10,000,000) and the real reference are. With another period the slot of a
+crossing near the PPS would be rewritten early, so reads near the PPS could be
+bad, the read chain could miss ``m = 0`` when the period is ``D`` or less, and
+the phase measured around the PPS could be whole crossings off. The register
+therefore holds only such periods: a write keeps its bits 23:3 and drops bits
+2:0, so the period is rounded down to a multiple of eight, and a write whose
+bits 23:3 are all zero sets eight. Bits 2:0 read as zero.
 
 Processing core
 ---------------
@@ -874,7 +875,10 @@ the MAC, the read pointer, the Ethernet copy of the addresses, ports and
 ``ETH_ENABLE``, which take the host's values again within a few cycles of the
 release, and the count of datagrams sent. That count restarts at 0, and
 ``SCALER[13]`` carries on from its value because the scalers step back their
-base.
+base. The sent count is 32 bits and wraps from 2^32 - 1 to 0, which
+``SCALER[13]`` counts as one datagram like any other step; a reset of the
+Ethernet domain alone while the sent count is exactly 2^32 - 1 looks the same
+to the scalers and adds one to ``SCALER[13]``.
 
 The processing domain runs on and decides every crossing, but busy is high from
 a few cycles after the request until the joint reset ends. So no crossing is

@@ -56,6 +56,7 @@ run pps_slow     tb_pps_fill     "+ppm=-100" $common "$control/l1t_run_control.s
 run rate_cap     tb_rate_cap     ""          $common "$control/l1t_rate_cap.sv" "$here/tb_rate_cap.sv"
 run proc_timing  tb_proc_timing  ""          $common "$control/l1t_proc_timing.sv" "$here/tb_proc_timing.sv"
 run decision     tb_decision     ""          $common $proc_files "$here/tb_decision.sv"
+run scaler_datagram tb_scaler_datagram "" $common $proc_files "$here/tb_scaler_datagram.sv"
 run joined       tb_control_processing "" $common "$rtl/common/l1t_reset_sync.sv" $ctrl_files $proc_files "$here/tb_control_processing.sv"
 
 echo "$passed passed, $failed failed"

@@ -280,7 +280,7 @@ module tb_spi_host;
       8:  return {16'h0016, 32'h0000_003F, 32'h0000_0015, 32'h0000_000A, 32'h0000_0020};
       9:  return {16'h0017, 32'h00FF_FFFF, 32'h9A34_576E, 32'h65CB_A891, 32'h0000_0FA0};
       10: return {16'h0018, 32'h0000_001F, 32'h0000_0015, 32'h0000_000A, 32'h0000_0014};
-      11: return {16'h0019, 32'h00FF_FFFF, 32'h74E8_FB00, 32'h8B17_04FF, 32'h0098_9680};
+      11: return {16'h0019, 32'h00FF_FFF8, 32'h74E8_FB00, 32'h8B17_04FF, 32'h0098_9680};
       12: return {16'h001A, 32'h0000_FFFF, 32'h3AD0_E199, 32'hC52F_1E66, 32'h0000_2710};
       13: return {16'h001B, 32'h0000_0007, 32'hA20C_ECC5, 32'h5DF3_133A, 32'h0000_0001};
       14: return {16'h001C, 32'hFFFF_FFFF, 32'h550D_84B5, 32'hAAF2_7B4A, 32'hFFFF_FFFF};
@@ -342,6 +342,15 @@ module tb_spi_host;
       end
     end
     check($sformatf("%0d RW registers read back %s", RW_REGISTERS, name), errors == 0);
+  endtask
+
+  // PPS_PERIOD write, read back and value at the processing port
+  task automatic pps_period_write(input logic [31:0] written, input logic [23:0] expected);
+    spi_write(16'h0019, written);
+    expect_read($sformatf("PPS_PERIOD write of 0x%08h reads back 0x%06h", written, expected),
+                16'h0019, {8'd0, expected});
+    check($sformatf("PPS_PERIOD write of 0x%08h gives 0x%06h at the processing port", written, expected),
+          pps_period === expected);
   endtask
 
   // Nothing leaves the control domain while it is in reset: from the first
@@ -454,6 +463,15 @@ module tb_spi_host;
     sweep_rw_registers("with the inverted pattern", 1);
     sweep_rw_registers("after writing the reset values", 2);
 
+    // PPS_PERIOD rounds down to a multiple of eight, at least eight
+    pps_period_write(32'h00FF_FFFF, 24'hFF_FFF8);
+    pps_period_write(32'h0000_0000, 24'h00_0008);
+    pps_period_write(32'h0000_0017, 24'h00_0010);
+    pps_period_write(32'h0000_0005, 24'h00_0008);
+    pps_period_write(32'h0000_0007, 24'h00_0008);
+    pps_period_write(32'hC30F_4247, 24'h0F_4240);
+    pps_period_write(32'h0000_0008, 24'h00_0008);
+
     // margin (12 D - 77) mod 96 follows D
     spi_write(16'h001B, 32'd7);
     expect_read("READ_OFFSET of 7 reads back 7", 16'h001B, 32'd7);
@@ -562,6 +580,9 @@ module tb_spi_host;
     check("busy pin low in Running", busy_out == 1'b0);
     spi_write(16'h0016, 32'd7);
     expect_read("RATE_CAP_N write refused in Running", 16'h0016, 32'd32);
+    spi_write(16'h0019, 32'd4000);
+    expect_read("PPS_PERIOD write refused in Running", 16'h0019, 32'd8);
+    check("PPS_PERIOD at the processing port unchanged in Running", pps_period == 24'd8);
     spi_write(16'h4000 + 16'h0105, 32'h0);
     check("table write refused in Running", table_writes == 3);
     expect_read("REFUSED_RUNNING set", 16'h0006, 32'h2);

@@ -319,7 +319,11 @@ module l1t_host_regs (
             rate_cap_clear <= 1'b1;
           end
           DERAND_BUSY_EVENTS_ADDRESS:   derand_busy_events   <= write_data[4:0];
-          PPS_PERIOD_ADDRESS:           pps_period           <= write_data[23:0];
+          // a multiple of eight and at least eight: bits 2:0 are dropped,
+          // and a write below eight sets eight
+          PPS_PERIOD_ADDRESS:           pps_period           <= {write_data[23:3] == 21'd0 ? 21'd1
+                                                                                            : write_data[23:3],
+                                                                 3'b000};
           PPS_HOLDOVER_ADDRESS:         pps_holdover         <= write_data[15:0];
           READ_OFFSET_ADDRESS:          read_offset          <= write_data[2:0];
           LINK_ENABLE_LOW_ADDRESS:      link_enable[31:0]    <= write_data;

@@ -100,6 +100,8 @@ module l1t_scalers (
   // so the base is taken again over the first 16 cycles after one. A reset of
   // the Ethernet domain alone restarts the sent count at zero, and the base
   // then drops by the last count seen, so the scaler carries on from its value.
+  // A reset while the count is at 2^32 - 1 looks like the wrap, and then the
+  // scaler gains one.
   // Whether the count is still rebasing is kept in a flag of its own, and
   // the enable and the choice of the base are kept LUTs, so that the clear
   // reaches the base through one LUT. Synthesis had shared them with the
@@ -139,8 +141,10 @@ module l1t_scalers (
     .Z (base_load)
   );
 
+  // A sent count of all ones is kept as zero, so that the wrap of the count
+  // to zero is not taken for a reset and the scaler counts on across it.
   always_ff @(posedge clk) begin
-    datagram_last <= datagram_count;
+    datagram_last <= (&datagram_count) ? 32'd0 : datagram_count;
     if (base_load) datagram_base <= base_take ? datagram_count : datagram_base - datagram_last;
   end
 

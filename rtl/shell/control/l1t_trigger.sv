@@ -121,13 +121,14 @@ module l1t_trigger (
   logic [15:0] prescale_count;
   logic [15:0] divider_used;
   logic        random_restart;
-  logic        random_restart_q;
   logic [15:0] divider_limit;
   logic [15:0] divider_step;
   logic [15:0] divider_next;
   logic [31:0] lfsr;
   logic [31:0] lfsr_start;
   logic [31:0] lfsr_next;
+  logic        cluster_seen;
+  logic        prescale_on;
   logic        force_pending;
   logic [15:0] dead_count;
   logic        busy_flag;
@@ -219,19 +220,30 @@ module l1t_trigger (
   // previous second are still being decided after the load and must not step
   // the new sequence.
   // The random type is decided one stage later than the others, from the
-  // restart taken at stage 1 and a count held one ahead, so that no carry
-  // chain follows another. The limit is a host register and is taken a cycle
+  // count and sequence that stage 1 picks between the restart values and the
+  // held ones, so that no carry chain follows another and no select sits in
+  // front of the match. The limit is a host register and is taken a cycle
   // late.
   assign random_restart = gate_active && epoch == gate_epoch;
   assign divider_used   = random_divider == 0 ? 16'd1 : random_divider;
-  assign divider_step   = random_restart_q ? 16'd1 : divider_next;
-  assign lfsr_start     = random_restart_q ? (random_seed == 0 ? 32'd1 : random_seed) : lfsr;
   assign lfsr_next      = {lfsr_start[30:0],
                            lfsr_start[31] ^ lfsr_start[21] ^ lfsr_start[1] ^ lfsr_start[0]};
 
   always_ff @(posedge clk) begin
     divider_limit <= divider_used;
-    if (stage[1]) random_restart_q <= random_restart;
+    if (stage[1]) begin
+      divider_step <= random_restart ? 16'd1 : divider_next;
+      lfsr_start   <= random_restart ? (random_seed == 0 ? 32'd1 : random_seed) : lfsr;
+    end
+  end
+
+  // The cluster type's conditions that do not depend on the run gate are
+  // registered a stage early: whether any candidate is valid, taken from the
+  // result registers when they load, and whether the prescale is on. The
+  // results are held for the whole crossing, so stage 1 sees the same values.
+  always_ff @(posedge clk) begin
+    if (result_start) cluster_seen <= |result_valid;
+    prescale_on <= cluster_prescale != 0;
   end
 
   always_ff @(posedge clk) begin
@@ -254,7 +266,7 @@ module l1t_trigger (
         fired[2]         <= 1'b0;
         fired[3]         <= force_pending;
 
-        if (running_now && !vetoed && |result_valid && cluster_prescale != 0) begin
+        if (running_now && !vetoed && cluster_seen && prescale_on) begin
           if (prescale_count + 16'd1 == cluster_prescale) begin
             prescale_count <= '0;
             fired[1]       <= 1'b1;

@@ -120,6 +120,7 @@ module l1t_link_rx #(
   logic        full_if_oldest_good;
   logic        error_burst;
   logic        drop;
+  logic        realign;
   logic        up_next;
   logic        window_clear;
 
@@ -448,6 +449,15 @@ module l1t_link_rx #(
     else     drop <= ended && (ended_wrong_sync || error_burst);
   end
 
+  // A code error while waiting for the sync crossing sends the receiver back
+  // to ALIGN a cycle late, from a register, because the decoder's error
+  // flag made the state enable too deep. Symbols are at least two cycles
+  // apart, so no sync crossing is found in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) realign <= 1'b0;
+    else     realign <= byte_strobe && byte_code_error && state == WAIT_SYNC;
+  end
+
   // receiver state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -468,7 +478,7 @@ module l1t_link_rx #(
         WAIT_SYNC: begin
           if (clock_stopped)                       state <= DOWN;
           else if (sync_locked)                    state <= UP;
-          else if (byte_strobe && byte_code_error) state <= ALIGN;
+          else if (realign)                        state <= ALIGN;
         end
         UP: begin
           if (clock_stopped || drop) state <= DOWN;

@@ -70,8 +70,8 @@ module l1t_slot_reader #(
   logic [LINKS-1:0]      up_synced;
   logic [1:0]            up_settle;
   logic [LINKS-1:0]      captured_sync;
-  logic [LINKS-1:0]      capture_link;
   logic [LINKS-1:0]      veto_read;
+  logic [LINKS-1:0]      veto_link;
 
   logic [LINKS*3-1:0]    gray_synced;
   logic [LINKS*3-1:0]    gray_seen;
@@ -301,7 +301,12 @@ module l1t_slot_reader #(
       .Z (veto_read[i])
     );
 
-    assign capture_link[i] = capture;
+    // The veto part is registered per link at the capture, next to its
+    // read, and the group flags below OR four of these registers.
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc)     veto_link[i] <= 1'b1;
+      else if (capture) veto_link[i] <= veto_read[i];
+    end
 
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
@@ -323,18 +328,28 @@ module l1t_slot_reader #(
 
   assign xing_sync = xing_zero || (|captured_sync);
 
-  // Veto flags of groups of four links, registered with the capture, so that
-  // the core inputs at both edges of the die take registered flags through a
-  // single LUT. A group flag is the OR of its enabled bad reads and sync
-  // flags.
+  // Veto flags of groups of four links, each the OR of the registered veto
+  // parts of its links, that is of their enabled bad reads and sync flags.
+  // The OR is a LUT instance of its own, so that the route from a link's read
+  // ends at that link's register, and the core inputs at both edges of the
+  // die take the group flags through one more LUT of their own.
   for (genvar g = 0; g < VETO_GROUPS; g++) begin : veto_group
     localparam int FIRST = 4 * g;
     localparam int LAST  = (4 * g + 3 < LINKS) ? 4 * g + 3 : LINKS - 1;
 
-    always_ff @(posedge proc_clk) begin
-      if (rst_proc)                 xing_veto[g] <= 1'b1;
-      else if (capture_link[FIRST]) xing_veto[g] <= |veto_read[LAST:FIRST];
-    end
+    logic [3:0] parts;
+
+    assign parts = 4'(veto_link[LAST:FIRST]);
+
+    (* keep *) LUT4 #(
+      .INIT (16'hFFFE)
+    ) veto_any (
+      .A (parts[0]),
+      .B (parts[1]),
+      .C (parts[2]),
+      .D (parts[3]),
+      .Z (xing_veto[g])
+    );
   end
 
   // arrival of each slot write, as crossings back and cycle now
@@ -347,6 +362,24 @@ module l1t_slot_reader #(
     .q   (gray_synced)
   );
 
+  // The board crossing's low bits and the cycle are copied once per group of
+  // links, a cycle late, and each link holds its pointer move for that
+  // cycle, so that the arrival takes the stamp of the cycle in which the
+  // move was seen from a register near it. Before, the board crossing went
+  // straight to all 34 arrival registers across the die.
+  logic [GROUPS*7-1:0] stamp;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : stamp_group
+    l1t_copy_reg #(
+      .WIDTH (7)
+    ) copy (
+      .clk    (proc_clk),
+      .enable (1'b1),
+      .d      ({board_crossing[2:0], cycle_now}),
+      .q      (stamp[7*g +: 7])
+    );
+  end
+
   for (genvar i = 0; i < LINKS; i++) begin : arrive
     logic [2:0] seen;
     logic [2:0] now;
@@ -354,6 +387,9 @@ module l1t_slot_reader #(
     logic [2:0] seen_next;
     logic [2:0] expected;
     logic [2:0] slot_index;
+    logic       moved;
+    logic [2:0] moved_index;
+    logic [6:0] moved_stamp;
     logic [2:0] crossings_back;
 
     assign seen        = gray_seen[3*i +: 3];
@@ -362,19 +398,24 @@ module l1t_slot_reader #(
     assign seen_next   = seen_binary + 3'd1;
     assign expected    = seen_next ^ (seen_next >> 1);
     assign slot_index  = {now[2], now[2] ^ now[1], now[2] ^ now[1] ^ now[0]};
-    assign crossings_back = board_crossing[2:0] - slot_index;
+    assign moved_stamp = stamp[7*(i/GROUP_LINKS) +: 7];
+    assign crossings_back = moved_stamp[6:4] - moved_index;
 
     // Only a move by one step is taken. With PPS_PERIOD a multiple of eight
     // the pointer never moves by more.
     always_ff @(posedge proc_clk) begin
       if (rst_proc) begin
         gray_seen[3*i +: 3] <= 3'b000;
+        moved               <= 1'b0;
+        moved_index         <= 3'd0;
         arrival[7*i +: 7]   <= 7'd0;
         arrival_valid[i]    <= 1'b0;
       end else begin
         gray_seen[3*i +: 3] <= now;
-        if (now != seen && now == expected) begin
-          arrival[7*i +: 7] <= {crossings_back, cycle_now};
+        moved               <= now != seen && now == expected;
+        moved_index         <= slot_index;
+        if (moved) begin
+          arrival[7*i +: 7] <= {crossings_back, moved_stamp[3:0]};
           arrival_valid[i]  <= 1'b1;
         end
       end
