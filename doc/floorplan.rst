@@ -2,9 +2,9 @@ Floorplan
 =========
 
 The LFE5U-85F has 83,640 LUT4 and flip-flops in a grid of 126 by 95 tiles, with
-208 block RAMs in rows across the die. The design uses 49,547 (barrel) and
-50,640 (forward) TRELLIS_COMB, 50,828 and 52,756 flip-flops, 70 block RAMs
-and 1,141 LUT-RAM slices (commit 8edfcf5, ``runs/pnr-read-window.rst``).
+208 block RAMs in rows across the die. The design uses 49,532 (barrel) and
+50,625 (forward) TRELLIS_COMB, 51,049 and 52,977 flip-flops and 70 block RAMs
+(commit 102ce2e, ``runs/pnr-shell-margins.rst``).
 
 Intended plan
 -------------
@@ -105,16 +105,17 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 8edfcf5) comes from the routed forward seed-14
-run of the same RTL, placed without regions, which met every clock with hold
-and every crossing in its limit (``runs/pnr-read-window.rst``). The shell
+The committed lock (commit 102ce2e) comes from the routed forward seed-7
+run of the RTL of commit e19e5a8, placed without regions, which met every
+clock with hold and every crossing in its limit
+(``runs/pnr-shell-margins.rst``). The shell
 takes the left half of the die and its bottom rows, and the core the upper
 right with a strip down the middle to the bottom edge, so the receivers are
 not held at their pins. The left receivers sit in the left half, but their
 slot memories lie towards the slot reader in the middle. The receivers'
 payload registers shift a cycle late, so that no enable crosses that distance
-in one cycle, and the left link met 150 MHz on every locked run (152.4 to
-170.7 MHz). ``make check-lock`` finds the 63,942 shell cells on their sites
+in one cycle, and the left link met 150 MHz on every locked run (150.8 to
+178.2 MHz). ``make check-lock`` finds the 64,149 shell cells on their sites
 in every routed image, the 35-tile barrel's too, whose core fits and routes
 under the same lock.
 
@@ -123,11 +124,11 @@ references that met every clock still failed when a path between shell cells
 had about 0.1 ns of slack in the reference, because the core's routes take
 some of the shell's wires, or when the reference had split its core in two
 parts among the readout's cells (router2 diverged there). The committed lock
-was picked from four candidates by routing the committed seed of each variant
-under each, side by side.
+was picked from three candidates by routing the committed seed of each
+variant under each, side by side.
 
-The shell takes 7,055 of the 10,455 logic tiles at about half their sites
-(30,871 flip-flops and 32,227 LUTs), because the reference placed shell and
+The shell takes 7,084 of the 10,455 logic tiles at about half their sites,
+because the reference placed shell and
 core together at an even density over the whole die. With the shell fixed, the
 static placer fills the holes between shell cells with core cells, and some
 core paths then run the length of the die. We tried three ways to hold the
@@ -166,9 +167,10 @@ same work showed that this nextpnr keeps a slice's LUT input swap rule from
 the last LUT bound there, so a carry or RAM cell that the placer tried in a
 slice and moved away leaves the swaps of the logic LUT that stays closed.
 
-Earlier locks were taken from forward seed 10 of commit 5d02b7a's RTL (used up
+Earlier locks were taken from forward seed 14 of commit 8edfcf5's RTL,
+forward seed 10 of commit 5d02b7a's RTL (used up
 to commit 33da93a), forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-8edfcf5.png
+.. image:: ../runs/place-forward-locked-102ce2e.png

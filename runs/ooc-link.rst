@@ -366,3 +366,35 @@ itself no longer matches the shell, because cells were added, removed and
 renamed in every receiver and the side, and ``flow/place_shell.py`` refuses a
 lock with missing or unlocked cells, so the lock must be taken again before a
 locked run.
+
+Read window and registered realign
+----------------------------------
+
+The read window of commit d776fcf changed the receiver's write pointer to
+``m mod 8`` in Gray code, so the left side was run again on commit 31f8d67.
+Seed 3 then missed on the receiver's state enable, through ``drop`` and the
+decoder's code error (5.38 ns, 4.26 ns of it routing). In commit e19e5a8 a
+code error in ``WAIT_SYNC`` sends the receiver back to ``ALIGN`` a cycle
+late from a register, which takes the decoder out of the state enable.
+Symbols are at least two cycles apart, so no sync crossing can be found in
+that cycle. ``tb/link/run.sh`` passes (139 checks) and the top-level runs
+give the same check counts as before.
+
+``flow/ooc/link_ooc.sh`` on seeds 1, 2 and 3 side by side at 200 MHz:
+
+==== ================= ================= ==============================================
+Seed 31f8d67 (MHz)     e19e5a8 (MHz)     Worst path on e19e5a8
+==== ================= ================= ==============================================
+1    211.77            190.91            ``state`` through ``scan_request`` to the tap
+                                         scan and back through ``scan_done`` into the
+                                         ``tap`` enable, 5.24 ns (4.48 ns routing)
+2    201.25            199.68            ``byte_control`` through the framing logic
+                                         into ``sync_seen``, 5.01 ns (3.88 ns routing)
+3    185.87            204.04            (target met)
+==== ================= ================= ==============================================
+
+The fix removed the path it was aimed at, and seed 3 now meets the target,
+but seeds 1 and 2 miss it, on other paths whose delay is mostly routing
+between a receiver and the shared tap scan or across one receiver's framing
+logic. The spread between seeds is again placement. On the device, the left
+link clock is met on every locked run (``runs/pnr-shell-margins.rst``).

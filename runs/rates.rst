@@ -20,6 +20,14 @@ bus synchronizer that is no longer reset, the pipelined latency buffer
 read), as ``make rates BUILD=build/rr`` in 1,522 s. Both tables below came
 out the same to the last digit, in both variants, and the target passed.
 
+The target was run once more on commit e19e5a8, from a clean clone with
+``make rates BUILD=/var/cache/leiria-l1t/rates-head``. That commit has the read
+window with ``D`` up to 7, the arrival stamps copied per group of links and
+the trigger's terms taken a stage early. It took 4,684 s, slower than before
+because twelve place-and-route runs shared the machine. Every row of the
+tables below came out the same to the last digit, in both variants, and the
+target passed.
+
 How the runs work
 -----------------
 

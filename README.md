@@ -79,7 +79,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel, forward and the 35-tile barrel under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-14 reference that `make lock-shell` reruns) on the committed seed
+forward seed-7 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, twelve runs, with router2's timing-driven
 rip-up (`ROUTE_OPTIONS`), checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. It passes when every run writes
@@ -107,17 +107,22 @@ three hours per variant.
 
 ## Status
 
-The present design is commit 8edfcf5: the read window of commit d776fcf
-(`READ_OFFSET` up to 7, arrival phases over 96 cycles) under a new shell
-lock taken from the unlocked forward seed-14 reference of that shell,
-committed seed 2, routed with router2's timing-driven rip-up. `make full` on
-it meets every clock, hold and crossing on all four seeds of barrel, forward
-and the 35-tile barrel (`runs/pnr-read-window.rst`). Version 1.4 is built
-from the files of commit 8edfcf5 (the commits from it up to the tag `v1.4`
-change only documents: this README and `runs/`), with `make full` and
-`make test` run on clean clones of it (`runs/release-1.4.rst`).
+The present design is commit 102ce2e: the RTL of commit e19e5a8, whose
+shell paths with the least slack were cut at their cause, and which holds
+`PPS_PERIOD` to multiples of eight and counts datagrams across the wrap of
+the sent count, under a new shell lock taken from the unlocked forward
+seed-7 reference of that shell, committed seed 2, routed with router2's
+timing-driven rip-up. `make full` on it meets every clock, hold and crossing
+on all four seeds of barrel, forward and the 35-tile barrel
+(`runs/pnr-shell-margins.rst`). Version 1.5 is built from the files of
+commit 102ce2e (the commits from it up to the tag `v1.5` change only
+documents: this README and `runs/`), with `make full` and `make test` run on
+clean clones of it (`runs/release-1.5.rst`).
 
-Version 1.3 is built from the files of commit 33da93a, with the lock of
+Version 1.4 is built from the files of commit 8edfcf5, the read window of
+commit d776fcf under the lock of the forward seed-14 reference
+(`runs/release-1.4.rst`, `runs/pnr-read-window.rst`); it met every clock on
+all twelve runs with thinner shell margins. Version 1.3 is built from the files of commit 33da93a, with the lock of
 commit 5d02b7a (`runs/release-1.3.rst`, `runs/pnr-lane-terms.rst`); it met
 every clock on all twelve runs too, but its skew test missed case 3.
 Version 1.2 is built from the files of commit 53b2ce3 (the commits from it
@@ -132,19 +137,19 @@ commit 60fbc85) and a shell routing lock (commits 92b1e7d and f71d3b6,
 reverted by commit dc989a7).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 8edfcf5 every clock is met, hold too, with every
+in `runs/`. On commit 102ce2e every clock is met, hold too, with every
 crossing in its limit, on all twelve runs of `make full`, all under the
 committed lock, so every variant is closed and `make full` passes. The test
 figures come from `make test` (the CI command) run on a clean clone of
-commit 8edfcf5 with an empty HOME, which passed in 930 s:
+commit 102ce2e with an empty HOME, which passed in 1,074 s:
 lint of all RTL for three variants, the model's case checks, the unit
-testbenches (link 139, control 311, readout 1,100 and bus synchronizer 84
+testbenches (link 139, control 334, readout 1,100 and bus synchronizer 84
 checks, each domain's reset alone among them), the core-level testbench
 (137,335 checks over the three variants), the 15 top-level CI runs (all
 clean, the skew test's case 3 among them), the four-state Icarus run, the
 planted-bug run (six of seven caught, M004 equivalent), the constraint and
-clock-crossing checks (3,520 synchronized endpoints in the barrel and
-forward netlists and 3,522 in the 35-tile barrel's, none unsynchronized),
+clock-crossing checks (3,536 synchronized endpoints in the barrel and
+forward netlists and 3,538 in the 35-tile barrel's, none unsynchronized),
 the report, lock, path and closure self-tests, and the pack of all three
 variants.
 
@@ -182,47 +187,50 @@ variants.
   50 MHz (barrel proc 180.51 MHz, forward 179.76, 35-tile barrel 168.18,
   seed 1, commit 53b2ce3, whose core RTL is that of commit 641f90d,
   `runs/ooc-core.rst` run 11). The lane registers of commit 33da93a and the
-  receivers and slot reader of commit d776fcf were not run out of context.
+  slot reader of commits d776fcf and e19e5a8 were not run out of context.
   Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
-  link side meets 200 MHz on two of three seeds (item 6).
+  link side meets 200 MHz on one of three seeds on commit e19e5a8 (item 6).
 - Link skew: `READ_OFFSET` runs from 0 to 7 over the four slots and each
   receiver sends its write pointer as m mod 8, so a common delay of all links
   up to 78 cycles (650 ns) is absorbed and the phase is measured over 96
   cycles (commit d776fcf). The top-level skew test passes every case, case 3
   (links at p = 27 and 31) at D = 4 with margin 11, and the link unit test
   reads arrivals of up to 78 cycles with D from 1 to 7.
-- The committed shell lock (commit 8edfcf5, 63,942 cells) comes from the
-  routed unlocked forward seed-14 run of the same shell, which met every
-  clock (proc 120.21, left link 166.11, right link 158.78, eth 155.18, ctrl
-  69.19 MHz) with hold and every crossing in its limit. It was chosen over
-  the locks of seeds 2, 5, 9, 11, 13 and 18 because it placed the committed
-  seed of every variant within its clocks (`runs/pnr-read-window.rst`).
-- **Timing closure.** Under that lock, on commit 8edfcf5
-  (`runs/pnr-read-window.rst`), every clock is met, hold too, and `make
-  report` passes on all four seeds of every variant: barrel proc 122.62 to
-  128.78 MHz, left link 157.31 to 170.71, right link 158.08 to 176.12, eth
-  131.94 to 163.83, ctrl 70.31 to 75.63; forward proc 123.17 to 127.50, left
-  link 152.37 to 167.87, right link 159.90 to 165.56, eth 139.76 to 150.31,
-  ctrl 64.45 to 75.05; 35-tile barrel proc 121.08 to 128.09, left link 159.85
-  to 166.97, right link 154.66 to 179.05, eth 139.57 to 154.49, ctrl 54.95 to
-  69.30. Every run kept every crossing within its limit (slot reads 4.71 to
-  5.75 ns against 8.33 ns), packed its bitstream and matched the lock, and
+- The committed shell lock (commit 102ce2e, 64,149 cells) comes from the
+  routed unlocked forward seed-7 run of the shell of commit e19e5a8, which
+  met every clock (proc 126.07, left link 176.30, right link 161.37, eth
+  171.47, ctrl 71.96 MHz) with hold and every crossing in its limit. Ten of
+  twelve unlocked references of that shell met every clock, and the locks of
+  seeds 7, 8 and 10 each closed the committed seed of every variant; seed 7
+  had the widest minimum margins (`runs/pnr-shell-margins.rst`).
+- **Timing closure.** Under that lock, on commit 102ce2e
+  (`runs/pnr-shell-margins.rst`), every clock is met, hold too, and `make
+  report` passes on all four seeds of every variant: barrel proc 127.18 to
+  130.77 MHz, left link 150.83 to 170.15, right link 153.00 to 163.45, eth
+  146.18 to 168.49, ctrl 62.11 to 75.02; forward proc 126.55 to 129.75, left
+  link 161.11 to 178.22, right link 154.89 to 162.18, eth 160.49 to 168.10,
+  ctrl 66.08 to 70.57; 35-tile barrel proc 121.01 to 134.90, left link 154.97
+  to 175.10, right link 155.06 to 157.38, eth 163.85 to 176.46, ctrl 62.39 to
+  69.40. Every run kept every crossing within its limit (slot reads 4.54 to
+  7.01 ns against 8.33 ns), packed its bitstream and matched the lock, and
   `make closure` finds all three variants closed on four of four seeds, so
-  `make full` passes and the 35-tile barrel is closed on the same shell. The
-  steps that led there from release 1.1 (`runs/pnr-641f90d.rst`) were
-  router2's timing-driven rip-up (commit 53b2ce3, `runs/pnr-tmg-ripup.rst`)
-  and plain term registers in the gather lanes (commit 33da93a,
-  `runs/pnr-lane-terms.rst`). Some margins are thin (item 1).
+  `make full` passes (1,212 s with the synthesis done) and the 35-tile barrel
+  is closed on the same shell. The steps that led there from release 1.1
+  (`runs/pnr-641f90d.rst`) were router2's timing-driven rip-up (commit
+  53b2ce3, `runs/pnr-tmg-ripup.rst`), plain term registers in the gather
+  lanes (commit 33da93a, `runs/pnr-lane-terms.rst`) and the shell paths cut
+  at their cause in commit e19e5a8. Two runs keep one thin shell path each
+  (item 1).
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
   block-RAM banks. With the derandomizer in 2,048 x 9 RAMs and register reads
   selected in groups (commit 4603a65), router2 converges in 48 to 112
   iterations (568 to 808 s), where it diverged on every placement of commit
-  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 8edfcf5 it
-  takes 45 to 118 iterations (241 to 374 s).
+  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 102ce2e it
+  takes 35 to 67 iterations (232 to 364 s).
 - Pins: every port has its ball, bank and I/O standard (`doc/pin_plan.rst`),
   the four input clocks are constrained and nextpnr derives the rest, and
   nothing runs with an allow-unconstrained or allow-fail option. The PPS is
@@ -236,16 +244,17 @@ variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of the netlists of commit 8edfcf5 (in its CI run)
-  finds 3,520 synchronized endpoints in the barrel and forward netlists and
-  3,522 in the 35-tile barrel's, and none unsynchronized.
+  clock-crossing check of the netlists of commit 102ce2e (in its CI run)
+  finds 3,536 synchronized endpoints in the barrel and forward netlists and
+  3,538 in the 35-tile barrel's, and none unsynchronized.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
 - Line coverage of the RTL by the top-level testbench: 96.40 % (2,355 of
   2,443 lines) merged over the 14 Verilator runs of the CI set on the three
-  variants of commit 8edfcf5 (`make coverage`), against 90 % required, and
+  variants of commit 8edfcf5 (`make coverage`, not rerun on commit
+  e19e5a8), against 90 % required, and
   96.40 % on commit 33da93a. The missed blocks are constant functions, a
   scaler read time-out the device models cannot reach and `default` arms
   that no encoding selects, each listed with its reason
@@ -257,31 +266,30 @@ variants.
   domain's reset, and fails as it must when the decision output register
   loses its reset (`make fourstate-negative`, part of `make test`).
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
-  commit 3592fd8, and again on commits e10b133, e95143a and 641f90d with the
-  same figures to the last digit, `runs/rates.rst`): in both variants, at the reset values,
+  commit 3592fd8, and again on commits e10b133, e95143a, 641f90d and
+  e19e5a8 with the same figures to the last digit, `runs/rates.rst`): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
   line rate for its frames, with busy from the derandomizer starting near
-  103 kHz offered and no event lost or corrupted. The rate runs were not
-  run on the read window of commit d776fcf, whose rate testbench was only
-  linted.
+  103 kHz offered and no event lost or corrupted.
 
 ### Open
 
 Known issues, each with its reason:
 
-1. **Thin margins on shell paths.** Every run of commit 8edfcf5 meets
-   every clock, but the closest proc paths have 0.07 ns of slack on the
-   35-tile barrel's seed 4 (the board crossing's low bits into a link's
-   arrival register, a path added by the read window), 0.16 and 0.18 ns on
-   the slot reader's veto flag (35-tile barrel seed 3, committed barrel
-   seed) and 0.31 ns on the trigger's prescale enable, all between locked
-   shell cells (`runs/pnr-read-window.rst`). The locks of three other
-   references failed on such paths by 0.03 to 0.04 ns or on router
-   divergence in the readout. The arrival path could take the board
-   crossing from a copy per group of links, a cycle late, which needs
-   another lock and was not done. Router2 judges
+1. **Thin margins on shell paths.** Commit e19e5a8 cut the shell paths
+   that had 0.07 to 0.27 ns of slack on commit 8edfcf5 (the board crossing
+   into the arrival registers, the veto flag, the prescale enable), and on
+   the committed seed the worst proc path between shell cells now has 0.50
+   to 0.78 ns (`runs/pnr-shell-margins.rst`). Two runs of commit 102ce2e
+   still meet their clock by little on a single shell path: 35-tile barrel
+   seed 3 (proc 121.01 MHz) on the slot reader's `xing_valid` into one
+   link's core input load copy, one net of 7.87 ns routed around the core,
+   and barrel seed 1 (left link 150.83 MHz) on a receiver's scan request
+   through the tap scan's `scan_done` back into the receiver's tap enable.
+   A copy of the start strobe per side and a registered tap load would cut
+   them, and need another lock, so they were not done. Router2 judges
    its rip-up with clock network delay, while nextpnr's report leaves it out,
    so a path that the router takes as met can still fail the report: in the
    first form of the lane change (commit 3a8b360) barrel seeds 2 and 3
@@ -300,10 +308,10 @@ Known issues, each with its reason:
    reports it. The committed seed was 1 up to commit 641f90d and is 2 since,
    because seed 1 missed in forward then.
 2. **Crossings**: every crossing is within its limit in the twelve routed
-   runs of commit 8edfcf5; the closest are the slot reads, 4.71 to 5.75 ns
+   runs of commit 102ce2e; the closest are the slot reads, 4.54 to 7.01 ns
    against 8.33 ns. The reset request from the control domain is copied on
    the control clock next to each side's synchronizer (the control-to-link
-   crossings take 1.99 to 4.30 ns against 6.67 ns), and the side's reset is
+   crossings take 2.38 to 3.66 ns against 6.67 ns), and the side's reset is
    a control cycle slower.
 3. **Bad slot reads found by the link reset testbench** are fixed: the
    slot reader counted a link as UP before its sync crossing was read, and
@@ -322,25 +330,29 @@ Known issues, each with its reason:
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   Under the committed lock (commit 8edfcf5) the shell takes the left half
+   Under the committed lock (commit 102ce2e) the shell takes the left half
    of the die and its bottom rows and the core the upper right with a strip
    down the middle, and the receivers are not held next to their pins. The
-   shell covers 7,055 of the 10,455 logic tiles at about half their sites,
+   shell covers 7,084 of the 10,455 logic tiles at about half their sites,
    so the placer puts core
    cells into holes all over the die. Three ways to hold the core together
    under the lock (a region of lightly used tiles, the analytic placer, the
    reference's own core tiles) left most placements unroutable
    (`runs/pnr-0a10e15.rst`), and binding each receiver's slot memory next to
    its pin made router2 diverge (`runs/pnr-anchor.rst`).
-6. **Left link side out of context**: 208.16 and 203.75 MHz on seeds 1 and
-   3, but 190.26 MHz on seed 2 against 200 MHz (commit 7d9c955,
-   `runs/ooc-link.rst`), on the receiver's control logic (the received byte
-   through the comma compare into the crossing's bad flag, 5.26 ns with
-   3.96 ns of routing). On the device the left link meets 150 MHz on every
-   locked run.
-7. **Resources above the estimate**: 49,547 (barrel) and 50,640 (forward)
-   TRELLIS_COMB of 83,640, 50,828 and 52,756 flip-flops (51,301 in the
-   35-tile barrel), 1,141 LUT-RAM slices and 70 block RAMs (commit 8edfcf5).
+6. **Left link side out of context**: on commit e19e5a8, 204.04 MHz on
+   seed 3 but 190.91 and 199.68 MHz on seeds 1 and 2 against 200 MHz
+   (`runs/ooc-link.rst`). Commit 31f8d67 gave 211.77, 201.25 and 185.87 MHz;
+   the registered return to `ALIGN` of commit e19e5a8 removed seed 3's path
+   (the decoder's code error into the receiver's state enable). The paths
+   left are a receiver's scan request through the shared tap scan back into
+   its tap enable (seed 1, 5.24 ns with 4.48 ns of routing) and the framing
+   logic behind the decoder into `sync_seen` (seed 2, 5.01 ns), so the spread
+   between seeds is placement. On the device the left link meets 150 MHz on
+   every locked run, by 0.04 ns on barrel seed 1 on the seed-1 path (item 1).
+7. **Resources above the estimate**: 49,532 (barrel) and 50,625 (forward)
+   TRELLIS_COMB of 83,640, 51,049 and 52,977 flip-flops (51,523 in the
+   35-tile barrel), and 70 block RAMs (commit 102ce2e).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is near the edge of what the static placer legalizes in the holes
    of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
@@ -351,12 +363,11 @@ Known issues, each with its reason:
    over whatever slices are free, which made the linearization's row ring
    and later the gather lanes' term registers worst paths until they became
    plain flip-flops.
-8. **PPS_PERIOD** must be a multiple of eight and at least eight for the
-   slot reads and the arrival phase to be right around each PPS
-   (specification, Crossing slots). The default and the real reference meet
-   it, but the register does not refuse other values, because short periods
-   serve the testbenches, and no test runs such a period (design review row
-   18). Arrivals of 96 cycles or more alias in the phase.
+8. **Arrivals of 96 cycles or more** alias in the arrival phase
+   (specification, Crossing slots), which the board's cabling must avoid.
+   `PPS_PERIOD` is held to multiples of eight of at least eight since commit
+   e19e5a8 (a write keeps bits 23:3 and a write below eight sets eight,
+   design review row 18).
 9. **PPS without the processing clock**: nextpnr packs an input register only
    when it is the pin's sole load, so the control domain takes the PPS from
    that register, and sees none while the processing clock is stopped; after
@@ -367,9 +378,11 @@ Known issues, each with its reason:
     because clock network delay is not modelled.
 11. The event is 1,192 bytes, a little over the 1.15 kB estimate, which is
     503 Mb/s on the wire at 50 kHz against the 700 Mb/s budget.
-12. **The datagram scaler** misses one datagram when the 32-bit sent count
-    wraps (after 2^32 datagrams), because a wrap and a reset of the Ethernet
-    domain alone look the same to the processing side.
+12. **The datagram scaler** counts across the wrap of the 32-bit sent count
+    since commit e19e5a8 (unit test `scaler_datagram`), but gains one when
+    the Ethernet domain alone is reset while the sent count is exactly
+    2^32 - 1, because that reset and the wrap look the same to the
+    processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
 14. **Netlist smoke test** passed on both variants on the netlists of
     commit 8edfcf5 (barrel 2,159,694 and forward 2,002,948 checks) and
