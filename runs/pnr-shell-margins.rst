@@ -146,10 +146,10 @@ same top-level check counts as on commit 8edfcf5 (barrel ``basic``
 at 3,536 synchronized endpoints in the barrel and forward netlists and 3,538
 in the 35-tile barrel's, none unsynchronized.
 
-What was not run: ``make lock-shell`` was not rerun to reproduce the lock (it
-was written by ``flow/lock_shell.py`` from the seed-7 reference, run with the
-same options as ``make lock-shell``), and the netlist smoke test and the
-coverage run were not repeated on this commit.
+The lock was written by ``flow/lock_shell.py`` from the seed-7 reference.
+``make lock-shell`` on a clean clone of commit 102ce2e ran that reference
+again and wrote a lock identical, byte for byte, to the committed one. The
+coverage run was not repeated on this commit.
 
 Placements of the committed seed 2 (shell blue, core red, a tile with cells
 of both drawn blue):
