@@ -200,3 +200,17 @@ checks, 0 failed, between 08:29 and 08:44, reusing the C++ build. Two earlier ca
 build, killed for memory while 24 place-and-route runs shared the machine.
 The netlists held 50,828 (barrel) and 52,756 (forward) flip-flops and 1,141
 TRELLIS_DPR16X4.
+
+Run on commit 102ce2e
+---------------------
+
+``make netlist-smoke`` ran on the synthesized netlists of commit e19e5a8
+(the same netlists as commit 102ce2e) in a clean clone, beside the release's
+``make full`` and the coverage run. The barrel passed 2,159,694 checks, 0
+failed, from 14:52 to 15:57, most of it the C++ build. Its netlist held
+51,050 flip-flops and 1,141 TRELLIS_DPR16X4. The forward netlist (52,978
+flip-flops) was still in its C++ build when the session's time ran out, so
+it has no result on this commit. A second forward call, started in another
+build folder to run beside the barrel, stopped at once because that folder
+had no model build (``l1t_model not built``), a mistake in the call and not a
+result of the netlist.

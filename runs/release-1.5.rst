@@ -64,3 +64,7 @@ The rate runs on commit e19e5a8, whose RTL is that of the release, gave the
 tables of ``runs/rates.rst`` to the last digit. ``make coverage`` was not run
 on this release; its last figure is 96.40 % on commit 8edfcf5
 (``runs/coverage.rst``).
+
+The netlist smoke test passed on the barrel netlist of commit 102ce2e
+(2,159,694 checks). The forward netlist's run did not finish in time and has
+no result on this release (``runs/netlist-smoke.rst``).

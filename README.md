@@ -384,7 +384,9 @@ Known issues, each with its reason:
     2^32 - 1, because that reset and the wrap look the same to the
     processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Netlist smoke test** passed on both variants on the netlists of
+14. **Netlist smoke test** passed on the barrel netlist of commit 102ce2e
+    (2,159,694 checks); the forward netlist of that commit was not finished.
+    It passed on both variants on the netlists of
     commit 8edfcf5 (barrel 2,159,694 and forward 2,002,948 checks) and
     before that on those of commits 33da93a, 641f90d, e95143a and e10b133
     (`runs/netlist-smoke.rst`). It runs outside CI, because it takes far
