@@ -7,7 +7,7 @@ e19e5a8, whose thinnest shell paths were cut at their cause and which holds
 the sent count, under the shell lock taken from the unlocked forward seed-7
 reference of that shell, committed seed 2, routed with router2's
 timing-driven rip-up. The commits after it up to the tag ``v1.5`` change only
-documents (the README and ``runs/``).
+documents (the README, ``doc/floorplan.rst`` and ``runs/``).
 
 ``make full`` ran on a clean clone of commit 102ce2e in an empty build folder
 with an empty HOME, from 14:50 to 15:22 (1,916 s) on a 15-core machine, with

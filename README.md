@@ -116,8 +116,8 @@ timing-driven rip-up. `make full` on it meets every clock, hold and crossing
 on all four seeds of barrel, forward and the 35-tile barrel
 (`runs/pnr-shell-margins.rst`). Version 1.5 is built from the files of
 commit 102ce2e (the commits from it up to the tag `v1.5` change only
-documents: this README and `runs/`), with `make full` and `make test` run on
-clean clones of it (`runs/release-1.5.rst`).
+documents: this README, `doc/floorplan.rst` and `runs/`), with
+`make full` and `make test` run on clean clones of it (`runs/release-1.5.rst`).
 
 Version 1.4 is built from the files of commit 8edfcf5, the read window of
 commit d776fcf under the lock of the forward seed-14 reference
