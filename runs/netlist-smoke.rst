@@ -209,8 +209,12 @@ Run on commit 102ce2e
 ``make full`` and the coverage run. The barrel passed 2,159,694 checks, 0
 failed, from 14:52 to 15:57, most of it the C++ build. Its netlist held
 51,050 flip-flops and 1,141 TRELLIS_DPR16X4. The forward netlist (52,978
-flip-flops) was still in its C++ build when the session's time ran out, so
-it has no result on this commit. A second forward call, started in another
+flip-flops) was still in its C++ build when that session's time ran out. It
+was run again alone, with ``tb/netlist/run.sh --variant forward --test basic``
+on the same synthesized netlist and build folder, beside the coverage run and
+place-and-route runs, and passed 2,002,948 checks, 0 failed, from 16:31 to
+18:05, most of it the C++ build. Both variants of commit 102ce2e have now
+passed. A second forward call, started in another
 build folder to run beside the barrel, stopped at once because that folder
 had no model build (``l1t_model not built``), a mistake in the call and not a
 result of the netlist.
