@@ -398,3 +398,76 @@ but seeds 1 and 2 miss it, on other paths whose delay is mostly routing
 between a receiver and the shared tap scan or across one receiver's framing
 logic. The spread between seeds is again placement. On the device, the left
 link clock is met on every locked run (``runs/pnr-shell-margins.rst``).
+
+Registered scan handshake, one-hot state and decoder flags
+----------------------------------------------------------
+
+The two paths left on commit e19e5a8 both crossed a receiver that the placer
+had stretched along the edge. We cut them, and the ones that came up behind
+them, in five steps on the left side, each run on seeds 1, 2 and 3 side by
+side at 200 MHz:
+
+1. The decoder flags K28.5 and the receiver's own link number beside the
+   byte (``comma`` and ``match``), so the framing registers see one flag and
+   not an eight-bit compare. The receiver registers the tap scan's
+   ``scan_done`` and sends ``scan_request`` from a register. The tap scan
+   registers the masked requests once more before their OR, and waits in
+   ``DONE`` for 16 cycles instead of 4 so that a finished link's request has
+   dropped through the added registers before the search resumes.
+2. The exit from ``SCAN`` is decided into a register (``leave_scan``) that
+   enables both the state and the ``tap`` status field, which the placer put
+   next to the status synchronizer.
+3. One-hot copies of the state, registered from a decode of the next state,
+   and ``ended_bad`` as a register of its own.
+4. The state held one-hot, with each next value written out from the one-hot
+   flags, the three-bit state decoded from them, and the side reset taken out
+   of the byte strobe (a strobe left from the first reset cycle finds the
+   receiver in ``SCAN``, where nothing uses it).
+5. The three-bit status state and ``up`` loaded from the one-hot flags a
+   cycle later, from registers.
+
+==== ======== ======== ======== ======== ======== ======== ==========================================
+Seed e19e5a8  step 1   step 2   step 3   step 4   step 5   Worst path after step 5
+==== ======== ======== ======== ======== ======== ======== ==========================================
+1    190.91   205.93   195.54   200.64   190.88   220.46   ``symbol`` copy into the decoder lookup,
+                                                           4.54 ns (a 2.58 ns route)
+2    199.68   213.31   212.68   205.04   185.84   218.87   ``in_wait_sync`` into the ``sync_seen``
+                                                           enable, 4.57 ns
+3    204.04   195.54   210.44   207.08   211.69   202.02   decoder classes into the ``match`` flag,
+                                                           4.95 ns (3.84 ns routing)
+==== ======== ======== ======== ======== ======== ======== ==========================================
+
+(Step 4 is shown with the state decoded by logic. With the decoded state
+still a register loaded from the next values it gave 195.92, 220.60 and
+201.45 MHz.)
+
+After step 1, seed 3 missed on the receiver's ``state`` through the SCAN
+decode and ``scan_finished`` into the ``tap`` enable, 5.11 ns with 4.36 ns of
+routing, because the ``tap`` flip-flops sat 46 columns from the state. After
+step 2, seed 1 missed on ``state`` through ``byte_strobe_next`` into the
+payload strobe copy and seed 3 on ``ended_bad`` into the ``bad_count``
+enable (a 2.61 ns route). Step 3 met 200 MHz on all three seeds out of
+context, but on the device (below) the decode of the next state in front of
+the one-hot copies made the left link's worst path 6.3 ns. With the register
+of step 4, seed 1 missed on ``comma_found`` through the next state into the
+state register, and with the state decoded by logic, yosys folded the decode
+into set and reset terms of the status synchronizers' capture registers,
+which put their load enable into the reset pins (5.24 and 5.38 ns). Step 5
+loads the status state and ``up`` from registers, a cycle after the one-hot
+state, so the status synchronizers capture flip-flops again, and ``up``
+changes in the same cycle as the status state, as before.
+
+All three seeds now meet 200 MHz. The worst paths are a receiver's symbol
+copy into its decoder, the framing enable and the decoder's new flags, each
+one long route between parts of one receiver that the placer pulled apart.
+Splitting the match into a part per sub-block, registered with the classes,
+would take two LUT levels off the last one, and is not done.
+
+The side grows from 9,856 to 10,149 flip-flops and from 6,721 to 6,777 LUT4
+(yosys, ``flow/ooc/link_side.ys``). No pin-to-slot latency changed, and a
+receiver takes two link cycles longer to leave ``SCAN`` after its scan ends.
+``tb/link/run.sh`` passes with 174 checks, against 139 before: the decoder
+flags of every code at both disparities for three pipeline forms and two
+match bytes, each link scanned exactly once and UP after each side reset,
+no link selected again while its request is still up, and ``xing_load``
+equal to ``xing_valid`` in every cycle.

@@ -109,7 +109,8 @@ module l1t_tb #(
   localparam int C_PROGRESS        = 21;
   localparam int C_MDIO            = 22;
   localparam int C_SPY             = 23;
-  localparam int KINDS             = 24;
+  localparam int C_LOAD_COPY       = 24;
+  localparam int KINDS             = 25;
 
   function automatic string kind_name(input int kind);
     /* verilator no_inline_task */
@@ -137,6 +138,7 @@ module l1t_tb #(
       C_FOUR_STATE:      return "control outputs known";
       C_MDIO:            return "MDIO frame";
       C_SPY:             return "spy buffer";
+      C_LOAD_COPY:       return "xing_load copies of xing_valid";
       default:           return "progress";
     endcase
   endfunction
@@ -201,6 +203,8 @@ module l1t_tb #(
   wire          ctrl_clk       = dut.u_shell.ctrl_clk;
   wire          crossing_start = dut.u_shell.crossing_start;
   wire [23:0]   board_crossing = dut.u_shell.board_crossing;
+  wire          xing_valid     = dut.u_shell.xing_valid;
+  wire [33:0]   xing_load      = dut.u_shell.xing_load;
   wire          core_in_start  = dut.u_core.in_start;
   wire [1151:0] core_towers    = dut.u_core.in_towers;
   wire [479:0]  core_tiles     = dut.u_core.in_tiles;
@@ -790,6 +794,12 @@ module l1t_tb #(
     queue_d[queue_tail] = other ? read_offset + previous_offset - read_d[r] : read_d[r];
     queue_tail = (queue_tail + 1) % QUEUE;
   endtask
+
+  // load copies, every processing cycle, resets included
+  always @(negedge proc_clk) begin
+    if (xing_load === {34{xing_valid}}) check(C_LOAD_COPY, 1'b1, "");
+    else check(C_LOAD_COPY, 1'b0, $sformatf("xing_load %b beside xing_valid %b", xing_load, xing_valid));
+  end
 
   always @(negedge proc_clk) begin
     longint c;

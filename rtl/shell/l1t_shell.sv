@@ -281,6 +281,7 @@ module l1t_shell #(
   logic [2:0]     slot_read_offset;
   logic [23:0]    slot_pps_period;
   logic           xing_valid;
+  logic [33:0]    xing_load;
   logic [23:0]    xing_m;
   logic [47:0]    xing_seq;
   logic [34*48-1:0] xing_payload;
@@ -310,6 +311,7 @@ module l1t_shell #(
     .link_enable     (slot_link_enable),
     .slot_read_index (slot_read_index),
     .xing_valid      (xing_valid),
+    .xing_load       (xing_load),
     .xing_m          (xing_m),
     .xing_seq        (xing_seq),
     .xing_payload    (xing_payload),
@@ -519,6 +521,7 @@ module l1t_shell #(
     .slot_pps_period           (slot_pps_period),
     .slot_link_enable          (slot_link_enable),
     .xing_valid                (xing_valid),
+    .xing_load                 (xing_load),
     .xing_m                    (xing_m),
     .xing_seq                  (xing_seq),
     .xing_payload              (xing_payload),

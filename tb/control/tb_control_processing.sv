@@ -116,7 +116,7 @@ module tb_control_processing;
   l1t_processing processing (
     .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out, .pps_sampled,
     .crossing_start, .crossing_next (), .second_next (), .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
-    .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad ('0), .xing_zero (xing_sync), .xing_veto ('0),
+    .xing_valid, .xing_load ({34{xing_valid}}), .xing_m, .xing_seq, .xing_payload, .xing_bad ('0), .xing_zero (xing_sync), .xing_veto ('0),
     .xing_link_up ('1), .link_phase ({34{7'd65}}),
     .link_phase_flag ('0),
     .core_in_start, .core_in_towers, .core_in_tiles, .core_cluster_threshold (),

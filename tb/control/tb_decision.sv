@@ -85,7 +85,7 @@ module tb_decision;
   l1t_processing dut (
     .proc_clk, .rst_proc, .ctrl_clk, .rst_ctrl, .pps_in, .decision_out,
     .crossing_start, .board_crossing, .crossing_seq, .slot_read_offset, .slot_pps_period,
-    .xing_valid, .xing_m, .xing_seq, .xing_payload, .xing_bad, .xing_zero (xing_sync), .xing_veto,
+    .xing_valid, .xing_load ({34{xing_valid}}), .xing_m, .xing_seq, .xing_payload, .xing_bad, .xing_zero (xing_sync), .xing_veto,
     .xing_link_up ('1), .link_phase ('0), .link_phase_flag ('0),
     .core_in_start, .core_in_towers, .core_in_tiles, .core_cluster_threshold,
     .core_electron_threshold, .core_hit_threshold, .core_ring_count_threshold,

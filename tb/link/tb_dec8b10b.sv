@@ -26,6 +26,18 @@ module tb_dec8b10b;
   logic       pipelined_disparity_error;
   logic       pipelined_disparity_out;
 
+  // Comma and match flags of every form, at two bytes. D21.5 has one code
+  // for both disparities, and D28.5 has two and shares its byte with K28.5.
+  localparam int   FORMS       = 3;
+  localparam int   MATCH_COUNT = 2;
+  localparam logic [8*MATCH_COUNT-1:0] MATCH_BYTES = {8'hBC, 8'hB5};
+  localparam int   FLAGGED     = FORMS * MATCH_COUNT;
+
+  logic [8*FLAGGED-1:0] flag_data;
+  logic [FLAGGED-1:0]   flag_control;
+  logic [FLAGGED-1:0]   flag_comma;
+  logic [FLAGGED-1:0]   flag_match;
+
   int passed = 0;
   int failed = 0;
 
@@ -67,6 +79,31 @@ module tb_dec8b10b;
     .disparity_out   (pipelined_disparity_out)
   );
 
+  for (genvar m = 0; m < MATCH_COUNT; m++) begin : matching
+    for (genvar f = 0; f < FORMS; f++) begin : form
+      localparam int N = FORMS * m + f;
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      l1t_dec8b10b #(
+        .LOOKUP_REGISTER (f == 2),
+        .CHECK_REGISTER  (f != 0),
+        .MATCH_DATA      (MATCH_BYTES[8*m +: 8])
+      ) decoder (
+        .clk             (clk),
+        .code            (code),
+        .disparity_in    (disparity_in),
+        .data            (flag_data[8*N +: 8]),
+        .control         (flag_control[N]),
+        .code_error      (),
+        .disparity_error (),
+        .disparity_out   (),
+        .comma           (flag_comma[N]),
+        .match           (flag_match[N])
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
+    end
+  end
+
   // The registered form must give the same results two edges after the code,
   // and the pipelined form three edges after, with a disparity error flagged
   // on every code error.
@@ -105,6 +142,30 @@ module tb_dec8b10b;
   logic [10:0]   encoded;
   int            mismatches;
 
+  // character of every code in either table, as {control, data}
+  logic [8:0]    character [1024];
+
+  function automatic string form_name(input int n);
+    string forms [FORMS] = '{"direct", "registered", "pipelined"};
+    return $sformatf("%s decoder, MATCH_DATA %h", forms[n % FORMS], MATCH_BYTES[8*(n / FORMS) +: 8]);
+  endfunction
+
+  // Expected comma and match of decoder n. A code outside both tables has no
+  // character, so the flags follow the decoder's own data and control, whatever
+  // its errors say.
+  function automatic logic [1:0] flags_of(input int n, input logic [9:0] value);
+    logic [8:0] decoded;
+    logic [7:0] wanted;
+    wanted  = MATCH_BYTES[8*(n / FORMS) +: 8];
+    decoded = (image[0][value] || image[1][value]) ? character[value] : {flag_control[n], flag_data[8*n +: 8]};
+    return {decoded == {1'b1, 8'hBC}, decoded == {1'b0, wanted}};
+  endfunction
+
+  int flag_mismatches [FLAGGED];
+  int stream_mismatches [FLAGGED];
+  int streamed;
+  logic [9:0] recent [FORMS];
+
   initial begin
     // reference values from the standard
     check("K28.5 minus", tb_encode(8'hBC, 1'b1, 1'b0) == {1'b1, 10'b0011111010});
@@ -124,6 +185,7 @@ module tb_dec8b10b;
           if (k == 1 && !tb_control_allowed(8'(value))) continue;
           encoded = tb_encode(8'(value), 1'(k), 1'(rd));
           image[rd][encoded[9:0]] = 1'b1;
+          character[encoded[9:0]] = {1'(k), 8'(value)};
           code = encoded[9:0];
           disparity_in = 1'(rd);
           #1 clk = 1'b1;
@@ -148,6 +210,7 @@ module tb_dec8b10b;
 
     // every other code is rejected
     mismatches = 0;
+    for (int n = 0; n < FLAGGED; n++) flag_mismatches[n] = 0;
     for (int rd = 0; rd < 2; rd++) begin
       for (int value = 0; value < 1024; value++) begin
         code = 10'(value);
@@ -159,6 +222,14 @@ module tb_dec8b10b;
         #1 clk = 1'b1;
         #1 clk = 1'b0;
         compare_registered();
+        for (int n = 0; n < FLAGGED; n++) begin
+          if ({flag_comma[n], flag_match[n]} !== flags_of(n, code)) begin
+            flag_mismatches[n]++;
+            if (flag_mismatches[n] < 4)
+              $display("%s: code %b rd %0d comma %b match %b, expected %b", form_name(n), code, rd,
+                       flag_comma[n], flag_match[n], flags_of(n, code));
+          end
+        end
         if ((!code_error && !disparity_error) != image[rd][value] ||
             code_error != !(image[0][value] || image[1][value])) begin
           mismatches++;
@@ -171,6 +242,41 @@ module tb_dec8b10b;
     check("codes outside the table rejected", mismatches == 0);
     check("registered form matches", registered_mismatches == 0);
     check("pipelined form matches", pipelined_mismatches == 0);
+    for (int n = 0; n < FLAGGED; n++)
+      check($sformatf("%s: comma and match on every code and disparity", form_name(n)), flag_mismatches[n] == 0);
+
+    // A new code on every edge. Each form must show the character, comma and
+    // match of one code together, one, two and three edges after it.
+    streamed = 0;
+    for (int n = 0; n < FLAGGED; n++) stream_mismatches[n] = 0;
+    for (int rd = 0; rd < 2; rd++) begin
+      for (int value = 0; value < 1024; value++) begin
+        if (!image[0][value] && !image[1][value]) continue;
+        code = 10'(value);
+        disparity_in = 1'(rd);
+        #1 clk = 1'b1;
+        #1 clk = 1'b0;
+        recent[2] = recent[1];
+        recent[1] = recent[0];
+        recent[0] = code;
+        streamed++;
+        if (streamed < FORMS) continue;
+        for (int n = 0; n < FLAGGED; n++) begin
+          logic [9:0] sent;
+          sent = recent[n % FORMS];
+          if ({flag_control[n], flag_data[8*n +: 8]} !== character[sent] ||
+              {flag_comma[n], flag_match[n]} !== flags_of(n, sent)) begin
+            stream_mismatches[n]++;
+            if (stream_mismatches[n] < 4)
+              $display("%s: code %b streamed, seen %b %h comma %b match %b", form_name(n), sent,
+                       flag_control[n], flag_data[8*n +: 8], flag_comma[n], flag_match[n]);
+          end
+        end
+      end
+    end
+    for (int n = 0; n < FLAGGED; n++)
+      check($sformatf("%s: comma and match in step with data and control (%0d codes)", form_name(n), streamed),
+            stream_mismatches[n] == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

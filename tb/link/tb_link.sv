@@ -325,6 +325,52 @@ module tb_link;
     return int'(link_state[3*link +: 3]);
   endfunction
 
+  // tap scan watch
+  // A selection is the tap scan's step from IDLE to LOAD. Selecting a link
+  // that has finished its scan, or whose receiver has already left SCAN, means
+  // the search resumed on a request that had not dropped yet.
+  int         selections [LINKS];
+  int         scans_done [LINKS];
+  int         stale_selections = 0;
+  logic [2:0] scan_state_before = 3'd0;
+
+  initial begin
+    for (int i = 0; i < LINKS; i++) begin
+      selections[i] = 0;
+      scans_done[i] = 0;
+    end
+  end
+
+  always @(posedge dut.link_clk) begin
+    int picked;
+    picked = int'(dut.tap_scan.selected);
+    if (scan_state_before == 3'd0 && dut.tap_scan.scan_state == 3'd1) begin
+      selections[picked]++;
+      if (scans_done[picked] != 0 || dut.state_link[3*picked +: 3] != 3'd0) begin
+        stale_selections++;
+        $display("%t link %0d selected again, receiver state %0d", $time, picked, dut.state_link[3*picked +: 3]);
+      end
+    end
+    for (int i = 0; i < LINKS; i++) if (dut.scan_done[i]) scans_done[i]++;
+    scan_state_before = dut.tap_scan.scan_state;
+  end
+
+  task automatic clear_scans();
+    for (int i = 0; i < LINKS; i++) begin
+      selections[i] = 0;
+      scans_done[i] = 0;
+    end
+    stale_selections = 0;
+  endtask
+
+  task automatic check_scans(input string name);
+    for (int i = 0; i < LINKS; i++)
+      check($sformatf("%s: link %0d selected once, scanned once and UP (%0d, %0d)", name, i, selections[i],
+                      scans_done[i]), selections[i] == 1 && scans_done[i] == 1 && link_up[i]);
+    check($sformatf("%s: no link selected again while its request was up (%0d)", name, stale_selections),
+          stale_selections == 0);
+  endtask
+
   function automatic int tap_of(input int link);
     return int'(link_tap[7*link +: 7]);
   endfunction
@@ -487,6 +533,7 @@ module tb_link;
     running = '1;
     wait_states(3, 4'b1111, 3 * SECOND_PS, reached);
     check("all links UP after the sync crossing", reached && link_up == 4'b1111);
+    check_scans("start");
 
     // clean running
     #(SECOND_PS);
@@ -569,12 +616,14 @@ module tb_link;
           payload_errors[0] + payload_errors[1] + payload_errors[2] + payload_errors[3] == 0);
 
     // link domain reset rescans every link
+    clear_scans();
     reset_request = 1'b1;
     #(200_000);
     check("reset: every link back in SCAN", link_up == 4'b0000 && state_of(0) == 0 && state_of(2) == 0);
     reset_request = 1'b0;
     wait_states(3, 4'b1111, 400_000_000, reached);
     check("reset: every link rescanned and UP", reached);
+    check_scans("reset");
     all_good = 1'b1;
     for (int i = 0; i < LINKS; i++) if (tap_of(i) < taps_before[i] - 3 || tap_of(i) > taps_before[i] + 3) all_good = 1'b0;
     check("reset: taps found again within 3", all_good);

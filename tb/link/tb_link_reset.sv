@@ -263,6 +263,7 @@ module tb_link_reset;
   /* verilator lint_on PINCONNECTEMPTY */
 
   logic                xing_valid;
+  logic [LINKS-1:0]    xing_load;
   logic [23:0]         xing_m;
   logic [47:0]         xing_seq;
   logic [LINKS*48-1:0] xing_payload;
@@ -289,6 +290,7 @@ module tb_link_reset;
     .link_up         (link_up),
     .slot_read_index (slot_read_index),
     .xing_valid      (xing_valid),
+    .xing_load       (xing_load),
     .xing_m          (xing_m),
     .xing_seq        (xing_seq),
     .xing_payload    (xing_payload),
@@ -487,6 +489,52 @@ module tb_link_reset;
   `DWELL_WATCH(left_side, 0)
   `DWELL_WATCH(right_side, 1)
 
+  // tap scan watch
+  // A selection is the tap scan's step from IDLE to LOAD. Selecting a link
+  // that has finished its scan, or whose receiver has already left SCAN, means
+  // the search resumed on a request that had not dropped yet.
+  int selections [LINKS] = '{0, 0, 0, 0};
+  int scans_done [LINKS] = '{0, 0, 0, 0};
+  int stale_selections [2] = '{0, 0};
+
+  `define SCAN_WATCH(side_block, side) \
+    always @(posedge side_block.link_clk) begin : scan_watch_``side \
+      logic [2:0] state_before; \
+      int         picked; \
+      picked = int'(side_block.tap_scan.selected); \
+      if (state_before == 3'd0 && side_block.tap_scan.scan_state == 3'd1) begin \
+        selections[2 * side + picked]++; \
+        if (scans_done[2 * side + picked] != 0 || side_block.state_link[3*picked +: 3] != 3'd0) begin \
+          stale_selections[side]++; \
+          $display("%t link %0d selected again, receiver state %0d", $time, number_of(2 * side + picked), \
+                   side_block.state_link[3*picked +: 3]); \
+        end \
+      end \
+      for (int k = 0; k < 2; k++) if (side_block.scan_done[k]) scans_done[2 * side + k]++; \
+      state_before = side_block.tap_scan.scan_state; \
+    end
+
+  `SCAN_WATCH(left_side, 0)
+  `SCAN_WATCH(right_side, 1)
+
+  task automatic clear_scans(input int side);
+    for (int k = 0; k < 2; k++) begin
+      selections[2 * side + k] = 0;
+      scans_done[2 * side + k] = 0;
+    end
+    stale_selections[side] = 0;
+  endtask
+
+  task automatic check_scans(input string name, input int side);
+    for (int k = 0; k < 2; k++) begin
+      automatic int i = 2 * side + k;
+      check($sformatf("%s: link %0d selected once, scanned once and UP (%0d, %0d)", name, number_of(i),
+                      selections[i], scans_done[i]), selections[i] == 1 && scans_done[i] == 1 && link_up[i]);
+    end
+    check($sformatf("%s: no link of the side selected again while its request was up (%0d)", name,
+                    stale_selections[side]), stale_selections[side] == 0);
+  endtask
+
   // helpers
   function automatic int state_of(input int link);
     return link < 2 ? int'(left_state[3*link +: 3]) : int'(right_state[3*(link-2) +: 3]);
@@ -560,6 +608,7 @@ module tb_link_reset;
     receiver_release[first[1]] = 0;
     up_again[first[0]] = 0;
     up_again[first[1]] = 0;
+    clear_scans(side);
 
     // request while crossings stream in, placed just over READ_BOUND cycles
     // before a slot capture, the first one that must be bad
@@ -642,6 +691,7 @@ module tb_link_reset;
     // rescan and relock
     wait_up(4'b0011 << (2 * side), 400_000_000, reached);
     check($sformatf("%s reset: its links rescanned and UP again", name), reached);
+    check_scans($sformatf("%s reset", name), side);
     check($sformatf("%s reset: the first tap measured after it used the new dwell (%0d)", name, first_dwell[side]),
           first_dwell[side] == DWELL_AFTER);
     #(SECOND_PS);
@@ -695,6 +745,18 @@ module tb_link_reset;
     logic rst_before;
     if (rst_before && (xing_valid || xing_bad != '1 || xing_payload != '0)) valid_in_reset++;
     rst_before = rst_proc;
+  end
+
+  // load copies, in and out of the processing resets
+  longint load_cycles = 0;
+  int     load_mismatches = 0;
+
+  always @(posedge proc_clk) begin
+    load_cycles++;
+    if (xing_load !== {LINKS{xing_valid}}) begin
+      load_mismatches++;
+      if (load_mismatches < 4) $display("%t xing_load %b beside xing_valid %b", $time, xing_load, xing_valid);
+    end
   end
 
   for (genvar i = 0; i < LINKS; i++) begin : count_writes
@@ -791,6 +853,8 @@ module tb_link_reset;
 
     wait_up(4'b1111, 400_000_000, reached);
     check("both sides scanned and UP", reached);
+    check_scans("start, left", 0);
+    check_scans("start, right", 1);
     #(SECOND_PS);
     all_good = 1'b1;
     for (int i = 0; i < LINKS; i++) begin
@@ -815,6 +879,8 @@ module tb_link_reset;
     reset_side(1);
     reset_processing(1'b1);
     reset_processing(1'b0);
+    check($sformatf("xing_load equal to xing_valid for every link in all %0d processing cycles (%0d differ)",
+                    load_cycles, load_mismatches), load_mismatches == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -58,6 +58,8 @@ module l1t_top #(
     wire        ctrl_clk       = netlist.\u_shell.ctrl_clk ;
     wire        crossing_start = netlist.\u_shell.crossing_start ;
     wire [23:0] board_crossing = netlist.\u_shell.board_crossing ;
+    wire        xing_valid     = netlist.\u_shell.xing_valid ;
+    wire [33:0] xing_load      = netlist.\u_shell.xing_load ;
     wire        rst_ctrl       = netlist.\u_shell.rst_ctrl ;
 
     if (1) begin : readout

@@ -20,6 +20,7 @@ module l1t_processing (
   output logic [23:0]        slot_pps_period,
   output logic [33:0]        slot_link_enable,
   input  logic               xing_valid,
+  input  logic [33:0]        xing_load,
   input  logic [23:0]        xing_m,
   input  logic [47:0]        xing_seq,
   input  logic [34*48-1:0]   xing_payload,
@@ -363,7 +364,8 @@ module l1t_processing (
     logic [2:0] veto;
 
     // The load copy takes the processing reset on its own set/reset pin, so
-    // no LUT comes before it.
+    // no LUT comes before it. Its input is the slot reader's copy of
+    // xing_valid beside this link's read.
     /* verilator lint_off PINCONNECTEMPTY */
     (* keep *) TRELLIS_FF #(
       .GSR    ("DISABLED"),
@@ -376,7 +378,7 @@ module l1t_processing (
       .CLK (proc_clk),
       .LSR (rst_proc),
       .CE  (1'b1),
-      .DI  (xing_valid),
+      .DI  (xing_load[i]),
       .M   (),
       .Q   (loading)
     );

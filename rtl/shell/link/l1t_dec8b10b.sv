@@ -14,7 +14,9 @@ module l1t_dec8b10b #(
   // Registers the results, at one cycle of latency. The running disparity in
   // is then sampled with the registered classes, and disparity_error is also
   // set on a code error, so the caller needs no logic on either flag.
-  parameter bit CHECK_REGISTER = 1'b0
+  parameter bit CHECK_REGISTER = 1'b0,
+  // Data byte that sets match.
+  parameter logic [7:0] MATCH_DATA = 8'h00
 ) (
   input  logic       clk,
   input  logic [9:0] code,
@@ -23,7 +25,13 @@ module l1t_dec8b10b #(
   output logic       control,
   output logic       code_error,
   output logic       disparity_error,
-  output logic       disparity_out
+  output logic       disparity_out,
+  // The code decodes to K28.5, or to the data byte MATCH_DATA. Neither looks
+  // at the errors, so the caller still masks them with disparity_error. They
+  // are worked out beside data and control, so that a caller's compare with
+  // these two bytes needs no LUT levels behind the decoder's registers.
+  output logic       comma,
+  output logic       match
 );
 
   // Classes of one abcdei. The error bits give the code error for each kind
@@ -61,6 +69,8 @@ module l1t_dec8b10b #(
   // The cdei bits of an entry are the code itself, so a part of the lookup
   // holds the rest only.
   localparam int PART_BITS = LOOKUP_BITS - 4;
+
+  localparam logic [7:0] K28_5 = 8'hBC;
 
   function automatic logic [PART_BITS-1:0] six_part(input logic [5:0] six);
     logic [4:0] value;
@@ -324,6 +334,8 @@ module l1t_dec8b10b #(
       code_error      <= code_error_next;
       disparity_error <= code_error_next || (disparity_in ? error_plus_next : error_minus_next);
       disparity_out   <= disparity_in ? out_plus_next : out_minus_next;
+      comma           <= control_next && data_next == K28_5;
+      match           <= !control_next && data_next == MATCH_DATA;
     end
   end else begin : direct
     assign data            = data_next;
@@ -331,6 +343,8 @@ module l1t_dec8b10b #(
     assign code_error      = code_error_next;
     assign disparity_error = disparity_in ? error_plus_next : error_minus_next;
     assign disparity_out   = disparity_in ? out_plus_next : out_minus_next;
+    assign comma           = control_next && data_next == K28_5;
+    assign match           = !control_next && data_next == MATCH_DATA;
   end
 
 endmodule

@@ -39,7 +39,6 @@ module l1t_link_rx #(
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
   localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
-  localparam logic [7:0] K28_5 = 8'hBC;
 
   logic [12:0] history;
   logic [12:0] history_late;
@@ -68,6 +67,8 @@ module l1t_link_rx #(
   logic        byte_control;
   logic        byte_code_error;
   logic        byte_error;
+  logic        byte_comma;
+  logic        byte_match;
   logic        byte_strobe;
   logic        byte_strobe_next;
   logic [2:0]  byte_strobes;
@@ -98,8 +99,6 @@ module l1t_link_rx #(
   logic        ended;
   logic        ended_bad;
   logic        ended_sync;
-  logic        ended_crossing_bad;
-  logic        ended_symbol_bad;
   logic        ended_wrong_sync;
 
   logic [15:0] bad_history;
@@ -123,6 +122,17 @@ module l1t_link_rx #(
   logic        realign;
   logic        up_next;
   logic        window_clear;
+  logic        scan_finished;
+  logic        leave_scan;
+  logic        in_scan;
+  logic        in_align;
+  logic        in_wait_sync;
+  logic        in_up;
+  logic        in_down;
+  logic        scan_next;
+  logic        align_next;
+  logic        wait_sync_next;
+  logic        down_next;
 
   logic        write_crossing;
   logic [2:0]  write_address;
@@ -205,14 +215,14 @@ module l1t_link_rx #(
       bits_to_end   <= 4'd0;
       symbol_strobe <= 1'b0;
       offset        <= 4'd0;
-    end else if (state == ALIGN) begin
+    end else if (in_align) begin
       symbol_strobe <= 1'b0;
       if (comma_found) begin
         bits_to_end <= {2'b00, comma_end} + 4'd2;
         offset      <= comma_offset;
       end
     end else begin
-      symbol_strobe <= symbol_ends && (state == WAIT_SYNC || state == UP);
+      symbol_strobe <= symbol_ends && (in_wait_sync || in_up);
       bits_to_end   <= symbol_ends ? bits_to_end + 4'd6 : bits_to_end - 4'd4;
     end
   end
@@ -224,7 +234,8 @@ module l1t_link_rx #(
   // at least two cycles apart.
   l1t_dec8b10b #(
     .LOOKUP_REGISTER (1'b1),
-    .CHECK_REGISTER  (1'b1)
+    .CHECK_REGISTER  (1'b1),
+    .MATCH_DATA      (8'(LINK_NUMBER))
   ) decoder (
     .clk             (clk),
     .code            (symbol),
@@ -233,7 +244,9 @@ module l1t_link_rx #(
     .control         (byte_control),
     .code_error      (byte_code_error),
     .disparity_error (byte_error),
-    .disparity_out   (next_disparity)
+    .disparity_out   (next_disparity),
+    .comma           (byte_comma),
+    .match           (byte_match)
   );
 
   // The comma found in ALIGN is the symbol before the first decoded one,
@@ -241,22 +254,25 @@ module l1t_link_rx #(
   always_ff @(posedge clk) begin
     if (rst) begin
       disparity <= 1'b0;
-    end else if (state == ALIGN && comma_found) begin
+    end else if (in_align && comma_found) begin
       disparity <= comma_negative;
     end else if (byte_strobe) begin
       disparity <= next_disparity;
     end
   end
 
-  assign byte_strobe_next = !rst && decode_strobe && (state != ALIGN);
+  // The reset is left out of the byte strobe, as it reached the strobe across
+  // the die. A strobe from the first reset cycle finds the receiver in SCAN,
+  // where the framing ignores it.
+  assign byte_strobe_next = decode_strobe && !in_align;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_strobe <= 1'b0;
       decode_strobe <= 1'b0;
     end else begin
-      lookup_strobe <= symbol_strobe && (state != ALIGN);
-      decode_strobe <= lookup_strobe && (state != ALIGN);
+      lookup_strobe <= symbol_strobe && !in_align;
+      decode_strobe <= lookup_strobe && !in_align;
     end
     byte_strobe <= byte_strobe_next;
   end
@@ -288,13 +304,15 @@ module l1t_link_rx #(
   always_ff @(posedge clk) byte_late <= byte_data;
 
   // crossing framing
-  assign is_comma       = byte_control && (byte_data == K28_5) && !byte_error;
-  assign is_link_number = !byte_control && (byte_data == 8'(LINK_NUMBER)) && !byte_error;
+  // The decoder flags K28.5 and the link number beside the byte, so the
+  // framing registers see one flag each and not an eight-bit compare.
+  assign is_comma       = byte_comma && !byte_error;
+  assign is_link_number = byte_match && !byte_error;
 
   assign symbol_bad = byte_error ||
-                      (byte_control && !(symbol_index == 3'd0 && count_zero && byte_data == K28_5));
+                      (byte_control && !(symbol_index == 3'd0 && count_zero && byte_comma));
 
-  assign crossing_end = byte_strobe && (state == UP) && (symbol_index == 3'd5);
+  assign crossing_end = byte_strobe && in_up && (symbol_index == 3'd5);
   assign wrong_sync   = count_zero ? (!sync_seen && data_start) : sync_seen;
 
   assign payload_next = {byte_late, payload[47:8]};
@@ -306,7 +324,7 @@ module l1t_link_rx #(
   end
 
   // link crossing count, from 0 at the sync crossing, wrapping at PPS_PERIOD
-  assign sync_found  = byte_strobe && state == WAIT_SYNC && after_comma && is_link_number;
+  assign sync_found  = byte_strobe && in_wait_sync && after_comma && is_link_number;
   // The count steps one cycle after the crossing ends, so its clear comes from
   // flip-flops only. The slot fields take the count before the step.
   always_ff @(posedge clk) begin
@@ -337,16 +355,16 @@ module l1t_link_rx #(
       sync_seen    <= 1'b0;
       data_start   <= 1'b0;
       crossing_bad <= 1'b0;
-    end else if (state == ALIGN) begin
+    end else if (in_align) begin
       after_comma <= comma_found;
     end else if (sync_locked) begin
       symbol_index <= 3'd2;
       count_zero   <= 1'b1;
       sync_seen    <= 1'b1;
       crossing_bad <= 1'b0;
-    end else if (byte_strobe && state == WAIT_SYNC) begin
+    end else if (byte_strobe && in_wait_sync) begin
       after_comma <= is_comma;
-    end else if (byte_strobe && state == UP) begin
+    end else if (byte_strobe && in_up) begin
       if (symbol_index == 3'd5) begin
         symbol_index <= 3'd0;
         count_zero   <= count_at_last;
@@ -377,19 +395,15 @@ module l1t_link_rx #(
     if (rst) begin
       ended              <= 1'b0;
       ended_sync         <= 1'b0;
-      ended_crossing_bad <= 1'b0;
-      ended_symbol_bad   <= 1'b0;
+      ended_bad          <= 1'b0;
       ended_wrong_sync   <= 1'b0;
     end else begin
       ended              <= crossing_end;
       ended_sync         <= sync_seen;
-      ended_crossing_bad <= crossing_bad;
-      ended_symbol_bad   <= symbol_bad;
+      ended_bad          <= crossing_bad || symbol_bad || wrong_sync;
       ended_wrong_sync   <= wrong_sync;
     end
   end
-
-  assign ended_bad = ended_crossing_bad || ended_symbol_bad || ended_wrong_sync;
 
   // bad crossings among the last 16, against a local copy of the limit
   // The compares take two cycles in pairs of bits, written out so that they
@@ -428,7 +442,7 @@ module l1t_link_rx #(
   // next state, because a decode of the state itself into the 21 resets
   // missed the link clock. The state is UP in the next cycle exactly when
   // up_next is set and rst is not.
-  assign up_next = !clock_stopped && ((state == WAIT_SYNC && sync_locked) || (state == UP && !drop));
+  assign up_next = !clock_stopped && ((in_wait_sync && sync_locked) || (in_up && !drop));
 
   always_ff @(posedge clk) window_clear <= rst || !up_next;
 
@@ -455,47 +469,72 @@ module l1t_link_rx #(
   // apart, so no sync crossing is found in that cycle.
   always_ff @(posedge clk) begin
     if (rst) realign <= 1'b0;
-    else     realign <= byte_strobe && byte_code_error && state == WAIT_SYNC;
+    else     realign <= byte_strobe && byte_code_error && in_wait_sync;
   end
 
-  // receiver state
+  // The tap scan sits apart from most receivers of its side, and the tap is
+  // a status field that may sit at the status synchronizer. So the done
+  // strobe is registered here, the exit from SCAN is decided into a register
+  // of its own that enables both the state and the tap, and the request goes
+  // out from a register. The tap scan holds its result and waits in DONE long
+  // enough for the request to drop through all of them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= SCAN;
-      tap   <= 7'd0;
+      scan_finished <= 1'b0;
+      leave_scan    <= 1'b0;
+      scan_request  <= 1'b1;
     end else begin
-      case (state)
-        SCAN: begin
-          if (scan_done) begin
-            state <= ALIGN;
-            tap   <= scan_tap;
-          end
-        end
-        ALIGN: begin
-          if (clock_stopped)    state <= DOWN;
-          else if (comma_found) state <= WAIT_SYNC;
-        end
-        WAIT_SYNC: begin
-          if (clock_stopped)                       state <= DOWN;
-          else if (sync_locked)                    state <= UP;
-          else if (realign)                        state <= ALIGN;
-        end
-        UP: begin
-          if (clock_stopped || drop) state <= DOWN;
-        end
-        default: begin
-          if (!clock_stopped) state <= ALIGN;
-        end
-      endcase
+      scan_finished <= scan_done;
+      leave_scan    <= in_scan && scan_finished;
+      scan_request  <= in_scan;
     end
   end
 
-  assign scan_request = (state == SCAN);
-  // Registered, because the state decode can glitch on a state change and
-  // link_up is sampled by the processing and control domains.
   always_ff @(posedge clk) begin
-    if (rst) up <= 1'b0;
-    else     up <= (state == UP);
+    if (rst)             tap <= 7'd0;
+    else if (leave_scan) tap <= scan_tap;
+  end
+
+  // receiver state
+  // The state is held one-hot, so that every strobe and enable above
+  // decodes one flip-flop. SCAN ends only on the scan result, and a stopped
+  // clock sends every other state to DOWN.
+  assign scan_next      = in_scan && !leave_scan;
+  assign align_next     = (in_scan && leave_scan) ||
+                          (!clock_stopped && ((in_align && !comma_found) || in_down ||
+                                              (in_wait_sync && !sync_locked && realign)));
+  assign wait_sync_next = !clock_stopped && ((in_align && comma_found) ||
+                                             (in_wait_sync && !sync_locked && !realign));
+  assign down_next      = (clock_stopped && !in_scan) || (in_up && drop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_scan      <= 1'b1;
+      in_align     <= 1'b0;
+      in_wait_sync <= 1'b0;
+      in_up        <= 1'b0;
+      in_down      <= 1'b0;
+    end else begin
+      in_scan      <= scan_next;
+      in_align     <= align_next;
+      in_wait_sync <= wait_sync_next;
+      in_up        <= up_next;
+      in_down      <= down_next;
+    end
+  end
+
+  // The three-bit state for the status and up follow the one-hot state a
+  // cycle later, from registers, so that the status synchronizers load
+  // flip-flops and no decode can glitch into link_up, which the processing
+  // and control domains sample.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SCAN;
+      up    <= 1'b0;
+    end else begin
+      state <= in_down ? DOWN : in_up ? UP : in_wait_sync ? WAIT_SYNC : in_align ? ALIGN : SCAN;
+      up    <= in_up;
+    end
   end
 
   // The slot is written the cycle after the crossing result is registered.

@@ -35,6 +35,7 @@ module l1t_slot_reader #(
   output logic [LINKS*2-1:0]  slot_read_index,
 
   output logic                xing_valid,
+  output logic [LINKS-1:0]    xing_load,
   output logic [23:0]         xing_m,
   output logic [47:0]         xing_seq,
   output logic [LINKS*48-1:0] xing_payload,
@@ -214,6 +215,7 @@ module l1t_slot_reader #(
     logic        bad;
     logic        captured_up;
     logic        captured_bad;
+    logic        loaded;
     // Flag and tag bits of the capture are left for synthesis to remove
     /* verilator lint_off UNUSEDSIGNAL */
     logic [57:0] captured;
@@ -320,6 +322,16 @@ module l1t_slot_reader #(
       end
     end
 
+    // Copy of xing_valid made from this link's own capture, which is
+    // crossing_start in every cycle, so that the core input load of the link
+    // starts from a register beside its read and not from one flip-flop
+    // driving all 34 links across the die.
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc) loaded <= 1'b0;
+      else          loaded <= capture;
+    end
+
+    assign xing_load[i]             = loaded;
     assign xing_payload[48*i +: 48] = captured[47:0];
     assign xing_bad[i]              = captured_bad;
     assign xing_link_up[i]          = captured_up;

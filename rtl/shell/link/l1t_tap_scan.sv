@@ -60,6 +60,9 @@ module l1t_tap_scan #(
   logic                   move_high;
 
   logic [LINKS-1:0]       requests;
+  logic [LINKS-1:0]       request_hits;
+  logic [INDEX_BITS-1:0]  looked_at;
+  logic [LINKS-1:0]       looked_at_mask;
   logic [INDEX_BITS-1:0]  candidate;
   logic [LINKS-1:0]       candidate_mask;
   logic                   candidate_requesting;
@@ -121,12 +124,17 @@ module l1t_tap_scan #(
   end
 
   // requests looked at one link per cycle, with a one-hot copy of the
-  // pointer that later enables the selected link's delay controls
+  // pointer that later enables the selected link's delay controls. The
+  // masked requests are registered before their OR, because the request
+  // registers sit along the whole edge, and the pointer follows them.
   always_ff @(posedge clk) begin
     requests             <= scan_request;
-    candidate            <= pointer;
-    candidate_mask       <= pointer_mask;
-    candidate_requesting <= |(requests & pointer_mask) && scan_state == IDLE;
+    request_hits         <= requests & pointer_mask;
+    looked_at            <= pointer;
+    looked_at_mask       <= pointer_mask;
+    candidate            <= looked_at;
+    candidate_mask       <= looked_at_mask;
+    candidate_requesting <= |request_hits && scan_state == IDLE;
   end
 
   always_ff @(posedge clk) begin
@@ -141,6 +149,8 @@ module l1t_tap_scan #(
     logic       unused_control;
     logic       unused_disparity_error;
     logic       unused_disparity_out;
+    logic       unused_comma;
+    logic       unused_match;
 
     l1t_dec8b10b code_check (
       .clk             (clk),
@@ -150,7 +160,9 @@ module l1t_tap_scan #(
       .control         (unused_control),
       .code_error      (window_invalid[j]),
       .disparity_error (unused_disparity_error),
-      .disparity_out   (unused_disparity_out)
+      .disparity_out   (unused_disparity_out),
+      .comma           (unused_comma),
+      .match           (unused_match)
     );
   end
 
@@ -293,10 +305,11 @@ module l1t_tap_scan #(
           end
         end
 
-        // held for a few cycles, so the finished link's request has dropped
-        // before the search resumes
+        // held for SETTLE_CYCLES, so the finished link's request has dropped
+        // through the receiver's done and request registers and the search
+        // registers here before the search resumes
         default: begin
-          if (load_waited) begin
+          if (settle_waited) begin
             wait_count <= 5'd0;
             scan_state <= IDLE;
           end else begin
