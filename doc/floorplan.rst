@@ -2,9 +2,9 @@ Floorplan
 =========
 
 The LFE5U-85F has 83,640 LUT4 and flip-flops in a grid of 126 by 95 tiles, with
-208 block RAMs in rows across the die. The design uses 49,532 (barrel) and
-50,625 (forward) TRELLIS_COMB, 51,049 and 52,977 flip-flops and 70 block RAMs
-(commit 102ce2e, ``runs/pnr-shell-margins.rst``).
+208 block RAMs in rows across the die. The design uses 49,544 (barrel) and
+50,637 (forward) TRELLIS_COMB, 51,466 and 53,394 flip-flops and 70 block RAMs
+(commit 487ccb0, ``runs/pnr-receiver-state.rst``).
 
 Intended plan
 -------------
@@ -105,17 +105,17 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 102ce2e) comes from the routed forward seed-7
-run of the RTL of commit e19e5a8, placed without regions, which met every
+The committed lock (commit 487ccb0) comes from the routed forward seed-7
+run of the RTL of commit 325cc9b, placed without regions, which met every
 clock with hold and every crossing in its limit
-(``runs/pnr-shell-margins.rst``). The shell
-takes the left half of the die and its bottom rows, and the core the upper
-right with a strip down the middle to the bottom edge, so the receivers are
-not held at their pins. The left receivers sit in the left half, but their
+(``runs/pnr-receiver-state.rst``). The shell
+takes the left half of the die and its lower rows, and the core the upper
+right, a block in the top left corner and a strip down the middle to the
+bottom edge, so the receivers are not held at their pins. The left receivers sit in the left half, but their
 slot memories lie towards the slot reader in the middle. The receivers'
 payload registers shift a cycle late, so that no enable crosses that distance
-in one cycle, and the left link met 150 MHz on every locked run (150.8 to
-178.2 MHz). ``make check-lock`` finds the 64,149 shell cells on their sites
+in one cycle, and the left link met 150 MHz on every locked run (161.1 to
+183.3 MHz). ``make check-lock`` finds the 64,578 shell cells on their sites
 in every routed image, the 35-tile barrel's too, whose core fits and routes
 under the same lock.
 
@@ -127,7 +127,7 @@ parts among the readout's cells (router2 diverged there). The committed lock
 was picked from three candidates by routing the committed seed of each
 variant under each, side by side.
 
-The shell takes 7,084 of the 10,455 logic tiles at about half their sites,
+The shell takes 7,257 of the 10,455 logic tiles at about half their sites,
 because the reference placed shell and
 core together at an even density over the whole die. With the shell fixed, the
 static placer fills the holes between shell cells with core cells, and some
@@ -167,10 +167,11 @@ same work showed that this nextpnr keeps a slice's LUT input swap rule from
 the last LUT bound there, so a carry or RAM cell that the placer tried in a
 slice and moved away leaves the swaps of the logic LUT that stays closed.
 
-Earlier locks were taken from forward seed 14 of commit 8edfcf5's RTL,
+Earlier locks were taken from forward seed 7 of commit e19e5a8's RTL (commit
+102ce2e), forward seed 14 of commit 8edfcf5's RTL,
 forward seed 10 of commit 5d02b7a's RTL (used up
 to commit 33da93a), forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-102ce2e.png
+.. image:: ../runs/place-forward-locked-487ccb0.png

@@ -107,17 +107,23 @@ three hours per variant.
 
 ## Status
 
-The present design is commit 102ce2e: the RTL of commit e19e5a8, whose
-shell paths with the least slack were cut at their cause, and which holds
-`PPS_PERIOD` to multiples of eight and counts datagrams across the wrap of
-the sent count, under a new shell lock taken from the unlocked forward
-seed-7 reference of that shell, committed seed 2, routed with router2's
-timing-driven rip-up. `make full` on it meets every clock, hold and crossing
-on all four seeds of barrel, forward and the 35-tile barrel
-(`runs/pnr-shell-margins.rst`). Version 1.5 is built from the files of
-commit 102ce2e (the commits from it up to the tag `v1.5` change only
-documents: this README, `doc/floorplan.rst` and `runs/`), with
-`make full` and `make test` run on clean clones of it (`runs/release-1.5.rst`).
+The present design is commit 487ccb0: the RTL of commit 325cc9b, whose link
+receivers register their scan handshake, hold their state one-hot and take
+K28.5 and their link number as flags from the decoder, and whose slot reader
+gives each link's core input load its own copy of the capture strobe, under
+a new shell lock taken from the unlocked forward seed-7 reference of that
+shell, committed seed 2, routed with router2's timing-driven rip-up. `make
+full` on a clean clone of it meets every clock, hold and crossing on all four
+seeds of barrel, forward and the 35-tile barrel
+(`runs/pnr-receiver-state.rst`). Version 1.6 is built from the files of
+commit 487ccb0 (the commits from it up to the tag `v1.6` change only
+documents: this README, `doc/floorplan.rst` and `runs/`), with `make full`
+and `make test` run on clean clones of it (`runs/release-1.6.rst`).
+
+Version 1.5 is built from the files of commit 102ce2e, the RTL of commit
+e19e5a8 under the lock of its forward seed-7 reference
+(`runs/release-1.5.rst`, `runs/pnr-shell-margins.rst`); it met every clock
+on all twelve runs, with two runs at 121.01 MHz proc and 150.83 MHz left link.
 
 Version 1.4 is built from the files of commit 8edfcf5, the read window of
 commit d776fcf under the lock of the forward seed-14 reference
@@ -137,16 +143,18 @@ commit 60fbc85) and a shell routing lock (commits 92b1e7d and f71d3b6,
 reverted by commit dc989a7).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 102ce2e every clock is met, hold too, with every
+in `runs/`. On commit 487ccb0 every clock is met, hold too, with every
 crossing in its limit, on all twelve runs of `make full`, all under the
 committed lock, so every variant is closed and `make full` passes. The test
 figures come from `make test` (the CI command) run on a clean clone of
-commit 102ce2e with an empty HOME, which passed in 1,074 s:
+commit 487ccb0 with an empty HOME, which passed in 1,047 s:
 lint of all RTL for three variants, the model's case checks, the unit
-testbenches (link 139, control 334, readout 1,100 and bus synchronizer 84
+testbenches (link 174, control 334, readout 1,100 and bus synchronizer 84
 checks, each domain's reset alone among them), the core-level testbench
 (137,335 checks over the three variants), the 15 top-level CI runs (all
-clean, the skew test's case 3 among them), the four-state Icarus run, the
+clean, the skew test's case 3 among them; barrel `basic` 4,336,537 checks,
+about half of them the per-cycle check of the load copies added in commit
+325cc9b), the four-state Icarus run, the
 planted-bug run (six of seven caught, M004 equivalent), the constraint and
 clock-crossing checks (3,536 synchronized endpoints in the barrel and
 forward netlists and 3,538 in the 35-tile barrel's, none unsynchronized),
@@ -191,46 +199,48 @@ variants.
   Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
-  link side meets 200 MHz on one of three seeds on commit e19e5a8 (item 6).
+  link side meets 200 MHz on all three seeds on commit 325cc9b (220.46,
+  218.87 and 202.02 MHz, `runs/ooc-link.rst`), against one of three on commit
+  e19e5a8.
 - Link skew: `READ_OFFSET` runs from 0 to 7 over the four slots and each
   receiver sends its write pointer as m mod 8, so a common delay of all links
   up to 78 cycles (650 ns) is absorbed and the phase is measured over 96
   cycles (commit d776fcf). The top-level skew test passes every case, case 3
   (links at p = 27 and 31) at D = 4 with margin 11, and the link unit test
   reads arrivals of up to 78 cycles with D from 1 to 7.
-- The committed shell lock (commit 102ce2e, 64,149 cells) comes from the
-  routed unlocked forward seed-7 run of the shell of commit e19e5a8, which
-  met every clock (proc 126.07, left link 176.30, right link 161.37, eth
-  171.47, ctrl 71.96 MHz) with hold and every crossing in its limit. Ten of
-  twelve unlocked references of that shell met every clock, and the locks of
-  seeds 7, 8 and 10 each closed the committed seed of every variant; seed 7
-  had the widest minimum margins (`runs/pnr-shell-margins.rst`).
-- **Timing closure.** Under that lock, on commit 102ce2e
-  (`runs/pnr-shell-margins.rst`), every clock is met, hold too, and `make
-  report` passes on all four seeds of every variant: barrel proc 127.18 to
-  130.77 MHz, left link 150.83 to 170.15, right link 153.00 to 163.45, eth
-  146.18 to 168.49, ctrl 62.11 to 75.02; forward proc 126.55 to 129.75, left
-  link 161.11 to 178.22, right link 154.89 to 162.18, eth 160.49 to 168.10,
-  ctrl 66.08 to 70.57; 35-tile barrel proc 121.01 to 134.90, left link 154.97
-  to 175.10, right link 155.06 to 157.38, eth 163.85 to 176.46, ctrl 62.39 to
-  69.40. Every run kept every crossing within its limit (slot reads 4.54 to
-  7.01 ns against 8.33 ns), packed its bitstream and matched the lock, and
-  `make closure` finds all three variants closed on four of four seeds, so
-  `make full` passes (1,212 s with the synthesis done) and the 35-tile barrel
-  is closed on the same shell. The steps that led there from release 1.1
+- The committed shell lock (commit 487ccb0, 64,578 cells) comes from the
+  routed unlocked forward seed-7 run of the shell of commit 325cc9b, which
+  met every clock (proc 125.91, left link 175.93, right link 176.80, eth
+  172.06, ctrl 69.35 MHz) with hold and every crossing in its limit. All
+  seven unlocked references of that shell that finished met every clock, and
+  the locks of seeds 7 and 5 each closed the committed seed of every variant;
+  seed 7 had the widest least margin (`runs/pnr-receiver-state.rst`).
+- **Timing closure.** Under that lock, on commit 487ccb0
+  (`runs/pnr-receiver-state.rst`, `runs/release-1.6.rst`), every clock is
+  met, hold too, and `make report` passes on all four seeds of every variant:
+  barrel proc 123.05 to 140.29 MHz, left link 165.02 to 177.09, right link
+  172.03 to 186.95, eth 129.38 to 175.35, ctrl 66.45 to 69.96; forward proc
+  123.50 to 128.49, left link 168.89 to 178.25, right link 170.27 to 180.15,
+  eth 160.00 to 177.24, ctrl 59.03 to 71.36; 35-tile barrel proc 123.87 to
+  131.25, left link 161.08 to 183.32, right link 157.13 to 170.91, eth 162.68
+  to 173.70, ctrl 57.70 to 70.78. Every run kept every crossing within its
+  limit (slot reads 4.14 to 6.12 ns against 8.33 ns), packed its bitstream
+  and matched the lock, and `make closure` finds all three variants closed on
+  four of four seeds, so `make full` passes (2,441 s on a clean clone,
+  synthesis included) and the 35-tile barrel is closed on the same shell. The steps that led there from release 1.1
   (`runs/pnr-641f90d.rst`) were router2's timing-driven rip-up (commit
   53b2ce3, `runs/pnr-tmg-ripup.rst`), plain term registers in the gather
   lanes (commit 33da93a, `runs/pnr-lane-terms.rst`) and the shell paths cut
-  at their cause in commit e19e5a8. Two runs keep one thin shell path each
-  (item 1).
+  at their cause in commits e19e5a8 and 325cc9b. The thinnest figures left
+  are listed in item 1.
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
   block-RAM banks. With the derandomizer in 2,048 x 9 RAMs and register reads
   selected in groups (commit 4603a65), router2 converges in 48 to 112
   iterations (568 to 808 s), where it diverged on every placement of commit
-  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 102ce2e it
-  takes 35 to 67 iterations (232 to 364 s).
+  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 487ccb0 it
+  takes 37 to 82 iterations (240 to 405 s).
 - Pins: every port has its ball, bank and I/O standard (`doc/pin_plan.rst`),
   the four input clocks are constrained and nextpnr derives the rest, and
   nothing runs with an allow-unconstrained or allow-fail option. The PPS is
@@ -244,18 +254,18 @@ variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of the netlists of commit 102ce2e (in its CI run)
+  clock-crossing check of the netlists of commit 487ccb0 (in its CI run)
   finds 3,536 synchronized endpoints in the barrel and forward netlists and
   3,538 in the 35-tile barrel's, and none unsynchronized.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 96.40 % (2,355 of
-  2,443 lines) merged over the 14 Verilator runs of the CI set on the three
-  variants of commit 8edfcf5 (`make coverage`, not rerun on commit
-  e19e5a8), against 90 % required, and
-  96.40 % on commit 33da93a. The missed blocks are constant functions, a
+- Line coverage of the RTL by the top-level testbench: 96.41 % (2,366 of
+  2,454 lines) merged over the 14 Verilator runs of the CI set on the three
+  variants of commit 102ce2e (`make coverage` on a clean clone, not yet rerun
+  on commit 487ccb0), against 90 % required, and 96.40 % on commits 8edfcf5
+  and 33da93a. The missed blocks are constant functions, a
   scaler read time-out the device models cannot reach and `default` arms
   that no encoding selects, each listed with its reason
   (`runs/coverage.rst`). The unit testbenches alone
@@ -278,26 +288,25 @@ variants.
 
 Known issues, each with its reason:
 
-1. **Thin margins on shell paths.** Commit e19e5a8 cut the shell paths
-   that had 0.07 to 0.27 ns of slack on commit 8edfcf5 (the board crossing
-   into the arrival registers, the veto flag, the prescale enable), and on
-   the committed seed the worst proc path between shell cells now has 0.50
-   to 0.78 ns (`runs/pnr-shell-margins.rst`). Two runs of commit 102ce2e
-   still meet their clock by little on a single shell path: 35-tile barrel
-   seed 3 (proc 121.01 MHz) on the slot reader's `xing_valid` into one
-   link's core input load copy, one net of 7.87 ns routed around the core,
-   and barrel seed 1 (left link 150.83 MHz) on a receiver's scan request
-   through the tap scan's `scan_done` back into the receiver's tap enable.
-   A copy of the start strobe per side and a registered tap load would cut
-   them, and need another lock, so they were not done. Router2 judges
+1. **Thin margins on shell paths.** Commits e19e5a8 and 325cc9b cut the
+   shell paths that had the least slack at their cause, and on commit
+   487ccb0 the lowest proc is 123.05 MHz and the lowest left link 161.08 MHz
+   (121.01 and 150.83 MHz on commit 102ce2e), with the worst proc path
+   between shell cells at 0.77 to 1.30 ns of slack on the committed seed
+   (`runs/pnr-receiver-state.rst`). Two figures got thinner under the new
+   lock: the lowest eth is 129.38 MHz (barrel seed 2), on a shell path from
+   the synchronized addresses into the MAC's address sum with 0.27 ns of
+   slack, and the left side's clock-loss flag reaches its synchronizer in
+   5.74 to 6.11 ns against 6.67 ns (item 2). A copy of the flag beside the
+   synchronizer and a registered address sum would cut them, and need
+   another lock. Router2 judges
    its rip-up with clock network delay, while nextpnr's report leaves it out,
    so a path that the router takes as met can still fail the report: in the
    first form of the lane change (commit 3a8b360) barrel seeds 2 and 3
    missed by 1 ps on two such shell paths, and the barrel was not closed.
    With the plain router (release 1.1) forward seeds 1 and 4 and 35-tile
    barrel seeds 2 and 3 missed on single shell nets that the router took
-   around the core. More margin on those nets needs copies of the flags and
-   resets in the shell, and any change of the shell netlist needs a new lock
+   around the core. Any change of the shell netlist needs a new lock
    (item 16). Copies of the veto and crossing-zero flags per third of the
    core inputs (commit 9ad8028, `runs/pnr-9ad8028.rst`) and a lock of the
    routes of the long shell nets (commits 92b1e7d and f71d3b6,
@@ -308,11 +317,14 @@ Known issues, each with its reason:
    reports it. The committed seed was 1 up to commit 641f90d and is 2 since,
    because seed 1 missed in forward then.
 2. **Crossings**: every crossing is within its limit in the twelve routed
-   runs of commit 102ce2e; the closest are the slot reads, 4.54 to 7.01 ns
-   against 8.33 ns. The reset request from the control domain is copied on
-   the control clock next to each side's synchronizer (the control-to-link
-   crossings take 2.38 to 3.66 ns against 6.67 ns), and the side's reset is
-   a control cycle slower.
+   runs of commit 487ccb0. The closest is the control domain's loss flag of
+   the left side into that side's stopped-clock synchronizer, 5.74 to 6.11 ns
+   against the 6.67 ns of a link period, because the lock put the loss
+   monitor far from the left side's settings (2.38 to 3.66 ns for the
+   control-to-link crossings on commit 102ce2e). The slot reads take 4.14 to
+   6.12 ns against 8.33 ns. The reset request from the control domain is
+   copied on the control clock next to each side's synchronizer, and the
+   side's reset is a control cycle slower.
 3. **Bad slot reads found by the link reset testbench** are fixed: the
    slot reader counted a link as UP before its sync crossing was read, and
    took the wrong restart slot when the first PPS after a processing reset
@@ -330,35 +342,36 @@ Known issues, each with its reason:
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   Under the committed lock (commit 102ce2e) the shell takes the left half
-   of the die and its bottom rows and the core the upper right with a strip
-   down the middle, and the receivers are not held next to their pins. The
-   shell covers 7,084 of the 10,455 logic tiles at about half their sites,
+   Under the committed lock (commit 487ccb0) the shell takes the left half
+   of the die and its lower rows and the core the upper right, a block in the
+   top left corner and a strip down the middle, and the receivers are not
+   held next to their pins. The
+   shell covers 7,257 of the 10,455 logic tiles at about half their sites,
    so the placer puts core
    cells into holes all over the die. Three ways to hold the core together
    under the lock (a region of lightly used tiles, the analytic placer, the
    reference's own core tiles) left most placements unroutable
    (`runs/pnr-0a10e15.rst`), and binding each receiver's slot memory next to
    its pin made router2 diverge (`runs/pnr-anchor.rst`).
-6. **Left link side out of context**: on commit e19e5a8, 204.04 MHz on
-   seed 3 but 190.91 and 199.68 MHz on seeds 1 and 2 against 200 MHz
-   (`runs/ooc-link.rst`). Commit 31f8d67 gave 211.77, 201.25 and 185.87 MHz;
-   the registered return to `ALIGN` of commit e19e5a8 removed seed 3's path
-   (the decoder's code error into the receiver's state enable). The paths
-   left are a receiver's scan request through the shared tap scan back into
-   its tap enable (seed 1, 5.24 ns with 4.48 ns of routing) and the framing
-   logic behind the decoder into `sync_seen` (seed 2, 5.01 ns), so the spread
-   between seeds is placement. On the device the left link meets 150 MHz on
-   every locked run, by 0.04 ns on barrel seed 1 on the seed-1 path (item 1).
-7. **Resources above the estimate**: 49,532 (barrel) and 50,625 (forward)
-   TRELLIS_COMB of 83,640, 51,049 and 52,977 flip-flops (51,523 in the
-   35-tile barrel), and 70 block RAMs (commit 102ce2e).
+6. **Left link side out of context** meets 200 MHz on seeds 1, 2 and 3 since
+   commit 325cc9b (220.46, 218.87 and 202.02 MHz, `runs/ooc-link.rst`),
+   where commit e19e5a8 missed on two (190.91 and 199.68 MHz). Seed 3 meets
+   by 0.05 ns, on the decoder's new match flag, four LUT levels behind the
+   class registers with one long route, and the other seeds' worst paths are
+   single long routes inside one receiver. On the unlocked device the placer
+   still spreads a receiver over up to half the die's width: the forward
+   seed-1 reference met the left link by 0.007 ns on a receiver's reset copy
+   into its error window clear (`runs/pnr-receiver-state.rst`).
+7. **Resources above the estimate**: 49,544 (barrel), 50,637 (forward) and
+   50,264 (35-tile barrel) TRELLIS_COMB of 83,640, 51,466, 53,394 and 51,940
+   flip-flops, and 70, 70 and 72 block RAMs (commit 487ccb0).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is near the edge of what the static placer legalizes in the holes
    of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
    placements legalized, at 53,967 (commit 4cb1c9e) two of four, and at
    52,419 to 53,054, with one route stage fewer on the towers and tiles,
-   every one of sixteen (`runs/pnr-e9a6b36.rst`, `runs/pnr-641f90d.rst`). Flip-flops whose set/reset
+   every one of sixteen (`runs/pnr-e9a6b36.rst`, `runs/pnr-641f90d.rst`);
+   at 53,394 (commit 487ccb0) all placements legalized. Flip-flops whose set/reset
    or enable net no other flip-flop shares are scattered by the legalizer
    over whatever slices are free, which made the linearization's row ring
    and later the gather lanes' term registers worst paths until they became
@@ -384,10 +397,10 @@ Known issues, each with its reason:
     2^32 - 1, because that reset and the wrap look the same to the
     processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Netlist smoke test** passed on the barrel netlist of commit 102ce2e
-    (2,159,694 checks); the forward netlist of that commit was not finished.
-    It passed on both variants on the netlists of
-    commit 8edfcf5 (barrel 2,159,694 and forward 2,002,948 checks) and
+14. **Netlist smoke test** has not finished on the netlists of commit
+    487ccb0. It passed on both variants on the netlists of commit 102ce2e
+    (barrel 2,159,694 and forward 2,002,948 checks), of
+    commit 8edfcf5 (the same counts) and
     before that on those of commits 33da93a, 641f90d, e95143a and e10b133
     (`runs/netlist-smoke.rst`). It runs outside CI, because it takes far
     longer than the CI budget.
