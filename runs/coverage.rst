@@ -714,3 +714,63 @@ rtl/shell/readout/l1t_spy.sv            61    61      100.0
 rtl/top/l1t_top.sv                      0     0       n/a
 total                                   2454  2366    96.4
 ======================================= ===== ======= =======
+
+Run on commit 487ccb0
+---------------------
+
+``make coverage`` ran on a clean clone of commit 487ccb0 (the receiver-state
+change and its lock), side by side with the netlist smoke tests and the rate
+runs, in 65 minutes. All 14 Verilator runs of the CI set passed with no
+failed check, and the target reported ``14 runs, 0 failed`` and ``merged line
+coverage 2380/2468 = 96.43 %`` against 90 %. The 11 uncovered blocks are the
+same as on commit 102ce2e, moved by the new lines: the table functions, the
+scaler read time-out and the three ``default`` arms. Every line of the
+receiver, one-hot state and scan handshake included, is covered. The unit
+testbench coverage was not run again. Per file:
+
+======================================= ===== ======= =======
+File                                    Lines Covered Percent
+======================================= ===== ======= =======
+rtl/common/l1t_bus_sync.sv              12    12      100.0
+rtl/common/l1t_copy_reg.sv              0     0       n/a
+rtl/common/l1t_pulse_sync.sv            4     4       100.0
+rtl/common/l1t_reset_sync.sv            3     3       100.0
+rtl/common/l1t_sync.sv                  7     7       100.0
+rtl/core/l1t_candidate_sort.sv          72    72      100.0
+rtl/core/l1t_cluster_finder.sv          52    52      100.0
+rtl/core/l1t_coincidence.sv             21    21      100.0
+rtl/core/l1t_core.sv                    83    83      100.0
+rtl/core/l1t_gather.sv                  84    74      88.1
+rtl/core/l1t_gather_lane.sv             19    14      73.7
+rtl/core/l1t_linearization.sv           48    48      100.0
+rtl/core/l1t_mux8.sv                    0     0       n/a
+rtl/core/l1t_ring_flags.sv              15    15      100.0
+rtl/core/l1t_table_ram.sv               8     8       100.0
+rtl/core/l1t_tile_select.sv             17    17      100.0
+rtl/shell/control/l1t_control.sv        3     3       100.0
+rtl/shell/control/l1t_host_regs.sv      290   285     98.3
+rtl/shell/control/l1t_loss_monitor.sv   13    13      100.0
+rtl/shell/control/l1t_mdio.sv           39    39      100.0
+rtl/shell/control/l1t_proc_timing.sv    52    52      100.0
+rtl/shell/control/l1t_processing.sv     45    45      100.0
+rtl/shell/control/l1t_rate_cap.sv       34    34      100.0
+rtl/shell/control/l1t_run_control.sv    164   164     100.0
+rtl/shell/control/l1t_scalers.sv        83    83      100.0
+rtl/shell/control/l1t_spi_slave.sv      66    66      100.0
+rtl/shell/control/l1t_trigger.sv        144   144     100.0
+rtl/shell/l1t_shell.sv                  3     3       100.0
+rtl/shell/link/l1t_dec8b10b.sv          141   94      66.7
+rtl/shell/link/l1t_link_rx.sv           198   198     100.0
+rtl/shell/link/l1t_link_side.sv         14    11      78.6
+rtl/shell/link/l1t_slot_reader.sv       154   142     92.2
+rtl/shell/link/l1t_tap_scan.sv          143   139     97.2
+rtl/shell/readout/l1t_derandomizer.sv   89    88      98.9
+rtl/shell/readout/l1t_dual_clock_ram.sv 10    10      100.0
+rtl/shell/readout/l1t_event_builder.sv  114   114     100.0
+rtl/shell/readout/l1t_latency_buffer.sv 43    43      100.0
+rtl/shell/readout/l1t_mac_tx.sv         105   104     99.0
+rtl/shell/readout/l1t_readout.sv        15    15      100.0
+rtl/shell/readout/l1t_spy.sv            61    61      100.0
+rtl/top/l1t_top.sv                      0     0       n/a
+total                                   2468  2380    96.4
+======================================= ===== ======= =======

@@ -261,11 +261,10 @@ variants.
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 96.41 % (2,366 of
-  2,454 lines) merged over the 14 Verilator runs of the CI set on the three
-  variants of commit 102ce2e (`make coverage` on a clean clone, not yet rerun
-  on commit 487ccb0), against 90 % required, and 96.40 % on commits 8edfcf5
-  and 33da93a. The missed blocks are constant functions, a
+- Line coverage of the RTL by the top-level testbench: 96.43 % (2,380 of
+  2,468 lines) merged over the 14 Verilator runs of the CI set on the three
+  variants of commit 487ccb0 (`make coverage` on a clean clone), against 90 %
+  required, and 96.41 % on commit 102ce2e. The missed blocks are constant functions, a
   scaler read time-out the device models cannot reach and `default` arms
   that no encoding selects, each listed with its reason
   (`runs/coverage.rst`). The unit testbenches alone
