@@ -218,3 +218,17 @@ passed. A second forward call, started in another
 build folder to run beside the barrel, stopped at once because that folder
 had no model build (``l1t_model not built``), a mistake in the call and not a
 result of the netlist.
+
+Run on commit 487ccb0
+---------------------
+
+``tb/netlist/run.sh --variant barrel`` and ``--variant forward`` (``--test
+basic``) ran side by side in a clean clone of commit 487ccb0, on the netlists
+that synthesis of the same RTL had written (commit 325cc9b), beside the
+release's ``make full`` and the coverage and rate runs. Both passed, most of
+the time going to the C++ builds: the barrel 4,336,537 checks, 0 failed, from
+19:24 to 20:36, and the forward 4,024,795 checks, 0 failed, from 19:24 to
+21:10. The counts include the new per-cycle check that every link's load copy
+equals ``xing_valid``, which the netlist testbench reads from the flattened
+``u_shell.xing_load`` (2,176,843 checks in the barrel run). The netlists held
+51,467 (barrel) and 53,395 (forward) flip-flops and 1,141 TRELLIS_DPR16X4.

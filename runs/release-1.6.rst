@@ -62,3 +62,8 @@ the load copies), the four-state run (6,929 checks) and its negative, six of
 seven planted faults caught (M004 equivalent), the clock-crossing check
 (3,536 and 3,538 synchronized endpoints, none unsynchronized), and the
 report, lock, path and closure self-tests.
+
+``make coverage`` on a clean clone of commit 487ccb0 gave 96.43 % of the RTL
+lines (2,380 of 2,468), all 14 runs passing (``runs/coverage.rst``). The
+netlist smoke test passed on the barrel (4,336,537 checks) and forward
+(4,024,795 checks) netlists of the release RTL (``runs/netlist-smoke.rst``).

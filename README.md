@@ -396,10 +396,10 @@ Known issues, each with its reason:
     2^32 - 1, because that reset and the wrap look the same to the
     processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Netlist smoke test** has not finished on the netlists of commit
-    487ccb0. It passed on both variants on the netlists of commit 102ce2e
-    (barrel 2,159,694 and forward 2,002,948 checks), of
-    commit 8edfcf5 (the same counts) and
+14. **Netlist smoke test** passed on both variants on the netlists of commit
+    487ccb0 (barrel 4,336,537 and forward 4,024,795 checks, the per-cycle
+    load copy check included), of commit 102ce2e (barrel 2,159,694 and
+    forward 2,002,948 checks), of commit 8edfcf5 (the same counts) and
     before that on those of commits 33da93a, 641f90d, e95143a and e10b133
     (`runs/netlist-smoke.rst`). It runs outside CI, because it takes far
     longer than the CI budget.
