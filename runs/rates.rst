@@ -28,6 +28,13 @@ because twelve place-and-route runs shared the machine. Every row of the
 tables below came out the same to the last digit, in both variants, and the
 target passed.
 
+It ran again on a clean clone of commit 487ccb0, the receivers with one-hot
+state and the registered scan handshake, which leave ``SCAN`` two link
+cycles later. It took 5,949 s, 3,100 s of them the two Verilator builds
+beside the release run and the netlist smoke builds. Every row of the tables
+below and the limit runs' 2,293 events with busy first at 9.13 ms came out
+the same to the last digit, in both variants, and the target passed.
+
 How the runs work
 -----------------
 

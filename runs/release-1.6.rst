@@ -67,3 +67,6 @@ report, lock, path and closure self-tests.
 lines (2,380 of 2,468), all 14 runs passing (``runs/coverage.rst``). The
 netlist smoke test passed on the barrel (4,336,537 checks) and forward
 (4,024,795 checks) netlists of the release RTL (``runs/netlist-smoke.rst``).
+
+``make rates`` on a clean clone of commit 487ccb0 gave the tables of
+``runs/rates.rst`` to the last digit (5,949 s).

@@ -275,8 +275,8 @@ variants.
   domain's reset, and fails as it must when the decision output register
   loses its reset (`make fourstate-negative`, part of `make test`).
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
-  commit 3592fd8, and again on commits e10b133, e95143a, 641f90d and
-  e19e5a8 with the same figures to the last digit, `runs/rates.rst`): in both variants, at the reset values,
+  commit 3592fd8, and again on commits e10b133, e95143a, 641f90d, e19e5a8
+  and 487ccb0 with the same figures to the last digit, `runs/rates.rst`): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
