@@ -30,7 +30,7 @@ PLACEMENT ?= constraints/shell_placement.json
 
 .PHONY: all pins lint lint-list rtl-files primitives model model-tests tb test synth pack pnr pnr-runs
 .PHONY: lock-shell check-lock ooc report png full bitstreams clean
-.PHONY: unit-tests core-tests lpf-check cdc mutation-tests report-selftest lock-selftest paths-selftest closure-selftest paths congestion closure
+.PHONY: unit-tests core-tests lpf-check cdc cdc-selftest mutation-tests report-selftest lock-selftest paths-selftest closure-selftest paths congestion closure
 
 all: test
 
@@ -94,7 +94,10 @@ lpf-check:
 	python3 flow/check_lpf.py $(LPF) --makefile Makefile --pinplan flow/pinplan.py
 
 cdc: $(foreach v,$(VARIANTS),$(BUILD)/synth/top_$(v).json)
-	for netlist in $^; do python3 flow/cdc_check.py $$netlist; done
+	status=0; for netlist in $^; do python3 flow/cdc_check.py $$netlist || status=1; done; exit $$status
+
+cdc-selftest:
+	python3 flow/cdc_check_selftest.py
 
 report-selftest:
 	python3 flow/report_selftest.py
@@ -117,7 +120,7 @@ mutation-tests: model
 # locked shell is known to take it.
 test:
 	$(MAKE) -k -j 8 VARIANTS="barrel forward barrel35" \
-	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc mutation-tests report-selftest lock-selftest paths-selftest closure-selftest fourstate-negative
+	  pins lint primitives model-tests lpf-check unit-tests core-tests tb pack cdc cdc-selftest mutation-tests report-selftest lock-selftest paths-selftest closure-selftest fourstate-negative
 
 # Synthesis: the shell once, each core alone, then joined at the top.
 # The design uses no multipliers, so DSP inference is off.

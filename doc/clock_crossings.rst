@@ -57,8 +57,9 @@ From  To    Signals                                        Synchronizer         
 ===== ===== ============================================== ====================================== ============================
 ctrl  link  ``SCAN_DWELL``, ``SCAN_STEP``,                 ``l1t_bus_sync`` ``config_sync``       133 ns
             ``LINK_ERROR_LIMIT``, ``PPS_PERIOD``
-ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``, one per 20 ns
-                                                           six receivers
+ctrl  link  forwarded clock stopped (loss monitor)         ``l1t_sync`` ``stopped_sync``, one per 40 ns
+                                                           six receivers, from the group's copy
+                                                           ``stopped_copy``
 ctrl  link  link reset request (``DOMAIN_RESET`` bit 0 or  ``l1t_reset_sync`` ``link_reset``,     release 40 ns
             1, control reset)                              from the side's copy ``request_copy``
 link  ctrl  link state, tap and offset, 14 bits a link     ``l1t_bus_sync`` ``status_sync``       187 ns
@@ -77,6 +78,8 @@ ctrl  proc  host configuration (232 bits), run state and   ``l1t_bus_sync`` ``sy
             (16), ``SPY_CONTROL`` decode (10)              ``sync_lost_events``,
                                                            ``sync_spy_control``
 ctrl  proc  force trigger, rate-cap clear, ``RESET_RUN``   ``l1t_pulse_sync``                     25 ns
+ctrl  proc  forwarded clock stopped, one flag a side       ``l1t_sync`` ``stopped_sync`` in the   25 ns
+            (loss monitor)                                 slot reader
 ctrl  proc  ``SPY_START`` toggle, derandomizer hold,       ``l1t_sync`` ``sync_spy_start``,       25 ns
             control reset for the configuration copy       ``sync_hold_proc``,
                                                            ``sync_config_reset``
@@ -85,14 +88,16 @@ ctrl  proc  processing reset request, control reset for    ``l1t_reset_sync`` ``
                                                            ``reset_clear_proc``
 ctrl  proc  linearization tables and map stores            dual-clock block RAM                   writes refused in
                                                                                                   ``Running``
-proc  ctrl  scaler response (33 bits), link phase and     ``l1t_bus_sync``                       193 ns
-            flag and ``core_config`` (304), ``SPY_STATUS`` ``sync_scaler_response``,
-            (32)                                           ``sync_link_phase``,
+proc  ctrl  scaler response (34 bits), link phase and      ``l1t_bus_sync``                       193 ns
+            flag and ``core_config`` (304),                ``sync_scaler_response``,
+            ``SPY_STATUS`` (32)                            ``sync_link_phase``,
                                                            ``sync_spy_status``
 proc  ctrl  processing reset, five busy reasons, accepted  ``l1t_sync`` ``sync_proc_reset``,      60 ns
             count (6-bit Gray), derandomizer clear seen    ``sync_busy``, ``sync_accept_ctrl``,
                                                            ``sync_status_ctrl``
-proc  ctrl  accept                                         ``l1t_pulse_sync`` ``sync_accept``     60 ns
+proc  ctrl  accept, ``RESET_RUN`` taken, spy recording     ``l1t_pulse_sync`` ``sync_accept``,    60 ns
+            finished                                       ``sync_reset_run_done``,
+                                                           ``sync_spy_finished``
 proc  ctrl  spy buffer                                     dual-clock block RAM                   a read during recording
                                                                                                   gives old or new words
 ctrl  eth   MAC and IP addresses, UDP ports (192 bits)     ``l1t_bus_sync`` ``sync_addresses``    144 ns
@@ -229,7 +234,8 @@ pairs in the table above.
 
 The link reset request is copied on ``ctrl_clk`` beside each side's
 synchronizer (``request_copy`` in ``l1t_link_side``), and the crossing starts
-at that copy. Straight from the run control in the middle of the die, the
+at that copy. The stopped-clock flag is copied the same way beside each
+group's synchronizer (``stopped_copy``). Straight from the run control in the middle of the die, the
 request reached the right side's synchronizer in 7.15 to 10.02 ns, over its
 limit of 6.67 ns. The route across the die is now a ``ctrl_clk`` path with a
 20 ns period, at the cost of one control cycle in the bound above.
@@ -248,6 +254,39 @@ nextpnr cannot check these crossings the way it checks a clock:
   together. The ``meta`` to ``stable`` net is timed as an ordinary path, and its
   slack is the settling time. For the PPS that is the path from ``pps_meta``
   through the edge LUT to ``pps_edge``.
+
+Resets taken as data
+--------------------
+
+Every reset of the design is asserted asynchronously, so its rising edge can
+fall anywhere in the clock period of the flops it reaches. A flop that the
+reset clears (or that reloads a fixed value on every edge while the reset is
+held) may take that edge a cycle early or late and is then cleared anyway. A
+flop that keeps its value during the reset but has the reset in its data or
+enable logic is different, because the bits of a register can resolve apart
+and nothing puts them together again. In the derandomizer this let a commit
+through while the write of its last entry was refused. So no flop takes a
+reset as data unless the same reset also clears it. Where logic has to stop
+at a reset, it takes a flop of its own domain instead: the derandomizer's
+hold synchronizer, the registered copy ``scaler_hold`` of the processing
+reset, or ``proc_in_reset`` on the control clock for the command pulses.
+
+``flow/cdc_check.py`` finds the resets as the outputs of the
+``l1t_reset_sync`` stages (16 flops) and reports, in its section "Resets
+sampled as data", every flop of the reset's own clock that has the reset in
+the cone of its data, enable or ``M`` input, or in a synchronous ``LSR`` through
+logic, and is neither cleared nor reloaded by it. Any such flop fails the
+check. ``make cdc-selftest`` runs it on small hand-written netlists
+(``tests/cases/cdc``), five of which must fail.
+
+The check follows the reset nets only, not the flops that a reset clears
+asynchronously. The derandomizer clears reset its pointers that way, and
+flops of the same clock that they do not reach sample those pointers
+(``ram_write_address``, ``ram_read_address``, the RAM bank selects and the
+MAC's ``state`` and ``read_offset`` through ``event_ready``). These rest on
+the holds: the write enable is cleared by the same clear, and the MAC does not
+start while ``hold_eth`` is high, which it is from before the clear until
+after it.
 
 The netlist check cannot see that a multi-bit ``l1t_sync`` carries a Gray count
 or independent bits, that ``held`` is stable while the request is in flight,

@@ -111,8 +111,12 @@ Release after configuration
 
 We rely on the flip-flops starting at their set/reset value after
 configuration, as the simulation model of the ``TRELLIS_FF`` does, so every
-reset synchronizer starts asserted and ``busy_out`` starts high. From there
-the domains come out in this order.
+reset synchronizer starts asserted and ``busy_out`` starts high. Flip-flops
+without set or reset, such as the core's route stages and its host port
+copies, start at 0. The core's table and map port relies on this, because its
+strobes pass such flip-flops before the control reset reaches them. From any
+other start the first control cycles could write into the linearization
+tables and the gather maps. From there the domains come out in this order.
 
 ===== ======================================================== ===================================================
 Step  Event                                                    Time
@@ -178,9 +182,10 @@ In brief:
 Domain       Reset alone
 ============ ==============================================================================
 left link    The 24 tower links leave ``UP``, every read from them is bad and vetoed, busy
-             rises and a run in ``Counting`` or ``Running`` goes to ``Holding``. The side's
-             link status reads 0. On release every link scans again, and the run rejoins at
-             the PPS after the sync crossing that brings the links back.
+             rises and a run in ``Counting`` or ``Running`` goes to ``Holding``. State, tap
+             and offset in the side's link status read 0. On release every link scans again,
+             and the run rejoins at the PPS after the sync crossing that brings the links
+             back.
 right link   As for the left side, for the 10 tile links.
 processing   Busy rises, the decision pin goes low, a run in ``Counting`` or ``Running``
              goes to ``Holding``, the derandomizer clears after the MAC's datagram and

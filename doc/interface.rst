@@ -182,6 +182,14 @@ the order against the crossing being free. A ``READ_OFFSET`` change outside
 ``Running`` can leave the one crossing read while it takes effect bad and
 vetoed.
 
+``BUSY_STATUS`` bits 1 to 4 come from the processing domain. They read 0 from
+within three control cycles of the start of a processing reset until it ends,
+even while the derandomizer runs its joint reset.
+
+A ``FORCE`` fires on every crossing whose decision word starts 280 ns or more
+after bit 0 of the ``RUN_COMMAND`` write, until one of those crossings is
+accepted. A crossing whose word starts earlier can carry it or not.
+
 Table and map spaces
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -207,10 +215,11 @@ events up to the same processing cycle. The counts taken at the slot capture
 decision (2 to 11), which is the pipeline between the two, and scaler 12 counts
 each event later still, as it is written. Scaler 13 is the datagram count of
 the Ethernet domain, up to 100 ns old. A scaler read while the processing
-domain is in reset returns 0 and sets ``HOST_STATUS.REFUSED``, and so does a
-read that gets no answer within 63 control cycles (the processing clock stopped
-before its reset was requested). The scalers clear on a processing reset and on
-``RESET_RUN``.
+domain is in reset returns 0 and sets ``HOST_STATUS.REFUSED``. A read in
+flight when a processing reset begins, or with the processing clock stopped,
+does the same when it times out 63 control cycles after it was issued. The
+next read after the reset is answered with the counts since the reset. The
+scalers clear on a processing reset and on ``RESET_RUN``.
 
 ======== ====================================================
 Index    Count
@@ -242,8 +251,8 @@ the same word can return undefined data, so entries are read once bit 0 is
 low. The spy state in ``SPY_STATUS`` changes two processing cycles after the
 trigger registers the crossing's decision word, and the crossing's entry is
 complete in the buffer ten processing cycles after that, long before an SPI
-frame can read it. ``SPY_START`` while the spy records starts it again from
-entry 0.
+frame can read it. ``IRQ_STATUS`` bit 4 sets once for every finished
+recording. ``SPY_START`` while the spy records starts it again from entry 0.
 ``SPY_START`` while the processing domain is in reset is refused.
 
 Where requests meet
@@ -297,9 +306,11 @@ two trigger types on one crossing                      both bits set in the mask
                                                        by scalers 4, 5, 8 and 9, and the request is
                                                        used up
 ``FORCE`` while a forced request is pending            merged, one accept
-``FORCE`` reaching the processing domain in the cycle  the request stays pending and gives one more
-of an accept                                           accept
-``FORCE`` while busy or outside ``Running``            pending until a crossing is accepted
+``FORCE`` reaching the processing domain after the     the accept does not use it up. The request
+crossing of an accept was decided, up to the cycle of  stays pending and gives one more accept.
+that accept
+``FORCE`` while busy or outside ``Running``            pending and fires on every crossing decided
+                                                       meanwhile, until one of them is accepted
 ``FORCE`` and ``RESET_RUN`` in one write               ``RESET_RUN`` arrives after ``FORCE`` and
                                                        clears the request. At most one forced accept
                                                        can happen in between, order free.
@@ -313,6 +324,15 @@ command in the control cycle of a loss or a PPS        the loss or PPS is taken 
                                                        loss in ``Running`` leaves ``Holding`` with
                                                        enable 0, ``ARM`` with the PPS in ``Armed`` is
                                                        ignored
+run state changed by a command or a loss, against      a crossing decided within 1 us after the change
+the crossings being decided                            can be decided in either state, order free.
+                                                       Later crossings are decided in the new state.
+PPS that starts ``Counting`` or rejoins the run,       crossings sent before the PPS are decided in
+against the crossings being decided                    the old state, except that one decided within
+                                                       1 us after the PPS can be decided in either
+                                                       state, such as a crossing read in ``Holding``
+                                                       just before the rejoin PPS. Crossings sent from
+                                                       the PPS on are decided in the new state.
 ``ENABLE`` or ``DISABLE`` in ``Holding``               remembered and applied at the rejoin PPS
 ``ARM``, ``ENABLE`` or ``DISABLE`` in a state not      ignored, ``HOST_STATUS.COMMAND_IGNORED`` set
 listed

@@ -12,14 +12,14 @@ microcomputer configures everything over a 4-wire SPI port.
 Two variants come from one SystemVerilog source. They differ only in the
 processing core, which sits in the middle of a shell whose placement is locked.
 
-=================================== ========= ========= ====================
-Parameter                           Barrel    Forward   Barrel, 35 tiles
-=================================== ========= ========= ====================
-Candidates per crossing (``K``)     8         16        8
-Map slots per candidate (``S``)     32        16        35
-Tile lookups per crossing (K x S)   256       256       280
-Two-electron count (``TWO_ELECTRON``) 0       1         0
-=================================== ========= ========= ====================
+====================================== ========= ========= ====================
+Parameter                              Barrel    Forward   Barrel, 35 tiles
+====================================== ========= ========= ====================
+Candidates per crossing (``K``)        8         16        8
+Map slots per candidate (``S``)        32        16        35
+Tile lookups per crossing (K x S)      256       256       280
+Two-electron count (``TWO_ELECTRON``)  0         1         0
+====================================== ========= ========= ====================
 
 Numbers written ``0x`` are hexadecimal. Bit 0 is the least significant bit.
 "Cycle" means a 120 MHz processing cycle unless another clock is named.
@@ -90,16 +90,19 @@ four bits of a link cycle. The receiver runs through these states:
 State           Action and exit
 =============== ====================================================================
 ``SCAN``        The side's tap-scan controller measures every tap (below) and sets the link to the
-                centre of the widest error-free range. Exit to ``ALIGN``. A link with no good tap
+                middle of the widest error-free range. Exit to ``ALIGN``. A link with no good tap
                 stays in ``SCAN`` and is retried after the other links of the side.
 ``ALIGN``       Searches all ten bit offsets for K28.5 and locks the symbol boundary to the first
                 one found. Exit to ``WAIT_SYNC``.
 ``WAIT_SYNC``   Decodes symbols. The first K28.5 at a symbol boundary that is followed by the
                 data symbol of this link's number is a sync crossing. It sets the crossing
-                boundary and the link crossing count to 0. Exit to ``UP``.
+                boundary and the link crossing count to 0. Exit to ``UP``. The K28.5 on which
+                ``ALIGN`` locked counts, so a running link that aligns on a sync crossing is
+                ``UP`` at that crossing.
 ``UP``          Decodes crossings and writes them into the crossing slots.
-``DOWN``        Entered from ``UP`` on a stopped forwarded clock, a wrong sync count or repeated
-                errors. Keeps its delay tap and goes straight to ``ALIGN``.
+``DOWN``        Entered from ``UP`` on a wrong sync count or repeated errors, and from every state
+                but ``SCAN`` when the link clock runs again after the loss monitor saw it stopped.
+                Keeps its delay tap and goes straight to ``ALIGN``.
 =============== ====================================================================
 
 A reset of the link domain starts every link of that side in ``SCAN``.
@@ -112,8 +115,11 @@ offset does, so the test needs no alignment and works on idle commas and on
 data alike. The controller visits taps 0, ``SCAN_STEP``, 2 ``SCAN_STEP`` and so
 on to 127, one link at a time. With the defaults (``SCAN_DWELL`` = 4096,
 ``SCAN_STEP`` = 1) a link takes 128 x 4096 link cycles (3.5 ms) and a side of 24
-links 84 ms. The widest run of good taps wins, the lower one on a tie, and its
-centre tap (rounded down) is loaded.
+links 84 ms. The widest run of good visited taps wins, the lower one on a tie,
+and its middle visited tap is loaded, the lower of the two middle ones when the
+run has an even count. So the loaded tap has itself been measured good. With
+``SCAN_STEP`` = 1 this is the centre of the run rounded down. With
+``SCAN_STEP`` = 4 and good taps 40 to 60 (six visited taps), tap 48 is loaded.
 
 Link crossing count and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,6 +138,15 @@ The link goes ``DOWN`` when:
   crossing arrives when it is 0 (wrong sync count),
 * its forwarded clock stops (loss monitor, below).
 
+A stopped clock also stops the receivers, which then cannot leave ``UP`` by
+themselves. So while the side's loss monitor flags the clock stopped, and until
+a link's receiver has then been seen out of ``UP``, every link of the side
+counts as not ``UP``. Its ``LINK_STATUS`` state reads ``DOWN``, the control
+domain takes it as a link going down (a loss for run control,
+``BUSY_STATUS`` bit 5 and ``IRQ_STATUS`` bit 0), and every read of it is bad,
+so every crossing is vetoed while one of these links is enabled. When the clock
+runs again the receivers go ``DOWN`` and realign.
+
 Crossing slots
 --------------
 
@@ -141,12 +156,14 @@ eight-bit tag (``m mod 256``), a bad flag and a sync flag. Slots are LUT RAM,
 written on the link clock and read asynchronously from the processing clock.
 
 The processing domain counts board crossings ``n`` from 0 at each PPS, wrapping
-at ``PPS_PERIOD``. The PPS is sampled on the falling edge of ``proc_clk`` and
-synchronized, and board crossing 0 starts on the cycle after the synchronized
-edge. The first PPS after a processing reset restarts the cycle counter for
-this, which can cut one decision word short, so crossing boundaries keep the
-same phase against the PPS, and the link arrival phases stay put, across every
-processing reset. Later PPS edges fall on the last cycle of a crossing. At cycle 0 of board crossing ``n`` it reads slot
+at ``PPS_PERIOD``. The PPS is sampled on the falling edge of ``proc_clk`` in
+the pin's input register and then passes two flip-flops, so cycle 0 of board
+crossing 0 starts at the third rising ``proc_clk`` edge after the reference
+edge that launches the PPS, 25 ns after it. The first PPS after a processing
+reset restarts the cycle counter for this, which can cut one decision word
+short, so crossing boundaries keep the same phase against the PPS, and the link
+arrival phases stay put, across every processing reset. Later PPS edges fall on
+the last cycle of a crossing. At cycle 0 of board crossing ``n`` it reads slot
 ``(n - D) mod 4`` of every link and captures it at cycle 1. ``D`` is the host
 register ``READ_OFFSET`` (0 to 7, default 1) common to all links. The crossing
 read is ``m = (n - D) mod PPS_PERIOD``. A link's read is bad when the link is
@@ -406,7 +423,8 @@ Core results
 
 For each crossing the core returns 16 candidate positions (valid, electron,
 window, ``E``, ``hit``, ``ring``) and the electron count. Positions ``K`` to 15
-are always invalid, so the shell never depends on the variant.
+are always invalid, so the shell never depends on the variant. An invalid
+position reads 0 in every field.
 
 Trigger decision
 ----------------
@@ -428,7 +446,8 @@ The type mask is the fired bits ANDed with ``TRIGGER_ENABLE``. Crossing ``m`` is
 accepted when the mask is not zero, the run is in ``Running``, the processing
 busy is low and the crossing is not vetoed. A crossing is vetoed when it is a
 sync crossing (``m = 0``) or when the read of any link enabled in
-``LINK_ENABLE`` is bad.
+``LINK_ENABLE`` is bad. A bad read of a disabled link does not veto, and the
+towers or tiles that this link gives the core are then free.
 
 The prescale counter counts non-vetoed crossings in ``Running`` that hold a
 valid candidate. When it reaches ``CLUSTER_PRESCALE`` the type fires and the
@@ -447,8 +466,9 @@ a step moves the pattern by one bit: a pattern of 0 matches again on the next
 step half of the time, inside the dead time, while 1 cannot match again within
 eight steps.
 
-A host-forced request is set by the ``FORCE`` command and stays pending until a
-crossing is accepted.
+A host-forced request is set by the ``FORCE`` command and fires on every
+crossing decided while it is pending. It stays pending until one of those
+crossings is accepted, or until ``RESET_RUN``.
 
 Busy
 ~~~~
@@ -590,9 +610,13 @@ Counters and time
 The run state, the 32-bit event counter, the 16-bit PPS counter and the
 lost-event counter live in the control domain, so they survive a processing
 reset. The processing domain keeps the 24-bit board crossing counter and
-copies of the event and PPS counters, which it reloads at the PPS that starts
-``Counting`` and at every rejoin PPS. The event counter counts accepts. The
-PPS counter counts PPS edges in ``Counting``, ``Running`` and ``Holding``.
+copies of the event and PPS counters, loaded from the control domain. The
+event copy is loaded at the PPS that starts ``Counting`` and at every rejoin
+PPS, and the PPS copy at the PPS that starts ``Counting`` and at every later
+PPS in ``Counting``, ``Running`` and ``Holding``. So events decided during a
+PPS outage carry the count of the last PPS seen. The event counter counts
+accepts. The PPS counter counts PPS edges in ``Counting``, ``Running`` and
+``Holding``.
 
 PPS edges missed in an outage are filled in at the first returning PPS. While
 the PPS is present the control domain measures the PPS period in ``ctrl_clk``
@@ -601,9 +625,15 @@ measure, rounded to the nearest, instead of counting pulses. Counting pulses
 from the oscillator fails: at 100 ppm fast, an outage from just after PPS 100 to
 PPS 103 gives filled pulses at 0.9999, 1.9998 and 2.9997 s and then the real one,
 so 104. With the measured period the error is only the oscillator's wander
-during the outage. An outage longer than ``PPS_HOLDOVER`` periods (default
-10,000) sets ``PPS_UNCERTAIN``, which stays set in every event until
-``RESET_RUN``.
+during the outage.
+
+``PPS_UNCERTAIN`` sets once ``PPS_HOLDOVER`` + 1 measured periods have passed
+since the last PPS while the run is in ``Counting``, ``Running`` or
+``Holding``, and it then stays set in every event until ``RESET_RUN``. With
+the default ``PPS_HOLDOVER`` of 10,000, an outage that misses 10,001 or more
+PPS edges sets it and one that misses fewer than 10,000 does not. With exactly
+``PPS_HOLDOVER`` edges missed the returning PPS comes at the bound, and either
+outcome can be seen.
 
 Timestamp record
 ~~~~~~~~~~~~~~~~
@@ -665,7 +695,7 @@ Words are sent big-endian, word ``i`` at payload byte ``4 i``.
 Word       Content
 ========== ===================================================================
 0          ``0x4C31`` in bits 31:16, format version 2 in 15:8, header length 43 in 7:0
-1          event counter
+1          event counter, this event included (the first event after ``RESET_RUN`` carries 1)
 2          PPS counter in 31:16, flags in 15:0 (bit 0 busy flag, bit 1 first event after
            a rejoin, bit 2 ``PPS_UNCERTAIN``, bit 3 two-electron variant)
 3          crossing counter in 31:8, type mask in 3:0, electron count in 5:4
@@ -682,6 +712,11 @@ Word       Content
            (tower ``4 i`` in bits 31:24 of word ``i``, channel order), tiles in words 36 to 50
            (tile ``8 i`` in bits 31:28 of word ``36 + i``, tile order)
 ========== ===================================================================
+
+The raw words of a sync crossing (``m = 0``) hold its bytes as decoded: 0xBC in
+``B0``, the link number in ``B1`` and zeros in ``B2`` to ``B5``. ``B0`` is free
+on the sync crossing whose K28.5 the link locked on in ``ALIGN``, because that
+symbol is not decoded.
 
 An event is 1,192 bytes, a little over the 1.15 kB of the estimate. With IPv4,
 UDP, Ethernet header and FCS the frame is 1,238 bytes, and with preamble and
@@ -780,31 +815,35 @@ monitor watches runs on, so a link reset is never taken for a stopped clock.
 The other side, the processing and the Ethernet domains run on. The control
 domain sees the side's links leave ``UP``, which is a loss: busy rises, the run
 goes from ``Counting`` or ``Running`` to ``Holding`` when one of them is
-enabled, and ``IRQ_STATUS`` bit 0 sets. ``LINK_STATUS`` of the side's links
-reads 0 from within three control cycles of the request until the side shows
-its state again after the release, and the phase, margin and flag of a link that
-is not ``UP`` mean nothing. After the release the links rescan their taps,
-align, lock on the next sync crossing, and the run rejoins at a later PPS.
+enabled, and ``IRQ_STATUS`` bit 0 sets. The state, tap and bit offset in
+``LINK_STATUS`` of the side's links read 0 from within three control cycles of
+the request until the side shows its state again after the release. The phase,
+flag and margin still come from the processing domain, and like those of any
+link that is not ``UP`` they mean nothing until the link is ``UP`` again. After
+the release the links rescan their taps, align, lock on the next sync crossing,
+and the run rejoins at a later PPS.
 
 A read stays good for a short time after the request, because it judges the
 link by its ``UP`` flag. The side's copy takes the request one control cycle
 later (20 ns), the receiver clears the flag two link cycles after that
-(13.3 ns), and its two-flop synchronizer in the processing domain adds up to
-three processing cycles (25 ns), 58.3 ns in all. So a read captured from the
-eighth processing cycle after the request (66.7 ns) is bad, and one captured
-earlier can still be good, holding a crossing that arrived before the reset.
+(13.3 ns), and its two-flop synchronizer in the processing domain and the
+register that the reads take it from add up to four processing cycles
+(33.3 ns), 66.7 ns in all. So a read captured from the ninth processing cycle
+after the request (75 ns) is bad, and one captured earlier can still be good,
+holding a crossing that arrived before the reset.
 
 ============================= ========================================== ==========================================
 Port                          During the reset                           First cycle after it
 ============================= ========================================== ==========================================
 data pins                     Ignored. No slot is written.               Scanned, not decoded. No slot is written
                                                                          until the link is ``UP`` again.
-slot read (``proc_clk``)      Bad from the eighth processing cycle       Bad, as the link is not ``UP``.
+slot read (``proc_clk``)      Bad from the ninth processing cycle        Bad, as the link is not ``UP``.
                               after the request.
 configuration (``ctrl_clk``)  Not taken. The side holds the reset        Taken. A value written in the first
                               values.                                    control cycle after the reset is used
                                                                          from the first tap on.
-status (``ctrl_clk``)         ``LINK_STATUS`` reads 0.                   Follows the link, in ``SCAN``.
+status (``ctrl_clk``)         ``LINK_STATUS`` state, tap and offset      Follows the link, in ``SCAN``.
+                              read 0.
 ============================= ========================================== ==========================================
 
 Processing
@@ -855,12 +894,12 @@ scaler read                  Returns 0 and sets                          Taken a
 ``RESET_RUN``, rate-cap      Taken by the control domain. Their          Taken.
 clear                        processing part is dropped, as the reset
                              clears the same state.
-accept and event words into  Refused.                                    Refused, because the derandomizer is still
-the derandomizer                                                         in its joint reset and ``derand_busy`` is
-                                                                         high. An accept offered then is neither
-                                                                         written nor counted. The first accept in
-                                                                         the first cycle with ``derand_busy`` low
-                                                                         is taken.
+accept and event words into  Refused from the second edge that sees the   Refused, because the derandomizer is still
+the derandomizer             reset. The derandomizer takes the reset     in its joint reset and ``derand_busy`` is
+                             through registered copies, so that the      high. An accept offered then is neither
+                             bits of one write, commit or count never    written nor counted. The first accept in
+                             resolve apart at its edge. A commit needs   the first cycle with ``derand_busy`` low
+                             its own last write.                         is taken.
 ============================ =========================================== ==========================================
 
 Ethernet

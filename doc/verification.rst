@@ -30,21 +30,21 @@ A case file describes one crossing. Blank lines and text after ``#`` are
 ignored. Numbers are decimal. Anything not given is zero, tables are the
 identity, and map entries are invalid.
 
-================================================ ==========================================
-Line                                             Meaning
-================================================ ==========================================
-``variant K S TWO_ELECTRON``                     core parameters
+================================================= ==========================================
+Line                                              Meaning
+================================================= ==========================================
+``variant K S TWO_ELECTRON``                      core parameters
 ``threshold CLUSTER ELECTRON HIT RING RINGBLOCK`` the five thresholds
-``lin CH CODE VALUE``                            one linearization entry
-``tower R C CODE``                               raw tower code
-``tile R C HITS``                                tile hit count
-``map W S TILE``                                 valid map entry
-``expect ncand N``                               number of valid candidates
+``lin CH CODE VALUE``                             one linearization entry
+``tower R C CODE``                                raw tower code
+``tile R C HITS``                                 tile hit count
+``map W S TILE``                                  valid map entry
+``expect ncand N``                                number of valid candidates
 ``expect cand K WINDOW ENERGY HIT RING ELECTRON`` candidate position ``K``
-``expect ecount N``                              electron count
-``expect flag TILE VALUE``                       ring flag of one tile
-``expect lane P LANE CYCLE``                     lookup ``P`` runs on ``LANE`` in ``CYCLE``
-================================================ ==========================================
+``expect ecount N``                               electron count
+``expect flag TILE VALUE``                        ring flag of one tile
+``expect lane P LANE CYCLE``                      lookup ``P`` runs on ``LANE`` in ``CYCLE``
+================================================= ==========================================
 
 Vector files
 ------------
@@ -68,6 +68,133 @@ which the model treats as empty.
     One line per crossing: ``a``, the electron count and the number of valid
     candidates, then ``WINDOW ENERGY HIT RING ELECTRON`` for each valid
     candidate in position order, all decimal.
+
+Top-level tests
+---------------
+
+One simulation runs one test, chosen with ``tb/run.sh --variant V --test
+NAME``. Every test but ``spi`` and ``fourstate`` brings the board up the same
+way: it loads ``config.txt`` over SPI while the reference is held off, waits
+until every link is ``UP``, picks ``READ_OFFSET`` from the measured phases and
+starts a run at a PPS. From then on the testbench checks every core input and
+result against the vectors, every decision word against its scoreboard of the
+trigger and, at the end, every datagram against the accepts. A run passes when
+every check group passes. ``tb/run_ci.sh`` runs these tests side by side.
+
+=============== ===================== ===================================================
+Test            Variants in CI        Stimulus
+=============== ===================== ===================================================
+``basic``       all three             a run with every type enabled and one ``FORCE``,
+                                      then the scalers
+``spi``         barrel                register reset values, reads with SCLK swept
+                                      against ``ctrl_clk``, burst, cut and bad frames
+``linkerr``     barrel, forward       single code and disparity errors, three bad
+                                      crossings in 16, the right clock stopped for 3 us
+``resets``      barrel, forward       each ``DOMAIN_RESET`` bit alone in mid-traffic,
+                                      with accesses during and just after it
+``runstate``    barrel                every command in every state, refused writes,
+                                      losses in ``Running`` and ``Counting``
+``ratecap``     barrel                ``FORCE`` against a cap of 3 in 400 crossings,
+                                      and the cap after a processing reset
+``skew``        barrel                five tower and tile arrival skews, then tiles
+                                      drifting until the phase flag sets
+``outage``      barrel                a reference outage of three PPS periods with the
+                                      oscillator 100 ppm fast
+``host``        barrel                registers, MDIO, spy recordings and ``host_irq``
+``linkup``      barrel                stuck right data, and the right clock stopped in
+                                      ``ALIGN`` and in ``WAIT_SYNC``
+``clockstop``   barrel                the left clock stopped in ``Running`` (below)
+``forcewindow`` barrel                ``FORCE`` swept across a crossing's decision (below)
+``scalerreset`` barrel                a scaler read cut by a processing reset (below)
+``resetrun``    barrel, forward       ``FORCE`` and ``RESET_RUN`` in one write (below)
+``fourstate``   barrel, Icarus        control outputs after each domain's reset
+=============== ===================== ===================================================
+
+The last four tests each add a check group of their own, named after the rule
+it checks.
+
+``clockstop`` runs with ``PPS_PERIOD`` 96, ``READ_OFFSET`` 4 and only the
+host-forced type enabled. The left forwarded clock stops for about 85 us, and
+``FORCE`` is written 3 us into the stop. ``scalerreset`` also uses a period of
+96 and starts no run. The reference stops after a rising edge chosen so that
+the processing reset begins about 100 ns after the fetch of a ``SCALER[0]``
+read, and ``SCALER[0]`` is read again as soon as the reset ends after the
+reference hold. The processing clock cannot be stopped from the pins, because
+the reference PLL runs on when its input stops, so the time-out with a stopped
+processing clock is not covered here.
+
+``forcewindow`` and ``resetrun`` replace the vectors by crossings without a
+candidate, except one in 200 that holds a single tower of 100 at (5, 5), which
+gives one candidate (window 30, ``E`` = 100). The other crossings carry one
+hit on tile 0, because the testbench cannot tell a vetoed crossing from an
+all-zero one. ``forcewindow`` enables the cluster and host-forced types with
+``CLUSTER_PRESCALE`` 1, ``DEAD_TIME`` 5 and ``RATE_CAP_W`` 1. Bit 0 of a
+``FORCE`` write is sampled from 38 down to 22 processing cycles (317 to
+183 ns) before the start bit of a tower crossing's word, one trial per cycle.
+``resetrun`` enables every type with ``CLUSTER_PRESCALE`` 1 and
+``RANDOM_DIVIDER`` 65,535, so that only the towers are accepted. After a few
+events it writes ``RUN_COMMAND`` 0x21 (``FORCE`` and ``RESET_RUN``) with bit 0
+sampled 77 processing cycles after the slot read of a tower crossing, so that
+the crossing is decided while the clear is on its way to the processing
+domain, and then starts a new run with ``ARM``, the next PPS and ``ENABLE``.
+
+=============== =========================================== ==================================================
+Test            Check group                                 Expected
+=============== =========================================== ==================================================
+``clockstop``   stopped clock is a link loss                while stopped: ``RUN_STATUS`` in ``Holding``
+                                                            without all healthy, ``BUSY_STATUS`` bits 5 and
+                                                            8, ``IRQ_STATUS`` bits 0 and 1, links 0 and 23
+                                                            ``DOWN``. Link 0 ``UP`` after the rejoin.
+``clockstop``   stopped clock vetoes all crossings          ``SCALER[1]`` rises by exactly as much as
+                                                            ``SCALER[0]`` in the stop, no crossing read in
+                                                            the stop is accepted, and the pending ``FORCE``
+                                                            gives one accept after the rejoin
+``forcewindow`` FORCE kept until an accept                  exactly one accept with mask bit 3 in every
+                                                            trial, on the tower crossing (mask bits 1 and 3)
+                                                            or on a later one
+``scalerreset`` scaler read after a reset time-out          the read in flight returns 0 and sets
+                                                            ``HOST_STATUS.REFUSED``. The first read after
+                                                            the reset returns the crossings since it (3
+                                                            more to 5 fewer) with ``HOST_STATUS`` clear.
+``resetrun``    event numbering across RESET_RUN            ``EVENT_COUNTER`` reads 0 in ``Standby`` and in
+                                                            ``Counting``, the new run's events carry 1, 2,
+                                                            3 and so on, and ``EVENT_COUNTER`` equals the
+                                                            new run's accepts at its end
+=============== =========================================== ==================================================
+
+An accept that the processing domain decided before ``RESET_RUN`` reached it
+is scored in the old run, so the event sequence check holds it to the old
+numbering.
+
+Unit testbenches
+----------------
+
+``make unit-tests`` runs the ``run.sh`` of ``tb/link``, ``tb/control``,
+``tb/readout`` and ``tb/common``. Each testbench prints a line for every failed
+check and ends with its counts. The two below check rules whose failures
+depend on clock phases or on the shape of the data eye, which a top-level run
+meets only by chance.
+
+================ ========================================= ===================================================
+Testbench        Blocks and stimulus                       Expected
+================ ========================================= ===================================================
+``tb_spy_done``  ``l1t_control`` and ``l1t_readout``       after every recording with ``SPY_STATUS`` bit 1
+                 joined by port name, one decided          set, ``IRQ_STATUS`` bit 4 set and ``host_irq``
+                 crossing every 12 processing cycles.      high with ``IRQ_MASK`` 0x10
+                 Recordings of 1, 1, 2, 4, 1, 16, 1 and 3
+                 crossings, each as ``IRQ_STATUS`` :=
+                 0x1F, ``SPY_CONTROL``, ``SPY_START`` and
+                 reads 3 us later, repeated with every
+                 start moved 27.7 ns further (16 trials in
+                 Verilator, 4 in Icarus)
+``tb_link_scan`` ``l1t_link_side`` for links 30 to 33,     every link loads the middle visited tap of its
+                 data edges alternately early and late     widest run of error-free visited taps (the lower
+                 by the jitter. ``SCAN_STEP`` 32 with      middle one for an even count, the lower run on a
+                 dwell 16 on edges 532 ps after the clock  tie), reports it in ``LINK_STATUS`` and comes
+                 edges with 518 ps of jitter, then steps   ``UP`` with it within three PPS periods
+                 32, 3 and 1 with dwell 32 on eyes whose
+                 widest runs have odd and even counts
+================ ========================================= ===================================================
 
 Release checks
 --------------

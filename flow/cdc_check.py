@@ -150,12 +150,15 @@ class Netlist:
                 label = port if len(info["bits"]) == 1 else "%s[%d]" % (port, index)
                 self.port_bits[bit] = (label, info["direction"])
         self.net_names = {}
+        self.public_names = collections.defaultdict(set)
         for name, info in self.top.get("netnames", {}).items():
             for bit in info["bits"]:
                 if bit not in CONSTANTS:
                     previous = self.net_names.get(bit)
                     if previous is None or (info.get("hide_name") == 0 and len(name) < len(previous)):
                         self.net_names[bit] = name
+                    if info.get("hide_name") == 0:
+                        self.public_names[bit].add(name)
 
         self.domains = {}
         self.clock_cache = {}
@@ -336,7 +339,8 @@ class Netlist:
             writes = write_enable != ["0"] or (36 in widths and side == "A")
             reads = any(self.loads.get(bit) for pin in outputs[side] for bit in connections[pin]
                         if bit not in CONSTANTS)
-            ports[side] = {"domain": clocks[side], "writes": writes, "reads": reads, "outputs": outputs[side]}
+            ports[side] = {"domain": clocks[side], "writes": writes, "reads": reads, "outputs": outputs[side],
+                           "pins": pins[side]}
             self.sinks.append(((name, side), clocks[side], pins[side]))
         self.ram_ports[name] = ports
 
@@ -691,6 +695,284 @@ def is_handshake(netlist, name, domain, source_domain, second):
     return True
 
 
+# Reset sampled as data
+
+def lut_table(cell):
+    """Output of a LUT4 for each input value, indexed by A + 2B + 4C + 8D."""
+    init = cell["parameters"].get("INIT", "")
+    if isinstance(init, int):
+        return [(init >> k) & 1 for k in range(16)]
+    text = str(init).strip()
+    if len(text) != 16 or not set(text) <= {"0", "1"}:
+        return None
+    return [int(text[15 - k]) for k in range(16)]
+
+
+def settled_value(netlist, bit, assumed, memo, depth=0):
+    """Value of a net while the nets in assumed hold their values and every
+    other source is unknown, or None when they do not settle it."""
+    if bit in assumed:
+        return assumed[bit]
+    if bit in CONSTANTS:
+        return {"0": 0, "1": 1}.get(bit)
+    if bit in memo:
+        return memo[bit]
+    memo[bit] = None
+    drivers = netlist.drivers.get(bit, [])
+    if len(drivers) != 1 or depth > 16:
+        return None
+    name, pin, _ = drivers[0]
+    cell = netlist.cells[name]
+    kind = cell["type"]
+
+    def value(input_pin):
+        return settled_value(netlist, netlist.pin(name, input_pin), assumed, memo, depth + 1)
+
+    result = None
+    if kind == "LUT4" and pin == "Z":
+        table = lut_table(cell)
+        if table is not None:
+            used = lut_inputs(cell)
+            known = {input_pin: value(input_pin) for input_pin in used}
+            outputs = {table[k] for k in range(16)
+                       if all(known[input_pin] in (None, (k >> "ABCD".index(input_pin)) & 1) for input_pin in used)}
+            result = outputs.pop() if len(outputs) == 1 else None
+    elif kind in ("PFUMX", "L6MUX21") and pin == "Z":
+        select, high, low = (value(input_pin) for input_pin in
+                             (("C0", "ALUT", "BLUT") if kind == "PFUMX" else ("SD", "D1", "D0")))
+        if select == 1 or high == low:
+            result = high
+        elif select == 0:
+            result = low
+    elif is_data_buffer(netlist, name):
+        result = value("CLKI")
+    memo[bit] = result
+    return result
+
+
+def reset_level(cell):
+    """Level of LSR that sets or clears a flip-flop, None if LSR is unused."""
+    return {"LSR": 1, "INV": 0}.get(parameter_text(cell["parameters"].get("LSRMUX", "LSR")))
+
+
+def reset_loads(netlist, source):
+    """Input pins reached from a flip-flop's output through combinational cells."""
+    reached = collections.defaultdict(set)
+    seen = set()
+    stack = [netlist.pin(source, "Q")]
+    while stack:
+        bit = stack.pop()
+        if bit is None or bit in seen:
+            continue
+        seen.add(bit)
+        for name, pin, _ in netlist.loads.get(bit, []):
+            cell = netlist.cells[name]
+            kind = cell["type"]
+            if kind == "LUT4":
+                if pin in lut_inputs(cell):
+                    stack.append(netlist.pin(name, "Z"))
+            elif kind in COMBINATIONAL:
+                stack += [netlist.pin(name, output) for output, inputs in COMBINATIONAL[kind].items()
+                          if pin in inputs]
+            elif kind == "TRELLIS_DPR16X4" and pin == "RAD":
+                stack += [output for output in cell["connections"].get("DO", []) if output not in CONSTANTS]
+            elif is_data_buffer(netlist, name):
+                stack.append(netlist.pin(name, "CLKO"))
+            else:
+                reached[name].add(pin)
+    return reached
+
+
+def asserted_resets(netlist):
+    """Flip-flops set or cleared asynchronously from outside their own clock,
+    with the ancestors that set or clear each one.
+
+    These are first the stages of every reset synchronizer, whose outputs
+    change at any phase of their clock and are released on it. A copy of one
+    of them on the same clock that it also sets or clears asynchronously
+    changes at that phase too, so the copy is a reset in its turn.
+    """
+    ancestors = {}
+    for name, cell in netlist.cells.items():
+        if not is_async_flop(netlist, name) or name not in netlist.cell_domain:
+            continue
+        request = netlist.pin(name, "LSR")
+        if request is None or reset_level(cell) is None or is_constant(netlist, request):
+            continue
+        domain = netlist.cell_domain[name]
+        if any(netlist.classes[klass][0] is not domain for klass in netlist.cone_of(request)):
+            ancestors[name] = []
+    loads = {}
+    pending = list(ancestors)
+    while pending:
+        source = pending.pop()
+        loads[source] = reset_loads(netlist, source)
+        for name, pins in loads[source].items():
+            if ("LSR" not in pins or name in ancestors or not is_async_flop(netlist, name)
+                    or netlist.cell_domain.get(name) is not netlist.cell_domain[source]):
+                continue
+            data = netlist.pin(name, "DI")
+            copies = is_constant(netlist, data) or direct_source(netlist, data) == source
+            if copies and cleared_by(netlist, name, [source] + ancestors[source]):
+                ancestors[name] = [source] + ancestors[source]
+                pending.append(name)
+    return ancestors, loads
+
+
+def asserted_nets(netlist, sources):
+    """For each source, its output and its request held at their asserted levels."""
+    cases = []
+    for source in sources:
+        cell = netlist.cells[source]
+        asserted = 1 if parameter_text(cell["parameters"].get("REGSET", "RESET")) == "SET" else 0
+        cases += [{netlist.pin(source, "Q"): asserted}, {netlist.pin(source, "LSR"): reset_level(cell)}]
+    return cases
+
+
+def cleared_by(netlist, name, sources):
+    """A flip-flop whose LSR is asserted whenever one of the sources is."""
+    level = reset_level(netlist.cells[name])
+    if level is None:
+        return False
+    reset = netlist.pin(name, "LSR")
+    return any(settled_value(netlist, reset, assumed, {}) == level for assumed in asserted_nets(netlist, sources))
+
+
+def depends_on(netlist, bit, target, assumed, seen):
+    """Whether a net can still follow the target net while assumed holds."""
+    if bit == target:
+        return True
+    if bit in seen or bit in CONSTANTS or bit in assumed:
+        return False
+    seen.add(bit)
+    if settled_value(netlist, bit, assumed, {}) is not None:
+        return False
+    drivers = netlist.drivers.get(bit, [])
+    if len(drivers) != 1:
+        return False
+    name, pin, _ = drivers[0]
+    cell = netlist.cells[name]
+    kind = cell["type"]
+    inputs = []
+    if kind == "LUT4" and lut_table(cell) is not None:
+        # An input counts only where some value of the unknown inputs lets it change the output
+        table = lut_table(cell)
+        used = lut_inputs(cell)
+        known = {input_pin: settled_value(netlist, netlist.pin(name, input_pin), assumed, {}) for input_pin in used}
+        for input_pin in used:
+            position = 1 << "ABCD".index(input_pin)
+            if any(table[k] != table[k ^ position] for k in range(16)
+                   if all(known[other] in (None, (k >> "ABCD".index(other)) & 1)
+                          for other in used if other != input_pin)):
+                inputs.append(netlist.pin(name, input_pin))
+    elif kind in ("PFUMX", "L6MUX21"):
+        select, high, low = ("C0", "ALUT", "BLUT") if kind == "PFUMX" else ("SD", "D1", "D0")
+        chosen = settled_value(netlist, netlist.pin(name, select), assumed, {})
+        pins = {1: [high], 0: [low]}.get(chosen, [select, high, low])
+        inputs = [netlist.pin(name, input_pin) for input_pin in pins]
+    elif kind in COMBINATIONAL:
+        inputs = [bit for input_pin in COMBINATIONAL[kind].get(pin, [])
+                  for bit in cell["connections"].get(input_pin, []) if bit not in CONSTANTS]
+    elif is_data_buffer(netlist, name):
+        inputs = [netlist.pin(name, "CLKI")]
+    return any(depends_on(netlist, input_bit, target, assumed, seen) for input_bit in inputs)
+
+
+def reloaded(netlist, name, sources, resets):
+    """A flip-flop that no other reset sets or clears and that loads a value
+    not its own on every edge while the source is asserted, as a synchronous
+    reset written in logic or a plain copy of the reset does."""
+    cell = netlist.cells[name]
+    reset = netlist.pin(name, "LSR")
+    if reset_level(cell) is not None and not is_constant(netlist, reset):
+        if (netlist.source_cells([reset]) & set(resets)) - set(sources):
+            return False
+    output = netlist.pin(name, "Q")
+    mode = parameter_text(cell["parameters"].get("CEMUX", "1"))
+    for assumed in asserted_nets(netlist, sources[:1]):
+        if mode in ("0", "1"):
+            enable = int(mode)
+        else:
+            enable = settled_value(netlist, netlist.pin(name, "CE"), assumed, {})
+            if enable is not None and mode == "INV":
+                enable = 1 - enable
+        if enable == 1 and not depends_on(netlist, netlist.pin(name, "DI"), output, assumed, set()):
+            return True
+    return False
+
+
+def sampled_pins(netlist, name, pins):
+    """The pins among those reached that a flip-flop samples on its clock."""
+    cell = netlist.cells[name]
+    sampled = []
+    for pin in sorted(pins):
+        if pin == "CE" and parameter_text(cell["parameters"].get("CEMUX", "1")) in ("0", "1"):
+            continue
+        if pin == "LSR" and (is_async_flop(netlist, name) or reset_level(cell) is None):
+            continue
+        if pin in ("DI", "M", "CE", "LSR"):
+            sampled.append(pin)
+    return sampled
+
+
+def reset_samplers(netlist):
+    """Cells of a reset's own domain that sample it on their clock: flip-flops
+    that it neither sets or clears nor reloads, RAM writes and output
+    registers. Flip-flops that it reloads are counted apart."""
+    ancestors, loads = asserted_resets(netlist)
+    findings = []
+    reloads = collections.Counter()
+    for source, reached in loads.items():
+        domain = netlist.cell_domain[source]
+        sources = [source] + ancestors[source]
+        for name, pins in reached.items():
+            kind = netlist.cells[name]["type"]
+            if kind == "TRELLIS_FF":
+                sampled = sampled_pins(netlist, name, pins)
+                if not sampled or netlist.cell_domain.get(name) is not domain or cleared_by(netlist, name, sources):
+                    continue
+                if reloaded(netlist, name, sources, ancestors):
+                    reloads[source] += 1
+                else:
+                    findings.append((name, source, sampled))
+            elif kind in ("TRELLIS_DPR16X4", "ODDRX1F", "IDDRX2F"):
+                sampled = sorted(pins & {"DI", "WAD", "WRE", "D0", "D1", "ALIGNWD"})
+                if sampled and netlist.cell_domain.get(name) is domain:
+                    findings.append((name, source, sampled))
+            elif kind == "DP16KD":
+                for side, port in netlist.ram_ports.get(name, {}).items():
+                    sampled = sorted(pin for pin in pins & set(port["pins"]) if not pin.startswith("RST"))
+                    if sampled and port["domain"] is domain:
+                        findings.append(((name, side), source, sampled))
+    return ancestors, findings, reloads
+
+
+def reset_name(netlist, source):
+    """The design's name for a reset: among the names of its output, before
+    and after plain buffers, one in the rst_ or clear_ style if there is one."""
+    names = set()
+    seen = set()
+    stack = [netlist.pin(source, "Q")]
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        names |= netlist.public_names.get(bit, set())
+        for name, pin, _ in netlist.loads.get(bit, []):
+            output = netlist.pin(name, "CLKO") if is_data_buffer(netlist, name) else netlist.pin(name, "Z")
+            if output is not None and through_buffer(netlist, output) == bit:
+                stack.append(output)
+    if not names:
+        return netlist.net_label(netlist.pin(source, "Q"))
+
+    def rank(name):
+        last = name.split(".")[-1]
+        return (not last.startswith(("rst_", "clear_")), name.count("."), len(name), name)
+
+    return min(names, key=rank)
+
+
 def display(name):
     return name if isinstance(name, str) else "%s port %s" % name
 
@@ -698,7 +980,8 @@ def display(name):
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
-        epilog="Exit status 0 when every crossing is classified, 1 otherwise, 2 when the netlist cannot be read.")
+        epilog="Exit status 0 when every crossing is classified and no reset is sampled as data, 1 otherwise, "
+               "2 when the netlist cannot be read.")
     parser.add_argument("netlist", help="flattened yosys JSON netlist")
     parser.add_argument("--locked-pins", default=LOCKED_PINS,
                         help="comma-separated clock pins that follow one reference (default %(default)s)")
@@ -711,6 +994,7 @@ def main():
         netlist.cones()
         first, second = find_synchronizers(netlist)
         crossings, details = classify(netlist, first, second)
+        resets, samplers, reloads = reset_samplers(netlist)
     except NetlistError as error:
         sys.stderr.write("cdc_check: error: %s\n" % error)
         return 2
@@ -753,6 +1037,29 @@ def main():
                 print("      from %s (%s, %s)" % (source, source_domain.label(), place))
             if len(sources) > 4:
                 print("      and %d more" % (len(sources) - 4))
+
+    # A flop that samples the asynchronous rise of a reset on the reset's own
+    # clock can resolve apart from its neighbours at that edge. The flops that
+    # the reset clears or reloads lose the split at the next edge, and every
+    # other one can keep it after the release.
+    print()
+    print("Asynchronously asserted resets")
+    reset_names = {source: reset_name(netlist, source) for source in resets}
+    sampled = collections.Counter(source for _, source, _ in samplers)
+    for source in sorted(resets, key=lambda item: (netlist.cell_domain[item].name, reset_names[item], item)):
+        following = " (follows %s)" % reset_names[resets[source][0]] if resets[source] else ""
+        print("  %-10s %-42s %5d sampled %5d reloaded  %s%s" % (netlist.cell_domain[source].name, reset_names[source],
+                                                               sampled[source], reloads[source], source, following))
+    if samplers:
+        failed = True
+        print()
+        print("Resets sampled as data")
+        for name, source, pins in sorted(samplers, key=lambda item: (reset_names[item[1]], display(item[0]))):
+            cell_name = name if isinstance(name, str) else name[0]
+            place = [netlist.cell_domain[source].name, rtl_source(netlist.cells[cell_name])]
+            print("  %s takes %s (%s) pins %s" % (display(name), reset_names[source], ", ".join(filter(None, place)),
+                                                 "/".join(pins)))
+
     for problem in netlist.problems:
         failed = True
         print("cdc_check: error: %s" % problem)
@@ -760,6 +1067,7 @@ def main():
     bad = sum(len(names) for (_, _, kind), names in crossings.items() if kind == UNSYNCHRONIZED)
     print()
     print("%d crossing endpoints, %d unsynchronized, %d other problems" % (total, bad, len(netlist.problems)))
+    print("%d asynchronously asserted resets, %d sampled as data" % (len(resets), len(samplers)))
     return 1 if failed else 0
 
 

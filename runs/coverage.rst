@@ -5,8 +5,8 @@ The top-level testbench covers 2,205 of the 2,324 RTL lines that carry a
 coverage point, 94.9 %, merged over the 14 Verilator runs of the CI set on the
 three variants of commit b3c09bf. The required 90 % is met. Of the 119 lines
 missed, 112 are in constant functions that only build tables at elaboration.
-The other seven are a scaler read time-out that the device models cannot
-reach and four ``default`` arms that no encoding can select.
+The other seven are a scaler read time-out that no run of the set reached
+and four ``default`` arms that no encoding can select.
 
 Rerun on commit e10b133
 -----------------------
@@ -210,14 +210,12 @@ File                               Lines      Reason
                                               Its 16 arms (``TRIGGER_ENABLE`` at 0x10 to
                                               ``SCAN_CONTROL`` at 0x1F) use every value of
                                               the 4-bit select
-``l1t_host_regs.sv``               614-616    Scaler read time-out. A scaler read in
-                                              processing reset is answered at once, so the
-                                              time-out needs the processing domain to stop
-                                              answering while it is out of reset, which
-                                              only a stopped processing clock does. The
-                                              PLL model runs its outputs on at their last
-                                              period when its reference stops, so no
-                                              simulation reaches it.
+``l1t_host_regs.sv``               614-616    Scaler read time-out. It is reached when a
+                                              processing reset begins while a scaler read
+                                              is in flight (reference lost, reference PLL
+                                              unlocked) or when the processing clock
+                                              stops, and no run of the CI set did either
+                                              during a scaler read.
 ``l1t_host_regs.sv``               620        ``default`` of the fetch state machine, whose
                                               3-bit type has six states
 ``l1t_derandomizer.sv``            136        ``default`` of the reset state machine, four
@@ -519,9 +517,9 @@ same kinds as above: constant functions evaluated at elaboration
 (``first_lane``, ``lookups_of``, ``six_part``, ``lookup_table``,
 ``offset_table``, ``flag_table``, ``class_table``), three ``default`` arms
 that no encoding selects (host registers, derandomizer, MAC) and the host
-registers' fetch time-out (lines 614 to 620), which the device models never
-reach. Commit e9a6b36 changes only the linearization's row registers and the
-sort's start copies after that, and was not run.
+registers' fetch time-out (lines 614 to 620), which no run reached. Commit
+e9a6b36 changes only the linearization's row registers and the sort's start
+copies after that, and was not run.
 
 Run on commit 641f90d
 ---------------------

@@ -21,6 +21,13 @@ module l1t_tb #(
   localparam int     MAX_TRANS   = 512;
   localparam int     MAX_ACCEPTS = 4096;
 
+  // Bit 0 of a write's word is sampled 55.5 SCLK periods into its frame
+  localparam longint WRITE_SAMPLE_PS = 6937500;
+
+  // From the start of a read frame to the last rising reference edge before a
+  // stop, so that the processing reset begins about 100 ns into the fetch
+  localparam longint REFERENCE_LEAD_PS = 2900000;
+
   // Register map
   localparam logic [15:0] ID                 = 16'h0000;
   localparam logic [15:0] CORE_CONFIG        = 16'h0001;
@@ -110,7 +117,12 @@ module l1t_tb #(
   localparam int C_MDIO            = 22;
   localparam int C_SPY             = 23;
   localparam int C_LOAD_COPY       = 24;
-  localparam int KINDS             = 25;
+  localparam int C_CLOCK_LOSS      = 25;
+  localparam int C_CLOCK_VETO      = 26;
+  localparam int C_FORCE_KEPT      = 27;
+  localparam int C_SCALER_TIMEOUT  = 28;
+  localparam int C_RUN_NUMBERING   = 29;
+  localparam int KINDS             = 30;
 
   function automatic string kind_name(input int kind);
     /* verilator no_inline_task */
@@ -139,6 +151,11 @@ module l1t_tb #(
       C_MDIO:            return "MDIO frame";
       C_SPY:             return "spy buffer";
       C_LOAD_COPY:       return "xing_load copies of xing_valid";
+      C_CLOCK_LOSS:      return "stopped clock is a link loss";
+      C_CLOCK_VETO:      return "stopped clock vetoes all crossings";
+      C_FORCE_KEPT:      return "FORCE kept until an accept";
+      C_SCALER_TIMEOUT:  return "scaler read after a reset time-out";
+      C_RUN_NUMBERING:   return "event numbering across RESET_RUN";
       default:           return "progress";
     endcase
   endfunction
@@ -374,6 +391,7 @@ module l1t_tb #(
   bit          run_enable = 1'b0;
   longint      count_base = 0;
   int          run_epoch = 0;
+  longint      epoch_start [0:255];
   int          frame_epoch [0:255];
   int          read_offset = 1;
   int          previous_offset = 1;
@@ -727,6 +745,8 @@ module l1t_tb #(
   endtask
 
   longint last_start_cycle = -1;
+  longint last_read_abs = -1;
+  longint last_read_time = 0;
   longint cut_read_cycle = -1;
   int     cut_words = 0;
   int     processing_resets = 0;
@@ -840,6 +860,10 @@ module l1t_tb #(
         read_d_next[index] = offset_writing ? offset_next : -1;
         read_write_start[index] = offset_write_start;
         read_abs[index] = crossing_for_read(board_crossing, read_offset, $time);
+        if (synced) begin
+          last_read_abs = read_abs[index];
+          last_read_time = posedge_time[index];
+        end
         read_vetoed[index] = 2;
         read_known[index] = 1'b0;
       end
@@ -974,6 +998,7 @@ module l1t_tb #(
       TR_FORCE: s.force_pending = 1'b1;
       TR_RESET_RUN: begin
         s.prescale_count = '0;
+        s.force_pending = 1'b0;
         s.cap_count = '0;
         s.cap_head = '0;
         s.busy_flag = 2'd0;
@@ -1115,6 +1140,16 @@ module l1t_tb #(
     return busy_uncertain(t);
   endfunction
 
+  // Words are scored long after they leave, so an accept takes the run of its
+  // own time. One decided before RESET_RUN reached the processing domain ends
+  // its word within about a microsecond of the write, and Standby accepts none.
+  function automatic int epoch_at(input longint t);
+    int e;
+    e = run_epoch;
+    while (e > 0 && t < epoch_start[e & 255] + 2 * US) e--;
+    return e;
+  endfunction
+
   task automatic process_word(input int q);
     int          variant_count;
     int          successor_count;
@@ -1237,7 +1272,7 @@ module l1t_tb #(
         accept_word[accept_count] = word;
         accept_busy[accept_count] = busy_flag;
         accept_rejoin[accept_count] = rejoin;
-        accept_epoch[accept_count] = run_epoch;
+        accept_epoch[accept_count] = epoch_at(t);
         accept_base[accept_count] = count_base;
         accept_d[accept_count] = queue_d[q];
         accept_time[accept_count] = t;
@@ -1312,20 +1347,36 @@ module l1t_tb #(
           $sformatf("%s (0x%04h) reads %08h, expected %08h under mask %08h", name, address, value, expected, mask));
   endtask
 
-  // Commands and the run state machine as the host expects it
-  task automatic do_command(input int bit_number);
+  // Commands and the run state machine as the host expects it. The bits of one
+  // write act in bit order, but the processing domain sees FORCE before
+  // RESET_RUN, so FORCE is booked first.
+  task automatic do_command(input logic [6:0] bits);
     longint t;
-    bit     ignored;
-    spi.write(RUN_COMMAND, 32'(1) << bit_number);
+    spi.write(RUN_COMMAND, {25'd0, bits});
     t = spi.last_write_time;
+    if (bits[FORCE]) command_effect(FORCE, t);
+    for (int b = 0; b < 7; b++) if (bits[b] && b != FORCE) command_effect(b, t);
+  endtask
+
+  task automatic command_effect(input int bit_number, input longint t);
+    bit ignored;
     ignored = 1'b0;
     case (bit_number)
+      // In Running the clear reaches the processing domain before its run
+      // copy leaves Running, and whether a crossing decided in between is
+      // accepted is free
       RESET_RUN: begin
-        if (run_state == RUNNING) add_transition(TR_RUNNING, 0, 0, t - US / 5, t + 3 * US / 2);
         add_transition(TR_RESET_RUN, 0, 0, t - US / 5, t + 3 * US / 2);
+        if (run_state == RUNNING) begin
+          add_transition(TR_RUNNING, 0, 0, t - US / 5, t + 3 * US / 2);
+          busy_window_start[busy_window_count] = t - US / 5;
+          busy_window_end[busy_window_count] = t + 3 * US / 2;
+          busy_window_count++;
+        end
         run_reset_time = t;
         run_state = STANDBY;
         run_epoch++;
+        epoch_start[run_epoch & 255] = t;
       end
       ARM: if (run_state == STANDBY) run_state = ARMED; else ignored = 1'b1;
       ENABLE: begin
@@ -1447,7 +1498,7 @@ module l1t_tb #(
     forever begin
       wait (host_operation != 0);
       if (host_operation == 1) do_reg_write(host_address, host_value);
-      else do_command(int'(host_value));
+      else do_command(host_value[6:0]);
       host_operation = 0;
     end
   end
@@ -1469,8 +1520,12 @@ module l1t_tb #(
   endtask
 
   task automatic command(input int bit_number);
+    commands(7'(1 << bit_number));
+  endtask
+
+  task automatic commands(input logic [6:0] bits);
     wait (host_operation == 0);
-    host_value = 32'(bit_number);
+    host_value = {25'd0, bits};
     host_operation = 2;
     wait (host_operation == 0);
   endtask
@@ -1579,7 +1634,10 @@ module l1t_tb #(
     end
     $fclose(fd);
 
-    // Loops must keep the sync crossings in place
+    // Loops must keep the sync crossings in place. The model's files hold
+    // seconds of 200 crossings, and a test with a shorter second loops over
+    // whole seconds of its own.
+    if (pps_period != 200) vector_count -= vector_count % int'(pps_period);
     check(C_PROGRESS, vector_count > 0 && longint'(vector_count) % pps_period == 0,
           $sformatf("%0d crossings in the vectors, not a multiple of the PPS period %0d", vector_count, pps_period));
     left_side.vector_count = vector_count;
@@ -1718,6 +1776,7 @@ module l1t_tb #(
     // domain waits in reset and the long SPI load costs little simulation
     reference_stopped = 1'b1;
     issue_config();
+    if (shadow[PPS_PERIOD[7:0]] != 32'(pps_period)) reg_write(PPS_PERIOD, 32'(pps_period));
     reference_stopped = 1'b0;
     reg_write(TRIGGER_ENABLE, trigger_enable);
     reg_write(CLUSTER_PRESCALE, prescale);
@@ -2782,6 +2841,329 @@ module l1t_tb #(
     finish_test();
   endtask
 
+  // ---------------------------------------------------------------------
+  // Decision words looked up after the fact
+
+  function automatic int word_of(input longint a);
+    int q;
+    for (int back = 1; back < 2000; back++) begin
+      q = (queue_tail - back + QUEUE) % QUEUE;
+      if (queue_abs[q] == a && queue_synced[q] && !queue_cut[q]) return q;
+    end
+    return -1;
+  endfunction
+
+  function automatic int accepts_between(input longint from, input longint last, input bit forced_only);
+    int q;
+    int total;
+    total = 0;
+    for (int back = 1; back < QUEUE; back++) begin
+      q = (queue_tail - back + QUEUE) % QUEUE;
+      if (queue_time[q] < from) break;
+      if (queue_time[q] <= last && queue_word[q][5] && (!forced_only || queue_word[q][4])) total++;
+    end
+    return total;
+  endfunction
+
+  task automatic test_clockstop();
+    logic [31:0] value;
+    logic [31:0] crossings [2];
+    logic [31:0] vetoed [2];
+    longint      t;
+    longint      restart;
+    int          accepted;
+
+    trigger_enable = 32'h8;
+    bring_up();
+    reg_write(READ_OFFSET, 32'd4);
+    start_run();
+    run_crossings(100);
+    reg_write(IRQ_STATUS, 32'h1F);
+
+    // Left clock stopped, then a FORCE
+    t = $time;
+    left_side.clock_stopped = 1'b1;
+    open_uncertain(t - US);
+    loss(t);
+    watch_busy(t + US, "left clock stopped");
+    #(3 * US);
+    command(FORCE);
+
+    // Status while it stays stopped
+    reg_read(SCALER, crossings[0]);
+    reg_read(SCALER + 16'd1, vetoed[0]);
+    reg_read(RUN_STATUS, value);
+    check(C_CLOCK_LOSS, value[2:0] == 3'(HOLDING) && !value[11],
+          $sformatf("RUN_STATUS %08h with the left clock stopped, expected Holding without all healthy", value));
+    reg_read(BUSY_STATUS, value);
+    check(C_CLOCK_LOSS, value[5] && value[8],
+          $sformatf("BUSY_STATUS %08h with the left clock stopped, expected link down (5) and clock stopped (8)", value));
+    reg_read(IRQ_STATUS, value);
+    check(C_CLOCK_LOSS, value[0] && value[1],
+          $sformatf("IRQ_STATUS %08h with the left clock stopped, expected link down (0) and Holding (1)", value));
+    for (int l = 0; l < 24; l += 23) begin
+      reg_read(LINK_STATUS + 16'(l), value);
+      check(C_CLOCK_LOSS, value[2:0] == 3'd4,
+            $sformatf("link %0d LINK_STATUS %08h with its clock stopped, expected DOWN", l, value));
+    end
+    reg_read(SCALER, crossings[1]);
+    reg_read(SCALER + 16'd1, vetoed[1]);
+    check(C_CLOCK_VETO, crossings[1] - crossings[0] > 200 && vetoed[1] - vetoed[0] == crossings[1] - crossings[0],
+          $sformatf("%0d crossings and %0d vetoed while the left clock was stopped", crossings[1] - crossings[0],
+                    vetoed[1] - vetoed[0]));
+    restart = $time;
+    left_side.clock_stopped = 1'b0;
+
+    // The last reads of the stop leave their words within a microsecond
+    #(2 * US);
+    accepted = accepts_between(t + US, restart + US, 1'b0);
+    check(C_CLOCK_VETO, accepted == 0, $sformatf("%0d crossings accepted while the left clock was stopped", accepted));
+
+    wait_rejoin(300 * US, "left clock");
+    end_busy_watch(rejoin_time - US);
+    close_uncertain(rejoin_time);
+    reg_read(LINK_STATUS, value);
+    check(C_CLOCK_LOSS, value[2:0] == 3'd3, $sformatf("link 0 LINK_STATUS %08h after the clock returned, expected UP", value));
+
+    // The request written in the stop is still pending at the rejoin
+    run_crossings(100);
+    accepted = accepts_between(rejoin_time, $time, 1'b1);
+    check(C_CLOCK_VETO, accepted == 1, $sformatf("%0d forced accepts after the rejoin, expected 1", accepted));
+    finish_test();
+  endtask
+
+  // Crossings without a candidate, but for those holding one tower of 100 at
+  // (5, 5), which makes window 30 a candidate with E = 100, below the electron
+  // threshold. The others carry one hit on tile 0, because the testbench
+  // cannot tell a vetoed crossing from an all-zero one.
+  task automatic tower_vectors(input int every, input int first);
+    for (int v = 0; v < vector_count; v++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        vector_payload[v][l] = '0;
+        if (l < 24) left_side.payload[v][l] = '0;
+        else right_side.payload[v][l - 24] = '0;
+      end
+      expect_count[v] = 2'd0;
+      expect_candidates[v] = 0;
+      if (v % every == first) begin
+        vector_payload[v][10] = 48'd100 << 40;
+        left_side.payload[v][10] = 48'd100 << 40;
+        expect_candidates[v] = 1;
+        expect_candidate[v][0] = {7'd30, 13'd100, 10'd0, 6'd0, 1'b0};
+      end else begin
+        vector_payload[v][24] = 48'd1;
+        right_side.payload[v][0] = 48'd1;
+      end
+    end
+  endtask
+
+  task automatic tower_settings();
+    reg_write(16'h0020, 32'd64);
+    reg_write(16'h0021, 32'd128);
+    reg_write(16'h4000 + 16'd128 * 16'd65 + 16'd50, 32'h0065_0064);
+  endtask
+
+  // Slot read of a crossing, predicted from the last one
+  function automatic longint read_time_of(input longint a);
+    return last_read_time + (a - last_read_abs) * CROSSING_PS;
+  endfunction
+
+  // Next crossing of a tower whose read is at least a time away
+  function automatic longint next_tower(input int every, input int first, input longint ahead);
+    longint a;
+    a = last_read_abs + ($time + ahead - last_read_time) / CROSSING_PS;
+    return a + modulo(vector_base + longint'(first) - a, longint'(every));
+  endfunction
+
+  task automatic test_forcewindow();
+    localparam int TOWER_EVERY = 200;
+    localparam int TOWER_FIRST = 100;
+    longint x;
+    longint start_bit;
+    longint sample;
+    int     q;
+    int     forced;
+
+    trigger_enable = 32'hA;
+    prescale = 32'd1;
+    dead_time = 32'd5;
+    tower_vectors(TOWER_EVERY, TOWER_FIRST);
+    bring_up();
+    tower_settings();
+    reg_write(RATE_CAP_W, 32'd1);
+    start_run();
+    run_crossings(50);
+
+    // Bit 0 of the FORCE write sampled 38 down to 22 processing cycles before
+    // the start bit of the tower crossing's word, one trial each
+    for (int k = 38; k >= 22; k--) begin
+      x = next_tower(TOWER_EVERY, TOWER_FIRST, 8 * US);
+      start_bit = read_time_of(x) + 96 * CROSSING_PS / 12;
+      sample = start_bit - longint'(k) * CROSSING_PS / 12;
+      wait_until(sample - WRITE_SAMPLE_PS);
+      command(FORCE);
+      check(C_PROGRESS, spi.last_write_time >= sample - 1000 && spi.last_write_time <= sample + 1000,
+            $sformatf("FORCE bit 0 sampled at %0d ps, planned %0d ps", spi.last_write_time, sample));
+
+      wait_until(start_bit + 20 * CROSSING_PS);
+      q = word_of(x);
+      check(C_PROGRESS, q >= 0 && queue_word[q][2],
+            $sformatf("crossing %0d with the tower has no decision word with the cluster type", x));
+      forced = 0;
+      for (longint a = x - 3; a <= x + 12; a++) begin
+        int r;
+        r = word_of(a);
+        if (r >= 0 && queue_word[r][5] && queue_word[r][4]) forced++;
+      end
+      $display("info: FORCE %0d cycles before the word of crossing %0d, word %03h, %0d forced accepts", k, x,
+               q >= 0 ? queue_word[q] : 12'h0, forced);
+      check(C_FORCE_KEPT, forced == 1,
+            $sformatf("FORCE sampled %0d cycles before the start bit of crossing %0d (word %03h): %0d forced accepts, expected 1",
+                      k, x, q >= 0 ? queue_word[q] : 12'h0, forced));
+    end
+    run_crossings(50);
+    finish_test();
+  endtask
+
+  task automatic test_scalerreset();
+    logic [31:0] old_count;
+    logic [31:0] value;
+    longint      reference_edge;
+    longint      fetch;
+    longint      reset_start;
+    longint      release_time;
+    longint      since;
+
+    bring_up();
+    run_crossings(50);
+    reg_read(SCALER, old_count);
+
+    // The reference stops after a rising edge timed so that the processing
+    // reset begins about 100 ns into the fetch of the next read
+    reference_edge = floor_div($time + 5 * US, CROSSING_PS) * CROSSING_PS + CROSSING_PS / 2;
+    wait_until(reference_edge - REFERENCE_LEAD_PS);
+    open_uncertain($time);
+    reset_start = -1;
+    fork
+      reg_read(SCALER, value);
+      begin
+        wait_until(reference_edge + 10000);
+        reference_stopped = 1'b1;
+        wait (rst_proc === 1'b1);
+        reset_start = $time;
+      end
+    join
+    fetch = spi.last_fetch_time;
+    $display("info: processing reset %0d ps after the fetch of SCALER[0]", reset_start - fetch);
+    check(C_PROGRESS, reset_start > fetch && reset_start < fetch + 400000,
+          $sformatf("processing reset %0d ps after the fetch, not inside it", reset_start - fetch));
+    check(C_SCALER_TIMEOUT, value == 0, $sformatf("SCALER[0] in flight at the reset reads %0d, expected 0", value));
+    reg_read(HOST_STATUS, value);
+    check(C_SCALER_TIMEOUT, value[3:0] == 4'h1,
+          $sformatf("HOST_STATUS %08h after the read timed out, expected REFUSED", value));
+    spi.write(HOST_STATUS, 32'hF);
+
+    // First read after the reference hold
+    #(2 * US);
+    reference_stopped = 1'b0;
+    wait (rst_proc === 1'b0);
+    release_time = $time;
+    reg_read(SCALER, value);
+    since = floor_div(spi.last_fetch_time - release_time, CROSSING_PS);
+    check(C_SCALER_TIMEOUT, longint'(value) <= since + 3 && longint'(value) + 5 >= since,
+          $sformatf("first SCALER[0] after the reset reads %0d, expected the %0d crossings since it (%0d before the reset)",
+                    value, since, old_count));
+    reg_read(HOST_STATUS, value);
+    check(C_SCALER_TIMEOUT, value[3:0] == 4'h0, $sformatf("HOST_STATUS %08h after the first read, expected 0", value));
+    close_uncertain($time);
+    run_crossings(50);
+    finish_test();
+  endtask
+
+  task automatic check_numbering();
+    logic [31:0] w [0:5];
+    logic [31:0] value;
+    int          j;
+    int          last;
+    int          first_new;
+    int          frames_new;
+
+    first_new = -1;
+    for (int i = 0; i < accept_count && first_new < 0; i++) if (accept_epoch[i] == run_epoch) first_new = i;
+    last = -1;
+    frames_new = 0;
+    for (int f = 0; f < rgmii.frames && f < 256; f++) begin
+      for (int i = 0; i < 6; i++) w[i] = rgmii.words[f][i];
+      j = -1;
+      for (int i = last + 1; i < accept_count && j < 0; i++)
+        if (accept_m[i] == w[3][31:8] && accept_word[i] == w[4][11:0]) j = i;
+      if (j < 0) continue;
+      last = j;
+      if (accept_epoch[j] != run_epoch) continue;
+      check(C_RUN_NUMBERING, w[1] == 32'(j - first_new + 1),
+            $sformatf("event %0d of the new run carries event counter %0d", j - first_new + 1, w[1]));
+      frames_new++;
+    end
+    check(C_RUN_NUMBERING, frames_new > 0, "no datagram of the new run");
+    reg_read(EVENT_COUNTER, value);
+    check(C_RUN_NUMBERING, value == 32'(accepts_in_epoch()),
+          $sformatf("EVENT_COUNTER %0d after the new run, which accepted %0d", value, accepts_in_epoch()));
+  endtask
+
+  task automatic test_resetrun();
+    localparam int TOWER_EVERY = 200;
+    localparam int TOWER_FIRST = 100;
+    logic [31:0] value;
+    longint      x;
+    longint      sample;
+    int          q;
+
+    trigger_enable = 32'hF;
+    prescale = 32'd1;
+    tower_vectors(TOWER_EVERY, TOWER_FIRST);
+    bring_up();
+    tower_settings();
+
+    // The random type steps once in 65,535 crossings, so it stays quiet
+    reg_write(RANDOM_DIVIDER, 32'hFFFF);
+    start_run();
+    run_crossings(1000);
+
+    // FORCE and RESET_RUN in one write, sampled 77 cycles after the read of
+    // a tower crossing, so that crossing is decided while the clear is on
+    // its way to the processing domain
+    x = next_tower(TOWER_EVERY, TOWER_FIRST, 8 * US);
+    sample = read_time_of(x) + 77 * CROSSING_PS / 12;
+    wait_until(sample - WRITE_SAMPLE_PS);
+    commands(7'h21);
+    check(C_PROGRESS, spi.last_write_time >= sample - 1000 && spi.last_write_time <= sample + 1000,
+          $sformatf("RUN_COMMAND bit 0 sampled at %0d ps, planned %0d ps", spi.last_write_time, sample));
+    #(2 * US);
+    reg_read(EVENT_COUNTER, value);
+    check(C_RUN_NUMBERING, value == 0, $sformatf("EVENT_COUNTER %0d after RESET_RUN, expected 0", value));
+    expect_state(STANDBY, "after FORCE and RESET_RUN");
+    q = word_of(x);
+    $display("info: tower crossing %0d decided with RESET_RUN on its way, word %03h", x,
+             q >= 0 ? queue_word[q] : 12'h0);
+
+    // New run
+    wait (pps_in === 1'b1);
+    #(2 * US);
+    command(ARM);
+    wait (pps_in === 1'b1);
+    #(3 * US);
+    expect_state(COUNTING, "after the PPS");
+    reg_read(EVENT_COUNTER, value);
+    check(C_RUN_NUMBERING, value == 0, $sformatf("EVENT_COUNTER %0d in Counting after RESET_RUN, expected 0", value));
+    command(ENABLE);
+    expect_state(RUNNING, "after ENABLE");
+    run_crossings(800);
+    command(DISABLE);
+    drain(400 * US);
+    check_numbering();
+    finish_test();
+  endtask
+
   // Four-state check of the control outputs. Each output is sampled every
   // nanosecond once the reset of its own domain has been asserted and has
   // ended. The processing reset ends within a short run only in the Icarus
@@ -2911,6 +3293,7 @@ module l1t_tb #(
     if (plant_fcs) planted = 1'b1;
     $display("test %s, variant K=%0d S=%0d TWO_ELECTRON=%0d", test, K, S, TWO_ELECTRON);
     self_test();
+    if (test == "clockstop" || test == "scalerreset") pps_period = 96;
     if (test != "spi" && test != "fourstate") load_vectors();
     if (test == "basic") test_basic();
     else if (test == "spi") test_spi();
@@ -2922,6 +3305,10 @@ module l1t_tb #(
     else if (test == "skew") test_skew();
     else if (test == "host") test_host();
     else if (test == "linkup") test_linkup();
+    else if (test == "clockstop") test_clockstop();
+    else if (test == "forcewindow") test_forcewindow();
+    else if (test == "scalerreset") test_scalerreset();
+    else if (test == "resetrun") test_resetrun();
     else if (test == "fourstate") test_fourstate();
     else begin
       $display("FAIL unknown test %s", test);

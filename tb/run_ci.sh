@@ -23,6 +23,11 @@ runs=(
   "forward resets verilator"
   "barrel host verilator"
   "barrel linkup verilator"
+  "barrel clockstop verilator"
+  "barrel forcewindow verilator"
+  "barrel scalerreset verilator"
+  "barrel resetrun verilator"
+  "forward resetrun verilator"
   "barrel fourstate icarus"
 )
 

@@ -1,7 +1,7 @@
 // Single-cycle pulse from one clock domain to another through a toggle
 module l1t_pulse_sync (
   input  logic source_clk,
-  input  logic source_rst,
+  input  logic source_hold,
   input  logic source_pulse,
   input  logic dest_clk,
   input  logic dest_rst,
@@ -16,9 +16,12 @@ module l1t_pulse_sync (
 
   // Neither side clears the toggle state on its own reset. A reset of one side
   // alone would otherwise make the other side see a toggle that never
-  // happened. Pulses offered during either reset are dropped.
+  // happened. Pulses offered during source_hold or the destination's reset
+  // are dropped. source_hold must come from a flop of the source domain,
+  // never from its asynchronously asserted reset, which the toggle would
+  // take at any phase.
   always_ff @(posedge source_clk) begin
-    if (source_pulse && !source_rst) toggle <= ~toggle;
+    if (source_pulse && !source_hold) toggle <= ~toggle;
   end
 
   l1t_sync sync_toggle (

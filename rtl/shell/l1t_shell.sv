@@ -309,6 +309,7 @@ module l1t_shell #(
     .slot_write_gray (slot_write_gray),
     .link_up         (link_up),
     .link_enable     (slot_link_enable),
+    .clock_stopped   ({right_clock_stopped, left_clock_stopped}),
     .slot_read_index (slot_read_index),
     .xing_valid      (xing_valid),
     .xing_load       (xing_load),
@@ -357,8 +358,10 @@ module l1t_shell #(
   logic [5:0]  scaler_index;
   logic        scaler_response_toggle;
   logic [31:0] scaler_response_data;
+  logic        scaler_response_refused;
   logic        proc_reset_seen;
   logic        accept_seen;
+  logic        reset_run_seen;
   logic [4:0]  processing_busy_status;
   logic [34*7-1:0] link_phase_seen;
   logic [33:0] link_phase_flag_seen;
@@ -380,6 +383,7 @@ module l1t_shell #(
   logic [11:0] spy_address;
   logic [31:0] spy_read_data;
   logic [31:0] spy_status;
+  logic        spy_finished;
   logic [15:0] lost_events;
 
   logic proc_in_reset;
@@ -457,8 +461,10 @@ module l1t_shell #(
     .scaler_index           (scaler_index),
     .scaler_response_toggle (scaler_response_toggle),
     .scaler_response_data   (scaler_response_data),
+    .scaler_response_refused (scaler_response_refused),
     .proc_reset_seen        (proc_reset_seen),
     .accept_seen            (accept_seen),
+    .reset_run_seen         (reset_run_seen),
     .processing_busy_status (processing_busy_status),
     .link_phase_seen        (link_phase_seen),
     .link_phase_flag_seen   (link_phase_flag_seen),
@@ -484,6 +490,7 @@ module l1t_shell #(
     .spy_address            (spy_address),
     .spy_read_data          (spy_read_data),
     .spy_status             (spy_status),
+    .spy_finished           (spy_finished),
     .lost_events            (lost_events)
   );
 
@@ -591,8 +598,10 @@ module l1t_shell #(
     .scaler_index              (scaler_index),
     .scaler_response_toggle    (scaler_response_toggle),
     .scaler_response_data      (scaler_response_data),
+    .scaler_response_refused   (scaler_response_refused),
     .proc_reset_seen           (proc_reset_seen),
     .accept_seen               (accept_seen),
+    .reset_run_seen            (reset_run_seen),
     .processing_busy_status    (processing_busy_status),
     .link_phase_seen           (link_phase_seen),
     .link_phase_flag_seen      (link_phase_flag_seen),
@@ -638,6 +647,7 @@ module l1t_shell #(
     .spy_address        (spy_address),
     .spy_read_data      (spy_read_data),
     .spy_status         (spy_status),
+    .spy_finished       (spy_finished),
     .lost_events        (lost_events),
     .rgmii_txc          (rgmii_txc),
     .rgmii_tx_ctl       (rgmii_tx_ctl),

@@ -20,6 +20,7 @@ module tb_control_processing;
   logic pps_sampled;
   logic ref_10mhz = 1'b0;
   logic clock_alive = 1'b0;
+  logic [33:0] receivers_up = '0;
   logic decision_out;
   logic busy_out;
   logic host_irq;
@@ -50,7 +51,7 @@ module tb_control_processing;
   logic        scaler_request_toggle, scaler_response_toggle;
   logic [5:0]  scaler_index;
   logic [31:0] scaler_response_data;
-  logic        proc_reset_seen, accept_seen;
+  logic        proc_reset_seen, accept_seen, reset_run_seen, scaler_response_refused;
   logic [4:0]  processing_busy_status;
   logic [34*7-1:0] link_phase_seen;
   logic [33:0] link_phase_flag_seen;
@@ -98,18 +99,18 @@ module tb_control_processing;
     .scan_dwell, .scan_step, .error_limit, .pps_period, .left_clock_stopped,
     .right_clock_stopped, .left_clock_alive (clock_alive), .right_clock_alive (clock_alive),
     .left_link_state ('0), .left_link_tap ('0), .left_link_offset ('0), .right_link_state ('0),
-    .right_link_tap ('0), .right_link_offset ('0), .link_up ('1),
+    .right_link_tap ('0), .right_link_offset ('0), .link_up (receivers_up),
     .trigger_enable, .cluster_prescale, .random_divider, .random_seed, .random_match,
     .dead_time, .rate_cap_n, .rate_cap_w, .read_offset, .link_enable, .cluster_threshold,
     .electron_threshold, .hit_threshold, .ring_count_threshold, .ring_block_threshold,
     .run_running, .run_counting, .load_toggle, .load_kind, .load_pps, .load_events,
     .pps_uncertain, .force_trigger, .rate_cap_clear, .scaler_request_toggle, .scaler_index,
-    .scaler_response_toggle, .scaler_response_data, .proc_in_reset, .proc_reset_seen,
-    .accept_seen, .processing_busy_status, .link_phase_seen, .link_phase_flag_seen, .core_config_seen,
+    .scaler_response_toggle, .scaler_response_data, .scaler_response_refused, .proc_in_reset,
+    .proc_reset_seen, .accept_seen, .reset_run_seen, .processing_busy_status, .link_phase_seen, .link_phase_flag_seen, .core_config_seen,
     .host_lin_write (), .host_map_write (), .host_read (), .host_read_map (), .host_address (),
     .host_write_data (), .host_read_data ('0), .src_mac (), .dst_mac (), .src_ip (), .dst_ip (),
     .udp_ports (), .eth_enable (), .derand_busy_events (), .reset_run, .spy_control (),
-    .spy_start (), .spy_read (), .spy_address (), .spy_read_data ('0), .spy_status ('0),
+    .spy_start (), .spy_read (), .spy_address (), .spy_read_data ('0), .spy_status ('0), .spy_finished (1'b0),
     .lost_events ('0)
   );
 
@@ -133,13 +134,17 @@ module tb_control_processing;
     .ring_block_threshold, .run_running, .run_counting, .load_toggle, .load_kind, .load_pps,
     .load_events, .pps_uncertain, .force_trigger, .rate_cap_clear, .reset_run, .proc_in_reset,
     .scaler_request_toggle, .scaler_index, .scaler_response_toggle, .scaler_response_data,
-    .proc_reset_seen, .accept_seen, .processing_busy_status, .link_phase_seen, .link_phase_flag_seen,
+    .scaler_response_refused, .proc_reset_seen, .accept_seen, .reset_run_seen, .processing_busy_status, .link_phase_seen, .link_phase_flag_seen,
     .core_config_seen
   );
 
   always #10 ctrl_clk = ~ctrl_clk;
   always #4.1667 proc_clk = ~proc_clk;
   always #53.3 clock_alive = ~clock_alive;
+
+  // receivers come UP once both link clocks have been seen
+  always @(posedge ctrl_clk)
+    if (!rst_ctrl && !left_clock_stopped && !right_clock_stopped) receivers_up <= '1;
 
   // reference
   // proc_clk is locked to the reference, so the 10 MHz clock and the PPS are

@@ -74,6 +74,8 @@ module tb_decision;
   logic [31:0] scaler_response_data;
   logic        proc_reset_seen;
   logic        accept_seen;
+  logic        reset_run_seen;
+  logic        scaler_response_refused;
   logic [4:0]  processing_busy_status;
   logic [34*7-1:0] link_phase_seen;
   logic [33:0] link_phase_flag_seen;
@@ -103,7 +105,8 @@ module tb_decision;
     .run_running, .run_counting, .load_toggle, .load_kind, .load_pps,
     .load_events, .pps_uncertain (1'b0), .force_trigger, .rate_cap_clear (1'b0),
     .reset_run, .proc_in_reset, .scaler_request_toggle, .scaler_index,
-    .scaler_response_toggle, .scaler_response_data, .proc_reset_seen, .accept_seen,
+    .scaler_response_toggle, .scaler_response_data, .scaler_response_refused, .proc_reset_seen,
+    .accept_seen, .reset_run_seen,
     .processing_busy_status, .link_phase_seen, .link_phase_flag_seen,
     .core_config_seen
   );

@@ -24,6 +24,7 @@ module tb_pps_fill;
   logic        link_down = 1'b0;
   logic        clock_stopped = 1'b0;
   logic        accept = 1'b0;
+  logic        reset_run_seen = 1'b0;
   logic        processing_busy = 1'b0;
 
   logic [2:0]  state;
@@ -59,6 +60,15 @@ module tb_pps_fill;
   bit      outage = 1'b0;
 
   l1t_run_control #(.REFERENCE_HOLD_CYCLES(16)) dut (.*);
+
+  // The processing domain reports RESET_RUN back a few cycles later
+  always @(posedge clk) begin
+    reset_run_seen <= 1'b0;
+    if (reset_run) begin
+      repeat (4) @(posedge clk);
+      reset_run_seen <= 1'b1;
+    end
+  end
 
   initial begin
     void'($value$plusargs("ppm=%d", ppm));

@@ -31,6 +31,7 @@ module tb_run_control;
   logic        link_down = 1'b0;
   logic        clock_stopped = 1'b0;
   logic        accept = 1'b0;
+  logic        reset_run_seen = 1'b0;
   logic        processing_busy = 1'b0;
 
   logic [2:0]  state;
@@ -65,6 +66,15 @@ module tb_run_control;
   int rejoin_count = 0;
 
   l1t_run_control #(.REFERENCE_HOLD_CYCLES(HOLD_CYCLES)) dut (.*);
+
+  // The processing domain reports RESET_RUN back a few cycles later
+  always @(posedge clk) begin
+    reset_run_seen <= 1'b0;
+    if (reset_run) begin
+      repeat (4) @(posedge clk);
+      reset_run_seen <= 1'b1;
+    end
+  end
 
   always #10 clk = ~clk;
 

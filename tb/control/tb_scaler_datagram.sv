@@ -44,8 +44,8 @@ module tb_scaler_datagram;
     .run_running (1'b0), .run_counting (1'b0), .load_toggle (1'b0), .load_kind (2'd0),
     .load_pps (16'd0), .load_events (32'd0), .pps_uncertain (1'b0), .force_trigger (1'b0),
     .rate_cap_clear (1'b0), .reset_run, .proc_in_reset (1'b0), .scaler_request_toggle,
-    .scaler_index, .scaler_response_toggle, .scaler_response_data, .proc_reset_seen (),
-    .accept_seen (), .processing_busy_status (), .link_phase_seen (),
+    .scaler_index, .scaler_response_toggle, .scaler_response_data, .scaler_response_refused (),
+    .proc_reset_seen (), .accept_seen (), .reset_run_seen (), .processing_busy_status (), .link_phase_seen (),
     .link_phase_flag_seen (), .core_config_seen ()
   );
 

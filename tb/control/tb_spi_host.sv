@@ -35,7 +35,8 @@ module tb_spi_host;
   logic right_clock_stopped;
   logic left_clock_alive = 1'b0;
   logic right_clock_alive = 1'b0;
-  logic [33:0] link_up = '1;
+  logic [33:0] link_up = '0;
+  logic [2:0]  receiver_state = 3'd0;
 
   logic [3:0]  trigger_enable;
   logic [15:0] cluster_prescale;
@@ -99,21 +100,22 @@ module tb_spi_host;
     .right_reset_request, .proc_reset_request, .eth_reset_request, .scan_dwell, .scan_step,
     .error_limit, .pps_period, .left_clock_stopped, .right_clock_stopped, .left_clock_alive,
     .right_clock_alive,
-    .left_link_state ({24{3'd3}}), .left_link_tap ({24{7'd64}}), .left_link_offset ({24{4'd5}}),
-    .right_link_state ({10{3'd3}}), .right_link_tap ({10{7'd33}}), .right_link_offset ({10{4'd9}}),
+    .left_link_state ({24{receiver_state}}), .left_link_tap ({24{7'd64}}), .left_link_offset ({24{4'd5}}),
+    .right_link_state ({10{receiver_state}}), .right_link_tap ({10{7'd33}}), .right_link_offset ({10{4'd9}}),
     .link_up, .trigger_enable, .cluster_prescale, .random_divider, .random_seed, .random_match,
     .dead_time, .rate_cap_n, .rate_cap_w, .read_offset, .link_enable, .cluster_threshold,
     .electron_threshold, .hit_threshold, .ring_count_threshold, .ring_block_threshold,
     .run_running, .run_counting, .load_toggle, .load_kind, .load_pps, .load_events,
     .pps_uncertain, .force_trigger, .rate_cap_clear, .scaler_request_toggle, .scaler_index,
     .scaler_response_toggle, .scaler_response_data, .proc_in_reset, .proc_reset_seen,
-    .accept_seen (1'b0), .processing_busy_status (5'b00000),
+    .accept_seen (1'b0), .reset_run_seen (1'b0), .scaler_response_refused (1'b0),
+    .processing_busy_status (5'b00000),
     .link_phase_seen ({34{7'd77}}),
     .link_phase_flag_seen ('1), .core_config_seen (32'h4C01_2008),
     .host_lin_write, .host_map_write, .host_read, .host_read_map, .host_address,
     .host_write_data, .host_read_data, .src_mac, .dst_mac, .src_ip, .dst_ip, .udp_ports,
     .eth_enable, .derand_busy_events, .reset_run, .spy_control, .spy_start, .spy_read,
-    .spy_address, .spy_read_data, .spy_status (32'h0000_2A02), .lost_events (16'd7)
+    .spy_address, .spy_read_data, .spy_status (32'h0000_2A02), .spy_finished (1'b0), .lost_events (16'd7)
   );
 
   // clocks and sources
@@ -121,6 +123,14 @@ module tb_spi_host;
   always #50 if (ref_running) ref_10mhz = ~ref_10mhz;
   always #53.3 left_clock_alive = ~left_clock_alive;
   always #53.3 right_clock_alive = ~right_clock_alive;
+
+  // receivers come UP once both link clocks have been seen
+  always @(posedge ctrl_clk) begin
+    if (!rst_ctrl && !left_clock_stopped && !right_clock_stopped && receiver_state == 3'd0) begin
+      link_up        <= '1;
+      receiver_state <= 3'd3;
+    end
+  end
 
   // processing-side scaler answer, about 20 ctrl cycles late
   always @(scaler_request_toggle) begin

@@ -76,6 +76,7 @@ bench decoder link tb_dec8b10b "" "" "$root/tb/link/tb_dec8b10b.sv" "$rtl/shell/
 bench link link tb_link "" "" "$root/tb/link/tb_link.sv" $link_common $link $link_models
 bench link_reset link tb_link_reset "" "" "$root/tb/link/tb_link_reset.sv" $link_common $link \
   "$rtl/shell/control/l1t_proc_timing.sv" $link_models
+bench link_scan link tb_link_scan "" "" "$root/tb/link/tb_link_scan.sv" $link_common $link $link_models
 
 # control
 control="$rtl/shell/control"
@@ -103,6 +104,11 @@ bench readout readout tb_readout "" "" "$rtl/common/l1t_copy_reg.sv" "$rtl/commo
   "$readout/l1t_latency_buffer.sv" "$readout/l1t_event_builder.sv" "$readout/l1t_derandomizer.sv" \
   "$readout/l1t_mac_tx.sv" "$readout/l1t_spy.sv" "$readout/l1t_readout.sv" "$models/ODDRX1F.v" "$models/TRELLIS_FF.v" \
   "$root/tb/readout/tb_readout.sv"
+bench spy_done readout tb_spy_done "" "" "$rtl/common/l1t_copy_reg.sv" "$rtl/common/l1t_sync.sv" \
+  "$rtl/common/l1t_reset_sync.sv" "$rtl/common/l1t_pulse_sync.sv" "$rtl/common/l1t_bus_sync.sv" \
+  "$readout/l1t_dual_clock_ram.sv" "$readout/l1t_latency_buffer.sv" "$readout/l1t_event_builder.sv" \
+  "$readout/l1t_derandomizer.sv" "$readout/l1t_mac_tx.sv" "$readout/l1t_spy.sv" "$readout/l1t_readout.sv" \
+  $ctrl_files "$models/ODDRX1F.v" "$models/TRELLIS_FF.v" "$models/LUT4.v" "$root/tb/readout/tb_spy_done.sv"
 
 # core, with the vectors and case files of tb/core/run.sh
 model="$build/model/l1t_model"

@@ -68,5 +68,8 @@ step compile_link_reset iverilog -g2012 -I . -o "$out/link_reset.vvp" tb_link_re
   "$rtl/shell/control/l1t_proc_timing.sv" $models
 simulation link_reset timeout 1800 vvp -n "$out/link_reset.vvp"
 
+step compile_link_scan iverilog -g2012 -I . -o "$out/link_scan.vvp" tb_link_scan.sv $common $link $models
+simulation link_scan timeout 900 vvp -n "$out/link_scan.vvp"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -231,6 +231,7 @@ module tb_link;
     .slot_read_data  (slot_read_data),
     .slot_write_gray (slot_write_gray),
     .link_up         (link_up),
+    .clock_stopped   (2'b00),
     .slot_read_index (slot_read_index),
     .xing_valid      (xing_valid),
     .xing_m          (xing_m),

@@ -109,6 +109,7 @@ module tb_readout;
     .spy_address        (spy_address),
     .spy_read_data      (spy_read_data),
     .spy_status         (spy_status),
+    .spy_finished       (),
     .lost_events        (lost_events),
     .rgmii_txc          (rgmii_txc),
     .rgmii_tx_ctl       (rgmii_tx_ctl),
@@ -460,19 +461,21 @@ module tb_readout;
                                              control, spy_records, expected));
   endtask
 
-  // Ports behind a domain in reset take nothing. From the first edge that
-  // sees the processing reset, the derandomizer registers no RAM write and no
-  // commit and the builder reports no event written. From the first edge that
-  // sees the Ethernet reset, the MAC is idle, releases no event and drives no
-  // frame.
+  // Ports behind a domain in reset take nothing. The derandomizer takes the
+  // processing reset through registered copies, so from the second edge that
+  // sees it there is no RAM write, no commit and no event written. From the
+  // first edge that sees the Ethernet reset, the MAC is idle, releases no
+  // event and drives no frame.
   int proc_port_violations = 0;
   int eth_port_violations = 0;
 
   always @(posedge proc_clk) begin : proc_port_watch
-    logic rst_before;
-    if (rst_before && (dut.derandomizer.ram_write_enable || dut.derandomizer.commit_late || event_written))
+    logic rst_before, rst_earlier;
+    if (rst_earlier && rst_before &&
+        (dut.derandomizer.ram_write_enable || dut.derandomizer.commit_late || event_written))
       proc_port_violations++;
-    rst_before = rst_proc;
+    rst_earlier = rst_before;
+    rst_before  = rst_proc;
   end
 
   always @(posedge eth_clk) begin : eth_port_watch

@@ -74,9 +74,11 @@ module l1t_control #(
   output logic [5:0]       scaler_index,
   input  logic             scaler_response_toggle,
   input  logic [31:0]      scaler_response_data,
+  input  logic             scaler_response_refused,
   output logic             proc_in_reset,
   input  logic             proc_reset_seen,
   input  logic             accept_seen,
+  input  logic             reset_run_seen,
   input  logic [4:0]       processing_busy_status,
   input  logic [34*7-1:0]  link_phase_seen,
   input  logic [33:0]      link_phase_flag_seen,
@@ -106,6 +108,7 @@ module l1t_control #(
   output logic [11:0]      spy_address,
   input  logic [31:0]      spy_read_data,
   input  logic [31:0]      spy_status,
+  input  logic             spy_finished,
   input  logic [15:0]      lost_events
 );
 
@@ -145,7 +148,12 @@ module l1t_control #(
 
   logic        reference_lost;
   logic [33:0] link_up_synced;
+  logic [33:0] link_stopped;
+  logic [33:0] link_stale;
+  logic [33:0] link_up_view;
   logic [33:0] link_up_previous;
+  logic [34*3-1:0] link_state;
+  logic [34*3-1:0] link_state_view;
   logic        link_down;
   logic        link_down_event;
   logic        clock_stopped;
@@ -206,7 +214,7 @@ module l1t_control #(
     .lost_events            (lost_events),
     .busy_status            (busy_status),
     .core_config            (core_config_seen),
-    .link_state             ({right_link_state, left_link_state}),
+    .link_state             (link_state_view),
     .link_tap               ({right_link_tap, left_link_tap}),
     .link_offset            ({right_link_offset, left_link_offset}),
     .link_phase             (link_phase_seen),
@@ -252,10 +260,12 @@ module l1t_control #(
     .scaler_index           (scaler_index),
     .scaler_response_toggle (scaler_response_toggle),
     .scaler_response_data   (scaler_response_data),
+    .scaler_response_refused (scaler_response_refused),
     .spy_read               (spy_read),
     .spy_address            (spy_address),
     .spy_read_data          (spy_read_data),
     .spy_status             (spy_status),
+    .spy_finished           (spy_finished),
     .host_lin_write         (host_lin_write),
     .host_map_write         (host_map_write),
     .host_read              (host_read),
@@ -298,13 +308,36 @@ module l1t_control #(
     .q   (link_up_synced)
   );
 
+  // A receiver leaves UP only on its own clock, so with that clock stopped
+  // its UP flag and status stay frozen. Each link of a stopped side is taken
+  // as DOWN here until its receiver has been seen out of UP.
+  assign link_stopped = {{10{right_clock_stopped}}, {24{left_clock_stopped}}};
+  assign link_state   = {right_link_state, left_link_state};
+
   always_ff @(posedge ctrl_clk) begin
-    if (rst_ctrl) link_up_previous <= '0;
-    else          link_up_previous <= link_up_synced;
+    if (rst_ctrl) begin
+      link_stale   <= '0;
+      link_up_view <= '0;
+    end else begin
+      for (int i = 0; i < 34; i++) begin
+        link_stale[i] <= link_stopped[i] ||
+                         (link_stale[i] && (link_up_synced[i] || link_state[3*i +: 3] == 3'd3));
+      end
+      link_up_view <= link_up_synced & ~link_stopped & ~link_stale;
+    end
   end
 
-  assign link_down       = |(~link_up_synced & link_enable);
-  assign link_down_event = |(link_up_previous & ~link_up_synced & link_enable);
+  for (genvar i = 0; i < 34; i++) begin : state_view
+    assign link_state_view[3*i +: 3] = link_stale[i] ? 3'd4 : link_state[3*i +: 3];
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    if (rst_ctrl) link_up_previous <= '0;
+    else          link_up_previous <= link_up_view;
+  end
+
+  assign link_down       = |(~link_up_view & link_enable);
+  assign link_down_event = |(link_up_previous & ~link_up_view & link_enable);
   assign proc_in_reset   = proc_reset_request | proc_reset_seen;
 
   // run control
@@ -324,6 +357,7 @@ module l1t_control #(
     .link_down           (link_down),
     .clock_stopped       (clock_stopped),
     .accept              (accept_seen),
+    .reset_run_seen      (reset_run_seen),
     .processing_busy     (processing_busy_status[0]),
     .state               (run_state),
     .origin              (run_origin),

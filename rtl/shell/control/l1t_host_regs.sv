@@ -94,12 +94,14 @@ module l1t_host_regs (
   output logic [5:0]    scaler_index,
   input  logic          scaler_response_toggle,
   input  logic [31:0]   scaler_response_data,
+  input  logic          scaler_response_refused,
 
   // spy buffer
   output logic          spy_read,
   output logic [11:0]   spy_address,
   input  logic [31:0]   spy_read_data,
   input  logic [31:0]   spy_status,
+  input  logic          spy_finished,
 
   // core host table port
   output logic          host_lin_write,
@@ -194,7 +196,6 @@ module l1t_host_regs (
   logic [4:0]  irq_status;
   logic [4:0]  irq_set;
   logic [4:0]  irq_mask;
-  logic        spy_done_previous;
   logic [15:0] fetch_address;
   logic [31:0] register_value;
   logic [4:0][31:0] group_value;
@@ -365,17 +366,15 @@ module l1t_host_regs (
   assign fetch_timeout   = fetch == FETCH_SCALER && fetch_wait == 0;
   assign host_status_set = {bad_command, command_ignored, write_refused_running,
                             write_refused_reset | read_refused_reset | fetch_timeout};
-  assign irq_set         = {spy_status[1] & ~spy_done_previous, |host_status_set, rejoined,
+  assign irq_set         = {spy_finished, |host_status_set, rejoined,
                             entered_holding, link_down_event};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       host_status       <= '0;
       irq_status        <= '0;
-      spy_done_previous <= 1'b0;
       host_irq          <= 1'b0;
     end else begin
-      spy_done_previous <= spy_status[1];
       if (write_strobe && write_address == HOST_STATUS_ADDRESS) begin
         host_status <= (host_status & ~write_data[3:0]) | host_status_set;
       end else begin
@@ -590,17 +589,8 @@ module l1t_host_regs (
           end
         end
 
-        FETCH_REGISTER: begin
-          fetch      <= FETCH_GROUP;
-          link_held  <= link_value;
-          group_held <= group_value;
-        end
-
-        FETCH_GROUP: begin
-          fetch            <= FETCH_SELECT;
-          register_held    <= register_value;
-          link_held[17:11] <= held_margin;
-        end
+        FETCH_REGISTER: fetch <= FETCH_GROUP;
+        FETCH_GROUP:    fetch <= FETCH_SELECT;
 
         FETCH_SELECT: begin
           fetch      <= FETCH_IDLE;
@@ -617,8 +607,11 @@ module l1t_host_regs (
           end
         end
 
+        // The processing domain answers a request that meets its reset with
+        // a refusal, and that answer is left to the time-out.
         FETCH_SCALER: begin
-          if (scaler_response_toggle == scaler_request_toggle) begin
+          if (scaler_response_toggle == scaler_request_toggle && !scaler_response_refused &&
+              !proc_in_reset) begin
             fetch      <= FETCH_IDLE;
             read_ready <= 1'b1;
             read_data  <= scaler_response_data;
@@ -631,6 +624,20 @@ module l1t_host_regs (
 
         default: fetch <= FETCH_IDLE;
       endcase
+    end
+  end
+
+  // read holding registers, kept apart from the reset so that it never
+  // reaches their enables
+  always_ff @(posedge clk) begin
+    if (fetch == FETCH_REGISTER) begin
+      link_held  <= link_value;
+      group_held <= group_value;
+    end
+
+    if (fetch == FETCH_GROUP) begin
+      register_held    <= register_value;
+      link_held[17:11] <= held_margin;
     end
   end
 

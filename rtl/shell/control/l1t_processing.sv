@@ -96,8 +96,10 @@ module l1t_processing (
   input  logic [5:0]         scaler_index,
   output logic               scaler_response_toggle,
   output logic [31:0]        scaler_response_data,
+  output logic               scaler_response_refused,
   output logic               proc_reset_seen,
   output logic               accept_seen,
+  output logic               reset_run_seen,
   output logic [4:0]         processing_busy_status,
   output logic [34*7-1:0]    link_phase_seen,
   output logic [33:0]        link_phase_flag_seen,
@@ -139,19 +141,23 @@ module l1t_processing (
   logic        load_restart;
   logic        load_rejoin;
 
-  logic        ctrl_source_rst;
   logic        ctrl_dest_rst;
   logic        proc_force;
   logic        proc_rate_cap_clear;
   logic        proc_reset_run;
+  logic        reset_run_done;
 
   logic        proc_scaler_toggle;
   logic [5:0]  proc_scaler_index;
   logic        scaler_toggle_seen;
+  logic        scaler_request;
+  logic        scaler_hold;
+  logic        scaler_open;
   logic        scaler_done;
   logic [31:0] scaler_data;
   logic        response_toggle;
   logic [31:0] response_data;
+  logic        response_refused;
 
   logic [1:0]  pps_epoch;
   logic [15:0] pps_copy;
@@ -229,12 +235,11 @@ module l1t_processing (
 
   // Command pulses are held off at the source while the processing domain is
   // in reset, so that a toggle left at 1 cannot fire again after the release.
-  assign ctrl_source_rst = rst_ctrl | proc_in_reset;
-  assign ctrl_dest_rst   = rst_ctrl | proc_in_reset;
+  assign ctrl_dest_rst = rst_ctrl | proc_in_reset;
 
   l1t_pulse_sync sync_force (
     .source_clk   (ctrl_clk),
-    .source_rst   (ctrl_source_rst),
+    .source_hold  (proc_in_reset),
     .source_pulse (force_trigger),
     .dest_clk     (proc_clk),
     .dest_rst     (rst_proc),
@@ -243,7 +248,7 @@ module l1t_processing (
 
   l1t_pulse_sync sync_rate_cap_clear (
     .source_clk   (ctrl_clk),
-    .source_rst   (ctrl_source_rst),
+    .source_hold  (proc_in_reset),
     .source_pulse (rate_cap_clear),
     .dest_clk     (proc_clk),
     .dest_rst     (rst_proc),
@@ -255,16 +260,15 @@ module l1t_processing (
   // write enables of the scaler RAMs.
   l1t_pulse_sync sync_reset_run (
     .source_clk   (ctrl_clk),
-    .source_rst   (ctrl_source_rst),
+    .source_hold  (proc_in_reset),
     .source_pulse (reset_run),
     .dest_clk     (proc_clk),
     .dest_rst     (1'b0),
     .dest_pulse   (proc_reset_run)
   );
 
-  // The scaler handshake is reset with the control domain only. A processing
-  // reset alone would otherwise leave the toggles of the two sides apart, and
-  // the first scaler read after it would be answered at once with stale data.
+  // The scaler handshake is reset with the control domain only, so that a
+  // processing reset alone leaves the toggles of the two sides together.
   l1t_bus_sync #(.WIDTH(7)) sync_scaler_request (
     .source_clk  (ctrl_clk),
     .source_rst  (rst_ctrl),
@@ -284,11 +288,28 @@ module l1t_processing (
 
   l1t_pulse_sync sync_accept (
     .source_clk   (proc_clk),
-    .source_rst   (rst_proc),
+    .source_hold  (1'b0),
     .source_pulse (accept),
     .dest_clk     (ctrl_clk),
     .dest_rst     (ctrl_dest_rst),
     .dest_pulse   (accept_seen)
+  );
+
+  // The trigger takes no accept from the cycle of the run reset on, and
+  // this pulse starts a cycle later, so every accept of the old run crosses
+  // ahead of it or beside it.
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) reset_run_done <= 1'b0;
+    else          reset_run_done <= proc_reset_run;
+  end
+
+  l1t_pulse_sync sync_reset_run_done (
+    .source_clk   (proc_clk),
+    .source_hold  (1'b0),
+    .source_pulse (reset_run_done),
+    .dest_clk     (ctrl_clk),
+    .dest_rst     (ctrl_dest_rst),
+    .dest_pulse   (reset_run_seen)
   );
 
   l1t_sync #(.WIDTH(5), .RESET_VALUE(5'b00001)) sync_busy (
@@ -298,13 +319,13 @@ module l1t_processing (
     .q   (processing_busy_status)
   );
 
-  l1t_bus_sync #(.WIDTH(33)) sync_scaler_response (
+  l1t_bus_sync #(.WIDTH(34)) sync_scaler_response (
     .source_clk  (proc_clk),
     .source_rst  (rst_config),
-    .source_data ({response_toggle, response_data}),
+    .source_data ({response_toggle, response_refused, response_data}),
     .dest_clk    (ctrl_clk),
     .dest_rst    (rst_ctrl),
-    .dest_data   ({scaler_response_toggle, scaler_response_data})
+    .dest_data   ({scaler_response_toggle, scaler_response_refused, scaler_response_data})
   );
 
   l1t_bus_sync #(.WIDTH(34*8 + 32)) sync_link_phase (
@@ -545,16 +566,38 @@ module l1t_processing (
   );
 
   // scalers
+  // Every request is answered once, so the two toggles never drift apart. A
+  // request that meets the processing reset, or is still open when the
+  // reset begins, is answered with a refusal, taken from a registered copy
+  // of the reset.
+  assign scaler_request = proc_scaler_toggle != scaler_toggle_seen;
+
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) scaler_hold <= 1'b1;
+    else          scaler_hold <= 1'b0;
+  end
+
   always_ff @(posedge proc_clk) begin
     if (rst_config) begin
       scaler_toggle_seen <= 1'b0;
+      scaler_open        <= 1'b0;
       response_toggle    <= 1'b0;
       response_data      <= '0;
+      response_refused   <= 1'b0;
     end else begin
       scaler_toggle_seen <= proc_scaler_toggle;
-      if (scaler_done) begin
-        response_toggle <= scaler_toggle_seen;
-        response_data   <= scaler_data;
+      if (scaler_hold && (scaler_open || scaler_request)) begin
+        scaler_open      <= 1'b0;
+        response_toggle  <= proc_scaler_toggle;
+        response_data    <= '0;
+        response_refused <= 1'b1;
+      end else if (scaler_done && scaler_open) begin
+        scaler_open      <= scaler_request;
+        response_toggle  <= scaler_toggle_seen;
+        response_data    <= scaler_data;
+        response_refused <= 1'b0;
+      end else if (scaler_request) begin
+        scaler_open      <= 1'b1;
       end
     end
   end
@@ -573,7 +616,7 @@ module l1t_processing (
     .lost_to_busy   (lost_to_busy),
     .event_written  (event_written),
     .datagram_count (datagram_count),
-    .request        (proc_scaler_toggle != scaler_toggle_seen),
+    .request        (scaler_request && !scaler_hold),
     .index          (proc_scaler_index),
     .data           (scaler_data),
     .done           (scaler_done)

@@ -22,6 +22,7 @@ module l1t_run_control #(
   input  logic        link_down,
   input  logic        clock_stopped,
   input  logic        accept,
+  input  logic        reset_run_seen,
   input  logic        processing_busy,
 
   // status
@@ -92,6 +93,7 @@ module l1t_run_control #(
   logic        start_load;
   logic        rejoin_load;
 
+  logic        clear_waiting;
   logic        reference_hold;
   logic [$clog2(REFERENCE_HOLD_CYCLES+1)-1:0] reference_good_cycles;
 
@@ -269,7 +271,7 @@ module l1t_run_control #(
       load_pps      <= '0;
       load_events   <= '0;
     end else begin
-      if (accept) event_counter <= event_counter + 32'd1;
+      if (accept && !clear_waiting) event_counter <= event_counter + 32'd1;
 
       if (counting_state && over_holdover) pps_uncertain <= 1'b1;
 
@@ -293,6 +295,16 @@ module l1t_run_control #(
         pps_uncertain <= 1'b0;
       end
     end
+  end
+
+  // Accepts that the processing domain decided before RESET_RUN reached it
+  // still arrive after the clear. They are numbered in the old run, so they
+  // are not counted until the processing domain reports the reset back. An
+  // accept in the cycle of that report is one of them.
+  always_ff @(posedge clk) begin
+    if (rst)                                 clear_waiting <= 1'b0;
+    else if (next_clear)                     clear_waiting <= 1'b1;
+    else if (reset_run_seen || proc_in_reset) clear_waiting <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

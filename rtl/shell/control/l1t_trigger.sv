@@ -130,6 +130,9 @@ module l1t_trigger (
   logic        cluster_seen;
   logic        prescale_on;
   logic        force_pending;
+  logic        accept_forced;
+  logic        run_cleared;
+  logic        run_stopping;
   logic [15:0] dead_count;
   logic        busy_flag;
   logic        rejoin_flag;
@@ -311,8 +314,19 @@ module l1t_trigger (
   // accept, stage 5
   assign mask       = fired & trigger_enable;
   assign busy       = !running_crossing | dead | rate_busy | derand_busy | builder_busy | link_down;
-  assign accept_now = stage[5] && mask != 0 && !busy && !vetoed;
-  assign lost_now   = stage[5] && mask != 0 && busy && running_crossing && !vetoed;
+  assign accept_now = stage[5] && mask != 0 && !busy && !vetoed && !run_stopping;
+  assign lost_now   = stage[5] && mask != 0 && busy && running_crossing && !vetoed && !run_stopping;
+
+  // From RESET_RUN until the run copy has followed it out of Running, no
+  // crossing is accepted. The copy arrives later than the reset pulse, and an
+  // accept in between would carry the old run's event number into the new one.
+  assign run_stopping = reset_run || run_cleared;
+
+  always_ff @(posedge clk) begin
+    if (rst)            run_cleared <= 1'b0;
+    else if (reset_run) run_cleared <= 1'b1;
+    else if (!running)  run_cleared <= 1'b0;
+  end
 
   // The accepted types for the scalers are registered apart from the mask,
   // because they are zero outside the accept cycle and the scalers then take
@@ -320,6 +334,7 @@ module l1t_trigger (
   always_ff @(posedge clk) begin
     if (rst) begin
       accept         <= 1'b0;
+      accept_forced  <= 1'b0;
       spy_valid      <= 1'b0;
       lost_to_busy   <= 1'b0;
       accepted_mask  <= '0;
@@ -327,6 +342,7 @@ module l1t_trigger (
       word           <= '0;
     end else begin
       accept         <= accept_now;
+      accept_forced  <= accept_now && fired[3];
       spy_valid      <= stage[5];
       lost_to_busy   <= lost_now;
       accepted_types <= mask & {4{accept_now}};
@@ -347,8 +363,9 @@ module l1t_trigger (
       busy_flag     <= 1'b0;
       rejoin_flag   <= 1'b0;
     end else begin
-      if (force_trigger)               force_pending <= 1'b1;
-      else if (accept || reset_run)    force_pending <= 1'b0;
+      // only an accept whose crossing took the request uses it up
+      if (force_trigger)                  force_pending <= 1'b1;
+      else if (accept_forced || reset_run) force_pending <= 1'b0;
 
       if (lost_now)                    busy_flag <= 1'b1;
       else if (accept || reset_run ||

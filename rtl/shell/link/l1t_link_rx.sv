@@ -444,10 +444,13 @@ module l1t_link_rx #(
   // up_next is set and rst is not.
   assign up_next = !clock_stopped && ((in_wait_sync && sync_locked) || (in_up && !drop));
 
+  // The clear takes the reset through this flip-flop only, so the reset's
+  // long route across a spread receiver ends at one D input and not at the
+  // set/reset of 21 flip-flops. The window then clears one cycle into a reset.
   always_ff @(posedge clk) window_clear <= rst || !up_next;
 
   always_ff @(posedge clk) begin
-    if (rst || window_clear) begin
+    if (window_clear) begin
       bad_history <= 16'd0;
       bad_count   <= 5'd0;
     end else if (ended) begin

@@ -194,9 +194,13 @@ module l1t_link_side #(
   // The stopped clock flag is synchronized once per group, with a reset copy
   // of its own, so that it reaches the receiver copies in the same cycle as
   // from a single synchronizer without crossing the whole edge. Groups may
-  // see a change one cycle apart, and every receiver acts on it alone.
+  // see a change one cycle apart, and every receiver acts on it alone. Like
+  // the reset request, the flag is copied on the control clock beside each
+  // group's synchronizer, because the loss monitor sits too far away for one
+  // link cycle.
   for (genvar g = 0; g < SETTING_GROUPS; g++) begin : settings
     logic rst_stopped;
+    logic stopped_request;
 
     l1t_copy_reg #(
       .WIDTH (29)
@@ -214,10 +218,17 @@ module l1t_link_side #(
       .q      (rst_stopped)
     );
 
+    l1t_copy_reg stopped_copy (
+      .clk    (ctrl_clk),
+      .enable (1'b1),
+      .d      (link_clock_stopped),
+      .q      (stopped_request)
+    );
+
     l1t_sync stopped_sync (
       .clk (link_clk),
       .rst (rst_stopped),
-      .d   (link_clock_stopped),
+      .d   (stopped_request),
       .q   (clock_stopped[g])
     );
   end

@@ -11,9 +11,12 @@
 // link per cycle, and the host side works out the margin from the phase. A
 // link that comes UP counts as UP for reads only from the read of its sync
 // crossing (m = 0), because the D reads before it are of crossings that it
-// never received.
+// never received. A link of a side whose forwarded clock has stopped is not
+// UP for reads until its receiver has been seen out of UP, because a stopped
+// receiver holds its UP flag.
 module l1t_slot_reader #(
   parameter int LINKS       = 34,
+  parameter int LEFT_LINKS  = 24,
   parameter int VETO_GROUPS = (LINKS + 3) / 4
 ) (
   input  logic                proc_clk,
@@ -31,6 +34,7 @@ module l1t_slot_reader #(
   input  logic [LINKS*3-1:0]  slot_write_gray,
   input  logic [LINKS-1:0]    link_up,
   input  logic [LINKS-1:0]    link_enable,
+  input  logic [1:0]          clock_stopped,
 
   output logic [LINKS*2-1:0]  slot_read_index,
 
@@ -69,7 +73,9 @@ module l1t_slot_reader #(
   logic [3:0]            cycle_now;
 
   logic [LINKS-1:0]      up_synced;
-  logic [1:0]            up_settle;
+  logic [1:0]            stopped_synced;
+  logic [LINKS-1:0]      up_view;
+  logic [2:0]            up_settle;
   logic [LINKS-1:0]      captured_sync;
   logic [LINKS-1:0]      veto_read;
   logic [LINKS-1:0]      veto_link;
@@ -175,12 +181,39 @@ module l1t_slot_reader #(
     .q   (up_synced)
   );
 
-  // The UP copies hold 0 for two cycles after a processing reset, which must
+  l1t_sync #(
+    .WIDTH (2)
+  ) stopped_sync (
+    .clk (proc_clk),
+    .rst (rst_proc),
+    .d   (clock_stopped),
+    .q   (stopped_synced)
+  );
+
+  // UP as seen by the reads
+  for (genvar i = 0; i < LINKS; i++) begin : view
+    logic stopped;
+    logic stale;
+
+    assign stopped = stopped_synced[i < LEFT_LINKS ? 0 : 1];
+
+    always_ff @(posedge proc_clk) begin
+      if (rst_proc) begin
+        stale      <= 1'b0;
+        up_view[i] <= 1'b0;
+      end else begin
+        stale      <= stopped || (stale && up_synced[i]);
+        up_view[i] <= up_synced[i] && !stopped && !stale;
+      end
+    end
+  end
+
+  // The UP views hold 0 for three cycles after a processing reset, which must
   // not count as a link going down, so joined is only cleared once they follow
   // the links again.
   always_ff @(posedge proc_clk) begin
-    if (rst_proc) up_settle <= 2'b00;
-    else          up_settle <= {up_settle[0], 1'b1};
+    if (rst_proc) up_settle <= 3'b000;
+    else          up_settle <= {up_settle[1:0], 1'b1};
   end
 
   always_ff @(posedge proc_clk) begin
@@ -262,7 +295,7 @@ module l1t_slot_reader #(
     // link seen UP since the read of its sync crossing
     always_ff @(posedge proc_clk) begin
       if (rst_proc)                           joined <= 1'b1;
-      else if (up_settle[1] && !up_synced[i]) joined <= 1'b0;
+      else if (up_settle[2] && !up_view[i])   joined <= 1'b0;
       else if (capture && sync_read)          joined <= 1'b1;
     end
 
@@ -271,7 +304,7 @@ module l1t_slot_reader #(
 
     assign slot_read_index[2*i +: 2] = index;
     assign data    = slot_read_data[58*i +: 58];
-    assign up_read = up_synced[i] && (joined || sync_read);
+    assign up_read = up_view[i] && (joined || sync_read);
 
     // Tag check in three LUT levels behind the slot read: pairs of tag bits,
     // then their OR, then the flags. The kept nets hold that shape, which

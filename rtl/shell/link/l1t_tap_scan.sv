@@ -2,8 +2,9 @@
 // One requesting link at a time is stepped through taps 0, step, 2 step and
 // so on up to 127. At each tap its gearbox output is checked at all ten bit
 // offsets for scan_dwell link cycles, and the tap is good when one offset saw
-// no invalid code. The centre of the widest good run, lower run on a tie, is
-// loaded at the end, and a link with no good tap is left requesting.
+// no invalid code. The middle visited tap of the widest good run, lower run
+// on a tie, is loaded at the end, and a link with no good tap is left
+// requesting.
 module l1t_tap_scan #(
   parameter int LINKS = 24
 ) (
@@ -79,21 +80,19 @@ module l1t_tap_scan #(
   logic                   tap_good_q;
   logic                   good_found;
 
-  logic [6:0]             run_start;
   logic [7:0]             run_length;
-  logic [6:0]             best_start;
-  logic [6:0]             best_last;
+  logic [6:0]             run_middle;
+  logic [6:0]             middle_stepped;
   logic [7:0]             best_length;
   logic [6:0]             centre;
 
   assign step = (scan_step == 7'd0) ? 7'd1 : scan_step;
-  assign centre = 7'(({1'b0, best_start} + {1'b0, best_last}) >> 1);
-
-  // Both only change in JUDGE, which is entered at least SETTLE_CYCLES
+  // These only change in JUDGE, which is entered at least SETTLE_CYCLES
   // apart, so they are registered to keep the adders out of JUDGE.
   always_ff @(posedge clk) begin
     last_tap       <= (8'(tap) + 8'(step)) > 8'd127;
     run_beats_best <= (run_length >= best_length);
+    middle_stepped <= run_middle + step;
   end
 
   // Terminal counts taken one cycle ahead. The count is 0 outside LOAD,
@@ -215,11 +214,10 @@ module l1t_tap_scan #(
       moves_left    <= 7'd0;
       move_high     <= 1'b0;
       offset_errors <= 10'd0;
-      run_start     <= 7'd0;
       run_length    <= 8'd0;
-      best_start    <= 7'd0;
-      best_last     <= 7'd0;
+      run_middle    <= 7'd0;
       best_length   <= 8'd0;
+      centre        <= 7'd0;
     end else begin
       case (scan_state)
         IDLE: begin
@@ -279,14 +277,19 @@ module l1t_tap_scan #(
 
         SCORE: scan_state <= JUDGE;
 
+        // The middle of a run moves up one step each time the run grows to
+        // an odd count, so it is always a tap that was measured. With a
+        // step above 1 the taps between two good ones were never looked at.
         JUDGE: begin
           if (tap_good_q) begin
-            if (run_length == 8'd0) run_start <= tap;
             run_length <= run_length + 8'd1;
+            if (run_length == 8'd0)  run_middle <= tap;
+            else if (!run_length[0]) run_middle <= middle_stepped;
             if (run_beats_best) begin
               best_length <= run_length + 8'd1;
-              best_start  <= (run_length == 8'd0) ? tap : run_start;
-              best_last   <= tap;
+              if (run_length == 8'd0)  centre <= tap;
+              else if (!run_length[0]) centre <= middle_stepped;
+              else                     centre <= run_middle;
             end
           end else begin
             run_length <= 8'd0;

@@ -172,6 +172,7 @@ module l1t_derandomizer (
   logic [11:0] ram_write_address;
   logic [63:0] ram_write_data;
   logic        commit_late;
+  logic        reset_seen;
   logic [4:0]  busy_events_proc;
   logic [5:0]  stored, in_flight;
 
@@ -192,10 +193,19 @@ module l1t_derandomizer (
     .dest_data   (busy_events_proc)
   );
 
-  assign write_hold    = hold_proc || clear_proc;
+  // The hold is up before every clear and drops only after it, so the clears
+  // themselves, which are asserted at any phase, stay out of the holds.
+  assign write_hold    = hold_proc;
   assign stored        = committed - released_proc;
   assign in_flight     = accepted - released_proc;
   assign slot_free     = stored < 6'(SLOTS);
+
+  // A registered copy of the processing reset refuses accepts, which the
+  // counts below must not take from the reset itself.
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) reset_seen <= 1'b1;
+    else          reset_seen <= 1'b0;
+  end
 
   // Pointers that cross domains are cleared asynchronously, so they are zero
   // even when the processing clock has stopped with its reference.
@@ -209,12 +219,16 @@ module l1t_derandomizer (
       ram_write_enable <= 1'b0;
       commit_late      <= 1'b0;
     end else begin
-      // The hold synchronizer is set by the processing reset only at its first
-      // edge, so the reset itself refuses the write and commit offered there.
-      ram_write_enable <= write_enable && !write_hold && !rst_proc;
-      commit_late      <= write_commit && !write_hold && !rst_proc;
+      // The processing reset is asserted at any phase of proc_clk, so it is
+      // never taken here as data, where the write and commit bits could
+      // resolve apart. The hold synchronizer, which the reset sets at its
+      // first edge, refuses them from the next cycle. A commit also needs
+      // its own last write, in case the builder's two flags took that first
+      // edge apart.
+      ram_write_enable <= write_enable && !write_hold;
+      commit_late      <= write_commit && write_enable && !write_hold;
 
-      if (accept && !rst_proc) begin
+      if (accept && !reset_seen) begin
         accepted    <= accepted + 6'd1;
         accept_gray <= (accepted + 6'd1) ^ ((accepted + 6'd1) >> 1);
       end
@@ -260,7 +274,7 @@ module l1t_derandomizer (
     .clk (eth_clk), .rst (rst_eth), .d (committed_gray), .q (committed_gray_eth)
   );
 
-  assign read_hold = hold_eth || clear_eth;
+  assign read_hold = hold_eth;
 
   always_ff @(posedge eth_clk or posedge clear_eth) begin
     if (clear_eth) begin

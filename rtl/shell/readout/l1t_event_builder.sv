@@ -113,13 +113,21 @@ module l1t_event_builder (
       held <= held + 2'(take) - 2'(finish);
 
       if (take) begin
-        copy_pair                 <= '0;
-        copy_index                <= write_index;
         record_ready[write_index] <= 1'b0;
       end else if (copying) begin
-        copy_pair <= copy_pair + 5'd1;
         if (copy_pair == 5'(HEADER_ENTRIES - 1)) record_ready[copy_index] <= 1'b1;
       end
+    end
+  end
+
+  // The copy counters have no reset, and the reset must not reach their
+  // enables, which would take it at any phase.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      copy_pair  <= '0;
+      copy_index <= write_index;
+    end else if (copying) begin
+      copy_pair <= copy_pair + 5'd1;
     end
   end
 
@@ -157,8 +165,15 @@ module l1t_event_builder (
   // entry sequence
   logic [7:0] entry;
   logic [4:0] first_slot;
+  logic       start;
 
   assign finish = building && entry == 8'(LAST_ENTRY);
+  assign start  = !building && entry == 8'd0 && held != 2'd0 && record_ready[read_index] &&
+                  slot_free && crossings_ready[read_index];
+
+  always_ff @(posedge clk) begin
+    if (start) first_slot <= current_slot - 5'd2;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || write_hold) begin
@@ -166,10 +181,7 @@ module l1t_event_builder (
       entry    <= '0;
     end else if (!building) begin
       entry <= '0;
-      if (entry == 8'd0 && held != 2'd0 && record_ready[read_index] && slot_free && crossings_ready[read_index]) begin
-        building   <= 1'b1;
-        first_slot <= current_slot - 5'd2;
-      end
+      if (start) building <= 1'b1;
     end else begin
       entry <= entry + 8'd1;
       if (finish) building <= 1'b0;

@@ -191,13 +191,13 @@ module l1t_mac_tx (
 
   // FIFO entries
   always_ff @(posedge clk) begin
-    if (!rst && prep_load) begin
+    if (prep_load) begin
       entry          <= read_data;
       identification <= read_data[15:0];
-    end else if (!rst && entry_load) begin
+    end else if (entry_load) begin
       entry <= next_entry;
     end
-    if (!rst && next_load) next_entry <= read_data;
+    if (next_load) next_entry <= read_data;
   end
 
   // byte stage

@@ -51,6 +51,7 @@ module l1t_readout (
   input  logic [11:0]   spy_address,
   output logic [31:0]   spy_read_data,
   output logic [31:0]   spy_status,
+  output logic          spy_finished,
   output logic [15:0]   lost_events,
 
   // RGMII transmit
@@ -236,6 +237,7 @@ module l1t_readout (
   logic       start_toggle, start_toggle_proc, start_toggle_seen;
   logic       spy_start_proc;
   logic [31:0] spy_status_proc;
+  logic        spy_done_previous;
 
   always_ff @(posedge ctrl_clk) begin
     if (rst_ctrl)       start_toggle <= 1'b0;
@@ -303,6 +305,23 @@ module l1t_readout (
     .host_read          (spy_read),
     .host_address       (spy_address),
     .host_read_data     (spy_read_data)
+  );
+
+  // Each finished recording crosses as a pulse of its own. The status word
+  // below is sampled once per handshake round and can miss a short drop of
+  // done between two recordings.
+  always_ff @(posedge proc_clk) begin
+    if (rst_proc) spy_done_previous <= 1'b0;
+    else          spy_done_previous <= spy_status_proc[1];
+  end
+
+  l1t_pulse_sync sync_spy_finished (
+    .source_clk   (proc_clk),
+    .source_hold  (1'b0),
+    .source_pulse (spy_status_proc[1] && !spy_done_previous),
+    .dest_clk     (ctrl_clk),
+    .dest_rst     (rst_ctrl),
+    .dest_pulse   (spy_finished)
   );
 
   l1t_bus_sync #(.WIDTH(32)) sync_spy_status (

@@ -265,7 +265,7 @@ variants.
   2,468 lines) merged over the 14 Verilator runs of the CI set on the three
   variants of commit 487ccb0 (`make coverage` on a clean clone), against 90 %
   required, and 96.41 % on commit 102ce2e. The missed blocks are constant functions, a
-  scaler read time-out the device models cannot reach and `default` arms
+  scaler read time-out that no run of the set reached and `default` arms
   that no encoding selects, each listed with its reason
   (`runs/coverage.rst`). The unit testbenches alone
   (`make coverage-units`, commit 8c17085) cover 91.3 % of the link, 99.4 %
