@@ -2765,7 +2765,8 @@ module l1t_tb #(
     // Right clock stopped in ALIGN, held there without commas, then in
     // WAIT_SYNC, held there by idle commas without a sync crossing. The link
     // clock stops with the forwarded clock, so the receiver sees the stop
-    // only in its first cycles after the restart.
+    // only in its first cycles after the restart, and LINK_STATUS reads DOWN
+    // for every link of the side while the loss monitor flags the stop.
     for (int target = 1; target <= 2; target++) begin
       open_uncertain($time);
       reg_write(DOMAIN_RESET, 32'h2);
@@ -2779,8 +2780,9 @@ module l1t_tb #(
       right_side.clock_stopped = 1'b1;
       #(3 * US);
       reg_read(LINK_STATUS + 16'd24, status);
-      check(C_LINK, status[2:0] == 3'(target),
-            $sformatf("link 24 state %0d with its clock stopped, expected %0d", status[2:0], target));
+      check(C_LINK, status[2:0] == 3'd4,
+            $sformatf("link 24 state %0d with its clock stopped in state %0d, expected DOWN", status[2:0],
+                      target));
       right_side.clock_stopped = 1'b0;
       right_side.commas_off = 1'b0;
       right_side.idle = 1'b0;
