@@ -59,15 +59,18 @@ The test command, which CI runs, is
 It runs, eight jobs at a time: the pin plan and constraint checks, Verilator
 lint of all RTL for every variant, the PLL and flip-flop model tests, the
 model's hand-worked cases, the link, control, readout and bus synchronizer
-unit testbenches (each clock domain reset alone among them), the core-level testbench for every
+unit testbenches (each clock domain reset alone among them, the coarse tap
+scan and the spy-done interrupt), the core-level testbench for every
 variant against the model, the top-level CI set (`tb/run_ci.sh`: basic for
-every variant, and link errors, resets, run states, rate cap, skew, outage and
-SPI, host-port and link-up tests, plus a four-state Icarus run), the
+every variant, and link errors, resets, run states, rate cap, skew, outage,
+SPI, host-port, link-up, stopped link clock, FORCE window, scaler time-out
+and `RESET_RUN` numbering tests, plus a four-state Icarus run), the
 four-state run again on a copy of the RTL with one reset term removed, which
 must fail (`make fourstate-negative`), the planted-bug run, synthesis of the
-shell and of each core with the clock-crossing check of the joined netlists,
-the pack of all three variants, and the self-tests of the report, lock,
-path and closure checks. A top-level run passes when every check passes, or when
+shell and of each core with the clock-crossing check of the joined netlists
+(which also fails on a flip-flop that takes a reset as data), the pack of
+all three variants, and the self-tests of the report, lock, path, closure
+and crossing checks. A top-level run passes when every check passes, or when
 every check group that fails is listed in `tb/known_failures.txt` with its
 reason; those are among the open items below. The testbench scripts put
 their builds under `L1T_BUILD` (default `build/`).
@@ -79,7 +82,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel, forward and the 35-tile barrel under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-7 reference that `make lock-shell` reruns) on the committed seed
+forward seed-9 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, twelve runs, with router2's timing-driven
 rip-up (`ROUTE_OPTIONS`), checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. It passes when every run writes
