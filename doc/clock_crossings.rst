@@ -155,27 +155,27 @@ be classified, and with 2 when the netlist cannot be read.
 
     python3 flow/cdc_check.py build/synth/top_barrel.json
 
-We ran it on the barrel and forward netlists of commit e95143a (``make
-test``). Both give the counts below, 3,655 crossing endpoints in all, none unsynchronized and no other
-problem, because the shell is shared and both cores have 40 table RAMs (18
-linearization RAMs and the map stores of 22 gather lanes). The 35-tile barrel
-uses all 24 lanes and has two map stores more, 3,657 endpoints on the same
-commit. Each ``l1t_bus_sync`` adds a
-two-flop synchronizer in each direction for its request and acknowledge, and
-every link status group (six on the left, three on the right) has its own, as
-has the stopped-clock flag of every group of six receivers.
+We ran it on the netlists of commit cbeae8b (``make cdc``). The barrel and
+forward netlists give the counts below, 3,541 crossing endpoints with the 34
+gearboxes, none unsynchronized and no other problem, because the shell is
+shared and both cores have 40 table RAMs (18 linearization RAMs and the map stores of 22
+gather lanes). The 35-tile barrel uses all 24 lanes and has two map stores
+more, 3,543 endpoints. Each ``l1t_bus_sync`` adds a two-flop synchronizer in
+each direction for its request and acknowledge, and every link status group
+(six on the left, three on the right) has its own, as has the stopped-clock
+flag of every group of six receivers. No flop takes a reset as data (below).
 
 =========== ========= ======== ===== ========= ========= ============== ==============
 From        To        Two-flop Reset Handshake Slot read Dual-clock RAM Unsynchronized
 =========== ========= ======== ===== ========= ========= ============== ==============
-ctrl_clk    left_clk  11       2     52                                 0
-ctrl_clk    right_clk 6        2     52                                 0
+ctrl_clk    left_clk  11       2     49                                 0
+ctrl_clk    right_clk 6        2     49                                 0
 left_clk    ctrl_clk  32             336                                0
 right_clk   ctrl_clk  15             140                                0
-left_clk    proc_clk  72                       1182                     0
-right_clk   proc_clk  30                       493                      0
-ctrl_clk    proc_clk  15       6     323                 40             0
-proc_clk    ctrl_clk  24             501                 8              0
+left_clk    proc_clk  96                       1200                     0
+right_clk   proc_clk  40                       500                      0
+ctrl_clk    proc_clk  17       6     321                 40             0
+proc_clk    ctrl_clk  26             332                 8              0
 ctrl_clk    eth_clk   3        4     192                                0
 eth_clk     ctrl_clk  9                                                 0
 proc_clk    eth_clk   7                                  16             0

@@ -105,19 +105,19 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 487ccb0) comes from the routed forward seed-7
-run of the RTL of commit 325cc9b, placed without regions, which met every
+The committed lock (commit 74daafb) comes from the routed forward seed-9
+run of the RTL of commit cbeae8b, placed without regions, which met every
 clock with hold and every crossing in its limit
-(``runs/pnr-receiver-state.rst``). The shell
-takes the left half of the die and its lower rows, and the core the upper
-right, a block in the top left corner and a strip down the middle to the
-bottom edge, so the receivers are not held at their pins. The left receivers sit in the left half, but their
-slot memories lie towards the slot reader in the middle. The receivers'
-payload registers shift a cycle late, so that no enable crosses that distance
-in one cycle, and the left link met 150 MHz on every locked run (161.1 to
-183.3 MHz). ``make check-lock`` finds the 64,578 shell cells on their sites
-in every routed image, the 35-tile barrel's too, whose core fits and routes
-under the same lock.
+(``runs/pnr-fault-mends.rst``). The shell takes the left half of the die and
+its lower rows, and the core a block in the upper right and a strip down the
+middle to the bottom edge, so the receivers are not held at their pins. The
+left receivers sit in the left half, but their slot memories lie towards the
+slot reader in the middle, and the placer spreads some receivers over 20 or
+more rows. The left link met 150 MHz on eleven of the twelve locked runs
+(148.72 to 161.84 MHz), the miss being one such receiver's comma search.
+``make check-lock`` finds the 64,954 shell cells on their sites in every
+routed image, the 35-tile barrel's too, whose core fits and routes under the
+same lock. The shell covers 7,252 of the 10,455 logic tiles.
 
 A lock is only as good as the shell paths its reference leaves. Locks from
 references that met every clock still failed when a path between shell cells
@@ -167,11 +167,12 @@ same work showed that this nextpnr keeps a slice's LUT input swap rule from
 the last LUT bound there, so a carry or RAM cell that the placer tried in a
 slice and moved away leaves the swaps of the logic LUT that stays closed.
 
-Earlier locks were taken from forward seed 7 of commit e19e5a8's RTL (commit
-102ce2e), forward seed 14 of commit 8edfcf5's RTL,
+Earlier locks were taken from forward seed 7 of commit 325cc9b's RTL (commit
+487ccb0), forward seed 5 of commit cbeae8b's RTL (commit 4cca9dd), forward seed
+7 of commit e19e5a8's RTL (commit 102ce2e), forward seed 14 of commit 8edfcf5's RTL,
 forward seed 10 of commit 5d02b7a's RTL (used up
 to commit 33da93a), forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-487ccb0.png
+.. image:: ../runs/place-forward-locked-74daafb.png

@@ -110,23 +110,30 @@ three hours per variant.
 
 ## Status
 
-The present design is commit 487ccb0: the RTL of commit 325cc9b, whose link
-receivers register their scan handshake, hold their state one-hot and take
-K28.5 and their link number as flags from the decoder, and whose slot reader
-gives each link's core input load its own copy of the capture strobe, under
-a new shell lock taken from the unlocked forward seed-7 reference of that
-shell, committed seed 2, routed with router2's timing-driven rip-up. `make
-full` on a clean clone of it meets every clock, hold and crossing on all four
-seeds of barrel, forward and the 35-tile barrel
-(`runs/pnr-receiver-state.rst`). Version 1.6 is built from the files of
-commit 487ccb0 (the commits from it up to the tag `v1.6` change only
-documents: this README, `doc/floorplan.rst` and `runs/`), with `make full`
-and `make test` run on clean clones of it (`runs/release-1.6.rst`).
+The present design is commit 74daafb: the RTL of commit cbeae8b, which mends
+seven faults that top-level runs of release 1.6 showed at the pins (a stopped
+forwarded clock that left its links UP, a `FORCE` lost between a crossing's
+type decision and its accept, a missed spy-done interrupt, a stale scaler
+answer after a time-out, an accept in flight at `RESET_RUN` counted in the
+new run, a coarse tap scan that loaded an unmeasured tap, and resets taken
+as data), each with a test that fails on commit ab44bd8, under a new shell
+lock taken from the unlocked forward seed-9 reference of that RTL, committed
+seed 2, routed with router2's timing-driven rip-up. `make full` on a clean
+clone of it passes: every clock, hold and crossing is met on eleven of the
+twelve runs and every variant is closed, forward seed 4 missing the left link
+by 0.05 ns (item 1, `runs/pnr-fault-mends.rst`, `runs/release-1.7.rst`).
+Version 1.7 is built from the files of commit 74daafb (the commits from it
+up to the tag `v1.7` change only documents: this README, `doc/` and
+`runs/`), with `make full` and `make test` run on clean clones of it.
 
-Version 1.5 is built from the files of commit 102ce2e, the RTL of commit
-e19e5a8 under the lock of its forward seed-7 reference
-(`runs/release-1.5.rst`, `runs/pnr-shell-margins.rst`); it met every clock
-on all twelve runs, with two runs at 121.01 MHz proc and 150.83 MHz left link.
+Version 1.6 is built from the files of commit 487ccb0, the RTL of commit
+325cc9b under the lock of its forward seed-7 reference, which met every clock
+on all twelve runs (`runs/release-1.6.rst`, `runs/pnr-receiver-state.rst`).
+The seven faults above are in it. Version 1.5 is built from the files of
+commit 102ce2e, the RTL of commit e19e5a8 under the lock of its forward
+seed-7 reference (`runs/release-1.5.rst`, `runs/pnr-shell-margins.rst`); it
+met every clock on all twelve runs, with two runs at 121.01 MHz proc and
+150.83 MHz left link.
 
 Version 1.4 is built from the files of commit 8edfcf5, the read window of
 commit d776fcf under the lock of the forward seed-14 reference
@@ -143,26 +150,29 @@ and did not close the 35-tile barrel. Version 1.0 (commit 9f3eb1e,
 `runs/release-1.0.rst`) met no proc target. Later shell changes were tried
 and reverted: copies of the crossing flags (commit 9ad8028, reverted by
 commit 60fbc85) and a shell routing lock (commits 92b1e7d and f71d3b6,
-reverted by commit dc989a7).
+reverted by commit dc989a7). The seed-5 lock of commit 4cca9dd, the first
+taken from the mended RTL, closed the barrel but not the 35-tile barrel and
+is replaced (`runs/pnr-fault-mends.rst`).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 487ccb0 every clock is met, hold too, with every
-crossing in its limit, on all twelve runs of `make full`, all under the
-committed lock, so every variant is closed and `make full` passes. The test
-figures come from `make test` (the CI command) run on a clean clone of
-commit 487ccb0 with an empty HOME, which passed in 1,047 s:
-lint of all RTL for three variants, the model's case checks, the unit
-testbenches (link 174, control 334, readout 1,100 and bus synchronizer 84
-checks, each domain's reset alone among them), the core-level testbench
-(137,335 checks over the three variants), the 15 top-level CI runs (all
-clean, the skew test's case 3 among them; barrel `basic` 4,336,537 checks,
-about half of them the per-cycle check of the load copies added in commit
-325cc9b), the four-state Icarus run, the
-planted-bug run (six of seven caught, M004 equivalent), the constraint and
-clock-crossing checks (3,536 synchronized endpoints in the barrel and
-forward netlists and 3,538 in the 35-tile barrel's, none unsynchronized),
-the report, lock, path and closure self-tests, and the pack of all three
-variants.
+in `runs/`. On commit 74daafb every clock is met, hold too, with every
+crossing in its limit, on eleven of the twelve runs of `make full`, all under
+the committed lock, so every variant is closed and `make full` passes. The
+test figures come from `make test` (the CI command) run on a clean clone of
+commit 74daafb with an empty HOME, which passed in 1,574 s (beside `make
+full`, at a lower priority): lint of all RTL for three variants, the model's
+case checks, the unit testbenches (link 223, control 334, readout 1,582 and
+bus synchronizer 84 checks, each domain's reset alone among them), the
+core-level testbench (137,335 checks over the three variants), the 20
+top-level CI runs (all clean; barrel `basic` 4,336,537 checks, and the new
+`clockstop`, `forcewindow`, `scalerreset` and `resetrun` tests 4,298,105,
+4,349,411, 4,577,373 and 4,336,259 checks, forward `resetrun` 4,024,515),
+the four-state Icarus run, the planted-bug run (six of seven caught, M004
+equivalent), the constraint and clock-crossing checks (3,541 synchronized
+endpoints in the barrel and forward netlists and 3,543 in the 35-tile
+barrel's, none unsynchronized, and no flip-flop that takes a reset as data),
+the report, lock, path, closure and crossing self-tests, and the pack of all
+three variants.
 
 ### Met
 
@@ -193,6 +203,19 @@ variants.
   destination load a word while the source changed it. Its handshake is no
   longer reset (commit b4751e3), and the bench passes 42 of 42 checks in
   Icarus and Verilator.
+- The seven faults that top-level runs of release 1.6 showed at the pins are
+  mended at their cause in commit cbeae8b, each with a test that fails on
+  commit ab44bd8 and passes since (`runs/pnr-fault-mends.rst`): a link of a
+  side whose forwarded clock stopped counts as not UP everywhere until its
+  receiver has left UP (`clockstop`), only an accept that carried a `FORCE`
+  uses it up (`forcewindow`), each finished spy recording crosses as a pulse
+  (`tb_spy_done`), every scaler request is answered once and one that meets
+  a processing reset is refused (`scalerreset`), no accept is taken or
+  counted between `RESET_RUN` and the processing domain's report of it
+  (`resetrun`), the coarse tap scan loads a measured tap (`tb_link_scan`),
+  and no flip-flop takes an asynchronously asserted reset as data, which
+  `flow/cdc_check.py` now checks (389 flip-flops on commit ab44bd8, none
+  since).
 - Out-of-context runs at a third over their clocks: the three present cores
   meet 160 MHz on proc, and their host clock runs at 141 to 158 MHz against
   50 MHz (barrel proc 180.51 MHz, forward 179.76, 35-tile barrel 168.18,
@@ -202,48 +225,48 @@ variants.
   Every readout clock
   meets 160 MHz on seeds 1 and 2 (proc 186.3 and 188.8, eth 200.6 and 208.0,
   ctrl 221.8 and 257.1 MHz, commit e42547f, `runs/ooc-readout.rst`). The left
-  link side meets 200 MHz on all three seeds on commit 325cc9b (220.46,
-  218.87 and 202.02 MHz, `runs/ooc-link.rst`), against one of three on commit
-  e19e5a8.
+  link side meets 200 MHz on all three seeds on commit cbeae8b (217.96,
+  221.93 and 201.78 MHz, `runs/pnr-fault-mends.rst`), as on commit 325cc9b
+  (`runs/ooc-link.rst`).
 - Link skew: `READ_OFFSET` runs from 0 to 7 over the four slots and each
   receiver sends its write pointer as m mod 8, so a common delay of all links
   up to 78 cycles (650 ns) is absorbed and the phase is measured over 96
   cycles (commit d776fcf). The top-level skew test passes every case, case 3
   (links at p = 27 and 31) at D = 4 with margin 11, and the link unit test
   reads arrivals of up to 78 cycles with D from 1 to 7.
-- The committed shell lock (commit 487ccb0, 64,578 cells) comes from the
-  routed unlocked forward seed-7 run of the shell of commit 325cc9b, which
-  met every clock (proc 125.91, left link 175.93, right link 176.80, eth
-  172.06, ctrl 69.35 MHz) with hold and every crossing in its limit. All
-  seven unlocked references of that shell that finished met every clock, and
-  the locks of seeds 7 and 5 each closed the committed seed of every variant;
-  seed 7 had the widest least margin (`runs/pnr-receiver-state.rst`).
-- **Timing closure.** Under that lock, on commit 487ccb0
-  (`runs/pnr-receiver-state.rst`, `runs/release-1.6.rst`), every clock is
-  met, hold too, and `make report` passes on all four seeds of every variant:
-  barrel proc 123.05 to 140.29 MHz, left link 165.02 to 177.09, right link
-  172.03 to 186.95, eth 129.38 to 175.35, ctrl 66.45 to 69.96; forward proc
-  123.50 to 128.49, left link 168.89 to 178.25, right link 170.27 to 180.15,
-  eth 160.00 to 177.24, ctrl 59.03 to 71.36; 35-tile barrel proc 123.87 to
-  131.25, left link 161.08 to 183.32, right link 157.13 to 170.91, eth 162.68
-  to 173.70, ctrl 57.70 to 70.78. Every run kept every crossing within its
-  limit (slot reads 4.14 to 6.12 ns against 8.33 ns), packed its bitstream
-  and matched the lock, and `make closure` finds all three variants closed on
-  four of four seeds, so `make full` passes (2,441 s on a clean clone,
-  synthesis included) and the 35-tile barrel is closed on the same shell. The steps that led there from release 1.1
-  (`runs/pnr-641f90d.rst`) were router2's timing-driven rip-up (commit
-  53b2ce3, `runs/pnr-tmg-ripup.rst`), plain term registers in the gather
-  lanes (commit 33da93a, `runs/pnr-lane-terms.rst`) and the shell paths cut
-  at their cause in commits e19e5a8 and 325cc9b. The thinnest figures left
-  are listed in item 1.
+- The committed shell lock (commit 74daafb, 64,954 cells) comes from the
+  routed unlocked forward seed-9 run of the shell of commit cbeae8b, which
+  met every clock (proc 130.62, left link 153.99, right link 155.57, eth
+  182.45, ctrl 66.87 MHz) with hold and every crossing in its limit. Six of
+  twelve unlocked references of that shell met every clock, and seed 9 had
+  the widest least shell margin (`runs/pnr-fault-mends.rst`).
+- **Timing closure.** Under that lock, on commit 74daafb
+  (`runs/pnr-fault-mends.rst`, `runs/release-1.7.rst`), `make closure` finds
+  every variant closed and `make full` passes (1,615 s on a clean clone,
+  synthesis included). Every clock is met, hold too, on eleven of twelve
+  runs: barrel proc 120.26 to 133.35 MHz, left link 154.87 to 159.26, right
+  link 150.49 to 158.55, eth 141.06 to 178.41, ctrl 67.34 to 72.44; forward
+  proc 122.20 to 135.08, left link 148.72 to 157.11, right link 152.49 to
+  163.24, eth 144.34 to 167.50, ctrl 66.51 to 71.08; 35-tile barrel proc
+  122.71 to 129.85, left link 153.12 to 161.84, right link 151.77 to 167.39,
+  eth 160.05 to 186.36, ctrl 66.76 to 73.01. Forward seed 4 missed the left
+  link at 148.72 MHz (item 1). Every run kept every crossing within its
+  limit (slot reads 5.23 to 6.78 ns against 8.33 ns), packed its bitstream
+  and matched the lock, and the 35-tile barrel is closed on the same shell.
+  The steps that led there from release 1.1 (`runs/pnr-641f90d.rst`) were
+  router2's timing-driven rip-up (commit 53b2ce3, `runs/pnr-tmg-ripup.rst`),
+  plain term registers in the gather lanes (commit 33da93a,
+  `runs/pnr-lane-terms.rst`) and the shell paths cut at their cause in
+  commits e19e5a8, 325cc9b and cbeae8b. The thinnest figures left are listed
+  in item 1.
 - Routing congestion located and fixed at its cause: router2's heatmaps put
   every lasting overused wire of the earlier netlists in one window of the
   shell, at the host register read multiplexer and the derandomizer's seven
   block-RAM banks. With the derandomizer in 2,048 x 9 RAMs and register reads
   selected in groups (commit 4603a65), router2 converges in 48 to 112
   iterations (568 to 808 s), where it diverged on every placement of commit
-  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 487ccb0 it
-  takes 37 to 82 iterations (240 to 405 s).
+  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 74daafb it
+  takes 41 to 96 iterations.
 - Pins: every port has its ball, bank and I/O standard (`doc/pin_plan.rst`),
   the four input clocks are constrained and nextpnr derives the rest, and
   nothing runs with an allow-unconstrained or allow-fail option. The PPS is
@@ -257,9 +280,10 @@ variants.
   check-lock` fails on any moved, missing, extra or unplaced cell outside the
   core. `flow/paths.py` lists the worst endpoints per clock from the SDF and
   agrees with nextpnr's critical paths within 5 ps on two routed images. The
-  clock-crossing check of the netlists of commit 487ccb0 (in its CI run)
-  finds 3,536 synchronized endpoints in the barrel and forward netlists and
-  3,538 in the 35-tile barrel's, and none unsynchronized.
+  clock-crossing check of the netlists of commit 74daafb (in its CI run)
+  finds 3,541 synchronized endpoints in the barrel and forward netlists and
+  3,543 in the 35-tile barrel's, none unsynchronized, and no flip-flop that
+  takes a reset as data.
 - Model figures at the reset values (`runs/model-rates.rst`): electron
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
@@ -267,7 +291,8 @@ variants.
 - Line coverage of the RTL by the top-level testbench: 96.43 % (2,380 of
   2,468 lines) merged over the 14 Verilator runs of the CI set on the three
   variants of commit 487ccb0 (`make coverage` on a clean clone), against 90 %
-  required, and 96.41 % on commit 102ce2e. The missed blocks are constant functions, a
+  required, and 96.41 % on commit 102ce2e. It was not run on commit 74daafb,
+  whose RTL and CI set are larger (item 14). The missed blocks are constant functions, a
   scaler read time-out that no run of the set reached and `default` arms
   that no encoding selects, each listed with its reason
   (`runs/coverage.rst`). The unit testbenches alone
@@ -279,7 +304,8 @@ variants.
   loses its reset (`make fourstate-negative`, part of `make test`).
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
   commit 3592fd8, and again on commits e10b133, e95143a, 641f90d, e19e5a8
-  and 487ccb0 with the same figures to the last digit, `runs/rates.rst`): in both variants, at the reset values,
+  and 487ccb0 with the same figures to the last digit, `runs/rates.rst`, not
+  run on commit 74daafb): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
@@ -290,43 +316,50 @@ variants.
 
 Known issues, each with its reason:
 
-1. **Thin margins on shell paths.** Commits e19e5a8 and 325cc9b cut the
-   shell paths that had the least slack at their cause, and on commit
-   487ccb0 the lowest proc is 123.05 MHz and the lowest left link 161.08 MHz
-   (121.01 and 150.83 MHz on commit 102ce2e), with the worst proc path
-   between shell cells at 0.77 to 1.30 ns of slack on the committed seed
-   (`runs/pnr-receiver-state.rst`). Two figures got thinner under the new
-   lock: the lowest eth is 129.38 MHz (barrel seed 2), on a shell path from
-   the synchronized addresses into the MAC's address sum with 0.27 ns of
-   slack, and the left side's clock-loss flag reaches its synchronizer in
-   5.74 to 6.11 ns against 6.67 ns (item 2). A copy of the flag beside the
-   synchronizer and a registered address sum would cut them, and need
-   another lock. Router2 judges
-   its rip-up with clock network delay, while nextpnr's report leaves it out,
-   so a path that the router takes as met can still fail the report: in the
-   first form of the lane change (commit 3a8b360) barrel seeds 2 and 3
-   missed by 1 ps on two such shell paths, and the barrel was not closed.
-   With the plain router (release 1.1) forward seeds 1 and 4 and 35-tile
-   barrel seeds 2 and 3 missed on single shell nets that the router took
-   around the core. Any change of the shell netlist needs a new lock
-   (item 16). Copies of the veto and crossing-zero flags per third of the
-   core inputs (commit 9ad8028, `runs/pnr-9ad8028.rst`) and a lock of the
-   routes of the long shell nets (commits 92b1e7d and f71d3b6,
-   `runs/pnr-routelock.rst`) were tried and reverted, because no reference
-   met proc with the copies and router2 stopped on some pin under every form
-   of the routing lock. A seed that cannot meet its clocks runs to the
+1. **Thin margins on shell paths, and one locked run missed.** On commit
+   74daafb forward seed 4 missed the left link at 148.72 MHz (6.72 ns
+   against 6.67 ns) on one receiver's comma search, whose history register
+   the placer put 20 rows away from its comma logic (a 4.04 ns route), and
+   router2 had ended that run with no failing arc in its own view. The left
+   link is the clock with least margin since the mends of commit cbeae8b
+   (148.72 to 161.84 MHz, against 161.08 to 183.32 MHz on commit 487ccb0).
+   Its worst paths in the references and the locked runs are long routes
+   inside one spread receiver or from the side's configuration
+   synchronizer, and no reference of the new shell reached 170 MHz. The worst
+   shell paths on the committed seed have 0.25 to 0.33 ns of left link
+   slack, 0.11 to 0.69 ns of right link slack and 0.49 to 0.93 ns of proc
+   slack, and the lowest eth is 141.06 MHz (barrel seed 2), again on the
+   synchronized addresses into the MAC's address sum with 0.91 ns of slack
+   (`runs/release-1.7.rst`). The first lock of the mended RTL (seed 5,
+   commit 4cca9dd) left the 35-tile barrel's core poor holes and missed proc
+   on three of its seeds, and the left side's configuration synchronizer,
+   whose acknowledge enables 45 flip-flops along the edge, was its worst
+   left link path (`runs/pnr-fault-mends.rst`). Holding each receiver
+   together, a copy of that acknowledge per group of receivers and a
+   registered address sum would cut these, and need another lock. Router2
+   judges its rip-up with clock network delay, while nextpnr's report leaves
+   it out, so a path that the router takes as met can still fail the
+   report: in the first form of the lane change (commit 3a8b360) barrel
+   seeds 2 and 3 missed by 1 ps on two such shell paths. With the plain
+   router (release 1.1) forward seeds 1 and 4 and 35-tile barrel seeds 2 and
+   3 missed on single shell nets that the router took around the core. Any
+   change of the shell netlist needs a new lock (item 16). Copies of the
+   veto and crossing-zero flags per third of the core inputs (commit
+   9ad8028, `runs/pnr-9ad8028.rst`) and a lock of the routes of the long
+   shell nets (commits 92b1e7d and f71d3b6, `runs/pnr-routelock.rst`) were
+   tried and reverted. A seed that cannot meet its clocks runs to the
    rip-up's 1,500 iterations, about 40 minutes longer, before `make full`
    reports it. The committed seed was 1 up to commit 641f90d and is 2 since,
    because seed 1 missed in forward then.
 2. **Crossings**: every crossing is within its limit in the twelve routed
-   runs of commit 487ccb0. The closest is the control domain's loss flag of
-   the left side into that side's stopped-clock synchronizer, 5.74 to 6.11 ns
-   against the 6.67 ns of a link period, because the lock put the loss
-   monitor far from the left side's settings (2.38 to 3.66 ns for the
-   control-to-link crossings on commit 102ce2e). The slot reads take 4.14 to
-   6.12 ns against 8.33 ns. The reset request from the control domain is
-   copied on the control clock next to each side's synchronizer, and the
-   side's reset is a control cycle slower.
+   runs of commit 74daafb. The control domain's loss flag of the left side
+   reaches that side's stopped-clock synchronizers in 4.34 to 5.12 ns
+   against the 6.67 ns of a link period, since commit cbeae8b copies it on
+   the control clock beside each group of receivers (5.74 to 6.11 ns on
+   commit 487ccb0, 7.18 ns in an unlocked reference without the copy). The
+   slot reads take 5.23 to 6.78 ns against 8.33 ns. The reset request and
+   the loss flag from the control domain are each a control cycle slower
+   for their copies.
 3. **Bad slot reads found by the link reset testbench** are fixed: the
    slot reader counted a link as UP before its sync crossing was read, and
    took the wrong restart slot when the first PPS after a processing reset
@@ -344,36 +377,34 @@ Known issues, each with its reason:
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   Under the committed lock (commit 487ccb0) the shell takes the left half
-   of the die and its lower rows and the core the upper right, a block in the
-   top left corner and a strip down the middle, and the receivers are not
-   held next to their pins. The
-   shell covers 7,257 of the 10,455 logic tiles at about half their sites,
+   Under the committed lock (commit 74daafb) the shell takes the left half
+   of the die and its lower rows and the core a block in the upper right and
+   a strip down the middle, and the receivers are not held next to their
+   pins. The shell covers 7,252 of the 10,455 logic tiles at about half
+   their sites,
    so the placer puts core
    cells into holes all over the die. Three ways to hold the core together
    under the lock (a region of lightly used tiles, the analytic placer, the
    reference's own core tiles) left most placements unroutable
    (`runs/pnr-0a10e15.rst`), and binding each receiver's slot memory next to
    its pin made router2 diverge (`runs/pnr-anchor.rst`).
-6. **Left link side out of context** meets 200 MHz on seeds 1, 2 and 3 since
-   commit 325cc9b (220.46, 218.87 and 202.02 MHz, `runs/ooc-link.rst`),
-   where commit e19e5a8 missed on two (190.91 and 199.68 MHz). Seed 3 meets
-   by 0.05 ns, on the decoder's new match flag, four LUT levels behind the
-   class registers with one long route, and the other seeds' worst paths are
-   single long routes inside one receiver. On the unlocked device the placer
-   still spreads a receiver over up to half the die's width: the forward
-   seed-1 reference met the left link by 0.007 ns on a receiver's reset copy
-   into its error window clear (`runs/pnr-receiver-state.rst`).
-7. **Resources above the estimate**: 49,544 (barrel), 50,637 (forward) and
-   50,264 (35-tile barrel) TRELLIS_COMB of 83,640, 51,466, 53,394 and 51,940
-   flip-flops, and 70, 70 and 72 block RAMs (commit 487ccb0).
+6. **Left link side out of context** meets 200 MHz on seeds 1, 2 and 3 on
+   commit cbeae8b (217.96, 221.93 and 201.78 MHz, `runs/pnr-fault-mends.rst`).
+   Seed 3 meets by 0.04 ns, on the decoder's match flag, four LUT levels
+   behind the class registers with one long route, as on commit 325cc9b.
+   Before the error window took its reset through its registered clear, the
+   same RTL gave 194.14 MHz on seed 3. On the device the placer spreads a
+   receiver over up to 20 rows (item 1).
+7. **Resources above the estimate**: 49,757 (barrel), 50,850 (forward) and
+   50,477 (35-tile barrel) TRELLIS_COMB of 83,640, 51,629, 53,557 and 52,103
+   flip-flops, and 70, 70 and 72 block RAMs (commit 74daafb).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is near the edge of what the static placer legalizes in the holes
    of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
    placements legalized, at 53,967 (commit 4cb1c9e) two of four, and at
    52,419 to 53,054, with one route stage fewer on the towers and tiles,
    every one of sixteen (`runs/pnr-e9a6b36.rst`, `runs/pnr-641f90d.rst`);
-   at 53,394 (commit 487ccb0) all placements legalized. Flip-flops whose set/reset
+   at 53,557 (commit 74daafb) all placements legalized. Flip-flops whose set/reset
    or enable net no other flip-flop shares are scattered by the legalizer
    over whatever slices are free, which made the linearization's row ring
    and later the gather lanes' term registers worst paths until they became
@@ -399,13 +430,13 @@ Known issues, each with its reason:
     2^32 - 1, because that reset and the wrap look the same to the
     processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Netlist smoke test** passed on both variants on the netlists of commit
-    487ccb0 (barrel 4,336,537 and forward 4,024,795 checks, the per-cycle
-    load copy check included), of commit 102ce2e (barrel 2,159,694 and
-    forward 2,002,948 checks), of commit 8edfcf5 (the same counts) and
-    before that on those of commits 33da93a, 641f90d, e95143a and e10b133
-    (`runs/netlist-smoke.rst`). It runs outside CI, because it takes far
-    longer than the CI budget.
+14. **Release checks not run on commit 74daafb**: the netlist smoke test,
+    `make coverage` and `make rates` last ran on commit 487ccb0, whose
+    netlists passed the smoke test (barrel 4,336,537 and forward 4,024,795
+    checks, `runs/netlist-smoke.rst`), whose coverage was 96.43 % and whose
+    rates are those of `runs/rates.rst`. `make coverage` was started on
+    commit a3e18fd and stopped to give the layout the machine. The smoke
+    test runs outside CI, because it takes far longer than the CI budget.
 15. **Release 1.0 missed closure.** It was made after three recorded
     attempts on every failing clock, with no run meeting proc
     (`runs/release-1.0.rst`). Release 1.1 is the first that meets closure;
@@ -424,3 +455,25 @@ Known issues, each with its reason:
     lock, 10 to 21 shell nets per run had a closed swap in their reference
     route (`runs/pnr-routelock.rst`). The flow does not work around it, so
     every routed image has some LUTs whose inputs the router could not swap.
+18. **The reset check follows the reset nets only.** `flow/cdc_check.py`
+    fails on a flip-flop that takes an asynchronously asserted reset as
+    data, but not on flip-flops that sample the outputs of flip-flops a
+    reset clears asynchronously. The derandomizer's clears reset its
+    pointers that way, and `ram_write_address`, `ram_read_address`, the RAM
+    bank selects and the MAC's state through `event_ready` sample them.
+    They rest on the holds, which are up from before each clear to after it
+    (`doc/clock_crossings.rst`, Resets taken as data). The builder's write
+    and commit flags take the processing reset at its first edge like any
+    flip-flop it clears, and a commit is only taken with its own last write.
+19. **Mends resting on reasoning**: a link of a stopped side reads DOWN
+    until its receiver has been seen out of UP, which relies on the
+    receivers seeing the stop flag after the clock runs again (the copy
+    holds it for at least 60 ns of running link clock, about 27 ns are
+    needed); a receiver that never left UP would keep its link DOWN until a
+    side reset. The top-level `clockstop` test stops the left clock once,
+    for about 85 us. The scaler time-out with a stopped processing clock is
+    not simulated, because the PLL model keeps its output running when its
+    reference stops. The coarse tap scan is tested on four links of one side
+    in the link unit testbench, not at the top level. The `FORCE` latency of
+    280 ns in the interface document is worked out from the path, and the
+    `forcewindow` test sweeps the write from 317 to 183 ns before a decision.
