@@ -286,6 +286,11 @@ configuration write in ``Running`` against a crossing  takes effect within 150 n
 cycle that the bit is set again
 ``RESET_RUN`` in the cycle of an accept, a PPS or a    the clear wins, and the event, PPS and
 lost-event count                                       lost-event counters read 0
+``RESET_RUN`` with an accept in flight                 an accept decided before the clear reached the
+                                                       processing domain keeps the old run's event
+                                                       number and is not counted in the new run. No
+                                                       crossing is accepted from then until the run
+                                                       copy has left ``Running``
 ``RESET_RUN`` against counting scalers                 every scaler restarts from 0 when the clear
                                                        reaches the processing domain, and events from
                                                        that cycle on are counted. Which crossing is
