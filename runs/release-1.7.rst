@@ -70,6 +70,12 @@ clock-crossing check (3,541, 3,541 and 3,543 synchronized endpoints, none
 unsynchronized, no reset taken as data), and the report, lock, path,
 closure and crossing self-tests.
 
+``make lock-shell`` on another clean clone of commit 74daafb ran the seed-9
+reference again (1,166 s with its synthesis) and wrote a lock identical, byte
+for byte, to ``constraints/shell_placement.json``. ``make test`` passed again
+on a clean clone of commit 11be423, which adds only these records, in 1,047 s
+with the same counts.
+
 Not run on this release: ``make coverage`` (started and stopped to give the
 layout the machine), ``make rates`` and the netlist smoke test. Their last
 figures are those of commit 487ccb0.
