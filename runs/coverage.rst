@@ -772,3 +772,64 @@ rtl/shell/readout/l1t_spy.sv            61    61      100.0
 rtl/top/l1t_top.sv                      0     0       n/a
 total                                   2468  2380    96.4
 ======================================= ===== ======= =======
+
+Run on commit 11be423
+---------------------
+
+``make coverage COVERAGE_JOBS=10`` on a clean clone of commit 11be423, whose
+RTL is that of commit cbeae8b and whose CI set has the stopped-clock,
+``FORCE`` window, scaler time-out and ``RESET_RUN`` tests, passed all 19
+Verilator runs in 1,406 s and reported ``merged line coverage 2438/2523 =
+96.63 %``. The scaler read time-out of the host registers is now covered by
+the ``scalerreset`` test. The eleven blocks left are constant functions
+(``first_lane``, ``lookups_of``, ``six_part``, ``lookup_table``,
+``offset_table``, ``flag_table``, ``class_table``) and four ``default`` arms
+that no encoding selects (the second register group, the fetch state
+machine, the derandomizer clear and the MAC state machine).
+
+======================================= ===== ======= =======
+File                                    Lines Covered Percent
+======================================= ===== ======= =======
+rtl/common/l1t_bus_sync.sv              12    12      100.0
+rtl/common/l1t_copy_reg.sv              0     0       n/a
+rtl/common/l1t_pulse_sync.sv            4     4       100.0
+rtl/common/l1t_reset_sync.sv            3     3       100.0
+rtl/common/l1t_sync.sv                  7     7       100.0
+rtl/core/l1t_candidate_sort.sv          72    72      100.0
+rtl/core/l1t_cluster_finder.sv          52    52      100.0
+rtl/core/l1t_coincidence.sv             21    21      100.0
+rtl/core/l1t_core.sv                    83    83      100.0
+rtl/core/l1t_gather.sv                  84    74      88.1
+rtl/core/l1t_gather_lane.sv             19    14      73.7
+rtl/core/l1t_linearization.sv           48    48      100.0
+rtl/core/l1t_mux8.sv                    0     0       n/a
+rtl/core/l1t_ring_flags.sv              15    15      100.0
+rtl/core/l1t_table_ram.sv               8     8       100.0
+rtl/core/l1t_tile_select.sv             17    17      100.0
+rtl/shell/control/l1t_control.sv        12    12      100.0
+rtl/shell/control/l1t_host_regs.sv      290   288     99.3
+rtl/shell/control/l1t_loss_monitor.sv   13    13      100.0
+rtl/shell/control/l1t_mdio.sv           39    39      100.0
+rtl/shell/control/l1t_proc_timing.sv    52    52      100.0
+rtl/shell/control/l1t_processing.sv     62    62      100.0
+rtl/shell/control/l1t_rate_cap.sv       34    34      100.0
+rtl/shell/control/l1t_run_control.sv    168   168     100.0
+rtl/shell/control/l1t_scalers.sv        83    83      100.0
+rtl/shell/control/l1t_spi_slave.sv      66    66      100.0
+rtl/shell/control/l1t_trigger.sv        150   150     100.0
+rtl/shell/l1t_shell.sv                  3     3       100.0
+rtl/shell/link/l1t_dec8b10b.sv          141   94      66.7
+rtl/shell/link/l1t_link_rx.sv           198   198     100.0
+rtl/shell/link/l1t_link_side.sv         14    11      78.6
+rtl/shell/link/l1t_slot_reader.sv       162   150     92.6
+rtl/shell/link/l1t_tap_scan.sv          145   141     97.2
+rtl/shell/readout/l1t_derandomizer.sv   92    91      98.9
+rtl/shell/readout/l1t_dual_clock_ram.sv 10    10      100.0
+rtl/shell/readout/l1t_event_builder.sv  117   117     100.0
+rtl/shell/readout/l1t_latency_buffer.sv 43    43      100.0
+rtl/shell/readout/l1t_mac_tx.sv         105   104     99.0
+rtl/shell/readout/l1t_readout.sv        18    18      100.0
+rtl/shell/readout/l1t_spy.sv            61    61      100.0
+rtl/top/l1t_top.sv                      0     0       n/a
+total                                   2523  2438    96.6
+======================================= ===== ======= =======

@@ -76,6 +76,7 @@ for byte, to ``constraints/shell_placement.json``. ``make test`` passed again
 on a clean clone of commit 11be423, which adds only these records, in 1,047 s
 with the same counts.
 
-Not run on this release: ``make coverage`` (started and stopped to give the
-layout the machine), ``make rates`` and the netlist smoke test. Their last
-figures are those of commit 487ccb0.
+``make coverage`` on a clean clone of commit 11be423 (the same RTL) gave
+96.63 % of the RTL lines (2,438 of 2,523), all 19 runs passing
+(``runs/coverage.rst``). Not run on this release: ``make rates`` and the
+netlist smoke test, whose last figures are those of commit 487ccb0.

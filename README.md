@@ -288,14 +288,13 @@ three variants.
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 96.43 % (2,380 of
-  2,468 lines) merged over the 14 Verilator runs of the CI set on the three
-  variants of commit 487ccb0 (`make coverage` on a clean clone), against 90 %
-  required, and 96.41 % on commit 102ce2e. It was not run on commit 74daafb,
-  whose RTL and CI set are larger (item 14). The missed blocks are constant functions, a
-  scaler read time-out that no run of the set reached and `default` arms
-  that no encoding selects, each listed with its reason
-  (`runs/coverage.rst`). The unit testbenches alone
+- Line coverage of the RTL by the top-level testbench: 96.63 % (2,438 of
+  2,523 lines) merged over the 19 Verilator runs of the CI set on the three
+  variants of commit 11be423, whose RTL is that of release 1.7 (`make
+  coverage` on a clean clone), against 90 % required, and 96.43 % on commit
+  487ccb0. The missed blocks are constant functions and `default` arms that
+  no encoding selects, each listed with its reason (`runs/coverage.rst`),
+  and the scaler read time-out is now covered by the `scalerreset` test. The unit testbenches alone
   (`make coverage-units`, commit 8c17085) cover 91.3 % of the link, 99.4 %
   of the control, 99.5 % of the readout and 96.1 % of the core lines, every
   bench passing under Verilator too.
@@ -430,13 +429,12 @@ Known issues, each with its reason:
     2^32 - 1, because that reset and the wrap look the same to the
     processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Release checks not run on commit 74daafb**: the netlist smoke test,
-    `make coverage` and `make rates` last ran on commit 487ccb0, whose
-    netlists passed the smoke test (barrel 4,336,537 and forward 4,024,795
-    checks, `runs/netlist-smoke.rst`), whose coverage was 96.43 % and whose
-    rates are those of `runs/rates.rst`. `make coverage` was started on
-    commit a3e18fd and stopped to give the layout the machine. The smoke
-    test runs outside CI, because it takes far longer than the CI budget.
+14. **Release checks not run on the RTL of release 1.7**: the netlist smoke
+    test and `make rates` last ran on commit 487ccb0, whose netlists passed
+    the smoke test (barrel 4,336,537 and forward 4,024,795 checks,
+    `runs/netlist-smoke.rst`) and whose rates are those of
+    `runs/rates.rst`. They run outside CI, because they take far longer than
+    the CI budget. `make coverage` ran on commit 11be423 (96.63 %).
 15. **Release 1.0 missed closure.** It was made after three recorded
     attempts on every failing clock, with no run meeting proc
     (`runs/release-1.0.rst`). Release 1.1 is the first that meets closure;
