@@ -183,9 +183,10 @@ Domain       Reset alone
 ============ ==============================================================================
 left link    The 24 tower links leave ``UP``, every read from them is bad and vetoed, busy
              rises and a run in ``Counting`` or ``Running`` goes to ``Holding``. State, tap
-             and offset in the side's link status read 0. On release every link scans again,
-             and the run rejoins at the PPS after the sync crossing that brings the links
-             back.
+             and offset in the side's link status read 0, except that the state reads
+             ``DOWN`` while the side's forwarded clock is stopped. On release every link
+             scans again, and the run rejoins at the PPS after the sync crossing that
+             brings the links back.
 right link   As for the left side, for the 10 tile links.
 processing   Busy rises, the decision pin goes low, a run in ``Counting`` or ``Running``
              goes to ``Holding``, the derandomizer clears after the MAC's datagram and

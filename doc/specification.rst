@@ -141,11 +141,11 @@ The link goes ``DOWN`` when:
 A stopped clock also stops the receivers, which then cannot leave ``UP`` by
 themselves. So while the side's loss monitor flags the clock stopped, and until
 a link's receiver has then been seen out of ``UP``, every link of the side
-counts as not ``UP``. Its ``LINK_STATUS`` state reads ``DOWN``, the control
-domain takes it as a link going down (a loss for run control,
-``BUSY_STATUS`` bit 5 and ``IRQ_STATUS`` bit 0), and every read of it is bad,
-so every crossing is vetoed while one of these links is enabled. When the clock
-runs again the receivers go ``DOWN`` and realign.
+counts as not ``UP``. Its ``LINK_STATUS`` state reads ``DOWN`` (in a reset of
+the side too), the control domain takes it as a link going down (a loss for
+run control, ``BUSY_STATUS`` bit 5 and ``IRQ_STATUS`` bit 0), and every read of
+it is bad, so every crossing is vetoed while one of these links is enabled.
+When the clock runs again the receivers go ``DOWN`` and realign.
 
 Crossing slots
 --------------
@@ -817,11 +817,12 @@ domain sees the side's links leave ``UP``, which is a loss: busy rises, the run
 goes from ``Counting`` or ``Running`` to ``Holding`` when one of them is
 enabled, and ``IRQ_STATUS`` bit 0 sets. The state, tap and bit offset in
 ``LINK_STATUS`` of the side's links read 0 from within three control cycles of
-the request until the side shows its state again after the release. The phase,
-flag and margin still come from the processing domain, and like those of any
-link that is not ``UP`` they mean nothing until the link is ``UP`` again. After
-the release the links rescan their taps, align, lock on the next sync crossing,
-and the run rejoins at a later PPS.
+the request until the side shows its state again after the release, except
+that the state reads ``DOWN`` while the side's forwarded clock is stopped. The
+phase, flag and margin still come from the processing domain, and like those
+of any link that is not ``UP`` they mean nothing until the link is ``UP``
+again. After the release the links rescan their taps, align, lock on the next
+sync crossing, and the run rejoins at a later PPS.
 
 A read stays good for a short time after the request, because it judges the
 link by its ``UP`` flag. The side's copy takes the request one control cycle
@@ -843,7 +844,9 @@ configuration (``ctrl_clk``)  Not taken. The side holds the reset        Taken. 
                               values.                                    control cycle after the reset is used
                                                                          from the first tap on.
 status (``ctrl_clk``)         ``LINK_STATUS`` state, tap and offset      Follows the link, in ``SCAN``.
-                              read 0.
+                              read 0, except that the state reads
+                              ``DOWN`` while the side's forwarded clock
+                              is stopped.
 ============================= ========================================== ==========================================
 
 Processing

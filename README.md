@@ -110,18 +110,12 @@ three hours per variant.
 
 ## Status
 
-The present design is commit 74daafb: the RTL of commit cbeae8b, which mends
-seven faults that top-level runs of release 1.6 showed at the pins (a stopped
-forwarded clock that left its links UP, a `FORCE` lost between a crossing's
-type decision and its accept, a missed spy-done interrupt, a stale scaler
-answer after a time-out, an accept in flight at `RESET_RUN` counted in the
-new run, a coarse tap scan that loaded an unmeasured tap, and resets taken
-as data), each with a test that fails on commit ab44bd8, under a new shell
-lock taken from the unlocked forward seed-9 reference of that RTL, committed
-seed 2, routed with router2's timing-driven rip-up. `make full` on a clean
-clone of it passes: every clock, hold and crossing is met on eleven of the
-twelve runs and every variant is closed, forward seed 4 missing the left link
-by 0.05 ns (item 1, `runs/pnr-fault-mends.rst`, `runs/release-1.7.rst`).
+The present design is commit 74daafb: the RTL of commit cbeae8b under the
+shell lock taken from its unlocked forward seed-9 reference, committed seed 2,
+routed with router2's timing-driven rip-up. `make full` on a clean clone of it
+passes: every clock, hold and crossing is met on eleven of the twelve runs and
+every variant is closed, forward seed 4 missing the left link by 0.05 ns
+(item 1, `runs/pnr-fault-mends.rst`, `runs/release-1.7.rst`).
 Version 1.7 is built from the files of commit 74daafb (the commits from it
 up to the tag `v1.7` change only documents: this README, `doc/` and
 `runs/`), with `make full` and `make test` run on clean clones of it.
@@ -129,7 +123,7 @@ up to the tag `v1.7` change only documents: this README, `doc/` and
 Version 1.6 is built from the files of commit 487ccb0, the RTL of commit
 325cc9b under the lock of its forward seed-7 reference, which met every clock
 on all twelve runs (`runs/release-1.6.rst`, `runs/pnr-receiver-state.rst`).
-The seven faults above are in it. Version 1.5 is built from the files of
+Version 1.5 is built from the files of
 commit 102ce2e, the RTL of commit e19e5a8 under the lock of its forward
 seed-7 reference (`runs/release-1.5.rst`, `runs/pnr-shell-margins.rst`); it
 met every clock on all twelve runs, with two runs at 121.01 MHz proc and
@@ -203,19 +197,12 @@ three variants.
   destination load a word while the source changed it. Its handshake is no
   longer reset (commit b4751e3), and the bench passes 42 of 42 checks in
   Icarus and Verilator.
-- The seven faults that top-level runs of release 1.6 showed at the pins are
-  mended at their cause in commit cbeae8b, each with a test that fails on
-  commit ab44bd8 and passes since (`runs/pnr-fault-mends.rst`): a link of a
-  side whose forwarded clock stopped counts as not UP everywhere until its
-  receiver has left UP (`clockstop`), only an accept that carried a `FORCE`
-  uses it up (`forcewindow`), each finished spy recording crosses as a pulse
-  (`tb_spy_done`), every scaler request is answered once and one that meets
-  a processing reset is refused (`scalerreset`), no accept is taken or
-  counted between `RESET_RUN` and the processing domain's report of it
-  (`resetrun`), the coarse tap scan loads a measured tap (`tb_link_scan`),
-  and no flip-flop takes an asynchronously asserted reset as data, which
-  `flow/cdc_check.py` now checks (389 flip-flops on commit ab44bd8, none
-  since).
+- Stopped clocks, forced triggers, spy, scalers, `RESET_RUN` and the tap
+  scan behave as the specification says in each corner case that has a
+  test of its own: the top-level `clockstop`, `forcewindow`, `scalerreset`
+  and `resetrun` tests and the unit tests `tb_spy_done` and `tb_link_scan`.
+  `flow/cdc_check.py` fails on a flip-flop that takes an asynchronously
+  asserted reset as data, and finds none in the netlists.
 - Out-of-context runs at a third over their clocks: the three present cores
   meet 160 MHz on proc, and their host clock runs at 141 to 158 MHz against
   50 MHz (barrel proc 180.51 MHz, forward 179.76, 35-tile barrel 168.18,
