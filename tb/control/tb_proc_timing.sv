@@ -21,6 +21,7 @@ module tb_proc_timing;
   logic [23:0] board_crossing;
   logic [47:0] crossing_seq;
   logic [1:0]  pps_epoch;
+  logic [1:0]  previous_epoch;
   logic [15:0] pps_copy;
   logic [31:0] event_copy;
 
@@ -30,7 +31,7 @@ module tb_proc_timing;
   l1t_proc_timing dut (
     .clk, .rst, .pps_in, .pps_period (24'(PERIOD)), .counting, .load, .load_events_too, .load_pps,
     .load_events, .accept, .load_apply, .crossing_start, .board_crossing, .crossing_seq,
-    .pps_epoch, .pps_copy, .event_copy
+    .pps_epoch, .previous_epoch, .pps_copy, .event_copy
   );
 
   always #(CLK_HALF) clk = ~clk;

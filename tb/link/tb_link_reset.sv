@@ -257,6 +257,7 @@ module tb_link_reset;
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
     .pps_epoch       (),
+    .previous_epoch  (),
     .pps_copy        (),
     .event_copy      ()
   );

@@ -24,6 +24,7 @@ module l1t_proc_timing (
   output logic [23:0] board_crossing,
   output logic [47:0] crossing_seq,
   output logic [1:0]  pps_epoch,
+  output logic [1:0]  previous_epoch,
   output logic [15:0] pps_copy,
   output logic [31:0] event_copy
 );
@@ -144,12 +145,16 @@ module l1t_proc_timing (
   // The first PPS after reset restarts the cycle counter, which can cut one
   // decision word short. The run is not in Running then, and every later PPS
   // falls on the last cycle of a crossing.
+  // The epoch counts PPS edges only. Without a PPS the board crossing wraps
+  // at the period and the epoch stays, so the second before the present one
+  // has the present epoch then, not the one below it.
   always_ff @(posedge clk) begin
     if (rst) begin
       crossing_start <= 1'b1;
       board_crossing <= '0;
       crossing_seq   <= '0;
       pps_epoch      <= '0;
+      previous_epoch <= '0;
     end else begin
       crossing_start <= crossing_next;
       if (crossing_next) crossing_seq <= crossing_seq + 48'd1;
@@ -157,8 +162,10 @@ module l1t_proc_timing (
       if (new_second) begin
         board_crossing <= '0;
         pps_epoch      <= pps_epoch + 2'd1;
+        previous_epoch <= pps_epoch;
       end else if (last_cycle) begin
         board_crossing <= at_last_crossing ? 24'd0 : board_crossing + 24'd1;
+        if (at_last_crossing) previous_epoch <= pps_epoch;
       end
     end
   end

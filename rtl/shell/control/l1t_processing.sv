@@ -160,6 +160,7 @@ module l1t_processing (
   logic        response_refused;
 
   logic [1:0]  pps_epoch;
+  logic [1:0]  previous_epoch;
   logic [15:0] pps_copy;
   logic [31:0] event_copy;
   logic        captured_late;
@@ -357,6 +358,7 @@ module l1t_processing (
     .board_crossing  (board_crossing),
     .crossing_seq    (crossing_seq),
     .pps_epoch       (pps_epoch),
+    .previous_epoch  (previous_epoch),
     .pps_copy        (pps_copy),
     .event_copy      (event_copy)
   );
@@ -510,6 +512,7 @@ module l1t_processing (
     .crossing_start        (crossing_start),
     .board_crossing        (board_crossing),
     .pps_epoch             (pps_epoch),
+    .previous_epoch        (previous_epoch),
     .xing_valid            (xing_valid),
     .xing_m                (xing_m),
     .xing_seq              (xing_seq),

@@ -10,6 +10,7 @@ module l1t_trigger (
   input  logic               crossing_start,
   input  logic [23:0]        board_crossing,
   input  logic [1:0]         pps_epoch,
+  input  logic [1:0]         previous_epoch,
   input  logic               xing_valid,
   input  logic [23:0]        xing_m,
   input  logic [47:0]        xing_seq,
@@ -93,6 +94,7 @@ module l1t_trigger (
   logic [2:0]  read_pointer;
   logic [23:0] read_n;
   logic [1:0]  read_epoch;
+  logic [1:0]  read_previous_epoch;
 
   // crossing under decision
   logic [23:0] m;
@@ -145,8 +147,9 @@ module l1t_trigger (
   // ring write at the slot capture
   always_ff @(posedge clk) begin
     if (crossing_start) begin
-      read_n     <= board_crossing;
-      read_epoch <= pps_epoch;
+      read_n              <= board_crossing;
+      read_epoch          <= pps_epoch;
+      read_previous_epoch <= previous_epoch;
     end
   end
 
@@ -159,7 +162,7 @@ module l1t_trigger (
       ring_offset[write_pointer]    <= read_offset;
       ring_link_down[write_pointer] <= |(~xing_link_up & link_enable);
       // A crossing read before board crossing D was sent in the previous second.
-      ring_epoch[write_pointer]     <= xing_m > read_n ? read_epoch - 2'd1 : read_epoch;
+      ring_epoch[write_pointer]     <= xing_m > read_n ? read_previous_epoch : read_epoch;
     end
   end
 
