@@ -24,7 +24,7 @@ parameters = $(addprefix -G ,$(params_$(1)))
 SEED ?= 2
 EXTRA_SEEDS ?= 1 3 4
 # seed of the reference placement that the committed lock was taken from
-LOCK_SEED ?= 9
+LOCK_SEED ?= 7
 REFERENCE ?= forward
 PLACEMENT ?= constraints/shell_placement.json
 
