@@ -614,9 +614,12 @@ copies of the event and PPS counters, loaded from the control domain. The
 event copy is loaded at the PPS that starts ``Counting`` and at every rejoin
 PPS, and the PPS copy at the PPS that starts ``Counting`` and at every later
 PPS in ``Counting``, ``Running`` and ``Holding``. So events decided during a
-PPS outage carry the count of the last PPS seen. The event counter counts
-accepts. The PPS counter counts PPS edges in ``Counting``, ``Running`` and
-``Holding``.
+PPS outage carry the count of the last PPS seen. The copy takes the filled-in
+count (below) within 0.3 us of the returning PPS, so a crossing sent before
+that PPS and decided more than 0.3 us after it carries the filled-in count of
+its own second, and one decided within 0.3 us after it can carry either
+count. The event counter counts accepts. The PPS counter counts PPS edges in
+``Counting``, ``Running`` and ``Holding``.
 
 PPS edges missed in an outage are filled in at the first returning PPS. While
 the PPS is present the control domain measures the PPS period in ``ctrl_clk``

@@ -107,10 +107,11 @@ Test            Variants in CI        Stimulus
 ``forcewindow`` barrel                ``FORCE`` swept across a crossing's decision (below)
 ``scalerreset`` barrel                a scaler read cut by a processing reset (below)
 ``resetrun``    barrel, forward       ``FORCE`` and ``RESET_RUN`` in one write (below)
+``ppsoutage``   35-tile barrel        the board's PPS held low in ``Running`` (below)
 ``fourstate``   barrel, Icarus        control outputs after each domain's reset
 =============== ===================== ===================================================
 
-The last four tests each add a check group of their own, named after the rule
+The last five tests each add a check group of their own, named after the rule
 it checks.
 
 ``clockstop`` runs with ``PPS_PERIOD`` 96, ``READ_OFFSET`` 4 and only the
@@ -138,6 +139,26 @@ sampled 77 processing cycles after the slot read of a tower crossing, so that
 the crossing is decided while the clear is on its way to the processing
 domain, and then starts a new run with ``ARM``, the next PPS and ``ENABLE``.
 
+``ppsoutage`` runs with ``PPS_PERIOD`` 96, ``READ_OFFSET`` 4, ``PPS_HOLDOVER``
+2, ``TRIGGER_ENABLE`` 0x3, ``CLUSTER_PRESCALE`` 2 and ``RATE_CAP_W`` 1. After
+the PPS that gives PPS counter 1 the board's ``pps_in`` is held low for three
+edges, and four seconds after its return for 100 edges, while the reference
+and the senders run on. Crossings 48 to 91 of vector seconds 1 to 4 carry one
+hit on tile 0 and no candidate, so that the readout is free to take the last
+crossings of those seconds, which the board reads after its free-running
+crossing count wraps. Second 4 is the last held second of both outages, and
+everything from crossing 48 of second 3 to crossing 91 of second 4 is quiet,
+longer than one datagram takes to send, so that a crossing at the end of
+second 4 can be accepted and read after the returning PPS.
+
+The testbench places the decision of a crossing 80 to 86 processing cycles
+after its slot read, from the arrival of the core results until the decision
+word is ready. For a crossing of the last held second of an outage, the event
+must carry the filled-in count when the latest of these times is more than
+0.35 us after the returning PPS (0.3 us and a margin of 50 ns), and the last
+count seen when the earliest is more than 50 ns before it. In between either
+count is accepted.
+
 =============== =========================================== ==================================================
 Test            Check group                                 Expected
 =============== =========================================== ==================================================
@@ -160,6 +181,16 @@ Test            Check group                                 Expected
                                                             ``Counting``, the new run's events carry 1, 2,
                                                             3 and so on, and ``EVENT_COUNTER`` equals the
                                                             new run's accepts at its end
+``ppsoutage``   PPS count held in a PPS outage              every event decided in an outage carries the
+                                                            count of the last PPS seen (1, then 8) and its
+                                                            own crossing counter. Crossings of the last held
+                                                            second read after the returning PPS carry the
+                                                            filled-in count (4, then 108). The group fails
+                                                            when no event is read after a free-running wrap
+                                                            or none after the returning PPS.
+                                                            ``PPS_COUNTER`` reads 1, 5, 8 and 109 during and
+                                                            after the outages, and ``PPS_UNCERTAIN`` sets at
+                                                            the holdover bound.
 =============== =========================================== ==================================================
 
 An accept that the processing domain decided before ``RESET_RUN`` reached it

@@ -28,6 +28,10 @@ module l1t_tb #(
   // stop, so that the processing reset begins about 100 ns into the fetch
   localparam longint REFERENCE_LEAD_PS = 2900000;
 
+  // Filled-in PPS count load and decision-time margin
+  localparam longint PPS_LOAD_PS        = 300000;
+  localparam longint DECISION_MARGIN_PS = 50000;
+
   // Register map
   localparam logic [15:0] ID                 = 16'h0000;
   localparam logic [15:0] CORE_CONFIG        = 16'h0001;
@@ -122,7 +126,8 @@ module l1t_tb #(
   localparam int C_FORCE_KEPT      = 27;
   localparam int C_SCALER_TIMEOUT  = 28;
   localparam int C_RUN_NUMBERING   = 29;
-  localparam int KINDS             = 30;
+  localparam int C_PPS_OUTAGE      = 30;
+  localparam int KINDS             = 31;
 
   function automatic string kind_name(input int kind);
     /* verilator no_inline_task */
@@ -156,6 +161,7 @@ module l1t_tb #(
       C_FORCE_KEPT:      return "FORCE kept until an accept";
       C_SCALER_TIMEOUT:  return "scaler read after a reset time-out";
       C_RUN_NUMBERING:   return "event numbering across RESET_RUN";
+      C_PPS_OUTAGE:      return "PPS count held in a PPS outage";
       default:           return "progress";
     endcase
   endfunction
@@ -410,6 +416,27 @@ module l1t_tb #(
   longint      pps_count = 0;
   longint      last_pps_time = 0;
   longint      pps_times [0:4095];
+  longint      pps_issued [0:16383];
+
+  // Board PPS outages, edges first to first + edges - 1 held low while the
+  // reference and the senders run on
+  int          outage_count = 0;
+  longint      outage_first [0:7];
+  longint      outage_edges [0:7];
+  longint      pps_uncertain_time = -1;
+  int          uncertain_epoch = -1;
+  int          outage_events = 0;
+  int          outage_wrap_events = 0;
+  int          outage_return_events = 0;
+  int          held_last_events = 0;
+  int          held_either_events = 0;
+  int          held_filled_events = 0;
+
+  function automatic bit pps_held(input longint k);
+    for (int i = 0; i < outage_count; i++)
+      if (k >= outage_first[i] && k < outage_first[i] + outage_edges[i]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   initial begin
     real next_edge;
@@ -433,11 +460,13 @@ module l1t_tb #(
 
   initial begin
     longint t;
+    for (int i = 0; i < 16384; i++) pps_issued[i] = -1;
     for (longint k = 0; ; k++) begin
-      t = EPOCH_PS + k * longint'(pps_period) * CROSSING_PS + 5000;
+      t = pps_time_of(k);
       #(t - $time);
       pps_times[int'(k & 4095)] = t;
-      if (!reference_stopped) begin
+      if (!reference_stopped && !pps_held(k)) begin
+        pps_issued[int'(k & 16383)] = k;
         pps_in = 1'b1;
         last_pps_time = t;
         pps_count = k;
@@ -459,6 +488,38 @@ module l1t_tb #(
   function automatic longint modulo(input longint value, input longint divisor);
     /* verilator no_inline_task */
     return value - floor_div(value, divisor) * divisor;
+  endfunction
+
+  function automatic longint pps_time_of(input longint k);
+    return EPOCH_PS + k * pps_period * CROSSING_PS + 5000;
+  endfunction
+
+  // Crossing a carries the count of the last PPS seen at or before the start
+  // of its own second. Outside a board outage it carries the count of its own
+  // second when the board reads it (at a + d) after a driven edge.
+  function automatic longint expected_pps(input longint a, input longint base, input int d);
+    longint second;
+    longint read_second;
+    second = floor_div(a, pps_period);
+    read_second = floor_div(a + longint'(d), pps_period);
+    if (!pps_held(second) && read_second > second && pps_issued[int'(read_second & 16383)] == read_second)
+      return second - floor_div(base, pps_period);
+    while (second * pps_period > base && pps_issued[int'(second & 16383)] != second) second--;
+    return second - floor_div(base, pps_period);
+  endfunction
+
+  // Filled-in count of the second of crossing a when that second began with a
+  // held edge and the next edge returned, otherwise -1
+  function automatic longint filled_pps(input longint a, input longint base);
+    longint second;
+    second = floor_div(a, pps_period);
+    if (!pps_held(second) || pps_issued[int'((second + 1) & 16383)] != second + 1) return -1;
+    return second - floor_div(base, pps_period);
+  endfunction
+
+  // A crossing of a second begun by a held edge, or read in one
+  function automatic bit in_board_outage(input longint a, input int d);
+    return pps_held(floor_div(a, pps_period)) || pps_held(floor_div(a + longint'(d), pps_period));
   endfunction
 
   // Link payloads and expectations by absolute crossing
@@ -1866,6 +1927,19 @@ module l1t_tb #(
     logic [1631:0] raw;
     bit          raw_ok;
     int          first_bad;
+    longint      pps_expected;
+    longint      pps_other;
+    longint      filled;
+    longint      returning;
+    longint      decided_early;
+    longint      decided_late;
+    string       pps_class;
+    string       alternative;
+    string       outage_note;
+    string       read_after;
+    longint      board;
+    logic [1:0]  uncertain;
+    bit          outage;
 
     last = -1;
     base_known = 1'b0;
@@ -1908,11 +1982,75 @@ module l1t_tb #(
       expected = 32'h4C31_022B;
       if (plant_now("header")) expected = expected ^ 32'h100;
       check(C_EVENT_HEADER, w[0] == expected, $sformatf("datagram %0d word 0 %08h", f, w[0]));
-      check(C_EVENT_HEADER, w[2][31:16] == 16'(floor_div(a - accept_base[j], pps_period)),
-            $sformatf("datagram %0d PPS counter %0d, expected %0d (crossing %0d, count from %0d)", f, w[2][31:16],
-                      floor_div(a - accept_base[j], pps_period), a, accept_base[j]));
-      check(C_EVENT_HEADER, w[2][15:4] == 0 && w[2][3] == 1'(TWO_ELECTRON) && w[2][2] == 1'b0,
-            $sformatf("datagram %0d flags %04h", f, w[2][15:0]));
+      pps_expected = expected_pps(a, accept_base[j], accept_d[j]);
+      pps_other = pps_expected;
+      outage = in_board_outage(a, accept_d[j]);
+
+      // The decision falls between the core results at R + 80 and R + 86,
+      // 28 to 22 cycles before the word ends. We hold the latest time against
+      // the 0.3 us bound and the earliest against the edge, both with a margin.
+      filled = filled_pps(a, accept_base[j]);
+      if (filled >= 0) begin
+        returning = pps_time_of(floor_div(a, pps_period) + 1);
+        decided_early = accept_time[j] - 28 * CROSSING_PS / 12;
+        decided_late = accept_time[j] - 22 * CROSSING_PS / 12;
+        if (decided_late > returning + PPS_LOAD_PS + DECISION_MARGIN_PS) begin
+          pps_expected = filled;
+          pps_other = filled;
+          pps_class = "the filled-in count";
+          held_filled_events++;
+        end else if (decided_early >= returning - DECISION_MARGIN_PS) begin
+          pps_other = filled;
+          pps_class = "either count";
+          held_either_events++;
+        end else begin
+          pps_class = "the last count seen";
+          held_last_events++;
+        end
+        if (decided_late >= returning - US)
+          $display("info: datagram %0d of crossing %0d (m %0d) decided %0d to %0d ns after the returning PPS, carries PPS counter %0d, %s expected",
+                   f, a, modulo(a, pps_period), (decided_early - returning) / 1000, (decided_late - returning) / 1000,
+                   w[2][31:16], pps_class);
+      end
+      alternative = "";
+      if (pps_other != pps_expected) alternative = $sformatf(" or %0d", pps_other);
+      outage_note = "";
+      if (outage) outage_note = ", board PPS outage";
+      check(outage ? C_PPS_OUTAGE : C_EVENT_HEADER,
+            w[2][31:16] == 16'(pps_expected) || w[2][31:16] == 16'(pps_other),
+            $sformatf("datagram %0d PPS counter %0d, expected %0d%s (crossing %0d, m %0d, count from %0d)%s", f,
+                      w[2][31:16], pps_expected, alternative, a, modulo(a, pps_period), accept_base[j], outage_note));
+
+      // Crossing counter from the time of the decision word, which ends 108
+      // cycles after the read of board crossing a + D
+      if (outage) begin
+        board = floor_div(accept_time[j] - 900000 - EPOCH_PS, CROSSING_PS);
+        check(C_PPS_OUTAGE, w[3][31:8] == 24'(modulo(board - longint'(accept_d[j]), pps_period)),
+              $sformatf("datagram %0d crossing counter %0d, the word ended in board crossing %0d, expected m %0d",
+                        f, w[3][31:8], board, modulo(board - longint'(accept_d[j]), pps_period)));
+        outage_events++;
+        if (floor_div(a + longint'(accept_d[j]), pps_period) != floor_div(a, pps_period)) begin
+          if (pps_held(floor_div(a, pps_period) + 1)) begin
+            read_after = "a free-running wrap";
+            outage_wrap_events++;
+          end else begin
+            read_after = "the returning PPS";
+            outage_return_events++;
+          end
+          $display("info: datagram %0d of crossing %0d (m %0d), read after %s, carries PPS counter %0d", f, a,
+                   modulo(a, pps_period), read_after, w[2][31:16]);
+        end
+      end
+
+      // PPS_UNCERTAIN from the holdover bound until RESET_RUN, either way
+      // close to the bound
+      uncertain = 2'd0;
+      if (pps_uncertain_time >= 0 && accept_epoch[j] == uncertain_epoch) begin
+        if (accept_time[j] > pps_uncertain_time + 3 * US) uncertain = 2'd1;
+        else if (accept_time[j] >= pps_uncertain_time - 3 * US) uncertain = 2'd2;
+      end
+      check(C_EVENT_HEADER, w[2][15:4] == 0 && w[2][3] == 1'(TWO_ELECTRON) && (uncertain == 2 || w[2][2] == uncertain[0]),
+            $sformatf("datagram %0d flags %04h%s", f, w[2][15:0], uncertain == 1 ? ", PPS_UNCERTAIN expected" : ""));
       if (accept_busy[j] != 2)
         check(C_EVENT_HEADER, w[2][0] == accept_busy[j][0], $sformatf("datagram %0d busy flag %0d", f, w[2][0]));
       if (accept_rejoin[j] != 2)
@@ -2032,6 +2170,16 @@ module l1t_tb #(
     check_events();
     check(C_EVENT_SEQUENCE, rgmii.frames == accept_count - lost_total,
           $sformatf("%0d datagrams for %0d accepts and %0d lost", rgmii.frames, accept_count, lost_total));
+    if (outage_count > 0) begin
+      $display("info: %0d datagrams of crossings in board PPS outages, %0d of them read after a free-running wrap, %0d after the returning PPS",
+               outage_events, outage_wrap_events, outage_return_events);
+      check(C_PPS_OUTAGE, outage_wrap_events > 0,
+            "no datagram of the last D crossings of a second read after a free-running wrap");
+      check(C_PPS_OUTAGE, outage_return_events > 0,
+            "no datagram of the last D crossings of a held second read after the returning PPS");
+      $display("info: datagrams of the last held seconds expecting the last count seen %0d, either count %0d, the filled-in count %0d",
+               held_last_events, held_either_events, held_filled_events);
+    end
     reg_read(LOST_EVENTS, value);
     check(C_EVENT_SEQUENCE, value[15:0] == 16'(lost_events_in_epoch()),
           $sformatf("LOST_EVENTS %0d, expected %0d", value[15:0], lost_events_in_epoch()));
@@ -2959,6 +3107,32 @@ module l1t_tb #(
     end
   endtask
 
+  // Crossings 48 to 91 of seconds 1 to 4 of the vector loop carry one hit on
+  // tile 0 and no candidate, so that the event builder and the derandomizer
+  // are mostly free to take the last crossings of those seconds.
+  // Second 4 is the last held second of both outages. It is kept quiet from
+  // crossing 48 of second 3 on, longer than one datagram takes to send, so
+  // that crossing 93 or 95 of it is accepted after the returning PPS.
+  task automatic quiet_before_wrap();
+    int m;
+    int second;
+    for (int v = 0; v < vector_count; v++) begin
+      m = v % int'(pps_period);
+      second = v / int'(pps_period);
+      if (!(second >= 1 && second <= 4 && m >= 48 && m <= 91) &&
+          !(v >= 3 * int'(pps_period) + 48 && v < 4 * int'(pps_period) + 92)) continue;
+      for (int l = 0; l < LINKS; l++) begin
+        vector_payload[v][l] = '0;
+        if (l < 24) left_side.payload[v][l] = '0;
+        else right_side.payload[v][l - 24] = '0;
+      end
+      vector_payload[v][24] = 48'd1;
+      right_side.payload[v][0] = 48'd1;
+      expect_count[v] = 2'd0;
+      expect_candidates[v] = 0;
+    end
+  endtask
+
   task automatic tower_settings();
     reg_write(16'h0020, 32'd64);
     reg_write(16'h0021, 32'd128);
@@ -3166,6 +3340,103 @@ module l1t_tb #(
     finish_test();
   endtask
 
+  // Board PPS outage from edge first on, with PPS_UNCERTAIN expected from the
+  // holdover bound when the outage reaches it
+  task automatic schedule_outage(input longint first, input longint edges);
+    longint bound;
+    outage_first[outage_count] = first;
+    outage_edges[outage_count] = edges;
+    outage_count++;
+    bound = longint'(shadow[PPS_HOLDOVER[7:0]]) + 1;
+    if (pps_uncertain_time < 0 && edges >= bound) begin
+      pps_uncertain_time = pps_time_of(first - 1) + bound * pps_period * CROSSING_PS;
+      uncertain_epoch = run_epoch;
+    end
+  endtask
+
+  // PPS_COUNTER against the last PPS before the fetch, or the one before it
+  // within a microsecond of an edge
+  task automatic expect_pps_counter(input string label);
+    logic [31:0] value;
+    longint      edge_index;
+    longint      expected;
+    longint      earlier;
+    reg_read(PPS_COUNTER, value);
+    edge_index = floor_div(spi.last_fetch_time - pps_time_of(0), pps_period * CROSSING_PS);
+    expected = expected_pps(edge_index * pps_period, count_base, 0);
+    earlier = expected;
+    if (spi.last_fetch_time - pps_time_of(edge_index) < US)
+      earlier = expected_pps((edge_index - 1) * pps_period, count_base, 0);
+    check(C_PPS_OUTAGE, value[15:0] == 16'(expected) || value[15:0] == 16'(earlier),
+          $sformatf("%s: PPS_COUNTER %0d, expected %0d", label, value[15:0], expected));
+  endtask
+
+  task automatic expect_uncertain(input string label);
+    logic [31:0] status;
+    bit          expected;
+    reg_read(RUN_STATUS, status);
+    check(C_RUN_STATE, status[2:0] == 3'(RUNNING), $sformatf("%s: RUN_STATUS %08h, expected Running", label, status));
+    if (pps_uncertain_time < 0 || spi.last_fetch_time < pps_uncertain_time - US) expected = 1'b0;
+    else if (spi.last_fetch_time > pps_uncertain_time + US) expected = 1'b1;
+    else return;
+    check(C_PPS_OUTAGE, status[8] == expected,
+          $sformatf("%s: RUN_STATUS %08h, PPS_UNCERTAIN expected %0d", label, status, expected));
+  endtask
+
+  task automatic test_ppsoutage();
+    localparam int FIRST_EDGES  = 3;
+    localparam int SECOND_EDGES = 100;
+    longint first;
+    longint second;
+
+    trigger_enable = 32'h3;
+    prescale = 32'd2;
+    quiet_before_wrap();
+    bring_up();
+    reg_write(READ_OFFSET, 32'd4);
+    reg_write(PPS_HOLDOVER, 32'd2);
+    reg_write(RATE_CAP_W, 32'd1);
+
+    // RESET_RUN and ARM, each a microsecond after a PPS
+    @(posedge pps_in);
+    #(US);
+    command(RESET_RUN);
+    @(posedge pps_in);
+    #(US);
+    command(ARM);
+
+    // Counting from the next PPS, Running about 70 crossings later
+    @(posedge pps_in);
+    first = pps_count;
+    check(C_PROGRESS, run_state == COUNTING, "ARM not taken before the PPS");
+    schedule_outage(first + 2, FIRST_EDGES);
+    command(ENABLE);
+    expect_state(RUNNING, "after ENABLE");
+
+    // Three edges held after PPS counter 1
+    wait_until(pps_time_of(first + 2) + US);
+    expect_pps_counter("first outage");
+    expect_uncertain("first outage, before the holdover bound");
+    wait_until(pps_uncertain_time + 2 * US);
+    expect_uncertain("first outage, past the holdover bound");
+    wait_until(pps_time_of(first + 2 + FIRST_EDGES) + 2 * US);
+    expect_pps_counter("after the first outage");
+
+    // A long outage, so that many seconds end in free-running wraps
+    second = first + 2 + FIRST_EDGES + 4;
+    schedule_outage(second, SECOND_EDGES);
+    wait_until(pps_time_of(second) + US);
+    expect_pps_counter("second outage");
+    wait_until(pps_time_of(second + SECOND_EDGES / 2) + US);
+    expect_pps_counter("second outage, half way");
+    expect_uncertain("second outage, half way");
+    wait_until(pps_time_of(second + SECOND_EDGES) + 2 * US);
+    expect_pps_counter("after the second outage");
+    expect_uncertain("after the second outage");
+    wait_until(pps_time_of(second + SECOND_EDGES + 5));
+    finish_test();
+  endtask
+
   // Four-state check of the control outputs. Each output is sampled every
   // nanosecond once the reset of its own domain has been asserted and has
   // ended. The processing reset ends within a short run only in the Icarus
@@ -3295,7 +3566,7 @@ module l1t_tb #(
     if (plant_fcs) planted = 1'b1;
     $display("test %s, variant K=%0d S=%0d TWO_ELECTRON=%0d", test, K, S, TWO_ELECTRON);
     self_test();
-    if (test == "clockstop" || test == "scalerreset") pps_period = 96;
+    if (test == "clockstop" || test == "scalerreset" || test == "ppsoutage") pps_period = 96;
     if (test != "spi" && test != "fourstate") load_vectors();
     if (test == "basic") test_basic();
     else if (test == "spi") test_spi();
@@ -3311,6 +3582,7 @@ module l1t_tb #(
     else if (test == "forcewindow") test_forcewindow();
     else if (test == "scalerreset") test_scalerreset();
     else if (test == "resetrun") test_resetrun();
+    else if (test == "ppsoutage") test_ppsoutage();
     else if (test == "fourstate") test_fourstate();
     else begin
       $display("FAIL unknown test %s", test);

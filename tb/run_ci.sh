@@ -28,6 +28,7 @@ runs=(
   "barrel scalerreset verilator"
   "barrel resetrun verilator"
   "forward resetrun verilator"
+  "barrel35 ppsoutage verilator"
   "barrel fourstate icarus"
 )
 
