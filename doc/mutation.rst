@@ -102,7 +102,9 @@ so nothing built in the working tree is reused. Each distinct check also runs
 once in a clean copy. A row only counts when that clean run passes, because a
 check that always fails would otherwise catch everything. Up to six jobs run
 at once, the slow checks first, and every job is killed with its process group
-when the whole run passes its budget of 420 s.
+when the whole run passes its budget of 900 s. The link testbench alone takes
+about 300 s on a quiet machine and ran past 420 s, the budget before, beside
+the rest of ``make test``.
 
 The anchor is looked up by its exact text first, with the context choosing
 between repeated lines. When the line has been renamed, moved or rewritten,

@@ -244,7 +244,7 @@ def main():
     parser.add_argument("--table", default=os.path.join(ROOT, "tests", "mutations.tsv"))
     parser.add_argument("--area", default=os.path.join(ROOT, "build", "mutation"))
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--budget", type=float, default=420.0, help="seconds for the whole run")
+    parser.add_argument("--budget", type=float, default=900.0, help="seconds for the whole run")
     parser.add_argument("--rows", nargs="*", help="run only these ids")
     args = parser.parse_args()
     deadline = time.monotonic() + args.budget
