@@ -105,29 +105,32 @@ The lock is not committed, because no locked run has routed.
 What the committed lock gives
 -----------------------------
 
-The committed lock (commit 74daafb) comes from the routed forward seed-9
-run of the RTL of commit cbeae8b, placed without regions, which met every
+The committed lock (commit 88bb15e) comes from the routed forward seed-7
+run of the RTL of commit 3d2a2e6, placed without regions, which met every
 clock with hold and every crossing in its limit
-(``runs/pnr-fault-mends.rst``). The shell takes the left half of the die and
+(``runs/pnr-pps-epoch.rst``). The shell takes the left half of the die and
 its lower rows, and the core a block in the upper right and a strip down the
 middle to the bottom edge, so the receivers are not held at their pins. The
 left receivers sit in the left half, but their slot memories lie towards the
 slot reader in the middle, and the placer spreads some receivers over 20 or
-more rows. The left link met 150 MHz on eleven of the twelve locked runs
-(148.72 to 161.84 MHz), the miss being one such receiver's comma search.
-``make check-lock`` finds the 64,954 shell cells on their sites in every
+more rows. The link clocks met 150 MHz on eleven of the twelve locked runs
+(left 151.10 to 169.41 MHz, right 148.68 to 174.09 MHz), the miss being a
+right receiver whose symbol copy and decoder sit 25 columns apart.
+``make check-lock`` finds the 65,006 shell cells on their sites in every
 routed image, the 35-tile barrel's too, whose core fits and routes under the
-same lock. The shell covers 7,252 of the 10,455 logic tiles.
+same lock. The shell covers 7,286 of the 10,455 logic tiles.
 
 A lock is only as good as the shell paths its reference leaves. Locks from
 references that met every clock still failed when a path between shell cells
 had about 0.1 ns of slack in the reference, because the core's routes take
 some of the shell's wires, or when the reference had split its core in two
-parts among the readout's cells (router2 diverged there). The committed lock
-was picked from three candidates by routing the committed seed of each
-variant under each, side by side.
+parts among the readout's cells (router2 diverged there), or, as with the
+seed-6 reference of commit 3d2a2e6, when the core had to fill the holes of a
+dense part of the shell around the control block (router2 diverged on all
+twelve runs). The committed lock was picked by routing the committed seed of
+each variant under it.
 
-The shell takes 7,257 of the 10,455 logic tiles at about half their sites,
+The shell takes 7,286 of the 10,455 logic tiles at about half their sites,
 because the reference placed shell and
 core together at an even density over the whole die. With the shell fixed, the
 static placer fills the holes between shell cells with core cells, and some
@@ -167,7 +170,8 @@ same work showed that this nextpnr keeps a slice's LUT input swap rule from
 the last LUT bound there, so a carry or RAM cell that the placer tried in a
 slice and moved away leaves the swaps of the logic LUT that stays closed.
 
-Earlier locks were taken from forward seed 7 of commit 325cc9b's RTL (commit
+Earlier locks were taken from forward seed 9 of commit cbeae8b's RTL (commit
+74daafb), forward seed 7 of commit 325cc9b's RTL (commit
 487ccb0), forward seed 5 of commit cbeae8b's RTL (commit 4cca9dd), forward seed
 7 of commit e19e5a8's RTL (commit 102ce2e), forward seed 14 of commit 8edfcf5's RTL,
 forward seed 10 of commit 5d02b7a's RTL (used up
@@ -175,4 +179,4 @@ to commit 33da93a), forward seed 3 of commit 4603a65 (commit
 3acf062), forward seed 4 of commit 6fc9b98's RTL, forward seed 5 of commit
 c80fbb9 and forward seed 3 of commit 0a10e15.
 
-.. image:: ../runs/place-forward-locked-74daafb.png
+.. image:: ../runs/place-forward-locked-88bb15e.png

@@ -82,7 +82,7 @@ The full-size flow runs outside CI:
 It synthesizes the shell once and each core alone, joins them, places and
 routes barrel, forward and the 35-tile barrel under the committed shell lock
 (`constraints/shell_placement.json`, written by `flow/lock_shell.py` from the
-forward seed-9 reference that `make lock-shell` reruns) on the committed seed
+forward seed-7 reference that `make lock-shell` reruns) on the committed seed
 and three others side by side, twelve runs, with router2's timing-driven
 rip-up (`ROUTE_OPTIONS`), checks the lock, writes the reports and
 placement pictures, and packs the bitstreams. It passes when every run writes
@@ -110,16 +110,20 @@ three hours per variant.
 
 ## Status
 
-The present design is commit 74daafb: the RTL of commit cbeae8b under the
-shell lock taken from its unlocked forward seed-9 reference, committed seed 2,
+The present design is commit 88bb15e: the RTL of commit 3d2a2e6 under the
+shell lock taken from its unlocked forward seed-7 reference, committed seed 2,
 routed with router2's timing-driven rip-up. `make full` on a clean clone of it
 passes: every clock, hold and crossing is met on eleven of the twelve runs and
-every variant is closed, forward seed 4 missing the left link by 0.05 ns
-(item 1, `runs/pnr-fault-mends.rst`, `runs/release-1.7.rst`).
-Version 1.7 is built from the files of commit 74daafb (the commits from it
-up to the tag `v1.7` change only documents: this README, `doc/` and
-`runs/`), with `make full` and `make test` run on clean clones of it.
+every variant is closed, barrel seed 4 missing the right link by 0.06 ns
+(item 1, `runs/pnr-pps-epoch.rst`, `runs/release-1.8.rst`). Version 1.8 is
+built from the files of commit 121eaea, whose build inputs are those of
+commit 88bb15e (the commits since add the `ppsoutage` test, the planted-bug
+run's budget and documents), with `make full` and `make test` run on clean
+clones.
 
+Version 1.7 is built from the files of commit 74daafb, the RTL of commit
+cbeae8b under the lock of its forward seed-9 reference, which met every clock
+on eleven of twelve runs (`runs/release-1.7.rst`, `runs/pnr-fault-mends.rst`).
 Version 1.6 is built from the files of commit 487ccb0, the RTL of commit
 325cc9b under the lock of its forward seed-7 reference, which met every clock
 on all twelve runs (`runs/release-1.6.rst`, `runs/pnr-receiver-state.rst`).
@@ -149,24 +153,24 @@ taken from the mended RTL, closed the barrel but not the 35-tile barrel and
 is replaced (`runs/pnr-fault-mends.rst`).
 
 Figures below come from the commit named with each, and each run is recorded
-in `runs/`. On commit 74daafb every clock is met, hold too, with every
+in `runs/`. On commit 88bb15e every clock is met, hold too, with every
 crossing in its limit, on eleven of the twelve runs of `make full`, all under
 the committed lock, so every variant is closed and `make full` passes. The
-test figures come from `make test` (the CI command) run on a clean clone of
-commit 74daafb with an empty HOME, which passed in 1,574 s (beside `make
-full`, at a lower priority): lint of all RTL for three variants, the model's
-case checks, the unit testbenches (link 223, control 334, readout 1,582 and
-bus synchronizer 84 checks, each domain's reset alone among them), the
-core-level testbench (137,335 checks over the three variants), the 20
-top-level CI runs (all clean; barrel `basic` 4,336,537 checks, and the new
-`clockstop`, `forcewindow`, `scalerreset` and `resetrun` tests 4,298,105,
-4,349,411, 4,577,373 and 4,336,259 checks, forward `resetrun` 4,024,515),
-the four-state Icarus run, the planted-bug run (six of seven caught, M004
-equivalent), the constraint and clock-crossing checks (3,541 synchronized
-endpoints in the barrel and forward netlists and 3,543 in the 35-tile
-barrel's, none unsynchronized, and no flip-flop that takes a reset as data),
-the report, lock, path, closure and crossing self-tests, and the pack of all
-three variants.
+test figures come from `make test` (the CI command) run on clean clones with
+an empty HOME. On commit 28c6b17 it passed everything but the planted-bug
+run, whose 420 s budget ran out on the link testbench with M001 planted, and
+commit 121eaea raises that budget to 900 s (`runs/release-1.8.rst`): lint of
+all RTL for three variants, the model's case checks, the unit testbenches
+(link 223, control 334, readout 1,582 and bus synchronizer 84 checks, each
+domain's reset alone among them), the core-level testbench (137,335 checks
+over the three variants), the 21 top-level CI runs (all clean; barrel
+`basic` 4,336,537 checks and `ppsoutage` 4,617,390), the four-state Icarus
+run, the constraint and clock-crossing checks (3,541 synchronized endpoints
+in the barrel and forward netlists and 3,543 in the 35-tile barrel's, none
+unsynchronized, and no flip-flop that takes a reset as data), the report,
+lock, path, closure and crossing self-tests, and the pack of all three
+variants. On commit 121eaea it passed in 1,583 s with the same counts and
+six of seven planted faults caught (M004 equivalent).
 
 ### Met
 
@@ -197,10 +201,11 @@ three variants.
   destination load a word while the source changed it. Its handshake is no
   longer reset (commit b4751e3), and the bench passes 42 of 42 checks in
   Icarus and Verilator.
-- Stopped clocks, forced triggers, spy, scalers, `RESET_RUN` and the tap
-  scan behave as the specification says in each corner case that has a
-  test of its own: the top-level `clockstop`, `forcewindow`, `scalerreset`
-  and `resetrun` tests and the unit tests `tb_spy_done` and `tb_link_scan`.
+- Stopped clocks, PPS outages, forced triggers, spy, scalers, `RESET_RUN`
+  and the tap scan behave as the specification says in each corner case
+  that has a test of its own: the top-level `clockstop`, `ppsoutage`,
+  `forcewindow`, `scalerreset` and `resetrun` tests and the unit tests
+  `tb_spy_done` and `tb_link_scan`.
   `flow/cdc_check.py` fails on a flip-flop that takes an asynchronously
   asserted reset as data, and finds none in the netlists.
 - Out-of-context runs at a third over their clocks: the three present cores
@@ -221,24 +226,25 @@ three variants.
   cycles (commit d776fcf). The top-level skew test passes every case, case 3
   (links at p = 27 and 31) at D = 4 with margin 11, and the link unit test
   reads arrivals of up to 78 cycles with D from 1 to 7.
-- The committed shell lock (commit 74daafb, 64,954 cells) comes from the
-  routed unlocked forward seed-9 run of the shell of commit cbeae8b, which
-  met every clock (proc 130.62, left link 153.99, right link 155.57, eth
-  182.45, ctrl 66.87 MHz) with hold and every crossing in its limit. Six of
-  twelve unlocked references of that shell met every clock, and seed 9 had
-  the widest least shell margin (`runs/pnr-fault-mends.rst`).
-- **Timing closure.** Under that lock, on commit 74daafb
-  (`runs/pnr-fault-mends.rst`, `runs/release-1.7.rst`), `make closure` finds
-  every variant closed and `make full` passes (1,615 s on a clean clone,
+- The committed shell lock (commit 88bb15e, 65,006 cells) comes from the
+  routed unlocked forward seed-7 run of the shell of commit 3d2a2e6, which
+  met every clock (proc 124.53, left link 163.45, right link 167.08, eth
+  159.31, ctrl 65.49 MHz) with hold and every crossing in its limit. Five of
+  ten unlocked references of that shell met every clock. Seed 6 had the
+  widest least shell margin, but router2 diverged on every run under its
+  lock, and seed 7 had the next widest (`runs/pnr-pps-epoch.rst`).
+- **Timing closure.** Under that lock, on commit 88bb15e
+  (`runs/pnr-pps-epoch.rst`, `runs/release-1.8.rst`), `make closure` finds
+  every variant closed and `make full` passes (2,672 s on a clean clone,
   synthesis included). Every clock is met, hold too, on eleven of twelve
-  runs: barrel proc 120.26 to 133.35 MHz, left link 154.87 to 159.26, right
-  link 150.49 to 158.55, eth 141.06 to 178.41, ctrl 67.34 to 72.44; forward
-  proc 122.20 to 135.08, left link 148.72 to 157.11, right link 152.49 to
-  163.24, eth 144.34 to 167.50, ctrl 66.51 to 71.08; 35-tile barrel proc
-  122.71 to 129.85, left link 153.12 to 161.84, right link 151.77 to 167.39,
-  eth 160.05 to 186.36, ctrl 66.76 to 73.01. Forward seed 4 missed the left
-  link at 148.72 MHz (item 1). Every run kept every crossing within its
-  limit (slot reads 5.23 to 6.78 ns against 8.33 ns), packed its bitstream
+  runs: barrel proc 120.34 to 129.52 MHz, left link 155.69 to 165.62, right
+  link 148.68 to 163.80, eth 146.37 to 168.55, ctrl 54.66 to 66.49; forward
+  proc 122.35 to 131.23, left link 153.68 to 169.41, right link 157.53 to
+  166.83, eth 148.43 to 160.88, ctrl 63.59 to 70.95; 35-tile barrel proc
+  130.36 to 135.89, left link 151.10 to 165.59, right link 154.11 to 174.09,
+  eth 147.67 to 162.76, ctrl 59.82 to 66.46. Barrel seed 4 missed the right
+  link at 148.68 MHz (item 1). Every run kept every crossing within its
+  limit (slot reads 3.95 to 6.37 ns against 8.33 ns), packed its bitstream
   and matched the lock, and the 35-tile barrel is closed on the same shell.
   The steps that led there from release 1.1 (`runs/pnr-641f90d.rst`) were
   router2's timing-driven rip-up (commit 53b2ce3, `runs/pnr-tmg-ripup.rst`),
@@ -252,8 +258,11 @@ three variants.
   block-RAM banks. With the derandomizer in 2,048 x 9 RAMs and register reads
   selected in groups (commit 4603a65), router2 converges in 48 to 112
   iterations (568 to 808 s), where it diverged on every placement of commit
-  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 74daafb it
-  takes 41 to 96 iterations.
+  7bcc40b (`runs/pnr-4603a65.rst`). Under the lock of commit 88bb15e it
+  takes 46 to 187 iterations, the 187 in forward seed 4's rip-up. A lock
+  can still leave a dense part of the shell that the core's cells fill: the
+  rejected seed-6 lock of the present RTL made router2 diverge around the
+  control block on all twelve runs (`runs/pnr-pps-epoch.rst`).
 - Pins: every port has its ball, bank and I/O standard (`doc/pin_plan.rst`),
   the four input clocks are constrained and nextpnr derives the rest, and
   nothing runs with an allow-unconstrained or allow-fail option. The PPS is
@@ -291,7 +300,7 @@ three variants.
 - Full-length rate runs in Verilator (`make rates` from a clean clone of
   commit 3592fd8, and again on commits e10b133, e95143a, 641f90d, e19e5a8
   and 487ccb0 with the same figures to the last digit, `runs/rates.rst`, not
-  run on commit 74daafb): in both variants, at the reset values,
+  run on commits 74daafb and 88bb15e): in both variants, at the reset values,
   2,252 events accepted at 51.2 kHz over 44 ms with random spacing, none lost,
   busy 2.6 % of the time and 515 Mb/s on RGMII against the 700 Mb/s budget
   (503 Mb/s scaled to 50 kHz). The readout carries about 99 kHz, the gigabit
@@ -303,22 +312,22 @@ three variants.
 Known issues, each with its reason:
 
 1. **Thin margins on shell paths, and one locked run missed.** On commit
-   74daafb forward seed 4 missed the left link at 148.72 MHz (6.72 ns
-   against 6.67 ns) on one receiver's comma search, whose history register
-   the placer put 20 rows away from its comma logic (a 4.04 ns route), and
-   router2 had ended that run with no failing arc in its own view. The left
-   link is the clock with least margin since the mends of commit cbeae8b
-   (148.72 to 161.84 MHz, against 161.08 to 183.32 MHz on commit 487ccb0).
-   Its worst paths in the references and the locked runs are long routes
-   inside one spread receiver or from the side's configuration
-   synchronizer, and no reference of the new shell reached 170 MHz. The worst
-   shell paths on the committed seed have 0.25 to 0.33 ns of left link
-   slack, 0.11 to 0.69 ns of right link slack and 0.49 to 0.93 ns of proc
-   slack, and the lowest eth is 141.06 MHz (barrel seed 2), again on the
-   synchronized addresses into the MAC's address sum with 0.91 ns of slack
-   (`runs/release-1.7.rst`). The first lock of the mended RTL (seed 5,
-   commit 4cca9dd) left the 35-tile barrel's core poor holes and missed proc
-   on three of its seeds, and the left side's configuration synchronizer,
+   88bb15e barrel seed 4 missed the right link at 148.68 MHz (6.73 ns
+   against 6.67 ns) on receiver 0 of the right side, whose symbol copy at
+   (102, 57) reaches its decoder at (77, 60) over a 3.93 ns route. Both are
+   locked shell cells, 25 columns apart in every run, and the router took a
+   slower route in that run alone. The same run met proc by 0.02 ns (120.34
+   MHz). The worst shell paths on the committed seed have 0.16 to 0.63 ns of
+   left link slack, 0.22 to 0.68 ns of right link slack and 0.47 to 1.12 ns
+   of proc slack (`runs/release-1.8.rst`). On commit 74daafb forward seed 4
+   missed the left link at 148.72 MHz on one receiver's comma search, whose
+   history register the placer put 20 rows away from its comma logic, and
+   router2 had ended that run with no failing arc in its own view. The worst
+   link paths in the references and the locked runs are long routes inside
+   one spread receiver or from the side's configuration synchronizer. The
+   first lock of the RTL of commit cbeae8b (seed 5, commit 4cca9dd) left
+   the 35-tile barrel's core poor holes and missed proc on three of its
+   seeds, and the left side's configuration synchronizer,
    whose acknowledge enables 45 flip-flops along the edge, was its worst
    left link path (`runs/pnr-fault-mends.rst`). Holding each receiver
    together, a copy of that acknowledge per group of receivers and a
@@ -338,12 +347,12 @@ Known issues, each with its reason:
    reports it. The committed seed was 1 up to commit 641f90d and is 2 since,
    because seed 1 missed in forward then.
 2. **Crossings**: every crossing is within its limit in the twelve routed
-   runs of commit 74daafb. The control domain's loss flag of the left side
-   reaches that side's stopped-clock synchronizers in 4.34 to 5.12 ns
-   against the 6.67 ns of a link period, since commit cbeae8b copies it on
-   the control clock beside each group of receivers (5.74 to 6.11 ns on
-   commit 487ccb0, 7.18 ns in an unlocked reference without the copy). The
-   slot reads take 5.23 to 6.78 ns against 8.33 ns. The reset request and
+   runs of commit 88bb15e. The worst control to left link crossing takes
+   3.85 to 4.37 ns against the 6.67 ns of a link period, since commit
+   cbeae8b copies the loss flag and reset request on the control clock
+   beside each group of receivers (5.74 to 6.11 ns for the flag on commit
+   487ccb0, 7.18 ns in an unlocked reference without the copy). The slot
+   reads take 3.95 to 6.37 ns against 8.33 ns. The reset request and
    the loss flag from the control domain are each a control cycle slower
    for their copies.
 3. **Bad slot reads found by the link reset testbench** are fixed: the
@@ -363,13 +372,11 @@ Known issues, each with its reason:
    legal placement` or legalize without end, and the link-side regions alone
    sat in strict legalization for 10 to 14 minutes on commit 0deb0d8, both as
    per-control-set tile groups and as plain rectangles (`doc/floorplan.rst`).
-   Under the committed lock (commit 74daafb) the shell takes the left half
+   Under the committed lock (commit 88bb15e) the shell takes the left half
    of the die and its lower rows and the core a block in the upper right and
    a strip down the middle, and the receivers are not held next to their
-   pins. The shell covers 7,252 of the 10,455 logic tiles at about half
-   their sites,
-   so the placer puts core
-   cells into holes all over the die. Three ways to hold the core together
+   pins. The shell covers 7,286 of the 10,455 logic tiles at about half
+   their sites, so the placer puts core cells into holes all over the die. Three ways to hold the core together
    under the lock (a region of lightly used tiles, the analytic placer, the
    reference's own core tiles) left most placements unroutable
    (`runs/pnr-0a10e15.rst`), and binding each receiver's slot memory next to
@@ -381,17 +388,17 @@ Known issues, each with its reason:
    Before the error window took its reset through its registered clear, the
    same RTL gave 194.14 MHz on seed 3. On the device the placer spreads a
    receiver over up to 20 rows (item 1).
-7. **Resources above the estimate**: 49,757 (barrel), 50,850 (forward) and
-   50,477 (35-tile barrel) TRELLIS_COMB of 83,640, 51,629, 53,557 and 52,103
-   flip-flops, and 70, 70 and 72 block RAMs (commit 74daafb).
+7. **Resources above the estimate**: 49,805 (barrel), 50,898 (forward) and
+   50,525 (35-tile barrel) TRELLIS_COMB of 83,640, 51,633, 53,561 and 52,107
+   flip-flops, and 70, 70 and 72 block RAMs (commit 88bb15e).
    The 34 receivers take about 12,600 LUT4 against 7,500. The forward
    netlist is near the edge of what the static placer legalizes in the holes
    of the locked shell: at 54,956 flip-flops (commit 91171bb) none of four
    placements legalized, at 53,967 (commit 4cb1c9e) two of four, and at
    52,419 to 53,054, with one route stage fewer on the towers and tiles,
    every one of sixteen (`runs/pnr-e9a6b36.rst`, `runs/pnr-641f90d.rst`);
-   at 53,557 (commit 74daafb) all placements legalized. Flip-flops whose set/reset
-   or enable net no other flip-flop shares are scattered by the legalizer
+   at 53,557 (commit 74daafb) and 53,561 (commit 88bb15e) all placements
+   legalized. Flip-flops whose set/reset or enable net no other flip-flop shares are scattered by the legalizer
    over whatever slices are free, which made the linearization's row ring
    and later the gather lanes' term registers worst paths until they became
    plain flip-flops.
@@ -416,12 +423,14 @@ Known issues, each with its reason:
     2^32 - 1, because that reset and the wrap look the same to the
     processing side.
 13. Planted fault M004 is equivalent and stays listed (`doc/mutation.rst`).
-14. **Release checks not run on the RTL of release 1.7**: the netlist smoke
+14. **Release checks not run on the RTL of release 1.8**: the netlist smoke
     test and `make rates` last ran on commit 487ccb0, whose netlists passed
     the smoke test (barrel 4,336,537 and forward 4,024,795 checks,
     `runs/netlist-smoke.rst`) and whose rates are those of
     `runs/rates.rst`. They run outside CI, because they take far longer than
-    the CI budget. `make coverage` ran on commit 11be423 (96.63 %).
+    the CI budget. `make coverage` last ran on commit 11be423 (96.63 %),
+    whose RTL differs from the present one in the PPS epoch of the trigger
+    and the processing timing alone.
 15. **Release 1.0 missed closure.** It was made after three recorded
     attempts on every failing clock, with no run meeting proc
     (`runs/release-1.0.rst`). Release 1.1 is the first that meets closure;
@@ -462,3 +471,8 @@ Known issues, each with its reason:
     in the link unit testbench, not at the top level. The `FORCE` latency of
     280 ns in the interface document is worked out from the path, and the
     `forcewindow` test sweeps the write from 317 to 183 ns before a decision.
+    In a PPS outage, a crossing of the last held second read before the
+    returning PPS and decided after it carries the last count seen or the
+    filled-in one by the 0.3 us reload window of the specification, which
+    rests on reading the RTL: the `ppsoutage` test accepts only crossings
+    read after the returning PPS in those seconds.
