@@ -62,9 +62,10 @@ model's hand-worked cases, the link, control, readout and bus synchronizer
 unit testbenches (each clock domain reset alone among them, the coarse tap
 scan and the spy-done interrupt), the core-level testbench for every
 variant against the model, the top-level CI set (`tb/run_ci.sh`: basic for
-every variant, and link errors, resets, run states, rate cap, skew, outage,
-SPI, host-port, link-up, stopped link clock, FORCE window, scaler time-out
-and `RESET_RUN` numbering tests, plus a four-state Icarus run), the
+every variant, and link errors, resets, run states, rate cap, skew,
+reference outage, SPI, host-port, link-up, stopped link clock, FORCE window,
+scaler time-out, `RESET_RUN` numbering and PPS outage tests, plus a
+four-state Icarus run), the
 four-state run again on a copy of the RTL with one reset term removed, which
 must fail (`make fourstate-negative`), the planted-bug run, synthesis of the
 shell and of each core with the clock-crossing check of the joined netlists
