@@ -87,5 +87,7 @@ The final form of ``ppsoutage`` run on the RTL of commit 2dd6c89 (release
 free-running wrap (PPS counter 0 for 1 and 7 for 8), and passed every other
 check group.
 
-Not run on this release: ``make rates``, the netlist smoke test and ``make
-coverage``, whose last figures are those of commits 487ccb0 and 11be423.
+``make coverage`` on a clean clone of commit 49732a6 (the same RTL) gave
+96.64 % of the RTL lines (2,442 of 2,527), all 20 runs passing
+(``runs/coverage.rst``). Not run on this release: ``make rates`` and the
+netlist smoke test, whose last figures are those of commit 487ccb0.

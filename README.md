@@ -285,16 +285,16 @@ six of seven planted faults caught (M004 equivalent).
   efficiency 99.9 % (barrel), 95.5 % (forward), 99.9 % (35-tile barrel);
   background electron rate 27.8, 7.4 and 31.5 kHz; 47.7 kHz accepted in the
   barrel with every type enabled.
-- Line coverage of the RTL by the top-level testbench: 96.63 % (2,438 of
-  2,523 lines) merged over the 19 Verilator runs of the CI set on the three
-  variants of commit 11be423, whose RTL is that of release 1.7 (`make
-  coverage` on a clean clone), against 90 % required, and 96.43 % on commit
-  487ccb0. The missed blocks are constant functions and `default` arms that
+- Line coverage of the RTL by the top-level testbench: 96.64 % (2,442 of
+  2,527 lines) merged over the 20 Verilator runs of the CI set on the three
+  variants of commit 49732a6, whose RTL is that of release 1.8 (`make
+  coverage` on a clean clone), against 90 % required, and 96.63 % on commit
+  11be423. The missed blocks are constant functions and `default` arms that
   no encoding selects, each listed with its reason (`runs/coverage.rst`),
-  and the scaler read time-out is now covered by the `scalerreset` test. The unit testbenches alone
-  (`make coverage-units`, commit 8c17085) cover 91.3 % of the link, 99.4 %
-  of the control, 99.5 % of the readout and 96.1 % of the core lines, every
-  bench passing under Verilator too.
+  and the scaler read time-out is covered by the `scalerreset` test. The
+  unit testbenches alone (`make coverage-units`, commit 8c17085) cover
+  91.3 % of the link, 99.4 % of the control, 99.5 % of the readout and
+  96.1 % of the core lines, every bench passing under Verilator too.
 - The four-state Icarus run finds every control output known after its
   domain's reset, and fails as it must when the decision output register
   loses its reset (`make fourstate-negative`, part of `make test`).
@@ -429,9 +429,7 @@ Known issues, each with its reason:
     the smoke test (barrel 4,336,537 and forward 4,024,795 checks,
     `runs/netlist-smoke.rst`) and whose rates are those of
     `runs/rates.rst`. They run outside CI, because they take far longer than
-    the CI budget. `make coverage` last ran on commit 11be423 (96.63 %),
-    whose RTL differs from the present one in the PPS epoch of the trigger
-    and the processing timing alone.
+    the CI budget.
 15. **Release 1.0 missed closure.** It was made after three recorded
     attempts on every failing clock, with no run meeting proc
     (`runs/release-1.0.rst`). Release 1.1 is the first that meets closure;
