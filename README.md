@@ -120,7 +120,7 @@ every variant is closed, barrel seed 4 missing the right link by 0.06 ns
 built from the files of commit 121eaea, whose build inputs are those of
 commit 88bb15e (the commits since add the `ppsoutage` test, the planted-bug
 run's budget and documents), with `make full` and `make test` run on clean
-clones.
+clones. The commits from it up to the tag `v1.8` change only documents.
 
 Version 1.7 is built from the files of commit 74daafb, the RTL of commit
 cbeae8b under the lock of its forward seed-9 reference, which met every clock
